@@ -1,0 +1,174 @@
+=============
+Design review
+=============
+
+The design plan was checked before any design work by working concrete cases
+through it, and the faults below are those that could be shown with a failing
+case. Each fix is now part of Darter-RSP specification and Darter-RSP
+interface. Rows SR-1 to SR-5 come from the same check of the later changes to
+the reset scheme and the cube window. A high fault gives wrong data or a hang
+in normal use, a medium one does so in a corner case or fails a sign-off
+check, and a low one leaves an outcome undefined. Bench runs are named by
+their ``+test=NAME`` option.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The cube clock gate was closed in IDLE and ARMED while the window was
+       open there. A window read in ARMED got no SRAM clock edge and returned
+       stale data with OKAY, and a window write was lost.
+     - high
+     - The cube gate is open from ACQUIRE to the end of CFAR, while an ingress
+       beat is in flight and while a window request is pending. The request
+       is registered a cycle ahead, because the gate passes its first edge a
+       cycle after the enable rises.
+     - ``+test=window`` (write and read back in IDLE, ARMED and ACQUIRE),
+       ``+test=workload`` (first beat after ARMED reaches the cube)
+   * - DR-2
+     - An empty snapshot never raised ``det_last``, and a single early
+       detection could not know it was the last. The sequencer stayed in CFAR
+       and ``processing_cycles`` had no end.
+     - high
+     - Every snapshot ends with one trailer word, the only word with
+       ``det_last``, holding the sent and dropped counts and the exponent.
+     - ``+test=edge_cases`` (``empty``, ``single``), ``+test=backpressure``
+       (cap 0)
+   * - DR-3
+     - The bank map was open, and a natural loop order conflicts. With span
+       8 the butterflies (r0, r8) and (r1, r9) both need banks 0 and 1. With
+       three butterflies no fixed loop order is free of conflicts.
+     - high
+     - ``g`` and ``h`` are fixed. Each stage is dispatched in groups of four
+       butterflies that cover all eight banks, and with ``NUM_BFLY = 3`` the
+       butterflies whose bank pair is still pending from the previous group
+       go last.
+     - reference model check of every cycle for ``NUM_BFLY`` 2 and 3, RTL
+       bank assertions in every run
+   * - DR-4
+     - The 16-bit magnitude could not carry a 31-bit power. With bits
+       [31:16] a return 40 dB under a strong one reads 0, and with bits
+       [15:0] the strong one wraps.
+     - medium
+     - The field is a 16-bit floating value, a 5-bit position of the highest
+       set bit and an 11-bit mantissa.
+     - ``+test=edge_cases`` (``strong_weak``)
+   * - DR-5
+     - Window accesses raced the sequencer. A write accepted against a stale
+       copy of the state landed after RANGE had read the cell, and a window
+       read that met an ingress write of one word returned an unknown value.
+     - medium
+     - Grant or ERROR is decided in ``clk_core`` and returned with the data,
+       the step from ACQUIRE to RANGE waits for a granted access, and a read
+       of the word that ingress writes in the same cycle waits one cycle.
+     - ``+test=window`` (last ACQUIRE cycles, same-word read)
+   * - DR-6
+     - Clearing the two FIFO sides by separate synchronized requests tore the
+       Gray pointers. After ``rst_adc_n`` alone the core side could compare
+       pointer 2 against 13, pop 21 invalid words or start a phantom ACQUIRE.
+     - high
+     - One FIFO reset for both sides and both pointer synchronizers, taken
+       from either reset and synchronized into each domain.
+     - ``+test=reset_adc``, ``+test=reset_core``, ``+test=reset_all``,
+       ``+test=reset_sweep``
+   * - DR-7
+     - A one-sided reset broke the single-cycle paths between ``clk_core``
+       and ``clk_fab``. ``rst_fab_n`` falling between ``clk_core`` edges
+       changed the CFAR settings under the registers of the core that sample
+       them.
+     - high
+     - Bridge registers are reset synchronously on their own clock, each side
+       sees the other's reset through a synchronizer and holds its bridge
+       idle, the window handshake is four-phase, and the core copies the
+       settings on the step from ARMED to ACQUIRE.
+     - ``+test=reset_fab``, ``+test=reset_core``, ``+test=reset_sweep``
+   * - DR-8
+     - The ARMED time was put at 6,000 cycles. It is about 5,250 at the worst
+       case of the budget and 3,904 at the limit. Under long back-pressure
+       ingress wrote during CFAR, which overwrote unread cells or spliced two
+       snapshots.
+     - medium
+     - Outside ARMED and ACQUIRE ingress discards beats, and an
+       ``adc_first`` there counts an overrun and raises ``irq``. An
+       ``adc_first`` inside ACQUIRE restarts acquisition and counts the drop.
+     - ``+test=backpressure``, ``+test=framing``
+   * - DR-9
+     - The pipeline let a read share the capture edge of a write to the same
+       word, which is a race in the SRAM model, and had no cycles for the
+       squared magnitude (about 9.7 ns at ss on its own).
+     - medium
+     - Two magnitude cycles were added. The write leaves in cycle 7 and the
+       first dependent read comes in cycle 8, within the limit of 9.
+     - RTL assertion that no read and write meet on one word at one edge,
+       placed timing at ss
+   * - DR-10
+     - R0 and MX in both columns put the port-1 address pins of the east
+       column against the die edge and ``addr1[8:7]`` at the outer end of a
+       write channel. The 40 um gaps would get tap rows and fill with cells.
+       Bank 3's ``clk0`` is 3.4 mm of wire from the clock pins.
+     - medium
+     - The east column uses MY and R180, so both columns turn port 1 to the
+       central band. The outer gaps are hard blockages, and the clock trunk
+       is planned for 3.4 mm.
+     - floorplan check script in CI (orientation, blockages, pin sides),
+       clock script (insertion at ss)
+   * - DR-11
+     - The SRAM Liberty limits address and mask pins to 0.04 ns of
+       transition, which no sky130hd buffer meets at ss (``buf_8`` gives
+       about 0.044 ns into 6.89 fF). Repair stops on it and the electrical
+       check fails.
+     - medium
+     - A strong buffer at each pin, a run-time copy of the view without that
+       limit for the flow, and the pins listed under
+       ``[[timing.macro_pin]]`` with the SDC's limit and the reason.
+     - sign-off electrical check at ss, the ``macro_pin`` list matching the
+       176 pins
+   * - SR-1
+     - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
+       landed between ``clk_core`` edges under core logic that was not in
+       reset, so the sequencer could see a half-cleared pointer, and a
+       release near an edge left pointer bits out of step.
+     - high
+     - Fixed. The FIFO reset is synchronized into each domain. The ADC side
+       blocks pushes before it clears its pointer, the core side blocks pops
+       within 3 cycles, and every clear is synchronous.
+     - ``+test=reset_adc``, ``+test=reset_sweep``
+   * - SR-2
+     - An AHB transfer at or just after the end of ``rst_fab_n`` was lost
+       with OKAY. The slave stayed in its synchronized reset for 2 to 3
+       cycles after the pin rose, with ``hreadyout`` high, so a write in that
+       tail completed without effect.
+     - medium
+     - Fixed. The front end is cleared only by the raw pin and works from the
+       first ``clk_fab`` edge after it rises. A transfer taken while the
+       fabric is still in reset is held and answered with ERROR.
+     - ``+test=reset_fab`` (transfer at the first edge after the reset)
+   * - SR-3
+     - Bridge registers with a synchronous reset sampled registers that were
+       cleared asynchronously, so a reset between clock edges could violate
+       their setup and capture a torn value.
+     - high
+     - Fixed. Every register of ``clk_core`` and ``clk_fab`` resets
+       synchronously from the synchronized reset of its own domain.
+     - ``+test=reset_sweep``, ``+test=reset_all``
+   * - SR-4
+     - A window read of the word that ingress writes in the same cycle had
+       no defined result.
+     - low
+     - Settled. The read is made one cycle later and returns the ingress
+       word, within the fixed 5-cycle data phase.
+     - ``+test=window`` (same-word read)
+   * - SR-5
+     - A window write in ACQUIRE bypassed block scaling. A full-scale word
+       (0x7FFF7FFF) written into a quiet scene left stage 0 without a shift,
+       and its butterflies wrapped.
+     - medium
+     - Fixed. Window writes accepted in ACQUIRE count in the maximum that
+       sets the shift of stage 0.
+     - ``+test=window`` (``window_write``)

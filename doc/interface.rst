@@ -1,0 +1,725 @@
+====================
+Darter-RSP interface
+====================
+
+Darter-RSP has one interface on each edge. ADC beats enter on the west edge
+with ``clk_adc``, the AHB-Lite slave and ``irq`` sit on the north edge with
+``clk_fab``, detections leave on the east edge with ``clk_core``, and the
+clocks, resets and scan ports enter on the south edge. This document gives
+everything that can be seen at these ports. The arithmetic that produces the
+detections and the derivations of the sizes are in Darter-RSP
+specification, and the reference model computes the expected detection
+streams and cubes from it.
+
+Ports
+=====
+
+Every port name is fixed. Widths are in bits, and "in reset" gives the value
+of an output while the reset of its domain is asserted.
+
+ADC (west, ``clk_adc``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``adc_valid``
+     - in
+     - 1
+     - a beat is present at this rising ``clk_adc`` edge
+   * - ``adc_first``
+     - in
+     - 1
+     - the beat is beat 0 of chirp 0 of a snapshot, looked at only with
+       ``adc_valid``
+   * - ``adc_data``
+     - in
+     - 48
+     - ``{q1, i1, q0, i0}``, 12-bit two's complement each
+
+AHB-Lite (north, ``clk_fab``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - port
+     - dir
+     - width
+     - in reset
+     - description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     -
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     -
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     -
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     -
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     -
+     - must be 2 (word) for a transfer
+   * - ``ahb_hburst``
+     - in
+     - 3
+     -
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     -
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     -
+     - write data in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     -
+     - the previous data phase on the bus ends at this edge
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - 1
+     - this slave's data phase ends at this edge
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0
+     - 1 for ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - not valid
+     - read data, valid only in the last cycle of an OKAY read
+   * - ``irq``
+     - out
+     - 1
+     - 0
+     - interrupt, level, high while any enabled status bit is set
+
+Detections (east, ``clk_core``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - port
+     - dir
+     - width
+     - in reset
+     - description
+   * - ``det_valid``
+     - out
+     - 1
+     - 0
+     - a word is offered
+   * - ``det_data``
+     - out
+     - 32
+     - not valid
+     - detection or trailer word
+   * - ``det_last``
+     - out
+     - 1
+     - 0
+     - the word is the trailer of a snapshot
+   * - ``det_ready``
+     - in
+     - 1
+     -
+     - the receiver takes the word at this edge
+
+Clocks, resets and test (south)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     - 80 MHz, main clock
+   * - ``clk_fab``
+     - in
+     - 1
+     - 40 MHz from the same PLL, rising edges aligned with ``clk_core``
+   * - ``clk_adc``
+     - in
+     - 1
+     - 40 MHz from the AFE, asynchronous to both
+   * - ``clk_scan``
+     - in
+     - 1
+     - 25 MHz, scan shift only
+   * - ``rst_core_n``
+     - in
+     - 1
+     - reset of the ``clk_core`` domain, active low, asynchronous
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - reset of the ``clk_fab`` domain, active low, asserted asynchronously,
+       released just after a rising ``clk_fab`` edge
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - reset of the ``clk_adc`` domain, active low, asynchronous
+   * - ``scan_mode``
+     - in
+     - 1
+     - 0 in function, 1 in shift, static
+   * - ``scan_en``
+     - in
+     - 1
+     - 0 in function, 1 in shift
+   * - ``scan_in``
+     - in
+     - 8
+     - chain inputs, ``clk_scan``
+   * - ``scan_out``
+     - out
+     - 8
+     - chain outputs, ``clk_scan``, no function in ``func``
+
+Timing budgets
+--------------
+
+The AHB and detection budgets count from the mean clock arrival at the
+registers. The ADC budget counts from ``clk_adc`` at the pin, because the AFE
+sends the clock with the data. Minimum delays not listed are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max, min
+     - output max
+   * - ``adc_*``
+     - ``clk_adc``
+     - 11 ns, 1.5 ns
+     -
+   * - ``ahb_*`` inputs, ``rst_fab_n`` release
+     - ``clk_fab``
+     - 12 ns, 0 ns
+     -
+   * - ``ahb_*`` outputs, ``irq``
+     - ``clk_fab``
+     -
+     - 11 ns
+   * - ``det_ready``
+     - ``clk_core``
+     - 5.5 ns, 0 ns
+     -
+   * - ``det_valid``, ``det_data``, ``det_last``
+     - ``clk_core``
+     -
+     - 5 ns
+
+ADC beats
+=========
+
+A beat is taken at a rising ``clk_adc`` edge with ``adc_valid`` high.
+``adc_data`` holds ``i0`` in bits [11:0], ``q0`` in [23:12], ``i1`` in [35:24]
+and ``q1`` in [47:36]. A chirp is 512 beats in sample-major order. Beat ``k``
+of a chirp holds sample ``n = k >> 2`` of receivers ``x0 = 2(k mod 4)`` (in
+``i0``, ``q0``) and ``x0 + 1`` (in ``i1``, ``q1``). A snapshot is four chirps,
+transmitters 0 to 3 in turn, 2,048 beats in all. ``adc_first`` marks beat 0 of
+chirp 0 and no other beat. ``adc_valid`` may have gaps of any length, between
+chirps and inside them.
+
+Beats pass the ingress FIFO in order and are handled by the sequencer state in
+the ``clk_core`` cycle in which they leave it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - state
+     - beat without ``adc_first``
+     - beat with ``adc_first``
+   * - ARMED
+     - discarded
+     - starts ACQUIRE as beat 0
+   * - ACQUIRE, beats 1 to 2,047
+     - taken as the next beat
+     - drops the partial snapshot (``DROP_COUNT`` + 1, ``IRQ_STATUS.DROP``)
+       and restarts acquisition with this beat as beat 0
+   * - IDLE, RANGE, AZIMUTH, ELEVATION, CFAR
+     - discarded
+     - discarded, counts an overrun (``OVERRUN_COUNT`` + 1,
+       ``IRQ_STATUS.OVERRUN``)
+
+Beat 2,047 completes the snapshot. A later beat is handled as in RANGE even
+while the state still reads ACQUIRE because a window access is finishing. A
+snapshot whose ``adc_first`` is missing is discarded beat by beat and counts
+nothing. Discarded beats never reach the cube.
+
+The FIFO is deep enough for four chirps sent back to back (Darter-RSP
+specification, section Ingress FIFO). If it is ever full, the beat is dropped
+and an overflow flag is set, which sets ``IRQ_STATUS.OVERFLOW``. The flag stays
+set until the FIFO is reset, so only the first overflow after a reset raises
+the bit. A snapshot that lost a beat carries data from later beats and is not
+defined.
+
+Snapshot states
+===============
+
+The sequencer state reads in ``STATUS[2:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - code
+     - state
+     - leaves when
+   * - 0
+     - IDLE
+     - ``CTRL.ENABLE`` is 1, to ARMED
+   * - 1
+     - ARMED
+     - a beat with ``adc_first`` arrives, to ACQUIRE, copying ``CFAR_CFG``
+       and ``DET_CAP`` for the snapshot. ``ENABLE`` is 0, to IDLE.
+   * - 2
+     - ACQUIRE
+     - beat 2,047 is written and no granted window access is outstanding, to
+       RANGE. The FIFO is reset before beat 2,047, to ARMED.
+   * - 3
+     - RANGE
+     - the range pass ends, to AZIMUTH
+   * - 4
+     - AZIMUTH
+     - the azimuth pass ends, to ELEVATION
+   * - 5
+     - ELEVATION
+     - the elevation pass and the power are written, to CFAR
+   * - 6
+     - CFAR
+     - the trailer is accepted, to ARMED if ``ENABLE`` is 1, else to IDLE
+
+A write of ``ENABLE`` = 0 from ACQUIRE to CFAR lets the snapshot run to its
+trailer, and the block then goes to IDLE.
+
+Detection stream
+================
+
+``det_*`` is a valid/ready stream on ``clk_core``. A word is transferred at a
+rising edge with ``det_valid`` and ``det_ready`` both high. While
+``det_valid`` is high and ``det_ready`` low, ``det_data`` and ``det_last``
+hold. ``det_valid`` never falls without a transfer, except by ``rst_core_n``.
+``det_valid`` does not wait for ``det_ready``, and ``det_ready`` may stay low
+for any time. While the stream is held the block stays in CFAR, and a snapshot
+that arrives meanwhile is an overrun.
+
+Detections leave ordered by elevation bin ``t`` first, then by azimuth half
+(``a`` below 4 first), then by range bin ``r`` and last by ``a`` within the
+half, as Darter-RSP specification, section CFAR, derives. The first ``cap``
+detections of a snapshot are sent (``cap`` from ``DET_CAP``) and the rest are
+counted as dropped. No other detection is ever lost, however long the stream
+is held. Then comes the trailer, the only
+word with ``det_last`` = 1. Every snapshot that reaches CFAR ends with exactly
+one trailer, also when it has no detections.
+
+.. list-table:: Detection word (``det_last`` = 0)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 31:28
+     - block exponent ``E``, saturated to 15
+   * - 27:26
+     - elevation bin ``t``
+   * - 25:23
+     - azimuth bin ``a``
+   * - 22:16
+     - range bin ``r``
+   * - 15:0
+     - magnitude, the power ``P`` of the cell as a 16-bit floating value
+
+The magnitude is ``{e[4:0], m[10:0]}``. For ``P`` = 0 it is 0. Otherwise ``e``
+is the position of the highest set bit of ``P`` (0 to 30) and ``m`` holds the
+11 bits below it, aligned to the left and filled with zeros when ``e`` is
+below 11::
+
+    m = (e >= 11) ? (P >> (e - 11)) & 0x7FF : (P << (11 - e)) & 0x7FF
+
+``P`` = 1 also gives 0. The unscaled power is ``P * 4^E``.
+
+.. list-table:: Trailer word (``det_last`` = 1)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 31:27
+     - block exponent ``E`` (0 to 24)
+   * - 26:14
+     - detections dropped by the cap
+   * - 13:11
+     - 0
+   * - 10:0
+     - detections sent (0 to 1,024)
+
+When the trailer is accepted, ``SNAP_COUNT`` counts up, ``LAST_RESULT`` takes
+the trailer word and ``IRQ_STATUS.DONE`` is set.
+
+AHB-Lite slave
+==============
+
+The slave takes an address phase at a rising ``clk_fab`` edge with
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` all high. NONSEQ and SEQ
+are both transfers. IDLE and BUSY get a zero-wait OKAY and do nothing.
+``ahb_hburst`` and ``ahb_hprot`` are ignored. Only word transfers exist. A
+transfer with ``ahb_hsize`` other than 2 or with ``ahb_haddr[1:0]`` other than
+0 gets ERROR. Data is little endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``ahb_haddr``
+     - target
+     - response
+   * - 0x0000 to 0x002B
+     - registers
+     - zero wait, OKAY
+   * - 0x002C to 0x3FFF
+     - none
+     - ERROR
+   * - 0x4000 to 0x7FFF
+     - cube window, cell ``c = haddr[13:2]``
+     - fixed 5-cycle data phase, OKAY or ERROR
+   * - 0x8000 to 0xFFFF
+     - none
+     - ERROR
+
+The data phase of every transfer has one of these shapes, with cycles
+numbered from 1 after the address phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - case
+     - cycles
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+   * - IDLE or BUSY, register access
+     - 1
+     - 1
+     - 0
+   * - ERROR outside the window
+     - 2
+     - 0, 1
+     - 1, 1
+   * - window access, OKAY
+     - 5
+     - 0, 0, 0, 0, 1
+     - 0 in all five
+   * - window access, ERROR
+     - 5
+     - 0, 0, 0, 0, 1
+     - 0, 0, 0, 1, 1
+   * - transfer taken in the fabric reset tail
+     - 3 to 5
+     - 0 until the last cycle
+     - 0 while held, then 1, 1
+
+A write that ends with ERROR has no effect, except for a window write that
+meets a core reset (section Where requests meet). A register write takes
+effect at the edge that ends its data phase. Read data is valid in the last
+cycle of an OKAY read.
+
+Cube window
+-----------
+
+Window address ``0x4000 + 4*c`` reaches cell ``c = {t[1:0], a[2:0], r[6:0]}``.
+A size or alignment fault gets the two-cycle ERROR, and so does an access
+taken in the fabric reset tail. Every other window access takes exactly 5
+data-phase cycles, whatever its outcome. The access is served
+when the core is in IDLE, ARMED or ACQUIRE, and gets ERROR with no effect in
+RANGE, AZIMUTH, ELEVATION and CFAR and while the core is in reset. Grant or
+ERROR is decided in ``clk_core`` from the state in the cycle in which the
+request reaches the sequencer.
+
+In IDLE and ARMED the cube holds the power of the last snapshot, cell
+``(t, a, r)`` for elevation bin ``t``, azimuth bin ``a`` and range bin ``r``,
+until ingress overwrites it. In ACQUIRE the cells that ingress has already
+written hold windowed samples ``{Q, I}``. A window write stores its word until
+ingress writes the same cell. A window write accepted in ACQUIRE counts in the
+block scaling of the first range stage even when ingress overwrites the cell
+later.
+
+Registers
+=========
+
+All registers are 32 bits. Unused bits read 0 and ignore writes. Writes to
+read-only registers are ignored with OKAY. Registers marked "core" are copies
+of ``clk_core`` values, reset by ``rst_core_n``, and lag the core by up to 2
+``clk_fab`` cycles. All others are reset by ``rst_fab_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 14 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x44525350
+     - constant
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - live
+     - [2:0] state (core), [8] ``CORE_RESET``, 1 while the fabric sees the
+       core in reset
+   * - 0x0C
+     - ``CFAR_CFG``
+     - RW
+     - 0x0000C012
+     - [1:0] ``TRAIN_LOG2``, [5:4] ``GUARD``, [15:8] ``ALPHA`` (unsigned
+       Q4.4)
+   * - 0x10
+     - ``DET_CAP``
+     - RW
+     - 0x00000400
+     - [10:0] cap, values above 1,024 act as 1,024
+   * - 0x14
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``DONE``, [1] ``OVERRUN``, [2] ``DROP``, [3] ``OVERFLOW``
+   * - 0x18
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x1C
+     - ``SNAP_COUNT``
+     - RO
+     - 0 (core)
+     - [15:0] snapshots whose trailer was accepted, saturating
+   * - 0x20
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0 (core)
+     - [15:0] overruns, saturating
+   * - 0x24
+     - ``DROP_COUNT``
+     - RO
+     - 0 (core)
+     - [15:0] dropped partial snapshots, saturating
+   * - 0x28
+     - ``LAST_RESULT``
+     - RO
+     - 0 (core)
+     - the last trailer word
+
+The reset value of ``CFAR_CFG`` gives 4 training cells and 1 guard cell on
+each side and a factor of 12.0. At a factor of 4.0 about 4% of noise cells
+detect, which the reference model shows for the workload scenes. ``CFAR_CFG`` and ``DET_CAP`` are copied when a
+snapshot starts and act from the next snapshot on. Writing 1 to an
+``IRQ_STATUS`` bit clears it, and writing 0 leaves it.
+
+Interrupt
+=========
+
+``IRQ_STATUS`` bits are set by events in the core:
+
+* ``DONE`` when a trailer is accepted,
+* ``OVERRUN`` when a beat with ``adc_first`` is discarded,
+* ``DROP`` when a partial snapshot is dropped,
+* ``OVERFLOW`` when the FIFO drops a beat.
+
+A bit shows the event within 2 ``clk_fab`` cycles. ``irq`` is the registered
+OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows one ``clk_fab`` cycle later. It
+stays high until software clears the bits or disables them. An event that
+occurs while the fabric is in reset sets no bit, and the core counters count
+it as usual.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says the order is free, the testbench must accept either
+outcome and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requests
+     - outcome
+   * - window write and ingress write on port 0 of one bank in one cycle
+     - The window write goes first and ingress writes one cycle later. This
+       is not visible at the ports, and the FIFO is sized for it.
+   * - window write and ingress write of the same word
+     - The cell keeps the write that is captured last. When both come in one
+       cycle the window goes first, so the ingress value stays.
+   * - window read and ingress write of the same word in one cycle
+     - The read is made one cycle later and returns the ingress value. A read
+       in another cycle returns the word as it is then, the old value before
+       the ingress write and the new one after it. A read never returns an
+       unknown value.
+   * - window read and ingress write of different words
+     - No interaction (the read uses port 1, the write port 0).
+   * - window access in RANGE, AZIMUTH, ELEVATION or CFAR
+     - ERROR, and neither the cube nor the pass changes.
+   * - window access around the step from ACQUIRE to RANGE
+     - A request that reaches the sequencer in ACQUIRE is served and RANGE
+       waits for it, and a write counts in the scaling of the first range
+       stage. A request that arrives in RANGE gets ERROR. The order between
+       the last beat and the request is free.
+   * - window access around the step from IDLE to ARMED, ARMED to IDLE or
+       ARMED to ACQUIRE
+     - Served in either state.
+   * - window access and ``rst_core_n``
+     - ERROR when the fabric sees the core in reset at the address phase. An
+       access in flight when the pin falls ends at its fixed length with OKAY
+       or ERROR (order free), and its write may have been made in either
+       case. The cube keeps its contents.
+   * - register write and an event on the same ``IRQ_STATUS`` bit in one
+       ``clk_fab`` cycle
+     - The event wins and the bit stays 1.
+   * - write of ``ENABLE`` = 0 and a beat with ``adc_first`` in ARMED
+     - Order free. Either the block goes to IDLE and discards the beat, or
+       the snapshot runs to its trailer and the block then goes to IDLE.
+   * - write to ``CFAR_CFG`` or ``DET_CAP`` and a snapshot start
+     - A write within 2 ``clk_fab`` cycles of the start may or may not apply
+       to that snapshot (order free). An earlier write applies, a later one
+       waits for the next snapshot.
+   * - read of a core value while it changes
+     - Returns the whole old or the whole new value.
+   * - AHB transfer in the fabric reset tail (``rst_fab_n`` high, the fabric
+       logic still in reset)
+     - Captured and held with ``ahb_hreadyout`` low, then ERROR with no
+       effect.
+   * - AHB transfer while ``rst_fab_n`` is low
+     - Not captured. As AHB requires during reset, ``ahb_hreadyout`` is 1 and
+       ``ahb_hresp`` 0, so a manager must not address the block then.
+   * - AHB transfer in its data phase when ``rst_fab_n`` falls
+     - The data phase ends in that cycle with OKAY. The read data is not
+       valid, a register write is lost to the reset, and a window write may
+       or may not be made (order free).
+   * - ADC beat and a FIFO reset (``rst_adc_n`` or ``rst_core_n``)
+     - The beat is dropped and counts nothing.
+   * - ``rst_adc_n`` in ACQUIRE before beat 2,047
+     - The partial snapshot is dropped (``DROP_COUNT`` + 1,
+       ``IRQ_STATUS.DROP``) and the state returns to ARMED.
+   * - ``det_ready`` and ``rst_core_n``
+     - ``det_valid`` falls within 4 ``clk_core`` edges of the falling pin. A
+       word may be transferred at an edge before that.
+
+Resets
+======
+
+Each reset pin must be held low for at least 200 ns (8 cycles of ``clk_adc``
+and ``clk_fab``, 16 of ``clk_core``) with all three functional clocks
+running. The length is derived in Darter-RSP specification, section Reset.
+``rst_core_n`` and ``rst_adc_n`` may fall and rise at any time.
+``rst_fab_n`` may fall at any time and rises just after a rising ``clk_fab``
+edge, within the AHB input budget. The three pins may be released in any
+order. At power-up all three are held low together.
+
+No port takes a transfer while the logic behind it is in reset. ADC beats are
+dropped, ``det_valid`` is low, window accesses get ERROR, and the AHB port
+captures nothing while ``rst_fab_n`` is low.
+
+.. list-table:: One reset alone
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_core_n``
+     - sequencer (IDLE, then ARMED if ``ENABLE`` is 1), engine, crossbar,
+       CFAR, both FIFO sides, the core registers (counters, ``LAST_RESULT``).
+       A snapshot in flight is lost and not counted.
+     - fabric registers, cube contents. Registers are served throughout and
+       ``STATUS.CORE_RESET`` reads 1.
+   * - ``rst_fab_n``
+     - AHB slave and fabric registers to their reset values (``ENABLE`` 0,
+       ``IRQ_ENABLE`` 0, ``IRQ_STATUS`` 0, ``irq`` low within 4 ``clk_fab``
+       edges). The core drops a window request in flight.
+     - core state and core registers. A snapshot in flight finishes with its
+       copied settings, and the block then goes to IDLE. In ARMED the block
+       goes to IDLE.
+   * - ``rst_adc_n``
+     - both FIFO sides. A partial snapshot in ACQUIRE is dropped as in the
+       table above.
+     - everything else. The sequencer is unaffected outside ACQUIRE.
+
+The first transfers after a reset ends have the outcomes below, counted in
+edges of the port clock after the pin rises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - reset
+     - port
+     - outcome
+   * - ``rst_core_n``
+     - AHB window
+     - ERROR at the first two ``clk_fab`` edges, served from the eighth,
+       either in between
+   * - ``rst_core_n``
+     - AHB registers
+     - served at once
+   * - ``rst_core_n``, ``rst_adc_n``
+     - ADC
+     - beats dropped at the first four ``clk_adc`` edges, taken from the
+       eighth, either in between
+   * - ``rst_core_n``
+     - detections
+     - ``det_valid`` stays low until the next snapshot reaches CFAR
+   * - ``rst_fab_n``
+     - AHB
+     - an address phase at the first or second ``clk_fab`` edge is captured
+       and answered with ERROR after a hold of one to three cycles, and one
+       from the fourth edge on is served, either at the third
+
+In ``shift`` the reset synchronizers are bypassed, and every reset pin acts
+directly on its domain. The reset pins are held high during shift.

@@ -1,0 +1,1116 @@
+========================
+Darter-RSP specification
+========================
+
+Darter-RSP turns one TDM-MIMO radar snapshot into a list of detections in
+range, azimuth and elevation. A snapshot is four chirps, one per transmitter,
+of eight receivers and 128 complex samples each, which is 4,096 complex
+samples from an 8-by-4 virtual array. The block windows the samples and writes
+them into a radar cube held in eight 512x32 SRAMs. It then runs a 128-point
+range FFT, an 8-point azimuth FFT and a 4-point elevation FFT in place, squares
+the result and runs cell-averaging CFAR along range. Each detection leaves as
+one 32-bit word on a valid/ready stream, and every snapshot ends with one
+trailer word.
+
+The block is one flat level, ``darter_rsp``, on sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Setup is closed at 80 MHz at
+ss_100C_1v60 with 5% OCV. Hold is closed at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 in both modes, ``func`` and ``shift``. The ports, the registers
+and everything seen at them are specified in Darter-RSP interface. This
+document holds the design behind them, its floorplan and its clocking.
+
+Data flow
+=========
+
+We keep the whole snapshot in one cube and run every pass over it in place:
+
+* ADC beats arrive on ``clk_adc``, two receivers a beat, and enter a 16-word
+  asynchronous FIFO.
+* On ``clk_core`` ingress pops one beat a cycle, multiplies its four
+  components by the window, rounds them to 16 bits and writes the two cube
+  words of the beat in one cycle.
+* After the last beat the sequencer runs 12 FFT stages over the whole cube,
+  seven for range, three for azimuth and two for elevation. The last stage
+  writes the power ``I*I + Q*Q`` in place of the complex value.
+* CFAR reads the power cube, four angle cells a cycle, and sends the
+  detections and the trailer on ``det_*``.
+* An AHB-Lite slave on ``clk_fab`` holds the registers and a window onto the
+  cube.
+
+The sequencer steps through IDLE, ARMED, ACQUIRE, RANGE, AZIMUTH, ELEVATION
+and CFAR, and returns to ARMED. Snapshots come every 24,000 ``clk_core``
+cycles, and processing must end within 16,000 cycles of the last sample.
+
+Units
+=====
+
+The top level holds seven instances. The cell counts are the first estimate
+and will be replaced by the synthesized counts. ``NUM_BFLY`` (2 or 3, default
+2) is then set to the value whose instance count comes nearest 38,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 40 18
+
+   * - instance
+     - module
+     - clock
+     - contents
+     - cells (estimate)
+   * - ``u_clkrst``
+     - ``darter_clkrst``
+     - all
+     - scan clock muxes, three root clock gates, reset synchronizers
+     - 200 with ``u_cube``
+   * - ``u_ingress``
+     - ``darter_ingress``
+     - ``clk_adc``, ``clk_core``
+     - asynchronous FIFO, window ROM, four 12x16 multipliers, beat counter
+     - 5,000
+   * - ``u_cube``
+     - ``darter_cube``
+     - ``clk_cube``
+     - eight ``darter_bank`` wrappers, each around one SRAM
+     - (above)
+   * - ``u_xbar``
+     - ``darter_xbar``
+     - ``clk_cube``
+     - address generator, read and write crossbars, block maximum tracker
+     - 4,500
+   * - ``u_engine``
+     - ``darter_engine``
+     - ``clk_eng``
+     - ``NUM_BFLY`` radix-2 butterflies with twiddle ROMs, scaling, squarers
+     - 17,000, and 7,500 more for a third butterfly
+   * - ``u_cfar``
+     - ``darter_cfar``
+     - ``clk_cfar``
+     - four CFAR lanes, detection FIFO, cap and trailer
+     - 5,000
+   * - ``u_seq``
+     - ``darter_seq``
+     - ``clk_core``, ``clk_fab``
+     - snapshot state machine, AHB-Lite slave, registers, window bridge
+     - 2,500
+
+The total is about 34,000 cells with two butterflies and 41,500 with three.
+Synchronizers, clock gates, clock muxes and SRAMs sit behind their own
+wrappers (``darter_sync2``, ``darter_clkgate``, ``darter_clkmux``,
+``darter_bank``).
+
+Radar cube
+==========
+
+Cell ``(t, a, r)`` holds elevation ``t`` (0 to 3), azimuth ``a`` (0 to 7) and
+range ``r`` (0 to 127) as one 32-bit word. Before the last stage the word is
+``{Q[15:0], I[15:0]}`` in two's complement. After it the word is the unsigned
+power ``P``. The cell index is ``c = {t[1:0], a[2:0], r[6:0]}``, and the AHB
+window uses the same index.
+
+The bank and the address within the bank are::
+
+    bank(c)    = a ^ g(r) ^ h(t)
+    g(r)       = r[2:0] ^ r[5:3] ^ {3{r[6]}}
+    h(t)       = {t[0], t[1], 1'b0}
+    address(c) = {t[1:0], r[6:0]}
+
+Banks 0 to 3 form the west column from south to north and banks 4 to 7 the
+east column. Port 1 of every bank (read only) serves all reads. Port 0 serves
+all writes, with all four mask bits set. A bank can be read and written in one
+cycle at different addresses.
+
+Ingress writes sample ``n`` of receiver ``x`` in chirp ``j`` into cell
+``(bitrev2(j), bitrev3(x), bitrev7(n))``. Every pass is a radix-2
+decimation-in-time FFT done in place, which takes its input in bit-reversed
+order and leaves its output in natural order. Reversing the bits at ingress
+costs only wiring, and after the last stage cell ``(t, a, r)`` holds
+elevation bin ``t``, azimuth bin ``a`` and range bin ``r`` with no reordering
+pass.
+
+The two receivers of one beat differ in ``x[0]``, which is ``a[2]`` after the
+reversal, so their banks differ by ``100`` and ingress can write both words in
+one cycle. The four CFAR lanes read ``a = 4*agrp + l`` at one ``t`` and ``r``.
+These differ in ``a[1:0]``, so the four reads fall in four banks.
+
+Dispatch order
+==============
+
+The bank function is linear over GF(2) in the 12 bits of ``c``. Each bit
+therefore has a fixed image in the three bank bits, and the bank of a cell is
+the XOR of the images of its set bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - r0
+     - r1
+     - r2
+     - r3
+     - r4
+     - r5
+     - r6
+     - a0
+     - a1
+     - a2
+     - t0
+     - t1
+   * - image
+     - 001
+     - 010
+     - 100
+     - 001
+     - 010
+     - 100
+     - 111
+     - 001
+     - 010
+     - 100
+     - 100
+     - 010
+
+A stage on bit ``s`` pairs cell ``p`` (bit ``s`` clear) with ``q = p ^ e_s``,
+so the two banks of a butterfly differ by the image ``b_s``. Two butterflies
+in one cycle conflict when their bank pairs share a bank. The natural loop
+order fails at once. In the stage on ``r3`` (span 8) the butterflies
+``(r = 0, r = 8)`` and ``(r = 1, r = 9)`` at ``a = 0`` and ``t = 0`` both use
+banks 0 and 1.
+
+We therefore dispatch each stage in groups of four butterflies, ``base``,
+``base ^ e_u``, ``base ^ e_v`` and ``base ^ e_u ^ e_v``, where ``u`` and ``v``
+are two group bits chosen so that ``b_s``, ``b_u`` and ``b_v`` are linearly
+independent.
+The eight cells of a group are ``base ^ span{e_s, e_u, e_v}``, and their banks
+are ``bank(base) ^ span{b_s, b_u, b_v}``, which is all eight banks once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - pass
+     - bit ``s``
+     - ``b_s``
+     - ``u``
+     - ``v``
+     - ``b_u``, ``b_v``
+   * - 0
+     - range
+     - r0
+     - 001
+     - a1
+     - a2
+     - 010, 100
+   * - 1
+     - range
+     - r1
+     - 010
+     - a0
+     - a2
+     - 001, 100
+   * - 2
+     - range
+     - r2
+     - 100
+     - a0
+     - a1
+     - 001, 010
+   * - 3
+     - range
+     - r3
+     - 001
+     - a1
+     - a2
+     - 010, 100
+   * - 4
+     - range
+     - r4
+     - 010
+     - a0
+     - a2
+     - 001, 100
+   * - 5
+     - range
+     - r5
+     - 100
+     - a0
+     - a1
+     - 001, 010
+   * - 6
+     - range
+     - r6
+     - 111
+     - a0
+     - a1
+     - 001, 010
+   * - 7
+     - azimuth
+     - a0
+     - 001
+     - r1
+     - r2
+     - 010, 100
+   * - 8
+     - azimuth
+     - a1
+     - 010
+     - r0
+     - r2
+     - 001, 100
+   * - 9
+     - azimuth
+     - a2
+     - 100
+     - r0
+     - r1
+     - 001, 010
+   * - 10
+     - elevation
+     - t0
+     - 100
+     - r0
+     - r1
+     - 001, 010
+   * - 11
+     - elevation
+     - t1
+     - 010
+     - r0
+     - r2
+     - 001, 100
+
+The other nine bits of ``c`` form the group number (512 groups a stage). It
+counts up with the lowest bit position of ``c`` fastest, so range bits move
+first. Inside a group the order is ``base``, ``base ^ e_u``, ``base ^ e_v``,
+``base ^ e_u ^ e_v``.
+
+With ``NUM_BFLY = 2``, cycle ``2j`` takes the first two butterflies of group
+``j`` and cycle ``2j + 1`` the last two. The first two use the four banks
+``bank(base) ^ span{b_s, b_u}`` and the last two the other four, so every
+cycle is free of conflicts. A stage takes 1,024 cycles.
+
+With ``NUM_BFLY = 3`` we take three butterflies a cycle from the stream of
+groups. Every group of a stage uses the same four bank pairs, the cosets of
+``{0, b_s}``. A cycle that spans groups ``j`` and ``j + 1`` holds one or two
+butterflies of group ``j`` that are still pending. In group ``j + 1`` the
+butterflies whose bank pair equals a pending pair are moved to the end, and
+the rest keep their order. The ones taken early then use other pairs. At most
+three butterflies share a cycle and there are four pairs, so the rule always
+works. A stage takes ``ceil(2048 / 3) = 683`` cycles, and its last cycle holds
+two butterflies.
+
+All butterflies of a cycle write together, 7 cycles after their reads, so the
+same argument covers port 0. Within a stage every cell is read once and
+written once, and no read meets a write of the same word. The reference model
+checks the banks of every read cycle and every write cycle of every stage for
+both counts. The RTL asserts distinct banks on every read cycle and every
+write cycle, and that no read address is captured at the same edge as a write
+to that word of the same bank. The assertions are immediate ``assert``
+statements in clocked blocks and are on in every bench run.
+
+Engine pipeline
+===============
+
+A cycle below is the one in which a value travels. The SRAM captures address
+and data at the rising edge that ends the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - address generator register, crossbar, SRAM port 1 address pins
+   * - 1
+     - SRAM read (data after the falling edge), buffer at the pin, read mux,
+       read register
+   * - 2, 3
+     - complex multiply by the twiddle, two register stages
+   * - 4
+     - add and subtract, rounding, block scaling, register
+   * - 5, 6
+     - squared magnitude in two stages in stage 11, passed through in the
+       other stages
+   * - 7
+     - write mux, SRAM port 0 pins
+   * - 8
+     - first read that sees the write
+
+The loop from the read in cycle 0 to the first read that sees its result in
+cycle 8 is 9 cycles, which is the limit. A register may be moved between
+cycles, but no cycle may be added. Because each stage covers the whole cube,
+the loop costs time only at the 12 stage boundaries.
+
+The SRAM model captures its inputs at the rising edge and reads and writes at
+the following falling edge. Read data therefore arrives in the second half of
+cycle 1, and the pin buffer, the read mux and the read register share the
+remaining half cycle. A read whose address is captured at the same edge as a
+write to the same word returns an unknown value in the model, so the schedule
+never lets the two meet. Within a stage this holds by the dispatch order. At a
+boundary the first read of stage ``k + 1`` comes at least 8 cycles after the
+last read of stage ``k``, whose write is captured at the end of cycle 7. The
+window read of a word that ingress writes in the same cycle waits one cycle
+(Darter-RSP interface, section Where requests meet).
+
+Arithmetic
+==========
+
+Window and rounding
+-------------------
+
+The window ROM holds 64 unsigned 16-bit entries, a Hann window::
+
+    W[n] = floor(65535 * sin^2(pi * (n + 0.5) / 128) + 0.5),   n = 0 .. 63
+
+Sample ``n`` of a chirp uses ``W[n]`` for ``n < 64`` and ``W[127 - n]`` from
+64 on. All four components of a beat use the same entry. A 12-bit component
+``x`` becomes::
+
+    p = x * W          (28-bit signed)
+    y = (p + 2048) >>> 12
+
+``W[0]`` is 10 and ``W[63]`` is 65,525, so ``y`` lies between -32,762 and
+32,747 and always fits 16 bits. The cube word is ``{y_q, y_i}``.
+
+Twiddles and butterflies
+------------------------
+
+Each butterfly holds a 64-entry twiddle ROM of ``W128``, with
+``round_half_away`` rounding to the nearest integer, with halves going away
+from zero::
+
+    Wr[k] = round_half_away( 32767 * cos(2 * pi * k / 128))
+    Wi[k] = round_half_away(-32767 * sin(2 * pi * k / 128))
+
+The stage on bit position ``s`` of its own dimension uses twiddle index
+``tw = (pos mod 2^s) << (6 - s)``, where ``pos`` is the coordinate of ``p``
+in that dimension (``r``, ``a`` or ``t``). The same formula serves all three
+passes, so the 8-point and 4-point stages use every 16th and 32nd entry.
+
+A butterfly reads operand ``a`` from ``p`` and operand ``b`` from ``q`` (here
+``a`` is not the azimuth) and computes, componentwise, with ``x`` standing for
+each component of ``u`` and ``v`` in the last line::
+
+    tr = (br*Wr - bi*Wi + 16384) >>> 15
+    ti = (br*Wi + bi*Wr + 16384) >>> 15
+    u  = a + t,   v = a - t                      (19-bit signed)
+    out = (sh == 0) ? x : (x + (1 << (sh - 1))) >>> sh
+
+``p`` receives ``u`` and ``q`` receives ``v``, each cut to its low 16 bits
+after scaling, which the thresholds below make exact.
+
+Block scaling
+-------------
+
+Let ``M`` be the largest component magnitude, ``|I|`` or ``|Q|`` with
+``|-32768| = 32768``, over every word that the previous stage wrote. For
+stage 0 the previous writer is ingress together with every window write
+accepted in ACQUIRE. The tracker sits on the port-0 write data in ``u_xbar``.
+It is cleared on entry to ACQUIRE and at each stage start, in the same edge in
+which the engine latches the shift for that stage.
+
+A twiddle has ``|Wr| + |Wi| <= 46,340`` (at ``k = 16``, 23,170 each), so
+``|t| <= sqrt(2) * M * 32767/32768 + 0.5``, and a butterfly output is bounded
+by ``M * (1 + sqrt(2) * 32767/32768) + 1``. The stage shift ``sh`` follows
+from that growth of ``1 + sqrt(2)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``M``
+     - ``sh``
+     - largest output before the shift
+     - after the shift
+   * - up to 13,568
+     - 0
+     - 32,757
+     - 32,757
+   * - 13,569 to 27,136
+     - 1
+     - 65,512
+     - 32,756
+   * - 27,137 to 32,768
+     - 2
+     - 79,110
+     - 19,778
+
+The largest ``M`` that still fits is 13,572 for a shift of 0 and 27,145 for a
+shift of 1, and we round both down to multiples of 256.
+
+The block exponent ``E`` is the sum of the 12 shifts (0 to 24, 5 bits). A cube
+value times ``2^E`` is the unscaled amplitude, and a power times ``4^E`` the
+unscaled power.
+
+Stage 11 squares its scaled outputs and writes ``P = I*I + Q*Q`` as a 32-bit
+unsigned word. With both components at most 32,757 in magnitude, ``P`` is
+below ``2^31``.
+
+CFAR
+====
+
+CFAR runs along range on the power cube. Its settings come from
+``CFAR_CFG`` and ``DET_CAP``, which the sequencer copies on the step from
+ARMED to ACQUIRE (Darter-RSP interface, section Registers):
+
+* ``N = 1 << TRAIN_LOG2`` training cells on each side (1, 2, 4 or 8),
+* ``G = GUARD`` guard cells on each side (0 to 3),
+* ``ALPHA``, the threshold factor, unsigned Q4.4.
+
+For angle cell ``(t, a)`` and cell under test ``r``, the training cells are
+``r-G-N`` to ``r-G-1`` and ``r+G+1`` to ``r+G+N``, taken modulo 128, so the
+window wraps cyclically at both ends of the range axis. ``S`` is the sum of
+their ``2N`` powers. The cell is a detection when::
+
+    (P(r) << (TRAIN_LOG2 + 5)) > ALPHA * S
+
+compared as unsigned 44-bit values. That is ``P > (ALPHA / 16) * S / (2N)``,
+strictly greater.
+
+Four lanes work side by side. The pass runs 8 rounds, ``t`` from 0 to 3 and
+within it ``agrp`` from 0 to 1. In a round lane ``l`` handles
+``a = 4*agrp + l``, and all four lanes read the same ``r`` each cycle,
+starting at ``(0 - G - N) mod 128`` and reading ``128 + 2(G + N)`` cells.
+Each lane keeps a delay line of the last ``2(N + G) + 1`` powers.
+
+Detections leave in the order ``(t, agrp, r, lane)``, at most one word a
+cycle. A small detection FIFO sits between the lanes and the port, and the
+lanes stall when it cannot take a full cycle of four. The first ``cap``
+detections of a snapshot are sent (``cap`` is ``DET_CAP``, values above 1,024
+act as 1,024). Later ones are counted as dropped, are not sent and do not
+stall the lanes. After the last round and the last detection the trailer is
+sent, so an empty snapshot still ends. The word formats are in Darter-RSP
+interface, section Detection stream.
+
+The magnitude field is a 16-bit floating value. The power can use 31 bits,
+and a return 40 dB weaker than a strong one has one ten-thousandth of its
+power, about 13.3 bits less. A fixed slice ``P[31:16]`` reads 0 for the weak
+return when the strong one is near full scale, and ``P[15:0]`` wraps the
+strong one. A 5-bit position of the highest set bit with an 11-bit mantissa
+keeps every power to a relative error below ``2^-11``.
+
+Cycle budget
+============
+
+Processing runs from the last ADC beat of a snapshot to the acceptance of its
+trailer. ``G`` and ``N`` set the CFAR reads, and the cap bounds the stalls
+that back-to-back detections cause, one cycle at most for every detection
+sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - phase
+     - ``NUM_BFLY = 2``
+     - ``NUM_BFLY = 3``
+   * - last beat through FIFO, window and cube write, step to RANGE
+     - about 12
+     - about 12
+   * - 12 stages of 2,048 butterflies
+     - 12 x 1,024 = 12,288
+     - 12 x 683 = 8,196
+   * - 12 stage boundaries, about 9 each (the 7 idle cycles that the loop
+       needs and the stage handshake)
+     - 108
+     - 108
+   * - CFAR, 8 rounds of ``128 + 2(G + N)`` reads and about 2 cycles of fill
+     - 1,120 at reset settings, 1,216 at ``G = 3``, ``N = 8``
+     - same
+   * - detection stalls
+     - 0 to 1,024
+     - same
+   * - trailer
+     - about 2
+     - about 2
+   * - total, reset settings without stalls
+     - 13,530
+     - 9,438
+   * - total, worst case
+     - 14,650
+     - 10,558
+
+The worst case with two butterflies leaves 1,350 cycles (8%) against the
+16,000 limit. Acquisition takes at least 4,096 ``clk_core`` cycles (2,048
+beats at 40 MHz). The block is therefore ARMED for at least
+``24,000 - 4,096 - 14,650 = 5,254`` cycles between snapshots, and 3,904 if
+processing took the whole 16,000. Chirp gaps and detection back-pressure that
+use more than that turn the next snapshot into an overrun.
+
+The workload run prints ``FIGURE processing_cycles N``, the number of
+``clk_core`` cycles from the last ADC beat of a snapshot (the first
+``clk_core`` edge after the ``clk_adc`` edge that takes it) to the
+``clk_core`` edge at which ``det_last`` is accepted, with ``det_ready`` held
+high. It reports the largest value over its snapshots, against the limit of
+16,000.
+
+Ingress FIFO
+============
+
+The FIFO holds 16 words of 49 bits (``{first, data}``) in flip-flops, with
+Gray pointers and two-stage synchronizers in both directions. The worst burst
+is four chirps of 512 beats back to back, 2,048 beats with ``adc_valid`` high
+on every ``clk_adc`` edge. Ingress drains one beat a ``clk_core`` cycle, twice
+the fill rate, whenever the crossbar accepts its write.
+
+In ACQUIRE the only rival for the cube is the AHB window. A window write takes
+port 0 and holds ingress for that cycle. A window read uses port 1 and holds
+nothing, but waits one cycle itself when it meets an ingress write of the same
+word. AHB starts at most one transfer a ``clk_fab`` cycle, so the window can
+take at most one ``clk_core`` cycle in two, and drain never falls below one
+beat every 25 ns, the fill rate. The fixed 5-cycle data phase of a window
+access tightens this to one access in 10 ``clk_core`` cycles. Even if the RTL
+also charged the one-cycle delay of a same-word read to ingress, drain would
+stay at 8 beats in 10 cycles, 1.6 times the fill rate.
+
+The backlog is then set by the latencies of the final pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - term
+     - beats
+     - reason
+   * - write pointer seen in ``clk_core``
+     - 2
+     - visible 2 to 3 ``clk_core`` edges (at most 37.5 ns) after the push
+   * - wait for a free pop slot
+     - 1
+     - a window write holds ingress in at most one cycle in two
+   * - clock difference
+     - 1
+     - 100 ppm over 2,048 beats is 0.2 beat, rounded up
+   * - occupancy seen by the read side
+     - 4
+     - sum of the above
+   * - read pointer seen in ``clk_adc``
+     - 3
+     - visible 2 to 3 ``clk_adc`` edges (at most 75 ns) after the pop, while
+       the writer pushes up to 3 beats
+   * - the push itself
+     - 1
+     -
+   * - worst occupancy seen by the write side
+     - 8
+     - of 16
+
+Sixteen words leave 8 words of margin, 200 ns of stopped drain at the full
+fill rate. Eight words would leave none, and the depth must be a power of two
+for the Gray pointers. When the FIFO is full a beat is dropped and the
+overflow flag is set (Darter-RSP interface, section ADC beats). The burst run
+drives this burst with ``clk_adc`` 100 ppm fast and the window busy.
+
+Window bridge
+=============
+
+A window access crosses from ``clk_fab`` to ``clk_core`` as a four-phase
+handshake and returns with a fixed wait. The request is registered in
+``clk_core`` one cycle ahead of the crossbar, so that the cube clock gate can
+open first. Grant or ERROR is decided in ``clk_core`` from the sequencer state
+in the cycle in which the request arrives, and the step from ACQUIRE to RANGE
+is not taken at an edge that grants a request or while a granted access is
+outstanding. The plan below counts ``clk_core`` edges after the address phase
+(edge 0, which is also a ``clk_fab`` edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - 2
+     - end of data-phase cycle 1, the fabric registers the request and the
+       write data
+   * - 3
+     - the sequencer registers the request with grant or ERROR and raises the
+       cube gate enable, an ERROR is sent back
+   * - 4
+     - first ``clk_cube`` edge, the SRAM captures the address of the read or
+       the write (edge 5 when a read waits for an ingress write of the same
+       word)
+   * - 5
+     - read data and response registered (edge 6 when the read waited)
+   * - 6
+     - the fabric samples an ERROR and drives ``hresp`` high in data-phase
+       cycles 4 and 5
+   * - 8
+     - the fabric samples the read data and drives ``hreadyout`` high in
+       data-phase cycle 5
+   * - 10
+     - end of the data phase
+
+Edge 7 is spare. While the fabric sees the core in reset it sends no request
+and answers ERROR itself at the same fixed length. The core drops any request
+while it sees the fabric in reset.
+
+Clocking
+========
+
+Four clocks enter on the south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - mode
+   * - ``clk_core``
+     - 12.5 ns
+     - chip PLL through the clock generator
+     - ``func``
+   * - ``clk_fab``
+     - 25 ns
+     - same PLL divided by two, rising edges aligned with ``clk_core`` at our
+       pins
+     - ``func``
+   * - ``clk_adc``
+     - 25 ns
+     - the AFE, asynchronous to both
+     - ``func``
+   * - ``clk_scan``
+     - 40 ns
+     - test pad, drives all trees
+     - ``shift``
+
+``u_clkrst`` places a scan clock mux (``darter_clkmux``) at each of the three
+functional roots, where ``scan_mode`` selects ``clk_scan``. The muxed
+``clk_core`` then feeds three root clock gates (``darter_clkgate`` around
+``sky130_fd_sc_hd__sdlclkp_4``, test enable from ``scan_en``). Ingress, the
+sequencer, the registers and every synchronizer stay on the ungated
+``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - branch
+     - drives
+     - enable high
+   * - ``clk_eng``
+     - ``u_engine``
+     - RANGE, AZIMUTH, ELEVATION
+   * - ``clk_cube``
+     - ``u_cube``, ``u_xbar``
+     - ACQUIRE through CFAR, from the pop of an ``adc_first`` beat in ARMED,
+       and from one cycle before a window request reaches the crossbar until
+       its response is registered
+   * - ``clk_cfar``
+     - ``u_cfar``
+     - CFAR
+
+The enables are registers in ``u_seq`` (``eng_clk_en``, ``cube_clk_en``,
+``cfar_clk_en``) and are ORed with the core reset inside ``u_clkrst``, so that
+the synchronous reset reaches the gated branches. The latch of the gate passes
+its first edge one cycle after the enable rises, so each enable rises one
+cycle ahead of the first access. In ARMED all three gates are closed, and only
+ingress, the sequencer, the fabric and the ungated tree toggle.
+
+``clk_core`` and ``clk_fab`` are two clocks on their own ports with a common
+origin. Paths between them are timed as single-cycle paths, which gives 12.5
+ns in both directions. Signals from ``clk_core`` to ``clk_fab`` are held for at
+least two ``clk_core`` cycles, and event pulses are stretched to two cycles.
+Core values that the fabric reads (state, counters, ``LAST_RESULT``) are copied
+into fabric shadow registers every ``clk_fab`` cycle, so the AHB read data
+path starts at a ``clk_fab`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - from, to
+     - signals
+     - method
+   * - ``clk_adc`` to ``clk_core``
+     - FIFO write pointer (Gray), overflow flag (level)
+     - two-stage synchronizers, the flag edge-detected in ``clk_core``
+   * - ``clk_core`` to ``clk_adc``
+     - FIFO read pointer (Gray)
+     - two-stage synchronizer
+   * - ``clk_adc`` to ``clk_core``
+     - FIFO words
+     - read only after their pointer has passed the synchronizer, so stable
+       when read
+   * - ``clk_core``, ``clk_fab``
+     - configuration, window bridge, shadows, events, reset notices
+     - synchronous, single-cycle timed
+   * - pins to each domain
+     - ``rst_core_n``, ``rst_fab_n``, ``rst_adc_n``, FIFO reset
+     - reset synchronizers (section Reset)
+   * - ``rst_fab_n`` pin
+     - AHB front-end flags
+     - asynchronous clear, released after a ``clk_fab`` edge
+
+No signal passes between ``clk_adc`` and ``clk_fab``. The Gray pointer bits
+and the FIFO words are constrained by a maximum delay of one ``clk_core``
+period (12.5 ns) from their source register, because they are read only after
+a synchronizer and a clock path would be wrong for them.
+
+At every corner the insertion delay of each tree must be at most 3.5 ns, the
+skew within a domain at most 0.6 ns, and the ``clk_core`` and ``clk_fab``
+insertion delays within 0.3 ns of each other. The gated branches belong to the
+``clk_core`` domain and are balanced with it. The fabric tree is smaller, so a
+scripted step after clock tree synthesis measures both trees and sets the
+``clk_fab`` root delay to match. The farthest sinks are the ``clk0`` pins of
+the corner banks, about 3.4 mm of wire from the south pins. We plan a trunk of
+strong buffers on upper metal for them, and estimate its insertion at about
+2.9 ns at ss.
+
+Hold is the main risk. The SRAM inputs at ff rest on typical-only models,
+gated and ungated branches differ, and the 2:1 paths and the scan hops between
+trees see the widest clock differences. Hold repair runs at all three corners
+with a margin, and hold buffers must stay under 8% of standard-cell area.
+
+Reset
+=====
+
+Every reset pin is active low and asserted asynchronously. ``rst_core_n`` and
+``rst_adc_n`` may also be released at any time, and ``rst_fab_n`` is released
+just after a rising ``clk_fab`` edge (see below). Each domain samples its own
+reset through a two-stage synchronizer (``darter_sync2``, with no reset of its
+own and the raw level on D), for assertion and release alike. Every register
+of the ``clk_core`` and ``clk_fab`` domains that needs a reset uses a
+synchronous reset from its own synchronized reset, ``core_rst_n`` or
+``fab_rst_n``. No register in these domains changes between clock edges, so
+nothing that feeds a crossing does either.
+
+* While the core is in reset all three root gates are open and the SRAMs are
+  deselected.
+* Each side learns of the other's reset through a two-stage synchronizer
+  (``core_rst_in_fab_n`` in ``clk_fab``, ``fab_rst_in_core_n`` in
+  ``clk_core``) and holds its bridge outputs idle while the other side is in
+  reset.
+* The FIFO reset is ``rst_core_n & rst_adc_n``. It feeds one synchronizer in
+  ``clk_core`` (``fifo_core_rst_n``) and a four-stage chain in ``clk_adc``,
+  whose second stage blocks pushes (``fifo_adc_block_n``) and whose fourth
+  stage clears the ADC side (``fifo_adc_clear_n``). The core side stops popping
+  and clears its read pointer and its write-pointer synchronizer while
+  ``fifo_core_rst_n`` is low. The ADC side pushes only when both chain outputs
+  are high, and clears its write pointer, its read-pointer synchronizer and the
+  overflow flag while ``fifo_adc_clear_n`` is low.
+* The core side blocks pops within 3 ``clk_core`` edges (37.5 ns) of the pin,
+  and the ADC side clears its pointer no earlier than 3 ``clk_adc`` cycles (75
+  ns) after it. The core therefore never sees the write pointer jump. On
+  release each side syncs a pointer that counts up from 0.
+* The AHB address-phase capture flag and the ``hreadyout`` and ``hresp``
+  registers are cleared asynchronously by the raw ``rst_fab_n`` and by nothing
+  else, so they work from the first ``clk_fab`` edge after the pin rises. This
+  is the only direct use of a reset pin and is listed as a crossing with this
+  reason. The pin must therefore rise just after a rising ``clk_fab`` edge, as
+  AHB requires of its reset, and is timed as an AHB input.
+* In ``shift`` every synchronized reset is replaced by its raw pin.
+
+Each reset must last long enough for every clock, synchronizer and handshake
+that it has to pass. The times below run from the falling pin, with a
+metastable first stage counted as one more edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - reset
+     - what it must reach
+     - time
+   * - ``rst_core_n``
+     - core synchronizer (3 ``clk_core`` edges), ungated registers at the next
+       edge, gated registers one edge later through the opened gates
+     - 37.5 + 12.5 + 12.5 = 62.5 ns
+   * - ``rst_core_n``
+     - fabric notice, two ``clk_fab`` stages after ``core_rst_n`` (up to 3
+       edges), and one edge to idle the bridge
+     - 37.5 + 75 + 25 = 137.5 ns
+   * - ``rst_fab_n``
+     - fabric synchronizer (3 ``clk_fab`` edges), registers at the next edge,
+       core notice (3 ``clk_core`` edges), and one edge to drop a window
+       request
+     - 75 + 25 + 37.5 + 12.5 = 150 ns
+   * - ``rst_adc_n``, ``rst_core_n``
+     - ADC side of the FIFO, four stages (up to 5 ``clk_adc`` edges), then the
+       clearing edge
+     - 125 + 25 = 150 ns
+
+The longest term is 150 ns. A pin held that long also keeps both FIFO sides in
+reset together, because the ADC pointer is clear before the pin rises and
+neither side leaves reset before then. We set one minimum for all three pins,
+200 ns with all clocks running, which is 8 cycles of ``clk_adc`` and
+``clk_fab`` and 16 of ``clk_core``. The 50 ns above the longest term is two
+``clk_adc`` cycles of margin. The pins may rise in any order. What each reset
+alone does is part of Darter-RSP interface, section Resets.
+
+Floorplan
+=========
+
+Core and die
+------------
+
+The core is sized for 45% starting utilization at a width to height of 4:3::
+
+    core area = (cell area + 8 x 284,538 um2) / 0.45
+
+The SRAM is 683.1 x 416.54 um (284,538 um2). Until the first synthesis we use
+a placeholder of about 0.45 mm2 of cells, which is an estimate to be replaced
+by the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value (estimate)
+   * - cell area
+     - 450,000 um2 (placeholder)
+   * - macro area
+     - 2,276,304 um2
+   * - core area
+     - 6.06 mm2
+   * - core, on the site grid (0.46 x 2.72 um)
+     - 2,842.34 x 2,132.48 um (6,179 sites by 784 rows)
+   * - die, with 22 sites (10.12 um) added to the west and east and 4 rows
+       (10.88 um) to the south and north for the pins
+     - 2,862.58 x 2,154.24 um
+   * - central band, core width less 2 x (40 + 683.1) um
+     - 1,396 um
+
+Macros
+------
+
+The banks stand in two columns of four, 40 um in from the west and east core
+edges. Banks 0 to 3 form the west column from south to north and banks 4 to 7
+the east column. In R0 the macro has its port-0 control pins (``clk0``,
+``csb0``, ``web0``, ``addr0[8:2]``) on the west side, the port-0 data, mask
+and ``addr0[1:0]`` on the south edge, ``addr1[6:2]`` and ``csb1`` on the east
+side, and ``dout1``, ``addr1[1:0]`` and ``clk1`` on the north edge.
+``addr1[8:7]`` sit on the south edge at the east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - orientation
+     - R0
+     - MX
+     - R0
+     - MX
+     - MY
+     - R180
+     - MY
+     - R180
+
+Within a column the orientation alternates, so each channel between two
+macros faces either two write edges or two read edges. The east column is
+mirrored (MY and R180), so both columns turn their port-1 side edge to the
+central band and their port-0 side edge to the outer 40 um gap. ``addr1[8:7]``
+then always sit at the inner corner of a write edge. Macros are placed by
+script from their instance names (``u_bank0`` to ``u_bank7`` in ``u_cube``,
+each holding ``u_sram``), with the macro pins (met3 and met4) on the routing
+tracks.
+
+Channels
+--------
+
+The columns are ``4 x 416.54 = 1,666.16`` um high, which leaves 466.32 um of
+channels in a core of 2,132.48 um. A channel between two macros takes the
+signals of two banks and an end channel those of one, so we share the height
+2:3:3:3:2 from south to north. The ends get ``2 x 466.32 / 13 = 71.7`` um and
+the channels between banks 107.6 um. Each macro is then moved so that its top
+edge lies 0.8 um above a multiple of 6.9 um, where its pins route cleanly, and
+its pins onto the routing tracks, which changes these heights by a few
+microns. Counting from the south, the end channels and the middle channel face
+write edges and the other two face read edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 46 22
+
+   * - channel
+     - height
+     - signals
+     - horizontal tracks (met3, free met5)
+   * - ends
+     - 71.7 um
+     - one bank, 47 port-0 signals and ``clk0``
+     - 105 + 15
+   * - read channels (banks 0/1, 2/3)
+     - 107.6 um
+     - two banks, 32 + 2 + 1 each, 70 in all
+     - 158 + 23
+   * - middle write channel, west
+     - 107.6 um
+     - two banks, 2 x 48, and the 50 ADC signals, 146 in all
+     - 158 + 23
+   * - middle write channel, east
+     - 107.6 um
+     - two banks, 2 x 48, and the 35 detection signals, 131 in all
+     - 158 + 23
+
+Free met5 tracks are the three quarters of the 3.4 um tracks that the power
+stripes leave. The west middle channel is the fullest at about 81% of its
+horizontal tracks.
+Congestion there is judged at global placement from the congestion map.
+
+Channels hold pin buffers, repeaters and hold buffers only, and every register
+stays in the central band. The 40 um outer gaps get no rows and are hard
+placement blockages, kept as routing corridors for the port-0 side pins and
+``clk0``. Soft blockages over the channels keep the global placer from filling
+them and their mouths. Every macro has a placement halo of 10 um at its sides
+and 5.44 um (two rows) at its top and bottom.
+
+The central band holds all logic. The crossbar and address generator sit on
+the centre line between the columns with the engine around them. Ingress is on
+the west side at the ADC channel, CFAR on the east side at the detection
+channel, the AHB slave and registers at the north edge, and the clock roots,
+gates, reset synchronizers and scan ports at the south edge.
+
+The SRAM Liberty limits address and mask pins to 0.04 ns of transition, which
+no sky130hd cell meets at ss. Each of these pins (9 + 9 address and 4 mask
+pins a macro, 176 in all) is driven by a strong buffer placed at the pin. The
+flow uses a run-time copy of the view without that limit, and the pins are
+listed under ``[[timing.macro_pin]]`` with the SDC's own transition limit and
+this reason.
+
+Pins
+----
+
+The pin placer puts every port in a region of its edge. Edges that run north
+to south take their pins on met3 (0.68 um tracks), the others on met2 (0.46 um
+tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 24 22
+
+   * - edge
+     - ports
+     - pins
+     - region
+     - tracks needed
+   * - west
+     - ``adc_valid``, ``adc_first``, ``adc_data[47:0]``
+     - 50
+     - the middle west channel, between banks 1 and 2 (107.6 um)
+     - 34 um
+   * - north
+     - all ``ahb_*`` and ``irq``
+     - 98
+     - over the central band less the halos (1,376 um)
+     - 45 um
+   * - east
+     - ``det_valid``, ``det_data[31:0]``, ``det_last``, ``det_ready``
+     - 35
+     - the middle east channel, between banks 5 and 6 (107.6 um)
+     - 24 um
+   * - south
+     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 25
+     - within 150 um of the centre (300 um)
+     - 12 um
+
+That is 208 signal pins, each region holding at least three times the tracks
+that its pins need. The middle channels lie at the vertical centre of the
+core, so the ADC and detection pins face ingress and CFAR directly.
+
+Power grid
+==========
+
+The block has one supply pair. The grid uses met1 rails along the rows, met4
+vertical stripes (1.6 um wide at 27.14 um pitch) over the band and the
+channels, and met5 horizontal stripes (1.6 um at 27.2 um pitch) across the
+whole core. Over every SRAM the met5 straps are joined to the macro's met4
+``vccd1`` and ``vssd1`` ring. The supply pins of the block are the met5 strap
+ends on the west and east edges, and sign-off feeds the grid there. Signals
+route on met1 to met5.
+
+The limit is a static drop of 3% per rail, 54 mV at 1.80 V, with 4 mW per SRAM
+at full load. Darter-RSP is one flat level, so the block holds the whole 3%.
+With 32 mW of SRAMs and an estimated 40 mW of cells, a rail carries about 40
+mA. Each of the 78 met5 straps of a rail is fed from both ends. Its current
+crosses a column (733 um at 17.8 mOhm/um) and then spreads over half the band,
+which gives about 4 mV, an estimate for the straps alone. The figure will be
+taken from the sign-off analysis with the measured power.
+
+Scan
+====
+
+Mux-D scan replaces every flip-flop except the first stage of every
+synchronizer and both stages of the FIFO's Gray pointer synchronizers. Eight
+chains (``scan_in[i]`` to ``scan_out[i]``), balanced to within 5% of each
+other, are stitched by location after the first global placement. A lockup
+latch (``sky130_fd_sc_hd__dlxtn``) is placed wherever a chain moves to another
+tree or another gated branch. No chain ends on a synchronizer stage.
+``scan_en`` gets its own buffer tree. The scan ports stand in the RTL with the
+outputs tied low and are rewired by the scan step.
+
+In ``shift`` both ``scan_mode`` and ``scan_en`` are 1, every gate is open
+through its test enable, ``clk_scan`` drives all three trees, the SRAMs are
+deselected and the reset synchronizers are bypassed, so the reset pins must be
+held high. The AHB front-end flags keep their direct clear from ``rst_fab_n``.
+
+Test plan
+=========
+
+The Python reference model in ``model/`` is bit-exact to this document. It
+writes the test cases in ``tests/cases/`` (input beats, settings, the
+expected detection stream and the final cube) and checks the dispatch order of
+every stage for both butterfly counts. The self-checking testbench is written
+from this document and Darter-RSP interface by a developer who did not write
+the RTL. It is limited to twelve runs, selected with ``+test=NAME``, which
+must together run in under 40 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - covers
+   * - ``workload``
+     - two snapshots (``scene_a``, ``scene_b``) 24,000 cycles apart with
+       ``det_ready`` high and no window traffic in ARMED. Checks the
+       detection streams against the model, prints ``processing_cycles`` and
+       gives the activity for the idle and full-load power.
+   * - ``burst``
+     - four chirps of 512 beats back to back, ``clk_adc`` 100 ppm fast, with
+       back-to-back window reads and window writes of zero to cells of a later
+       chirp. Checks that no beat is lost (no OVERFLOW) and the stream.
+   * - ``reset_core``
+     - ``rst_core_n`` alone in ACQUIRE, in each pass, in CFAR with the stream
+       stalled and during a window access, and an access on every port in the
+       first cycle after it ends
+   * - ``reset_fab``
+     - ``rst_fab_n`` alone during each pass and during a window access, and an
+       AHB transfer at the first ``clk_fab`` edge after it ends
+   * - ``reset_adc``
+     - ``rst_adc_n`` alone in mid-burst, in ACQUIRE and in other states, and a
+       beat in the first cycle after it ends
+   * - ``reset_all``
+     - all three resets together at the minimum length from a random start
+       state, then a full snapshot
+   * - ``reset_sweep``
+     - each reset at the minimum length in each cycle of a transfer between
+       clocks (FIFO pointer, window handshake, event stretch, fabric notice)
+   * - ``backpressure``
+     - ``det_ready`` held low past the next snapshot's ``adc_first``, and
+       the ``dense`` case with caps 0, 1 and 1,024
+   * - ``edge_cases``
+     - ``empty``, ``single``, ``strong_weak`` and ``fullscale``
+   * - ``framing``
+     - overrun, ``adc_first`` early, late and missing, restart in ACQUIRE
+   * - ``window``
+     - window reads and writes in every state, in the last ACQUIRE cycles,
+       the same-word read against ingress, and ``window_write`` (a window write
+       in ACQUIRE that the block scaling must count)
+   * - ``registers``
+     - reset values, access types, ERROR responses, RW1C against events, and
+       ``irq``
+
+In every run the RTL assertions are on, the bench checks the AHB-Lite and
+``det_*`` protocols, and no control output may be unknown after reset. The
+bench runs at the ``NUM_BFLY`` chosen at the first synthesis, and the model
+covers the dispatch order of the other count.
