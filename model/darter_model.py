@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+import numpy
+
+from schedule import CELLS, STAGES, BIT, bitrev, cell
+
+# ROMS
+
+def round_half_away(value):
+    if value >= 0:
+        return int(math.floor(value + 0.5))
+    return -int(math.floor(-value + 0.5))
+
+
+WINDOW = [int(math.floor(65535 * math.sin(math.pi * (n + 0.5) / 128) ** 2 + 0.5)) for n in range(64)]
+TWIDDLE_REAL = [round_half_away(32767 * math.cos(2 * math.pi * k / 128)) for k in range(64)]
+TWIDDLE_IMAG = [round_half_away(-32767 * math.sin(2 * math.pi * k / 128)) for k in range(64)]
+
+CHIRPS = 4
+RECEIVERS = 8
+SAMPLES = 128
+BEATS = 2048
+
+
+def window_weight(sample):
+    return WINDOW[sample] if sample < 64 else WINDOW[127 - sample]
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def fits(values, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    return bool(numpy.all(values >= low) and numpy.all(values <= high))
+
+
+# ADC BEATS
+
+def make_beats(real, imag):
+    # real and imag are [chirp][receiver][sample] 12-bit integers
+    beats = []
+    for chirp in range(CHIRPS):
+        for beat in range(512):
+            sample = beat >> 2
+            receiver = 2 * (beat & 3)
+            fields = [real[chirp][receiver][sample], imag[chirp][receiver][sample],
+                      real[chirp][receiver + 1][sample], imag[chirp][receiver + 1][sample]]
+            data = 0
+            for index, value in enumerate(fields):
+                assert -2048 <= value <= 2047
+                data |= (int(value) & 0xFFF) << (12 * index)
+            beats.append((1 if chirp == 0 and beat == 0 else 0, data))
+    return beats
+
+
+# INGRESS
+
+def window_multiply(x, weight):
+    y = (x * weight + 2048) >> 12
+    assert -32768 <= y <= 32767
+    return y
+
+
+def ingress(beats):
+    assert len(beats) == BEATS
+    real = numpy.zeros(CELLS, dtype=numpy.int64)
+    imag = numpy.zeros(CELLS, dtype=numpy.int64)
+    for index, (first, data) in enumerate(beats):
+        chirp = index // 512
+        beat = index % 512
+        sample = beat >> 2
+        weight = window_weight(sample)
+        for half in range(2):
+            receiver = 2 * (beat & 3) + half
+            x_real = signed(data >> (24 * half), 12)
+            x_imag = signed(data >> (24 * half + 12), 12)
+            target = cell(bitrev(chirp, 2), bitrev(receiver, 3), bitrev(sample, 7))
+            real[target] = window_multiply(x_real, weight)
+            imag[target] = window_multiply(x_imag, weight)
+    return real, imag
+
+
+def word(real, imag):
+    return ((int(imag) & 0xFFFF) << 16) | (int(real) & 0xFFFF)
+
+
+# BLOCK SCALING
+
+def component_maximum(real, imag):
+    if len(real) == 0:
+        return 0
+    return int(max(numpy.max(numpy.abs(real)), numpy.max(numpy.abs(imag))))
+
+
+def stage_shift(maximum):
+    if maximum <= 13568:
+        return 0
+    if maximum <= 27136:
+        return 1
+    return 2
+
+
+def scale(values, shift):
+    if shift == 0:
+        return values
+    return (values + (1 << (shift - 1))) >> shift
+
+
+# FFT STAGES
+
+def stage_cells(stage):
+    dimension, name, u, v = STAGES[stage]
+    position = BIT[name]
+    every = numpy.arange(CELLS, dtype=numpy.int64)
+    p = every[((every >> position) & 1) == 0]
+    q = p | (1 << position)
+    start = {'range': 0, 'azimuth': 7, 'elevation': 10}[dimension]
+    width = {'range': 7, 'azimuth': 3, 'elevation': 2}[dimension]
+    span = position - start
+    coordinate = (p >> start) & ((1 << width) - 1)
+    twiddle = (coordinate & ((1 << span) - 1)) << (6 - span)
+    return p, q, twiddle
+
+
+def butterfly_stage(stage, real, imag, shift):
+    p, q, twiddle = stage_cells(stage)
+    twiddle_real = numpy.array(TWIDDLE_REAL, dtype=numpy.int64)[twiddle]
+    twiddle_imag = numpy.array(TWIDDLE_IMAG, dtype=numpy.int64)[twiddle]
+    a_real, a_imag = real[p], imag[p]
+    b_real, b_imag = real[q], imag[q]
+
+    # twiddle product, rounded to 18 bits
+    t_real = (b_real * twiddle_real - b_imag * twiddle_imag + 16384) >> 15
+    t_imag = (b_real * twiddle_imag + b_imag * twiddle_real + 16384) >> 15
+    assert fits(t_real, 18) and fits(t_imag, 18)
+
+    # add, subtract, scale
+    sums = [a_real + t_real, a_imag + t_imag]
+    differences = [a_real - t_real, a_imag - t_imag]
+    for values in sums + differences:
+        assert fits(values, 19)
+    sums = [scale(values, shift) for values in sums]
+    differences = [scale(values, shift) for values in differences]
+    for values in sums + differences:
+        assert fits(values, 16), 'stage %d output exceeds 16 bits' % stage
+
+    out_real = real.copy()
+    out_imag = imag.copy()
+    out_real[p], out_imag[p] = sums
+    out_real[q], out_imag[q] = differences
+    return out_real, out_imag
+
+
+def run_stages(real, imag, maximum):
+    shifts = []
+    maxima = [maximum]
+    for stage in range(len(STAGES)):
+        shift = stage_shift(maximum)
+        shifts.append(shift)
+        real, imag = butterfly_stage(stage, real, imag, shift)
+        maximum = component_maximum(real, imag)
+        maxima.append(maximum)
+    power = real * real + imag * imag
+    assert numpy.all(power >= 0) and numpy.all(power <= 1 << 31)
+    return real, imag, power, shifts, maxima
+
+
+# CFAR
+
+def cfar_fields(cfar_cfg):
+    train_log2 = cfar_cfg & 3
+    guard = (cfar_cfg >> 4) & 3
+    alpha = (cfar_cfg >> 8) & 0xFF
+    return train_log2, guard, alpha
+
+
+def cfar_detections(power, cfar_cfg):
+    train_log2, guard, alpha = cfar_fields(cfar_cfg)
+    train = 1 << train_log2
+    offsets = [-guard - train + index for index in range(train)] + [guard + 1 + index for index in range(train)]
+    detections = []
+    for t in range(4):
+        for group in range(2):
+            for r in range(SAMPLES):
+                for lane in range(4):
+                    a = 4 * group + lane
+                    total = sum(int(power[cell(t, a, (r + offset) % SAMPLES)]) for offset in offsets)
+                    under_test = int(power[cell(t, a, r)])
+                    left = under_test << (train_log2 + 5)
+                    right = alpha * total
+                    assert left < 1 << 44 and right < 1 << 44
+                    if left > right:
+                        detections.append((t, a, r, under_test))
+    return detections
+
+
+# DETECTION WORDS
+
+def magnitude_float(power):
+    if power == 0:
+        return 0
+    exponent = power.bit_length() - 1
+    if exponent >= 11:
+        mantissa = (power >> (exponent - 11)) & 0x7FF
+    else:
+        mantissa = (power << (11 - exponent)) & 0x7FF
+    return (exponent << 11) | mantissa
+
+
+def detection_word(exponent, t, a, r, power):
+    return (min(exponent, 15) << 28) | (t << 26) | (a << 23) | (r << 16) | magnitude_float(power)
+
+
+def trailer_word(exponent, dropped, sent):
+    assert exponent < 32 and dropped < 1 << 13 and sent < 1 << 11
+    return (exponent << 27) | (dropped << 14) | sent
+
+
+def stream(detections, exponent, det_cap):
+    cap = min(det_cap & 0x7FF, 1024)
+    sent = detections[:cap]
+    dropped = len(detections) - len(sent)
+    words = [(0, detection_word(exponent, *detection)) for detection in sent]
+    words.append((1, trailer_word(exponent, dropped, len(sent))))
+    return words, len(sent), dropped
+
+
+# SNAPSHOT
+
+class Snapshot:
+    def __init__(self, beats, window_writes=()):
+        self.beats = beats
+        real, imag = ingress(beats)
+        maximum = component_maximum(real, imag)
+
+        # window writes accepted in ACQUIRE replace the cell and count in the stage 0 maximum
+        for target, value in window_writes:
+            real[target] = signed(value, 16)
+            imag[target] = signed(value >> 16, 16)
+            maximum = max(maximum, abs(int(real[target])), abs(int(imag[target])))
+
+        self.windowed_real = real.copy()
+        self.windowed_imag = imag.copy()
+        self.real, self.imag, self.power, self.shifts, self.maxima = run_stages(real, imag, maximum)
+        self.exponent = sum(self.shifts)
+
+    def cube_words(self):
+        return [int(value) for value in self.power]
+
+    def detections(self, cfar_cfg):
+        return cfar_detections(self.power, cfar_cfg)
+
+    def stream(self, cfar_cfg, det_cap):
+        return stream(self.detections(cfar_cfg), self.exponent, det_cap)
+
+    def float_error(self):
+        # numpy FFT of the windowed input in natural order against the scaled cube times 2^E
+        windowed = numpy.zeros((CHIRPS, RECEIVERS, SAMPLES), dtype=complex)
+        model = numpy.zeros((CHIRPS, RECEIVERS, SAMPLES), dtype=complex)
+        for chirp in range(CHIRPS):
+            for receiver in range(RECEIVERS):
+                for sample in range(SAMPLES):
+                    source = cell(bitrev(chirp, 2), bitrev(receiver, 3), bitrev(sample, 7))
+                    windowed[chirp, receiver, sample] = complex(self.windowed_real[source], self.windowed_imag[source])
+                    target = cell(chirp, receiver, sample)
+                    model[chirp, receiver, sample] = complex(self.real[target], self.imag[target])
+        reference = numpy.fft.fftn(windowed)
+        model *= 2.0 ** self.exponent
+        peak = numpy.max(numpy.abs(reference))
+        if peak == 0:
+            return 0.0, 0.0
+        return float(numpy.max(numpy.abs(model - reference)) / peak), float(peak)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('adc', help='adc.hex of a case')
+    arguments = parser.parse_args()
+    beats = []
+    with open(arguments.adc) as file:
+        for line in file:
+            line = line.strip()
+            if line and not line.startswith('//'):
+                value = int(line, 16)
+                beats.append((value >> 48, value & ((1 << 48) - 1)))
+    snapshot = Snapshot(beats)
+    error, peak = snapshot.float_error()
+    print('shifts %s E %d float error %.2e of peak %.4g' % (
+        ' '.join(str(shift) for shift in snapshot.shifts), snapshot.exponent, error, peak))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
