@@ -1,0 +1,32 @@
+// One cube bank: a 512x32 macro with its write port on port 0 and its read port on port 1.
+module darter_bank (
+  input  wire        clk,
+  input  wire        scan_mode,
+
+  input  wire        csb0,
+  input  wire [8:0]  addr0,
+  input  wire [31:0] din0,
+
+  input  wire        csb1,
+  input  wire [8:0]  addr1,
+  output wire [31:0] dout1
+);
+
+  // Port 0 only writes, so its read data is left unused.
+  wire [31:0] unused_dout0;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
+    .clk0   (clk),
+    .csb0   (csb0 | scan_mode),
+    .web0   (1'b0),
+    .wmask0 (4'hF),
+    .addr0  (addr0),
+    .din0   (din0),
+    .dout0  (unused_dout0),
+    .clk1   (clk),
+    .csb1   (csb1 | scan_mode),
+    .addr1  (addr1),
+    .dout1  (dout1)
+  );
+
+endmodule

@@ -1,0 +1,16 @@
+// Root clock gate with a test enable for scan shift.
+module darter_clkgate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,300 @@
+// ADC ingress: clock crossing, snapshot framing, window multiply and cube write requests.
+module darter_ingress (
+  // ADC SIDE
+  input         clk_adc,
+  input         fifo_adc_block_n,
+  input         fifo_adc_clear_n,
+  input         adc_valid,
+  input         adc_first,
+  input  [47:0] adc_data,          // {q1, i1, q0, i0}
+
+  // CORE SIDE
+  input         clk_core,
+  input         rst_n,
+  input         fifo_core_rst_n,
+  input  [2:0]  state,             // sequencer state
+  output        ev_first_armed,
+  output        ev_restart,
+  output reg    ev_last_beat,
+  output        ev_overrun,
+  output        ev_overflow,
+  output        ev_fifo_reset,
+  output        ing_busy,
+
+  // CUBE WRITE REQUEST
+  output        ing_wr_valid,
+  output [11:0] ing_wr_cell0,
+  output [31:0] ing_wr_data0,
+  output [11:0] ing_wr_cell1,
+  output [31:0] ing_wr_data1,
+  input         ing_wr_ready
+);
+
+  localparam STATE_ARMED = 3'd1;
+  localparam STATE_ACQUIRE = 3'd2;
+
+  // CONTROL RESET
+  // A reset of the queue alone also empties the pipeline and clears the beat count.
+  wire pipe_rst_n;
+
+  assign pipe_rst_n = rst_n & fifo_core_rst_n;
+
+  // CLOCK CROSSING
+  wire        advance;             // every stage before the request register moves
+  wire        fifo_valid;
+  wire [48:0] fifo_word;
+  wire        overflow_synced;
+
+  darter_async_fifo #(
+    .WIDTH(49)
+  ) u_fifo (
+    .clk_write(clk_adc),
+    .write_block_n(fifo_adc_block_n),
+    .write_clear_n(fifo_adc_clear_n),
+    .write_valid(adc_valid),
+    .write_data({adc_first, adc_data}),
+    .clk_read(clk_core),
+    .read_rst_n(fifo_core_rst_n),
+    .read_pop(advance & rst_n),
+    .read_valid(fifo_valid),
+    .read_data(fifo_word),
+    .read_overflow(overflow_synced)
+  );
+
+  // BEAT REGISTER
+  reg        beat_valid;
+  reg        beat_first;
+  reg [47:0] beat_data;
+
+  always @(posedge clk_core) begin
+    if (!pipe_rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (advance) begin
+      beat_valid <= fifo_valid;
+    end
+  end
+
+  // Queue words are taken only while the synchronized pointers show them written.
+  always @(posedge clk_core) begin
+    if (advance & fifo_valid) begin
+      beat_first <= fifo_word[48];
+      beat_data <= fifo_word[47:0];
+    end
+  end
+
+  // FRAMING
+  // The sequencer changes state at the edge that ends an event cycle, so the next beat already
+  // sees the new state. A count of zero in ACQUIRE means the snapshot is complete.
+  reg  [10:0] beat_count;          // index of the next beat in ACQUIRE
+  wire        in_armed;
+  wire        in_acquire;
+  wire        acquiring;
+  wire        take;
+  wire        consume;
+  wire [10:0] beat_index;
+
+  assign in_armed = state == STATE_ARMED;
+  assign in_acquire = state == STATE_ACQUIRE;
+  assign acquiring = in_acquire & (beat_count != 11'd0);
+  assign take = beat_valid & (beat_first ? (in_armed | acquiring) : acquiring);
+  assign consume = beat_valid & advance & pipe_rst_n;
+  assign beat_index = beat_first ? 11'd0 : beat_count;
+
+  assign ev_first_armed = consume & beat_first & in_armed;
+  assign ev_restart = consume & beat_first & acquiring;
+  assign ev_overrun = consume & beat_first & ~in_armed & ~acquiring;
+
+  always @(posedge clk_core) begin
+    if (!pipe_rst_n) begin
+      beat_count <= 11'd0;
+    end else if (consume & take) begin
+      beat_count <= beat_index + 11'd1;
+    end else if (!in_acquire) begin
+      beat_count <= 11'd0;
+    end
+  end
+
+  // WINDOW WEIGHT
+  wire [6:0]  sample;
+  wire [5:0]  weight_index;
+  wire [15:0] weight;
+
+  assign sample = beat_index[8:2];
+  assign weight_index = sample[6] ? ~sample[5:0] : sample[5:0];
+
+  darter_window_rom u_window_rom (
+    .index(weight_index),
+    .weight(weight)
+  );
+
+  // OPERAND REGISTER
+  reg        operand_valid;
+  reg [10:0] operand_beat;
+  reg [15:0] operand_weight;
+  reg [47:0] operand_data;
+
+  always @(posedge clk_core) begin
+    if (!pipe_rst_n) begin
+      operand_valid <= 1'b0;
+    end else if (advance) begin
+      operand_valid <= take;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (advance) begin
+      operand_beat <= beat_index;
+      operand_weight <= weight;
+      operand_data <= beat_data;
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Each 12-bit sample is split into three 4-bit slices, so a cycle holds three 4 x 16 products
+  // per sample. The low product carries the rounding constant of the final shift by 12.
+  reg        partial_valid;
+  reg [10:0] partial_beat;
+  reg [79:0] partial_low;          // four unsigned 20-bit products of sample bits 3:0
+  reg [79:0] partial_middle;       // four unsigned 20-bit products of sample bits 7:4
+  reg [79:0] partial_high;         // four signed 20-bit products of sample bits 11:8
+  integer    part;
+
+  always @(posedge clk_core) begin
+    if (!pipe_rst_n) begin
+      partial_valid <= 1'b0;
+    end else if (ev_restart) begin
+      partial_valid <= 1'b0;
+    end else if (advance) begin
+      partial_valid <= operand_valid;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (advance) begin
+      partial_beat <= operand_beat;
+      for (part = 0; part < 4; part = part + 1) begin
+        partial_low[20*part +: 20] <= operand_data[12*part +: 4] * operand_weight + 20'd2048;
+        partial_middle[20*part +: 20] <= operand_data[12*part+4 +: 4] * operand_weight;
+        partial_high[20*part +: 20] <= $signed(operand_data[12*part+8 +: 4]) * $signed({1'b0, operand_weight});
+      end
+    end
+  end
+
+  // PRODUCT SUM
+  // y = (high * 256 + middle * 16 + low) >>> 12 = (high * 16 + middle + low[19:4]) >>> 8, so the
+  // low four bits of the low product and the low eight bits of the sum never reach the result.
+  reg  [95:0] product_sum;
+  wire [63:0] product;
+  wire        unused_low_bits;
+  integer     sum_part;
+
+  always @* begin
+    for (sum_part = 0; sum_part < 4; sum_part = sum_part + 1) begin
+      product_sum[24*sum_part +: 24] = {partial_high[20*sum_part +: 20], 4'd0} + {4'd0, partial_middle[20*sum_part +: 20]} + {8'd0, partial_low[20*sum_part+4 +: 16]};
+    end
+  end
+
+  assign product = {product_sum[95:80], product_sum[71:56], product_sum[47:32], product_sum[23:8]};
+  assign unused_low_bits = ^{product_sum[79:72], product_sum[55:48], product_sum[31:24], product_sum[7:0],
+                             partial_low[63:60], partial_low[43:40], partial_low[23:20], partial_low[3:0]};
+
+  // REQUEST REGISTER AND SPARE
+  // The spare register takes a result while the window holds port 0, so every stage before it
+  // stalls on a registered flag and the crossbar's ready never reaches the queue.
+  reg        request_valid;
+  reg [10:0] request_beat;
+  reg [63:0] request_samples;
+  reg        held_valid;
+  reg [10:0] held_beat;
+  reg [63:0] held_samples;
+  wire       request_taken;
+
+  assign advance = ~held_valid;
+  assign request_taken = request_valid & ing_wr_ready;
+
+  always @(posedge clk_core) begin
+    if (!pipe_rst_n) begin
+      request_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else if (ev_restart) begin
+      request_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else if (held_valid) begin
+      if (request_taken) begin
+        request_valid <= 1'b1;
+        held_valid <= 1'b0;
+      end
+    end else if (!request_valid | request_taken) begin
+      request_valid <= partial_valid;
+    end else begin
+      held_valid <= partial_valid;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (held_valid) begin
+      if (request_taken) begin
+        request_beat <= held_beat;
+        request_samples <= held_samples;
+      end
+    end else if (!request_valid | request_taken) begin
+      request_beat <= partial_beat;
+      request_samples <= product;
+    end else begin
+      held_beat <= partial_beat;
+      held_samples <= product;
+    end
+  end
+
+  // CUBE CELLS
+  // Chirp, receiver and sample indices go in bit-reversed, so the in-place transforms end in
+  // natural order. The two receivers of a beat differ in bit 2 of the azimuth index.
+  wire [1:0] elevation;
+  wire [1:0] azimuth;
+  wire [6:0] range;
+
+  assign elevation = {request_beat[9], request_beat[10]};
+  assign azimuth = {request_beat[0], request_beat[1]};
+  assign range = {request_beat[2], request_beat[3], request_beat[4], request_beat[5], request_beat[6], request_beat[7], request_beat[8]};
+
+  assign ing_wr_valid = request_valid;
+  assign ing_wr_cell0 = {elevation, 1'b0, azimuth, range};
+  assign ing_wr_cell1 = {elevation, 1'b1, azimuth, range};
+  assign ing_wr_data0 = request_samples[31:0];
+  assign ing_wr_data1 = request_samples[63:32];
+
+  assign ing_busy = take | operand_valid | partial_valid | request_valid | held_valid;
+
+  // EVENTS
+  reg overflow_seen;
+  reg fifo_run_last;               // fifo_core_rst_n one cycle ago
+
+  always @(posedge clk_core) begin
+    if (!pipe_rst_n) begin
+      ev_last_beat <= 1'b0;
+    end else begin
+      ev_last_beat <= request_taken & (&request_beat);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      overflow_seen <= 1'b0;
+      fifo_run_last <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_synced;
+      fifo_run_last <= fifo_core_rst_n;
+    end
+  end
+
+  assign ev_overflow = overflow_synced & ~overflow_seen & rst_n;
+  assign ev_fifo_reset = fifo_run_last & ~fifo_core_rst_n;
+
+  // CHECKS
+  always @(posedge clk_core) begin
+    if (pipe_rst_n) begin
+      assert (!held_valid | request_valid);
+    end
+  end
+
+endmodule
