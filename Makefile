@@ -1,0 +1,137 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+THREADS ?= 8
+NUM_BFLY ?= 2
+RTL ?= $(sort $(wildcard rtl/*.v))
+SDC ?= constraints/func.sdc
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+DB := $(FLOW_DIR)/db
+REPORTS := $(FLOW_DIR)/reports
+PICTURES := $(FLOW_DIR)/pictures
+
+include tools/flow.mk
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SRAM_LEF := $(SRAM_KIT)/lef/$(SRAM).lef
+export SRAM_LIB := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+export NETLIST := $(SYNTH_DIR)/darter_rsp.v
+export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR
+
+.PHONY: synth floorplan scan gpl stitch repair place congestion pictures
+.PHONY: ci-flow ci early bench model clean-flow FORCE
+
+# SRAM VIEW
+# The kit's view limits the address and mask pins to 0.04 ns of transition, which no sky130hd cell meets at
+# ss. The flow reads a copy without that limit, and sign-off lists the pins under [[timing.macro_pin]].
+$(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -e '/^ *max_transition *: *0\.04 *;/d' $< > $@
+
+# STAMPS
+# Each stage's stamp holds the sha256 of its inputs and of the stamp before it, and is rewritten only when
+# that changes, so a stage is redone on a change of content, never of a date.
+FLOOR_SCRIPTS := flow/config.tcl flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/macros.tcl \
+    flow/taps.tcl flow/pins.tcl flow/pdn.tcl
+
+$(STAMPS)/synth.sum: $(SRAM_LIB) FORCE
+	@scripts/stamp.sh $@ tools/synth.tcl $(RTL) $(SDC) $(SRAM_LIB) NUM_BFLY=$(NUM_BFLY)
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+	@scripts/stamp.sh $@ $< $(FLOOR_SCRIPTS)
+$(STAMPS)/scan.sum: $(STAMPS)/floorplan.sum FORCE
+	@scripts/stamp.sh $@ $< flow/scan_swap.tcl
+$(STAMPS)/gpl.sum: $(STAMPS)/scan.sum FORCE
+	@scripts/stamp.sh $@ $< flow/global_place.tcl
+$(STAMPS)/stitch.sum: $(STAMPS)/gpl.sum FORCE
+	@scripts/stamp.sh $@ $< flow/scan_stitch.tcl
+$(STAMPS)/repair.sum: $(STAMPS)/stitch.sum FORCE
+	@scripts/stamp.sh $@ $< flow/repair.tcl
+$(STAMPS)/place.sum: $(STAMPS)/repair.sum FORCE
+	@scripts/stamp.sh $@ $< flow/detail_place.tcl
+$(STAMPS)/congestion.sum: $(STAMPS)/place.sum FORCE
+	@scripts/stamp.sh $@ $< flow/congestion.tcl
+$(STAMPS)/pictures.sum: $(STAMPS)/place.sum FORCE
+	@scripts/stamp.sh $@ $< flow/picture.tcl
+
+# SYNTHESIS
+$(NETLIST): $(STAMPS)/synth.sum
+	mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(SYNTHESIS) 2>&1 | tee $(LOGS)/synth.log
+	scripts/cell_counts.sh $@ > $(SYNTH_DIR)/cell_counts.txt
+
+synth: $(NETLIST)
+
+# LAYOUT
+$(DB)/1_floorplan.odb: $(STAMPS)/floorplan.sum | $(NETLIST)
+	mkdir -p $(LOGS)
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
+
+$(DB)/2_scan_swap.odb: $(STAMPS)/scan.sum | $(DB)/1_floorplan.odb
+	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_scan_swap.log
+
+$(DB)/3_global_place.odb: $(STAMPS)/gpl.sum | $(DB)/2_scan_swap.odb
+	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global_place.log
+
+$(DB)/4_scan_stitch.odb: $(STAMPS)/stitch.sum | $(DB)/3_global_place.odb
+	$(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/4_scan_stitch.log
+
+$(DB)/5_repair.odb: $(STAMPS)/repair.sum | $(DB)/4_scan_stitch.odb
+	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(LOGS)/5_repair.log
+
+$(DB)/6_detail_place.odb: $(STAMPS)/place.sum | $(DB)/5_repair.odb
+	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/6_detail_place.log
+
+$(REPORTS)/congestion.txt: $(STAMPS)/congestion.sum | $(DB)/6_detail_place.odb
+	$(LAYOUT) flow/congestion.tcl 2>&1 | tee $(LOGS)/7_congestion.log
+
+$(PICTURES)/placed.png: $(STAMPS)/pictures.sum | $(DB)/6_detail_place.odb
+	mkdir -p $(PICTURES)
+	$(PICTURE) flow/picture.tcl 2>&1 | tee $(LOGS)/8_picture.log
+
+floorplan: $(DB)/1_floorplan.odb
+scan: $(DB)/2_scan_swap.odb
+gpl: $(DB)/3_global_place.odb
+stitch: $(DB)/4_scan_stitch.odb
+repair: $(DB)/5_repair.odb
+place: $(DB)/6_detail_place.odb
+congestion: $(REPORTS)/congestion.txt
+pictures: $(PICTURES)/placed.png
+
+# CI
+# The flow through global placement. Its scripts stop on a constraint that matches nothing or an
+# unconstrained endpoint, and on a macro out of place or a supply pin off its grid.
+ci-flow: gpl
+
+ci: ci-flow early
+
+EARLY_DEF ?= $(DB)/6_detail_place.def
+early: place
+	$(SIGNOFF) run signoff/darter_rsp.toml --early $(EARLY_DEF)
+
+# VERIFICATION
+bench:
+	scripts/run_bench.sh
+
+model:
+	python3 model/schedule.py --check
+	python3 model/gen_vectors.py --out tests/cases
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(STAMPS) $(LOGS) $(DB) $(REPORTS) $(PICTURES) $(FLOW_DIR)/views
+
+FORCE:
