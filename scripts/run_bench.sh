@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+TESTS="workload burst reset_core reset_fab reset_adc reset_all reset_sweep backpressure edge_cases framing window registers"
+ONLY=""
+SEED=1
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --seed) SEED="$2"; shift 2 ;;
+        --seed=*) SEED="${1#--seed=}"; shift ;;
+        -*) echo "usage: scripts/run_bench.sh [TEST] [--seed N]" >&2; exit 2 ;;
+        *) ONLY="$1"; shift ;;
+    esac
+done
+if [ -n "$ONLY" ]; then
+    case " $TESTS " in
+        *" $ONLY "*) TESTS="$ONLY" ;;
+        *) echo "unknown test $ONLY" >&2; exit 2 ;;
+    esac
+fi
+
+BUILD=build/bench
+CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+mkdir -p "$BUILD"
+
+# MODELS
+# The SRAM model prints every access unless VERBOSE is 0, and it has no timescale of its own.
+{
+    echo '`timescale 1ns/1ps'
+    sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM"
+} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"; then
+    echo "the SRAM model's VERBOSE parameter was not found" >&2
+    exit 1
+fi
+
+# BUILD
+RTL=$(ls rtl/*.v)
+verilator --binary --timing -j 4 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -DFUNCTIONAL -DUNIT_DELAY= \
+    --x-initial unique --x-assign unique \
+    --top-module darter_rsp_tb -Irtl -Itb --Mdir "$BUILD/obj" -o bench \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+    $RTL tb/darter_tb_ahb_check.sv tb/darter_tb_det_check.sv tb/darter_rsp_tb.sv \
+    > "$BUILD/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/bench" ]; then
+    grep -m 5 '%Error' "$BUILD/build.log" >&2
+    echo "the bench does not build; see $BUILD/build.log" >&2
+    exit 1
+fi
+
+# RUNS
+passed=0
+failed=0
+total_cpu=0
+for test in $TESTS; do
+    log="$BUILD/run.$test.log"
+    "$BUILD/obj/bench" +verilator+seed+1 +test="$test" +seed="$SEED" +period_ns=12.5 > "$log" 2>&1
+    code=$?
+    cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+    cpu=${cpu:-0}
+    total_cpu=$(awk -v a="$total_cpu" -v b="$cpu" 'BEGIN { print a + b }')
+    verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
+    collisions=$(grep -c 'WARNING: Writing and reading' "$log")
+    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && ! grep -q '^%Error' "$log"; then
+        passed=$((passed + 1))
+        printf '%-14s pass  %6.1f s\n' "$test" "$cpu"
+    else
+        failed=$((failed + 1))
+        reason=$(grep -m 1 'ERROR\|%Error' "$log")
+        [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
+        printf '%-14s FAIL  %6.1f s  %s\n' "$test" "$cpu" "${reason:-${verdict:-no verdict}}"
+    fi
+done
+case " $TESTS " in
+    *" workload "*) grep -h '^FIGURE' "$BUILD/run.workload.log" | sed 's/^/  /' ;;
+esac
+echo "total cpu ${total_cpu} s"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

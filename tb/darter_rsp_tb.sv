@@ -1,0 +1,2587 @@
+`timescale 1ns/1ps
+
+module darter_rsp_tb;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_CFAR_CFG = 16'h000C;
+  localparam logic [15:0] REG_DET_CAP = 16'h0010;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h0014;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h0018;
+  localparam logic [15:0] REG_SNAP_COUNT = 16'h001C;
+  localparam logic [15:0] REG_OVERRUN_COUNT = 16'h0020;
+  localparam logic [15:0] REG_DROP_COUNT = 16'h0024;
+  localparam logic [15:0] REG_LAST_RESULT = 16'h0028;
+  localparam logic [31:0] ID_VALUE = 32'h44525350;
+  localparam logic [31:0] CFAR_CFG_RESET = 32'h00004012;
+  localparam logic [31:0] DET_CAP_RESET = 32'h00000400;
+
+  localparam int IDLE = 0;
+  localparam int ARMED = 1;
+  localparam int ACQUIRE = 2;
+  localparam int RANGE = 3;
+  localparam int AZIMUTH = 4;
+  localparam int ELEVATION = 5;
+  localparam int CFAR = 6;
+
+  localparam logic [3:0] IRQ_DONE = 4'b0001;
+  localparam logic [3:0] IRQ_OVERRUN = 4'b0010;
+  localparam logic [3:0] IRQ_DROP = 4'b0100;
+  localparam logic [3:0] IRQ_OVERFLOW = 4'b1000;
+
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
+
+  localparam logic [1:0] EXPECT_ANY = 2'd0;
+  localparam logic [1:0] EXPECT_OKAY = 2'd1;
+  localparam logic [1:0] EXPECT_ERROR = 2'd2;
+
+  localparam int GAPS_NONE = 0;
+  localparam int GAPS_CHIRP = 1;
+  localparam int GAPS_RANDOM = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_PERIODIC = 2;
+  localparam int READY_LOW = 3;
+
+  localparam int DET_COMPARE = 0;
+  localparam int DET_DISCARD = 1;
+  localparam int DET_FORBID = 2;
+
+  localparam real RESET_NS = 200.0;
+  localparam int AHB_SLOTS = 8192;
+
+  // RUN SETTINGS
+  string test_name = "";
+  string step = "start";
+  int unsigned seed = 1;
+  real core_period = 12.5;
+  real adc_period = 25.0025;
+  real adc_offset = 3.7;
+  real watchdog_ns = 3.0e6;
+  int errors = 0;
+
+  // PORTS
+  logic        clk_core = 0;
+  logic        clk_fab = 0;
+  logic        clk_adc = 0;
+  logic        clk_scan = 0;
+  logic        rst_core_n = 0;
+  logic        rst_fab_n = 0;
+  logic        rst_adc_n = 0;
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = 0;
+  wire  [7:0]  scan_out;
+  logic        adc_valid = 0;
+  logic        adc_first = 0;
+  logic [47:0] adc_data = 0;
+  logic        ahb_hsel = 0;
+  logic        ahb_hwrite = 0;
+  wire         ahb_hready;
+  logic [15:0] ahb_haddr = 0;
+  logic [1:0]  ahb_htrans = 0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [2:0]  ahb_hburst = 0;
+  logic [3:0]  ahb_hprot = 0;
+  logic [31:0] ahb_hwdata = 0;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire  [31:0] ahb_hrdata;
+  wire         irq;
+  wire         det_valid;
+  wire         det_last;
+  wire  [31:0] det_data;
+  logic        det_ready = 0;
+
+  darter_rsp dut (
+    .clk_core(clk_core),
+    .clk_fab(clk_fab),
+    .clk_adc(clk_adc),
+    .clk_scan(clk_scan),
+    .rst_core_n(rst_core_n),
+    .rst_fab_n(rst_fab_n),
+    .rst_adc_n(rst_adc_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .adc_valid(adc_valid),
+    .adc_first(adc_first),
+    .adc_data(adc_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .det_valid(det_valid),
+    .det_data(det_data),
+    .det_last(det_last),
+    .det_ready(det_ready)
+  );
+
+  // PROTOCOL CHECKERS
+  int ahb_protocol_errors;
+  int det_protocol_errors;
+
+  darter_tb_ahb_check u_ahb_check (
+    .clk_fab(clk_fab),
+    .rst_fab_n(rst_fab_n),
+    .hsel(ahb_hsel),
+    .hready(ahb_hready),
+    .hwrite(ahb_hwrite),
+    .htrans(ahb_htrans),
+    .hsize(ahb_hsize),
+    .haddr(ahb_haddr),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata),
+    .errors(ahb_protocol_errors)
+  );
+
+  darter_tb_det_check u_det_check (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .det_valid(det_valid),
+    .det_ready(det_ready),
+    .det_last(det_last),
+    .det_data(det_data),
+    .errors(det_protocol_errors)
+  );
+
+  // REPORTING
+  function automatic void fail(input string check, input string detail);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.1f ns %s %s [%s]: %s", $realtime, test_name, check, step, detail);
+  endfunction
+
+  // irq is a registered output, so it is judged at quiet points only, and low soon after rst_fab_n falls
+  bit irq_checking = 0;
+  int fab_reset_edges = 0;
+  always @(posedge clk_fab) begin
+    fab_reset_edges = rst_fab_n === 1'b1 ? 0 : fab_reset_edges + 1;
+    if (irq_checking && $isunknown(irq))
+      fail("irq_known", "irq unknown after reset");
+    else if (fab_reset_edges > 4 && irq !== 1'b0)
+      fail("irq_reset", "irq high more than 4 clk_fab edges after rst_fab_n fell");
+  end
+
+  // RANDOM NUMBERS
+  // One generator per process keeps every run repeatable in any simulator.
+  logic [63:0] random_test = 64'h0;
+  logic [63:0] random_adc = 64'h0;
+  logic [63:0] random_bus = 64'h0;
+  logic [63:0] random_ready = 64'h0;
+
+  function automatic logic [31:0] next_random(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[63:32] ^ state[31:0];
+  endfunction
+
+  function automatic int unsigned below(input int unsigned limit);
+    logic [31:0] value;
+    value = next_random(random_test);
+    return limit == 0 ? 0 : value % limit;
+  endfunction
+
+  // CLOCKS
+  // Both clocks change in one process and one time step, so that no clk_fab register samples a clk_core register
+  // after its update at a shared edge.
+  real fab_origin = 0.0;
+
+  initial begin : core_and_fabric_clocks
+    real half;
+    void'($value$plusargs("period_ns=%f", core_period));
+    half = core_period / 2.0;
+    fab_origin = half;
+    forever begin
+      #(half);
+      clk_core = 1'b1;
+      clk_fab = !clk_fab;
+      #(half);
+      clk_core = 1'b0;
+    end
+  end
+
+  // Asks for the next rising edge of clk_adc at this phase after a rising edge of clk_fab.
+  real adc_align_phase = -1.0;
+  real adc_next_rise = 0.0;
+
+  function automatic real aligned_time(input real earliest, input real phase);
+    real fab_period;
+    real count;
+    fab_period = 2.0 * core_period;
+    count = $ceil((earliest - fab_origin - phase) / fab_period);
+    return fab_origin + phase + count * fab_period;
+  endfunction
+
+  initial begin : adc_clock
+    real next_edge;
+    #0;
+    next_edge = adc_offset;
+    adc_next_rise = next_edge;
+    forever begin
+      #(next_edge - $realtime);
+      clk_adc = 1'b1;
+      next_edge = next_edge + adc_period / 2.0;
+      adc_next_rise = next_edge + adc_period / 2.0;
+      #(next_edge - $realtime);
+      clk_adc = 1'b0;
+      next_edge = next_edge + adc_period / 2.0;
+      if (adc_align_phase >= 0.0) begin
+        next_edge = aligned_time(next_edge, adc_align_phase);
+        adc_align_phase = -1.0;
+      end
+      adc_next_rise = next_edge;
+    end
+  end
+
+  initial begin : scan_clock
+    forever #20.0 clk_scan = !clk_scan;
+  end
+
+  // CASE FILES
+  string       case_name = "";
+  logic [51:0] case_adc [0:2047];
+  logic [35:0] case_det [0:4199];
+  logic [31:0] case_cfg [0:1];
+  logic [31:0] case_cube [0:4095];
+  int          case_det_length = 0;
+
+  task automatic load_case(input string name, input string det_file = "det.hex", input string cfg_file = "cfg.hex");
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 2048; i++)
+      case_adc[i] = '1;
+    for (int i = 0; i < 4200; i++)
+      case_det[i] = '1;
+    case_cfg[0] = '1;
+    case_cfg[1] = '1;
+    $readmemh({folder, "adc.hex"}, case_adc);
+    $readmemh({folder, det_file}, case_det);
+    $readmemh({folder, cfg_file}, case_cfg);
+    $readmemh({folder, "cube.hex"}, case_cube);
+    if (case_adc[2047][51:49] != 0 || case_adc[0][48] !== 1'b1)
+      fail("case_files", {folder, "adc.hex is not 2048 beats starting with adc_first"});
+    case_det_length = 0;
+    for (int i = 0; i < 4200; i++)
+      if (case_det_length == 0 && case_det[i] !== '1 && case_det[i][32] === 1'b1)
+        case_det_length = i + 1;
+    if (case_det_length == 0)
+      fail("case_files", {folder, det_file, " has no trailer word"});
+    if (case_cfg[1] === '1)
+      fail("case_files", {folder, cfg_file, " needs two lines"});
+  endtask
+
+  // INGRESS ARITHMETIC
+  function automatic int window_weight(input int sample);
+    int index;
+    real s;
+    index = sample < 64 ? sample : 127 - sample;
+    s = $sin(3.14159265358979323846 * (index + 0.5) / 128.0);
+    return int'($floor(65535.0 * s * s + 0.5));
+  endfunction
+
+  function automatic logic [15:0] windowed(input logic [11:0] x, input int weight);
+    longint product;
+    product = longint'($signed(x)) * longint'(weight);
+    return 16'((product + 2048) >>> 12);
+  endfunction
+
+  function automatic logic [11:0] cube_cell(input int beat, input int half);
+    int chirp;
+    int sample;
+    int receiver;
+    logic [1:0] t;
+    logic [2:0] a;
+    logic [6:0] r;
+    chirp = beat / 512;
+    sample = (beat % 512) >> 2;
+    receiver = 2 * (beat % 4) + half;
+    t = {chirp[0], chirp[1]};
+    a = {receiver[0], receiver[1], receiver[2]};
+    r = {sample[0], sample[1], sample[2], sample[3], sample[4], sample[5], sample[6]};
+    return {t, a, r};
+  endfunction
+
+  function automatic logic [31:0] cube_word(input int beat, input logic [47:0] data, input int half);
+    int weight;
+    logic [23:0] pair;
+    weight = window_weight((beat % 512) >> 2);
+    pair = half == 0 ? data[23:0] : data[47:24];
+    return {windowed(pair[23:12], weight), windowed(pair[11:0], weight)};
+  endfunction
+
+  function automatic logic [15:0] window_address(input logic [11:0] target);
+    return {2'b01, target, 2'b00};
+  endfunction
+
+  // CUBE MODEL
+  // A read may still see the older word until the newer one has settled.
+  logic [31:0] cube_now [0:4095];
+  logic [31:0] cube_before [0:4095];
+  bit          cube_known [0:4095];
+  bit          cube_before_known [0:4095];
+  real         cube_since [0:4095];
+  real         cube_settle [0:4095];
+
+  initial
+    for (int c = 0; c < 4096; c++) begin
+      cube_now[c] = 0;
+      cube_before[c] = 0;
+      cube_known[c] = 0;
+      cube_before_known[c] = 0;
+      cube_since[c] = 0.0;
+      cube_settle[c] = 0.0;
+    end
+
+  function automatic void cube_set(input int c, input logic [31:0] value, input real settle, input real since = -1.0);
+    cube_before[c] = cube_now[c];
+    cube_before_known[c] = cube_known[c];
+    cube_now[c] = value;
+    cube_known[c] = 1;
+    cube_since[c] = since < 0.0 ? $realtime : since;
+    cube_settle[c] = settle;
+  endfunction
+
+  function automatic void cube_forget_all();
+    for (int c = 0; c < 4096; c++)
+      cube_known[c] = 0;
+  endfunction
+
+  // cells written shortly before a reset may or may not hold the new word
+  function automatic void cube_blur_after(input real time_ns);
+    for (int c = 0; c < 4096; c++)
+      if (cube_known[c] && cube_since[c] >= time_ns)
+        cube_settle[c] = 1.0e12;
+  endfunction
+
+  function automatic void cube_take_case();
+    for (int c = 0; c < 4096; c++) begin
+      cube_now[c] = case_cube[c];
+      cube_known[c] = 1;
+      cube_before_known[c] = 0;
+      cube_since[c] = $realtime;
+      cube_settle[c] = 0.0;
+    end
+  endfunction
+
+  // 0: no judgement, 1: newer word, 2: older word, 3: either
+  function automatic int cube_expectation(input int c, input real accepted, input real ended);
+    if (!cube_known[c])
+      return 0;
+    if (accepted >= cube_since[c] + cube_settle[c])
+      return 1;
+    if (!cube_before_known[c])
+      return 0;
+    if (ended < cube_since[c])
+      return 2;
+    return 3;
+  endfunction
+
+  // ADC DRIVER
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic [47:0] data;
+    logic [15:0] beat;
+    logic        acquire;
+    logic        last;
+    logic        align;
+    logic [2:0]  phase;
+  } adc_item_t;
+
+  adc_item_t adc_queue [$];
+  adc_item_t adc_current = '0;
+  real       adc_hold_until = 0.0;
+  real       beat_time [0:2047];
+  int        adc_beats_taken = 0;
+  int        adc_aligned = 0;
+  real       adc_aligned_presented = 0.0;
+  real       last_beat_time = 0.0;
+  bit        last_beat_pending = 0;
+
+  initial
+    for (int i = 0; i < 2048; i++)
+      beat_time[i] = 0.0;
+
+  always @(posedge clk_adc) begin : adc_driver
+    logic [31:0] noise;
+    if (adc_current.valid) begin
+      adc_beats_taken++;
+      beat_time[adc_current.beat[10:0]] = $realtime;
+      if (adc_current.acquire) begin
+        cube_set(cube_cell(adc_current.beat, 0), cube_word(adc_current.beat, adc_current.data, 0), 500.0);
+        cube_set(cube_cell(adc_current.beat, 1), cube_word(adc_current.beat, adc_current.data, 1), 500.0);
+      end
+      if (adc_current.last) begin
+        last_beat_time = $realtime;
+        last_beat_pending = 1;
+      end
+    end
+    adc_current = '0;
+    if (adc_queue.size() != 0 && $realtime + adc_period > adc_hold_until) begin
+      adc_current = adc_queue.pop_front();
+      if (adc_current.align) begin
+        adc_align_phase = 1.0 + 3.125 * adc_current.phase;
+        adc_aligned_presented = $realtime;
+        adc_aligned++;
+      end
+    end
+    noise = next_random(random_adc);
+    adc_valid <= adc_current.valid;
+    adc_first <= adc_current.valid ? adc_current.first : noise[0];
+    adc_data <= adc_current.valid ? adc_current.data : {noise[15:0], noise};
+  end
+
+  function automatic adc_item_t beat_item(input int beat, input bit first, input bit acquire);
+    adc_item_t item;
+    item = '0;
+    item.valid = 1;
+    item.first = first;
+    item.data = case_adc[beat][47:0];
+    item.beat = 16'(beat);
+    item.acquire = acquire;
+    return item;
+  endfunction
+
+  task automatic push_gap(input int cycles);
+    for (int i = 0; i < cycles; i++)
+      adc_queue.push_back('0);
+  endtask
+
+  // Beats from..to of the loaded case; adc_first only where the case has it and first is set.
+  task automatic do_push_beats(input int from, input int to, input bit first, input bit acquire, input int gaps,
+                            input bit measure = 0);
+    adc_item_t item;
+    for (int beat = from; beat <= to; beat++) begin
+      item = beat_item(beat, first && case_adc[beat][48], acquire);
+      item.last = measure && beat == 2047;
+      adc_queue.push_back(item);
+      if (gaps == GAPS_CHIRP && beat % 512 == 511 && beat != to)
+        push_gap(40);
+      if (gaps == GAPS_RANDOM) begin
+        if (below(16) == 0)
+          push_gap(1 + below(3));
+        if (beat % 512 == 511 && beat != to)
+          push_gap(below(80));
+      end
+    end
+  endtask
+
+  task automatic adc_stop();
+    adc_queue.delete();
+  endtask
+
+  function automatic void adc_queue_discarded();
+    for (int i = 0; i < adc_queue.size(); i++)
+      adc_queue[i].acquire = 0;
+  endfunction
+
+  task automatic wait_beats(input int count);
+    while (adc_beats_taken < count)
+      @(posedge clk_adc);
+  endtask
+
+  task automatic wait_adc_idle();
+    while (adc_queue.size() != 0 || adc_current.valid)
+      @(posedge clk_adc);
+    @(posedge clk_adc);
+  endtask
+
+  // AHB-LITE MASTER
+  typedef struct packed {
+    logic        select;
+    logic [1:0]  trans;
+    logic        write;
+    logic [2:0]  size;
+    logic [2:0]  burst;
+    logic [3:0]  prot;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [3:0]  other_wait;
+    logic [1:0]  expect_resp;
+    logic        check_data;
+    logic [31:0] expect_data;
+    logic [31:0] expect_mask;
+    logic [31:0] id;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  ahb_request_t bus_address = '0;
+  ahb_request_t bus_data = '0;
+  logic         bus_address_valid = 0;
+  logic         bus_data_valid = 0;
+  logic [3:0]   other_wait_left = 0;
+  int           ahb_pushed = 0;
+  int           ahb_completed = 0;
+  logic [31:0]  ahb_result_data [0:AHB_SLOTS-1];
+  bit           ahb_result_error [0:AHB_SLOTS-1];
+  bit           ahb_result_done [0:AHB_SLOTS-1];
+  real          ahb_result_accepted [0:AHB_SLOTS-1];
+  real          ahb_result_ended [0:AHB_SLOTS-1];
+
+  initial
+    for (int i = 0; i < AHB_SLOTS; i++) begin
+      ahb_result_data[i] = 0;
+      ahb_result_error[i] = 0;
+      ahb_result_done[i] = 0;
+      ahb_result_accepted[i] = 0.0;
+      ahb_result_ended[i] = 0.0;
+    end
+
+  // the bus multiplexor gives hready from the slave that owns the data phase
+  assign ahb_hready = !bus_data_valid ? 1'b1 : (bus_data.select ? ahb_hreadyout : other_wait_left == 0);
+
+  function automatic bit has_data_phase(input ahb_request_t request);
+    return request.select || request.trans[1];
+  endfunction
+
+  function automatic void finish_transfer(input ahb_request_t request, input logic [31:0] data, input logic error);
+    int slot;
+    slot = request.id % AHB_SLOTS;
+    ahb_result_data[slot] = data;
+    ahb_result_error[slot] = error;
+    ahb_result_ended[slot] = $realtime;
+    ahb_result_done[slot] = 1;
+    ahb_completed++;
+    if (request.expect_resp == EXPECT_OKAY && error !== 1'b0)
+      fail("ahb_response", $sformatf("0x%04h %s gave ERROR, expected OKAY", request.addr, request.write ? "write" : "read"));
+    else if (request.expect_resp == EXPECT_ERROR && error !== 1'b1)
+      fail("ahb_response", $sformatf("0x%04h %s gave OKAY, expected ERROR", request.addr, request.write ? "write" : "read"));
+    else if (request.check_data && !error && ((data ^ request.expect_data) & request.expect_mask) !== 0)
+      fail("ahb_read_data", $sformatf("0x%04h read 0x%08h, expected 0x%08h (mask 0x%08h)", request.addr, data,
+                                       request.expect_data, request.expect_mask));
+  endfunction
+
+  function automatic void present(input ahb_request_t next);
+    bus_address <= next;
+    bus_address_valid <= 1;
+    ahb_hsel <= next.select;
+    ahb_htrans <= next.trans;
+    ahb_hwrite <= next.write;
+    ahb_hsize <= next.size;
+    ahb_hburst <= next.burst;
+    ahb_hprot <= next.prot;
+    ahb_haddr <= next.addr;
+  endfunction
+
+  function automatic void present_idle(input logic [31:0] noise);
+    bus_address_valid <= 0;
+    ahb_hsel <= 0;
+    ahb_htrans <= TRANS_IDLE;
+    ahb_hwrite <= noise[0];
+    ahb_hsize <= noise[3:1];
+    ahb_haddr <= noise[31:16];
+  endfunction
+
+  // The manager shares rst_fab_n: it withdraws a waiting address phase when the pin falls, addresses nobody
+  // while it is low, and presents its next transfer as soon as it rises.
+  always @(negedge rst_fab_n) begin : ahb_master_reset
+    if (bus_address_valid) begin
+      ahb_queue.push_front(bus_address);
+      present_idle(next_random(random_bus));
+    end
+  end
+
+  always @(posedge rst_fab_n) begin : ahb_master_release
+    if (ahb_queue.size() != 0 && !bus_address_valid && !bus_data_valid)
+      present(ahb_queue.pop_front());
+  end
+
+  always @(posedge clk_fab) begin : ahb_master
+    ahb_request_t next;
+    logic [31:0] noise;
+    noise = next_random(random_bus);
+    if (ahb_hready === 1'b1) begin
+      if (bus_data_valid)
+        finish_transfer(bus_data, bus_data.select ? ahb_hrdata : noise, bus_data.select ? ahb_hresp : 1'b0);
+      if (bus_address_valid) begin
+        ahb_result_accepted[bus_address.id % AHB_SLOTS] = $realtime;
+        if (!has_data_phase(bus_address))
+          finish_transfer(bus_address, 0, 0);
+      end
+      bus_data_valid <= bus_address_valid && has_data_phase(bus_address);
+      bus_data <= bus_address;
+      other_wait_left <= bus_address.select ? 4'd0 : bus_address.other_wait;
+      ahb_hwdata <= bus_address_valid && bus_address.write ? bus_address.wdata : noise;
+      if (ahb_queue.size() != 0 && rst_fab_n === 1'b1)
+        present(ahb_queue.pop_front());
+      else
+        present_idle(noise);
+    end else if (bus_data_valid && !bus_data.select && other_wait_left != 0) begin
+      other_wait_left <= other_wait_left - 1;
+    end
+  end
+
+  function automatic int ahb_push(input logic select, input logic [1:0] trans, input logic write, input logic [2:0] size,
+                                  input logic [15:0] addr, input logic [31:0] wdata, input logic [1:0] expect_resp,
+                                  input logic check_data = 0, input logic [31:0] expect_data = 0,
+                                  input logic [31:0] expect_mask = 32'hFFFFFFFF, input logic [3:0] other_wait = 0);
+    ahb_request_t request;
+    logic [31:0] noise;
+    noise = next_random(random_test);
+    request = '0;
+    request.select = select;
+    request.trans = trans;
+    request.write = write;
+    request.size = size;
+    request.burst = noise[2:0];
+    request.prot = noise[6:3];
+    request.addr = addr;
+    request.wdata = wdata;
+    request.other_wait = other_wait;
+    request.expect_resp = expect_resp;
+    request.check_data = check_data;
+    request.expect_data = expect_data;
+    request.expect_mask = expect_mask;
+    request.id = ahb_pushed;
+    ahb_result_done[ahb_pushed % AHB_SLOTS] = 0;
+    ahb_pushed++;
+    ahb_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic int push_read(input logic [15:0] addr, input logic [1:0] expect_resp = EXPECT_OKAY);
+    return ahb_push(1, TRANS_NONSEQ, 0, 3'd2, addr, 0, expect_resp);
+  endfunction
+
+  function automatic int push_write(input logic [15:0] addr, input logic [31:0] data,
+                                    input logic [1:0] expect_resp = EXPECT_OKAY);
+    return ahb_push(1, TRANS_NONSEQ, 1, 3'd2, addr, data, expect_resp);
+  endfunction
+
+  function automatic int push_check(input logic [15:0] addr, input logic [31:0] value,
+                                    input logic [31:0] mask = 32'hFFFFFFFF);
+    return ahb_push(1, TRANS_NONSEQ, 0, 3'd2, addr, 0, EXPECT_OKAY, 1, value, mask);
+  endfunction
+
+  function automatic int push_other(input logic write, input int wait_states);
+    return ahb_push(0, TRANS_NONSEQ, write, 3'd2, 16'(next_random(random_test)), next_random(random_test),
+                    EXPECT_ANY, 0, 0, 0, 4'(wait_states));
+  endfunction
+
+  task automatic ahb_wait(input int id);
+    while (!ahb_result_done[id % AHB_SLOTS])
+      @(posedge clk_fab);
+  endtask
+
+  task automatic ahb_drain();
+    while (ahb_completed != ahb_pushed)
+      @(posedge clk_fab);
+  endtask
+
+  // drops requests that are not yet on the bus
+  function automatic void ahb_flush();
+    ahb_pushed -= ahb_queue.size();
+    ahb_queue.delete();
+  endfunction
+
+  // Waits until a request pushed now is presented at the last clk_fab edge before a time and taken at the first one after.
+  task automatic wait_to_push_across(input real time_ns);
+    wait_until(fab_edge_before(time_ns) - core_period);
+  endtask
+
+  task automatic ahb_read(input logic [15:0] addr, output logic [31:0] data, output logic error);
+    int id;
+    id = push_read(addr, EXPECT_ANY);
+    ahb_wait(id);
+    data = ahb_result_data[id % AHB_SLOTS];
+    error = ahb_result_error[id % AHB_SLOTS];
+  endtask
+
+  task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data, input logic [1:0] expect_resp = EXPECT_OKAY);
+    int id;
+    id = push_write(addr, data, expect_resp);
+    ahb_wait(id);
+  endtask
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    logic error;
+    ahb_read(addr, data, error);
+    if (error)
+      fail("register_read", $sformatf("register 0x%02h gave ERROR", addr));
+  endtask
+
+  task automatic do_expect_register(input logic [15:0] addr, input logic [31:0] value, input string what,
+                                 input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    read_register(addr, data);
+    if (((data ^ value) & mask) !== 0)
+      fail("register_value", $sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h", what, addr, data, value & mask));
+  endtask
+
+  task automatic read_state(output int state, output bit core_reset);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    state = int'(data[2:0]);
+    core_reset = data[8];
+  endtask
+
+  task automatic do_wait_state(input int wanted, input real timeout_ns = 400000.0);
+    int state;
+    bit core_reset;
+    real limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      read_state(state, core_reset);
+      if (state == wanted)
+        break;
+      if ($realtime > limit) begin
+        fail("state_timeout", $sformatf("STATUS state %0d, waited for %0d", state, wanted));
+        break;
+      end
+      repeat (3) @(posedge clk_fab);
+    end
+  endtask
+
+  task automatic wait_fab(input int cycles);
+    repeat (cycles) @(posedge clk_fab);
+  endtask
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // last rising edge of clk_fab at or before a time
+  function automatic real fab_edge_before(input real time_ns);
+    real fab_period;
+    fab_period = 2.0 * core_period;
+    return fab_origin + $floor((time_ns - fab_origin) / fab_period) * fab_period;
+  endfunction
+
+  // A request pushed here is presented at the next rising edge of clk_fab and taken at the one after.
+  task automatic at_fab_negedge();
+    @(negedge clk_fab);
+  endtask
+
+  // DETECTION MONITOR
+  logic [32:0] det_expected [$];
+  int          det_mode = DET_COMPARE;
+  int          det_words = 0;
+  int          det_trailers = 0;
+  int          det_mismatches = 0;
+  int          det_index = 0;
+  real         det_last_time = 0.0;
+  logic [31:0] det_last_word = 0;
+  int          core_cycle = 0;
+  int          measure_start = -1;
+  int          processing_max = 0;
+  int          processing_count = 0;
+  int          ready_mode = READY_ALWAYS;
+  int          ready_percent = 50;
+  int          ready_period = 8;
+  logic [3:0]  model_irq_status = 0;
+
+  // register model, fields as the registers hold them
+  logic        model_enable = 0;
+  logic [31:0] model_cfar_cfg = CFAR_CFG_RESET;
+  logic [31:0] model_det_cap = DET_CAP_RESET;
+  logic [3:0]  model_irq_enable = 0;
+  int          model_snap = 0;
+  int          model_overrun = 0;
+  int          model_drop = 0;
+  logic [31:0] model_last_result = 0;
+
+  // words are judged once the power-up reset has acted, since the block may start in any state
+  int core_reset_edges = 0;
+
+  always @(posedge clk_core) begin : detection_monitor
+    logic [32:0] wanted;
+    logic [31:0] noise;
+    core_cycle++;
+    if (core_reset_edges < 8)
+      core_reset_edges = rst_core_n === 1'b0 ? core_reset_edges + 1 : 0;
+    if (last_beat_pending && $realtime > last_beat_time) begin
+      measure_start = core_cycle;
+      last_beat_pending = 0;
+    end
+    if (det_valid === 1'b1 && det_ready === 1'b1 && core_reset_edges >= 8) begin
+      det_words++;
+      if (det_mode == DET_FORBID) begin
+        fail("det_unexpected", $sformatf("word %0d/%08h accepted where no snapshot can be running", det_last, det_data));
+      end else if (det_mode == DET_COMPARE) begin
+        if (det_expected.size() == 0) begin
+          fail("det_unexpected", $sformatf("word %0d/%08h accepted with no snapshot expected", det_last, det_data));
+        end else begin
+          wanted = det_expected.pop_front();
+          if ({det_last, det_data} !== wanted) begin
+            det_mismatches++;
+            if (det_mismatches <= 8)
+              fail("det_stream", $sformatf("%s word %0d: got %0d/%08h, expected %0d/%08h", case_name, det_index,
+                                           det_last, det_data, wanted[32], wanted[31:0]));
+          end
+          det_index++;
+          if (wanted[32] && !det_last)
+            fail("det_stream", $sformatf("%s: trailer expected at word %0d, stream goes on", case_name, det_index - 1));
+        end
+      end
+      if (det_last === 1'b1) begin
+        det_trailers++;
+        det_last_time = $realtime;
+        det_last_word = det_data;
+        if (det_mode == DET_COMPARE) begin
+          model_snap++;
+          model_last_result = det_data;
+          model_irq_status = model_irq_status | IRQ_DONE;
+          while (det_expected.size() != 0 && !det_expected[0][32])
+            void'(det_expected.pop_front());
+        end
+        if (measure_start >= 0) begin
+          processing_count++;
+          if (core_cycle - measure_start > processing_max)
+            processing_max = core_cycle - measure_start;
+          $display("NOTE %0.1f ns processing took %0d clk_core cycles", $realtime, core_cycle - measure_start);
+          measure_start = -1;
+        end
+      end
+    end
+    noise = next_random(random_ready);
+    case (ready_mode)
+      READY_ALWAYS: det_ready <= 1'b1;
+      READY_RANDOM: det_ready <= noise % 100 < ready_percent;
+      READY_PERIODIC: det_ready <= core_cycle % ready_period == 0;
+      default: det_ready <= 1'b0;
+    endcase
+  end
+
+  task automatic expect_stream();
+    for (int i = 0; i < case_det_length; i++)
+      det_expected.push_back(case_det[i][32:0]);
+    det_index = 0;
+    det_mismatches = 0;
+  endtask
+
+  task automatic wait_trailers(input int count, input real timeout_ns = 600000.0);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (det_trailers < count && $realtime < limit)
+      @(posedge clk_core);
+    if (det_trailers < count)
+      fail("snapshot_timeout", $sformatf("%s: no trailer after %0.0f ns", case_name, timeout_ns));
+    if (det_expected.size() != 0 && det_mode == DET_COMPARE) begin
+      fail("det_stream", $sformatf("%s: %0d expected words not seen", case_name, det_expected.size()));
+      det_expected.delete();
+    end
+  endtask
+
+  // SETUP
+  task automatic do_write_register(input logic [15:0] addr, input logic [31:0] value);
+    ahb_write(addr, value, EXPECT_OKAY);
+    case (addr)
+      REG_CTRL: model_enable = value[0];
+      REG_CFAR_CFG: model_cfar_cfg = value & 32'h0000FF33;
+      REG_DET_CAP: model_det_cap = value & 32'h000007FF;
+      REG_IRQ_ENABLE: model_irq_enable = value[3:0];
+      REG_IRQ_STATUS: model_irq_status = model_irq_status & ~value[3:0];
+      default: ;
+    endcase
+  endtask
+
+  task automatic write_case_config();
+    write_register(REG_CFAR_CFG, case_cfg[0]);
+    write_register(REG_DET_CAP, case_cfg[1]);
+  endtask
+
+  task automatic arm(input logic [3:0] irq_enable);
+    write_case_config();
+    write_register(REG_IRQ_ENABLE, {28'd0, irq_enable});
+    write_register(REG_CTRL, 32'd1);
+    wait_state(ARMED);
+  endtask
+
+  function automatic void model_fabric_reset();
+    model_enable = 0;
+    model_cfar_cfg = CFAR_CFG_RESET;
+    model_det_cap = DET_CAP_RESET;
+    model_irq_enable = 0;
+    model_irq_status = 0;
+  endfunction
+
+  function automatic void model_core_reset();
+    model_snap = 0;
+    model_overrun = 0;
+    model_drop = 0;
+    model_last_result = 0;
+  endfunction
+
+  function automatic void model_overrun_event();
+    model_overrun++;
+    model_irq_status = model_irq_status | IRQ_OVERRUN;
+  endfunction
+
+  function automatic void model_drop_event();
+    model_drop++;
+    model_irq_status = model_irq_status | IRQ_DROP;
+  endfunction
+
+  // Compares every register and irq with the model; call only when no event is in flight.
+  task automatic do_check_registers(input string what);
+    string saved;
+    saved = step;
+    step = {saved, ", ", what};
+    wait_fab(6);
+    do_expect_register(REG_ID, ID_VALUE, "ID");
+    do_expect_register(REG_CTRL, {31'd0, model_enable}, "CTRL");
+    do_expect_register(REG_CFAR_CFG, model_cfar_cfg, "CFAR_CFG");
+    do_expect_register(REG_DET_CAP, model_det_cap, "DET_CAP");
+    do_expect_register(REG_IRQ_ENABLE, {28'd0, model_irq_enable}, "IRQ_ENABLE");
+    do_expect_register(REG_IRQ_STATUS, {28'd0, model_irq_status}, "IRQ_STATUS");
+    do_expect_register(REG_SNAP_COUNT, model_snap, "SNAP_COUNT");
+    do_expect_register(REG_OVERRUN_COUNT, model_overrun, "OVERRUN_COUNT");
+    do_expect_register(REG_DROP_COUNT, model_drop, "DROP_COUNT");
+    do_expect_register(REG_LAST_RESULT, model_last_result, "LAST_RESULT");
+    wait_fab(2);
+    if (irq !== |(model_irq_status & model_irq_enable))
+      fail("irq", $sformatf("irq %b with IRQ_STATUS %04b and IRQ_ENABLE %04b", irq, model_irq_status, model_irq_enable));
+    step = saved;
+  endtask
+
+  task automatic do_expect_state(input int wanted, input string what);
+    int state;
+    bit core_reset;
+    read_state(state, core_reset);
+    if (state != wanted || core_reset)
+      fail("state", $sformatf("%s: STATUS state %0d core_reset %0d, expected state %0d", what, state, core_reset, wanted));
+  endtask
+
+  // Reads cells through the window and compares them with the cube model.
+  task automatic do_check_window_reads(input int ids [$], input int cells [$], input string what);
+    for (int i = 0; i < ids.size(); i++) begin
+      int slot;
+      int expectation;
+      logic [31:0] data;
+      ahb_wait(ids[i]);
+      slot = ids[i] % AHB_SLOTS;
+      data = ahb_result_data[slot];
+      if (ahb_result_error[slot]) begin
+        fail("window_read", $sformatf("%s: cell 0x%03h read gave ERROR", what, cells[i]));
+        continue;
+      end
+      expectation = cube_expectation(cells[i], ahb_result_accepted[slot], ahb_result_ended[slot]);
+      if ((expectation == 1 && data !== cube_now[cells[i]]) ||
+          (expectation == 2 && data !== cube_before[cells[i]]) ||
+          (expectation == 3 && data !== cube_now[cells[i]] && data !== cube_before[cells[i]]))
+        fail("window_data", $sformatf("%s: cell 0x%03h read 0x%08h, expected 0x%08h%s", what, cells[i], data,
+                                      expectation == 2 ? cube_before[cells[i]] : cube_now[cells[i]],
+                                      expectation == 3 ? $sformatf(" or 0x%08h", cube_before[cells[i]]) : ""));
+    end
+  endtask
+
+  task automatic do_read_cells(input int cells [$], input string what);
+    int ids [$];
+    ids = {};
+    foreach (cells[i])
+      ids.push_back(push_read(window_address(12'(cells[i])), EXPECT_OKAY));
+    do_check_window_reads(ids, cells, what);
+  endtask
+
+  task automatic write_cell(input int target, input logic [31:0] value);
+    int id;
+    id = push_write(window_address(12'(target)), value, EXPECT_OKAY);
+    ahb_wait(id);
+    if (!ahb_result_error[id % AHB_SLOTS])
+      cube_set(target, value, 0.0, ahb_result_ended[id % AHB_SLOTS]);
+  endtask
+
+  // Reads every cell in chunks and compares it with the loaded case's cube.
+  task automatic do_check_cube(input int stride, input string what);
+    int cells [$];
+    int errors_before;
+    errors_before = errors;
+    cube_take_case();
+    for (int base = 0; base < 4096; base += 512) begin
+      cells = {};
+      for (int c = base; c < base + 512; c += stride)
+        cells.push_back(c);
+      do_read_cells(cells, what);
+      if (errors - errors_before > 10)
+        break;
+    end
+  endtask
+
+  // cells that span the eight banks and both halves of the bank address
+  function automatic int spread_cell(input int index, input int salt);
+    logic [11:0] target;
+    target = 12'((index * 1163 + salt * 389) % 4096);
+    return int'(target);
+  endfunction
+
+  // RESETS
+  // rst_fab_n rises just after a rising clk_fab edge, within the AHB input budget.
+  function automatic real fab_release_time(input real earliest, input real offset = 1.5);
+    real edge_time;
+    edge_time = fab_edge_before(earliest - offset);
+    return edge_time + 2.0 * core_period + offset;
+  endfunction
+
+  task automatic release_all_resets();
+    real start;
+    start = $realtime;
+    wait_until(start + 250.0 + below(10));
+    rst_core_n = 1;
+    wait_until(fab_release_time($realtime, 0.5 + below(11)));
+    rst_fab_n = 1;
+    #(3.3 + below(9));
+    rst_adc_n = 1;
+    wait_fab(16);
+  endtask
+
+  // Pulls one or more resets low from now for the minimum length, rst_fab_n up to a clk_fab cycle longer.
+  task automatic pulse_reset(input bit core, input bit fabric, input bit adc, input real length = RESET_NS);
+    real fall;
+    fall = $realtime;
+    if (core)
+      rst_core_n = 0;
+    if (fabric)
+      rst_fab_n = 0;
+    if (adc)
+      rst_adc_n = 0;
+    #(length);
+    if (core)
+      rst_core_n = 1;
+    if (adc)
+      rst_adc_n = 1;
+    if (fabric) begin
+      wait_until(fab_release_time(fall + length));
+      rst_fab_n = 1;
+    end
+  endtask
+
+  task automatic release_fab(input real fall);
+    wait_until(fab_release_time(fall + RESET_NS));
+    rst_fab_n = 1;
+  endtask
+
+  // SERVICES
+  // Checks used at many places run in one process, which keeps the compiled bench small.
+  localparam int DO_EXPECT_REGISTER = 1;
+  localparam int DO_CHECK_REGISTERS = 2;
+  localparam int DO_EXPECT_STATE = 3;
+  localparam int DO_WAIT_STATE = 4;
+  localparam int DO_CHECK_WINDOW_READS = 5;
+  localparam int DO_READ_CELLS = 6;
+  localparam int DO_CHECK_CUBE = 7;
+  localparam int DO_WRITE_REGISTER = 8;
+  localparam int DO_PUSH_BEATS = 9;
+
+  int          service_op = 0;
+  int          service_calls = 0;
+  int          service_done = 0;
+  string       service_what = "";
+  logic [15:0] service_addr = 0;
+  logic [31:0] service_value = 0;
+  logic [31:0] service_mask = 0;
+  int          service_number = 0;
+  real         service_time = 0.0;
+  int          service_ids [$];
+  int          service_cells [$];
+  int          service_from = 0;
+  int          service_to = 0;
+  bit          service_first = 0;
+  bit          service_acquire = 0;
+  int          service_gaps = 0;
+  bit          service_measure = 0;
+
+  task automatic service(input int op);
+    int call;
+    service_op = op;
+    service_calls++;
+    call = service_calls;
+    wait (service_done == call);
+  endtask
+
+  initial begin : services
+    forever begin
+      wait (service_calls != service_done);
+      case (service_op)
+        DO_EXPECT_REGISTER: do_expect_register(service_addr, service_value, service_what, service_mask);
+        DO_CHECK_REGISTERS: do_check_registers(service_what);
+        DO_EXPECT_STATE: do_expect_state(service_number, service_what);
+        DO_WAIT_STATE: do_wait_state(service_number, service_time);
+        DO_CHECK_WINDOW_READS: do_check_window_reads(service_ids, service_cells, service_what);
+        DO_READ_CELLS: do_read_cells(service_cells, service_what);
+        DO_CHECK_CUBE: do_check_cube(service_number, service_what);
+        DO_WRITE_REGISTER: do_write_register(service_addr, service_value);
+        DO_PUSH_BEATS: do_push_beats(service_from, service_to, service_first, service_acquire, service_gaps, service_measure);
+        default: ;
+      endcase
+      service_done++;
+    end
+  end
+
+  task automatic expect_register(input logic [15:0] addr, input logic [31:0] value, input string what,
+                                 input logic [31:0] mask = 32'hFFFFFFFF);
+    service_addr = addr;
+    service_value = value;
+    service_what = what;
+    service_mask = mask;
+    service(DO_EXPECT_REGISTER);
+  endtask
+
+  task automatic check_registers(input string what);
+    service_what = what;
+    service(DO_CHECK_REGISTERS);
+  endtask
+
+  task automatic expect_state(input int wanted, input string what);
+    service_number = wanted;
+    service_what = what;
+    service(DO_EXPECT_STATE);
+  endtask
+
+  task automatic wait_state(input int wanted, input real timeout_ns = 400000.0);
+    service_number = wanted;
+    service_time = timeout_ns;
+    service(DO_WAIT_STATE);
+  endtask
+
+  task automatic check_window_reads(input int ids [$], input int cells [$], input string what);
+    service_ids = ids;
+    service_cells = cells;
+    service_what = what;
+    service(DO_CHECK_WINDOW_READS);
+  endtask
+
+  task automatic read_cells(input int cells [$], input string what);
+    service_cells = cells;
+    service_what = what;
+    service(DO_READ_CELLS);
+  endtask
+
+  task automatic check_cube(input int stride, input string what);
+    service_number = stride;
+    service_what = what;
+    service(DO_CHECK_CUBE);
+  endtask
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] value);
+    service_addr = addr;
+    service_value = value;
+    service(DO_WRITE_REGISTER);
+  endtask
+
+  task automatic push_beats(input int from, input int to, input bit first, input bit acquire, input int gaps,
+                            input bit measure = 0);
+    service_from = from;
+    service_to = to;
+    service_first = first;
+    service_acquire = acquire;
+    service_gaps = gaps;
+    service_measure = measure;
+    service(DO_PUSH_BEATS);
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    real first_a;
+    real done_a;
+    real first_b;
+    real last_b;
+    real done_b;
+    real idle_start;
+    real idle_end;
+    real load_start;
+    real load_end;
+    int trailers;
+
+    step = "scene_a";
+    load_case("scene_a");
+    arm(IRQ_DONE);
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_CHIRP, 1);
+    wait_beats(1);
+    first_a = beat_time[0];
+
+    // scene_b's settings go in while scene_a runs, since ARMED stays free of bus traffic
+    wait_beats(200);
+    load_case("scene_b");
+    write_case_config();
+    wait_trailers(trailers + 1);
+    done_a = det_last_time;
+
+    step = "scene_b";
+    wait_until(first_a + 24000.0 * core_period - 2.0 * adc_period);
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_CHIRP, 1);
+    wait_beats(adc_beats_taken + 1);
+    first_b = beat_time[0];
+    wait_beats(adc_beats_taken + 2047);
+    last_b = beat_time[2047];
+    wait_trailers(trailers + 1);
+    done_b = det_last_time;
+
+    if (first_b - first_a - 24000.0 * core_period > 4.0 * adc_period ||
+        first_b - first_a - 24000.0 * core_period < -4.0 * adc_period)
+      fail("workload_spacing", $sformatf("snapshots %0.1f ns apart", first_b - first_a));
+    idle_start = done_a + 1000.0;
+    idle_end = first_b - 1000.0;
+    load_start = last_b + 1000.0;
+    load_end = load_start + (idle_end - idle_start);
+    if (idle_end - idle_start < 20000.0)
+      fail("workload_idle", $sformatf("ARMED window of %0.1f ns between snapshots", first_b - done_a));
+    if (processing_count != 2)
+      fail("workload_measure", $sformatf("%0d snapshots measured", processing_count));
+    if (processing_max > 16000)
+      fail("throughput", $sformatf("processing took %0d clk_core cycles, above the limit of 16,000", processing_max));
+    $display("FIGURE processing_cycles %0d", processing_max);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+
+    step = "after";
+    check_registers("two snapshots done");
+    expect_state(ARMED, "after the workload");
+    check_cube(4, "scene_b cube");
+  endtask
+
+  // RUN: BURST
+  task automatic run_burst();
+    int trailers;
+    int ids [$];
+    int cells [$];
+    int reads;
+    int writes;
+
+    step = "burst";
+    load_case("scene_b");
+    arm(4'b1111);
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_NONE, 1);
+    wait_beats(1);
+
+    // window traffic for the whole acquisition: reads of written cells, zero writes ahead of ingress
+    reads = 0;
+    writes = 0;
+    while (adc_beats_taken < 2047) begin
+      int taken;
+      int beat;
+      int half;
+      taken = adc_beats_taken;
+      half = below(2);
+      if (taken > 40 && below(2) == 0) begin
+        beat = below(taken - 40);
+        ids.push_back(push_read(window_address(cube_cell(beat, half)), EXPECT_OKAY));
+        cells.push_back(cube_cell(beat, half));
+        reads++;
+      end else if (taken / 512 < 3 && taken % 512 < 500) begin
+        beat = (taken / 512 + 1 + below(3 - taken / 512)) * 512 + below(512);
+        void'(push_write(window_address(cube_cell(beat, half)), 0, EXPECT_OKAY));
+        writes++;
+      end
+      while (ahb_pushed - ahb_completed > 1)
+        @(posedge clk_fab);
+      if (ids.size() > 64) begin
+        check_window_reads(ids, cells, "reads during the burst");
+        ids = {};
+        cells = {};
+      end
+    end
+    check_window_reads(ids, cells, "reads during the burst");
+    $display("NOTE burst took %0d window reads and %0d window writes", reads, writes);
+    wait_trailers(trailers + 1);
+    check_registers("after the burst");
+    check_cube(8, "scene_b cube after the burst");
+  endtask
+
+  // RUN: EDGE CASES
+  task automatic run_edge_cases();
+    string names [4];
+    names = '{"empty", "single", "strong_weak", "fullscale"};
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_DONE});
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    foreach (names[i]) begin
+      int trailers;
+      step = names[i];
+      load_case(names[i]);
+      write_case_config();
+      trailers = det_trailers;
+      expect_stream();
+      ready_mode = i == 1 ? READY_RANDOM : READY_ALWAYS;
+      push_beats(0, 2047, 1, 1, i % 2 == 0 ? GAPS_RANDOM : GAPS_NONE, 1);
+      wait_trailers(trailers + 1);
+      ready_mode = READY_ALWAYS;
+      check_registers("after the snapshot");
+      if (names[i] == "fullscale")
+        check_cube(16, "fullscale cube");
+    end
+  endtask
+
+  // RUN: BACK-PRESSURE
+  task automatic run_backpressure();
+    string caps [3];
+    caps = '{"1024", "1", "0"};
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_DONE | IRQ_OVERRUN});
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    foreach (caps[i]) begin
+      int trailers;
+      real first_time;
+      int state;
+      bit core_reset;
+      step = {"cap ", caps[i]};
+      load_case("dense", {"det_cap", caps[i], ".hex"}, {"cfg_cap", caps[i], ".hex"});
+      write_case_config();
+      if (i == 0)
+        write_register(REG_DET_CAP, 32'h7FF);
+      trailers = det_trailers;
+      expect_stream();
+      ready_mode = READY_PERIODIC;
+      ready_period = 8;
+      push_beats(0, 2047, 1, 1, GAPS_CHIRP, 0);
+      wait_beats(adc_beats_taken + 1);
+      first_time = $realtime;
+
+      // hold det_ready low from the first word until the next snapshot has arrived
+      while (det_valid !== 1'b1)
+        @(posedge clk_core);
+      ready_mode = READY_LOW;
+      if (i == 0)
+        wait_until(first_time + 24000.0 * core_period);
+      else
+        wait_fab(200);
+      read_state(state, core_reset);
+      if (state != CFAR)
+        fail("backpressure_setup", $sformatf("state %0d when the next snapshot arrives, not CFAR", state));
+      push_beats(0, 63, 1, 0, GAPS_NONE);
+      wait_adc_idle();
+      model_overrun_event();
+      wait_fab(40);
+      ready_mode = READY_PERIODIC;
+      ready_period = i == 0 ? 3 : 8;
+      wait_trailers(trailers + 1);
+      ready_mode = READY_ALWAYS;
+      check_registers("after the snapshot and its overrun");
+      expect_state(ARMED, "after the snapshot");
+    end
+  endtask
+
+  // RUN: FRAMING
+  task automatic run_framing();
+    int trailers;
+    int state;
+    bit core_reset;
+
+    step = "adc_first in IDLE";
+    load_case("scene_a");
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_OVERRUN | IRQ_DROP});
+    push_beats(0, 3, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    model_overrun_event();
+    check_registers("overrun in IDLE");
+    write_register(REG_IRQ_STATUS, {28'd0, IRQ_OVERRUN});
+    check_registers("overrun cleared");
+
+    step = "adc_first missing";
+    write_case_config();
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    push_beats(0, 2047, 0, 0, GAPS_NONE);
+    wait_adc_idle();
+    wait_fab(20);
+    expect_state(ARMED, "after a snapshot without adc_first");
+    check_registers("no count for a snapshot without adc_first");
+
+    step = "adc_first late and early";
+    push_beats(700, 999, 0, 0, GAPS_RANDOM);
+    push_beats(0, 699, 1, 1, GAPS_RANDOM);
+    wait_adc_idle();
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_CHIRP, 1);
+    wait_beats(adc_beats_taken + 20);
+    model_drop_event();
+
+    // beats after the end of the snapshot, then adc_first in RANGE and in CFAR
+    wait_adc_idle();
+    push_beats(0, 99, 0, 0, GAPS_NONE);
+    push_gap(20);
+    push_beats(0, 9, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    model_overrun_event();
+    step = "adc_first in CFAR";
+    ready_mode = READY_LOW;
+    wait_state(CFAR);
+    push_beats(0, 9, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    model_overrun_event();
+    wait_fab(40);
+    read_state(state, core_reset);
+    if (state != CFAR)
+      fail("framing_setup", $sformatf("state %0d after adc_first under back-pressure, not CFAR", state));
+    ready_mode = READY_ALWAYS;
+    wait_trailers(trailers + 1);
+    check_registers("after the snapshot with overruns and a drop");
+
+    step = "irq";
+    write_register(REG_IRQ_STATUS, {28'd0, IRQ_DROP});
+    check_registers("DROP cleared");
+    write_register(REG_IRQ_STATUS, {28'd0, IRQ_OVERRUN});
+    check_registers("OVERRUN cleared");
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_DONE});
+    check_registers("DONE enabled");
+    write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
+    check_registers("all cleared");
+  endtask
+
+  // RUN: WINDOW
+  task automatic run_window();
+    int trailers;
+    int cells [$];
+    logic [31:0] values [$];
+    int ids [$];
+    int sweep_ids [80];
+    int sweep_cells [80];
+    real sweep_beat [80];
+    int sweep_result [80];
+    int late_ids [$];
+    int late_cells [$];
+    int busy_ids [$];
+    int busy_cells [$];
+    logic [31:0] busy_values [$];
+    int status_ids [$];
+    real last_time;
+
+    // IDLE and ARMED: write then read back, across every bank
+    for (int pass = 0; pass < 2; pass++) begin
+      step = pass == 0 ? "IDLE" : "ARMED";
+      if (pass == 1) begin
+        load_case("window_write");
+        arm(IRQ_DONE);
+      end
+      cells = {};
+      values = {};
+      for (int i = 0; i < 16; i++) begin
+        int c;
+        c = i == 0 ? 0 : (i == 1 ? 4095 : spread_cell(i, pass));
+        cells.push_back(c);
+        values.push_back(next_random(random_test) ^ (c << 20));
+        void'(push_write(window_address(12'(c)), values[i]));
+      end
+      ahb_drain();
+      foreach (cells[i])
+        cube_set(cells[i], values[i], 0.0);
+      read_cells(cells, "read back");
+
+      // a write followed at once by a read of the same cell
+      for (int i = 0; i < 8; i++) begin
+        int c;
+        logic [31:0] value;
+        c = spread_cell(i + 40, pass);
+        value = next_random(random_test);
+        void'(push_write(window_address(12'(c)), value));
+        void'(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, window_address(12'(c)), 0, EXPECT_OKAY, 1, value));
+        cube_set(c, value, 0.0);
+      end
+      ahb_drain();
+    end
+
+    // cells read around their ingress write start from a known word
+    step = "prefill";
+    for (int j = 0; j < 80; j++) begin
+      int beat;
+      beat = 128 + 16 * j;
+      sweep_cells[j] = cube_cell(beat, j % 2);
+      write_cell(sweep_cells[j], 32'hA5A50000 | sweep_cells[j]);
+    end
+
+    step = "ACQUIRE";
+    trailers = det_trailers;
+    expect_stream();
+    for (int beat = 0; beat < 2048; beat++) begin
+      adc_item_t item;
+      item = beat_item(beat, beat == 0, 1);
+      item.last = beat == 2047;
+      if (beat >= 128 && beat < 128 + 16 * 80 && beat % 16 == 0) begin
+        item.align = 1;
+        item.phase = 3'((beat - 128) / 16 % 8);
+      end
+      adc_queue.push_back(item);
+    end
+
+    // the first beat after ARMED lands in the cube
+    wait_beats(40);
+    read_cells('{int'(cube_cell(0, 0)), int'(cube_cell(0, 1))}, "first beat");
+
+    // reads that meet the ingress write of their cell at each clk_core phase
+    for (int j = 0; j < 80; j++) begin
+      real taken;
+      real target;
+      while (adc_aligned < j + 1) begin
+        @(posedge clk_adc);
+        #0.1;
+      end
+      taken = aligned_time(adc_aligned_presented + adc_period, 1.0 + 3.125 * (j % 8));
+      sweep_beat[j] = taken;
+      target = fab_edge_before(taken) + (2 + j / 8) * 2.0 * core_period;
+      wait_until(target - 3.0 * core_period);
+      sweep_ids[j] = push_read(window_address(12'(sweep_cells[j])), EXPECT_OKAY);
+    end
+
+    // the cell write of the case in the last ACQUIRE cycles, then reads as ACQUIRE ends
+    step = "end of ACQUIRE";
+    wait_beats(2041);
+    at_fab_negedge();
+    begin
+      int id;
+      id = push_write(window_address(12'h005), 32'h7FFF7FFF, EXPECT_OKAY);
+      late_cells = '{0, 5, int'(cube_cell(2047, 0)), int'(cube_cell(2047, 1)), int'(cube_cell(1024, 0)), 1};
+      foreach (late_cells[i])
+        late_ids.push_back(push_read(window_address(12'(late_cells[i])), EXPECT_ANY));
+      ahb_wait(id);
+      if (adc_beats_taken >= 2048 && ahb_result_accepted[id % AHB_SLOTS] >= beat_time[2047])
+        fail("window_setup", "the cell write was not taken before the last beat");
+      cube_set(5, 32'h7FFF7FFF, 0.0, ahb_result_ended[id % AHB_SLOTS]);
+    end
+    wait_beats(2048);
+    last_time = beat_time[2047];
+    foreach (late_ids[i]) begin
+      int slot;
+      ahb_wait(late_ids[i]);
+      slot = late_ids[i] % AHB_SLOTS;
+      if (!ahb_result_error[slot])
+        check_window_reads('{late_ids[i]}, '{late_cells[i]}, "read as ACQUIRE ends");
+      else if (ahb_result_accepted[slot] < last_time)
+        fail("window_grant", $sformatf("read of cell 0x%03h taken before the last beat gave ERROR", late_cells[i]));
+    end
+
+    // sweep outcome: the older or the newer word, and the newer one once settled
+    for (int j = 0; j < 80; j++) begin
+      int slot;
+      logic [31:0] data;
+      logic [31:0] fresh;
+      int beat;
+      beat = 128 + 16 * j;
+      slot = sweep_ids[j] % AHB_SLOTS;
+      data = ahb_result_data[slot];
+      fresh = cube_word(beat, case_adc[beat][47:0], j % 2);
+      sweep_result[j] = data === fresh ? 1 : (data === (32'hA5A50000 | sweep_cells[j]) ? 0 : -1);
+      if (ahb_result_error[slot])
+        fail("window_sweep", $sformatf("read of cell 0x%03h gave ERROR in ACQUIRE", sweep_cells[j]));
+      else if (sweep_result[j] < 0)
+        fail("window_sweep", $sformatf("cell 0x%03h read 0x%08h, %0.1f ns after its beat: neither 0x%08h nor 0x%08h",
+                                       sweep_cells[j], data, ahb_result_accepted[slot] - sweep_beat[j], 32'hA5A50000 | sweep_cells[j], fresh));
+      else if (sweep_result[j] == 0 && ahb_result_accepted[slot] > sweep_beat[j] + 500.0)
+        fail("window_sweep", $sformatf("cell 0x%03h still old %0.1f ns after its beat", sweep_cells[j],
+                                       ahb_result_accepted[slot] - sweep_beat[j]));
+      if (j >= 8 && sweep_result[j] == 0 && sweep_result[j - 8] == 1)
+        fail("window_sweep", $sformatf("cell 0x%03h old where an earlier read at the same phase saw the new word", sweep_cells[j]));
+    end
+    begin
+      int olds;
+      olds = 0;
+      for (int j = 0; j < 80; j++)
+        olds += sweep_result[j] == 0;
+      $display("NOTE window sweep: %0d of 80 reads saw the word before ingress", olds);
+    end
+
+    // processing: every window access is refused and changes nothing
+    step = "processing";
+    cube_forget_all();
+    while (det_trailers == trailers) begin
+      int c;
+      logic [31:0] value;
+      c = int'(below(4096));
+      value = next_random(random_test);
+      busy_cells.push_back(below(2) == 0 ? -1 : c);
+      busy_values.push_back(value);
+      if (busy_cells[$] < 0)
+        busy_ids.push_back(push_read(window_address(12'(c)), EXPECT_ANY));
+      else
+        busy_ids.push_back(push_write(window_address(12'(c)), value, EXPECT_ANY));
+      if (below(4) == 0)
+        status_ids.push_back(push_read(REG_STATUS, EXPECT_OKAY));
+      while (ahb_pushed - ahb_completed > 1)
+        @(posedge clk_fab);
+      if (busy_ids.size() > 4000)
+        break;
+    end
+    wait_trailers(trailers + 1);
+    ahb_drain();
+    begin
+      int refused;
+      int previous;
+      bit [7:0] seen;
+      refused = 0;
+      foreach (busy_ids[i]) begin
+        int slot;
+        slot = busy_ids[i] % AHB_SLOTS;
+        if (ahb_result_accepted[slot] > last_time + 1000.0 && ahb_result_ended[slot] < det_last_time) begin
+          refused++;
+          if (!ahb_result_error[slot])
+            fail("window_refusal", $sformatf("window access at %0.1f ns, between RANGE and the trailer, gave OKAY",
+                                             ahb_result_accepted[slot]));
+        end
+        // a write that meets the step back to ARMED may be served, and the cube then holds it
+        if (!ahb_result_error[slot] && busy_cells[i] >= 0)
+          case_cube[busy_cells[i]] = busy_values[i];
+      end
+      previous = ACQUIRE;
+      seen = 0;
+      foreach (status_ids[i]) begin
+        int state;
+        state = int'(ahb_result_data[status_ids[i] % AHB_SLOTS][2:0]);
+        seen[state] = 1;
+        if (state < previous && !(state == ARMED && previous == CFAR))
+          fail("state_order", $sformatf("STATUS state %0d after %0d", state, previous));
+        previous = state;
+      end
+      if (seen[6:3] != 4'b1111)
+        fail("state_order", $sformatf("states seen during processing: %08b", seen));
+      $display("NOTE %0d window accesses refused during processing", refused);
+    end
+
+    step = "after";
+    check_registers("after the snapshot");
+    check_cube(1, "window_write cube");
+    write_register(REG_CTRL, 0);
+    wait_state(IDLE);
+    read_cells('{0, 5, 4095}, "IDLE after the snapshot");
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_registers();
+    logic [31:0] data;
+    logic error;
+    int ids [$];
+    int results [16];
+    logic [15:0] read_only [6];
+    logic [15:0] unmapped [7];
+
+    step = "reset values";
+    check_registers("reset values");
+    expect_state(IDLE, "after reset");
+
+    step = "read-write fields";
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] value;
+      value = i == 0 ? 32'hFFFFFFFF : (i == 1 ? 32'h0 : next_random(random_test));
+      write_register(REG_CFAR_CFG, value);
+      write_register(REG_DET_CAP, value);
+      write_register(REG_IRQ_ENABLE, value);
+      write_register(REG_CTRL, i == 0 ? value : value & 32'hFFFFFFFE);
+      check_registers($sformatf("pattern %08h", value));
+    end
+    wait_state(IDLE);
+
+    step = "read-only registers";
+    read_only = '{REG_ID, REG_STATUS, REG_SNAP_COUNT, REG_OVERRUN_COUNT, REG_DROP_COUNT, REG_LAST_RESULT};
+    foreach (read_only[i])
+      ahb_write(read_only[i], 32'hFFFFFFFF);
+    write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
+    check_registers("after writes to read-only registers");
+
+    step = "unmapped addresses";
+    unmapped = '{16'h002C, 16'h0030, 16'h0100, 16'h3FFC, 16'h8000, 16'hC004, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      void'(push_read(unmapped[i], EXPECT_ERROR));
+      void'(push_write(unmapped[i], 32'hFFFFFFFF, EXPECT_ERROR));
+    end
+    ahb_drain();
+
+    step = "non-word accesses";
+    write_cell(0, 32'h12345678);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        void'(ahb_push(1, TRANS_NONSEQ, 1, 3'(size), REG_CTRL, 32'hFFFFFFFF, EXPECT_ERROR));
+        void'(ahb_push(1, TRANS_NONSEQ, 0, 3'(size), REG_ID, 0, EXPECT_ERROR));
+        void'(ahb_push(1, TRANS_NONSEQ, 1, 3'(size), window_address(0), 32'hFFFFFFFF, EXPECT_ERROR));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      void'(ahb_push(1, TRANS_NONSEQ, 1, 3'd2, REG_CFAR_CFG + 16'(offset), 32'hFFFFFFFF, EXPECT_ERROR));
+      void'(ahb_push(1, TRANS_NONSEQ, 1, 3'd2, window_address(0) + 16'(offset), 32'hFFFFFFFF, EXPECT_ERROR));
+    end
+    ahb_drain();
+    check_registers("after refused writes");
+    read_cells('{0}, "cell 0 after refused writes");
+
+    step = "IDLE and BUSY";
+    void'(ahb_push(1, TRANS_IDLE, 1, 3'd2, REG_CTRL, 32'h1, EXPECT_OKAY));
+    void'(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, REG_ID, 0, EXPECT_OKAY, 1, ID_VALUE));
+    void'(ahb_push(1, TRANS_BUSY, 1, 3'd2, REG_CTRL, 32'h1, EXPECT_OKAY));
+    void'(ahb_push(1, TRANS_SEQ, 0, 3'd2, REG_CTRL, 0, EXPECT_OKAY, 1, 0));
+    void'(ahb_push(1, TRANS_BUSY, 1, 3'd2, window_address(0), 32'h0, EXPECT_OKAY));
+    void'(ahb_push(1, TRANS_SEQ, 0, 3'd2, window_address(0), 0, EXPECT_OKAY, 1, 32'h12345678));
+    ahb_drain();
+    check_registers("after IDLE and BUSY transfers");
+
+    // another slave owns hready during our address phase, with and without wait states
+    step = "hready from another slave";
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] value;
+      value = next_random(random_test);
+      void'(push_other(i % 2, i % 5));
+      if (i % 3 == 0)
+        void'(ahb_push(1, TRANS_IDLE, 1, 3'd2, REG_IRQ_ENABLE, 32'hF, EXPECT_OKAY));
+      void'(push_write(REG_CFAR_CFG, value));
+      void'(push_other(0, i % 4));
+      void'(push_check(REG_CFAR_CFG, value & 32'h0000FF33));
+      void'(push_write(window_address(12'(i)), value));
+      void'(push_other(1, (i + 2) % 5));
+      void'(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, window_address(12'(i)), 0, EXPECT_OKAY, 1, value));
+      model_cfar_cfg = value & 32'h0000FF33;
+      cube_set(i, value, 0.0);
+    end
+    ahb_drain();
+
+    // pipelined transfers with an ERROR in between
+    void'(push_write(REG_DET_CAP, 32'h155));
+    void'(push_read(16'h0031, EXPECT_ERROR));
+    void'(push_check(REG_DET_CAP, 32'h155));
+    void'(push_write(16'h9000, 32'h1, EXPECT_ERROR));
+    void'(push_write(REG_DET_CAP, 32'h2AA));
+    void'(push_check(REG_DET_CAP, 32'h2AA));
+    ahb_drain();
+    model_det_cap = 32'h2AA;
+    check_registers("after pipelined transfers");
+
+    // an event and a clearing write meet, at each offset; the beat is held so that the clear can come first
+    step = "event and clear";
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_OVERRUN});
+    load_case("empty");
+    for (int offset = 0; offset < 16; offset++) begin
+      int id;
+      real hold;
+      real taken;
+      real target;
+      hold = $realtime + 400.0;
+      taken = adc_next_rise + $ceil((hold - adc_next_rise) / adc_period) * adc_period;
+      adc_hold_until = hold;
+      push_beats(0, 0, 1, 0, GAPS_NONE);
+      target = fab_edge_before(taken) + (offset - 4) * 2.0 * core_period;
+      wait_until(target - 3.0 * core_period);
+      id = push_write(REG_IRQ_STATUS, {28'd0, IRQ_OVERRUN});
+      wait_adc_idle();
+      adc_hold_until = 0.0;
+      if (beat_time[0] < taken - 1.0 || beat_time[0] > taken + 1.0)
+        fail("event_setup", $sformatf("beat taken at %0.3f ns, planned for %0.3f ns", beat_time[0], taken));
+      ahb_wait(id);
+      wait_fab(10);
+      model_overrun++;
+      read_register(REG_IRQ_STATUS, data);
+      results[offset] = data[1];
+      if (offset > 0 && results[offset] == 1 && results[offset - 1] == 0)
+        fail("event_and_clear", $sformatf("OVERRUN set again by a later clear at offset %0d", offset));
+      write_register(REG_IRQ_STATUS, {28'd0, IRQ_OVERRUN});
+    end
+    if (results[0] != 1 || results[15] != 0)
+      fail("event_and_clear", $sformatf("a clear 100 ns before the event left OVERRUN at %0d, one 275 ns after it at %0d",
+                                        results[0], results[15]));
+    model_irq_status = 0;
+    check_registers("after the event and clear sweep");
+
+    // DROP by a restart, then DONE
+    step = "drop and done";
+    write_case_config();
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_DROP | IRQ_DONE});
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    push_beats(0, 10, 1, 1, GAPS_NONE);
+    push_beats(0, 2047, 1, 1, GAPS_NONE, 1);
+    expect_stream();
+    wait_beats(adc_beats_taken + 20);
+    model_drop_event();
+    wait_trailers(det_trailers + 1);
+    check_registers("after a drop and a snapshot");
+    write_register(REG_IRQ_STATUS, {28'd0, IRQ_DROP});
+    check_registers("DROP cleared");
+    write_register(REG_IRQ_ENABLE, 0);
+    check_registers("irq disabled");
+
+    // the core's reset as the fabric sees it
+    step = "CORE_RESET";
+    at_fab_negedge();
+    fork
+      pulse_reset(1, 0, 0);
+      begin
+        int state;
+        bit core_reset;
+        #(120.0);
+        read_state(state, core_reset);
+        if (!core_reset)
+          fail("core_reset_flag", "STATUS.CORE_RESET low while rst_core_n is low");
+      end
+    join
+    model_core_reset();
+    wait_fab(20);
+    check_registers("after rst_core_n");
+  endtask
+
+  // RUN: RESET_CORE
+  // An access on each port in the first clk_fab and clk_adc cycles after rst_core_n rises at a time.
+  task automatic first_accesses_after_core_reset(input real released, input int target);
+    int register_id;
+    int early_id;
+    int served_id;
+    ahb_drain();
+    wait_to_push_across(released);
+    adc_stop();
+    register_id = push_check(REG_ID, ID_VALUE);
+    early_id = push_read(window_address(12'(target)), EXPECT_ERROR);
+    void'(ahb_push(0, TRANS_IDLE, 0, 3'd2, 0, 0, EXPECT_ANY));
+    served_id = push_read(window_address(12'(target)), EXPECT_OKAY);
+    adc_hold_until = released;
+    push_beats(0, 63, 1, 0, GAPS_NONE);
+    ahb_drain();
+    if (ahb_result_accepted[register_id % AHB_SLOTS] > released + 2.0 * core_period)
+      fail("reset_setup", "the register read was not taken at the first clk_fab edge after rst_core_n rose");
+    if (ahb_result_accepted[served_id % AHB_SLOTS] < released + 14.0 * core_period)
+      fail("reset_setup", "the served window read came before the eighth clk_fab edge");
+    check_window_reads('{served_id}, '{target}, "window read from the eighth edge after rst_core_n");
+    wait_adc_idle();
+    adc_hold_until = 0.0;
+  endtask
+
+  task automatic run_reset_core();
+    int trailers;
+    int prefill [$];
+    int written [$];
+    real fall;
+    int read_id;
+    int states [3];
+
+    step = "overrun and drop";
+    load_case("scene_b");
+    push_beats(0, 2, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    model_overrun_event();
+    arm(4'b1111);
+    for (int i = 0; i < 16; i++) begin
+      prefill.push_back(cube_cell(1600 + 27 * i, i % 2));
+      write_cell(prefill[i], 32'h5A000000 | (i << 12) | prefill[i]);
+    end
+    push_beats(0, 19, 1, 1, GAPS_NONE);
+
+    // rst_core_n in ACQUIRE with a window read in flight
+    step = "rst_core_n in ACQUIRE";
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_beats(40);
+    model_drop_event();
+    wait_beats(20 + 800);
+    at_fab_negedge();
+    read_id = push_read(window_address(cube_cell(100, 0)), EXPECT_ANY);
+    @(posedge clk_fab);
+    @(posedge clk_fab);
+    #(2.0 * core_period + 1.5);
+    fall = $realtime;
+    rst_core_n = 0;
+    adc_queue_discarded();
+    cube_blur_after(fall - 1000.0);
+    fork
+      begin
+        #(RESET_NS);
+        rst_core_n = 1;
+      end
+      begin
+        int state;
+        bit core_reset;
+        ahb_wait(read_id);
+        wait_until(fall + 100.0);
+        read_state(state, core_reset);
+        if (!core_reset)
+          fail("core_reset_flag", "STATUS.CORE_RESET low while rst_core_n is low");
+        first_accesses_after_core_reset(fall + RESET_NS, cube_cell(200, 0));
+      end
+    join
+    if (!ahb_result_error[read_id % AHB_SLOTS])
+      check_window_reads('{read_id}, '{int'(cube_cell(100, 0))}, "read in flight at the reset");
+    wait_fab(20);
+    model_core_reset();
+    check_registers("after rst_core_n in ACQUIRE");
+    expect_state(ARMED, "after rst_core_n with ENABLE set and a dropped first beat");
+    read_cells(prefill, "cells kept through rst_core_n");
+    written = {};
+    for (int i = 0; i < 16; i++)
+      written.push_back(cube_cell(37 * i, i % 2));
+    read_cells(written, "ingress cells kept through rst_core_n");
+
+    // rst_core_n in each pass; no word may follow
+    states = '{RANGE, AZIMUTH, ELEVATION};
+    foreach (states[i]) begin
+      step = $sformatf("rst_core_n in state %0d", states[i]);
+      push_beats(0, 2047, 1, 0, GAPS_NONE);
+      wait_state(states[i]);
+      wait_fab(100 + below(200));
+      #(below(25000) / 1000.0);
+      pulse_reset(1, 0, 0);
+      wait_fab(20);
+      expect_state(ARMED, "after rst_core_n in a pass");
+      check_registers("after rst_core_n in a pass");
+    end
+    cube_forget_all();
+
+    // rst_core_n in CFAR while a word waits
+    step = "rst_core_n in CFAR";
+    trailers = det_trailers;
+    expect_stream();
+    ready_mode = READY_LOW;
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_state(CFAR);
+    while (det_valid !== 1'b1)
+      @(posedge clk_core);
+    wait_fab(4);
+    det_mode = DET_DISCARD;
+    det_expected.delete();
+    ready_mode = READY_RANDOM;
+    #(1.5);
+    fork
+      pulse_reset(1, 0, 0);
+      begin
+        #(6.0 * core_period);
+        det_mode = DET_FORBID;
+      end
+    join
+    wait_fab(400);
+    if (det_trailers != trailers)
+      fail("reset_core_cfar", "a trailer came out of a snapshot cut by rst_core_n");
+    ready_mode = READY_ALWAYS;
+    check_registers("after rst_core_n in CFAR");
+    expect_state(ARMED, "after rst_core_n in CFAR");
+
+    step = "after the resets";
+    det_mode = DET_COMPARE;
+    load_case("single");
+    write_case_config();
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_trailers(trailers + 1);
+    check_registers("after a snapshot that follows the resets");
+
+    // the counters and LAST_RESULT belong to the core, and the window refuses while the fabric sees the reset
+    step = "rst_core_n in ARMED";
+    fall = $realtime;
+    fork
+      pulse_reset(1, 0, 0);
+      begin
+        wait_until(fall + 140.0);
+        void'(push_read(window_address(12'h123), EXPECT_ERROR));
+      end
+    join
+    model_core_reset();
+    check_registers("after rst_core_n in ARMED");
+    expect_state(ARMED, "after rst_core_n in ARMED");
+  endtask
+
+  // RUN: RESET_FAB
+  // A transfer at the first clk_fab edge after rst_fab_n rises is refused, one from the fourth edge is served.
+  task automatic first_accesses_after_fab_reset(input real released, input logic [15:0] refused_addr, input bit refused_write);
+    int refused_id;
+    int served_id;
+    ahb_drain();
+    wait_to_push_across(released);
+    if (refused_write)
+      refused_id = push_write(refused_addr, 32'h1, EXPECT_ERROR);
+    else
+      refused_id = push_read(refused_addr, EXPECT_ERROR);
+    served_id = push_check(REG_ID, ID_VALUE);
+    ahb_drain();
+    if (ahb_result_accepted[refused_id % AHB_SLOTS] > released + 2.0 * core_period)
+      fail("reset_setup", "the transfer was not taken at the first clk_fab edge after rst_fab_n rose");
+  endtask
+
+  task automatic run_reset_fab();
+    int trailers;
+    int states [4];
+    int target;
+    int write_id;
+    real fall;
+
+    step = "setup";
+    load_case("dense", "det_cap1.hex", "cfg_cap1.hex");
+    arm(4'b1111);
+    target = cube_cell(1800, 1);
+    write_cell(target, 32'h3C3C0000 | target);
+
+    // rst_fab_n in ACQUIRE with a window write in flight, and writes while it is low
+    step = "rst_fab_n in ACQUIRE";
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_beats(adc_beats_taken + 600);
+    at_fab_negedge();
+    write_id = push_write(window_address(12'(target)), 32'h0, EXPECT_ANY);
+    @(posedge clk_fab);
+    @(posedge clk_fab);
+    #(3.0 * core_period + 1.5);
+    fall = $realtime;
+    rst_fab_n = 0;
+    fork
+      release_fab(fall);
+      first_accesses_after_fab_reset(fab_release_time(fall + RESET_NS), REG_CTRL, 1);
+    join
+    model_fabric_reset();
+    cube_set(target, 32'h0, 1.0e12);
+    check_registers("after rst_fab_n in ACQUIRE");
+    read_cells('{target}, "cell written as rst_fab_n fell");
+
+    // one reset in each pass; the running snapshot keeps its copied settings
+    states = '{RANGE, AZIMUTH, ELEVATION, CFAR};
+    foreach (states[i]) begin
+      step = $sformatf("rst_fab_n in state %0d", states[i]);
+      if (states[i] == CFAR)
+        ready_mode = READY_LOW;
+      wait_state(states[i]);
+      at_fab_negedge();
+      #(12.5 + 1.5 + 6.25 * i);
+      fall = $realtime;
+      rst_fab_n = 0;
+      fork
+        release_fab(fall);
+        first_accesses_after_fab_reset(fab_release_time(fall + RESET_NS),
+                                       i % 2 == 0 ? REG_STATUS : window_address(12'h010), 0);
+      join
+      model_fabric_reset();
+      check_registers("after rst_fab_n");
+    end
+    ready_mode = READY_ALWAYS;
+    wait_trailers(trailers + 1);
+    check_registers("after the snapshot");
+    expect_state(IDLE, "after the snapshot with ENABLE cleared by rst_fab_n");
+  endtask
+
+  // RUN: RESET_ADC
+  task automatic run_reset_adc();
+    int trailers;
+    real fall;
+    int ids [$];
+    int cells [$];
+
+    step = "rst_adc_n in ARMED";
+    load_case("scene_b");
+    arm(4'b1111);
+    push_beats(0, 199, 0, 0, GAPS_NONE);
+    wait_beats(adc_beats_taken + 100);
+    pulse_reset(0, 0, 1);
+    wait_adc_idle();
+    wait_fab(20);
+    expect_state(ARMED, "after rst_adc_n in ARMED");
+    check_registers("after rst_adc_n in ARMED");
+
+    step = "rst_adc_n in ACQUIRE";
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_beats(adc_beats_taken + 1000);
+    for (int i = 0; i < 6; i++) begin
+      cells.push_back(cube_cell(100 * i, i % 2));
+      ids.push_back(push_read(window_address(cube_cell(100 * i, i % 2)), EXPECT_OKAY));
+    end
+    @(posedge clk_adc);
+    #(5.0);
+    fall = $realtime;
+    rst_adc_n = 0;
+    adc_queue_discarded();
+    cube_blur_after(fall - 1000.0);
+    model_drop_event();
+    wait_until(fall + RESET_NS - 100.0);
+    adc_stop();
+    adc_hold_until = fall + RESET_NS;
+    push_beats(0, 63, 1, 0, GAPS_NONE);
+    wait_until(fall + RESET_NS);
+    rst_adc_n = 1;
+    check_window_reads(ids, cells, "reads across rst_adc_n");
+    wait_adc_idle();
+    adc_hold_until = 0.0;
+    wait_fab(20);
+    expect_state(ARMED, "after rst_adc_n in ACQUIRE and a first beat in the first cycle after it");
+    check_registers("after rst_adc_n in ACQUIRE");
+
+    step = "rst_adc_n in RANGE and CFAR";
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_state(RANGE);
+    pulse_reset(0, 0, 1);
+    ready_mode = READY_PERIODIC;
+    ready_period = 3;
+    wait_state(CFAR);
+    pulse_reset(0, 0, 1);
+    wait_trailers(trailers + 1);
+    ready_mode = READY_ALWAYS;
+    check_registers("after the snapshot");
+  endtask
+
+  // RUN: RESET_ALL
+  task automatic random_traffic(input real duration, input bit snapshot);
+    real stop;
+    stop = $realtime + duration;
+    ready_mode = READY_RANDOM;
+    ready_percent = 30 + below(70);
+    if (snapshot) begin
+      void'(push_write(REG_CTRL, 1, EXPECT_ANY));
+      ahb_drain();
+      wait_fab(8);
+      for (int beat = 0; beat < 2048; beat++) begin
+        adc_item_t item;
+        item = '0;
+        item.valid = 1;
+        item.first = beat == 0;
+        item.data = {next_random(random_test), next_random(random_test)};
+        adc_queue.push_back(item);
+      end
+    end
+    while ($realtime < stop) begin
+      int choice;
+      logic [15:0] addr;
+      choice = int'(below(10));
+      addr = choice < 3 ? 16'(4 * below(12)) : (choice < 7 ? window_address(12'(below(4096))) : 16'(next_random(random_test)));
+      void'(ahb_push(below(5) != 0, below(6) == 0 ? TRANS_IDLE : TRANS_NONSEQ, below(2), below(8) == 0 ? 3'(below(4)) : 3'd2,
+                     addr, next_random(random_test), EXPECT_ANY, 0, 0, 0, 4'(below(3))));
+      if (!snapshot && adc_queue.size() < 8) begin
+        adc_item_t item;
+        item = '0;
+        item.valid = below(4) != 0;
+        item.first = below(200) == 0;
+        item.data = {next_random(random_test), next_random(random_test)};
+        adc_queue.push_back(item);
+      end
+      while (ahb_pushed - ahb_completed > 2)
+        @(posedge clk_fab);
+      wait_fab(below(3));
+    end
+  endtask
+
+  task automatic run_reset_all();
+    for (int round = 0; round < 4; round++) begin
+      real offsets [3];
+      real lengths [3];
+      real start;
+      step = $sformatf("random state %0d", round);
+      det_mode = DET_DISCARD;
+      det_expected.delete();
+      cube_forget_all();
+      random_traffic(round == 2 ? 51500.0 + below(120000) : 2000.0 + below(20000), round == 2);
+      start = $realtime + below(25);
+      for (int i = 0; i < 3; i++) begin
+        offsets[i] = below(30000) / 1000.0;
+        lengths[i] = RESET_NS + below(20000) / 1000.0;
+      end
+      $display("NOTE round %0d: rst_core_n low at %0.3f ns, rst_fab_n at %0.3f ns, rst_adc_n at %0.3f ns, for %0.3f, %0.3f, %0.3f ns",
+               round, start + offsets[0], start + offsets[1], start + offsets[2], lengths[0], lengths[1], lengths[2]);
+      fork
+        begin
+          wait_until(start + offsets[0]);
+          pulse_reset(1, 0, 0, lengths[0]);
+        end
+        begin
+          real fall;
+          wait_until(start + offsets[1]);
+          fall = $realtime;
+          rst_fab_n = 0;
+          wait_until(fab_release_time(fall + lengths[1], 0.5 + below(11)));
+          rst_fab_n = 1;
+        end
+        begin
+          wait_until(start + offsets[2]);
+          pulse_reset(0, 0, 1, lengths[2]);
+        end
+        begin
+          wait_until(start + 60.0);
+          adc_stop();
+          ahb_flush();
+        end
+      join
+      ahb_drain();
+      wait_fab(20);
+      ready_mode = READY_ALWAYS;
+      det_mode = DET_FORBID;
+      model_fabric_reset();
+      model_core_reset();
+      check_registers("reset values after all resets");
+      expect_state(IDLE, "after all resets");
+      if (det_valid !== 1'b0)
+        fail("reset_all", "det_valid not low after all resets");
+    end
+
+    step = "after the resets";
+    det_mode = DET_COMPARE;
+    load_case("empty");
+    arm(4'b1111);
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_trailers(det_trailers + 1);
+    check_registers("after a snapshot");
+  endtask
+
+  // RUN: RESET_SWEEP
+  task automatic run_reset_sweep();
+    int trailers;
+    logic [31:0] data;
+
+    // rst_fab_n in each phase of a register write
+    step = "rst_fab_n and a register write";
+    for (int k = 0; k < 8; k++) begin
+      real accepted;
+      int id;
+      at_fab_negedge();
+      id = push_write(REG_CFAR_CFG, 32'h00003321 + k, EXPECT_ANY);
+      accepted = $realtime + 3.0 * core_period;
+      wait_until(accepted - 2.0 * core_period + 1.5 + 0.5 * core_period * k);
+      pulse_reset(0, 1, 0);
+      wait_fab(8);
+      ahb_drain();
+      model_fabric_reset();
+      expect_register(REG_CFAR_CFG, CFAR_CFG_RESET, "CFAR_CFG after rst_fab_n");
+      expect_register(REG_CTRL, 0, "CTRL after rst_fab_n");
+    end
+
+    // rst_fab_n in each phase of a window read or write with the next transfer waiting: the cells hold old or new words
+    step = "rst_fab_n and a window access";
+    for (int k = 0; k < 112; k++) begin
+      real accepted;
+      real fall;
+      int c;
+      int next_cell;
+      bit write;
+      c = spread_cell(k, 7);
+      next_cell = spread_cell(k + 500, 7);
+      write = k % 2 == 0;
+      write_cell(c, 32'h11110000 | c);
+      write_cell(next_cell, 32'h11110000 | next_cell);
+      at_fab_negedge();
+      if (write)
+        void'(push_write(window_address(12'(c)), 32'h22220000 | c, EXPECT_ANY));
+      else
+        void'(push_read(window_address(12'(c)), EXPECT_ANY));
+      void'(push_write(window_address(12'(next_cell)), 32'h22220000 | next_cell, EXPECT_ANY));
+      accepted = $realtime + 3.0 * core_period;
+      fall = accepted - 2.0 * core_period + 1.0 + 0.25 * core_period * (k / 2);
+      wait_until(fall);
+      $display("NOTE %0.3f ns: rst_fab_n falls %0.3f ns from the clk_fab edge that takes the window %s of cell 0x%03h",
+               fall, fall - accepted, write ? "write" : "read", c);
+      pulse_reset(0, 1, 0);
+      wait_fab(8);
+      ahb_drain();
+      if (write)
+        cube_set(c, 32'h22220000 | c, 1.0e12, fall);
+      cube_set(next_cell, 32'h22220000 | next_cell, 1.0e12, fall);
+      read_cells('{c, next_cell}, $sformatf("cells after rst_fab_n %0.3f ns from the address phase", fall - accepted));
+      write_cell(spread_cell(k + 100, 7), k);
+      read_cells('{spread_cell(k + 100, 7)}, "window after rst_fab_n");
+    end
+
+    // rst_core_n in each phase of a window write: either response, the old or the new word, and the window serves again
+    step = "rst_core_n and a window access";
+    write_register(REG_CTRL, 1);
+    for (int k = 0; k < 24; k++) begin
+      real accepted;
+      int id;
+      int read_id;
+      int c;
+      c = spread_cell(k, 11);
+      write_cell(c, 32'h33330000 | c);
+      at_fab_negedge();
+      id = push_write(window_address(12'(c)), 32'h44440000 | c, EXPECT_ANY);
+      read_id = push_read(window_address(12'(c)), EXPECT_ANY);
+      accepted = $realtime + 3.0 * core_period;
+      wait_until(accepted - 2.0 * core_period + 1.5 + 0.5 * core_period * k);
+      pulse_reset(1, 0, 0);
+      ahb_drain();
+      cube_set(c, 32'h44440000 | c, 1.0e12, ahb_result_accepted[id % AHB_SLOTS]);
+      if (!ahb_result_error[read_id % AHB_SLOTS])
+        check_window_reads('{read_id}, '{c}, "read after a write cut by rst_core_n");
+      wait_fab(16);
+      read_cells('{c}, $sformatf("cell after a write that gave %s", ahb_result_error[id % AHB_SLOTS] ? "ERROR" : "OKAY"));
+      write_cell(c, 32'h55550000 | c);
+      read_cells('{c}, "window after rst_core_n");
+    end
+    model_core_reset();
+    wait_state(ARMED);
+
+    // rst_core_n in each phase of a register write: the fabric registers take it
+    step = "rst_core_n and a register write";
+    for (int k = 0; k < 8; k++) begin
+      at_fab_negedge();
+      void'(push_write(REG_DET_CAP, 32'h100 + k, EXPECT_OKAY));
+      wait_until($realtime + 1.0 * core_period + 1.5 + 0.5 * core_period * k);
+      pulse_reset(1, 0, 0);
+      ahb_drain();
+      model_det_cap = 32'h100 + k;
+      expect_register(REG_DET_CAP, 32'h100 + k, "DET_CAP after rst_core_n");
+    end
+    wait_fab(20);
+    check_registers("after the rst_core_n sweep");
+
+    // rst_adc_n in each phase of the FIFO pointer crossings, in ACQUIRE and in ARMED
+    step = "rst_adc_n in ACQUIRE";
+    cube_forget_all();
+    load_case("single");
+    write_case_config();
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_DROP | IRQ_OVERRUN});
+    for (int k = 0; k < 32; k++) begin
+      bit acquire;
+      real taken;
+      acquire = k < 24;
+      push_beats(0, 47, acquire, 0, GAPS_NONE);
+      wait_beats(adc_beats_taken + 40);
+      taken = $realtime;
+      wait_until(taken + 1.0 + 3.125 * (k % 24));
+      pulse_reset(0, 0, 1);
+      wait_adc_idle();
+      wait_fab(30);
+      if (acquire)
+        model_drop_event();
+      expect_state(ARMED, $sformatf("after rst_adc_n at phase %0d", k));
+      expect_register(REG_DROP_COUNT, model_drop, "DROP_COUNT after rst_adc_n");
+      expect_register(REG_OVERRUN_COUNT, model_overrun, "OVERRUN_COUNT after rst_adc_n");
+    end
+    check_registers("after the rst_adc_n sweep");
+
+    // rst_fab_n and rst_core_n in each cycle of an event crossing to the fabric
+    step = "resets and an event";
+    write_register(REG_CTRL, 0);
+    wait_state(IDLE);
+    for (int k = 0; k < 24; k++) begin
+      bit fabric;
+      real taken;
+      logic [31:0] status;
+      fabric = k < 12;
+      push_beats(0, 0, 1, 0, GAPS_NONE);
+      wait_beats(adc_beats_taken + 1);
+      taken = $realtime;
+      wait_until(taken + 1.0 + 0.5 * core_period * (k % 12));
+      pulse_reset(!fabric, fabric, 0);
+      wait_fab(12);
+      if (fabric) begin
+        model_overrun++;
+        model_fabric_reset();
+      end else begin
+        model_core_reset();
+      end
+      read_register(REG_IRQ_STATUS, status);
+      model_irq_status = status[3:0] & IRQ_OVERRUN | model_irq_status;
+      check_registers($sformatf("after %s at %0.2f ns of the event", fabric ? "rst_fab_n" : "rst_core_n",
+                                1.0 + 0.5 * core_period * (k % 12)));
+      write_register(REG_IRQ_STATUS, {28'd0, IRQ_OVERRUN});
+    end
+
+    // rst_fab_n and rst_core_n close together, at each phase of a window read or write, across both reset notices
+    step = "fabric and core notices";
+    for (int k = 0; k < 120; k++) begin
+      real fall;
+      real core_fall;
+      int c;
+      int id;
+      bit write;
+      c = spread_cell(k, 13);
+      write = k / 20 % 2 == 0;
+      write_cell(c, 32'h66660000 | c);
+      at_fab_negedge();
+      if (write)
+        id = push_write(window_address(12'(c)), 32'h77770000 | c, EXPECT_ANY);
+      else
+        id = push_read(window_address(12'(c)), EXPECT_ANY);
+      fall = $realtime + 2.0 * core_period + 1.5 + 0.5 * core_period * (k % 20);
+      core_fall = fall + (k / 40 - 1) * core_period - 1.0;
+      fork
+        begin
+          wait_until(fall);
+          pulse_reset(0, 1, 0);
+        end
+        begin
+          wait_until(core_fall);
+          pulse_reset(1, 0, 0);
+        end
+      join
+      ahb_drain();
+      wait_fab(16);
+      model_fabric_reset();
+      model_core_reset();
+      if (write)
+        cube_set(c, 32'h77770000 | c, 1.0e12, fall);
+      check_registers($sformatf("after rst_fab_n at %0.2f ns into the transfer and rst_core_n %0.1f ns from it",
+                                fall - ahb_result_accepted[id % AHB_SLOTS], core_fall - fall));
+      expect_state(IDLE, "after both resets");
+      read_cells('{c}, "cell after both resets");
+    end
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+
+    step = "after the sweeps";
+    write_case_config();
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 2047, 1, 1, GAPS_NONE);
+    wait_trailers(trailers + 1);
+    check_registers("after a snapshot");
+  endtask
+
+  // Each run is a process of its own, so that the compiled bench has no single huge routine.
+  bit run_go = 0;
+  bit run_done = 0;
+
+  initial begin : process_workload
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_burst
+    wait (run_go);
+    if (test_name == "burst") begin
+      run_burst();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_reset_core
+    wait (run_go);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_reset_fab
+    wait (run_go);
+    if (test_name == "reset_fab") begin
+      run_reset_fab();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_reset_adc
+    wait (run_go);
+    if (test_name == "reset_adc") begin
+      run_reset_adc();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_reset_all
+    wait (run_go);
+    if (test_name == "reset_all") begin
+      run_reset_all();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_reset_sweep
+    wait (run_go);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_backpressure
+    wait (run_go);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_edge_cases
+    wait (run_go);
+    if (test_name == "edge_cases") begin
+      run_edge_cases();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_framing
+    wait (run_go);
+    if (test_name == "framing") begin
+      run_framing();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_window
+    wait (run_go);
+    if (test_name == "window") begin
+      run_window();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_registers
+    wait (run_go);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1;
+    end
+  end
+
+  // MAIN
+  initial begin : watchdog
+    #1;
+    wait_until(watchdog_ns);
+    fail("watchdog", $sformatf("run still going at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    ahb_queue.delete();
+    total = errors + ahb_protocol_errors + det_protocol_errors;
+    $display("NOTE %s: %0d bench errors, %0d AHB protocol errors, %0d detection protocol errors, %0d words, %0d trailers",
+             test_name, errors, ahb_protocol_errors, det_protocol_errors, det_words, det_trailers);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, total);
+    $finish;
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_test = {32'h9E3779B9, seed} ^ 64'h5DEECE66D;
+    random_adc = {seed, 32'h7F4A7C15} ^ 64'hBF58476D1CE4E5B9;
+    random_bus = {seed ^ 32'h94D049BB, 32'h133111EB};
+    random_ready = {32'h2545F491, seed ^ 32'h4F6CDD1D};
+    if (test_name == "burst")
+      adc_period = 24.9975;
+    case (test_name)
+      "workload": watchdog_ns = 2.0e6;
+      "backpressure", "edge_cases", "reset_core": watchdog_ns = 1.6e6;
+      default: watchdog_ns = 1.2e6;
+    endcase
+    $display("NOTE run %s, seed %0d, clk_core %0.3f ns, clk_adc %0.4f ns", test_name, seed, core_period, adc_period);
+
+    release_all_resets();
+    irq_checking = 1;
+    expect_register(REG_ID, ID_VALUE, "ID");
+
+    if (!(test_name inside {"workload", "burst", "reset_core", "reset_fab", "reset_adc", "reset_all", "reset_sweep",
+                            "backpressure", "edge_cases", "framing", "window", "registers"})) begin
+      fail("plusargs", {"unknown +test=", test_name});
+      run_done = 1;
+    end
+    run_go = 1;
+    wait (run_done);
+
+    ahb_drain();
+    wait_fab(20);
+    if (det_expected.size() != 0)
+      fail("det_stream", $sformatf("%0d expected words never came", det_expected.size()));
+    finish_run();
+  end
+
+endmodule
