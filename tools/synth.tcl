@@ -37,7 +37,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # The clock muxes and root clock gates of the RTL stay as written.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*" *]
 
-synthesize
+# The stages guide eqcheck and leave the netlist unchanged, byte for byte.
+synthesize -stages $::env(SYNTH_DIR)/stages
 
 # RESULTS
 set out $::env(SYNTH_DIR)
