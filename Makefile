@@ -34,7 +34,7 @@ export NETLIST := $(SYNTH_DIR)/darter_rsp.v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR
 
 .PHONY: synth floorplan scan gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci early bench model clean-flow FORCE
+.PHONY: ci-flow ci ci-signoff check-floorplan early bench model clean-flow FORCE
 
 # SRAM VIEW
 # The kit's view limits the address and mask pins to 0.04 ns of transition, which no sky130hd cell meets at
@@ -117,7 +117,20 @@ pictures: $(PICTURES)/placed.png
 # unconstrained endpoint, and on a macro out of place or a supply pin off its grid.
 ci-flow: gpl
 
-ci: ci-flow early
+ci: ci-signoff ci-flow check-floorplan early eqcheck
+
+# Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
+# coverage and mutants.
+ci-signoff:
+	$(SIGNOFF) run signoff/darter_rsp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+
+# The placed layout and the flow settings against the floorplan and scan targets of the specification.
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+check-floorplan: place
+	CHECK_STAGE=floorplan CHECK_DEF=$(DB)/1_floorplan.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(DB)/6_detail_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 EARLY_DEF ?= $(DB)/6_detail_place.def
 early: place
@@ -135,3 +148,5 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(LOGS) $(DB) $(REPORTS) $(PICTURES) $(FLOW_DIR)/views
 
 FORCE:
+
+include tools/eqcheck.mk
