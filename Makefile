@@ -150,3 +150,4 @@ clean-flow:
 FORCE:
 
 include tools/eqcheck.mk
+include flow/back.mk

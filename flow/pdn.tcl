@@ -18,8 +18,10 @@ add_pdn_connect -grid core -layers {met4 met5}
 # BANK GRID
 # The core's met5 straps run on over every bank, and each bank's grid joins them to the met4 edges of its
 # vccd1 and vssd1 rings. Straps of the bank grid's own stop at the bank's outline and were cut off from the
-# core grid.
-define_pdn_grid -name bank -macro -cells $sram_master -grid_over_boundary
+# core grid. The halo keeps the core's met4 stripes off the bank edges, where a stripe that stopped 0.6 um
+# above banks 3 and 7 shorted to their top-edge pins.
+define_pdn_grid -name bank -macro -cells $sram_master -grid_over_boundary \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid bank -layers {met4 met5}
 
 pdngen

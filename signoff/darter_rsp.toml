@@ -22,6 +22,9 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# A run-time copy of the kit's view with an antenna gate area on each input pin, which the kit's LEF lacks,
+# so that the router protects the nets into the banks.
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # PORT DRIVERS AND LOADS
 [[timing.port]]

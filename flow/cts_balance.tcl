@@ -1,0 +1,128 @@
+set input_db $::env(FLOW_DIR)/cts/7_cts.odb
+set flow_scripts [file dirname [info script]]
+source $flow_scripts/setup.tcl
+set ::clock_tree_built 1
+source $flow_scripts/timing.tcl
+source $flow_scripts/reports.tcl
+source $flow_scripts/clock_nets.tcl
+set cts_dir $flow_dir/cts
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Mean arrival at ss over sinks, midway between early and late.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# BRANCH ROOTS
+# A branch root is the first buffer below the trunk: the root of the ungated branch, the first tree buffer
+# behind each gate, and under the cube gate the roots of its registers and of its SRAM pins. Delay ahead
+# of a root touches no other branch.
+set core_mux [[lindex [net_loads [[$block findBTerm clk_core] getNet]] 0] getInst]
+set trunk [output_net [[lindex [net_loads [output_net $core_mux]] 0] getInst]]
+set roots {}
+foreach iterm [net_loads $trunk] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        foreach load [net_loads [output_net $inst]] {
+            lappend roots [[$load getInst] getName]
+        }
+    } else {
+        lappend roots [$inst getName]
+    }
+}
+
+# The root above a sink's clock net, or nothing.
+proc root_of {net roots} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $roots [$inst getName]] >= 0} {
+            return [$inst getName]
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+set root_sinks {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set root [root_of [$iterm getNet] $roots]
+    if {$root eq ""} {
+        error "balance: [get_full_name $pin] is on no branch root"
+    }
+    dict lappend root_sinks $root $pin
+}
+
+# DELAY
+# Delay is added as clock buffers in series beside a root, ahead of its input, one at a time and timed
+# after each, while the root's mean arrival lies short of its aim by more than the given share of a step.
+set delay_cell sky130_fd_sc_hd__clkbuf_4
+set delay_count 0
+
+proc delay_root {root pins aim share} {
+    global delay_cell delay_count
+    set inst [[ord::get_db_block] findInst $root]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+    set mean [mean_arrival $pins]
+    set step 0.2
+    while {$aim - $mean > $share * $step} {
+        insert_buffer -load_pins [get_pins [$input getName /]] -buffer_cell $delay_cell -location $location \
+            -buffer_name clock_delay[incr delay_count] -net_name clock_delay$delay_count
+        estimate_parasitics -placement
+        set later [mean_arrival $pins]
+        set step [expr {max($later - $mean, 0.05)}]
+        set mean $later
+    }
+    return $mean
+}
+
+# CORE BRANCHES
+# Each branch of clk_core is brought up towards the latest one, never past it, so that skew between the
+# gated and ungated branches stays inside the domain's limit without adding to the insertion delay.
+set latest 0.0
+dict for {root pins} $root_sinks {
+    set latest [expr {max($latest, [mean_arrival $pins])}]
+}
+dict for {root pins} $root_sinks {
+    set mean [delay_root $root $pins $latest 1.0]
+    puts [format "balance: clk_core branch %s, %d sinks, mean %.3f ns, aim %.3f ns" $root [llength $pins] $mean $latest]
+}
+
+# FABRIC ROOT
+# clk_fab has the smaller tree. Its root gets the delay that brings its mean arrival nearest to that of
+# clk_core, since paths between the two are timed in one cycle.
+set core_mean [mean_arrival [all_registers -clock clk_core -clock_pins]]
+set fabric_mux [[lindex [net_loads [[$block findBTerm clk_fab] getNet]] 0] getInst]
+set fabric_root [[[lindex [net_loads [output_net $fabric_mux]] 0] getInst] getName]
+set fabric_mean [delay_root $fabric_root [all_registers -clock clk_fab -clock_pins] $core_mean 0.5]
+puts [format "balance: clk_fab mean %.3f ns against clk_core %.3f ns, %d delay buffers in all" $fabric_mean $core_mean $delay_count]
+
+mark_clock_nets {clk_core clk_fab clk_adc clk_scan}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# REPORTS
+source $flow_scripts/corners.tcl
+estimate_parasitics -placement
+report_clock_trees $cts_dir/clock_trees_balanced.txt
+
+write_db $cts_dir/8_cts_balance.odb
+write_def $cts_dir/8_cts_balance.def

@@ -1,0 +1,109 @@
+set input_db $::env(FLOW_DIR)/route/10_route.odb
+set flow_scripts [file dirname [info script]]
+source $flow_scripts/setup.tcl
+set ::clock_tree_built 1
+source $flow_scripts/timing.tcl
+source $flow_scripts/corners.tcl
+source $flow_scripts/reports.tcl
+set eco_dir $flow_dir/eco
+file mkdir $eco_dir
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed design is timed on extracted wires, corner by corner, as sign-off times it.
+extract_corners $eco_dir/routed
+report_timing_summary $eco_dir/timing_before_eco.txt "extracted wires, routed design before the ECO"
+
+# Every cell's master and place, and every net's pins with their places, so that the edits can be found.
+proc layout_state {} {
+    set cells {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [$iterm getName /] [dict get $cells [[$iterm getInst] getName]]
+        }
+        dict set nets [$net getName] [lsort -stride 2 $pins]
+    }
+    list $cells $nets
+}
+
+# REPAIR
+# Only ends that miss the margins are mended, on the placed cells. Cells that keep their master stay where
+# they are, so that only new and resized cells move.
+set setup_margin_eco 0.05
+set hold_margin_eco 0.05
+remove_fillers
+lassign [layout_state] cells_before nets_before
+global_route -start_incremental
+if {[worst_slack -max] < $setup_margin_eco} {
+    repair_timing -setup -setup_margin $setup_margin_eco
+}
+if {[worst_slack -min] < $hold_margin_eco} {
+    repair_timing -hold -hold_margin $hold_margin_eco
+}
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+
+# ROUTE
+# Each net whose pins changed or moved loses its wires and is routed again; the rest keep theirs.
+lassign [layout_state] cells_after nets_after
+set rerouted 0
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+set changed [llength [lmap {name cell} $cells_after {
+    expr {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell ? [continue] : $name}
+}]]
+puts "eco: $changed cells new, resized or moved, $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+# Rerouted long nets can break the antenna rules again.
+set antenna_count [check_antennas]
+for {set round 1} {$antenna_count > 0 && $round <= 3} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $eco_dir/drc.rpt
+    set antenna_count [check_antennas -report_file $eco_dir/antenna.rpt]
+}
+
+# FILL
+filler_placement sky130_fd_sc_hd__fill_*
+global_connect
+check_placement
+
+set drc_file [open $eco_dir/drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+puts "eco: $drc_count router violations, $antenna_count antenna violations"
+
+write_db $eco_dir/11_eco.odb
+write_def $eco_dir/11_eco.def
+
+# REPORTS
+extract_corners $eco_dir/eco
+report_timing_summary $eco_dir/timing_after_eco.txt "extracted wires, after the ECO"
