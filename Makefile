@@ -151,3 +151,4 @@ FORCE:
 
 include tools/eqcheck.mk
 include flow/back.mk
+include flow/handoff.mk
