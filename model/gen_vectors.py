@@ -12,6 +12,9 @@ DEFAULT_CFAR = 0x00004012
 SCENE_CFAR = 0x0000C012
 SINGLE_CFAR = 0x0000FF12
 DENSE_CFAR = 0x00000012
+STRONG_PAIRS_CFAR = 0x00002030
+WIDE_WINDOW_CFAR = 0x00004003
+GUARD_TWO_CFAR = 0x00006021
 FULL_CAP = 1024
 
 
@@ -77,11 +80,24 @@ def fullscale_signal():
     return signal
 
 
+def strong_pairs_signal():
+    # One strong target per CFAR lane, above 2^30 in power, and a weaker one four range bins above it in
+    # the same angle cell, where the strong cell is its only lower training cell with N = 1 and G = 3.
+    targets = []
+    for lane, azimuth in enumerate([0, 5, 2, 7]):
+        range_bin = 32 * lane + 10
+        targets.append((280, range_bin, azimuth, lane, math.pi / 4))
+        targets.append((168, range_bin + 4, azimuth, lane, 1.0 + lane))
+    return targets_and_noise(targets, 0.0, 0)
+
+
 PEOPLE_A = [(180, 23.4, 1, 1, 0.4), (120, 41.7, 5, 2, 2.1), (90, 66.2, 6, 0, 4.0)]
 PEOPLE_B = [(150, 18.6, 2, 0, 1.2), (200, 52.3, 4, 1, 5.0), (110, 97.8, 7, 3, 2.7)]
 STRONG_WEAK = [(1500, 30, 2, 1, 0.0), (15, 75, 5, 2, 1.0)]
 SINGLE = [(300, 40, 3, 2, 0.5)]
 WINDOW_WRITE = [(0x005, 0x7FFF7FFF)]
+WIDE_WINDOW = [(160, 1.0, 3, 2, 0.3), (140, 126.4, 6, 1, 1.7), (120, 64.0, 1, 3, 2.2)]
+GUARD_TWO = [(200, 12.5, 4, 0, 0.9), (150, 80.2, 2, 2, 3.3), (110, 83.0, 2, 2, 1.1)]
 
 
 def cases():
@@ -96,6 +112,9 @@ def cases():
          [('_cap0', DENSE_CFAR, 0), ('_cap1', DENSE_CFAR, 1), ('_cap1024', DENSE_CFAR, FULL_CAP)]),
         ('fullscale', quantize(fullscale_signal()), (), [('', SCENE_CFAR, FULL_CAP)]),
         ('window_write', people_a, WINDOW_WRITE, [('', SCENE_CFAR, FULL_CAP)]),
+        ('strong_pairs', quantize(strong_pairs_signal()), (), [('', STRONG_PAIRS_CFAR, FULL_CAP)]),
+        ('wide_window', quantize(targets_and_noise(WIDE_WINDOW, 10.0, 51)), (), [('', WIDE_WINDOW_CFAR, FULL_CAP)]),
+        ('guard_two', quantize(targets_and_noise(GUARD_TWO, 10.0, 61)), (), [('', GUARD_TWO_CFAR, FULL_CAP)]),
     ]
 
 

@@ -139,6 +139,8 @@ module darter_rsp_tb;
 
   darter_tb_ahb_check u_ahb_check (
     .clk_fab(clk_fab),
+    .clk_scan(clk_scan),
+    .scan_mode(scan_mode),
     .rst_fab_n(rst_fab_n),
     .hsel(ahb_hsel),
     .hready(ahb_hready),
@@ -422,7 +424,16 @@ module darter_rsp_tb;
     for (int i = 0; i < 2048; i++)
       beat_time[i] = 0.0;
 
-  always @(posedge clk_adc) begin : adc_driver
+  // In scan mode clk_scan drives every tree, so the ADC driver and the AHB manager follow it.
+  always @(posedge clk_adc)
+    if (!scan_mode)
+      adc_edge();
+
+  always @(posedge clk_scan)
+    if (scan_mode)
+      adc_edge();
+
+  function automatic void adc_edge();
     logic [31:0] noise;
     if (adc_current.valid) begin
       adc_beats_taken++;
@@ -449,7 +460,7 @@ module darter_rsp_tb;
     adc_valid <= adc_current.valid;
     adc_first <= adc_current.valid ? adc_current.first : noise[0];
     adc_data <= adc_current.valid ? adc_current.data : {noise[15:0], noise};
-  end
+  endfunction
 
   function automatic adc_item_t beat_item(input int beat, input bit first, input bit acquire);
     adc_item_t item;
@@ -606,8 +617,15 @@ module darter_rsp_tb;
       present(ahb_queue.pop_front());
   end
 
-  always @(posedge clk_fab) begin : ahb_master
-    ahb_request_t next;
+  always @(posedge clk_fab)
+    if (!scan_mode)
+      ahb_master_edge();
+
+  always @(posedge clk_scan)
+    if (scan_mode)
+      ahb_master_edge();
+
+  function automatic void ahb_master_edge();
     logic [31:0] noise;
     noise = next_random(random_bus);
     if (ahb_hready === 1'b1) begin
@@ -629,7 +647,7 @@ module darter_rsp_tb;
     end else if (bus_data_valid && !bus_data.select && other_wait_left != 0) begin
       other_wait_left <= other_wait_left - 1;
     end
-  end
+  endfunction
 
   function automatic int ahb_push(input logic select, input logic [1:0] trans, input logic write, input logic [2:0] size,
                                   input logic [15:0] addr, input logic [31:0] wdata, input logic [1:0] expect_resp,
@@ -1304,12 +1322,73 @@ module darter_rsp_tb;
     wait_trailers(trailers + 1);
     check_registers("after the burst");
     check_cube(8, "scene_b cube after the burst");
+    held_beats();
+  endtask
+
+  // clk_adc, 100 ppm fast, slips by one clk_core cycle every 5,000 beats, so the beat after the slip
+  // reaches ingress one cycle behind the beat before it. A window write in that cycle makes ingress hold it.
+  task automatic held_beats();
+    int sources [4];
+    sources = '{262, 524, 655, 1048};
+    for (int round = 0; round < 20; round++) begin
+      real first_edge;
+      real target;
+      int slip;
+      int id;
+      int c;
+      logic [31:0] value;
+      int cells [$];
+
+      // beat b is taken b + 2 ADC edges after the aligned one, and each edge comes 2.5 ps earlier against clk_core
+      step = $sformatf("held beats, round %0d", round);
+      slip = round / 5 % 2 == 0 ? 19 : 22;
+      wait_adc_idle();
+      adc_align_phase = 0.001 + 0.0025 * (slip + 1);
+      wait (adc_align_phase < 0.0);
+      @(posedge clk_adc);
+      first_edge = $realtime;
+      #1;
+      for (int beat = 0; beat < 32; beat++) begin
+        adc_item_t item;
+        item = beat_item(beat, beat == 0, 1);
+        item.data = case_adc[(beat + sources[round / 5]) % 2048][47:0];
+        adc_queue.push_back(item);
+      end
+      if (round != 0)
+        model_drop_event();
+
+      // one window write, moved by a clk_fab cycle from round to round
+      target = fab_edge_before(first_edge + (slip + 2) * adc_period) + (round % 5) * 2.0 * core_period;
+      wait_until(target - 3.0 * core_period);
+      c = cube_cell(1024 + round, round % 2);
+      value = next_random(random_test);
+      id = push_write(window_address(12'(c)), value, EXPECT_OKAY);
+      ahb_wait(id);
+      cube_set(c, value, 0.0, ahb_result_ended[id % AHB_SLOTS]);
+
+      wait_adc_idle();
+      wait_fab(20);
+      cells = {};
+      for (int beat = 15; beat < 29; beat++) begin
+        cells.push_back(cube_cell(beat, 0));
+        cells.push_back(cube_cell(beat, 1));
+      end
+      read_cells(cells, "beats around a window write");
+    end
+
+    step = "after the held beats";
+    pulse_reset(0, 0, 1);
+    model_drop_event();
+    wait_adc_idle();
+    wait_fab(20);
+    check_registers("after rst_adc_n ends the last round");
+    expect_state(ARMED, "after rst_adc_n in ACQUIRE");
   endtask
 
   // RUN: EDGE CASES
   task automatic run_edge_cases();
-    string names [4];
-    names = '{"empty", "single", "strong_weak", "fullscale"};
+    string names [7];
+    names = '{"empty", "single", "strong_weak", "fullscale", "strong_pairs", "wide_window", "guard_two"};
     write_register(REG_IRQ_ENABLE, {28'd0, IRQ_DONE});
     write_register(REG_CTRL, 1);
     wait_state(ARMED);
@@ -1325,8 +1404,8 @@ module darter_rsp_tb;
       wait_trailers(trailers + 1);
       ready_mode = READY_ALWAYS;
       check_registers("after the snapshot");
-      if (names[i] == "fullscale")
-        check_cube(16, "fullscale cube");
+      if (names[i] == "fullscale" || names[i] == "strong_pairs")
+        check_cube(16, {names[i], " cube"});
     end
   endtask
 
@@ -1828,6 +1907,99 @@ module darter_rsp_tb;
     model_core_reset();
     wait_fab(20);
     check_registers("after rst_core_n");
+    scan_capture();
+  endtask
+
+  // Scan capture holds scan_en low, so every flip-flop takes its functional input, clocked by clk_scan.
+  task automatic scan_capture();
+    int cells [$];
+    logic [31:0] data;
+
+    step = "before scan capture";
+    for (int i = 0; i < 8; i++) begin
+      cells.push_back(spread_cell(i, 23));
+      write_cell(cells[i], 32'hC0DE0000 | cells[i]);
+    end
+    ahb_drain();
+
+    // enter scan mode with every domain in reset, so the switch of the clock roots only meets reset
+    step = "scan capture";
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    rst_adc_n = 0;
+    #(RESET_NS);
+    scan_mode = 1;
+    scan_en = 0;
+    scan_reset_release(1, 1, 1);
+    model_fabric_reset();
+    model_core_reset();
+    check_registers("reset values in scan capture");
+    expect_state(IDLE, "in scan capture");
+
+    // the sequencer, the counters and irq on clk_scan
+    write_register(REG_IRQ_ENABLE, {28'd0, IRQ_OVERRUN});
+    write_register(REG_CFAR_CFG, 32'h00008133);
+    write_register(REG_CTRL, 1);
+    repeat (8) @(posedge clk_scan);
+    expect_state(ARMED, "ENABLE set in scan capture");
+    write_register(REG_CTRL, 0);
+    repeat (8) @(posedge clk_scan);
+    expect_state(IDLE, "ENABLE cleared in scan capture");
+    load_case("empty");
+    push_beats(0, 0, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    repeat (12) @(posedge clk_scan);
+    model_overrun_event();
+    check_registers("overrun in scan capture");
+
+    // the reset pins act at once, without their synchronizers
+    rst_fab_n = 0;
+    scan_reset_release(0, 1, 0);
+    model_fabric_reset();
+    check_registers("after rst_fab_n in scan capture");
+    rst_core_n = 0;
+    repeat (3) @(posedge clk_scan);
+    read_register(REG_STATUS, data);
+    if (data[8] !== 1'b1)
+      fail("core_reset_flag", "STATUS.CORE_RESET low while rst_core_n is low in scan capture");
+    scan_reset_release(1, 0, 0);
+    model_core_reset();
+    check_registers("after rst_core_n in scan capture");
+
+    // back to function with every domain in reset
+    step = "after scan capture";
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    rst_adc_n = 0;
+    repeat (4) @(posedge clk_scan);
+    scan_mode = 0;
+    #(RESET_NS);
+    release_all_resets();
+    model_fabric_reset();
+    model_core_reset();
+    check_registers("reset values after scan capture");
+    expect_state(IDLE, "after scan capture");
+    read_cells(cells, "cells kept through scan capture");
+  endtask
+
+  // Holds the chosen pins low for five clk_scan cycles and releases them just after a rising clk_scan edge.
+  // Only function mode holds a transfer taken at the first edges after rst_fab_n rises, so none comes before the fourth.
+  task automatic scan_reset_release(input bit core, input bit fabric, input bit adc);
+    if (core)
+      rst_core_n = 0;
+    if (fabric)
+      rst_fab_n = 0;
+    if (adc)
+      rst_adc_n = 0;
+    repeat (5) @(posedge clk_scan);
+    #(1.5);
+    if (core)
+      rst_core_n = 1;
+    if (fabric)
+      rst_fab_n = 1;
+    if (adc)
+      rst_adc_n = 1;
+    repeat (4) @(posedge clk_scan);
   endtask
 
   // RUN: RESET_CORE
@@ -1984,6 +2156,67 @@ module darter_rsp_tb;
     model_core_reset();
     check_registers("after rst_core_n in ARMED");
     expect_state(ARMED, "after rst_core_n in ARMED");
+    beats_cut_by_core_reset();
+  endtask
+
+  // rst_core_n at each clk_core phase of the beat stream. The SRAMs are deselected in reset and ingress writes
+  // both words of a beat in one cycle, so each beat near the reset must hold both its words or neither.
+  task automatic beats_cut_by_core_reset();
+    for (int k = 0; k < 32; k++) begin
+      int start;
+      int first;
+      int ids [$];
+      real fall;
+
+      step = $sformatf("rst_core_n among beats, %0.1f ns after beat 41", 1.5 + k * core_period);
+      first = 37 + k / 2;
+      for (int beat = first; beat < first + 8; beat++)
+        for (int half = 0; half < 2; half++)
+          void'(push_write(window_address(cube_cell(beat, half)), 32'h5AA50000 | (beat << 4) | half));
+      ahb_drain();
+
+      start = adc_beats_taken;
+      push_beats(0, 63, 1, 1, GAPS_NONE);
+      wait_beats(start + 42);
+      #(1.5 + k * core_period);
+      fall = $realtime;
+      rst_core_n = 0;
+      adc_queue_discarded();
+      #(RESET_NS);
+      rst_core_n = 1;
+      wait_adc_idle();
+      wait_fab(20);
+
+      for (int beat = first; beat < first + 8; beat++)
+        for (int half = 0; half < 2; half++)
+          ids.push_back(push_read(window_address(cube_cell(beat, half)), EXPECT_OKAY));
+      ahb_drain();
+      for (int beat = first; beat < first + 8; beat++) begin
+        int written [2];
+        for (int half = 0; half < 2; half++) begin
+          logic [31:0] data;
+          data = ahb_result_data[ids[2 * (beat - first) + half] % AHB_SLOTS];
+          if (data === cube_word(beat, case_adc[beat][47:0], half))
+            written[half] = 1;
+          else if (data === (32'h5AA50000 | (beat << 4) | half))
+            written[half] = 0;
+          else
+            written[half] = -1;
+        end
+        if (written[0] < 0 || written[1] < 0)
+          fail("beat_reset", $sformatf("beat %0d reads neither its samples nor the earlier words", beat));
+        else if (written[0] != written[1])
+          fail("beat_reset", $sformatf("beat %0d has one word written and the other not, taken %0.1f ns before rst_core_n fell",
+                                       beat, fall - beat_time[beat]));
+        else if (written[0] == 0 && beat_time[beat] < fall - 500.0)
+          fail("beat_reset", $sformatf("beat %0d not written, taken %0.1f ns before rst_core_n fell", beat, fall - beat_time[beat]));
+        else if (written[0] == 1 && beat_time[beat] > fall)
+          fail("beat_reset", $sformatf("beat %0d written, taken %0.1f ns after rst_core_n fell", beat, beat_time[beat] - fall));
+      end
+      model_core_reset();
+    end
+    check_registers("after the beats cut by rst_core_n");
+    expect_state(ARMED, "after the beats cut by rst_core_n");
   endtask
 
   // RUN: RESET_FAB
@@ -2560,7 +2793,8 @@ module darter_rsp_tb;
       adc_period = 24.9975;
     case (test_name)
       "workload": watchdog_ns = 2.0e6;
-      "backpressure", "edge_cases", "reset_core": watchdog_ns = 1.6e6;
+      "edge_cases": watchdog_ns = 2.6e6;
+      "backpressure", "reset_core": watchdog_ns = 1.6e6;
       default: watchdog_ns = 1.2e6;
     endcase
     $display("NOTE run %s, seed %0d, clk_core %0.3f ns, clk_adc %0.4f ns", test_name, seed, core_period, adc_period);

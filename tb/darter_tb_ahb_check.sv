@@ -2,6 +2,8 @@
 
 module darter_tb_ahb_check (
   input  logic        clk_fab,
+  input  logic        clk_scan,
+  input  logic        scan_mode,
   input  logic        rst_fab_n,
   input  logic        hsel,
   input  logic        hready,
@@ -85,7 +87,16 @@ module darter_tb_ahb_check (
       fail("register read data unknown at the end of an OKAY read");
   endtask
 
-  always @(posedge clk_fab) begin
+  // clk_scan clocks the slave in scan mode
+  always @(posedge clk_fab)
+    if (!scan_mode)
+      bus_edge();
+
+  always @(posedge clk_scan)
+    if (scan_mode)
+      bus_edge();
+
+  task automatic bus_edge();
     if (rst_fab_n !== 1'b1) begin
       if (checking && (hreadyout !== 1'b1 || hresp !== 1'b0))
         fail("hreadyout is not high with OKAY while rst_fab_n is low");
@@ -129,6 +140,6 @@ module darter_tb_ahb_check (
         capture_edge = edges_since_reset;
       end
     end
-  end
+  endtask
 
 endmodule
