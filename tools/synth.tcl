@@ -10,9 +10,10 @@ read_liberty $::env(SRAM_LIB)
 read_lef $::env(TECH_LEF)
 
 # CELLS
-# Probe, low-power and delay cells stay out of the logic. Scan flip-flops and lockup latches come from the
+# Probe, low-power and delay cells stay out of the logic, and and2_0, which breaks npc.2 beside some cells. Scan flip-flops and lockup latches come from the
 # scan step, and flip-flops with an enable pin are left out so that every register has a plain scan twin.
 set_dont_use {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*
