@@ -12,7 +12,9 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
 # CELLS
+# and2_0 beside some small cells breaks the kit's npc.2 spacing rule (three markers in the first DRC run).
 set dont_use_cells {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*

@@ -42,6 +42,26 @@ set hold_margin_eco 0.05
 remove_fillers
 lassign [layout_state] cells_before nets_before
 global_route -start_incremental
+
+# TEST ENABLE OF THE ROOT GATES
+# The three root gates stand far apart, each at the middle of its own loads, and the minimum-size inverter
+# that synthesis put on their shared test-enable net reached them with 1.6 ns of slew at ss. Repair leaves
+# the nets into the dont_touch gates alone, so their driver is sized here.
+foreach gate [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_4" *] {
+    set net [get_nets -of_objects [get_pins [get_full_name $gate]/SCE]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^sky130_fd_sc_hd__(inv|buf)_[12]$} [get_property $cell ref_name] -> kind]} {
+            replace_cell $cell sky130_fd_sc_hd__${kind}_8
+        }
+    }
+}
+
+# SLEW AND LOAD
+# Sign-off extracts with the kit's calibre rules and found nets up to 5% over the 1.5 ns transition limit
+# that the earlier estimates passed, so the repair on the extracted wires aims 20% under the limits.
+repair_design -slew_margin 20 -cap_margin 20
+
 if {[worst_slack -max] < $setup_margin_eco} {
     repair_timing -setup -setup_margin $setup_margin_eco
 }

@@ -3,8 +3,15 @@ set flow_scripts [file dirname [info script]]
 source $flow_scripts/setup.tcl
 source $flow_scripts/timing.tcl
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that no port meets logic directly and the port's load
+# and drive do not depend on the logic behind it.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
-repair_design
+
+# Placement wires read shorter than the extracted ones, so design repair aims 20% under the limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 report_design_area
 

@@ -1,0 +1,9 @@
+run,source,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_edges,router_drc,std_cell_area_um2,record
+p1,working tree before 968ebf8 (first RTL landing),synthesis and floorplan,,,,,,421771,001_first_synthesis.rst
+p1b,same with NUM_BFLY=3,synthesis,,,,,,490807,001_first_synthesis.rst
+p3,working tree before 968ebf8,detailed placement (density 0.62),0.993,0,,1,,493004,002_placement_density.rst
+p4,working tree before 968ebf8,detailed placement (density 0.45),0.719,0,,1,,493513,002_placement_density.rst
+p7,working tree at 968ebf8,detailed placement,1.096,0,,0,,501330,002_placement_density.rst
+b1,p7,GDS,0.638,0,0.113,0,3,511633,003_antenna_pin_buffers.rst
+b2,p7 with SRAM pin buffers,ECO (stopped on shorts),0.942,0,0.150,0,5,520588,004_grid_halo.rst
+b5,p7 with bank grid halo,GDS,0.955,0,0.110,0,0,515907,004_grid_halo.rst
