@@ -35,6 +35,7 @@ export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR
 
 .PHONY: synth floorplan scan gpl stitch repair place congestion pictures
 .PHONY: ci-flow ci ci-signoff check-floorplan early bench model clean-flow FORCE
+.PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
 # The kit's view limits the address and mask pins to 0.04 ns of transition, which no sky130hd cell meets at
@@ -136,6 +137,23 @@ EARLY_DEF ?= $(DB)/6_detail_place.def
 early: place
 	$(SIGNOFF) run signoff/darter_rsp.toml --early $(EARLY_DEF)
 
+# SIGN-OFF
+# Everything from the sources to the GDS and the hand-off views, the whole sign-off run and the own checks.
+# The own checks all run, and report, even when the sign-off run or one of them fails.
+signoff: gds handoff
+	status=0; \
+	$(SIGNOFF) run signoff/darter_rsp.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck
+
+scan-shift: gds
+	scripts/scan_shift.sh $(FLOW_DIR)/final/darter_rsp.v --build $(BUILD)/scan/final
+
+xcheck:
+	tools/xcheck.sh --build $(BUILD)/xcheck/run
+
 # VERIFICATION
 bench:
 	scripts/run_bench.sh
@@ -152,3 +170,4 @@ FORCE:
 include tools/eqcheck.mk
 include flow/back.mk
 include flow/handoff.mk
+include mk/checks.mk
