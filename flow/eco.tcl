@@ -60,7 +60,9 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlc
 # SLEW AND LOAD
 # Sign-off extracts with the kit's calibre rules and found nets up to 5% over the 1.5 ns transition limit
 # that the earlier estimates passed, so the repair on the extracted wires aims 20% under the limits.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 if {[worst_slack -max] < $setup_margin_eco} {
     repair_timing -setup -setup_margin $setup_margin_eco

@@ -10,8 +10,13 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 
-# Placement wires read shorter than the extracted ones, so design repair aims 20% under the limits.
+# Placement wires read shorter than the extracted ones, so design repair aims 20% under the limits. The
+# scan enable and test mode switch in test, where their trees are held to the same limits, so their case
+# analysis is lifted for the repair: held at 0, their trees were left to minimum-size inverters (4.7 ns
+# and 2.6 ns of slew at ss).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 report_design_area
 
