@@ -7,3 +7,6 @@ p7,working tree at 968ebf8,detailed placement,1.096,0,,0,,501330,002_placement_d
 b1,p7,GDS,0.638,0,0.113,0,3,511633,003_antenna_pin_buffers.rst
 b2,p7 with SRAM pin buffers,ECO (stopped on shorts),0.942,0,0.150,0,5,520588,004_grid_halo.rst
 b5,p7 with bank grid halo,GDS,0.955,0,0.110,0,0,515907,004_grid_halo.rst
+f1,3836ec8 whole sign-off run 1,GDS and sign-off (electrical drc mutants failed),1.235,0,0.125,0,3,530018,007_first_signoff.rst
+f2,b0855f6 whole sign-off run 2,GDS and sign-off (electrical failed),0.700,0,0.082,0,0,523521,008_second_signoff.rst
+f3,9efdc78 rebuilt in a separate folder,GDS and partial sign-off (electrical slack clocks pass),1.002,0,0.091,0,,520233,008_second_signoff.rst
