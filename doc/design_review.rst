@@ -6,7 +6,8 @@ The design plan was checked before any design work by working concrete cases
 through it, and the faults below are those that could be shown with a failing
 case. Each fix is now part of Darter-RSP specification and Darter-RSP
 interface. Rows SR-1 to SR-5 come from the same check of the later changes to
-the reset scheme and the cube window. A high fault gives wrong data or a hang
+the reset scheme and the cube window. Rows LR-1 to LR-3 are faults of the plan that
+synthesis, layout and the project's own checks showed later. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
 their ``+test=NAME`` option.
@@ -172,3 +173,30 @@ their ``+test=NAME`` option.
      - Fixed. Window writes accepted in ACQUIRE count in the maximum that
        sets the shift of stage 0.
      - ``+test=window`` (``window_write``)
+   * - LR-1
+     - Found at the first synthesis. The plan sized CFAR at 5,000 cells, but
+       four lanes with delay lines of up to 23 powers of 32 bits (N = 8,
+       G = 3) take about 17,000, which moved the design from 34,000 to
+       41,000 instances.
+     - low
+     - None in the design. ``NUM_BFLY = 2`` is still the count nearest
+       38,000, and no function was cut.
+     - run p1 (runs/001_first_synthesis.rst)
+   * - LR-2
+     - Found in the second whole sign-off run. The plan estimated clk_core
+       insertion to the farthest SRAM at about 2.9 ns at ss. The measured
+       tree reaches 3.58 ns mean and 3.71 ns latest at ss, on the engine and
+       CFAR branches, over the 3.5 ns target.
+     - medium
+     - Open. The trunk needs another level of planning for the engine and
+       CFAR branches.
+     - ``scripts/check_clocks.tcl`` (runs/008_second_signoff.rst)
+   * - LR-3
+     - Found by the idle power check. The plan assumed that ARMED costs
+       little because three gates are closed, but the ungated clk_core
+       branch, the clk_adc tree and their registers keep toggling, and
+       ARMED draws 18.35% of full-load standard-cell power at tt.
+     - medium
+     - Open. The ingress datapath and FIFO registers need clock gating by
+       their enables.
+     - ``scripts/idle_ratio.sh``

@@ -44,9 +44,12 @@ cycles, and processing must end within 16,000 cycles of the last sample.
 Units
 =====
 
-The top level holds seven instances. The cell counts are the first estimate
-and will be replaced by the synthesized counts. ``NUM_BFLY`` (2 or 3, default
-2) is then set to the value whose instance count comes nearest 38,000.
+The top level holds seven instances. The plan's first estimate of the cell
+counts is below. The first synthesis gave 40,924 instances with
+``NUM_BFLY = 2`` and 49,105 with 3, so ``NUM_BFLY`` is 2, the value nearest
+38,000. The design is larger than estimated because each CFAR lane keeps a
+delay line of up to 23 powers of 32 bits, which brings CFAR to about 17,000
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +59,7 @@ and will be replaced by the synthesized counts. ``NUM_BFLY`` (2 or 3, default
      - module
      - clock
      - contents
-     - cells (estimate)
+     - cells (first estimate)
    * - ``u_clkrst``
      - ``darter_clkrst``
      - all
@@ -93,7 +96,8 @@ and will be replaced by the synthesized counts. ``NUM_BFLY`` (2 or 3, default
      - snapshot state machine, AHB-Lite slave, registers, window bridge
      - 2,500
 
-The total is about 34,000 cells with two butterflies and 41,500 with three.
+The estimate totalled about 34,000 cells with two butterflies and 41,500 with
+three.
 Synchronizers, clock gates, clock muxes and SRAMs sit behind their own
 wrappers (``darter_sync2``, ``darter_clkgate``, ``darter_clkmux``,
 ``darter_bank``).
@@ -847,28 +851,31 @@ The core is sized for 45% starting utilization at a width to height of 4:3::
 
     core area = (cell area + 8 x 284,538 um2) / 0.45
 
-The SRAM is 683.1 x 416.54 um (284,538 um2). Until the first synthesis we use
-a placeholder of about 0.45 mm2 of cells, which is an estimate to be replaced
-by the synthesized area.
+The SRAM is 683.1 x 416.54 um (284,538 um2). The first synthesis of the
+full design gave 425,215 um2 of standard cells (41,027 cells), and the
+floorplan script computes the outline from that area:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value (estimate)
-   * - cell area
-     - 450,000 um2 (placeholder)
+     - value
+   * - cell area, synthesized
+     - 425,215 um2
    * - macro area
-     - 2,276,304 um2
-   * - core area
-     - 6.06 mm2
+     - 2,276,308 um2
+   * - core area, at 45% and 4:3
+     - 6,002,006 um2
    * - core, on the site grid (0.46 x 2.72 um)
-     - 2,842.34 x 2,132.48 um (6,179 sites by 784 rows)
-   * - die, with 22 sites (10.12 um) added to the west and east and 4 rows
-       (10.88 um) to the south and north for the pins
-     - 2,862.58 x 2,154.24 um
-   * - central band, core width less 2 x (40 + 683.1) um
-     - 1,396 um
+     - 2,829.00 x 2,121.60 um
+   * - die, with a margin of 10.12 um to the west and east and 10.88 um to
+       the south and north for the pins
+     - 2,849.24 x 2,143.36 um (6,106,947 um2)
+   * - central band, between the two bank columns
+     - about 1,382 um
+
+The figures come from the synthesis and floorplan of commit 9efdc78, and the
+whole sign-off run on it reports the same die and core.
 
 Macros
 ------
@@ -1114,3 +1121,15 @@ In every run the RTL assertions are on, the bench checks the AHB-Lite and
 ``det_*`` protocols, and no control output may be unknown after reset. The
 bench runs at the ``NUM_BFLY`` chosen at the first synthesis, and the model
 covers the dispatch order of the other count.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9efdc78 (unchanged since commit 968ebf8), with
+``NUM_BFLY = 2``, 41,027 synthesized standard cells of 425,215 um2, and the
+outline above: core 2,829.00 x 2,121.60 um, die 2,849.24 x 2,143.36 um, die
+area 6,106,947 um2. Coverage (99.4% of lines, 98.7% of branches) and mutants
+(28 of 30 and 17 of 20) passed in the whole sign-off run on it. Any later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in runs/.
+
