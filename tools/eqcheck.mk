@@ -75,3 +75,23 @@ $(EQUIVALENCE_DIR)/negative.txt: $(EQUIVALENCE_DIR)/placed.pass
 	mv $@.new $@
 
 eqcheck-negative: $(EQUIVALENCE_DIR)/negative.txt
+
+# FINAL NETLIST
+# The same proof on the routed netlist, with the clock tree, repair and hold buffers and antenna diodes.
+FINAL_PROOF_DIR := $(EQUIVALENCE_DIR)/final
+
+$(FINAL_PROOF_DIR)/in/netlist.v: $(FLOW_DIR)/final/darter_rsp.odb tools/eqcheck_netlist.tcl
+	mkdir -p $(@D) $(LOGS)
+	PLACED_DB=$< PLACED_NETLIST=$(EQUIVALENCE_DIR)/darter_rsp_final.v CHECK_NETLIST=$@ \
+	    $(LAYOUT) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOGS)/eq_final_netlist.log
+
+$(EQUIVALENCE_DIR)/final.pass: $(EQUIVALENCE_DIR)/placed.pass $(FINAL_PROOF_DIR)/in/netlist.v
+	rm -f $@
+	cp $(PROOF_DIR)/in/reference.v $(PROOF_DIR)/in/reference.v.boxes $(FINAL_PROOF_DIR)/in/
+	cp $(PROOF_DIR)/job.yaml $(FINAL_PROOF_DIR)/
+	cd "$$(readlink -f $(FINAL_PROOF_DIR))" && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
+	grep -h 'Verdict:' $(FINAL_PROOF_DIR)/eqcheck.out > $@
+
+eqcheck-final: $(EQUIVALENCE_DIR)/final.pass
+
+.PHONY: eqcheck-final
