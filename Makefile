@@ -146,7 +146,7 @@ signoff: gds handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck
+own-checks: check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck eqcheck-final
 
 scan-shift: gds
 	scripts/scan_shift.sh $(FLOW_DIR)/final/darter_rsp.v --build $(BUILD)/scan/final
