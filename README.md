@@ -118,3 +118,41 @@ fail on a damaged input.
 
 The block is one flat level, so there is no flat timing across levels to
 check.
+
+## Open items and known weaknesses
+
+- **Clock insertion at ss** is 3.58 ns mean and 3.71 ns latest on clk_core,
+  over the 3.5 ns target (runs/009_own_checks.rst). Sign-off's clocks check
+  has no bar on it, so it passes there. Listed in `signoff/pending`.
+- **Idle power ratio** is 18.48% against 15%. The root gates close the engine,
+  cube and CFAR in ARMED, but the ungated clk_core branch, the clk_adc tree and
+  their registers keep toggling. Listed in `signoff/pending`; the fix needs
+  clock gating of the ingress datapath, an RTL change under the freeze rule.
+- The locked limits plan 76,000 cells, twice the specification's 38,000
+  instances, so the size check allows up to 114,000. The design has 41,027
+  cells at synthesis, so nothing fails on it, but the bar is looser than the
+  specification. Listed in `signoff/pending`.
+- Power and IR drop rest on the SRAM's typical-only Liberty and the 4 mW per
+  macro of the specification, and are estimates. Sign-off feeds each rail at
+  all 234 met5 strap ends, which is the block's pin plan; the chip grid's own
+  drop adds to the 0.04% measured here.
+- The flow's own extraction reads clock arrivals 0.06 to 0.1 ns lower than
+  sign-off's, which sets via resistances first.
+- The timing views leave out path exceptions with `-through` or `-to`, which
+  the timing-model writer does not carry. Port arcs are not affected by
+  them, but that was not checked.
+- An RTL assertion in `darter_window_bridge.v` fails if a manager keeps
+  addressing the block across a falling `rst_fab_n`. The interface forbids
+  that, and the bench follows the rule; the hardware outcome in that case was
+  not studied. From a random start state some RTL assertions also fire in the
+  first cycles, before the synchronized reset acts.
+- Mutants that survive: the engine clock gate stuck open (power only), a
+  bank-select bit that only changes `ahb_hrdata` outside a read, and three
+  control mutants (`delay_last` reset, `in_acquire`, `beat_valid`) that no
+  input sequence allowed by the specification can show.
+- The scan shift simulation is two-state and has no clock-tree delays, and
+  capture cycles are not tested. The four-state reset check runs with idle
+  traffic only.
+- The equivalence check of a damaged engine netlist ends with no answer
+  (exit 2) within its 300 s budget, which fails the check as it should but
+  gives no counterexample.
