@@ -10,3 +10,4 @@ b5,p7 with bank grid halo,GDS,0.955,0,0.110,0,0,515907,004_grid_halo.rst
 f1,3836ec8 whole sign-off run 1,GDS and sign-off (electrical drc mutants failed),1.235,0,0.125,0,3,530018,007_first_signoff.rst
 f2,b0855f6 whole sign-off run 2,GDS and sign-off (electrical failed),0.700,0,0.082,0,0,523521,008_second_signoff.rst
 f3,9efdc78 rebuilt in a separate folder,GDS and partial sign-off (electrical slack clocks pass),1.002,0,0.091,0,,520233,008_second_signoff.rst
+f4,13fee79 whole sign-off run 3,GDS and sign-off (SIGNOFF PASS; own checks miss clock insertion and idle ratio),1.001,0,0.091,0,0,520233,010_third_signoff.rst

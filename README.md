@@ -11,8 +11,8 @@ at 80 MHz.
 
 ![routed layout](doc/pictures/routed.png)
 
-**Status: not signed off.** The last whole `signoff run` (run f4, commit 13fee79, with the
-layout that `make gds` builds from it) gives FULL3_VERDICT. Two targets that
+**Status: not signed off.** The sign-off command passes, but two of the project's own checks miss their targets. The last whole `signoff run` (run f4, commit 13fee79, with the
+layout that `make gds` builds from it) gives SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable). Two targets that
 the project checks itself are still missed: clk_core insertion at ss and the
 idle power ratio (see below and `signoff/pending`). RTL freeze was declared
 at commit 9efdc78 (Darter-RSP specification, section RTL freeze).
@@ -25,16 +25,16 @@ involve the SRAMs at ss and ff, and the power figures, are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | SETUP ns worst slack | sign-off slack |
-| hold at ss, tt and ff, func and shift | >= 0 | HOLD ns worst slack | sign-off slack |
+| clk_core setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +1.001 ns worst slack | sign-off slack |
+| hold at ss, tt and ff, func and shift | >= 0 | +0.091 ns worst slack (shift ff); func ff +0.128 | sign-off slack |
 | hold buffers | < 8% of standard-cell area | 0.26% (193 cells, 1,368 um2) | `scripts/check_hold_share.tcl` |
 | clock insertion per tree, every corner | <= 3.5 ns | clk_core 3.582 mean, 3.707 latest at ss; clk_fab 3.444; clk_adc 2.788 latest | `scripts/check_clocks.tcl` (**missed**) |
 | skew within a domain | <= 0.6 ns | clk_core 0.351 ns at ss | `scripts/check_clocks.tcl` |
 | clk_core to clk_fab insertion | <= 0.3 ns | 0.138 ns at ss | `scripts/check_clocks.tcl` |
 | idle ratio, ARMED over full load at tt | <= 15% | 18.48% (7.68 mW against 41.56 mW) | `scripts/idle_ratio.sh` (**missed**) |
 | processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
-| static IR drop per rail, 4 mW per SRAM | <= 3% | IRDROP% | sign-off ir |
-| DRC, LVS, antenna, router | clean | DRCLINE | sign-off decks and layout |
+| static IR drop per rail, 4 mW per SRAM | <= 3% | 0.036% | sign-off ir |
+| DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean, 0 antenna, 0 router violations | sign-off decks and layout |
 | instances at first synthesis | about 38,000 | 40,924 (NUM_BFLY = 2; 49,105 with 3) | run p1 |
 | starting utilization, 4:3 outline | 45% | 45.0%, core 2,829.0 x 2,121.6 um, die 2,849.24 x 2,143.36 um | `scripts/check_floorplan.tcl` |
 | scan | 8 chains within 5% | 8 chains of 1,043 and 1,044, 5 lockup latches | `scripts/scan_shift.sh` |
