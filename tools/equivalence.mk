@@ -7,7 +7,7 @@ NEGATIVE_DIR := $(EQUIVALENCE_DIR)/negative
 PROOF_WALL_SECONDS ?= 300
 NEGATIVE_UNITS ?= u_engine u_seq.u_window_bridge
 
-.PHONY: eqcheck eqcheck-negative
+.PHONY: equivalence equivalence-negative
 
 # REFERENCE
 # The RTL ties scan_out low and the scan step drives it from the chains, so the port is left out here and in
@@ -40,7 +40,7 @@ $(EQUIVALENCE_DIR)/placed.pass: $(PROOF_DIR)/in/reference.v $(PROOF_DIR)/in/netl
 	cd "$$(readlink -f $(PROOF_DIR))" && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 	grep -h 'Verdict:' $(PROOF_DIR)/eqcheck.out > $@
 
-eqcheck: $(EQUIVALENCE_DIR)/placed.pass
+equivalence: $(EQUIVALENCE_DIR)/placed.pass
 
 # NEGATIVE RUNS
 # For each unit, the same job on a copy of the checked netlist whose first XOR in that unit is an XNOR. The
@@ -74,7 +74,7 @@ $(EQUIVALENCE_DIR)/negative.txt: $(EQUIVALENCE_DIR)/placed.pass
 	done
 	mv $@.new $@
 
-eqcheck-negative: $(EQUIVALENCE_DIR)/negative.txt
+equivalence-negative: $(EQUIVALENCE_DIR)/negative.txt
 
 # FINAL NETLIST
 # The same proof on the routed netlist, with the clock tree, repair and hold buffers and antenna diodes.
@@ -92,6 +92,6 @@ $(EQUIVALENCE_DIR)/final.pass: $(EQUIVALENCE_DIR)/placed.pass $(FINAL_PROOF_DIR)
 	cd "$$(readlink -f $(FINAL_PROOF_DIR))" && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 	grep -h 'Verdict:' $(FINAL_PROOF_DIR)/eqcheck.out > $@
 
-eqcheck-final: $(EQUIVALENCE_DIR)/final.pass
+equivalence-final: $(EQUIVALENCE_DIR)/final.pass
 
-.PHONY: eqcheck-final
+.PHONY: equivalence-final
