@@ -118,7 +118,7 @@ pictures: $(PICTURES)/placed.png
 # unconstrained endpoint, and on a macro out of place or a supply pin off its grid.
 ci-flow: gpl
 
-ci: ci-signoff ci-flow check-floorplan early eqcheck
+ci: ci-signoff ci-flow check-floorplan early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
 # coverage and mutants.
@@ -146,7 +146,7 @@ signoff: gds handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck eqcheck-final
+own-checks: check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final
 
 scan-shift: gds
 	scripts/scan_shift.sh $(FLOW_DIR)/final/darter_rsp.v --build $(BUILD)/scan/final
@@ -167,7 +167,7 @@ clean-flow:
 
 FORCE:
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include flow/back.mk
 include flow/handoff.mk
 include mk/checks.mk

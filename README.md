@@ -64,7 +64,7 @@ change between them).
 | `tests/scan/`, `tests/xcheck/` | benches of the scan shift and four-state reset checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout scripts, floorplan to hand-off views, by stage |
-| `scripts/` | own checks and helpers of the flow |
+| `scripts/` | own checks and utilities of the flow |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `tools/` | everything that names the team's tools |
 
