@@ -65,17 +65,11 @@ set_output_delay {*}$outside -max 5.0 $det_outputs
 set_output_delay {*}$outside -min 0.0 $det_outputs
 
 # RESET PINS
-# rst_core_n and rst_adc_n are asynchronous and reach only the first stages of
-# their synchronizers (the domain reset, the fabric notice and both FIFO reset
-# chains). One clk_core period bounds them, and hold is not checked.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
-
-# rst_fab_n is asynchronous too. Beside its synchronizers it clears the AHB
-# front end directly, so that a transfer in the first clk_fab cycle after the
-# pin rises is taken. The same bound holds its recovery, and removal is not checked.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_fab_n]
-set_false_path -hold -from [get_ports rst_fab_n]
+# The reset pins are asynchronous and reach only the first stages of their
+# synchronizers (the domain resets, the notices across core and fabric and both
+# FIFO reset chains). One clk_core period bounds them, and hold is not checked.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_adc_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_adc_n}]
 
 # ADC FIFO CROSSING
 set write_pointer [get_cells {u_ingress.u_fifo.write_gray* u_ingress.u_fifo.overflow*}]

@@ -59,7 +59,7 @@ set_false_path -hold -to $functional_outputs
 
 # RESET PINS
 # The tester holds the resets released while it shifts. They are asynchronous
-# to clk_scan and reach the synchronizers, the bypassed resets and the clear
-# of the AHB front end, so one clk_scan period bounds them, without a hold check.
+# to clk_scan and reach the synchronizers and the bypassed resets, so one
+# clk_scan period bounds them, without a hold check.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_adc_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_adc_n}]

@@ -187,8 +187,7 @@ Clocks, resets and test (south)
    * - ``rst_fab_n``
      - in
      - 1
-     - reset of the ``clk_fab`` domain, active low, asserted asynchronously,
-       released just after a rising ``clk_fab`` edge
+     - reset of the ``clk_fab`` domain, active low, asynchronous
    * - ``rst_adc_n``
      - in
      - 1
@@ -228,7 +227,7 @@ sends the clock with the data. Minimum delays not listed are 0 ns.
      - ``clk_adc``
      - 11 ns, 1.5 ns
      -
-   * - ``ahb_*`` inputs, ``rst_fab_n`` release
+   * - ``ahb_*`` inputs
      - ``clk_fab``
      - 12 ns, 0 ns
      -
@@ -451,10 +450,14 @@ numbered from 1 after the address phase:
      - 5
      - 0, 0, 0, 0, 1
      - 0, 0, 0, 1, 1
-   * - transfer taken in the fabric reset tail
-     - 3 to 5
+   * - any transfer while the fabric is in reset
+     - 2
+     - 0, 1
+     - 1, 1
+   * - window access ended by a fabric reset
+     - 2 to 5
      - 0 until the last cycle
-     - 0 while held, then 1, 1
+     - 1 in the last two cycles
 
 A write that ends with ERROR has no effect, except for a window write that
 meets a core reset (section Where requests meet). A register write takes
@@ -466,8 +469,9 @@ Cube window
 
 Window address ``0x4000 + 4*c`` reaches cell ``c = {t[1:0], a[2:0], r[6:0]}``.
 A size or alignment fault gets the two-cycle ERROR, and so does an access
-taken in the fabric reset tail. Every other window access takes exactly 5
-data-phase cycles, whatever its outcome. The access is served
+while the fabric is in reset. Every other window access takes exactly 5
+data-phase cycles, whatever its outcome, unless a fabric reset ends it
+early (section Where requests meet). The access is served
 when the core is in IDLE, ARMED or ACQUIRE, and gets ERROR with no effect in
 RANGE, AZIMUTH, ELEVATION and CFAR and while the core is in reset. Grant or
 ERROR is decided in ``clk_core`` from the state in the cycle in which the
@@ -631,17 +635,22 @@ outcome and nothing else.
        waits for the next snapshot.
    * - read of a core value while it changes
      - Returns the whole old or the whole new value.
-   * - AHB transfer in the fabric reset tail (``rst_fab_n`` high, the fabric
-       logic still in reset)
-     - Captured and held with ``ahb_hreadyout`` low, then ERROR with no
-       effect.
-   * - AHB transfer while ``rst_fab_n`` is low
-     - Not captured. As AHB requires during reset, ``ahb_hreadyout`` is 1 and
-       ``ahb_hresp`` 0, so a manager must not address the block then.
-   * - AHB transfer in its data phase when ``rst_fab_n`` falls
-     - The data phase ends in that cycle with OKAY. The read data is not
-       valid, a register write is lost to the reset, and a window write may
-       or may not be made (order free).
+   * - AHB transfer while the fabric is in reset (from the second or third
+       ``clk_fab`` edge after ``rst_fab_n`` falls to the second or third
+       after it rises)
+     - Two-cycle ERROR with no effect. Without a transfer ``ahb_hreadyout``
+       is 1 and ``ahb_hresp`` 0.
+   * - AHB address phase at an edge before the fabric sees ``rst_fab_n``
+       low
+     - Served as usual. A register write takes effect at the end of its
+       one-cycle data phase with OKAY and is then cleared by the reset with
+       every other fabric register. A register read returns valid data.
+   * - window access in its data phase when the fabric sees ``rst_fab_n``
+       low
+     - If the data phase has not reached its last two cycles, it ends at
+       the next two edges with the two-cycle ERROR, and a window write may or
+       may not be made (order free). Otherwise it ends as it would without
+       the reset. Read data is valid whenever the response is OKAY.
    * - ADC beat and a FIFO reset (``rst_adc_n`` or ``rst_core_n``)
      - The beat is dropped and counts nothing.
    * - ``rst_adc_n`` in ACQUIRE before beat 2,047
@@ -657,14 +666,14 @@ Resets
 Each reset pin must be held low for at least 200 ns (8 cycles of ``clk_adc``
 and ``clk_fab``, 16 of ``clk_core``) with all three functional clocks
 running. The length is derived in Darter-RSP specification, section Reset.
-``rst_core_n`` and ``rst_adc_n`` may fall and rise at any time.
-``rst_fab_n`` may fall at any time and rises just after a rising ``clk_fab``
-edge, within the AHB input budget. The three pins may be released in any
+All three pins may fall and rise at any time, and may be released in any
 order. At power-up all three are held low together.
 
 No port takes a transfer while the logic behind it is in reset. ADC beats are
-dropped, ``det_valid`` is low, window accesses get ERROR, and the AHB port
-captures nothing while ``rst_fab_n`` is low.
+dropped, ``det_valid`` is low, and window accesses get ERROR. While the
+fabric is in reset, every AHB transfer gets the two-cycle ERROR with no
+effect, so a manager that keeps running across ``rst_fab_n`` never sees an
+OKAY for a transfer that was not made.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -717,9 +726,9 @@ edges of the port clock after the pin rises:
      - ``det_valid`` stays low until the next snapshot reaches CFAR
    * - ``rst_fab_n``
      - AHB
-     - an address phase at the first or second ``clk_fab`` edge is captured
-       and answered with ERROR after a hold of one to three cycles, and one
-       from the fourth edge on is served, either at the third
+     - an address phase at the first or second ``clk_fab`` edge gets the
+       two-cycle ERROR, one from the fourth edge on is served, either at the
+       third
 
 In ``shift`` the reset synchronizers are bypassed, and every reset pin acts
 directly on its domain. The reset pins are held high during shift.

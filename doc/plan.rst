@@ -678,15 +678,16 @@ Four clocks enter on the south edge:
      - ``shift``
 
 ``u_clkrst`` places a scan clock mux (``darter_clkmux``) at each of the three
-functional roots, where ``scan_mode`` selects ``clk_scan``. The muxed
-``clk_core`` then feeds three root clock gates (``darter_clkgate`` around
-``sky130_fd_sc_hd__sdlclkp_4``, test enable from ``scan_en``). Ingress, the
-sequencer, the registers and every synchronizer stay on the ungated
-``clk_core``.
+functional roots, where ``scan_mode`` selects ``clk_scan``. Behind the muxes
+stand five root clock gates (``darter_clkgate`` around
+``sky130_fd_sc_hd__sdlclkp_4``, test enable from ``scan_en``), four on
+``clk_core`` and one on ``clk_adc``. The sequencer, the registers, every
+synchronizer, the FIFO read pointer and the FIFO reset chain stay on the
+ungated ``clk_core`` and ``clk_adc``, and ``clk_fab`` has no gate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 16 24 60
 
    * - branch
      - drives
@@ -702,13 +703,59 @@ sequencer, the registers and every synchronizer stay on the ungated
    * - ``clk_cfar``
      - ``u_cfar``
      - CFAR
+   * - ``clk_ingress``
+     - the ``u_ingress`` pipeline, from the beat register to the request and
+       spare registers, the beat count and the last-beat event
+     - a FIFO word shown valid to the read side, any pipeline stage valid,
+       a beat count other than zero, the last-beat event, or the ingress
+       pipeline in reset
+   * - ``clk_adc_write``
+     - the FIFO words, write pointer and overflow flag in ``u_ingress``
+     - ``adc_valid`` high, or the FIFO's ADC side held clear
+       (``fifo_adc_clear_n`` low)
 
-The enables are registers in ``u_seq`` (``eng_clk_en``, ``cube_clk_en``,
-``cfar_clk_en``) and are ORed with the core reset inside ``u_clkrst``, so that
-the synchronous reset reaches the gated branches. The latch of the gate passes
-its first edge one cycle after the enable rises, so each enable rises one
-cycle ahead of the first access. In ARMED all three gates are closed, and only
-ingress, the sequencer, the fabric and the ungated tree toggle.
+The engine, cube and CFAR enables are registers in ``u_seq``
+(``eng_clk_en``, ``cube_clk_en``, ``cfar_clk_en``) and are ORed with the core
+reset inside ``u_clkrst``, so that the synchronous reset reaches the gated
+branches. The latch of a gate passes its first edge one cycle after the
+enable rises, so each of these enables rises one cycle ahead of the first
+access.
+
+The two new enables are combinational, each from registers or a port that
+change at the edge before the one they open. This keeps every register on
+the new branches on exactly the edges at which it would change on an ungated
+clock:
+
+* First beat of a snapshot. The write-pointer synchronizer shows the first
+  word at ``clk_core`` edge N. The ingress enable rises after edge N and the
+  gate passes edge N+1, at which the beat register takes the word, as it
+  would without the gate. The pipeline then keeps the gate open until its last
+  stage and the last-beat event have cleared.
+* ADC side. ``adc_valid`` comes from the AFE at least 1.5 ns after a
+  ``clk_adc`` edge and settles within 11 ns. The gate passes the next edge,
+  which is the edge that takes the beat. A reset of the FIFO (either pin)
+  holds ``fifo_adc_clear_n`` low and the gate open, so the clear reaches the
+  write pointer and the overflow flag.
+* Window request. A window access in any state uses the cube gate alone, as
+  before. It never needs the ingress branch, but a window write that holds
+  ingress off port 0 keeps a pipeline stage valid, and the gate with it.
+* Reset release. While ``rst_n`` or ``fifo_core_rst_n`` holds the ingress
+  pipeline in reset, its gate is open and the pipeline clears at the next
+  edge. After release the gate stays closed until the first word arrives.
+* Scan. In ``shift`` every gate is open through ``scan_en``. In capture the
+  enables act as in function.
+
+The data registers of a stage (beat, operand, products) load at every
+passed edge whatever their valid flag, so with the gate closed they keep
+their last values instead. Nothing reads them while their flag is low.
+
+In ARMED, with no beat in flight and no window access, all five gates are
+closed, and only the sequencer, the registers, the synchronizers, the
+fabric and the ungated parts of both trees toggle. The bench checks that
+``clk_eng``, ``clk_cube``, ``clk_cfar`` and ``clk_ingress`` have no edge in
+the ARMED window of the workload run, and that ``clk_adc_write`` has none
+while ``adc_valid`` stays low. The reason for the two new gates is the idle
+power ratio, which missed 15% with three gates (run records 009 and 011).
 
 ``clk_core`` and ``clk_fab`` are two clocks on their own ports with a common
 origin. Paths between them are timed as single-cycle paths, which gives 12.5
@@ -741,9 +788,6 @@ path starts at a ``clk_fab`` register.
    * - pins to each domain
      - ``rst_core_n``, ``rst_fab_n``, ``rst_adc_n``, FIFO reset
      - reset synchronizers (section Reset)
-   * - ``rst_fab_n`` pin
-     - AHB front-end flags
-     - asynchronous clear, released after a ``clk_fab`` edge
 
 No signal passes between ``clk_adc`` and ``clk_fab``. The Gray pointer bits
 and the FIFO words are constrained by a maximum delay of one ``clk_core``
@@ -768,9 +812,7 @@ with a margin, and hold buffers must stay under 8% of standard-cell area.
 Reset
 =====
 
-Every reset pin is active low and asserted asynchronously. ``rst_core_n`` and
-``rst_adc_n`` may also be released at any time, and ``rst_fab_n`` is released
-just after a rising ``clk_fab`` edge (see below). Each domain samples its own
+Every reset pin is active low and may fall and rise at any time. Each domain samples its own
 reset through a two-stage synchronizer (``darter_sync2``, with no reset of its
 own and the raw level on D), for assertion and release alike. Every register
 of the ``clk_core`` and ``clk_fab`` domains that needs a reset uses a
@@ -778,8 +820,9 @@ synchronous reset from its own synchronized reset, ``core_rst_n`` or
 ``fab_rst_n``. No register in these domains changes between clock edges, so
 nothing that feeds a crossing does either.
 
-* While the core is in reset all three root gates are open and the SRAMs are
-  deselected.
+* While the core is in reset the engine, cube and CFAR gates are open and the
+  SRAMs are deselected. The ingress gate is open while the ingress pipeline
+  is in reset, and the ADC-side gate while the FIFO's ADC side is held clear.
 * Each side learns of the other's reset through a two-stage synchronizer
   (``core_rst_in_fab_n`` in ``clk_fab``, ``fab_rst_in_core_n`` in
   ``clk_core``) and holds its bridge outputs idle while the other side is in
@@ -796,12 +839,16 @@ nothing that feeds a crossing does either.
   and the ADC side clears its pointer no earlier than 3 ``clk_adc`` cycles (75
   ns) after it. The core therefore never sees the write pointer jump. On
   release each side syncs a pointer that counts up from 0.
-* The AHB address-phase capture flag and the ``hreadyout`` and ``hresp``
-  registers are cleared asynchronously by the raw ``rst_fab_n`` and by nothing
-  else, so they work from the first ``clk_fab`` edge after the pin rises. This
-  is the only direct use of a reset pin and is listed as a crossing with this
-  reason. The pin must therefore rise just after a rising ``clk_fab`` edge, as
-  AHB requires of its reset, and is timed as an AHB input.
+* The AHB front end (data-phase state, ``hreadyout``, ``hresp``) has no
+  reset. At every ``clk_fab`` edge with ``ahb_hready`` high the data phase in
+  progress ends, and the new state follows from the address phase at that
+  edge alone, so the front end is known after the first such edge, as AHB
+  holds ``hready`` high during its reset. While ``fab_rst_n`` is low the front
+  end keeps working: every transfer gets the two-cycle ERROR, and a window
+  access that is waiting for the core is ended with it at the next edges. A
+  manager that runs on across ``rst_fab_n`` therefore never sees an OKAY for
+  a transfer that was not made, and never waits on the block. No register
+  uses a reset pin directly.
 * In ``shift`` every synchronized reset is replaced by its raw pin.
 
 Each reset must last long enough for every clock, synchronizer and handshake
@@ -1058,7 +1105,8 @@ outputs tied low and are rewired by the scan step.
 In ``shift`` both ``scan_mode`` and ``scan_en`` are 1, every gate is open
 through its test enable, ``clk_scan`` drives all three trees, the SRAMs are
 deselected and the reset synchronizers are bypassed, so the reset pins must be
-held high. The AHB front-end flags keep their direct clear from ``rst_fab_n``.
+held high. The two new branches, ``clk_ingress`` and ``clk_adc_write``, count
+as gated branches for the lockup latches like the first three.
 
 Test plan
 =========
@@ -1081,21 +1129,30 @@ must together run in under 40 s in Verilator.
      - two snapshots (``scene_a``, ``scene_b``) 24,000 cycles apart with
        ``det_ready`` high and no window traffic in ARMED. Checks the
        detection streams against the model, prints ``processing_cycles`` and
-       gives the activity for the idle and full-load power.
+       gives the activity for the idle and full-load power. In the ARMED
+       window it checks that the gated clocks stop (section Clocking), and
+       the second snapshot's first beat comes after more than 4,000 cycles
+       of ARMED with every gate closed.
    * - ``burst``
      - four chirps of 512 beats back to back, ``clk_adc`` 100 ppm fast, with
        back-to-back window reads and window writes of zero to cells of a later
        chirp. Checks that no beat is lost (no OVERFLOW) and the stream.
    * - ``reset_core``
-     - ``rst_core_n`` alone in ACQUIRE, in each pass, in CFAR with the stream
+     - ``rst_core_n`` alone in ARMED with every gate closed, in ACQUIRE, in
+       each pass, in CFAR with the stream
        stalled and during a window access, and an access on every port in the
        first cycle after it ends
    * - ``reset_fab``
-     - ``rst_fab_n`` alone during each pass and during a window access, and an
-       AHB transfer at the first ``clk_fab`` edge after it ends
+     - ``rst_fab_n`` alone in ARMED with every gate closed, during each pass,
+       with the pin falling in the
+       address phase and in the data phase of a register write and of a
+       window read that waits for the core, transfers while it is low, and
+       an AHB transfer at each of the first four ``clk_fab`` edges after it
+       ends
    * - ``reset_adc``
-     - ``rst_adc_n`` alone in mid-burst, in ACQUIRE and in other states, and a
-       beat in the first cycle after it ends
+     - ``rst_adc_n`` alone in mid-burst, in ACQUIRE, in ARMED with every gate
+       closed and in other states, and a beat in the first cycle after it
+       ends
    * - ``reset_all``
      - all three resets together at the minimum length from a random start
        state, then a full snapshot
@@ -1110,14 +1167,16 @@ must together run in under 40 s in Verilator.
    * - ``framing``
      - overrun, ``adc_first`` early, late and missing, restart in ACQUIRE
    * - ``window``
-     - window reads and writes in every state, in the last ACQUIRE cycles,
+     - window reads and writes in every state (in ARMED after the ingress
+       and ADC-side gates have closed), in the last ACQUIRE cycles,
        the same-word read against ingress, and ``window_write`` (a window write
        in ACQUIRE that the block scaling must count)
    * - ``registers``
      - reset values, access types, ERROR responses, RW1C against events, and
        ``irq``
 
-In every run the RTL assertions are on, the bench checks the AHB-Lite and
+In every run the RTL assertions are on from the first time their domain's
+synchronized reset is asserted, except while it is asserted, the bench checks the AHB-Lite and
 ``det_*`` protocols, and no control output may be unknown after reset. The
 bench runs at the ``NUM_BFLY`` chosen at the first synthesis, and the model
 covers the dispatch order of the other count.

@@ -1,7 +1,6 @@
 // AHB-Lite slave front end for the register file and the cube window.
 module darter_ahb_slave (
   input  wire        clk,
-  input  wire        front_rst_n,          // rst_fab_n pin, asynchronous
   input  wire        fab_rst_n,
   input  wire        core_rst_in_fab_n,
   input  wire        hsel,
@@ -29,7 +28,6 @@ module darter_ahb_slave (
   localparam [1:0] PHASE_OPEN = 2'd0;     // no wait state pending
   localparam [1:0] PHASE_ERROR = 2'd1;    // first cycle of an ERROR response
   localparam [1:0] PHASE_WINDOW = 2'd2;   // cycles 1 to 4 of a window access
-  localparam [1:0] PHASE_HELD = 2'd3;     // taken during the fabric reset tail
 
   reg [1:0] phase;
   reg [1:0] window_count;
@@ -38,82 +36,78 @@ module darter_ahb_slave (
   reg       reg_write_phase;
 
   wire transfer;
-  wire accept;
   wire word_access;
   wire reg_hit;
   wire window_hit;
 
   // ADDRESS PHASE DECODE
   assign transfer = hsel & hready & ((htrans == TRANS_NONSEQ) | (htrans == TRANS_SEQ));
-  assign accept = transfer & (phase == PHASE_OPEN);
   assign word_access = (hsize == 3'd2) & (haddr[1:0] == 2'd0);
   assign reg_hit = (haddr[15:6] == 10'd0) & (haddr[5:2] <= 4'd10);
   assign window_hit = haddr[15:14] == 2'b01;
 
   // A window request goes to the core only when the core is seen out of reset.
   // Without a request the access runs its full length and ends with ERROR.
-  assign window_start = accept & fab_rst_n & word_access & window_hit & core_rst_in_fab_n;
+  assign window_start = transfer & fab_rst_n & word_access & window_hit & core_rst_in_fab_n;
   assign window_write = hwrite;
   assign window_cell = haddr[13:2];
 
   // DATA PHASE CONTROL
-  // Cleared by the pin alone, so a transfer in the first cycle after the pin
-  // rises is taken and then held until the synchronized reset has ended.
-  always @(posedge clk or negedge front_rst_n) begin
-    if (!front_rst_n) begin
-      phase <= PHASE_OPEN;
+  // No reset. At an edge with hready high the data phase in progress ends and
+  // the next one follows from the address phase alone, so the state is known
+  // after the first such edge. While the fabric is in reset every transfer
+  // gets ERROR, and a window access still waiting for the core is ended with
+  // ERROR, so a manager that runs on never waits on the block.
+  always @(posedge clk) begin
+    if (hready) begin
       window_count <= 2'd0;
       window_active <= 1'b0;
       reg_active <= 1'b0;
-      reg_index <= 4'd0;
-      reg_write_phase <= 1'b0;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
+      if (!transfer) begin
+        phase <= PHASE_OPEN;
+        hreadyout <= 1'b1;
+        hresp <= 1'b0;
+      end else if (!fab_rst_n || !word_access || !(reg_hit || window_hit)) begin
+        phase <= PHASE_ERROR;
+        hreadyout <= 1'b0;
+        hresp <= 1'b1;
+      end else if (window_hit) begin
+        phase <= PHASE_WINDOW;
+        window_active <= 1'b1;
+        hreadyout <= 1'b0;
+        hresp <= 1'b0;
+      end else begin
+        phase <= PHASE_OPEN;
+        reg_active <= 1'b1;
+        reg_index <= haddr[5:2];
+        reg_write_phase <= hwrite;
+        hreadyout <= 1'b1;
+        hresp <= 1'b0;
+      end
     end else begin
       case (phase)
         PHASE_ERROR: begin
           phase <= PHASE_OPEN;
           hreadyout <= 1'b1;
         end
-        PHASE_HELD: begin
-          if (fab_rst_n) begin
-            phase <= PHASE_ERROR;
-            hresp <= 1'b1;
-          end
-        end
         PHASE_WINDOW: begin
           window_count <= window_count + 2'd1;
-          if (window_count == 2'd2) begin
-            hresp <= ~window_ok;
-          end
           if (window_count == 2'd3) begin
             phase <= PHASE_OPEN;
             hreadyout <= 1'b1;
+          end else if (!fab_rst_n) begin
+            phase <= PHASE_ERROR;
+            hresp <= 1'b1;
+          end else if (window_count == 2'd2) begin
+            hresp <= ~window_ok;
           end
         end
         default: begin
+          phase <= PHASE_OPEN;
           reg_active <= 1'b0;
           window_active <= 1'b0;
           hreadyout <= 1'b1;
           hresp <= 1'b0;
-          if (transfer) begin
-            if (!fab_rst_n) begin
-              phase <= PHASE_HELD;
-              hreadyout <= 1'b0;
-            end else if (!word_access || !(reg_hit || window_hit)) begin
-              phase <= PHASE_ERROR;
-              hreadyout <= 1'b0;
-              hresp <= 1'b1;
-            end else if (window_hit) begin
-              phase <= PHASE_WINDOW;
-              window_active <= 1'b1;
-              hreadyout <= 1'b0;
-            end else begin
-              reg_active <= 1'b1;
-              reg_index <= haddr[5:2];
-              reg_write_phase <= hwrite;
-            end
-          end
         end
       endcase
     end

@@ -3,7 +3,8 @@ module darter_async_fifo #(
   parameter WIDTH = 49
 ) (
   // WRITE SIDE (clk_adc)
-  input              clk_write,
+  input              clk_write,        // pointer synchronizers
+  input              clk_write_gated,  // words, write pointer and flag
   input              write_block_n,    // no push while low
   input              write_clear_n,    // pointer and overflow flag cleared while low
   input              write_valid,
@@ -34,7 +35,7 @@ module darter_async_fifo #(
   assign full = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
   assign push = write_valid & write_block_n & write_clear_n & ~full;
 
-  always @(posedge clk_write) begin
+  always @(posedge clk_write_gated) begin
     if (!write_clear_n) begin
       write_binary <= 5'd0;
       write_gray <= 5'd0;
@@ -44,14 +45,14 @@ module darter_async_fifo #(
     end
   end
 
-  always @(posedge clk_write) begin
+  always @(posedge clk_write_gated) begin
     if (push) begin
       storage[write_binary[3:0]] <= write_data;
     end
   end
 
   // A beat that meets a full queue is lost, so the flag stays set until the next clear.
-  always @(posedge clk_write) begin
+  always @(posedge clk_write_gated) begin
     if (!write_clear_n) begin
       overflow <= 1'b0;
     end else if (write_valid & write_block_n & full) begin
@@ -118,16 +119,35 @@ module darter_async_fifo #(
   assign read_binary_synced[0] = ^read_gray_synced[4:0];
   assign write_occupancy = write_binary - read_binary_synced;
 
+  // Checks start at each side's first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  reg read_checks_on = 1'b0;
+
   always @(posedge clk_read) begin
-    if (read_rst_n) begin
+    if (!read_rst_n) begin
+      read_checks_on <= 1'b1;
+    end
+  end
+
+  reg write_checks_on = 1'b0;
+
+  always @(posedge clk_write) begin
+    if (!write_clear_n) begin
+      write_checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_read) begin
+    if (read_checks_on && read_rst_n) begin
       assert (read_occupancy <= 5'd16);
     end
   end
 
   always @(posedge clk_write) begin
-    if (write_block_n & write_clear_n) begin
+    if (write_checks_on && write_block_n && write_clear_n) begin
       assert (write_occupancy <= 5'd16);
     end
   end
+`endif
 
 endmodule

@@ -359,12 +359,23 @@ module darter_cfar (
   end
 
   // CHECKS
+  // Checks start at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  reg checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (cf_rd_data_valid == lane_shift);
       assert (!start | !active);
       assert (!complete | (outstanding != 4'd0));
     end
   end
+`endif
 
 endmodule

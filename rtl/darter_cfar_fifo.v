@@ -51,11 +51,22 @@ module darter_cfar_fifo #(
   assign count = fill;
 
   // CHECKS
+  // Checks start at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  reg checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!push | pop | (fill != DEPTH));
       assert (!pop | (fill != 0));
     end
   end
+`endif
 
 endmodule

@@ -12,15 +12,18 @@ module darter_clkrst (
   input  wire eng_clk_en,
   input  wire cube_clk_en,
   input  wire cfar_clk_en,
+  input  wire ingress_clk_en,
+  input  wire adc_valid,
   output wire clk_core_gen,
   output wire clk_eng,
   output wire clk_cube,
   output wire clk_cfar,
+  output wire clk_ingress,
+  output wire clk_adc_write,
   output wire clk_fab_gen,
   output wire clk_adc_gen,
   output wire core_rst_n,
   output wire fab_rst_n,
-  output wire fab_front_rst_n,
   output wire core_rst_in_fab_n,
   output wire fab_rst_in_core_n,
   output wire fifo_core_rst_n,
@@ -38,6 +41,7 @@ module darter_clkrst (
   wire eng_gate_enable;
   wire cube_gate_enable;
   wire cfar_gate_enable;
+  wire adc_write_gate_enable;
 
   reg fifo_adc_stage3_n;
   reg fifo_adc_stage4_n;
@@ -80,9 +84,6 @@ module darter_clkrst (
   // In shift and capture the pins drive every reset directly.
   assign core_rst_n = scan_mode ? rst_core_n : core_rst_sync_n;
   assign fab_rst_n = scan_mode ? rst_fab_n : fab_rst_sync_n;
-
-  // The AHB front end is cleared by the pin itself, in every mode.
-  assign fab_front_rst_n = rst_fab_n;
 
   // RESET NOTICES ACROSS CORE AND FABRIC
   darter_sync2 u_core_rst_notice (
@@ -152,6 +153,26 @@ module darter_clkrst (
     .enable(cfar_gate_enable),
     .test_enable(scan_en),
     .gated_clk(clk_cfar)
+  );
+
+  // The ingress enable already holds the gate open while its pipeline is in reset.
+  darter_clkgate u_ingress_clkgate (
+    .clk(clk_core_gen),
+    .enable(ingress_clk_en),
+    .test_enable(scan_en),
+    .gated_clk(clk_ingress)
+  );
+
+  // ADC WRITE GATE
+  // Open for every beat offered and while the ADC side is held clear, so the
+  // clear reaches the write pointer and the overflow flag.
+  assign adc_write_gate_enable = adc_valid | ~fifo_adc_clear_n;
+
+  darter_clkgate u_adc_write_clkgate (
+    .clk(clk_adc_gen),
+    .enable(adc_write_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(clk_adc_write)
   );
 
 endmodule

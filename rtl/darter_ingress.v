@@ -2,6 +2,7 @@
 module darter_ingress (
   // ADC SIDE
   input         clk_adc,
+  input         clk_adc_write,     // gated, for the FIFO write side
   input         fifo_adc_block_n,
   input         fifo_adc_clear_n,
   input         adc_valid,
@@ -10,6 +11,8 @@ module darter_ingress (
 
   // CORE SIDE
   input         clk_core,
+  input         clk_ingress,       // gated, for the pipeline
+  output        ingress_clk_en,
   input         rst_n,
   input         fifo_core_rst_n,
   input  [2:0]  state,             // sequencer state
@@ -49,6 +52,7 @@ module darter_ingress (
     .WIDTH(49)
   ) u_fifo (
     .clk_write(clk_adc),
+    .clk_write_gated(clk_adc_write),
     .write_block_n(fifo_adc_block_n),
     .write_clear_n(fifo_adc_clear_n),
     .write_valid(adc_valid),
@@ -66,7 +70,7 @@ module darter_ingress (
   reg        beat_first;
   reg [47:0] beat_data;
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
       beat_valid <= 1'b0;
     end else if (advance) begin
@@ -75,7 +79,7 @@ module darter_ingress (
   end
 
   // Queue words are taken only while the synchronized pointers show them written.
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (advance & fifo_valid) begin
       beat_first <= fifo_word[48];
       beat_data <= fifo_word[47:0];
@@ -104,7 +108,7 @@ module darter_ingress (
   assign ev_restart = consume & beat_first & acquiring;
   assign ev_overrun = consume & beat_first & ~in_armed & ~acquiring;
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
       beat_count <= 11'd0;
     end else if (consume & take) begin
@@ -133,7 +137,7 @@ module darter_ingress (
   reg [15:0] operand_weight;
   reg [47:0] operand_data;
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
       operand_valid <= 1'b0;
     end else if (advance) begin
@@ -141,7 +145,7 @@ module darter_ingress (
     end
   end
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (advance) begin
       operand_beat <= beat_index;
       operand_weight <= weight;
@@ -159,7 +163,7 @@ module darter_ingress (
   reg [79:0] partial_high;         // four signed 20-bit products of sample bits 11:8
   integer    part;
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
       partial_valid <= 1'b0;
     end else if (ev_restart) begin
@@ -169,7 +173,7 @@ module darter_ingress (
     end
   end
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (advance) begin
       partial_beat <= operand_beat;
       for (part = 0; part < 4; part = part + 1) begin
@@ -212,7 +216,7 @@ module darter_ingress (
   assign advance = ~held_valid;
   assign request_taken = request_valid & ing_wr_ready;
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
       request_valid <= 1'b0;
       held_valid <= 1'b0;
@@ -231,7 +235,7 @@ module darter_ingress (
     end
   end
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (held_valid) begin
       if (request_taken) begin
         request_beat <= held_beat;
@@ -265,11 +269,19 @@ module darter_ingress (
 
   assign ing_busy = take | operand_valid | partial_valid | request_valid | held_valid;
 
+  // CLOCK ENABLE
+  // The gate passes the edge after the enable rises. A word shown by the
+  // queue opens it in time for the beat register, and every register below
+  // keeps its clock until its valid flag, the beat count and the last-beat
+  // event are clear. Data registers with a clear valid flag keep old values.
+  assign ingress_clk_en = fifo_valid | beat_valid | operand_valid | partial_valid | request_valid | held_valid |
+                          ev_last_beat | (beat_count != 11'd0) | ~pipe_rst_n;
+
   // EVENTS
   reg overflow_seen;
   reg fifo_run_last;               // fifo_core_rst_n one cycle ago
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
       ev_last_beat <= 1'b0;
     end else begin
@@ -291,10 +303,21 @@ module darter_ingress (
   assign ev_fifo_reset = fifo_run_last & ~fifo_core_rst_n;
 
   // CHECKS
-  always @(posedge clk_core) begin
-    if (pipe_rst_n) begin
+  // Checks start at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  reg checks_on = 1'b0;
+
+  always @(posedge clk_ingress) begin
+    if (!pipe_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_ingress) begin
+    if (checks_on && pipe_rst_n) begin
       assert (!held_valid | request_valid);
     end
   end
+`endif
 
 endmodule

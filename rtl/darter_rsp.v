@@ -40,11 +40,12 @@ module darter_rsp #(
   wire clk_eng;
   wire clk_cube;
   wire clk_cfar;
+  wire clk_ingress;
+  wire clk_adc_write;
   wire clk_fab_gen;
   wire clk_adc_gen;
   wire core_rst_n;
   wire fab_rst_n;
-  wire fab_front_rst_n;
   wire core_rst_in_fab_n;
   wire fab_rst_in_core_n;
   wire fifo_core_rst_n;
@@ -53,6 +54,7 @@ module darter_rsp #(
   wire eng_clk_en;
   wire cube_clk_en;
   wire cfar_clk_en;
+  wire ingress_clk_en;
 
   // ingress
   wire [2:0]  state;
@@ -135,15 +137,18 @@ module darter_rsp #(
     .eng_clk_en(eng_clk_en),
     .cube_clk_en(cube_clk_en),
     .cfar_clk_en(cfar_clk_en),
+    .ingress_clk_en(ingress_clk_en),
+    .adc_valid(adc_valid),
     .clk_core_gen(clk_core_gen),
     .clk_eng(clk_eng),
     .clk_cube(clk_cube),
     .clk_cfar(clk_cfar),
+    .clk_ingress(clk_ingress),
+    .clk_adc_write(clk_adc_write),
     .clk_fab_gen(clk_fab_gen),
     .clk_adc_gen(clk_adc_gen),
     .core_rst_n(core_rst_n),
     .fab_rst_n(fab_rst_n),
-    .fab_front_rst_n(fab_front_rst_n),
     .core_rst_in_fab_n(core_rst_in_fab_n),
     .fab_rst_in_core_n(fab_rst_in_core_n),
     .fifo_core_rst_n(fifo_core_rst_n),
@@ -154,12 +159,15 @@ module darter_rsp #(
   // ADC INGRESS
   darter_ingress u_ingress (
     .clk_adc(clk_adc_gen),
+    .clk_adc_write(clk_adc_write),
     .fifo_adc_block_n(fifo_adc_block_n),
     .fifo_adc_clear_n(fifo_adc_clear_n),
     .adc_valid(adc_valid),
     .adc_first(adc_first),
     .adc_data(adc_data),
     .clk_core(clk_core_gen),
+    .clk_ingress(clk_ingress),
+    .ingress_clk_en(ingress_clk_en),
     .rst_n(core_rst_n),
     .fifo_core_rst_n(fifo_core_rst_n),
     .state(state),
@@ -283,7 +291,6 @@ module darter_rsp #(
     .clk_fab(clk_fab_gen),
     .core_rst_n(core_rst_n),
     .fab_rst_n(fab_rst_n),
-    .fab_front_rst_n(fab_front_rst_n),
     .core_rst_in_fab_n(core_rst_in_fab_n),
     .fab_rst_in_core_n(fab_rst_in_core_n),
     .ahb_hsel(ahb_hsel),

@@ -4,7 +4,6 @@ module darter_seq (
   input  wire        clk_fab,
   input  wire        core_rst_n,
   input  wire        fab_rst_n,
-  input  wire        fab_front_rst_n,
   input  wire        core_rst_in_fab_n,
   input  wire        fab_rst_in_core_n,
   // AHB-Lite
@@ -116,7 +115,6 @@ module darter_seq (
   // AHB-LITE SLAVE
   darter_ahb_slave u_ahb_slave (
     .clk(clk_fab),
-    .front_rst_n(fab_front_rst_n),
     .fab_rst_n(fab_rst_n),
     .core_rst_in_fab_n(core_rst_in_fab_n),
     .hsel(ahb_hsel),

@@ -90,14 +90,33 @@ module darter_window_bridge (
 
   // The core must have dropped its last acknowledge before a new request, and
   // a granted read must be answered by the end of cycle 3.
+  // Checks start at each side's first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  reg fab_checks_on = 1'b0;
+
   always @(posedge clk_fab) begin
-    if (fab_rst_n && start) begin
+    if (!fab_rst_n) begin
+      fab_checks_on <= 1'b1;
+    end
+  end
+
+  reg core_checks_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    if (fab_checks_on && fab_rst_n && start) begin
       assert (!ack);
     end
-    if (fab_rst_n && fab_count == 3'd3 && ack && grant && !request_write) begin
+    if (fab_checks_on && fab_rst_n && fab_count == 3'd3 && ack && grant && !request_write) begin
       assert (done);
     end
   end
+`endif
 
   // CORE SIDE
   // A request is taken only at the first core edge that sees it rise, so a
@@ -153,10 +172,12 @@ module darter_window_bridge (
   end
 
   // A new request must find the previous access finished.
+`ifndef SYNTHESIS
   always @(posedge clk_core) begin
-    if (core_rst_n && request_fresh) begin
+    if (core_checks_on && core_rst_n && request_fresh) begin
       assert (!busy);
     end
   end
+`endif
 
 endmodule

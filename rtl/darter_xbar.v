@@ -436,10 +436,20 @@ module darter_xbar #(
 
   // Every bank serves at most one read and one write a cycle, and a read never shares its
   // capture edge with a write to the same word.
+  // Checks start at the first reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  reg checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin : bank_checks
     integer bank;
 
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       for (bank = 0; bank < 8; bank = bank + 1) begin
         assert (readers_of_bank[4*bank +: 4] <= 4'd1);
         assert (writers_of_bank[4*bank +: 4] <= 4'd1);
@@ -450,5 +460,6 @@ module darter_xbar #(
       assert (!(win_req && deferred_read));
     end
   end
+`endif
 
 endmodule

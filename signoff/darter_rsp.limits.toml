@@ -69,3 +69,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_processing_cycles"
 max = 16000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 6107000

@@ -55,13 +55,6 @@ reason = "The SRAM view limits its address and mask pins to 0.04 ns of transitio
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_fab_n"]
-to = ["u_seq.u_ahb_slave.*"]
-modes = ["func"]
-reason = "The AHB front end is cleared by the rst_fab_n pin itself, so that a transfer in the first clk_fab cycle after the pin rises is captured and then held until the synchronized fabric reset ends. The release is bounded in the SDC, and the bench covers an access in that first cycle."
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 to = ["u_clkrst.u_core_rst_sync.first_stage", "u_clkrst.u_fab_rst_sync.first_stage", "u_clkrst.u_core_rst_notice.first_stage", "u_clkrst.u_fab_rst_notice.first_stage"]
