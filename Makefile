@@ -34,7 +34,7 @@ export NETLIST := $(SYNTH_DIR)/darter_rsp.v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR
 
 .PHONY: synth floorplan scan gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-signoff check-floorplan early bench model clean-flow FORCE
+.PHONY: ci-flow ci ci-layout ci-signoff check-floorplan early bench model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -118,12 +118,20 @@ pictures: $(PICTURES)/placed.png
 # unconstrained endpoint, and on a macro out of place or a supply pin off its grid.
 ci-flow: gpl
 
-ci: ci-signoff ci-flow check-floorplan early equivalence
+# The sign-off checks on the sources take most of the time, mutants above all, so they run beside the
+# layout checks, each with its own share of the machine.
+CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > $(THREADS) + 2 ? $$(nproc) - $(THREADS) : 2 )))
+
+ci:
+	$(MAKE) -j2 --output-sync=target ci-signoff ci-layout
+
+ci-layout: ci-flow check-floorplan early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
 # coverage and mutants.
 ci-signoff:
-	$(SIGNOFF) run signoff/darter_rsp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+	$(SIGNOFF) run signoff/darter_rsp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+	    -j $(CI_SIGNOFF_JOBS)
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)

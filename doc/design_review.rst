@@ -7,7 +7,10 @@ through it, and the faults below are those that could be shown with a failing
 case. Each fix is now part of Darter-RSP specification and Darter-RSP
 interface. Rows SR-1 to SR-5 come from the same check of the later changes to
 the reset scheme and the cube window. Rows LR-1 to LR-3 are faults of the plan that
-synthesis, layout and the project's own checks showed later. A high fault gives wrong data or a hang
+synthesis, layout and the project's own checks showed later. Rows CR-1 to
+CR-5 come from the check of the two ingress clock gates and the AHB front end
+without reset, made on the requirements, the specification and the change
+alone. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
 their ``+test=NAME`` option.
@@ -188,8 +191,7 @@ their ``+test=NAME`` option.
        tree reaches 3.58 ns mean and 3.71 ns latest at ss, on the engine and
        CFAR branches, over the 3.5 ns target.
      - medium
-     - Open. The trunk needs another level of planning for the engine and
-       CFAR branches.
+     - Reworked in the clock tree step; figures in runs/012_clock_insertion.rst.
      - ``scripts/check_clocks.tcl`` (runs/008_second_signoff.rst)
    * - LR-3
      - Found by the idle power check. The plan assumed that ARMED costs
@@ -197,6 +199,47 @@ their ``+test=NAME`` option.
        branch, the clk_adc tree and their registers keep toggling, and
        ARMED draws 18.35% of full-load standard-cell power at tt.
      - medium
-     - Open. The ingress datapath and FIFO registers need clock gating by
-       their enables.
+     - Fixed. Root gates for the ingress pipeline (``clk_ingress``) and the
+       FIFO write side (``clk_adc_write``), from the breakdown in
+       runs/011_power_breakdown.rst.
      - ``scripts/idle_ratio.sh``
+   * - CR-1
+     - The specification let transfers see the fabric reset from the second
+       ``clk_fab`` edge after ``rst_fab_n`` falls. A pin that falls inside the
+       setup window of edge 1 and resolves high is seen only after edge 3,
+       so a register write at edge 3 is served with OKAY.
+     - low
+     - Fixed in the interface. The fabric is in reset from the third or
+       fourth edge, and an address phase sees the state from before its
+       edge.
+     - ``+test=reset_fab`` (pin falling at random phase, transfers at edges
+       1 to 5)
+   * - CR-2
+     - The port table gave ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 during
+       reset. A transfer in the fabric reset gets ERROR, a window read in
+       flight can hold ``ahb_hreadyout`` low for four cycles with the pin
+       low, and both are unknown until the first ``clk_fab`` edge.
+     - low
+     - Fixed in the interface (note 1 of the AHB port table).
+     - ``+test=reset_fab``; four-state reset simulation
+   * - CR-3
+     - The interface allowed a window access ended by a fabric reset to take
+       2 to 5 cycles, where the RTL gives 3 to 5, so a bench written to it
+       would pass a window cut after one cycle.
+     - low
+     - Fixed in the interface: 3 to 5 cycles.
+     - ``+test=reset_fab`` (window read in each data-phase cycle)
+   * - CR-4
+     - The Units table still named three root gates and two clocks for
+       ``u_ingress``, and the Clocking section said the beat register loads at
+       every passed edge, which it does only with a word shown.
+     - low
+     - Fixed in the specification.
+     - none (text)
+   * - CR-5
+     - A fabric reset seen at the edge that ends data-phase cycle 4 of a window
+       read cleared the bridge's read-data register, while the front end
+       ended the read with OKAY in cycle 5, so the manager took 0 as data.
+     - high
+     - Fixed. The read-data register has no reset.
+     - ``+test=reset_fab`` (read data checked with every OKAY)

@@ -102,12 +102,12 @@ AHB-Lite (north, ``clk_fab``)
    * - ``ahb_hreadyout``
      - out
      - 1
-     - 1
+     - 1 (note 1)
      - this slave's data phase ends at this edge
    * - ``ahb_hresp``
      - out
      - 1
-     - 0
+     - 0 (note 1)
      - 1 for ERROR
    * - ``ahb_hrdata``
      - out
@@ -119,6 +119,14 @@ AHB-Lite (north, ``clk_fab``)
      - 1
      - 0
      - interrupt, level, high while any enabled status bit is set
+
+Note 1. The AHB front end has no reset. Its outputs are 1 and 0 from the
+first ``clk_fab`` edge with ``ahb_hready`` high and no transfer, and a
+transfer in the fabric reset gets the two-cycle ERROR (section Where requests
+meet). A window read whose address phase came before the fabric saw the reset
+can hold ``ahb_hreadyout`` low for up to four cycles after ``rst_fab_n``
+falls. Where ``rst_fab_n`` is the bus reset itself (HRESETn), the manager is in
+reset too and no transfer meets it.
 
 Detections (east, ``clk_core``)
 -------------------------------
@@ -455,7 +463,7 @@ numbered from 1 after the address phase:
      - 0, 1
      - 1, 1
    * - window access ended by a fabric reset
-     - 2 to 5
+     - 3 to 5
      - 0 until the last cycle
      - 1 in the last two cycles
 
@@ -635,9 +643,10 @@ outcome and nothing else.
        waits for the next snapshot.
    * - read of a core value while it changes
      - Returns the whole old or the whole new value.
-   * - AHB transfer while the fabric is in reset (from the second or third
-       ``clk_fab`` edge after ``rst_fab_n`` falls to the second or third
-       after it rises)
+   * - AHB transfer at an edge at which the fabric is in reset (from the
+       third or fourth ``clk_fab`` edge after ``rst_fab_n`` falls to the
+       second or third after it rises). An address phase sees the fabric's
+       reset state from before its edge.
      - Two-cycle ERROR with no effect. Without a transfer ``ahb_hreadyout``
        is 1 and ``ahb_hresp`` 0.
    * - AHB address phase at an edge before the fabric sees ``rst_fab_n``

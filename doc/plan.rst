@@ -63,11 +63,11 @@ cells.
    * - ``u_clkrst``
      - ``darter_clkrst``
      - all
-     - scan clock muxes, three root clock gates, reset synchronizers
+     - scan clock muxes, five root clock gates, reset synchronizers
      - 200 with ``u_cube``
    * - ``u_ingress``
      - ``darter_ingress``
-     - ``clk_adc``, ``clk_core``
+     - ``clk_adc``, ``clk_adc_write``, ``clk_core``, ``clk_ingress``
      - asynchronous FIFO, window ROM, four 12x16 multipliers, beat counter
      - 5,000
    * - ``u_cube``
@@ -745,9 +745,9 @@ clock:
 * Scan. In ``shift`` every gate is open through ``scan_en``. In capture the
   enables act as in function.
 
-The data registers of a stage (beat, operand, products) load at every
-passed edge whatever their valid flag, so with the gate closed they keep
-their last values instead. Nothing reads them while their flag is low.
+The operand and product registers load at every passed edge whatever their
+valid flag, so with the gate closed they keep their last values instead.
+Nothing reads them while their flag is low.
 
 In ARMED, with no beat in flight and no window access, all five gates are
 closed, and only the sequencer, the registers, the synchronizers, the
@@ -1176,7 +1176,7 @@ must together run in under 40 s in Verilator.
        ``irq``
 
 In every run the RTL assertions are on from the first time their domain's
-synchronized reset is asserted, except while it is asserted, the bench checks the AHB-Lite and
+synchronized reset is asserted, except while it is asserted. The bench checks the AHB-Lite and
 ``det_*`` protocols, and no control output may be unknown after reset. The
 bench runs at the ``NUM_BFLY`` chosen at the first synthesis, and the model
 covers the dispatch order of the other count.

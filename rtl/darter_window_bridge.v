@@ -54,7 +54,6 @@ module darter_window_bridge (
       request <= 1'b0;
       fab_count <= 3'd0;
       write_accepted <= 1'b0;
-      response_data <= 32'd0;
     end else if (start) begin
       request <= 1'b1;
       fab_count <= 3'd1;
@@ -66,9 +65,15 @@ module darter_window_bridge (
         fab_count <= fab_count + 3'd1;
       end
       write_accepted <= (fab_count == 3'd2) & ack & grant;
-      if (done) begin
-        response_data <= reply_data;
-      end
+    end
+  end
+
+  // The read data has no reset. A fabric reset seen at the end of data phase
+  // cycle 4 ends the read with OKAY, and the data taken a cycle earlier must
+  // still be there in cycle 5.
+  always @(posedge clk_fab) begin
+    if (fab_count != 3'd0 && done) begin
+      response_data <= reply_data;
     end
   end
 
