@@ -125,7 +125,9 @@ CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > $(THREADS) + 2 ? $$(nproc) - $(
 ci:
 	$(MAKE) -j2 --output-sync=target ci-signoff ci-layout
 
-ci-layout: ci-flow check-floorplan early equivalence
+# The bench runs again with its clock-gate probes, which sign-off's own bench runs leave out because they
+# reach inside the design.
+ci-layout: bench ci-flow check-floorplan early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
 # coverage and mutants.
@@ -154,7 +156,7 @@ signoff: gds handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final
+own-checks: bench check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final
 
 scan-shift: gds
 	scripts/scan_shift.sh $(FLOW_DIR)/final/darter_rsp.v --build $(BUILD)/scan/final

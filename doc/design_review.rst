@@ -10,7 +10,8 @@ the reset scheme and the cube window. Rows LR-1 to LR-3 are faults of the plan t
 synthesis, layout and the project's own checks showed later. Rows CR-1 to
 CR-5 come from the check of the two ingress clock gates and the AHB front end
 without reset, made on the requirements, the specification and the change
-alone. A high fault gives wrong data or a hang
+alone. Row BR-1 was found while the testbench was written from the
+specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
 their ``+test=NAME`` option.
@@ -243,3 +244,11 @@ their ``+test=NAME`` option.
      - high
      - Fixed. The read-data register has no reset.
      - ``+test=reset_fab`` (read data checked with every OKAY)
+   * - BR-1
+     - The interface gave ``CFAR_CFG`` a reset value of 0x0000C012, while the
+       reference model's default and the RTL use 0x00004012 (``ALPHA`` 4.0),
+       so a bench written to the interface failed its register check.
+     - low
+     - Fixed in the interface: 0x00004012. The scenes of the test cases set
+       0x0000C012 themselves.
+     - ``+test=registers`` (reset values)

@@ -529,7 +529,7 @@ of ``clk_core`` values, reset by ``rst_core_n``, and lag the core by up to 2
    * - 0x0C
      - ``CFAR_CFG``
      - RW
-     - 0x0000C012
+     - 0x00004012
      - [1:0] ``TRAIN_LOG2``, [5:4] ``GUARD``, [15:8] ``ALPHA`` (unsigned
        Q4.4)
    * - 0x10

@@ -1192,3 +1192,11 @@ area 6,106,947 um2. Coverage (99.4% of lines, 98.7% of branches) and mutants
 change needs a reason from a report, a review or a failing test, and is
 recorded in runs/.
 
+Two changes were made after the freeze. The root gates ``clk_ingress`` and
+``clk_adc_write`` were added because the idle power ratio missed its limit
+(18.48% against 15%, runs/009_own_checks.rst, broken down in
+runs/011_power_breakdown.rst). The AHB front end lost its asynchronous clear
+because a manager running across ``rst_fab_n`` could see OKAY for a transfer
+that was not made, and the window bridge's read-data register lost its reset
+(review row CR-5). The outline stays as frozen.
+

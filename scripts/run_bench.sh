@@ -37,10 +37,11 @@ if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8
 fi
 
 # BUILD
+# GATE_PROBES lets the bench watch the gated clock branches inside the RTL. Builds on the flat netlists leave it out.
 RTL=$(ls rtl/*.v)
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= \
+    -DFUNCTIONAL -DUNIT_DELAY= -DGATE_PROBES \
     --x-initial unique --x-assign unique \
     --top-module darter_rsp_tb -Irtl -Itb --Mdir "$BUILD/obj" -o bench \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \

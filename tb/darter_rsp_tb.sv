@@ -135,6 +135,7 @@ module darter_rsp_tb;
 
   // PROTOCOL CHECKERS
   int ahb_protocol_errors;
+  int ahb_windows_cut;
   int det_protocol_errors;
 
   darter_tb_ahb_check u_ahb_check (
@@ -151,7 +152,8 @@ module darter_rsp_tb;
     .hreadyout(ahb_hreadyout),
     .hresp(ahb_hresp),
     .hrdata(ahb_hrdata),
-    .errors(ahb_protocol_errors)
+    .errors(ahb_protocol_errors),
+    .windows_cut(ahb_windows_cut)
   );
 
   darter_tb_det_check u_det_check (
@@ -165,6 +167,11 @@ module darter_rsp_tb;
   );
 
   // REPORTING
+  // The simulator pads the shorter string of a conditional to the longer one, so messages pick their words here.
+  function automatic string pick(input bit condition, input string when_true, input string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
   function automatic void fail(input string check, input string detail);
     errors++;
     if (errors <= 40)
@@ -181,6 +188,111 @@ module darter_rsp_tb;
     else if (fab_reset_edges > 4 && irq !== 1'b0)
       fail("irq_reset", "irq high more than 4 clk_fab edges after rst_fab_n fell");
   end
+
+  // GATED BRANCHES
+  // The branches are seen only in the RTL's hierarchy, so run_bench.sh defines GATE_PROBES and builds on the
+  // netlists leave these checks out. Gaps of more than a microsecond between rising edges are logged for each
+  // branch, and for clk_adc edges that take a beat.
+  localparam int BRANCHES = 5;
+  localparam int BEATS_OFFERED = 5;
+
+  string       watched_name [6] = '{"clk_eng", "clk_cube", "clk_cfar", "clk_ingress", "clk_adc_write", "adc_valid"};
+  real         watched_last [6] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+  int          gap_signal [$];
+  real         gap_start [$];
+  real         gap_end [$];
+  logic        adc_valid_before_edge = 0;
+`ifdef GATE_PROBES
+  localparam bit GATES_PROBED = 1;
+
+  always @(posedge dut.u_clkrst.clk_eng)
+    watched_edge(0);
+
+  always @(posedge dut.u_clkrst.clk_cube)
+    watched_edge(1);
+
+  always @(posedge dut.u_clkrst.clk_cfar)
+    watched_edge(2);
+
+  always @(posedge dut.u_clkrst.clk_ingress)
+    watched_edge(3);
+
+  always @(posedge dut.u_clkrst.clk_adc_write)
+    watched_edge(4);
+`else
+  localparam bit GATES_PROBED = 0;
+`endif
+
+  function automatic void watched_edge(input int signal);
+    if ($realtime - watched_last[signal] > 1000.0) begin
+      gap_signal.push_back(signal);
+      gap_start.push_back(watched_last[signal]);
+      gap_end.push_back($realtime);
+    end
+    watched_last[signal] = $realtime;
+  endfunction
+
+  // adc_valid changes just after a rising clk_adc edge, so at the falling edge it holds what the next rising one takes
+  always @(negedge clk_adc)
+    adc_valid_before_edge = adc_valid;
+
+  always @(posedge clk_adc)
+    if (!scan_mode && adc_valid_before_edge === 1'b1)
+      watched_edge(BEATS_OFFERED);
+
+  // first rising edge after a time; within a microsecond of it when no gap is logged there
+  function automatic real first_edge_after(input int signal, input real time_ns);
+    if (watched_last[signal] <= time_ns)
+      return 1.0e18;
+    foreach (gap_signal[i])
+      if (gap_signal[i] == signal && gap_start[i] <= time_ns && gap_end[i] > time_ns)
+        return gap_end[i];
+    return time_ns;
+  endfunction
+
+  // last rising edge before a time; within a microsecond of it when no gap is logged there
+  function automatic real last_edge_before(input int signal, input real time_ns);
+    if (watched_last[signal] < time_ns)
+      return watched_last[signal];
+    foreach (gap_signal[i])
+      if (gap_signal[i] == signal && gap_start[i] < time_ns && gap_end[i] >= time_ns)
+        return gap_start[i];
+    return time_ns;
+  endfunction
+
+  bit gates_noted = 0;
+
+  // Every branch must be without a rising edge from start to stop, clk_adc_write only while no beat is offered.
+  function automatic void check_gates_closed(input real start, input real stop, input string what,
+                                             input bit [BRANCHES-1:0] branches = '1);
+    real edge_time;
+    if (!GATES_PROBED) begin
+      if (!gates_noted)
+        $display("NOTE clock gate checks left out: the bench was built without GATE_PROBES");
+      gates_noted = 1;
+      return;
+    end
+    if (stop - start < 2000.0)
+      fail("gate_setup", $sformatf("%s: a window of %0.1f ns is too short to judge", what, stop - start));
+    edge_time = first_edge_after(BEATS_OFFERED, start);
+    if (edge_time <= stop)
+      fail("gate_setup", $sformatf("%s: a beat was offered at %0.1f ns", what, edge_time));
+    for (int branch = 0; branch < BRANCHES; branch++) begin
+      edge_time = first_edge_after(branch, start);
+      if (branches[branch] && edge_time <= stop)
+        fail("clock_gate", $sformatf("%s: %s is not stopped from %0.1f to %0.1f ns, it has a rising edge %s %0.1f ns",
+                                     what, watched_name[branch], start, stop, pick(edge_time == start, "within 1 us of", "at"),
+                                     edge_time));
+    end
+  endfunction
+
+  // waits in the current state with no traffic, then checks that every gate has closed
+  task automatic settle_gates(input int cycles, input string what);
+    real start;
+    start = $realtime;
+    repeat (cycles) @(posedge clk_core);
+    check_gates_closed(start + 0.25 * (cycles * core_period), $realtime, what);
+  endtask
 
   // RANDOM NUMBERS
   // One generator per process keeps every run repeatable in any simulator.
@@ -536,6 +648,7 @@ module darter_rsp_tb;
   } ahb_request_t;
 
   ahb_request_t ahb_queue [$];
+  real          ahb_progress_time = 0.0;
   ahb_request_t bus_address = '0;
   ahb_request_t bus_data = '0;
   logic         bus_address_valid = 0;
@@ -573,6 +686,7 @@ module darter_rsp_tb;
     ahb_result_ended[slot] = $realtime;
     ahb_result_done[slot] = 1;
     ahb_completed++;
+    ahb_progress_time = $realtime;
     if (request.expect_resp == EXPECT_OKAY && error !== 1'b0)
       fail("ahb_response", $sformatf("0x%04h %s gave ERROR, expected OKAY", request.addr, request.write ? "write" : "read"));
     else if (request.expect_resp == EXPECT_ERROR && error !== 1'b1)
@@ -603,20 +717,7 @@ module darter_rsp_tb;
     ahb_haddr <= noise[31:16];
   endfunction
 
-  // The manager shares rst_fab_n: it withdraws a waiting address phase when the pin falls, addresses nobody
-  // while it is low, and presents its next transfer as soon as it rises.
-  always @(negedge rst_fab_n) begin : ahb_master_reset
-    if (bus_address_valid) begin
-      ahb_queue.push_front(bus_address);
-      present_idle(next_random(random_bus));
-    end
-  end
-
-  always @(posedge rst_fab_n) begin : ahb_master_release
-    if (ahb_queue.size() != 0 && !bus_address_valid && !bus_data_valid)
-      present(ahb_queue.pop_front());
-  end
-
+  // The manager runs on across rst_fab_n, as one on another reset would.
   always @(posedge clk_fab)
     if (!scan_mode)
       ahb_master_edge();
@@ -640,7 +741,7 @@ module darter_rsp_tb;
       bus_data <= bus_address;
       other_wait_left <= bus_address.select ? 4'd0 : bus_address.other_wait;
       ahb_hwdata <= bus_address_valid && bus_address.write ? bus_address.wdata : noise;
-      if (ahb_queue.size() != 0 && rst_fab_n === 1'b1)
+      if (ahb_queue.size() != 0)
         present(ahb_queue.pop_front());
       else
         present_idle(noise);
@@ -671,6 +772,8 @@ module darter_rsp_tb;
     request.expect_data = expect_data;
     request.expect_mask = expect_mask;
     request.id = ahb_pushed;
+    if (ahb_pushed == ahb_completed)
+      ahb_progress_time = $realtime;
     ahb_result_done[ahb_pushed % AHB_SLOTS] = 0;
     ahb_pushed++;
     ahb_queue.push_back(request);
@@ -705,6 +808,15 @@ module darter_rsp_tb;
     while (ahb_completed != ahb_pushed)
       @(posedge clk_fab);
   endtask
+
+  // No transfer lasts more than 16 cycles, so two microseconds without one ending is a hang.
+  always @(posedge clk_fab) begin : ahb_hang_watch
+    if (ahb_pushed != ahb_completed && $realtime - ahb_progress_time > 2000.0) begin
+      fail("ahb_hang", $sformatf("no transfer ended for %0.0f ns with %0d waiting", $realtime - ahb_progress_time,
+                                 ahb_pushed - ahb_completed));
+      finish_run();
+    end
+  end
 
   // drops requests that are not yet on the bus
   function automatic void ahb_flush();
@@ -1044,11 +1156,28 @@ module darter_rsp_tb;
   endfunction
 
   // RESETS
-  // rst_fab_n rises just after a rising clk_fab edge, within the AHB input budget.
-  function automatic real fab_release_time(input real earliest, input real offset = 1.5);
-    real edge_time;
-    edge_time = fab_edge_before(earliest - offset);
-    return edge_time + 2.0 * core_period + offset;
+  // A pin that changes on a rising clk_core edge would race the synchronizer in a simulator without setup time,
+  // so rst_fab_n moves at least 0.25 ns away from one.
+  function automatic real off_edge(input real time_ns);
+    real phase;
+    phase = time_ns - fab_origin - core_period * $floor((time_ns - fab_origin) / core_period);
+    if (phase < 0.25)
+      return time_ns + 0.25 - phase;
+    if (phase > core_period - 0.25)
+      return time_ns + core_period - phase + 0.25;
+    return time_ns;
+  endfunction
+
+  // a time at a random phase of clk_fab, from the earliest on
+  function automatic real random_phase(input real earliest);
+    return off_edge(earliest + below(25000) / 1000.0);
+  endfunction
+
+  // clk_fab edges after a pin change, up to and including the edge at a time
+  function automatic int fab_edges_after(input real pin_time, input real edge_time);
+    real fab_period;
+    fab_period = 2.0 * core_period;
+    return int'($floor((edge_time - fab_origin) / fab_period + 0.001)) - int'($floor((pin_time - fab_origin) / fab_period));
   endfunction
 
   task automatic release_all_resets();
@@ -1056,17 +1185,15 @@ module darter_rsp_tb;
     start = $realtime;
     wait_until(start + 250.0 + below(10));
     rst_core_n = 1;
-    wait_until(fab_release_time($realtime, 0.5 + below(11)));
+    wait_until(random_phase($realtime));
     rst_fab_n = 1;
     #(3.3 + below(9));
     rst_adc_n = 1;
     wait_fab(16);
   endtask
 
-  // Pulls one or more resets low from now for the minimum length, rst_fab_n up to a clk_fab cycle longer.
+  // Pulls one or more resets low from now for the minimum length.
   task automatic pulse_reset(input bit core, input bit fabric, input bit adc, input real length = RESET_NS);
-    real fall;
-    fall = $realtime;
     if (core)
       rst_core_n = 0;
     if (fabric)
@@ -1079,14 +1206,9 @@ module darter_rsp_tb;
     if (adc)
       rst_adc_n = 1;
     if (fabric) begin
-      wait_until(fab_release_time(fall + length));
+      wait_until(off_edge($realtime));
       rst_fab_n = 1;
     end
-  endtask
-
-  task automatic release_fab(input real fall);
-    wait_until(fab_release_time(fall + RESET_NS));
-    rst_fab_n = 1;
   endtask
 
   // SERVICES
@@ -1262,6 +1384,21 @@ module darter_rsp_tb;
       fail("workload_measure", $sformatf("%0d snapshots measured", processing_count));
     if (processing_max > 16000)
       fail("throughput", $sformatf("processing took %0d clk_core cycles, above the limit of 16,000", processing_max));
+    // every gate closed in ARMED, and long enough before scene_b's first beat
+    check_gates_closed(idle_start, idle_end, "ARMED window of the workload");
+    if (GATES_PROBED) begin
+      real closed_from;
+      int closed_cycles;
+      closed_from = done_a;
+      for (int branch = 0; branch < BRANCHES; branch++)
+        if (last_edge_before(branch, first_b) > closed_from)
+          closed_from = last_edge_before(branch, first_b);
+      closed_cycles = int'($floor((first_b - closed_from) / core_period));
+      $display("NOTE scene_b's first beat came after %0d clk_core cycles of ARMED with every gate closed", closed_cycles);
+      if (closed_cycles <= 4000)
+        fail("clock_gate", $sformatf("scene_b's first beat came after %0d clk_core cycles of ARMED with every gate closed, not more than 4,000",
+                                     closed_cycles));
+    end
     $display("FIGURE processing_cycles %0d", processing_max);
     $display("FIGURE idle_start_ns %0d", longint'(idle_start));
     $display("FIGURE idle_end_ns %0d", longint'(idle_end));
@@ -1543,6 +1680,7 @@ module darter_rsp_tb;
     logic [31:0] busy_values [$];
     int status_ids [$];
     real last_time;
+    real quiet_from;
 
     // IDLE and ARMED: write then read back, across every bank
     for (int pass = 0; pass < 2; pass++) begin
@@ -1550,6 +1688,8 @@ module darter_rsp_tb;
       if (pass == 1) begin
         load_case("window_write");
         arm(IRQ_DONE);
+        settle_gates(400, "ARMED before the window accesses");
+        quiet_from = $realtime;
       end
       cells = {};
       values = {};
@@ -1577,6 +1717,23 @@ module darter_rsp_tb;
       end
       ahb_drain();
     end
+
+    // single accesses in ARMED, each meeting a closed cube gate; ingress and the ADC side stay stopped
+    step = "ARMED, gates closed";
+    for (int i = 0; i < 16; i++) begin
+      int c;
+      logic [31:0] value;
+      c = spread_cell(i / 2 + 60, 3);
+      value = next_random(random_test);
+      repeat (40) @(posedge clk_core);
+      if (GATES_PROBED && watched_last[1] > $realtime - 30.0 * core_period)
+        fail("clock_gate", $sformatf("clk_cube still runs %0.1f ns after a window access in ARMED", $realtime - watched_last[1]));
+      if (i % 2 == 0)
+        write_cell(c, value);
+      else
+        read_cells('{c}, "single read in ARMED");
+    end
+    check_gates_closed(quiet_from, $realtime, "window accesses in ARMED", 5'b11000);
 
     // cells read around their ingress write start from a known word
     step = "prefill";
@@ -1735,7 +1892,10 @@ module darter_rsp_tb;
 
     step = "after";
     check_registers("after the snapshot");
+    settle_gates(400, "ARMED after the snapshot");
+    quiet_from = $realtime;
     check_cube(1, "window_write cube");
+    check_gates_closed(quiet_from, $realtime, "reading the whole cube in ARMED", 5'b11000);
     write_register(REG_CTRL, 0);
     wait_state(IDLE);
     read_cells('{0, 5, 4095}, "IDLE after the snapshot");
@@ -2034,6 +2194,7 @@ module darter_rsp_tb;
     real fall;
     int read_id;
     int states [3];
+    int target;
 
     step = "overrun and drop";
     load_case("scene_b");
@@ -2133,6 +2294,27 @@ module darter_rsp_tb;
     check_registers("after rst_core_n in CFAR");
     expect_state(ARMED, "after rst_core_n in CFAR");
 
+    // alone in ARMED with every gate closed and an access on each port in the first cycles after it, before the
+    // snapshot below
+    step = "rst_core_n in ARMED, gates closed";
+    target = spread_cell(5, 17);
+    write_cell(target, 32'h6B000000 | target);
+    settle_gates(400, "ARMED before rst_core_n");
+    fall = random_phase($realtime);
+    wait_until(fall);
+    rst_core_n = 0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_core_n = 1;
+      end
+      first_accesses_after_core_reset(fall + RESET_NS, target);
+    join
+    model_core_reset();
+    settle_gates(400, "ARMED after rst_core_n and the first accesses");
+    check_registers("after rst_core_n in ARMED with every gate closed");
+    expect_state(ARMED, "after rst_core_n in ARMED with every gate closed");
+
     step = "after the resets";
     det_mode = DET_COMPARE;
     load_case("single");
@@ -2220,20 +2402,268 @@ module darter_rsp_tb;
   endtask
 
   // RUN: RESET_FAB
-  // A transfer at the first clk_fab edge after rst_fab_n rises is refused, one from the fourth edge is served.
-  task automatic first_accesses_after_fab_reset(input real released, input logic [15:0] refused_addr, input bit refused_write);
+  // How an address phase at an edge meets a fabric reset pulse: served, either, or in reset. After the fall the
+  // first edge is served, the second and third either, and later ones are in reset. After the rise the first two
+  // edges are in reset, the third either, and later ones are served.
+  localparam int FAB_SERVED = 0;
+  localparam int FAB_EITHER = 1;
+  localparam int FAB_IN_RESET = 2;
+
+  function automatic int fab_class(input real fall, input real rise, input real accepted);
+    int edges;
+    edges = fab_edges_after(fall, accepted);
+    if (edges <= 0)
+      return FAB_SERVED;
+    if (accepted < rise)
+      return edges == 1 ? FAB_SERVED : (edges <= 3 ? FAB_EITHER : FAB_IN_RESET);
+    edges = fab_edges_after(rise, accepted);
+    return edges <= 2 ? FAB_IN_RESET : (edges == 3 ? FAB_EITHER : FAB_SERVED);
+  endfunction
+
+  task automatic pulse_fab(input real fall, input real rise);
+    wait_until(fall);
+    rst_fab_n = 0;
+    wait_until(rise);
+    rst_fab_n = 1;
+  endtask
+
+  // A transfer at the first clk_fab edge after rst_fab_n rises is refused, at the third either, from the fourth served.
+  task automatic first_accesses_after_fab_reset(input real rise, input logic [15:0] refused_addr, input bit refused_write);
     int refused_id;
-    int served_id;
+    int either_id;
     ahb_drain();
-    wait_to_push_across(released);
+    wait_to_push_across(rise);
     if (refused_write)
       refused_id = push_write(refused_addr, 32'h1, EXPECT_ERROR);
     else
       refused_id = push_read(refused_addr, EXPECT_ERROR);
-    served_id = push_check(REG_ID, ID_VALUE);
+    either_id = ahb_push(1, TRANS_NONSEQ, 0, 3'd2, REG_ID, 0, EXPECT_ANY, 1, ID_VALUE);
+    void'(push_check(REG_ID, ID_VALUE));
     ahb_drain();
-    if (ahb_result_accepted[refused_id % AHB_SLOTS] > released + 2.0 * core_period)
-      fail("reset_setup", "the transfer was not taken at the first clk_fab edge after rst_fab_n rose");
+    if (fab_edges_after(rise, ahb_result_accepted[refused_id % AHB_SLOTS]) != 1 ||
+        fab_edges_after(rise, ahb_result_accepted[either_id % AHB_SLOTS]) != 3)
+      fail("reset_setup", "the first transfers were not taken at the first and third clk_fab edges after rst_fab_n rose");
+  endtask
+
+  // One transfer at the k-th clk_fab edge after rst_fab_n rises, for each kind: a refused one has no effect, and
+  // a served one has its effect and reads valid data.
+  task automatic transfers_after_fab_rise();
+    for (int round = 0; round < 16; round++) begin
+      int position;
+      int kind;
+      int c;
+      int id;
+      int slot;
+      real fall;
+      real rise;
+      logic [31:0] value;
+      logic [1:0] expected;
+
+      position = 1 + round % 4;
+      kind = round / 4;
+      step = $sformatf("transfer at clk_fab edge %0d after rst_fab_n rises, kind %0d", position, kind);
+      c = spread_cell(round, 29);
+      value = next_random(random_test);
+      write_cell(c, 32'h0F0F0000 | c);
+      ahb_drain();
+      fall = random_phase($realtime + 50.0);
+      rise = random_phase(fall + RESET_NS);
+      expected = position <= 2 ? EXPECT_ERROR : (position == 3 ? EXPECT_ANY : EXPECT_OKAY);
+      fork
+        pulse_fab(fall, rise);
+        begin
+          wait_to_push_across(rise + (position - 1) * 2.0 * core_period);
+          case (kind)
+            0: id = push_write(REG_CFAR_CFG, value, expected);
+            1: id = ahb_push(1, TRANS_NONSEQ, 0, 3'd2, REG_ID, 0, expected, 1, ID_VALUE);
+            2: id = push_write(window_address(12'(c)), value, expected);
+            default: id = push_read(window_address(12'(c)), expected);
+          endcase
+          ahb_drain();
+        end
+      join
+      slot = id % AHB_SLOTS;
+      if (fab_edges_after(rise, ahb_result_accepted[slot]) != position)
+        fail("reset_setup", $sformatf("transfer taken at edge %0d after rst_fab_n rose, planned for %0d",
+                                      fab_edges_after(rise, ahb_result_accepted[slot]), position));
+      model_fabric_reset();
+      if (kind == 0 && !ahb_result_error[slot])
+        model_cfar_cfg = value & 32'h0000FF33;
+      if (kind == 2 && !ahb_result_error[slot])
+        cube_set(c, value, 0.0, ahb_result_ended[slot]);
+      if (kind == 3 && !ahb_result_error[slot])
+        check_window_reads('{id}, '{c}, "window read at an edge after rst_fab_n rises");
+      expect_register(REG_CFAR_CFG, model_cfar_cfg, $sformatf("CFAR_CFG after a write that gave %s",
+                                                              pick(ahb_result_error[slot], "ERROR", "OKAY")));
+      read_cells('{c}, $sformatf("cell after a transfer that gave %s", pick(ahb_result_error[slot], "ERROR", "OKAY")));
+    end
+    check_registers("after the transfers at the first edges");
+  endtask
+
+  // rst_fab_n falls at a random phase in one cycle around a leading transfer, a register write (kind 0) or a window
+  // read (kind 1), and the manager runs on with a mix of transfers while the pin is low and after it rises.
+  // cycle 0 is the leading transfer's address phase, 1 to 5 its data phase, below 0 earlier cycles.
+  localparam int ITEM_REGISTER_WRITE = 0;
+  localparam int ITEM_REGISTER_READ = 1;
+  localparam int ITEM_WINDOW_WRITE = 2;
+  localparam int ITEM_WINDOW_READ = 3;
+  localparam int ITEM_OTHER = 4;
+  localparam int ITEM_IDLE = 5;
+
+  task automatic transfers_across_fab_reset(input int lead, input int cycle);
+    int ids [$];
+    int kinds [$];
+    logic [15:0] addrs [$];
+    logic [31:0] values [$];
+    int cells [2];
+    int in_reset;
+    real taken;
+    real fall;
+    real rise;
+    logic [31:0] lead_value;
+
+    cells[0] = spread_cell(lead * 16 + cycle + 2, 31);
+    cells[1] = spread_cell(lead * 16 + cycle + 602, 31);
+    write_cell(cells[0], 32'h0A0A0000 | cells[0]);
+    write_cell(cells[1], 32'h0B0B0000 | cells[1]);
+    ahb_drain();
+    lead_value = 32'h00002200 | next_random(random_test) & 32'h00000033;
+    taken = fab_edge_before($realtime) + 8.0 * core_period;
+    fall = off_edge(taken + (cycle - 1) * 2.0 * core_period + 0.25 + below(24500) / 1000.0);
+    rise = random_phase(fall + 300.0 + below(400));
+
+    fork
+      pulse_fab(fall, rise);
+      begin
+        wait_to_push_across(taken - 1.0);
+
+        // the leading transfer, and a read of what it may have changed
+        if (lead == 0) begin
+          ids.push_back(push_write(REG_CFAR_CFG, lead_value, EXPECT_OKAY));
+          kinds.push_back(ITEM_REGISTER_WRITE);
+          addrs.push_back(REG_CFAR_CFG);
+          values.push_back(lead_value);
+          ids.push_back(push_read(REG_CFAR_CFG, EXPECT_ANY));
+          kinds.push_back(ITEM_REGISTER_READ);
+          addrs.push_back(REG_CFAR_CFG);
+          values.push_back(lead_value);
+        end else begin
+          ids.push_back(push_read(window_address(12'(cells[0])), EXPECT_ANY));
+          kinds.push_back(ITEM_WINDOW_READ);
+          addrs.push_back(window_address(12'(cells[0])));
+          values.push_back(0);
+        end
+
+        // the manager runs on
+        ids.push_back(push_write(REG_CTRL, 32'h1, EXPECT_ANY));
+        kinds.push_back(ITEM_REGISTER_WRITE);
+        addrs.push_back(REG_CTRL);
+        values.push_back(32'h1);
+        ids.push_back(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, REG_ID, 0, EXPECT_ANY, 1, ID_VALUE));
+        kinds.push_back(ITEM_OTHER);
+        addrs.push_back(REG_ID);
+        values.push_back(0);
+        ids.push_back(push_write(window_address(12'(cells[1])), 32'h0C0C0000 | cells[1], EXPECT_ANY));
+        kinds.push_back(ITEM_WINDOW_WRITE);
+        addrs.push_back(window_address(12'(cells[1])));
+        values.push_back(32'h0C0C0000 | cells[1]);
+        ids.push_back(push_write(REG_IRQ_ENABLE, 32'hF, EXPECT_ANY));
+        kinds.push_back(ITEM_REGISTER_WRITE);
+        addrs.push_back(REG_IRQ_ENABLE);
+        values.push_back(32'hF);
+        ids.push_back(ahb_push(1, TRANS_IDLE, 1, 3'd2, REG_CTRL, 32'h1, EXPECT_OKAY));
+        kinds.push_back(ITEM_IDLE);
+        addrs.push_back(REG_CTRL);
+        values.push_back(0);
+        ids.push_back(push_read(window_address(12'(cells[0])), EXPECT_ANY));
+        kinds.push_back(ITEM_WINDOW_READ);
+        addrs.push_back(window_address(12'(cells[0])));
+        values.push_back(0);
+        ids.push_back(ahb_push(1, TRANS_NONSEQ, 0, 3'd0, REG_ID, 0, EXPECT_ERROR));
+        kinds.push_back(ITEM_OTHER);
+        addrs.push_back(REG_ID);
+        values.push_back(0);
+        ids.push_back(push_write(REG_DET_CAP, 32'h123, EXPECT_ANY));
+        kinds.push_back(ITEM_REGISTER_WRITE);
+        addrs.push_back(REG_DET_CAP);
+        values.push_back(32'h123);
+        ids.push_back(push_read(REG_CFAR_CFG, EXPECT_ANY));
+        kinds.push_back(ITEM_REGISTER_READ);
+        addrs.push_back(REG_CFAR_CFG);
+        values.push_back(lead == 0 ? lead_value : CFAR_CFG_RESET);
+        ids.push_back(push_read(window_address(12'(cells[1])), EXPECT_ANY));
+        kinds.push_back(ITEM_WINDOW_READ);
+        addrs.push_back(window_address(12'(cells[1])));
+        values.push_back(0);
+        ids.push_back(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, REG_ID, 0, EXPECT_ANY, 1, ID_VALUE));
+        kinds.push_back(ITEM_OTHER);
+        addrs.push_back(REG_ID);
+        values.push_back(0);
+        ahb_drain();
+      end
+    join
+    if (ahb_result_accepted[ids[0] % AHB_SLOTS] < taken - 0.01 || ahb_result_accepted[ids[0] % AHB_SLOTS] > taken + 0.01)
+      fail("reset_setup", $sformatf("the leading transfer was taken at %0.2f ns, planned for %0.2f ns",
+                                    ahb_result_accepted[ids[0] % AHB_SLOTS], taken));
+    wait_fab(8);
+
+    // judge each transfer by where its address phase met the reset
+    model_fabric_reset();
+    in_reset = 0;
+    foreach (ids[i]) begin
+      int slot;
+      int where;
+      bit error;
+      slot = ids[i] % AHB_SLOTS;
+      where = fab_class(fall, rise, ahb_result_accepted[slot]);
+      error = ahb_result_error[slot];
+      in_reset += where == FAB_IN_RESET && kinds[i] != ITEM_IDLE;
+      if (where == FAB_IN_RESET && !error && kinds[i] != ITEM_IDLE)
+        fail("fab_reset", $sformatf("transfer to 0x%04h in the fabric reset gave OKAY", addrs[i]));
+      case (kinds[i])
+        ITEM_REGISTER_WRITE: begin
+          // a write served before the reset took hold is cleared by it
+          if (!error && ahb_result_accepted[slot] > rise)
+            case (addrs[i])
+              REG_CTRL: model_enable = values[i][0];
+              REG_IRQ_ENABLE: model_irq_enable = values[i][3:0];
+              REG_DET_CAP: model_det_cap = values[i] & 32'h000007FF;
+              default: model_cfar_cfg = values[i] & 32'h0000FF33;
+            endcase
+        end
+        ITEM_REGISTER_READ: begin
+          logic [31:0] data;
+          data = ahb_result_data[slot];
+          if (!error && ahb_result_accepted[slot] > rise && data !== model_cfar_cfg)
+            fail("fab_reset_read", $sformatf("CFAR_CFG read 0x%08h after rst_fab_n rose, expected 0x%08h", data, model_cfar_cfg));
+          else if (!error && ahb_result_accepted[slot] < rise && where == FAB_SERVED && data !== (values[i] & 32'h0000FF33))
+            fail("fab_reset_read", $sformatf("CFAR_CFG read 0x%08h before the reset took hold, expected 0x%08h",
+                                             data, values[i] & 32'h0000FF33));
+          else if (!error && ahb_result_accepted[slot] < rise && data !== (values[i] & 32'h0000FF33) && data !== CFAR_CFG_RESET)
+            fail("fab_reset_read", $sformatf("CFAR_CFG read 0x%08h across rst_fab_n, neither 0x%08h nor the reset value",
+                                             data, values[i] & 32'h0000FF33));
+        end
+        ITEM_WINDOW_WRITE: begin
+          // made when OKAY, not made when refused in reset, either when cut short by the reset
+          if (!error)
+            cube_set(cells[1], values[i], 0.0, ahb_result_ended[slot]);
+          else if (where != FAB_IN_RESET)
+            cube_set(cells[1], values[i], 1.0e12, ahb_result_accepted[slot]);
+        end
+        default: ;
+      endcase
+    end
+    foreach (ids[i])
+      if (kinds[i] == ITEM_WINDOW_READ && !ahb_result_error[ids[i] % AHB_SLOTS])
+        check_window_reads('{ids[i]}, '{int'(addrs[i][13:2])},
+                           $sformatf("window read taken at clk_fab edge %0d after rst_fab_n fell (%0d after it rose), OKAY after %0d cycles",
+                                     fab_edges_after(fall, ahb_result_accepted[ids[i] % AHB_SLOTS]),
+                                     fab_edges_after(rise, ahb_result_accepted[ids[i] % AHB_SLOTS]),
+                                     int'((ahb_result_ended[ids[i] % AHB_SLOTS] - ahb_result_accepted[ids[i] % AHB_SLOTS]) / (2.0 * core_period))));
+    if (in_reset == 0)
+      fail("reset_setup", "no transfer was taken while the fabric was in reset");
+    check_registers($sformatf("after rst_fab_n %0.2f ns from the leading transfer", fall - taken));
+    read_cells('{cells[0], cells[1]}, "cells after rst_fab_n");
   endtask
 
   task automatic run_reset_fab();
@@ -2242,6 +2672,7 @@ module darter_rsp_tb;
     int target;
     int write_id;
     real fall;
+    real rise;
 
     step = "setup";
     load_case("dense", "det_cap1.hex", "cfg_cap1.hex");
@@ -2249,25 +2680,49 @@ module darter_rsp_tb;
     target = cube_cell(1800, 1);
     write_cell(target, 32'h3C3C0000 | target);
 
-    // rst_fab_n in ACQUIRE with a window write in flight, and writes while it is low
+    // alone in ARMED with every gate closed, which sends the block to IDLE
+    step = "rst_fab_n in ARMED, gates closed";
+    settle_gates(400, "ARMED before rst_fab_n");
+    fall = random_phase($realtime + 50.0);
+    rise = random_phase(fall + RESET_NS);
+    fork
+      pulse_fab(fall, rise);
+      first_accesses_after_fab_reset(rise, REG_CTRL, 1);
+    join
+    model_fabric_reset();
+    check_registers("after rst_fab_n in ARMED");
+    expect_state(IDLE, "after rst_fab_n in ARMED");
+    settle_gates(400, "IDLE after rst_fab_n");
+
+    transfers_after_fab_rise();
+
+    for (int lead = 0; lead < 2; lead++)
+      for (int cycle = lead == 0 ? 0 : -2; cycle <= (lead == 0 ? 1 : 5); cycle++)
+        for (int repeat_count = 0; repeat_count < (lead == 0 ? 4 : 2); repeat_count++) begin
+          step = $sformatf("rst_fab_n in cycle %0d of a %s", cycle, pick(lead == 0, "register write", "window read"));
+          transfers_across_fab_reset(lead, cycle);
+        end
+
+    // in ACQUIRE with a window write in flight
     step = "rst_fab_n in ACQUIRE";
+    arm(4'b1111);
     trailers = det_trailers;
     expect_stream();
     push_beats(0, 2047, 1, 1, GAPS_NONE);
     wait_beats(adc_beats_taken + 600);
     at_fab_negedge();
     write_id = push_write(window_address(12'(target)), 32'h0, EXPECT_ANY);
-    @(posedge clk_fab);
-    @(posedge clk_fab);
-    #(3.0 * core_period + 1.5);
-    fall = $realtime;
-    rst_fab_n = 0;
+    fall = off_edge($realtime + 5.0 * core_period + 1.5);
+    rise = random_phase(fall + RESET_NS);
     fork
-      release_fab(fall);
-      first_accesses_after_fab_reset(fab_release_time(fall + RESET_NS), REG_CTRL, 1);
+      pulse_fab(fall, rise);
+      first_accesses_after_fab_reset(rise, REG_CTRL, 1);
     join
     model_fabric_reset();
-    cube_set(target, 32'h0, 1.0e12);
+    if (ahb_result_error[write_id % AHB_SLOTS])
+      cube_set(target, 32'h0, 1.0e12, ahb_result_accepted[write_id % AHB_SLOTS]);
+    else
+      cube_set(target, 32'h0, 0.0, ahb_result_ended[write_id % AHB_SLOTS]);
     check_registers("after rst_fab_n in ACQUIRE");
     read_cells('{target}, "cell written as rst_fab_n fell");
 
@@ -2278,14 +2733,11 @@ module darter_rsp_tb;
       if (states[i] == CFAR)
         ready_mode = READY_LOW;
       wait_state(states[i]);
-      at_fab_negedge();
-      #(12.5 + 1.5 + 6.25 * i);
-      fall = $realtime;
-      rst_fab_n = 0;
+      fall = random_phase($realtime + 20.0);
+      rise = random_phase(fall + RESET_NS);
       fork
-        release_fab(fall);
-        first_accesses_after_fab_reset(fab_release_time(fall + RESET_NS),
-                                       i % 2 == 0 ? REG_STATUS : window_address(12'h010), 0);
+        pulse_fab(fall, rise);
+        first_accesses_after_fab_reset(rise, i % 2 == 0 ? REG_STATUS : window_address(12'h010), 0);
       join
       model_fabric_reset();
       check_registers("after rst_fab_n");
@@ -2341,6 +2793,26 @@ module darter_rsp_tb;
     expect_state(ARMED, "after rst_adc_n in ACQUIRE and a first beat in the first cycle after it");
     check_registers("after rst_adc_n in ACQUIRE");
 
+    // alone in ARMED with every gate closed, and beats at the first edges after it
+    step = "rst_adc_n in ARMED, gates closed";
+    settle_gates(400, "ARMED before rst_adc_n");
+    fall = random_phase($realtime);
+    wait_until(fall);
+    rst_adc_n = 0;
+    adc_stop();
+    adc_hold_until = fall + RESET_NS;
+    push_beats(0, 3, 1, 0, GAPS_NONE);
+    wait_until(fall + RESET_NS);
+    rst_adc_n = 1;
+    wait_adc_idle();
+    adc_hold_until = 0.0;
+    if (beat_time[0] > fall + RESET_NS + adc_period)
+      fail("reset_setup", "the first beat after rst_adc_n was not taken at the first clk_adc edge");
+    settle_gates(400, "ARMED after rst_adc_n and the first beats");
+    expect_state(ARMED, "after rst_adc_n in ARMED and beats at the first edges after it");
+    check_registers("after rst_adc_n in ARMED with every gate closed");
+
+    // the next snapshot is the first after the reset in ARMED
     step = "rst_adc_n in RANGE and CFAR";
     trailers = det_trailers;
     expect_stream();
@@ -2421,9 +2893,10 @@ module darter_rsp_tb;
         begin
           real fall;
           wait_until(start + offsets[1]);
+          wait_until(off_edge($realtime));
           fall = $realtime;
           rst_fab_n = 0;
-          wait_until(fab_release_time(fall + lengths[1], 0.5 + below(11)));
+          wait_until(off_edge(fall + lengths[1]));
           rst_fab_n = 1;
         end
         begin
@@ -2487,6 +2960,7 @@ module darter_rsp_tb;
       real fall;
       int c;
       int next_cell;
+      int id;
       bit write;
       c = spread_cell(k, 7);
       next_cell = spread_cell(k + 500, 7);
@@ -2495,9 +2969,9 @@ module darter_rsp_tb;
       write_cell(next_cell, 32'h11110000 | next_cell);
       at_fab_negedge();
       if (write)
-        void'(push_write(window_address(12'(c)), 32'h22220000 | c, EXPECT_ANY));
+        id = push_write(window_address(12'(c)), 32'h22220000 | c, EXPECT_ANY);
       else
-        void'(push_read(window_address(12'(c)), EXPECT_ANY));
+        id = push_read(window_address(12'(c)), EXPECT_ANY);
       void'(push_write(window_address(12'(next_cell)), 32'h22220000 | next_cell, EXPECT_ANY));
       accepted = $realtime + 3.0 * core_period;
       fall = accepted - 2.0 * core_period + 1.0 + 0.25 * core_period * (k / 2);
@@ -2507,7 +2981,11 @@ module darter_rsp_tb;
       pulse_reset(0, 1, 0);
       wait_fab(8);
       ahb_drain();
-      if (write)
+      if (!write && !ahb_result_error[id % AHB_SLOTS])
+        check_window_reads('{id}, '{c}, "window read that gave OKAY across rst_fab_n");
+      if (write && !ahb_result_error[id % AHB_SLOTS])
+        cube_set(c, 32'h22220000 | c, 0.0, ahb_result_ended[id % AHB_SLOTS]);
+      else if (write)
         cube_set(c, 32'h22220000 | c, 1.0e12, fall);
       cube_set(next_cell, 32'h22220000 | next_cell, 1.0e12, fall);
       read_cells('{c, next_cell}, $sformatf("cells after rst_fab_n %0.3f ns from the address phase", fall - accepted));
@@ -2775,6 +3253,8 @@ module darter_rsp_tb;
     total = errors + ahb_protocol_errors + det_protocol_errors;
     $display("NOTE %s: %0d bench errors, %0d AHB protocol errors, %0d detection protocol errors, %0d words, %0d trailers",
              test_name, errors, ahb_protocol_errors, det_protocol_errors, det_words, det_trailers);
+    if (ahb_windows_cut != 0)
+      $display("NOTE %0d window data phases ended early by a fabric reset", ahb_windows_cut);
     if (total == 0)
       $display("BENCH PASS");
     else
