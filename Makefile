@@ -149,14 +149,16 @@ early: place
 
 # SIGN-OFF
 # Everything from the sources to the GDS and the hand-off views, the whole sign-off run and the own checks.
-# The own checks all run, and report, even when the sign-off run or one of them fails.
+# The own checks all run, and report, even when the sign-off run or one of them fails. SIGNOFF_ARGS takes
+# --record after a change that moves the recorded figures.
+SIGNOFF_ARGS ?=
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF) run signoff/darter_rsp.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/darter_rsp.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final
+own-checks: bench check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final check-handoff
 
 scan-shift: gds
 	scripts/scan_shift.sh $(FLOW_DIR)/final/darter_rsp.v --build $(BUILD)/scan/final

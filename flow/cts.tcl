@@ -13,8 +13,11 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # CLOCK CELLS
-set clock_buffer sky130_fd_sc_hd__clkbuf_16
-set tree_buffers {sky130_fd_sc_hd__clkbuf_16}
+# The planned buffers (trunks, taps, spines) are buf_16, which drives their long nets faster than
+# clkbuf_16 at ss. Given buf_16, the tree builder made one or two levels more on every net, so it keeps
+# clkbuf_16 (runs/012_clock_insertion.rst).
+set clock_buffer sky130_fd_sc_hd__buf_16
+set tree_buffer sky130_fd_sc_hd__clkbuf_16
 set_wire_rc -clock -layer met5
 
 proc centre {points} {
@@ -36,30 +39,6 @@ proc add_clock_buffer {name loads point} {
     output_net [[ord::get_db_block] findInst [get_full_name $buffer]]
 }
 
-# ROOTS
-# Each functional clock passes its scan mux, and clk_core then feeds the three root clock gates and the
-# ungated branch.
-foreach port {clk_core clk_fab clk_adc} {
-    set mux [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
-    dict set root_net $port [output_net $mux]
-    lappend clock_cells [$mux getName]
-}
-set gates {}
-set ungated {}
-foreach iterm [net_loads [dict get $root_net clk_core]] {
-    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates [$iterm getInst]
-        lappend clock_cells [[$iterm getInst] getName]
-    } else {
-        lappend ungated $iterm
-    }
-}
-puts "cts: [llength $gates] clock gates and [llength $ungated] ungated sinks on clk_core"
-
-# CORE TRUNK
-# clk_core enters at the south edge, and its loads lie in the middle of the die. Each gate and the root of
-# the ungated branch move to the middle of their own loads, and one buffer at the mux drives the trunk
-# north to all four. A hub buffer among them, for a sharper edge at the gates, cost 0.17 ns.
 proc median_point {iterms} {
     set xs {}
     set ys {}
@@ -72,14 +51,46 @@ proc median_point {iterms} {
     list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
 }
 
-foreach gate $gates {
-    lassign [median_point [net_loads [output_net $gate]]] x y
-    $gate setLocation $x $y
+# ROOTS
+# Each functional clock passes its scan mux. clk_core then feeds four root clock gates and its ungated
+# branch, clk_adc one gate and its ungated branch, and clk_fab has no gate.
+foreach port {clk_core clk_fab clk_adc} {
+    set mux [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
+    dict set root_net $port [output_net $mux]
+    lappend clock_cells [$mux getName]
 }
-set core_root [dict get $root_net clk_core]
-set ungated_net [add_clock_buffer clk_core_ungated $ungated [median_point $ungated]]
-set mux_point [[[$core_root getFirstOutput] getInst] getLocation]
-add_clock_buffer clk_core_trunk [net_loads $core_root] [list [lindex $mux_point 0] [expr {[lindex $mux_point 1] + 10 * $dbu}]]
+
+# TRUNKS
+# The clock enters at the south edge, and its loads lie in the middle of the die. Each gate and the root of
+# the ungated branch move to the middle of their own loads, and one buffer beside the mux drives the trunk
+# north to all of them. A hub buffer among them cost 0.17 ns, and a trunk buffer for each gate 0.24 ns,
+# because the mux then drove five buffers (runs/012_clock_insertion.rst).
+set gates {}
+set tree_nets {}
+foreach port {clk_core clk_adc} {
+    set port_gates {}
+    set ungated {}
+    foreach iterm [net_loads [dict get $root_net $port]] {
+        if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_gates [$iterm getInst]
+            lappend clock_cells [[$iterm getInst] getName]
+        } else {
+            lappend ungated $iterm
+        }
+    }
+    puts "cts: $port, [llength $port_gates] clock gates and [llength $ungated] ungated sinks"
+    foreach gate $port_gates {
+        lassign [median_point [net_loads [output_net $gate]]] x y
+        $gate setLocation $x $y
+    }
+    set ungated_net [add_clock_buffer ${port}_ungated $ungated [median_point $ungated]]
+    lappend tree_nets $ungated_net
+    set root [dict get $root_net $port]
+    lassign [[[$root getFirstOutput] getInst] getLocation] mux_x mux_y
+    add_clock_buffer ${port}_trunk [net_loads $root] [list $mux_x [expr {$mux_y + 10 * $dbu}]]
+    set gates [concat $gates $port_gates]
+}
+lappend tree_nets [dict get $root_net clk_fab]
 
 # CUBE BRANCH
 # The cube gate drives the crossbar registers and the sixteen SRAM clock pins. The registers get a tree of
@@ -178,16 +189,17 @@ dict for {x column} $columns {
 puts "cts: [llength $sram_pins] SRAM clock pins on [llength $taps] taps in [dict size $columns] columns"
 
 # TREES
-# The tree builder works on the branch roots only, so the trunk and the SRAM taps stay as planned. The muxes and gates keep the sizes that the RTL gives them.
+# The tree builder works on the branch roots only, so the trunks and the SRAM taps stay
+# as planned. The muxes and gates keep the sizes that the RTL gives them.
 set_dont_touch [get_cells $clock_cells]
-set tree_nets [list $ungated_net $cube_registers_net [dict get $root_net clk_fab] [dict get $root_net clk_adc]]
+lappend tree_nets $cube_registers_net
 foreach gate $gates {
     if {$gate ne $cube_gate} {
         lappend tree_nets [output_net $gate]
     }
 }
 set sink_cluster_size 24
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $clock_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $tree_buffer -buf_list [list $tree_buffer] \
     -sink_clustering_size $sink_cluster_size
 
 puts "cts: [mark_clock_nets {clk_core clk_fab clk_adc clk_scan}] clock nets"

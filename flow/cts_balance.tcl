@@ -20,21 +20,25 @@ proc mean_arrival {pins} {
 }
 
 # BRANCH ROOTS
-# A branch root is the first buffer below the trunk: the root of the ungated branch, the first tree buffer
-# behind each gate, and under the cube gate the roots of its registers and of its SRAM pins. Delay ahead
-# of a root touches no other branch.
-set core_mux [[lindex [net_loads [[$block findBTerm clk_core] getNet]] 0] getInst]
-set trunk [output_net [[lindex [net_loads [output_net $core_mux]] 0] getInst]]
-set roots {}
-foreach iterm [net_loads $trunk] {
-    set inst [$iterm getInst]
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-        foreach load [net_loads [output_net $inst]] {
-            lappend roots [[$load getInst] getName]
+# A branch root is the first buffer below a trunk: the root of the ungated branch, the first tree buffer
+# behind each gate, and under the cube gate the roots of its registers and
+# of its SRAM pins. Delay ahead of a root touches no other branch.
+proc branch_roots {port} {
+    set block [ord::get_db_block]
+    set mux [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
+    set trunk [output_net [[lindex [net_loads [output_net $mux]] 0] getInst]]
+    set roots {}
+    foreach iterm [net_loads $trunk] {
+        set inst [$iterm getInst]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            foreach load [net_loads [output_net $inst]] {
+                lappend roots [[$load getInst] getName]
+            }
+        } else {
+            lappend roots [$inst getName]
         }
-    } else {
-        lappend roots [$inst getName]
     }
+    return $roots
 }
 
 # The root above a sink's clock net, or nothing.
@@ -56,15 +60,19 @@ proc root_of {net roots} {
     }
 }
 
-set root_sinks {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-    set root [root_of [$iterm getNet] $roots]
-    if {$root eq ""} {
-        error "balance: [get_full_name $pin] is on no branch root"
+proc root_sinks {clock roots} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        set root [root_of [$iterm getNet] $roots]
+        if {$root eq ""} {
+            error "balance: [get_full_name $pin] is on no branch root"
+        }
+        dict lappend sinks $root $pin
     }
-    dict lappend root_sinks $root $pin
+    return $sinks
 }
 
 # DELAY
@@ -92,16 +100,22 @@ proc delay_root {root pins aim share} {
     return $mean
 }
 
-# CORE BRANCHES
-# Each branch of clk_core is brought up towards the latest one, never past it, so that skew between the
-# gated and ungated branches stays inside the domain's limit without adding to the insertion delay.
-set latest 0.0
-dict for {root pins} $root_sinks {
-    set latest [expr {max($latest, [mean_arrival $pins])}]
-}
-dict for {root pins} $root_sinks {
-    set mean [delay_root $root $pins $latest 1.0]
-    puts [format "balance: clk_core branch %s, %d sinks, mean %.3f ns, aim %.3f ns" $root [llength $pins] $mean $latest]
+# GATED AND UNGATED BRANCHES
+# Each branch of clk_core and clk_adc is brought up towards the latest one of its clock, but only to
+# within a quarter of a nanosecond of it. Placement wires read the branches 0.23 to 0.27 ns early and not
+# by the same amount, and a branch that was delayed to the very latest came out latest after routing
+# (runs/012_clock_insertion.rst). The domain's skew limit is 0.6 ns.
+set short_of_latest 0.25
+foreach clock {clk_core clk_adc} {
+    set sinks [root_sinks $clock [branch_roots $clock]]
+    set latest 0.0
+    dict for {root pins} $sinks {
+        set latest [expr {max($latest, [mean_arrival $pins])}]
+    }
+    dict for {root pins} $sinks {
+        set mean [delay_root $root $pins [expr {$latest - $short_of_latest}] 1.0]
+        puts [format "balance: %s branch %s, %d sinks, mean %.3f ns, latest branch %.3f ns" $clock $root [llength $pins] $mean $latest]
+    }
 }
 
 # FABRIC ROOT

@@ -2,11 +2,26 @@ set input_db $::env(FLOW_DIR)/db/4_scan_stitch.odb
 set flow_scripts [file dirname [info script]]
 source $flow_scripts/setup.tcl
 source $flow_scripts/timing.tcl
+source $flow_scripts/clock_nets.tcl
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, so that no port meets logic directly and the port's load
 # and drive do not depend on the logic behind it.
 buffer_ports -inputs -outputs
+
+# clk_scan is no clock in this mode, so it took a port buffer like a data input. That buffer added 0.24 ns
+# to every scan tree at ss (runs/012_clock_insertion.rst), and is taken out again.
+set scan_clock_net [[[ord::get_db_block] findBTerm clk_scan] getNet]
+set scan_clock_buffers {}
+foreach iterm [net_loads $scan_clock_net] {
+    if {[string match *__buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend scan_clock_buffers [[$iterm getInst] getName]
+    }
+}
+if {[llength $scan_clock_buffers] != 1 || [llength [get_cells $scan_clock_buffers]] != 1} {
+    error "repair: expected one port buffer on clk_scan, found [llength $scan_clock_buffers]"
+}
+remove_buffers {*}$scan_clock_buffers
 
 estimate_parasitics -placement
 
