@@ -11,3 +11,6 @@ f1,3836ec8 whole sign-off run 1,GDS and sign-off (electrical drc mutants failed)
 f2,b0855f6 whole sign-off run 2,GDS and sign-off (electrical failed),0.700,0,0.082,0,0,523521,008_second_signoff.rst
 f3,9efdc78 rebuilt in a separate folder,GDS and partial sign-off (electrical slack clocks pass),1.002,0,0.091,0,,520233,008_second_signoff.rst
 f4,13fee79 whole sign-off run 3,GDS and sign-off (SIGNOFF PASS; own checks miss clock insertion and idle ratio),1.001,0,0.091,0,0,520233,010_third_signoff.rst
+c1,d37c02e with unit groups under the CFAR and engine gates,GDS (clock tree figures only),,,,,,,012_clock_insertion.rst
+c2,d37c02e with a trunk buffer for each gate,GDS,0.898,0,0.127,,,524333,012_clock_insertion.rst
+c3,a4ec4a9 (one buf_16 trunk; lockups and balance fixed),GDS,0.890,0,0.139,,,523796,012_clock_insertion.rst
