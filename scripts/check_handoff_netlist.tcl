@@ -93,8 +93,9 @@ verdict [expr {![llength $differing]}] \
 
 # SCAN CHAINS
 # A chain runs from scan_in[i] through SCD and Q of each scan flip-flop, and D and Q of each lockup latch, to
-# scan_out[i]. Buffers and delay cells on the way are passed through.
-set passing {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)}
+# scan_out[i]. Buffers, delay cells and inverters on the way are passed through, and the inverters on the
+# way to each stage must come in pairs.
+set passing {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)}
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -108,11 +109,13 @@ foreach inst [$block getInsts] {
 proc next_stages {net passing} {
     set stages {}
     set nets [list $net]
+    set inverted [dict create [$net getName] 0]
     for {set at 0} {$at < [llength $nets]} {incr at} {
         set net [lindex $nets $at]
+        set parity [dict get $inverted [$net getName]]
         foreach bterm [$net getBTerms] {
             if {[string match {scan_out*} [$bterm getName]]} {
-                lappend stages [list port [$bterm getName]]
+                lappend stages [list port [$bterm getName] $parity]
             }
         }
         foreach iterm [$net getITerms] {
@@ -123,13 +126,15 @@ proc next_stages {net passing} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
-                lappend stages [list flop [$inst getName]]
+                lappend stages [list flop [$inst getName] $parity]
             } elseif {[string match *dlxtn* $master] && $pin eq "D"} {
-                lappend stages [list latch [$inst getName]]
+                lappend stages [list latch [$inst getName] $parity]
             } elseif {[regexp $passing $master]} {
+                set flip [string match *inv* $master]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
                         lappend nets [$output getNet]
+                        dict set inverted [[$output getNet] getName] [expr {$parity ^ $flip}]
                     }
                 }
             }
@@ -155,7 +160,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
             set ending "[llength $stages] next stages after net [$net getName] [lrange $stages 0 3]"
             break
         }
-        lassign [lindex $stages 0] kind name
+        lassign [lindex $stages 0] kind name parity
+        if {$parity} {
+            set ending "an odd number of inverters before $name"
+            break
+        }
         if {$kind eq "port"} {
             set ending $name
             break
