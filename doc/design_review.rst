@@ -198,7 +198,7 @@ their ``+test=NAME`` option.
      - Found by the idle power check. The plan assumed that ARMED costs
        little because three gates are closed, but the ungated clk_core
        branch, the clk_adc tree and their registers keep toggling, and
-       ARMED draws 18.35% of full-load standard-cell power at tt.
+       ARMED draws 18.48% of full-load standard-cell power at tt.
      - medium
      - Fixed. Root gates for the ingress pipeline (``clk_ingress``) and the
        FIFO write side (``clk_adc_write``), from the breakdown in

@@ -21,3 +21,21 @@ check-hold-share:
 idle-ratio:
 	mkdir -p $(CHECK_DIR)
 	POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
+
+# POWER BREAKDOWN
+# Splits the idle ratio's standard-cell power by clock branch, register group and unit. It reads the
+# activity that idle-ratio left in build/power and never simulates, so idle-ratio is run first.
+BREAKDOWN_DIR := $(BUILD)/breakdown
+GATE_CANDIDATES ?=
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	POWER_LEFS="$(CHECK_LEFS)" POWER_SDC=$(SDC) POWER_SCOPE=darter_power_top/bench/dut \
+	    POWER_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	    POWER_SRAM_LIB=$(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	    POWER_DEF=$(FINAL_LAYOUT)/darter_rsp.def POWER_SPEF=$(FINAL_LAYOUT)/darter_rsp_tt.spef \
+	    POWER_IDLE_SAIF=$(CHECK_DIR)/idle.saif POWER_LOAD_SAIF=$(CHECK_DIR)/load.saif \
+	    POWER_REPORT_DIR=$(BREAKDOWN_DIR) POWER_THREADS=$(CHECK_THREADS) POWER_GATE_CANDIDATES="$(GATE_CANDIDATES)" \
+	    openroad -exit -no_init -no_splash scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN_DIR)/power_breakdown.log

@@ -1,0 +1,642 @@
+set least_annotated 0.95
+set sum_tolerance 0.01
+set units {u_ingress u_seq u_cfar u_engine u_xbar u_cube u_clkrst}
+
+proc fail {message} {
+    puts "FAIL  $message"
+    exit 1
+}
+
+proc tally {dictionary key args} {
+    upvar $dictionary counts
+    if {[dict exists $counts $key]} {
+        set args [lmap sum [dict get $counts $key] value $args {expr {$sum + $value}}]
+    }
+    dict set counts $key $args
+}
+
+proc register_bus {name} {
+    regsub {\$_[A-Z0-9_]+_$} $name {} bus
+    regsub -all {\\?\[[0-9]+\\?\]} $bus {} bus
+    return $bus
+}
+
+proc need_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "environment variable $name is not set"
+    }
+    return $::env($name)
+}
+
+proc unit_of {name} {
+    if {[regexp {^(u_[a-z]+)\.} $name -> unit] && $unit in $::units} {
+        return $unit
+    }
+    return "scan and other"
+}
+
+# INPUTS
+set lefs [need_env POWER_LEFS]
+set cell_lib [need_env POWER_CELL_LIB]
+set sram_lib [need_env POWER_SRAM_LIB]
+set sdc [need_env POWER_SDC]
+set def [need_env POWER_DEF]
+set spef [need_env POWER_SPEF]
+set scope [need_env POWER_SCOPE]
+set report_dir [need_env POWER_REPORT_DIR]
+set activity [dict create idle [need_env POWER_IDLE_SAIF] load [need_env POWER_LOAD_SAIF]]
+foreach path [concat $lefs [list $cell_lib $sram_lib $sdc $def $spef] [dict values $activity]] {
+    if {![file readable $path]} {
+        fail "missing input $path"
+    }
+}
+if {![file isdirectory $report_dir]} {
+    fail "missing report folder $report_dir"
+}
+set threads 4
+if {[info exists ::env(POWER_THREADS)]} {
+    set threads $::env(POWER_THREADS)
+}
+
+# POWER_GATE_CANDIDATES holds sets of registers to stop, each as "name=register register ...", with the
+# sets separated by semicolons and the registers named as in registers_idle.rpt or by glob patterns.
+set candidate_sets [dict create]
+if {[info exists ::env(POWER_GATE_CANDIDATES)]} {
+    foreach entry [split $::env(POWER_GATE_CANDIDATES) ";"] {
+        if {[string trim $entry] eq ""} {
+            continue
+        }
+        if {![regexp {^\s*([^=]+?)\s*=\s*(.+?)\s*$} $entry -> name members]} {
+            fail "gate candidate set not understood: $entry"
+        }
+        dict set candidate_sets $name $members
+    }
+}
+
+# The activity is simulated by the idle ratio check, never here, so activity older than the layout is refused.
+set layout_date [expr {max([file mtime $def], [file mtime $spef])}]
+set window_seconds {}
+dict for {window saif} $activity {
+    if {[file mtime $saif] < $layout_date} {
+        fail "$saif is older than the layout in $def"
+    }
+    set channel [open $saif r]
+    set header [read $channel 4096]
+    close $channel
+    set scale {fs 1e-15 ps 1e-12 ns 1e-9 us 1e-6}
+    if {![regexp {\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)} $header -> step unit]
+            || ![regexp {\(DURATION\s+(\d+)\)} $header -> duration]} {
+        fail "$saif has no TIMESCALE and DURATION in its header"
+    }
+    dict set window_seconds $window [expr {$duration * $step * [dict get $scale $unit]}]
+}
+
+# LAYOUT AT TT
+set_thread_count $threads
+set ::clock_tree_built 1
+if {[catch {
+    foreach lef $lefs {
+        read_lef $lef
+    }
+    read_liberty $cell_lib
+    read_liberty $sram_lib
+    read_def $def
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} message]} {
+    fail "the layout could not be loaded: $message"
+}
+package require json
+set scene [sta::cmd_scene]
+
+# CELL CLASSES
+# Fill, tap, decap and diode cells are summed as one group, so that the groups cover every instance.
+set physical {}
+foreach pattern {*__fill_* *__tapvpwrvgnd_* *__decap_* *__diode_*} {
+    set physical [concat $physical [get_cells -quiet -filter "ref_name =~ $pattern" *]]
+}
+set memories [get_cells -filter "is_memory == 1" *]
+set registers {}
+foreach cell [all_registers -cells] {
+    if {![get_property $cell is_memory]} {
+        lappend registers $cell
+    }
+}
+set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" u_clkrst.*]
+if {[llength $gates] == 0} {
+    fail "no sky130_fd_sc_hd__sdlclkp clock gate in u_clkrst"
+}
+set is_register [dict create]
+foreach cell [concat $registers $memories] {
+    dict set is_register $cell 1
+}
+set is_gate [dict create]
+foreach cell $gates {
+    dict set is_gate $cell 1
+}
+puts "[llength $registers] registers and latches, [llength $memories] SRAMs, [llength $gates] root clock gates"
+
+# CLOCK TREES
+# Each tree is followed from its port through buffers and inverters. The root mux takes the port's tree
+# name and each root gate starts a branch of its own. A buffer that drives a gate is the clk_core trunk,
+# which runs whenever clk_core runs. The scan clock's own buffer stops at the muxes.
+set gate_branch {u_eng_clkgate {engine branch} u_cube_clkgate {cube branch} u_cfar_clkgate {CFAR branch}}
+set clock_group [dict create]
+set register_branch [dict create]
+set clock_pin [dict create]
+set clock_driver [dict create]
+set roots {clk_core {clk_core ungated} clk_fab clk_fab clk_adc clk_adc clk_scan {clk_scan input}}
+foreach {port branch} $roots {
+    set net [get_nets -quiet $port]
+    if {$net eq ""} {
+        fail "no net on clock port $port"
+    }
+    set queue [list [list $net $branch {}]]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] net branch driver
+        set queue [lrange $queue 1 end]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        foreach load $loads {
+            if {$driver ne "" && [dict exists $is_gate [get_cells -of_objects $load]]
+                    && [get_property [get_property $driver liberty_cell] is_buffer]} {
+                dict set clock_group $driver "clk_core trunk"
+            }
+        }
+        foreach load $loads {
+            set cell [get_cells -of_objects $load]
+            set name [get_full_name $cell]
+            set library_cell [get_property $cell liberty_cell]
+            if {[dict exists $clock_group $cell]} {
+                continue
+            }
+            if {[dict exists $is_register $cell]} {
+                if {![get_property $load is_clock]} {
+                    fail "clock tree $branch reaches [get_full_name $load], which is no clock pin"
+                }
+                dict set register_branch $cell $branch
+                dict set clock_driver $cell $driver
+                dict set clock_pin $cell $load
+                continue
+            }
+            if {[dict exists $is_gate $cell]} {
+                set next_branch $name
+                foreach {key label} $gate_branch {
+                    if {[string match *.$key.* $name]} {
+                        set next_branch $label
+                    }
+                }
+                set group "root muxes and gates"
+                puts "clock gate $name starts the $next_branch"
+            } elseif {[string match *__mux2_* [get_property $cell ref_name]] && [string match u_clkrst.* $name]} {
+                if {[get_full_name $load] eq "$name/S"} {
+                    continue
+                }
+                set next_branch $branch
+                set group "root muxes and gates"
+                puts "root mux $name starts the $branch tree"
+            } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+                set next_branch $branch
+                set group $branch
+            } else {
+                fail "clock tree $branch reaches [get_full_name $load] of a [get_property $cell ref_name]"
+            }
+            dict set clock_group $cell $group
+            dict set clock_driver $cell $driver
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            lappend queue [list [get_nets -of_objects $output] $next_branch $cell]
+        }
+    }
+}
+set untraced 0
+foreach cell $registers {
+    if {![dict exists $register_branch $cell]} {
+        dict set register_branch $cell untraced
+        incr untraced
+    }
+}
+if {$untraced > 0} {
+    puts "$untraced registers have no clock from the traced trees and are listed as untraced"
+}
+
+# Buffers of the ungated trees are split by the units of the registers below them, which shows what a
+# new gate at a unit's subtree would stop.
+set split_trees {{clk_core ungated} clk_fab clk_adc}
+set tree_units [dict create]
+foreach cell $registers {
+    set unit [unit_of [get_full_name $cell]]
+    set driver [expr {[dict exists $clock_driver $cell] ? [dict get $clock_driver $cell] : ""}]
+    while {$driver ne "" && [dict get $clock_group $driver] in $split_trees} {
+        dict set tree_units $driver $unit 1
+        set driver [dict get $clock_driver $driver]
+    }
+}
+
+# LOGIC BY UNIT
+# A logic cell counts to the unit of the nearest register, SRAM, clock root or output port that it
+# drives, found by a walk back from their input pins. Scan inputs count as scan logic, so that the scan
+# enable tree and the chain links are not spread over the units.
+set sinks {}
+foreach cell $registers {
+    set unit [unit_of [get_full_name $cell]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[regexp {/SC[DE]$} [get_full_name $pin]]} {
+            lappend sinks [get_nets -of_objects $pin] "scan and other"
+        } else {
+            lappend sinks [get_nets -of_objects $pin] $unit
+        }
+    }
+}
+dict for {cell group} $clock_group {
+    if {$group eq "root muxes and gates"} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            lappend sinks [get_nets -of_objects $pin] u_clkrst
+        }
+    }
+}
+foreach cell $memories {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        lappend sinks [get_nets -of_objects $pin] u_cube
+    }
+}
+set port_units {det_* u_cfar ahb_* u_seq irq u_seq scan_out* {scan and other}}
+foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    set unit "scan and other"
+    foreach {pattern label} $port_units {
+        if {[string match $pattern $name]} {
+            set unit $label
+        }
+    }
+    lappend sinks [get_nets $name] $unit
+}
+set logic_unit [dict create]
+set seen_net [dict create]
+for {set index 0} {$index < [llength $sinks]} {incr index 2} {
+    set net [lindex $sinks $index]
+    set unit [lindex $sinks [expr {$index + 1}]]
+    if {$net eq "" || [dict exists $seen_net $net]} {
+        continue
+    }
+    dict set seen_net $net 1
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $logic_unit $cell] || [dict exists $clock_group $cell] || [dict exists $is_register $cell]} {
+            continue
+        }
+        dict set logic_unit $cell $unit
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            lappend sinks [get_nets -of_objects $pin] $unit
+        }
+    }
+}
+
+# GATE CANDIDATES
+# A candidate set stops its registers and every clock buffer whose registers all belong to the set.
+set candidate_cells [dict create]
+dict for {name members} $candidate_sets {
+    set chosen [dict create]
+    set matched [dict create]
+    foreach cell $registers {
+        set bus [register_bus [get_full_name $cell]]
+        foreach member $members {
+            if {[string match $member $bus]} {
+                dict set chosen $cell 1
+                dict set matched $member 1
+            }
+        }
+    }
+    foreach member $members {
+        if {![dict exists $matched $member]} {
+            fail "gate candidate $member of set $name matches no register"
+        }
+    }
+    set below [dict create]
+    foreach cell $registers {
+        set inside [dict exists $chosen $cell]
+        set driver [expr {[dict exists $clock_driver $cell] ? [dict get $clock_driver $cell] : ""}]
+        while {$driver ne "" && [dict get $clock_group $driver] ne "root muxes and gates"} {
+            dict set below $driver $inside 1
+            set driver [dict get $clock_driver $driver]
+        }
+    }
+    set buffers {}
+    dict for {cell flags} $below {
+        if {[dict keys $flags] eq "1"} {
+            lappend buffers $cell
+        }
+    }
+    dict set candidate_cells $name [list [dict keys $chosen] $buffers]
+}
+
+# GROUPS
+set group_of [dict create]
+set is_physical [dict create]
+foreach cell $physical {
+    dict set is_physical $cell 1
+}
+foreach cell [get_cells *] {
+    if {[dict exists $is_physical $cell]} {
+        continue
+    } elseif {[dict exists $clock_group $cell]} {
+        set branch [dict get $clock_group $cell]
+        if {$branch in $split_trees} {
+            set below [expr {[dict exists $tree_units $cell] ? [dict keys [dict get $tree_units $cell]] : {}}]
+            if {[llength $below] == 1} {
+                dict set group_of $cell [list clock $branch [lindex $below 0]]
+            } else {
+                dict set group_of $cell [list clock $branch shared]
+            }
+        } else {
+            dict set group_of $cell [list clock $branch]
+        }
+    } elseif {[get_property $cell is_memory]} {
+        dict set group_of $cell [list sram u_cube]
+    } elseif {[dict exists $is_register $cell]} {
+        dict set group_of $cell [list registers [unit_of [get_full_name $cell]] [dict get $register_branch $cell]]
+    } elseif {[dict exists $logic_unit $cell]} {
+        dict set group_of $cell [list logic [dict get $logic_unit $cell]]
+    } else {
+        dict set group_of $cell [list logic "scan and other"]
+    }
+}
+set group_cells [dict create]
+dict for {cell group} $group_of {
+    dict incr group_cells $group
+}
+dict set group_cells {physical cells} [llength $physical]
+
+set clock_order {{root muxes and gates} {clk_core trunk} {clk_core ungated} {engine branch} {cube branch}
+    {CFAR branch} clk_fab clk_adc {clk_scan input}}
+set unit_order [concat $units [list "scan and other"]]
+set branch_order [concat [lrange $clock_order 2 end] untraced]
+proc group_rank {group} {
+    set kind [lindex $group 0]
+    switch $kind {
+        clock {
+            set unit [lindex $group 2]
+            return [format "1%02d%02d" [lsearch $::clock_order [lindex $group 1]] \
+                [expr {$unit eq "shared" ? 0 : [lsearch $::unit_order $unit] + 1}]]
+        }
+        registers {
+            return [format "2%02d%02d" [lsearch $::unit_order [lindex $group 1]] [lsearch $::branch_order [lindex $group 2]]]
+        }
+        logic {
+            return [format "3%02d" [lsearch $::unit_order [lindex $group 1]]]
+        }
+        sram {
+            return 5
+        }
+    }
+    return 4
+}
+proc group_label {group} {
+    switch [lindex $group 0] {
+        clock {
+            if {[llength $group] == 3} {
+                return "clock [lindex $group 1], [lindex $group 2]"
+            }
+            return "clock [lindex $group 1]"
+        }
+        registers {
+            return "registers [lindex $group 1], [lindex $group 2]"
+        }
+        logic {
+            return "logic [lindex $group 1]"
+        }
+        sram {
+            return "SRAMs (not standard cells)"
+        }
+    }
+    return [join $group]
+}
+set groups [lsort -command {apply {{a b} {string compare [group_rank $a] [group_rank $b]}}} [dict keys $group_cells]]
+
+# POWER BY WINDOW
+# Both activity files come from one simulation build, so the second read replaces every pin's activity,
+# including the quiet data pins set for the clock pin share below.
+set watts [dict create]
+set clock_pin_watts [dict create]
+set standard_watts [dict create]
+set candidate_watts [dict create]
+set window_toggles [dict create]
+set window_inputs [dict create]
+foreach window {idle load} {
+    if {[catch {read_saif -scope $scope [dict get $activity $window]} message]} {
+        fail "$window activity could not be read: $message"
+    }
+    with_output_to_variable text [list report_activity_annotation]
+    if {![regexp -line {^unannotated\s+(\d+)\s*$} $text -> missing]} {
+        fail "no activity annotation counts in:\n$text"
+    }
+    if {![regexp -line {^saif\s+(\d+)\s*$} $text -> annotated]} {
+        set annotated 0
+    }
+    if {$annotated == 0 || $annotated < $least_annotated * ($annotated + $missing)} {
+        fail "$window: activity for $annotated pins and none for $missing, under [expr {100 * $least_annotated}]%"
+    }
+    puts "$window: activity from simulation on $annotated pins, $missing pins without"
+
+    with_output_to_variable text [list report_power -format json -digits 6]
+    if {[catch {::json::json2dict $text} report] || ![dict exists $report Total total]} {
+        fail "power report not understood:\n$text"
+    }
+    set total 0.0
+    foreach kind {Sequential Combinational Clock} {
+        if {![dict exists $report $kind total]} {
+            fail "power report has no $kind group"
+        }
+        set total [expr {$total + [dict get $report $kind total]}]
+    }
+    dict set standard_watts $window $total
+    report_power -digits 6 > [file join $report_dir power_$window.rpt]
+
+    foreach group $groups {
+        dict set watts $window $group 0.0
+    }
+    dict for {cell group} $group_of {
+        dict set watts $window $group [expr {[dict get $watts $window $group] + [lindex [sta::instance_power $cell $scene] 3]}]
+    }
+    set physical_watts 0.0
+    foreach cell $physical {
+        set physical_watts [expr {$physical_watts + [lindex [sta::instance_power $cell $scene] 3]}]
+    }
+    dict set watts $window {physical cells} $physical_watts
+
+    set sum 0.0
+    foreach group $groups {
+        if {[lindex $group 0] ne "sram"} {
+            set sum [expr {$sum + [dict get $watts $window $group]}]
+        }
+    }
+    if {$total <= 0 || abs($sum - $total) > $sum_tolerance * $total} {
+        fail [format "%s: groups sum to %.4f mW against %.4f mW of standard cells in report_power" \
+            $window [expr {1000 * $sum}] [expr {1000 * $total}]]
+    }
+    set macro [dict get $report Macro total]
+    set sram [dict get $watts $window {sram u_cube}]
+    if {abs($sram - $macro) > $sum_tolerance * $total} {
+        fail [format "%s: SRAMs sum to %.4f mW against %.4f mW of macros in report_power" \
+            $window [expr {1000 * $sram}] [expr {1000 * $macro}]]
+    }
+    puts [format "%s: groups sum to %.4f mW, report_power gives %.4f mW of standard cells" \
+        $window [expr {1000 * $sum}] [expr {1000 * $total}]]
+
+    # REGISTERS BY NAME
+    set bus_watts [dict create]
+    foreach cell $registers {
+        set key [list [register_bus [get_full_name $cell]] [dict get $register_branch $cell]]
+        tally bus_watts $key 1 [lindex [sta::instance_power $cell $scene] 3]
+    }
+    set channel [open [file join $report_dir registers_$window.rpt] w]
+    puts $channel [format "%-52s %-18s %6s %9s" register clock bits mW]
+    foreach {key entry} [lsort -stride 2 -index {1 1} -real -decreasing $bus_watts] {
+        puts $channel [format "%-52s %-18s %6d %9.4f" {*}$key [lindex $entry 0] [expr {1000 * [lindex $entry 1]}]]
+    }
+    close $channel
+
+    dict for {name cells} $candidate_cells {
+        lassign $cells chosen buffers
+        foreach part {registers buffers} list [list $chosen $buffers] {
+            set sum 0.0
+            foreach cell $list {
+                set sum [expr {$sum + [lindex [sta::instance_power $cell $scene] 3]}]
+            }
+            dict set candidate_watts $window $name $part $sum
+        }
+    }
+
+    # DATA TOGGLES
+    # A register toggles when its outputs change at least twice in the window. The simulator counts a
+    # signal that is high when the dump starts as one transition, so a single count is left out.
+    set seconds [dict get $window_seconds $window]
+    set toggles [dict create]
+    set buses [dict create]
+    foreach cell $registers {
+        set name [get_full_name $cell]
+        set key [list [unit_of $name] [dict get $register_branch $cell]]
+        set density 0.0
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set density [expr {$density + [lindex [get_property $pin activity] 0]}]
+        }
+        set transitions [expr {$density * $seconds}]
+        set moving [expr {$transitions >= 1.5}]
+        tally toggles $key 1 $moving [expr {$moving * $transitions}]
+        if {$moving} {
+            tally buses [register_bus $name] 1 $transitions
+        }
+    }
+    set inputs [dict create]
+    foreach port [get_ports -filter "direction == input" *] {
+        set transitions [expr {[lindex [get_property $port activity] 0] * $seconds}]
+        if {$transitions >= 1.5 && ![dict exists $roots [get_full_name $port]]} {
+            regsub {\[[0-9]+\]$} [get_full_name $port] {} bus
+            tally inputs $bus 1 $transitions
+        }
+    }
+    dict set window_inputs $window $inputs
+    set channel [open [file join $report_dir toggles_$window.rpt] w]
+    puts $channel [format "%-52s %6s %12s" "register or input port" bits transitions]
+    foreach {bus entry} [concat [lsort -stride 2 -index {1 1} -real -decreasing $buses] \
+            [lsort -stride 2 -index {1 1} -real -decreasing $inputs]] {
+        puts $channel [format "%-52s %6d %12.0f" $bus {*}$entry]
+    }
+    close $channel
+    dict set window_toggles $window $toggles
+
+    # CLOCK PIN SHARE
+    # Every register pin but the clock is made quiet, at its own duty, and the internal power left is the
+    # clock pin's own. All duties are read before the first change, because each read after a change
+    # propagates the activity through the whole design again.
+    set quiet {}
+    foreach cell $registers {
+        if {![dict exists $clock_pin $cell]} {
+            continue
+        }
+        set clock [dict get $clock_pin $cell]
+        foreach pin [get_pins -of_objects $cell] {
+            if {$pin ne $clock} {
+                lappend quiet $pin [lindex [get_property $pin activity] 1]
+            }
+        }
+    }
+    foreach {pin duty} $quiet {
+        sta::set_power_pin_activity $pin 0.0 $duty
+    }
+    foreach group $groups {
+        dict set clock_pin_watts $window $group 0.0
+    }
+    foreach cell $registers {
+        if {[dict exists $clock_pin $cell]} {
+            set group [dict get $group_of $cell]
+            set internal [lindex [sta::instance_power $cell $scene] 0]
+            dict set clock_pin_watts $window $group [expr {[dict get $clock_pin_watts $window $group] + $internal}]
+        }
+    }
+}
+
+# REPORT
+set idle_total [dict get $standard_watts idle]
+set load_total [dict get $standard_watts load]
+set channel [open [file join $report_dir power_breakdown.rpt] w]
+foreach output [list stdout $channel] {
+    puts $output [format "%-44s %6s %9s %9s %7s %9s %9s %7s" group cells idle_mW clock_pin idle_% load_mW clock_pin load_%]
+    foreach group $groups {
+        set row [format "%-44s %6d" [group_label $group] [dict get $group_cells $group]]
+        foreach window {idle load} total [list $idle_total $load_total] {
+            set power [dict get $watts $window $group]
+            if {abs($power) < 1e-9} {
+                set power 0.0
+            }
+            if {[lindex $group 0] eq "registers"} {
+                set pin [format %9.4f [expr {1000 * [dict get $clock_pin_watts $window $group]}]]
+            } else {
+                set pin [format %9s -]
+            }
+            append row [format " %9.4f %s %7.2f" [expr {1000 * $power}] $pin [expr {100 * $power / $total}]]
+        }
+        puts $output $row
+    }
+    puts $output [format "%-44s %6s %9.4f %9s %7.2f %9.4f %9s %7.2f" "standard cells, report_power" "" \
+        [expr {1000 * $idle_total}] "" 100 [expr {1000 * $load_total}] "" 100]
+    puts $output ""
+    puts $output [format "%-44s %9s %9s %12s %9s %9s %12s" "registers, outputs toggling" idle_regs toggling transitions load_regs toggling transitions]
+    foreach group $groups {
+        if {[lindex $group 0] ne "registers"} {
+            continue
+        }
+        set key [lrange $group 1 2]
+        set row [format "%-44s" [group_label $group]]
+        foreach window {idle load} {
+            append row [format " %9d %9d %12.0f" {*}[dict get $window_toggles $window $key]]
+        }
+        puts $output $row
+    }
+    foreach window {idle load} {
+        dict for {bus entry} [dict get $window_inputs $window] {
+            puts $output [format "%s: input %s toggles, %d bits, %.0f transitions" $window $bus {*}$entry]
+        }
+    }
+    puts $output ""
+}
+close $channel
+puts [format "ARMED over full load: %.4f mW over %.4f mW, %.2f%%" [expr {1000 * $idle_total}] \
+    [expr {1000 * $load_total}] [expr {100 * $idle_total / $load_total}]]
+
+# The ratio is given twice for each set, because a gate that follows the unit's own activity also stops
+# it in the full-load window when the unit is idle there.
+dict for {name cells} $candidate_cells {
+    lassign $cells chosen buffers
+    set stopped {}
+    foreach window {idle load} {
+        dict set stopped $window [expr {[dict get $candidate_watts $window $name registers]
+            + [dict get $candidate_watts $window $name buffers]}]
+    }
+    set idle_left [expr {$idle_total - [dict get $stopped idle]}]
+    puts [format "candidates %s: %d registers %.4f mW and %d clock buffers %.4f mW in ARMED (%.4f mW at full load)" \
+        $name [llength $chosen] [expr {1000 * [dict get $candidate_watts idle $name registers]}] [llength $buffers] \
+        [expr {1000 * [dict get $candidate_watts idle $name buffers]}] [expr {1000 * [dict get $stopped load]}]]
+    puts [format "candidates %s: ratio %.2f%% with them stopped in ARMED only, %.2f%% with them stopped in both windows" \
+        $name [expr {100 * $idle_left / $load_total}] [expr {100 * $idle_left / ($load_total - [dict get $stopped load])}]]
+}
+puts "PASS  the groups hold every instance and sum to report_power's standard-cell total in both windows"
