@@ -9,8 +9,9 @@ source $flow_scripts/clock_nets.tcl
 # and drive do not depend on the logic behind it.
 buffer_ports -inputs -outputs
 
-# clk_scan is no clock in this mode, so it took a port buffer like a data input. That buffer added 0.24 ns
-# to every scan tree at ss (runs/012_clock_insertion.rst), and is taken out again.
+# clk_scan is no clock in this mode, so it took a minimum-size port buffer like a data input, which added
+# 0.24 ns to every scan tree at ss (runs/012_clock_insertion.rst). Sign-off wants a buffer at every port, so
+# that buffer becomes a clock buffer with a sharp edge.
 set scan_clock_net [[[ord::get_db_block] findBTerm clk_scan] getNet]
 set scan_clock_buffers {}
 foreach iterm [net_loads $scan_clock_net] {
@@ -21,7 +22,7 @@ foreach iterm [net_loads $scan_clock_net] {
 if {[llength $scan_clock_buffers] != 1 || [llength [get_cells $scan_clock_buffers]] != 1} {
     error "repair: expected one port buffer on clk_scan, found [llength $scan_clock_buffers]"
 }
-remove_buffers {*}$scan_clock_buffers
+replace_cell [get_cells $scan_clock_buffers] sky130_fd_sc_hd__clkbuf_8
 
 estimate_parasitics -placement
 
