@@ -526,6 +526,12 @@ kept in the repository; the figures below are the script's lines.
      - 3.647
      - 3.796
      - 3.827
+   * - c4
+     - c3 with the ``clk_scan`` port buffer kept as a ``clkbuf_8``
+     - 3.747
+     - 3.656
+     - 3.788
+     - 4.070
 
 In c1 the weak gate cell drove the five group buffers over 1.3 mm, 389 fF,
 and took 1.707 ns with a 1.74 ns edge. The tree builder also added a root
@@ -536,7 +542,11 @@ buffers, 75 fF, and took 0.528 ns in place of 0.324 ns, and the slower edge
 made each trunk buffer slower too. c3 keeps the planned structure of f4, with
 the lockups, the scan port and the balance fixed.
 
-c3 is the layout taken forward. In it every ``clk_core`` branch other than
+The whole sign-off run of c3 (f5, runs/013_release.rst) failed its
+electrical check, because ``clk_scan`` then met the scan muxes with no port
+buffer. The buffer was put back as a ``clkbuf_8`` (c4), which leaves the
+functional trees as they were within 0.01 ns and puts the shift tree at
+4.070 ns. c4 is the layout taken forward. In it every ``clk_core`` branch other than
 CFAR ends between 3.41 and 3.53 ns (mean), and the CFAR branch at 3.75 ns:
 its five levels take 2.2 ns below a root of 1.58 ns (pad, mux 0.324, trunk
 0.526, gate 0.598). With the scan mux, one trunk and the root gate that the

@@ -14,3 +14,4 @@ f4,13fee79 whole sign-off run 3,GDS and sign-off (SIGNOFF PASS; own checks miss 
 c1,d37c02e with unit groups under the CFAR and engine gates,GDS (clock tree figures only),,,,,,,012_clock_insertion.rst
 c2,d37c02e with a trunk buffer for each gate,GDS,0.898,0,0.127,,,524333,012_clock_insertion.rst
 c3,a4ec4a9 (one buf_16 trunk; lockups and balance fixed),GDS,0.890,0,0.139,,,523796,012_clock_insertion.rst
+c4,2fc4242 (c3 with the clk_scan port buffer as clkbuf_8),GDS,0.923,0,0.126,,,521553,012_clock_insertion.rst
