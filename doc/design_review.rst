@@ -192,7 +192,8 @@ their ``+test=NAME`` option.
        tree reaches 3.58 ns mean and 3.71 ns latest at ss, on the engine and
        CFAR branches, over the 3.5 ns target.
      - medium
-     - Reworked in the clock tree step; figures in runs/012_clock_insertion.rst.
+     - Open. Three clock tree plans left the CFAR branch at 3.79 ns latest
+       (runs/012_clock_insertion.rst); listed in signoff/pending.
      - ``scripts/check_clocks.tcl`` (runs/008_second_signoff.rst)
    * - LR-3
      - Found by the idle power check. The plan assumed that ARMED costs

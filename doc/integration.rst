@@ -5,87 +5,195 @@ Darter-RSP integration notes
 Darter-RSP is delivered as one hard block, ``darter_rsp``, on sky130hd. These
 notes give what the chip level must provide and what it can expect from the
 block. Ports and their behaviour are specified in Darter-RSP interface, and
-the design behind them in Darter-RSP specification.
+the design behind them in Darter-RSP specification. Every figure names the run
+that measured it. Run f6 is the whole sign-off run of commit 2fc4242 and its
+own checks (runs/013_release.rst), on the layout that ``make gds`` builds
+from that commit.
 
 Views
 =====
 
-``make handoff`` writes the views into ``build/handoff/``:
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database. They read without the sign-off installation and without any other
+file of the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``darter_rsp.gds``
      - the routed block with the cell and SRAM layouts merged, pin shapes on
        the pin datatype as well as the drawing datatype
-   * - LEF
+   * - ``darter_rsp.lef``
      - abstract of the block, signal pins by edge, supply pins on met5
-   * - Liberty
-     - one timing view for each of ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95, written one corner per session in functional mode
-   * - netlist
-     - Verilog with and without supply pins, scan chains stitched
-   * - SPEF
+   * - ``darter_rsp_CORNER.lib``
+     - functional timing view for each of ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95
+   * - ``darter_rsp.v``, ``darter_rsp_supplies.v``
+     - the routed netlist with the scan chains stitched, without and with
+       supply pins
+   * - ``darter_rsp_CORNER.spef``
      - extracted parasitics for each corner
-   * - SDC
-     - ``func.sdc`` and ``shift.sdc``, the block's own constraints by mode
+   * - ``darter_rsp_MODE_CORNER.sdc``
+     - constraints of ``func`` and ``shift`` at each corner
+   * - ``darter_rsp_clock_arrivals.csv``
+     - mean clock arrival at the registers of each clock, mode and corner
+   * - ``manifest.txt``
+     - size and sha256 of every view, and the sha256 of the layout and of the
+       constraints that they came from
 
-The timing views rest on the SRAM's typical-only Liberty for the macro arcs,
-with a 10% derate on the macros, so the SRAM-related figures at ss and ff are
-estimates.
+The constraints are written by the timer from the final database, one session
+for each mode and corner. The block's own constraints measure the AHB,
+detection and scan budgets from the mean clock arrival at the registers. In
+the hand-off files each such delay names the register nearest that mean as its
+``-reference_pin``, which is how sign-off times it. A plain delay from the
+mean alone read input hold up to 0.13 ns better than sign-off.
 
-Outline and pins
-================
+Each timing view is written in a session of its own with only its corner's
+cell library loaded, from that corner's functional constraints without
+``set_driving_cell``. The views hold no OCV derate, so the chip applies its
+own. The model writer applies an exception that starts at an input and leaves
+out one that names only its end. ``make check-handoff-exceptions`` traces
+every exception of both modes to the ports that it reaches:
 
-The die is about 2,849 x 2,143 um, a 4:3 core at 45% starting utilization with
-the eight SRAMs in two columns against the west and east edges. Pins are
-grouped by interface:
+* The FIFO pointer and word bounds reach no port.
+* The reset and ``scan_in`` bounds (12.5 ns, no hold) reach those inputs. The
+  views carry setup arcs for them and no hold arc.
+* The ``scan_out`` bound reaches ``scan_out``. Its early arcs are taken out
+  of the views. The late arcs include the clock insertion, so they are longer
+  than the bound's path.
+* The shift exceptions are carried in the shift constraints only, since no
+  shift timing view is written.
+
+Integrator's checks
+-------------------
+
+``make check-handoff`` reads only the views, the kit's Liberty and the SRAM's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 28 72
+
+   * - target
+     - what it holds the views to
+   * - ``check-handoff-netlist``
+     - the netlist has the cells and connections of the routed DEF, and eight
+       chains run from ``scan_in[i]`` to ``scan_out[i]`` through every scan
+       flip-flop once, balanced to within 5%
+   * - ``check-handoff-timing``
+     - a fresh timing session for each mode and corner reads the netlist, the
+       SPEF and the hand-off constraints, and the worst setup and hold slack of
+       both modes at ss and ff lie within 2% of the shortest period of
+       sign-off's
+   * - ``check-handoff-ports``
+     - the LEF and Liberty in a wrapper (``tests/cases/darter_rsp_wrapper.v``)
+       at each corner, timed against the port budgets with 5% OCV
+   * - ``check-handoff-exceptions``
+     - the exception list above; an exception that reaches a port and is not
+       carried fails
+
+Each check was seen to fail on a damaged view: a SPEF without one net, a
+missing SPEF, a sign-off report without its hold figure, a doubled
+clock-to-output arc on ``det_valid``, an early arc put back on ``scan_out``,
+and a scan input moved to another flip-flop.
+
+On the released layout (run f6) the timing check read the views within
+0.13 ns of sign-off (func ss setup, 0.924 against 1.054 ns) and every other
+figure within 0.09 ns, and the wrapper passed every port at every corner, the
+tightest being AHB input hold at ff (0.189 ns at ``ahb_hwdata[3]``).
+
+Outline, pins and supply
+========================
+
+The die is 2,849.24 x 2,143.36 um (6,106,947 um2), with a core of 2,829.0 x
+2,121.6 um at 45% starting utilization and the eight SRAMs in two columns
+against the west and east edges. Pin positions in um from the lower left
+corner of the die, all on met2 or met3 at the die edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
 
    * - edge
      - ports
      - position
    * - west
      - ``adc_valid``, ``adc_first``, ``adc_data[47:0]``
-     - middle west channel, between banks 1 and 2
+     - y 1,023 to 1,122, the middle west channel
    * - east
-     - ``det_valid``, ``det_data[31:0]``, ``det_last``, ``det_ready``
-     - middle east channel, between banks 5 and 6
+     - ``det_valid``, ``det_ready``, ``det_last``, ``det_data[31:0]``
+     - y 1,076 to 1,122, the middle east channel
    * - north
      - AHB-Lite ports and ``irq``
-     - over the central band
+     - x 744 to 2,105, most of them at x 1,210 to 1,447
    * - south
      - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
-     - near the centre
+     - x 1,275 to 1,575, the clocks at x 1,275 to 1,279
    * - west and east
      - ``VPWR``, ``VGND``
      - ends of the met5 straps
 
-Signals route on met1 to met5. The block uses met5 for its own grid, so the
-chip grid should join it at the met5 strap ends and route no signal over it.
+The block uses met1 to met5 for signals and met4 and met5 for its grid. The
+chip grid joins the block at the met5 strap ends and routes no signal over it.
+There is one supply pair at 1.8 V.
 
 Clocks
 ======
 
-``clk_core`` (80 MHz) and ``clk_fab`` (40 MHz) must come from one PLL with
-their rising edges aligned at the block's pins, because paths between them are
-timed as single-cycle paths. ``clk_adc`` (40 MHz) is asynchronous to both.
-``clk_scan`` (25 MHz) is used in shift mode only and drives every tree through
-the scan muxes.
+``clk_core`` (80 MHz) and ``clk_fab`` (40 MHz) come from one PLL with their
+rising edges aligned at the block's pins, because paths between them are timed
+as single-cycle paths. ``clk_adc`` (40 MHz) is asynchronous to both.
+``clk_scan`` (25 MHz) is used in shift only and drives every tree through the
+scan muxes.
 
-The block's trees are balanced so that ``clk_core`` and ``clk_fab`` have the
-same insertion delay within 0.3 ns, at most 3.5 ns at every corner, to match
-the clock generator's branches. The measured figures are in the README, with
-the run that made them. Port budgets of the AHB and detection interfaces count
-from the mean clock arrival at the block's registers. The ADC budget counts
-from ``clk_adc`` at the pin, because the AFE sends its clock with the data.
+The chip's clock generator balances its branches against the insertion delay
+of each tree, from the pin to the registers. The table gives the mean and the
+latest register of each tree (own clock check, run f6, flow extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ss mean, latest
+     - tt mean, latest
+     - ff mean, latest
+   * - ``clk_core``
+     - 3.656, 3.788
+     - 1.968, 2.040
+     - 1.297, 1.344
+   * - ``clk_fab``
+     - 3.588, 3.777
+     - 1.935, 2.082
+     - 1.284, 1.372
+   * - ``clk_adc``
+     - 2.714, 2.812
+     - 1.470, 1.571
+     - 0.979, 1.039
+   * - ``clk_scan`` (shift, ``clk_core`` tree)
+     - 3.938, 4.070
+     - 2.120, 2.192
+     - 1.397, 1.443
+
+The ``clk_core`` and ``clk_fab`` means lie 0.068 ns apart at ss, 0.033 ns at
+tt and 0.013 ns at ff. The specification's limit of 3.5 ns is missed at ss on
+``clk_core`` and ``clk_fab``, where the CFAR branch sets the latest sink
+(runs/012_clock_insertion.rst). With sign-off's own extraction the mean arrival at
+ss is 3.788 ns on ``clk_core`` and 3.644 ns on ``clk_fab`` (run f6), about
+0.1 ns above the flow's figures in the table.
+
+Port budgets
+============
+
+The budgets below come from Darter-RSP interface. The AHB and detection
+budgets count from the mean clock arrival at the block's registers, so the
+chip's clock generator must deliver the clock to the pin that much earlier
+than to its own registers, or the budget shrinks by the difference. The ADC
+budget counts from ``clk_adc`` at the pin, because the AFE sends its clock
+with the data. The block's constraints drive every input with a
+``sky130_fd_sc_hd__buf_4`` and load every output with 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -93,48 +201,123 @@ from ``clk_adc`` at the pin, because the AFE sends its clock with the data.
    * - interface
      - clock
      - input delay (max, min)
-     - output delay (max)
+     - output delay (max, min)
    * - ADC
      - ``clk_adc`` at the pin
      - 11 ns, 1.5 ns
-     - none
+     -
    * - AHB-Lite and ``irq``
      - ``clk_fab``, mean arrival
      - 12 ns, 0 ns
-     - 11 ns
+     - 11 ns, 0 ns
    * - detections
      - ``clk_core``, mean arrival
      - ``det_ready`` 5.5 ns, 0 ns
-     - 5 ns
+     - 5 ns, 0 ns
+   * - ``scan_in``, ``scan_out`` in shift
+     - ``clk_scan``, mean arrival
+     - 16 ns, 0 ns
+     - 16 ns, 0 ns
 
 Resets
 ======
 
-Each reset is active low and may be asserted at any time. It must be held low
-for at least 200 ns with every clock running, because the synchronizers, the
-FIFO's four-stage chain and the other domain's notice all need their clock
-edges. ``rst_fab_n`` is the AHB reset and must be released just after a rising
-``clk_fab`` edge, as the AHB protocol requires, since the AHB front end is
-cleared by the pin itself. A manager must not address the block while
-``rst_fab_n`` is low. What each reset alone does is given in Darter-RSP
-interface, section Reset.
+Each reset pin is active low and may fall and rise at any time. It must be
+held low for at least 200 ns with every functional clock running (Darter-RSP
+specification, section Reset). At power-up all three are held low together.
+A reset of one domain alone does this at the ports:
 
-Test
-====
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-With ``scan_mode`` and ``scan_en`` high, ``clk_scan`` drives every tree, all
-clock gates are open, the reset synchronizers are bypassed by the reset pins
-and the SRAMs are deselected. Eight chains of 1,043 or 1,044 flip-flops run
-from ``scan_in[i]`` to ``scan_out[i]``, with lockup latches where a chain
-changes tree or gated branch. Synchronizer first stages and the FIFO's Gray
-pointer synchronizers are not scanned. In functional use both scan inputs
-must be tied low.
+   * - reset
+     - at the ports
+   * - ``rst_core_n``
+     - ``det_valid`` falls within 4 ``clk_core`` edges and stays low until the
+       next snapshot reaches CFAR; ADC beats are dropped; window accesses get
+       ERROR; registers stay served and ``STATUS.CORE_RESET`` reads 1
+   * - ``rst_fab_n``
+     - from the third or fourth ``clk_fab`` edge after the pin falls until the
+       second or third after it rises, every AHB transfer gets the two-cycle
+       ERROR with no effect, and a window access in flight ends with it; the
+       fabric registers return to their reset values and ``irq`` falls within
+       4 edges; a snapshot in flight finishes
+   * - ``rst_adc_n``
+     - ADC beats are dropped; a partial snapshot in ACQUIRE is dropped and
+       counted, with ``irq`` if enabled
+
+Where ``rst_fab_n`` is the bus reset (HRESETn), the manager is in reset too
+and none of these transfers occurs. The AHB outputs are known from the first
+``clk_fab`` edge with ``ahb_hready`` high.
 
 Power
 =====
 
-One supply pair, ``VPWR`` and ``VGND``, at 1.8 V. The static IR drop limit of
-3% per rail is met inside the block by sign-off with each rail fed at its met5
-strap ends, so the chip grid's own drop adds to it and must be budgeted at
-the chip level. The block is idle most of the time. In ARMED only ingress, the
-sequencer, the fabric logic and the ungated ``clk_core`` tree toggle.
+Sign-off feeds each rail at the met5 strap ends on the west and east edges,
+with 4 mW for each SRAM, and finds a static drop of 0.036% (0.655 mV) per rail
+(run f6). The block so uses about 1% of the 3% limit, and the chip grid's drop
+up to the strap ends may take the rest. The workload draws 83.6 mW, 58.5 mW
+of it in the SRAMs (run f6).
+
+Hold buffers take 0.41% of the standard-cell area (477 cells, 2,160 um2), against a limit of 8%
+(own check, run f6).
+
+Five root clock gates stop the engine, the cube, CFAR, the ingress pipeline
+and the FIFO write side when they have no work. While the block is ARMED
+between snapshots, standard cells draw 7.72% of their full-load power at
+tt with the testbench's workload (own check, run f6), against the
+specification's 15%.
+
+Test
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pin
+     - shift
+     - capture
+   * - ``scan_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk_scan``
+     - 25 MHz, on every tree
+     - 25 MHz, on every tree
+   * - ``rst_core_n``, ``rst_fab_n``, ``rst_adc_n``
+     - held high
+     - drive each domain directly, synchronizers bypassed
+
+In functional use ``scan_mode`` and ``scan_en`` are tied low. In shift every
+clock gate is open through its test enable and the SRAMs are deselected.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Synchronizer first
+stages and the FIFO's Gray pointer synchronizers are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan flip-flops
+     - lockup latches
+   * - 0, 2, 4, 6
+     - 1,043 each
+     - 0, 0, 1, 1
+   * - 1, 3, 5, 7
+     - 1,044 each
+     - 0, 0, 1, 4
+
+A lockup latch (``sky130_fd_sc_hd__dlxtn``) stands wherever a chain changes
+tree or gated branch (own hand-off netlist check, run f6).
+
+Estimates
+=========
+
+The SRAM has a typical-only Liberty view, which the block uses at every
+corner with a 10% derate on its delays and checks. Every figure that involves
+an SRAM arc at ss and ff (read and write paths, hold into the SRAM pins) is
+therefore an estimate, and so are the power figures, which take the
+specification's 4 mW for each SRAM at full load.

@@ -15,3 +15,5 @@ c1,d37c02e with unit groups under the CFAR and engine gates,GDS (clock tree figu
 c2,d37c02e with a trunk buffer for each gate,GDS,0.898,0,0.127,,,524333,012_clock_insertion.rst
 c3,a4ec4a9 (one buf_16 trunk; lockups and balance fixed),GDS,0.890,0,0.139,,,523796,012_clock_insertion.rst
 c4,2fc4242 (c3 with the clk_scan port buffer as clkbuf_8),GDS,0.923,0,0.126,,,521553,012_clock_insertion.rst
+f5,33ea656 whole sign-off run (c3 layout),GDS and sign-off (electrical failed on the clk_scan port buffer; stopped in DRC),,,,,,,013_release.rst
+f6,2fc4242 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS; own checks miss clock insertion),1.054,0,0.126,0,0,521553,013_release.rst

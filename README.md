@@ -11,38 +11,42 @@ at 80 MHz.
 
 ![routed layout](doc/pictures/routed.png)
 
-**Status: not signed off.** The sign-off command passes, but two of the project's own checks miss their targets. The last whole `signoff run` (run f4, commit 13fee79, with the
-layout that `make gds` builds from it) gives SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable). Two targets that
-the project checks itself are still missed: clk_core insertion at ss and the
-idle power ratio (see below and `signoff/pending`). RTL freeze was declared
-at commit 9efdc78 (Darter-RSP specification, section RTL freeze).
+**Status: release 1.0, not signed off.** A `make signoff` from a clean
+checkout of commit 2fc4242 with `--record` (run f6) gives SIGNOFF PASS, and
+every own check passes but one: clock insertion at ss on `clk_core` and
+`clk_fab` (3.79 ns latest against 3.5 ns), which three clock tree plans did
+not close (runs/012_clock_insertion.rst). It stands in `signoff/pending`, so
+the block is not signed off. The idle power ratio now meets its target
+(7.72%). Release 1.0 is made from the same layout; its `--release` run (r1)
+and commit are recorded in runs/013_release.rst.
 
 ## Targets and results
 
-Figures are from run f4 (whole sign-off, commit 13fee79) unless marked.
-SRAM timing and power rest on the macro's typical-only views, so figures that
-involve the SRAMs at ss and ff, and the power figures, are estimates.
+Every figure is from run f6 (commit 2fc4242, layout built by `make gds` from
+that commit; later commits change documents only) unless marked. Figures
+that involve the SRAMs at ss and ff, and the power figures, rest on the
+macro's typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | >= 0 | +1.001 ns worst slack | sign-off slack |
-| hold at ss, tt and ff, func and shift | >= 0 | +0.091 ns worst slack (shift ff); func ff +0.128 | sign-off slack |
-| hold buffers | < 8% of standard-cell area | 0.26% (193 cells, 1,368 um2) | `scripts/check_hold_share.tcl` |
-| clock insertion per tree, every corner | <= 3.5 ns | clk_core 3.582 mean, 3.707 latest at ss; clk_fab 3.444; clk_adc 2.788 latest | `scripts/check_clocks.tcl` (**missed**) |
-| skew within a domain | <= 0.6 ns | clk_core 0.351 ns at ss | `scripts/check_clocks.tcl` |
-| clk_core to clk_fab insertion | <= 0.3 ns | 0.138 ns at ss | `scripts/check_clocks.tcl` |
-| idle ratio, ARMED over full load at tt | <= 15% | 18.48% (7.68 mW against 41.56 mW) | `scripts/idle_ratio.sh` (**missed**) |
+| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.054 ns worst slack (func ss) | sign-off slack |
+| hold at ss, tt and ff, func and shift | >= 0 | +0.126 ns worst slack (func ff) | sign-off slack |
+| hold buffers | < 8% of standard-cell area | 0.41% (477 cells, 2,160 um2) | `scripts/check_hold_share.tcl` |
+| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 3.656 mean, 3.788 latest; clk_fab 3.777 latest; clk_adc 2.812 latest; tt and ff under 2.1 ns | `scripts/check_clocks.tcl` (**missed at ss**) |
+| skew within a domain | <= 0.6 ns | clk_core 0.544 ns, clk_adc 0.349 ns at ss | `scripts/check_clocks.tcl` |
+| clk_core to clk_fab insertion | <= 0.3 ns | 0.068 ns at ss | `scripts/check_clocks.tcl` |
+| idle ratio, ARMED over full load at tt | <= 15% | 7.72% (ARMED 2.87 mW against 37.24 mW) | `scripts/idle_ratio.sh` |
 | processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
-| static IR drop per rail, 4 mW per SRAM | <= 3% | 0.036% | sign-off ir |
-| DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean, 0 antenna, 0 router violations | sign-off decks and layout |
-| instances at first synthesis | about 38,000 | 40,924 (NUM_BFLY = 2; 49,105 with 3) | run p1 |
-| starting utilization, 4:3 outline | 45% | 45.0%, core 2,829.0 x 2,121.6 um, die 2,849.24 x 2,143.36 um | `scripts/check_floorplan.tcl` |
-| scan | 8 chains within 5% | 8 chains of 1,043 and 1,044, 5 lockup latches | `scripts/scan_shift.sh` |
-| coverage, mutants | 90%; 85% and 70% | 99.4% lines, 98.7% branches; 28/30 and 17/20 | sign-off |
+| static IR drop per rail, 4 mW per SRAM | <= 3% | 0.036% (0.655 mV) | sign-off ir |
+| DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean, antenna clean, 0 router violations | sign-off decks and layout |
+| instances at synthesis | about 38,000 | 41,165 (41,157 cells and 8 SRAMs, NUM_BFLY = 2) | `make synth` |
+| outline frozen with the RTL | die <= 6,107,000 um2 | 2,849.24 x 2,143.36 um, 6,106,947 um2, 45.0% | sign-off goal, `scripts/check_floorplan.tcl` |
+| scan | 8 chains within 5% | 8 chains of 1,043 and 1,044, 7 lockup latches | `scripts/scan_shift.sh`, hand-off netlist check |
+| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.5% branches; 29/30 and 17/20 | sign-off |
 
-The own-check figures are from the layout of commit 9efdc78, which
-`make gds` rebuilds identically from commit 13fee79 (the flow files did not
-change between them).
+The specification plans about 38,000 instances. The locked limits hold a
+ceiling of 76,000 cells on purpose, twice the plan, because synthesis settings
+alone move the count by about half.
 
 ## Documents
 
@@ -78,29 +82,51 @@ a `signoff run` that ends in SIGNOFF PASS signs the design off.
 ## Test command
 
 ```
-make ci
+make ci THREADS=4
 ```
 
-This is what `.ci/run` calls. It runs the sign-off checks that need only the
-sources (lock, design, bench, coverage, mutants), the flow from synthesis
-through detailed placement, the floorplan and scan check
-(`scripts/check_floorplan.tcl`), the early sign-off on the placed layout and
-the equivalence proof of the placed netlist against the RTL. It takes about
-20 minutes on 8 cores.
+This is what `.ci/run` calls. Two parts run side by side: the sign-off checks
+that need only the sources (lock, design, bench, coverage, mutants), on the
+cores that the other part leaves; and the testbench with its clock-gate
+probes, the flow from synthesis through detailed placement, the floorplan and
+scan check (`scripts/check_floorplan.tcl`), the early sign-off on the placed
+layout and the equivalence proof of the placed netlist against the RTL. The
+mutants take most of the time. With this split CI was not timed here; before it, the
+serial CI took about 24 minutes on 8 cores, 22 of them in mutants.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs in Verilator, ending with `N passed, N failed` |
+| `make bench` | the twelve testbench runs in Verilator with the clock-gate probes, ending with `N passed, N failed` |
 | `make model` | the bank schedule check and the vectors |
 | `make place` | synthesis to detailed placement |
 | `make gds` | the clock tree, routing, ECO, final views and the GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff/` |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own checks |
+| `make handoff` | the hand-off views in `build/handoff/` with their manifest |
+| `make check-handoff` | the integrator's checks of the hand-off views |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes. `build/` may be a link to a cache folder.
+
+## Release 1.0
+
+`make handoff` writes these views of the routed block into `build/handoff/`,
+with `manifest.txt` giving the size and sha256 of each and of the layout and
+constraints that they came from. doc/integration.rst describes them, with the
+integrator's checks.
+
+| view | files |
+|---|---|
+| GDS | `darter_rsp.gds` |
+| abstract | `darter_rsp.lef` |
+| timing | `darter_rsp_ss_100C_1v60.lib`, `_tt_025C_1v80.lib`, `_ff_n40C_1v95.lib` |
+| netlist, scan chains stitched | `darter_rsp.v`, `darter_rsp_supplies.v` |
+| parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
+| constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
+
+Measured on the released layout (run f6): hold buffers 0.41% (477 cells, 2,160 um2) of the
+standard-cell area, idle ratio 7.72%.
 
 ## Own checks
 
@@ -115,41 +141,36 @@ fail on a damaged input.
 | idle power ratio at tt from the workload's activity | `scripts/idle_ratio.sh` |
 | scan shift through every chain of the netlist | `scripts/scan_shift.sh` |
 | no control output unknown after reset, in four states | `tools/xcheck.sh` |
+| gated clocks stop in ARMED (bench probes) | `make bench` |
+| hand-off netlist, timing, port budgets and exceptions | `make check-handoff` |
 
-The block is one flat level, so there is no flat timing across levels to
-check.
+Diagnostics that are not checks: `scripts/clock_stages.tcl` (clock insertion
+by stage) and `scripts/power_breakdown.tcl` (`make power-breakdown`, power by
+branch, unit and register). The block is one flat level, so there is no flat
+timing across levels to check.
 
 ## Open items and known weaknesses
 
-- **Clock insertion at ss** is 3.58 ns mean and 3.71 ns latest on clk_core,
-  over the 3.5 ns target (runs/009_own_checks.rst). Sign-off's clocks check
-  has no bar on it, so it passes there. Listed in `signoff/pending`.
-- **Idle power ratio** is 18.48% against 15%. The root gates close the engine,
-  cube and CFAR in ARMED, but the ungated clk_core branch, the clk_adc tree and
-  their registers keep toggling. Listed in `signoff/pending`; the fix needs
-  clock gating of the ingress datapath, an RTL change under the freeze rule.
-- The locked limits plan 76,000 cells, twice the specification's 38,000
-  instances, so the size check allows up to 114,000. The design has 41,027
-  cells at synthesis, so nothing fails on it, but the bar is looser than the
-  specification. Listed in `signoff/pending`.
+- **Clock insertion at ss** is 3.788 ns latest on clk_core and 3.777 ns on
+  clk_fab, over the 3.5 ns target, with the flow's extraction
+  (runs/012_clock_insertion.rst). The CFAR branch, with 4,917 registers, has
+  five tree levels below a root of about 1.6 ns (scan mux, trunk and root
+  gate). Three trunk plans were run and none closed it. Sign-off's clocks
+  check has no bar on insertion, so it passes there. Listed in
+  `signoff/pending`.
+- The bench's clock-gate probes reach inside the design, which the sign-off
+  bench may not, so sign-off's bench and mutant runs leave them out (the
+  bench prints a note). The mutant of the engine gate stuck open therefore
+  survives there; `make bench`, which CI runs, fails on it.
 - Power and IR drop rest on the SRAM's typical-only Liberty and the 4 mW per
-  macro of the specification, and are estimates. Sign-off feeds each rail at
-  all 234 met5 strap ends, which is the block's pin plan; the chip grid's own
-  drop adds to the 0.04% measured here.
+  macro of the specification, and are estimates. The chip grid's own drop adds
+  to the block's.
 - The flow's own extraction reads clock arrivals 0.06 to 0.1 ns lower than
   sign-off's, which sets via resistances first.
-- The timing views leave out path exceptions with `-through` or `-to`, which
-  the timing-model writer does not carry. Port arcs are not affected by
-  them, but that was not checked.
-- An RTL assertion in `darter_window_bridge.v` fails if a manager keeps
-  addressing the block across a falling `rst_fab_n`. The interface forbids
-  that, and the bench follows the rule; the hardware outcome in that case was
-  not studied. From a random start state some RTL assertions also fire in the
-  first cycles, before the synchronized reset acts.
-- Mutants that survive: the engine clock gate stuck open (power only), a
-  bank-select bit that only changes `ahb_hrdata` outside a read, and three
-  control mutants (`delay_last` reset, `in_acquire`, `beat_valid`) that no
-  input sequence allowed by the specification can show.
+- Mutants that survive sign-off's draw: a crossbar bank-select bit for a
+  slot that is not reading (all draw), and three control mutants
+  (`delay_last` reset, `in_acquire`, a `beat_valid` path) whose change no
+  sequence allowed by the specification shows (runs/013_release.rst).
 - The scan shift simulation is two-state and has no clock-tree delays, and
   capture cycles are not tested. The four-state reset check runs with idle
   traffic only.
