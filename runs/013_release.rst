@@ -140,3 +140,21 @@ gate, which the bench now kills without its probes:
   ``in_acquire`` stuck at 1 and a ``beat_valid`` path stuck at 0 in ingress.
   In each the mutated value is masked by another condition in every sequence
   that the specification allows, and no better test was found in this work.
+
+Release run r1, commit b191b92
+------------------------------
+
+``signoff run signoff/darter_rsp.toml --release`` on commit b191b92 (the
+commit of release 1.0), in the clone of run f6 with its build, since b191b92
+changes documents and run records only. It took 49 minutes on 8 jobs::
+
+   PASS  drc          3 of 3 items passed, 2831 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS darter_rsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures lie within 2% of those that run f6 recorded. ``make handoff`` in
+the same clone wrote the views with ``build/handoff/manifest.txt``, which names
+the layout DEF by its sha256 (``62b84dd7cd2e...``). The clock insertion target
+is the one miss, held in signoff/pending, so release 1.0 goes out not signed
+off.

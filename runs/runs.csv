@@ -17,3 +17,4 @@ c3,a4ec4a9 (one buf_16 trunk; lockups and balance fixed),GDS,0.890,0,0.139,,,523
 c4,2fc4242 (c3 with the clk_scan port buffer as clkbuf_8),GDS,0.923,0,0.126,,,521553,012_clock_insertion.rst
 f5,33ea656 whole sign-off run (c3 layout),GDS and sign-off (electrical failed on the clk_scan port buffer; stopped in DRC),,,,,,,013_release.rst
 f6,2fc4242 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS; own checks miss clock insertion),1.054,0,0.126,0,0,521553,013_release.rst
+r1,b191b92 signoff run --release on the f6 build,sign-off (SIGNOFF PASS with the release bars),1.054,0,0.126,0,0,521553,013_release.rst

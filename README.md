@@ -17,8 +17,9 @@ every own check passes but one: clock insertion at ss on `clk_core` and
 `clk_fab` (3.79 ns latest against 3.5 ns), which three clock tree plans did
 not close (runs/012_clock_insertion.rst). It stands in `signoff/pending`, so
 the block is not signed off. The idle power ratio now meets its target
-(7.72%). Release 1.0 is made from the same layout; its `--release` run (r1)
-and commit are recorded in runs/013_release.rst.
+(7.72%). **Release 1.0 is commit b191b92**, on the same layout, where
+`signoff run --release` (run r1) also gives SIGNOFF PASS
+(runs/013_release.rst).
 
 ## Targets and results
 
@@ -91,8 +92,10 @@ cores that the other part leaves; and the testbench with its clock-gate
 probes, the flow from synthesis through detailed placement, the floorplan and
 scan check (`scripts/check_floorplan.tcl`), the early sign-off on the placed
 layout and the equivalence proof of the placed netlist against the RTL. The
-mutants take most of the time. With this split CI was not timed here; before it, the
-serial CI took about 24 minutes on 8 cores, 22 of them in mutants.
+mutants take most of the time. From a clean clone on this 15-core machine, with a whole
+sign-off run beside it and `CI_SIGNOFF_JOBS=3`, `.ci/run` passed in 761 s
+(12.7 minutes), the mutants 758 s of it; the serial CI before took about 24
+minutes on 8 cores.
 
 Other targets:
 
@@ -125,7 +128,7 @@ integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
-Measured on the released layout (run f6): hold buffers 0.41% (477 cells, 2,160 um2) of the
+Release 1.0 is commit b191b92. Measured on the released layout (run f6): hold buffers 0.41% (477 cells, 2,160 um2) of the
 standard-cell area, idle ratio 7.72%.
 
 ## Own checks
