@@ -163,8 +163,9 @@ timing across levels to check.
   `signoff/pending`.
 - The bench's clock-gate probes reach inside the design, which the sign-off
   bench may not, so sign-off's bench and mutant runs leave them out (the
-  bench prints a note). The mutant of the engine gate stuck open therefore
-  survives there; `make bench`, which CI runs, fails on it.
+  bench prints a note). In run f6 sign-off's draw killed the mutant of the
+  engine gate stuck open anyway, and `make bench`, which CI runs, fails on
+  that change through its probes.
 - Power and IR drop rest on the SRAM's typical-only Liberty and the 4 mW per
   macro of the specification, and are estimates. The chip grid's own drop adds
   to the block's.
