@@ -13,11 +13,11 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # CLOCK CELLS
-# The planned buffers (trunks, taps, spines) are buf_16, which drives their long nets faster than
-# clkbuf_16 at ss. Given buf_16, the tree builder made one or two levels more on every net, so it keeps
-# clkbuf_16 (runs/012_clock_insertion.rst).
+# Every level of every tree is planned here. Trunks, taps, spines, branch roots and the middle level are
+# buf_16, which drives their long nets faster than clkbuf_16 at ss. The leaf buffers are clkbuf_16, whose
+# smaller input keeps the load on the middle level down (runs/014_unit_clock_gates.rst).
 set clock_buffer sky130_fd_sc_hd__buf_16
-set tree_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set_wire_rc -clock -layer met5
 
 proc centre {points} {
@@ -31,10 +31,13 @@ proc centre {points} {
 }
 
 # A clock buffer that takes over the given loads, placed at a point in database units. Returns the net it drives.
-proc add_clock_buffer {name loads point} {
+proc add_clock_buffer {name loads point {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::clock_buffer
+    }
     set pins [get_pins [lmap iterm $loads {$iterm getName /}]]
     set location [lmap value $point {expr {double($value) / $::dbu}}]
-    set buffer [insert_buffer -buffer_cell $::clock_buffer -load_pins $pins -location $location \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
         -buffer_name $name -net_name $name]
     output_net [[ord::get_db_block] findInst [get_full_name $buffer]]
 }
@@ -60,6 +63,90 @@ foreach port {clk_core clk_fab clk_adc} {
     lappend clock_cells [$mux getName]
 }
 
+# UNIT GATES
+# The CFAR lanes, the CFAR queue and the butterflies are compact units of 600 to 1,000 registers, but
+# each gate's loads spread over the whole east or west half of the cells. Each unit gets a copy of its
+# root gate, with the same clock, enable and test enable, placed at the middle of the unit, so that its
+# tree stays inside the unit. Registers outside the units join the nearest one.
+proc unit_of {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^u_cfar\.gen_lane\[(\d+)\]\.} $name -> lane]} {
+        return lane$lane
+    }
+    if {[regexp {^u_cfar\.u_queue\.} $name]} {
+        return queue
+    }
+    if {[regexp {^u_engine\.gen_bfly\[(\d+)\]\.} $name -> bfly]} {
+        return butterfly$bfly
+    }
+    return ""
+}
+
+# Splits the gate's loads by unit and returns the gate with its copies, one for each unit.
+proc unit_gates {gate} {
+    set block [ord::get_db_block]
+    set units {}
+    set others {}
+    foreach iterm [net_loads [output_net $gate]] {
+        set unit [unit_of [[$iterm getInst] getName]]
+        if {$unit eq ""} {
+            lappend others $iterm
+        } else {
+            dict lappend units $unit $iterm
+        }
+    }
+    if {[dict size $units] < 2} {
+        return [list $gate]
+    }
+    set centres [dict map {unit loads} $units {median_point $loads}]
+    foreach iterm $others {
+        lassign [$iterm getAvgXY] - x y
+        set nearest ""
+        dict for {unit centre} $centres {
+            set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $unit
+                set best $distance
+            }
+        }
+        dict lappend units $nearest $iterm
+    }
+
+    set family [list $gate]
+    foreach unit [lrange [lsort [dict keys $units]] 1 end] {
+        set name [$gate getName]_$unit
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        set gated_net [odb::dbNet_create $block ${name}_clock]
+        foreach iterm [$gate getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set net $gated_net
+            }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        foreach iterm [dict get $units $unit] {
+            $iterm disconnect
+            $iterm connect $gated_net
+        }
+        lappend family $copy
+    }
+
+    # The enable and the test enable reach the copies through one buffer at their middle, since the
+    # repairs leave nets into the dont_touch gates alone.
+    set points [lmap member $family {median_point [net_loads [output_net $member]]}]
+    set location [lmap value [centre $points] {expr {double($value) / $::dbu}}]
+    foreach pin {GATE SCE} {
+        set pins [get_pins [lmap member $family {expr {"[$member getName]/$pin"}}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location $location \
+            -buffer_name [$gate getName]_[string tolower $pin] -net_name [$gate getName]_[string tolower $pin]
+    }
+    puts "cts: [$gate getName] split into [llength $family] gates for units [lsort [dict keys $units]]"
+    return $family
+}
+
 # TRUNKS
 # The clock enters at the south edge, and its loads lie in the middle of the die. Each gate and the root of
 # the ungated branch move to the middle of their own loads, and one buffer beside the mux drives the trunk
@@ -78,10 +165,13 @@ foreach port {clk_core clk_adc} {
             lappend ungated $iterm
         }
     }
+    set port_gates [concat {*}[lmap gate $port_gates {unit_gates $gate}]]
+    set clock_cells [concat $clock_cells [lmap gate $port_gates {$gate getName}]]
     puts "cts: $port, [llength $port_gates] clock gates and [llength $ungated] ungated sinks"
     foreach gate $port_gates {
         lassign [median_point [net_loads [output_net $gate]]] x y
         $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
     }
     set ungated_net [add_clock_buffer ${port}_ungated $ungated [median_point $ungated]]
     lappend tree_nets $ungated_net
@@ -90,7 +180,9 @@ foreach port {clk_core clk_adc} {
     add_clock_buffer ${port}_trunk [net_loads $root] [list $mux_x [expr {$mux_y + 10 * $dbu}]]
     set gates [concat $gates $port_gates]
 }
-lappend tree_nets [dict get $root_net clk_fab]
+set fabric_root [dict get $root_net clk_fab]
+lassign [[[$fabric_root getFirstOutput] getInst] getLocation] mux_x mux_y
+lappend tree_nets [add_clock_buffer clk_fab_trunk [net_loads $fabric_root] [list $mux_x [expr {$mux_y + 10 * $dbu}]]]
 
 # CUBE BRANCH
 # The cube gate drives the crossbar registers and the sixteen SRAM clock pins. The registers get a tree of
@@ -189,18 +281,56 @@ dict for {x column} $columns {
 puts "cts: [llength $sram_pins] SRAM clock pins on [llength $taps] taps in [dict size $columns] columns"
 
 # TREES
-# The tree builder works on the branch roots only, so the trunks and the SRAM taps stay
-# as planned. The muxes and gates keep the sizes that the RTL gives them.
+# Each branch gets three levels below its root: a root buffer beside the gate, a middle level and the
+# leaves. Leaves drive about 32 registers (about 110 fF with their wire at ss, 0.34 ns in clkbuf_16) and a
+# middle buffer about 8 leaves, so that the largest unit, a CFAR lane of 1,015 registers, needs no fourth
+# level (runs/014_unit_clock_gates.rst). Groups are cut from the sinks' places by halving the wider side
+# in turn.
+set leaf_size 32
+set middle_size 8
+
+proc partition {points count} {
+    if {$count <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round(double([llength $sorted]) * $first / $count))}]
+    concat [partition [lrange $sorted 0 $cut-1] $first] [partition [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+proc plan_tree {name net} {
+    set sinks [net_loads $net]
+    set points [lmap iterm $sinks {concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]}]
+    set leaf_count [expr {([llength $sinks] + $::leaf_size - 1) / $::leaf_size}]
+    set leaves {}
+    foreach group [partition $points $leaf_count] {
+        set point [centre [lmap item $group {lrange $item 0 1}]]
+        set leaf_net [add_clock_buffer ${name}_leaf [lmap item $group {lindex $item 2}] $point $::leaf_buffer]
+        lappend leaves [concat $point [list [[$leaf_net getFirstOutput] getInst]]]
+    }
+    set middle_count [expr {([llength $leaves] + $::middle_size - 1) / $::middle_size}]
+    foreach group [partition $leaves $middle_count] {
+        set point [centre [lmap item $group {lrange $item 0 1}]]
+        drive_buffers ${name}_middle [lmap item $group {lindex $item 2}] $point
+    }
+    puts "cts: $name, [llength $sinks] sinks on $leaf_count leaves and $middle_count middle buffers"
+}
+
 set_dont_touch [get_cells $clock_cells]
-lappend tree_nets $cube_registers_net
 foreach gate $gates {
     if {$gate ne $cube_gate} {
-        lappend tree_nets [output_net $gate]
+        set root_net [add_clock_buffer [$gate getName]_root [net_loads [output_net $gate]] [$gate getLocation]]
+        plan_tree [$gate getName] $root_net
     }
 }
-set sink_cluster_size 24
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $tree_buffer -buf_list [list $tree_buffer] \
-    -sink_clustering_size $sink_cluster_size
+foreach net $tree_nets {
+    plan_tree [$net getName] $net
+}
+plan_tree clk_cube_registers $cube_registers_net
 
 puts "cts: [mark_clock_nets {clk_core clk_fab clk_adc clk_scan}] clock nets"
 
@@ -212,7 +342,6 @@ check_placement
 set ::clock_tree_built 1
 source $flow_scripts/corners.tcl
 estimate_parasitics -placement
-report_cts -out_file $cts_dir/cts.rpt
 report_clock_trees $cts_dir/clock_trees_cts.txt
 report_design_area
 
