@@ -54,6 +54,21 @@ proc median_point {iterms} {
     list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
 }
 
+# Splits points {x y item} into the given number of groups of nearly equal size, by halving the wider
+# side in turn.
+proc partition {points count} {
+    if {$count <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round(double([llength $sorted]) * $first / $count))}]
+    concat [partition [lrange $sorted 0 $cut-1] $first] [partition [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
 # ROOTS
 # Each functional clock passes its scan mux. clk_core then feeds four root clock gates and its ungated
 # branch, clk_adc one gate and its ungated branch, and clk_fab has no gate.
@@ -62,6 +77,12 @@ foreach port {clk_core clk_fab clk_adc} {
     dict set root_net $port [output_net $mux]
     lappend clock_cells [$mux getName]
 }
+
+# The clk_scan port buffer drives the three muxes. It is kept a clkbuf_8, since the later repairs had taken
+# it down to clkbuf_1 with a 0.2 ns edge, which slowed the muxes in shift.
+set scan_port_buffer [[lindex [net_loads [[$block findBTerm clk_scan] getNet]] 0] getInst]
+replace_cell [get_cells [$scan_port_buffer getName]] sky130_fd_sc_hd__clkbuf_8
+lappend clock_cells [$scan_port_buffer getName]
 
 # UNIT GATES
 # The CFAR lanes, the CFAR queue and the butterflies are compact units of 600 to 1,000 registers, but
@@ -152,6 +173,12 @@ proc unit_gates {gate} {
 # the ungated branch move to the middle of their own loads, and one buffer beside the mux drives the trunk
 # north to all of them. A hub buffer among them cost 0.17 ns, and a trunk buffer for each gate 0.24 ns,
 # because the mux then drove five buffers (runs/012_clock_insertion.rst).
+#
+# With each gate at the middle of its unit, the one trunk buffer drove ten gates and roots over 3.9 mm
+# (690 fF) and left a 1.1 ns edge at the gates, and repeaters among groups of gates or at the hub made the
+# trunk slower still. The gates of clk_core therefore stand together at a hub among their units, where the
+# trunk ends, and the root buffer beside each gate drives the long net into its unit
+# (runs/015_trunk_edge.rst).
 set gates {}
 set tree_nets {}
 foreach port {clk_core clk_adc} {
@@ -173,7 +200,18 @@ foreach port {clk_core clk_adc} {
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
     }
-    set ungated_net [add_clock_buffer ${port}_ungated $ungated [median_point $ungated]]
+    set ungated_point [median_point $ungated]
+    if {$port eq "clk_core"} {
+        set points [concat [lmap gate $port_gates {$gate getLocation}] [list $ungated_point]]
+        set hub [list [lindex [lsort -integer [lmap point $points {lindex $point 0}]] [expr {[llength $points] / 2}]] \
+            [lindex [lsort -integer [lmap point $points {lindex $point 1}]] [expr {[llength $points] / 2}]]]
+        foreach gate $port_gates {
+            $gate setLocation {*}$hub
+        }
+        set ungated_point $hub
+        puts "cts: clk_core hub at ([expr {[lindex $hub 0] / $dbu}], [expr {[lindex $hub 1] / $dbu}]) um"
+    }
+    set ungated_net [add_clock_buffer ${port}_ungated $ungated $ungated_point]
     lappend tree_nets $ungated_net
     set root [dict get $root_net $port]
     lassign [[[$root getFirstOutput] getInst] getLocation] mux_x mux_y
@@ -203,9 +241,7 @@ foreach iterm [net_loads [output_net $cube_gate]] {
         lappend cube_registers $iterm
     }
 }
-$cube_gate setLocation {*}[median_point $cube_registers]
 set cube_registers_net [add_clock_buffer clk_cube_registers $cube_registers [$cube_gate getLocation]]
-add_clock_buffer clk_cube_sram $sram_pins [$cube_gate getLocation]
 
 # SRAM TAPS
 # Each SRAM clock pin faces the channel above or below its bank, and the orientations put two pins of one
@@ -271,36 +307,29 @@ set columns {}
 foreach tap [lsort -integer -index {1 1} $taps] {
     dict lappend columns [lindex $tap 1 0] $tap
 }
+#
+# Each column has a root buffer of its own beside the cube gate. One root for both columns drove 343 fF
+# over 1.5 mm and left a 0.53 ns edge at the spines (runs/015_trunk_edge.rst).
 dict for {x column} $columns {
     set y [lindex [centre [lmap tap $column {lindex $tap 1}]] 1]
     set half [expr {[llength $column] / 2}]
+    set spines {}
     foreach part [list [lrange $column 0 $half-1] [lrange $column $half end]] {
-        drive_buffers clk_cube_sram_spine [lmap tap $part {lindex $tap 0}] [list $x $y]
+        lappend spines [drive_buffers clk_cube_sram_spine [lmap tap $part {lindex $tap 0}] [list $x $y]]
     }
+    drive_buffers clk_cube_sram_root $spines [$cube_gate getLocation]
 }
 puts "cts: [llength $sram_pins] SRAM clock pins on [llength $taps] taps in [dict size $columns] columns"
 
 # TREES
 # Each branch gets three levels below its root: a root buffer beside the gate, a middle level and the
-# leaves. Leaves drive about 32 registers (about 110 fF with their wire at ss, 0.34 ns in clkbuf_16) and a
+# leaves. Leaves drive about 24 registers (110 to 200 fF with their wire at ss, 0.34 to 0.45 ns in clkbuf_16) and a
 # middle buffer about 8 leaves, so that the largest unit, a CFAR lane of 1,015 registers, needs no fourth
 # level (runs/014_unit_clock_gates.rst). Groups are cut from the sinks' places by halving the wider side
 # in turn.
-set leaf_size 32
+set leaf_size 24
 set middle_size 8
 
-proc partition {points count} {
-    if {$count <= 1 || [llength $points] <= 1} {
-        return [list $points]
-    }
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
-    set first [expr {$count / 2}]
-    set cut [expr {int(round(double([llength $sorted]) * $first / $count))}]
-    concat [partition [lrange $sorted 0 $cut-1] $first] [partition [lrange $sorted $cut end] [expr {$count - $first}]]
-}
 
 proc plan_tree {name net} {
     set sinks [net_loads $net]

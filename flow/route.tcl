@@ -24,6 +24,22 @@ foreach line [split [read $lef] \n] {
 }
 close $lef
 
+# CLOCK TRUNKS
+# The trunks, the branch roots at the hub and the SRAM spines are the long clock nets. They are routed on
+# met4 and met5 at twice the width and spacing, for less resistance and less coupling.
+source $flow_scripts/clock_nets.tcl
+create_ndr -name clock_trunk -width {met4 *2 met5 *2} -spacing {met4 *2 met5 *2}
+set trunk_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {(_trunk|_trunk_repeater|_root|_ungated|^clk_cube_registers|^clk_cube_sram_spine)\d+$} [$inst getName]]} {
+        set net [output_net $inst]
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        lappend trunk_nets [$net getName]
+    }
+}
+set_net_routing -layers met4-met5 [get_nets $trunk_nets]
+puts "route: [llength $trunk_nets] clock trunk nets on met4 and met5 with the wide rule"
+
 # GLOBAL ROUTE
 # Capacity is held back most on the lower layers, which the cells' pins crowd, and the route stops on
 # overflow. With 0.3 and 0.2 on met1 and met2, two gcell edges at the engine ended over their adjusted
