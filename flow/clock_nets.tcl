@@ -34,3 +34,68 @@ proc mark_clock_nets {ports} {
     }
     dict size $seen
 }
+
+# Mean arrival at ss over sinks, midway between early and late.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# BRANCH ROOTS
+# A branch root is the first buffer below a trunk: the root of the ungated branch, the first tree buffer
+# behind each gate, and under the cube gate the roots of its registers and
+# of its SRAM pins. Delay ahead of a root touches no other branch.
+proc branch_roots {port} {
+    set block [ord::get_db_block]
+    set mux [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
+    set trunk [output_net [[lindex [net_loads [output_net $mux]] 0] getInst]]
+    set roots {}
+    foreach iterm [net_loads $trunk] {
+        set inst [$iterm getInst]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            foreach load [net_loads [output_net $inst]] {
+                lappend roots [[$load getInst] getName]
+            }
+        } else {
+            lappend roots [$inst getName]
+        }
+    }
+    return $roots
+}
+
+# The root above a sink's clock net, or nothing.
+proc root_of {net roots} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $roots [$inst getName]] >= 0} {
+            return [$inst getName]
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+proc root_sinks {clock roots} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        set root [root_of [$iterm getNet] $roots]
+        if {$root eq ""} {
+            error "balance: [get_full_name $pin] is on no branch root"
+        }
+        dict lappend sinks $root $pin
+    }
+    return $sinks
+}

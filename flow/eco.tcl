@@ -43,10 +43,63 @@ remove_fillers
 lassign [layout_state] cells_before nets_before
 global_route -start_incremental
 
+# CLOCK BALANCE ON EXTRACTED WIRES
+# The tree step balances the branches on placement estimates, which read them 0.2 to 0.3 ns early and in
+# another order than the extracted wires (runs/012_clock_insertion.rst). Each branch of clk_core and clk_adc
+# whose mean arrival at ss lies a delay step or more below the latest branch gets delay buffers ahead of
+# its root, one for each whole step, so that none ends later than the latest, and clk_fab follows the mean
+# of clk_core. With every corner and mode loaded, a pin's late arrival is that of ss, through the clk_scan
+# port buffer in shift, which adds the same to every branch. The late arrival alone is compared, since the
+# early one is that of ff.
+source $flow_scripts/clock_nets.tcl
+set delay_cell sky130_fd_sc_hd__clkbuf_4
+set delay_step 0.21
+set delay_count 0
+
+proc late_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc add_delay {root count} {
+    set inst [[ord::get_db_block] findInst $root]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -load_pins [get_pins [$input getName /]] -buffer_cell $::delay_cell -location $location \
+            -buffer_name routed_clock_delay[incr ::delay_count] -net_name routed_clock_delay$::delay_count
+    }
+}
+
+foreach clock {clk_core clk_adc} {
+    set sinks [root_sinks $clock [branch_roots $clock]]
+    set means [dict map {root pins} $sinks {late_mean $pins}]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {root mean} $means {
+        set count [expr {int(($latest - $mean) / $delay_step)}]
+        add_delay $root $count
+        puts [format "eco: %s branch %s, late mean %.3f ns, latest branch %.3f ns, %d delay buffers" $clock $root $mean \
+            $latest $count]
+    }
+}
+set core_mean [late_mean [all_registers -clock clk_core -clock_pins]]
+set fabric_mean [late_mean [all_registers -clock clk_fab -clock_pins]]
+set fabric_mux [[lindex [net_loads [[$block findBTerm clk_fab] getNet]] 0] getInst]
+set fabric_root [[[lindex [net_loads [output_net $fabric_mux]] 0] getInst] getName]
+set count [expr {int(($core_mean - $fabric_mean + $delay_step / 2) / $delay_step)}]
+add_delay $fabric_root [expr {max($count, 0)}]
+puts [format "eco: clk_fab late mean %.3f ns against clk_core %.3f ns before balance, %d delay buffers" $fabric_mean \
+    $core_mean [expr {max($count, 0)}]]
+mark_clock_nets {clk_core clk_fab clk_adc clk_scan}
+
 # TEST ENABLE OF THE ROOT GATES
-# The three root gates stand far apart, each at the middle of its own loads, and the minimum-size inverter
-# that synthesis put on their shared test-enable net reached them with 1.6 ns of slew at ss. Repair leaves
-# the nets into the dont_touch gates alone, so their driver is sized here.
+# The minimum-size inverter that synthesis put on the shared test-enable net of the root gates reached them
+# with 1.6 ns of slew at ss. Repair leaves the nets into the dont_touch gates alone, so the drivers of
+# that net are sized here. Gates with copies for their units already take it through a buffer of their own.
 foreach gate [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlclkp_4" *] {
     set net [get_nets -of_objects [get_pins [get_full_name $gate]/SCE]]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {

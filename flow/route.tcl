@@ -31,7 +31,7 @@ source $flow_scripts/clock_nets.tcl
 create_ndr -name clock_trunk -width {met4 *2 met5 *2} -spacing {met4 *2 met5 *2}
 set trunk_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {(_trunk|_trunk_repeater|_root|_ungated|^clk_cube_registers|^clk_cube_sram_spine)\d+$} [$inst getName]]} {
+    if {[regexp {(_trunk|_root|_ungated|^clk_cube_registers|^clk_cube_sram_spine)\d+$} [$inst getName]]} {
         set net [output_net $inst]
         assign_ndr -ndr clock_trunk -net [$net getName]
         lappend trunk_nets [$net getName]
