@@ -323,20 +323,41 @@ puts "cts: [llength $sram_pins] SRAM clock pins on [llength $taps] taps in [dict
 
 # TREES
 # Each branch gets three levels below its root: a root buffer beside the gate, a middle level and the
-# leaves. Leaves drive about 24 registers (110 to 200 fF with their wire at ss, 0.34 to 0.45 ns in clkbuf_16) and a
-# middle buffer about 8 leaves, so that the largest unit, a CFAR lane of 1,015 registers, needs no fourth
-# level (runs/014_unit_clock_gates.rst). Groups are cut from the sinks' places by halving the wider side
-# in turn.
+# leaves, so that the largest unit, a CFAR lane of 1,015 registers, needs no fourth level
+# (runs/014_unit_clock_gates.rst). Groups are cut from the sinks' places by halving the wider side in turn.
+# A leaf takes at most 24 registers within a box of 150 um half perimeter, which keeps its load near
+# 100 fF. Sign-off holds register clock pins to 150 ps of slew at tt, and leaves of 24 registers spread over
+# up to 600 um had reached 225 ps (runs/015_trunk_edge.rst). A middle buffer drives about 8 leaves.
 set leaf_size 24
+set leaf_span 150
 set middle_size 8
+
+# Half the perimeter of the box around the points, in um.
+proc span {points} {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::dbu}
+}
 
 
 proc plan_tree {name net} {
     set sinks [net_loads $net]
     set points [lmap iterm $sinks {concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]}]
     set leaf_count [expr {([llength $sinks] + $::leaf_size - 1) / $::leaf_size}]
+    set groups [partition $points $leaf_count]
+    set leaf_groups {}
+    while {[llength $groups]} {
+        set group [lindex $groups 0]
+        set groups [lrange $groups 1 end]
+        if {[span $group] > $::leaf_span && [llength $group] > 1} {
+            set groups [concat [partition $group 2] $groups]
+        } else {
+            lappend leaf_groups $group
+        }
+    }
+    set leaf_count [llength $leaf_groups]
     set leaves {}
-    foreach group [partition $points $leaf_count] {
+    foreach group $leaf_groups {
         set point [centre [lmap item $group {lrange $item 0 1}]]
         set leaf_net [add_clock_buffer ${name}_leaf [lmap item $group {lindex $item 2}] $point $::leaf_buffer]
         lappend leaves [concat $point [list [[$leaf_net getFirstOutput] getInst]]]
