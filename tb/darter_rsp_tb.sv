@@ -345,13 +345,18 @@ module darter_rsp_tb;
     return fab_origin + phase + count * fab_period;
   endfunction
 
+  // Each entry delays one rising edge of clk_adc, in order, without moving the edges after it.
+  real adc_edge_delay [$];
+
   initial begin : adc_clock
     real next_edge;
+    real delay;
     #0;
     next_edge = adc_offset;
     adc_next_rise = next_edge;
     forever begin
-      #(next_edge - $realtime);
+      delay = adc_edge_delay.size() != 0 ? adc_edge_delay.pop_front() : 0.0;
+      #(next_edge + delay - $realtime);
       clk_adc = 1'b1;
       next_edge = next_edge + adc_period / 2.0;
       adc_next_rise = next_edge + adc_period / 2.0;
@@ -1464,10 +1469,12 @@ module darter_rsp_tb;
 
   // clk_adc, 100 ppm fast, slips by one clk_core cycle every 5,000 beats, so the beat after the slip
   // reaches ingress one cycle behind the beat before it. A window write in that cycle makes ingress hold it.
+  // In the last five rounds the edge after the slip comes 5 ps late, as jitter can make it, so the next beat
+  // reaches ingress three cycles after the pair and waits in the beat register while the pair is held.
   task automatic held_beats();
-    int sources [4];
-    sources = '{262, 524, 655, 1048};
-    for (int round = 0; round < 20; round++) begin
+    int sources [5];
+    sources = '{262, 524, 655, 1048, 1310};
+    for (int round = 0; round < 25; round++) begin
       real first_edge;
       real target;
       int slip;
@@ -1484,6 +1491,11 @@ module darter_rsp_tb;
       wait (adc_align_phase < 0.0);
       @(posedge clk_adc);
       first_edge = $realtime;
+      if (round >= 20) begin
+        for (int edge_count = 1; edge_count < slip + 3; edge_count++)
+          adc_edge_delay.push_back(0.0);
+        adc_edge_delay.push_back(0.005);
+      end
       #1;
       for (int beat = 0; beat < 32; beat++) begin
         adc_item_t item;
