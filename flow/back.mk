@@ -29,7 +29,7 @@ $(STAMPS)/cts_balance.sum: $(STAMPS)/cts.sum FORCE
 $(STAMPS)/post_cts.sum: $(STAMPS)/cts_balance.sum FORCE
 	@scripts/stamp.sh $@ $< flow/post_cts.tcl
 $(STAMPS)/route.sum: $(STAMPS)/post_cts.sum $(SRAM_ANTENNA_LEF) FORCE
-	@scripts/stamp.sh $@ $< flow/route.tcl $(SRAM_ANTENNA_LEF)
+	@scripts/stamp.sh $@ $< flow/route.tcl $(SRAM_ANTENNA_LEF) $(ROUTE_LAYERS_HOOK)
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	@scripts/stamp.sh $@ $< flow/eco.tcl
 $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE

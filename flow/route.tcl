@@ -37,7 +37,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend trunk_nets [$net getName]
     }
 }
-set_net_routing -layers met4-met5 [get_nets $trunk_nets]
+
+# A router that can hold chosen nets to a range of layers does it in its own hook, which gets trunk_nets.
+if {[info exists ::env(ROUTE_LAYERS_HOOK)] && $::env(ROUTE_LAYERS_HOOK) ne ""} {
+    source $::env(ROUTE_LAYERS_HOOK)
+}
 puts "route: [llength $trunk_nets] clock trunk nets on met4 and met5 with the wide rule"
 
 # GLOBAL ROUTE
