@@ -10,8 +10,10 @@ the reset scheme and the cube window. Rows LR-1 to LR-3 are faults of the plan t
 synthesis, layout and the project's own checks showed later. Rows CR-1 to
 CR-5 come from the check of the two ingress clock gates and the AHB front end
 without reset, made on the requirements, the specification and the change
-alone. Row BR-1 was found while the testbench was written from the
-specification. A high fault gives wrong data or a hang
+alone. Rows CT-1 to CT-7 come from the same kind of check of the clock tree
+of release 1.1 (gate copies, clock hub, routed balance, placement blockage),
+made on the requirements, the specification and the change. Row BR-1 was
+found while the testbench was written from the specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
 their ``+test=NAME`` option.
@@ -192,8 +194,11 @@ their ``+test=NAME`` option.
        tree reaches 3.58 ns mean and 3.71 ns latest at ss, on the engine and
        CFAR branches, over the 3.5 ns target.
      - medium
-     - Open. Three clock tree plans left the CFAR branch at 3.79 ns latest
-       (runs/012_clock_insertion.rst); listed in signoff/pending.
+     - Fixed in release 1.1. Three clock tree plans had left the CFAR branch
+       at 3.79 ns latest (runs/012_clock_insertion.rst). A gate copy for
+       each unit, the gates at a hub, planned trees of three levels, a
+       balance on the routed extraction and the cells moved toward the clock
+       pins bring the latest sink to about 2.9 ns (run records 014 to 016).
      - ``scripts/check_clocks.tcl`` (runs/008_second_signoff.rst)
    * - LR-3
      - Found by the idle power check. The plan assumed that ARMED costs
@@ -245,6 +250,66 @@ their ``+test=NAME`` option.
      - high
      - Fixed. The read-data register has no reset.
      - ``+test=reset_fab`` (read data checked with every OKAY)
+   * - CT-1
+     - Chains are stitched before the clock tree, so they pass from one copy
+       of the CFAR or engine gate to another with no lockup latch (134 such
+       hops counted on the earlier placement), while the specification asks
+       for a latch wherever a chain moves to another gated branch.
+     - medium
+     - No latch added. The copies count as one gated branch with their RTL
+       gate: they share the trunk to the hub and the routed balance keeps
+       them within one 0.21 ns step, so shift hold on these hops is closed
+       by the hold repair at all corners. The specification now says so
+       (section Scan).
+     - sign-off hold in ``shift`` at ss, tt and ff; ``scripts/scan_shift.sh``
+   * - CT-2
+     - The route step held the long clock nets to met4 and met5 with a
+       command that only the router has, so the step stopped under OpenROAD.
+     - medium
+     - Fixed. The command moved into a router hook in ``tools/``; without it
+       the nets keep their wide rule and the router picks their layers.
+     - none (script)
+   * - CT-3
+     - The integration notes still gave the clock arrivals of release 1.0
+       (3.656 ns mean at ss). A chip balanced against them would clock the
+       block about 1 ns early and take that from hold at the AHB and
+       detection inputs, whose minimum input delay is 0 ns.
+     - medium
+     - Fixed. The notes and the README give the arrivals of the release 1.1
+       layout, which the hand-off constraints also carry.
+     - ``make handoff``, ``scripts/check_handoff_timing.tcl``
+   * - CT-4
+     - The run records named by the change and the run table rows were
+       missing, the figures came from the flow's extraction only, and the
+       pending row was removed before a whole sign-off run, with no
+       equivalence run on a netlist with gate copies.
+     - medium
+     - Fixed. Run records 014 to 016 and the run table hold the figures;
+       the whole sign-off run and the own checks, routed equivalence
+       included, ran on the release layout.
+     - ``make signoff`` (runs/017_release_1_1.rst)
+   * - CT-5
+     - Registers outside the units join the nearest unit bit by bit, so
+       counters and buses of ``u_cfar`` are split over two or three copies,
+       and registers read by every lane sit on one copy.
+     - low
+     - No change. Paths between copies are timed like any other, and the
+       copies lie within one balance step; setup and hold are met at every
+       corner in sign-off.
+     - sign-off slack, hold at ff
+   * - CT-6
+     - The specification gave ``clk_core`` ten gates; with NUM_BFLY = 2 there
+       are nine.
+     - low
+     - Fixed in the specification.
+     - none (text)
+   * - CT-7
+     - The Floorplan section still put the AHB slave at the north edge,
+       which the placement blockage no longer allows.
+     - low
+     - Fixed in the specification, with the AHB budgets that cover the
+       distance.
+     - sign-off port timing
    * - BR-1
      - The interface gave ``CFAR_CFG`` a reset value of 0x0000C012, while the
        reference model's default and the RTL use 0x00004012 (``ALPHA`` 4.0),

@@ -800,9 +800,56 @@ insertion delays within 0.3 ns of each other. The gated branches belong to the
 ``clk_core`` domain and are balanced with it. The fabric tree is smaller, so a
 scripted step after clock tree synthesis measures both trees and sets the
 ``clk_fab`` root delay to match. The farthest sinks are the ``clk0`` pins of
-the corner banks, about 3.4 mm of wire from the south pins. We plan a trunk of
-strong buffers on upper metal for them, and estimate its insertion at about
-2.9 ns at ss.
+the corner banks, about 3.4 mm of wire from the south pins.
+
+Clock tree
+----------
+
+Each clock enters at the south edge near the middle of the die and passes its
+scan mux beside the pins. A trunk buffer (``buf_16``) beside each mux drives
+the trunk north. Below the trunk every level is placed by the flow's own
+script, and the tree builder is not used.
+
+* The layout gives the CFAR gate a copy for each CFAR lane and one for the
+  CFAR queue, and the engine gate a copy for each butterfly. A copy has the
+  gate's clock, enable and test enable and clocks only its own unit. CFAR and
+  engine registers outside these units join the nearest unit. A copy is the
+  same gate, so the placed and routed netlists stay equal to the RTL, where
+  the equivalence checks take a clock gate as an enable. ``clk_core`` then has
+  nine gates (four lanes, the queue, two butterflies, cube and ingress).
+* All ``clk_core`` gates and the root buffer of the ungated branch stand
+  together at a hub, the middle point of their units. The trunk buffer drives
+  only the net to the hub, about 1.5 mm.
+* Beside each gate a root buffer (``buf_16``) drives the long net into its
+  unit. Below it are two levels: middle buffers (``buf_16``) of about eight
+  leaves each, and leaf buffers (``clkbuf_16``) of about 24 registers each.
+  Both levels are cut from the registers' places by halving the wider side in
+  turn. No branch has more than three buffer levels below its gate.
+* The SRAM clock pins hang below the cube gate on a tree of their own: a root
+  buffer for each column beside the gate, two spine buffers at the middle of
+  each column, and a tap buffer at each channel mouth.
+* ``clk_adc`` keeps its write gate at the middle of the FIFO storage. Its
+  trunk drives that gate and the ungated root. ``clk_fab`` has no gate and its
+  trunk drives the middle buffers.
+* The trunks, the branch roots at the hub and the SRAM roots and spines are
+  routed on met4 and met5 with twice the width and spacing of the layer.
+
+The tree is balanced twice. After the tree is built, each branch of
+``clk_core`` and ``clk_adc`` gets delay buffers until it lies within 0.25 ns
+of the latest branch on placement estimates, and the ``clk_fab`` root is
+delayed to the ``clk_core`` mean. After routing, the ECO step reads the late
+arrivals on the ss extraction and adds one delay buffer (``clkbuf_4``, about
+0.21 ns) ahead of a branch root for each whole step by which the branch lies
+below the latest one, so that no branch is raised past it. Hold is then
+repaired again at all three corners.
+
+During global placement a hard blockage covers the northern 35% of the
+central band, which moves the cells, and the hub with them, about 240 um
+toward the clock pins. The blockage is removed before the later steps, which
+still place port buffers and SRAM pin buffers there.
+
+The reasons for this structure, and the figures of each step, are in the run
+records 014 to 016.
 
 Hold is the main risk. The SRAM inputs at ff rest on typical-only models,
 gated and ungated branches differ, and the 2:1 paths and the scan hops between
@@ -1019,8 +1066,12 @@ and 5.44 um (two rows) at its top and bottom.
 The central band holds all logic. The crossbar and address generator sit on
 the centre line between the columns with the engine around them. Ingress is on
 the west side at the ADC channel, CFAR on the east side at the detection
-channel, the AHB slave and registers at the north edge, and the clock roots,
-gates, reset synchronizers and scan ports at the south edge.
+channel, and the AHB slave and registers in the north of the cells, towards
+the AHB pins. The clock muxes, trunk buffers and scan ports are at the south
+edge, and the clock gates at the clock hub (section Clock tree). Global
+placement keeps the northern 35% of the band free of cells, so the AHB
+logic stands about 740 um south of its pins, which its 12 ns input and 11 ns
+output budgets allow.
 
 The SRAM Liberty limits address and mask pins to 0.04 ns of transition, which
 no sky130hd cell meets at ss. Each of these pins (9 + 9 address and 4 mask
@@ -1107,6 +1158,14 @@ through its test enable, ``clk_scan`` drives all three trees, the SRAMs are
 deselected and the reset synchronizers are bypassed, so the reset pins must be
 held high. The two new branches, ``clk_ingress`` and ``clk_adc_write``, count
 as gated branches for the lockup latches like the first three.
+
+The layout's copies of the CFAR and engine gates (section Clock tree) are made
+after the chains are stitched, and count as one gated branch with their RTL
+gate. A chain therefore passes from one copy's registers to another's without
+a lockup latch. The copies share the trunk up to the hub, and the routed
+balance keeps their branches within one delay step (0.21 ns at ss) of each
+other, so hold on these hops in ``shift`` is closed by the hold repair at all
+three corners, as on any other register-to-register path.
 
 Test plan
 =========

@@ -18,3 +18,13 @@ c4,2fc4242 (c3 with the clk_scan port buffer as clkbuf_8),GDS,0.923,0,0.126,,,52
 f5,33ea656 whole sign-off run (c3 layout),GDS and sign-off (electrical failed on the clk_scan port buffer; stopped in DRC),,,,,,,013_release.rst
 f6,2fc4242 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS; own checks miss clock insertion),1.054,0,0.126,0,0,521553,013_release.rst
 r1,b191b92 signoff run --release on the f6 build,sign-off (SIGNOFF PASS with the release bars),1.054,0,0.126,0,0,521553,013_release.rst
+a1,89f2e83 gate copies per unit with planned trees (from the f6 placement),GDS (flow extraction; final summary not kept; setup at global route 0.973),,,,0,0,,014_unit_clock_gates.rst
+a2r,a1 with trunk repeaters among gate groups and the wide rule (working tree),GDS (flow extraction; final summary not kept; setup at global route 0.957),,,,0,0,,015_trunk_edge.rst
+a2,af42398 gates at a hub with unit roots,GDS (flow extraction),0.918,0,0.115,0,0,519438,015_trunk_edge.rst
+a2b,a2 with a repeater at the hub (working tree),GDS (flow extraction),0.899,0,0.109,0,0,518570,015_trunk_edge.rst
+a2d,a2 with the routed balance rounding up by 0.04 ns (working tree),GDS (flow extraction; setup 0.803 at ss),0.803,0,,0,0,,015_trunk_edge.rst
+a3,0469a95 cluster moved south with the routed balance,GDS (flow extraction),1.072,0,0.112,0,0,520616,016_cluster_south.rst
+a3c,a3 with leaves limited to a 120 um box (working tree),GDS (flow extraction),0.209,0,0.079,0,0,521769,016_cluster_south.rst
+a3d,a3 with leaves limited to a 180 um box (working tree),GDS (flow extraction),0.256,0,0.087,0,0,517012,016_cluster_south.rst
+a1b,a3d without the placement blockage (working tree),GDS (flow extraction),0.758,0,0.114,0,0,517860,016_cluster_south.rst
+a3e,d574b49 leaves limited to a 150 um box,GDS (flow extraction),1.272,0,0.078,0,0,531084,016_cluster_south.rst
