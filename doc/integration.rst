@@ -6,9 +6,9 @@ Darter-RSP is delivered as one hard block, ``darter_rsp``, on sky130hd. These
 notes give what the chip level must provide and what it can expect from the
 block. Ports and their behaviour are specified in Darter-RSP interface, and
 the design behind them in Darter-RSP specification. Every figure names the run
-that measured it. Run f6 is the whole sign-off run of commit 2fc4242 and its
-own checks (runs/013_release.rst), on the layout that ``make gds`` builds
-from that commit.
+that measured it. Run f7 is the whole sign-off run of commit 36d64d0 and its
+own checks (runs/017_release_1_1.rst), on the layout that ``make gds`` builds
+from that commit and, unchanged, from the release 1.1 commit.
 
 Views
 =====
@@ -99,10 +99,10 @@ missing SPEF, a sign-off report without its hold figure, a doubled
 clock-to-output arc on ``det_valid``, an early arc put back on ``scan_out``,
 and a scan input moved to another flip-flop.
 
-On the released layout (run f6) the timing check read the views within
-0.13 ns of sign-off (func ss setup, 0.924 against 1.054 ns) and every other
-figure within 0.09 ns, and the wrapper passed every port at every corner, the
-tightest being AHB input hold at ff (0.189 ns at ``ahb_hwdata[3]``).
+On the released layout (run f7) the timing check read the views within
+0.10 ns of sign-off (func ss setup, 1.272 against 1.368 ns) and every other
+figure within 0.08 ns, and the wrapper passed every port at every corner, the
+tightest being AHB input hold at ff (0.180 ns at ``ahb_hwdata[7]``).
 
 Outline, pins and supply
 ========================
@@ -151,7 +151,8 @@ scan muxes.
 
 The chip's clock generator balances its branches against the insertion delay
 of each tree, from the pin to the registers. The table gives the mean and the
-latest register of each tree (own clock check, run f6, flow extraction).
+latest register or SRAM clock pin of each tree (own clock check, run f7, flow
+extraction).
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +162,58 @@ latest register of each tree (own clock check, run f6, flow extraction).
      - tt mean, latest
      - ff mean, latest
    * - ``clk_core``
-     - 3.656, 3.788
-     - 1.968, 2.040
-     - 1.297, 1.344
+     - 2.701, 2.884
+     - 1.456, 1.561
+     - 0.957, 1.027
    * - ``clk_fab``
-     - 3.588, 3.777
-     - 1.935, 2.082
-     - 1.284, 1.372
+     - 2.643, 2.729
+     - 1.426, 1.514
+     - 0.944, 0.998
    * - ``clk_adc``
-     - 2.714, 2.812
-     - 1.470, 1.571
-     - 0.979, 1.039
+     - 2.312, 2.348
+     - 1.253, 1.311
+     - 0.828, 0.868
    * - ``clk_scan`` (shift, ``clk_core`` tree)
-     - 3.938, 4.070
-     - 2.120, 2.192
-     - 1.397, 1.443
+     - 2.921, 3.104
+     - 1.576, 1.680
+     - 1.036, 1.106
 
-The ``clk_core`` and ``clk_fab`` means lie 0.068 ns apart at ss, 0.033 ns at
-tt and 0.013 ns at ff. The specification's limit of 3.5 ns is missed at ss on
-``clk_core`` and ``clk_fab``, where the CFAR branch sets the latest sink
-(runs/012_clock_insertion.rst). With sign-off's own extraction the mean arrival at
-ss is 3.788 ns on ``clk_core`` and 3.644 ns on ``clk_fab`` (run f6), about
-0.1 ns above the flow's figures in the table.
+The ``clk_core`` and ``clk_fab`` means lie 0.058 ns apart at ss, 0.029 ns at
+tt and 0.013 ns at ff, and every tree meets the specification's 3.5 ns at
+every corner. With sign-off's own extraction the mean arrival at ss is
+2.687 ns on ``clk_core`` and 2.663 ns on ``clk_fab`` (run f7).
+
+The hand-off constraints carry the mean arrival at the registers that the
+port budgets count from, written by the timer for each mode and corner
+(``darter_rsp_clock_arrivals.csv``, run f7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - ss
+     - tt
+     - ff
+   * - ``clk_core``, func
+     - 2.702
+     - 1.456
+     - 0.957
+   * - ``clk_fab``, func
+     - 2.644
+     - 1.426
+     - 0.943
+   * - ``clk_adc``, func
+     - 2.314
+     - 1.253
+     - 0.828
+   * - ``clk_scan``, shift
+     - 2.883
+     - 1.555
+     - 1.023
+
+Release 1.0 gave 3.656 ns mean and 3.788 ns latest on ``clk_core`` at ss. A
+chip balanced against those figures must be balanced again for release 1.1,
+or the block's registers are clocked about 1 ns early.
 
 Port budgets
 ============
@@ -256,17 +287,18 @@ Power
 
 Sign-off feeds each rail at the met5 strap ends on the west and east edges,
 with 4 mW for each SRAM, and finds a static drop of 0.036% (0.655 mV) per rail
-(run f6). The block so uses about 1% of the 3% limit, and the chip grid's drop
-up to the strap ends may take the rest. The workload draws 83.6 mW, 58.5 mW
-of it in the SRAMs (run f6).
+(run f7). The block so uses about 1% of the 3% limit, and the chip grid's drop
+up to the strap ends may take the rest. The workload draws 84.1 mW, 58.4 mW
+of it in the SRAMs (run f7).
 
-Hold buffers take 0.41% of the standard-cell area (477 cells, 2,160 um2), against a limit of 8%
-(own check, run f6).
+Hold buffers take 0.09% of the standard-cell area (110 cells, 493 um2),
+against a limit of 8% (own check, run f7).
 
 Five root clock gates stop the engine, the cube, CFAR, the ingress pipeline
-and the FIFO write side when they have no work. While the block is ARMED
-between snapshots, standard cells draw 7.72% of their full-load power at
-tt with the testbench's workload (own check, run f6), against the
+and the FIFO write side when they have no work; the layout copies the CFAR
+and engine gates once for each of their units. While the block is ARMED
+between snapshots, standard cells draw 7.63% of their full-load power at tt
+with the testbench's workload (own check, run f7), against the
 specification's 15%.
 
 Test
@@ -311,7 +343,8 @@ stages and the FIFO's Gray pointer synchronizers are not scanned.
      - 0, 0, 1, 4
 
 A lockup latch (``sky130_fd_sc_hd__dlxtn``) stands wherever a chain changes
-tree or gated branch (own hand-off netlist check, run f6).
+tree or gated branch of the RTL; the layout's copies of one root gate count as
+one branch (own hand-off netlist check, run f7).
 
 Estimates
 =========

@@ -28,3 +28,4 @@ a3c,a3 with leaves limited to a 120 um box (working tree),GDS (flow extraction),
 a3d,a3 with leaves limited to a 180 um box (working tree),GDS (flow extraction),0.256,0,0.087,0,0,517012,016_cluster_south.rst
 a1b,a3d without the placement blockage (working tree),GDS (flow extraction),0.758,0,0.114,0,0,517860,016_cluster_south.rst
 a3e,d574b49 leaves limited to a 150 um box,GDS (flow extraction),1.272,0,0.078,0,0,531084,016_cluster_south.rst
+f7,36d64d0 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS; own checks pass but the routed equivalence proof is inconclusive),1.368,0,0.071,0,0,531084,017_release_1_1.rst

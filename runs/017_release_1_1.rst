@@ -1,0 +1,112 @@
+Release 1.1
+===========
+
+Run f7: whole sign-off from a clean checkout
+--------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of commit
+36d64d0, with ``build/`` empty. The flow took about 9 minutes from synthesis
+to GDS and the sign-off run 52 minutes on 8 jobs, DRC most of it::
+
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  slack        36 of 36 items passed, 471 s
+   PASS  clocks       16 of 16 items passed, 719 s
+   PASS  mutants      2 of 2 items passed, 1524 s
+   PASS  lvs          10 of 10 items passed, 1734 s
+   PASS  drc          3 of 3 items passed, 3117 s
+   SIGNOFF PASS darter_rsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv. Against release 1.0 (run f6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f6
+     - f7
+   * - setup slack, func ss (ns)
+     - +1.054
+     - +1.368
+   * - hold slack, worst (ns)
+     - +0.126 (func ff)
+     - +0.071 (shift ff)
+   * - ``clk_core`` at ss, mean and latest, own check (ns)
+     - 3.656, 3.788
+     - 2.701, 2.884
+   * - ``clk_fab`` at ss, latest (ns)
+     - 3.777
+     - 2.729
+   * - ``clk_scan`` in shift at ss, latest (ns)
+     - 4.070
+     - 3.104
+   * - ``clk_core`` skew at ss (ns)
+     - 0.544
+     - 0.423
+   * - sign-off's clock slew, worst at tt (ps)
+     - 
+     - 110.6
+   * - hold buffers, share of cell area
+     - 0.41%
+     - 0.09%
+   * - idle ratio
+     - 7.72%
+     - 7.63%
+   * - cell area (um2)
+     - 521,553
+     - 531,084
+   * - power, workload (mW)
+     - 83.6
+     - 84.1
+   * - mutants, all and control
+     - 29/30, 17/20
+     - 29/30, 18/20
+
+Sign-off's equiv and rtl checks pass on the netlist with the gate copies.
+The own checks that ``make signoff`` runs after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - testbench with clock-gate probes (``make bench``)
+     - 12 passed, 0 failed
+   * - floorplan and scan (``scripts/check_floorplan.tcl``)
+     - pass
+   * - clock trees (``scripts/check_clocks.tcl``)
+     - pass; ``clk_core`` 2.701 mean, 2.884 latest at ss
+   * - hold-buffer share
+     - pass, 0.09%
+   * - idle ratio
+     - pass, 7.63%
+   * - scan shift through every chain
+     - 8 passed, 0 failed
+   * - four-state reset check
+     - BENCH PASS, 34 checks
+   * - hand-off views (netlist, timing, ports, exceptions)
+     - pass, all 11 files
+   * - routed netlist against the RTL (``make equivalence-final``)
+     - **INCONCLUSIVE** (exit 2), so failed
+
+The routed equivalence proof passed on release 1.0. With the gate copies the
+equivalence checker pairs no register behind a copy: its diagnosis lists the
+five CFAR and engine copies as "registers without partner (clock gates)" and
+leaves 5,675 registers of the reference unknown. The same job with
+``cloned_gates: allow`` and ``clock_gates: as_enables``, with the resets named,
+and in its settled mode, gave the same verdict within its 300 s budget. The
+placed netlist, before the copies are made, still proves equal in CI, and
+sign-off's own equiv and rtl checks, which take copied clock gates as
+enables, pass on the routed netlist. ``make signoff`` therefore exits 1 on
+this one own check.
+
+The survivors of sign-off's draw are 25 (all), and 91 and 93 (control); the
+README gives what shows each and the proofs in ``formal/`` that mask 91 and
+93. The bench's ``+test=burst`` now kills 95.
+
+CI from a clean clone of commit b6cfd47 (``.ci/run`` with an empty HOME and
+``CI_SIGNOFF_JOBS=3``, beside run f7) passed in 674 s.
+
+Release commit
+--------------
+
+The release commit is the one that adds this record. ``signoff run signoff/darter_rsp.toml --release`` and ``make handoff`` on it follow in the section below.

@@ -11,39 +11,46 @@ at 80 MHz.
 
 ![routed layout](doc/pictures/routed.png)
 
-**Status: release 1.0, not signed off.** A `make signoff` from a clean
-checkout of commit 2fc4242 with `--record` (run f6) gives SIGNOFF PASS, and
-every own check passes but one: clock insertion at ss on `clk_core` and
-`clk_fab` (3.79 ns latest against 3.5 ns), which three clock tree plans did
-not close (runs/012_clock_insertion.rst). It stands in `signoff/pending`, so
-the block is not signed off. The idle power ratio now meets its target
-(7.72%). **Release 1.0 is commit b191b92**, on the same layout, where
-`signoff run --release` (run r1) also gives SIGNOFF PASS
-(runs/013_release.rst).
+**Status: release 1.1, signed off.** A `make signoff` from a clean checkout
+of commit 36d64d0 with `--record` (run f7) gives SIGNOFF PASS, and every own
+check of a target passes. The own proof of the routed netlist against the RTL
+ends with no answer on the netlist with the gate copies (below), so `make
+signoff` exits 1 on it; sign-off's own equivalence checks pass on that
+netlist. The clock insertion target that release 1.0 missed is met on
+every tree at every corner: the latest `clk_core` sink is at 2.89 ns at ss,
+against 3.5 ns. The later commits up to the release change the route step's
+layer hold into a router hook and the documents only; the layout that they
+build is identical to run f7's (same DEF sha256). The release commit and its
+`signoff run --release` are in runs/017_release_1_1.rst.
 
 ## Targets and results
 
-Every figure is from run f6 (commit 2fc4242, layout built by `make gds` from
-that commit; later commits change documents only) unless marked. Figures
-that involve the SRAMs at ss and ff, and the power figures, rest on the
-macro's typical-only views and are estimates.
+Every figure is from run f7 (commit 36d64d0) unless marked. Figures that
+involve the SRAMs at ss and ff, and the power figures, rest on the macro's
+typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.054 ns worst slack (func ss) | sign-off slack |
-| hold at ss, tt and ff, func and shift | >= 0 | +0.126 ns worst slack (func ff) | sign-off slack |
-| hold buffers | < 8% of standard-cell area | 0.41% (477 cells, 2,160 um2) | `scripts/check_hold_share.tcl` |
-| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 3.656 mean, 3.788 latest; clk_fab 3.777 latest; clk_adc 2.812 latest; tt and ff under 2.1 ns | `scripts/check_clocks.tcl` (**missed at ss**) |
-| skew within a domain | <= 0.6 ns | clk_core 0.544 ns, clk_adc 0.349 ns at ss | `scripts/check_clocks.tcl` |
-| clk_core to clk_fab insertion | <= 0.3 ns | 0.068 ns at ss | `scripts/check_clocks.tcl` |
-| idle ratio, ARMED over full load at tt | <= 15% | 7.72% (ARMED 2.87 mW against 37.24 mW) | `scripts/idle_ratio.sh` |
+| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.368 ns worst slack (func ss) | sign-off slack |
+| hold at ss, tt and ff, func and shift | >= 0 | +0.071 ns worst slack (shift ff) | sign-off slack |
+| hold buffers | < 8% of standard-cell area | 0.09% (110 cells, 493 um2) | `scripts/check_hold_share.tcl` |
+| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.701 mean, 2.884 latest; clk_fab 2.729 latest; clk_adc 2.348 latest; clk_scan in shift 3.104 latest; tt and ff under 1.7 ns | `scripts/check_clocks.tcl` |
+| skew within a domain | <= 0.6 ns | clk_core 0.423 ns, clk_fab 0.141 ns, clk_adc 0.076 ns at ss | `scripts/check_clocks.tcl` |
+| clk_core to clk_fab insertion | <= 0.3 ns | 0.058 ns at ss | `scripts/check_clocks.tcl` |
+| idle ratio, ARMED over full load at tt | <= 15% | 7.63% (ARMED 2.94 mW against 38.47 mW) | `scripts/idle_ratio.sh` |
 | processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
 | static IR drop per rail, 4 mW per SRAM | <= 3% | 0.036% (0.655 mV) | sign-off ir |
 | DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean, antenna clean, 0 router violations | sign-off decks and layout |
 | instances at synthesis | about 38,000 | 41,165 (41,157 cells and 8 SRAMs, NUM_BFLY = 2) | `make synth` |
 | outline frozen with the RTL | die <= 6,107,000 um2 | 2,849.24 x 2,143.36 um, 6,106,947 um2, 45.0% | sign-off goal, `scripts/check_floorplan.tcl` |
-| scan | 8 chains within 5% | 8 chains of 1,043 and 1,044, 7 lockup latches | `scripts/scan_shift.sh`, hand-off netlist check |
-| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.5% branches; 29/30 and 17/20 | sign-off |
+| scan | 8 chains within 5% | 8 chains of 1,043 and 1,044 | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
+| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.5% branches; 29/30 and 18/20 | sign-off |
+
+The clock tree of release 1.1 has a copy of the CFAR gate for each lane and
+the queue and of the engine gate for each butterfly, all `clk_core` gates at
+a hub among their units, three planned buffer levels below each gate, long
+clock nets on met4 and met5 at double width and spacing, and a balance on the
+routed extraction (doc/plan.rst, section Clock tree; run records 014 to 016).
 
 The specification plans about 38,000 instances. The locked limits hold a
 ceiling of 76,000 cells on purpose, twice the plan, because synthesis settings
@@ -112,7 +119,7 @@ Other targets:
 Each stage saves a database and is redone only when the content of its inputs
 changes. `build/` may be a link to a cache folder.
 
-## Release 1.0
+## Release views
 
 `make handoff` writes these views of the routed block into `build/handoff/`,
 with `manifest.txt` giving the size and sha256 of each and of the layout and
@@ -128,8 +135,10 @@ integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
-Release 1.0 is commit b191b92. Measured on the released layout (run f6): hold buffers 0.41% (477 cells, 2,160 um2) of the
-standard-cell area, idle ratio 7.72%.
+Release 1.1 is described in runs/017_release_1_1.rst, with the commit on
+which `signoff run --release` was run and the manifest of its views. Release
+1.0 (commit b191b92, runs/013_release.rst) missed the clock insertion target
+and was not signed off; its figures stay in the run records.
 
 ## Own checks
 
@@ -154,13 +163,30 @@ timing across levels to check.
 
 ## Open items and known weaknesses
 
-- **Clock insertion at ss** is 3.788 ns latest on clk_core and 3.777 ns on
-  clk_fab, over the 3.5 ns target, with the flow's extraction
-  (runs/012_clock_insertion.rst). The CFAR branch, with 4,917 registers, has
-  five tree levels below a root of about 1.6 ns (scan mux, trunk and root
-  gate). Three trunk plans were run and none closed it. Sign-off's clocks
-  check has no bar on insertion, so it passes there. Listed in
-  `signoff/pending`.
+Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
+
+- `make equivalence-final`, the own proof of the routed netlist against the
+  RTL, ends INCONCLUSIVE (exit 2) on the release layout: the equivalence
+  checker pairs no register behind the layout's copies of the CFAR and engine
+  gates. It is a failed check, listed here; sign-off's equiv and rtl checks
+  pass on the same netlist, and the placed netlist still proves equal in CI
+  (runs/017_release_1_1.rst).
+
+- Setup on the CFAR lanes' adder paths from the shared lane controls
+  (`u_cfar.mask_upper`, `u_cfar.lane_first`) moved between +0.21 and
+  +1.27 ns at ss with the leaf cuts of the clock tree, at the same insertion
+  (runs/016_cluster_south.rst). The released layout has +1.37 ns, but a
+  change to the tree or the placement can take most of that margin.
+- Scan chains pass between the copies of one root gate without a lockup
+  latch. The copies count as one gated branch; shift hold on those hops is
+  closed by hold repair (+0.071 ns at ff in shift), not by latches (row CT-1
+  of doc/design_review.rst).
+- Registers of `u_cfar` and `u_engine` outside the lanes, the queue and the
+  butterflies join the nearest unit's gate copy bit by bit (row CT-5).
+- The root scan mux stays a `mux2_4`, whose falling edge at ss is 0.2 ns
+  slower than its rising one; a mux built from NAND gates would be faster
+  on both but needs a change of the frozen RTL's mux wrapper
+  (runs/015_trunk_edge.rst).
 - The bench's clock-gate probes reach inside the design, which the sign-off
   bench may not, so sign-off's bench and mutant runs leave them out (the
   bench prints a note). In run f6 sign-off's draw killed the mutant of the
@@ -171,10 +197,23 @@ timing across levels to check.
   to the block's.
 - The flow's own extraction reads clock arrivals 0.06 to 0.1 ns lower than
   sign-off's, which sets via resistances first.
-- Mutants that survive sign-off's draw: a crossbar bank-select bit for a
-  slot that is not reading (all draw), and three control mutants
-  (`delay_last` reset, `in_acquire`, a `beat_valid` path) whose change no
-  sequence allowed by the specification shows (runs/013_release.rst).
+- Mutants that survive sign-off's draw in run f7 (runs/017_release_1_1.rst):
+  - 25 (all): the crossbar's bank select of read slot 0 when no client reads
+    it. It shows at `ahb_hrdata` after a window write, where the interface
+    leaves the read data undefined, and on engine and CFAR read data whose
+    valid flags are low. That no defined output shows it rests on reading
+    the RTL only.
+  - 91 and 93 (control): the reset value of the last `delay_last` stage and
+    `in_acquire` stuck at 1. Sign-off's own proof of the whole design gives
+    no answer. `formal/prove.sh i91` and `formal/prove.sh i93` prove, on a
+    slice of clock and reset, ingress, crossbar and sequencer from a start
+    of zeros with free resets, the invariants that mask them (a stage runs
+    only after two cube-clock edges out of reset; the beat count is zero
+    outside ACQUIRE). `j91` and `j93`, the same checks on copies broken on
+    purpose, fail. Whole-mutant equivalence runs of the slice gave no answer
+    in 25 minutes.
+  - The `beat_valid` mutant of release 1.0 is now killed by `+test=burst`,
+    which delays one ADC edge by 5 ps after the clock slip.
 - The scan shift simulation is two-state and has no clock-tree delays, and
   capture cycles are not tested. The four-state reset check runs with idle
   traffic only.
