@@ -86,7 +86,8 @@ The own checks that ``make signoff`` runs after it:
    * - hand-off views (netlist, timing, ports, exceptions)
      - pass, all 11 files
    * - routed netlist against the RTL (``make equivalence-final``)
-     - **INCONCLUSIVE** (exit 2), so failed
+     - **INCONCLUSIVE** (exit 2), so failed in run f7; EQUIVALENT from
+       commit 71d4c86 on the same layout (below)
 
 The routed equivalence proof passed on release 1.0. With the gate copies the
 equivalence checker pairs no register behind a copy: its diagnosis lists the
@@ -96,8 +97,21 @@ leaves 5,675 registers of the reference unknown. The same job with
 and in its settled mode, gave the same verdict within its 300 s budget. The
 placed netlist, before the copies are made, still proves equal in CI, and
 sign-off's own equiv and rtl checks, which take copied clock gates as
-enables, pass on the routed netlist. ``make signoff`` therefore exits 1 on
-this one own check.
+enables, pass on the routed netlist. ``make signoff`` therefore exited 1 on
+this one own check in run f7.
+
+Commit 71d4c86 changes only the netlist that the proof reads
+(``tools/eqcheck_netlist.tcl``): each of the five copies is merged into the
+gate whose clock, enable and test-enable nets it shares, and a copy with
+other input nets stops the script. ``make equivalence-final`` on a layout
+built from the release flow, with the same DEF sha256 as run f7's
+(``b5095333add9...``), then gave::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0
+
+The stop was seen on a copy of that layout with the enable of the lane 1
+copy moved to the test-enable net: ``equivalence netlist: gate copy
+u_clkrst.u_cfar_clkgate.u_cell_lane1 has inputs of its own``.
 
 The survivors of sign-off's draw are 25 (all), and 91 and 93 (control); the
 README gives what shows each and the proofs in ``formal/`` that mask 91 and

@@ -13,10 +13,10 @@ at 80 MHz.
 
 **Status: release 1.1, signed off.** A `make signoff` from a clean checkout
 of commit 36d64d0 with `--record` (run f7) gives SIGNOFF PASS, and every own
-check of a target passes. The own proof of the routed netlist against the RTL
-ends with no answer on the netlist with the gate copies (below), so `make
-signoff` exits 1 on it; sign-off's own equivalence checks pass on that
-netlist. The clock insertion target that release 1.0 missed is met on
+check passes. In run f7 the own proof of the routed netlist against the RTL
+ended with no answer on the layout's gate copies; from commit 71d4c86 its
+netlist merges each copy into its gate first, and the proof passes on the
+same layout (runs/017_release_1_1.rst). The clock insertion target that release 1.0 missed is met on
 every tree at every corner: the latest `clk_core` sink is at 2.89 ns at ss,
 against 3.5 ns. The later commits up to the release change the route step's
 layer hold into a router hook and the documents only; the layout that they
@@ -165,13 +165,12 @@ timing across levels to check.
 
 Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
 
-- `make equivalence-final`, the own proof of the routed netlist against the
-  RTL, ends INCONCLUSIVE (exit 2) on the release layout: the equivalence
-  checker pairs no register behind the layout's copies of the CFAR and engine
-  gates. It is a failed check, listed here; sign-off's equiv and rtl checks
-  pass on the same netlist, and the placed netlist still proves equal in CI
-  (runs/017_release_1_1.rst).
-
+- `make equivalence-final` proves the routed netlist with the layout's gate
+  copies merged back into their gates, since the equivalence checker pairs no
+  register behind a copy. The merge stops on a copy whose inputs differ from
+  its gate's; that the copies are the same gate rests on that comparison, and
+  sign-off's equiv and rtl checks, which take copies as enables, pass on the
+  unmerged netlist.
 - Setup on the CFAR lanes' adder paths from the shared lane controls
   (`u_cfar.mask_upper`, `u_cfar.lane_first`) moved between +0.21 and
   +1.27 ns at ss with the leaf cuts of the clock tree, at the same insertion
