@@ -123,4 +123,27 @@ CI from a clean clone of commit b6cfd47 (``.ci/run`` with an empty HOME and
 Release commit
 --------------
 
-The release commit is the one that adds this record. ``signoff run signoff/darter_rsp.toml --release`` and ``make handoff`` on it follow in the section below.
+Release 1.1 is commit 2241e1e, the commit that added this record. Run r2 is
+``signoff run signoff/darter_rsp.toml --release -j 8`` on it, in the clone of
+run f7 with its build (the commits after 36d64d0 change the route step's layer
+hold into a router hook and documents, and a layout built from them has the
+same DEF sha256, ``b5095333add9...``). It took 52 minutes::
+
+   PASS  lvs          10 of 10 items passed, 1896 s
+   PASS  drc          3 of 3 items passed, 3100 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS darter_rsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The hand-off views and ``build/handoff/manifest.txt`` in that clone were
+written by ``make handoff`` within run f7's ``make signoff``; the manifest
+names the layout DEF by the same sha256. ``make handoff`` was not run again
+on commit 2241e1e itself.
+
+A clean clone of commit 71d4c86, with the README's commands in order and 4
+threads: ``make model``, ``make bench`` and ``make gds`` passed and built the
+same DEF (sha256 ``b5095333add9...``), ``make handoff`` passed, and
+``make check-handoff`` failed on ``missing file
+build/signoff/darter_rsp/report.json``, because its timing part compares
+with a sign-off report that only ``make signoff`` writes. The README now
+says so; the hand-off netlist check passed there (11 checks).

@@ -29,3 +29,4 @@ a3d,a3 with leaves limited to a 180 um box (working tree),GDS (flow extraction),
 a1b,a3d without the placement blockage (working tree),GDS (flow extraction),0.758,0,0.114,0,0,517860,016_cluster_south.rst
 a3e,d574b49 leaves limited to a 150 um box,GDS (flow extraction),1.272,0,0.078,0,0,531084,016_cluster_south.rst
 f7,36d64d0 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS; own checks pass but the routed equivalence proof is inconclusive),1.368,0,0.071,0,0,531084,017_release_1_1.rst
+r2,2241e1e signoff run --release on the f7 build,sign-off (SIGNOFF PASS with the release bars),1.368,0,0.071,0,0,531084,017_release_1_1.rst

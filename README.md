@@ -20,8 +20,9 @@ same layout (runs/017_release_1_1.rst). The clock insertion target that release 
 every tree at every corner: the latest `clk_core` sink is at 2.89 ns at ss,
 against 3.5 ns. The later commits up to the release change the route step's
 layer hold into a router hook and the documents only; the layout that they
-build is identical to run f7's (same DEF sha256). The release commit and its
-`signoff run --release` are in runs/017_release_1_1.rst.
+build is identical to run f7's (same DEF sha256). **Release 1.1 is commit
+2241e1e**, on which `signoff run --release` (run r2) also gives SIGNOFF PASS
+(runs/017_release_1_1.rst).
 
 ## Targets and results
 
@@ -113,7 +114,7 @@ Other targets:
 | `make place` | synthesis to detailed placement |
 | `make gds` | the clock tree, routing, ECO, final views and the GDS |
 | `make handoff` | the hand-off views in `build/handoff/` with their manifest |
-| `make check-handoff` | the integrator's checks of the hand-off views |
+| `make check-handoff` | the integrator's checks of the hand-off views; its timing part compares with sign-off's `report.json`, so it runs after `make signoff` (which runs it too) and fails without that report |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
 
 Each stage saves a database and is redone only when the content of its inputs
@@ -135,8 +136,8 @@ integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
-Release 1.1 is described in runs/017_release_1_1.rst, with the commit on
-which `signoff run --release` was run and the manifest of its views. Release
+Release 1.1 is commit 2241e1e (runs/017_release_1_1.rst, with the release
+run and the manifest of its views). Release
 1.0 (commit b191b92, runs/013_release.rst) missed the clock insertion target
 and was not signed off; its figures stay in the run records.
 
