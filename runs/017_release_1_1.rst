@@ -101,7 +101,7 @@ enables, pass on the routed netlist. ``make signoff`` therefore exited 1 on
 this one own check in run f7.
 
 Commit 71d4c86 changes only the netlist that the proof reads
-(``tools/eqcheck_netlist.tcl``): each of the five copies is merged into the
+(the equivalence netlist script in ``tools/``): each of the five copies is merged into the
 gate whose clock, enable and test-enable nets it shares, and a copy with
 other input nets stops the script. ``make equivalence-final`` on a layout
 built from the release flow, with the same DEF sha256 as run f7's
