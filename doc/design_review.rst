@@ -12,7 +12,8 @@ CR-5 come from the check of the two ingress clock gates and the AHB front end
 without reset, made on the requirements, the specification and the change
 alone. Rows CT-1 to CT-7 come from the same kind of check of the clock tree
 of release 1.1 (gate copies, clock hub, routed balance, placement blockage),
-made on the requirements, the specification and the change. Row BR-1 was
+made on the requirements, the specification and the change. Row RL-1 is the
+change of release 1.2 after the freeze, from run record 016. Row BR-1 was
 found while the testbench was written from the specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -318,3 +319,14 @@ their ``+test=NAME`` option.
      - Fixed in the interface: 0x00004012. The scenes of the test cases set
        0x0000C012 themselves.
      - ``+test=registers`` (reset values)
+   * - RL-1
+     - The CFAR window controls (``mask_upper``, ``lane_first`` and the
+       others) had one copy for all four lanes. It was placed near the clock
+       hub, so launch and capture of the 11 ns lane adder paths parted at the
+       root of the tree, and their setup at ss moved between +0.21 and
+       +1.27 ns with the leaf cuts alone.
+     - medium
+     - Fixed in the specification (section CFAR) and the RTL: each lane
+       registers its own copy, under the lane's own gate copy.
+     - every bench run with CFAR; sign-off equiv and rtl; the setup of these
+       paths on two layouts that differ only in the leaf cuts (run record 018)

@@ -474,7 +474,12 @@ Four lanes work side by side. The pass runs 8 rounds, ``t`` from 0 to 3 and
 within it ``agrp`` from 0 to 1. In a round lane ``l`` handles
 ``a = 4*agrp + l``, and all four lanes read the same ``r`` each cycle,
 starting at ``(0 - G - N) mod 128`` and reading ``128 + 2(G + N)`` cells.
-Each lane keeps a delay line of the last ``2(N + G) + 1`` powers.
+Each lane keeps a delay line of the last ``2(N + G) + 1`` powers. Each lane
+also has its own registered copy of the window controls (shift, first cell of
+a round, and the three mask flags), which come from one position counter. A
+single copy fed the four lanes from the clock hub, where its launch and the
+lane's capture parted at the root of the tree, and the setup of the lanes'
+adder paths then moved by about 1 ns with the leaf cuts alone.
 
 Detections leave in the order ``(t, agrp, r, lane)``, at most one word a
 cycle. A small detection FIFO sits between the lanes and the port, and the
@@ -1258,4 +1263,9 @@ runs/011_power_breakdown.rst). The AHB front end lost its asynchronous clear
 because a manager running across ``rst_fab_n`` could see OKAY for a transfer
 that was not made, and the window bridge's read-data register lost its reset
 (review row CR-5). The outline stays as frozen.
+
+Release 1.2 adds a third change. Each CFAR lane registers its own copy of the
+window controls, because the shared copy left the setup of the lane adders
+dependent on the leaf cuts (review row RL-1, run record 018). It adds 15
+flip-flops, and the outline stays as frozen.
 

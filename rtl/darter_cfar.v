@@ -135,10 +135,6 @@ module darter_cfar (
   // LANE CONTROL
   reg       lane_shift;
   reg       lane_test;             // the shift completes a window
-  reg       lane_first;
-  reg       mask_upper;
-  reg       mask_enter;
-  reg       mask_leave;
   reg [6:0] lane_range;            // range of the cell under test
   reg [2:0] lane_round;
 
@@ -153,10 +149,6 @@ module darter_cfar (
   end
 
   always @(posedge clk) begin
-    lane_first <= memory_position == 8'd0;
-    mask_upper <= memory_position >= {4'd0, train};
-    mask_enter <= memory_position >= {3'd0, enter_from};
-    mask_leave <= memory_position >= {3'd0, leave_from};
     lane_range <= memory_position[6:0] - {2'd0, test_from};
     lane_round <= memory_round;
   end
@@ -168,13 +160,37 @@ module darter_cfar (
   genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : gen_lane
+
+      // Each lane takes its own copy of the window controls. A shared copy sits at the clock hub, and its
+      // paths into the lane adders then moved by up to 1 ns with the leaf cuts.
+      reg shift;
+      reg first;
+      reg mask_upper;
+      reg mask_enter;
+      reg mask_leave;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          shift <= 1'b0;
+        end else begin
+          shift <= memory_valid;
+        end
+      end
+
+      always @(posedge clk) begin
+        first <= memory_position == 8'd0;
+        mask_upper <= memory_position >= {4'd0, train};
+        mask_enter <= memory_position >= {3'd0, enter_from};
+        mask_leave <= memory_position >= {3'd0, leave_from};
+      end
+
       darter_cfar_lane u_lane (
         .clk(clk),
         .train_log2(train_log2),
         .guard(guard),
         .alpha(alpha),
-        .shift(lane_shift),
-        .first(lane_first),
+        .shift(shift),
+        .first(first),
         .mask_upper(mask_upper),
         .mask_enter(mask_enter),
         .mask_leave(mask_leave),
