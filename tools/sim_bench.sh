@@ -2,7 +2,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-TESTS="workload burst reset_core reset_fab reset_adc reset_all reset_sweep backpressure edge_cases framing window registers"
+# The runs are those of the Verilator bench, so that both simulators take the same list.
+TESTS=$(sed -n 's/^TESTS="\(.*\)"$/\1/p' scripts/run_bench.sh)
+[ -n "$TESTS" ] || { echo "no TESTS list in scripts/run_bench.sh" >&2; exit 2; }
 ONLY=""
 SEED=1
 START=()
