@@ -33,8 +33,8 @@ export SRAM_LIB := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
 export NETLIST := $(SYNTH_DIR)/darter_rsp.v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR
 
-.PHONY: synth floorplan scan gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-layout ci-signoff check-floorplan early bench model clean-flow FORCE
+.PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
+.PHONY: ci-flow ci ci-layout ci-signoff ci-spares check-floorplan early bench model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -56,7 +56,9 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
 	@scripts/stamp.sh $@ $< $(FLOOR_SCRIPTS)
 $(STAMPS)/scan.sum: $(STAMPS)/floorplan.sum FORCE
 	@scripts/stamp.sh $@ $< flow/scan_swap.tcl
-$(STAMPS)/gpl.sum: $(STAMPS)/scan.sum FORCE
+$(STAMPS)/spares.sum: $(STAMPS)/scan.sum FORCE
+	@scripts/stamp.sh $@ $< flow/spares.tcl
+$(STAMPS)/gpl.sum: $(STAMPS)/spares.sum FORCE
 	@scripts/stamp.sh $@ $< flow/global_place.tcl
 $(STAMPS)/stitch.sum: $(STAMPS)/gpl.sum FORCE
 	@scripts/stamp.sh $@ $< flow/scan_stitch.tcl
@@ -85,7 +87,10 @@ $(DB)/1_floorplan.odb: $(STAMPS)/floorplan.sum | $(NETLIST)
 $(DB)/2_scan_swap.odb: $(STAMPS)/scan.sum | $(DB)/1_floorplan.odb
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_scan_swap.log
 
-$(DB)/3_global_place.odb: $(STAMPS)/gpl.sum | $(DB)/2_scan_swap.odb
+$(DB)/2_spares.odb: $(STAMPS)/spares.sum | $(DB)/2_scan_swap.odb
+	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOGS)/2_spares.log
+
+$(DB)/3_global_place.odb: $(STAMPS)/gpl.sum | $(DB)/2_spares.odb
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global_place.log
 
 $(DB)/4_scan_stitch.odb: $(STAMPS)/stitch.sum | $(DB)/3_global_place.odb
@@ -106,6 +111,7 @@ $(PICTURES)/placed.png: $(STAMPS)/pictures.sum | $(DB)/6_detail_place.odb
 
 floorplan: $(DB)/1_floorplan.odb
 scan: $(DB)/2_scan_swap.odb
+spares: $(DB)/2_spares.odb
 gpl: $(DB)/3_global_place.odb
 stitch: $(DB)/4_scan_stitch.odb
 repair: $(DB)/5_repair.odb
@@ -127,7 +133,7 @@ ci:
 
 # The bench runs again with its clock-gate probes, which sign-off's own bench runs leave out because they
 # reach inside the design.
-ci-layout: bench ci-flow check-floorplan early equivalence
+ci-layout: bench ci-flow check-floorplan ci-spares early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
 # coverage and mutants.
@@ -142,6 +148,10 @@ check-floorplan: place
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(DB)/6_detail_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The spare cells of the placed layout.
+ci-spares: place
+	$(MAKE) check-spares SPARE_DEF=$(DB)/6_detail_place.def
 
 EARLY_DEF ?= $(DB)/6_detail_place.def
 early: place
@@ -158,7 +168,7 @@ signoff: gds handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench check-floorplan check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final check-handoff
+own-checks: bench check-floorplan check-spares check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final check-handoff
 
 scan-shift: gds
 	scripts/scan_shift.sh $(FLOW_DIR)/final/darter_rsp.v --build $(BUILD)/scan/final

@@ -1172,6 +1172,83 @@ balance keeps their branches within one delay step (0.21 ns at ss) of each
 other, so hold on these hops in ``shift`` is closed by the hold repair at all
 three corners, as on any other register-to-register path.
 
+Spare cells
+===========
+
+The layout carries spare cells, so that a late change of function needs new
+metal and via masks only. They stand in 60 clusters. Forty lie on a regular
+grid over the central band between the bank columns' halos, where the
+registers lie. The grid pitch is set to 275 um, which gives 5 by 8 points of
+about 273 by 265 um, so no register is more than about 190 um from the middle
+of a cluster. The other twenty lie in the channels between the banks of each
+column and in the strips beyond its ends, two along each, where the SRAM pin
+buffers stand.
+
+Each cluster holds the cells below, in four rows of the placement grid, with a
+tie cell (``conb_1``) in each row. The drive strengths come from the ss tables
+(``scripts/spare_drive.py``) for an ECO net of about 200 um, taken as 50 fF
+with a 0.5 ns input transition. The size-2 cells keep the output transition
+under 1 ns there, where ``nor2_1`` and ``xor2_1`` would reach 1.4 and 1.6 ns.
+The size-2 flip-flops give 0.4 ns against 0.7 ns for size 1.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``dfxtp_2``
+     - 1
+     - register with synchronous reset through the logic, the type of every
+       register of the design
+   * - ``dfrtp_2``
+     - 1
+     - register with asynchronous reset
+   * - ``clkbuf_4``
+     - 1
+     - clock buffer for a new leaf (0.26 ns transition at 50 fF)
+   * - ``and2_2``
+     - 3
+     - 2-input AND, the most common gate of a register change
+   * - ``or2_2``, ``nand2_2``
+     - 2 each
+     - 2-input OR and NAND
+   * - ``nor2_2``, ``xor2_2``, ``mux2_2``
+     - 1 each
+     - 2-input NOR, XOR and multiplexer
+   * - ``or4_2``
+     - 1
+     - 4-input OR, for a wide reduction
+   * - ``inv_2``, ``buf_4``, ``buf_2``
+     - 1 each
+     - an inverter, a repeater, and a buffer for hold
+
+A cluster covers about 176 um2 with its ties, and the 60 clusters about
+10,600 um2, 2.0% of the standard-cell area. The spare cells are placed and
+fixed before global placement, and are kept out of timing repair, the clock
+tree and scan stitching. Every input, clock pins included, is tied low
+through its row's tie cell, and every output is open, so an unused flip-flop
+draws no clock power and the spares add only their leakage. The grid, the
+order of cells and the names (``spare_xCC_yRR_CELL_N`` in the band,
+``spare_wCC_cNN`` and ``spare_eCC_cNN`` in the channels) follow from the
+floorplan alone, so the step gives the same layout on every run.
+
+The spare flip-flops are plain ``dfxtp`` and ``dfrtp`` cells and are not in
+the scan chains. A spare flip-flop in a chain would need a clock, and would
+draw clock power and add hold paths for a register that may never be used.
+Chains that an ECO rewires would also change length. The cost falls on an ECO
+register only. Scan can neither load it nor capture its input, so the faults
+in its input cone are tested only through the functional paths that it feeds,
+and its own stuck-at faults on the clock and data pins are not tested. For a
+change of a few registers that is some tens of faults against more than
+200,000 in the block.
+
+An ECO takes the cells of the nearest clusters, removes the touched nets'
+wires only and routes them again. A new register's clock pin joins an
+existing leaf of its own domain and branch. ``scripts/check_spares.tcl``
+checks the grid, the kit, the ties and the distances on a layout.
+
 Test plan
 =========
 

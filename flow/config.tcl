@@ -68,6 +68,10 @@ set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
 
+# SPARE CELLS
+# About 2% of the standard-cell area, and every register within about 200 um of a cluster.
+set spare_pitch 275.0
+
 # PLACEMENT
 set place_density 0.45
 set setup_margin 0.0

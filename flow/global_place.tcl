@@ -1,4 +1,4 @@
-set input_db $::env(FLOW_DIR)/db/2_scan_swap.odb
+set input_db $::env(FLOW_DIR)/db/2_spares.odb
 set flow_scripts [file dirname [info script]]
 source $flow_scripts/setup.tcl
 source $flow_scripts/timing.tcl

@@ -26,3 +26,13 @@ set_global_routing_layer_adjustment met3-met5 0.1
 global_route -allow_congestion
 save_image -resolution 2.0 {*}$plain -display_option {Nets/Signal false} -display_option {Instances/StdCells/* false} \
     -display_option {Nets/Clock false} -display_option [list "Heat Maps/Routing Congestion" true] $picture_dir/route_congestion.png
+
+# SPARE CELLS
+# The clusters are highlighted over the routed block with the signal wires hidden.
+gui::show "
+    gui::set_display_controls {Nets/*} visible false
+    gui::set_display_controls {Instances/Physical/*} visible false
+    select -type Inst -name spare_* -highlight 0
+    gui::fit
+    save_image -resolution 2.0 $picture_dir/spares.png
+" false

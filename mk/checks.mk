@@ -39,3 +39,15 @@ power-breakdown:
 	    POWER_IDLE_SAIF=$(CHECK_DIR)/idle.saif POWER_LOAD_SAIF=$(CHECK_DIR)/load.saif \
 	    POWER_REPORT_DIR=$(BREAKDOWN_DIR) POWER_THREADS=$(CHECK_THREADS) POWER_GATE_CANDIDATES="$(GATE_CANDIDATES)" \
 	    openroad -exit -no_init -no_splash scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN_DIR)/power_breakdown.log
+
+# SPARE CELLS
+# The grid, kit, ties and reach of the spare cells on a layout (doc/plan.rst, section Spare cells).
+# SPARE_DEF names another layout, and SPARES_USED the spares that an ECO has taken.
+SPARE_DEF ?= $(FINAL_LAYOUT)/darter_rsp.def
+SPARES_USED ?=
+
+.PHONY: check-spares
+check-spares:
+	mkdir -p $(CHECK_DIR)
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(SPARE_DEF) CHECK_USED="$(SPARES_USED)" \
+	    openroad -exit -no_init -no_splash scripts/check_spares.tcl 2>&1 | tee $(CHECK_DIR)/check_spares.log
