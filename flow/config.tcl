@@ -22,8 +22,9 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-set start_utilization 0.45
-set core_aspect 0.75                    ;# height over width
+# The core was sized at a starting utilization of 0.45 and 4:3, and is frozen with the RTL.
+set frozen_core_width 2829.00           ;# um
+set frozen_core_height 2121.60
 set die_margin_sites 22                 ;# 10.12 um to the west and east
 set die_margin_rows 4                   ;# 10.88 um to the south and north
 

@@ -3,8 +3,9 @@ source $flow_scripts/setup.tcl
 source $flow_scripts/timing.tcl
 
 # CORE SIZE
-# Core area is the synthesized cell area plus the banks over the starting utilization, at 4:3, in whole
-# rows and sites.
+# The core is the outline frozen with the RTL. It was sized as the synthesized cell area plus the banks
+# over the starting utilization, at 4:3, in whole rows and sites, and a later change of the cell area
+# must not move it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -21,9 +22,12 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite unithd]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6 ||
+    abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
+    error "floorplan: the frozen core $core_width x $core_height um is not in whole sites and rows"
+}
 set margin_x [expr {$die_margin_sites * $site_width}]
 set margin_y [expr {$die_margin_rows * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
