@@ -6,9 +6,9 @@ Darter-RSP is delivered as one hard block, ``darter_rsp``, on sky130hd. These
 notes give what the chip level must provide and what it can expect from the
 block. Ports and their behaviour are specified in Darter-RSP interface, and
 the design behind them in Darter-RSP specification. Every figure names the run
-that measured it. Run f7 is the whole sign-off run of commit 36d64d0 and its
-own checks (runs/017_release_1_1.rst), on the layout that ``make gds`` builds
-from that commit and, unchanged, from the release 1.1 commit.
+that measured it. Run f8 is the whole sign-off run of commit c8032e2 and its
+own checks (runs/018_release_1_2.rst), on the layout that ``make gds`` builds
+from that commit and, unchanged, from the release 1.2 commit.
 
 Views
 =====
@@ -99,10 +99,10 @@ missing SPEF, a sign-off report without its hold figure, a doubled
 clock-to-output arc on ``det_valid``, an early arc put back on ``scan_out``,
 and a scan input moved to another flip-flop.
 
-On the released layout (run f7) the timing check read the views within
-0.10 ns of sign-off (func ss setup, 1.272 against 1.368 ns) and every other
-figure within 0.08 ns, and the wrapper passed every port at every corner, the
-tightest being AHB input hold at ff (0.180 ns at ``ahb_hwdata[7]``).
+On the released layout (run f8) the timing check read the views within
+0.13 ns of sign-off (func ss setup, 0.934 against 1.059 ns) and every other
+figure within 0.06 ns, and the wrapper passed every port at every corner, the
+tightest being AHB input hold at ff (0.171 ns at ``ahb_haddr[2]``).
 
 Outline, pins and supply
 ========================
@@ -151,7 +151,7 @@ scan muxes.
 
 The chip's clock generator balances its branches against the insertion delay
 of each tree, from the pin to the registers. The table gives the mean and the
-latest register or SRAM clock pin of each tree (own clock check, run f7, flow
+latest register or SRAM clock pin of each tree (own clock check, run f8, flow
 extraction).
 
 .. list-table::
@@ -162,30 +162,31 @@ extraction).
      - tt mean, latest
      - ff mean, latest
    * - ``clk_core``
-     - 2.701, 2.884
-     - 1.456, 1.561
-     - 0.957, 1.027
+     - 2.721, 2.881
+     - 1.465, 1.560
+     - 0.963, 1.028
    * - ``clk_fab``
-     - 2.643, 2.729
-     - 1.426, 1.514
-     - 0.944, 0.998
+     - 2.631, 2.774
+     - 1.415, 1.542
+     - 0.937, 1.016
    * - ``clk_adc``
-     - 2.312, 2.348
-     - 1.253, 1.311
-     - 0.828, 0.868
+     - 2.285, 2.308
+     - 1.238, 1.296
+     - 0.819, 0.857
    * - ``clk_scan`` (shift, ``clk_core`` tree)
-     - 2.921, 3.104
-     - 1.576, 1.680
-     - 1.036, 1.106
+     - 2.901, 3.105
+     - 1.563, 1.681
+     - 1.028, 1.109
 
-The ``clk_core`` and ``clk_fab`` means lie 0.058 ns apart at ss, 0.029 ns at
-tt and 0.013 ns at ff, and every tree meets the specification's 3.5 ns at
-every corner. With sign-off's own extraction the mean arrival at ss is
-2.687 ns on ``clk_core`` and 2.663 ns on ``clk_fab`` (run f7).
+The ``clk_core`` and ``clk_fab`` means lie 0.090 ns apart at ss, 0.050 ns at
+tt and 0.027 ns at ff, and every tree meets the specification's 3.5 ns at
+every corner. With sign-off's own extraction the mean arrival at the port
+registers at ss is 2.695 ns on ``clk_core`` and 2.638 ns on ``clk_fab``
+(run f8).
 
 The hand-off constraints carry the mean arrival at the registers that the
 port budgets count from, written by the timer for each mode and corner
-(``darter_rsp_clock_arrivals.csv``, run f7):
+(``darter_rsp_clock_arrivals.csv``, run f8):
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +196,27 @@ port budgets count from, written by the timer for each mode and corner
      - tt
      - ff
    * - ``clk_core``, func
-     - 2.702
-     - 1.456
-     - 0.957
+     - 2.723
+     - 1.464
+     - 0.963
    * - ``clk_fab``, func
-     - 2.644
-     - 1.426
-     - 0.943
+     - 2.632
+     - 1.414
+     - 0.935
    * - ``clk_adc``, func
-     - 2.314
-     - 1.253
-     - 0.828
+     - 2.286
+     - 1.237
+     - 0.818
    * - ``clk_scan``, shift
-     - 2.883
-     - 1.555
-     - 1.023
+     - 2.902
+     - 1.562
+     - 1.028
 
-Release 1.0 gave 3.656 ns mean and 3.788 ns latest on ``clk_core`` at ss. A
-chip balanced against those figures must be balanced again for release 1.1,
-or the block's registers are clocked about 1 ns early.
+Against release 1.1 the means moved by 0.03 ns at most (``clk_core`` 2.702 to
+2.723 ns at ss, ``clk_fab`` 2.644 to 2.632 ns). Release 1.0 gave 3.656 ns
+mean and 3.788 ns latest on ``clk_core`` at ss. A chip balanced against those
+figures must be balanced again, or the block's registers are clocked about
+1 ns early.
 
 Port budgets
 ============
@@ -287,19 +290,18 @@ Power
 
 Sign-off feeds each rail at the met5 strap ends on the west and east edges,
 with 4 mW for each SRAM, and finds a static drop of 0.036% (0.655 mV) per rail
-(run f7). The block so uses about 1% of the 3% limit, and the chip grid's drop
-up to the strap ends may take the rest. The workload draws 84.1 mW, 58.4 mW
-of it in the SRAMs (run f7).
+(run f8). The block so uses about 1% of the 3% limit, and the chip grid's drop
+up to the strap ends may take the rest. The workload draws 84.1 mW (run f8).
 
-Hold buffers take 0.09% of the standard-cell area (110 cells, 493 um2),
-against a limit of 8% (own check, run f7).
+Hold buffers take 0.09% of the standard-cell area (121 cells, 476 um2),
+against a limit of 8% (own check, run f8).
 
 Five root clock gates stop the engine, the cube, CFAR, the ingress pipeline
 and the FIFO write side when they have no work; the layout copies the CFAR
 and engine gates once for each of their units. While the block is ARMED
-between snapshots, standard cells draw 7.63% of their full-load power at tt
-with the testbench's workload (own check, run f7), against the
-specification's 15%.
+between snapshots, standard cells draw 8.12% of their full-load power at tt
+with the testbench's workload (own check, run f8), against the
+specification's 15%. The figure includes the leakage of the spare cells.
 
 Test
 ====
@@ -336,15 +338,27 @@ stages and the FIFO's Gray pointer synchronizers are not scanned.
      - scan flip-flops
      - lockup latches
    * - 0, 2, 4, 6
-     - 1,043 each
+     - 1,045 each
      - 0, 0, 1, 1
    * - 1, 3, 5, 7
-     - 1,044 each
+     - 1,046 each
      - 0, 0, 1, 4
 
 A lockup latch (``sky130_fd_sc_hd__dlxtn``) stands wherever a chain changes
 tree or gated branch of the RTL; the layout's copies of one root gate count as
-one branch (own hand-off netlist check, run f7).
+one branch (own hand-off netlist check, run f8).
+
+Spare cells
+===========
+
+From release 1.2 the block holds 60 clusters of spare cells (1,020 cells and
+240 tie cells, 1.94% of the standard-cell area), 40 over the central band and
+20 in the channels beside the banks, with every register and SRAM pin buffer
+within 189 um of one (own spare-cell check, run f8). Their inputs are tied
+low and their outputs are open, and they are not in the scan chains. A late
+change of the block's function can then be made in its metal and via layers
+only, which leaves the block's outline, pins and cell placement as they are. The kit and its rules are in Darter-RSP
+specification, section Spare cells.
 
 Estimates
 =========

@@ -4,16 +4,16 @@ darter_rsp,bench_idle_start_ns,226031
 darter_rsp,bench_load_end_ns,430717
 darter_rsp,bench_load_start_ns,356464
 darter_rsp,bench_processing_cycles,13565
-darter_rsp,cell_area_um2,531084
+darter_rsp,cell_area_um2,545498
 darter_rsp,core_area_um2,6.00201e+06
 darter_rsp,die_area_um2,6.10695e+06
-darter_rsp,excepted_endpoints,4822
+darter_rsp,excepted_endpoints,4854
 darter_rsp,exceptions,22
-darter_rsp,hold_slack_ns,0.071201
+darter_rsp,hold_slack_ns,0.068243
 darter_rsp,max_delays_ns,52.5
 darter_rsp,period_ns,12.5
-darter_rsp,power_mw,84.1444
-darter_rsp,setup_slack_ns,1.36776
-darter_rsp,synth_cells,41104
-darter_rsp,timed_endpoints,34441
-darter_rsp,wire_length_um,3.25108e+06
+darter_rsp,power_mw,84.0846
+darter_rsp,setup_slack_ns,1.05919
+darter_rsp,synth_cells,42016
+darter_rsp,timed_endpoints,34517
+darter_rsp,wire_length_um,3.20297e+06

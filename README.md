@@ -11,43 +11,49 @@ at 80 MHz.
 
 ![routed layout](doc/pictures/routed.png)
 
-**Status: release 1.1, signed off.** A `make signoff` from a clean checkout
-of commit 36d64d0 with `--record` (run f7) gives SIGNOFF PASS, and every own
-check passes. In run f7 the own proof of the routed netlist against the RTL
-ended with no answer on the layout's gate copies; from commit 71d4c86 its
-netlist merges each copy into its gate first, and the proof passes on the
-same layout (runs/017_release_1_1.rst). The clock insertion target that release 1.0 missed is met on
-every tree at every corner: the latest `clk_core` sink is at 2.89 ns at ss,
-against 3.5 ns. The later commits up to the release change the route step's
-layer hold into a router hook and the documents only; the layout that they
-build is identical to run f7's (same DEF sha256). **Release 1.1 is commit
-2241e1e**, on which `signoff run --release` (run r2) also gives SIGNOFF PASS
-(runs/017_release_1_1.rst).
+**Status: release 1.2, signed off.** Release 1.2 adds spare-cell clusters
+for late changes in metal only, and gives each CFAR lane its own copy of the
+window controls. A `make signoff` from a clean checkout of commit c8032e2
+with `--record` (run f8) gives SIGNOFF PASS, and every own check passes
+(runs/018_release_1_2.rst). **Release 1.2 is the commit that adds run
+record 018 with these figures**; a clean-checkout `make signoff` with
+`--release` on it (run r3) is the release run. Release 1.1 (commit 2241e1e,
+runs/017_release_1_1.rst) stays buildable from its commit.
+
+![spare-cell clusters](doc/pictures/spares.png)
+
+The layout carries 60 clusters of spare cells (green above), 40 on a grid
+over the central band and 20 in the channels beside the banks: 1,020 cells
+and 240 tie cells, 10,585 um2 or 1.94% of the standard-cell area, with every
+register and SRAM pin buffer within 189 um of a cluster. Each cluster holds
+flip-flops with and without reset, a clock buffer, 2-input logic, a 4-input
+OR, an inverter and buffers (doc/plan.rst, section Spare cells).
 
 ## Targets and results
 
-Every figure is from run f7 (commit 36d64d0) unless marked. Figures that
+Every figure is from run f8 (commit c8032e2) unless marked. Figures that
 involve the SRAMs at ss and ff, and the power figures, rest on the macro's
 typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.368 ns worst slack (func ss) | sign-off slack |
-| hold at ss, tt and ff, func and shift | >= 0 | +0.071 ns worst slack (shift ff) | sign-off slack |
-| hold buffers | < 8% of standard-cell area | 0.09% (110 cells, 493 um2) | `scripts/check_hold_share.tcl` |
-| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.701 mean, 2.884 latest; clk_fab 2.729 latest; clk_adc 2.348 latest; clk_scan in shift 3.104 latest; tt and ff under 1.7 ns | `scripts/check_clocks.tcl` |
-| skew within a domain | <= 0.6 ns | clk_core 0.423 ns, clk_fab 0.141 ns, clk_adc 0.076 ns at ss | `scripts/check_clocks.tcl` |
-| clk_core to clk_fab insertion | <= 0.3 ns | 0.058 ns at ss | `scripts/check_clocks.tcl` |
-| idle ratio, ARMED over full load at tt | <= 15% | 7.63% (ARMED 2.94 mW against 38.47 mW) | `scripts/idle_ratio.sh` |
+| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.059 ns worst slack (func ss) | sign-off slack |
+| hold at ss, tt and ff, func and shift | >= 0 | +0.068 ns worst slack (shift ff) | sign-off slack |
+| hold buffers | < 8% of standard-cell area | 0.09% (121 cells, 476 um2) | `scripts/check_hold_share.tcl` |
+| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.721 mean, 2.881 latest; clk_fab 2.774 latest; clk_adc 2.308 latest; clk_scan in shift 3.105 latest; tt and ff under 1.6 ns | `scripts/check_clocks.tcl` |
+| skew within a domain | <= 0.6 ns | clk_core 0.413 ns, clk_fab 0.208 ns, clk_adc 0.233 ns at ss | `scripts/check_clocks.tcl` |
+| clk_core to clk_fab insertion | <= 0.3 ns | 0.090 ns at ss | `scripts/check_clocks.tcl` |
+| idle ratio, ARMED over full load at tt | <= 15% | 8.12% (ARMED 3.10 mW against 38.20 mW) | `scripts/idle_ratio.sh` |
 | processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
 | static IR drop per rail, 4 mW per SRAM | <= 3% | 0.036% (0.655 mV) | sign-off ir |
 | DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean, antenna clean, 0 router violations | sign-off decks and layout |
-| instances at synthesis | about 38,000 | 41,165 (41,157 cells and 8 SRAMs, NUM_BFLY = 2) | `make synth` |
+| instances at synthesis | about 38,000 | 42,024 (42,016 cells and 8 SRAMs, NUM_BFLY = 2) | `make synth` |
 | outline frozen with the RTL | die <= 6,107,000 um2 | 2,849.24 x 2,143.36 um, 6,106,947 um2, 45.0% | sign-off goal, `scripts/check_floorplan.tcl` |
-| scan | 8 chains within 5% | 8 chains of 1,043 and 1,044 | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
+| scan | 8 chains within 5% | 8 chains of 1,045 and 1,046 | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
 | coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.5% branches; 29/30 and 18/20 | sign-off |
+| spare cells | about 2% of standard-cell area, every register within about 200 um | 1.94%, 60 clusters, farthest register or pin buffer 188 um | `scripts/check_spares.tcl` |
 
-The clock tree of release 1.1 has a copy of the CFAR gate for each lane and
+The clock tree, unchanged since release 1.1, has a copy of the CFAR gate for each lane and
 the queue and of the engine gate for each butterfly, all `clk_core` gates at
 a hub among their units, three planned buffer levels below each gate, long
 clock nets on met4 and met5 at double width and spacing, and a balance on the
@@ -136,10 +142,12 @@ integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
-Release 1.1 is commit 2241e1e (runs/017_release_1_1.rst, with the release
-run and the manifest of its views). Release
-1.0 (commit b191b92, runs/013_release.rst) missed the clock insertion target
-and was not signed off; its figures stay in the run records.
+The views of release 1.2 and their manifest come from `make handoff` within
+the `make signoff` of run f8 (runs/018_release_1_2.rst). Release 1.1 is
+commit 2241e1e (runs/017_release_1_1.rst, with the release run and the
+manifest of its views). Release 1.0 (commit b191b92, runs/013_release.rst)
+missed the clock insertion target and was not signed off; its figures stay
+in the run records.
 
 ## Own checks
 
@@ -149,6 +157,7 @@ fail on a damaged input.
 | check | script |
 |---|---|
 | starting utilization, aspect, macro columns and orientation, keep-outs, pin sides, chains, routing layers | `scripts/check_floorplan.tcl` |
+| spare-cell kit, ties, fixed places and reach to every register and pin buffer | `scripts/check_spares.tcl` (`make check-spares`) |
 | insertion delay, skew and the clk_core to clk_fab difference per tree and corner | `scripts/check_clocks.tcl` |
 | hold-buffer share of standard-cell area | `scripts/check_hold_share.tcl` |
 | idle power ratio at tt from the workload's activity | `scripts/idle_ratio.sh` |
@@ -158,8 +167,10 @@ fail on a damaged input.
 | hand-off netlist, timing, port budgets and exceptions | `make check-handoff` |
 
 Diagnostics that are not checks: `scripts/clock_stages.tcl` (clock insertion
-by stage) and `scripts/power_breakdown.tcl` (`make power-breakdown`, power by
-branch, unit and register). The block is one flat level, so there is no flat
+by stage), `scripts/lane_paths.tcl` (setup of the CFAR lane control paths),
+`scripts/spare_drive.py` (the ss figures behind the spare cells' drive
+strengths) and `scripts/power_breakdown.tcl` (`make power-breakdown`, power
+by branch, unit and register). The block is one flat level, so there is no flat
 timing across levels to check.
 
 ## Open items and known weaknesses
@@ -172,11 +183,17 @@ Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
   its gate's; that the copies are the same gate rests on that comparison, and
   sign-off's equiv and rtl checks, which take copies as enables, pass on the
   unmerged netlist.
-- Setup on the CFAR lanes' adder paths from the shared lane controls
-  (`u_cfar.mask_upper`, `u_cfar.lane_first`) moved between +0.21 and
-  +1.27 ns at ss with the leaf cuts of the clock tree, at the same insertion
-  (runs/016_cluster_south.rst). The released layout has +1.37 ns, but a
-  change to the tree or the placement can take most of that margin.
+- Setup on the CFAR lanes' adder paths from the window controls moved
+  between +0.21 and +1.27 ns at ss with the leaf cuts of the clock tree
+  alone (runs/016_cluster_south.rst). With a copy of the controls in each
+  lane it moves between +0.84 and +1.54 ns over the same four leaf cuts, a
+  spread of 0.70 ns against 1.07 (runs/018_release_1_2.rst). The clock parts
+  of the path now move by at most 0.17 ns; the rest is the 11 ns data path
+  behind a control flip-flop with 33 loads, which each tree's cell moves and
+  repair change. The spread is below 1 ns, but not far below.
+- The spare flip-flops are not in the scan chains, so a register that an
+  ECO builds from one is neither loaded nor captured by scan
+  (doc/plan.rst, section Spare cells).
 - Scan chains pass between the copies of one root gate without a lockup
   latch. The copies count as one gated branch; shift hold on those hops is
   closed by hold repair (+0.071 ns at ff in shift), not by latches (row CT-1
@@ -197,7 +214,8 @@ Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
   to the block's.
 - The flow's own extraction reads clock arrivals 0.06 to 0.1 ns lower than
   sign-off's, which sets via resistances first.
-- Mutants that survive sign-off's draw in run f7 (runs/017_release_1_1.rst):
+- Mutants that survive sign-off's draw in run f8, the same as in run f7
+  (runs/017_release_1_1.rst):
   - 25 (all): the crossbar's bank select of read slot 0 when no client reads
     it. It shows at `ahb_hrdata` after a window write, where the interface
     leaves the read data undefined, and on engine and CFAR read data whose
