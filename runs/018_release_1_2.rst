@@ -149,6 +149,27 @@ and met setup and hold at every corner in both modes. The kit is therefore
 enough for that change; the trial and its checks are recorded with release
 1.2.1.
 
+Release commit
+--------------
+
+Release 1.2 is commit af3618a, the commit that added this record with run
+f8's figures. Run r3 is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in
+a clean clone of it with ``build/`` empty. It took 48 minutes, built a layout
+with the same DEF sha256 as run f8 (``eedeab37ece1...``), wrote the hand-off
+views with ``make handoff`` (``build/handoff/manifest.txt`` names that DEF),
+and every own check passed again (the equivalence proof EQUIVALENT, the
+idle ratio 8.12%)::
+
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  lvs          10 of 10 items passed, 1033 s
+   PASS  drc          3 of 3 items passed, 1734 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS darter_rsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` exited 0. CI from a clean clone of af3618a (``.ci/run`` with
+an empty HOME and ``CI_SIGNOFF_JOBS=3``, beside run r3) passed in 567 s.
+
 CFAR lane controls
 ------------------
 

@@ -32,3 +32,4 @@ f7,36d64d0 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS; own c
 r2,2241e1e signoff run --release on the f7 build,sign-off (SIGNOFF PASS with the release bars),1.368,0,0.071,0,0,531084,017_release_1_1.rst
 f8a,789dc61 make signoff from a clean clone (spare cells and lane controls),GDS and sign-off (SIGNOFF FAIL: goals; die two sites wider than frozen; stopped in own checks),1.229,0,0.072,0,0,542330,018_release_1_2.rst
 f8,c8032e2 make signoff from a clean clone (frozen core),GDS and sign-off (SIGNOFF PASS; every own check passes),1.059,0,0.068,0,0,545498,018_release_1_2.rst
+r3,af3618a make signoff --release from a clean clone,GDS and sign-off (SIGNOFF PASS with the release bars; every own check passes; same DEF as f8),1.059,0,0.068,0,0,545498,018_release_1_2.rst

@@ -15,10 +15,11 @@ at 80 MHz.
 for late changes in metal only, and gives each CFAR lane its own copy of the
 window controls. A `make signoff` from a clean checkout of commit c8032e2
 with `--record` (run f8) gives SIGNOFF PASS, and every own check passes
-(runs/018_release_1_2.rst). **Release 1.2 is the commit that adds run
-record 018 with these figures**; a clean-checkout `make signoff` with
-`--release` on it (run r3) is the release run. Release 1.1 (commit 2241e1e,
-runs/017_release_1_1.rst) stays buildable from its commit.
+(runs/018_release_1_2.rst). **Release 1.2 is commit af3618a**, whose
+clean-checkout `make signoff SIGNOFF_ARGS=--release` (run r3) also gives
+SIGNOFF PASS with the release bars, every own check passes and `make`
+exits 0, on a layout with the same DEF sha256 as run f8. Release 1.1 (commit
+2241e1e, runs/017_release_1_1.rst) stays buildable from its commit.
 
 ![spare-cell clusters](doc/pictures/spares.png)
 
@@ -104,12 +105,12 @@ This is what `.ci/run` calls. Two parts run side by side: the sign-off checks
 that need only the sources (lock, design, bench, coverage, mutants), on the
 cores that the other part leaves; and the testbench with its clock-gate
 probes, the flow from synthesis through detailed placement, the floorplan and
-scan check (`scripts/check_floorplan.tcl`), the early sign-off on the placed
-layout and the equivalence proof of the placed netlist against the RTL. The
-mutants take most of the time. From a clean clone on this 15-core machine, with a whole
-sign-off run beside it and `CI_SIGNOFF_JOBS=3`, `.ci/run` passed in 761 s
-(12.7 minutes), the mutants 758 s of it; the serial CI before took about 24
-minutes on 8 cores.
+scan check (`scripts/check_floorplan.tcl`), the spare-cell check on the
+placed layout, the early sign-off on the placed layout and the equivalence
+proof of the placed netlist against the RTL. The mutants take most of the
+time. From a clean clone of commit af3618a on this 15-core machine, with a
+whole sign-off run beside it and `CI_SIGNOFF_JOBS=3`, `.ci/run` passed in
+567 s (9.5 minutes); the serial CI before took about 24 minutes on 8 cores.
 
 Other targets:
 
@@ -143,7 +144,8 @@ integrator's checks.
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
 The views of release 1.2 and their manifest come from `make handoff` within
-the `make signoff` of run f8 (runs/018_release_1_2.rst). Release 1.1 is
+the `make signoff` of run r3 on the release commit af3618a
+(runs/018_release_1_2.rst). Release 1.1 is
 commit 2241e1e (runs/017_release_1_1.rst, with the release run and the
 manifest of its views). Release 1.0 (commit b191b92, runs/013_release.rst)
 missed the clock insertion target and was not signed off; its figures stay
