@@ -77,17 +77,25 @@ $(EQUIVALENCE_DIR)/negative.txt: $(EQUIVALENCE_DIR)/placed.pass
 equivalence-negative: $(EQUIVALENCE_DIR)/negative.txt
 
 # FINAL NETLIST
-# The same proof on the routed netlist, with the clock tree, repair and hold buffers and antenna diodes.
+# The same proof on the release's routed netlist, with the clock tree, repair and hold buffers, antenna
+# diodes and spare cells, against the release's RTL: for a metal ECO the patched copy (mk/eco.mk).
 FINAL_PROOF_DIR := $(EQUIVALENCE_DIR)/final
+SOURCE_ROOT ?= .
+RELEASE_DIR ?= $(FLOW_DIR)/final
 
-$(FINAL_PROOF_DIR)/in/netlist.v: $(FLOW_DIR)/final/darter_rsp.odb tools/eqcheck_netlist.tcl
+$(FINAL_PROOF_DIR)/in/reference.v: $(STAMPS)/synth.sum $(SOURCE_ROOT_READY)
+	mkdir -p $(@D) $(LOGS)
+	$(REFERENCE) --top darter_rsp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
+	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/final_findings.txt --threads $(THREADS) \
+	    -o $@ $(addprefix $(SOURCE_ROOT)/,$(RTL)) 2>&1 | tee $(LOGS)/eq_final_reference.log
+
+$(FINAL_PROOF_DIR)/in/netlist.v: $(RELEASE_DIR)/darter_rsp.odb tools/eqcheck_netlist.tcl
 	mkdir -p $(@D) $(LOGS)
 	PLACED_DB=$< PLACED_NETLIST=$(EQUIVALENCE_DIR)/darter_rsp_final.v CHECK_NETLIST=$@ \
 	    $(LAYOUT) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOGS)/eq_final_netlist.log
 
-$(EQUIVALENCE_DIR)/final.pass: $(EQUIVALENCE_DIR)/placed.pass $(FINAL_PROOF_DIR)/in/netlist.v
+$(EQUIVALENCE_DIR)/final.pass: $(EQUIVALENCE_DIR)/placed.pass $(FINAL_PROOF_DIR)/in/reference.v $(FINAL_PROOF_DIR)/in/netlist.v
 	rm -f $@
-	cp $(PROOF_DIR)/in/reference.v $(PROOF_DIR)/in/reference.v.boxes $(FINAL_PROOF_DIR)/in/
 	cp $(PROOF_DIR)/job.yaml $(FINAL_PROOF_DIR)/
 	cd "$$(readlink -f $(FINAL_PROOF_DIR))" && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 	grep -h 'Verdict:' $(FINAL_PROOF_DIR)/eqcheck.out > $@
