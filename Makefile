@@ -19,6 +19,16 @@ PICTURES := $(FLOW_DIR)/pictures
 
 include tools/flow.mk
 
+# RELEASE
+# Release 1.2.1 is a metal ECO of release 1.2 (mk/eco.mk). Its RTL and bench are a patched copy of the
+# sources, which the bench, the checks of the sources and sign-off read.
+SOURCE_ROOT := $(BUILD)/eco/src
+SOURCE_ROOT_READY := $(BUILD)/eco/design.json
+SIGNOFF_CONFIG := signoff/darter_rsp_eco.toml
+RELEASE_DIR := $(BUILD)/eco/flow/final
+RELEASE_FINAL_SUM := $(STAMPS)/eco_final.sum
+RELEASE_GDS_SUM := $(STAMPS)/eco_gds.sum
+
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -137,8 +147,8 @@ ci-layout: bench ci-flow check-floorplan ci-spares early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
 # coverage and mutants.
-ci-signoff:
-	$(SIGNOFF) run signoff/darter_rsp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+ci-signoff: $(SOURCE_ROOT_READY)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
@@ -162,23 +172,24 @@ early: place
 # The own checks all run, and report, even when the sign-off run or one of them fails. SIGNOFF_ARGS takes
 # --record after a change that moves the recorded figures.
 SIGNOFF_ARGS ?=
-signoff: gds handoff
+signoff: release-gds handoff
 	status=0; \
-	$(SIGNOFF) run signoff/darter_rsp.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench check-floorplan check-spares check-clocks check-hold-share idle-ratio scan-shift xcheck equivalence-final check-handoff
+own-checks: bench check-floorplan base-check eco-spares eco-compare check-clocks check-hold-share idle-ratio scan-shift xcheck \
+    equivalence-final check-handoff
 
-scan-shift: gds
-	scripts/scan_shift.sh $(FLOW_DIR)/final/darter_rsp.v --build $(BUILD)/scan/final
+scan-shift: release-gds
+	scripts/scan_shift.sh $(RELEASE_DIR)/darter_rsp.v --build $(BUILD)/scan/final
 
-xcheck:
-	tools/xcheck.sh --build $(BUILD)/xcheck/run
+xcheck: $(SOURCE_ROOT_READY)
+	cd $(SOURCE_ROOT) && tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run
 
 # VERIFICATION
-bench:
-	scripts/run_bench.sh
+bench: $(SOURCE_ROOT_READY)
+	cd $(SOURCE_ROOT) && scripts/run_bench.sh
 
 model:
 	python3 model/schedule.py --check
@@ -191,5 +202,6 @@ FORCE:
 
 include tools/equivalence.mk
 include flow/back.mk
+include mk/eco.mk
 include flow/handoff.mk
 include mk/checks.mk

@@ -13,7 +13,9 @@ without reset, made on the requirements, the specification and the change
 alone. Rows CT-1 to CT-7 come from the same kind of check of the clock tree
 of release 1.1 (gate copies, clock hub, routed balance, placement blockage),
 made on the requirements, the specification and the change. Row RL-1 is the
-change of release 1.2 after the freeze, from run record 016. Row BR-1 was
+change of release 1.2 after the freeze, from run record 016, and row RL-2
+the change of function of release 1.2.1 with the cases that it must
+survive. Row BR-1 was
 found while the testbench was written from the specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -330,3 +332,23 @@ their ``+test=NAME`` option.
        registers its own copy, under the lane's own gate copy.
      - every bench run with CFAR; sign-off equiv and rtl; the setup of these
        paths on two layouts that differ only in the leaf cuts (run record 018)
+   * - RL-2
+     - Software learns that a snapshot's detections were capped only by
+       reading ``LAST_RESULT`` after every ``DONE``. ``CAPPED``
+       (``IRQ_STATUS[4]``, ``IRQ_ENABLE[4]``) must be set with ``DONE`` when
+       the trailer counts dropped detections and never without it, must
+       clear on ``rst_fab_n`` while set, must give ``DONE`` and ``CAPPED``
+       both or neither when ``rst_core_n`` falls between the trailer and the
+       fabric edge that takes its event, and must stay set when a write of 1
+       meets the edge that sets it.
+     - medium
+     - Added in the interface (sections Registers, Interrupt and Where
+       requests meet) and, as a metal ECO of release 1.2, in a patch of the
+       register file. The register file reads the dropped count from the
+       core's ``LAST_RESULT``, which takes the trailer at the edge that raises
+       the ``DONE`` event, and a core reset clears both together.
+     - ``+test=capped`` (cap of 1 on the dense case, a snapshot at its cap,
+       ``rst_fab_n`` with ``CAPPED`` set, ``rst_core_n`` 1.5 ns after the
+       trailer and 1.5 ns before the fabric edge, a write of 1 at the setting
+       edge and one edge later); every other run checks ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` with bit 4 against the testbench's model

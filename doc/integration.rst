@@ -360,6 +360,25 @@ change of the block's function can then be made in its metal and via layers
 only, which leaves the block's outline, pins and cell placement as they are. The kit and its rules are in Darter-RSP
 specification, section Spare cells.
 
+Release 1.2.1
+=============
+
+Release 1.2.1 adds ``CAPPED`` (``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``) to the
+interrupt (Darter-RSP interface, section Interrupt). Software that enables it
+gets ``irq`` when a snapshot's detections were capped, and clears it by
+writing 1 like the other bits. Bits 4 of both registers read 0 in earlier
+releases.
+
+Release 1.2.1 differs from release 1.2 in metal and via layers only. Every
+cell, the outline, the pins and the layers up to and including the cells'
+local interconnect are those of release 1.2, and the change uses spare cells
+of seven clusters near the register file. The two new registers are clocked
+from a ``clk_fab`` leaf of the register file and are not in the scan chains,
+so the chains and their lengths are those of release 1.2. A chip that
+integrated release 1.2 takes the new GDS, netlist, timing views and SPEF; the
+LEF abstract and the constraints are written again from the new layout, and
+the manifest gives the sha256 of each.
+
 Estimates
 =========
 

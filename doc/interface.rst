@@ -541,7 +541,8 @@ of ``clk_core`` values, reset by ``rst_core_n``, and lag the core by up to 2
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] ``DONE``, [1] ``OVERRUN``, [2] ``DROP``, [3] ``OVERFLOW``
+     - [0] ``DONE``, [1] ``OVERRUN``, [2] ``DROP``, [3] ``OVERFLOW``,
+       [4] ``CAPPED`` (from release 1.2.1)
    * - 0x18
      - ``IRQ_ENABLE``
      - RW
@@ -580,6 +581,8 @@ Interrupt
 ``IRQ_STATUS`` bits are set by events in the core:
 
 * ``DONE`` when a trailer is accepted,
+* ``CAPPED`` when a trailer is accepted whose dropped count (trailer bits
+  26:14) is not zero, in the same ``clk_fab`` cycle as ``DONE``,
 * ``OVERRUN`` when a beat with ``adc_first`` is discarded,
 * ``DROP`` when a partial snapshot is dropped,
 * ``OVERFLOW`` when the FIFO drops a beat.
@@ -589,6 +592,11 @@ OR of ``IRQ_STATUS & IRQ_ENABLE`` and follows one ``clk_fab`` cycle later. It
 stays high until software clears the bits or disables them. An event that
 occurs while the fabric is in reset sets no bit, and the core counters count
 it as usual.
+
+``CAPPED`` came with release 1.2.1. Before it, software found a capped
+snapshot only by reading ``LAST_RESULT`` after every ``DONE``. ``CAPPED`` is
+set only together with ``DONE``. Software that sees ``CAPPED``
+finds the dropped count in ``LAST_RESULT`` until the next trailer is accepted.
 
 Where requests meet
 ===================
@@ -631,9 +639,15 @@ outcome and nothing else.
        access in flight when the pin falls ends at its fixed length with OKAY
        or ERROR (order free), and its write may have been made in either
        case. The cube keeps its contents.
+   * - ``rst_core_n`` falls between the acceptance of a capped trailer and
+       the ``clk_fab`` edge that takes its event
+     - Order free. Either ``DONE`` and ``CAPPED`` are both set, or neither
+       is. ``CAPPED`` is never set without ``DONE``.
    * - register write and an event on the same ``IRQ_STATUS`` bit in one
        ``clk_fab`` cycle
-     - The event wins and the bit stays 1.
+     - The event wins and the bit stays 1. This holds for ``CAPPED`` too: a
+       write of 1 to bit 4 in the cycle in which a capped trailer sets it
+       leaves ``CAPPED`` at 1.
    * - write of ``ENABLE`` = 0 and a beat with ``adc_first`` in ARMED
      - Order free. Either the block goes to IDLE and discards the beat, or
        the snapshot runs to its trailer and the block then goes to IDLE.

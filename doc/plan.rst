@@ -1246,7 +1246,10 @@ change of a few registers that is some tens of faults against more than
 
 An ECO takes the cells of the nearest clusters, removes the touched nets'
 wires only and routes them again. A new register's clock pin joins an
-existing leaf of its own domain and branch. ``scripts/check_spares.tcl``
+existing leaf of its own domain and branch. Release 1.2.1 takes 31 spare
+cells from 7 clusters of the band for the ``CAPPED`` interrupt (two
+``dfxtp_2`` registers on the ``clk_fab`` leaf of ``IRQ_STATUS[0]``, and 29
+gates), and its two new registers are not in the scan chains. ``scripts/check_spares.tcl``
 checks the grid, the kit, the ties and the distances on a layout.
 
 Test plan
@@ -1345,4 +1348,13 @@ Release 1.2 adds a third change. Each CFAR lane registers its own copy of the
 window controls, because the shared copy left the setup of the lane adders
 dependent on the leaf cuts (review row RL-1, run record 018). It adds 15
 flip-flops, and the outline stays as frozen.
+
+Release 1.2.1 changes the function as a metal ECO of release 1.2. The RTL in
+``rtl/`` stays that of release 1.2, so that the flow rebuilds release 1.2's
+routed database unchanged. The change of the register file (``CAPPED``,
+Darter-RSP interface, section Interrupt), with the testbench, the model and
+the run lists, is a patch (``eco/capped_irq.patch``) that make applies to a
+copy of the sources. The ECO script (``eco/capped_irq.tcl``) builds the
+change from spare cells on the routed database, and the routed netlist of
+release 1.2.1 is proved equal to the patched RTL.
 

@@ -1,3 +1,8 @@
+# The release layout: the flow's own, or the ECO's where mk/eco.mk names it.
+RELEASE_DIR ?= $(FINAL_DIR)
+RELEASE_FLOW_DIR ?= $(patsubst %/,%,$(dir $(RELEASE_DIR)))
+RELEASE_FINAL_SUM ?= $(STAMPS)/final.sum
+RELEASE_GDS_SUM ?= $(STAMPS)/gds.sum
 export HANDOFF_DIR := $(BUILD)/handoff
 export HANDOFF_WORK := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -16,11 +21,11 @@ HANDOFF_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEF)
 .PHONY: handoff check-handoff check-handoff-netlist check-handoff-timing check-handoff-ports check-handoff-exceptions
 
 # STAMPS
-$(STAMPS)/handoff_copy.sum: $(STAMPS)/gds.sum FORCE
+$(STAMPS)/handoff_copy.sum: $(RELEASE_GDS_SUM) FORCE
 	@scripts/stamp.sh $@ $<
-$(STAMPS)/handoff_lef.sum: $(STAMPS)/final.sum FORCE
+$(STAMPS)/handoff_lef.sum: $(RELEASE_FINAL_SUM) FORCE
 	@scripts/stamp.sh $@ $< flow/handoff_lef.tcl
-$(STAMPS)/handoff_sdc.sum: $(STAMPS)/final.sum FORCE
+$(STAMPS)/handoff_sdc.sum: $(RELEASE_FINAL_SUM) FORCE
 	@scripts/stamp.sh $@ $< flow/handoff_sdc.tcl $(SDC) $(SHIFT_SDC)
 $(STAMPS)/handoff_lib.sum: $(STAMPS)/handoff_sdc.sum FORCE
 	@scripts/stamp.sh $@ $< flow/handoff_lib.tcl
@@ -30,35 +35,35 @@ $(STAMPS)/handoff_netlist.sum: $(STAMPS)/handoff_copy.sum FORCE
 	@scripts/stamp.sh $@ $< scripts/check_handoff_netlist.tcl
 
 # COPIES
-$(HANDOFF_DIR)/darter_rsp.gds: $(STAMPS)/handoff_copy.sum | $(FINAL_DIR)/darter_rsp.gds
+$(HANDOFF_DIR)/darter_rsp.gds: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/darter_rsp.gds
 	mkdir -p $(@D)
-	cp $(FINAL_DIR)/darter_rsp.gds $@
+	cp $(RELEASE_DIR)/darter_rsp.gds $@
 
-$(HANDOFF_DIR)/%.v: $(STAMPS)/handoff_copy.sum | $(FINAL_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/%.v: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/darter_rsp.def
 	mkdir -p $(@D)
-	cp $(FINAL_DIR)/$*.v $@
+	cp $(RELEASE_DIR)/$*.v $@
 
-$(HANDOFF_DIR)/darter_rsp_%.spef: $(STAMPS)/handoff_copy.sum | $(FINAL_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/darter_rsp_%.spef: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/darter_rsp.def
 	mkdir -p $(@D)
-	cp $(FINAL_DIR)/darter_rsp_$(firstword $(subst _, ,$*)).spef $@
+	cp $(RELEASE_DIR)/darter_rsp_$(firstword $(subst _, ,$*)).spef $@
 
 # ABSTRACT
-$(HANDOFF_DIR)/darter_rsp.lef: $(STAMPS)/handoff_lef.sum | $(FINAL_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/darter_rsp.lef: $(STAMPS)/handoff_lef.sum | $(RELEASE_DIR)/darter_rsp.def
 	mkdir -p $(@D) $(LOGS)
-	$(LAYOUT) flow/handoff_lef.tcl 2>&1 | tee $(LOGS)/14_handoff_lef.log
+	FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_lef.tcl 2>&1 | tee $(LOGS)/14_handoff_lef.log
 
 # CONSTRAINTS
 # Each mode and corner is written by the timer from the final database, one session each, so that a port
 # budget that counts from the mean clock arrival names the register nearest the mean at that corner.
-$(HANDOFF_DIR)/darter_rsp_func_%.sdc: $(STAMPS)/handoff_sdc.sum | $(FINAL_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/darter_rsp_func_%.sdc: $(STAMPS)/handoff_sdc.sum | $(RELEASE_DIR)/darter_rsp.def
 	mkdir -p $(@D) $(LOGS)
 	CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$*.lib SDC=$(SDC) HANDOFF_MODE=func HANDOFF_CORNER=$* \
-	    $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_func_$*.log
+	    FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_func_$*.log
 
-$(HANDOFF_DIR)/darter_rsp_shift_%.sdc: $(STAMPS)/handoff_sdc.sum | $(FINAL_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/darter_rsp_shift_%.sdc: $(STAMPS)/handoff_sdc.sum | $(RELEASE_DIR)/darter_rsp.def
 	mkdir -p $(@D) $(LOGS)
 	CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$*.lib SDC=$(SHIFT_SDC) HANDOFF_MODE=shift HANDOFF_CORNER=$* \
-	    $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_shift_$*.log
+	    FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_shift_$*.log
 
 $(HANDOFF_ARRIVALS): $(HANDOFF_SDCS)
 	{ echo "mode,corner,clock,mean_arrival_ns"; \
@@ -80,24 +85,24 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/darter_rsp_func_%.sdc
 
 # Each corner is written in a session of its own with only that corner's cell library loaded. With several
 # corners in one session, every view takes the slow corner's clock-to-output.
-$(HANDOFF_DIR)/darter_rsp_%.lib: $(STAMPS)/handoff_lib.sum $(HANDOFF_WORK)/model_%.sdc | $(FINAL_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/darter_rsp_%.lib: $(STAMPS)/handoff_lib.sum $(HANDOFF_WORK)/model_%.sdc | $(RELEASE_DIR)/darter_rsp.def
 	mkdir -p $(@D) $(LOGS)
 	CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$*.lib SDC=$(HANDOFF_WORK)/model_$*.sdc HANDOFF_CORNER=$* \
-	    $(LAYOUT) flow/handoff_lib.tcl 2>&1 | tee $(LOGS)/14_handoff_$*.log
+	    FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_lib.tcl 2>&1 | tee $(LOGS)/14_handoff_$*.log
 
 # CHECKS OF THE WRITER
 # A fresh session reads the abstract and every timing view, and holds them to the routed DEF.
 $(HANDOFF_WORK)/check.txt: $(STAMPS)/handoff_check.sum $(HANDOFF_DIR)/darter_rsp.lef $(HANDOFF_LIBS)
 	mkdir -p $(@D)
-	CHECK_TOP=darter_rsp CHECK_DIR=$(HANDOFF_DIR) CHECK_DEF=$(FINAL_DIR)/darter_rsp.def \
+	CHECK_TOP=darter_rsp CHECK_DIR=$(HANDOFF_DIR) CHECK_DEF=$(RELEASE_DIR)/darter_rsp.def \
 	    CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_CORNERS="$(HANDOFF_CORNERS)" \
 	    openroad -exit -no_init -no_splash scripts/check_handoff.tcl 2>&1 | tee $@.new
 	mv $@.new $@
 
 # The hand-off netlist must be the routed layout's, with every scan chain stitched.
-$(HANDOFF_WORK)/connections.txt: $(STAMPS)/handoff_netlist.sum | $(FINAL_DIR)/darter_rsp.def
+$(HANDOFF_WORK)/connections.txt: $(STAMPS)/handoff_netlist.sum | $(RELEASE_DIR)/darter_rsp.def
 	mkdir -p $(@D)
-	CHECK_TOP=darter_rsp CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_DEF=$(FINAL_DIR)/darter_rsp.def CHECK_CONNECTIONS=$@.new \
+	CHECK_TOP=darter_rsp CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_DEF=$(RELEASE_DIR)/darter_rsp.def CHECK_CONNECTIONS=$@.new \
 	    openroad -exit -no_init -no_splash scripts/check_handoff_netlist.tcl
 	mv $@.new $@
 
@@ -113,8 +118,8 @@ check-handoff-netlist: $(HANDOFF_CHECK_DIR)/netlist.txt
 # MANIFEST
 # Every view with its size and sha256, and the layout and constraints that it came from.
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_CHECK_DIR)/netlist.txt
-	{ echo "# Generated by flow/handoff.mk (make handoff) from $(FINAL_DIR). Do not edit."; \
-	  echo "# layout $(FINAL_DIR)/darter_rsp.def $$(sha256sum $(FINAL_DIR)/darter_rsp.def | cut -d ' ' -f 1)"; \
+	{ echo "# Generated by flow/handoff.mk (make handoff) from $(RELEASE_DIR). Do not edit."; \
+	  echo "# layout $(RELEASE_DIR)/darter_rsp.def $$(sha256sum $(RELEASE_DIR)/darter_rsp.def | cut -d ' ' -f 1)"; \
 	  for sdc in $(SDC) $(SHIFT_SDC); do echo "# constraints $$sdc $$(sha256sum $$sdc | cut -d ' ' -f 1)"; done; \
 	  echo "# file bytes sha256"; \
 	  cd $(HANDOFF_DIR); \

@@ -3,7 +3,7 @@
 # left in build/flow and never starts a flow stage.
 CHECK_DIR := $(BUILD)/power
 CHECK_THREADS ?= 4
-FINAL_LAYOUT := $(FLOW_DIR)/final
+FINAL_LAYOUT := $(RELEASE_DIR)
 
 .PHONY: check-clocks check-hold-share idle-ratio
 
@@ -18,9 +18,11 @@ check-hold-share:
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_BEFORE_DEF=$(FLOW_DIR)/cts/8_cts_balance.def \
 	    openroad -exit -no_init -no_splash scripts/check_hold_share.tcl 2>&1 | tee $(CHECK_DIR)/check_hold_share.log
 
-idle-ratio:
+# The bench of the release's sources drives the final netlist.
+idle-ratio: $(SOURCE_ROOT_READY)
 	mkdir -p $(CHECK_DIR)
-	POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
+	cd $(SOURCE_ROOT) && POWER_FINAL=$(abspath $(FINAL_LAYOUT)) POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 \
+	    | tee $(abspath $(CHECK_DIR))/idle_ratio.log
 
 # POWER BREAKDOWN
 # Splits the idle ratio's standard-cell power by clock branch, register group and unit. It reads the

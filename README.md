@@ -116,16 +116,33 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs in Verilator with the clock-gate probes, ending with `N passed, N failed` |
+| `make bench` | the twelve testbench runs of the release 1.2.1 sources in Verilator with the clock-gate probes, ending with `N passed, N failed` |
 | `make model` | the bank schedule check and the vectors |
 | `make place` | synthesis to detailed placement |
-| `make gds` | the clock tree, routing, ECO, final views and the GDS |
-| `make handoff` | the hand-off views in `build/handoff/` with their manifest |
+| `make gds` | the clock tree, routing, ECO, final views and the GDS of release 1.2 |
+| `make eco-gds` | release 1.2.1: the base layout's check against release 1.2, the metal ECO, its final views and GDS in `build/eco/flow/final/` |
+| `make eco-compare` | release 1.2.1 against release 1.2, layer by layer in the GDS and cell by cell and net by net in the DEF |
+| `make handoff` | the hand-off views of release 1.2.1 in `build/handoff/` with their manifest |
 | `make check-handoff` | the integrator's checks of the hand-off views; its timing part compares with sign-off's `report.json`, so it runs after `make signoff` (which runs it too) and fails without that report |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | everything from a clean checkout to the release 1.2.1 GDS and the hand-off views, the whole sign-off run (`signoff/darter_rsp_eco.toml`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes. `build/` may be a link to a cache folder.
+
+## Release 1.2.1 as a metal ECO
+
+Release 1.2.1 is release 1.2's routed database with the `CAPPED` interrupt
+built from spare cells. The sources in `rtl/`, `tb/` and `model/` and every
+flow script stay those of release 1.2, so `make gds` rebuilds release 1.2's
+layout, and `make eco-gds` first checks that its DEF has release 1.2's
+sha256 (`base-check`). The change of function is the patch
+`eco/capped_irq.patch`, which `mk/eco.mk` applies to a copy of the sources in
+`build/eco/src/`; the bench, the four-state check, the idle ratio, the
+routed equivalence proof and sign-off (`signoff/darter_rsp_eco.toml`, with
+the same locked limits and a `[frozen]` table against release 1.2's DEF) read
+that copy. The ECO itself is `eco/capped_irq.tcl`, a layout script on the
+routed database: it takes the nearest free spare cells, rewires them,
+removes the wires of the touched nets only and routes them again.
 
 ## Release views
 
