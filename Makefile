@@ -172,7 +172,7 @@ early: place
 # The own checks all run, and report, even when the sign-off run or one of them fails. SIGNOFF_ARGS takes
 # --record after a change that moves the recorded figures.
 SIGNOFF_ARGS ?=
-signoff: release-gds handoff
+signoff: release-gds release-sources handoff
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -16,7 +16,7 @@ BASE_DEF_SHA256 := eedeab37ece15b8a0a0927cacc56d0061a8e6eb17f32bedb1d845b462f840
 
 SIGNOFF_REPORT := $(BUILD)/signoff/darter_rsp_eco/report.json
 
-.PHONY: eco-src eco-synth base-check eco eco-final eco-gds release-gds eco-compare eco-spares
+.PHONY: eco-src eco-synth release-sources base-check eco eco-final eco-gds release-gds eco-compare eco-spares
 
 # PATCHED SOURCES
 # design.json of the copy names the copy's files, so that sign-off reads the patched RTL and bench.
@@ -46,6 +46,9 @@ $(ECO_SYNTH_DIR)/darter_rsp.v: $(STAMPS)/eco_synth.sum | $(ECO_BUILD)/design.jso
 	RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) $(SYNTHESIS) 2>&1 | tee $(LOGS)/eco_synth.log
 
 eco-synth: $(ECO_SYNTH_DIR)/darter_rsp.v
+
+# What sign-off reads besides the layout: the patched sources and their synthesis.
+release-sources: eco-src eco-synth
 
 # BASE LAYOUT
 # The routed database of release 1.2, rebuilt from these sources, must be the released one.
