@@ -105,7 +105,9 @@ dict for {name net} $base {
 # ECO LOGIC
 # IRQ_STATUS[4] (CAPPED) and IRQ_ENABLE[4] with their reset, clear, set, enable, irq and read-back terms,
 # as the RTL of release 1.2.1 has them. Each gate is a spare cell; an input names a base net or the output
-# of an earlier gate.
+# of an earlier gate. The irq term and the window select reach far spares from small base drivers, so
+# each goes through a spare buffer near its driver, which keeps the drivers within their slew and
+# capacitance limits (sign-off read 2.04 ns and 45.7 fF without them).
 set gates {
     write           and2_2  {A reg_active B reg_write_phase}
     status_high_n   or2_2   {A index3 B index1}
@@ -132,12 +134,14 @@ set gates {
     fab_reset_low   inv_2   {A fab_reset_n}
     capped_irq_n    nand2_2 {A capped B capped_enable}
     capped_irq      nor2_2  {A capped_irq_n B fab_reset_low}
-    irq_or          or2_2   {A irq_next B capped_irq}
+    irq_repeat      buf_2   {A irq_next}
+    irq_or          or2_2   {A irq_repeat B capped_irq}
     status_read     and2_2  {A select_status B capped}
     enable_read     and2_2  {A select_enable B capped_enable}
     capped_read     or2_2   {A status_read B enable_read}
     read_or         or2_2   {A read_data4 B capped_read}
-    read_mux        mux2_2  {A0 read_or A1 read_data4 S window_active}
+    window_repeat   buf_4   {A window_active}
+    read_mux        mux2_2  {A0 read_or A1 read_data4 S window_repeat}
 }
 
 # SPARE CELLS
@@ -308,6 +312,23 @@ foreach name [lsort [lmap inst [dict values $taken] {$inst getName}]] {
 close $report
 extract_corners $eco_dir/eco
 report_timing_summary $eco_dir/timing_after_eco.txt "extracted wires, after the metal ECO"
+
+# ELECTRICAL CHECK
+# A base register that drives a far spare gains wire, so slew and capacitance limits are checked at every
+# scene and any violation stops the step.
+utl::teeStringBegin
+foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+    report_check_types -max_slew -max_capacitance -violators -scene $scene
+}
+set electrical [utl::teeStringEnd]
+set file [open $eco_dir/electrical.txt w]
+puts $file $electrical
+close $file
+set violated [regexp -all -line {VIOLATED} $electrical]
+puts "eco: $violated slew and capacitance violations"
+if {$violated} {
+    error "eco: the change breaks slew or capacitance limits, see $eco_dir/electrical.txt"
+}
 set eco_nets [get_nets eco_capped_*]
 set out $eco_dir/eco_paths.txt
 file delete $out
