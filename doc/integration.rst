@@ -377,7 +377,10 @@ from a ``clk_fab`` leaf of the register file and are not in the scan chains,
 so the chains and their lengths are those of release 1.2. A chip that
 integrated release 1.2 takes the new GDS, netlist, timing views and SPEF; the
 LEF abstract and the constraints are written again from the new layout, and
-the manifest gives the sha256 of each.
+the manifest gives the sha256 of each. The clock figures above are
+release 1.2's; in release 1.2.1 (run f9, own clock check) ``clk_fab``'s mean
+at ss is 2.639 ns against 2.631 ns, with two more sinks, and the other trees
+are unchanged to 0.001 ns.
 
 Estimates
 =========

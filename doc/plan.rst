@@ -1246,10 +1246,10 @@ change of a few registers that is some tens of faults against more than
 
 An ECO takes the cells of the nearest clusters, removes the touched nets'
 wires only and routes them again. A new register's clock pin joins an
-existing leaf of its own domain and branch. Release 1.2.1 takes 31 spare
+existing leaf of its own domain and branch. Release 1.2.1 takes 33 spare
 cells from 7 clusters of the band for the ``CAPPED`` interrupt (two
-``dfxtp_2`` registers on the ``clk_fab`` leaf of ``IRQ_STATUS[0]``, and 29
-gates), and its two new registers are not in the scan chains. ``scripts/check_spares.tcl``
+``dfxtp_2`` registers on the ``clk_fab`` leaf of ``IRQ_STATUS[0]``, 29
+gates and two buffers), and its two new registers are not in the scan chains. ``scripts/check_spares.tcl``
 checks the grid, the kit, the ties and the distances on a layout.
 
 Test plan

@@ -11,15 +11,17 @@ at 80 MHz.
 
 ![routed layout](doc/pictures/routed.png)
 
-**Status: release 1.2, signed off.** Release 1.2 adds spare-cell clusters
-for late changes in metal only, and gives each CFAR lane its own copy of the
-window controls. A `make signoff` from a clean checkout of commit c8032e2
-with `--record` (run f8) gives SIGNOFF PASS, and every own check passes
-(runs/018_release_1_2.rst). **Release 1.2 is commit af3618a**, whose
-clean-checkout `make signoff SIGNOFF_ARGS=--release` (run r3) also gives
-SIGNOFF PASS with the release bars, every own check passes and `make`
-exits 0, on a layout with the same DEF sha256 as run f8. Release 1.1 (commit
-2241e1e, runs/017_release_1_1.rst) stays buildable from its commit.
+**Status: release 1.2.1, signed off.** Release 1.2.1 adds the `CAPPED`
+interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`, doc/interface.rst, section
+Interrupt) to release 1.2 as a metal ECO built from the layout's spare
+cells. Only the mcon, met1 to met5 and via to via4 masks change; every layer
+below the first metal, every cell and its place, the outline and the pins
+are those of release 1.2, by the committed comparison of the two layouts
+(runs/019_release_1_2_1.rst). A `make signoff` from a clean checkout of
+commit 5bd7006 with `--record` (run f9) gives SIGNOFF PASS, including
+sign-off's `[frozen]` check against release 1.2, and every own check
+passes. **Release 1.2.1 is the commit that adds run record 019 with these figures**; its `--release` run was not made in this round (see Open items). Release 1.2 (commit af3618a, runs/018_release_1_2.rst)
+and release 1.1 (commit 2241e1e) stay buildable from their commits.
 
 ![spare-cell clusters](doc/pictures/spares.png)
 
@@ -32,27 +34,27 @@ OR, an inverter and buffers (doc/plan.rst, section Spare cells).
 
 ## Targets and results
 
-Every figure is from run f8 (commit c8032e2) unless marked. Figures that
-involve the SRAMs at ss and ff, and the power figures, rest on the macro's
-typical-only views and are estimates.
+Every figure is from run f9 (commit 5bd7006, release 1.2.1) unless marked.
+Figures that involve the SRAMs at ss and ff, and the power figures, rest on
+the macro's typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.059 ns worst slack (func ss) | sign-off slack |
+| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.062 ns worst slack (func ss) | sign-off slack |
 | hold at ss, tt and ff, func and shift | >= 0 | +0.068 ns worst slack (shift ff) | sign-off slack |
 | hold buffers | < 8% of standard-cell area | 0.09% (121 cells, 476 um2) | `scripts/check_hold_share.tcl` |
-| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.721 mean, 2.881 latest; clk_fab 2.774 latest; clk_adc 2.308 latest; clk_scan in shift 3.105 latest; tt and ff under 1.6 ns | `scripts/check_clocks.tcl` |
-| skew within a domain | <= 0.6 ns | clk_core 0.413 ns, clk_fab 0.208 ns, clk_adc 0.233 ns at ss | `scripts/check_clocks.tcl` |
-| clk_core to clk_fab insertion | <= 0.3 ns | 0.090 ns at ss | `scripts/check_clocks.tcl` |
-| idle ratio, ARMED over full load at tt | <= 15% | 8.12% (ARMED 3.10 mW against 38.20 mW) | `scripts/idle_ratio.sh` |
+| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.722 mean, 2.881 latest; clk_fab 2.774 latest; clk_adc 2.308 latest; clk_scan in shift 3.105 latest; tt and ff under 1.6 ns | `scripts/check_clocks.tcl` |
+| skew within a domain | <= 0.6 ns | clk_core 0.413 ns, clk_fab 0.207 ns, clk_adc 0.233 ns at ss | `scripts/check_clocks.tcl` |
+| clk_core to clk_fab insertion | <= 0.3 ns | 0.083 ns at ss | `scripts/check_clocks.tcl` |
+| idle ratio, ARMED over full load at tt | <= 15% | 8.16% (ARMED 3.12 mW against 38.22 mW) | `scripts/idle_ratio.sh` |
 | processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
 | static IR drop per rail, 4 mW per SRAM | <= 3% | 0.036% (0.655 mV) | sign-off ir |
 | DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean, antenna clean, 0 router violations | sign-off decks and layout |
-| instances at synthesis | about 38,000 | 42,024 (42,016 cells and 8 SRAMs, NUM_BFLY = 2) | `make synth` |
+| instances at synthesis | about 38,000 | 42,024 (42,016 cells and 8 SRAMs, NUM_BFLY = 2; the release 1.2 netlist that the layout keeps) | `make synth` |
 | outline frozen with the RTL | die <= 6,107,000 um2 | 2,849.24 x 2,143.36 um, 6,106,947 um2, 45.0% | sign-off goal, `scripts/check_floorplan.tcl` |
 | scan | 8 chains within 5% | 8 chains of 1,045 and 1,046 | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
 | coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.5% branches; 29/30 and 18/20 | sign-off |
-| spare cells | about 2% of standard-cell area, every register within about 200 um | 1.94%, 60 clusters, farthest register or pin buffer 188 um | `scripts/check_spares.tcl` |
+| spare cells | about 2% of standard-cell area, every register within about 200 um | 1.94%, 60 clusters, farthest register or pin buffer 188 um; 33 taken by release 1.2.1 | `scripts/check_spares.tcl` |
 
 The clock tree, unchanged since release 1.1, has a copy of the CFAR gate for each lane and
 the queue and of the engine gate for each butterfly, all `clk_core` gates at
@@ -194,7 +196,18 @@ timing across levels to check.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
+Nothing is open in `signoff/pending`. Open from the release of 1.2.1: its
+`signoff run --release` on the release commit was not made; run f9 is a
+whole `make signoff --record` from a clean checkout of 5bd7006, and the
+release commit differs from it in documents and records only.
+Weaknesses found and left as they are:
+
+- The metal ECO of release 1.2.1 buffers its two far taps of small base
+  drivers by hand in its gate list. Its own slew and capacitance check uses
+  the flow's extraction, which read 1 to 2% lower than sign-off's, so a
+  change near a limit can pass the step and fail sign-off (run record 019).
+- The two registers of release 1.2.1 are spare `dfxtp_2` cells outside the
+  scan chains, so scan neither loads nor captures them.
 
 - `make equivalence-final` proves the routed netlist with the layout's gate
   copies merged back into their gates, since the equivalence checker pairs no
