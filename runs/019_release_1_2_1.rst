@@ -257,8 +257,8 @@ above), clock trees (``clk_core`` 2.722 mean and 2.881 latest at ss,
 ``clk_fab`` 2.639 mean and 2.774 latest, 0.083 ns apart), hold share 0.09%,
 idle ratio 8.16% (ARMED 3.12 mW against 38.22 mW), scan shift (8 passed),
 the four-state reset check (34 checks) and the routed proof against the
-patched RTL (EQUIVALENT). The hand-off checks were still running when this
-record was written; their result is not part of it.
+patched RTL (EQUIVALENT), and the hand-off checks of the 1.2.1 views
+(netlist, timing, ports, exceptions). ``make signoff`` exited 0.
 
 Two clean runs came before it. On commit 63983ba the ``signoff`` target did
 not build the patched sources, and every check but lock ended in ERROR
