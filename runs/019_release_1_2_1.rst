@@ -279,10 +279,36 @@ order: ``make model``, ``make bench``, ``make gds``, ``make eco-gds``,
 ``make eco-compare`` and ``make handoff`` passed, with the same DEFs
 (``eedeab37ece1...`` and ``af1eb97d8348...`` of that commit's ECO); ``make
 check-handoff`` failed for want of sign-off's report, as the README says.
-The try was not repeated on 5bd7006.
+The try was repeated in a clean clone of 00d678f, the release commit below,
+with the same commands and results. It built the same two DEFs as run f9
+(``eedeab37ece1...`` for the base and ``d903593e7011...`` for the ECO), and
+``make check-handoff`` again stopped for want of sign-off's report.
 
-Release 1.2.1 is the commit that adds this record. Its ``--release`` run was
-not made in this round.
+Release commit
+--------------
+
+Release 1.2.1 is commit 00d678f, which adds the hand-off lines of run f9 to
+this record and differs from 5bd7006 in documents and records only. Run r4
+is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of it
+with ``build/`` empty. It took 53 minutes and built the same base and ECO
+DEFs as run f9. The ECO GDS differs from f9's only in the dates of its
+library and cell headers (BGNLIB and BGNSTR records), by a record-by-record
+comparison. ``make handoff`` wrote the views within the run
+(``build/handoff/manifest.txt`` names the ECO DEF), and every own check passed
+again::
+
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  frozen       6 of 6 items passed, 312 s
+   PASS  lvs          10 of 10 items passed, 1124 s
+   PASS  drc          3 of 3 items passed, 1704 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS darter_rsp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal run f9's: setup +1.062 ns (func ss), hold +0.068 ns (shift
+ff), 74 nets rerouted, no cell added, removed, moved or resized, idle ratio
+8.16%. The log of ``make signoff`` ends with the hand-off checks and holds no
+error line from make, so it exited 0.
 
 Not checked here
 ----------------

@@ -35,4 +35,5 @@ f8,c8032e2 make signoff from a clean clone (frozen core),GDS and sign-off (SIGNO
 r3,af3618a make signoff --release from a clean clone,GDS and sign-off (SIGNOFF PASS with the release bars; every own check passes; same DEF as f8),1.059,0,0.068,0,0,545498,018_release_1_2.rst
 f9a,63983ba make signoff from a clean clone (release 1.2.1 metal ECO),GDS and sign-off (SIGNOFF FAIL: patched sources not built; every check but lock ERROR),,,,0,0,,019_release_1_2_1.rst
 f9b,94b8479 make signoff from a clean clone,GDS and sign-off (SIGNOFF FAIL: electrical; window_active tap 140 fF and 2.04 ns),1.060,0,0.068,0,0,545500,019_release_1_2_1.rst
-f9,5bd7006 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS with [frozen] against release 1.2; own checks pass),1.062,0,0.068,0,0,545500,019_release_1_2_1.rst
+f9,5bd7006 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS with [frozen] against release 1.2; own checks pass),1.062,0,0.068,0,0,545498,019_release_1_2_1.rst
+r4,00d678f make signoff --release from a clean clone,GDS and sign-off (SIGNOFF PASS with the release bars and [frozen]; every own check passes; same DEFs as f9),1.062,0,0.068,0,0,545498,019_release_1_2_1.rst

@@ -20,8 +20,12 @@ are those of release 1.2, by the committed comparison of the two layouts
 (runs/019_release_1_2_1.rst). A `make signoff` from a clean checkout of
 commit 5bd7006 with `--record` (run f9) gives SIGNOFF PASS, including
 sign-off's `[frozen]` check against release 1.2, and every own check
-passes. **Release 1.2.1 is the commit that adds run record 019 with these figures**; its `--release` run was not made in this round (see Open items). Release 1.2 (commit af3618a, runs/018_release_1_2.rst)
-and release 1.1 (commit 2241e1e) stay buildable from their commits.
+passes. **Release 1.2.1 is commit 00d678f**, which differs from 5bd7006 in
+documents and records only. Its `make signoff` with `--release` from a clean
+checkout (run r4) gives SIGNOFF PASS with the release bars, builds the same
+base and ECO DEFs as run f9, and passes every own check. Release 1.2 (commit
+af3618a, runs/018_release_1_2.rst) and release 1.1 (commit 2241e1e) stay
+buildable from their commits.
 
 ![spare-cell clusters](doc/pictures/spares.png)
 
@@ -34,9 +38,10 @@ OR, an inverter and buffers (doc/plan.rst, section Spare cells).
 
 ## Targets and results
 
-Every figure is from run f9 (commit 5bd7006, release 1.2.1) unless marked.
-Figures that involve the SRAMs at ss and ff, and the power figures, rest on
-the macro's typical-only views and are estimates.
+Every figure is from run f9 (commit 5bd7006) unless marked, and the release
+run r4 of release 1.2.1 gave the same. Figures that involve the SRAMs at ss
+and ff, and the power figures, rest on the macro's typical-only views and are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -162,9 +167,10 @@ integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
-The views of release 1.2 and their manifest come from `make handoff` within
-the `make signoff` of run r3 on the release commit af3618a
-(runs/018_release_1_2.rst). Release 1.1 is
+The views of release 1.2.1 and their manifest come from `make handoff`
+within the `make signoff` of run r4 on the release commit 00d678f
+(runs/019_release_1_2_1.rst), and those of release 1.2 from run r3 on its
+release commit af3618a (runs/018_release_1_2.rst). Release 1.1 is
 commit 2241e1e (runs/017_release_1_1.rst, with the release run and the
 manifest of its views). Release 1.0 (commit b191b92, runs/013_release.rst)
 missed the clock insertion target and was not signed off; its figures stay
@@ -196,11 +202,7 @@ timing across levels to check.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. Open from the release of 1.2.1: its
-`signoff run --release` on the release commit was not made; run f9 is a
-whole `make signoff --record` from a clean checkout of 5bd7006, and the
-release commit differs from it in documents and records only.
-Weaknesses found and left as they are:
+Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
 
 - The metal ECO of release 1.2.1 buffers its two far taps of small base
   drivers by hand in its gate list. Its own slew and capacitance check uses
