@@ -93,11 +93,22 @@ Integrator's checks
    * - ``check-handoff-exceptions``
      - the exception list above; an exception that reaches a port and is not
        carried fails
+   * - ``check-handoff-corners``
+     - every delay arc of every output, read at zero input slew and 10 fF,
+       is faster at tt than at ss and faster at ff than at tt, so that no
+       view carries a slower corner's clock-to-output
 
 Each check was seen to fail on a damaged view: a SPEF without one net, a
 missing SPEF, a sign-off report without its hold figure, a doubled
 clock-to-output arc on ``det_valid``, an early arc put back on ``scan_out``,
-and a scan input moved to another flip-flop.
+and a scan input moved to another flip-flop. The corner check failed on a
+fast view copied from the slow one, on one ``irq`` arc of the fast view
+raised to the slow view's value, on a missing view and on an unreadable
+number.
+
+On the views of release 1.2.1 (run r4) the corner check compared 292 delay
+tables of each view. The largest ratio was 0.539 from ss to tt
+(``det_data[4]``) and 0.662 from tt to ff (``scan_out[7]``).
 
 On the released layout (run f8) the timing check read the views within
 0.13 ns of sign-off (func ss setup, 0.934 against 1.059 ns) and every other

@@ -18,7 +18,8 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/darter_rsp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEF)
 
-.PHONY: handoff check-handoff check-handoff-netlist check-handoff-timing check-handoff-ports check-handoff-exceptions
+.PHONY: handoff check-handoff check-handoff-netlist check-handoff-timing check-handoff-ports check-handoff-exceptions \
+    check-handoff-corners
 
 # STAMPS
 $(STAMPS)/handoff_copy.sum: $(RELEASE_GDS_SUM) FORCE
@@ -162,6 +163,13 @@ check-handoff-ports: handoff
 	done; \
 	exit $$status
 
+# Each output arc of a timing view must be faster than the slower corner's. A view that took the slow
+# corner's clock-to-output would hide hold misses at the top.
+check-handoff-corners: handoff
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_VIEWS=$(CHECK_VIEWS) CHECK_CORNERS="$(HANDOFF_CORNERS)" \
+	    sta -no_splash -exit scripts/check_handoff_corners.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/corners.txt
+
 # Every timing exception of both modes with the ports that its paths reach, and how the views carry it.
 check-handoff-exceptions: handoff
 	mkdir -p $(HANDOFF_CHECK_DIR)
@@ -169,4 +177,5 @@ check-handoff-exceptions: handoff
 	    CHECK_LIBS="$(KIT_LIB_DIR)sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_SRAM_LIB)" \
 	    sta -no_splash -exit scripts/check_handoff_exceptions.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/exceptions.txt
 
-check-handoff: check-handoff-netlist check-handoff-timing check-handoff-ports check-handoff-exceptions
+check-handoff: check-handoff-netlist check-handoff-timing check-handoff-ports check-handoff-exceptions \
+    check-handoff-corners

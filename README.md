@@ -191,7 +191,7 @@ fail on a damaged input.
 | scan shift through every chain of the netlist | `scripts/scan_shift.sh` |
 | no control output unknown after reset, in four states | `tools/xcheck.sh` |
 | gated clocks stop in ARMED (bench probes) | `make bench` |
-| hand-off netlist, timing, port budgets and exceptions | `make check-handoff` |
+| hand-off netlist, timing, port budgets, exceptions and corner order | `make check-handoff` |
 
 Diagnostics that are not checks: `scripts/clock_stages.tcl` (clock insertion
 by stage), `scripts/lane_paths.tcl` (setup of the CFAR lane control paths),
