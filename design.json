@@ -28,13 +28,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "clk_fab",
-      "period_ns": 25.0,
-      "target_ns": 25.0
+      "period_ns": 20.0,
+      "target_ns": 20.0
     },
     {
       "port": "clk_adc",

@@ -1,8 +1,8 @@
 # CLOCKS
 # clk_core and clk_fab come from one PLL with rising edges aligned, so both
 # start at time 0 and paths between them are timed as single-cycle paths.
-create_clock -name clk_core -period 12.5 -waveform {0.0 6.25} [get_ports clk_core]
-create_clock -name clk_fab -period 25.0 -waveform {0.0 12.5} [get_ports clk_fab]
+create_clock -name clk_core -period 10.0 -waveform {0.0 5.0} [get_ports clk_core]
+create_clock -name clk_fab -period 20.0 -waveform {0.0 10.0} [get_ports clk_fab]
 create_clock -name clk_adc -period 25.0 -waveform {0.0 12.5} [get_ports clk_adc]
 
 set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
@@ -68,7 +68,7 @@ set_output_delay {*}$outside -min 0.0 $det_outputs
 # The reset pins are asynchronous and reach only the first stages of their
 # synchronizers (the domain resets, the notices across core and fabric and both
 # FIFO reset chains). One clk_core period bounds them, and hold is not checked.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_adc_n}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_adc_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_adc_n}]
 
 # ADC FIFO CROSSING
@@ -81,21 +81,21 @@ set fifo_words [get_cells u_ingress.u_fifo.storage*]
 # Gray pointers and the overflow flag cross between clk_adc and clk_core into
 # two-stage synchronizers. One clk_core period keeps the pointer bits within
 # one count of each other, whichever side moves faster.
-set_max_delay 12.5 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
+set_max_delay 10.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 set_false_path -hold -from $write_pointer -to $write_pointer_sync
-set_max_delay 12.5 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
+set_max_delay 10.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
 set_false_path -hold -from $read_pointer -to $read_pointer_sync
 
 # A FIFO word is read at least two clk_core cycles after its write pointer
 # crosses, so its path into clk_core gets the same bound as the pointer.
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
 # SCAN PORTS
 # scan_en is held low in this mode, so no flip-flop takes its scan input and
 # the chain outputs carry no data. The shift mode times these pins against
 # clk_scan; here a bound keeps them timed, without a hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 12.5 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

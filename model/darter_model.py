@@ -222,6 +222,16 @@ def trailer_word(exponent, dropped, sent):
     return (exponent << 27) | (dropped << 14) | sent
 
 
+# IRQ_STATUS bits that the acceptance of a trailer sets: DONE, and CAPPED when detections were dropped.
+IRQ_DONE = 1 << 0
+IRQ_CAPPED = 1 << 4
+
+
+def trailer_events(trailer):
+    dropped = (trailer >> 14) & 0x1FFF
+    return IRQ_DONE | (IRQ_CAPPED if dropped else 0)
+
+
 def stream(detections, exponent, det_cap):
     cap = min(det_cap & 0x7FF, 1024)
     sent = detections[:cap]

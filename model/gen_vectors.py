@@ -6,7 +6,7 @@ import sys
 
 import numpy
 
-from darter_model import CHIRPS, RECEIVERS, SAMPLES, Snapshot, make_beats
+from darter_model import CHIRPS, RECEIVERS, SAMPLES, Snapshot, make_beats, trailer_events
 
 DEFAULT_CFAR = 0x00004012
 SCENE_CFAR = 0x0000C012
@@ -141,16 +141,18 @@ def write_case(folder, name, beats, window_writes, settings):
         write_hex(os.path.join(folder, 'cfg%s.hex' % suffix), name, ['%08x' % cfar_cfg, '%08x' % det_cap])
         write_hex(os.path.join(folder, 'det%s.hex' % suffix), name,
                   ['%09x' % ((last << 32) | data) for last, data in words])
-        rows.append((name + suffix.replace('_', ' '), cfar_cfg, det_cap, sent + dropped, sent, dropped,
+        events = trailer_events(words[-1][1])
+        rows.append((name + suffix.replace('_', ' '), cfar_cfg, det_cap, sent + dropped, sent, dropped, events,
                      snapshot.exponent, snapshot.shifts, error if peak else None))
     return rows
 
 
 def print_table(rows):
-    header = ('case', 'CFAR_CFG', 'DET_CAP', 'cells', 'sent', 'dropped', 'E', 'stage shifts', 'float error')
+    header = ('case', 'CFAR_CFG', 'DET_CAP', 'cells', 'sent', 'dropped', 'IRQ', 'E', 'stage shifts', 'float error')
     lines = []
-    for name, cfar_cfg, det_cap, cells, sent, dropped, exponent, shifts, error in rows:
-        lines.append((name, '%08x' % cfar_cfg, str(det_cap), str(cells), str(sent), str(dropped), str(exponent),
+    for name, cfar_cfg, det_cap, cells, sent, dropped, events, exponent, shifts, error in rows:
+        lines.append((name, '%08x' % cfar_cfg, str(det_cap), str(cells), str(sent), str(dropped), '%02x' % events,
+                      str(exponent),
                       ' '.join(str(shift) for shift in shifts), '-' if error is None else '%.1e' % error))
     widths = [max(len(item[index]) for item in lines + [header]) for index in range(len(header))]
     rule = ' '.join('=' * width for width in widths)

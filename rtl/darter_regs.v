@@ -35,18 +35,23 @@ module darter_regs (
 
   localparam [31:0] ID_VALUE = 32'h44525350;
 
-  reg [3:0]  irq_status;
-  reg [3:0]  irq_enable;
+  reg [4:0]  irq_status;
+  reg [4:0]  irq_enable;
   reg [2:0]  state_shadow;
   reg [15:0] snap_count_shadow;
   reg [15:0] overrun_count_shadow;
   reg [15:0] drop_count_shadow;
   reg [31:0] last_result_shadow;
 
-  wire [3:0] irq_clear;
+  wire [4:0] irq_clear;
+  wire [4:0] irq_set;
 
   // RW1C clear mask; an event in the same cycle keeps its bit set
-  assign irq_clear = (write && index == INDEX_IRQ_STATUS) ? wdata[3:0] : 4'd0;
+  assign irq_clear = (write && index == INDEX_IRQ_STATUS) ? wdata[4:0] : 5'd0;
+
+  // CAPPED comes with DONE when the trailer counts dropped detections. The core takes the trailer into
+  // LAST_RESULT at the edge that raises the DONE event, so it is read there.
+  assign irq_set = {core_events[0] & (core_last_result[26:14] != 13'd0), core_events};
 
   // WRITABLE REGISTERS
   always @(posedge clk) begin
@@ -56,8 +61,8 @@ module darter_regs (
       guard <= 2'd1;
       alpha <= 8'h40;
       det_cap <= 11'd1024;
-      irq_status <= 4'd0;
-      irq_enable <= 4'd0;
+      irq_status <= 5'd0;
+      irq_enable <= 5'd0;
       irq <= 1'b0;
     end else begin
       if (write && index == INDEX_CTRL) begin
@@ -72,9 +77,9 @@ module darter_regs (
         det_cap <= wdata[10:0];
       end
       if (write && index == INDEX_IRQ_ENABLE) begin
-        irq_enable <= wdata[3:0];
+        irq_enable <= wdata[4:0];
       end
-      irq_status <= (irq_status & ~irq_clear) | core_events;
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
       irq <= |(irq_status & irq_enable);
     end
   end
@@ -105,8 +110,8 @@ module darter_regs (
       INDEX_STATUS: rdata = {23'd0, ~core_rst_in_fab_n, 5'd0, state_shadow};
       INDEX_CFAR_CFG: rdata = {16'd0, alpha, 2'd0, guard, 2'd0, train_log2};
       INDEX_DET_CAP: rdata = {21'd0, det_cap};
-      INDEX_IRQ_STATUS: rdata = {28'd0, irq_status};
-      INDEX_IRQ_ENABLE: rdata = {28'd0, irq_enable};
+      INDEX_IRQ_STATUS: rdata = {27'd0, irq_status};
+      INDEX_IRQ_ENABLE: rdata = {27'd0, irq_enable};
       INDEX_SNAP_COUNT: rdata = {16'd0, snap_count_shadow};
       INDEX_OVERRUN_COUNT: rdata = {16'd0, overrun_count_shadow};
       INDEX_DROP_COUNT: rdata = {16'd0, drop_count_shadow};

@@ -82,8 +82,8 @@ puts [format "mean clock arrival at %s: clk_core %.3f ns, clk_fab %.3f ns" $corn
     [dict get $arrivals clk_core] [dict get $arrivals clk_fab]]
 
 # CLOCKS
-create_clock -name clk_core -period 12.5 [get_ports clk_core]
-create_clock -name clk_fab -period 25.0 [get_ports clk_fab]
+create_clock -name clk_core -period 10.0 [get_ports clk_core]
+create_clock -name clk_fab -period 20.0 [get_ports clk_fab]
 create_clock -name clk_adc -period 25.0 [get_ports clk_adc]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.4 [get_clocks clk_core]

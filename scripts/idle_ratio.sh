@@ -11,7 +11,7 @@ CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd"
 SRAM_KIT="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros"
 SRAM_MODEL="$SRAM_KIT/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 WRAPPER=tests/power/darter_power_top.sv
-CORE_PERIOD_NS=12.5
+CORE_PERIOD_NS=10
 mkdir -p "$BUILD"
 
 fail() {

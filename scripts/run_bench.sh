@@ -60,7 +60,7 @@ failed=0
 total_cpu=0
 for test in $TESTS; do
     log="$BUILD/run.$test.log"
-    "$BUILD/obj/bench" +verilator+seed+1 +test="$test" +seed="$SEED" +period_ns=12.5 > "$log" 2>&1
+    "$BUILD/obj/bench" +verilator+seed+1 +test="$test" +seed="$SEED" +period_ns=10 > "$log" 2>&1
     code=$?
     cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
     cpu=${cpu:-0}

@@ -90,8 +90,8 @@ module scan_shift_tb;
   // CLOCKS
   // The functional clocks keep running, so a root mux that let one through would disturb the shift.
   always #(SCAN_HALF_NS) clk_scan = ~clk_scan;
-  always #6.25 clk_core = ~clk_core;
-  always #12.5 clk_fab = ~clk_fab;
+  always #5.0 clk_core = ~clk_core;
+  always #10.0 clk_fab = ~clk_fab;
   initial begin
     #3.1;
     forever #12.5 clk_adc = ~clk_adc;

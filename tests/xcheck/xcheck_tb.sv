@@ -110,11 +110,11 @@ module xcheck_tb;
   logic clk_adc = 1'b0;
   logic clk_scan = 1'b0;
 
-  always #6.25 clk_core = ~clk_core;
+  always #5.0 clk_core = ~clk_core;
   always #20.0 clk_scan = ~clk_scan;
   initial begin
-    #6.25;
-    forever #12.5 clk_fab = ~clk_fab;
+    #5.0;
+    forever #10.0 clk_fab = ~clk_fab;
   end
   initial begin
     #3.1;

@@ -1,4 +1,4 @@
-include = "signoff/darter_rsp.limits.toml"
+include = "signoff/darter_rsp_100.limits.toml"
 design = "design.json"
 patience = 4
 
