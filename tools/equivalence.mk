@@ -78,16 +78,15 @@ equivalence-negative: $(EQUIVALENCE_DIR)/negative.txt
 
 # FINAL NETLIST
 # The same proof on the release's routed netlist, with the clock tree, repair and hold buffers, antenna
-# diodes and spare cells, against the release's RTL: for a metal ECO the patched copy (mk/eco.mk).
+# diodes and spare cells, against the RTL.
 FINAL_PROOF_DIR := $(EQUIVALENCE_DIR)/final
-SOURCE_ROOT ?= .
 RELEASE_DIR ?= $(FLOW_DIR)/final
 
-$(FINAL_PROOF_DIR)/in/reference.v: $(STAMPS)/synth.sum $(SOURCE_ROOT_READY)
+$(FINAL_PROOF_DIR)/in/reference.v: $(STAMPS)/synth.sum
 	mkdir -p $(@D) $(LOGS)
 	$(REFERENCE) --top darter_rsp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
 	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/final_findings.txt --threads $(THREADS) \
-	    -o $@ $(addprefix $(SOURCE_ROOT)/,$(RTL)) 2>&1 | tee $(LOGS)/eq_final_reference.log
+	    -o $@ $(RTL) 2>&1 | tee $(LOGS)/eq_final_reference.log
 
 $(FINAL_PROOF_DIR)/in/netlist.v: $(RELEASE_DIR)/darter_rsp.odb tools/eqcheck_netlist.tcl
 	mkdir -p $(@D) $(LOGS)

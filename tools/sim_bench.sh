@@ -57,7 +57,7 @@ failed=0
 for test in $TESTS; do
     log="$BUILD/run.$test.log"
     poppy sim -f "$BUILD/files.f" --top darter_rsp_tb --seed "$SEED" --cache "$BUILD/cache" --threads 4 "${START[@]}" \
-        +test="$test" +seed="$SEED" +period_ns=12.5 > "$log" 2>&1
+        +test="$test" +seed="$SEED" +period_ns=10 > "$log" 2>&1
     code=$?
     verdict=$(grep '^BENCH ' "$log" | tail -1)
     collisions=$(grep -c 'WARNING: Writing and reading' "$log")
