@@ -20,14 +20,11 @@ PICTURES := $(FLOW_DIR)/pictures
 include tools/flow.mk
 
 # RELEASE
-# Release 1.2.1 is a metal ECO of release 1.2 (mk/eco.mk). Its RTL and bench are a patched copy of the
-# sources, which the bench, the checks of the sources and sign-off read.
-SOURCE_ROOT := $(BUILD)/eco/src
-SOURCE_ROOT_READY := $(BUILD)/eco/design.json
-SIGNOFF_CONFIG := signoff/darter_rsp_eco.toml
-RELEASE_DIR := $(BUILD)/eco/flow/final
-RELEASE_FINAL_SUM := $(STAMPS)/eco_final.sum
-RELEASE_GDS_SUM := $(STAMPS)/eco_gds.sum
+# Release 2.0, the 100 MHz grade, is signed off from the sources as they stand.
+SIGNOFF_CONFIG := signoff/darter_rsp_100.toml
+SIGNOFF_NAME := darter_rsp_100
+RELEASE_DIR := $(BUILD)/flow/final
+SIGNOFF_REPORT := $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -58,7 +55,7 @@ $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 # Each stage's stamp holds the sha256 of its inputs and of the stamp before it, and is rewritten only when
 # that changes, so a stage is redone on a change of content, never of a date.
 FLOOR_SCRIPTS := flow/config.tcl flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/macros.tcl \
-    flow/taps.tcl flow/pins.tcl flow/pdn.tcl
+    flow/taps.tcl flow/pins.tcl flow/pin_places.tcl flow/pdn.tcl
 
 $(STAMPS)/synth.sum: $(SRAM_LIB) FORCE
 	@scripts/stamp.sh $@ tools/synth.tcl $(RTL) $(SDC) $(SRAM_LIB) NUM_BFLY=$(NUM_BFLY)
@@ -143,11 +140,11 @@ ci:
 
 # The bench runs again with its clock-gate probes, which sign-off's own bench runs leave out because they
 # reach inside the design.
-ci-layout: bench ci-flow check-floorplan ci-spares early equivalence
+ci-layout: bench ci-flow check-floorplan ci-spares ci-dropin early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
 # coverage and mutants.
-ci-signoff: $(SOURCE_ROOT_READY)
+ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
 
@@ -165,31 +162,31 @@ ci-spares: place
 
 EARLY_DEF ?= $(DB)/6_detail_place.def
 early: place
-	$(SIGNOFF) run signoff/darter_rsp.toml --early $(EARLY_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 # SIGN-OFF
 # Everything from the sources to the GDS and the hand-off views, the whole sign-off run and the own checks.
 # The own checks all run, and report, even when the sign-off run or one of them fails. SIGNOFF_ARGS takes
 # --record after a change that moves the recorded figures.
 SIGNOFF_ARGS ?=
-signoff: release-gds release-sources handoff
+signoff: gds synth handoff
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench check-floorplan base-check eco-spares eco-compare check-clocks check-hold-share idle-ratio scan-shift xcheck \
+own-checks: bench check-floorplan check-spares check-dropin check-clocks check-hold-share idle-ratio scan-shift xcheck \
     equivalence-final check-handoff
 
-scan-shift: release-gds
+scan-shift: gds
 	scripts/scan_shift.sh $(RELEASE_DIR)/darter_rsp.v --build $(BUILD)/scan/final
 
-xcheck: $(SOURCE_ROOT_READY)
-	cd $(SOURCE_ROOT) && tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run
+xcheck:
+	tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run
 
 # VERIFICATION
-bench: $(SOURCE_ROOT_READY)
-	cd $(SOURCE_ROOT) && scripts/run_bench.sh
+bench:
+	scripts/run_bench.sh
 
 model:
 	python3 model/schedule.py --check
@@ -202,6 +199,6 @@ FORCE:
 
 include tools/equivalence.mk
 include flow/back.mk
-include mk/eco.mk
+include mk/dropin.mk
 include flow/handoff.mk
 include mk/checks.mk

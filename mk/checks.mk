@@ -18,11 +18,10 @@ check-hold-share:
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_BEFORE_DEF=$(FLOW_DIR)/cts/8_cts_balance.def \
 	    openroad -exit -no_init -no_splash scripts/check_hold_share.tcl 2>&1 | tee $(CHECK_DIR)/check_hold_share.log
 
-# The bench of the release's sources drives the final netlist.
-idle-ratio: $(SOURCE_ROOT_READY)
+# The bench drives the final netlist.
+idle-ratio:
 	mkdir -p $(CHECK_DIR)
-	cd $(SOURCE_ROOT) && POWER_FINAL=$(abspath $(FINAL_LAYOUT)) POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 \
-	    | tee $(abspath $(CHECK_DIR))/idle_ratio.log
+	POWER_FINAL=$(FINAL_LAYOUT) POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
 
 # POWER BREAKDOWN
 # Splits the idle ratio's standard-cell power by clock branch, register group and unit. It reads the
