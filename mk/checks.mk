@@ -52,3 +52,12 @@ check-spares:
 	mkdir -p $(CHECK_DIR)
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(SPARE_DEF) CHECK_USED="$(SPARES_USED)" \
 	    openroad -exit -no_init -no_splash scripts/check_spares.tcl 2>&1 | tee $(CHECK_DIR)/check_spares.log
+
+# PATH CLASSES
+# Worst setup slack at ss of each path class of the 100 MHz grade on the final layout. A report, not a check.
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(CHECK_DIR)
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_SPEF=$(FINAL_LAYOUT)/darter_rsp_ss.spef \
+	    SRAM_LIB=$(SRAM_LIB) openroad -exit -no_init -no_splash scripts/path_classes.tcl 2>&1 \
+	    | tee $(CHECK_DIR)/path_classes.log
