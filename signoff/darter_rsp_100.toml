@@ -104,3 +104,9 @@ reason = "Lockup latches hold the scan data for half a cycle where a chain moves
 # POWER
 [power]
 workload = "test=workload"
+
+# EXTRA BENCH
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=core_reset_beats"]
