@@ -15,7 +15,9 @@ of release 1.1 (gate copies, clock hub, routed balance, placement blockage),
 made on the requirements, the specification and the change. Row RL-1 is the
 change of release 1.2 after the freeze, from run record 016, and row RL-2
 the change of function of release 1.2.1 with the cases that it must
-survive. Row BR-1 was
+survive. Rows DR-12 to DR-16 come from the check of the 100 MHz grade, made on
+the requirements, the specification's section on the grade, the grade's
+limits and the specification, against the budgets at 10 ns. Row BR-1 was
 found while the testbench was written from the specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -139,6 +141,59 @@ their ``+test=NAME`` option.
        ``[[timing.macro_pin]]`` with the SDC's limit and the reason.
      - sign-off electrical check at ss, the ``macro_pin`` list matching the
        176 pins
+   * - DR-12
+     - The butterfly's cycle-4 path (+1.06 ns at 12.5 ns) and the CFAR lane
+       sums (+0.84 to +1.54 ns) fail at 10 ns by 1.0 to 1.7 ns. The plan
+       claimed a spare cycle in the engine loop, but all nine cycles are used
+       and the squarer of cycles 5 and 6 is timed in every stage.
+     - high
+     - The spare-cycle claim is gone. Cycle 4's work may move to cycle 3 or 5
+       within the 9-cycle loop, with the squarer timed, and each lane's sum
+       may take a register outside the loop. Synthesized for 10 ns, the RTL
+       of release 1.2.1 met 10 ns at placement (+0.562 ns at ss), so neither
+       change was made (specification, section 100 MHz grade).
+     - placed and routed timing at ss by path class (``make path-classes``,
+       run record 020: cycle 4 +0.632 ns, lane sums +0.628 ns); the loop
+       assertion in ``darter_xbar`` (a write exactly ``DELAY`` cycles after
+       its read) in every bench run
+   * - DR-13
+     - The SRAM read budget was given as 4.6 ns. The half cycle also carries
+       the macro's 0.4 to 0.6 ns to data, the later SRAM clock and the root
+       mux's slower falling edge, which leaves about 3.5 ns for the pin
+       buffer, wire, read mux and setup.
+     - medium
+     - The specification gives about 3.5 ns (section Engine pipeline) and
+       lists the read path and the window read among the path classes.
+     - routed timing at ss of the read registers (+0.457 ns) and of read
+       slot 0, which the window read takes (+0.728 ns), run record 020;
+       sign-off slack
+   * - DR-14
+     - The functional SDC bounds the Gray pointers, FIFO words, reset pins and
+       scan ports at 12.5 ns. The read pointer can change every 10 ns, so two
+       counts can be caught at once and the writer misjudge full.
+     - high
+     - The bounds are one ``clk_core`` period, 10 ns, with their reason in
+       the constraints and the specification (section Clocking).
+     - ``constraints/func.sdc``; sign-off's sdc, constrained and exceptions
+       checks (its recorded figure ``max_delays_ns`` went from 52.5 to 50)
+   * - DR-15
+     - The drop-in rests on the die area only: another shape or moved pins
+       pass that goal.
+     - medium
+     - The floorplan takes every pin's layer and box from release 1.2.1's
+       routed DEF, and ``scripts/dropin.py`` compares the die, the pins in
+       file order, the bank places and the spare cells with a reference
+       written from that DEF. The pin placer had moved 123 of 210 pins on the
+       first 10 ns layout, which the check found.
+     - ``make check-dropin`` in ``make signoff`` and on the placed layout in
+       CI; ``tests/dropin/negative.sh`` (a moved pin, two pins swapped, a
+       wider die, a moved bank, a moved spare cell, no pins)
+   * - DR-16
+     - ``cells = 76000`` lets sign-off accept 1.5 times that, 114,000 cells,
+       three times the plan, so repair at 10 ns could grow the netlist unseen.
+     - medium
+     - The grade's limits set ``size_ratio = 1.0``, a ceiling of 76,000.
+     - sign-off's size check (44,241 synthesized cells)
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in
@@ -344,10 +399,10 @@ their ``+test=NAME`` option.
      - medium
      - Added in the interface (sections Registers, Interrupt and Where
        requests meet) and, as a metal ECO of release 1.2, in a patch of the
-       register file. The register file reads the dropped count from the
+       register file; in release 2.0 it is ordinary RTL. The register file reads the dropped count from the
        core's ``LAST_RESULT``, which takes the trailer at the edge that raises
        the ``DONE`` event, and a core reset clears both together.
-     - ``+test=capped`` (cap of 1 on the dense case, a snapshot at its cap,
+     - ``+test=registers`` (cap of 1 on the dense case, a snapshot at its cap,
        ``rst_fab_n`` with ``CAPPED`` set, ``rst_core_n`` 1.5 ns after the
        trailer and 1.5 ns before the fabric edge, a write of 1 at the setting
        edge and one edge later); every other run checks ``IRQ_STATUS`` and

@@ -2,13 +2,14 @@
 Darter-RSP integration notes
 =============================
 
-Darter-RSP is delivered as one hard block, ``darter_rsp``, on sky130hd. These
-notes give what the chip level must provide and what it can expect from the
-block. Ports and their behaviour are specified in Darter-RSP interface, and
-the design behind them in Darter-RSP specification. Every figure names the run
-that measured it. Run f8 is the whole sign-off run of commit c8032e2 and its
-own checks (runs/018_release_1_2.rst), on the layout that ``make gds`` builds
-from that commit and, unchanged, from the release 1.2 commit.
+Darter-RSP is delivered as one hard block, ``darter_rsp``, on sky130hd.
+Release 2.0 is the 100 MHz grade of the block. These notes give what the chip
+level must provide and what it can expect from the block. Ports and their
+behaviour are specified in Darter-RSP interface, and the design behind them in
+Darter-RSP specification. Every figure names the run that measured it. Run
+f10 is the whole sign-off run of commit 8b25eb9 and its own checks
+(runs/021_release_2_0.rst), on the layout that ``make gds`` builds from that
+commit and, unchanged, from the release 2.0 commit.
 
 Views
 =====
@@ -59,7 +60,7 @@ out one that names only its end. ``make check-handoff-exceptions`` traces
 every exception of both modes to the ports that it reaches:
 
 * The FIFO pointer and word bounds reach no port.
-* The reset and ``scan_in`` bounds (12.5 ns, no hold) reach those inputs. The
+* The reset and ``scan_in`` bounds (10 ns, no hold) reach those inputs. The
   views carry setup arcs for them and no hold arc.
 * The ``scan_out`` bound reaches ``scan_out``. Its early arcs are taken out
   of the views. The late arcs include the clock insertion, so they are longer
@@ -106,22 +107,25 @@ fast view copied from the slow one, on one ``irq`` arc of the fast view
 raised to the slow view's value, on a missing view and on an unreadable
 number.
 
-On the views of release 1.2.1 (run r4) the corner check compared 292 delay
-tables of each view. The largest ratio was 0.539 from ss to tt
-(``det_data[4]``) and 0.662 from tt to ff (``scan_out[7]``).
+On the views of release 2.0 (run f10) the corner check compared 292 delay
+tables of each view. The largest ratio was 0.535 from ss to tt and 0.656 from
+tt to ff (both at ``scan_out[2]``).
 
-On the released layout (run f8) the timing check read the views within
-0.13 ns of sign-off (func ss setup, 0.934 against 1.059 ns) and every other
-figure within 0.06 ns, and the wrapper passed every port at every corner, the
-tightest being AHB input hold at ff (0.171 ns at ``ahb_haddr[2]``).
+On the released layout (run f10) the timing check read the views within
+0.025 ns of sign-off in both modes at ss and ff (func ss setup, 0.272 against
+0.293 ns), and the wrapper passed every port at every corner, the tightest
+being AHB input hold at ff (0.208 ns at ``ahb_haddr[3]``).
 
 Outline, pins and supply
 ========================
 
 The die is 2,849.24 x 2,143.36 um (6,106,947 um2), with a core of 2,829.0 x
 2,121.6 um at 45% starting utilization and the eight SRAMs in two columns
-against the west and east edges. Pin positions in um from the lower left
-corner of the die, all on met2 or met3 at the die edge:
+against the west and east edges. The die, the bank places, every pin's layer
+and box, the order of the pins in the DEF and the spare cells are those of
+release 1.2.1 (``make check-dropin`` on the final layout, run f10), so release
+2.0 drops into its place. Pin positions in um from the lower left corner of
+the die, all on met2 or met3 at the die edge:
 
 .. list-table::
    :header-rows: 1
@@ -154,15 +158,16 @@ There is one supply pair at 1.8 V.
 Clocks
 ======
 
-``clk_core`` (80 MHz) and ``clk_fab`` (40 MHz) come from one PLL with their
+``clk_core`` (100 MHz) and ``clk_fab`` (50 MHz) come from one PLL with their
 rising edges aligned at the block's pins, because paths between them are timed
 as single-cycle paths. ``clk_adc`` (40 MHz) is asynchronous to both.
 ``clk_scan`` (25 MHz) is used in shift only and drives every tree through the
-scan muxes.
+scan muxes. Release 1.2.1 and earlier ran ``clk_core`` at 80 MHz and
+``clk_fab`` at 40 MHz.
 
 The chip's clock generator balances its branches against the insertion delay
 of each tree, from the pin to the registers. The table gives the mean and the
-latest register or SRAM clock pin of each tree (own clock check, run f8, flow
+latest register or SRAM clock pin of each tree (own clock check, run f10, flow
 extraction).
 
 .. list-table::
@@ -173,31 +178,31 @@ extraction).
      - tt mean, latest
      - ff mean, latest
    * - ``clk_core``
-     - 2.721, 2.881
-     - 1.465, 1.560
-     - 0.963, 1.028
+     - 2.751, 2.905
+     - 1.479, 1.572
+     - 0.973, 1.033
    * - ``clk_fab``
-     - 2.631, 2.774
-     - 1.415, 1.542
-     - 0.937, 1.016
+     - 2.661, 2.804
+     - 1.424, 1.497
+     - 0.936, 0.984
    * - ``clk_adc``
-     - 2.285, 2.308
-     - 1.238, 1.296
-     - 0.819, 0.857
+     - 2.600, 2.648
+     - 1.400, 1.426
+     - 0.922, 0.940
    * - ``clk_scan`` (shift, ``clk_core`` tree)
-     - 2.901, 3.105
-     - 1.563, 1.681
-     - 1.028, 1.109
+     - 2.965, 3.119
+     - 1.596, 1.689
+     - 1.049, 1.110
 
-The ``clk_core`` and ``clk_fab`` means lie 0.090 ns apart at ss, 0.050 ns at
-tt and 0.027 ns at ff, and every tree meets the specification's 3.5 ns at
-every corner. With sign-off's own extraction the mean arrival at the port
-registers at ss is 2.695 ns on ``clk_core`` and 2.638 ns on ``clk_fab``
-(run f8).
+The ``clk_core`` and ``clk_fab`` means lie 0.090 ns apart at ss, 0.056 ns at
+tt and 0.037 ns at ff, and every tree meets the specification's 3.5 ns at
+every corner. With sign-off's own extraction the mean arrival at the
+port registers at ss is 2.764 ns on ``clk_core`` and 2.684 ns on ``clk_fab``
+(run f10).
 
 The hand-off constraints carry the mean arrival at the registers that the
 port budgets count from, written by the timer for each mode and corner
-(``darter_rsp_clock_arrivals.csv``, run f8):
+(``darter_rsp_clock_arrivals.csv``, run f10):
 
 .. list-table::
    :header-rows: 1
@@ -207,27 +212,27 @@ port budgets count from, written by the timer for each mode and corner
      - tt
      - ff
    * - ``clk_core``, func
-     - 2.723
-     - 1.464
-     - 0.963
+     - 2.753
+     - 1.480
+     - 0.972
    * - ``clk_fab``, func
-     - 2.632
-     - 1.414
+     - 2.663
+     - 1.424
      - 0.935
    * - ``clk_adc``, func
-     - 2.286
-     - 1.237
-     - 0.818
+     - 2.603
+     - 1.400
+     - 0.921
    * - ``clk_scan``, shift
-     - 2.902
-     - 1.562
-     - 1.028
+     - 2.950
+     - 1.587
+     - 1.044
 
-Against release 1.1 the means moved by 0.03 ns at most (``clk_core`` 2.702 to
-2.723 ns at ss, ``clk_fab`` 2.644 to 2.632 ns). Release 1.0 gave 3.656 ns
-mean and 3.788 ns latest on ``clk_core`` at ss. A chip balanced against those
-figures must be balanced again, or the block's registers are clocked about
-1 ns early.
+Against release 1.2 (run f8) the ``clk_core`` and ``clk_fab`` means moved by
+0.03 ns at most at ss (``clk_core`` 2.723 to 2.753 ns, ``clk_fab`` 2.632 to
+2.663 ns). The ``clk_adc`` mean moved from 2.286 to 2.603 ns at ss, and a chip
+that times the AFE's clock against the block's registers must take the new
+figure.
 
 Port budgets
 ============
@@ -300,19 +305,21 @@ Power
 =====
 
 Sign-off feeds each rail at the met5 strap ends on the west and east edges,
-with 4 mW for each SRAM, and finds a static drop of 0.036% (0.655 mV) per rail
-(run f8). The block so uses about 1% of the 3% limit, and the chip grid's drop
-up to the strap ends may take the rest. The workload draws 84.1 mW (run f8).
+with 5 mW for each SRAM, and finds a static drop of 0.046% (0.831 mV) on VPWR
+and 0.044% on VGND (run f10). The block so uses about 1.5% of the 3% limit, and
+the chip grid's drop up to the strap ends may take the rest. The workload
+draws 106.9 mW at 10 ns (run f10).
 
-Hold buffers take 0.09% of the standard-cell area (121 cells, 476 um2),
-against a limit of 8% (own check, run f8).
+Hold buffers take 0.69% of the standard-cell area (450 cells, 3,746 um2),
+against a limit of 8% (own check, run f10).
 
 Five root clock gates stop the engine, the cube, CFAR, the ingress pipeline
 and the FIFO write side when they have no work; the layout copies the CFAR
 and engine gates once for each of their units. While the block is ARMED
-between snapshots, standard cells draw 8.12% of their full-load power at tt
-with the testbench's workload (own check, run f8), against the
-specification's 15%. The figure includes the leakage of the spare cells.
+between snapshots, standard cells draw 8.35% of their full-load power at tt
+with the testbench's workload at 10 ns (4.07 mW against 48.76 mW, own check,
+run f10), against the specification's 15%. The figure includes the leakage of
+the spare cells.
 
 Test
 ====
@@ -348,16 +355,17 @@ stages and the FIFO's Gray pointer synchronizers are not scanned.
    * - chain
      - scan flip-flops
      - lockup latches
-   * - 0, 2, 4, 6
+   * - 0, 4
      - 1,045 each
-     - 0, 0, 1, 1
-   * - 1, 3, 5, 7
+     - 0, 1
+   * - 1, 2, 3, 5, 6, 7
      - 1,046 each
-     - 0, 0, 1, 4
+     - 0, 0, 0, 1, 1, 4
 
 A lockup latch (``sky130_fd_sc_hd__dlxtn``) stands wherever a chain changes
 tree or gated branch of the RTL; the layout's copies of one root gate count as
-one branch (own hand-off netlist check, run f8).
+one branch (own hand-off netlist check, run f10). The two registers of
+``CAPPED`` are scan flip-flops in the chains.
 
 Spare cells
 ===========
@@ -365,33 +373,29 @@ Spare cells
 From release 1.2 the block holds 60 clusters of spare cells (1,020 cells and
 240 tie cells, 1.94% of the standard-cell area), 40 over the central band and
 20 in the channels beside the banks, with every register and SRAM pin buffer
-within 189 um of one (own spare-cell check, run f8). Their inputs are tied
+within 189 um of one (own spare-cell check, run f10). Release 2.0 uses none
+of them, and they stand where release 1.2.1 has them. Their inputs are tied
 low and their outputs are open, and they are not in the scan chains. A late
 change of the block's function can then be made in its metal and via layers
 only, which leaves the block's outline, pins and cell placement as they are. The kit and its rules are in Darter-RSP
 specification, section Spare cells.
 
-Release 1.2.1
-=============
+Release 2.0 after release 1.2.1
+===============================
 
-Release 1.2.1 adds ``CAPPED`` (``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``) to the
-interrupt (Darter-RSP interface, section Interrupt). Software that enables it
-gets ``irq`` when a snapshot's detections were capped, and clears it by
-writing 1 like the other bits. Bits 4 of both registers read 0 in earlier
-releases.
+A chip that integrated release 1.2.1 takes release 2.0 in the same place:
 
-Release 1.2.1 differs from release 1.2 in metal and via layers only. Every
-cell, the outline, the pins and the layers up to and including the cells'
-local interconnect are those of release 1.2, and the change uses spare cells
-of seven clusters near the register file. The two new registers are clocked
-from a ``clk_fab`` leaf of the register file and are not in the scan chains,
-so the chains and their lengths are those of release 1.2. A chip that
-integrated release 1.2 takes the new GDS, netlist, timing views and SPEF; the
-LEF abstract and the constraints are written again from the new layout, and
-the manifest gives the sha256 of each. The clock figures above are
-release 1.2's; in release 1.2.1 (run f9, own clock check) ``clk_fab``'s mean
-at ss is 2.639 ns against 2.631 ns, with two more sinks, and the other trees
-are unchanged to 0.001 ns.
+* ``clk_core`` runs at 10 ns and ``clk_fab`` at 20 ns. The port budgets in
+  ns, the reset length of 200 ns and the scan clock stay as they were.
+* The outline, the pins, their order and the supply straps are those of
+  release 1.2.1, and the LEF abstract is written from them.
+* ``CAPPED`` (``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``) behaves as in release
+  1.2.1 (Darter-RSP interface, section Interrupt). Its two registers are now
+  ordinary flip-flops of the register file and stand in the scan chains, so
+  the chain lengths differ from release 1.2.1's.
+* Every view is new: GDS, netlist, timing views, SPEF and constraints come
+  from the release 2.0 layout, and the manifest gives the sha256 of each.
+  The clock insertion figures above replace release 1.2.1's.
 
 Estimates
 =========
@@ -399,5 +403,5 @@ Estimates
 The SRAM has a typical-only Liberty view, which the block uses at every
 corner with a 10% derate on its delays and checks. Every figure that involves
 an SRAM arc at ss and ff (read and write paths, hold into the SRAM pins) is
-therefore an estimate, and so are the power figures, which take the
-specification's 4 mW for each SRAM at full load.
+therefore an estimate, and so are the power figures, which take 5 mW for
+each SRAM at full load at 100 MHz.

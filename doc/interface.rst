@@ -175,11 +175,11 @@ Clocks, resets and test (south)
    * - ``clk_core``
      - in
      - 1
-     - 80 MHz, main clock
+     - 100 MHz, main clock
    * - ``clk_fab``
      - in
      - 1
-     - 40 MHz from the same PLL, rising edges aligned with ``clk_core``
+     - 50 MHz from the same PLL, rising edges aligned with ``clk_core``
    * - ``clk_adc``
      - in
      - 1
@@ -639,6 +639,9 @@ outcome and nothing else.
        access in flight when the pin falls ends at its fixed length with OKAY
        or ERROR (order free), and its write may have been made in either
        case. The cube keeps its contents.
+   * - ADC beat on its way into the cube and ``rst_core_n``
+     - Order free. The beat is either in the cube whole (both words, one for
+       each of its receivers) or not at all, and no other cell changes.
    * - ``rst_core_n`` falls between the acceptance of a capped trailer and
        the ``clk_fab`` edge that takes its event
      - Order free. Either ``DONE`` and ``CAPPED`` are both set, or neither
@@ -686,8 +689,8 @@ outcome and nothing else.
 Resets
 ======
 
-Each reset pin must be held low for at least 200 ns (8 cycles of ``clk_adc``
-and ``clk_fab``, 16 of ``clk_core``) with all three functional clocks
+Each reset pin must be held low for at least 200 ns (8 cycles of ``clk_adc``,
+10 of ``clk_fab`` and 20 of ``clk_core``) with all three functional clocks
 running. The length is derived in Darter-RSP specification, section Reset.
 All three pins may fall and rise at any time, and may be released in any
 order. At power-up all three are held low together.

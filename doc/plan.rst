@@ -13,8 +13,9 @@ one 32-bit word on a valid/ready stream, and every snapshot ends with one
 trailer word.
 
 The block is one flat level, ``darter_rsp``, on sky130hd with eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Setup is closed at 80 MHz at
-ss_100C_1v60 with 5% OCV. Hold is closed at ss_100C_1v60, tt_025C_1v80 and
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Setup is closed at 100 MHz at
+ss_100C_1v60 with 5% OCV (release 2.0; releases 1.0 to 1.2.1 were closed at
+80 MHz). Hold is closed at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 in both modes, ``func`` and ``shift``. The ports, the registers
 and everything seen at them are specified in Darter-RSP interface. This
 document holds the design behind them, its floorplan and its clocking.
@@ -348,7 +349,11 @@ the loop costs time only at the 12 stage boundaries.
 The SRAM model captures its inputs at the rising edge and reads and writes at
 the following falling edge. Read data therefore arrives in the second half of
 cycle 1, and the pin buffer, the read mux and the read register share the
-remaining half cycle. A read whose address is captured at the same edge as a
+remaining half cycle. At 10 ns that half cycle is 5 ns, less the macro's 0.4
+to 0.6 ns to data, the later arrival of the SRAM clock pins, the slower falling
+edge of the root mux and 0.4 ns of uncertainty, which leaves about 3.5 ns for
+the pin buffer, the wire, the read mux and the register's setup. The window
+read takes the same path into read slot 0. A read whose address is captured at the same edge as a
 write to the same word returns an unknown value in the model, so the schedule
 never lets the two meet. Within a stage this holds by the dispatch order. At a
 boundary the first read of stage ``k + 1`` comes at least 8 cycles after the
@@ -539,9 +544,10 @@ sent.
      - 10,558
 
 The worst case with two butterflies leaves 1,350 cycles (8%) against the
-16,000 limit. Acquisition takes at least 4,096 ``clk_core`` cycles (2,048
-beats at 40 MHz). The block is therefore ARMED for at least
-``24,000 - 4,096 - 14,650 = 5,254`` cycles between snapshots, and 3,904 if
+16,000 limit. The counts are in ``clk_core`` cycles and do not depend on its
+period. Acquisition does: 2,048 beats at 40 MHz take 51.2 us, which is 5,120
+cycles at 100 MHz (4,096 at 80 MHz). The block is therefore ARMED for at least
+``24,000 - 5,120 - 14,650 = 4,230`` cycles between snapshots, and 2,880 if
 processing took the whole 16,000. Chirp gaps and detection back-pressure that
 use more than that turn the next snapshot into an overrun.
 
@@ -566,10 +572,11 @@ port 0 and holds ingress for that cycle. A window read uses port 1 and holds
 nothing, but waits one cycle itself when it meets an ingress write of the same
 word. AHB starts at most one transfer a ``clk_fab`` cycle, so the window can
 take at most one ``clk_core`` cycle in two, and drain never falls below one
-beat every 25 ns, the fill rate. The fixed 5-cycle data phase of a window
-access tightens this to one access in 10 ``clk_core`` cycles. Even if the RTL
-also charged the one-cycle delay of a same-word read to ingress, drain would
-stay at 8 beats in 10 cycles, 1.6 times the fill rate.
+beat every 20 ns, against a fill of one beat every 25 ns. The fixed 5-cycle
+data phase of a window access tightens this to one access in 10 ``clk_core``
+cycles. Even if the RTL also charged the one-cycle delay of a same-word read
+to ingress, drain would stay at 8 beats in 10 cycles (100 ns), twice the fill
+rate.
 
 The backlog is then set by the latencies of the final pipeline:
 
@@ -582,7 +589,7 @@ The backlog is then set by the latencies of the final pipeline:
      - reason
    * - write pointer seen in ``clk_core``
      - 2
-     - visible 2 to 3 ``clk_core`` edges (at most 37.5 ns) after the push
+     - visible 2 to 3 ``clk_core`` edges (at most 30 ns) after the push
    * - wait for a free pop slot
      - 1
      - a window write holds ingress in at most one cycle in two
@@ -665,11 +672,11 @@ Four clocks enter on the south edge:
      - source
      - mode
    * - ``clk_core``
-     - 12.5 ns
+     - 10 ns
      - chip PLL through the clock generator
      - ``func``
    * - ``clk_fab``
-     - 25 ns
+     - 20 ns
      - same PLL divided by two, rising edges aligned with ``clk_core`` at our
        pins
      - ``func``
@@ -763,8 +770,8 @@ while ``adc_valid`` stays low. The reason for the two new gates is the idle
 power ratio, which missed 15% with three gates (run records 009 and 011).
 
 ``clk_core`` and ``clk_fab`` are two clocks on their own ports with a common
-origin. Paths between them are timed as single-cycle paths, which gives 12.5
-ns in both directions. Signals from ``clk_core`` to ``clk_fab`` are held for at
+origin. Paths between them are timed as single-cycle paths, which gives 10 ns
+in both directions. Signals from ``clk_core`` to ``clk_fab`` are held for at
 least two ``clk_core`` cycles, and event pulses are stretched to two cycles.
 Core values that the fabric reads (state, counters, ``LAST_RESULT``) are copied
 into fabric shadow registers every ``clk_fab`` cycle, so the AHB read data
@@ -796,8 +803,11 @@ path starts at a ``clk_fab`` register.
 
 No signal passes between ``clk_adc`` and ``clk_fab``. The Gray pointer bits
 and the FIFO words are constrained by a maximum delay of one ``clk_core``
-period (12.5 ns) from their source register, because they are read only after
-a synchronizer and a clock path would be wrong for them.
+period (10 ns) from their source register, because they are read only after
+a synchronizer and a clock path would be wrong for them. The bound must follow
+the period. The read pointer can change every 10 ns, so with a longer bound a
+synchronizer could take two of its counts at once, and the writer would
+misjudge a full FIFO.
 
 At every corner the insertion delay of each tree must be at most 3.5 ns, the
 skew within a domain at most 0.6 ns, and the ``clk_core`` and ``clk_fab``
@@ -887,7 +897,7 @@ nothing that feeds a crossing does either.
   ``fifo_core_rst_n`` is low. The ADC side pushes only when both chain outputs
   are high, and clears its write pointer, its read-pointer synchronizer and the
   overflow flag while ``fifo_adc_clear_n`` is low.
-* The core side blocks pops within 3 ``clk_core`` edges (37.5 ns) of the pin,
+* The core side blocks pops within 3 ``clk_core`` edges (30 ns) of the pin,
   and the ADC side clears its pointer no earlier than 3 ``clk_adc`` cycles (75
   ns) after it. The core therefore never sees the write pointer jump. On
   release each side syncs a pointer that counts up from 0.
@@ -917,16 +927,16 @@ metastable first stage counted as one more edge.
    * - ``rst_core_n``
      - core synchronizer (3 ``clk_core`` edges), ungated registers at the next
        edge, gated registers one edge later through the opened gates
-     - 37.5 + 12.5 + 12.5 = 62.5 ns
+     - 30 + 10 + 10 = 50 ns
    * - ``rst_core_n``
      - fabric notice, two ``clk_fab`` stages after ``core_rst_n`` (up to 3
        edges), and one edge to idle the bridge
-     - 37.5 + 75 + 25 = 137.5 ns
+     - 30 + 60 + 20 = 110 ns
    * - ``rst_fab_n``
      - fabric synchronizer (3 ``clk_fab`` edges), registers at the next edge,
        core notice (3 ``clk_core`` edges), and one edge to drop a window
        request
-     - 75 + 25 + 37.5 + 12.5 = 150 ns
+     - 60 + 20 + 30 + 10 = 120 ns
    * - ``rst_adc_n``, ``rst_core_n``
      - ADC side of the FIFO, four stages (up to 5 ``clk_adc`` edges), then the
        clearing edge
@@ -935,9 +945,10 @@ metastable first stage counted as one more edge.
 The longest term is 150 ns. A pin held that long also keeps both FIFO sides in
 reset together, because the ADC pointer is clear before the pin rises and
 neither side leaves reset before then. We set one minimum for all three pins,
-200 ns with all clocks running, which is 8 cycles of ``clk_adc`` and
-``clk_fab`` and 16 of ``clk_core``. The 50 ns above the longest term is two
-``clk_adc`` cycles of margin. The pins may rise in any order. What each reset
+200 ns with all clocks running, which is 8 cycles of ``clk_adc``, 10 of
+``clk_fab`` and 20 of ``clk_core``. The 50 ns above the longest term is two
+``clk_adc`` cycles of margin. The longest term is the ADC side's, so it did not
+change with the 100 MHz grade. The pins may rise in any order. What each reset
 alone does is part of Darter-RSP interface, section Resets.
 
 Floorplan
@@ -1138,12 +1149,12 @@ whole core. Over every SRAM the met5 straps are joined to the macro's met4
 ends on the west and east edges, and sign-off feeds the grid there. Signals
 route on met1 to met5.
 
-The limit is a static drop of 3% per rail, 54 mV at 1.80 V, with 4 mW per SRAM
-at full load. Darter-RSP is one flat level, so the block holds the whole 3%.
-With 32 mW of SRAMs and an estimated 40 mW of cells, a rail carries about 40
-mA. Each of the 78 met5 straps of a rail is fed from both ends. Its current
+The limit is a static drop of 3% per rail, 54 mV at 1.80 V, with 5 mW per SRAM
+at full load at 100 MHz (4 mW at 80 MHz). Darter-RSP is one flat level, so the
+block holds the whole 3%. With 40 mW of SRAMs and an estimated 50 mW of cells,
+a rail carries about 50 mA. Each of the 78 met5 straps of a rail is fed from both ends. Its current
 crosses a column (733 um at 17.8 mOhm/um) and then spreads over half the band,
-which gives about 4 mV, an estimate for the straps alone. The figure will be
+which gives about 5 mV, an estimate for the straps alone. The figure will be
 taken from the sign-off analysis with the measured power.
 
 Scan
@@ -1246,11 +1257,72 @@ change of a few registers that is some tens of faults against more than
 
 An ECO takes the cells of the nearest clusters, removes the touched nets'
 wires only and routes them again. A new register's clock pin joins an
-existing leaf of its own domain and branch. Release 1.2.1 takes 33 spare
+existing leaf of its own domain and branch. Release 1.2.1 took 33 spare
 cells from 7 clusters of the band for the ``CAPPED`` interrupt (two
 ``dfxtp_2`` registers on the ``clk_fab`` leaf of ``IRQ_STATUS[0]``, 29
-gates and two buffers), and its two new registers are not in the scan chains. ``scripts/check_spares.tcl``
-checks the grid, the kit, the ties and the distances on a layout.
+gates and two buffers), and its two new registers were not in the scan
+chains. Release 2.0 has that change in its RTL, so those registers are
+ordinary scan flip-flops, and the kit is whole again and placed as in release
+1.2.1. ``scripts/check_spares.tcl`` checks the grid, the kit, the ties and the
+distances on a layout.
+
+100 MHz grade
+=============
+
+Release 2.0 runs ``clk_core`` at 100 MHz and ``clk_fab`` at 50 MHz, and keeps
+``clk_adc`` at 40 MHz and ``clk_scan`` at 25 MHz. Every other target is that
+of the 80 MHz grade, except the SRAM power at full load, which scales with the
+clock from 4 mW to 5 mW a macro. The block drops into the place of release
+1.2.1: the die, the bank places, the layer and box of every pin, the pin order
+and the spare-cell kit are those of release 1.2.1. The floorplan takes the pin
+boxes from release 1.2.1's routed DEF (``flow/pin_places.tcl``), because the
+pin placer moves pins with every new netlist, and ``make check-dropin``
+compares the final layout with a reference written from the same DEF.
+
+At 80 MHz two classes of path had about 11 ns at ss: the butterfly's add,
+rounding and scaling in cycle 4, and the CFAR lane sums from the lane
+controls. On that netlist both would miss 10 ns by 1 to 1.7 ns. Synthesis,
+however, builds the carry network of each sum for the time that it has. For
+the 10 ns clock it builds wider ones, and the netlist grows from 42,071 to
+44,241 standard cells. Placed with scan flip-flops, clock gates, 5% OCV and
+0.4 ns of uncertainty, the RTL of release 1.2.1 met 10 ns at ss with
++0.562 ns on ideal clocks. No class of path failed, so the RTL was not
+changed. The engine keeps its 9-cycle loop with all nine cycles in use and the
+squarer timed in every stage, and the CFAR lanes keep their sums as they are.
+The fixes that review row DR-12 names (cycle 4's work shared with cycle 3 or
+5, a register in each lane's sum) were not needed. The worst setup slack of
+each class on the routed layout, at ss on the flow's extraction, is below
+(``make path-classes``, run record 020).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - class
+     - slack (ns)
+   * - butterfly add, rounding and scaling (cycle 4)
+     - +0.632
+   * - butterfly, every stage
+     - +0.369
+   * - CFAR lane sums from the lane controls
+     - +0.628
+   * - CFAR lanes, every path in
+     - +0.395
+   * - SRAM read data into the read registers (half cycle)
+     - +0.457
+   * - SRAM read into slot 0, which the window read takes
+     - +0.728
+   * - SRAM address, data and control pins
+     - +0.272
+   * - detection outputs, ``det_ready``
+     - +1.869, +0.660
+   * - AHB inputs, outputs and ``irq``
+     - +1.998, +3.140
+   * - ``clk_core`` to ``clk_fab``, ``clk_fab`` to ``clk_core``
+     - +2.490, +2.768
+
+The cell count at synthesis, 44,241 with ``NUM_BFLY = 2``, is 16% over the
+plan's 38,000 and well under the grade's ceiling of 76,000.
 
 Test plan
 =========
@@ -1349,12 +1421,11 @@ window controls, because the shared copy left the setup of the lane adders
 dependent on the leaf cuts (review row RL-1, run record 018). It adds 15
 flip-flops, and the outline stays as frozen.
 
-Release 1.2.1 changes the function as a metal ECO of release 1.2. The RTL in
-``rtl/`` stays that of release 1.2, so that the flow rebuilds release 1.2's
-routed database unchanged. The change of the register file (``CAPPED``,
-Darter-RSP interface, section Interrupt), with the testbench, the model and
-the run lists, is a patch (``eco/capped_irq.patch``) that make applies to a
-copy of the sources. The ECO script (``eco/capped_irq.tcl``) builds the
-change from spare cells on the routed database, and the routed netlist of
-release 1.2.1 is proved equal to the patched RTL.
+Release 1.2.1 changed the function as a metal ECO of release 1.2. Its commit
+keeps the RTL of release 1.2 and the change of the register file (``CAPPED``,
+Darter-RSP interface, section Interrupt) as a patch, with the ECO script that
+built the change from spare cells on the routed database. Release 2.0 takes
+that change of the register file, with the testbench and the model, into the
+sources as ordinary RTL. This is the fourth change after the freeze, and the
+outline stays as frozen.
 

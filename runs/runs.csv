@@ -37,3 +37,7 @@ f9a,63983ba make signoff from a clean clone (release 1.2.1 metal ECO),GDS and si
 f9b,94b8479 make signoff from a clean clone,GDS and sign-off (SIGNOFF FAIL: electrical; window_active tap 140 fF and 2.04 ns),1.060,0,0.068,0,0,545500,019_release_1_2_1.rst
 f9,5bd7006 make signoff from a clean clone,GDS and sign-off (SIGNOFF PASS with [frozen] against release 1.2; own checks pass),1.062,0,0.068,0,0,545498,019_release_1_2_1.rst
 r4,00d678f make signoff --release from a clean clone,GDS and sign-off (SIGNOFF PASS with the release bars and [frozen]; every own check passes; same DEFs as f9),1.062,0,0.068,0,0,545498,019_release_1_2_1.rst
+p10,534e0dc (release 1.2.1 RTL at 10 ns),detailed placement (ideal clocks at ss),0.562,0,,,,,020_grade_100.rst
+g10a,534e0dc with the pins of the pin placer,GDS (flow extraction; drop-in check fails on 123 moved pins),0.416,0,0.074,0,0,543800,020_grade_100.rst
+g10b,4dc89f0 pins of release 1.2.1,GDS (flow extraction; drop-in check passes),0.271,0,0.047,0,0,544804,020_grade_100.rst
+q10,g10b sign-off timing only,sign-off slack clocks electrical sdc constrained exceptions (all pass),0.293,0,0.046,0,0,544804,020_grade_100.rst

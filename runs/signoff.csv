@@ -17,6 +17,24 @@ darter_rsp,setup_slack_ns,1.05919
 darter_rsp,synth_cells,42016
 darter_rsp,timed_endpoints,34517
 darter_rsp,wire_length_um,3.20297e+06
+darter_rsp_100,bench_idle_end_ns,240103
+darter_rsp_100,bench_idle_start_ns,191915
+darter_rsp_100,bench_load_end_ns,344471
+darter_rsp_100,bench_load_start_ns,296283
+darter_rsp_100,bench_processing_cycles,13565
+darter_rsp_100,cell_area_um2,544804
+darter_rsp_100,core_area_um2,6.00201e+06
+darter_rsp_100,die_area_um2,6.10695e+06
+darter_rsp_100,excepted_endpoints,4842
+darter_rsp_100,exceptions,22
+darter_rsp_100,hold_slack_ns,0.046425
+darter_rsp_100,max_delays_ns,50
+darter_rsp_100,period_ns,10
+darter_rsp_100,power_mw,106.911
+darter_rsp_100,setup_slack_ns,0.29322
+darter_rsp_100,synth_cells,44241
+darter_rsp_100,timed_endpoints,34513
+darter_rsp_100,wire_length_um,3.30761e+06
 darter_rsp_eco,bench_idle_end_ns,300284
 darter_rsp_eco,bench_idle_start_ns,226031
 darter_rsp_eco,bench_load_end_ns,430717

@@ -6,70 +6,65 @@ baseband. It takes one TDM-MIMO snapshot (four chirps of eight receivers and
 eight 512x32 SRAMs, runs the 128-point range, 8-point azimuth and 4-point
 elevation FFTs in place with block scaling, and sends cell-averaging CFAR
 detections on a valid/ready stream. An AHB-Lite slave holds the registers and
-a window onto the cube. The block is one flat level, `darter_rsp`, on sky130hd
-at 80 MHz.
+a window onto the cube. The block is one flat level, `darter_rsp`, on sky130hd,
+and release 2.0 runs it at 100 MHz.
 
-![routed layout](doc/pictures/routed.png)
+![routed layout at 100 MHz](doc/pictures/routed.png)
 
-**Status: release 1.2.1, signed off.** Release 1.2.1 adds the `CAPPED`
-interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`, doc/interface.rst, section
-Interrupt) to release 1.2 as a metal ECO built from the layout's spare
-cells. Only the mcon, met1 to met5 and via to via4 masks change; every layer
-below the first metal, every cell and its place, the outline and the pins
-are those of release 1.2, by the committed comparison of the two layouts
-(runs/019_release_1_2_1.rst). A `make signoff` from a clean checkout of
-commit 5bd7006 with `--record` (run f9) gives SIGNOFF PASS, including
-sign-off's `[frozen]` check against release 1.2, and every own check
-passes. **Release 1.2.1 is commit 00d678f**, which differs from 5bd7006 in
-documents and records only. Its `make signoff` with `--release` from a clean
-checkout (run r4) gives SIGNOFF PASS with the release bars, builds the same
-base and ECO DEFs as run f9, and passes every own check. Release 1.2 (commit
-af3618a, runs/018_release_1_2.rst) and release 1.1 (commit 2241e1e) stay
-buildable from their commits.
-
-![spare-cell clusters](doc/pictures/spares.png)
-
-The layout carries 60 clusters of spare cells (green above), 40 on a grid
-over the central band and 20 in the channels beside the banks: 1,020 cells
-and 240 tie cells, 10,585 um2 or 1.94% of the standard-cell area, with every
-register and SRAM pin buffer within 189 um of a cluster. Each cluster holds
-flip-flops with and without reset, a clock buffer, 2-input logic, a 4-input
-OR, an inverter and buffers (doc/plan.rst, section Spare cells).
+**Status: release 2.0, the 100 MHz grade, signed off.** Release 2.0 runs
+`clk_core` at 100 MHz and `clk_fab` at 50 MHz (`clk_adc` 40 MHz and `clk_scan`
+25 MHz as before) under the grade's limits, `signoff/darter_rsp_100.toml`. It
+drops into the place of release 1.2.1: the die, the bank places, every pin's
+layer and box, the pin order and the spare-cell kit are release 1.2.1's, by the
+committed comparison `make check-dropin`. The `CAPPED` interrupt of release
+1.2.1 is ordinary RTL now, and its two registers are in the scan chains. The
+RTL is otherwise that of release 1.2.1: synthesized for the 10 ns clock it met
+10 ns at placement, so no path needed an RTL change (doc/plan.rst, section
+100 MHz grade; runs/020_grade_100.rst). A `make signoff` from a clean
+checkout of commit 8b25eb9 with `--record` (run f10) gives SIGNOFF PASS with the grade's configuration, and
+every own check passes. The release run with `--release` is made on the
+release commit, which differs from 8b25eb9 in documents, records, pictures
+and the extra bench (runs/021_release_2_0.rst).
 
 ## Targets and results
 
-Every figure is from run f9 (commit 5bd7006) unless marked, and the release
-run r4 of release 1.2.1 gave the same. Figures that involve the SRAMs at ss
-and ff, and the power figures, rest on the macro's typical-only views and are
-estimates.
+Every figure is from run f10, the clean-checkout `make signoff` of commit
+8b25eb9 with `--record` (runs/021_release_2_0.rst), unless marked. Figures
+that involve the SRAMs at ss and ff, and the power figures, rest on the
+macro's typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +1.062 ns worst slack (func ss) | sign-off slack |
-| hold at ss, tt and ff, func and shift | >= 0 | +0.068 ns worst slack (shift ff) | sign-off slack |
-| hold buffers | < 8% of standard-cell area | 0.09% (121 cells, 476 um2) | `scripts/check_hold_share.tcl` |
-| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.722 mean, 2.881 latest; clk_fab 2.774 latest; clk_adc 2.308 latest; clk_scan in shift 3.105 latest; tt and ff under 1.6 ns | `scripts/check_clocks.tcl` |
-| skew within a domain | <= 0.6 ns | clk_core 0.413 ns, clk_fab 0.207 ns, clk_adc 0.233 ns at ss | `scripts/check_clocks.tcl` |
-| clk_core to clk_fab insertion | <= 0.3 ns | 0.083 ns at ss | `scripts/check_clocks.tcl` |
-| idle ratio, ARMED over full load at tt | <= 15% | 8.16% (ARMED 3.12 mW against 38.22 mW) | `scripts/idle_ratio.sh` |
+| clocks | `clk_core` 10 ns, `clk_fab` 20 ns, `clk_adc` 25 ns, `clk_scan` 40 ns (shift) | as the limits | sign-off sdc |
+| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +0.293 ns worst slack (func ss, the half-cycle SRAM read of bank 6 into the read register) | sign-off slack |
+| hold at ss, tt and ff, func and shift | >= 0 | +0.046 ns worst slack (func and shift ff) | sign-off slack |
+| hold buffers | < 8% of standard-cell area | 0.69% (450 cells, 3,746 um2) | `scripts/check_hold_share.tcl` |
+| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.751 mean, 2.905 latest; clk_fab 2.804 latest; clk_adc 2.648 latest; clk_scan in shift 3.119 latest; tt and ff under 1.7 ns | `scripts/check_clocks.tcl` |
+| skew within a domain | <= 0.6 ns | clk_core 0.384 ns, clk_fab 0.235 ns, clk_adc 0.165 ns at ss | `scripts/check_clocks.tcl` |
+| clk_core to clk_fab insertion | <= 0.3 ns | 0.090 ns at ss | `scripts/check_clocks.tcl` |
+| idle ratio, ARMED over full load at tt, workload at 10 ns | <= 15% | 8.35% (ARMED 4.07 mW against 48.76 mW) | `scripts/idle_ratio.sh` |
 | processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
-| static IR drop per rail, 4 mW per SRAM | <= 3% | 0.036% (0.655 mV) | sign-off ir |
-| DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean, antenna clean, 0 router violations | sign-off decks and layout |
-| instances at synthesis | about 38,000 | 42,024 (42,016 cells and 8 SRAMs, NUM_BFLY = 2; the release 1.2 netlist that the layout keeps) | `make synth` |
-| outline frozen with the RTL | die <= 6,107,000 um2 | 2,849.24 x 2,143.36 um, 6,106,947 um2, 45.0% | sign-off goal, `scripts/check_floorplan.tcl` |
+| static IR drop per rail, 5 mW per SRAM | <= 3% | 0.046% (0.831 mV on VPWR) | sign-off ir |
+| DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean (478,300 instances, 54,478 nets, 210 ports), 0 antenna and 0 router violations | sign-off decks and layout |
+| cells at synthesis | <= 76,000 (plan about 38,000) | 44,241 standard cells and 8 SRAMs, NUM_BFLY = 2 | sign-off size |
+| outline, macro places, pins and pin order | release 1.2.1's | equal, die 2,849.24 x 2,143.36 um, 6,106,947 um2 | `make check-dropin`, sign-off goal |
 | scan | 8 chains within 5% | 8 chains of 1,045 and 1,046 | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
-| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.5% branches; 29/30 and 18/20 | sign-off |
-| spare cells | about 2% of standard-cell area, every register within about 200 um | 1.94%, 60 clusters, farthest register or pin buffer 188 um; 33 taken by release 1.2.1 | `scripts/check_spares.tcl` |
+| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 97.1% branches; mutants 27/30 and 16/20 with the locked bench; 28/30 and 16/20 with the extra bench in its own mutants run (runs/021_release_2_0.rst) | sign-off |
+| spare cells | release 1.2.1's kit, about 2% of standard-cell area, every register within about 200 um | release 1.2.1's 60 clusters (by `make check-dropin`), 10,585 um2 or 1.94%, farthest register or pin buffer 188.6 um, none in use | `scripts/check_spares.tcl` |
 
-The clock tree, unchanged since release 1.1, has a copy of the CFAR gate for each lane and
-the queue and of the engine gate for each butterfly, all `clk_core` gates at
-a hub among their units, three planned buffer levels below each gate, long
-clock nets on met4 and met5 at double width and spacing, and a balance on the
-routed extraction (doc/plan.rst, section Clock tree; run records 014 to 016).
+The worst setup slack of each path class that the grade names, on the flow's
+extraction at ss (`make path-classes` on run g10b, whose DEF is run f10's):
+butterfly cycle 4 +0.632 ns, CFAR lane
+sums +0.628 ns, SRAM read registers +0.457 ns, the window's read slot
++0.728 ns, SRAM inputs +0.272 ns, detection outputs +1.869 ns, `det_ready`
++0.660 ns, AHB inputs +1.998 ns and outputs +3.140 ns (runs/020_grade_100.rst).
 
-The specification plans about 38,000 instances. The locked limits hold a
-ceiling of 76,000 cells on purpose, twice the plan, because synthesis settings
-alone move the count by about half.
+The clock tree, unchanged since release 1.1, has a copy of the CFAR gate for
+each lane and the queue and of the engine gate for each butterfly, all
+`clk_core` gates at a hub among their units, three planned buffer levels
+below each gate, long clock nets on met4 and met5 at double width and
+spacing, and a balance on the routed extraction (doc/plan.rst, section Clock
+tree; run records 014 to 016).
 
 ## Documents
 
@@ -87,12 +82,14 @@ alone move the count by about half.
 | `rtl/` | Verilog, one module per file |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | bit-exact Python reference model, bank schedule check, vector generator |
-| `tests/cases/` | vectors written by `model/gen_vectors.py` |
+| `tests/cases/` | vectors written by `model/gen_vectors.py`, and the drop-in reference written by `scripts/dropin.py` |
 | `tests/scan/`, `tests/xcheck/` | benches of the scan shift and four-state reset checks |
+| `tests/dropin/` | the drop-in check on damaged copies of a layout |
+| `tests/extra/` | an extra bench beside the locked one, which sign-off's coverage and mutants checks run |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout scripts, floorplan to hand-off views, by stage |
 | `scripts/` | own checks and utilities of the flow |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits of both grades |
 | `tools/` | everything that names the team's tools |
 
 ## Tools needed
@@ -109,47 +106,51 @@ make ci THREADS=4
 ```
 
 This is what `.ci/run` calls. Two parts run side by side: the sign-off checks
-that need only the sources (lock, design, bench, coverage, mutants), on the
+that need only the sources (lock, design, bench, coverage and mutants, the
+last two with the extra bench), on the
 cores that the other part leaves; and the testbench with its clock-gate
 probes, the flow from synthesis through detailed placement, the floorplan and
-scan check (`scripts/check_floorplan.tcl`), the spare-cell check on the
-placed layout, the early sign-off on the placed layout and the equivalence
-proof of the placed netlist against the RTL. The mutants take most of the
-time. From a clean clone of commit af3618a on this 15-core machine, with a
-whole sign-off run beside it and `CI_SIGNOFF_JOBS=3`, `.ci/run` passed in
-567 s (9.5 minutes); the serial CI before took about 24 minutes on 8 cores.
+scan check (`scripts/check_floorplan.tcl`), the spare-cell check and the
+drop-in check on the placed layout (with the drop-in check's negative runs),
+the early sign-off on the placed layout and the equivalence proof of the
+placed netlist against the RTL. From a clean clone of commit 13b51f8 with an empty HOME,
+`.ci/run` passed in 597 s (10 minutes) with a whole sign-off run beside it
+and `CI_SIGNOFF_JOBS=3`.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs of the release 1.2.1 sources in Verilator with the clock-gate probes, ending with `N passed, N failed` |
+| `make bench` | the twelve testbench runs in Verilator with the clock-gate probes, ending with `N passed, N failed` |
 | `make model` | the bank schedule check and the vectors |
 | `make place` | synthesis to detailed placement |
-| `make gds` | the clock tree, routing, ECO, final views and the GDS of release 1.2 |
-| `make eco-gds` | release 1.2.1: the base layout's check against release 1.2, the metal ECO, its final views and GDS in `build/eco/flow/final/` |
-| `make eco-compare` | release 1.2.1 against release 1.2, layer by layer in the GDS and cell by cell and net by net in the DEF |
-| `make handoff` | the hand-off views of release 1.2.1 in `build/handoff/` with their manifest |
+| `make gds` | the clock tree, routing, ECO, final views and the GDS |
+| `make check-dropin` | outline, pins in order, bank places and spare cells of the final layout against release 1.2.1's |
+| `make path-classes` | worst setup slack at ss of each path class of the 100 MHz grade (a report) |
+| `make handoff` | the hand-off views in `build/handoff/` with their manifest |
 | `make check-handoff` | the integrator's checks of the hand-off views; its timing part compares with sign-off's `report.json`, so it runs after `make signoff` (which runs it too) and fails without that report |
-| `make signoff` | everything from a clean checkout to the release 1.2.1 GDS and the hand-off views, the whole sign-off run (`signoff/darter_rsp_eco.toml`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, the whole sign-off run (`signoff/darter_rsp_100.toml`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes. `build/` may be a link to a cache folder.
 
-## Release 1.2.1 as a metal ECO
+## Earlier releases
 
-Release 1.2.1 is release 1.2's routed database with the `CAPPED` interrupt
-built from spare cells. The sources in `rtl/`, `tb/` and `model/` and every
-flow script stay those of release 1.2, so `make gds` rebuilds release 1.2's
-layout, and `make eco-gds` first checks that its DEF has release 1.2's
-sha256 (`base-check`). The change of function is the patch
-`eco/capped_irq.patch`, which `mk/eco.mk` applies to a copy of the sources in
-`build/eco/src/`; the bench, the four-state check, the idle ratio, the
-routed equivalence proof and sign-off (`signoff/darter_rsp_eco.toml`, with
-the same locked limits and a `[frozen]` table against release 1.2's DEF) read
-that copy. The ECO itself is `eco/capped_irq.tcl`, a layout script on the
-routed database: it takes the nearest free spare cells, rewires them,
-removes the wires of the touched nets only and routes them again.
+Releases 1.0 to 1.2.1 are the 80 MHz grade, each built from its own commit
+with `make signoff` as its README gives it. Release 1.2.1 (commit 00d678f) is
+release 1.2's routed database with the `CAPPED` interrupt built from spare
+cells by a metal ECO: its commit keeps release 1.2's sources, the change as a
+patch and the ECO as a layout script, with `signoff/darter_rsp_eco.toml`.
+Release 1.2 is commit af3618a. Main no longer has that ECO stage, because the
+change is in the RTL; its `make gds` builds release 2.0, and the flow's own
+ECO step (`flow/eco.tcl`) is the last timing and clock-balance repair on the
+routed database, as before.
+
+`signoff run` compares a checkout with the locked files beside it. The lock
+of the 80 MHz releases held only `signoff/darter_rsp.limits.toml`; the lock
+of release 2.0 adds the grade's limits and the bench of release 1.2.1. An
+earlier commit signs off only against the lock of its time, so its lock check
+fails against the present one.
 
 ## Release views
 
@@ -167,10 +168,10 @@ integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
-The views of release 1.2.1 and their manifest come from `make handoff`
-within the `make signoff` of run r4 on the release commit 00d678f
-(runs/019_release_1_2_1.rst), and those of release 1.2 from run r3 on its
-release commit af3618a (runs/018_release_1_2.rst). Release 1.1 is
+The views of release 2.0 and their manifest come from `make handoff` within
+the `make signoff` of run r5 on the release commit. Those of release 1.2.1 come from run r4 on its
+release commit 00d678f (runs/019_release_1_2_1.rst), and those of release 1.2
+from run r3 on its release commit af3618a (runs/018_release_1_2.rst). Release 1.1 is
 commit 2241e1e (runs/017_release_1_1.rst, with the release run and the
 manifest of its views). Release 1.0 (commit b191b92, runs/013_release.rst)
 missed the clock insertion target and was not signed off; its figures stay
@@ -192,9 +193,11 @@ fail on a damaged input.
 | no control output unknown after reset, in four states | `tools/xcheck.sh` |
 | gated clocks stop in ARMED (bench probes) | `make bench` |
 | hand-off netlist, timing, port budgets, exceptions and corner order | `make check-handoff` |
+| outline, pins in order, bank places and spare cells equal to release 1.2.1's | `scripts/dropin.py` (`make check-dropin`) |
 
 Diagnostics that are not checks: `scripts/clock_stages.tcl` (clock insertion
-by stage), `scripts/lane_paths.tcl` (setup of the CFAR lane control paths),
+by stage), `scripts/path_classes.tcl` (`make path-classes`, setup by path
+class), `scripts/lane_paths.tcl` (setup of the CFAR lane control paths),
 `scripts/spare_drive.py` (the ss figures behind the spare cells' drive
 strengths) and `scripts/power_breakdown.tcl` (`make power-breakdown`, power
 by branch, unit and register). The block is one flat level, so there is no flat
@@ -202,35 +205,43 @@ timing across levels to check.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
+Nothing is open in `signoff/pending` or `tb/pending`. Weaknesses found and left as they are:
 
-- The metal ECO of release 1.2.1 buffers its two far taps of small base
-  drivers by hand in its gate list. Its own slew and capacitance check uses
-  the flow's extraction, which read 1 to 2% lower than sign-off's, so a
-  change near a limit can pass the step and fail sign-off (run record 019).
-- The two registers of release 1.2.1 are spare `dfxtp_2` cells outside the
-  scan chains, so scan neither loads nor captures them.
-
+- Hold at 10 ns is thinner than at 12.5 ns: +0.046 ns worst slack (func and shift ff), against +0.068 ns for
+  release 1.2.1. Hold repair works to its margin at every corner, and the
+  hold buffers grew from 0.09% to 0.69% of the standard-cell area.
+- The RTL was not changed for 10 ns, so the grade rests on synthesis
+  building wide carry networks at the 10 ns clock (44,241 cells against
+  42,071 at 12.5 ns). Another synthesis setting or version that builds the
+  butterfly and lane sums as at 12.5 ns would miss by the 1 to 1.7 ns of
+  review row DR-12. The path-class report shows the margin of each class.
+- In the functional mode the timer times the paths from a scan lockup latch
+  into the next scan flip-flop's scan input, some across clocks (the worst
+  `clk_core` to `clk_fab` and `clk_adc` paths of the class report). The scan
+  input is not selected in that mode, so the paths carry no data; they are
+  left timed, with +2.0 to +2.5 ns, rather than cut by an exception.
 - `make equivalence-final` proves the routed netlist with the layout's gate
   copies merged back into their gates, since the equivalence checker pairs no
   register behind a copy. The merge stops on a copy whose inputs differ from
   its gate's; that the copies are the same gate rests on that comparison, and
   sign-off's equiv and rtl checks, which take copies as enables, pass on the
   unmerged netlist.
-- Setup on the CFAR lanes' adder paths from the window controls moved
-  between +0.21 and +1.27 ns at ss with the leaf cuts of the clock tree
+- At 12.5 ns, setup on the CFAR lanes' adder paths from the window controls
+  moved between +0.21 and +1.27 ns at ss with the leaf cuts of the clock tree
   alone (runs/016_cluster_south.rst). With a copy of the controls in each
   lane it moves between +0.84 and +1.54 ns over the same four leaf cuts, a
   spread of 0.70 ns against 1.07 (runs/018_release_1_2.rst). The clock parts
   of the path now move by at most 0.17 ns; the rest is the 11 ns data path
   behind a control flip-flop with 33 loads, which each tree's cell moves and
-  repair change. The spread is below 1 ns, but not far below.
+  repair change. The spread is below 1 ns, but not far below. At 10 ns the
+  lane sums keep +0.628 ns on the release layout; the spread was not measured
+  again at 10 ns.
 - The spare flip-flops are not in the scan chains, so a register that an
   ECO builds from one is neither loaded nor captured by scan
-  (doc/plan.rst, section Spare cells).
+  (doc/plan.rst, section Spare cells). In release 2.0 no spare is used.
 - Scan chains pass between the copies of one root gate without a lockup
   latch. The copies count as one gated branch; shift hold on those hops is
-  closed by hold repair (+0.071 ns at ff in shift), not by latches (row CT-1
+  closed by hold repair, not by latches (row CT-1
   of doc/design_review.rst).
 - Registers of `u_cfar` and `u_engine` outside the lanes, the queue and the
   butterflies join the nearest unit's gate copy bit by bit (row CT-5).
@@ -243,13 +254,21 @@ Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
   bench prints a note). In run f6 sign-off's draw killed the mutant of the
   engine gate stuck open anyway, and `make bench`, which CI runs, fails on
   that change through its probes.
-- Power and IR drop rest on the SRAM's typical-only Liberty and the 4 mW per
-  macro of the specification, and are estimates. The chip grid's own drop adds
+- Power and IR drop rest on the SRAM's typical-only Liberty and the 5 mW per
+  macro of the grade's limits, and are estimates. The chip grid's own drop adds
   to the block's.
 - The flow's own extraction reads clock arrivals 0.06 to 0.1 ns lower than
   sign-off's, which sets via resistances first.
-- Mutants that survive sign-off's draw in run f8, the same as in run f7
-  (runs/017_release_1_1.rst):
+- Mutants that survive sign-off's draw at 10 ns (run f10 and the extra
+  bench's run, runs/021_release_2_0.rst):
+  - 30 (all), 96 and 100 (control): the ingress pipeline's stall and its
+    spare request register. They were killed at 12.5 ns, where a fast ADC
+    clock gives two FIFO pops in consecutive cycles. At 10 ns a refused
+    request is always taken in the next cycle, so the pipeline never stalls
+    and the spare register never fills (a scratch probe counted no such
+    cycle over a 2,048-beat burst with 400 window writes, and coverage shows
+    those branches unreached). No test at the ports reaches that logic at
+    10 ns, and the register stays because the 80 MHz grade uses it.
   - 25 (all): the crossbar's bank select of read slot 0 when no client reads
     it. It shows at `ahb_hrdata` after a window write, where the interface
     leaves the read data undefined, and on engine and CFAR read data whose
@@ -262,10 +281,13 @@ Nothing is open in `signoff/pending`. Weaknesses found and left as they are:
     of zeros with free resets, the invariants that mask them (a stage runs
     only after two cube-clock edges out of reset; the beat count is zero
     outside ACQUIRE). `j91` and `j93`, the same checks on copies broken on
-    purpose, fail. Whole-mutant equivalence runs of the slice gave no answer
-    in 25 minutes.
-  - The `beat_valid` mutant of release 1.0 is now killed by `+test=burst`,
-    which delays one ADC edge by 5 ps after the clock slip.
+    purpose, fail. On the release 2.0 sources `formal/prove.sh i91 i93 j91
+    j93` gave the same: i91 and i93 pass, j91 and j93 fail.
+  - Mutant 1 (all), a bank's write select held active in a core reset,
+    survived the locked bench at 10 ns and is killed by the extra bench's
+    `+test=core_reset_beats`. Sign-off leaves extra benches out at a release,
+    so the release run counts it as a survivor (27 of 30, above the bar of
+    26).
 - The scan shift simulation is two-state and has no clock-tree delays, and
   capture cycles are not tested. The four-state reset check runs with idle
   traffic only.
