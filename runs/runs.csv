@@ -41,3 +41,4 @@ p10,534e0dc (release 1.2.1 RTL at 10 ns),detailed placement (ideal clocks at ss)
 g10a,534e0dc with the pins of the pin placer,GDS (flow extraction; drop-in check fails on 123 moved pins),0.416,0,0.074,0,0,543800,020_grade_100.rst
 g10b,4dc89f0 pins of release 1.2.1,GDS (flow extraction; drop-in check passes),0.271,0,0.047,0,0,544804,020_grade_100.rst
 q10,g10b sign-off timing only,sign-off slack clocks electrical sdc constrained exceptions (all pass),0.293,0,0.046,0,0,544804,020_grade_100.rst
+f10,8b25eb9 make signoff --record from a clean clone,GDS and sign-off (SIGNOFF PASS; every own check passes; lock not applicable outside the project folder),0.293,0,0.046,0,0,544804,021_release_2_0.rst
