@@ -9,7 +9,7 @@ behaviour are specified in Darter-RSP interface, and the design behind them in
 Darter-RSP specification. Every figure names the run that measured it. Run
 f10 is the whole sign-off run of commit 8b25eb9 and its own checks
 (runs/021_release_2_0.rst), on the layout that ``make gds`` builds from that
-commit and, unchanged, from the release 2.0 commit.
+commit and, unchanged, from the release 2.0 commit c658940 (run r5).
 
 Views
 =====

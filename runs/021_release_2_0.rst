@@ -87,3 +87,33 @@ the ingress pipeline never stalls (the branches without ``advance`` at
 ``rtl/darter_ingress.v`` lines 76, 143, 149, 171 and 177 are not reached), and
 the branches of the full spare register (lines 226 to 240) are not reached
 either. The register stays in the RTL, since the 80 MHz grade uses it.
+
+Release commit (run r5)
+-----------------------
+
+Release 2.0 is commit c658940. It differs from 8b25eb9 in documents, run
+records, pictures and the extra bench, which sign-off leaves out at a
+release. ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` ran in a clean
+clone of it with ``build/`` empty, in a folder with the locked files beside
+it. It took 46 minutes, built the same DEF as runs f10 and g10b
+(``88cabf66cc43...``), and make exited 0::
+
+   PASS  lock         3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       20 of 20 items passed
+   figures: ... synth_cells=44241 ... power_mw=106.91 period_ns=10 setup_slack_ns=0.29322 hold_slack_ns=0.046425 ...
+   SIGNOFF PASS darter_rsp_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed again with the figures of run f10, and ``make
+handoff`` wrote the views and their manifest within the run (GDS sha256
+``3b7c95502a5a...``). The mutants check counted the locked bench alone, 27 of
+30 and 16 of 20.
+
+A new user's try in another clean clone of c658940, with an empty HOME, ran
+the README's commands in order: ``make model``, ``bench``, ``gds``,
+``check-dropin``, ``path-classes`` and ``handoff`` passed with the same DEF,
+and ``make check-handoff`` stopped for want of sign-off's report, as the
+README says. CI (``.ci/run``) passed on c658940 in 608 s with a whole
+sign-off run beside it, and its mutants check, with the extra bench, caught
+28 of 30 and 16 of 20.

@@ -21,10 +21,13 @@ committed comparison `make check-dropin`. The `CAPPED` interrupt of release
 RTL is otherwise that of release 1.2.1: synthesized for the 10 ns clock it met
 10 ns at placement, so no path needed an RTL change (doc/plan.rst, section
 100 MHz grade; runs/020_grade_100.rst). A `make signoff` from a clean
-checkout of commit 8b25eb9 with `--record` (run f10) gives SIGNOFF PASS with the grade's configuration, and
-every own check passes. The release run with `--release` is made on the
-release commit, which differs from 8b25eb9 in documents, records, pictures
-and the extra bench (runs/021_release_2_0.rst).
+checkout of commit 8b25eb9 with `--record` (run f10) gives SIGNOFF PASS with
+the grade's configuration, and every own check passes. **Release 2.0 is
+commit c658940**, which differs from 8b25eb9 in documents, records, pictures
+and the extra bench. Its `make signoff` with `--release` from a clean checkout
+beside the locked files (run r5) gives SIGNOFF PASS with the release bars,
+the lock and the record among them, builds the same DEF as run f10 and passes
+every own check (runs/021_release_2_0.rst).
 
 ## Targets and results
 
@@ -113,9 +116,9 @@ probes, the flow from synthesis through detailed placement, the floorplan and
 scan check (`scripts/check_floorplan.tcl`), the spare-cell check and the
 drop-in check on the placed layout (with the drop-in check's negative runs),
 the early sign-off on the placed layout and the equivalence proof of the
-placed netlist against the RTL. From a clean clone of commit 13b51f8 with an empty HOME,
-`.ci/run` passed in 597 s (10 minutes) with a whole sign-off run beside it
-and `CI_SIGNOFF_JOBS=3`.
+placed netlist against the RTL. From a clean clone of the release commit
+c658940 with an empty HOME, `.ci/run` passed in 608 s (10 minutes) with a
+whole sign-off run beside it and `CI_SIGNOFF_JOBS=3`.
 
 Other targets:
 
@@ -169,7 +172,8 @@ integrator's checks.
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
 The views of release 2.0 and their manifest come from `make handoff` within
-the `make signoff` of run r5 on the release commit. Those of release 1.2.1 come from run r4 on its
+the `make signoff` of run r5 on the release commit c658940
+(runs/021_release_2_0.rst). Those of release 1.2.1 come from run r4 on its
 release commit 00d678f (runs/019_release_1_2_1.rst), and those of release 1.2
 from run r3 on its release commit af3618a (runs/018_release_1_2.rst). Release 1.1 is
 commit 2241e1e (runs/017_release_1_1.rst, with the release run and the
