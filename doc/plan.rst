@@ -610,6 +610,13 @@ The backlog is then set by the latencies of the final pipeline:
      - 8
      - of 16
 
+At 10 ns the pipeline behind the FIFO never stalls. A refused ingress request
+is taken in the next cycle, and the next word can be popped no sooner, because
+pushes come 25 ns apart and the window refuses ingress in one cycle only. The
+spare register behind the request register therefore stays empty at this
+grade. At 12.5 ns a fast ADC clock can give pops in consecutive cycles, which
+fill it, and the burst run of the 80 MHz grade reached it (run record 021).
+
 Sixteen words leave 8 words of margin, 200 ns of stopped drain at the full
 fill rate. Eight words would leave none, and the depth must be a power of two
 for the Gray pointers. When the FIFO is full a beat is dropped and the
