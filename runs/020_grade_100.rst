@@ -29,7 +29,9 @@ No path failed. The worst ``clk_core`` paths were a scan lockup latch into
 (``slot_data`` and ``weight`` to ``br_wr_low``, ``br_wr_high``, +0.72 to
 +0.79 ns). The butterfly's cycle-4 path and the lane sums were not among the
 20 worst. Synthesis builds the carry network of each sum for the time that it
-has, so at 10 ns it built wider adders than at 12.5 ns, for 5% more cells.
+has, so at 10 ns it built wider adders than at 12.5 ns, for 5% more cells. Its
+own estimate at 12.5 ns had found about 4 ns that a build for speed would
+free, and had traded them for area (tools/README.rst, section Notes).
 With no failing path there was no report to justify an RTL change, and the
 RTL stayed as it was.
 
