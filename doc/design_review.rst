@@ -102,7 +102,8 @@ their ``+test=NAME`` option.
      - ``+test=reset_fab``, ``+test=reset_core``, ``+test=reset_sweep``
    * - DR-8
      - The ARMED time was put at 6,000 cycles. It is about 5,250 at the worst
-       case of the budget and 3,904 at the limit. Under long back-pressure
+       case of the budget and 3,904 at the limit at 80 MHz (4,230 and 2,880
+       at 100 MHz, where acquisition takes 5,120 cycles). Under long back-pressure
        ingress wrote during CFAR, which overwrote unread cells or spliced two
        snapshots.
      - medium
@@ -166,7 +167,8 @@ their ``+test=NAME`` option.
        lists the read path and the window read among the path classes.
      - routed timing at ss of the read registers (+0.457 ns) and of read
        slot 0, which the window read takes (+0.728 ns), run record 020;
-       sign-off slack
+       sign-off slack, whose worst setup path is this read (+0.293 ns, run
+       record 021)
    * - DR-14
      - The functional SDC bounds the Gray pointers, FIFO words, reset pins and
        scan ports at 12.5 ns. The read pointer can change every 10 ns, so two
@@ -193,7 +195,8 @@ their ``+test=NAME`` option.
        three times the plan, so repair at 10 ns could grow the netlist unseen.
      - medium
      - The grade's limits set ``size_ratio = 1.0``, a ceiling of 76,000.
-     - sign-off's size check (44,241 synthesized cells)
+     - sign-off's size check (43,973 cells without buffers and ties, of
+       44,241 synthesized cells)
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in
@@ -333,8 +336,9 @@ their ``+test=NAME`` option.
        block about 1 ns early and take that from hold at the AHB and
        detection inputs, whose minimum input delay is 0 ns.
      - medium
-     - Fixed. The notes and the README give the arrivals of the release 1.1
-       layout, which the hand-off constraints also carry.
+     - Fixed. The notes and the README give the arrivals of the released
+       layout (release 2.0, run f10), which the hand-off constraints also
+       carry.
      - ``make handoff``, ``scripts/check_handoff_timing.tcl``
    * - CT-4
      - The run records named by the change and the run table rows were

@@ -86,7 +86,7 @@ Integrator's checks
    * - ``check-handoff-timing``
      - a fresh timing session for each mode and corner reads the netlist, the
        SPEF and the hand-off constraints, and the worst setup and hold slack of
-       both modes at ss and ff lie within 2% of the shortest period of
+       both modes at ss and ff lie within 2% of the mode's period of
        sign-off's
    * - ``check-handoff-ports``
      - the LEF and Liberty in a wrapper (``tests/cases/darter_rsp_wrapper.v``)
@@ -111,9 +111,10 @@ On the views of release 2.0 (run f10) the corner check compared 292 delay
 tables of each view. The largest ratio was 0.535 from ss to tt and 0.656 from
 tt to ff (both at ``scan_out[2]``).
 
-On the released layout (run f10) the timing check read the views within
-0.025 ns of sign-off in both modes at ss and ff (func ss setup, 0.272 against
-0.293 ns), and the wrapper passed every port at every corner, the tightest
+On the released layout (run f10) the timing check read the functional setup
+and every hold figure within 0.025 ns of sign-off at ss and ff (func ss setup,
+0.272 against 0.293 ns) and the shift setup within 0.165 ns, against 0.2 ns
+in func and 0.8 ns in shift, and the wrapper passed every port at every corner, the tightest
 being AHB input hold at ff (0.208 ns at ``ahb_haddr[3]``).
 
 Outline, pins and supply
@@ -146,7 +147,7 @@ the die, all on met2 or met3 at the die edge:
    * - south
      - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
-     - x 1,275 to 1,575, the clocks at x 1,275 to 1,279
+     - x 1,275 to 1,575, the clocks at x 1,276 to 1,281
    * - west and east
      - ``VPWR``, ``VGND``
      - ends of the met5 straps
@@ -228,9 +229,10 @@ port budgets count from, written by the timer for each mode and corner
      - 1.587
      - 1.044
 
-Against release 1.2 (run f8) the ``clk_core`` and ``clk_fab`` means moved by
-0.03 ns at most at ss (``clk_core`` 2.723 to 2.753 ns, ``clk_fab`` 2.632 to
-2.663 ns). The ``clk_adc`` mean moved from 2.286 to 2.603 ns at ss, and a chip
+Against the arrivals that the notes of release 1.2.1 carried (run f8 of
+release 1.2, whose tree release 1.2.1 kept) the ``clk_core`` and ``clk_fab``
+means moved by 0.03 ns at most at ss (``clk_core`` 2.723 to 2.753 ns,
+``clk_fab`` 2.632 to 2.663 ns). The ``clk_adc`` mean moved from 2.286 to 2.603 ns at ss, and a chip
 that times the AFE's clock against the block's registers must take the new
 figure.
 
@@ -393,6 +395,15 @@ A chip that integrated release 1.2.1 takes release 2.0 in the same place:
   1.2.1 (Darter-RSP interface, section Interrupt). Its two registers are now
   ordinary flip-flops of the register file and stand in the scan chains, so
   the chain lengths differ from release 1.2.1's.
+* A snapshot period of 24,000 ``clk_core`` cycles is now 240 us (300 us at
+  80 MHz), and processing ends within 16,000 cycles, 160 us, of the last
+  sample. Acquisition of 2,048 beats at 40 MHz takes 5,120 cycles.
+* The workload draws 106.9 mW (84.1 mW at 80 MHz), with 5 mW for each SRAM
+  in place of 4 mW, and the static drop is 0.046% per rail.
+* The block's worst hold slack is +0.046 ns (+0.068 ns in release 1.2.1),
+  and hold buffers take 0.69% of the standard-cell area (0.09%).
+* The ``clk_adc`` mean arrival at ss is 2.603 ns (2.286 ns), and the other
+  trees moved by 0.03 ns at most.
 * Every view is new: GDS, netlist, timing views, SPEF and constraints come
   from the release 2.0 layout, and the manifest gives the sha256 of each.
   The clock insertion figures above replace release 1.2.1's.

@@ -968,9 +968,10 @@ The core is sized for 45% starting utilization at a width to height of 4:3::
 
     core area = (cell area + 8 x 284,538 um2) / 0.45
 
-The SRAM is 683.1 x 416.54 um (284,538 um2). The first synthesis of the
-full design gave 425,215 um2 of standard cells (41,027 cells), and the
-floorplan script computes the outline from that area:
+The SRAM is 683.1 x 416.54 um (284,538 um2). The synthesis at the RTL freeze
+gave 425,215 um2 of standard cells (41,027 cells), and the outline was sized
+from that area. It is frozen with the RTL, so the floorplan script now takes
+the frozen core rather than the area of each new netlist:
 
 .. list-table::
    :header-rows: 1
@@ -992,7 +993,9 @@ floorplan script computes the outline from that area:
      - about 1,382 um
 
 The figures come from the synthesis and floorplan of commit 9efdc78, and the
-whole sign-off run on it reports the same die and core.
+whole sign-off run on it reports the same die and core. The 10 ns netlist of
+release 2.0 has 433,356 um2 of standard cells, which puts the starting
+utilization of the same core at 45.1%.
 
 Macros
 ------
@@ -1161,8 +1164,9 @@ at full load at 100 MHz (4 mW at 80 MHz). Darter-RSP is one flat level, so the
 block holds the whole 3%. With 40 mW of SRAMs and an estimated 50 mW of cells,
 a rail carries about 50 mA. Each of the 78 met5 straps of a rail is fed from both ends. Its current
 crosses a column (733 um at 17.8 mOhm/um) and then spreads over half the band,
-which gives about 5 mV, an estimate for the straps alone. The figure will be
-taken from the sign-off analysis with the measured power.
+which gives about 5 mV, an estimate for the straps alone. Sign-off measured
+0.831 mV (0.046%) on VPWR with the workload's 106.9 mW at 10 ns (run record
+021), so the straps carry far less than this estimate assumes.
 
 Scan
 ====
@@ -1316,7 +1320,7 @@ each class on the routed layout, at ss on the flow's extraction, is below
    * - CFAR lanes, every path in
      - +0.395
    * - SRAM read data into the read registers (half cycle)
-     - +0.457
+     - +0.457 (sign-off +0.293, the block's worst)
    * - SRAM read into slot 0, which the window read takes
      - +0.728
    * - SRAM address, data and control pins

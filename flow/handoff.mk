@@ -1,4 +1,4 @@
-# The release layout: the flow's own, or the ECO's where mk/eco.mk names it.
+# The release layout, the flow's own unless the Makefile names another.
 RELEASE_DIR ?= $(FINAL_DIR)
 RELEASE_FLOW_DIR ?= $(patsubst %/,%,$(dir $(RELEASE_DIR)))
 RELEASE_FINAL_SUM ?= $(STAMPS)/final.sum

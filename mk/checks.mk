@@ -42,7 +42,7 @@ power-breakdown:
 	    openroad -exit -no_init -no_splash scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN_DIR)/power_breakdown.log
 
 # SPARE CELLS
-# The grid, kit, ties and reach of the spare cells on a layout (doc/plan.rst, section Spare cells).
+# The grid, kit, ties and reach of the spare cells on a layout (Darter-RSP specification, section Spare cells).
 # SPARE_DEF names another layout, and SPARES_USED the spares that an ECO has taken.
 SPARE_DEF ?= $(FINAL_LAYOUT)/darter_rsp.def
 SPARES_USED ?=

@@ -1,11 +1,9 @@
 Grid shorts over banks 3 and 7
 ==============================
 
-Runs b2 to b4 stopped at the ECO stage: the router left 3 shorts and 2
-spacing faults, and extraction refused the layout::
-
-   [WARNING DRT-9910] 5 violations are left
-   [ERROR RCX-0577] 3 faults of the layout; no parasitics are kept.
+Runs b2 to b4 stopped at the ECO stage. The router reported 5 violations
+left (3 shorts and 2 spacing faults), and extraction refused the layout
+because of the 3 shorts and kept no parasitics.
 
 The core grid's met4 stripes stopped 0.6 um above the top edges of banks 3
 and 7, over top-edge pins at x 159.0, 240.4, 321.8, 2600.0 and 2681.6 um. The

@@ -14,7 +14,7 @@ Placement at 10 ns (run p10)
 
 ``make place THREADS=8`` on the working tree of commit 534e0dc. Synthesis took
 the 10 ns clock from the constraints and gave 44,241 standard cells and eight
-SRAMs, against 42,016 for the same RTL at 12.5 ns (release 1.2.1) and the
+SRAMs, against 42,071 for the same RTL at 12.5 ns (release 1.2.1) and the
 plan's 38,000. The placed timing at ss, with ideal clocks
 (``build/flow/reports/timing_summary.txt``)::
 
@@ -31,7 +31,7 @@ No path failed. The worst ``clk_core`` paths were a scan lockup latch into
 20 worst. Synthesis builds the carry network of each sum for the time that it
 has, so at 10 ns it built wider adders than at 12.5 ns, for 5% more cells. Its
 own estimate at 12.5 ns had found about 4 ns that a build for speed would
-free, and had traded them for area (tools/README.rst, section Notes).
+free, and had traded them for area (Tools, section Notes).
 With no failing path there was no report to justify an RTL change, and the
 RTL stayed as it was.
 
@@ -87,10 +87,12 @@ functional constraints after the tree::
    clk_core to clk_fab                          2.490  scan_lockup_7_1 -> u_clkrst.u_core_rst_notice.second_stage/SCD
    clk_fab to clk_core                          2.768  u_seq.u_window_bridge.request_wdata[19] -> u_xbar.over_first
 
-The SRAM read register keeps 0.457 ns of its half cycle, close to the 3.5 ns
-that review row DR-13 estimates once the clock and the macro's access are
-counted. The tightest class is the ingress write address into the SRAM pins
-at the end of a full cycle.
+The SRAM read register keeps 0.457 ns of its half cycle on the flow's
+extraction, so the pin buffer, wire, read mux and setup use about 3 ns of the
+3.5 ns that review row DR-13 estimates. Sign-off reads the same path at
++0.293 ns, and it is the block's worst setup path there (run record 021). On
+the flow's extraction the tightest class is the ingress write address into
+the SRAM pins at the end of a full cycle.
 
 Sign-off's timing on g10b
 -------------------------

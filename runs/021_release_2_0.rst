@@ -45,8 +45,9 @@ the clock check (``clk_core`` mean 2.751 ns and latest 2.905 ns at ss, 0.090 ns
 from ``clk_fab``), the hold-buffer share (0.69%), the idle ratio (8.35%), the
 scan shift (8 passed), the four-state reset check (34 passed), the placed and
 routed equivalence proofs (EQUIVALENT) and the hand-off checks. The hand-off
-timing check read setup within 0.021 ns and hold within 0.025 ns of sign-off
-in both modes at ss and ff. The wrapper passed every port budget at every
+timing check read the functional setup within 0.021 ns and hold within
+0.025 ns of sign-off at ss and ff, and shift setup within 0.165 ns, against
+2% of each mode's period (0.2 and 0.8 ns). The wrapper passed every port budget at every
 corner, the tightest being AHB input hold at ff (0.208 ns at
 ``ahb_haddr[3]``). The corner check compared 292 output arcs of each view,
 with the largest ratios 0.535 from ss to tt and 0.656 from tt to ff

@@ -43,3 +43,6 @@ g10b,4dc89f0 pins of release 1.2.1,GDS (flow extraction; drop-in check passes),0
 q10,g10b sign-off timing only,sign-off slack clocks electrical sdc constrained exceptions (all pass),0.293,0,0.046,0,0,544804,020_grade_100.rst
 f10,8b25eb9 make signoff --record from a clean clone,GDS and sign-off (SIGNOFF PASS; every own check passes; lock not applicable outside the project folder),0.293,0,0.046,0,0,544804,021_release_2_0.rst
 r5,c658940 make signoff --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the lock; every own check passes; same DEF as f10),0.293,0,0.046,0,0,544804,021_release_2_0.rst
+l10a,e8669df with a leaf box of 120 um,GDS (flow extraction; lane paths +0.979 ns),0.570,0,0.047,0,0,551291,022_lane_paths_10ns.rst
+l10b,e8669df with a leaf box of 180 um,GDS (flow extraction; lane paths +0.815 ns),0.397,0,0.117,0,0,544254,022_lane_paths_10ns.rst
+l10c,e8669df with a leaf box of 225 um,GDS (flow extraction; lane paths +0.885 ns),0.423,0,0.114,0,0,546945,022_lane_paths_10ns.rst

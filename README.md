@@ -13,14 +13,15 @@ and release 2.0 runs it at 100 MHz.
 
 **Status: release 2.0, the 100 MHz grade, signed off.** Release 2.0 runs
 `clk_core` at 100 MHz and `clk_fab` at 50 MHz (`clk_adc` 40 MHz and `clk_scan`
-25 MHz as before) under the grade's limits, `signoff/darter_rsp_100.toml`. It
+25 MHz as before) under the grade's limits (`signoff/darter_rsp_100.limits.toml`,
+which `signoff/darter_rsp_100.toml` includes). It
 drops into the place of release 1.2.1: the die, the bank places, every pin's
 layer and box, the pin order and the spare-cell kit are release 1.2.1's, by the
 committed comparison `make check-dropin`. The `CAPPED` interrupt of release
 1.2.1 is ordinary RTL now, and its two registers are in the scan chains. The
 RTL is otherwise that of release 1.2.1: synthesized for the 10 ns clock it met
-10 ns at placement, so no path needed an RTL change (doc/plan.rst, section
-100 MHz grade; runs/020_grade_100.rst). A `make signoff` from a clean
+10 ns at placement, so no path needed an RTL change (Darter-RSP
+specification, section 100 MHz grade; runs/020_grade_100.rst). A `make signoff` from a clean
 checkout of commit 8b25eb9 with `--record` (run f10) gives SIGNOFF PASS with
 the grade's configuration, and every own check passes. **Release 2.0 is
 commit c658940**, which differs from 8b25eb9 in documents, records, pictures
@@ -49,7 +50,11 @@ macro's typical-only views and are estimates.
 | processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
 | static IR drop per rail, 5 mW per SRAM | <= 3% | 0.046% (0.831 mV on VPWR) | sign-off ir |
 | DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean (478,300 instances, 54,478 nets, 210 ports), 0 antenna and 0 router violations | sign-off decks and layout |
-| cells at synthesis | <= 76,000 (plan about 38,000) | 44,241 standard cells and 8 SRAMs, NUM_BFLY = 2 | sign-off size |
+| cells at synthesis | <= 76,000 (plan about 38,000) | 43,973 without buffers and ties, which the limit counts; 44,241 standard cells in all and 8 SRAMs; NUM_BFLY = 2 | sign-off size |
+| starting utilization, aspect | 45%, 4:3 | 45.1% of the frozen core (2,829.00 x 2,121.60 um, aspect 1.333) | `scripts/check_floorplan.tcl` |
+| layers | signals met1 to met5, grid on met4 and met5 | as the limits | sign-off routing, `scripts/check_floorplan.tcl` |
+| port budgets, against the mean arrival (the ADC bus against the pin) | ADC 11/1.5 ns, AHB in 12 ns and out 11 ns, `irq` 11 ns, detections out 5 ns, `det_ready` 5.5 ns | met at every corner; tightest hold AHB input at ff (+0.208 ns), tightest setup `det_ready` at ss (+0.798 ns), in the hand-off views in a wrapper | sign-off slack, `make check-handoff` (wrapper) |
+| slew, capacitance, fanout | Liberty's and 1.5 ns | 0 pins over; worst slew 0.306 ns at an SRAM address pin | sign-off electrical |
 | outline, macro places, pins and pin order | release 1.2.1's | equal, die 2,849.24 x 2,143.36 um, 6,106,947 um2 | `make check-dropin`, sign-off goal |
 | scan | 8 chains within 5% | 8 chains of 1,045 and 1,046 | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
 | coverage, mutants | 90%; 85% and 70% | 98.7% lines, 97.1% branches; mutants 27/30 and 16/20 with the locked bench; 28/30 and 16/20 with the extra bench in its own mutants run (runs/021_release_2_0.rst) | sign-off |
@@ -57,17 +62,20 @@ macro's typical-only views and are estimates.
 
 The worst setup slack of each path class that the grade names, on the flow's
 extraction at ss (`make path-classes` on run g10b, whose DEF is run f10's):
-butterfly cycle 4 +0.632 ns, CFAR lane
-sums +0.628 ns, SRAM read registers +0.457 ns, the window's read slot
-+0.728 ns, SRAM inputs +0.272 ns, detection outputs +1.869 ns, `det_ready`
-+0.660 ns, AHB inputs +1.998 ns and outputs +3.140 ns (runs/020_grade_100.rst).
+butterfly cycle 4 +0.632 ns, every butterfly stage +0.369 ns (the squarer),
+CFAR lane sums +0.628 ns, every path into the lanes +0.395 ns, SRAM read
+registers +0.457 ns (sign-off +0.293 ns), the window's read slot +0.728 ns,
+SRAM inputs +0.272 ns, detection outputs +1.869 ns, `det_ready` +0.660 ns,
+AHB inputs +1.998 ns and outputs +3.140 ns (runs/020_grade_100.rst). Over
+four leaf cuts of the clock tree the lane sums stay between +0.628 and
++0.979 ns (runs/022_lane_paths_10ns.rst).
 
 The clock tree, unchanged since release 1.1, has a copy of the CFAR gate for
 each lane and the queue and of the engine gate for each butterfly, all
 `clk_core` gates at a hub among their units, three planned buffer levels
 below each gate, long clock nets on met4 and met5 at double width and
-spacing, and a balance on the routed extraction (doc/plan.rst, section Clock
-tree; run records 014 to 016).
+spacing, and a balance on the routed extraction (Darter-RSP specification,
+section Clock tree; run records 014 to 016).
 
 ## Documents
 
@@ -159,8 +167,8 @@ fails against the present one.
 
 `make handoff` writes these views of the routed block into `build/handoff/`,
 with `manifest.txt` giving the size and sha256 of each and of the layout and
-constraints that they came from. doc/integration.rst describes them, with the
-integrator's checks.
+constraints that they came from. Darter-RSP integration notes describe them,
+with the integrator's checks.
 
 | view | files |
 |---|---|
@@ -209,11 +217,14 @@ timing across levels to check.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending` or `tb/pending`. Weaknesses found and left as they are:
+Nothing is open in `signoff/pending` or `tb/pending`. Weaknesses found and
+left as they are:
 
-- Hold at 10 ns is thinner than at 12.5 ns: +0.046 ns worst slack (func and shift ff), against +0.068 ns for
-  release 1.2.1. Hold repair works to its margin at every corner, and the
-  hold buffers grew from 0.09% to 0.69% of the standard-cell area.
+- Hold at 10 ns is thinner than at 12.5 ns: +0.046 ns at ff in both modes,
+  against +0.068 ns for release 1.2.1, on a path from a CFAR lane's
+  `magnitude` register into the scan input of a queue entry. Hold repair
+  works to its margin at every corner, and the hold buffers grew from 0.09%
+  to 0.69% of the standard-cell area.
 - The RTL was not changed for 10 ns, so the grade rests on synthesis
   building wide carry networks at the 10 ns clock (44,241 cells against
   42,071 at 12.5 ns). Another synthesis setting or version that builds the
@@ -230,19 +241,17 @@ Nothing is open in `signoff/pending` or `tb/pending`. Weaknesses found and left 
   its gate's; that the copies are the same gate rests on that comparison, and
   sign-off's equiv and rtl checks, which take copies as enables, pass on the
   unmerged netlist.
-- At 12.5 ns, setup on the CFAR lanes' adder paths from the window controls
-  moved between +0.21 and +1.27 ns at ss with the leaf cuts of the clock tree
-  alone (runs/016_cluster_south.rst). With a copy of the controls in each
-  lane it moves between +0.84 and +1.54 ns over the same four leaf cuts, a
-  spread of 0.70 ns against 1.07 (runs/018_release_1_2.rst). The clock parts
-  of the path now move by at most 0.17 ns; the rest is the 11 ns data path
-  behind a control flip-flop with 33 loads, which each tree's cell moves and
-  repair change. The spread is below 1 ns, but not far below. At 10 ns the
-  lane sums keep +0.628 ns on the release layout; the spread was not measured
-  again at 10 ns.
+- The setup of the CFAR lanes' adder paths from the window controls moves
+  with the leaf cuts of the clock tree alone. At 12.5 ns it moved by 0.70 ns
+  over four leaf cuts (runs/018_release_1_2.rst). At 10 ns synthesis built
+  these sums faster, and over the same four cuts they keep +0.628 to
+  +0.979 ns on the flow's extraction, a spread of 0.35 ns
+  (runs/022_lane_paths_10ns.rst). The release layout's cut is the worst of
+  the four. Sign-off was not run on the other three layouts.
 - The spare flip-flops are not in the scan chains, so a register that an
   ECO builds from one is neither loaded nor captured by scan
-  (doc/plan.rst, section Spare cells). In release 2.0 no spare is used.
+  (Darter-RSP specification, section Spare cells). In release 2.0 no spare
+  is used.
 - Scan chains pass between the copies of one root gate without a lockup
   latch. The copies count as one gated branch; shift hold on those hops is
   closed by hold repair, not by latches (row CT-1
@@ -292,6 +301,12 @@ Nothing is open in `signoff/pending` or `tb/pending`. Weaknesses found and left 
     `+test=core_reset_beats`. Sign-off leaves extra benches out at a release,
     so the release run counts it as a survivor (27 of 30, above the bar of
     26).
+- What sign-off leaves out, by its own notes in runs f10 and r5: DRC does not
+  check density; DRC and LVS take the SRAMs as black boxes; the RTL check
+  rests 411 of 25,721 compare points on 20,000 random cycles instead of a
+  proof; equivalence and the RTL check hold `scan_en` and `scan_mode` at 0;
+  the crossing search skips the shift mode; power leaves out glitches; the
+  router's checker skips some LEF58_ENCLOSURE rules of the LEF.
 - The scan shift simulation is two-state and has no clock-tree delays, and
   capture cycles are not tested. The four-state reset check runs with idle
   traffic only.
