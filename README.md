@@ -124,9 +124,10 @@ probes, the flow from synthesis through detailed placement, the floorplan and
 scan check (`scripts/check_floorplan.tcl`), the spare-cell check and the
 drop-in check on the placed layout (with the drop-in check's negative runs),
 the early sign-off on the placed layout and the equivalence proof of the
-placed netlist against the RTL. From a clean clone of the release commit
-c658940 with an empty HOME, `.ci/run` passed in 608 s (10 minutes) with a
-whole sign-off run beside it and `CI_SIGNOFF_JOBS=3`.
+placed netlist against the RTL. From a clean clone with an empty HOME,
+`.ci/run` passed in 608 s (10 minutes) on the release commit c658940 with a
+whole sign-off run beside it and `CI_SIGNOFF_JOBS=3`, and in 246 s alone on
+this machine on commit 98a0f3a.
 
 Other targets:
 
