@@ -8,9 +8,24 @@ NUM_BFLY ?= 2
 RTL ?= $(sort $(wildcard rtl/*.v))
 SDC ?= constraints/func.sdc
 
+# OUTLINE
+# Two outlines of one block: the mission's 4:3 outline of release 2.0 and the compact outline of release 3.0.
+# Each has its own settings file (flow/outline_NAME.tcl), build folder and sign-off configuration, and both
+# lay out the same synthesized netlist.
+OUTLINE ?= mission
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+ifeq ($(OUTLINE),mission)
+OUT := $(BUILD)
+SIGNOFF_NAME := darter_rsp_100
+else ifeq ($(OUTLINE),compact)
+OUT := $(BUILD)/compact
+SIGNOFF_NAME := darter_rsp_compact
+else
+$(error OUTLINE is mission or compact, not $(OUTLINE))
+endif
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
+FLOW_DIR := $(OUT)/flow
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 DB := $(FLOW_DIR)/db
@@ -20,10 +35,10 @@ PICTURES := $(FLOW_DIR)/pictures
 include tools/flow.mk
 
 # RELEASE
-# Release 2.0, the 100 MHz grade, is signed off from the sources as they stand.
-SIGNOFF_CONFIG := signoff/darter_rsp_100.toml
-SIGNOFF_NAME := darter_rsp_100
-RELEASE_DIR := $(BUILD)/flow/final
+# Release 2.0 on the mission's outline and release 3.0 on the compact one are signed off from the sources as
+# they stand.
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+RELEASE_DIR := $(FLOW_DIR)/final
 SIGNOFF_REPORT := $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 
 # KIT
@@ -36,12 +51,12 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LEF := $(SRAM_KIT)/lef/$(SRAM).lef
-export SRAM_LIB := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+export SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 export NETLIST := $(SYNTH_DIR)/darter_rsp.v
-export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR
+export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-layout ci-signoff ci-spares check-floorplan early bench model clean-flow FORCE
+.PHONY: ci-flow ci ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -54,12 +69,14 @@ $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 # STAMPS
 # Each stage's stamp holds the sha256 of its inputs and of the stamp before it, and is rewritten only when
 # that changes, so a stage is redone on a change of content, never of a date.
-FLOOR_SCRIPTS := flow/config.tcl flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/macros.tcl \
-    flow/taps.tcl flow/pins.tcl flow/pin_places.tcl flow/pdn.tcl
+# Synthesis is shared by both outlines, so its stamp stands beside the netlist.
+FLOOR_SCRIPTS := flow/config.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/timing.tcl flow/floorplan.tcl \
+    flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/pin_places.tcl flow/pin_regions.tcl flow/pdn.tcl
+SYNTH_STAMP := $(SYNTH_DIR)/synth.sum
 
-$(STAMPS)/synth.sum: $(SRAM_LIB) FORCE
+$(SYNTH_STAMP): $(SRAM_LIB) FORCE
 	@scripts/stamp.sh $@ tools/synth.tcl $(RTL) $(SDC) $(SRAM_LIB) NUM_BFLY=$(NUM_BFLY)
-$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+$(STAMPS)/floorplan.sum: $(SYNTH_STAMP) FORCE
 	@scripts/stamp.sh $@ $< $(FLOOR_SCRIPTS)
 $(STAMPS)/scan.sum: $(STAMPS)/floorplan.sum FORCE
 	@scripts/stamp.sh $@ $< flow/scan_swap.tcl
@@ -79,7 +96,7 @@ $(STAMPS)/pictures.sum: $(STAMPS)/place.sum FORCE
 	@scripts/stamp.sh $@ $< flow/picture.tcl
 
 # SYNTHESIS
-$(NETLIST): $(STAMPS)/synth.sum
+$(NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(SYNTHESIS) 2>&1 | tee $(LOGS)/synth.log
 	scripts/cell_counts.sh $@ > $(SYNTH_DIR)/cell_counts.txt
@@ -131,34 +148,51 @@ pictures: $(PICTURES)/placed.png
 # unconstrained endpoint, and on a macro out of place or a supply pin off its grid.
 ci-flow: gpl
 
-# The sign-off checks on the sources take most of the time, mutants above all, so they run beside the
-# layout checks, each with its own share of the machine.
-CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > $(THREADS) + 2 ? $$(nproc) - $(THREADS) : 2 )))
+# CI lays out both outlines side by side from one synthesis, each on THREADS cores, and the sign-off checks on
+# the sources, mutants above all, take the rest of the machine.
+CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 2 ? $$(nproc) - 2 * $(THREADS) : 2 )))
 
 ci:
 	$(MAKE) -j2 --output-sync=target ci-signoff ci-layout
 
 # The bench runs again with its clock-gate probes, which sign-off's own bench runs leave out because they
 # reach inside the design.
-ci-layout: bench ci-flow check-floorplan ci-spares ci-dropin early equivalence
+ci-layout: bench synth
+	$(MAKE) -j2 --output-sync=target ci-outline-mission ci-outline-compact
+
+ci-outline-%:
+	$(MAKE) ci-outline OUTLINE=$*
+
+ci-outline: ci-flow check-floorplan ci-spares ci-pins early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
-# coverage and mutants.
+# coverage and mutants, and the compact outline's configuration with its own lock and design checks.
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+	$(SIGNOFF) run signoff/darter_rsp_100.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/darter_rsp_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+FLOORPLAN_CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl CHECK_OUTLINE=$(OUTLINE_SETTINGS)
 check-floorplan: place
-	CHECK_STAGE=floorplan CHECK_DEF=$(DB)/1_floorplan.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl \
+	CHECK_STAGE=floorplan CHECK_DEF=$(DB)/1_floorplan.def $(FLOORPLAN_CHECK_ENV) \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-	CHECK_STAGE=placed CHECK_DEF=$(DB)/6_detail_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl \
+	CHECK_STAGE=placed CHECK_DEF=$(DB)/6_detail_place.def $(FLOORPLAN_CHECK_ENV) \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The spare cells of the placed layout.
 ci-spares: place
 	$(MAKE) check-spares SPARE_DEF=$(DB)/6_detail_place.def
+
+# The pins of the placed layout: the drop-in check on the mission's outline, the pin order on the compact one.
+ifeq ($(OUTLINE),mission)
+PIN_CHECK := check-dropin
+ci-pins: ci-dropin
+else
+PIN_CHECK := check-pin-order
+ci-pins: ci-pin-order
+endif
 
 EARLY_DEF ?= $(DB)/6_detail_place.def
 early: place
@@ -175,11 +209,11 @@ signoff: gds synth handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench check-floorplan check-spares check-dropin check-clocks check-hold-share idle-ratio scan-shift xcheck \
+own-checks: bench check-floorplan check-spares $(PIN_CHECK) check-clocks check-hold-share idle-ratio scan-shift xcheck \
     equivalence-final check-handoff
 
 scan-shift: gds
-	scripts/scan_shift.sh $(RELEASE_DIR)/darter_rsp.v --build $(BUILD)/scan/final
+	scripts/scan_shift.sh $(RELEASE_DIR)/darter_rsp.v --chains $(REPORTS)/scan_chains.txt --build $(OUT)/scan/final
 
 xcheck:
 	tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run
@@ -200,5 +234,6 @@ FORCE:
 include tools/equivalence.mk
 include flow/back.mk
 include mk/dropin.mk
+include mk/pin_order.mk
 include flow/handoff.mk
 include mk/checks.mk

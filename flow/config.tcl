@@ -21,25 +21,17 @@ set dont_use_cells {
     sky130_fd_sc_hd__clkdlybuf4s*
 }
 
-# FLOORPLAN
-# The core was sized at a starting utilization of 0.45 and 4:3, and is frozen with the RTL.
-set frozen_core_width 2829.00           ;# um
-set frozen_core_height 2121.60
-set die_margin_sites 22                 ;# 10.12 um to the west and east
-set die_margin_rows 4                   ;# 10.88 um to the south and north
+# OUTLINE
+# Die, core, channels, pin plan, placement and spare grid of the outline being built: flow/outline_NAME.tcl,
+# named by OUTLINE (mission or compact).
+source [file join [file dirname [info script]] outline_$::env(OUTLINE).tcl]
 
 # MACROS
 # Macro tops about 0.8 um over a multiple of 6.9 um routed on this kit, where 2.5 and 3.6 um overflowed.
-set macro_edge_gap 40.0
-set macro_end_channel_share 2.0         ;# column-end channels against 3.0 for the channels between banks
-set macro_middle_channel_share 3.0
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 set macro_halo_x 10.0
 set macro_halo_y 5.44
-
-# PINS
-set south_pin_span 300.0                ;# clock, reset and scan pins, centred on the south edge
 
 # POWER GRID
 set rail_width 0.48
@@ -69,12 +61,7 @@ set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
 
-# SPARE CELLS
-# About 2% of the standard-cell area, and every register within about 200 um of a cluster.
-set spare_pitch 275.0
-
 # PLACEMENT
-set place_density 0.45
 set setup_margin 0.0
 
 # ROUTING

@@ -25,10 +25,10 @@ if {[llength $open_ends]} {
 check_supply_pins
 
 # CLUSTER TOWARD THE CLOCK PINS
-# The cells' centroid lay 90 um north of the die centre, so the clock trunk crossed about 650 um of the band
-# with no sink. A hard blockage over the northern third of the central band, held during global placement
-# only, moves the cluster south (runs/016_cluster_south.rst). The later steps still place the port and SRAM
-# pin buffers there.
+# On the mission's outline the cells' centroid lay 90 um north of the die centre, so the clock trunk crossed
+# about 650 um of the band with no sink. A hard blockage over the northern share of the central band, held
+# during global placement only, moves the cluster south (runs/016_cluster_south.rst). The later steps still
+# place the port and SRAM pin buffers there. The compact band is full enough without one.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set band_west Inf
@@ -43,12 +43,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set north_share 0.35
-set north_edge [expr {int([$core yMax] - $north_share * ([$core yMax] - [$core yMin]))}]
-set north_blockage [odb::dbBlockage_create $block [expr {int($band_west)}] $north_edge $band_east [$core yMax]]
+set north_blockage ""
+if {$place_north_blockage > 0} {
+    set north_edge [expr {int([$core yMax] - $place_north_blockage * ([$core yMax] - [$core yMin]))}]
+    set north_blockage [odb::dbBlockage_create $block [expr {int($band_west)}] $north_edge $band_east [$core yMax]]
+}
 
 global_placement -timing_driven -density $place_density
-odb::dbBlockage_destroy $north_blockage
+if {$north_blockage ne ""} {
+    odb::dbBlockage_destroy $north_blockage
+}
 global_connect
 
 write_db $db_dir/3_global_place.odb

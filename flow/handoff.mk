@@ -3,7 +3,7 @@ RELEASE_DIR ?= $(FINAL_DIR)
 RELEASE_FLOW_DIR ?= $(patsubst %/,%,$(dir $(RELEASE_DIR)))
 RELEASE_FINAL_SUM ?= $(STAMPS)/final.sum
 RELEASE_GDS_SUM ?= $(STAMPS)/gds.sum
-export HANDOFF_DIR := $(BUILD)/handoff
+export HANDOFF_DIR := $(OUT)/handoff
 export HANDOFF_WORK := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -15,7 +15,7 @@ HANDOFF_ARRIVALS := $(HANDOFF_DIR)/darter_rsp_clock_arrivals.csv
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,darter_rsp.gds darter_rsp.v darter_rsp_supplies.v) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/darter_rsp_$(corner).spef)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/darter_rsp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_ARRIVALS) $(HANDOFF_COPIES)
-HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_CHECK_DIR := $(OUT)/handoff_check
 HANDOFF_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEF)
 
 .PHONY: handoff check-handoff check-handoff-netlist check-handoff-timing check-handoff-ports check-handoff-exceptions \
@@ -135,7 +135,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 # These read only the hand-off views, the kit's Liberty and the SRAM's, and write what they find into
 # build/handoff_check. CHECK_VIEWS points them at another copy of the views.
 CHECK_VIEWS ?= $(HANDOFF_DIR)
-SIGNOFF_REPORT ?= $(BUILD)/signoff/darter_rsp/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 TIMING_CHECKS := func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
 
 # Sign-off's worst setup and hold slack of each mode at ss and ff, from a fresh session a corner.

@@ -73,9 +73,7 @@ set gap [expr {int(round($macro_edge_gap * $dbu))}]
 set west_x [expr {[$core xMin] + $gap}]
 set east_x [expr {[$core xMax] - $gap - $macro_width}]
 set spare [expr {[$core dy] - 4 * $macro_height}]
-set share_unit [expr {double($spare) / (2 * $macro_end_channel_share + 3 * $macro_middle_channel_share)}]
-set end_channel [expr {$macro_end_channel_share * $share_unit}]
-set middle_channel [expr {$macro_middle_channel_share * $share_unit}]
+set share_unit [expr {double($spare) / [tcl::mathop::+ {*}$channel_heights]}]
 set top_grid [expr {$macro_top_grid * $dbu}]
 set top_offset [expr {$macro_top_offset * $dbu}]
 set orientations {R0 MX R0 MX MY R180 MY R180}
@@ -85,7 +83,7 @@ foreach entry $banks {
     set row [expr {$bank % 4}]
     set orient [lindex $orientations $bank]
     set x [expr {$bank < 4 ? $west_x : $east_x}]
-    set y [expr {[$core yMin] + $end_channel + $row * ($macro_height + $middle_channel)}]
+    set y [expr {[$core yMin] + [tcl::mathop::+ {*}[lrange $channel_heights 0 $row]] * $share_unit + $row * $macro_height}]
 
     # macro top about 0.8 um over a multiple of 6.9 um
     set top [expr {round(($y + $macro_height - $top_offset) / $top_grid) * $top_grid + $top_offset}]
@@ -106,8 +104,7 @@ foreach entry $banks {
 }
 
 # OUTER GAPS
-# The 40 um strips between the columns and the core edge are routing corridors, closed to cells by hard
-# blockages.
+# The strips between the columns and the core edge are routing corridors, closed to cells by hard blockages.
 odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_x [$core yMax]
 odb::dbBlockage_create $block [expr {$east_x + $macro_width}] [$core yMin] [$core xMax] [$core yMax]
 

@@ -1,7 +1,7 @@
 # OWN LAYOUT CHECKS
 # Clock trees, hold-buffer share and idle power ratio of the final layout. Each reads what the flow has
 # left in build/flow and never starts a flow stage.
-CHECK_DIR := $(BUILD)/power
+CHECK_DIR := $(OUT)/power
 CHECK_THREADS ?= 4
 FINAL_LAYOUT := $(RELEASE_DIR)
 
@@ -21,12 +21,12 @@ check-hold-share:
 # The bench drives the final netlist.
 idle-ratio:
 	mkdir -p $(CHECK_DIR)
-	POWER_FINAL=$(FINAL_LAYOUT) POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
+	POWER_FINAL=$(FINAL_LAYOUT) POWER_BUILD=$(CHECK_DIR) POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
 
 # POWER BREAKDOWN
 # Splits the idle ratio's standard-cell power by clock branch, register group and unit. It reads the
 # activity that idle-ratio left in build/power and never simulates, so idle-ratio is run first.
-BREAKDOWN_DIR := $(BUILD)/breakdown
+BREAKDOWN_DIR := $(OUT)/breakdown
 GATE_CANDIDATES ?=
 
 .PHONY: power-breakdown

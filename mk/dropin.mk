@@ -15,7 +15,7 @@ check-dropin:
 # The check on damaged copies of a layout: a moved pin, two pins swapped, a wider die, a moved bank and
 # spare cell, and no pins.
 check-dropin-negative:
-	tests/dropin/negative.sh $(DROPIN_DEF) $(DROPIN_REFERENCE) $(BUILD)/dropin_negative
+	tests/dropin/negative.sh $(DROPIN_DEF) $(DROPIN_REFERENCE) $(OUT)/dropin_negative
 
 # CI holds the placed layout to the reference.
 ci-dropin: place

@@ -2,7 +2,7 @@
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl, once with CHECK_STAGE=floorplan on the DEF of the
 # floorplan stage and once with CHECK_STAGE=placed on the placed DEF.
 # Environment: CHECK_STAGE, CHECK_DEF, CHECK_LEFS (technology LEF first), CHECK_SETTINGS (flow settings file),
-# CHECK_CHAINS (8 by default).
+# CHECK_OUTLINE (the outline's settings file), CHECK_CHAINS (8 by default).
 
 set failures 0
 set checks 0
@@ -35,16 +35,31 @@ if {$stage ni {floorplan placed}} {
 }
 set def [need_env CHECK_DEF]
 set settings [need_env CHECK_SETTINGS]
+set outline_settings [need_env CHECK_OUTLINE]
 set chain_count 8
 if {[info exists ::env(CHECK_CHAINS)]} {
     set chain_count $::env(CHECK_CHAINS)
 }
-foreach path [concat $lefs [list $def $settings]] {
+foreach path [concat $lefs [list $def $settings $outline_settings]] {
     if {![file readable $path]} {
         puts "FAIL  missing input $path"
         exit 1
     }
 }
+
+# OUTLINE TARGETS
+# The outline's settings file is plain Tcl: it is read in a namespace of its own, and every target that this
+# check uses must be in it.
+namespace eval outline [list source $outline_settings]
+foreach name {outline die_area_limit core_aspect_range start_utilization start_utilization_tolerance
+        macro_edge_gap} {
+    if {![info exists outline::$name]} {
+        puts "FAIL  $outline_settings sets no $name"
+        exit 1
+    }
+}
+set gap $outline::macro_edge_gap
+puts "outline $outline::outline from $outline_settings"
 
 foreach lef $lefs {
     read_lef $lef
@@ -71,11 +86,19 @@ if {$stage eq "floorplan"} {
         }
     }
     set start_utilization [expr {($logic_area + $macro_area) / $core_area}]
-    verdict [expr {abs($start_utilization - 0.45) <= 0.015}] \
-        [format "starting utilization %.3f (target 0.45 +- 0.015; cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-            $start_utilization $logic_area $macro_area $core_area]
+    set target $outline::start_utilization
+    set tolerance $outline::start_utilization_tolerance
+    verdict [expr {abs($start_utilization - $target) <= $tolerance}] \
+        [format "starting utilization %.3f (target %.3f +- %.3f; cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+            $start_utilization $target $tolerance $logic_area $macro_area $core_area]
     set aspect [expr {$core_width / $core_height}]
-    verdict [expr {abs($aspect - 4.0 / 3.0) <= 0.01}] [format "core aspect %.4f (target 4:3 = 1.3333 +- 0.01)" $aspect]
+    lassign $outline::core_aspect_range low high
+    verdict [expr {$aspect >= $low && $aspect <= $high}] [format "core aspect %.4f (range %.4f to %.4f)" $aspect $low $high]
+    set die [$block getDieArea]
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    verdict [expr {$die_area <= $outline::die_area_limit}] \
+        [format "die %.2f x %.2f um, %.0f um2 (limit %.0f um2)" [expr {double([$die dx]) / $dbu}] \
+            [expr {double([$die dy]) / $dbu}] $die_area $outline::die_area_limit]
     puts "$checks checks, $failures failed"
     exit [expr {$failures > 0}]
 }
@@ -112,10 +135,10 @@ foreach bank [lsort -integer [dict keys $banks]] {
     set placed [expr {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}}]
     verdict $placed "bank $bank is placed ([$inst getPlacementStatus])"
     if {$bank < 4} {
-        verdict [expr {abs($x0 - $core_x0 - 40.0) <= 1.0}] [format "bank %d west column, %.2f um from the core edge (40)" $bank [expr {$x0 - $core_x0}]]
+        verdict [expr {abs($x0 - $core_x0 - $gap) <= 1.0}] [format "bank %d west column, %.2f um from the core edge (%.0f)" $bank [expr {$x0 - $core_x0}] $gap]
         verdict [expr {$orient in {R0 MX}}] "bank $bank orientation $orient in the west set R0/MX"
     } else {
-        verdict [expr {abs($core_x1 - $x1 - 40.0) <= 1.0}] [format "bank %d east column, %.2f um from the core edge (40)" $bank [expr {$core_x1 - $x1}]]
+        verdict [expr {abs($core_x1 - $x1 - $gap) <= 1.0}] [format "bank %d east column, %.2f um from the core edge (%.0f)" $bank [expr {$core_x1 - $x1}] $gap]
         verdict [expr {$orient in {MY R180}}] "bank $bank orientation $orient in the east set MY/R180"
     }
     dict set orients $bank $orient
@@ -162,14 +185,15 @@ foreach blockage [$block getBlockages] {
         incr soft
         continue
     }
-    if {$x0 <= $core_x0 + 1.0 && $x1 >= $core_x0 + 39.0} {
+    if {$x0 <= $core_x0 + 1.0 && $x1 >= $core_x0 + $gap - 1.0} {
         incr hard_west
     }
-    if {$x1 >= $core_x1 - 1.0 && $x0 <= $core_x1 - 39.0} {
+    if {$x1 >= $core_x1 - 1.0 && $x0 <= $core_x1 - $gap + 1.0} {
         incr hard_east
     }
 }
-verdict [expr {$hard_west > 0 && $hard_east > 0}] "hard placement blockages over both 40 um outer gaps (west $hard_west, east $hard_east)"
+verdict [expr {$hard_west > 0 && $hard_east > 0}] \
+    [format "hard placement blockages over both %.0f um outer gaps (west %d, east %d)" $gap $hard_west $hard_east]
 verdict [expr {$soft >= 4}] "soft placement blockages at the channel mouths ($soft)"
 
 set intruders 0
@@ -180,7 +204,7 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {$x < $core_x0 + 39.0 || $x > $core_x1 - 39.0} {
+    if {$x < $core_x0 + $gap - 1.0 || $x > $core_x1 - $gap + 1.0} {
         incr intruders
     }
 }

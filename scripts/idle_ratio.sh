@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-BUILD=build/power
+BUILD=${POWER_BUILD:-build/power}
 FINAL=${POWER_FINAL:-build/flow/final}
 THREADS=${POWER_THREADS:-4}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}

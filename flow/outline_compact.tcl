@@ -1,0 +1,38 @@
+# OUTLINE
+# The compact outline of release 3.0 (Darter-RSP specification, section Compact outline).
+set outline compact
+set die_area_limit 4000000.0            ;# um2
+set core_aspect_range {1.0 1.33334}     ;# width to height, 1:1 to 4:3
+set start_utilization 0.702
+set start_utilization_tolerance 0.015
+
+# CORE
+# Two outer gaps of 25 um, two columns of 683.1 um and a band of 600 um. Four banks and 248.72 um of
+# channels, which come within 1 um of their heights once the banks stand on the 6.9 um grid.
+set frozen_core_width 2016.18           ;# um, 4,383 sites
+set frozen_core_height 1914.88          ;# 704 rows
+set die_margin_sites 22                 ;# 10.12 um to the west and east
+set die_margin_rows 4                   ;# 10.88 um to the south and north
+
+# MACROS
+# Channel heights in um from south to north, from the tracks that their nets need: one write edge at each
+# end, two read edges, two write edges in the middle, two read edges.
+set macro_edge_gap 25.0
+set channel_heights {35 51 70 51 35}
+
+# PINS
+# Release 2.0's order along each edge, placed by region (flow/pin_regions.tcl).
+set pin_plan region
+set adc_pin_channel 2                   ;# channel index from the south, banks 1 and 2
+set det_pin_channel 2
+set adc_pin_tracks 1                    ;# met3 tracks from one pin to the next
+set det_pin_tracks 2
+set ahb_pin_tracks 2                    ;# met2
+
+# PLACEMENT
+set place_density 0.55
+set place_north_blockage 0.0
+
+# SPARE CELLS
+# 3 x 10 clusters over the band and three at each end of each channel row, the 60 of release 2.0's kit.
+set spare_pitch 200.0

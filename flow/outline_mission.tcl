@@ -1,0 +1,32 @@
+# OUTLINE
+# The mission's outline of releases 1.0 to 2.0: 4:3 at 45% starting utilization.
+set outline mission
+set die_area_limit 6107000.0            ;# um2
+set core_aspect_range {1.3233 1.3433}   ;# width to height, 4:3 +- 0.01
+set start_utilization 0.45
+set start_utilization_tolerance 0.015
+
+# CORE
+# The core was sized at a starting utilization of 0.45 and 4:3, and is frozen with the RTL.
+set frozen_core_width 2829.00           ;# um
+set frozen_core_height 2121.60
+set die_margin_sites 22                 ;# 10.12 um to the west and east
+set die_margin_rows 4                   ;# 10.88 um to the south and north
+
+# MACROS
+# Channel heights are shares of the core height left beside the banks, from south to north: an end channel
+# takes the signals of one bank, a channel between banks those of two.
+set macro_edge_gap 40.0
+set channel_heights {2 3 3 3 2}
+
+# PINS
+# Every pin keeps its layer and box of release 1.2.1 (flow/pin_places.tcl).
+set pin_plan release
+
+# PLACEMENT
+# The northern share of the band is blocked during global placement only (runs/016_cluster_south.rst).
+set place_density 0.45
+set place_north_blockage 0.35
+
+# SPARE CELLS
+set spare_pitch 275.0
