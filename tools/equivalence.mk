@@ -1,7 +1,7 @@
 # EQUIVALENCE
 EQCHECK = eqcheck
 REFERENCE = gatesyn ref
-EQUIVALENCE_DIR := $(BUILD)/eq
+EQUIVALENCE_DIR := $(OUT)/eq
 PROOF_DIR := $(EQUIVALENCE_DIR)/placed
 NEGATIVE_DIR := $(EQUIVALENCE_DIR)/negative
 PROOF_WALL_SECONDS ?= 300
@@ -12,7 +12,7 @@ NEGATIVE_UNITS ?= u_engine u_seq.u_window_bridge
 # REFERENCE
 # The RTL ties scan_out low and the scan step drives it from the chains, so the port is left out here and in
 # the checked copy of the netlist.
-$(PROOF_DIR)/in/reference.v: $(STAMPS)/synth.sum
+$(PROOF_DIR)/in/reference.v: $(SYNTH_STAMP)
 	mkdir -p $(@D) $(LOGS)
 	$(REFERENCE) --top darter_rsp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
 	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/findings.txt --threads $(THREADS) \
@@ -82,7 +82,7 @@ equivalence-negative: $(EQUIVALENCE_DIR)/negative.txt
 FINAL_PROOF_DIR := $(EQUIVALENCE_DIR)/final
 RELEASE_DIR ?= $(FLOW_DIR)/final
 
-$(FINAL_PROOF_DIR)/in/reference.v: $(STAMPS)/synth.sum
+$(FINAL_PROOF_DIR)/in/reference.v: $(SYNTH_STAMP)
 	mkdir -p $(@D) $(LOGS)
 	$(REFERENCE) --top darter_rsp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
 	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/final_findings.txt --threads $(THREADS) \
