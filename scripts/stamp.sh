@@ -7,7 +7,8 @@ set -eu
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
-list="$stamp.new"
+# The list has a name of its own, because both outlines stamp the shared synthesis at the same time in CI.
+list="$stamp.new.$$"
 : > "$list"
 for input in "$@"; do
     case $input in
