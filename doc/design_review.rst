@@ -17,7 +17,12 @@ change of release 1.2 after the freeze, from run record 016, and row RL-2
 the change of function of release 1.2.1 with the cases that it must
 survive. Rows DR-12 to DR-16 come from the check of the 100 MHz grade, made on
 the requirements, the specification's section on the grade, the grade's
-limits and the specification, against the budgets at 10 ns. Row BR-1 was
+limits and the specification, against the budgets at 10 ns. Rows DR-17 to
+DR-20 come from the check of the compact derivative's plan against its
+budgets (area and channels, placement, pins, the project's own checks and CI),
+made on the requirements and that plan. The compact outline departs from the
+mission's 4:3 outline at 45% starting utilization by design, and release 2.0
+stays the part on the mission's outline. Row BR-1 was
 found while the testbench was written from the specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -197,6 +202,68 @@ their ``+test=NAME`` option.
      - The grade's limits set ``size_ratio = 1.0``, a ceiling of 76,000.
      - sign-off's size check (43,973 cells without buffers and ties, of
        44,241 synthesized cells)
+   * - DR-17
+     - The first sketch of the compact outline already had a die of 2,075 x
+       1,930 um (4,004,750 um2), over the goal of 4,000,000 um2, and counted
+       met1 as free in the channels, where the pin buffers, SRAM hold buffers
+       and spare clusters stand. Sized on met3 and the free met5 tracks as
+       release 2.0's channels were, with the ADC bus in the middle west
+       channel and 40 um outer gaps, the channels came to 279 um and the die
+       to 4,064,500 um2.
+     - high
+     - Each channel is sized from its track count, 48 nets a write edge and
+       35 a read edge. The channels are sized without the ADC and detection
+       buses, which have room on met5 over banks 1 and 5 (the router took the
+       middle west channel for the ADC bus, which routed clean), and the
+       outer gaps are 25 um. The channels are 35,
+       51, 70, 51 and 35 um, and the die 2,036.42 x 1,936.64 um (3,943,812
+       um2), frozen in whole sites and rows.
+     - the derivation in the specification, section Compact outline;
+       global-route overflow and sign-off's die-area goal on the compact
+       layout (run record 023)
+   * - DR-18
+     - Release 2.0's placement settings, a hard blockage over the northern 35%
+       of the band and a density of 0.45, leave about 722,000 um2 of the
+       compact band for about 444,000 um2 of cells at global placement, 62%
+       against 0.45. The placer stops or pushes registers into the channels.
+     - high
+     - Placement blockage and density are settings of each outline. The
+       compact band has no blockage and a density of 0.55, and the mission's
+       outline keeps 35% and 0.45.
+     - the compact placement run and its congestion map; release 2.0's DEF
+       rebuilt from main unchanged (run record 023)
+   * - DR-19
+     - Release 2.0's pin places scaled to the compact die put eight AHB pins
+       over banks 3 and 7, where met1 to met3 and most of met4 are blocked,
+       and spread the 50 ADC pins over 89 um, more than the 70 um of their
+       channel.
+     - high
+     - Pins are placed by region in release 2.0's order along each edge, at
+       an even pitch: AHB pins centred over the band, ADC and detection pins
+       on the mouths of the middle channels, clocks, resets and scan within
+       150 um of the south centre. The comparison checks edge and order, not
+       places.
+     - ``make check-pin-order OUTLINE=compact``, seen to fail on swapped pins
+       by ``tests/pin_order/negative.sh``; routing and DRC of the compact
+       layout
+   * - DR-20
+     - The own checks knew only the mission's outline. The floorplan check
+       demanded 45% and 4:3, the drop-in check release 1.2.1's die, and a
+       spare pitch of 275 um gives 41 clusters (1.3% of the cell area) on the
+       compact grid. Every own check fails on the compact outline or the kit
+       shrinks, and a change of the shared flow that breaks one outline shows
+       only in a whole sign-off of it.
+     - high
+     - One settings file per outline (die limit, aspect range, frozen core
+       and utilization, outer gap, channel heights, pin plan, blockage and
+       density, spare pitch), read by the floorplan, placement and spare-cell
+       scripts and the floorplan check. The drop-in check runs on the
+       mission's outline only, the compact spare pitch of 200 um keeps the
+       kit's 60 clusters, and CI lays out both outlines from one synthesis.
+       The departure from 4:3 at 45% is stated in the specification and
+       above this table.
+     - CI on both outlines; ``scripts/check_floorplan.tcl`` and
+       ``scripts/check_spares.tcl`` on the compact layout
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in

@@ -408,6 +408,81 @@ A chip that integrated release 1.2.1 takes release 2.0 in the same place:
   from the release 2.0 layout, and the manifest gives the sha256 of each.
   The clock insertion figures above replace release 1.2.1's.
 
+Compact outline (release 3.0)
+=============================
+
+Release 3.0 is the same block on a compact outline, for a chip with less room
+than the mission's, and release 2.0 stays the part for the mission's outline.
+Both are built from the same sources and the same synthesis, and the make
+variable ``OUTLINE`` chooses between them. ``make handoff OUTLINE=compact``
+writes the views of the compact layout into ``build/compact/handoff/``, with
+the names and contents of section Views, and ``make check-handoff
+OUTLINE=compact`` runs the integrator's checks on them. The compact outline
+departs from the mission's 4:3 outline at 45% starting utilization by design
+(Darter-RSP specification, section Compact outline).
+
+These stay as in release 2.0:
+
+* the ports, their names and behaviour (Darter-RSP interface), and the port
+  budgets in ns
+* the clocks (``clk_core`` 100 MHz, ``clk_fab`` 50 MHz, ``clk_adc`` 40 MHz,
+  ``clk_scan`` 25 MHz), the timing targets, the reset length of 200 ns and
+  the test pins
+* the edge of every pin and the order of the pins along each edge
+* one supply pair at 1.8 V, fed at the met5 strap ends on the west and east
+  edges, with signals on met1 to met5 and the grid on met4 and met5
+
+These differ:
+
+* The die is 2,036.42 x 1,936.64 um (3,943,812 um2) with a core of 2,016.18 x
+  1,914.88 um at 70.2% starting utilization. The bank columns stand 25 um in
+  from the core edges and are pressed together.
+* The pins are placed by region at an even pitch, in release 2.0's order, so
+  their places differ from release 2.0's. The block is not a drop-in for
+  release 2.0.
+* The LEF abstract is written in the same way, with every layer in use
+  blocked over the whole die, so the chip connects only at the signal pins
+  and the met5 strap ends. Its outline and pin boxes are those of the compact
+  layout.
+* There are 70 met5 straps a rail, against 78.
+* Every view is new. The clock arrivals, hold, power and IR-drop figures of
+  the compact layout come from its own views
+  (``build/compact/handoff/darter_rsp_clock_arrivals.csv``) and its own
+  sign-off run with ``signoff/darter_rsp_compact.toml``. The figures in the
+  other sections of these notes are release 2.0's.
+
+Pin places of the compact outline, in um from the lower left corner of the
+die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge
+     - ports
+     - position
+   * - west
+     - ``adc_valid``, ``adc_first``, ``adc_data[47:0]``
+     - y 953.0 to 986.3 on met3, centred on the middle west channel (banks 1
+       and 2)
+   * - east
+     - ``det_valid``, ``det_ready``, ``det_last``, ``det_data[31:0]``
+     - y 946.2 to 992.5 on met3, centred on the middle east channel (banks 5
+       and 6)
+   * - north
+     - AHB-Lite ports and ``irq``
+     - x 973.6 to 1,062.8 on met2, over the middle of the central band
+   * - south
+     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - x 869.2 to 1,168.2 on met2, the clocks at x 870.1 to 874.7
+   * - west and east
+     - ``VPWR``, ``VGND``
+     - ends of the met5 straps
+
+The figures are pin centres. ``make check-pin-order
+OUTLINE=compact`` holds the edges and the order of the pins to release 2.0's.
+
 Estimates
 =========
 

@@ -1335,6 +1335,329 @@ each class on the routed layout, at ss on the flow's extraction, is below
 The cell count at synthesis, 44,241 with ``NUM_BFLY = 2``, is 16% over the
 plan's 38,000 and well under the grade's ceiling of 76,000.
 
+Compact outline
+===============
+
+Release 3.0 is the block of release 2.0 on a smaller outline, for a chip that
+has less room than the mission's. It uses the RTL, the model and the locked
+bench of release 2.0 unchanged (``NUM_BFLY = 2``, 433,356 um2 of synthesized
+cells), with the same clocks, ports, port budgets and 100 MHz limits. The one
+new goal is a die of at most 4,000,000 um2, about two thirds of the mission's
+6,106,947 um2, with a width to height between 1:1 and 4:3.
+
+The compact outline departs from the mission's 4:3 outline at 45% starting
+utilization by design. Release 2.0 stays the part on the mission's outline,
+and its outline, pins, flow settings and checks stay exactly as they are.
+
+The make variable ``OUTLINE`` chooses the outline, ``mission`` (the default)
+or ``compact``. Each outline has one settings file, ``flow/outline_mission.tcl``
+and ``flow/outline_compact.tcl``. It holds the die limit, the aspect range,
+the frozen core and starting utilization, the outer gap, the channel heights,
+the pin plan, the placement blockage and density and the spare pitch, and the
+floorplan, placement and spare-cell scripts and ``scripts/check_floorplan.tcl``
+read it. The compact outline is built into ``build/compact/`` from the same
+synthesized netlist and signed off with ``signoff/darter_rsp_compact.toml``,
+whose locked limits are those of release 2.0 with the die-area goal added.
+
+Core and die
+------------
+
+On the mission's outline the placed cells gather in the middle of a band
+1,382 um wide, and the channels between bank rows are about 100 um high. The
+compact outline keeps the two bank columns and sizes the band, the channels
+and the outer gaps from what they must hold.
+
+The band is sized for the placed cells of release 2.0, 544,804 um2 with the
+clock, hold, pin and repair buffers, spares and ties, at about 50% local
+density over the full core height. That takes 544,804 / (0.5 x 1,914.88) =
+569 um between the halos, or 589 um with the two 10 um halos, and we take a
+band of 600 um. The height is the four banks and the channels of the next
+section, with two rows more than they need, for the reason given there. Both
+are rounded up to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macro area, 8 x 683.1 x 416.54 um
+     - 2,276,308 um2
+   * - cell area, synthesized (release 2.0)
+     - 433,356 um2
+   * - core width, 2 x 25 + 2 x 683.1 + 600 um
+     - 2,016.18 um (4,383 sites of 0.46 um)
+   * - core height, 4 x 416.54 + 242 um, and two rows
+     - 1,914.88 um (704 rows of 2.72 um)
+   * - core area
+     - 3,860,743 um2, width to height 1.053
+   * - starting utilization, (433,356 + 2,276,308) / 3,860,743
+     - 70.2%
+   * - die, with the mission's margins of 10.12 um to the west and east and
+       10.88 um to the south and north
+     - 2,036.42 x 1,936.64 um (3,943,812 um2)
+   * - room under the goal of 4,000,000 um2
+     - 56,188 um2 (1.4%)
+   * - central band between the columns
+     - 599.98 um, 579.98 um between the halos
+
+The core is frozen in these sites and rows with the RTL of release 2.0, so the
+floorplan takes it from the settings file and not from the area of each new
+netlist.
+
+Macros and channels
+-------------------
+
+The banks stand in two columns of four as on the mission's outline, with the
+same orientations (R0, MX, R0, MX in the west column from south to north, MY,
+R180, MY, R180 in the east). Both columns turn their port-1 side edge to the
+central band and their port-0 side edge to the outer gap. The columns are
+pressed together, so that each channel keeps only the height that its nets
+need. Counting from the south, the channels face one write edge, two read
+edges, two write edges, two read edges and one write edge.
+
+The nets of an edge follow from the SRAM's LEF, read here in R0:
+
+* The write edge holds ``din0`` (32 pins), ``wmask0`` (4) and ``addr0[1:0]``.
+  The other port-0 inputs, ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` (10
+  pins), sit on the side edge within 185 um of the write edge, and their nets
+  reach the write channel through the outer gap. A write edge therefore sends
+  38 + 10 = 48 nets into its channel. ``dout0`` is not connected.
+* The read edge sends ``dout1`` (32), ``addr1[1:0]`` and ``clk1``, 35 nets.
+  ``addr1[6:2]`` and ``csb1`` face the band directly.
+* ``addr1[8:7]`` sit on the write edge 67 um from the band, so their two nets
+  use only the mouth of the write channel.
+
+Met1 is not counted, because the pin buffers (a ``buf_4`` about 8 um from each
+SRAM input), the SRAM hold buffers and the spare clusters stand in the
+channels. The horizontal tracks are those of met3 (0.68 um pitch, 1.47 a
+micron) and the met5 tracks that the grid leaves. The met5 straps of the two
+rails stand 13.6 um apart, and each strap centre lies 2.38 um above a 3.4 um
+track, so a strap takes the two tracks beside it and half of the met5 tracks
+are free (0.147 a micron). A channel thus has 1.62 tracks a micron. We fill
+each channel to about 85% of them, the fill of release 2.0's fullest channel
+on the same count (146 nets on 173 tracks in the middle west channel, 84%),
+which routed with no overflow and no router DRC (run f10). The height of a
+channel is its nets / (0.85 x 1.62), rounded up to the micron.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 10 16 12
+
+   * - channel, south to north
+     - height
+     - facing edges
+     - nets
+     - tracks, met3 + free met5
+     - fill
+   * - south end
+     - 35 um
+     - write edge of banks 0 and 4
+     - 48
+     - 51 + 5
+     - 86%
+   * - banks 0 and 1, 4 and 5
+     - 51 um
+     - two read edges
+     - 70
+     - 75 + 7
+     - 85%
+   * - middle, banks 1 and 2, 5 and 6
+     - 70 um
+     - two write edges
+     - 96
+     - 102 + 10
+     - 86%
+   * - banks 2 and 3, 6 and 7
+     - 51 um
+     - two read edges
+     - 70
+     - 75 + 7
+     - 85%
+   * - north end
+     - 35 um
+     - write edge of banks 3 and 7
+     - 48
+     - 51 + 5
+     - 86%
+
+The channels total 242 um. The flow shares the height left beside the banks
+in these proportions, and then moves each bank so that its top edge lies
+0.8 um above a multiple of 6.9 um and its pins onto the routing tracks, which
+changes each channel by a few microns. With 702 rows (243.28 um beside the
+banks) that move left the middle channel at 66.5 um, so the core has 704 rows
+(248.72 um). The placed channels are then 35.5, 52.7, 73.7, 52.7 and 34.2 um
+from the south. Between the
+halos an end channel keeps about 29 um for cells, a read channel 40 um and the
+middle channel 59 um. The pin buffers of a write edge, up to 48, take at
+most 360 um2.
+
+The ADC bus (50 nets) and the detection bus (35 nets) are not SRAM inputs, so
+the channels are sized without them. They have room on met5 over banks 1 and 5
+on their way to the band: a bank is 122 met5 tracks high, and the straps over
+it take about 61 of them, which leaves about 61 free, 82% full with the ADC bus
+and 57% with the detection bus. On the mission's outline the middle west
+channel carried the ADC bus beside its 96 SRAM nets. The router is free to
+choose, and on the compact layout of run record 023 it took the ADC bus along
+the middle west channel after all, mostly on met1 (8,700 um) and met3
+(2,100 um) from the input buffers at the channel mouth, and the channel
+routed with no violation.
+
+The outer gaps between the columns and the core edge shrink from 40 to 25 um.
+They stay hard placement blockages, kept as routing corridors for the port-0
+side pins and ``clk0``. At any height a gap carries at most the ten side nets
+of one bank, which 54 met2 tracks and the met4 tracks of 25 um hold easily.
+
+Placement
+---------
+
+All logic stands in the central band, arranged as on the mission's outline.
+Registers stay in the band, soft blockages keep the global placer out of the
+channel mouths and the hard blockages close the outer gaps.
+
+On the mission's outline global placement runs at a target density of 0.45
+with a hard blockage over the northern 35% of the band, which pulls the cells
+and the clock hub toward the south clock pins (run record 016). On the compact
+outline these settings would leave 0.65 x 579.98 x 1,914.88 = about 722,000
+um2 of band for about 444,000 um2 of cells at global placement (the
+synthesized cells and the spare clusters). That is 62% against a target of
+0.45, which the placer can meet only by pushing cells into the channels.
+
+The compact outline is therefore placed with no blockage and a target density
+of 0.55. The band between the halos is 1,110,592 um2, so the cells at global
+placement fill 40% of it, and release 2.0's 544,804 um2 of placed cells would
+fill 49%. The target lies above that final figure, so that the clock, hold and
+repair buffers find room beside the cells that they serve, and below the 0.62
+that made a hot spot of the crossbar and the engine (run record 002).
+Congestion is judged at global placement from the congestion map.
+
+With the band filled over its whole height, the cells and the clock hub at
+their middle lie near the middle of the die, about 1 mm north of the clock
+pins, so no blockage is needed to pull them south. The blockage and the
+density are settings of each outline, and the mission's outline keeps 35% and
+0.45.
+
+Pins
+----
+
+Every pin keeps its edge of release 2.0 and its place in release 2.0's order
+along that edge, which the floorplan reads from release 2.0's pin places. The
+places themselves are not scaled. Scaled to the compact die, release 2.0's
+places would put eight AHB pins over banks 3 and 7 (six and two), where met1
+to met3 and most of met4 are blocked, and spread the ADC pins over 89 um,
+more than their channel is high. The pins of each edge are therefore placed at
+an even pitch on the routing tracks, centred on their region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 31 7 17 24 12
+
+   * - edge
+     - ports
+     - pins
+     - layer, pitch
+     - region
+     - span
+   * - west
+     - ``adc_valid``, ``adc_first``, ``adc_data[47:0]``
+     - 50
+     - met3, 0.68 um (every track)
+     - centred on the middle west channel, banks 1 and 2 (70 um)
+     - 34 um
+   * - north
+     - all ``ahb_*`` and ``irq``
+     - 98
+     - met2, 0.92 um (every second track)
+     - centred on the die, over the band (580 um between the halos)
+     - 90 um
+   * - east
+     - ``det_valid``, ``det_data[31:0]``, ``det_last``, ``det_ready``
+     - 35
+     - met3, 1.36 um (every second track)
+     - centred on the middle east channel, banks 5 and 6 (70 um)
+     - 48 um
+   * - south
+     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 25
+     - met2, release 2.0's spacing
+     - release 2.0's offsets from the middle of the die, within 150 um of it
+     - 300 um
+
+The middle channels lie at about the middle height of the die, so the ADC and
+detection pins face ingress and CFAR directly, as on the mission's outline.
+
+``make check-pin-order OUTLINE=compact`` compares the edge and the order along
+the edge of every signal pin of a layout with a reference written from release
+2.0's routed DEF (``scripts/pin_order.py``). It does not compare places.
+``tests/pin_order/negative.sh`` runs the comparison on damaged copies of a
+layout (two neighbouring north pins swapped, two west pins swapped, a pin on
+another edge, a pin removed, no pins, a pin entry that cannot be parsed), and
+each must fail.
+
+Power grid
+----------
+
+The grid is that of release 2.0, with met1 rails, met4 stripes 1.6 um wide at
+27.14 um pitch and met5 straps 1.6 um wide at 27.2 um pitch for each rail over
+the whole core and the banks. The supply pins are the met5 strap ends on the
+west and east edges. The core height gives 70 straps a rail, against 78 on the
+mission's outline.
+
+The limit is a static drop of 3% per rail (54 mV) with 5 mW per SRAM. With 40
+mW of SRAMs and about 50 mW of cells a rail carries about 50 mA, 0.71 mA a
+strap. Fed from both ends, half of it crosses a column and outer gap (718 um at
+17.8 mOhm/um) and then spreads over half the band, which gives about 5.5 mV,
+an estimate for the straps alone as on the mission's outline.
+
+Clock tree and spare cells
+--------------------------
+
+The clock distribution of release 1.1 is used with its scripts unchanged, and
+the same script places it again on the new placement. It has the gate copies
+at a hub among their units, three planned levels below each gate, the SRAM
+tree with two spines per column and a tap at each channel mouth, and the long
+clock nets on met4 and met5. The targets are those of release 2.0: insertion
+at most 3.5 ns per tree, skew at most 0.6 ns within a domain, and ``clk_core``
+and ``clk_fab`` insertion within 0.3 ns of each other. The farthest SRAM clock
+pin, ``clk0`` of bank 7 beside the east outer gap, is 2.97 mm from
+``clk_core`` by Manhattan distance, against 3.54 mm on the mission's outline.
+
+Scan has eight chains balanced to within 5%, stitched by location after the
+first global placement as before, so the chains follow the new placement.
+
+The spare-cell kit is that of release 2.0, 60 clusters of about 2% of the
+standard-cell area. The spare-cell step takes ``ceil(width / pitch)`` by
+``ceil(height / pitch)`` grid points over the band between the halos, and
+``round(683.1 / pitch)`` clusters along each of the five channels of each
+column. Release 2.0's pitch of 275 um would give 3 x 7 + 2 x 10 = 41 clusters
+on the compact outline (1.3% of the cell area, under the 1.5% that
+``scripts/check_spares.tcl`` asks for). The compact outline uses a pitch of
+200 um:
+
+* Over the band (579.98 x 1,914.88 um) a grid of 3 x 10 points, 193.3 by
+  191.5 um apart, so no register is more than about 136 um from the middle of
+  a cluster. That is 30 clusters.
+* In the channels three clusters along each of the five channels of each
+  column, 227.7 um apart, so no pin buffer is more than about 114 um along its
+  channel from one. That is another 30 clusters.
+
+The 60 clusters keep every register and pin buffer within 200 um of a cluster,
+which ``scripts/check_spares.tcl`` checks on the layout with the kit and the
+ties. Their names and rules are those of section Spare cells.
+
+Flow and checks
+---------------
+
+CI lays out both outlines from one synthesis through detailed placement. The
+drop-in check (``make check-dropin``) runs on the mission's outline only and
+the pin-order comparison on the compact one. A build of the mission's outline
+from these sources must give the routed DEF of release 2.0 (run r5)
+unchanged. On both outlines ``scripts/check_floorplan.tcl`` holds the layout
+to its outline's settings (die limit, aspect range, starting utilization
+within 1.5 points of the frozen figure, outer gaps, bank columns and
+orientations, keep-outs), and ``scripts/check_spares.tcl`` holds the spare
+cells to the kit.
+
 Test plan
 =========
 
