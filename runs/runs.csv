@@ -46,3 +46,6 @@ r5,c658940 make signoff --release from a clean clone beside the locked files,GDS
 l10a,e8669df with a leaf box of 120 um,GDS (flow extraction; lane paths +0.979 ns),0.570,0,0.047,0,0,551291,022_lane_paths_10ns.rst
 l10b,e8669df with a leaf box of 180 um,GDS (flow extraction; lane paths +0.815 ns),0.397,0,0.117,0,0,544254,022_lane_paths_10ns.rst
 l10c,e8669df with a leaf box of 225 um,GDS (flow extraction; lane paths +0.885 ns),0.423,0,0.114,0,0,546945,022_lane_paths_10ns.rst
+m1,working tree before c5dc118 (both outlines from one tree) with OUTLINE=mission,GDS (flow extraction; routed DEF equal to r5's),0.271,0,0.047,0,0,544804,023_compact_floorplan.rst
+k1,working tree before c5dc118 with OUTLINE=compact (first compact floorplan),GDS (flow extraction; 23 gcell edges one track over at the trial global route),0.649,0,0.143,23,0,542157,023_compact_floorplan.rst
+f11,b1ce989 make signoff OUTLINE=compact --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS; every own check passes; same DEF as k1),0.725,0,0.132,23,0,542157,024_release_3_0.rst

@@ -7,30 +7,82 @@ eight 512x32 SRAMs, runs the 128-point range, 8-point azimuth and 4-point
 elevation FFTs in place with block scaling, and sends cell-averaging CFAR
 detections on a valid/ready stream. An AHB-Lite slave holds the registers and
 a window onto the cube. The block is one flat level, `darter_rsp`, on sky130hd,
-and release 2.0 runs it at 100 MHz.
+and runs at 100 MHz on two outlines.
 
-![routed layout at 100 MHz](doc/pictures/routed.png)
+<img src="doc/pictures/compact_routed.png" alt="routed layout of release 3.0, the compact outline" width="420">
 
-**Status: release 2.0, the 100 MHz grade, signed off.** Release 2.0 runs
-`clk_core` at 100 MHz and `clk_fab` at 50 MHz (`clk_adc` 40 MHz and `clk_scan`
-25 MHz as before) under the grade's limits (`signoff/darter_rsp_100.limits.toml`,
-which `signoff/darter_rsp_100.toml` includes). It
-drops into the place of release 1.2.1: the die, the bank places, every pin's
-layer and box, the pin order and the spare-cell kit are release 1.2.1's, by the
-committed comparison `make check-dropin`. The `CAPPED` interrupt of release
-1.2.1 is ordinary RTL now, and its two registers are in the scan chains. The
-RTL is otherwise that of release 1.2.1: synthesized for the 10 ns clock it met
-10 ns at placement, so no path needed an RTL change (Darter-RSP
-specification, section 100 MHz grade; runs/020_grade_100.rst). A `make signoff` from a clean
-checkout of commit 8b25eb9 with `--record` (run f10) gives SIGNOFF PASS with
-the grade's configuration, and every own check passes. **Release 2.0 is
-commit c658940**, which differs from 8b25eb9 in documents, records, pictures
-and the extra bench. Its `make signoff` with `--release` from a clean checkout
-beside the locked files (run r5) gives SIGNOFF PASS with the release bars,
-the lock and the record among them, builds the same DEF as run f10 and passes
-every own check (runs/021_release_2_0.rst).
+## Products
 
-## Targets and results
+| release | outline | die | status |
+|---|---|---|---|
+| 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 (limit 4,000,000) | signed off: SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, run f11 (`--record`, commit b1ce989) |
+| 2.0, the 100 MHz grade | the mission's 4:3 outline at 45% starting utilization, 2,849.24 x 2,143.36 um | 6,106,947 um2 | signed off: SIGNOFF PASS with `signoff/darter_rsp_100.toml`, runs f10 and r5, release commit c658940 |
+
+Both are the same RTL, model, locked bench and 100 MHz limits, laid out from
+one synthesis by one tree of scripts. `OUTLINE=compact` on the make command
+line builds release 3.0 into `build/compact/`, and `OUTLINE=mission`, the
+default, builds release 2.0 into `build/`. Each outline has one settings file
+(`flow/outline_compact.tcl`, `flow/outline_mission.tcl`) and its own sign-off
+configuration. The compact outline departs from the mission's 4:3 outline at
+45% starting utilization by design, for a chip with less room, and release
+2.0 remains the part on the mission's outline. Main builds release 2.0's
+routed DEF unchanged (sha256 88cabf66cc43..., run m1), so its sign-off
+stands (Darter-RSP specification, section Compact outline; run records 023
+and 024).
+
+## Release 3.0, compact outline: targets and results
+
+Every figure is from run f11, the clean-checkout `make signoff OUTLINE=compact`
+of commit b1ce989 with `--record` (runs/024_release_3_0.rst), unless marked.
+Figures that involve the SRAMs at ss and ff, and the power figures, rest on
+the macro's typical-only views and are estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| die | at most 4,000,000 um2, width to height 1:1 to 4:3 | 2,036.42 x 1,936.64 um, 3,943,812 um2; core 2,016.18 x 1,914.88 um, aspect 1.053 | sign-off goal, `scripts/check_floorplan.tcl` |
+| starting utilization | as derived, about 70% | 70.2% of the frozen core (433,356 um2 of cells, 2,276,308 um2 of banks) | `scripts/check_floorplan.tcl` |
+| clocks | `clk_core` 10 ns, `clk_fab` 20 ns, `clk_adc` 25 ns, `clk_scan` 40 ns (shift) | as the limits | sign-off sdc |
+| setup at ss_100C_1v60, 5% OCV, 0.4/0.75 ns uncertainty | >= 0 | +0.725 ns worst slack (func ss) | sign-off slack |
+| hold at ss, tt and ff, func and shift | >= 0 | +0.132 ns worst slack (ff), +0.242 ns at tt, +0.504 ns at ss | sign-off slack |
+| hold buffers | < 8% of standard-cell area | 0.16% (192 cells, 850 um2) | `scripts/check_hold_share.tcl` |
+| insertion per tree, every corner | <= 3.5 ns | at ss: clk_core 2.857 mean, 2.998 latest; clk_fab 2.961 latest; clk_adc 2.192 latest; clk_scan in shift 3.225 latest; tt and ff under 1.8 ns | `scripts/check_clocks.tcl` |
+| skew within a domain | <= 0.6 ns | clk_core 0.418 ns, clk_fab 0.210 ns, clk_adc 0.151 ns at ss; each clk_scan tree in shift at most 0.419 ns | `scripts/check_clocks.tcl` |
+| clk_core to clk_fab insertion | <= 0.3 ns | -0.036 ns at ss | `scripts/check_clocks.tcl` |
+| idle ratio, ARMED over full load at tt, workload at 10 ns | <= 15% | 8.10% (ARMED 3.80 mW against 46.85 mW) | `scripts/idle_ratio.sh` |
+| processing after the last sample | <= 16,000 cycles | 13,565 | bench workload |
+| static IR drop per rail, 5 mW per SRAM | <= 3% | 0.046% (0.831 mV) | sign-off ir |
+| DRC, LVS, antenna, router | clean | 0 DRC markers, LVS clean (199,918 instances, 54,078 nets, 210 ports), 0 antenna and 0 router violations | sign-off decks and layout |
+| cells at synthesis | <= 76,000 | 43,973 without buffers and ties; 44,241 standard cells in all and 8 SRAMs; NUM_BFLY = 2 | sign-off size |
+| layers | signals met1 to met5, grid on met4 and met5 | as the limits | sign-off routing, `scripts/check_floorplan.tcl` |
+| port budgets, against the mean arrival (the ADC bus against the pin) | as release 2.0 | met at every corner; tightest hold AHB input at ff (+0.192 ns) in the hand-off views in a wrapper | sign-off slack, `make check-handoff` (wrapper) |
+| slew, capacitance, fanout | Liberty's and 1.5 ns | 0 pins over; worst slew 0.296 ns at an SRAM address pin | sign-off electrical |
+| pins | release 2.0's edges and order along each edge | 208 signal pins on their edges in release 2.0's order, placed by region | `make check-pin-order` |
+| scan | 8 chains within 5% | 8 chains of 1,045 and 1,046 | `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl` |
+| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 97.1% branches; mutants 28/30 and 16/20 with the extra bench, 27/30 and 16/20 with the locked bench alone | sign-off |
+| spare cells | release 2.0's kit, about 2%, every register and pin buffer within about 200 um | 60 clusters, 10,585 um2 or 1.95%, farthest 135.0 um, none in use | `scripts/check_spares.tcl` |
+
+The worst setup slack of each path class on the flow's extraction at ss
+(`make path-classes OUTLINE=compact`): butterfly cycle 4 +0.747 ns, every
+butterfly stage +0.664 ns, CFAR lane sums +0.824 ns, SRAM read registers
++0.734 ns, the window's read slot +0.985 ns, detection outputs +1.567 ns,
+`det_ready` +0.860 ns, AHB inputs +1.977 ns (runs/024_release_3_0.rst). The
+first compact floorplan met every target, so no second one was needed
+(runs/023_compact_floorplan.rst).
+
+## Release 2.0, mission outline: targets and results
+
+Release 2.0 runs `clk_core` at 100 MHz and `clk_fab` at 50 MHz under the
+grade's limits (`signoff/darter_rsp_100.limits.toml`, which
+`signoff/darter_rsp_100.toml` includes). It drops into the place of release
+1.2.1: the die, the bank places, every pin's layer and box, the pin order and
+the spare-cell kit are release 1.2.1's, by the committed comparison
+`make check-dropin`. The `CAPPED` interrupt of release 1.2.1 is ordinary RTL,
+and its two registers are in the scan chains. A `make signoff` from a clean
+checkout of commit 8b25eb9 with `--record` (run f10) gives SIGNOFF PASS, and
+every own check passes. Release 2.0 is commit c658940, whose `make signoff`
+with `--release` from a clean checkout beside the locked files (run r5) gives
+SIGNOFF PASS with the release bars and builds the same DEF as run f10
+(runs/021_release_2_0.rst).
 
 Every figure is from run f10, the clean-checkout `make signoff` of commit
 8b25eb9 with `--record` (runs/021_release_2_0.rst), unless marked. Figures
@@ -93,14 +145,15 @@ section Clock tree; run records 014 to 016).
 | `rtl/` | Verilog, one module per file |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | bit-exact Python reference model, bank schedule check, vector generator |
-| `tests/cases/` | vectors written by `model/gen_vectors.py`, and the drop-in reference written by `scripts/dropin.py` |
+| `tests/cases/` | vectors written by `model/gen_vectors.py`, the drop-in reference written by `scripts/dropin.py`, and the pin order of release 2.0 written by `scripts/pin_order.py` |
 | `tests/scan/`, `tests/xcheck/` | benches of the scan shift and four-state reset checks |
 | `tests/dropin/` | the drop-in check on damaged copies of a layout |
+| `tests/pin_order/` | the pin-order check on damaged copies of a layout |
 | `tests/extra/` | an extra bench beside the locked one, which sign-off's coverage and mutants checks run |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | the layout scripts, floorplan to hand-off views, by stage |
+| `flow/` | the layout scripts, floorplan to hand-off views, by stage, and one settings file for each outline |
 | `scripts/` | own checks and utilities of the flow |
-| `signoff/` | sign-off configuration and the locked limits of both grades |
+| `signoff/` | sign-off configurations of both outlines and the locked limits |
 | `tools/` | everything that names the team's tools |
 
 ## Tools needed
@@ -118,16 +171,16 @@ make ci THREADS=4
 
 This is what `.ci/run` calls. Two parts run side by side: the sign-off checks
 that need only the sources (lock, design, bench, coverage and mutants, the
-last two with the extra bench), on the
-cores that the other part leaves; and the testbench with its clock-gate
-probes, the flow from synthesis through detailed placement, the floorplan and
-scan check (`scripts/check_floorplan.tcl`), the spare-cell check and the
-drop-in check on the placed layout (with the drop-in check's negative runs),
-the early sign-off on the placed layout and the equivalence proof of the
-placed netlist against the RTL. From a clean clone with an empty HOME,
-`.ci/run` passed in 608 s (10 minutes) on the release commit c658940 with a
-whole sign-off run beside it and `CI_SIGNOFF_JOBS=3`, and in 246 s alone on
-this machine on commit 98a0f3a.
+last two with the extra bench, and the lock and design checks of the compact
+configuration), on the cores that the other part leaves; and the testbench
+with its clock-gate probes, one synthesis, and then both outlines side by side
+on `THREADS` cores each. For each outline that is the flow through detailed
+placement, the floorplan and scan check (`scripts/check_floorplan.tcl`), the
+spare-cell check, the pin check with its negative runs (the drop-in check on
+the mission's outline, the pin-order check on the compact one), the early
+sign-off on the placed layout and the equivalence proof of the placed netlist
+against the RTL. From a clean clone of commit 7855cbe with an empty HOME,
+`.ci/run` passed in 296 s (5 minutes) with the machine to itself.
 
 Other targets:
 
@@ -137,14 +190,16 @@ Other targets:
 | `make model` | the bank schedule check and the vectors |
 | `make place` | synthesis to detailed placement |
 | `make gds` | the clock tree, routing, ECO, final views and the GDS |
-| `make check-dropin` | outline, pins in order, bank places and spare cells of the final layout against release 1.2.1's |
+| `make check-dropin` | outline, pins in order, bank places and spare cells of the final layout against release 1.2.1's (mission outline) |
+| `make check-pin-order OUTLINE=compact` | pin edges and the order along each edge of the final layout against release 2.0's |
 | `make path-classes` | worst setup slack at ss of each path class of the 100 MHz grade (a report) |
-| `make handoff` | the hand-off views in `build/handoff/` with their manifest |
+| `make handoff` | the hand-off views in `build/handoff/` (`build/compact/handoff/` with `OUTLINE=compact`) with their manifest |
 | `make check-handoff` | the integrator's checks of the hand-off views; its timing part compares with sign-off's `report.json`, so it runs after `make signoff` (which runs it too) and fails without that report |
-| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, the whole sign-off run (`signoff/darter_rsp_100.toml`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, the whole sign-off run of the outline's configuration (`signoff/darter_rsp_100.toml`, or `signoff/darter_rsp_compact.toml` with `OUTLINE=compact`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
 
-Each stage saves a database and is redone only when the content of its inputs
-changes. `build/` may be a link to a cache folder.
+Every layout target takes `OUTLINE=compact` or `OUTLINE=mission` (the
+default). Each stage saves a database and is redone only when the content of
+its inputs changes. `build/` may be a link to a cache folder.
 
 ## Earlier releases
 
@@ -166,8 +221,8 @@ fails against the present one.
 
 ## Release views
 
-`make handoff` writes these views of the routed block into `build/handoff/`,
-with `manifest.txt` giving the size and sha256 of each and of the layout and
+`make handoff` writes these views of the routed block into `build/handoff/`
+(`build/compact/handoff/` for the compact outline), with `manifest.txt` giving the size and sha256 of each and of the layout and
 constraints that they came from. Darter-RSP integration notes describe them,
 with the integrator's checks.
 
@@ -180,6 +235,8 @@ with the integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
+The views of release 3.0 and their manifest come from `make handoff` within
+the `make signoff OUTLINE=compact` of run f11 (runs/024_release_3_0.rst).
 The views of release 2.0 and their manifest come from `make handoff` within
 the `make signoff` of run r5 on the release commit c658940
 (runs/021_release_2_0.rst). Those of release 1.2.1 come from run r4 on its
@@ -197,7 +254,7 @@ fail on a damaged input.
 
 | check | script |
 |---|---|
-| starting utilization, aspect, macro columns and orientation, keep-outs, pin sides, chains, routing layers | `scripts/check_floorplan.tcl` |
+| die limit, starting utilization and aspect of the outline's settings, macro columns and orientation, keep-outs, pin sides, chains, routing layers | `scripts/check_floorplan.tcl` |
 | spare-cell kit, ties, fixed places and reach to every register and pin buffer | `scripts/check_spares.tcl` (`make check-spares`) |
 | insertion delay, skew and the clk_core to clk_fab difference per tree and corner | `scripts/check_clocks.tcl` |
 | hold-buffer share of standard-cell area | `scripts/check_hold_share.tcl` |
@@ -206,7 +263,8 @@ fail on a damaged input.
 | no control output unknown after reset, in four states | `tools/xcheck.sh` |
 | gated clocks stop in ARMED (bench probes) | `make bench` |
 | hand-off netlist, timing, port budgets, exceptions and corner order | `make check-handoff` |
-| outline, pins in order, bank places and spare cells equal to release 1.2.1's | `scripts/dropin.py` (`make check-dropin`) |
+| outline, pins in order, bank places and spare cells equal to release 1.2.1's (mission outline) | `scripts/dropin.py` (`make check-dropin`) |
+| pin edges and order equal to release 2.0's (compact outline) | `scripts/pin_order.py` (`make check-pin-order`) |
 
 Diagnostics that are not checks: `scripts/clock_stages.tcl` (clock insertion
 by stage), `scripts/path_classes.tcl` (`make path-classes`, setup by path
@@ -219,7 +277,27 @@ timing across levels to check.
 ## Open items and known weaknesses
 
 Nothing is open in `signoff/pending` or `tb/pending`. Weaknesses found and
-left as they are:
+left as they are, first those of the compact outline:
+
+- The trial global route of the compact placement left 23 gcell edges one
+  track over capacity in the middle of the band, level with the middle write
+  channels; detailed routing resolved them with no violation
+  (runs/023_compact_floorplan.rst). The band has less routing room than on
+  the mission's outline, so a larger netlist would be judged there first.
+- The channels were sized for the SRAM nets alone, with room for the ADC and
+  detection buses on met5 over banks 1 and 5. The router took the ADC bus
+  along the middle west channel on met1 and met3 instead, which routed
+  clean but leaves that channel fuller than its derivation assumes.
+- In shift the ADC tree of `clk_scan` is 0.8 ns shorter than the core tree
+  at ss (0.962 ns across all trees, against 0.418 ns on the mission's
+  outline). The own check judges each tree alone (worst 0.419 ns), and the
+  scan hops between trees have lockup latches and met sign-off's hold check.
+- The static IR drop reads 0.831 mV on both outlines. Why the figure does
+  not move with the outline was not looked into.
+
+The items below are those of release 2.0. Those that concern the RTL, the
+bench, sign-off's coverage and the clock tree scripts hold for release 3.0
+too.
 
 - Hold at 10 ns is thinner than at 12.5 ns: +0.046 ns at ff in both modes,
   against +0.068 ns for release 1.2.1, on a path from a CFAR lane's
