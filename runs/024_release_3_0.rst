@@ -162,11 +162,37 @@ Against release 2.0 (run record 020), the SRAM read data gains 0.28 ns
 butterfly stages 0.30 ns. The AHB inputs are unchanged (+1.998 ns there),
 and the detection outputs lose 0.30 ns (+1.869 ns there).
 
+Release run
+-----------
+
+Run r6 is ``make signoff OUTLINE=compact SIGNOFF_ARGS=--release`` from a clean
+clone of the release commit 264cfdf beside the locked files, on 8 threads, in
+32 minutes with exit 0. It
+built the same routed DEF as f11 and k1 (sha256 88148406295a...).
+
+::
+
+    SIGNOFF PASS darter_rsp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check found every figure equal to the one that f11 recorded. At a
+release sign-off counts the locked bench alone for mutants: 27 of 30 (bar 26)
+and 16 of 20 (bar 14). Every own check passed in the same run, and
+``make handoff`` wrote the views and their manifest within it.
+
+A new user's try on a clean clone of 264cfdf ran the README's commands in
+order, first for the mission's outline and then with ``OUTLINE=compact``:
+``make bench`` (50 s), ``make model``, ``make place``, ``make gds`` (309 s and
+266 s on 4 threads), ``make check-dropin`` and ``make check-pin-order``,
+``make path-classes`` and ``make handoff`` passed, the model left the
+committed vectors unchanged, and both routed DEFs came out byte for byte as
+in runs r5 and r6. ``make check-handoff`` stopped on both outlines for want of
+sign-off's ``report.json``, as the README says it does outside
+``make signoff``.
+
 What was not run
 ----------------
 
-The release run with ``--release`` on the release commit is run r6. The
-mutants that survive are those of release 2.0 (25, 30, 91, 93, 96, 100) and
+The mutants that survive are those of release 2.0 (25, 30, 91, 93, 96, 100) and
 are listed in the README; mutant 1 is caught by the extra bench here, which
 sign-off leaves out at a release. Sign-off does not check DRC density and
 takes the SRAMs as black boxes in DRC and LVS.

@@ -49,3 +49,4 @@ l10c,e8669df with a leaf box of 225 um,GDS (flow extraction; lane paths +0.885 n
 m1,working tree before c5dc118 (both outlines from one tree) with OUTLINE=mission,GDS (flow extraction; routed DEF equal to r5's),0.271,0,0.047,0,0,544804,023_compact_floorplan.rst
 k1,working tree before c5dc118 with OUTLINE=compact (first compact floorplan),GDS (flow extraction; 23 gcell edges one track over at the trial global route),0.649,0,0.143,23,0,542157,023_compact_floorplan.rst
 f11,b1ce989 make signoff OUTLINE=compact --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS; every own check passes; same DEF as k1),0.725,0,0.132,23,0,542157,024_release_3_0.rst
+r6,264cfdf make signoff OUTLINE=compact --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the lock; every own check passes; same DEF as f11),0.725,0,0.132,23,0,542157,024_release_3_0.rst

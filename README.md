@@ -15,7 +15,7 @@ and runs at 100 MHz on two outlines.
 
 | release | outline | die | status |
 |---|---|---|---|
-| 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 (limit 4,000,000) | signed off: SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, run f11 (`--record`, commit b1ce989) |
+| 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 (limit 4,000,000) | signed off: SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f11 and r6, release commit 264cfdf |
 | 2.0, the 100 MHz grade | the mission's 4:3 outline at 45% starting utilization, 2,849.24 x 2,143.36 um | 6,106,947 um2 | signed off: SIGNOFF PASS with `signoff/darter_rsp_100.toml`, runs f10 and r5, release commit c658940 |
 
 Both are the same RTL, model, locked bench and 100 MHz limits, laid out from
@@ -68,6 +68,19 @@ butterfly stage +0.664 ns, CFAR lane sums +0.824 ns, SRAM read registers
 `det_ready` +0.860 ns, AHB inputs +1.977 ns (runs/024_release_3_0.rst). The
 first compact floorplan met every target, so no second one was needed
 (runs/023_compact_floorplan.rst).
+
+**Release 3.0 is commit 264cfdf**, which differs from b1ce989 in documents,
+records, pictures and the stamp script's list name. Its `make signoff
+OUTLINE=compact` with `--release` from a clean checkout beside the locked
+files (run r6) gives SIGNOFF PASS with the release bars, the lock and the
+record among them, builds the same DEF as run f11 (sha256 88148406295a...)
+and passes every own check. The release counts the locked bench alone for
+mutants (27 of 30 and 16 of 20), since sign-off leaves extra benches out at a
+release. A new user's try on a clean clone of 264cfdf ran the README's
+commands in order for both outlines (bench, model, place, gds, the pin
+checks, path classes and hand-off) and rebuilt both release DEFs byte for
+byte; `make check-handoff` stopped for want of the sign-off report, as
+documented below.
 
 ## Release 2.0, mission outline: targets and results
 
