@@ -79,3 +79,8 @@ max = 16000
 [[goal]]
 figure = "die_area_um2"
 max = 6107000
+
+# POWER: block power on the workload at tt, at least 15% under the 106.91 mW of release 2.0 (run f10)
+[[goal]]
+figure = "power_mw"
+max = 90.8

@@ -79,3 +79,8 @@ max = 16000
 [[goal]]
 figure = "die_area_um2"
 max = 4000000
+
+# POWER: block power on the workload at tt, at least 15% under the 104.953 mW of release 3.0 (run f11)
+[[goal]]
+figure = "power_mw"
+max = 89.2
