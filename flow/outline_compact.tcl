@@ -36,3 +36,9 @@ set place_north_blockage 0.0
 # SPARE CELLS
 # 3 x 10 clusters over the band and three at each end of each channel row, the 60 of release 2.0's kit.
 set spare_pitch 200.0
+
+# POWER
+# Standard cells at tt in the workload's windows. Full load at least 10 percent under release 3.0's 46.85 mW,
+# and ARMED no higher than its 3.80 mW (Darter-RSP specification, section Power recovery).
+set full_load_limit_mw 42.1
+set armed_limit_mw 3.80

@@ -30,3 +30,9 @@ set place_north_blockage 0.35
 
 # SPARE CELLS
 set spare_pitch 275.0
+
+# POWER
+# Standard cells at tt in the workload's windows. Full load at least 10 percent under release 2.0's 48.76 mW,
+# and ARMED no higher than its 4.07 mW (Darter-RSP specification, section Power recovery).
+set full_load_limit_mw 43.8
+set armed_limit_mw 4.07

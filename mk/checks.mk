@@ -18,10 +18,35 @@ check-hold-share:
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_BEFORE_DEF=$(FLOW_DIR)/cts/8_cts_balance.def \
 	    openroad -exit -no_init -no_splash scripts/check_hold_share.tcl 2>&1 | tee $(CHECK_DIR)/check_hold_share.log
 
-# The bench drives the final netlist.
+# The bench drives the final netlist. The standard-cell bounds are the outline's.
 idle-ratio:
 	mkdir -p $(CHECK_DIR)
-	POWER_FINAL=$(FINAL_LAYOUT) POWER_BUILD=$(CHECK_DIR) POWER_THREADS=$(CHECK_THREADS) scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
+	POWER_FINAL=$(FINAL_LAYOUT) POWER_BUILD=$(CHECK_DIR) POWER_THREADS=$(CHECK_THREADS) POWER_SETTINGS=$(OUTLINE_SETTINGS) \
+	    scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
+
+# POWER AT A STAGE
+# The idle check's windows on the placed (POWER_STAGE=place) or clock-tree (POWER_STAGE=cts) database,
+# which have no routing, with the wires estimated from placement. A report for judging a change at the
+# stage where it shows: the figures are printed whatever the bounds say, and a run that gives none fails.
+POWER_STAGE ?= place
+STAGE_POWER_DIR := $(OUT)/stage_$(POWER_STAGE)
+STAGE_DB_place := $(DB)/6_detail_place.odb
+STAGE_DB_cts := $(FLOW_DIR)/cts/9_post_cts.odb
+
+.PHONY: stage-power stage-breakdown
+stage-power:
+	mkdir -p $(STAGE_POWER_DIR)
+	test -r "$(STAGE_DB_$(POWER_STAGE))" || { echo "no database for POWER_STAGE=$(POWER_STAGE)"; exit 1; }
+	STAGE_DB=$(STAGE_DB_$(POWER_STAGE)) STAGE_OUT=$(STAGE_POWER_DIR)/views \
+	    $(LAYOUT) scripts/stage_views.tcl > $(STAGE_POWER_DIR)/views.log 2>&1
+	-POWER_FINAL=$(STAGE_POWER_DIR)/views POWER_BUILD=$(STAGE_POWER_DIR) POWER_THREADS=$(CHECK_THREADS) \
+	    POWER_SETTINGS=$(OUTLINE_SETTINGS) scripts/idle_ratio.sh > $(STAGE_POWER_DIR)/idle_ratio.log 2>&1
+	grep -E '^(idle|load|window) ' $(STAGE_POWER_DIR)/idle_ratio.log
+	grep -qE '^load +[0-9.]+ +[0-9.]+$$' $(STAGE_POWER_DIR)/idle_ratio.log
+
+stage-breakdown:
+	$(MAKE) power-breakdown FINAL_LAYOUT=$(STAGE_POWER_DIR)/views CHECK_DIR=$(STAGE_POWER_DIR) \
+	    BREAKDOWN_DIR=$(STAGE_POWER_DIR)/breakdown
 
 # POWER BREAKDOWN
 # Splits the idle ratio's standard-cell power by clock branch, register group and unit. It reads the

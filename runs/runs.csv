@@ -50,3 +50,9 @@ m1,working tree before c5dc118 (both outlines from one tree) with OUTLINE=missio
 k1,working tree before c5dc118 with OUTLINE=compact (first compact floorplan),GDS (flow extraction; 23 gcell edges one track over at the trial global route),0.649,0,0.143,23,0,542157,023_compact_floorplan.rst
 f11,b1ce989 make signoff OUTLINE=compact --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS; every own check passes; same DEF as k1),0.725,0,0.132,23,0,542157,024_release_3_0.rst
 r6,264cfdf make signoff OUTLINE=compact --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the lock; every own check passes; same DEF as f11),0.725,0,0.132,23,0,542157,024_release_3_0.rst
+m20,cc0c4fc (release 2.0's routed DEF) signoff --only power and ir,sign-off power and IR (106.911 mW; 0.831 mV),,,,,,,025_power_measured.rst
+m30,cc0c4fc (release 3.0's routed DEF) OUTLINE=compact signoff --only power and ir,sign-off power and IR (104.953 mW; 0.831 mV),,,,,,,025_power_measured.rst
+b20,cc0c4fc make idle-ratio power-breakdown,idle check and breakdown (48.758 mW full load; 4.071 mW ARMED),,,,,,,025_power_measured.rst
+b30,cc0c4fc make idle-ratio power-breakdown OUTLINE=compact,idle check and breakdown (46.853 mW full load; 3.796 mW ARMED),,,,,,,025_power_measured.rst
+pp20,cc0c4fc placed database of release 2.0 with the idle check's windows,detailed placement power (41.301 mW full load; 2.232 mW ARMED),,,,,,,025_power_measured.rst
+pp30,cc0c4fc placed database of release 3.0 with the idle check's windows,detailed placement power (38.857 mW full load; 2.289 mW ARMED),,,,,,,025_power_measured.rst

@@ -28,6 +28,18 @@ foreach path [concat $lefs [list $cell_lib $sram_lib $sdc $def $spef] [dict valu
         fail "missing input $path"
     }
 }
+# The standard-cell bounds of the outline (Darter-RSP specification, section Power recovery).
+set settings [need_env POWER_SETTINGS]
+if {![file readable $settings]} {
+    fail "missing input $settings"
+}
+source $settings
+foreach name {full_load_limit_mw armed_limit_mw} {
+    if {![info exists $name] || ![string is double -strict [set $name]]} {
+        fail "$settings sets no $name"
+    }
+}
+
 set threads 4
 if {[info exists ::env(POWER_THREADS)]} {
     set threads $::env(POWER_THREADS)
@@ -99,8 +111,23 @@ puts [format "%-10s %14s %12s" window cells_mw macros_mw]
 foreach window {idle load} {
     puts [format "%-10s %14.4f %12.4f" $window [dict get $cells_mw $window] [dict get $macro_mw $window]]
 }
+set failures 0
 if {$ratio > $ratio_limit} {
     puts [format "FAIL  idle ratio %.2f%% over the limit of %.0f%%" [expr {100 * $ratio}] [expr {100 * $ratio_limit}]]
-    exit 1
+    incr failures
+} else {
+    puts [format "PASS  idle ratio %.2f%% (limit %.0f%%)" [expr {100 * $ratio}] [expr {100 * $ratio_limit}]]
 }
-puts [format "PASS  idle ratio %.2f%% (limit %.0f%%)" [expr {100 * $ratio}] [expr {100 * $ratio_limit}]]
+if {$load > $full_load_limit_mw} {
+    puts [format "FAIL  standard cells at full load %.3f mW over the limit of %.2f mW" $load $full_load_limit_mw]
+    incr failures
+} else {
+    puts [format "PASS  standard cells at full load %.3f mW (limit %.2f mW)" $load $full_load_limit_mw]
+}
+if {$idle > $armed_limit_mw} {
+    puts [format "FAIL  standard cells in ARMED %.3f mW over the limit of %.2f mW" $idle $armed_limit_mw]
+    incr failures
+} else {
+    puts [format "PASS  standard cells in ARMED %.3f mW (limit %.2f mW)" $idle $armed_limit_mw]
+}
+exit [expr {$failures > 0}]

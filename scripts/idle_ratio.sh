@@ -20,6 +20,9 @@ fail() {
 }
 
 # INPUTS
+[ -n "${POWER_SETTINGS:-}" ] && [ -r "$POWER_SETTINGS" ] ||
+    fail "POWER_SETTINGS names no readable settings file of the outline (${POWER_SETTINGS:-unset})"
+export POWER_SETTINGS
 export POWER_LEFS="${TECH_LEF:-$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef} \
 ${CELL_LEF:-$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef} \
 ${SRAM_LEF:-$SRAM_KIT/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef}"

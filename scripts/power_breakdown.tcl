@@ -116,10 +116,14 @@ set physical {}
 foreach pattern {*__fill_* *__tapvpwrvgnd_* *__decap_* *__diode_*} {
     set physical [concat $physical [get_cells -quiet -filter "ref_name =~ $pattern" *]]
 }
+set is_physical [dict create]
+foreach cell $physical {
+    dict set is_physical $cell 1
+}
 set memories [get_cells -filter "is_memory == 1" *]
 set registers {}
 foreach cell [all_registers -cells] {
-    if {![get_property $cell is_memory]} {
+    if {![get_property $cell is_memory] && ![string match *__sdlclkp_* [get_property $cell ref_name]]} {
         lappend registers $cell
     }
 }
@@ -127,6 +131,8 @@ set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" u_clkrst.*
 if {[llength $gates] == 0} {
     fail "no sky130_fd_sc_hd__sdlclkp clock gate in u_clkrst"
 }
+set port_gates [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" u_cube.*]
+set gates [concat $gates $port_gates]
 set is_register [dict create]
 foreach cell [concat $registers $memories] {
     dict set is_register $cell 1
@@ -135,7 +141,7 @@ set is_gate [dict create]
 foreach cell $gates {
     dict set is_gate $cell 1
 }
-puts "[llength $registers] registers and latches, [llength $memories] SRAMs, [llength $gates] root clock gates"
+puts "[llength $registers] registers and latches, [llength $memories] SRAMs, [expr {[llength $gates] - [llength $port_gates]}] root clock gates, [llength $port_gates] SRAM port gates"
 
 # CLOCK TREES
 # Each tree is followed from its port through buffers and inverters. The root mux takes the port's tree
@@ -158,7 +164,8 @@ foreach {port branch} $roots {
         set queue [lrange $queue 1 end]
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         foreach load $loads {
-            if {$driver ne "" && [dict exists $is_gate [get_cells -of_objects $load]]
+            set gate [get_cells -of_objects $load]
+            if {$driver ne "" && [dict exists $is_gate $gate] && [string match u_clkrst.* [get_full_name $gate]]
                     && [get_property [get_property $driver liberty_cell] is_buffer]} {
                 dict set clock_group $driver "clk_core trunk"
             }
@@ -167,7 +174,7 @@ foreach {port branch} $roots {
             set cell [get_cells -of_objects $load]
             set name [get_full_name $cell]
             set library_cell [get_property $cell liberty_cell]
-            if {[dict exists $clock_group $cell]} {
+            if {[dict exists $clock_group $cell] || [dict exists $is_physical $cell]} {
                 continue
             }
             if {[dict exists $is_register $cell]} {
@@ -179,7 +186,10 @@ foreach {port branch} $roots {
                 dict set clock_pin $cell $load
                 continue
             }
-            if {[dict exists $is_gate $cell]} {
+            if {[dict exists $is_gate $cell] && [string match u_cube.* $name]} {
+                set next_branch "SRAM port gates"
+                set group "SRAM port gates"
+            } elseif {[dict exists $is_gate $cell]} {
                 set next_branch $name
                 foreach {key label} $gate_branch {
                     if {[string match *.$key.* $name]} {
@@ -366,7 +376,7 @@ dict for {cell group} $group_of {
 }
 dict set group_cells {physical cells} [llength $physical]
 
-set clock_order {{root muxes and gates} {clk_core trunk} {clk_core ungated} {engine branch} {cube branch}
+set clock_order {{root muxes and gates} {clk_core trunk} {clk_core ungated} {engine branch} {cube branch} {SRAM port gates}
     {CFAR branch} clk_fab clk_adc {clk_scan input}}
 set unit_order [concat $units [list "scan and other"]]
 set branch_order [concat [lrange $clock_order 2 end] untraced]
