@@ -22,7 +22,9 @@ DR-20 come from the check of the compact derivative's plan against its
 budgets (area and channels, placement, pins, the project's own checks and CI),
 made on the requirements and that plan. The compact outline departs from the
 mission's 4:3 outline at 45% starting utilization by design, and release 2.0
-stays the part on the mission's outline. Row BR-1 was
+stays the part on the mission's outline. Rows DR-21 to DR-23 come from the
+check of the power recovery plan (releases 2.1 and 3.1) against the measured
+breakdown, made on the requirements and that plan. Row BR-1 was
 found while the testbench was written from the specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -264,6 +266,52 @@ their ``+test=NAME`` option.
        above this table.
      - CI on both outlines; ``scripts/check_floorplan.tcl`` and
        ``scripts/check_spares.tcl`` on the compact layout
+   * - DR-21
+     - A clock gate put in front of each SRAM clock pin, after the tap, costs
+       0.37 to 0.40 ns at ss and makes the SRAM pins the latest ``clk_core``
+       sinks (about 3.5 ns in shift on the mission's outline and 3.62 ns on
+       the compact one, against 3.5). The balance step then delays every
+       other branch, the ungated one too, which runs in ARMED. The tree
+       script finds the cube gate by its SRAM loads, the balance walk follows
+       a cell's last input (a gate's ``SCE``), and the clock check refuses a
+       branch with SRAM pins and no register, so all three stop.
+     - medium
+     - The port gates are a planned stage of the SRAM tree in the place of
+       the taps, fed from the spines, and no SRAM clock pin may arrive later
+       than in the release. They are closed in shift. The tree script finds
+       the cube gate through them, the balance walk follows a gate's clock
+       pin, and the clock check counts a port gate's SRAM pin with the cube
+       branch. No ungated root gains delay from the balance. Clock headroom
+       for cause 4 is taken after cause 1, and the double-width long clock
+       nets stay.
+     - ``scripts/check_clocks.tcl`` at ss, tt and ff in both modes; the idle
+       check's ARMED bound; the port-gate probes of ``make bench``; CI's
+       placed flow
+   * - DR-22
+     - Holding an idle port's inputs by another select saves nothing on the
+       data pins. The engine's result registers load in every cycle, so a
+       write port used in cycles n and n + 2 shows d1, d', d2, which moves
+       as many bits as d1, 0, d2. Only a held copy gives d1, d1, d2, and it
+       must load at the end of cycle 6. That moves the write select behind
+       the squarer's adders, or adds a cycle to the 9-cycle loop.
+     - medium
+     - Another select is credited with the address bits only. The write
+       data and address are held in registers loaded in cycle 6, which is
+       timed at ss before its saving counts, and the loop does not grow.
+     - the path classes at ss on the placed and the routed layout (cycle 6);
+       the loop and the processing cycles in the locked bench; the power
+       breakdown before and after; the extra bench's held-inputs run
+   * - DR-23
+     - Causes 4 and 5 cannot be judged at placement. The placed database has
+       no clock buffer, SRAM pin buffer, repair or hold cell, and the
+       release's full-load figure is a routed one.
+     - medium
+     - Causes 1 to 3 are judged at placement, as differences from the
+       release's placed design under the same workload. Causes 4 and 5 and
+       the tree side of cause 1 are judged after clock tree synthesis against
+       the same stage of the release, before routing
+       (``make stage-power POWER_STAGE=place`` or ``cts``).
+     - the run record of each change, stage against stage
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in

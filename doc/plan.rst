@@ -1658,6 +1658,235 @@ within 1.5 points of the frozen figure, outer gaps, bank columns and
 orientations, keep-outs), and ``scripts/check_spares.tcl`` holds the spare
 cells to the kit.
 
+Power recovery
+==============
+
+Releases 2.1 (mission outline) and 3.1 (compact outline) are the power
+recovery of releases 2.0 and 3.0. They share the RTL, and each drops into the
+place of the release before it: the die, the bank places, the pins, their
+order and the spare-cell kit stay, and ``make check-dropin`` (mission) and
+``make check-pin-order`` (compact) hold them. The locked bench, the model, the
+workload, the clocks and their uncertainties do not change, and every port
+behaves cycle for cycle as section Interface gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - target, at tt on the workload at 10 ns
+     - mission (release 2.0)
+     - compact (release 3.0)
+   * - block power, sign-off ``power_mw``
+     - at most 90.8 mW (106.91)
+     - at most 89.2 mW (104.953)
+   * - standard cells at full load (the idle check's load window)
+     - at most 43.8 mW (48.76)
+     - at most 42.1 mW (46.85)
+   * - standard cells in ARMED
+     - at most 4.07 mW
+     - at most 3.80 mW
+   * - idle ratio
+     - at most 15%
+     - at most 15%
+   * - processing cycles, read-to-write loop
+     - at most 13,565, 9 cycles
+     - at most 13,565, 9 cycles
+
+The standard-cell targets stand in ``flow/outline_*.tcl`` and the idle check
+(``scripts/idle_ratio.sh``) holds the layout to them. The standard-cell
+target asks for 10% at full load, so that the recovery is not all in the SRAM
+model. Every other limit of the 100 MHz grade stands.
+
+Where the power goes
+--------------------
+
+Both release layouts were measured at 10 ns before any change (run record
+025): sign-off's power on the workload, split by ``scripts/power_split.py``,
+and ``make power-breakdown`` on the idle check's full-load and ARMED windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part, in mW at tt
+     - release 2.0
+     - release 3.0
+   * - block on the workload (sign-off ``power_mw``)
+     - 106.91
+     - 104.95
+   * - SRAM fixed, 8 x 5 mW
+     - 40.00
+     - 40.00
+   * - SRAM clock edges on the workload
+     - 33.92
+     - 33.92
+   * - standard cells on the workload
+     - 32.75
+     - 30.82
+   * - standard cells at full load
+     - 48.76
+     - 46.85
+   * - of which logic into the SRAM pins
+     - 11.53
+     - 9.59
+   * - of which engine logic and registers
+     - 19.68
+     - 19.82
+   * - of which clock buffers
+     - 9.19
+     - 8.60
+   * - of which CFAR logic with its clocks stopped
+     - 1.99
+     - 2.39
+   * - of which crossbar registers and logic
+     - 3.71
+     - 4.23
+   * - standard cells in ARMED
+     - 4.07
+     - 3.80
+
+The SRAM clock edges are a third of the block. The macro's typical view
+charges 13.8 pJ for every edge of ``clk0`` and of ``clk1``, selected or not,
+so a bank costs 5.54 mW with both clocks running, and the clocks run whenever
+the cube gate is open (77% of the workload). Among the standard cells the
+logic that drives the SRAM pins is the largest group that does no work, and
+the repair cells (7.6 and 7.2 mW on the workload, mostly inverter pairs from
+setup repair) are more than expected.
+
+Causes and fixes
+----------------
+
+Each cause is confirmed or dropped from the measurement above before any
+change. Causes 1 to 3 change the RTL and are judged at placement against the
+release's placed design under the same workload. Causes 4 and 5 and the tree
+side of cause 1 are judged after clock tree synthesis against the same stage
+of the release, before routing. A saved figure counts only with the stage
+timed at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 30 24
+
+   * - cause
+     - measured
+     - fix
+     - expected saving
+   * - 1, SRAM port clocks run without an access
+     - 33.9 mW of SRAM clock edges on the workload
+     - a clock gate before each SRAM clock pin, enabled by the port's select
+     - about 22 mW on the workload (typical view only), and 0.3 to 0.5 mW of
+       clock wire at full load
+   * - 2, idle SRAM inputs driven to zero
+     - 11.5 and 9.6 mW of logic into the SRAM pins at full load
+     - write address and data held in registers that load one cycle ahead, in
+       cycle 6; read address held where cycle 0 allows
+     - 2 to 3 mW at full load after the clock pins of the new registers
+   * - 3, CFAR lane inputs move outside the pass
+     - 2.0 and 2.4 mW at full load
+     - lane power words held outside the CFAR pass
+     - about 2 mW at full load
+   * - 4, clock buffers
+     - 9.2 and 8.6 mW at full load, 2.1 and 1.7 mW in ARMED
+     - smaller buffers where a branch has insertion and slew to spare,
+       judged after cause 1
+     - about 1 mW at full load
+   * - 5, sizing
+     - 7.6 and 7.2 mW of repair cells on the workload
+     - cells made smaller on paths with slack after timing and hold repair,
+       as a stage of its own
+     - 0.5 to 1 mW at full load
+
+The five together are expected to take the standard cells at full load to
+about 42 mW on the mission's outline and 40 mW on the compact one, and the
+block to about 80 mW on the workload. Cause 1 alone meets both locked goals on
+the typical view, so the standard-cell target is what shows that the
+recovery is real. Its saving rests on the SRAM's typical-only Liberty, which
+charges a deselected port the same energy per edge as a selected one, and it
+is reported apart from the standard-cell savings.
+
+The hazards of each fix:
+
+* Cause 1. A gate's latch samples the enable while the clock is low, and the
+  gate stands earlier in the tree than the pin, so the select reaches the
+  gate later in the cycle than the macro needs it. A gate placed at the pin
+  would make the SRAM pins the latest ``clk_core`` sinks (0.37 to 0.40 ns at
+  ss), and the balance step would then add delay to every other branch, the
+  ungated one too.
+* Cause 2. The engine's write word must be selected behind the squarer's
+  adders in cycle 6, the block's tightest class (+0.37 ns at ss on release
+  2.0). The new registers cost clock-pin power of their own, about 4 uW each
+  at full load. Ingress and window writes must still reach the macro in the
+  cycle they do today, and block scaling must see the same words.
+* Cause 3. One gate level more on every path into the lanes (+0.40 ns at ss
+  on release 2.0).
+* Causes 4 and 5. Smaller buffers slow the branches and the edges (150 ps of
+  slew at the register clock pins at tt), and smaller cells eat into the hold
+  margin.
+
+SRAM port gates
+---------------
+
+Each bank has two port clock gates (``darter_clkgate``) in ``darter_bank``:
+``u_write_clkgate`` (gated clock ``write_clk``) before ``clk0`` and ``u_read_clkgate`` (``read_clk``) before ``clk1``. A gate's
+enable is its port's select with ``scan_mode`` masked, so it passes exactly
+the edges at which the macro takes an access on that port. It is closed in
+reset, where the crossbar deselects both ports, and in shift, where
+``scan_mode`` deselects them. Its test enable is tied low.
+
+* The enable is the same signal as the port's select and has the same
+  cycle. The gate's latch is open while the clock is low, so the enable must
+  settle before the rising edge at the gate, which is earlier than at the
+  macro.
+* While a port is gated, the model keeps ``dout1`` at the last word read. The
+  read registers therefore see no unknown word between reads, and no write
+  can take place on a port whose clock is stopped.
+* The first access after ARMED needs no warm-up: the cube gate opens a cycle
+  before the first access, and the port gate passes the edge of the access.
+
+In the layout the port gates are a planned stage of the SRAM tree. The cube
+gate's root buffer for each column drives two spine buffers, and each spine
+drives the port gates of its half column, which stand at the channel mouths
+where the taps stood, one gate for each SRAM clock pin. No SRAM clock pin may
+arrive later than in the release at any corner, in either mode. The tree
+script finds the cube gate through the port gates, the balance step follows
+a gate's clock pin, and the clock check counts the port gates' SRAM pins with
+the cube branch. No ungated root may gain delay buffers from the balance step,
+since those run in ARMED.
+
+Held SRAM inputs
+----------------
+
+An idle write port keeps its address and data. The crossbar holds a copy of
+each bank's write address, write data and write select in registers, which
+drive the port 0 pins directly. A bank's address and data registers load only
+when a write to that bank is due in the next cycle, and keep their value
+otherwise. The engine's write is taken from the butterflies' cycle-6 result
+(the squared magnitude or the word passed through), so the copy loads at the
+end of cycle 6 and the loop stays at 9 cycles. Ingress and window writes
+pass the same registers and reach the macro in the same cycle as before.
+Block scaling looks at the written words in cycle 7, as before.
+
+A read port keeps its last address while idle where the path of cycle 0
+allows it at ss. The read data path and the read registers do not change.
+
+The CFAR lanes take their power words only during the CFAR pass. Outside it
+the lane inputs are held still, so the lane logic does not toggle while the
+lane clocks are stopped.
+
+Checks
+------
+
+* Probes of the port gates, built with the bench's clock-gate probes, check
+  at every rising edge of a bank's clock that the port clock has an edge
+  exactly when the port is selected. A gate stuck open or stuck closed fails
+  ``make bench``.
+* The extra bench adds a write port used in cycles n and n + 2 with n + 1
+  idle (the pins keep the word of cycle n through n + 1), the first access
+  after ARMED, a core reset alone in mid-traffic with port gates open, and a
+  window access to a bank whose port gate was closed.
+* Coverage, mutants, the four-state reset check and the equivalence proofs of
+  the placed and routed netlists run again on the new RTL.
+
 Test plan
 =========
 
