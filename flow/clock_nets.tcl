@@ -10,6 +10,23 @@ proc net_loads {net} {
     lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
 }
 
+# A port gate is a clock gate that clocks SRAM pins and nothing else.
+proc port_gate {inst} {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set loads [net_loads [output_net $inst]]
+    if {![llength $loads]} {
+        return 0
+    }
+    foreach iterm $loads {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Marks every net from the clock ports to the sinks as a clock net, the planned trunk and taps too, so that
 # the router gives them the clock layers. The walk passes buffers, inverters, the scan muxes and the
 # clock gates, and ends at every other cell.
@@ -46,8 +63,8 @@ proc mean_arrival {pins} {
 
 # BRANCH ROOTS
 # A branch root is the first buffer below a trunk: the root of the ungated branch, the first tree buffer
-# behind each gate, and under the cube gate the roots of its registers and
-# of its SRAM pins. Delay ahead of a root touches no other branch.
+# behind each gate, and under the cube gate the roots of its registers and of its SRAM port gates. Delay
+# ahead of a root touches no other branch.
 proc branch_roots {port} {
     set block [ord::get_db_block]
     set mux [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
@@ -76,6 +93,11 @@ proc root_of {net roots} {
         set inst [$driver getInst]
         if {[lsearch -exact $roots [$inst getName]] >= 0} {
             return [$inst getName]
+        }
+        set clock_input [$inst findITerm CLK]
+        if {$clock_input ne "NULL"} {
+            set net [$clock_input getNet]
+            continue
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

@@ -100,6 +100,12 @@ proc unit_of {name} {
     if {[regexp {^u_engine\.gen_bfly\[(\d+)\]\.} $name -> bfly]} {
         return butterfly$bfly
     }
+    if {[regexp {^u_cube\.u_bank(\d)\.} $name -> bank]} {
+        return [expr {$bank < 4 ? "sram_west" : "sram_east"}]
+    }
+    if {[regexp {^u_xbar\.} $name]} {
+        return crossbar
+    }
     return ""
 }
 
@@ -223,35 +229,37 @@ lassign [[[$fabric_root getFirstOutput] getInst] getLocation] mux_x mux_y
 lappend tree_nets [add_clock_buffer clk_fab_trunk [net_loads $fabric_root] [list $mux_x [expr {$mux_y + 10 * $dbu}]]]
 
 # CUBE BRANCH
-# The cube gate drives the crossbar registers and the sixteen SRAM clock pins. The registers get a tree of
-# their own; the SRAM pins, 1 to 1.8 mm away at the column edges, get a planned tree below.
+# The cube gate has a copy for each column of banks, which drives the port gates of its column through a
+# root and the spines, and the gate itself clocks the crossbar registers as any unit gate does. With fewer
+# loads the gates switch faster, which takes back part of the port gates' delay at the SRAM pins.
+set sram_gates {}
 foreach gate $gates {
-    foreach iterm [net_loads [output_net $gate]] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set cube_gate $gate
-        }
+    set loads [net_loads [output_net $gate]]
+    set gated [lmap iterm $loads {expr {[port_gate [$iterm getInst]] ? $iterm : [continue]}}]
+    if {[llength $loads] && [llength $gated] == [llength $loads]} {
+        lappend sram_gates $gate
     }
 }
-set sram_pins {}
-set cube_registers {}
-foreach iterm [net_loads [output_net $cube_gate]] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_pins $iterm
-    } else {
-        lappend cube_registers $iterm
-    }
+if {[llength $sram_gates] != 2} {
+    error "cts: [llength $sram_gates] gates drive only SRAM port gates, where each column of banks needs one"
 }
-set cube_registers_net [add_clock_buffer clk_cube_registers $cube_registers [$cube_gate getLocation]]
+set port_gates [concat {*}[lmap gate $sram_gates {lmap iterm [net_loads [output_net $gate]] {$iterm getInst}}]]
+set clock_cells [concat $clock_cells [lmap gate $port_gates {$gate getName}]]
 
-# SRAM TAPS
+# PORT GATES
 # Each SRAM clock pin faces the channel above or below its bank, and the orientations put two pins of one
-# kind in each middle channel. A tap buffer at the channel mouth, on the side of the central band, drives
-# the pins of its channel: clk1 on the near corners, clk0 at the far end along the channel.
+# kind in each middle channel: clk1 on the near corners, clk0 at the far end along the channel. The port
+# gates take the place of the taps of release 2.0, and each stands in the channel beside its own pin, so
+# that the spine's buf_16 drives the long wire along the channel and the gate only a short one. At the
+# channel mouth, a gate drove the 480 um to a far clk0 with a 0.63 ns edge and reached the pin 0.3 ns
+# after the tap had.
 set mouth [expr {15 * $dbu}]
 set into_channel [expr {20 * $dbu}]
 set same_channel [expr {150 * $dbu}]
 set channels {}
-foreach iterm $sram_pins {
+set gate_point {}
+foreach gate $port_gates {
+    set iterm [lindex [net_loads [output_net $gate]] 0]
     set box [[$iterm getInst] getBBox]
     lassign [$iterm getAvgXY] - pin_x pin_y
     if {abs([$box xMin] - $centre_x) < abs([$box xMax] - $centre_x)} {
@@ -271,18 +279,24 @@ foreach iterm $sram_pins {
         }
     }
     if {$found < 0} {
-        lappend channels [list $x $y [list $iterm]]
+        lappend channels [list $x $y [list $gate]]
     } else {
-        lassign [lindex $channels $found] - channel_y pins
-        lset channels $found [list $x [expr {($channel_y + $y) / 2}] [concat $pins [list $iterm]]]
+        lassign [lindex $channels $found] - channel_y members
+        lset channels $found [list $x [expr {($channel_y + $y) / 2}] [concat $members [list $gate]]]
     }
+    dict set gate_point $gate [list $pin_x $y]
 }
 
-# A buffer at a point that drives the inputs of the given buffers. Returns the new buffer with its point.
-proc drive_buffers {name buffers point} {
+# A buffer at a point that drives the clock inputs of the given cells. Returns the new buffer with its point.
+proc drive_buffers {name cells point} {
     set inputs {}
-    foreach buffer $buffers {
-        foreach iterm [[lindex $buffer 0] getITerms] {
+    foreach cell $cells {
+        set clock_input [[lindex $cell 0] findITerm CLK]
+        if {$clock_input ne "NULL"} {
+            lappend inputs $clock_input
+            continue
+        }
+        foreach iterm [[lindex $cell 0] getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend inputs $iterm
             }
@@ -292,34 +306,46 @@ proc drive_buffers {name buffers point} {
     list [[$net getFirstOutput] getInst] $point
 }
 
+# The enable of a port gate comes from the crossbar in the central band. A buffer beside the gate takes the
+# long wire, since the repairs leave the nets into the dont_touch gates alone.
 set taps {}
 foreach channel $channels {
-    lassign $channel x y pins
-    set net [add_clock_buffer clk_cube_sram_tap[llength $taps] $pins [list $x $y]]
-    lappend taps [list [[$net getFirstOutput] getInst] [list $x $y]]
+    lassign $channel x y members
+    foreach gate $members {
+        lassign [dict get $gate_point $gate] gate_x gate_y
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus PLACED
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$gate getName]/GATE] \
+            -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+            -buffer_name [$gate getName]_enable -net_name [$gate getName]_enable
+        lappend taps [list $gate [list $x $y]]
+    }
 }
 
 # SRAM SPINES
-# Two spine buffers stand side by side at the middle of each column, one for the southern and one for the
-# northern taps. One buffer for the whole 2 mm column was 0.35 ns slower, and a column buffer ahead of
-# the two spines 0.2 ns slower again.
+# The spine buffers stand side by side at the middle of each column, one for each port gate. With two
+# spines a column, each drove 0.36 pF to its four gates, and the SRAM pins came 0.3 ns after release 2.0's.
+# With a spine for each gate, the read pins come no later than release 2.0's and the far write pins 0.1 to
+# 0.15 ns later, at ss on placement wires. A root buffer beside the column's copy of the cube gate drives
+# the spines, since the gate itself took 0.82 ns to drive the 0.14 pF to the column.
 set columns {}
 foreach tap [lsort -integer -index {1 1} $taps] {
     dict lappend columns [lindex $tap 1 0] $tap
 }
-#
-# Each column has a root buffer of its own beside the cube gate. One root for both columns drove 343 fF
-# over 1.5 mm and left a 0.53 ns edge at the spines (runs/015_trunk_edge.rst).
+set spines_per_column 8
 dict for {x column} $columns {
     set y [lindex [centre [lmap tap $column {lindex $tap 1}]] 1]
-    set half [expr {[llength $column] / 2}]
     set spines {}
-    foreach part [list [lrange $column 0 $half-1] [lrange $column $half end]] {
-        lappend spines [drive_buffers clk_cube_sram_spine [lmap tap $part {lindex $tap 0}] [list $x $y]]
+    for {set part 0} {$part < $spines_per_column} {incr part} {
+        set first [expr {$part * [llength $column] / $spines_per_column}]
+        set last [expr {($part + 1) * [llength $column] / $spines_per_column - 1}]
+        lappend spines [drive_buffers clk_cube_sram_spine [lmap tap [lrange $column $first $last] {lindex $tap 0}] [list $x $y]]
     }
-    drive_buffers clk_cube_sram_root $spines [$cube_gate getLocation]
+    set copy [[lindex $spines 0 0] findITerm A]
+    set copy [[[$copy getNet] getFirstOutput] getInst]
+    drive_buffers clk_cube_sram_root $spines [$copy getLocation]
 }
-puts "cts: [llength $sram_pins] SRAM clock pins on [llength $taps] taps in [dict size $columns] columns"
+puts "cts: [llength $port_gates] SRAM port gates in [llength $channels] channels of [dict size $columns] columns"
 
 # TREES
 # Each branch gets three levels below its root: a root buffer beside the gate, a middle level and the
@@ -372,7 +398,7 @@ proc plan_tree {name net} {
 
 set_dont_touch [get_cells $clock_cells]
 foreach gate $gates {
-    if {$gate ne $cube_gate} {
+    if {$gate ni $sram_gates} {
         set root_net [add_clock_buffer [$gate getName]_root [net_loads [output_net $gate]] [$gate getLocation]]
         plan_tree [$gate getName] $root_net
     }
@@ -380,7 +406,6 @@ foreach gate $gates {
 foreach net $tree_nets {
     plan_tree [$net getName] $net
 }
-plan_tree clk_cube_registers $cube_registers_net
 
 puts "cts: [mark_clock_nets {clk_core clk_fab clk_adc clk_scan}] clock nets"
 

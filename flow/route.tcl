@@ -25,13 +25,14 @@ foreach line [split [read $lef] \n] {
 close $lef
 
 # CLOCK TRUNKS
-# The trunks, the branch roots at the hub and the SRAM spines are the long clock nets. They are routed on
+# The trunks, the branch roots at the hub, the column copies of the cube gate and the SRAM spines drive the
+# long clock nets. They are routed on
 # met4 and met5 at twice the width and spacing, for less resistance and less coupling.
 source $flow_scripts/clock_nets.tcl
 create_ndr -name clock_trunk -width {met4 *2 met5 *2} -spacing {met4 *2 met5 *2}
 set trunk_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {(_trunk|_root|_ungated|^clk_cube_registers|^clk_cube_sram_spine)\d+$} [$inst getName]]} {
+    if {[regexp {(_trunk|_root|_ungated|^clk_cube_registers|^clk_cube_sram_spine)\d+$|_sram_(west|east)$} [$inst getName]]} {
         set net [output_net $inst]
         assign_ndr -ndr clock_trunk -net [$net getName]
         lappend trunk_nets [$net getName]

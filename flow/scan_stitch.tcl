@@ -297,19 +297,30 @@ while {[llength $nets]} {
     }
     set widest [expr {max($widest, $fanout)}]
 }
+# The SRAM port gates stay closed in shift, so their test enable is tied low and scan_en never reaches it.
 set expected 0
+set tied_gates 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
-        incr expected
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL"} {
+        continue
     }
+    set net [$enable getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {[string match *dlclkp* [[$inst getMaster] getName]] && $driver ne "NULL"
+            && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        incr tied_gates
+        continue
+    }
+    incr expected
 }
 if {$scan_enables != $expected} {
     error "scan: scan_en reaches $scan_enables of $expected SCE pins"
 }
 set report [open $report_dir/scan_chains.txt a]
-puts $report "scan_en tree: $tree_cells buffers and inverters, largest fanout $widest, $scan_enables SCE pins"
+puts $report "scan_en tree: $tree_cells buffers and inverters, largest fanout $widest, $scan_enables SCE pins, $tied_gates port gates tied closed"
 close $report
-puts "scan: scan_en tree of $tree_cells buffers and inverters, largest fanout $widest, $scan_enables SCE pins"
+puts "scan: scan_en tree of $tree_cells buffers and inverters, largest fanout $widest, $scan_enables SCE pins, $tied_gates port gates tied closed"
 
 global_connect
 write_db $db_dir/4_scan_stitch.odb

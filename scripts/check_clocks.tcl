@@ -107,7 +107,31 @@ proc active_edge {pin master} {
     return $active_edges($master)
 }
 
-# Branch of a clock net: the first clock gate or root mux above it. Tree: the root mux above it.
+# A port gate clocks SRAM pins and nothing else. Its pins count with the branch of the gate above it, and
+# the column copies of the cube gate count as the cube gate.
+proc port_gate {inst} {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        }
+    }
+    if {![llength $loads]} {
+        return 0
+    }
+    foreach iterm $loads {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Branch of a clock net: the first clock gate above it that is no port gate, or the root mux. Tree: the
+# root mux above it.
 proc clock_source {net kind} {
     global source_of_net
     set key "$kind,[$net getName]"
@@ -123,8 +147,8 @@ proc clock_source {net kind} {
         set inputs [lmap iterm [$inst getITerms] {
             expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
         }]
-        if {[string match *mux2* $master] || ($kind eq "branch" && [string match *dlclkp* $master])} {
-            set source [$inst getName]
+        if {[string match *mux2* $master] || ($kind eq "branch" && [string match *dlclkp* $master] && ![port_gate $inst])} {
+            regsub {_sram_(west|east)$} [$inst getName] {} source
         } elseif {[string match *dlclkp* $master]} {
             set source [clock_source [[$inst findITerm CLK] getNet] $kind]
         } elseif {[llength $inputs] == 1} {

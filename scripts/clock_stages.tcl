@@ -424,13 +424,16 @@ proc net_load {net} {
 proc stage_role {inst master level_name} {
     upvar $level_name level
     set name [$inst getName]
+    if {[string match *dlclkp* $master] && [string match u_cube.* $name]} {
+        return "SRAM port gate"
+    }
     foreach {pattern role} {*mux2* "root scan mux" *dlclkp* "root clock gate"} {
         if {[string match $pattern $master]} {
             return $role
         }
     }
     foreach {pattern role} {clk_core_trunk* "trunk" clock_delay* "balance delay" clk_core_ungated* "ungated root"
-        clk_cube_registers* "cube register root" clk_cube_sram_tap* "SRAM tap" clk_cube_sram_spine* "SRAM spine"
+        clk_cube_registers* "cube register root" clk_cube_sram_spine* "SRAM spine"
         clk_cube_sram* "SRAM root" input* "port buffer"} {
         if {[string match $pattern $name]} {
             return $role
