@@ -10,9 +10,9 @@ module darter_bfly (
   input  wire [1:0]  shift,
   input  wire        magnitude,
 
-  output reg         out_valid,
-  output reg  [31:0] out_p,
-  output reg  [31:0] out_q
+  output wire        out_valid,
+  output wire [31:0] out_p,
+  output wire [31:0] out_q
 );
 
   // VALID PIPELINE
@@ -28,13 +28,11 @@ module darter_bfly (
       twiddled_valid <= 1'b0;
       scaled_valid <= 1'b0;
       square_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       product_valid <= in_valid;
       twiddled_valid <= product_valid;
       scaled_valid <= twiddled_valid;
       square_valid <= scaled_valid;
-      out_valid <= square_valid;
     end
   end
 
@@ -185,9 +183,12 @@ module darter_bfly (
   wire unused_bits = ^{t_real_sum[33], t_real_sum[14:0], t_imag_sum[33], t_imag_sum[14:0],
                        p_high_square[17:16], q_high_square[17:16]};
 
-  always @(posedge clk) begin
-    out_p <= magnitude ? power_p : held_p;
-    out_q <= magnitude ? power_q : held_q;
-  end
+  // RESULTS
+
+  // The results leave unregistered, since the crossbar's bank registers take them at the end
+  // of this cycle.
+  assign out_valid = square_valid;
+  assign out_p = magnitude ? power_p : held_p;
+  assign out_q = magnitude ? power_q : held_q;
 
 endmodule

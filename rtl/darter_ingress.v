@@ -27,10 +27,13 @@ module darter_ingress (
   // CUBE WRITE REQUEST
   output        ing_wr_valid,
   output [11:0] ing_wr_cell0,
-  output [31:0] ing_wr_data0,
   output [11:0] ing_wr_cell1,
-  output [31:0] ing_wr_data1,
-  input         ing_wr_ready
+  input         ing_wr_ready,
+  output        ing_next_valid,    // the request of the next cycle
+  output [11:0] ing_next_cell0,
+  output [31:0] ing_next_data0,
+  output [11:0] ing_next_cell1,
+  output [31:0] ing_next_data1
 );
 
   localparam STATE_ARMED = 3'd1;
@@ -213,38 +216,46 @@ module darter_ingress (
   reg [63:0] held_samples;
   wire       request_taken;
 
+  wire       request_from_held;
+  wire       request_from_partial;
+  wire       request_valid_next;
+  wire [10:0] request_beat_next;
+  wire [63:0] request_samples_next;
+
   assign advance = ~held_valid;
   assign request_taken = request_valid & ing_wr_ready;
 
+  // The crossbar loads its bank write registers from the next request, one cycle ahead of the
+  // write. With the pipeline clock stopped every valid flag is clear, so the next request is
+  // the present one.
+  assign request_from_held = held_valid & request_taken;
+  assign request_from_partial = ~held_valid & (~request_valid | request_taken);
+  assign request_valid_next = pipe_rst_n & ~ev_restart & (request_from_partial ? partial_valid : request_valid);
+  assign request_beat_next = request_from_held ? held_beat : request_from_partial ? partial_beat : request_beat;
+  assign request_samples_next = request_from_held ? held_samples : request_from_partial ? product : request_samples;
+
+  always @(posedge clk_ingress) begin
+    request_valid <= request_valid_next;
+  end
+
   always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
-      request_valid <= 1'b0;
       held_valid <= 1'b0;
     end else if (ev_restart) begin
-      request_valid <= 1'b0;
       held_valid <= 1'b0;
     end else if (held_valid) begin
       if (request_taken) begin
-        request_valid <= 1'b1;
         held_valid <= 1'b0;
       end
-    end else if (!request_valid | request_taken) begin
-      request_valid <= partial_valid;
-    end else begin
+    end else if (request_valid & ~request_taken) begin
       held_valid <= partial_valid;
     end
   end
 
   always @(posedge clk_ingress) begin
-    if (held_valid) begin
-      if (request_taken) begin
-        request_beat <= held_beat;
-        request_samples <= held_samples;
-      end
-    end else if (!request_valid | request_taken) begin
-      request_beat <= partial_beat;
-      request_samples <= product;
-    end else begin
+    request_beat <= request_beat_next;
+    request_samples <= request_samples_next;
+    if (!held_valid && request_valid && !request_taken) begin
       held_beat <= partial_beat;
       held_samples <= product;
     end
@@ -253,19 +264,24 @@ module darter_ingress (
   // CUBE CELLS
   // Chirp, receiver and sample indices go in bit-reversed, so the in-place transforms end in
   // natural order. The two receivers of a beat differ in bit 2 of the azimuth index.
-  wire [1:0] elevation;
-  wire [1:0] azimuth;
-  wire [6:0] range;
-
-  assign elevation = {request_beat[9], request_beat[10]};
-  assign azimuth = {request_beat[0], request_beat[1]};
-  assign range = {request_beat[2], request_beat[3], request_beat[4], request_beat[5], request_beat[6], request_beat[7], request_beat[8]};
+  function automatic [11:0] cell_of;
+    input [10:0] beat;
+    input        receiver;
+    begin
+      cell_of = {beat[9], beat[10], receiver, beat[0], beat[1],
+                 beat[2], beat[3], beat[4], beat[5], beat[6], beat[7], beat[8]};
+    end
+  endfunction
 
   assign ing_wr_valid = request_valid;
-  assign ing_wr_cell0 = {elevation, 1'b0, azimuth, range};
-  assign ing_wr_cell1 = {elevation, 1'b1, azimuth, range};
-  assign ing_wr_data0 = request_samples[31:0];
-  assign ing_wr_data1 = request_samples[63:32];
+  assign ing_wr_cell0 = cell_of(request_beat, 1'b0);
+  assign ing_wr_cell1 = cell_of(request_beat, 1'b1);
+
+  assign ing_next_valid = request_valid_next;
+  assign ing_next_cell0 = cell_of(request_beat_next, 1'b0);
+  assign ing_next_cell1 = cell_of(request_beat_next, 1'b1);
+  assign ing_next_data0 = request_samples_next[31:0];
+  assign ing_next_data1 = request_samples_next[63:32];
 
   assign ing_busy = take | operand_valid | partial_valid | request_valid | held_valid;
 

@@ -67,10 +67,13 @@ module darter_rsp #(
   wire        ing_busy;
   wire        ing_wr_valid;
   wire [11:0] ing_wr_cell0;
-  wire [31:0] ing_wr_data0;
   wire [11:0] ing_wr_cell1;
-  wire [31:0] ing_wr_data1;
   wire        ing_wr_ready;
+  wire        ing_next_valid;
+  wire [11:0] ing_next_cell0;
+  wire [31:0] ing_next_data0;
+  wire [11:0] ing_next_cell1;
+  wire [31:0] ing_next_data1;
 
   // stage control
   wire       stage_start;
@@ -109,6 +112,8 @@ module darter_rsp #(
   wire        win_write;
   wire [11:0] win_cell;
   wire [31:0] win_wdata;
+  wire        win_next_write;
+  wire [11:0] win_next_cell;
   wire        win_done;
   wire [31:0] win_rdata;
 
@@ -180,10 +185,13 @@ module darter_rsp #(
     .ing_busy(ing_busy),
     .ing_wr_valid(ing_wr_valid),
     .ing_wr_cell0(ing_wr_cell0),
-    .ing_wr_data0(ing_wr_data0),
     .ing_wr_cell1(ing_wr_cell1),
-    .ing_wr_data1(ing_wr_data1),
-    .ing_wr_ready(ing_wr_ready)
+    .ing_wr_ready(ing_wr_ready),
+    .ing_next_valid(ing_next_valid),
+    .ing_next_cell0(ing_next_cell0),
+    .ing_next_data0(ing_next_data0),
+    .ing_next_cell1(ing_next_cell1),
+    .ing_next_data1(ing_next_data1)
   );
 
   // RADAR CUBE
@@ -226,14 +234,19 @@ module darter_rsp #(
     .win_write(win_write),
     .win_cell(win_cell),
     .win_wdata(win_wdata),
+    .win_next_write(win_next_write),
+    .win_next_cell(win_next_cell),
     .win_done(win_done),
     .win_rdata(win_rdata),
     .ing_wr_valid(ing_wr_valid),
     .ing_wr_cell0(ing_wr_cell0),
-    .ing_wr_data0(ing_wr_data0),
     .ing_wr_cell1(ing_wr_cell1),
-    .ing_wr_data1(ing_wr_data1),
     .ing_wr_ready(ing_wr_ready),
+    .ing_next_valid(ing_next_valid),
+    .ing_next_cell0(ing_next_cell0),
+    .ing_next_data0(ing_next_data0),
+    .ing_next_cell1(ing_next_cell1),
+    .ing_next_data1(ing_next_data1),
     .bank_csb0(bank_csb0),
     .bank_addr0(bank_addr0),
     .bank_din0(bank_din0),
@@ -327,6 +340,8 @@ module darter_rsp #(
     .win_write(win_write),
     .win_cell(win_cell),
     .win_wdata(win_wdata),
+    .win_next_write(win_next_write),
+    .win_next_cell(win_next_cell),
     .win_done(win_done),
     .win_rdata(win_rdata),
     .eng_clk_en(eng_clk_en),

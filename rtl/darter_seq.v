@@ -45,6 +45,8 @@ module darter_seq (
   output wire        win_write,
   output wire [11:0] win_cell,
   output wire [31:0] win_wdata,
+  output wire        win_next_write,
+  output wire [11:0] win_next_cell,
   input  wire        win_done,
   input  wire [31:0] win_rdata,
   // root clock gate enables
@@ -182,6 +184,8 @@ module darter_seq (
     .win_write(win_write),
     .win_cell(win_cell),
     .win_wdata(win_wdata),
+    .win_next_write(win_next_write),
+    .win_next_cell(win_next_cell),
     .win_done(win_done),
     .win_rdata(win_rdata)
   );

@@ -19,6 +19,8 @@ module darter_window_bridge (
   output reg         win_write,
   output reg  [11:0] win_cell,
   output wire [31:0] win_wdata,
+  output wire        win_next_write,  // a write in the next cycle
+  output wire [11:0] win_next_cell,
   input  wire        win_done,
   input  wire [31:0] win_rdata
 );
@@ -136,6 +138,10 @@ module darter_window_bridge (
   assign abandon = write_wait & ~(request & fab_rst_in_core_n);
   assign busy_next = granting | (busy & ~win_done & ~abandon);
   assign win_wdata = request_wdata;
+
+  // The crossbar loads a bank's write select and address one cycle ahead of the write.
+  assign win_next_write = launch_write & request_write;
+  assign win_next_cell = request_cell;
 
   always @(posedge clk_core) begin
     if (!core_rst_n) begin

@@ -17,7 +17,7 @@ module darter_xbar #(
   output wire [NUM_BFLY*32-1:0] rd_a,
   output wire [NUM_BFLY*32-1:0] rd_b,
   output reg  [NUM_BFLY*6-1:0]  rd_tw,
-  input  wire [NUM_BFLY-1:0]    wr_valid,
+  input  wire [NUM_BFLY-1:0]    wr_valid,  // results one cycle ahead of their write
   input  wire [NUM_BFLY*32-1:0] wr_p,
   input  wire [NUM_BFLY*32-1:0] wr_q,
 
@@ -34,16 +34,21 @@ module darter_xbar #(
   input  wire                   win_write,
   input  wire [11:0]            win_cell,
   input  wire [31:0]            win_wdata,
+  input  wire                   win_next_write,
+  input  wire [11:0]            win_next_cell,
   output reg                    win_done,
   output wire [31:0]            win_rdata,
 
   // ingress
   input  wire                   ing_wr_valid,
   input  wire [11:0]            ing_wr_cell0,
-  input  wire [31:0]            ing_wr_data0,
   input  wire [11:0]            ing_wr_cell1,
-  input  wire [31:0]            ing_wr_data1,
   output wire                   ing_wr_ready,
+  input  wire                   ing_next_valid,
+  input  wire [11:0]            ing_next_cell0,
+  input  wire [31:0]            ing_next_data0,
+  input  wire [11:0]            ing_next_cell1,
+  input  wire [31:0]            ing_next_data1,
 
   // banks
   output reg  [7:0]             bank_csb0,
@@ -57,7 +62,6 @@ module darter_xbar #(
   localparam OPERANDS = 2 * NUM_BFLY;
   localparam SLOTS    = (OPERANDS > 4) ? OPERANDS : 4;
   localparam READERS  = OPERANDS + 5;  // engine operands, four CFAR lanes, window
-  localparam WRITERS  = OPERANDS + 3;  // engine results, two ingress words, window
   localparam DELAY    = 7;             // read address to write address, in cycles
 
   function automatic [2:0] bank_of;
@@ -116,10 +120,12 @@ module darter_xbar #(
 
   // WRITE ADDRESS DELAY LINE
 
+  // The bank registers of the write port load in the cycle before the write, from a bank
+  // choice decoded one cycle earlier still.
   reg [NUM_BFLY-1:0]   delay_valid   [1:DELAY];
   reg                  delay_last    [1:DELAY];
-  reg [NUM_BFLY*3-1:0] delay_bank    [1:DELAY];
-  reg [NUM_BFLY*9-1:0] delay_address [1:DELAY];
+  reg [NUM_BFLY*3-1:0] delay_bank    [1:DELAY-2];
+  reg [NUM_BFLY*9-1:0] delay_address [1:DELAY-1];
 
   always @(posedge clk) begin : delay_control
     integer step;
@@ -144,8 +150,10 @@ module darter_xbar #(
 
     delay_bank[1] <= dispatch_bank;
     delay_address[1] <= dispatch_address;
-    for (step = 2; step <= DELAY; step = step + 1) begin
+    for (step = 2; step <= DELAY - 2; step = step + 1) begin
       delay_bank[step] <= delay_bank[step-1];
+    end
+    for (step = 2; step <= DELAY - 1; step = step + 1) begin
       delay_address[step] <= delay_address[step-1];
     end
   end
@@ -320,54 +328,108 @@ module darter_xbar #(
 
   // WRITE PORT
 
-  reg [WRITERS-1:0]    write_valid;
-  reg [WRITERS*3-1:0]  write_bank;
-  reg [WRITERS*9-1:0]  write_address;
-  reg [WRITERS*32-1:0] write_data;
+  // Every bank has registers for its write select, address and data, which drive the port 0
+  // pins. They load in the cycle before a write to the bank and keep their value otherwise, so
+  // an idle port shows the pins of its last write.
+  reg [OPERANDS*8-1:0] engine_choice;  // per bank, the engine result written next cycle
+  reg [7:0]            write_csb;
+  reg [71:0]           write_address;
+  reg [255:0]          write_data;
+  reg [7:0]            window_owns;    // a window write on the data pins this cycle
 
-  always @* begin : write_requests
-    integer writer;
-
-    for (writer = 0; writer < OPERANDS; writer = writer + 1) begin
-      write_valid[writer] = delay_valid[DELAY][writer/2];
-      write_bank[3*writer +: 3] = delay_bank[DELAY][3*(writer/2) +: 3];
-      write_address[9*writer +: 9] = delay_address[DELAY][9*(writer/2) +: 9];
-      write_data[32*writer +: 32] = wr_p[32*(writer/2) +: 32];
-      if (writer % 2 == 1) begin
-        write_bank[3*writer +: 3] = delay_bank[DELAY][3*(writer/2) +: 3] ^ k_bank;
-        write_address[9*writer +: 9] = delay_address[DELAY][9*(writer/2) +: 9] | k_address;
-        write_data[32*writer +: 32] = wr_q[32*(writer/2) +: 32];
-      end
-    end
-    write_valid[OPERANDS] = ingress_write;
-    write_bank[3*OPERANDS +: 3] = bank_of(ing_wr_cell0);
-    write_address[9*OPERANDS +: 9] = {ing_wr_cell0[11:10], ing_wr_cell0[6:0]};
-    write_data[32*OPERANDS +: 32] = ing_wr_data0;
-    write_valid[OPERANDS+1] = ingress_write;
-    write_bank[3*(OPERANDS+1) +: 3] = bank_of(ing_wr_cell1);
-    write_address[9*(OPERANDS+1) +: 9] = {ing_wr_cell1[11:10], ing_wr_cell1[6:0]};
-    write_data[32*(OPERANDS+1) +: 32] = ing_wr_data1;
-    write_valid[OPERANDS+2] = window_write;
-    write_bank[3*(OPERANDS+2) +: 3] = bank_of(win_cell);
-    write_address[9*(OPERANDS+2) +: 9] = {win_cell[11:10], win_cell[6:0]};
-    write_data[32*(OPERANDS+2) +: 32] = win_wdata;
-  end
-
-  always @* begin : write_select
+  // The engine's choice of bank comes from the delay line a cycle ahead, so that the results,
+  // which arrive late in their cycle, pass only an AND-OR on their way to the bank registers.
+  always @(posedge clk) begin : engine_decode
     integer bank;
     integer writer;
 
-    bank_csb0 = 8'hFF;
-    bank_addr0 = 72'd0;
-    bank_din0 = 256'd0;
-    for (bank = 0; bank < 8; bank = bank + 1) begin
-      for (writer = 0; writer < WRITERS; writer = writer + 1) begin
-        if (write_valid[writer] && write_bank[3*writer +: 3] == bank[2:0]) begin
-          bank_csb0[bank] = !rst_n;
-          bank_addr0[9*bank +: 9] = bank_addr0[9*bank +: 9] | write_address[9*writer +: 9];
-          bank_din0[32*bank +: 32] = bank_din0[32*bank +: 32] | write_data[32*writer +: 32];
+    if (!rst_n) begin
+      engine_choice <= {OPERANDS*8{1'b0}};
+    end else begin
+      for (bank = 0; bank < 8; bank = bank + 1) begin
+        for (writer = 0; writer < OPERANDS; writer = writer + 1) begin
+          engine_choice[OPERANDS*bank+writer] <= delay_valid[DELAY-2][writer/2] &&
+            (delay_bank[DELAY-2][3*(writer/2) +: 3] ^ ((writer % 2 == 1) ? k_bank : 3'd0)) == bank[2:0];
         end
       end
+    end
+  end
+
+  // Ingress and window writes of the next cycle come from the values that their own registers
+  // are about to take. The window write data comes from a fabric register that loads at the
+  // edge that starts the write, so it reaches the pins through the window's own select and
+  // enters the data register at the end of the write.
+  wire window_next_write  = rst_n && win_next_write;
+  wire ingress_next_write = ing_next_valid && !win_next_write;
+
+  reg [7:0]   write_next;
+  reg [71:0]  address_next;
+  reg [255:0] data_next;
+  reg [7:0]   window_next;
+
+  always @* begin : write_requests
+    integer bank;
+    integer writer;
+    reg engine_next;
+    reg ingress_next0;
+    reg ingress_next1;
+    reg [8:0] engine_address;
+    reg [31:0] result;
+
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      engine_next = |engine_choice[OPERANDS*bank +: OPERANDS];
+      ingress_next0 = ingress_next_write && bank_of(ing_next_cell0) == bank[2:0];
+      ingress_next1 = ingress_next_write && bank_of(ing_next_cell1) == bank[2:0];
+      window_next[bank] = window_next_write && bank_of(win_next_cell) == bank[2:0];
+      write_next[bank] = engine_next || ingress_next0 || ingress_next1 || window_next[bank];
+
+      address_next[9*bank +: 9] = {9{!write_next[bank]}} & write_address[9*bank +: 9];
+      data_next[32*bank +: 32] = {32{!(engine_next || ingress_next0 || ingress_next1)}} & bank_din0[32*bank +: 32];
+      for (writer = 0; writer < OPERANDS; writer = writer + 1) begin
+        engine_address = delay_address[DELAY-1][9*(writer/2) +: 9];
+        result = wr_p[32*(writer/2) +: 32];
+        if (writer % 2 == 1) begin
+          engine_address = engine_address | k_address;
+          result = wr_q[32*(writer/2) +: 32];
+        end
+        address_next[9*bank +: 9] = address_next[9*bank +: 9] |
+                                    ({9{engine_choice[OPERANDS*bank+writer]}} & engine_address);
+        data_next[32*bank +: 32] = data_next[32*bank +: 32] |
+                                   ({32{engine_choice[OPERANDS*bank+writer]}} & result);
+      end
+      address_next[9*bank +: 9] = address_next[9*bank +: 9] |
+                                  ({9{ingress_next0}} & {ing_next_cell0[11:10], ing_next_cell0[6:0]}) |
+                                  ({9{ingress_next1}} & {ing_next_cell1[11:10], ing_next_cell1[6:0]}) |
+                                  ({9{window_next[bank]}} & {win_next_cell[11:10], win_next_cell[6:0]});
+      data_next[32*bank +: 32] = data_next[32*bank +: 32] |
+                                 ({32{ingress_next0}} & ing_next_data0) |
+                                 ({32{ingress_next1}} & ing_next_data1);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_csb <= 8'hFF;
+      window_owns <= 8'd0;
+    end else begin
+      write_csb <= ~write_next;
+      window_owns <= window_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_address <= address_next;
+    write_data <= data_next;
+  end
+
+  // A reset deselects both ports at once, as it stops every client in the same cycle.
+  always @* begin : write_pins
+    integer bank;
+
+    bank_csb0 = write_csb | {8{!rst_n}};
+    bank_addr0 = write_address;
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      bank_din0[32*bank +: 32] = window_owns[bank] ? win_wdata : write_data[32*bank +: 32];
     end
   end
 
@@ -381,15 +443,15 @@ module darter_xbar #(
   reg write_over_second;
 
   always @* begin : over_limit
-    integer writer;
+    integer bank;
 
     write_over_first = 1'b0;
     write_over_second = 1'b0;
-    for (writer = 0; writer < WRITERS; writer = writer + 1) begin
-      if (write_valid[writer] && above(write_data[32*writer +: 32], 16'd13568)) begin
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      if (!bank_csb0[bank] && above(bank_din0[32*bank +: 32], 16'd13568)) begin
         write_over_first = 1'b1;
       end
-      if (write_valid[writer] && above(write_data[32*writer +: 32], 16'd27136)) begin
+      if (!bank_csb0[bank] && above(bank_din0[32*bank +: 32], 16'd27136)) begin
         write_over_second = 1'b1;
       end
     end
@@ -413,6 +475,8 @@ module darter_xbar #(
   reg [8*4-1:0] readers_of_bank;
   reg [8*4-1:0] writers_of_bank;
 
+  // Writers are counted in the cycle before their write, from the requests that load the bank
+  // registers.
   always @* begin : bank_users
     integer reader;
     integer bank;
@@ -426,11 +490,13 @@ module darter_xbar #(
           readers_of_bank[4*bank +: 4] = readers_of_bank[4*bank +: 4] + 4'd1;
         end
       end
-      for (writer = 0; writer < WRITERS; writer = writer + 1) begin
-        if (write_valid[writer] && write_bank[3*writer +: 3] == bank[2:0]) begin
-          writers_of_bank[4*bank +: 4] = writers_of_bank[4*bank +: 4] + 4'd1;
-        end
+      for (writer = 0; writer < OPERANDS; writer = writer + 1) begin
+        writers_of_bank[4*bank +: 4] = writers_of_bank[4*bank +: 4] + {3'd0, engine_choice[OPERANDS*bank+writer]};
       end
+      writers_of_bank[4*bank +: 4] = writers_of_bank[4*bank +: 4] +
+                                     {3'd0, ingress_next_write && bank_of(ing_next_cell0) == bank[2:0]} +
+                                     {3'd0, ingress_next_write && bank_of(ing_next_cell1) == bank[2:0]} +
+                                     {3'd0, window_next[bank]};
     end
   end
 
@@ -455,7 +521,7 @@ module darter_xbar #(
         assert (writers_of_bank[4*bank +: 4] <= 4'd1);
         assert (bank_csb0[bank] || bank_csb1[bank] || bank_addr0[9*bank +: 9] != bank_addr1[9*bank +: 9]);
       end
-      assert (wr_valid == delay_valid[DELAY]);
+      assert (wr_valid == delay_valid[DELAY-1]);
       assert (!(stage_start && pipeline_busy));
       assert (!(win_req && deferred_read));
     end
