@@ -156,6 +156,8 @@ module darter_cfar (
   // LANES
   wire [3:0]  lane_detect;
   wire [63:0] lane_magnitude;
+  wire [3:0]  lane_shift_on;
+  wire [3:0]  lane_power_on;
 
   genvar lane;
   generate
@@ -168,12 +170,17 @@ module darter_cfar (
       reg mask_upper;
       reg mask_enter;
       reg mask_leave;
+      reg power_on;
 
+      // The read slots also carry the engine's operands, so outside the pass the lane sees
+      // zero powers and its adders stay still while its clock is stopped.
       always @(posedge clk) begin
         if (!rst_n) begin
           shift <= 1'b0;
+          power_on <= 1'b0;
         end else begin
           shift <= memory_valid;
+          power_on <= active;
         end
       end
 
@@ -183,6 +190,9 @@ module darter_cfar (
         mask_enter <= memory_position >= {3'd0, enter_from};
         mask_leave <= memory_position >= {3'd0, leave_from};
       end
+
+      assign lane_shift_on[lane] = shift;
+      assign lane_power_on[lane] = power_on;
 
       darter_cfar_lane u_lane (
         .clk(clk),
@@ -194,7 +204,7 @@ module darter_cfar (
         .mask_upper(mask_upper),
         .mask_enter(mask_enter),
         .mask_leave(mask_leave),
-        .power(cf_rd_data[32*lane +: 32]),
+        .power(cf_rd_data[32*lane +: 32] & {32{power_on}}),
         .detect(lane_detect[lane]),
         .magnitude(lane_magnitude[16*lane +: 16])
       );
@@ -390,6 +400,7 @@ module darter_cfar (
       assert (cf_rd_data_valid == lane_shift);
       assert (!start | !active);
       assert (!complete | (outstanding != 4'd0));
+      assert ((lane_shift_on & ~lane_power_on) == 4'd0);
     end
   end
 `endif
