@@ -20,7 +20,8 @@ if [ -n "$ONLY" ]; then
     esac
 fi
 
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
+RTL_DIR=${RTL_DIR:-rtl}
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 mkdir -p "$BUILD"
@@ -37,16 +38,18 @@ if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8
 fi
 
 # BUILD
-# GATE_PROBES lets the bench watch the gated clock branches inside the RTL. Builds on the flat netlists leave it out.
-RTL=$(ls rtl/*.v)
+# GATE_PROBES lets the bench watch the gated clock branches inside the RTL, and the port gate probes are bound
+# into the design. Builds on the flat netlists leave both out.
+RTL=$(ls "$RTL_DIR"/*.v)
+PROBES=tests/probes/darter_port_gate_probes.sv
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= -DGATE_PROBES \
     --x-initial unique --x-assign unique \
-    --top-module darter_rsp_tb -Irtl -Itb --Mdir "$BUILD/obj" -o bench \
+    --top-module darter_rsp_tb -I"$RTL_DIR" -Itb --Mdir "$BUILD/obj" -o bench \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-    $RTL tb/darter_tb_ahb_check.sv tb/darter_tb_det_check.sv tb/darter_rsp_tb.sv \
+    $RTL "$PROBES" tb/darter_tb_ahb_check.sv tb/darter_tb_det_check.sv tb/darter_rsp_tb.sv \
     > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/bench" ]; then
     grep -m 5 '%Error' "$BUILD/build.log" >&2
@@ -67,13 +70,16 @@ for test in $TESTS; do
     total_cpu=$(awk -v a="$total_cpu" -v b="$cpu" 'BEGIN { print a + b }')
     verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
     collisions=$(grep -c 'WARNING: Writing and reading' "$log")
-    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && ! grep -q '^%Error' "$log"; then
+    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks' "$log")
+    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && [ "$probes" -eq 1 ] &&
+        ! grep -q '^%Error' "$log"; then
         passed=$((passed + 1))
         printf '%-14s pass  %6.1f s\n' "$test" "$cpu"
     else
         failed=$((failed + 1))
         reason=$(grep -m 1 'ERROR\|%Error' "$log")
         [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
+        [ "$probes" -ne 1 ] && reason="no port gate summary; $reason"
         printf '%-14s FAIL  %6.1f s  %s\n' "$test" "$cpu" "${reason:-${verdict:-no verdict}}"
     fi
 done
