@@ -56,7 +56,7 @@ export NETLIST := $(SYNTH_DIR)/darter_rsp.v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench model clean-flow FORCE
+.PHONY: ci-flow ci ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench extra model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -221,6 +221,10 @@ xcheck:
 # VERIFICATION
 bench:
 	scripts/run_bench.sh
+
+# The extra bench's runs with the port gate probes, which sign-off's coverage and mutant runs leave out.
+extra:
+	scripts/run_extra.sh
 
 model:
 	python3 model/schedule.py --check

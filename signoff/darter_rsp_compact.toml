@@ -110,3 +110,23 @@ workload = "test=workload"
 top = "darter_extra_tb"
 files = ["tests/extra/darter_extra_tb.sv"]
 plusargs = ["+test=core_reset_beats"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=held_inputs"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=first_access_armed"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=core_reset_pass"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=window_gate_closed"]

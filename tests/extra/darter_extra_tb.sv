@@ -5,9 +5,13 @@ module darter_extra_tb;
   // REGISTER MAP
   localparam logic [15:0] REG_CTRL = 16'h0004;
   localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_CFAR_CFG = 16'h000C;
+  localparam logic [15:0] REG_DET_CAP = 16'h0010;
   localparam logic [15:0] WINDOW_BASE = 16'h4000;
 
+  localparam int IDLE = 0;
   localparam int ARMED = 1;
+  localparam int RANGE = 3;
 
   localparam real RESET_NS = 200.0;
   localparam real ADC_PERIOD = 25.0;
@@ -244,6 +248,174 @@ module darter_extra_tb;
     wait_state(ARMED, "after power-up with ENABLE set");
   endtask
 
+  // PORT GATE PROBES
+  // The build of make extra binds the port gate probes into the design and defines GATE_PROBES. Sign-off builds
+  // this bench without them, and the runs then judge the ports alone.
+  typedef struct {
+    int unsigned edges;
+    int unsigned writes;
+    int unsigned patterns;
+  } port_counts_t;
+
+`ifdef GATE_PROBES
+  localparam bit PROBED = 1;
+
+  function automatic port_counts_t port_counts();
+    port_counts_t counts;
+    counts.edges = darter_port_probe_pkg::port_edges;
+    counts.writes = darter_port_probe_pkg::writes;
+    counts.patterns = darter_port_probe_pkg::held_patterns;
+    return counts;
+  endfunction
+`else
+  localparam bit PROBED = 0;
+
+  function automatic port_counts_t port_counts();
+    port_counts_t counts;
+    counts.edges = 0;
+    counts.writes = 0;
+    counts.patterns = 0;
+    return counts;
+  endfunction
+`endif
+
+  // Port clock edges and writes from one count to another must be exactly as given.
+  task automatic expect_port_activity(input port_counts_t earlier, input int unsigned edges, input int unsigned writes,
+                                      input string what);
+    port_counts_t after;
+    if (!PROBED)
+      return;
+    after = port_counts();
+    checks++;
+    if (after.edges - earlier.edges != edges || after.writes - earlier.writes != writes)
+      fail($sformatf("%s: %0d port clock edges and %0d writes, expected %0d and %0d", what,
+                     after.edges - earlier.edges, after.writes - earlier.writes, edges, writes));
+  endtask
+
+  // CASE FILES
+  logic [51:0] case_adc [0:2047];
+  logic [35:0] case_det [0:4199];
+  logic [31:0] case_cfg [0:1];
+  int          case_det_length = 0;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    foreach (case_adc[beat])
+      case_adc[beat] = '1;
+    foreach (case_det[index])
+      case_det[index] = '1;
+    case_cfg[0] = '1;
+    case_cfg[1] = '1;
+    $readmemh({folder, "adc.hex"}, case_adc);
+    $readmemh({folder, "det.hex"}, case_det);
+    $readmemh({folder, "cfg.hex"}, case_cfg);
+    if (case_adc[2047][51:49] != 0 || case_adc[0][48] !== 1'b1)
+      fail({folder, "adc.hex does not hold 2048 beats from adc_first"});
+    if (case_cfg[1] === '1)
+      fail({folder, "cfg.hex does not hold two words"});
+    case_det_length = 0;
+    foreach (case_det[index])
+      if (case_det_length == 0 && case_det[index][32] === 1'b1)
+        case_det_length = index + 1;
+    if (case_det_length == 0)
+      fail({folder, "det.hex has no trailer"});
+  endtask
+
+  task automatic write_case_config();
+    write_register(REG_CFAR_CFG, case_cfg[0]);
+    write_register(REG_DET_CAP, case_cfg[1]);
+  endtask
+
+  // INGRESS ARITHMETIC
+  // Sample n of a chirp is weighted by round(65535 sin^2(pi (n' + 0.5) / 128)), with n' = min(n, 127 - n), and the
+  // product is rounded to 16 bits by adding 2048 and shifting right by 12.
+  function automatic int window_weight(input int sample);
+    int folded;
+    real value;
+    folded = sample < 64 ? sample : 127 - sample;
+    value = $sin(3.14159265358979323846 * (folded + 0.5) / 128.0);
+    return int'($floor(65535.0 * value * value + 0.5));
+  endfunction
+
+  function automatic logic [15:0] windowed(input logic [11:0] component, input int weight);
+    longint product;
+    product = longint'($signed(component)) * longint'(weight);
+    return 16'((product + 2048) >>> 12);
+  endfunction
+
+  function automatic logic [31:0] beat_word(input int beat, input logic [47:0] data, input int half);
+    logic [23:0] pair;
+    int weight;
+    weight = window_weight((beat % 512) / 4);
+    pair = half == 0 ? data[23:0] : data[47:24];
+    return {windowed(pair[23:12], weight), windowed(pair[11:0], weight)};
+  endfunction
+
+  // bank of a cell {t, a, r}
+  function automatic int cell_bank(input logic [11:0] target);
+    logic [1:0] t;
+    logic [2:0] a;
+    logic [6:0] r;
+    logic [2:0] g;
+    logic [2:0] h;
+    {t, a, r} = target;
+    g = r[2:0] ^ r[5:3] ^ {3{r[6]}};
+    h = {t[0], t[1], 1'b0};
+    return int'(a ^ g ^ h);
+  endfunction
+
+  // BEAT STREAM
+  // Beats follow each other at every clk_adc edge, the burst that the ADC may send.
+  task automatic send_case_beats(input int first_beat, input int last_beat);
+    for (int beat = first_beat; beat <= last_beat; beat++) begin
+      @(posedge clk_adc);
+      #2;
+      adc_valid = 1;
+      adc_first = case_adc[beat][48];
+      adc_data = case_adc[beat][47:0];
+    end
+    @(posedge clk_adc);
+    #2;
+    adc_valid = 0;
+    adc_first = 0;
+  endtask
+
+  // DETECTION STREAM
+  logic [32:0] det_expected [$];
+  int          det_trailers = 0;
+
+  always @(posedge clk_core)
+    if (det_valid === 1'b1 && det_ready === 1'b1) begin
+      checks++;
+      if (det_expected.size() == 0)
+        fail($sformatf("detection word 0x%08x (last %b) came with none expected", det_data, det_last));
+      else if ({det_last, det_data} !== det_expected[0])
+        fail($sformatf("detection word %b 0x%08x, expected %b 0x%08x", det_last, det_data, det_expected[0][32],
+                       det_expected[0][31:0]));
+      if (det_expected.size() != 0)
+        void'(det_expected.pop_front());
+      if (det_last === 1'b1)
+        det_trailers++;
+    end
+
+  task automatic expect_case_stream();
+    for (int index = 0; index < case_det_length; index++)
+      det_expected.push_back(case_det[index][32:0]);
+  endtask
+
+  task automatic wait_trailer(input int count, input string what);
+    for (int cycle = 0; cycle < 40000 && det_trailers < count; cycle++)
+      @(posedge clk_core);
+    checks++;
+    if (det_trailers < count || det_expected.size() != 0) begin
+      int state;
+      read_state(state);
+      fail($sformatf("%s: %0d trailers, %0d expected words never came, state %0d", what, det_trailers,
+                     det_expected.size(), state));
+    end
+  endtask
+
   // RUN: CORE RESET AMONG BEATS
   // Beats 4 and 5 are sample 1 of receivers 0 to 3, with weight W[1] = 89. Beat 5 writes cells (0, 2, 0) and
   // (0, 6, 0) in banks 5 and 1. Every receiver gets i = 2047 and q = -2048, so each word is {q = -44, i = 44}.
@@ -306,12 +478,188 @@ module darter_extra_tb;
       fail("the reset sweep did not reach both sides of the beat's write");
   endtask
 
+  // RUN: HELD WRITE INPUTS
+  // Ingress writes beats 3 and 4 of each chirp into the same two banks two or three cycles apart, and the engine
+  // writes four banks a cycle, so both give a write port used in cycles n and n + 2 with n + 1 idle. The probes
+  // check the held pins at every such pair. The ingress words are read back in ACQUIRE, and the engine's words
+  // are judged through the detections.
+  task automatic run_held_inputs();
+    localparam int EARLY_BEATS = 64;
+    port_counts_t start;
+    port_counts_t acquired;
+    logic [31:0] word;
+
+    load_case("single");
+    power_up();
+    write_case_config();
+    start = port_counts();
+    expect_case_stream();
+    send_case_beats(0, EARLY_BEATS - 1);
+    repeat (20) @(posedge clk_core);
+    acquired = port_counts();
+
+    for (int beat = 0; beat < EARLY_BEATS; beat++)
+      for (int half = 0; half < 2; half++) begin
+        window_read(beat_cell(beat, half), word);
+        expect_word(word, beat_word(beat, case_adc[beat][47:0], half),
+                    $sformatf("beat %0d, receiver %0d, read back in ACQUIRE", beat, 2 * (beat % 4) + half));
+      end
+
+    send_case_beats(EARLY_BEATS, 2047);
+    wait_trailer(1, "snapshot of case single");
+
+    if (PROBED) begin
+      port_counts_t done;
+      done = port_counts();
+      $display("NOTE held pairs followed by a write: %0d in acquisition, %0d in the whole run",
+               acquired.patterns - start.patterns, done.patterns - start.patterns);
+      checks++;
+      if (acquired.patterns == start.patterns)
+        fail("no ingress write port was used in cycles n and n + 2 with n + 1 idle");
+      if (done.patterns - start.patterns < 100)
+        fail("fewer than 100 write ports used in cycles n and n + 2 with n + 1 idle over the snapshot");
+    end
+  endtask
+
+  // RUN: FIRST ACCESS AFTER ARMED
+  // After a long wait in ARMED the first beat's two words must land, and its two write port edges are the first
+  // port clock edges since the wait began.
+  task automatic run_first_access_armed();
+    localparam logic [47:0] SAMPLES = {12'h5A3, 12'hA5C, 12'h7FF, 12'h800};
+    port_counts_t earlier;
+    logic [31:0] words [2];
+    int cells [2];
+
+    for (int half = 0; half < 2; half++)
+      cells[half] = beat_cell(0, half);
+    power_up();
+    foreach (cells[half])
+      window_write(cells[half], UNWRITTEN);
+
+    earlier = port_counts();
+    repeat (2000) @(posedge clk_core);
+    expect_port_activity(earlier, 0, 0, "20 us in ARMED");
+
+    earlier = port_counts();
+    send_beat(1, SAMPLES);
+    repeat (20) @(posedge clk_core);
+    expect_port_activity(earlier, 2, 2, "first beat after ARMED");
+
+    earlier = port_counts();
+    foreach (cells[half])
+      window_read(cells[half], words[half]);
+    expect_port_activity(earlier, 2, 0, "two window reads in ACQUIRE");
+    foreach (cells[half])
+      expect_word(words[half], beat_word(0, SAMPLES, half), $sformatf("first beat after ARMED, receiver %0d", half));
+  endtask
+
+  // RUN: CORE RESET IN A PASS
+  // rst_core_n falls in the range pass with the port gates open and is held for its minimum length. No port clock
+  // may run and no word may be written once the core is in reset. The block then returns to ARMED by itself and the
+  // next snapshot must give the model's detections.
+  task automatic run_core_reset_pass();
+    port_counts_t earlier;
+    int state;
+
+    load_case("single");
+    power_up();
+    write_case_config();
+    send_case_beats(0, 2047);
+    repeat (3000) @(posedge clk_core);
+    read_state(state);
+    checks++;
+    if (state != RANGE)
+      fail($sformatf("state %0d before the core reset, expected RANGE", state));
+
+    earlier = port_counts();
+    repeat (10) @(posedge clk_core);
+    if (PROBED) begin
+      port_counts_t running;
+      running = port_counts();
+      checks++;
+      if (running.edges == earlier.edges || running.writes == earlier.writes)
+        fail("the port gates did not run in the 10 cycles before the core reset");
+    end
+
+    // The core synchronizer takes the pin within 3 clk_core edges, and the crossbar may write until then.
+    #2.3;
+    rst_core_n = 0;
+    repeat (3) @(posedge clk_core);
+    #1;
+    earlier = port_counts();
+    #(RESET_NS - 31.0);
+    expect_port_activity(earlier, 0, 0, "rst_core_n low in the range pass, from its third clk_core edge");
+    rst_core_n = 1;
+
+    // beats are taken from the eighth clk_adc edge after the pin rises
+    repeat (8) @(posedge clk_adc);
+    wait_state(ARMED, "after rst_core_n in the range pass");
+    checks++;
+    if (det_trailers != 0)
+      fail("the interrupted snapshot sent a trailer");
+    expect_case_stream();
+    send_case_beats(0, 2047);
+    wait_trailer(1, "snapshot after rst_core_n");
+  endtask
+
+  // RUN: WINDOW ACCESS WITH THE PORT GATES CLOSED
+  // In ARMED and in IDLE, after a wait with every gate closed, a window write and a read of the same cell in each
+  // bank must give back the word, with one write edge and one read edge for each pair.
+  task automatic run_window_gate_closed();
+    logic [11:0] cells [8];
+    logic [31:0] word;
+    port_counts_t earlier;
+
+    // one cell in each bank, with other t and r bits in every bank
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [1:0] t;
+      logic [6:0] r;
+      logic [2:0] g;
+      t = 2'(bank);
+      r = 7'(13 * bank + 5);
+      g = r[2:0] ^ r[5:3] ^ {3{r[6]}};
+      cells[bank] = {t, 3'(bank) ^ g ^ {t[0], t[1], 1'b0}, r};
+      if (cell_bank(cells[bank]) != bank)
+        fail($sformatf("cell 0x%03x is not in bank %0d", cells[bank], bank));
+    end
+    power_up();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      string where;
+      where = pass == 0 ? "ARMED" : "IDLE";
+      if (pass == 1) begin
+        write_register(REG_CTRL, 32'h0);
+        wait_state(IDLE, "after ENABLE cleared");
+      end
+      earlier = port_counts();
+      repeat (1000) @(posedge clk_core);
+      expect_port_activity(earlier, 0, 0, $sformatf("10 us in %s", where));
+
+      foreach (cells[bank]) begin
+        logic [31:0] value;
+        value = {4'(bank), 4'(pass), 12'(cells[bank]), 12'hC35} ^ 32'h5A5A_0F0F;
+        earlier = port_counts();
+        window_write(cells[bank], value);
+        window_read(cells[bank], word);
+        expect_port_activity(earlier, 2, 1, $sformatf("window write and read in bank %0d in %s", bank, where));
+        expect_word(word, value, $sformatf("cell 0x%03x in bank %0d, %s", cells[bank], bank, where));
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
+`ifdef GATE_PROBES
+    darter_port_probe_pkg::held_checked = 1;
+`endif
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     case (test_name)
       "core_reset_beats": run_core_reset_beats();
+      "held_inputs": run_held_inputs();
+      "first_access_armed": run_first_access_armed();
+      "core_reset_pass": run_core_reset_pass();
+      "window_gate_closed": run_window_gate_closed();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     if (checks == 0)

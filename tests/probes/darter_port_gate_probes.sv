@@ -9,6 +9,7 @@ package darter_port_probe_pkg;
   int unsigned port_edges = 0;
   int unsigned selected_edges = 0;
   int unsigned writes = 0;
+  bit          held_checked = 0;                 // set by the extra bench
   int unsigned held_checks = 0;
   int unsigned held_patterns = 0;
   int unsigned held_errors = 0;
@@ -89,11 +90,13 @@ module darter_port_gate_bank_probe #(
   // stray edge between bank clock edges also shows as one too many.
   // After a write in cycle n and none in cycle n + 1, the address and data pins keep the word of cycle n until the
   // end of cycle n + 1. They are compared just after the edge that ends cycle n and at the falling edge of cycle
-  // n + 1. A write in cycle n + 2 completes the pattern that the extra bench counts.
+  // n + 1. A write in cycle n + 2 completes the pattern that the extra bench counts. The extra bench turns this
+  // check on, and make bench leaves it off.
   int unsigned write_edges_judged = 0;
   int unsigned read_edges_judged = 0;
   logic [40:0] kept_word = 0;
   bit          held_pending = 0;
+  bit          pattern_pending = 0;
 
   always @(posedge clk) begin : port_check
     logic write_wanted;
@@ -108,13 +111,15 @@ module darter_port_gate_bank_probe #(
     word = write_word;
     judged = falling_time >= 0.0 && control_moved < falling_time;
 
-    if (held_pending && judged && core_reset_n === 1'b1) begin
+    if (pattern_pending && write_wanted)
+      held_patterns++;
+    pattern_pending = 0;
+    if (held_pending && judged && core_reset_n === 1'b1 && held_checked) begin
+      pattern_pending = 1;
       if (word !== kept_word) begin
         held_errors++;
         report($sformatf("port 0 pins read %h in an idle cycle after the write of %h", word, kept_word));
       end
-      if (write_wanted)
-        held_patterns++;
     end
     held_pending = 0;
 
@@ -136,7 +141,7 @@ module darter_port_gate_bank_probe #(
                          read_wanted ? "selected" : "not selected"));
     end
 
-    if (write_wanted && judged && core_reset_n === 1'b1 && write_csb === 1'b1) begin
+    if (write_wanted && judged && core_reset_n === 1'b1 && write_csb === 1'b1 && held_checked) begin
       kept_word = word;
       held_checks++;
       held_pending = 1;

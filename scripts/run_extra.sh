@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed"
+if [ $# -gt 0 ]; then
+    case " $TESTS " in
+        *" $1 "*) TESTS="$1" ;;
+        *) echo "unknown test $1" >&2; exit 2 ;;
+    esac
+fi
+
+BUILD=${EXTRA_BUILD:-build/extra}
+RTL_DIR=${RTL_DIR:-rtl}
+CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+mkdir -p "$BUILD"
+
+# MODELS
+{
+    echo '`timescale 1ns/1ps'
+    sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM"
+} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"; then
+    echo "the SRAM model's VERBOSE parameter was not found" >&2
+    exit 1
+fi
+
+# BUILD
+# The port gate probes are bound into the design, as in make bench, and GATE_PROBES turns on the checks of the
+# extra bench that read them.
+RTL=$(ls "$RTL_DIR"/*.v)
+PROBES=tests/probes/darter_port_gate_probes.sv
+rm -f "$BUILD/obj/extra"
+verilator --binary --timing -j 4 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -DFUNCTIONAL -DUNIT_DELAY= -DGATE_PROBES \
+    --x-initial unique --x-assign unique \
+    --top-module darter_extra_tb -I"$RTL_DIR" --Mdir "$BUILD/obj" -o extra \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+    $RTL "$PROBES" tests/extra/darter_extra_tb.sv \
+    > "$BUILD/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/extra" ]; then
+    grep -m 5 '%Error' "$BUILD/build.log" >&2
+    echo "the extra bench does not build; see $BUILD/build.log" >&2
+    exit 1
+fi
+
+# RUNS
+passed=0
+failed=0
+for test in $TESTS; do
+    log="$BUILD/run.$test.log"
+    "$BUILD/obj/extra" +verilator+seed+1 +test="$test" +period_ns=10 > "$log" 2>&1
+    code=$?
+    cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+    verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
+    collisions=$(grep -c 'WARNING: Writing and reading' "$log")
+    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks' "$log")
+    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && [ "$probes" -eq 1 ] &&
+        ! grep -q '^%Error\|BENCH FAIL' "$log"; then
+        passed=$((passed + 1))
+        printf '%-20s pass  %6.1f s\n' "$test" "${cpu:-0}"
+    else
+        failed=$((failed + 1))
+        reason=$(grep -m 1 'BENCH FAIL\|%Error' "$log")
+        [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
+        [ "$probes" -ne 1 ] && reason="no port gate summary; $reason"
+        printf '%-20s FAIL  %6.1f s  %s\n' "$test" "${cpu:-0}" "${reason:-${verdict:-no verdict}}"
+    fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
