@@ -70,16 +70,16 @@ for test in $TESTS; do
     total_cpu=$(awk -v a="$total_cpu" -v b="$cpu" 'BEGIN { print a + b }')
     verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
     collisions=$(grep -c 'WARNING: Writing and reading' "$log")
-    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks' "$log")
+    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
     if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && [ "$probes" -eq 1 ] &&
-        ! grep -q '^%Error' "$log"; then
+        ! grep -q '%Error' "$log"; then
         passed=$((passed + 1))
         printf '%-14s pass  %6.1f s\n' "$test" "$cpu"
     else
         failed=$((failed + 1))
         reason=$(grep -m 1 'ERROR\|%Error' "$log")
         [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
-        [ "$probes" -ne 1 ] && reason="no port gate summary; $reason"
+        [ "$probes" -ne 1 ] && reason="no port gate summary without errors; $reason"
         printf '%-14s FAIL  %6.1f s  %s\n' "$test" "$cpu" "${reason:-${verdict:-no verdict}}"
     fi
 done

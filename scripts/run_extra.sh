@@ -52,21 +52,21 @@ passed=0
 failed=0
 for test in $TESTS; do
     log="$BUILD/run.$test.log"
-    "$BUILD/obj/extra" +verilator+seed+1 +test="$test" +period_ns=10 > "$log" 2>&1
+    "$BUILD/obj/extra" +verilator+seed+1 +test="$test" +period_ns=10 ${RUN_ARGS:-} > "$log" 2>&1
     code=$?
     cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
     verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
     collisions=$(grep -c 'WARNING: Writing and reading' "$log")
-    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks' "$log")
+    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
     if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && [ "$probes" -eq 1 ] &&
-        ! grep -q '^%Error\|BENCH FAIL' "$log"; then
+        ! grep -q '%Error\|BENCH FAIL' "$log"; then
         passed=$((passed + 1))
         printf '%-20s pass  %6.1f s\n' "$test" "${cpu:-0}"
     else
         failed=$((failed + 1))
         reason=$(grep -m 1 'BENCH FAIL\|%Error' "$log")
         [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
-        [ "$probes" -ne 1 ] && reason="no port gate summary; $reason"
+        [ "$probes" -ne 1 ] && reason="no port gate summary without errors; $reason"
         printf '%-20s FAIL  %6.1f s  %s\n' "$test" "${cpu:-0}" "${reason:-${verdict:-no verdict}}"
     fi
 done

@@ -514,6 +514,8 @@ module darter_extra_tb;
       $display("NOTE held pairs followed by a write: %0d in acquisition, %0d in the whole run",
                acquired.patterns - start.patterns, done.patterns - start.patterns);
       checks++;
+      if (darter_port_probe_pkg::held_errors != 0)
+        fail($sformatf("%0d held input errors", darter_port_probe_pkg::held_errors));
       if (acquired.patterns == start.patterns)
         fail("no ingress write port was used in cycles n and n + 2 with n + 1 idle");
       if (done.patterns - start.patterns < 100)

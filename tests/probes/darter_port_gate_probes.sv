@@ -133,12 +133,14 @@ module darter_port_gate_bank_probe #(
       gate_checks++;
       selected_edges += write_wanted + read_wanted;
       writes += write_wanted && write_seen != 0;
-      if (write_seen != int'(write_wanted))
-        report($sformatf("write_clk had %0d rising edges with port 0 %s", write_seen,
-                         write_wanted ? "selected" : "not selected"));
-      if (read_seen != int'(read_wanted))
-        report($sformatf("read_clk had %0d rising edges with port 1 %s", read_seen,
-                         read_wanted ? "selected" : "not selected"));
+      if (write_seen != int'(write_wanted) && write_wanted)
+        report($sformatf("write_clk had %0d rising edges with port 0 selected", write_seen));
+      if (write_seen != int'(write_wanted) && !write_wanted)
+        report($sformatf("write_clk had %0d rising edges with port 0 not selected", write_seen));
+      if (read_seen != int'(read_wanted) && read_wanted)
+        report($sformatf("read_clk had %0d rising edges with port 1 selected", read_seen));
+      if (read_seen != int'(read_wanted) && !read_wanted)
+        report($sformatf("read_clk had %0d rising edges with port 1 not selected", read_seen));
     end
 
     if (write_wanted && judged && core_reset_n === 1'b1 && write_csb === 1'b1 && held_checked) begin
@@ -159,6 +161,8 @@ module darter_port_gate_bank_probe #(
   final begin
     if (checks == 0)
       $error("bank %0d: the port gate probe made no check", BANK);
+    if (errors != 0)
+      $error("bank %0d: %0d port gate or held input errors", BANK, errors);
   end
 
 endmodule

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+RTL_SOURCE=${RTL_DIR:-rtl}
+WORK=${1:-build/negative}
+mkdir -p "$WORK"
+
+failed=0
+passed=0
+
+# Copies the RTL and edits darter_bank.v in the copy with one perl expression.
+mutant() {
+    local name=$1 expression=$2
+    rm -rf "$WORK/$name"
+    mkdir -p "$WORK/$name"
+    cp -r "$RTL_SOURCE" "$WORK/$name/rtl"
+    perl -0pi -e "$expression" "$WORK/$name/rtl/darter_bank.v"
+    if cmp -s "$RTL_SOURCE/darter_bank.v" "$WORK/$name/rtl/darter_bank.v"; then
+        echo "negative: could not make $name from $RTL_SOURCE/darter_bank.v" >&2
+        exit 2
+    fi
+}
+
+# Runs one test of a bench on a mutant, which must fail with a log line that matches the pattern. The error limit
+# is raised so that the bench's own checks report after the probes have.
+expect_failure() {
+    local bench=$1 name=$2 test=$3 pattern=$4
+    local log result
+    if [ "$bench" = extra ]; then
+        log="$WORK/$name/extra/run.$test.log"
+        RTL_DIR="$WORK/$name/rtl" EXTRA_BUILD="$WORK/$name/extra" RUN_ARGS=+verilator+error+limit+1000 \
+            scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
+        result=$?
+    else
+        log="$WORK/$name/bench/run.$test.log"
+        RTL_DIR="$WORK/$name/rtl" BENCH_BUILD="$WORK/$name/bench" scripts/run_bench.sh "$test" \
+            > "$WORK/$name/$test.out" 2>&1
+        result=$?
+    fi
+    if [ "$result" -eq 0 ]; then
+        echo "FAIL $name, $bench $test: passed"
+        failed=$((failed + 1))
+    elif ! grep -Eq -- "$pattern" "$log" 2>/dev/null; then
+        echo "FAIL $name, $bench $test: failed, but no line matches '$pattern' (see $log)"
+        failed=$((failed + 1))
+    else
+        echo "ok   $name, $bench $test: $(grep -E -m1 -- "$pattern" "$log" | cut -c1-160)"
+        passed=$((passed + 1))
+    fi
+}
+
+# MUTANTS
+# A port gate stuck open or stuck closed, a write gate whose enable comes one cycle late, and port 0 pins that
+# fall to zero when the port is idle, as they did before the held copy.
+mutant write_gate_open 's/(u_write_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(1'"'"'b1)/s'
+mutant read_gate_closed 's/(u_read_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(1'"'"'b0)/s'
+mutant write_gate_late 's/(u_write_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(late_enable)/s;
+    s/(\n\s*darter_clkgate u_write_clkgate)/\n  reg late_enable;\n  always \@(posedge clk) late_enable <= !csb0;\n$1/s'
+mutant held_broken 's/\.addr0(\s*)\(addr0\)/.addr0$1(csb0 ? 9'"'"'d0 : addr0)/; s/\.din0(\s*)\(din0\)/.din0$1(csb0 ? 32'"'"'d0 : din0)/'
+
+# RUNS
+expect_failure bench write_gate_open window 'write_clk had [0-9]+ rising edges with port 0 not selected'
+expect_failure bench read_gate_closed window 'read_clk had 0 rising edges with port 1 selected'
+expect_failure extra write_gate_open first_access_armed 'BENCH FAIL first beat after ARMED: [0-9]+ port clock edges'
+expect_failure extra write_gate_open core_reset_pass 'BENCH FAIL rst_core_n low in the range pass'
+expect_failure extra read_gate_closed window_gate_closed 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7], ARMED: read'
+expect_failure extra write_gate_late first_access_armed 'BENCH FAIL first beat after ARMED, receiver'
+expect_failure extra held_broken held_inputs 'port 0 pins moved from [0-9a-f]+ to 0+ after a write'
+
+echo "$passed failed as expected, $failed did not"
+[ "$failed" -eq 0 ]
