@@ -26,48 +26,69 @@ if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8
     exit 1
 fi
 
-# BUILD
-# The port gate probes are bound into the design, as in make bench, and GATE_PROBES turns on the checks of the
-# extra bench that read them.
+# BUILDS
+# The probed build binds the port gate probes into the design, as make bench does, and GATE_PROBES turns on the
+# checks of the extra bench that read them. The plain build is the one that sign-off's coverage and mutant runs
+# make, and every run must pass in both.
 RTL=$(ls "$RTL_DIR"/*.v)
 PROBES=tests/probes/darter_port_gate_probes.sv
-rm -f "$BUILD/obj/extra"
-verilator --binary --timing -j 4 --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= -DGATE_PROBES \
-    --x-initial unique --x-assign unique \
-    --top-module darter_extra_tb -I"$RTL_DIR" --Mdir "$BUILD/obj" -o extra \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-    $RTL "$PROBES" tests/extra/darter_extra_tb.sv \
-    > "$BUILD/build.log" 2>&1
-if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/extra" ]; then
-    grep -m 5 '%Error' "$BUILD/build.log" >&2
-    echo "the extra bench does not build; see $BUILD/build.log" >&2
-    exit 1
-fi
+for variant in probed plain; do
+    if [ $variant = probed ]; then
+        options="-DGATE_PROBES"
+        probe_file=$PROBES
+    else
+        options=""
+        probe_file=""
+    fi
+    rm -f "$BUILD/$variant/extra"
+    verilator --binary --timing -j 4 --timescale 1ns/1ps \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+        -DFUNCTIONAL -DUNIT_DELAY= $options \
+        --x-initial unique --x-assign unique \
+        --top-module darter_extra_tb -I"$RTL_DIR" --Mdir "$BUILD/$variant" -o extra \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+        "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+        $RTL $probe_file tests/extra/darter_extra_tb.sv \
+        > "$BUILD/build.$variant.log" 2>&1
+    if [ $? -ne 0 ] || [ ! -x "$BUILD/$variant/extra" ]; then
+        grep -m 5 '%Error' "$BUILD/build.$variant.log" >&2
+        echo "the $variant extra bench does not build; see $BUILD/build.$variant.log" >&2
+        exit 1
+    fi
+done
 
 # RUNS
+# A plain run has no probe summary.
 passed=0
 failed=0
 for test in $TESTS; do
-    log="$BUILD/run.$test.log"
-    "$BUILD/obj/extra" +verilator+seed+1 +test="$test" +period_ns=10 ${RUN_ARGS:-} > "$log" 2>&1
-    code=$?
-    cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
-    verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
-    collisions=$(grep -c 'WARNING: Writing and reading' "$log")
-    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
-    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && [ "$probes" -eq 1 ] &&
-        ! grep -q '%Error\|BENCH FAIL' "$log"; then
+    reason=""
+    cpu=0
+    for variant in probed plain; do
+        log="$BUILD/run.$test.$variant.log"
+        "$BUILD/$variant/extra" +verilator+seed+1 +test="$test" +period_ns=10 ${RUN_ARGS:-} > "$log" 2>&1
+        code=$?
+        seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+        cpu=$(awk -v a="$cpu" -v b="${seconds:-0}" 'BEGIN { print a + b }')
+        verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
+        collisions=$(grep -c 'WARNING: Writing and reading' "$log")
+        probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
+        [ $variant = plain ] && probes=1
+        if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ "$collisions" -ne 0 ] || [ "$probes" -ne 1 ] ||
+            grep -q '%Error\|BENCH FAIL' "$log"; then
+            reason="$variant: $(grep -m 1 'BENCH FAIL\|%Error' "$log")"
+            [ "$collisions" -ne 0 ] && reason="$reason; $collisions SRAM read and write collisions"
+            [ "$probes" -ne 1 ] && reason="$reason; no port gate summary without errors"
+            [ -z "$verdict" ] && reason="$reason; no verdict"
+            break
+        fi
+    done
+    if [ -z "$reason" ]; then
         passed=$((passed + 1))
-        printf '%-20s pass  %6.1f s\n' "$test" "${cpu:-0}"
+        printf '%-20s pass  %6.2f s\n' "$test" "$cpu"
     else
         failed=$((failed + 1))
-        reason=$(grep -m 1 'BENCH FAIL\|%Error' "$log")
-        [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
-        [ "$probes" -ne 1 ] && reason="no port gate summary without errors; $reason"
-        printf '%-20s FAIL  %6.1f s  %s\n' "$test" "${cpu:-0}" "${reason:-${verdict:-no verdict}}"
+        printf '%-20s FAIL  %6.2f s  %s\n' "$test" "$cpu" "$reason"
     fi
 done
 echo "$passed passed, $failed failed"

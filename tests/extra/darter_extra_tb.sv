@@ -255,6 +255,7 @@ module darter_extra_tb;
     int unsigned edges;
     int unsigned writes;
     int unsigned patterns;
+    int unsigned held_errors;
   } port_counts_t;
 
 `ifdef GATE_PROBES
@@ -265,6 +266,7 @@ module darter_extra_tb;
     counts.edges = darter_port_probe_pkg::port_edges;
     counts.writes = darter_port_probe_pkg::writes;
     counts.patterns = darter_port_probe_pkg::held_patterns;
+    counts.held_errors = darter_port_probe_pkg::held_errors;
     return counts;
   endfunction
 `else
@@ -275,6 +277,7 @@ module darter_extra_tb;
     counts.edges = 0;
     counts.writes = 0;
     counts.patterns = 0;
+    counts.held_errors = 0;
     return counts;
   endfunction
 `endif
@@ -514,8 +517,8 @@ module darter_extra_tb;
       $display("NOTE held pairs followed by a write: %0d in acquisition, %0d in the whole run",
                acquired.patterns - start.patterns, done.patterns - start.patterns);
       checks++;
-      if (darter_port_probe_pkg::held_errors != 0)
-        fail($sformatf("%0d held input errors", darter_port_probe_pkg::held_errors));
+      if (done.held_errors != 0)
+        fail($sformatf("%0d held input errors", done.held_errors));
       if (acquired.patterns == start.patterns)
         fail("no ingress write port was used in cycles n and n + 2 with n + 1 idle");
       if (done.patterns - start.patterns < 100)

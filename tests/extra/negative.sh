@@ -28,7 +28,7 @@ expect_failure() {
     local bench=$1 name=$2 test=$3 pattern=$4
     local log result
     if [ "$bench" = extra ]; then
-        log="$WORK/$name/extra/run.$test.log"
+        log="$WORK/$name/extra/run.$test.probed.log"
         RTL_DIR="$WORK/$name/rtl" EXTRA_BUILD="$WORK/$name/extra" RUN_ARGS=+verilator+error+limit+1000 \
             scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
         result=$?
