@@ -222,7 +222,7 @@ xcheck:
 bench:
 	scripts/run_bench.sh
 
-# The extra bench's runs with the port gate probes, which sign-off's coverage and mutant runs leave out.
+# The extra bench, built with the port gate probes and again as sign-off's coverage and mutant runs build it.
 extra:
 	scripts/run_extra.sh
 
