@@ -242,33 +242,20 @@ module darter_xbar #(
     read_address[9*(READERS-1) +: 9] = {window_read_cell[11:10], window_read_cell[6:0]};
   end
 
-  // An idle read port keeps the address of its last read on its pins.
-  reg [7:0]  read_hit;
-  reg [71:0] read_address_live;
-  reg [71:0] read_address_held;
-
   always @* begin : read_select
     integer reader;
     integer bank;
 
-    read_hit = 8'd0;
-    read_address_live = 72'd0;
+    bank_csb1 = 8'hFF;
+    bank_addr1 = 72'd0;
     for (bank = 0; bank < 8; bank = bank + 1) begin
       for (reader = 0; reader < READERS; reader = reader + 1) begin
         if (read_valid[reader] && read_bank[3*reader +: 3] == bank[2:0]) begin
-          read_hit[bank] = 1'b1;
-          read_address_live[9*bank +: 9] = read_address_live[9*bank +: 9] | read_address[9*reader +: 9];
+          bank_csb1[bank] = !rst_n;
+          bank_addr1[9*bank +: 9] = bank_addr1[9*bank +: 9] | read_address[9*reader +: 9];
         end
       end
     end
-    bank_csb1 = ~read_hit | {8{!rst_n}};
-    for (bank = 0; bank < 8; bank = bank + 1) begin
-      bank_addr1[9*bank +: 9] = read_hit[bank] ? read_address_live[9*bank +: 9] : read_address_held[9*bank +: 9];
-    end
-  end
-
-  always @(posedge clk) begin
-    read_address_held <= bank_addr1;
   end
 
   // READ DATA
