@@ -29,7 +29,7 @@ proc port_gate {inst} {
 
 # Marks every net from the clock ports to the sinks as a clock net, the planned trunk and taps too, so that
 # the router gives them the clock layers. The walk passes buffers, inverters, the scan muxes and the
-# clock gates, and ends at every other cell.
+# clock gates, and ends at every other cell and at the antenna loads, whose outputs are open.
 proc mark_clock_nets {ports} {
     set block [ord::get_db_block]
     set nets [lmap port $ports {[$block findBTerm $port] getNet}]
@@ -44,8 +44,9 @@ proc mark_clock_nets {ports} {
         $net setSigType CLOCK
         foreach iterm [net_loads $net] {
             set inst [$iterm getInst]
-            if {[regexp {__(clk)?(buf|inv|mux2|sdlclkp|dlygate)} [[$inst getMaster] getName]]} {
-                lappend nets [output_net $inst]
+            set output [output_net $inst]
+            if {[regexp {__(clk)?(buf|inv|mux2|sdlclkp|dlygate)} [[$inst getMaster] getName]] && $output ne "NULL"} {
+                lappend nets $output
             }
         }
     }
@@ -62,9 +63,10 @@ proc mean_arrival {pins} {
 }
 
 # BRANCH ROOTS
-# A branch root is the first buffer below a trunk: the root of the ungated branch, the first tree buffer
-# behind each gate, and under the cube gate the roots of its registers and of its SRAM port gates. Delay
-# ahead of a root touches no other branch.
+# A branch root is the first buffer below a trunk: the root of the ungated branch and the first tree buffer
+# behind each gate. Below a column copy of the cube gate each spine is a root, since a spine drives one
+# port gate and the near read pins and far write pins of a column differ by 0.3 ns. Delay ahead of a root
+# touches no other branch.
 proc branch_roots {port} {
     set block [ord::get_db_block]
     set mux [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
@@ -74,7 +76,14 @@ proc branch_roots {port} {
         set inst [$iterm getInst]
         if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
             foreach load [net_loads [output_net $inst]] {
-                lappend roots [[$load getInst] getName]
+                set root [$load getInst]
+                if {[string match clk_cube_sram_root* [$root getName]]} {
+                    foreach spine [net_loads [output_net $root]] {
+                        lappend roots [[$spine getInst] getName]
+                    }
+                } else {
+                    lappend roots [$root getName]
+                }
             }
         } else {
             lappend roots [$inst getName]

@@ -88,7 +88,9 @@ lappend clock_cells [$scan_port_buffer getName]
 # The CFAR lanes, the CFAR queue and the butterflies are compact units of 600 to 1,000 registers, but
 # each gate's loads spread over the whole east or west half of the cells. Each unit gets a copy of its
 # root gate, with the same clock, enable and test enable, placed at the middle of the unit, so that its
-# tree stays inside the unit. Registers outside the units join the nearest one.
+# tree stays inside the unit. Registers outside the units join the nearest one. The cube gate's units are the
+# crossbar, the held write inputs of each column of banks, which stand beside their banks, and the port
+# gates of each column.
 proc unit_of {name} {
     set name [string map {\\ {}} $name]
     if {[regexp {^u_cfar\.gen_lane\[(\d+)\]\.} $name -> lane]} {
@@ -102,6 +104,11 @@ proc unit_of {name} {
     }
     if {[regexp {^u_cube\.u_bank(\d)\.} $name -> bank]} {
         return [expr {$bank < 4 ? "sram_west" : "sram_east"}]
+    }
+    foreach {register width} {write_data 32 write_address 9 write_csb 1 window_owns 1 engine_choice 4} {
+        if {[regexp "^u_xbar\\.$register\\\[(\\d+)\\\]" $name -> bit]} {
+            return [expr {$bit / $width < 4 ? "held_west" : "held_east"}]
+        }
     }
     if {[regexp {^u_xbar\.} $name]} {
         return crossbar

@@ -186,7 +186,8 @@ proc sink_arrival {pin scene clock edge_times active} {
 
 # SINKS
 # Every register and SRAM clock pin of the clock, in the mode, with its branch and tree. Clock gates are
-# no sinks. SRAMs capture on the rising edge.
+# no sinks. SRAMs capture on the rising edge. In shift the port gates are held closed, so the SRAM pins
+# behind them have no clock there.
 set mode_clocks {
     func {clk_core clk_fab clk_adc}
     shift {clk_scan}
@@ -202,6 +203,7 @@ foreach {mode clocks} $mode_clocks {
         set_propagated_clock [get_clocks $clock]
         set edge_times [clock_edges $clock]
         set count 0
+        set closed_pins 0
         foreach pin [all_registers -clock $clock -clock_pins] {
             set iterm [sta::sta_to_db_pin $pin]
             set master [[$iterm getInst] getMaster]
@@ -209,6 +211,11 @@ foreach {mode clocks} $mode_clocks {
                 continue
             }
             set is_macro [$master isBlock]
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$mode eq "shift" && $is_macro && $driver ne "NULL" && [port_gate [$driver getInst]]} {
+                incr closed_pins
+                continue
+            }
             set active [expr {$is_macro ? "^" : [active_edge $pin [$master getName]]}]
             dict set sinks $mode $clock $pin [dict create name [get_full_name $pin] macro $is_macro active $active \
                 branch [clock_source [$iterm getNet] branch] tree [clock_source [$iterm getNet] tree] edges $edge_times]
@@ -216,6 +223,9 @@ foreach {mode clocks} $mode_clocks {
         }
         if {$count == 0} {
             fail "clock $clock reaches no register in mode $mode"
+        }
+        if {$closed_pins} {
+            puts "$mode $clock: $closed_pins SRAM clock pins behind port gates, which are closed in this mode"
         }
     }
 }

@@ -214,7 +214,10 @@ foreach {port branch} $roots {
             dict set clock_group $cell $group
             dict set clock_driver $cell $driver
             set output [get_pins -of_objects $cell -filter "direction == output"]
-            lappend queue [list [get_nets -of_objects $output] $next_branch $cell]
+            set output_net [get_nets -quiet -of_objects $output]
+            if {$output_net ne ""} {
+                lappend queue [list $output_net $next_branch $cell]
+            }
         }
     }
 }
