@@ -10,7 +10,7 @@ export RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 
-.PHONY: cts route eco final gds route-pictures
+.PHONY: cts sizing route eco final gds route-pictures
 
 # SRAM ANTENNA VIEW
 # The kit's SRAM LEF gives its inputs no gate area, so nets into the banks would pass the antenna check
@@ -28,7 +28,9 @@ $(STAMPS)/cts_balance.sum: $(STAMPS)/cts.sum FORCE
 	@scripts/stamp.sh $@ $< flow/cts_balance.tcl
 $(STAMPS)/post_cts.sum: $(STAMPS)/cts_balance.sum FORCE
 	@scripts/stamp.sh $@ $< flow/post_cts.tcl
-$(STAMPS)/route.sum: $(STAMPS)/post_cts.sum $(SRAM_ANTENNA_LEF) FORCE
+$(STAMPS)/sizing.sum: $(STAMPS)/post_cts.sum FORCE
+	@scripts/stamp.sh $@ $< flow/sizing.tcl
+$(STAMPS)/route.sum: $(STAMPS)/sizing.sum $(SRAM_ANTENNA_LEF) FORCE
 	@scripts/stamp.sh $@ $< flow/route.tcl $(SRAM_ANTENNA_LEF) $(ROUTE_LAYERS_HOOK)
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	@scripts/stamp.sh $@ $< flow/eco.tcl
@@ -50,8 +52,13 @@ $(CTS_DIR)/8_cts_balance.odb: $(STAMPS)/cts_balance.sum | $(CTS_DIR)/7_cts.odb
 $(CTS_DIR)/9_post_cts.odb: $(STAMPS)/post_cts.sum | $(CTS_DIR)/8_cts_balance.odb
 	$(LAYOUT) flow/post_cts.tcl 2>&1 | tee $(LOGS)/9_post_cts.log
 
+# SIZING RECOVERY
+# Cells on paths with slack to spare are made smaller after timing and hold repair, as a stage of its own.
+$(CTS_DIR)/9_sizing.odb: $(STAMPS)/sizing.sum | $(CTS_DIR)/9_post_cts.odb
+	$(LAYOUT) flow/sizing.tcl 2>&1 | tee $(LOGS)/9_sizing.log
+
 # ROUTING
-$(ROUTE_DIR)/10_route.odb: $(STAMPS)/route.sum | $(CTS_DIR)/9_post_cts.odb
+$(ROUTE_DIR)/10_route.odb: $(STAMPS)/route.sum | $(CTS_DIR)/9_sizing.odb
 	mkdir -p $(ROUTE_DIR)
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
@@ -76,6 +83,7 @@ $(FINAL_DIR)/darter_rsp.gds: $(STAMPS)/gds.sum | $(FINAL_DIR)/darter_rsp.def
 		--top darter_rsp --out $@ 2>&1 | tee $(LOGS)/13_gds.log
 
 cts: $(CTS_DIR)/9_post_cts.odb
+sizing: $(CTS_DIR)/9_sizing.odb
 route: $(ROUTE_DIR)/10_route.odb
 route-pictures: $(PICTURES)/routed.png
 eco: $(ECO_DIR)/11_eco.odb

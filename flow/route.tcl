@@ -1,4 +1,4 @@
-set input_db $::env(FLOW_DIR)/cts/9_post_cts.odb
+set input_db $::env(FLOW_DIR)/cts/9_sizing.odb
 set flow_scripts [file dirname [info script]]
 source $flow_scripts/setup.tcl
 set ::clock_tree_built 1

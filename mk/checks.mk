@@ -25,13 +25,15 @@ idle-ratio:
 	    scripts/idle_ratio.sh 2>&1 | tee $(CHECK_DIR)/idle_ratio.log
 
 # POWER AT A STAGE
-# The idle check's windows on the placed (POWER_STAGE=place) or clock-tree (POWER_STAGE=cts) database,
+# The idle check's windows on the placed (POWER_STAGE=place), clock-tree (POWER_STAGE=cts) or resized
+# (POWER_STAGE=sizing) database,
 # which have no routing, with the wires estimated from placement. A report for judging a change at the
 # stage where it shows: the figures are printed whatever the bounds say, and a run that gives none fails.
 POWER_STAGE ?= place
 STAGE_POWER_DIR := $(OUT)/stage_$(POWER_STAGE)
 STAGE_DB_place := $(DB)/6_detail_place.odb
 STAGE_DB_cts := $(FLOW_DIR)/cts/9_post_cts.odb
+STAGE_DB_sizing := $(FLOW_DIR)/cts/9_sizing.odb
 
 .PHONY: stage-power stage-breakdown
 stage-power:
