@@ -56,7 +56,7 @@ export NETLIST := $(SYNTH_DIR)/darter_rsp.v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench extra model clean-flow FORCE
+.PHONY: ci-flow ci ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -155,9 +155,9 @@ CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 2 ? $$(nproc) 
 ci:
 	$(MAKE) -j2 --output-sync=target ci-signoff ci-layout
 
-# The bench runs again with its clock-gate probes, which sign-off's own bench runs leave out because they
-# reach inside the design.
-ci-layout: bench synth
+# The bench and the extra bench run again with their clock-gate probes, which sign-off's own bench runs
+# leave out because they reach inside the design.
+ci-layout: bench extra synth
 	$(MAKE) -j2 --output-sync=target ci-outline-mission ci-outline-compact
 
 ci-outline-%:
@@ -171,6 +171,7 @@ ci-signoff:
 	$(SIGNOFF) run signoff/darter_rsp_100.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact
+	$(MAKE) extra-negative
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -225,6 +226,10 @@ bench:
 # The extra bench, built with the port gate probes and again as sign-off's coverage and mutant runs build it.
 extra:
 	scripts/run_extra.sh
+
+# The port gate probes and the extra bench on damaged copies of the bank, each of which must fail.
+extra-negative:
+	tests/extra/negative.sh $(BUILD)/negative
 
 model:
 	python3 model/schedule.py --check

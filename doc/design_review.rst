@@ -24,7 +24,9 @@ made on the requirements and that plan. The compact outline departs from the
 mission's 4:3 outline at 45% starting utilization by design, and release 2.0
 stays the part on the mission's outline. Rows DR-21 to DR-23 come from the
 check of the power recovery plan (releases 2.1 and 3.1) against the measured
-breakdown, made on the requirements and that plan. Row BR-1 was
+breakdown, made on the requirements and that plan, and rows PR-1 to PR-12
+from a second check of the specification's section Power recovery by a
+reviewer who took no part in it, each with the fix that was made. Row BR-1 was
 found while the testbench was written from the specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -312,6 +314,119 @@ their ``+test=NAME`` option.
        the same stage of the release, before routing
        (``make stage-power POWER_STAGE=place`` or ``cts``).
      - the run record of each change, stage against stage
+   * - PR-1
+     - A port gate's latch samples its enable while the clock is low, and
+       the gate's clock arrives earlier than the SRAM pin's. The read
+       select is formed in cycle 0 without a register, so its enable could
+       miss the gate's setup at ss while the SRAM's own select still meets
+       its pin.
+     - medium
+     - Measured instead of redesigned. After the tree, on placement wires at
+       ss, the worst read-gate enable has +1.67 ns (through the window
+       request) and the worst write-gate enable +1.74 ns. The read selects
+       are far from the address pins' class.
+     - sign-off setup at ss (the gate's setup arc); the class "SRAM port
+       gate enables" of ``make path-classes``
+   * - PR-2
+     - A gate in the place of a tap drives the long wire to a far ``clk0``
+       pin with a 0.6 ns edge. Every ``clk0`` pin then comes about 0.3 ns
+       after release 2.0's, which is the failing case of DR-21 again.
+     - medium
+     - Each gate stands beside its pin, and a spine drives each gate. The
+       cube gate has a copy for each column with a root beside it. On
+       placement wires at ss the read pins come no later than in the
+       release and the far write pins 0.1 to 0.15 ns later, which stays
+       open (section Power recovery).
+     - ``scripts/check_clocks.tcl`` at every corner in both modes; the
+       per-pin arrivals in run record 026
+   * - PR-3
+     - The ARMED bound of the mission's outline, 4.07 mW, is under release
+       2.0's own 4.0708 mW, and no cause lowers ARMED power. A later SRAM
+       branch would also move the ``clk_core`` mean and pull delay into
+       the ``clk_fab`` root, which runs in ARMED.
+     - medium
+     - The bounds stay as specified (4.07 and 3.80 mW), since they are the
+       targets. The tree keeps the SRAM branch short of the latest, so the
+       balance adds no delay to the ungated roots, and the ARMED figure of
+       each layout is measured against the bound.
+     - the idle check on both layouts
+   * - PR-4
+     - The write select behind the squarer's adders may miss cycle 6 at ss,
+       and the full-load target leans on cause 2.
+     - medium
+     - The select is a registered one-hot choice of four engine results,
+       decoded in cycle 5, so cycle 6 gains an AND-OR. Cycle 6 is timed at
+       placement, after the tree and after routing before its saving is
+       counted. If it failed, the engine would send both the squared and
+       the passed word and the magnitude select would join the choice.
+     - the class "held SRAM write inputs (cycle 6)" of ``make path-classes``
+   * - PR-5
+     - Causes 2 and 3 judged on the placed design alone can show savings in
+       nets that repair and the pin buffers change later.
+     - medium
+     - Causes 1 to 3 are judged at placement and again after the tree and
+       its repair (``POWER_STAGE=cts``), each against the same stage of the
+       release.
+     - run record 026
+   * - PR-6
+     - The SRAM model drives ``dout1`` unknown 1 ns after every ``clk1``
+       edge, and the simulator turns the unknown into values, so in the
+       release every ``dout1`` bit and the read mux behind it toggled twice
+       a cycle. Port gates stop that, and part of the standard-cell saving
+       is then the model's and not the silicon's.
+     - medium
+     - The logic driven by ``dout1`` is reported apart in the breakdown of
+       the new layout and of the release, and its change is named in the
+       record.
+     - run record 026
+   * - PR-7
+     - With the held copy, ingress requests enter the bank registers a cycle
+       early. A window read compared with the ingress request of the same
+       cycle would now meet the write at the macro's edge.
+     - medium
+     - The ingress and window requests load the copy one cycle ahead, so
+       the macro writes in the same cycle as before, and the read collision
+       test is unchanged.
+     - every SRAM access (cycle, bank, address, data) of the twelve bench
+       runs compared with the release's, equal; the collision count of
+       ``scripts/run_bench.sh``
+   * - PR-8
+     - Block scaling on held data registers would see a stale word of an
+       earlier stage and shift the next stage where the model does not.
+     - low
+     - The over-limit test looks only at banks whose held select is low in
+       cycle 7.
+     - the workload and ``edge_cases`` runs against the model
+   * - PR-9
+     - If the CFAR hold fell with the last read request, the last power
+       words of a round would arrive as zero.
+     - low
+     - Each lane's power word passes an AND with a register of its own,
+       loaded from the pass-active state in every cycle, so the words in
+       flight at the end of a round still arrive.
+     - every CFAR run of the bench against the model
+   * - PR-10
+     - The read-address hold was left to what cycle 0 allows.
+     - low
+     - A register per bank follows the address pins, and a mux after the
+       select takes it when no reader selects the bank. That is one gate
+       level in cycle 0, timed with the SRAM pin class.
+     - the class "SRAM address, data and controls" of ``make path-classes``
+   * - PR-11
+     - The held registers drive the SRAM pins without the select's delay,
+       and the write pins' clocks come later, so hold at the SRAM inputs at
+       ff gets thinner on a typical-only view.
+     - medium
+     - Hold repair keeps its margin at every corner, and the hold-buffer
+       share is measured.
+     - sign-off hold at ff; ``scripts/check_hold_share.tcl``
+   * - PR-12
+     - The rows of run record 025's breakdown table did not add up to the
+       totals (0.24 mW at full load, 0.20 mW in ARMED).
+     - low
+     - The record names the remaining groups. The breakdown script already
+       fails when its groups differ from the timer's total by more than 1%.
+     - run record 025
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in

@@ -156,6 +156,12 @@ SRAM pin buffers count to ``u_cube``.
      - 0.919
      - 0.621
      - 0.746
+   * - other groups (ingress and FIFO clock branches, lockup latches,
+       register groups under 0.1 mW)
+     - 0.243
+     - 0.243
+     - 0.204
+     - 0.202
    * - SRAMs (not standard cells)
      - 44.331
      - 44.331

@@ -28,17 +28,23 @@ set patterns {
     lane       {^u_cfar\.gen_lane\[\d\]\.u_lane\.}
     sequencer  {^u_seq\.}
     slot_zero  {^u_xbar\.slot_data\[([0-9]|[12][0-9]|3[01])\]}
+    held_write {^u_xbar\.write_(data|address|csb)\[}
 }
 set groups {}
 foreach {group -} $patterns {
     dict set groups $group {}
 }
 dict set groups bank {}
+dict set groups port_gate {}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     if {[string match sky130_sram_* $master]} {
         dict lappend groups bank $cell
+        continue
+    }
+    if {[string match *__sdlclkp_* $master] && [string match u_cube.* $name]} {
+        dict lappend groups port_gate $cell
         continue
     }
     if {![regexp {__s?df} $master]} {
@@ -71,6 +77,9 @@ set classes [list \
     "SRAM read into slot 0, the window's" [list -from [dict get $groups bank] -to [dict get $groups slot_zero]] \
     "window read data into the bridge" [list -from [dict get $groups slot_zero] -to [dict get $groups sequencer]] \
     "SRAM address, data and controls" [list -to [dict get $groups bank]] \
+    "held SRAM write inputs (cycle 6)" [list -from [dict get $groups butterfly] -to [dict get $groups held_write]] \
+    "held SRAM write inputs, every path in" [list -to [dict get $groups held_write]] \
+    "SRAM port gate enables" [list -to [dict get $groups port_gate]] \
     "detection outputs" [list -to $det_outputs] \
     "det_ready" [list -from [get_ports det_ready]] \
     "AHB inputs" [list -from $ahb_inputs] \
