@@ -210,7 +210,7 @@ signoff: gds synth handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench check-floorplan check-spares $(PIN_CHECK) check-clocks check-hold-share idle-ratio scan-shift xcheck \
+own-checks: bench extra check-floorplan check-spares $(PIN_CHECK) check-clocks check-hold-share idle-ratio scan-shift xcheck \
     equivalence-final check-handoff
 
 scan-shift: gds
