@@ -847,9 +847,11 @@ script, and the tree builder is not used.
   leaves each, and leaf buffers (``clkbuf_16``) of about 24 registers each.
   Both levels are cut from the registers' places by halving the wider side in
   turn. No branch has more than three buffer levels below its gate.
-* The SRAM clock pins hang below the cube gate on a tree of their own: a root
-  buffer for each column beside the gate, two spine buffers at the middle of
-  each column, and a tap buffer at each channel mouth.
+* The SRAM clock pins hang below the cube gate on a tree of their own. Up to
+  release 3.0 that was a root buffer for each column beside the gate, two
+  spine buffers at the middle of each column and a tap buffer at each channel
+  mouth. From releases 2.1 and 3.1 each pin has a port gate, and the tree is
+  the one of section Power recovery.
 * ``clk_adc`` keeps its write gate at the middle of the FIFO storage. Its
   trunk drives that gate and the ungated root. ``clk_fab`` has no gate and its
   trunk drives the middle buffers.
@@ -1843,15 +1845,25 @@ reset, where the crossbar deselects both ports, and in shift, where
 * The first access after ARMED needs no warm-up: the cube gate opens a cycle
   before the first access, and the port gate passes the edge of the access.
 
-In the layout the port gates are a planned stage of the SRAM tree. The cube
-gate's root buffer for each column drives two spine buffers, and each spine
-drives the port gates of its half column, which stand at the channel mouths
-where the taps stood, one gate for each SRAM clock pin. No SRAM clock pin may
-arrive later than in the release at any corner, in either mode. The tree
-script finds the cube gate through the port gates, the balance step follows
-a gate's clock pin, and the clock check counts the port gates' SRAM pins with
-the cube branch. No ungated root may gain delay buffers from the balance step,
-since those run in ARMED.
+In the layout the port gates are a planned stage of the SRAM tree, in the
+place of the taps. The cube gate has a copy for each column of banks at the
+hub, with a root buffer beside it. The root drives one spine buffer for each
+port gate at the middle of the column, and each port gate stands in the
+channel beside its own pin, so that the spine drives the long wire along the
+channel and the gate only a short one. The tree script finds the cube gate
+through the port gates, the balance steps follow a gate's clock pin and take
+each spine as a branch root, and the clock check counts a port gate's SRAM
+pin with the cube branch. In shift the port gates are held closed, so the
+SRAM pins have no clock there and the clock check leaves them out. The held
+write registers of each column (below) get a copy of the cube gate of their
+own, so that their tree stays beside the banks.
+
+A gate is 0.1 to 0.15 ns slower at ss than the buf_16 tap it replaces. With a
+spine for each gate the read pins arrive no later than in the release, and
+the far write pins 0.1 to 0.15 ns later, on placement wires (run record 026).
+The write pins lose no setup margin by it. No SRAM pin is the latest sink of
+``clk_core``, so the balance gives the ungated roots no delay on account of
+them.
 
 Held SRAM inputs
 ----------------
@@ -1866,12 +1878,69 @@ end of cycle 6 and the loop stays at 9 cycles. Ingress and window writes
 pass the same registers and reach the macro in the same cycle as before.
 Block scaling looks at the written words in cycle 7, as before.
 
-A read port keeps its last address while idle where the path of cycle 0
-allows it at ss. The read data path and the read registers do not change.
+A read port keeps the AND-OR select of release 2.0. A held read address (a
+register per bank and a mux after the select) cost 0.74 mW more at full load
+than it saved on the compact outline's placed design, and was taken out.
 
-The CFAR lanes take their power words only during the CFAR pass. Outside it
-the lane inputs are held still, so the lane logic does not toggle while the
-lane clocks are stopped.
+The CFAR lanes take their power words only during the CFAR pass. Each lane
+ANDs its word with a register of its own that follows the pass-active state,
+so the lane logic does not toggle while the lane clocks are stopped.
+
+Sizing recovery
+---------------
+
+After the tree's timing and hold repair, a stage of its own
+(``flow/sizing.tcl``) steps logic cells, buffers and inverters off the clock
+nets down one size at a time. A step stands while every path through the cell
+keeps 0.3 ns of setup slack and 0.15 ns of hold slack at ss on placement
+wires, and hold is repaired again afterwards with the 0.15 ns margin. Clock
+buffers keep their size, and the clock leaves stay clkbuf_16, because leaves
+sized by an estimate of their load broke the routed tree (run record 026).
+
+Results
+-------
+
+The routed layouts of both outlines meet the locked goals on sign-off's
+``power_mw`` and miss the standard-cell target at full load (run record 026).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure, mW at tt
+     - 2.0
+     - 2.1
+     - 3.0
+     - 3.1
+   * - block on the workload (goal 90.8 and 89.2)
+     - 106.91
+     - 83.48
+     - 104.95
+     - 82.52
+   * - SRAM clock edges on the workload
+     - 33.92
+     - 11.08
+     - 33.92
+     - 11.08
+   * - standard cells at full load (target 43.8 and 42.1)
+     - 48.76
+     - 47.57
+     - 46.85
+     - 45.63
+   * - standard cells in ARMED (bound 4.07 and 3.80)
+     - 4.07
+     - 3.57
+     - 3.80
+     - 3.86
+
+The port gates give 22.8 mW on the workload, all of it on the macro's
+typical-only view, which charges a deselected port's edge as a selected one.
+The held write copy takes 6.4 mW off the SRAM pin nets at full load and gives
+4.0 mW back in its select logic and 4.0 mW in its registers' clock pins and
+tree. Its registers stand beside the banks, so the four engine results now
+run to eight places in every cycle. The CFAR hold saves about 1.1 mW and the
+sizing recovery 0.6 mW. The standard-cell target stays open, and a copy
+placed at the crossbar with one select for all banks is the next step.
 
 Checks
 ------

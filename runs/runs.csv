@@ -56,3 +56,11 @@ b20,cc0c4fc make idle-ratio power-breakdown,idle check and breakdown (48.758 mW 
 b30,cc0c4fc make idle-ratio power-breakdown OUTLINE=compact,idle check and breakdown (46.853 mW full load; 3.796 mW ARMED),,,,,,,025_power_measured.rst
 pp20,cc0c4fc placed database of release 2.0 with the idle check's windows,detailed placement power (41.301 mW full load; 2.232 mW ARMED),,,,,,,025_power_measured.rst
 pp30,cc0c4fc placed database of release 3.0 with the idle check's windows,detailed placement power (38.857 mW full load; 2.289 mW ARMED),,,,,,,025_power_measured.rst
+spA,53ae8fa OUTLINE=compact stage power at placement (port gates),detailed placement power (39.722 mW full load; 2.320 mW ARMED),,,,,,,026_power_changes.rst
+spB,e8e6a83 OUTLINE=compact stage power at placement (and held write inputs),detailed placement power (37.015 mW full load; 2.280 mW ARMED),,,,,,,026_power_changes.rst
+spC,0f4e85b OUTLINE=compact stage power at placement (and held read address),detailed placement power (37.757 mW full load; 2.442 mW ARMED),,,,,,,026_power_changes.rst
+spD,d0c8882 OUTLINE=compact stage power at placement (port gates; held write inputs; CFAR hold),detailed placement power (35.889 mW full load; 2.334 mW ARMED),,,,,,,026_power_changes.rst
+spD20,d0c8882 stage power at placement,detailed placement power (38.290 mW full load; 2.303 mW ARMED),,,,,,,026_power_changes.rst
+ck1,working tree before 1f396dd with leaves sized by load,GDS (flow extraction; clk_core 4.098 ns latest and 1.553 ns skew; taken back),0.101,0,0.094,,0,551570,026_power_changes.rst
+e20,3c0cfea make gds,GDS (flow extraction; 83.475 mW sign-off power; 47.574 mW full load; 3.570 mW ARMED),0.234,0,0.073,,0,559029,026_power_changes.rst
+e30,3c0cfea make gds OUTLINE=compact,GDS (flow extraction; 82.520 mW sign-off power; 45.632 mW full load; 3.861 mW ARMED),0.297,0,0.137,,0,550307,026_power_changes.rst
