@@ -35,7 +35,7 @@ module darter_miter #(
   input  wire         free_ingress_busy,
   input  wire         free_ingress_clk_en,
   input  wire         free_ing_wr_valid,
-  input  wire [87:0]  free_ing_wr,
+  input  wire [112:0] free_ing_wr,
   input  wire         free_stage_done,
   input  wire [1:0]   free_stage_shift,
   input  wire [1:0]   free_rd_valid,
@@ -78,8 +78,8 @@ module darter_miter #(
 
   wire [756:0] observed_plain;
   wire [756:0] observed_changed;
-  wire [146:0] observed_cut_plain;
-  wire [146:0] observed_cut_changed;
+  wire [184:0] observed_cut_plain;
+  wire [184:0] observed_cut_changed;
 
   darter_slice #(
     .MUTANT(0),

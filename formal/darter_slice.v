@@ -42,7 +42,7 @@ module darter_slice #(
   input  wire         free_ingress_busy,
   input  wire         free_ingress_clk_en,
   input  wire         free_ing_wr_valid,
-  input  wire [87:0]  free_ing_wr,
+  input  wire [112:0] free_ing_wr,
 
   // OUTPUTS OF THE CROSSBAR, WHEN IT IS CUT OUT
   input  wire         free_stage_done,
@@ -57,7 +57,7 @@ module darter_slice #(
 
   // EVERYTHING THAT LEAVES THE SLICE
   output wire [756:0]  observed,
-  output wire [146:0]  observed_cut,    // inputs of a cut unit, zero for a kept one
+  output wire [184:0]  observed_cut,    // inputs of a cut unit, zero for a kept one
 
   // INTERNAL STATE FOR THE INVARIANTS, WITH PROBE SET
   output wire [2:0]    probe_state,
@@ -97,10 +97,13 @@ module darter_slice #(
   wire        ing_busy;
   wire        ing_wr_valid;
   wire [11:0] ing_wr_cell0;
-  wire [31:0] ing_wr_data0;
   wire [11:0] ing_wr_cell1;
-  wire [31:0] ing_wr_data1;
   wire        ing_wr_ready;
+  wire        ing_next_valid;
+  wire [11:0] ing_next_cell0;
+  wire [31:0] ing_next_data0;
+  wire [11:0] ing_next_cell1;
+  wire [31:0] ing_next_data1;
 
   wire        stage_start;
   wire [3:0]  stage_num;
@@ -124,6 +127,8 @@ module darter_slice #(
   wire        win_write;
   wire [11:0] win_cell;
   wire [31:0] win_wdata;
+  wire        win_next_write;
+  wire [11:0] win_next_cell;
   wire        win_done;
   wire [31:0] win_rdata;
 
@@ -146,16 +151,17 @@ module darter_slice #(
     bank_csb0, bank_addr0, bank_din0, bank_csb1, bank_addr1
   };
 
-  wire [135:0] xbar_inputs = {
-    ing_wr_valid, ing_wr_cell0, ing_wr_data0, ing_wr_cell1, ing_wr_data1,
-    max_clear, win_req, win_write, win_cell, win_wdata
+  wire [173:0] xbar_inputs = {
+    ing_wr_valid, ing_wr_cell0, ing_wr_cell1,
+    ing_next_valid, ing_next_cell0, ing_next_data0, ing_next_cell1, ing_next_data1,
+    max_clear, win_req, win_write, win_cell, win_wdata, win_next_write, win_next_cell
   };
   wire [10:0] ingress_inputs = {
     state, clk_ingress, clk_adc_write, fifo_adc_block_n, fifo_adc_clear_n, fifo_core_rst_n, ing_wr_ready,
     clk_core_gen, clk_adc_gen
   };
 
-  assign observed_cut = {KEEP_XBAR ? 136'd0 : xbar_inputs, KEEP_INGRESS ? 11'd0 : ingress_inputs};
+  assign observed_cut = {KEEP_XBAR ? 174'd0 : xbar_inputs, KEEP_INGRESS ? 11'd0 : ingress_inputs};
 
   // CLOCKS AND RESETS
   darter_clkrst u_clkrst (
@@ -198,7 +204,8 @@ module darter_slice #(
       assign ing_busy = free_ingress_busy;
       assign ingress_clk_en = free_ingress_clk_en;
       assign ing_wr_valid = free_ing_wr_valid;
-      assign {ing_wr_cell0, ing_wr_data0, ing_wr_cell1, ing_wr_data1} = free_ing_wr;
+      assign {ing_wr_cell0, ing_wr_cell1, ing_next_valid, ing_next_cell0, ing_next_data0, ing_next_cell1,
+              ing_next_data1} = free_ing_wr;
     end else if (MUTANT == 93) begin : gen_ingress_m93
       darter_ingress_m93 u_ingress (
         .clk_adc(clk_adc_gen), .clk_adc_write(clk_adc_write), .fifo_adc_block_n(fifo_adc_block_n),
@@ -207,8 +214,9 @@ module darter_slice #(
         .fifo_core_rst_n(fifo_core_rst_n), .state(state), .ev_first_armed(ev_first_armed), .ev_restart(ev_restart),
         .ev_last_beat(ev_last_beat), .ev_overrun(ev_overrun), .ev_overflow(ev_overflow),
         .ev_fifo_reset(ev_fifo_reset), .ing_busy(ing_busy), .ing_wr_valid(ing_wr_valid),
-        .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0), .ing_wr_cell1(ing_wr_cell1),
-        .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready)
+        .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1), .ing_wr_ready(ing_wr_ready),
+        .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0), .ing_next_data0(ing_next_data0),
+        .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1)
       );
     end else if (MUTANT == 1093) begin : gen_ingress_v93
       darter_ingress_v93 u_ingress (
@@ -218,8 +226,9 @@ module darter_slice #(
         .fifo_core_rst_n(fifo_core_rst_n), .state(state), .ev_first_armed(ev_first_armed), .ev_restart(ev_restart),
         .ev_last_beat(ev_last_beat), .ev_overrun(ev_overrun), .ev_overflow(ev_overflow),
         .ev_fifo_reset(ev_fifo_reset), .ing_busy(ing_busy), .ing_wr_valid(ing_wr_valid),
-        .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0), .ing_wr_cell1(ing_wr_cell1),
-        .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready)
+        .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1), .ing_wr_ready(ing_wr_ready),
+        .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0), .ing_next_data0(ing_next_data0),
+        .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1)
       );
     end else if (PROBE) begin : gen_ingress_probe
       darter_ingress_probe u_ingress (
@@ -229,8 +238,9 @@ module darter_slice #(
         .fifo_core_rst_n(fifo_core_rst_n), .state(state), .ev_first_armed(ev_first_armed), .ev_restart(ev_restart),
         .ev_last_beat(ev_last_beat), .ev_overrun(ev_overrun), .ev_overflow(ev_overflow),
         .ev_fifo_reset(ev_fifo_reset), .ing_busy(ing_busy), .ing_wr_valid(ing_wr_valid),
-        .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0), .ing_wr_cell1(ing_wr_cell1),
-        .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready), .probe_beat_count(probe_beat_count)
+        .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1), .ing_wr_ready(ing_wr_ready),
+        .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0), .ing_next_data0(ing_next_data0),
+        .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1), .probe_beat_count(probe_beat_count)
       );
     end else begin : gen_ingress
       darter_ingress u_ingress (
@@ -240,8 +250,9 @@ module darter_slice #(
         .fifo_core_rst_n(fifo_core_rst_n), .state(state), .ev_first_armed(ev_first_armed), .ev_restart(ev_restart),
         .ev_last_beat(ev_last_beat), .ev_overrun(ev_overrun), .ev_overflow(ev_overflow),
         .ev_fifo_reset(ev_fifo_reset), .ing_busy(ing_busy), .ing_wr_valid(ing_wr_valid),
-        .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0), .ing_wr_cell1(ing_wr_cell1),
-        .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready)
+        .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1), .ing_wr_ready(ing_wr_ready),
+        .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0), .ing_next_data0(ing_next_data0),
+        .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1)
       );
     end
   endgenerate
@@ -271,9 +282,11 @@ module darter_slice #(
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
         .cf_rd_data(cf_rd_data), .cf_rd_data_valid(cf_rd_data_valid), .win_req(win_req), .win_write(win_write),
-        .win_cell(win_cell), .win_wdata(win_wdata), .win_done(win_done), .win_rdata(win_rdata),
-        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0),
-        .ing_wr_cell1(ing_wr_cell1), .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready),
+        .win_cell(win_cell), .win_wdata(win_wdata), .win_next_write(win_next_write),
+        .win_next_cell(win_next_cell), .win_done(win_done), .win_rdata(win_rdata),
+        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1),
+        .ing_wr_ready(ing_wr_ready), .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0),
+        .ing_next_data0(ing_next_data0), .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1),
         .bank_csb0(bank_csb0), .bank_addr0(bank_addr0), .bank_din0(bank_din0), .bank_csb1(bank_csb1),
         .bank_addr1(bank_addr1), .bank_dout1(bank_dout1)
       );
@@ -284,9 +297,11 @@ module darter_slice #(
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
         .cf_rd_data(cf_rd_data), .cf_rd_data_valid(cf_rd_data_valid), .win_req(win_req), .win_write(win_write),
-        .win_cell(win_cell), .win_wdata(win_wdata), .win_done(win_done), .win_rdata(win_rdata),
-        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0),
-        .ing_wr_cell1(ing_wr_cell1), .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready),
+        .win_cell(win_cell), .win_wdata(win_wdata), .win_next_write(win_next_write),
+        .win_next_cell(win_next_cell), .win_done(win_done), .win_rdata(win_rdata),
+        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1),
+        .ing_wr_ready(ing_wr_ready), .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0),
+        .ing_next_data0(ing_next_data0), .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1),
         .bank_csb0(bank_csb0), .bank_addr0(bank_addr0), .bank_din0(bank_din0), .bank_csb1(bank_csb1),
         .bank_addr1(bank_addr1), .bank_dout1(bank_dout1)
       );
@@ -297,9 +312,11 @@ module darter_slice #(
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
         .cf_rd_data(cf_rd_data), .cf_rd_data_valid(cf_rd_data_valid), .win_req(win_req), .win_write(win_write),
-        .win_cell(win_cell), .win_wdata(win_wdata), .win_done(win_done), .win_rdata(win_rdata),
-        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0),
-        .ing_wr_cell1(ing_wr_cell1), .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready),
+        .win_cell(win_cell), .win_wdata(win_wdata), .win_next_write(win_next_write),
+        .win_next_cell(win_next_cell), .win_done(win_done), .win_rdata(win_rdata),
+        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1),
+        .ing_wr_ready(ing_wr_ready), .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0),
+        .ing_next_data0(ing_next_data0), .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1),
         .bank_csb0(bank_csb0), .bank_addr0(bank_addr0), .bank_din0(bank_din0), .bank_csb1(bank_csb1),
         .bank_addr1(bank_addr1), .bank_dout1(bank_dout1)
       );
@@ -310,9 +327,11 @@ module darter_slice #(
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
         .cf_rd_data(cf_rd_data), .cf_rd_data_valid(cf_rd_data_valid), .win_req(win_req), .win_write(win_write),
-        .win_cell(win_cell), .win_wdata(win_wdata), .win_done(win_done), .win_rdata(win_rdata),
-        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_data0(ing_wr_data0),
-        .ing_wr_cell1(ing_wr_cell1), .ing_wr_data1(ing_wr_data1), .ing_wr_ready(ing_wr_ready),
+        .win_cell(win_cell), .win_wdata(win_wdata), .win_next_write(win_next_write),
+        .win_next_cell(win_next_cell), .win_done(win_done), .win_rdata(win_rdata),
+        .ing_wr_valid(ing_wr_valid), .ing_wr_cell0(ing_wr_cell0), .ing_wr_cell1(ing_wr_cell1),
+        .ing_wr_ready(ing_wr_ready), .ing_next_valid(ing_next_valid), .ing_next_cell0(ing_next_cell0),
+        .ing_next_data0(ing_next_data0), .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1),
         .bank_csb0(bank_csb0), .bank_addr0(bank_addr0), .bank_din0(bank_din0), .bank_csb1(bank_csb1),
         .bank_addr1(bank_addr1), .bank_dout1(bank_dout1)
       );
@@ -363,6 +382,8 @@ module darter_slice #(
         .win_write(win_write),
         .win_cell(win_cell),
         .win_wdata(win_wdata),
+        .win_next_write(win_next_write),
+        .win_next_cell(win_next_cell),
         .win_done(win_done),
         .win_rdata(win_rdata),
         .eng_clk_en(eng_clk_en),
@@ -412,6 +433,8 @@ module darter_slice #(
         .win_write(win_write),
         .win_cell(win_cell),
         .win_wdata(win_wdata),
+        .win_next_write(win_next_write),
+        .win_next_cell(win_next_cell),
         .win_done(win_done),
         .win_rdata(win_rdata),
         .eng_clk_en(eng_clk_en),

@@ -34,7 +34,7 @@ module darter_watch #(
   input  wire         free_ingress_busy,
   input  wire         free_ingress_clk_en,
   input  wire         free_ing_wr_valid,
-  input  wire [87:0]  free_ing_wr,
+  input  wire [112:0] free_ing_wr,
   input  wire         free_stage_done,
   input  wire [1:0]   free_stage_shift,
   input  wire [1:0]   free_rd_valid,
@@ -73,7 +73,7 @@ module darter_watch #(
   end
 
   wire [756:0] observed;
-  wire [146:0] observed_cut;
+  wire [184:0] observed_cut;
   wire [2:0]   state;
   wire [10:0]  beat_count;
   wire         stage_running;

@@ -31,7 +31,7 @@ variant("rtl/darter_xbar.v", "darter_xbar", "darter_xbar_m25",
 
 # Copies with one more output, for the invariants.
 variant("rtl/darter_ingress.v", "darter_ingress", "darter_ingress_probe",
-        [("  input         ing_wr_ready\n);", "  input         ing_wr_ready,\n  output [10:0] probe_beat_count\n);"),
+        [("  output [31:0] ing_next_data1\n);", "  output [31:0] ing_next_data1,\n  output [10:0] probe_beat_count\n);"),
          ("  reg  [10:0] beat_count;          // index of the next beat in ACQUIRE\n",
           "  reg  [10:0] beat_count;          // index of the next beat in ACQUIRE\n  assign probe_beat_count = beat_count;\n")])
 variant("rtl/darter_seq.v", "darter_seq", "darter_seq_probe",
@@ -40,7 +40,7 @@ variant("rtl/darter_seq.v", "darter_seq", "darter_seq_probe",
 
 # The same copies with a change that breaks the invariant, to see each invariant proof fail.
 variant("rtl/darter_ingress.v", "darter_ingress", "darter_ingress_probe_wrong",
-        [("  input         ing_wr_ready\n);", "  input         ing_wr_ready,\n  output [10:0] probe_beat_count\n);"),
+        [("  output [31:0] ing_next_data1\n);", "  output [31:0] ing_next_data1,\n  output [10:0] probe_beat_count\n);"),
          ("  reg  [10:0] beat_count;          // index of the next beat in ACQUIRE\n",
           "  reg  [10:0] beat_count;          // index of the next beat in ACQUIRE\n  assign probe_beat_count = beat_count;\n"),
          ("      beat_count <= 11'd0;\n    end else if (consume & take) begin",
