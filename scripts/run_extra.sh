@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed"
+TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed window_meets_ingress"
 if [ $# -gt 0 ]; then
     case " $TESTS " in
         *" $1 "*) TESTS="$1" ;;

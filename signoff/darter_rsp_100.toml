@@ -130,3 +130,8 @@ plusargs = ["+test=core_reset_pass"]
 top = "darter_extra_tb"
 files = ["tests/extra/darter_extra_tb.sv"]
 plusargs = ["+test=window_gate_closed"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=window_meets_ingress"]

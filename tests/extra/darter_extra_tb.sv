@@ -652,6 +652,219 @@ module darter_extra_tb;
     end
   endtask
 
+  // RUN: WINDOW READ MEETING AN INGRESS WRITE
+  // Each beat of the first chirp writes two cells that hold UNWRITTEN, and a window read of one of them starts at a
+  // sweep of delays after the beat. Every read must return the old word or the beat's word in exactly 5 data-phase
+  // cycles. The probed build also watches the SRAM pins. A read that meets the ingress write of its word must be
+  // made one edge later than an ordinary read, and every other read at the edge of an ordinary read.
+`ifdef GATE_PROBES
+  wire [7:0]  sram_read_csb = {dut.u_cube.u_bank7.u_sram.csb1, dut.u_cube.u_bank6.u_sram.csb1,
+                               dut.u_cube.u_bank5.u_sram.csb1, dut.u_cube.u_bank4.u_sram.csb1,
+                               dut.u_cube.u_bank3.u_sram.csb1, dut.u_cube.u_bank2.u_sram.csb1,
+                               dut.u_cube.u_bank1.u_sram.csb1, dut.u_cube.u_bank0.u_sram.csb1};
+  wire [7:0]  sram_write_csb = {dut.u_cube.u_bank7.u_sram.csb0, dut.u_cube.u_bank6.u_sram.csb0,
+                                dut.u_cube.u_bank5.u_sram.csb0, dut.u_cube.u_bank4.u_sram.csb0,
+                                dut.u_cube.u_bank3.u_sram.csb0, dut.u_cube.u_bank2.u_sram.csb0,
+                                dut.u_cube.u_bank1.u_sram.csb0, dut.u_cube.u_bank0.u_sram.csb0};
+  wire [71:0] sram_read_address = {dut.u_cube.u_bank7.u_sram.addr1, dut.u_cube.u_bank6.u_sram.addr1,
+                                   dut.u_cube.u_bank5.u_sram.addr1, dut.u_cube.u_bank4.u_sram.addr1,
+                                   dut.u_cube.u_bank3.u_sram.addr1, dut.u_cube.u_bank2.u_sram.addr1,
+                                   dut.u_cube.u_bank1.u_sram.addr1, dut.u_cube.u_bank0.u_sram.addr1};
+  wire [71:0] sram_write_address = {dut.u_cube.u_bank7.u_sram.addr0, dut.u_cube.u_bank6.u_sram.addr0,
+                                    dut.u_cube.u_bank5.u_sram.addr0, dut.u_cube.u_bank4.u_sram.addr0,
+                                    dut.u_cube.u_bank3.u_sram.addr0, dut.u_cube.u_bank2.u_sram.addr0,
+                                    dut.u_cube.u_bank1.u_sram.addr0, dut.u_cube.u_bank0.u_sram.addr0};
+`else
+  wire [7:0]  sram_read_csb = '1;
+  wire [7:0]  sram_write_csb = '1;
+  wire [71:0] sram_read_address = '0;
+  wire [71:0] sram_write_address = '0;
+`endif
+
+  // SRAM PORT LOG
+  // The pins at a falling clk_core edge are those that the next rising edge takes, and that edge is the one logged.
+  int unsigned core_edges = 0;
+  int          read_edges [logic [11:0]][$];   // by {bank, address}
+  int          write_edges [logic [11:0]][$];
+  bit          port_log_on = 0;
+
+  always @(posedge clk_core)
+    core_edges++;
+
+  always @(negedge clk_core)
+    if (port_log_on)
+      for (int bank = 0; bank < 8; bank++) begin
+        if (sram_read_csb[bank] === 1'b0)
+          read_edges[{3'(bank), sram_read_address[9*bank +: 9]}].push_back(core_edges + 1);
+        if (sram_write_csb[bank] === 1'b0)
+          write_edges[{3'(bank), sram_write_address[9*bank +: 9]}].push_back(core_edges + 1);
+      end
+
+  function automatic logic [11:0] port_word(input int target);
+    logic [11:0] bits;
+    bits = 12'(target);
+    return {3'(cell_bank(bits)), bits[11:10], bits[6:0]};
+  endfunction
+
+  function automatic bit written_at(input logic [11:0] word, input int edge_number);
+    int edges [$];
+    if (write_edges.exists(word))
+      edges = write_edges[word];
+    foreach (edges[index])
+      if (edges[index] == edge_number)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit written_before(input logic [11:0] word, input int edge_number);
+    int edges [$];
+    if (write_edges.exists(word))
+      edges = write_edges[word];
+    foreach (edges[index])
+      if (edges[index] < edge_number)
+        return 1;
+    return 0;
+  endfunction
+
+  typedef enum {READ_UNTIMED, READ_ORDINARY, READ_AFTER_WRITE, READ_DEFERRED} read_timing_t;
+
+  // A window read that also judges its port 1 edge against an ordinary read's delay, given in core edges from the
+  // end of the address phase. With ordinary < 0 the delay is only measured.
+  task automatic timed_window_read(input int target, input int ordinary, output logic [31:0] value,
+                                   output int delay, output read_timing_t timing);
+    logic [11:0] word;
+    int address_edge;
+    int cycles;
+    int seen;
+    int edges [$];
+
+    word = port_word(target);
+    @(posedge clk_fab);
+    #1;
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_haddr = WINDOW_BASE + 16'(target * 4);
+    ahb_hsize = 3'd2;
+    @(posedge clk_fab);
+    #1;
+    address_edge = core_edges;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    cycles = 0;
+    forever begin
+      @(negedge clk_fab);
+      cycles++;
+      if (ahb_hreadyout === 1'b1 || cycles > 20)
+        break;
+    end
+    value = ahb_hrdata;
+    checks++;
+    if (ahb_hresp !== 1'b0)
+      fail($sformatf("window read of cell 0x%03x gave ERROR", target));
+    if (cycles != 5)
+      fail($sformatf("window read of cell 0x%03x took %0d data-phase cycles", target, cycles));
+
+    delay = -1;
+    timing = READ_UNTIMED;
+    if (!PROBED)
+      return;
+    seen = 0;
+    if (read_edges.exists(word))
+      edges = read_edges[word];
+    foreach (edges[index])
+      if (edges[index] > address_edge) begin
+        seen++;
+        delay = edges[index] - address_edge;
+      end
+    read_edges.delete(word);
+    checks++;
+    if (seen != 1) begin
+      fail($sformatf("window read of cell 0x%03x reached port 1 at %0d edges", target, seen));
+      return;
+    end
+    if (written_at(word, address_edge + delay))
+      fail($sformatf("window read of cell 0x%03x met an ingress write of the word at the same edge", target));
+    if (ordinary < 0)
+      return;
+    if (delay == ordinary) begin
+      timing = written_before(word, address_edge + delay) ? READ_AFTER_WRITE : READ_ORDINARY;
+    end else if (delay == ordinary + 1 && written_at(word, address_edge + ordinary)) begin
+      timing = READ_DEFERRED;
+    end else begin
+      fail($sformatf("window read of cell 0x%03x reached port 1 %0d edges after its address phase, an ordinary read %0d%s",
+                     target, delay, ordinary, written_at(word, address_edge + ordinary) ? "" :
+                     ", with no ingress write of the word to defer it"));
+    end
+  endtask
+
+  task automatic run_window_meets_ingress();
+    localparam int BEATS = 64;
+    int ordinary;
+    int old_words = 0;
+    int new_words = 0;
+    int counts [read_timing_t];
+    read_timing_t timing;
+    logic [31:0] word;
+
+    counts[READ_ORDINARY] = 0;
+    counts[READ_AFTER_WRITE] = 0;
+    counts[READ_DEFERRED] = 0;
+    power_up();
+    for (int beat = 0; beat <= BEATS; beat++)
+      for (int half = 0; half < 2; half++)
+        window_write(beat_cell(beat, half), UNWRITTEN);
+    port_log_on = 1;
+
+    // an ordinary read, in ARMED with no ingress traffic
+    timed_window_read(beat_cell(BEATS, 0), -1, word, ordinary, timing);
+    expect_word(word, UNWRITTEN, "window read in ARMED");
+    if (PROBED)
+      $display("NOTE an ordinary window read reaches port 1 %0d core edges after its address phase", ordinary);
+
+    // read delays from the beat's clk_adc edge sweep 2 to 84 ns in steps of 1.3 ns
+    for (int beat = 0; beat < BEATS; beat++) begin
+      logic [47:0] data;
+      int target;
+      int delay;
+      logic [31:0] fresh;
+
+      data = {12'(12'h5A1 + 7 * beat), 12'(12'h7FF - 3 * beat), 12'(12'h812 + 5 * beat), 12'(12'h3C0 - 11 * beat)};
+      target = beat_cell(beat, beat % 2);
+      fresh = beat_word(beat, data, beat % 2);
+      fork
+        send_beat(beat == 0, data);
+        begin
+          @(posedge clk_adc);
+          #(2.0 + 1.3 * beat);
+          timed_window_read(target, ordinary, word, delay, timing);
+        end
+      join
+      repeat (16) @(posedge clk_core);
+
+      checks++;
+      if (word === UNWRITTEN)
+        old_words++;
+      else if (word === fresh)
+        new_words++;
+      else
+        fail($sformatf("beat %0d: window read of cell 0x%03x gave 0x%08x, neither 0x%08x nor the beat's 0x%08x",
+                       beat, target, word, UNWRITTEN, fresh));
+      if (timing == READ_DEFERRED && word !== fresh)
+        fail($sformatf("beat %0d: deferred window read of cell 0x%03x gave 0x%08x, not the ingress word 0x%08x",
+                       beat, target, word, fresh));
+      if (timing != READ_UNTIMED)
+        counts[timing]++;
+    end
+
+    $display("NOTE window reads: %0d old words, %0d new; %0d ordinary before the write, %0d after it, %0d deferred",
+             old_words, new_words, counts[READ_ORDINARY], counts[READ_AFTER_WRITE], counts[READ_DEFERRED]);
+    if (old_words == 0 || new_words == 0)
+      fail("the read sweep did not reach both sides of the ingress write");
+    if (PROBED && (counts[READ_AFTER_WRITE] == 0 || counts[READ_DEFERRED] == 0))
+      fail("the read sweep met no ingress write of its word, or made no read just after one");
+  endtask
+
   // MAIN
   initial begin
 `ifdef GATE_PROBES
@@ -665,6 +878,7 @@ module darter_extra_tb;
       "first_access_armed": run_first_access_armed();
       "core_reset_pass": run_core_reset_pass();
       "window_gate_closed": run_window_gate_closed();
+      "window_meets_ingress": run_window_meets_ingress();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     if (checks == 0)
