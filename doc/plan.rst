@@ -1951,8 +1951,12 @@ Checks
   ``make bench``.
 * The extra bench adds a write port used in cycles n and n + 2 with n + 1
   idle (the pins keep the word of cycle n through n + 1), the first access
-  after ARMED, a core reset alone in mid-traffic with port gates open, and a
-  window access to a bank whose port gate was closed.
+  after ARMED, a core reset alone in mid-traffic with port gates open, a
+  window access to a bank whose port gate was closed, and window reads swept
+  across the ingress write of their word. In the probed build the last run
+  also times each read on the SRAM pins, since a read deferred without cause
+  or a read that meets the write on one edge looks the same at the ports as
+  a read made one cycle earlier or later.
 * Coverage, mutants, the four-state reset check and the equivalence proofs of
   the placed and routed netlists run again on the new RTL.
 

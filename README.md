@@ -393,6 +393,23 @@ too.
     `+test=core_reset_beats`. Sign-off leaves extra benches out at a release,
     so the release run counts it as a survivor (27 of 30, above the bar of
     26).
+- On the RTL of the power recovery, sign-off's draw leaves 12, 25 and 29
+  (all) and 92, 94, 96 and 100 (control). 25, 96 and 100 are the survivors
+  above under the same numbers, and 92 and 94 are the old 91 and 93, whose
+  proofs keep their old labels. `formal/prove.sh i91 i93 j91 j93` gives the
+  same result on this RTL in about 16 s.
+  - 12 (all) inverts bit 56 of `partial_middle` in the cycles in which the
+    spare request register is full, so it belongs with 96 and 100 and
+    cannot show at 10 ns.
+  - 29 (all) inverts `ingress_write` in the crossbar's window collision
+    test. A read of the last cell that ingress wrote is then deferred one
+    cycle with no write in progress, and a read that meets the ingress write
+    goes to the SRAM on the same edge. The window's fixed length hides the
+    first, and the SRAM model resolves the second to the old word, which is
+    also the answer of a read one cycle earlier, so no port shows either.
+    The extra bench's `+test=window_meets_ingress` times each read on the
+    SRAM pins in its probed build and fails on this mutant in `make extra`.
+    Sign-off builds the bench without the probes and still counts 29.
 - What sign-off leaves out, by its own notes in runs f10 and r5: DRC does not
   check density; DRC and LVS take the SRAMs as black boxes; the RTL check
   rests 411 of 25,721 compare points on 20,000 random cycles instead of a
