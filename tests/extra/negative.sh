@@ -9,15 +9,15 @@ mkdir -p "$WORK"
 failed=0
 passed=0
 
-# Copies the RTL and edits darter_bank.v in the copy with one perl expression.
+# Copies the RTL and edits one file of the copy, darter_bank.v unless named, with one perl expression.
 mutant() {
-    local name=$1 expression=$2
+    local name=$1 expression=$2 file=${3:-darter_bank.v}
     rm -rf "$WORK/$name"
     mkdir -p "$WORK/$name"
     cp -r "$RTL_SOURCE" "$WORK/$name/rtl"
-    perl -0pi -e "$expression" "$WORK/$name/rtl/darter_bank.v"
-    if cmp -s "$RTL_SOURCE/darter_bank.v" "$WORK/$name/rtl/darter_bank.v"; then
-        echo "negative: could not make $name from $RTL_SOURCE/darter_bank.v" >&2
+    perl -0pi -e "$expression" "$WORK/$name/rtl/$file"
+    if cmp -s "$RTL_SOURCE/$file" "$WORK/$name/rtl/$file"; then
+        echo "negative: could not make $name from $RTL_SOURCE/$file" >&2
         exit 2
     fi
 }
@@ -59,6 +59,9 @@ mutant write_gate_late 's/(u_write_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}
     s/(\n\s*darter_clkgate u_write_clkgate)/\n  reg late_enable;\n  always \@(posedge clk) late_enable <= !csb0;\n$1/s'
 mutant held_broken 's/\.addr0(\s*)\(addr0\)/.addr0$1(csb0 ? 9'"'"'d0 : addr0)/; s/\.din0(\s*)\(din0\)/.din0$1(csb0 ? 32'"'"'d0 : din0)/'
 
+# The crossbar's window collision test with the ingress write inverted, which no port shows.
+mutant ingress_write_inverted 's/(wire ingress_write\s*=\s*)(ing_wr_valid && ing_wr_ready);/$1!($2);/' darter_xbar.v
+
 # RUNS
 expect_failure bench write_gate_open window 'write_clk had [0-9]+ rising edges with port 0 not selected'
 expect_failure bench read_gate_closed window 'read_clk had 0 rising edges with port 1 selected'
@@ -67,6 +70,7 @@ expect_failure extra write_gate_open core_reset_pass 'BENCH FAIL rst_core_n low 
 expect_failure extra read_gate_closed window_gate_closed 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7], ARMED: read'
 expect_failure extra write_gate_late first_access_armed 'BENCH FAIL first beat after ARMED, receiver'
 expect_failure extra held_broken held_inputs 'port 0 pins moved from [0-9a-f]+ to 0+ after a write'
+expect_failure extra ingress_write_inverted window_meets_ingress 'BENCH FAIL window read of cell 0x[0-9a-f]+ (reached port 1 [0-9]+ edges after|met an ingress write)'
 
 echo "$passed failed as expected, $failed did not"
 [ "$failed" -eq 0 ]
