@@ -346,9 +346,9 @@ their ``+test=NAME`` option.
        the ``clk_fab`` root, which runs in ARMED.
      - medium
      - The bounds stay as specified (4.07 and 3.80 mW), since they are the
-       targets. The tree keeps the SRAM branch short of the latest, so the
-       balance adds no delay to the ungated roots, and the ARMED figure of
-       each layout is measured against the bound.
+       targets, and the ARMED figure of each layout is measured against
+       them. The mission outline meets its bound and the compact one misses
+       it by 0.06 mW, from a larger ungated tree after the ECO's balance.
      - the idle check on both layouts
    * - PR-4
      - The write select behind the squarer's adders may miss cycle 6 at ss,
@@ -364,9 +364,10 @@ their ``+test=NAME`` option.
      - Causes 2 and 3 judged on the placed design alone can show savings in
        nets that repair and the pin buffers change later.
      - medium
-     - Causes 1 to 3 are judged at placement and again after the tree and
-       its repair (``POWER_STAGE=cts``), each against the same stage of the
-       release.
+     - Each of causes 1 to 3 is judged at placement. The three together
+       were judged again after the tree and its repair
+       (``POWER_STAGE=cts``) against the same stage of the release, and on
+       the routed layout, where most of the placed saving did not survive.
      - run record 026
    * - PR-6
      - The SRAM model drives ``dout1`` unknown 1 ns after every ``clk1``
@@ -375,10 +376,10 @@ their ``+test=NAME`` option.
        a cycle. Port gates stop that, and part of the standard-cell saving
        is then the model's and not the silicon's.
      - medium
-     - The logic driven by ``dout1`` is reported apart in the breakdown of
-       the new layout and of the release, and its change is named in the
-       record.
-     - run record 026
+     - Open. The logic driven by ``dout1`` was to be reported apart in the
+       breakdown of the new layout and of the release; it was not, so the
+       standard-cell figures include the model's share.
+     - not covered; listed in the README
    * - PR-7
      - With the held copy, ingress requests enter the bank registers a cycle
        early. A window read compared with the ingress request of the same

@@ -495,19 +495,19 @@ each SRAM at full load at 100 MHz.
 Power recovery (releases 2.1 and 3.1)
 =====================================
 
-Releases 2.1 and 3.1 are releases 2.0 and 3.0 with less power, each a
-drop-in for the release before it on its own outline. ``make`` builds them
-from main, and releases 2.0 and 3.0 are built from their commits (c658940 and
-264cfdf). The design changes are those of Darter-RSP specification, section
-Power recovery.
+Releases 2.1 and 3.1 are releases 2.0 and 3.0 with less power, each a drop-in
+for the release before it on its own outline. ``make`` builds them from main,
+and releases 2.0 and 3.0 are built from their commits (c658940 and 264cfdf).
+The design changes are those of Darter-RSP specification, section Power
+recovery.
 
 These stay:
 
 * the ports, their behaviour cycle for cycle, the port budgets, the clocks,
   the reset length and the test pins
-* the die, the bank places, every pin's edge, layer and order (``make
-  check-dropin`` on the mission outline, ``make check-pin-order`` on the
-  compact one) and the spare-cell kit
+* the die, the bank places, every pin's edge, layer and order (``make check-
+  dropin`` on the mission outline, ``make check-pin-order`` on the compact
+  one) and the spare-cell kit
 * one supply pair at 1.8 V fed at the met5 strap ends, signals on met1 to
   met5, and the hand-off views with their names and checks
 
@@ -517,15 +517,16 @@ These differ:
   edges of an access on its port. The gates are inside the block, so nothing
   changes at the chip level. In shift the gates are closed, so the SRAMs see
   no clock in scan shift, as they were already deselected there.
-* The block draws 83.48 mW (release 2.1, run f12) and 82.52 mW (release 3.1) on the workload at tt by sign-off's estimate,
-  against 106.91 and 104.95 mW. 22.8 mW of the saving is SRAM clock power on
-  the macro's typical-only Liberty view, which charges a deselected edge like
-  a selected one. A chip power budget should take that part as an estimate
-  until the macro's power is characterized per port.
-* The static IR drop falls with the SRAM current, from 0.831 mV to 0.575 mV on release 2.1 (run f12). Sign-off feeds
-  every met5 strap of the block over its length, because each is a block
-  pin, so the figure is the drop from the straps to the banks' supply pins
-  and does not include the chip grid.
-* Every view is new, and the clock arrivals, hold, timing and IR figures
-  come from the new layouts' own runs. The Liberty views carry timing only,
-  as before.
+* The block draws 83.48 mW (release 2.1, run f12) and 82.52 mW (release 3.1)
+  on the workload at tt by sign-off's estimate, against 106.91 and 104.95 mW.
+  22.8 mW of the saving is SRAM clock power on the macro's typical-only
+  Liberty view, which charges a deselected edge like a selected one. A chip
+  power budget should take that part as an estimate until the macro's power is
+  characterized per port.
+* The static IR drop falls with the SRAM current, from 0.831 mV to 0.575 mV on both
+  outlines (runs f12 and f13). Sign-off feeds every met5 strap of the block over its
+  length, because each is a block pin, so the figure is the drop from the
+  straps to the banks' supply pins and does not include the chip grid.
+* Every view is new, and the clock arrivals, hold, timing and IR figures come
+  from the new layouts' own runs. The Liberty views carry timing only, as
+  before.

@@ -64,3 +64,5 @@ spD20,d0c8882 stage power at placement,detailed placement power (38.290 mW full 
 ck1,working tree before 1f396dd with leaves sized by load,GDS (flow extraction; clk_core 4.098 ns latest and 1.553 ns skew; taken back),0.101,0,0.094,,0,551570,026_power_changes.rst
 e20,3c0cfea make gds,GDS (flow extraction; 83.475 mW sign-off power; 47.574 mW full load; 3.570 mW ARMED),0.234,0,0.073,,0,559029,026_power_changes.rst
 e30,3c0cfea make gds OUTLINE=compact,GDS (flow extraction; 82.520 mW sign-off power; 45.632 mW full load; 3.861 mW ARMED),0.297,0,0.137,,0,550307,026_power_changes.rst
+f12,a73341d make signoff --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF FAIL on the stale pending row of the met power goal alone; own checks pass but the idle check's full-load bound),0.181,0,0.081,,0,559029,027_releases_2_1_3_1.rst
+f13,9cc3d14 make signoff OUTLINE=compact --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS; own checks pass but the idle check's full-load and ARMED bounds),0.388,0,0.128,,0,550307,027_releases_2_1_3_1.rst

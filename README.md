@@ -9,28 +9,90 @@ detections on a valid/ready stream. An AHB-Lite slave holds the registers and
 a window onto the cube. The block is one flat level, `darter_rsp`, on sky130hd,
 and runs at 100 MHz on two outlines.
 
-<img src="doc/pictures/compact_routed.png" alt="routed layout of release 3.0, the compact outline" width="420">
+<img src="doc/pictures/compact_routed.png" alt="routed layout of release 3.1, the compact outline" width="420">
 
 ## Products
 
 | release | outline | die | status |
 |---|---|---|---|
-| 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 (limit 4,000,000) | signed off: SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f11 and r6, release commit 264cfdf |
-| 2.0, the 100 MHz grade | the mission's 4:3 outline at 45% starting utilization, 2,849.24 x 2,143.36 um | 6,106,947 um2 | signed off: SIGNOFF PASS with `signoff/darter_rsp_100.toml`, runs f10 and r5, release commit c658940 |
+| 3.1, the compact derivative with the power recovery (main) | compact, as release 3.0 | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f13 and r8, release commit in runs/027_releases_2_1_3_1.rst; the standard-cell targets are missed (below) |
+| 2.1, the 100 MHz grade with the power recovery (main) | mission, as release 2.0 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`, run r7 on release commit in runs/027_releases_2_1_3_1.rst; the standard-cell target at full load is missed (below) |
+| 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 | built from commit 264cfdf; SIGNOFF PASS, runs f11 and r6 |
+| 2.0, the 100 MHz grade | the mission's 4:3 outline at 45% starting utilization, 2,849.24 x 2,143.36 um | 6,106,947 um2 | built from commit c658940; SIGNOFF PASS, runs f10 and r5 |
 
-Both are the same RTL, model, locked bench and 100 MHz limits, laid out from
-one synthesis by one tree of scripts. `OUTLINE=compact` on the make command
-line builds release 3.0 into `build/compact/`, and `OUTLINE=mission`, the
-default, builds release 2.0 into `build/`. Each outline has one settings file
+All four are the same block, model, locked bench and 100 MHz limits.
+Releases 2.1 and 3.1 share one RTL and one synthesis and are laid out by one
+tree of scripts. `OUTLINE=compact` on the make command line builds release
+3.1 into `build/compact/`, and `OUTLINE=mission`, the default, builds release
+2.1 into `build/`. Each outline has one settings file
 (`flow/outline_compact.tcl`, `flow/outline_mission.tcl`) and its own sign-off
 configuration. The compact outline departs from the mission's 4:3 outline at
-45% starting utilization by design, for a chip with less room, and release
-2.0 remains the part on the mission's outline. Main builds release 2.0's
-routed DEF unchanged (sha256 88cabf66cc43..., run m1), so its sign-off
-stands (Darter-RSP specification, section Compact outline; run records 023
-and 024).
+45% starting utilization by design, for a chip with less room, and the
+mission's outline stays the part for the mission's chip. Releases 2.0 and 3.0
+are built from their own commits and sign off against the lock of their time.
+
+## Releases 2.1 and 3.1: the power recovery
+
+Releases 2.1 and 3.1 are releases 2.0 and 3.0 with a clock gate before each
+SRAM clock pin, the write ports' address and data held in registers between
+writes, the CFAR lanes' inputs held outside their pass and a sizing recovery
+after the clock tree (Darter-RSP specification, section Power recovery; run
+records 025 to 027). Each drops into the place of the release before it:
+`make check-dropin` against release 1.2.1 on the mission outline and `make
+check-pin-order` against release 2.0 on the compact one both pass.
+
+Block power on the workload falls from 106.91 to 83.48 mW (mission) and from
+104.95 to 82.52 mW (compact), under the locked goals of 90.8 and 89.2 mW.
+22.8 mW of that is SRAM clock power, and it rests on the SRAM's typical-only
+Liberty view, which charges a deselected port's clock edge the same energy as
+a selected one's. The standard cells save much less. At full load they draw
+47.57 and 45.63 mW against targets of 43.8 and 42.1 mW, so the standard-cell
+target is missed on both outlines, and the compact outline's ARMED figure,
+3.86 mW, is 0.06 mW over its bound of 3.80 mW. The held write copy takes
+6.4 mW off the SRAM pin nets but gives 4.0 mW back in its select logic and
+4.0 mW in its 342 registers' clock pins and tree (run record 026). The own
+idle check fails on these figures, and `make signoff` exits non-zero for it.
+
+Figures are from run f12 (mission, clean checkout of commit a73341d with
+`--record`) and run f13 (compact, clean checkout of commit 9cc3d14 with
+`--record`), unless marked. Run f12 gave SIGNOFF FAIL on one item only: the
+pending rows of the two power goals were still in `signoff/pending`, and
+sign-off refuses a row under which nothing fails. The rows were removed in
+commit 9cc3d14, and run r7 on the release commit is the mission outline's
+passing run. Both runs build the same routed DEFs as the release runs.
+
+| target | limit | release 2.1 (mission) | release 3.1 (compact) | source |
+|---|---|---|---|---|
+| block power on the workload at tt | at most 90.8 and 89.2 mW | 83.475 mW | 82.520 mW | sign-off goal `power_mw` |
+| SRAM clock edges on the workload | | 11.08 mW (33.92 in release 2.0) | 11.08 mW (33.92 in release 3.0) | `scripts/power_split.py` on sign-off's `power/instances.tsv` |
+| standard cells at full load at tt | at most 43.8 and 42.1 mW | 47.574 mW, missed | 45.632 mW, missed | `scripts/idle_ratio.sh` |
+| standard cells in ARMED at tt | at most 4.07 and 3.80 mW | 3.570 mW | 3.861 mW, missed by 0.06 mW | `scripts/idle_ratio.sh` |
+| idle ratio | at most 15% | 7.50% | 8.46% | `scripts/idle_ratio.sh` |
+| processing after the last sample | at most 13,565 cycles | 13,565 | 13,565 | bench workload |
+| setup at ss, 5% OCV | >= 0 | +0.181 ns | +0.388 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.081 ns (ff) | +0.128 ns (ff) | sign-off slack |
+| hold buffers | under 8% of standard-cell area | 0.17% | 0.17% | `scripts/check_hold_share.tcl` |
+| insertion per tree, skew, `clk_core` to `clk_fab` | 3.5 ns, 0.6 ns, 0.3 ns | clk_core 3.322 ns latest with 0.591 ns of skew at ss; each clk_scan tree in shift at most 3.365 ns and 0.424 ns | clk_core 3.065 ns latest with 0.474 ns of skew at ss; each clk_scan tree in shift at most 3.247 ns and 0.448 ns | `scripts/check_clocks.tcl` |
+| clk_scan across its three trees in shift | reported only | 0.844 ns (per tree at most 0.424 ns) | 1.067 ns (per tree at most 0.448 ns) | `scripts/check_clocks.tcl` |
+| static IR drop per rail | at most 3% | 0.032% (0.575 mV) | 0.032% (0.575 mV) | sign-off ir |
+| DRC, LVS, antenna, router | clean | clean, 0 router violations | clean, 0 router violations | sign-off |
+| cells at synthesis | at most 76,000 | 45,299 | 45,299 | sign-off size |
+| signal wire length | | 3.285 Mm (3.308 in release 2.0) | 3.001 Mm (2.933 in release 3.0) | sign-off routing |
+| coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.3% branches; mutants 27/30 and 16/20 with the locked bench | as release 2.1 (same RTL and bench) | sign-off |
+| outline, pins, banks, spare cells | release 1.2.1's (mission), release 2.0's pin order (compact) | `make check-dropin` passes | `make check-pin-order` passes | own checks |
+
+The static IR figure is local to each bank. Every met5 strap of the grid is a
+block pin, so sign-off feeds each strap over its whole length, and its own
+`ir/VPWR.voltage.csv` puts the worst node at an SRAM's `vccd1`. The current
+file shows the bank's current leaving the met5 straps above and below its
+supply row through the met4 straps at the bank's edges. The drop is the
+bank's current through that short path, so it was the same 0.831 mV on both
+outlines of releases 2.0 and 3.0, whose banks drew the same current, and it
+falls to 0.575 mV with the SRAM clock power (run records 025 and 027).
 
 ## Release 3.0, compact outline: targets and results
+
+Release 3.0 is built from its commit 264cfdf, whose README gives the commands.
 
 Every figure is from run f11, the clean-checkout `make signoff OUTLINE=compact`
 of commit b1ce989 with `--record` (runs/024_release_3_0.rst), unless marked.
@@ -83,6 +145,8 @@ byte; `make check-handoff` stopped for want of the sign-off report, as
 documented below.
 
 ## Release 2.0, mission outline: targets and results
+
+Release 2.0 is built from its commit c658940, whose README gives the commands.
 
 Release 2.0 runs `clk_core` at 100 MHz and `clk_fab` at 50 MHz under the
 grade's limits (`signoff/darter_rsp_100.limits.toml`, which
@@ -185,24 +249,29 @@ make ci THREADS=4
 This is what `.ci/run` calls. Two parts run side by side: the sign-off checks
 that need only the sources (lock, design, bench, coverage and mutants, the
 last two with the extra bench, and the lock and design checks of the compact
-configuration), on the cores that the other part leaves; and the testbench
-with its clock-gate probes, one synthesis, and then both outlines side by side
+configuration, and then the extra bench's negative runs), on the cores that
+the other part leaves; and the testbench and the extra bench with their
+clock-gate and port-gate probes, one synthesis, and then both outlines side by side
 on `THREADS` cores each. For each outline that is the flow through detailed
 placement, the floorplan and scan check (`scripts/check_floorplan.tcl`), the
 spare-cell check, the pin check with its negative runs (the drop-in check on
 the mission's outline, the pin-order check on the compact one), the early
 sign-off on the placed layout and the equivalence proof of the placed netlist
-against the RTL. From a clean clone of commit 7855cbe with an empty HOME,
-`.ci/run` passed in 296 s (5 minutes) with the machine to itself.
+against the RTL. From a clean clone of commit 3c0cfea with an empty HOME,
+`.ci/run` passed in 596 s (10 minutes) with the machine to itself.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator with the clock-gate probes, ending with `N passed, N failed` |
+| `make extra` | the extra bench's runs, with the port-gate probes and again as sign-off builds them, ending with `N passed, N failed` |
+| `make extra-negative` | the port-gate probes and the extra bench on damaged copies of the RTL, each of which must fail |
 | `make model` | the bank schedule check and the vectors |
 | `make place` | synthesis to detailed placement |
-| `make gds` | the clock tree, routing, ECO, final views and the GDS |
+| `make gds` | the clock tree, the sizing recovery, routing, ECO, final views and the GDS |
+| `make stage-power POWER_STAGE=place` | the idle check's windows on the placed (`place`), clock-tree (`cts`) or resized (`sizing`) database, a report for judging a change at its stage; `make stage-breakdown` splits it |
+| `make power-breakdown` | the idle check's standard-cell power by clock branch, unit and register group, after `make idle-ratio` |
 | `make check-dropin` | outline, pins in order, bank places and spare cells of the final layout against release 1.2.1's (mission outline) |
 | `make check-pin-order OUTLINE=compact` | pin edges and the order along each edge of the final layout against release 2.0's |
 | `make path-classes` | worst setup slack at ss of each path class of the 100 MHz grade (a report) |
@@ -222,7 +291,7 @@ release 1.2's routed database with the `CAPPED` interrupt built from spare
 cells by a metal ECO: its commit keeps release 1.2's sources, the change as a
 patch and the ECO as a layout script, with `signoff/darter_rsp_eco.toml`.
 Release 1.2 is commit af3618a. Main no longer has that ECO stage, because the
-change is in the RTL; its `make gds` builds release 2.0, and the flow's own
+change is in the RTL; the flow's own
 ECO step (`flow/eco.tcl`) is the last timing and clock-balance repair on the
 routed database, as before.
 
@@ -248,6 +317,9 @@ with the integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
+The views of releases 2.1 and 3.1 and their manifests come from `make
+handoff` within the `make signoff --release` runs r7 and r8 on the release
+commit (runs/027_releases_2_1_3_1.rst).
 The views of release 3.0 and their manifest come from `make handoff` within
 the `make signoff OUTLINE=compact` of run f11 (runs/024_release_3_0.rst).
 The views of release 2.0 and their manifest come from `make handoff` within
@@ -271,10 +343,11 @@ fail on a damaged input.
 | spare-cell kit, ties, fixed places and reach to every register and pin buffer | `scripts/check_spares.tcl` (`make check-spares`) |
 | insertion delay, skew and the clk_core to clk_fab difference per tree and corner | `scripts/check_clocks.tcl` |
 | hold-buffer share of standard-cell area | `scripts/check_hold_share.tcl` |
-| idle power ratio at tt from the workload's activity | `scripts/idle_ratio.sh` |
+| idle power ratio, standard cells at full load and in ARMED against the outline's bounds (`flow/outline_*.tcl`), at tt from the workload's activity | `scripts/idle_ratio.sh` |
 | scan shift through every chain of the netlist | `scripts/scan_shift.sh` |
 | no control output unknown after reset, in four states | `tools/xcheck.sh` |
-| gated clocks stop in ARMED (bench probes) | `make bench` |
+| gated clocks stop in ARMED (bench probes); each SRAM port clock has an edge exactly when its port is selected (port-gate probes) | `make bench` |
+| held write inputs, first access after ARMED, core reset with port gates open, window access behind a closed gate, window read against the ingress write of its word | `make extra` |
 | hand-off netlist, timing, port budgets, exceptions and corner order | `make check-handoff` |
 | outline, pins in order, bank places and spare cells equal to release 1.2.1's (mission outline) | `scripts/dropin.py` (`make check-dropin`) |
 | pin edges and order equal to release 2.0's (compact outline) | `scripts/pin_order.py` (`make check-pin-order`) |
@@ -283,14 +356,50 @@ Diagnostics that are not checks: `scripts/clock_stages.tcl` (clock insertion
 by stage), `scripts/path_classes.tcl` (`make path-classes`, setup by path
 class), `scripts/lane_paths.tcl` (setup of the CFAR lane control paths),
 `scripts/spare_drive.py` (the ss figures behind the spare cells' drive
-strengths) and `scripts/power_breakdown.tcl` (`make power-breakdown`, power
-by branch, unit and register). The block is one flat level, so there is no flat
+strengths), `scripts/power_breakdown.tcl` (`make power-breakdown`, power
+by branch, unit and register), `scripts/power_split.py` (sign-off's power
+by part and cell class) and `make stage-power` (power at a stage). The block is one flat level, so there is no flat
 timing across levels to check.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending` or `tb/pending`. Weaknesses found and
-left as they are, first those of the compact outline:
+Nothing is open in `signoff/pending` or `tb/pending`. These targets of
+releases 2.1 and 3.1 are missed, after three recorded attempts (run record
+026), and the idle check fails on them:
+
+- Standard cells at full load: 47.57 mW against 43.8 mW (mission) and
+  45.63 mW against 42.1 mW (compact), at least 10% under the releases. The
+  held write copy, which saves 6.4 mW on the SRAM pin nets, gives 8 mW back
+  in the crossbar: the four engine results run in every cycle to eight groups
+  of registers beside the banks, and 342 new registers have their own clock
+  pins and tree. The leaves sized by load (cause 4) broke the routed tree and
+  were taken back, and the sizing recovery saves 0.6 mW. A copy placed at
+  the crossbar with one select for all banks was not tried.
+- ARMED standard cells of the compact outline: 3.86 mW against 3.80 mW.
+  The ungated tree of `clk_core` grew with the ECO's balance, and the ingress
+  drives the values its request register is about to take to the crossbar,
+  so the beats that ingress drops in ARMED move longer wires (0.05 mW on the
+  placed design).
+
+Weaknesses of releases 2.1 and 3.1, found and left as they are:
+
+- The far write pins (`clk0`) of the SRAMs arrive 0.1 to 0.15 ns later than
+  in the releases before, on the tree database at ss, against the
+  specification's rule that no SRAM clock pin comes later. A port gate is
+  0.1 to 0.15 ns slower than the tap it replaces. The read pins come no
+  later (run record 026).
+- The mission outline's `clk_core` skew is 0.591 ns at ss against 0.6 ns.
+- The port gates' 22.8 mW of the block's 23.4 mW saving rests on the SRAM's
+  typical-only Liberty view. Part of the standard-cell change rests on the
+  SRAM model too: it drives `dout1` unknown 1 ns after every `clk1` edge, so
+  in the releases before the read data nets toggled in every cycle of the
+  cube clock. That part was not measured apart (review row PR-6).
+- Sign-off's mutant draw on the new RTL leaves seven survivors, 29 among
+  them, which only the extra bench's probed build kills. They are listed with
+  the earlier survivors below.
+
+Weaknesses found in earlier releases and left as they are, first those of the
+compact outline:
 
 - The trial global route of the compact placement left 23 gcell edges one
   track over capacity in the middle of the band, level with the middle write
