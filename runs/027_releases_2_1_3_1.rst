@@ -145,5 +145,33 @@ Release runs
 
 The release runs r7 (mission) and r8 (compact) are ``make signoff
 SIGNOFF_ARGS=--release``, with ``OUTLINE=compact`` for r8, from clean clones of
-the commit that adds this record, beside the locked files. Their results
-follow.
+the commit that adds this record (a4c028a), beside the locked files. Their
+results follow.
+
+Run r7 took 42 minutes::
+
+    SIGNOFF PASS darter_rsp_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars, the lock and the record (the figures of run f12) passed.
+The routed DEF is run f12's (sha256 be4eaf19e640...). Every own check passed
+except the idle check's full-load bound (47.574 mW over 43.80 mW), as in run
+f12, and ``make handoff`` wrote the views with their manifest into
+``build/handoff/``. The release counts the locked bench alone for mutants
+(27 of 30 and 16 of 20).
+
+Run r8 took 38 minutes::
+
+    SIGNOFF PASS darter_rsp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars, the lock and the record (the figures of run f13) passed.
+The routed DEF is run f13's (sha256 365084df591f...). Every own check passed
+except the idle check's bounds (45.632 mW over 42.10 mW at full load, 3.861
+mW over 3.80 mW in ARMED), as in run f13, and ``make handoff OUTLINE=compact``
+wrote the views with their manifest into ``build/compact/handoff/``.
+
+A new user's try on a clean clone of a4c028a ran the README's commands in
+order with 3 threads: ``make bench`` (12 passed), ``make extra`` (6 passed),
+``make model``, ``make place`` and ``make gds`` for both outlines, ``make
+check-pin-order OUTLINE=compact`` (10 checks, 0 failed), ``make
+check-dropin`` (DROPIN PASS) and ``make path-classes OUTLINE=compact``. Both
+routed DEFs came out the same as runs f12 and f13 byte for byte.

@@ -66,3 +66,5 @@ e20,3c0cfea make gds,GDS (flow extraction; 83.475 mW sign-off power; 47.574 mW f
 e30,3c0cfea make gds OUTLINE=compact,GDS (flow extraction; 82.520 mW sign-off power; 45.632 mW full load; 3.861 mW ARMED),0.297,0,0.137,,0,550307,026_power_changes.rst
 f12,a73341d make signoff --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF FAIL on the stale pending row of the met power goal alone; own checks pass but the idle check's full-load bound),0.181,0,0.081,,0,559029,027_releases_2_1_3_1.rst
 f13,9cc3d14 make signoff OUTLINE=compact --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS; own checks pass but the idle check's full-load and ARMED bounds),0.388,0,0.128,,0,550307,027_releases_2_1_3_1.rst
+r7,a4c028a make signoff --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; own checks pass but the idle check's full-load bound; same DEF as f12),0.181,0,0.081,,0,559029,027_releases_2_1_3_1.rst
+r8,a4c028a make signoff OUTLINE=compact --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; own checks pass but the idle check's full-load and ARMED bounds; same DEF as f13),0.388,0,0.128,,0,550307,027_releases_2_1_3_1.rst

@@ -15,8 +15,8 @@ and runs at 100 MHz on two outlines.
 
 | release | outline | die | status |
 |---|---|---|---|
-| 3.1, the compact derivative with the power recovery (main) | compact, as release 3.0 | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f13 and r8, release commit in runs/027_releases_2_1_3_1.rst; the standard-cell targets are missed (below) |
-| 2.1, the 100 MHz grade with the power recovery (main) | mission, as release 2.0 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`, run r7 on release commit in runs/027_releases_2_1_3_1.rst; the standard-cell target at full load is missed (below) |
+| 3.1, the compact derivative with the power recovery (main) | compact, as release 3.0 | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f13 and r8, release commit a4c028a; the standard-cell targets are missed (below) |
+| 2.1, the 100 MHz grade with the power recovery (main) | mission, as release 2.0 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`, runs f12 (one stale pending row) and r7, release commit a4c028a; the standard-cell target at full load is missed (below) |
 | 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 | built from commit 264cfdf; SIGNOFF PASS, runs f11 and r6 |
 | 2.0, the 100 MHz grade | the mission's 4:3 outline at 45% starting utilization, 2,849.24 x 2,143.36 um | 6,106,947 um2 | built from commit c658940; SIGNOFF PASS, runs f10 and r5 |
 
@@ -59,7 +59,16 @@ Figures are from run f12 (mission, clean checkout of commit a73341d with
 pending rows of the two power goals were still in `signoff/pending`, and
 sign-off refuses a row under which nothing fails. The rows were removed in
 commit 9cc3d14, and run r7 on the release commit is the mission outline's
-passing run. Both runs build the same routed DEFs as the release runs.
+passing run.
+
+**Releases 2.1 and 3.1 are commit a4c028a.** Its `make signoff` with
+`--release` from a clean checkout beside the locked files gives SIGNOFF PASS
+with the release bars, the lock and the record on both outlines (runs r7 and
+r8), builds the same routed DEFs as runs f12 and f13 (sha256 be4eaf19e640...
+and 365084df591f...), and passes every own check but the idle check's bounds.
+A new user's try on a clean clone of a4c028a ran the README's commands in
+order for both outlines and rebuilt both DEFs byte for byte
+(runs/027_releases_2_1_3_1.rst).
 
 | target | limit | release 2.1 (mission) | release 3.1 (compact) | source |
 |---|---|---|---|---|
@@ -226,7 +235,10 @@ section Clock tree; run records 014 to 016).
 | `tests/scan/`, `tests/xcheck/` | benches of the scan shift and four-state reset checks |
 | `tests/dropin/` | the drop-in check on damaged copies of a layout |
 | `tests/pin_order/` | the pin-order check on damaged copies of a layout |
-| `tests/extra/` | an extra bench beside the locked one, which sign-off's coverage and mutants checks run |
+| `tests/extra/` | an extra bench beside the locked one, which sign-off's coverage and mutants checks run, and its negative runs on damaged RTL |
+| `tests/probes/` | the SRAM port-gate probes that `make bench` and `make extra` bind into the design |
+| `tests/power/` | the wrapper that runs the locked bench on a netlist for the idle check |
+| `formal/` | proofs on a slice of the design of the invariants that mask surviving mutants |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout scripts, floorplan to hand-off views, by stage, and one settings file for each outline |
 | `scripts/` | own checks and utilities of the flow |
