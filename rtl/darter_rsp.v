@@ -212,6 +212,7 @@ module darter_rsp #(
   ) u_xbar (
     .clk(clk_cube),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .stage_start(stage_start),
     .stage_num(stage_num),
     .stage_done(stage_done),

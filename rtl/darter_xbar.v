@@ -4,6 +4,7 @@ module darter_xbar #(
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
+  input  wire                   scan_en,
 
   // stage control
   input  wire                   stage_start,
@@ -329,8 +330,9 @@ module darter_xbar #(
   // WRITE PORT
 
   // Every bank has registers for its write select, address and data, which drive the port 0
-  // pins. They load in the cycle before a write to the bank and keep their value otherwise, so
-  // an idle port shows the pins of its last write.
+  // pins. The select loads in every cycle, so that a port is deselected in the cycle after its
+  // write and in reset. The address and data load only in the cycle before a write to the bank,
+  // behind a clock gate of their own, so an idle port shows the pins of its last write.
   reg [OPERANDS*8-1:0] engine_choice;  // per bank, the engine result written next cycle
   reg [7:0]            write_csb;
   reg [71:0]           write_address;
@@ -356,13 +358,12 @@ module darter_xbar #(
   end
 
   // Ingress and window writes of the next cycle come from the values that their own registers
-  // are about to take. The window write data comes from a fabric register that loads at the
-  // edge that starts the write, so it reaches the pins through the window's own select and
-  // enters the data register at the end of the write.
+  // are about to take.
   wire window_next_write  = rst_n && win_next_write;
   wire ingress_next_write = ing_next_valid && !win_next_write;
 
   reg [7:0]   write_next;
+  reg [7:0]   data_write_next;  // engine and ingress writes, whose data passes the held register
   reg [71:0]  address_next;
   reg [255:0] data_next;
   reg [7:0]   window_next;
@@ -381,10 +382,11 @@ module darter_xbar #(
       ingress_next0 = ingress_next_write && bank_of(ing_next_cell0) == bank[2:0];
       ingress_next1 = ingress_next_write && bank_of(ing_next_cell1) == bank[2:0];
       window_next[bank] = window_next_write && bank_of(win_next_cell) == bank[2:0];
-      write_next[bank] = engine_next || ingress_next0 || ingress_next1 || window_next[bank];
+      data_write_next[bank] = engine_next || ingress_next0 || ingress_next1;
+      write_next[bank] = data_write_next[bank] || window_next[bank];
 
-      address_next[9*bank +: 9] = {9{!write_next[bank]}} & write_address[9*bank +: 9];
-      data_next[32*bank +: 32] = {32{!(engine_next || ingress_next0 || ingress_next1)}} & bank_din0[32*bank +: 32];
+      address_next[9*bank +: 9] = 9'd0;
+      data_next[32*bank +: 32] = 32'd0;
       for (writer = 0; writer < OPERANDS; writer = writer + 1) begin
         engine_address = delay_address[DELAY-1][9*(writer/2) +: 9];
         result = wr_p[32*(writer/2) +: 32];
@@ -417,10 +419,40 @@ module darter_xbar #(
     end
   end
 
-  always @(posedge clk) begin
-    write_address <= address_next;
-    write_data <= data_next;
-  end
+  // HELD ADDRESS AND DATA
+
+  // A window write loads the held address only. Its data comes from a fabric register that
+  // loads at the edge that starts the write, so it reaches the pins through the window's own
+  // select, and the pins return to the held word after it.
+  genvar held;
+  generate
+    for (held = 0; held < 8; held = held + 1) begin : gen_held
+      wire address_clk;
+      wire data_clk;
+
+      darter_clkgate u_address_clkgate (
+        .clk         (clk),
+        .enable      (write_next[held]),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+      );
+
+      darter_clkgate u_data_clkgate (
+        .clk         (clk),
+        .enable      (data_write_next[held]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always @(posedge address_clk) begin
+        write_address[9*held +: 9] <= address_next[9*held +: 9];
+      end
+
+      always @(posedge data_clk) begin
+        write_data[32*held +: 32] <= data_next[32*held +: 32];
+      end
+    end
+  endgenerate
 
   // A reset deselects both ports at once, as it stops every client in the same cycle.
   always @* begin : write_pins
