@@ -851,7 +851,9 @@ script, and the tree builder is not used.
   release 3.0 that was a root buffer for each column beside the gate, two
   spine buffers at the middle of each column and a tap buffer at each channel
   mouth. From releases 2.1 and 3.1 each pin has a port gate, and the tree is
-  the one of section Power recovery.
+  the one of section Power recovery. From releases 2.2 and 3.2 the held write
+  registers of the crossbar hang below gates of their own at a buffer level
+  of the cube tree (same section).
 * ``clk_adc`` keeps its write gate at the middle of the FIFO storage. Its
   trunk drives that gate and the ungated root. ``clk_fab`` has no gate and its
   trunk drives the middle buffers.
@@ -1854,9 +1856,10 @@ channel and the gate only a short one. The tree script finds the cube gate
 through the port gates, the balance steps follow a gate's clock pin and take
 each spine as a branch root, and the clock check counts a port gate's SRAM
 pin with the cube branch. In shift the port gates are held closed, so the
-SRAM pins have no clock there and the clock check leaves them out. The held
-write registers of each column (below) get a copy of the cube gate of their
-own, so that their tree stays beside the banks.
+SRAM pins have no clock there and the clock check leaves them out. In
+releases 2.1 and 3.1 the held write registers of each column (below) get a
+copy of the cube gate of their own, so that their tree stays beside the
+banks. Releases 2.2 and 3.2 replace these copies by group gates.
 
 A gate is 0.1 to 0.15 ns slower at ss than the buf_16 tap it replaces. With a
 spine for each gate the read pins arrive no later than in the release, and
@@ -1874,9 +1877,12 @@ drive the port 0 pins directly. A bank's address and data registers load only
 when a write to that bank is due in the next cycle, and keep their value
 otherwise. The engine's write is taken from the butterflies' cycle-6 result
 (the squared magnitude or the word passed through), so the copy loads at the
-end of cycle 6 and the loop stays at 9 cycles. Ingress and window writes
-pass the same registers and reach the macro in the same cycle as before.
-Block scaling looks at the written words in cycle 7, as before.
+end of cycle 6 and the loop stays at 9 cycles. Ingress writes and the
+address of a window write pass the same registers and reach the macro in the
+same cycle as before. The data of a window write comes from a fabric register
+that loads at the edge that starts the write, so it reaches the pins through
+a select of its own after the data register. Block scaling looks at the
+written words in cycle 7, as before.
 
 A read port keeps the AND-OR select of release 2.0. A held read address (a
 register per bank and a mux after the select) cost 0.74 mW more at full load
@@ -1935,12 +1941,33 @@ The routed layouts of both outlines meet the locked goals on sign-off's
 
 The port gates give 22.8 mW on the workload, all of it on the macro's
 typical-only view, which charges a deselected port's edge as a selected one.
-The held write copy takes 6.4 mW off the SRAM pin nets at full load and gives
-4.0 mW back in its select logic and 4.0 mW in its registers' clock pins and
-tree. Its registers stand beside the banks, so the four engine results now
-run to eight places in every cycle. The CFAR hold saves about 1.1 mW and the
-sizing recovery 0.6 mW. The standard-cell target stays open, and a copy
-placed at the crossbar with one select for all banks is the next step.
+The CFAR hold saves about 1.1 mW and the sizing recovery 0.6 mW. The
+standard-cell targets stay open, and the compact outline misses its ARMED
+bound by 0.06 mW. The second round below takes them up.
+
+We got the held write copy wrong. We judged it at placement, before its
+registers had a clock tree and before the wires from the engine to the banks
+existed, and there it showed a saving of 2.7 mW. On the routed layout it
+takes 6.4 mW off the SRAM pin nets at full load and gives about 8 mW back:
+
+* 4.0 mW in the crossbar's select logic. The registers stand beside the
+  banks, so the four engine results run over the long channel wires to eight
+  groups of registers, through each group's select and keep logic, in every
+  cycle.
+* 4.0 mW in the clock pins and tree of its 342 registers, whose clocks run in
+  every cycle on a copy of the cube gate for each column.
+
+Their branch also upset the balance. On the cube gate's one tree it spread by
+0.61 ns on the routed mission layout, and the balance put delay buffers ahead
+of most other roots. The column copies followed (run record 026), and the
+releases still end with ``clk_core`` at 3.322 ns latest and 0.591 ns of skew
+at ss on the mission outline and with a larger ungated tree after the balance
+on the compact one, which is what puts its ARMED figure over the bound.
+
+A placed design has no clock tree, pin buffer or repair cell, and its wires
+to the banks are estimates. From now on a change that adds or moves
+registers is judged after clock tree synthesis, against the same stage of
+the release, and confirmed on the routed layout before its saving counts.
 
 Checks
 ------
@@ -1959,6 +1986,283 @@ Checks
   a read made one cycle earlier or later.
 * Coverage, mutants, the four-state reset check and the equivalence proofs of
   the placed and routed netlists run again on the new RTL.
+
+Second round (releases 2.2 and 3.2)
+-----------------------------------
+
+Releases 2.1 and 3.1 (commit a4c028a, runs r7 and r8) meet the locked power
+goals, but the standard cells at full load miss their target on both
+outlines and the compact outline misses its ARMED bound, so the idle check
+fails and ``make signoff`` exits non-zero. The mission outline's ``clk_core``
+also reaches 3.322 ns latest with 0.591 ns of skew at ss (release 2.0: 2.905
+and 0.384 ns), 9 ps inside the limit, which leaves no room for a later
+metal-only change. Releases 2.2 and 3.2 remove the cause of both. They share
+one RTL, and each drops into the place of the release before it.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target, at tt on the workload at 10 ns unless marked
+     - mission (release 2.1)
+     - compact (release 3.1)
+   * - standard cells at full load
+     - at most 43.8 mW (47.574)
+     - at most 42.1 mW (45.632)
+   * - standard cells in ARMED
+     - at most 4.07 mW (3.570)
+     - at most 3.80 mW (3.861)
+   * - idle ratio
+     - at most 15% (7.50%)
+     - at most 15% (8.46%)
+   * - block power, sign-off ``power_mw``
+     - at most 83.475 mW
+     - at most 82.520 mW
+   * - ``clk_core`` at ss, latest and skew
+     - at most 3.1 and 0.50 ns (3.322 and 0.591)
+     - at most 3.1 and 0.50 ns (3.065 and 0.474)
+   * - processing cycles, read-to-write loop
+     - at most 13,565, 9 cycles
+     - at most 13,565, 9 cycles
+
+The clock bounds keep 0.4 ns of insertion and 0.1 ns of skew under the
+limits of section Clocking for a later metal-only change. The standard-cell
+bounds stand in the outline settings files as before, and the clock check
+reads the release margins from the same files. Every other tree and mode
+stays within the limits of section Clocking, setup and hold are met at every
+corner in both modes with hold buffers under 8%, and the die, bank places,
+pins, pin order, spare kit, locked bench, model and interface behaviour do
+not change. The block power bound is release 2.1's and 3.1's, which already
+meets the locked goals.
+
+At full load the standard cells must come down by 3.8 mW on the mission
+outline and 3.5 mW on the compact one. If a standard-cell target still
+misses after this round, no third round is started, and the miss stays
+listed with its best figure and cause.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+The routed layouts of releases 2.0 and 2.1 were split by group with ``make
+power-breakdown`` (run records 026 and 027). Only the mission outline was
+split, so the compact outline's shares are taken to move the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - group, standard cells at full load, mW at tt
+     - 2.0
+     - 2.1
+     - change
+   * - logic into the SRAM pins
+     - 11.53
+     - 5.15
+     - -6.38
+   * - crossbar logic
+     - 1.02
+     - 4.98
+     - +3.96
+   * - crossbar registers (443 and 785 registers)
+     - 2.69
+     - 4.69
+     - +2.00
+   * - clock, cube branch
+     - 3.06
+     - 5.09
+     - +2.03
+   * - engine registers (the butterflies' output registers went)
+     - 9.28
+     - 7.81
+     - -1.47
+   * - engine clock
+     - 3.96
+     - 4.31
+     - +0.35
+   * - CFAR logic with its clocks stopped
+     - 1.99
+     - 0.91
+     - -1.08
+   * - port gates
+     - 0
+     - 0.14
+     - +0.14
+
+The crossbar logic, the crossbar registers and the cube branch clock gained
+8.0 mW together, against the 6.4 mW saved on the pin nets, and that is what
+this round goes after.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - cause
+     - measured, mission outline at full load
+     - fix
+     - expected saving at full load
+   * - 1, held registers clocked in every cycle, with a keep path
+     - crossbar registers +2.00 mW (342 registers), and the keep muxes in
+       the crossbar logic
+     - each bank's held address and data behind clock gates of their own,
+       enabled a cycle ahead, with no keep path
+     - about 1 mW
+   * - 2, four results run to eight groups beside the banks in every cycle
+     - crossbar logic +3.96 mW
+     - the held groups placed at the crossbar, next to the engine, in a
+       placement region of their own
+     - about 2 mW
+   * - 3, column copies of the cube gate and the balance
+     - cube branch clock +2.03 mW; ``clk_core`` 3.322 ns and 0.591 ns; compact
+       ARMED 3.861 mW
+     - group gates in the place of a buffer level of the cube tree; the
+       balance aims from register branches only
+     - about 1 mW, and the compact ARMED figure under its bound
+   * - 4, ``dout1`` toggles under the SRAM model (review row PR-6)
+     - not measured
+     - the logic that ``dout1`` drives reported apart
+     - none, a report
+
+The savings are estimates from the breakdown above. A register's clock pin
+costs about 4 uW at full load (1.764 mW for 443 crossbar registers in release
+2.0), and in processing each bank is written in about half the cycles.
+Together the fixes come to about 4 mW, which meets both standard-cell targets
+only just, so every figure is taken from the routed layout.
+
+Held address and data behind their own gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has two gates in the crossbar (``gen_held[i].u_address_clkgate``
+and ``gen_held[i].u_data_clkgate``, 16 in all), with no keep path behind
+them. The address gate opens for any write to the bank in the next cycle,
+and the data gate for an engine or ingress write only. The enables come a
+cycle ahead:
+
+* the engine's term from the bank choice that the address pipeline registers
+  at dispatch (``engine_choice``),
+* ingress's term from the values that its request register is about to take,
+* the window's term from the window request, registered a cycle ahead of the
+  crossbar as before.
+
+Nothing in an enable comes from the data path behind the squarer's adders,
+because cycle 6 is the block's tightest class. In processing each bank is
+written in about half the cycles, and in acquisition in about one in ten.
+
+The eight write selects and the window's ownership flags stay in registers
+that load in every cycle on the cube branch. A port is therefore deselected
+in the cycle after its write and in reset, whatever the held registers hold.
+A select behind a group gate could only ever load "selected" (review row
+DR-24).
+
+The data of a window write comes from a fabric register that loads at the
+edge that starts the write, so it cannot enter a held group a cycle ahead.
+It reaches the pins through its own select after the held data register, as
+in release 2.1. A window write therefore updates the held address only, and
+after it the data pins return to the held word (review row DR-27). In
+release 2.1 the keep path took the window word into the data register at the
+end of the write.
+
+In shift the gates pass ``clk_scan`` through their test enable (``scan_en``),
+because the held registers are on the chains. In capture they act as in
+function.
+
+Held groups at the crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held registers and their selects are placed at the crossbar, next to the
+engine, in a placement region or group of their own on each outline. The
+wires that move in every cycle, the four engine results into eight selects,
+are then short, and the long wires to the banks carry held words that change
+only on a write. The path from a held register to a far bank's write pins is
+a whole cycle (cycle 7) and is timed at ss, and so is the window data's
+select after it. The read address keeps release 2.0's select.
+
+Clock tree of the held groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column copies of the cube gate go. Each group gate stands in the place
+of a buffer level of the cube tree. It is driven by the cube gate's root at
+the hub and drives its group's leaves, so it adds 0.1 to 0.15 ns at ss over
+the buffer that it replaces. Built as a gated branch with a root of its own
+behind the cube gate, it would add a gate and a level (0.4 to 0.5 ns) and
+make the held registers the latest sinks again (review row DR-25). The tree,
+balance and clock-check scripts find the group gates by query, as they find
+the port gates.
+
+The balance takes its aim from the register branches only and judges the
+SRAM pins against the insertion and skew limits, so no ungated root gains
+delay on account of a gated branch or an SRAM spine. The SRAM write pins
+arrive no later than in releases 2.1 and 3.1 and are never the latest
+``clk_core`` sinks (review row DR-26).
+
+Read data under the SRAM model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM model drives ``dout1`` unknown 1 ns after every ``clk1`` edge, and
+the simulator turns the unknown into values, so in release 2.0 the read logic
+toggled twice a cycle (review row PR-6). The power of the logic that
+``dout1`` drives, up to the read registers, is reported apart for releases
+2.0, 2.1 and 2.2 and releases 3.0, 3.1 and 3.2, and the README gives the
+standard-cell saving with and without it. No cell changes for this.
+
+Hazards
+~~~~~~~
+
+* Cause 1. A gate's latch takes its enable while the clock is low, and a
+  group gate's clock arrives a buffer level ahead of its leaves, so the
+  enable must settle earlier than a register's input would. The ingress term
+  is combinational from ingress's pipeline on the west side of the band. A
+  group gate stuck open changes nothing at the ports, only the power, so
+  only probes can show it.
+* Cause 2. The long wire to a far bank now sits between a held register and
+  the pins, in cycle 7, and the window data's select is on the same path.
+  The region must leave the engine room around the crossbar, and congestion
+  there is judged at global placement.
+* Cause 3. A gate at a buffer level is 0.1 to 0.15 ns slower than the buffer.
+  A balance aimed at an SRAM spine would delay every branch below it, the
+  ungated root among them, which runs in ARMED, and the compact outline is
+  already over its ARMED bound. The group gates are gates of the RTL, so
+  the scan step puts a lockup latch wherever a chain enters or leaves a held
+  group (section Scan).
+* Cause 4. None in the design. The figures of release 2.0 include the
+  model's toggles, so the round's saving is stated both ways.
+
+Causes 1 to 3 add or move registers and clock gates, so each is judged
+after clock tree synthesis against the same stage of release 2.1
+or 3.1 (``make stage-power POWER_STAGE=cts``) and confirmed on the routed
+layout with the idle check and ``make power-breakdown`` before its saving
+counts.
+
+Checks
+~~~~~~
+
+* Probes of the group gates, built with the port-gate probes, check at every
+  rising edge of the cube clock that a group's clock has an edge exactly when
+  its bank is written in the next cycle (for the data group, by the engine or
+  ingress). A gate stuck open or stuck closed fails ``make bench``.
+* The extra bench adds five runs: ``engine_write_gap`` (a bank written by the
+  engine in cycles n and n + 2, deselected in n + 1), ``window_write_armed``
+  (a window write in ARMED, then a read of the same word),
+  ``ingress_window_adjacent`` (ingress and window writes to one bank in
+  neighbouring cycles), ``core_reset_write_pending`` (a core reset alone with
+  a write pending) and ``shift_gates_closed`` (a shift with every group
+  enable low, in which the held registers must shift and the port gates stay
+  closed).
+* ``make check-clocks`` at ss, tt and ff in both modes against the release
+  margins of the outline settings file, with the SRAM pin arrivals.
+* The power split and the idle check, with the ``dout1`` group apart.
+* ``make path-classes``: the held-data class at ss to a far bank's pins and
+  the group gate enables.
+
+Results
+~~~~~~~
+
+The results of this round are in the run records of releases 2.2 and 3.2.
 
 Test plan
 =========
