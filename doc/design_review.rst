@@ -26,8 +26,12 @@ stays the part on the mission's outline. Rows DR-21 to DR-23 come from the
 check of the power recovery plan (releases 2.1 and 3.1) against the measured
 breakdown, made on the requirements and that plan, and rows PR-1 to PR-12
 from a second check of the specification's section Power recovery by a
-reviewer who took no part in it, each with the fix that was made. Row BR-1 was
-found while the testbench was written from the specification. A high fault gives wrong data or a hang
+reviewer who took no part in it, each with the fix that was made. Rows DR-24
+to DR-27 come from the check of the second power round (releases 2.2 and
+3.2), made on the requirements and that plan across ordinary operation, mode
+changes and the budgets. Each of them stays open until the runs that cover it
+have passed. Row BR-1 was found while the testbench was written from the
+specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
 their ``+test=NAME`` option.
@@ -314,6 +318,68 @@ their ``+test=NAME`` option.
        the same stage of the release, before routing
        (``make stage-power POWER_STAGE=place`` or ``cts``).
      - the run record of each change, stage against stage
+   * - DR-24
+     - A write select in a group that is clocked only before a write can
+       only ever load "selected". After a bank's first write ``csb0`` stays
+       low, the port gate passes every edge and the macro writes the held
+       word again in every cycle. A window write in ARMED is overwritten a
+       cycle later, a read of the same word meets the write, block scaling
+       sees a stale word, and a core reset leaves the select stuck. The
+       write ports' clock edges alone would cost about 17 mW on the
+       workload again (2.76 mW a port at 100 MHz, eight ports, the cube gate
+       open 77% of the time).
+     - high
+     - Open. The eight write selects and the window's ownership flags load
+       in every cycle on the cube branch, so a port is deselected in the
+       cycle after its write and in reset. Only the held address and data
+       stand behind the group gates.
+     - the extra bench's ``engine_write_gap``, ``window_write_armed`` and
+       ``core_reset_write_pending``; the port-gate and group-gate probes of
+       ``make bench``; the SRAM clock edges in the power split and the idle
+       check
+   * - DR-25
+     - A group gate built as a gated branch behind the cube gate, with a
+       root of its own, adds a gate and a buffer level (0.4 to 0.5 ns at
+       ss). On release 2.0's mission tree the held registers would arrive
+       at about 3.2 to 3.3 ns with 0.65 to 0.8 ns of skew, and the balance
+       would raise every other branch, as in release 2.1.
+     - high
+     - Open. Each group gate takes the place of a buffer level of the cube
+       tree and is driven by the cube gate's root at the hub, which adds 0.1
+       to 0.15 ns at ss. The column copies of the cube gate go, and the
+       tree, balance and clock-check scripts find the group gates by query.
+     - the own clock check (``make check-clocks``) at ss, tt and ff in both
+       modes against the release margins of the outline settings file; the
+       extra bench's ``shift_gates_closed``; the group-gate probes of
+       ``make bench``
+   * - DR-26
+     - With the port gates and spines as they are, the far SRAM write pins
+       stay 0.1 to 0.15 ns late. With each spine a branch root, the balance
+       puts a 0.21 ns delay buffer ahead of every branch a whole step below
+       the latest, the ungated root among them, which runs in ARMED. The
+       compact outline is already 0.061 mW over its ARMED bound (3.861
+       against 3.80 mW).
+     - medium
+     - Open. The balance takes its aim from the register branches only and
+       judges the SRAM pins against the insertion and skew limits. An SRAM
+       write pin arrives no later than in releases 2.1 and 3.1 and is never
+       the latest ``clk_core`` sink, and no ungated root gains delay.
+     - the own clock check (``make check-clocks``) at ss, tt and ff in both
+       modes against the release margins of the outline settings file, with
+       its SRAM pin arrivals; the ARMED figure of the power split and the
+       idle check
+   * - DR-27
+     - The data of a window write cannot enter a held group a cycle ahead.
+       The fabric register that holds it loads at the edge that starts the
+       write, so the group would store the data of the previous transfer.
+     - medium
+     - Open. The window data keeps its own select after the held data
+       register, and a window write updates the held address only. After it
+       the data pins return to the held word. The path through that select
+       to a far bank's pins is timed at ss.
+     - ``+test=window``; the extra bench's ``window_write_armed`` and
+       ``ingress_window_adjacent``; ``make path-classes`` (the held-data
+       class at ss to a far bank's pins)
    * - PR-1
      - A port gate's latch samples its enable while the clock is low, and
        the gate's clock arrives earlier than the SRAM pin's. The read
