@@ -63,6 +63,7 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 
 # PLACEMENT
 set setup_margin 0.0
+set held_region_fill 0.35               ;# share of the held groups' region that their cells take
 
 # ROUTING
 set global_route_adjustment 0.2         ;# share of each layer's tracks held back in global routing
