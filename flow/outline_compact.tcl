@@ -42,3 +42,10 @@ set spare_pitch 200.0
 # and ARMED no higher than its 3.80 mW (Darter-RSP specification, section Power recovery).
 set full_load_limit_mw 42.1
 set armed_limit_mw 3.80
+
+# CLOCK MARGINS
+# clk_core at ss keeps 0.4 ns of insertion and 0.1 ns of skew below the limits for a later metal-only change.
+# The SRAM write pins stay no later than in release 3.1 (3.065 ns, make check-clocks on run f13).
+set clk_core_latest_limit_ns 3.1
+set clk_core_skew_limit_ns 0.50
+set sram_write_pin_limit_ns 3.065

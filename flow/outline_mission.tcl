@@ -36,3 +36,10 @@ set spare_pitch 275.0
 # and ARMED no higher than its 4.07 mW (Darter-RSP specification, section Power recovery).
 set full_load_limit_mw 43.8
 set armed_limit_mw 4.07
+
+# CLOCK MARGINS
+# clk_core at ss keeps 0.4 ns of insertion and 0.1 ns of skew below the limits for a later metal-only change.
+# The SRAM write pins stay no later than in release 2.1 (3.249 ns, make check-clocks on run f12).
+set clk_core_latest_limit_ns 3.1
+set clk_core_skew_limit_ns 0.50
+set sram_write_pin_limit_ns 3.249

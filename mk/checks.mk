@@ -10,7 +10,7 @@ FINAL_LAYOUT := $(RELEASE_DIR)
 check-clocks:
 	mkdir -p $(CHECK_DIR)
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_SPEF=$(FINAL_LAYOUT)/darter_rsp_CORNER.spef \
-	    CHECK_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash scripts/check_clocks.tcl 2>&1 \
+	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash scripts/check_clocks.tcl 2>&1 \
 	    | tee $(CHECK_DIR)/check_clocks.log
 
 check-hold-share:

@@ -27,6 +27,20 @@ if {[info exists ::env(CHECK_THREADS)]} {
     set threads $::env(CHECK_THREADS)
 }
 
+# RELEASE MARGINS
+# clk_core at ss keeps the outline's margins below the insertion and skew limits, for a later metal-only
+# change, and its SRAM write pins stay no later than the outline's bound and never the latest sink.
+set settings [need_env CHECK_OUTLINE]
+if {![file readable $settings]} {
+    fail "missing input $settings"
+}
+source $settings
+foreach name {clk_core_latest_limit_ns clk_core_skew_limit_ns sram_write_pin_limit_ns} {
+    if {![info exists $name] || ![string is double -strict [set $name]]} {
+        fail "$settings sets no $name"
+    }
+}
+
 set corners {ss tt ff}
 set library_dir [file dirname $cell_lib]
 set corner_libraries {
@@ -34,7 +48,7 @@ set corner_libraries {
     tt sky130_fd_sc_hd__tt_025C_1v80.lib
     ff sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
-set inputs [concat $lefs [list $def $sram_lib] [dict values $mode_sdcs]]
+set inputs [concat $lefs [list $def $sram_lib $settings] [dict values $mode_sdcs]]
 foreach {corner library} $corner_libraries {
     lappend inputs [file join $library_dir $library] [string map [list CORNER $corner] $spef_pattern]
 }
@@ -239,6 +253,7 @@ proc stats {values} {
 
 set rows {}
 set means {}
+set core_ss {}
 foreach {mode clocks} $mode_clocks {
     foreach corner $corners {
         set scene [expr {$mode eq "func" ? $corner : "${corner}_shift"}]
@@ -251,6 +266,13 @@ foreach {mode clocks} $mode_clocks {
                     fail "no $clock arrival at [dict get $info name] in scene $scene"
                 }
                 set kind [expr {[dict get $info macro] ? "sram" : "register"}]
+                if {$mode eq "func" && $corner eq "ss" && $clock eq "clk_core"} {
+                    if {![dict get $info macro]} {
+                        dict lappend core_ss register $arrival
+                    } elseif {[string match */clk0 [dict get $info name]]} {
+                        dict lappend core_ss write $arrival [dict get $info name]
+                    }
+                }
                 set keys [list all "branch [dict get $info branch]"]
                 if {$mode eq "shift"} {
                     lappend keys "tree [dict get $info tree]"
@@ -318,6 +340,34 @@ foreach corner $corners {
         $core $fabric $difference $core_fabric_limit]
 }
 
+# RELEASE MARGINS OF CLK_CORE AT SS
+if {![dict exists $core_ss register] || ![dict exists $core_ss write]} {
+    fail "no register or SRAM write pin arrivals of clk_core at ss"
+}
+set registers_high [tcl::mathfunc::max {*}[dict get $core_ss register]]
+set core_row [lsearch -inline -index 3 [lsearch -inline -all -index 1 [lsearch -inline -all -index 2 $rows clk_core] ss] all]
+lassign [lrange $core_row 6 9] core_low - core_high core_skew
+set write_high 0.0
+foreach {arrival name} [dict get $core_ss write] {
+    if {$arrival > $write_high} {
+        set write_high $arrival
+        set write_name $name
+    }
+}
+puts ""
+set verdict [expr {$core_high <= $clk_core_latest_limit_ns ? "pass" : "FAIL"}]
+incr failures [expr {$verdict eq "FAIL"}]
+puts [format "%-4s  ss: clk_core latest sink %.3f ns (release limit %.2f)" $verdict $core_high $clk_core_latest_limit_ns]
+set verdict [expr {$core_skew <= $clk_core_skew_limit_ns ? "pass" : "FAIL"}]
+incr failures [expr {$verdict eq "FAIL"}]
+puts [format "%-4s  ss: clk_core skew %.3f ns (release limit %.2f)" $verdict $core_skew $clk_core_skew_limit_ns]
+set verdict [expr {$write_high <= $sram_write_pin_limit_ns ? "pass" : "FAIL"}]
+incr failures [expr {$verdict eq "FAIL"}]
+puts [format "%-4s  ss: latest SRAM write pin %.3f ns at %s (bound %.3f)" $verdict $write_high $write_name $sram_write_pin_limit_ns]
+set verdict [expr {$write_high < $registers_high ? "pass" : "FAIL"}]
+incr failures [expr {$verdict eq "FAIL"}]
+puts [format "%-4s  ss: latest SRAM write pin %.3f ns against latest register %.3f ns" $verdict $write_high $registers_high]
+
 # Sign-off's clock_latency_ns is the largest register mean over clocks, modes and corners.
 set largest {0 {}}
 dict for {mode by_corner} $means {
@@ -338,4 +388,5 @@ if {$failures} {
     puts "FAIL  $failures clock tree figures over their limits"
     exit 1
 }
-puts "PASS  clock trees within ${insertion_limit} ns insertion, ${skew_limit} ns skew and ${core_fabric_limit} ns core to fabric"
+puts "PASS  clock trees within ${insertion_limit} ns insertion, ${skew_limit} ns skew and ${core_fabric_limit} ns core to fabric,\
+    clk_core at ss within ${clk_core_latest_limit_ns} ns and ${clk_core_skew_limit_ns} ns"
