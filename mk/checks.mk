@@ -51,10 +51,13 @@ stage-breakdown:
 	    BREAKDOWN_DIR=$(STAGE_POWER_DIR)/breakdown
 
 # POWER BREAKDOWN
-# Splits the idle ratio's standard-cell power by clock branch, register group and unit. It reads the
-# activity that idle-ratio left in build/power and never simulates, so idle-ratio is run first.
+# Splits the idle ratio's standard-cell power by clock branch, register group and unit, and then the held
+# write path, the balance's delay cells and the logic behind dout1 in power_detail.rpt. It reads the
+# activity that idle-ratio left in build/power and never simulates, so idle-ratio is run first. Layouts
+# without held write registers (releases 2.0 and 3.0) take HELD_WRITE=no.
 BREAKDOWN_DIR := $(OUT)/breakdown
 GATE_CANDIDATES ?=
+HELD_WRITE ?= yes
 
 .PHONY: power-breakdown
 
@@ -66,6 +69,7 @@ power-breakdown:
 	    POWER_DEF=$(FINAL_LAYOUT)/darter_rsp.def POWER_SPEF=$(FINAL_LAYOUT)/darter_rsp_tt.spef \
 	    POWER_IDLE_SAIF=$(CHECK_DIR)/idle.saif POWER_LOAD_SAIF=$(CHECK_DIR)/load.saif \
 	    POWER_REPORT_DIR=$(BREAKDOWN_DIR) POWER_THREADS=$(CHECK_THREADS) POWER_GATE_CANDIDATES="$(GATE_CANDIDATES)" \
+	    POWER_HELD_WRITE=$(HELD_WRITE) \
 	    openroad -exit -no_init -no_splash scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN_DIR)/power_breakdown.log
 
 # SPARE CELLS

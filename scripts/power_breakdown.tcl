@@ -58,6 +58,16 @@ if {[info exists ::env(POWER_THREADS)]} {
     set threads $::env(POWER_THREADS)
 }
 
+# Releases 2.0 and 3.0 drive the SRAM write pins from the crossbar's select alone, so they have no held
+# write registers and are run with POWER_HELD_WRITE=no.
+set held_write yes
+if {[info exists ::env(POWER_HELD_WRITE)] && $::env(POWER_HELD_WRITE) ne ""} {
+    set held_write $::env(POWER_HELD_WRITE)
+}
+if {$held_write ni {yes no}} {
+    fail "POWER_HELD_WRITE is $held_write, expected yes or no"
+}
+
 # POWER_GATE_CANDIDATES holds sets of registers to stop, each as "name=register register ...", with the
 # sets separated by semicolons and the registers named as in registers_idle.rpt or by glob patterns.
 set candidate_sets [dict create]
@@ -133,6 +143,13 @@ if {[llength $gates] == 0} {
 }
 set port_gates [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" u_cube.*]
 set gates [concat $gates $port_gates]
+set is_group_gate [dict create]
+foreach cell [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] {
+    if {$cell ni $gates} {
+        dict set is_group_gate $cell 1
+        lappend gates $cell
+    }
+}
 set is_register [dict create]
 foreach cell [concat $registers $memories] {
     dict set is_register $cell 1
@@ -141,7 +158,9 @@ set is_gate [dict create]
 foreach cell $gates {
     dict set is_gate $cell 1
 }
-puts "[llength $registers] registers and latches, [llength $memories] SRAMs, [expr {[llength $gates] - [llength $port_gates]}] root clock gates, [llength $port_gates] SRAM port gates"
+puts "[llength $registers] registers and latches, [llength $memories] SRAMs,\
+    [expr {[llength $gates] - [llength $port_gates] - [dict size $is_group_gate]}] root clock gates,\
+    [llength $port_gates] SRAM port gates, [dict size $is_group_gate] register group gates"
 
 # CLOCK TREES
 # Each tree is followed from its port through buffers and inverters. The root mux takes the port's tree
@@ -189,6 +208,9 @@ foreach {port branch} $roots {
             if {[dict exists $is_gate $cell] && [string match u_cube.* $name]} {
                 set next_branch "SRAM port gates"
                 set group "SRAM port gates"
+            } elseif {[dict exists $is_group_gate $cell]} {
+                set next_branch "register group gates"
+                set group "register group gates"
             } elseif {[dict exists $is_gate $cell]} {
                 set next_branch $name
                 foreach {key label} $gate_branch {
@@ -264,6 +286,10 @@ dict for {cell group} $clock_group {
     if {$group eq "root muxes and gates"} {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             lappend sinks [get_nets -of_objects $pin] u_clkrst
+        }
+    } elseif {[dict exists $is_group_gate $cell]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            lappend sinks [get_nets -of_objects $pin] [unit_of [get_full_name $cell]]
         }
     }
 }
@@ -380,7 +406,7 @@ dict for {cell group} $group_of {
 dict set group_cells {physical cells} [llength $physical]
 
 set clock_order {{root muxes and gates} {clk_core trunk} {clk_core ungated} {engine branch} {cube branch} {SRAM port gates}
-    {CFAR branch} clk_fab clk_adc {clk_scan input}}
+    {register group gates} {CFAR branch} clk_fab clk_adc {clk_scan input}}
 set unit_order [concat $units [list "scan and other"]]
 set branch_order [concat [lrange $clock_order 2 end] untraced]
 proc group_rank {group} {
@@ -425,6 +451,437 @@ proc group_label {group} {
 }
 set groups [lsort -command {apply {{a b} {string compare [group_rank $a] [group_rank $b]}}} [dict keys $group_cells]]
 
+# HELD WRITE REGISTERS
+# The crossbar's registers that drive the SRAM write port, with the bank selects that load them.
+set held_buses {u_xbar.write_address u_xbar.write_data u_xbar.write_csb u_xbar.window_owns u_xbar.engine_choice}
+set is_held [dict create]
+set held_count [dict create]
+foreach cell $registers {
+    set bus [register_bus [get_full_name $cell]]
+    if {$bus in $held_buses} {
+        dict set is_held $cell 1
+        dict incr held_count $bus
+    }
+}
+if {$held_write eq "yes"} {
+    foreach bus $held_buses {
+        if {![dict exists $held_count $bus]} {
+            fail "no $bus register, though POWER_HELD_WRITE is yes"
+        }
+    }
+    puts "held write registers: [join [lmap {bus count} $held_count {list $bus $count}] {, }]"
+} elseif {[dict size $is_held] > 0} {
+    fail "POWER_HELD_WRITE is no, but the layout has [dict size $is_held] held write registers"
+}
+set held_registers [dict keys $is_held]
+
+proc is_delay_cell {cell} {
+    return [string match *clock_delay* [get_full_name $cell]]
+}
+
+proc data_inputs {cell} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_clock] && ![regexp {/SC[DE]$} [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# An unconnected pin gives the net NULL.
+proc driver_cells {net} {
+    if {$net in {"" NULL}} {
+        return {}
+    }
+    return [lmap pin [get_pins -quiet -of_objects $net -filter "direction == output"] {get_cells -of_objects $pin}]
+}
+
+proc load_cells {net} {
+    if {$net in {"" NULL}} {
+        return {}
+    }
+    return [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {get_cells -of_objects $pin}]
+}
+
+proc output_nets {cell} {
+    set nets {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ni {"" NULL}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc is_logic {cell} {
+    return [expr {![dict exists $::is_register $cell] && ![dict exists $::clock_group $cell]
+        && ![dict exists $::is_physical $cell] && ![get_property $cell is_memory]}]
+}
+
+# HELD CLOCK
+# A clock cell belongs to the held registers when every register below it is one of them. Scan lockup
+# latches are left out of that test, since the chain crosses onto the held branches. The delay cells of
+# the balance are counted per root further down.
+set below [dict create]
+foreach cell $registers {
+    if {[string match *__dlxtn_* [get_property $cell ref_name]]} {
+        continue
+    }
+    set kind [expr {[dict exists $is_held $cell] ? "held" : "other"}]
+    set driver [expr {[dict exists $clock_driver $cell] ? [dict get $clock_driver $cell] : ""}]
+    while {$driver ne ""} {
+        dict set below $driver $kind 1
+        set driver [dict get $clock_driver $driver]
+    }
+}
+set held_gates {}
+set held_tree {}
+dict for {cell kinds} $below {
+    if {[dict keys $kinds] ne "held" || [is_delay_cell $cell]} {
+        continue
+    }
+    if {[dict exists $is_gate $cell]} {
+        lappend held_gates $cell
+    } else {
+        lappend held_tree $cell
+    }
+}
+if {$held_write eq "yes" && [llength $held_gates] == 0} {
+    fail "no clock gate drives held write registers alone"
+}
+foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $held_gates] {
+    puts "held clock gate [get_full_name $cell]"
+}
+puts "[llength $held_gates] held clock gates and [llength $held_tree] buffers below them"
+
+# SELECT AND KEEP LOGIC
+# The logic before the held registers' data pins, and before the enables of the held registers' own
+# gates. A cell is select logic when its inputs reach back to a crossbar register or to more than one
+# unit; the rest computes the engine results and the ingress and window values of the next cycle.
+# Without held registers the same split is made in front of the SRAM write pins.
+set write_pins {}
+foreach cell $memories {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[regexp {/(addr0|din0|csb0)(\[[0-9]+\])?$} [get_full_name $pin]]} {
+            lappend write_pins $pin
+        }
+    }
+}
+if {[llength $write_pins] != 8 * (9 + 32 + 1)} {
+    fail "[llength $write_pins] SRAM addr0, din0 and csb0 pins found, expected [expr {8 * 42}]"
+}
+set select_sinks {}
+if {$held_write eq "yes"} {
+    foreach cell $held_registers {
+        set select_sinks [concat $select_sinks [data_inputs $cell]]
+    }
+    foreach cell $held_gates {
+        if {![string match u_clkrst.* [get_full_name $cell]]} {
+            set select_sinks [concat $select_sinks [data_inputs $cell]]
+        }
+    }
+} else {
+    set select_sinks $write_pins
+}
+
+proc input_cone {pins} {
+    set cone [dict create]
+    set sources [dict create]
+    set queue [lmap pin $pins {get_nets -quiet -of_objects $pin}]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$net in {"" NULL} || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        set drivers [driver_cells $net]
+        if {[llength $drivers] == 0} {
+            dict set sources $net ports
+        }
+        foreach cell $drivers {
+            if {[is_logic $cell]} {
+                if {![string match *__conb_* [get_property $cell ref_name]]} {
+                    dict set cone $cell 1
+                    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                        lappend queue [get_nets -quiet -of_objects $pin]
+                    }
+                }
+            } elseif {[dict exists $::is_register $cell]} {
+                dict set sources $net [unit_of [get_full_name $cell]]
+            }
+        }
+    }
+    return [list $cone $sources]
+}
+
+lassign [input_cone $select_sinks] select_cone select_sources
+set cell_units [dict create]
+dict for {net unit} $select_sources {
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach cell [load_cells $net] {
+            if {[dict exists $select_cone $cell] && ![dict exists $cell_units $cell $unit]} {
+                dict set cell_units $cell $unit 1
+                set queue [concat $queue [output_nets $cell]]
+            }
+        }
+    }
+}
+set select_logic {}
+set source_unit [dict create]
+foreach cell [dict keys $select_cone] {
+    set reach [expr {[dict exists $cell_units $cell] ? [dict keys [dict get $cell_units $cell]] : {}}]
+    if {"u_xbar" in $reach || [llength $reach] > 1} {
+        lappend select_logic $cell
+    } else {
+        dict set source_unit $cell [expr {[llength $reach] ? [lindex $reach 0] : "constant"}]
+    }
+}
+if {[llength $select_logic] == 0} {
+    fail "no select logic found before the [expr {$held_write eq "yes" ? "held registers" : "SRAM write pins"}]"
+}
+
+# RESULT WIRES
+# A wire leaves a source unit where a net of its logic or registers loads select logic or a sink pin.
+# Buffers and inverters of the source logic behind such a net are counted with the wire.
+set is_select [dict create]
+foreach cell $select_logic {
+    dict set is_select $cell 1
+}
+set is_sink [dict create]
+foreach pin $select_sinks {
+    dict set is_sink $pin 1
+}
+set wire_drivers [dict create]
+set wire_repeaters [dict create]
+set wire_nets [dict create]
+dict for {cell unit} $source_unit {
+    foreach net [output_nets $cell] {
+        dict set wire_nets $net [list $cell $unit]
+    }
+}
+dict for {net unit} $select_sources {
+    if {$unit ne "u_xbar" && $unit ne "ports"} {
+        dict set wire_nets $net [list [lindex [driver_cells $net] 0] $unit]
+    }
+}
+dict for {net entry} $wire_nets {
+    lassign $entry cell unit
+    set crosses 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[dict exists $is_sink $pin] || [dict exists $is_select [get_cells -of_objects $pin]]} {
+            set crosses 1
+        }
+    }
+    if {!$crosses} {
+        continue
+    }
+    while {1} {
+        dict set wire_drivers $unit $cell 1
+        set library_cell [get_property $cell liberty_cell]
+        if {![dict exists $source_unit $cell]
+                || !([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
+            break
+        }
+        dict set wire_repeaters $unit $cell 1
+        set cell [lindex [driver_cells [get_nets -of_objects [data_inputs $cell]]] 0]
+        if {$cell eq "" || ![dict exists $source_unit $cell] && ![dict exists $is_register $cell]} {
+            break
+        }
+    }
+}
+if {![dict exists $wire_drivers u_engine]} {
+    fail "no wire from the engine results reaches the select logic"
+}
+puts "select logic: [llength $select_logic] cells, source logic: [dict size $source_unit] cells,\
+    result wires: [join [lmap unit [dict keys $wire_drivers] {format "%s %d" $unit [dict size [dict get $wire_drivers $unit]]}] {, }]"
+
+# HELD REGISTERS TO THE SRAM PINS
+# The nets from the held registers' outputs to the SRAM write pins, through the window's data select
+# and the pin buffers.
+set pin_path {}
+if {$held_write eq "yes"} {
+    lassign [input_cone $write_pins] pin_cone pin_sources
+    set reached [dict create]
+    set queue {}
+    foreach cell $held_registers {
+        set queue [concat $queue [output_nets $cell]]
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach cell [load_cells $net] {
+            if {[dict exists $pin_cone $cell] && ![dict exists $reached $cell]} {
+                dict set reached $cell 1
+                set queue [concat $queue [output_nets $cell]]
+            }
+        }
+    }
+    set pin_path [dict keys $reached]
+    if {[llength $pin_path] == 0} {
+        fail "no cell between the held registers and the SRAM write pins"
+    }
+    set is_write_pin [dict create]
+    foreach pin $write_pins {
+        dict set is_write_pin $pin 1
+    }
+    set pin_drivers {}
+    foreach cell $held_registers {
+        foreach net [output_nets $cell] {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {[dict exists $is_write_pin $pin] || [dict exists $reached [get_cells -of_objects $pin]]} {
+                    lappend pin_drivers $cell
+                    break
+                }
+            }
+        }
+    }
+    set pin_drivers [lsort -unique $pin_drivers]
+    puts "held registers to the SRAM write pins: [llength $pin_path] cells"
+}
+
+# BALANCE DELAY CELLS
+# Each chain of delay cells ends at the input of the branch root that the balance delayed.
+set delay_root [dict create]
+foreach cell [get_cells -quiet *clock_delay*] {
+    set next $cell
+    while {[is_delay_cell $next]} {
+        set loads [load_cells [lindex [output_nets $next] 0]]
+        if {[llength $loads] != 1} {
+            fail "delay cell [get_full_name $next] drives [llength $loads] pins, not one root"
+        }
+        set next [lindex $loads 0]
+    }
+    dict lappend delay_root [get_full_name $next] $cell
+}
+puts "[llength [get_cells -quiet *clock_delay*]] delay cells ahead of [dict size $delay_root] clock roots"
+
+# READ DATA LOGIC
+# The logic that the SRAMs' dout1 pins drive, up to the read registers.
+set read_pins {}
+foreach cell $memories {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[regexp {/dout1\[[0-9]+\]$} [get_full_name $pin]]} {
+            lappend read_pins $pin
+        }
+    }
+}
+if {[llength $read_pins] != 8 * 32} {
+    fail "[llength $read_pins] SRAM dout1 pins found, expected 256"
+}
+
+# The power analysis gives the dout1 nets no activity, whatever the activity file holds for them or
+# their loads, so the first cells behind dout1 are counted without it, as in the idle check. Their pins
+# are counted below, and the rate on dout1 is read from the file itself.
+set read_names [dict create]
+foreach pin $read_pins {
+    dict set read_names [get_full_name $pin] $pin
+}
+set read_counts [dict create]
+dict for {window saif} $activity {
+    set channel [open $saif r]
+    set instance ""
+    set counts [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*\(INSTANCE\s+(\S+)\s*$} $line -> instance]} {
+            continue
+        }
+        if {[regexp {^\s*\(dout1\\\[([0-9]+)\\\]\s} $line -> bit]
+                && [dict exists $read_names "$instance/dout1\[$bit\]"]} {
+            if {![regexp {\(T0 ([0-9]+)\) \(T1 ([0-9]+)\).*\(TC ([0-9]+)\)} $line -> low high transitions]} {
+                close $channel
+                fail "$saif: line not understood: $line"
+            }
+            dict set counts "$instance/dout1\[$bit\]" [list $transitions [expr {double($high) / ($low + $high)}]]
+        }
+    }
+    close $channel
+    if {[dict size $counts] != [llength $read_pins]} {
+        fail "$saif holds counts for [dict size $counts] of the [llength $read_pins] dout1 pins"
+    }
+    dict set read_counts $window $counts
+}
+set read_logic [dict create]
+set read_registers [dict create]
+set queue [lmap pin $read_pins {get_nets -quiet -of_objects $pin}]
+while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach cell [load_cells $net] {
+        if {[dict exists $is_register $cell]} {
+            dict set read_registers $cell 1
+        } elseif {[is_logic $cell] && ![dict exists $read_logic $cell]} {
+            dict set read_logic $cell 1
+            set queue [concat $queue [output_nets $cell]]
+        }
+    }
+}
+if {[dict size $read_logic] == 0 || [dict size $read_registers] == 0} {
+    fail "dout1 reaches [dict size $read_logic] logic cells and [dict size $read_registers] registers"
+}
+puts "dout1 drives [dict size $read_logic] logic cells up to [dict size $read_registers] registers"
+
+# DETAIL GROUPS
+# Each entry is a label, its cells and the part of their power that counts: all of it, the switching
+# power of their output nets (wires), or the internal and leakage power of the cells alone.
+set details {}
+if {$held_write eq "yes"} {
+    lappend details {held registers, all pins} $held_registers total
+    lappend details {held clock gates} $held_gates total
+    lappend details {held clock tree below the gates} $held_tree total
+    lappend details {held select and keep logic, cells} $select_logic cell
+    lappend details {held select and keep logic, wires} $select_logic switching
+} else {
+    lappend details {select logic into the SRAM write pins, cells} $select_logic cell
+    lappend details {select logic into the SRAM write pins, wires} $select_logic switching
+}
+set target [expr {$held_write eq "yes" ? "held registers" : "select logic"}]
+set wire_units [lsort -command {apply {{a b} {
+    set order {u_engine u_ingress u_seq}
+    expr {([lsearch $order $a] + 10) % 10 - ([lsearch $order $b] + 10) % 10}}}} [dict keys $wire_drivers]]
+set source_cells [dict create]
+dict for {cell unit} $source_unit {
+    dict lappend source_cells $unit $cell
+}
+foreach unit $wire_units {
+    if {[dict exists $source_cells $unit]} {
+        lappend details "logic of $unit before the $target, with its nets" [dict get $source_cells $unit] total
+    }
+    set drivers [dict keys [dict get $wire_drivers $unit]]
+    set repeaters [expr {[dict exists $wire_repeaters $unit] ? [dict keys [dict get $wire_repeaters $unit]] : {}}]
+    lappend details "wires, $unit to the $target" $drivers switching
+    if {[llength $repeaters] > 0} {
+        lappend details "repeaters on the wires from $unit, cells" $repeaters cell
+    }
+}
+if {$held_write eq "yes"} {
+    lappend details {wires, held registers to the SRAM write pins} [concat $pin_drivers $pin_path] switching
+    lappend details {cells between held registers and SRAM pins} $pin_path cell
+}
+dict for {root cells} [lsort -stride 2 $delay_root] {
+    lappend details "delay cells ahead of $root" $cells total
+}
+lappend details {logic driven by dout1, up to the read registers} [dict keys $read_logic] total
+
+proc power_part {cells part} {
+    set sum 0.0
+    foreach cell $cells {
+        lassign [sta::instance_power $cell $::scene] internal switching leakage total
+        switch $part {
+            total {set sum [expr {$sum + $total}]}
+            switching {set sum [expr {$sum + $switching}]}
+            cell {set sum [expr {$sum + $internal + $leakage}]}
+        }
+    }
+    return $sum
+}
+
 # POWER BY WINDOW
 # Both activity files come from one simulation build, so the second read replaces every pin's activity,
 # including the quiet data pins set for the clock pin share below.
@@ -434,6 +891,8 @@ set standard_watts [dict create]
 set candidate_watts [dict create]
 set window_toggles [dict create]
 set window_inputs [dict create]
+set detail_watts [dict create]
+set read_rates [dict create]
 foreach window {idle load} {
     if {[catch {read_saif -scope $scope [dict get $activity $window]} message]} {
         fail "$window activity could not be read: $message"
@@ -494,6 +953,35 @@ foreach window {idle load} {
     }
     puts [format "%s: groups sum to %.4f mW, report_power gives %.4f mW of standard cells" \
         $window [expr {1000 * $sum}] [expr {1000 * $total}]]
+
+    # DETAIL GROUPS
+    foreach {label cells part} $details {
+        dict set detail_watts $window $label [power_part $cells $part]
+    }
+
+    # DOUT1 RATE
+    # Transitions a pin a clk_core cycle on dout1 (from the file) and at the read registers' data pins.
+    set cycles [expr {[lindex [get_property [get_ports clk_core] activity] 0] / 2.0}]
+    set transitions 0
+    dict for {name entry} [dict get $read_counts $window] {
+        incr transitions [lindex $entry 0]
+    }
+    set read_density 0.0
+    foreach cell [dict keys $read_registers] {
+        foreach pin [data_inputs $cell] {
+            set read_density [expr {$read_density + [lindex [get_property $pin activity] 0]}]
+        }
+    }
+    set unknown 0
+    foreach cell [dict keys $read_logic] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[lindex [get_property $pin activity] 2] eq "unknown"} {
+                incr unknown
+            }
+        }
+    }
+    dict set read_rates $window [list [expr {$transitions / [llength $read_pins] / ($cycles * [dict get $window_seconds $window])}] \
+        [expr {$read_density / [dict size $read_registers] / $cycles}] $unknown]
 
     # REGISTERS BY NAME
     set bus_watts [dict create]
@@ -579,13 +1067,18 @@ foreach window {idle load} {
     foreach group $groups {
         dict set clock_pin_watts $window $group 0.0
     }
+    set held_pins 0.0
     foreach cell $registers {
         if {[dict exists $clock_pin $cell]} {
             set group [dict get $group_of $cell]
             set internal [lindex [sta::instance_power $cell $scene] 0]
             dict set clock_pin_watts $window $group [expr {[dict get $clock_pin_watts $window $group] + $internal}]
+            if {[dict exists $is_held $cell]} {
+                set held_pins [expr {$held_pins + $internal}]
+            }
         }
     }
+    dict set detail_watts $window {held registers, clock pins} $held_pins
 }
 
 # REPORT
@@ -633,6 +1126,32 @@ foreach output [list stdout $channel] {
     puts $output ""
 }
 close $channel
+
+# DETAIL REPORT
+# The detail groups overlap the groups above and each other, and do not add up to the total.
+set rows {}
+if {$held_write eq "yes"} {
+    lappend rows {held registers, clock pins} [llength $held_registers] clock
+}
+foreach {label cells part} $details {
+    lappend rows $label [llength $cells] $part
+}
+set channel [open [file join $report_dir power_detail.rpt] w]
+foreach output [list stdout $channel] {
+    puts $output [format "%-64s %6s %-9s %9s %9s" "detail group" cells counts idle_mW load_mW]
+    foreach {label count part} $rows {
+        puts $output [format "%-64s %6d %-9s %9.4f %9.4f" $label $count $part \
+            [expr {1000 * [dict get $detail_watts idle $label]}] [expr {1000 * [dict get $detail_watts load $label]}]]
+    }
+    foreach window {idle load} {
+        lassign [dict get $read_rates $window] pin_rate register_rate unknown
+        puts $output [format "%s: dout1 %.3f transitions a pin a clk_core cycle in the file, read register data pins %.3f,\
+            %d input pins behind dout1 without activity" $window $pin_rate $register_rate $unknown]
+    }
+    puts $output ""
+}
+close $channel
+
 puts [format "ARMED over full load: %.4f mW over %.4f mW, %.2f%%" [expr {1000 * $idle_total}] \
     [expr {1000 * $load_total}] [expr {100 * $idle_total / $load_total}]]
 
