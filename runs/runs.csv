@@ -68,3 +68,8 @@ f12,a73341d make signoff --record from a clean clone beside the locked files,GDS
 f13,9cc3d14 make signoff OUTLINE=compact --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS; own checks pass but the idle check's full-load and ARMED bounds),0.388,0,0.128,,0,550307,027_releases_2_1_3_1.rst
 r7,a4c028a make signoff --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; own checks pass but the idle check's full-load bound; same DEF as f12),0.181,0,0.081,,0,559029,027_releases_2_1_3_1.rst
 r8,a4c028a make signoff OUTLINE=compact --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; own checks pass but the idle check's full-load and ARMED bounds; same DEF as f13),0.388,0,0.128,,0,550307,027_releases_2_1_3_1.rst
+d20,f10's routed DEF (release 2.0) make power-breakdown HELD_WRITE=no with the breakdown of f6d1bd0,power breakdown (write path 10.472 mW at full load; dout1 logic 0.509 mW),,,,,,,028_second_power_measured.rst
+d21,f12's routed DEF (release 2.1) make power-breakdown with the breakdown of f6d1bd0,power breakdown (write path 11.602 mW at full load; held copy 6.32 mW given back against 5.17 mW saved; dout1 logic 0.594 mW),,,,,,,028_second_power_measured.rst
+d30,r6's routed DEF (release 3.0) make power-breakdown HELD_WRITE=no with the breakdown of f6d1bd0,power breakdown (write path 8.961 mW at full load; dout1 logic 0.899 mW),,,,,,,028_second_power_measured.rst
+d31,f13's routed DEF (release 3.1) make power-breakdown with the breakdown of f6d1bd0,power breakdown (write path 10.985 mW at full load; held copy 6.38 mW given back against 4.29 mW saved; dout1 logic 0.644 mW),,,,,,,028_second_power_measured.rst
+s22,6702a44 synthesized netlist as an unplaced DEF with the breakdown of f6d1bd0,power breakdown groups only (16 held group gates found; the locked workload fails on the netlist in the idle check's simulation),,,,,,,028_second_power_measured.rst
