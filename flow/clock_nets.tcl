@@ -65,8 +65,9 @@ proc mean_arrival {pins} {
 # BRANCH ROOTS
 # A branch root is the first buffer below a trunk: the root of the ungated branch and the first tree buffer
 # behind each gate. Below a column copy of the cube gate each spine is a root, since a spine drives one
-# port gate and the near read pins and far write pins of a column differ by 0.3 ns. Delay ahead of a root
-# touches no other branch.
+# port gate and the near read pins and far write pins of a column differ by 0.3 ns. Below a root that
+# drives group gates alone each group gate is a root, since an address group of 9 registers has one leaf
+# and comes 0.2 ns before a data group of 32. Delay ahead of a root touches no other branch.
 proc branch_roots {port} {
     set block [ord::get_db_block]
     set mux [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst]
@@ -77,9 +78,15 @@ proc branch_roots {port} {
         if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
             foreach load [net_loads [output_net $inst]] {
                 set root [$load getInst]
+                set below [lmap iterm [net_loads [output_net $root]] {$iterm getInst}]
                 if {[string match clk_cube_sram_root* [$root getName]]} {
-                    foreach spine [net_loads [output_net $root]] {
-                        lappend roots [[$spine getInst] getName]
+                    foreach spine $below {
+                        lappend roots [$spine getName]
+                    }
+                } elseif {[llength $below] && ![llength [lmap cell $below {
+                        expr {[string match *dlclkp* [[$cell getMaster] getName]] ? [continue] : $cell}}]]} {
+                    foreach group_gate $below {
+                        lappend roots [$group_gate getName]
                     }
                 } else {
                     lappend roots [$root getName]
@@ -129,4 +136,17 @@ proc root_sinks {clock roots} {
         dict lappend sinks $root $pin
     }
     return $sinks
+}
+
+# A branch whose sinks are SRAM clock pins alone, below a spine. The balance takes its aim from the
+# register branches and leaves these as they are: delay ahead of a spine only makes the SRAM pins later.
+proc sram_branch {pins} {
+    set block [ord::get_db_block]
+    foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {![[$inst getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
 }

@@ -89,8 +89,7 @@ lappend clock_cells [$scan_port_buffer getName]
 # each gate's loads spread over the whole east or west half of the cells. Each unit gets a copy of its
 # root gate, with the same clock, enable and test enable, placed at the middle of the unit, so that its
 # tree stays inside the unit. Registers outside the units join the nearest one. The cube gate's units are the
-# crossbar, the held write inputs of each column of banks, which stand beside their banks, and the port
-# gates of each column.
+# crossbar, with the group gates of the held write address and data, and the port gates of each column.
 proc unit_of {name} {
     set name [string map {\\ {}} $name]
     if {[regexp {^u_cfar\.gen_lane\[(\d+)\]\.} $name -> lane]} {
@@ -104,11 +103,6 @@ proc unit_of {name} {
     }
     if {[regexp {^u_cube\.u_bank(\d)\.} $name -> bank]} {
         return [expr {$bank < 4 ? "sram_west" : "sram_east"}]
-    }
-    foreach {register width} {write_data 32 write_address 9 write_csb 1 window_owns 1 engine_choice 4} {
-        if {[regexp "^u_xbar\\.$register\\\[(\\d+)\\\]" $name -> bit]} {
-            return [expr {$bit / $width < 4 ? "held_west" : "held_east"}]
-        }
     }
     if {[regexp {^u_xbar\.} $name]} {
         return crossbar
@@ -132,7 +126,13 @@ proc unit_gates {gate} {
     if {[dict size $units] < 2} {
         return [list $gate]
     }
-    set centres [dict map {unit loads} $units {median_point $loads}]
+    # Registers and lockup latches never join a unit of SRAM port gates.
+    set centres {}
+    dict for {unit loads} $units {
+        if {[llength [lmap iterm $loads {expr {[port_gate [$iterm getInst]] ? [continue] : $iterm}}]]} {
+            dict set centres $unit [median_point $loads]
+        }
+    }
     foreach iterm $others {
         lassign [$iterm getAvgXY] - x y
         set nearest ""
@@ -403,12 +403,61 @@ proc plan_tree {name net} {
     puts "cts: $name, [llength $sinks] sinks on $leaf_count leaves and $middle_count middle buffers"
 }
 
-set_dont_touch [get_cells $clock_cells]
-foreach gate $gates {
-    if {$gate ni $sram_gates} {
-        set root_net [add_clock_buffer [$gate getName]_root [net_loads [output_net $gate]] [$gate getLocation]]
-        plan_tree [$gate getName] $root_net
+# GROUP GATES
+# The group gates of the held write address and data stand in the place of the middle level of the
+# crossbar's tree, and each drives the leaves of its own group. A second root beside the crossbar's gate
+# drives them, since with the middle buffers on one root that root came out latest of all on the compact
+# outline. A gate and a root of their own would put the held registers 0.4 to 0.5 ns later than the rest.
+# The enable reaches each gate through a buffer beside it, as at the port gates, since the repairs leave
+# the nets into the dont_touch gates alone. New names lose the brackets of the gate's name, which the
+# parasitics writer does not escape.
+proc plan_leaves {name net} {
+    set sinks [net_loads $net]
+    set points [lmap iterm $sinks {concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]}]
+    set groups [partition $points [expr {([llength $sinks] + $::leaf_size - 1) / $::leaf_size}]]
+    foreach group $groups {
+        set point [centre [lmap item $group {lrange $item 0 1}]]
+        add_clock_buffer ${name}_leaf [lmap item $group {lindex $item 2}] $point $::leaf_buffer
     }
+    llength $groups
+}
+
+set_dont_touch [get_cells $clock_cells]
+set group_gates {}
+foreach gate $gates {
+    if {$gate in $sram_gates} {
+        continue
+    }
+    set loads {}
+    set gated {}
+    foreach iterm [net_loads [output_net $gate]] {
+        if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gated [$iterm getInst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    set root_net [add_clock_buffer [$gate getName]_root $loads [$gate getLocation]]
+    plan_tree [$gate getName] $root_net
+    if {[llength $gated]} {
+        set root_net [add_clock_buffer [$gate getName]_group_root [lmap inst $gated {$inst findITerm CLK}] \
+            [$gate getLocation]]
+    }
+    foreach group_gate $gated {
+        lassign [median_point [net_loads [output_net $group_gate]]] x y
+        $group_gate setLocation $x $y
+        $group_gate setPlacementStatus PLACED
+        set name [regsub -all {[^A-Za-z0-9]+} [$group_gate getName] _]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$group_gate getName]/GATE] \
+            -location [lmap value [list $x $y] {expr {double($value) / $::dbu}}] -buffer_name ${name}_enable \
+            -net_name ${name}_enable
+        set leaves [plan_leaves $name [output_net $group_gate]]
+        lappend group_gates [$group_gate getName]
+        puts "cts: [$group_gate getName] on the root of [$gate getName], [llength [net_loads [output_net $group_gate]]] leaves"
+    }
+}
+if {[llength $group_gates]} {
+    set_dont_touch [get_cells $group_gates]
 }
 foreach net $tree_nets {
     plan_tree [$net getName] $net

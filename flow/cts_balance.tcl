@@ -19,7 +19,13 @@ set delay_count 0
 proc delay_root {root pins aim share} {
     global delay_cell delay_count
     set inst [[ord::get_db_block] findInst $root]
-    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    }
+    # A group gate is a root under dont_touch, which the buffer insertion refuses.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
     set mean [mean_arrival $pins]
@@ -32,24 +38,34 @@ proc delay_root {root pins aim share} {
         set step [expr {max($later - $mean, 0.05)}]
         set mean $later
     }
+    $inst setDoNotTouch $kept
     return $mean
 }
 
 # GATED AND UNGATED BRANCHES
-# Each branch of clk_core and clk_adc is brought up towards the latest one of its clock, but only to
-# within a quarter of a nanosecond of it. Placement wires read the branches 0.23 to 0.27 ns early and not
-# by the same amount, and a branch that was delayed to the very latest came out latest after routing
-# (runs/012_clock_insertion.rst). The domain's skew limit is 0.6 ns.
+# Each register branch of clk_core and clk_adc is brought up towards the latest register branch of its
+# clock, but only to within a quarter of a nanosecond of it. Placement wires read the branches 0.23 to 0.27
+# ns early and not by the same amount, and a branch that was delayed to the very latest came out latest
+# after routing (runs/012_clock_insertion.rst). The SRAM spines never set the aim and are left to the
+# routed balance: with the far write pins as the aim, release 2.1 put delay ahead of every other root.
 set short_of_latest 0.25
 foreach clock {clk_core clk_adc} {
     set sinks [root_sinks $clock [branch_roots $clock]]
     set latest 0.0
     dict for {root pins} $sinks {
-        set latest [expr {max($latest, [mean_arrival $pins])}]
+        if {![sram_branch $pins]} {
+            set latest [expr {max($latest, [mean_arrival $pins])}]
+        }
     }
     dict for {root pins} $sinks {
+        if {[sram_branch $pins]} {
+            puts [format "balance: %s SRAM branch %s, %d pins, mean %.3f ns, latest register branch %.3f ns" $clock \
+                $root [llength $pins] [mean_arrival $pins] $latest]
+            continue
+        }
         set mean [delay_root $root $pins [expr {$latest - $short_of_latest}] 1.0]
-        puts [format "balance: %s branch %s, %d sinks, mean %.3f ns, latest branch %.3f ns" $clock $root [llength $pins] $mean $latest]
+        puts [format "balance: %s branch %s, %d sinks, mean %.3f ns, latest register branch %.3f ns" $clock $root \
+            [llength $pins] $mean $latest]
     }
 }
 

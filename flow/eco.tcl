@@ -45,12 +45,13 @@ global_route -start_incremental
 
 # CLOCK BALANCE ON EXTRACTED WIRES
 # The tree step balances the branches on placement estimates, which read them 0.2 to 0.3 ns early and in
-# another order than the extracted wires (runs/012_clock_insertion.rst). Each branch of clk_core and clk_adc
-# whose mean arrival at ss lies a delay step or more below the latest branch gets delay buffers ahead of
-# its root, one for each whole step, so that none ends later than the latest, and clk_fab follows the mean
-# of clk_core. With every corner and mode loaded, a pin's late arrival is that of ss, through the clk_scan
-# port buffer in shift, which adds the same to every branch. The late arrival alone is compared, since the
-# early one is that of ff.
+# another order than the extracted wires (runs/012_clock_insertion.rst). Each register branch of clk_core
+# and clk_adc whose mean arrival at ss lies a delay step or more below the latest register branch gets
+# delay buffers ahead of its root, one for each whole step, so that none ends later than the latest, and
+# clk_fab follows the mean of clk_core. An SRAM spine never sets the aim and is brought up to one step below
+# it, so that an SRAM pin is never the latest sink. With every corner and mode loaded, a pin's late arrival
+# is that of ss, through the clk_scan port buffer in shift, which adds the same to every branch. The late
+# arrival alone is compared, since the early one is that of ff.
 source $flow_scripts/clock_nets.tcl
 set delay_cell sky130_fd_sc_hd__clkbuf_4
 set delay_step 0.21
@@ -66,24 +67,34 @@ proc late_mean {pins} {
 
 proc add_delay {root count} {
     set inst [[ord::get_db_block] findInst $root]
-    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    }
+    # A group gate is a root under dont_touch, which the buffer insertion refuses.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
     for {set step 0} {$step < $count} {incr step} {
         insert_buffer -load_pins [get_pins [$input getName /]] -buffer_cell $::delay_cell -location $location \
             -buffer_name routed_clock_delay[incr ::delay_count] -net_name routed_clock_delay$::delay_count
     }
+    $inst setDoNotTouch $kept
 }
 
 foreach clock {clk_core clk_adc} {
     set sinks [root_sinks $clock [branch_roots $clock]]
     set means [dict map {root pins} $sinks {late_mean $pins}]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set register_means [dict filter $means script {root mean} {expr {![sram_branch [dict get $sinks $root]]}}]
+    set latest [tcl::mathfunc::max {*}[dict values $register_means]]
     dict for {root mean} $means {
-        set count [expr {int(($latest - $mean) / $delay_step)}]
+        set kind [expr {[dict exists $register_means $root] ? "branch" : "SRAM branch"}]
+        set aim [expr {$kind eq "branch" ? $latest : $latest - $delay_step}]
+        set count [expr {max(int(($aim - $mean) / $delay_step), 0)}]
         add_delay $root $count
-        puts [format "eco: %s branch %s, late mean %.3f ns, latest branch %.3f ns, %d delay buffers" $clock $root $mean \
-            $latest $count]
+        puts [format "eco: %s %s %s, late mean %.3f ns, latest register branch %.3f ns, %d delay buffers" $clock $kind \
+            $root $mean $latest $count]
     }
 }
 set core_mean [late_mean [all_registers -clock clk_core -clock_pins]]
