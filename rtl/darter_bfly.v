@@ -144,15 +144,19 @@ module darter_bfly (
 
   // x * x = (h * 256 + l)^2 with h = x[15:8] signed and l = x[7:0] unsigned, so the power
   // I * I + Q * Q is the sum of the squared high parts << 16, the cross products << 9 and
-  // the squared low parts.
-  wire signed [17:0] p_real_high = {{10{scaled_p[15]}}, scaled_p[15:8]};
-  wire signed [17:0] p_imag_high = {{10{scaled_p[31]}}, scaled_p[31:24]};
-  wire signed [17:0] q_real_high = {{10{scaled_q[15]}}, scaled_q[15:8]};
-  wire signed [17:0] q_imag_high = {{10{scaled_q[31]}}, scaled_q[31:24]};
-  wire signed [17:0] p_real_low  = {10'd0, scaled_p[7:0]};
-  wire signed [17:0] p_imag_low  = {10'd0, scaled_p[23:16]};
-  wire signed [17:0] q_real_low  = {10'd0, scaled_q[7:0]};
-  wire signed [17:0] q_imag_low  = {10'd0, scaled_q[23:16]};
+  // the squared low parts. The squarer sees zeros outside the magnitude stage, so that its
+  // products and the power sums stay still while the other stages run.
+  wire [31:0] square_p = scaled_p & {32{magnitude}};
+  wire [31:0] square_q = scaled_q & {32{magnitude}};
+
+  wire signed [17:0] p_real_high = {{10{square_p[15]}}, square_p[15:8]};
+  wire signed [17:0] p_imag_high = {{10{square_p[31]}}, square_p[31:24]};
+  wire signed [17:0] q_real_high = {{10{square_q[15]}}, square_q[15:8]};
+  wire signed [17:0] q_imag_high = {{10{square_q[31]}}, square_q[31:24]};
+  wire signed [17:0] p_real_low  = {10'd0, square_p[7:0]};
+  wire signed [17:0] p_imag_low  = {10'd0, square_p[23:16]};
+  wire signed [17:0] q_real_low  = {10'd0, square_q[7:0]};
+  wire signed [17:0] q_imag_low  = {10'd0, square_q[23:16]};
 
   reg signed [17:0] p_high_square;
   reg signed [17:0] p_cross;
