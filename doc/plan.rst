@@ -2186,19 +2186,30 @@ Clock tree of the held groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The column copies of the cube gate go. Each group gate stands in the place
-of a buffer level of the cube tree. It is driven by the cube gate's root at
-the hub and drives its group's leaves, so it adds 0.1 to 0.15 ns at ss over
-the buffer that it replaces. Built as a gated branch with a root of its own
-behind the cube gate, it would add a gate and a level (0.4 to 0.5 ns) and
-make the held registers the latest sinks again (review row DR-25). The tree,
-balance and clock-check scripts find the group gates by query, as they find
-the port gates.
+of the middle level of the crossbar's tree. A second root buffer beside the
+crossbar's copy of the cube gate, at the hub, drives the 16 group gates, and
+each gate drives its group's leaves (one for an address group, two for a
+data group), so the held registers sit as many levels below the hub as the
+other crossbar registers. With the middle buffers and the group gates on one
+root, that root came out as the latest branch of the compact outline. Built
+as a gated branch with a gate and a root of its own behind the cube gate, a
+group would add a gate and a level (0.4 to 0.5 ns) and make the held
+registers the latest sinks again (review row DR-25). Each gate's enable
+arrives through a buffer beside it, as at the port gates, because the
+repairs leave the nets into the dont_touch gates alone. The tree, balance
+and clock-check scripts find the group gates by query.
 
-The balance takes its aim from the register branches only and judges the
-SRAM pins against the insertion and skew limits, so no ungated root gains
-delay on account of a gated branch or an SRAM spine. The SRAM write pins
-arrive no later than in releases 2.1 and 3.1 and are never the latest
-``clk_core`` sinks (review row DR-26).
+The balance takes its aim from the register branches only, and each group
+gate counts as a branch root of its own, since an address group of nine
+registers on one leaf comes about 0.2 ns before a data group of 32. The SRAM
+spines never set the aim. The tree step leaves them alone, and the routed
+balance brings each spine to one delay step below the aim, so that the read
+pins keep the skew and no SRAM pin becomes the latest sink. The write and
+read spines of a column have a root buffer each, which halves the load that
+the far write pins' root drives. No ungated root gains delay on account of a
+gated branch or an SRAM spine, the SRAM write pins arrive no later than in
+releases 2.1 and 3.1, and they must not be the latest ``clk_core`` sinks
+(review row DR-26).
 
 Read data under the SRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2209,6 +2220,31 @@ toggled twice a cycle (review row PR-6). The power of the logic that
 ``dout1`` drives, up to the read registers, is reported apart for releases
 2.0, 2.1 and 2.2 and releases 3.0, 3.1 and 3.2, and the README gives the
 standard-cell saving with and without it. No cell changes for this.
+
+Further attempts
+~~~~~~~~~~~~~~~~
+
+The routed layouts of causes 1 to 3 (run record 029) still missed both
+standard-cell targets, by about 1 and 1.7 mW, and the compact outline's ARMED
+bound. Two further changes were made, each from the breakdown of those
+layouts.
+
+* The squarer of each butterfly works only in the magnitude stage (stage 11),
+  but its operands came straight from the scaled result registers, so its
+  twelve 8 by 8 products, the 208 square registers and the power sums behind
+  them toggled in every cycle of the other eleven stages. That cone drew
+  3.1 mW of logic and 1.2 mW of registers at full load. The operands are now
+  ANDed with ``magnitude``, which is constant within a stage, so the squarer
+  sees zeros outside stage 11. The outputs are unchanged, since ``out_p`` and
+  ``out_q`` select the power sums only in stage 11. The AND adds one gate to
+  cycle 5 of the butterfly.
+* The ungated ``clk_core`` branch and ``clk_fab`` run in ARMED, and their
+  leaf buffers' own power is the largest share of the ARMED figure. Their
+  registers are few and spread (218 ``clk_fab`` registers took 35 leaves of
+  about six), so their leaves take a box of 250 um half perimeter instead of
+  150 um. A leaf of 24 registers over 250 um stays well under 100 fF. The
+  gated branches keep 150 um, since leaves sized by load broke the routed
+  tree in the first round.
 
 Hazards
 ~~~~~~~
@@ -2262,7 +2298,8 @@ Checks
 Results
 ~~~~~~~
 
-The results of this round are in the run records of releases 2.2 and 3.2.
+The results of this round are in run records 029 (the changes, each
+measured) and 030 (releases 2.2 and 3.2).
 
 Test plan
 =========
