@@ -30,7 +30,10 @@ reviewer who took no part in it, each with the fix that was made. Rows DR-24
 to DR-27 come from the check of the second power round (releases 2.2 and
 3.2), made on the requirements and that plan across ordinary operation, mode
 changes and the budgets. Each of them stays open until the runs that cover it
-have passed. Row BR-1 was found while the testbench was written from the
+have passed. Rows PR-13 to PR-24 come from a second check of that round, by a
+reviewer who took no part in it, made on the specification's subsection on
+the second round and on the RTL, flow and check changes that it describes.
+They stay open until the run or test named beside them has passed. Row BR-1 was found while the testbench was written from the
 specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -494,6 +497,187 @@ their ``+test=NAME`` option.
      - The record names the remaining groups. The breakdown script already
        fails when its groups differ from the timer's total by more than 1%.
      - run record 025
+   * - PR-13
+     - The synthesized netlist of commit 6702a44 fails the locked workload
+       in the idle check's simulation (run s22, ``BENCH FAIL workload: 146
+       errors``, wrong detections and cube words from the first snapshot),
+       while the RTL passes ``make bench``. The cause was not found, and the
+       section goes on to the layout without it. Until it is found, wrong
+       data in silicon cannot be ruled out, and sign-off's bench on the
+       netlists, the idle check and the scan shift simulation all run on
+       such a netlist.
+     - high
+     - Open. The cause must be found and shown before any figure of the
+       round counts. A race between the cube gate and a group gate in the
+       zero-delay simulation is the first suspect (run record 028), and a
+       fault of the RTL or of synthesis must be ruled out with it.
+     - the locked workload on the synthesized and routed netlists (sign-off
+       bench on netlists, ``scripts/idle_ratio.sh``);
+       ``scripts/scan_shift.sh``; equivalence of the routed netlist
+   * - PR-14
+     - The section gives the leaves of the trees that run in ARMED a box of
+       250 um, but ``flow/cts.tcl`` keeps ``leaf_span`` at 150 um for every
+       tree. Run record 028 puts the compact outline's ARMED excess in the
+       ungated ``clk_core`` tree (0.158 mW more than release 3.0), and no
+       other change of the round touches that tree, so the compact ARMED
+       bound (3.80 mW) has no fix in the repository. The claim that a leaf
+       of 24 registers over 250 um stays well under 100 fF is an estimate
+       too. The same script says 150 um keeps a leaf near 100 fF, and 24
+       clock pins with about 430 um of wire for a 250 um box give about 110
+       to 130 fF. Leaves of 600 um reached 225 ps against 150 ps at tt (run
+       record 015), and wider ``clk_fab`` leaves also move its insertion
+       against the 0.3 ns difference to ``clk_core``.
+     - medium
+     - Open. Either the wider leaves are built and their load and slew are
+       measured on the routed layout, or the statement goes and the compact
+       ARMED miss stays listed with its cause.
+     - the idle check's ARMED figure on the compact layout; sign-off's slew
+       at register clock pins at tt; ``make check-clocks`` (``clk_core`` to
+       ``clk_fab``) at every corner
+   * - PR-15
+     - Figures of the round have no run. Section Further attempts cites run
+       record 029, which is not in ``runs/``, and the figures in the commit
+       messages (held clock tree 1.58 to 0.56 mW, delay cells 50 to 12,
+       standard cells 45.25 to 40.96 and 44.65 to 40.31 mW) have no row in
+       ``runs/runs.csv``. The misses stated there, about 1 and 1.7 mW,
+       disagree with those figures, which give 1.45 mW (45.25 against 43.8)
+       and 2.55 mW (44.65 against 42.1).
+     - medium
+     - Open. Run record 029 with its runs, the before and after table and
+       what went unchecked, and the section's figures taken from it.
+     - run record 029 and its rows in ``runs/runs.csv``
+   * - PR-16
+     - The squarer's AND is driven by ``magnitude``, one register in
+       ``u_engine`` that now reaches 64 AND gates ahead of the 18-bit
+       signed products of cycle 5 in each butterfly, besides the 64 result
+       muxes of cycle 6. With two butterflies that is about 256 loads
+       through a buffer tree, then the AND and the squarer, in one cycle at
+       10 ns. The section counts one gate, and nothing has timed it. Repair
+       on this path would upsize the squarer whose power the change
+       removes. The register only changes at ``stage_start``, but no
+       exception has a written reason.
+     - medium
+     - Open. Cycle 5 is timed at ss after the tree with the ``magnitude``
+       fan-out in, and a copy of the register for each butterfly is taken
+       if it is short, rather than an exception.
+     - the class "butterfly, every stage" of ``make path-classes``;
+       sign-off setup at ss on the routed layouts
+   * - PR-17
+     - The squarer saving is measured in the idle check's full-load window,
+       which starts 1,000 ns after the second snapshot's last beat and lasts
+       as long as the ARMED window, about 5,000 cycles. It therefore lies
+       in the range stages, where the squarer now does nothing, and stage
+       11, where it still runs, is never in the window. The 4.3 mW is the
+       figure of the range stages, not of processing as a whole.
+     - low
+     - Open. The saving is stated as that of the range stages, with
+       sign-off's ``power_mw`` on the workload beside it.
+     - run record 029; sign-off ``power_mw`` on both routed layouts
+   * - PR-18
+     - Cause 2 rests on a premise that run record 028 does not bear out.
+       The engine result wires did not grow from release 2.0 to 2.1 (0.918
+       to 0.896 mW, and 1.021 to 0.950 mW on the compact outline), the
+       select and keep logic takes 2.58 mW, 1.89 mW of it on its own nets,
+       whose place was not measured, and about 1.0 mW of the crossbar
+       logic's rise is the engine's own result logic counted to the
+       crossbar. The section still credits the +3.96 mW to results running
+       to groups beside the banks and expects about 2 mW from the region.
+       Its table cites run records 026 and 027 only and says that only the
+       mission outline was split, while runs d30 and d31 split the compact
+       one.
+     - medium
+     - Open. Cause 2 is restated from run record 028, and the region's
+       saving counts only from the routed breakdown of the select nets,
+       with and without the region.
+     - ``make power-breakdown`` (held write path) on the routed layouts of
+       releases 2.2 and 3.2 against runs d21 and d31
+   * - PR-19
+     - Each group gate is a register branch root, so the group branches set
+       the balance's aim. A group gate is 0.1 to 0.15 ns slower at ss than
+       the middle buffer that it replaces, so on a placement where a data
+       group is the latest register branch, the tree step and the routed
+       balance delay every other root towards it, the ungated ``clk_core``
+       root included, which runs in ARMED. That is the failing case of
+       DR-25 by another branch. The section says that no ungated root gains
+       delay on account of a gated branch, but the scripts aim at every
+       register branch, and no check bounds the delay cells ahead of the
+       ungated roots. The power breakdown only reports them.
+     - medium
+     - Open. Either the group gates are left out of the aim, or a check
+       fails when the ungated roots carry more delay cells than in releases
+       2.1 and 3.1 (12 and 10, run record 028).
+     - the balance logs; the delay cells per root in ``make
+       power-breakdown``; the idle check's ARMED figure
+   * - PR-20
+     - The group leaves have no span limit. ``plan_leaves`` cuts a group by
+       count alone, not by the 150 um box that ``plan_tree`` keeps. The
+       held region is sized for 35% fill, about 160 um on a side for 328
+       registers and 16 gates, and it is removed after global placement,
+       so a data leaf of 16 registers can span 300 um of half perimeter or
+       more on another placement. Slew at the register clock pins and the
+       skew are then left to chance.
+     - medium
+     - Open. Group leaves are cut by the same span rule as the other
+       leaves.
+     - sign-off's slew at register clock pins at tt; ``make check-clocks``
+       skew at every corner
+   * - PR-21
+     - Tests that would pass on a broken design. In ``engine_write_gap`` as
+       described, a select stuck low in cycle n + 1 makes the macro write
+       the held word at the held address again, which leaves the cube as
+       it was. The port-gate probe compares the port clock with that same
+       select, so it passes too. A group-gate probe that takes "written in
+       the next cycle" from ``write_next`` or ``data_write_next`` checks the
+       gate against its own enable. The squarer's AND and a group enable
+       stuck open change only the power, so a mutant that removes either
+       survives every run, and nothing checks that the squarer's operands
+       are zero outside stage 11.
+     - medium
+     - Open. ``engine_write_gap`` checks that ``csb0`` is high and the port
+       clock has no edge in cycle n + 1, against the bench's own schedule.
+       The group-gate probe takes its reference from the next cycle's
+       port-0 select, less the window writes that the bench made. A probe
+       or assertion holds the squarer's operands at zero outside stage 11.
+     - the extra bench's ``engine_write_gap``; the group-gate probes of
+       ``make bench``; the mutant draw on the new RTL
+   * - PR-22
+     - Statements that disagree with the scripts. The section gives the
+       write and read spines of a column a root buffer each, but
+       ``flow/cts.tcl`` has one ``clk_cube_sram_root`` per column for all
+       eight spines. Section Checks names classes for the group gate
+       enables and the held data to a far bank's pins, but
+       ``scripts/path_classes.tcl`` has neither, and its port-gate group
+       takes only the gates in ``u_cube``. The ingress term of a group
+       enable runs from the crossbar's ready to ingress on the west side
+       and back, and it is seen only in sign-off's setup at ss. The routed
+       balance brings a spine to between one and two delay steps below the
+       register aim, not to one.
+     - low
+     - Open. The text or the scripts are corrected, and the new classes are
+       seen to fail once on a layout that misses them.
+     - ``make path-classes`` on the routed layouts; sign-off setup at ss
+   * - PR-23
+     - Run record 028 shows that the power analysis gives the ``dout1`` nets
+       no activity and leaves 1,518 to 1,623 input pins behind them without
+       any. The standard-cell saving with and without the logic behind
+       ``dout1``, which the README is to give, therefore rests on a lower
+       bound of the model's share, and the section does not say so.
+     - low
+     - Open. The figures are given as lower bounds, or the first-level pins
+       are annotated and the share is measured.
+     - runs d20, d21, d30 and d31; the README's power table
+   * - PR-24
+     - The clock check holds the release margins and the SRAM rule at ss in
+       function only, and only on ``clk0`` pins. A ``clk1`` pin raised by
+       the routed balance with its nominal 0.21 ns step can become the
+       latest sink, which only the total latest and skew would catch. On
+       the mission outline the write-pin bound (3.249 ns) lies above the
+       latest-sink limit (3.1 ns), so it never binds there.
+     - low
+     - Open. Every SRAM clock pin is checked to be earlier than the latest
+       register at ss, and the check is seen to fail on a layout with a
+       read spine delayed past it.
+     - ``make check-clocks`` on the routed layouts of releases 2.2 and 3.2
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in
