@@ -59,6 +59,12 @@ mutant write_gate_late 's/(u_write_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}
     s/(\n\s*darter_clkgate u_write_clkgate)/\n  reg late_enable;\n  always \@(posedge clk) late_enable <= !csb0;\n$1/s'
 mutant held_broken 's/\.addr0(\s*)\(addr0\)/.addr0$1(csb0 ? 9'"'"'d0 : addr0)/; s/\.din0(\s*)\(din0\)/.din0$1(csb0 ? 32'"'"'d0 : din0)/'
 
+# Group gates of the held write address and data stuck open or stuck closed.
+for kind in address data; do
+    mutant ${kind}_gate_open 's/(u_'$kind'_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(1'"'"'b1)/s' darter_xbar.v
+    mutant ${kind}_gate_closed 's/(u_'$kind'_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(1'"'"'b0)/s' darter_xbar.v
+done
+
 # The crossbar's window collision test with the ingress write inverted, which no port shows.
 mutant ingress_write_inverted 's/(wire ingress_write\s*=\s*)(ing_wr_valid && ing_wr_ready);/$1!($2);/' darter_xbar.v
 
@@ -70,6 +76,12 @@ expect_failure extra write_gate_open core_reset_pass 'BENCH FAIL rst_core_n low 
 expect_failure extra read_gate_closed window_gate_closed 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7], ARMED: read'
 expect_failure extra write_gate_late first_access_armed 'BENCH FAIL first beat after ARMED, receiver'
 expect_failure extra held_broken held_inputs 'port 0 pins moved from [0-9a-f]+ to 0+ after a write'
+for kind in address data; do
+    expect_failure bench ${kind}_gate_open window "group $kind gate passed [1-9][0-9]* edges at an edge that starts (no write|a window write)"
+    expect_failure bench ${kind}_gate_closed window "group $kind gate passed 0 edges at an edge that starts an? (engine|window)"
+    expect_failure extra ${kind}_gate_open first_access_armed "group $kind gate passed [1-9][0-9]* edges at an edge that starts no write"
+    expect_failure extra ${kind}_gate_closed first_access_armed "group $kind gate passed 0 edges at an edge that starts an engine or ingress write"
+done
 expect_failure extra ingress_write_inverted window_meets_ingress 'BENCH FAIL window read of cell 0x[0-9a-f]+ (reached port 1 [0-9]+ edges after|met an ingress write)'
 
 echo "$passed failed as expected, $failed did not"
