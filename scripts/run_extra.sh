@@ -2,7 +2,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed window_meets_ingress"
+TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed window_meets_ingress
+    engine_write_gap window_write_armed ingress_window_adjacent core_reset_write_pending shift_gates_closed"
 if [ $# -gt 0 ]; then
     case " $TESTS " in
         *" $1 "*) TESTS="$1" ;;
@@ -85,10 +86,10 @@ for test in $TESTS; do
     done
     if [ -z "$reason" ]; then
         passed=$((passed + 1))
-        printf '%-20s pass  %6.2f s\n' "$test" "$cpu"
+        printf '%-24s pass  %6.2f s\n' "$test" "$cpu"
     else
         failed=$((failed + 1))
-        printf '%-20s FAIL  %6.2f s  %s\n' "$test" "$cpu" "$reason"
+        printf '%-24s FAIL  %6.2f s  %s\n' "$test" "$cpu" "$reason"
     fi
 done
 echo "$passed passed, $failed failed"

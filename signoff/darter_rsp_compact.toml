@@ -135,3 +135,28 @@ plusargs = ["+test=window_gate_closed"]
 top = "darter_extra_tb"
 files = ["tests/extra/darter_extra_tb.sv"]
 plusargs = ["+test=window_meets_ingress"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=engine_write_gap"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=window_write_armed"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=ingress_window_adjacent"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=core_reset_write_pending"]
+
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=shift_gates_closed"]

@@ -256,6 +256,8 @@ module darter_extra_tb;
     int unsigned writes;
     int unsigned patterns;
     int unsigned held_errors;
+    int unsigned shift_edges;
+    int unsigned shift_group_edges;
   } port_counts_t;
 
 `ifdef GATE_PROBES
@@ -267,6 +269,8 @@ module darter_extra_tb;
     counts.writes = darter_port_probe_pkg::writes;
     counts.patterns = darter_port_probe_pkg::held_patterns;
     counts.held_errors = darter_port_probe_pkg::held_errors;
+    counts.shift_edges = darter_port_probe_pkg::shift_edges;
+    counts.shift_group_edges = darter_port_probe_pkg::shift_group_edges;
     return counts;
   endfunction
 `else
@@ -278,6 +282,8 @@ module darter_extra_tb;
     counts.writes = 0;
     counts.patterns = 0;
     counts.held_errors = 0;
+    counts.shift_edges = 0;
+    counts.shift_group_edges = 0;
     return counts;
   endfunction
 `endif
@@ -299,6 +305,7 @@ module darter_extra_tb;
   logic [51:0] case_adc [0:2047];
   logic [35:0] case_det [0:4199];
   logic [31:0] case_cfg [0:1];
+  logic [31:0] case_cube [0:4095];
   int          case_det_length = 0;
 
   task automatic load_case(input string name);
@@ -313,6 +320,7 @@ module darter_extra_tb;
     $readmemh({folder, "adc.hex"}, case_adc);
     $readmemh({folder, "det.hex"}, case_det);
     $readmemh({folder, "cfg.hex"}, case_cfg);
+    $readmemh({folder, "cube.hex"}, case_cube);
     if (case_adc[2047][51:49] != 0 || case_adc[0][48] !== 1'b1)
       fail({folder, "adc.hex does not hold 2048 beats from adc_first"});
     if (case_cfg[1] === '1)
@@ -366,6 +374,13 @@ module darter_extra_tb;
     g = r[2:0] ^ r[5:3] ^ {3{r[6]}};
     h = {t[0], t[1], 1'b0};
     return int'(a ^ g ^ h);
+  endfunction
+
+  // cell {t, a, r} of a bank
+  function automatic logic [11:0] bank_cell(input int bank, input logic [1:0] t, input logic [6:0] r);
+    logic [2:0] g;
+    g = r[2:0] ^ r[5:3] ^ {3{r[6]}};
+    return {t, 3'(bank) ^ g ^ {t[0], t[1], 1'b0}, r};
   endfunction
 
   // BEAT STREAM
@@ -687,11 +702,14 @@ module darter_extra_tb;
   int          read_edges [logic [11:0]][$];   // by {bank, address}
   int          write_edges [logic [11:0]][$];
   bit          port_log_on = 0;
+  int          history_edges [8][$];              // every write of a bank, with its address
+  logic [8:0]  history_addresses [8][$];
+  bit          history_on = 0;
 
   always @(posedge clk_core)
     core_edges++;
 
-  always @(negedge clk_core)
+  always @(negedge clk_core) begin
     if (port_log_on)
       for (int bank = 0; bank < 8; bank++) begin
         if (sram_read_csb[bank] === 1'b0)
@@ -699,6 +717,13 @@ module darter_extra_tb;
         if (sram_write_csb[bank] === 1'b0)
           write_edges[{3'(bank), sram_write_address[9*bank +: 9]}].push_back(core_edges + 1);
       end
+    if (history_on)
+      for (int bank = 0; bank < 8; bank++)
+        if (sram_write_csb[bank] === 1'b0) begin
+          history_edges[bank].push_back(core_edges + 1);
+          history_addresses[bank].push_back(sram_write_address[9*bank +: 9]);
+        end
+  end
 
   function automatic logic [11:0] port_word(input int target);
     logic [11:0] bits;
@@ -865,6 +890,333 @@ module darter_extra_tb;
       fail("the read sweep met no ingress write of its word, or made no read just after one");
   endtask
 
+  // RUN: ENGINE WRITES TWO CYCLES APART
+  // Every cell takes its final word in the last elevation stage. In the probed build the SRAM pins give, for each
+  // bank, its last engine write in a cycle n + 2 that follows a write in cycle n and an idle cycle n + 1, with both
+  // words final, and both cells are read back after the snapshot against the model's cube. Both builds also read
+  // back the 64 cells of range bins 5 and 90.
+  function automatic logic [11:0] history_cell(input int bank, input logic [8:0] address);
+    return bank_cell(bank, address[8:7], address[6:0]);
+  endfunction
+
+  task automatic run_engine_write_gap();
+    logic [11:0] cells [$];
+    logic [31:0] word;
+    int patterns = 0;
+
+    load_case("single");
+    power_up();
+    write_case_config();
+    expect_case_stream();
+    history_on = PROBED;
+    send_case_beats(0, 2047);
+    wait_trailer(1, "snapshot of case single");
+    history_on = 0;
+    wait_state(ARMED, "after the snapshot");
+
+    for (int bank = 0; bank < 8 && PROBED; bank++) begin
+      int last;
+      bit found;
+      last = history_edges[bank].size() - 1;
+      found = 0;
+      for (int index = last; index > 0 && !found; index--) begin
+        bit final_words;
+        if (history_edges[bank][index] != history_edges[bank][index - 1] + 2)
+          continue;
+        patterns++;
+        final_words = history_addresses[bank][index] != history_addresses[bank][index - 1];
+        for (int later = index + 1; later <= last; later++)
+          if (history_addresses[bank][later] == history_addresses[bank][index] ||
+              history_addresses[bank][later] == history_addresses[bank][index - 1])
+            final_words = 0;
+        if (final_words) begin
+          cells.push_back(history_cell(bank, history_addresses[bank][index - 1]));
+          cells.push_back(history_cell(bank, history_addresses[bank][index]));
+          found = 1;
+        end
+      end
+      checks++;
+      if (!found)
+        fail($sformatf("bank %0d had no final engine writes in cycles n and n + 2 with n + 1 idle", bank));
+    end
+    if (PROBED)
+      $display("NOTE %0d cells written by the engine in cycles n and n + 2 with n + 1 idle are read back", cells.size());
+
+    for (int r = 5; r <= 90; r += 85)
+      for (int bank = 0; bank < 8; bank++)
+        for (int t = 0; t < 4; t++)
+          cells.push_back(bank_cell(bank, 2'(t), 7'(r)));
+    foreach (cells[index]) begin
+      window_read(cells[index], word);
+      expect_word(word, case_cube[cells[index]], $sformatf("cell 0x%03x in bank %0d after the snapshot",
+                                                           cells[index], cell_bank(cells[index])));
+    end
+  endtask
+
+  // RUN: WINDOW WRITE IN ARMED
+  // In each bank after a wait with every gate closed, a window write of a cell whose neighbour in the bank (next
+  // range bin, same t) was written last, then window reads of the cell and of the neighbour.
+  task automatic run_window_write_armed();
+    port_counts_t earlier;
+    logic [31:0] word;
+
+    power_up();
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [11:0] target;
+      logic [11:0] neighbour;
+      logic [31:0] value;
+      logic [31:0] kept;
+
+      target = bank_cell(bank, 2'(bank), 7'(11 * bank + 3));
+      neighbour = bank_cell(bank, 2'(bank), 7'(11 * bank + 4));
+      value = {8'h5C, 4'(bank), 20'(target) ^ 20'h3_A965};
+      kept = ~value ^ 32'h0F0F_1234;
+      window_write(target, 32'h0000_7FFF);
+      window_write(neighbour, kept);
+
+      earlier = port_counts();
+      repeat (300) @(posedge clk_core);
+      expect_port_activity(earlier, 0, 0, $sformatf("3 us in ARMED before bank %0d", bank));
+
+      earlier = port_counts();
+      window_write(target, value);
+      window_read(target, word);
+      expect_word(word, value, $sformatf("cell 0x%03x in bank %0d, read after its window write in ARMED", target, bank));
+      window_read(neighbour, word);
+      expect_word(word, kept, $sformatf("cell 0x%03x in bank %0d, neighbour of the window write", neighbour, bank));
+      expect_port_activity(earlier, 3, 1, $sformatf("window write and two reads in bank %0d", bank));
+    end
+  endtask
+
+  // RUN: INGRESS AND WINDOW WRITES IN ADJACENT CYCLES
+  // Each beat of chirp 0 writes two cells of t = 0, and a window write of the cell of t = 3 in the bank and range
+  // bin of the beat's first cell starts at a sweep of delays after the beat, so that the two writes to one bank meet
+  // in adjacent cycles. Both cells are read back after each beat. The probed build finds the order of the two
+  // writes on the SRAM pins, and both orders must be seen.
+  task automatic run_ingress_window_adjacent();
+    localparam int BEATS = 64;
+    int orders [3];
+    logic [31:0] word;
+
+    orders = '{0, 0, 0};
+    power_up();
+    port_log_on = PROBED;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      logic [47:0] data;
+      logic [11:0] ingress_cell;
+      logic [11:0] window_cell;
+      logic [31:0] value;
+
+      data = {12'(12'h3A5 + 13 * beat), 12'(12'hC03 - 5 * beat), 12'(12'h1F0 + 9 * beat), 12'(12'h7F0 - 17 * beat)};
+      ingress_cell = beat_cell(beat, 0);
+      window_cell = bank_cell(cell_bank(ingress_cell), 2'd3, ingress_cell[6:0]);
+      value = {16'(16'hA500 + beat), 16'(window_cell) ^ 16'h6C3C};
+      fork
+        send_beat(beat == 0, data);
+        begin
+          @(posedge clk_adc);
+          #(2.0 + 1.3 * beat);
+          window_write(window_cell, value);
+        end
+      join
+      repeat (16) @(posedge clk_core);
+
+      if (PROBED) begin
+        int ingress_edges [$];
+        int window_edges [$];
+        int apart;
+        if (write_edges.exists(port_word(ingress_cell)))
+          ingress_edges = write_edges[port_word(ingress_cell)];
+        if (write_edges.exists(port_word(window_cell)))
+          window_edges = write_edges[port_word(window_cell)];
+        write_edges.delete();
+        read_edges.delete();
+        checks++;
+        if (ingress_edges.size() != 1 || window_edges.size() != 1) begin
+          fail($sformatf("beat %0d: %0d ingress writes of cell 0x%03x and %0d window writes of cell 0x%03x", beat,
+                         ingress_edges.size(), ingress_cell, window_edges.size(), window_cell));
+        end else begin
+          apart = window_edges[0] - ingress_edges[0];
+          if (apart == 1)
+            orders[0]++;
+          else if (apart == -1)
+            orders[1]++;
+          else
+            orders[2]++;
+        end
+      end
+
+      window_read(ingress_cell, word);
+      expect_word(word, beat_word(beat, data, 0), $sformatf("beat %0d, cell 0x%03x written by ingress", beat,
+                                                           ingress_cell));
+      window_read(window_cell, word);
+      expect_word(word, value, $sformatf("beat %0d, cell 0x%03x written by the window", beat, window_cell));
+    end
+
+    if (PROBED) begin
+      $display("NOTE window write one cycle after the ingress write of its bank %0d times, one cycle before %0d, apart %0d",
+               orders[0], orders[1], orders[2]);
+      checks++;
+      if (orders[0] == 0 || orders[1] == 0)
+        fail("the sweep did not put the window write in the cycle after and in the cycle before the ingress write");
+    end
+  endtask
+
+  // RUN: CORE RESET WITH A WINDOW WRITE PENDING
+  // rst_core_n alone falls at a sweep of times around a window write of a cell whose neighbour in the bank was
+  // written just before it. The cell must then hold its old or its new word, and the neighbour its own. Window and
+  // ADC traffic after the sweep must land.
+  task automatic run_core_reset_write_pending();
+    int written_count = 0;
+    int dropped_count = 0;
+    logic [31:0] word;
+
+    power_up();
+    for (int attempt = 0; attempt < 28; attempt++) begin
+      int bank;
+      real delay;
+      logic [11:0] target;
+      logic [11:0] neighbour;
+      logic [31:0] old_word;
+      logic [31:0] new_word;
+      logic [31:0] kept;
+
+      bank = attempt % 8;
+      target = bank_cell(bank, 2'd1, 7'(40 + attempt));
+      neighbour = bank_cell(bank, 2'd1, 7'(41 + attempt));
+      old_word = {16'(16'h1200 + attempt), 16'h00FF};
+      new_word = {16'(16'hED00 + attempt), 16'hC3A5};
+      kept = {16'(16'h7700 + attempt), 16'h5A5A};
+      window_write(target, old_word);
+      window_write(neighbour, kept);
+      repeat (20) @(posedge clk_core);
+
+      delay = 3.0 * attempt;
+      fork
+        begin
+          logic [31:0] unused;
+          bit error;
+          ahb_transfer(1, WINDOW_BASE + 16'(target * 4), new_word, unused, error);
+        end
+        begin
+          @(posedge clk_fab);
+          #(21.0 + delay);
+          rst_core_n = 0;
+          #(RESET_NS);
+          rst_core_n = 1;
+        end
+      join
+      repeat (10) @(posedge clk_fab);
+      wait_state(ARMED, $sformatf("after rst_core_n %0.1f ns into a window write", delay));
+
+      window_read(target, word);
+      checks++;
+      if (word === new_word)
+        written_count++;
+      else if (word === old_word)
+        dropped_count++;
+      else
+        fail($sformatf("cell 0x%03x in bank %0d reads 0x%08x after rst_core_n %0.1f ns into its window write, neither 0x%08x nor 0x%08x",
+                       target, bank, word, delay, old_word, new_word));
+      window_read(neighbour, word);
+      expect_word(word, kept, $sformatf("cell 0x%03x in bank %0d, neighbour of a window write cut by rst_core_n %0.1f ns into it",
+                                        neighbour, bank, delay));
+    end
+    $display("NOTE window write made in %0d attempts and dropped in %0d", written_count, dropped_count);
+    if (written_count == 0 || dropped_count == 0)
+      fail("the reset sweep did not reach both sides of the window write");
+
+    // later traffic
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [11:0] target;
+      target = bank_cell(bank, 2'd2, 7'(100 + bank));
+      window_write(target, {16'hBEEF, 16'(target)});
+      window_read(target, word);
+      expect_word(word, {16'hBEEF, 16'(target)}, $sformatf("cell 0x%03x in bank %0d after the reset sweep", target, bank));
+    end
+    for (int beat = 0; beat < 8; beat++)
+      send_beat(beat == 0, {12'(12'h111 * beat), 12'(12'h7A0 - beat), 12'(12'h0C5 + beat), 12'(12'h802 + 3 * beat)});
+    repeat (20) @(posedge clk_core);
+    for (int beat = 0; beat < 8; beat++)
+      for (int half = 0; half < 2; half++) begin
+        window_read(beat_cell(beat, half), word);
+        expect_word(word, beat_word(beat, {12'(12'h111 * beat), 12'(12'h7A0 - beat), 12'(12'h0C5 + beat),
+                                           12'(12'h802 + 3 * beat)}, half),
+                    $sformatf("beat %0d, receiver %0d, after the reset sweep", beat, 2 * (beat % 4) + half));
+      end
+  endtask
+
+  // RUN: SHIFT WITH EVERY GATE CLOSED
+  // The block enters and leaves shift in ARMED after a wait with every gate closed. scan_mode is switched while
+  // every clock is low, so that the root muxes make no short pulse. In the probed build both group gates of every
+  // bank must pass every shift edge and the port gates none. The cube keeps its words, and a snapshot after shift
+  // must give the model's detections.
+  task automatic switch_scan_mode(input bit value);
+    for (int tries = 0; tries < 100; tries++) begin
+      @(negedge clk_scan);
+      #1;
+      if (clk_core === 1'b0 && clk_fab === 1'b0 && clk_adc === 1'b0 && clk_scan === 1'b0) begin
+        scan_mode = value;
+        return;
+      end
+    end
+    fail("no time with every clock low to switch scan_mode");
+  endtask
+
+  task automatic run_shift_gates_closed();
+    localparam int SHIFT_CYCLES = 24;
+    logic [11:0] cells [8];
+    logic [31:0] word;
+    port_counts_t earlier;
+    port_counts_t shifted;
+
+    load_case("single");
+    power_up();
+    write_case_config();
+    for (int bank = 0; bank < 8; bank++) begin
+      cells[bank] = bank_cell(bank, 2'd3, 7'(7 * bank + 60));
+      window_write(cells[bank], {16'(16'h3C00 + bank), 16'(cells[bank])});
+    end
+    earlier = port_counts();
+    repeat (1000) @(posedge clk_core);
+    expect_port_activity(earlier, 0, 0, "10 us in ARMED before shift");
+
+    earlier = port_counts();
+    switch_scan_mode(1);
+    repeat (2) @(negedge clk_scan);
+    #1;
+    scan_en = 1;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      @(negedge clk_scan);
+      #1;
+      scan_in = 8'($urandom);
+    end
+    scan_en = 0;
+    repeat (2) @(negedge clk_scan);
+    switch_scan_mode(0);
+    repeat (20) @(posedge clk_core);
+    expect_port_activity(earlier, 0, 0, "shift");
+    if (PROBED) begin
+      shifted = port_counts();
+      checks++;
+      if (shifted.shift_edges - earlier.shift_edges != 8 * SHIFT_CYCLES ||
+          shifted.shift_group_edges - earlier.shift_group_edges != 16 * SHIFT_CYCLES)
+        fail($sformatf("shift of %0d cycles: %0d bank clock edges judged and %0d group gate edges, expected %0d and %0d",
+                       SHIFT_CYCLES, shifted.shift_edges - earlier.shift_edges,
+                       shifted.shift_group_edges - earlier.shift_group_edges, 8 * SHIFT_CYCLES, 16 * SHIFT_CYCLES));
+    end
+
+    wait_state(ARMED, "after shift");
+    foreach (cells[bank]) begin
+      window_read(cells[bank], word);
+      expect_word(word, {16'(16'h3C00 + bank), 16'(cells[bank])}, $sformatf("cell 0x%03x in bank %0d after shift",
+                                                                          cells[bank], bank));
+    end
+    expect_case_stream();
+    send_case_beats(0, 2047);
+    wait_trailer(1, "snapshot of case single after shift");
+  endtask
+
   // MAIN
   initial begin
 `ifdef GATE_PROBES
@@ -879,6 +1231,11 @@ module darter_extra_tb;
       "core_reset_pass": run_core_reset_pass();
       "window_gate_closed": run_window_gate_closed();
       "window_meets_ingress": run_window_meets_ingress();
+      "engine_write_gap": run_engine_write_gap();
+      "window_write_armed": run_window_write_armed();
+      "ingress_window_adjacent": run_ingress_window_adjacent();
+      "core_reset_write_pending": run_core_reset_write_pending();
+      "shift_gates_closed": run_shift_gates_closed();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     if (checks == 0)

@@ -358,8 +358,8 @@ fail on a damaged input.
 | idle power ratio, standard cells at full load and in ARMED against the outline's bounds (`flow/outline_*.tcl`), at tt from the workload's activity | `scripts/idle_ratio.sh` |
 | scan shift through every chain of the netlist | `scripts/scan_shift.sh` |
 | no control output unknown after reset, in four states | `tools/xcheck.sh` |
-| gated clocks stop in ARMED (bench probes); each SRAM port clock has an edge exactly when its port is selected (port-gate probes) | `make bench` |
-| held write inputs, first access after ARMED, core reset with port gates open, window access behind a closed gate, window read against the ingress write of its word | `make extra` |
+| gated clocks stop in ARMED (bench probes); each SRAM port clock has an edge exactly when its port is selected, and each bank's held address and data gates pass exactly the edges that start its writes and every shift edge (port-gate probes) | `make bench` |
+| held write inputs, first access after ARMED, core reset with port gates open, window access behind a closed gate, window read against the ingress write of its word, engine writes two cycles apart, window write in ARMED, ingress and window writes in adjacent cycles, core reset with a window write pending, shift with every gate closed | `make extra` |
 | hand-off netlist, timing, port budgets, exceptions and corner order | `make check-handoff` |
 | outline, pins in order, bank places and spare cells equal to release 1.2.1's (mission outline) | `scripts/dropin.py` (`make check-dropin`) |
 | pin edges and order equal to release 2.0's (compact outline) | `scripts/pin_order.py` (`make check-pin-order`) |
