@@ -2,8 +2,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed window_meets_ingress
-    engine_write_gap window_write_armed ingress_window_adjacent core_reset_write_pending shift_gates_closed"
+TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed window_meets_ingress"
+TESTS="$TESTS engine_write_gap window_write_armed ingress_window_adjacent core_reset_write_pending shift_gates_closed"
 if [ $# -gt 0 ]; then
     case " $TESTS " in
         *" $1 "*) TESTS="$1" ;;
@@ -30,10 +30,15 @@ fi
 # BUILDS
 # The probed build binds the port gate probes into the design, as make bench does, and GATE_PROBES turns on the
 # checks of the extra bench that read them. The plain build is the one that sign-off's coverage and mutant runs
-# make, and every run must pass in both.
+# make, and every run must pass in both. The negative runs build the probed one alone.
 RTL=$(ls "$RTL_DIR"/*.v)
 PROBES=tests/probes/darter_port_gate_probes.sv
-for variant in probed plain; do
+VARIANTS=${EXTRA_VARIANTS:-probed plain}
+case "$VARIANTS" in
+    "probed plain" | probed | plain) ;;
+    *) echo "EXTRA_VARIANTS is 'probed plain', probed or plain, not '$VARIANTS'" >&2; exit 2 ;;
+esac
+for variant in $VARIANTS; do
     if [ $variant = probed ]; then
         options="-DGATE_PROBES"
         probe_file=$PROBES
@@ -65,7 +70,7 @@ failed=0
 for test in $TESTS; do
     reason=""
     cpu=0
-    for variant in probed plain; do
+    for variant in $VARIANTS; do
         log="$BUILD/run.$test.$variant.log"
         "$BUILD/$variant/extra" +verilator+seed+1 +test="$test" +period_ns=10 ${RUN_ARGS:-} > "$log" 2>&1
         code=$?

@@ -1109,6 +1109,10 @@ module darter_extra_tb;
       repeat (10) @(posedge clk_fab);
       wait_state(ARMED, $sformatf("after rst_core_n %0.1f ns into a window write", delay));
 
+      // The neighbour is read first, so that a write left pending by the reset lands before the cell is read.
+      window_read(neighbour, word);
+      expect_word(word, kept, $sformatf("cell 0x%03x in bank %0d, neighbour of a window write cut by rst_core_n %0.1f ns into it",
+                                        neighbour, bank, delay));
       window_read(target, word);
       checks++;
       if (word === new_word)
@@ -1118,9 +1122,6 @@ module darter_extra_tb;
       else
         fail($sformatf("cell 0x%03x in bank %0d reads 0x%08x after rst_core_n %0.1f ns into its window write, neither 0x%08x nor 0x%08x",
                        target, bank, word, delay, old_word, new_word));
-      window_read(neighbour, word);
-      expect_word(word, kept, $sformatf("cell 0x%03x in bank %0d, neighbour of a window write cut by rst_core_n %0.1f ns into it",
-                                        neighbour, bank, delay));
     end
     $display("NOTE window write made in %0d attempts and dropped in %0d", written_count, dropped_count);
     if (written_count == 0 || dropped_count == 0)

@@ -30,7 +30,7 @@ expect_failure() {
     if [ "$bench" = extra ]; then
         log="$WORK/$name/extra/run.$test.probed.log"
         RTL_DIR="$WORK/$name/rtl" EXTRA_BUILD="$WORK/$name/extra" RUN_ARGS=+verilator+error+limit+1000 \
-            scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
+            EXTRA_VARIANTS=probed scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
         result=$?
     else
         log="$WORK/$name/bench/run.$test.log"
@@ -65,6 +65,23 @@ for kind in address data; do
     mutant ${kind}_gate_closed 's/(u_'$kind'_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(1'"'"'b0)/s' darter_xbar.v
 done
 
+# A data gate that also opens for window writes, an address gate that opens for engine and ingress writes only,
+# both enables a cycle late, and group gates that do not pass the scan clock in shift.
+mutant window_data_gate 's/(u_data_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(write_next[held])/s' darter_xbar.v
+mutant address_gate_no_window \
+    's/(u_address_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(data_write_next[held])/s' darter_xbar.v
+mutant group_gates_late 's/(\n\s*genvar held;)/\n  reg [7:0] late_write_next;\n  reg [7:0] late_data_write_next;\n  always \@(posedge clk) begin\n    late_write_next <= write_next;\n    late_data_write_next <= data_write_next;\n  end\n$1/;
+    s/(u_address_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(late_write_next[held])/s;
+    s/(u_data_clkgate\s*\([^;]*?\.enable\s*)\([^\n]*\)/${1}(late_data_write_next[held])/s' darter_xbar.v
+mutant group_gates_no_shift 's/(u_address_clkgate\s*\([^;]*?\.test_enable\s*)\([^\n]*\)/${1}(1'"'"'b0)/s;
+    s/(u_data_clkgate\s*\([^;]*?\.test_enable\s*)\([^\n]*\)/${1}(1'"'"'b0)/s' darter_xbar.v
+
+# The write select moved into the group behind the address gate, where it can only ever load "selected", and a
+# write select that keeps its value in reset.
+mutant select_in_group 's/\n\s*write_csb <= 8'"'"'hFF;//; s/\n\s*write_csb <= ~write_next;//;
+    s/(always \@\(posedge address_clk\) begin\n)/$1        write_csb[held] <= !rst_n || !write_next[held];\n/' darter_xbar.v
+mutant select_not_reset 's/\n\s*write_csb <= 8'"'"'hFF;//' darter_xbar.v
+
 # The crossbar's window collision test with the ingress write inverted, which no port shows.
 mutant ingress_write_inverted 's/(wire ingress_write\s*=\s*)(ing_wr_valid && ing_wr_ready);/$1!($2);/' darter_xbar.v
 
@@ -82,6 +99,20 @@ for kind in address data; do
     expect_failure extra ${kind}_gate_open first_access_armed "group $kind gate passed [1-9][0-9]* edges at an edge that starts no write"
     expect_failure extra ${kind}_gate_closed first_access_armed "group $kind gate passed 0 edges at an edge that starts an engine or ingress write"
 done
+expect_failure extra window_data_gate window_write_armed 'group data gate passed 1 edges at an edge that starts a window write'
+expect_failure extra address_gate_no_window window_write_armed \
+    'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7], read after its window write in ARMED'
+expect_failure extra address_gate_no_window ingress_window_adjacent \
+    'BENCH FAIL beat [0-9]+, cell 0x[0-9a-f]+ written by (ingress|the window)'
+expect_failure extra group_gates_late engine_write_gap \
+    'BENCH FAIL (cell 0x[0-9a-f]+ in bank [0-7] after the snapshot|detection word)'
+expect_failure extra group_gates_late held_inputs 'group address gate passed 0 edges at an edge that starts an'
+expect_failure extra data_gate_closed engine_write_gap \
+    'BENCH FAIL (cell 0x[0-9a-f]+ in bank [0-7] after the snapshot|detection word)'
+expect_failure extra group_gates_no_shift shift_gates_closed 'group address gate passed 0 edges at an edge that starts a shift cycle'
+expect_failure extra select_in_group window_write_armed 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7], read after its window write'
+expect_failure extra select_in_group core_reset_write_pending 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7]'
+expect_failure extra select_not_reset core_reset_write_pending 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7] reads'
 expect_failure extra ingress_write_inverted window_meets_ingress 'BENCH FAIL window read of cell 0x[0-9a-f]+ (reached port 1 [0-9]+ edges after|met an ingress write)'
 
 echo "$passed failed as expected, $failed did not"
