@@ -277,7 +277,8 @@ module darter_slice #(
       assign {bank_csb0, bank_addr0, bank_din0, bank_csb1, bank_addr1} = free_bank;
     end else if (MUTANT == 91) begin : gen_xbar_m91
       darter_xbar_m91 #(.NUM_BFLY(2)) u_xbar (
-        .clk(clk_cube), .rst_n(core_rst_n), .stage_start(stage_start), .stage_num(stage_num),
+        .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
+        .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
@@ -292,7 +293,8 @@ module darter_slice #(
       );
     end else if (MUTANT == 1091) begin : gen_xbar_v91
       darter_xbar_v91 #(.NUM_BFLY(2)) u_xbar (
-        .clk(clk_cube), .rst_n(core_rst_n), .stage_start(stage_start), .stage_num(stage_num),
+        .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
+        .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
@@ -307,7 +309,8 @@ module darter_slice #(
       );
     end else if (MUTANT == 25) begin : gen_xbar_m25
       darter_xbar_m25 #(.NUM_BFLY(2)) u_xbar (
-        .clk(clk_cube), .rst_n(core_rst_n), .stage_start(stage_start), .stage_num(stage_num),
+        .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
+        .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
@@ -322,7 +325,8 @@ module darter_slice #(
       );
     end else begin : gen_xbar
       darter_xbar #(.NUM_BFLY(2)) u_xbar (
-        .clk(clk_cube), .rst_n(core_rst_n), .stage_start(stage_start), .stage_num(stage_num),
+        .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
+        .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
         .rd_a(rd_a), .rd_b(rd_b), .rd_tw(rd_tw), .wr_valid(wr_valid), .wr_p(wr_p), .wr_q(wr_q),
         .cf_rd_valid(cf_rd_valid), .cf_rd_t(cf_rd_t), .cf_rd_agrp(cf_rd_agrp), .cf_rd_r(cf_rd_r),
