@@ -48,6 +48,9 @@ expect_failure() {
         echo "ok   $name, $bench $test: $(grep -E -m1 -- "$pattern" "$log" | cut -c1-160)"
         passed=$((passed + 1))
     fi
+
+    # Each damaged copy builds to about 300 MB, and only its logs are kept.
+    rm -rf "$WORK/$name/extra/probed" "$WORK/$name/bench/obj"
 }
 
 # MUTANTS
