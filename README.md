@@ -531,6 +531,24 @@ too.
     The extra bench's `+test=window_meets_ingress` times each read on the
     SRAM pins in its probed build and fails on this mutant in `make extra`.
     Sign-off builds the bench without the probes and still counts 29.
+- On the RTL of the second power round, with each bank's held write address
+  and data behind clock gates of their own (commit 6702a44), `signoff run
+  signoff/darter_rsp_100.toml --only bench,coverage,mutants` on commit
+  3f5c417 leaves 12, 26 and 30 (all) and 92, 94, 96 and 100 (control). That
+  is 27 of 30 and 16 of 20 with the extra bench, and the same with the
+  locked bench alone. 26 and 30 are 25 and 29 above under new numbers, and
+  the reasons above hold for all seven; `make extra` still kills 30 in its
+  probed build. The draw's mutants in the held groups, their gates and their
+  enables (2, 16, 23, 24, 29 and 106) are caught. `formal/prove.sh i91 i93
+  j91 j93` gives the same result on this RTL.
+- In the first one or two cycles of a core reset, the group gates of banks
+  with an engine write due pass an edge that starts no write, because the
+  crossbar's reset masks the window's write request before the gate enables
+  but not the engine's or ingress's. The held word that an idle port shows after the reset is
+  then that of a write that was not made. No port and no cell shows it, and
+  the port-gate probes leave edges in reset unjudged. It was seen in the
+  extra bench's `core_reset_pass` run with a scratch copy of the probes that
+  printed those edges.
 - What sign-off leaves out, by its own notes in runs f10 and r5: DRC does not
   check density; DRC and LVS take the SRAMs as black boxes; the RTL check
   rests 411 of 25,721 compare points on 20,000 random cycles instead of a
