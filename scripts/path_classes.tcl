@@ -29,6 +29,7 @@ set patterns {
     sequencer  {^u_seq\.}
     slot_zero  {^u_xbar\.slot_data\[([0-9]|[12][0-9]|3[01])\]}
     held_write {^u_xbar\.write_(data|address|csb)\[}
+    squares    {^u_engine\.gen_bfly\[\d\]\.u_bfly\.[pq]_(high_square|cross|low_square)\[}
 }
 set groups {}
 foreach {group -} $patterns {
@@ -36,12 +37,16 @@ foreach {group -} $patterns {
 }
 dict set groups bank {}
 dict set groups port_gate {}
+dict set groups group_gate {}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     if {[string match sky130_sram_* $master]} {
         dict lappend groups bank $cell
         continue
+    }
+    if {[string match *__sdlclkp_* $master] && [string match u_xbar.* $name]} {
+        dict lappend groups group_gate $cell
     }
     if {[string match *__sdlclkp_* $master] && [string match u_cube.* $name]} {
         dict lappend groups port_gate $cell
@@ -80,6 +85,9 @@ set classes [list \
     "held SRAM write inputs (cycle 6)" [list -from [dict get $groups butterfly] -to [dict get $groups held_write]] \
     "held SRAM write inputs, every path in" [list -to [dict get $groups held_write]] \
     "SRAM port gate enables" [list -to [dict get $groups port_gate]] \
+    "held registers to the SRAM pins (cycle 7)" [list -from [dict get $groups held_write] -to [dict get $groups bank]] \
+    "held group gate enables" [list -to [dict get $groups group_gate]] \
+    "squarer, magnitude stage (cycle 5)" [list -to [dict get $groups squares]] \
     "detection outputs" [list -to $det_outputs] \
     "det_ready" [list -from [get_ports det_ready]] \
     "AHB inputs" [list -from $ahb_inputs] \
