@@ -373,7 +373,10 @@ proc span {points} {
 }
 
 
-proc plan_tree {name net} {
+proc plan_tree {name net {leaf_span ""}} {
+    if {$leaf_span eq ""} {
+        set leaf_span $::leaf_span
+    }
     set sinks [net_loads $net]
     set points [lmap iterm $sinks {concat [lrange [$iterm getAvgXY] 1 2] [list $iterm]}]
     set leaf_count [expr {([llength $sinks] + $::leaf_size - 1) / $::leaf_size}]
@@ -382,7 +385,7 @@ proc plan_tree {name net} {
     while {[llength $groups]} {
         set group [lindex $groups 0]
         set groups [lrange $groups 1 end]
-        if {[span $group] > $::leaf_span && [llength $group] > 1} {
+        if {[span $group] > $leaf_span && [llength $group] > 1} {
             set groups [concat [partition $group 2] $groups]
         } else {
             lappend leaf_groups $group
@@ -459,8 +462,11 @@ foreach gate $gates {
 if {[llength $group_gates]} {
     set_dont_touch [get_cells $group_gates]
 }
+# The ungated branches and clk_fab run in ARMED, where their leaf buffers' own power is a large share of
+# the standard cells' figure. Their registers are few and spread, so the outline's settings may give their
+# leaves a larger box (always_on_leaf_span), which cuts the number of leaves.
 foreach net $tree_nets {
-    plan_tree [$net getName] $net
+    plan_tree [$net getName] $net $always_on_leaf_span
 }
 
 puts "cts: [mark_clock_nets {clk_core clk_fab clk_adc clk_scan}] clock nets"

@@ -33,6 +33,15 @@ set ahb_pin_tracks 2                    ;# met2
 set place_density 0.55
 set place_north_blockage 0.0
 
+# The held write groups stand in a region at the middle of the registers that feed them
+# (runs/029_second_power_changes.rst).
+set held_region 1
+
+# CLOCK TREE
+# The always-on trees (ungated clk_core, clk_fab) take leaves of 250 um half perimeter, which took ARMED
+# from 3.861 to 3.668 mW (runs/029_second_power_changes.rst, runs h6 and h7).
+set always_on_leaf_span 250
+
 # SPARE CELLS
 # 3 x 10 clusters over the band and three at each end of each channel row, the 60 of release 2.0's kit.
 set spare_pitch 200.0

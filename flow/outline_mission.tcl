@@ -28,6 +28,15 @@ set pin_plan release
 set place_density 0.45
 set place_north_blockage 0.35
 
+# The held write groups are left where the placer puts them. In the region they saved 0.30 mW at full load,
+# but the routed tree of that placement made a far SRAM write pin the latest clk_core sink; without it every
+# clock margin held (runs/029_second_power_changes.rst, runs h5 and h6).
+set held_region 0
+
+# CLOCK TREE
+# The always-on trees keep the leaves of the gated ones; ARMED is 0.5 mW under its bound.
+set always_on_leaf_span 150
+
 # SPARE CELLS
 set spare_pitch 275.0
 
