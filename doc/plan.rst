@@ -2204,12 +2204,13 @@ gate counts as a branch root of its own, since an address group of nine
 registers on one leaf comes about 0.2 ns before a data group of 32. The SRAM
 spines never set the aim. The tree step leaves them alone, and the routed
 balance brings each spine to one delay step below the aim, so that the read
-pins keep the skew and no SRAM pin becomes the latest sink. The write and
-read spines of a column have a root buffer each, which halves the load that
-the far write pins' root drives. No ungated root gains delay on account of a
-gated branch or an SRAM spine, the SRAM write pins arrive no later than in
-releases 2.1 and 3.1, and they must not be the latest ``clk_core`` sinks
-(review row DR-26).
+pins keep the skew. No ungated root gains delay on account of a gated branch
+or an SRAM spine, and the SRAM write pins arrive no later than in releases
+2.1 and 3.1. They must not be the latest ``clk_core`` sinks either (review
+row DR-26), but the far write pins of the end banks are a structural limit:
+their path through the column copy, its root, a spine driving 1.7 mm and the
+port gate comes within about 0.1 ns of the latest register, and only the
+placement decides which is later (run record 029).
 
 Read data under the SRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2241,10 +2242,19 @@ layouts.
 * The ungated ``clk_core`` branch and ``clk_fab`` run in ARMED, and their
   leaf buffers' own power is the largest share of the ARMED figure. Their
   registers are few and spread (218 ``clk_fab`` registers took 35 leaves of
-  about six), so their leaves take a box of 250 um half perimeter instead of
-  150 um. A leaf of 24 registers over 250 um stays well under 100 fF. The
-  gated branches keep 150 um, since leaves sized by load broke the routed
-  tree in the first round.
+  about six), so on the compact outline, whose ARMED bound needs it, their
+  leaves take a box of 250 um half perimeter instead of 150 um
+  (``always_on_leaf_span`` in the outline's settings). The gated branches
+  keep 150 um, since leaves sized by load broke the routed tree in the first
+  round. The wider leaves also widen the ungated branch's spread.
+
+The region of cause 2 paid 0.30 mW on the mission outline and cost 0.62 mW
+on the compact one, where the placer already stood the held groups beside
+the engine's result registers and the region lengthened the held words' wires
+to the banks. On the mission outline the placement without the region was
+also the one whose routed tree met every clock margin. The region is
+therefore a setting of the outline (``held_region``), on for the compact
+outline and off for the mission's (run record 029).
 
 Hazards
 ~~~~~~~

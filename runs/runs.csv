@@ -73,3 +73,12 @@ d21,f12's routed DEF (release 2.1) make power-breakdown with the breakdown of f6
 d30,r6's routed DEF (release 3.0) make power-breakdown HELD_WRITE=no with the breakdown of f6d1bd0,power breakdown (write path 8.961 mW at full load; dout1 logic 0.899 mW),,,,,,,028_second_power_measured.rst
 d31,f13's routed DEF (release 3.1) make power-breakdown with the breakdown of f6d1bd0,power breakdown (write path 10.985 mW at full load; held copy 6.38 mW given back against 4.29 mW saved; dout1 logic 0.644 mW),,,,,,,028_second_power_measured.rst
 s22,6702a44 synthesized netlist as an unplaced DEF with the breakdown of f6d1bd0,power breakdown groups only (16 held group gates found; the locked workload fails on the netlist in the idle check's simulation),,,,,,,028_second_power_measured.rst
+h1,6702a44 make stage-power POWER_STAGE=sizing (both outlines; release tree scripts),sizing recovery (std cells 41.136 and 39.009 mW at full load on placement wires),,,,,,,029_second_power_changes.rst
+h2,5dbd2cd make stage-power POWER_STAGE=sizing (both outlines),sizing recovery (std cells 40.636 and 38.614 mW at full load on placement wires),,,,,,,029_second_power_changes.rst
+h3,5dbd2cd with the new tree scripts make final (both outlines),final DEF (mission: std cells 44.782 mW; clk_core 2.926 ns and 0.470 ns; compact: 43.781 mW; skew 0.633 ns),0.321,0,0.111,,0,553102,029_second_power_changes.rst
+h4,h3 with a second root for the group gates and SRAM spines delayed at both balance steps make final (both outlines),final DEF (mission 45.249 mW and skew 0.605 ns; compact 44.652 mW and skew 0.574 ns),0.255,0,0.086,,0,554472,029_second_power_changes.rst
+h5,2d876ea without the held region make final (both outlines),final DEF (mission 41.262 and 3.631 mW; every clock margin met; compact 39.686 and 3.918 mW; clk_core 3.383 ns and 0.644 ns),0.543,0,0.143,,0,559445,029_second_power_changes.rst
+h6,2d876ea make final (both outlines),final DEF (mission 40.960 and 3.480 mW; a write pin latest; compact 40.305 and 3.861 mW; skew 0.505 ns),0.419,0,0.089,,0,556010,029_second_power_changes.rst
+h7,2d876ea with wider always-on leaves and a root for each port's spines make final (both outlines),final DEF (mission 41.020 and 3.311 mW; skew 0.551 ns; compact 40.131 and 3.668 mW; clk_core 3.147 ns),0.348,0,0.105,,0,556486,029_second_power_changes.rst
+h8,2d876ea with the group gates on the crossbar's root make final (both outlines),final DEF (mission skew 0.542 ns and a write pin latest; compact clk_core 3.121 ns and skew 0.537 ns),0.357,0,0.102,,0,,029_second_power_changes.rst
+h9,4051055 make final (both outlines),final DEF (mission as h5; compact 40.137 and 3.647 mW; clk_core 3.040 ns and 0.483 ns; every target of the round met),0.543,0,0.143,,0,559445,029_second_power_changes.rst
