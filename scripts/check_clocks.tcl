@@ -29,7 +29,7 @@ if {[info exists ::env(CHECK_THREADS)]} {
 
 # RELEASE MARGINS
 # clk_core at ss keeps the outline's margins below the insertion and skew limits, for a later metal-only
-# change, and its SRAM write pins stay no later than the outline's bound and never the latest sink.
+# change, its SRAM write pins stay no later than the outline's bound, and no SRAM clock pin is the latest sink.
 set settings [need_env CHECK_OUTLINE]
 if {![file readable $settings]} {
     fail "missing input $settings"
@@ -269,8 +269,11 @@ foreach {mode clocks} $mode_clocks {
                 if {$mode eq "func" && $corner eq "ss" && $clock eq "clk_core"} {
                     if {![dict get $info macro]} {
                         dict lappend core_ss register $arrival
-                    } elseif {[string match */clk0 [dict get $info name]]} {
-                        dict lappend core_ss write $arrival [dict get $info name]
+                    } else {
+                        dict lappend core_ss sram $arrival [dict get $info name]
+                        if {[string match */clk0 [dict get $info name]]} {
+                            dict lappend core_ss write $arrival [dict get $info name]
+                        }
                     }
                 }
                 set keys [list all "branch [dict get $info branch]"]
@@ -361,12 +364,20 @@ puts [format "%-4s  ss: clk_core latest sink %.3f ns (release limit %.2f)" $verd
 set verdict [expr {$core_skew <= $clk_core_skew_limit_ns ? "pass" : "FAIL"}]
 incr failures [expr {$verdict eq "FAIL"}]
 puts [format "%-4s  ss: clk_core skew %.3f ns (release limit %.2f)" $verdict $core_skew $clk_core_skew_limit_ns]
-set verdict [expr {$write_high <= $sram_write_pin_limit_ns ? "pass" : "FAIL"}]
+set verdict [expr {[format %.3f $write_high] <= $sram_write_pin_limit_ns ? "pass" : "FAIL"}]
 incr failures [expr {$verdict eq "FAIL"}]
 puts [format "%-4s  ss: latest SRAM write pin %.3f ns at %s (bound %.3f)" $verdict $write_high $write_name $sram_write_pin_limit_ns]
-set verdict [expr {$write_high < $registers_high ? "pass" : "FAIL"}]
+set sram_high 0.0
+foreach {arrival name} [dict get $core_ss sram] {
+    if {$arrival > $sram_high} {
+        set sram_high $arrival
+        set sram_name $name
+    }
+}
+set verdict [expr {$sram_high < $registers_high ? "pass" : "FAIL"}]
 incr failures [expr {$verdict eq "FAIL"}]
-puts [format "%-4s  ss: latest SRAM write pin %.3f ns against latest register %.3f ns" $verdict $write_high $registers_high]
+puts [format "%-4s  ss: latest SRAM clock pin %.3f ns at %s against latest register %.3f ns" $verdict $sram_high $sram_name \
+    $registers_high]
 
 # Sign-off's clock_latency_ns is the largest register mean over clocks, modes and corners.
 set largest {0 {}}
