@@ -22,19 +22,19 @@ darter_rsp_100,bench_idle_start_ns,191915
 darter_rsp_100,bench_load_end_ns,344471
 darter_rsp_100,bench_load_start_ns,296283
 darter_rsp_100,bench_processing_cycles,13565
-darter_rsp_100,cell_area_um2,559029
+darter_rsp_100,cell_area_um2,559445
 darter_rsp_100,core_area_um2,6.00201e+06
 darter_rsp_100,die_area_um2,6.10695e+06
-darter_rsp_100,excepted_endpoints,5608
+darter_rsp_100,excepted_endpoints,5650
 darter_rsp_100,exceptions,22
-darter_rsp_100,hold_slack_ns,0.080725
+darter_rsp_100,hold_slack_ns,0.12788
 darter_rsp_100,max_delays_ns,50
 darter_rsp_100,period_ns,10
-darter_rsp_100,power_mw,83.4751
-darter_rsp_100,setup_slack_ns,0.181074
-darter_rsp_100,synth_cells,45299
-darter_rsp_100,timed_endpoints,35014
-darter_rsp_100,wire_length_um,3.28517e+06
+darter_rsp_100,power_mw,80.6177
+darter_rsp_100,setup_slack_ns,0.601885
+darter_rsp_100,synth_cells,45287
+darter_rsp_100,timed_endpoints,35081
+darter_rsp_100,wire_length_um,3.36024e+06
 darter_rsp_compact,bench_idle_end_ns,240103
 darter_rsp_compact,bench_idle_start_ns,191915
 darter_rsp_compact,bench_load_end_ns,344471
