@@ -332,10 +332,13 @@ their ``+test=NAME`` option.
        workload again (2.76 mW a port at 100 MHz, eight ports, the cube gate
        open 77% of the time).
      - high
-     - Open. The eight write selects and the window's ownership flags load
+     - Fixed. The eight write selects and the window's ownership flags load
        in every cycle on the cube branch, so a port is deselected in the
        cycle after its write and in reset. Only the held address and data
-       stand behind the group gates.
+       stand behind the group gates. The covering runs passed in runs f14
+       and f15, and a select moved behind the address gate fails
+       ``window_write_armed`` and ``core_reset_write_pending`` in ``make
+       extra-negative``.
      - the extra bench's ``engine_write_gap``, ``window_write_armed`` and
        ``core_reset_write_pending``; the port-gate and group-gate probes of
        ``make bench``; the SRAM clock edges in the power split and the idle
@@ -347,10 +350,12 @@ their ``+test=NAME`` option.
        at about 3.2 to 3.3 ns with 0.65 to 0.8 ns of skew, and the balance
        would raise every other branch, as in release 2.1.
      - high
-     - Open. Each group gate takes the place of a buffer level of the cube
-       tree and is driven by the cube gate's root at the hub, which adds 0.1
-       to 0.15 ns at ss. The column copies of the cube gate go, and the
-       tree, balance and clock-check scripts find the group gates by query.
+     - Fixed. Each group gate takes the place of the middle level of the
+       crossbar's tree, on a second root beside the crossbar's gate at the
+       hub. The column copies of the cube gate go, and the tree, balance and
+       clock-check scripts find the group gates by query. The clock check
+       passed at the release margins in runs f14 and f15 (run records 029
+       and 030).
      - the own clock check (``make check-clocks``) at ss, tt and ff in both
        modes against the release margins of the outline settings file; the
        extra bench's ``shift_gates_closed``; the group-gate probes of
@@ -363,10 +368,13 @@ their ``+test=NAME`` option.
        compact outline is already 0.061 mW over its ARMED bound (3.861
        against 3.80 mW).
      - medium
-     - Open. The balance takes its aim from the register branches only and
-       judges the SRAM pins against the insertion and skew limits. An SRAM
-       write pin arrives no later than in releases 2.1 and 3.1 and is never
-       the latest ``clk_core`` sink, and no ungated root gains delay.
+     - Fixed. The balance takes its aim from the register branches only,
+       and the routed balance brings each SRAM spine to a step below that
+       aim. In runs f14 and f15 the latest write pins arrive at 3.027 and
+       2.831 ns at ss, under releases 2.1 and 3.1 (3.249 and 3.065 ns), and
+       a register is the latest sink on both outlines. On other placements
+       of this round the far write pins came latest (run record 029), so the
+       rule holds for these layouts and is checked on every later one.
      - the own clock check (``make check-clocks``) at ss, tt and ff in both
        modes against the release margins of the outline settings file, with
        its SRAM pin arrivals; the ARMED figure of the power split and the
@@ -376,10 +384,12 @@ their ``+test=NAME`` option.
        The fabric register that holds it loads at the edge that starts the
        write, so the group would store the data of the previous transfer.
      - medium
-     - Open. The window data keeps its own select after the held data
+     - Fixed. The window data keeps its own select after the held data
        register, and a window write updates the held address only. After it
-       the data pins return to the held word. The path through that select
-       to a far bank's pins is timed at ss.
+       the data pins return to the held word. The path from the held
+       registers to the pins has +4.011 ns at ss on the mission layout of
+       run h6 (``make path-classes``), and the window runs passed in runs f14
+       and f15.
      - ``+test=window``; the extra bench's ``window_write_armed`` and
        ``ingress_window_adjacent``; ``make path-classes`` (the held-data
        class at ss to a far bank's pins)
@@ -445,10 +455,13 @@ their ``+test=NAME`` option.
        a cycle. Port gates stop that, and part of the standard-cell saving
        is then the model's and not the silicon's.
      - medium
-     - Open. The logic driven by ``dout1`` was to be reported apart in the
-       breakdown of the new layout and of the release; it was not, so the
-       standard-cell figures include the model's share.
-     - not covered; listed in the README
+     - Measured. The logic driven by ``dout1`` is a group of its own in
+       ``make power-breakdown``: 0.509, 0.594, 0.899 and 0.644 mW at full
+       load on releases 2.0, 2.1, 3.0 and 3.1 (run record 028) and the
+       figures of releases 2.2 and 3.2 in run record 030. The power analysis
+       leaves part of the pins behind ``dout1`` without activity, so these
+       are lower bounds (row PR-23).
+     - ``make power-breakdown``; run records 028 and 030
    * - PR-7
      - With the held copy, ingress requests enter the bank registers a cycle
        early. A window read compared with the ingress request of the same
@@ -507,10 +520,15 @@ their ``+test=NAME`` option.
        netlists, the idle check and the scan shift simulation all run on
        such a netlist.
      - high
-     - Open. The cause must be found and shown before any figure of the
-       round counts. A race between the cube gate and a group gate in the
-       zero-delay simulation is the first suspect (run record 028), and a
-       fault of the RTL or of synthesis must be ruled out with it.
+     - Settled as a fault of that simulation, not of the design. Sign-off's
+       own netlist simulation passed every run on the synthesized and the
+       final netlist of the same RTL (``signoff run --only gatesim`` on run
+       h4's build) and of the release synthesis (24 of 24 in runs f14 and
+       f15), the idle check passed the workload on every routed netlist of
+       the round, and the routed netlists are proved equivalent to the RTL.
+       The failure of run s22 comes with the kit's zero-delay cell models on
+       an unplaced netlist whose held registers sit two gate levels below
+       the clock; the exact race was not traced.
      - the locked workload on the synthesized and routed netlists (sign-off
        bench on netlists, ``scripts/idle_ratio.sh``);
        ``scripts/scan_shift.sh``; equivalence of the routed netlist
@@ -528,9 +546,12 @@ their ``+test=NAME`` option.
        record 015), and wider ``clk_fab`` leaves also move its insertion
        against the 0.3 ns difference to ``clk_core``.
      - medium
-     - Open. Either the wider leaves are built and their load and slew are
-       measured on the routed layout, or the statement goes and the compact
-       ARMED miss stays listed with its cause.
+     - Fixed on the compact outline, whose ARMED bound needed it. Its
+       always-on trees take leaves of 250 um (``always_on_leaf_span``), which
+       took ARMED from 3.861 to 3.668 mW (runs h6 and h7) and to 3.647 mW
+       in run f15. Sign-off's slew and the clock check's ``clk_core`` to
+       ``clk_fab`` difference passed in run f15. The leaves' load was not
+       measured apart, and the mission outline keeps 150 um.
      - the idle check's ARMED figure on the compact layout; sign-off's slew
        at register clock pins at tt; ``make check-clocks`` (``clk_core`` to
        ``clk_fab``) at every corner
@@ -543,8 +564,9 @@ their ``+test=NAME`` option.
        disagree with those figures, which give 1.45 mW (45.25 against 43.8)
        and 2.55 mW (44.65 against 42.1).
      - medium
-     - Open. Run record 029 with its runs, the before and after table and
-       what went unchecked, and the section's figures taken from it.
+     - Fixed. Run record 029 with runs h1 to h9 in ``runs/runs.csv``. The
+       misses of about 1.0 and 1.7 mW are those of run h3, the layout on
+       which the further attempts were decided.
      - run record 029 and its rows in ``runs/runs.csv``
    * - PR-16
      - The squarer's AND is driven by ``magnitude``, one register in
@@ -557,9 +579,10 @@ their ``+test=NAME`` option.
        removes. The register only changes at ``stage_start``, but no
        exception has a written reason.
      - medium
-     - Open. Cycle 5 is timed at ss after the tree with the ``magnitude``
-       fan-out in, and a copy of the register for each butterfly is taken
-       if it is short, rather than an exception.
+     - Timed. The class "squarer, magnitude stage (cycle 5)" of ``make
+       path-classes`` reads +0.516 ns at ss on run h6's mission layout, and
+       sign-off's setup at ss passed in runs f14 and f15 (+0.602 and +0.537
+       ns) with no exception on the path.
      - the class "butterfly, every stage" of ``make path-classes``;
        sign-off setup at ss on the routed layouts
    * - PR-17
@@ -570,8 +593,11 @@ their ``+test=NAME`` option.
        11, where it still runs, is never in the window. The 4.3 mW is the
        figure of the range stages, not of processing as a whole.
      - low
-     - Open. The saving is stated as that of the range stages, with
-       sign-off's ``power_mw`` on the workload beside it.
+     - Accepted. Run record 029 states the saving as that of the idle
+       check's full-load window. Over the whole workload sign-off's
+       ``power_mw`` fell from 83.475 to 80.618 mW (mission) and from 82.520 to
+       79.410 mW (compact), runs f14 and f15. Where the window lies among
+       the passes was not checked.
      - run record 029; sign-off ``power_mw`` on both routed layouts
    * - PR-18
      - Cause 2 rests on a premise that run record 028 does not bear out.
@@ -586,9 +612,11 @@ their ``+test=NAME`` option.
        mission outline was split, while runs d30 and d31 split the compact
        one.
      - medium
-     - Open. Cause 2 is restated from run record 028, and the region's
-       saving counts only from the routed breakdown of the select nets,
-       with and without the region.
+     - Settled by measurement. The region paid 0.30 mW on the mission
+       outline and cost 0.62 mW on the compact one (run record 029), and the
+       held-to-pin wires, not the engine result wires, carry the difference.
+       It is a setting of each outline: off on the mission outline, on for
+       the compact one for the sake of its clock tree.
      - ``make power-breakdown`` (held write path) on the routed layouts of
        releases 2.2 and 3.2 against runs d21 and d31
    * - PR-19
@@ -603,9 +631,9 @@ their ``+test=NAME`` option.
        register branch, and no check bounds the delay cells ahead of the
        ungated roots. The power breakdown only reports them.
      - medium
-     - Open. Either the group gates are left out of the aim, or a check
-       fails when the ungated roots carry more delay cells than in releases
-       2.1 and 3.1 (12 and 10, run record 028).
+     - Open. No check bounds the delay cells ahead of the ungated roots. In
+       run f14 the ungated ``clk_core`` root has three, as in release 2.1,
+       and the ARMED figures pass on both outlines.
      - the balance logs; the delay cells per root in ``make
        power-breakdown``; the idle check's ARMED figure
    * - PR-20
@@ -617,8 +645,8 @@ their ``+test=NAME`` option.
        more on another placement. Slew at the register clock pins and the
        skew are then left to chance.
      - medium
-     - Open. Group leaves are cut by the same span rule as the other
-       leaves.
+     - Open. Group leaves are still cut by count alone. Sign-off's slew at
+       the register clock pins passed in runs f14 and f15.
      - sign-off's slew at register clock pins at tt; ``make check-clocks``
        skew at every corner
    * - PR-21
@@ -633,11 +661,14 @@ their ``+test=NAME`` option.
        survives every run, and nothing checks that the squarer's operands
        are zero outside stage 11.
      - medium
-     - Open. ``engine_write_gap`` checks that ``csb0`` is high and the port
-       clock has no edge in cycle n + 1, against the bench's own schedule.
-       The group-gate probe takes its reference from the next cycle's
-       port-0 select, less the window writes that the bench made. A probe
-       or assertion holds the squarer's operands at zero outside stage 11.
+     - Partly covered. The port-gate probes check each port clock against
+       the select of the next cycle, and a write select moved behind the
+       address gate or left without reset fails ``window_write_armed`` and
+       ``core_reset_write_pending`` in ``make extra-negative``. Sign-off
+       replaces a mutant that changes only power when a proof shows it. The
+       one mutant of run f14's draw on the squarer's AND (an operand bit
+       stuck at 1) also changes stage 11 and was caught. Nothing checks that
+       the squarer's operands are zero outside stage 11 (README).
      - the extra bench's ``engine_write_gap``; the group-gate probes of
        ``make bench``; the mutant draw on the new RTL
    * - PR-22
@@ -653,8 +684,10 @@ their ``+test=NAME`` option.
        balance brings a spine to between one and two delay steps below the
        register aim, not to one.
      - low
-     - Open. The text or the scripts are corrected, and the new classes are
-       seen to fail once on a layout that misses them.
+     - Fixed. The root for each port's spines was tried (run h7) and taken
+       out, and the text says so. ``make path-classes`` has the classes of
+       the group gate enables, the held registers to the pins and the
+       squarer, and the routed balance is described as one to two steps.
      - ``make path-classes`` on the routed layouts; sign-off setup at ss
    * - PR-23
      - Run record 028 shows that the power analysis gives the ``dout1`` nets
@@ -663,8 +696,8 @@ their ``+test=NAME`` option.
        ``dout1``, which the README is to give, therefore rests on a lower
        bound of the model's share, and the section does not say so.
      - low
-     - Open. The figures are given as lower bounds, or the first-level pins
-       are annotated and the share is measured.
+     - Accepted. Run record 030 and the README give the ``dout1`` figures as
+       lower bounds.
      - runs d20, d21, d30 and d31; the README's power table
    * - PR-24
      - The clock check holds the release margins and the SRAM rule at ss in
@@ -674,9 +707,10 @@ their ``+test=NAME`` option.
        the mission outline the write-pin bound (3.249 ns) lies above the
        latest-sink limit (3.1 ns), so it never binds there.
      - low
-     - Open. Every SRAM clock pin is checked to be earlier than the latest
-       register at ss, and the check is seen to fail on a layout with a
-       read spine delayed past it.
+     - Fixed. The clock check holds every SRAM clock pin of either port
+       below the latest register at ss, and it fails on release 2.1's layout
+       on bank 5's ``clk1`` (3.322 ns against 3.155 ns). The write pin bound
+       stays the release's own figure, as the round asks.
      - ``make check-clocks`` on the routed layouts of releases 2.2 and 3.2
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear

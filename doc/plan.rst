@@ -2203,8 +2203,8 @@ The balance takes its aim from the register branches only, and each group
 gate counts as a branch root of its own, since an address group of nine
 registers on one leaf comes about 0.2 ns before a data group of 32. The SRAM
 spines never set the aim. The tree step leaves them alone, and the routed
-balance brings each spine to one delay step below the aim, so that the read
-pins keep the skew. No ungated root gains delay on account of a gated branch
+balance brings each spine to within one to two delay steps below the aim,
+so that the read pins keep the skew and stay under the latest register. No ungated root gains delay on account of a gated branch
 or an SRAM spine, and the SRAM write pins arrive no later than in releases
 2.1 and 3.1. They must not be the latest ``clk_core`` sinks either (review
 row DR-26), but the far write pins of the end banks are a structural limit:

@@ -48,8 +48,8 @@ global_route -start_incremental
 # another order than the extracted wires (runs/012_clock_insertion.rst). Each register branch of clk_core
 # and clk_adc whose mean arrival at ss lies a delay step or more below the latest register branch gets
 # delay buffers ahead of its root, one for each whole step, so that none ends later than the latest, and
-# clk_fab follows the mean of clk_core. An SRAM spine never sets the aim and is brought up to one step below
-# it, so that an SRAM pin is never the latest sink. With every corner and mode loaded, a pin's late arrival
+# clk_fab follows the mean of clk_core. An SRAM spine never sets the aim and is brought up to one to two
+# steps below it, so that an SRAM pin is never the latest sink. With every corner and mode loaded, a pin's late arrival
 # is that of ss, through the clk_scan port buffer in shift, which adds the same to every branch. The late
 # arrival alone is compared, since the early one is that of ff.
 source $flow_scripts/clock_nets.tcl

@@ -153,7 +153,7 @@ then came 0.2 ns before the data groups and set the minimum. Each group gate
 is now a balance root of its own. Delaying the SRAM spines at the tree step
 as well as after routing put a delayed read pin latest on the mission layout,
 so the tree step leaves the spines alone and the routed balance brings each
-spine to one step below the register aim. No ungated root gains delay for a
+spine to within one to two delay steps below the latest register branch. No ungated root gains delay for a
 spine.
 
 The far write pins of the end banks (``u_bank0`` and ``u_bank3`` of the west
@@ -198,8 +198,10 @@ the cost in the held words' wires to the banks (3.138 to 3.531 mW), the held
 registers (1.402 to 1.623 mW) and the select wires (1.337 to 1.483 mW); on
 that outline the placer already stood the held groups within about 100 um of
 the engine's result registers. On the mission outline the placement without
-the region was also the one whose routed tree met every clock margin (h5).
-The release settings therefore keep the region off on the mission outline
+the region was also the one whose routed tree met every clock margin (h5),
+while on the compact outline the placement without it gave the worst tree of
+the round (3.383 ns, 0.644 ns of skew and a write pin over its bound). The
+release settings therefore keep the region off on the mission outline
 (``held_region 0``) and on for the compact one, and give the wider always-on
 leaves to the compact outline alone, whose ARMED bound needs them (commit
 4051055).

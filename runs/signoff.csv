@@ -40,19 +40,19 @@ darter_rsp_compact,bench_idle_start_ns,191915
 darter_rsp_compact,bench_load_end_ns,344471
 darter_rsp_compact,bench_load_start_ns,296283
 darter_rsp_compact,bench_processing_cycles,13565
-darter_rsp_compact,cell_area_um2,550307
+darter_rsp_compact,cell_area_um2,560356
 darter_rsp_compact,core_area_um2,3.86074e+06
 darter_rsp_compact,die_area_um2,3.94381e+06
-darter_rsp_compact,excepted_endpoints,5624
+darter_rsp_compact,excepted_endpoints,5640
 darter_rsp_compact,exceptions,22
-darter_rsp_compact,hold_slack_ns,0.128105
+darter_rsp_compact,hold_slack_ns,0.135679
 darter_rsp_compact,max_delays_ns,50
 darter_rsp_compact,period_ns,10
-darter_rsp_compact,power_mw,82.5199
-darter_rsp_compact,setup_slack_ns,0.387895
-darter_rsp_compact,synth_cells,45299
-darter_rsp_compact,timed_endpoints,35021
-darter_rsp_compact,wire_length_um,3.00137e+06
+darter_rsp_compact,power_mw,79.4096
+darter_rsp_compact,setup_slack_ns,0.536506
+darter_rsp_compact,synth_cells,45287
+darter_rsp_compact,timed_endpoints,35076
+darter_rsp_compact,wire_length_um,3.0622e+06
 darter_rsp_eco,bench_idle_end_ns,300284
 darter_rsp_eco,bench_idle_start_ns,226031
 darter_rsp_eco,bench_load_end_ns,430717
