@@ -530,3 +530,42 @@ These differ:
 * Every view is new, and the clock arrivals, hold, timing and IR figures come
   from the new layouts' own runs. The Liberty views carry timing only, as
   before.
+
+Second power round (releases 2.2 and 3.2)
+=========================================
+
+Releases 2.2 and 3.2 are releases 2.1 and 3.1 with less standard-cell power,
+each a drop-in for the release before it on its own outline. ``make`` builds
+them from main, and releases 2.1 and 3.1 are built from commit a4c028a. The
+design changes are those of Darter-RSP specification, section Power
+recovery, subsection Second round.
+
+These stay:
+
+* the ports, their behaviour cycle for cycle, the port budgets, the clocks,
+  the reset length and the test pins
+* the die, the bank places, every pin's edge, layer and order (``make
+  check-dropin`` on the mission outline, ``make check-pin-order`` on the
+  compact one) and the spare-cell kit
+* the SRAM port gates, one supply pair at 1.8 V fed at the met5 strap ends,
+  signals on met1 to met5, and the hand-off views with their names and checks
+
+These differ:
+
+* The block draws 80.62 mW (release 2.2, run f14) and 79.41 mW (release 3.2,
+  run f15) on the workload at tt by sign-off's estimate, against 83.48 and
+  82.52 mW. The standard cells at full load draw 41.26 and 40.14 mW and in
+  ARMED 3.63 and 3.65 mW.
+* The held write address and data of each bank load through clock gates of
+  their own, and the butterflies' squarer is held at zero outside the
+  magnitude stage. Both are inside the block. The 16 new gates pass the scan
+  clock in shift. The scan ports stay, with 8 chains of 1,073 flip-flops
+  (run f14).
+* ``clk_core`` reaches its latest sink at 3.066 ns (mission) and 3.040 ns
+  (compact) at ss with 0.450 and 0.483 ns of skew, against 3.322 and 3.065 ns
+  in releases 2.1 and 3.1, which leaves 0.4 ns of insertion and 0.1 ns of
+  skew under the limits for a later metal-only change. The clock arrivals
+  that the hand-off constraints carry are the new layouts' own.
+* Every view is new. The timing, hold and IR figures come from runs r9 and
+  r10 on the release commit, and the Liberty views carry timing only, as
+  before.

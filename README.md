@@ -9,31 +9,87 @@ detections on a valid/ready stream. An AHB-Lite slave holds the registers and
 a window onto the cube. The block is one flat level, `darter_rsp`, on sky130hd,
 and runs at 100 MHz on two outlines.
 
-<img src="doc/pictures/compact_routed.png" alt="routed layout of release 3.1, the compact outline" width="420">
+<img src="doc/pictures/compact_routed.png" alt="routed layout of release 3.2, the compact outline" width="420">
 
 ## Products
 
 | release | outline | die | status |
 |---|---|---|---|
-| 3.1, the compact derivative with the power recovery (main) | compact, as release 3.0 | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f13 and r8, release commit a4c028a; the standard-cell targets are missed (below) |
-| 2.1, the 100 MHz grade with the power recovery (main) | mission, as release 2.0 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`, runs f12 (one stale pending row) and r7, release commit a4c028a; the standard-cell target at full load is missed (below) |
+| 3.2, the compact derivative after the second power round (main) | compact, as release 3.0 | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f15 and r10, release commit c7ee3f1; every own check passes |
+| 2.2, the 100 MHz grade after the second power round (main) | mission, as release 2.0 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`, runs f14 and r9, release commit c7ee3f1; every own check passes |
+| 3.1, the compact derivative with the first power recovery | compact | 3,943,812 um2 | built from commit a4c028a; SIGNOFF PASS, runs f13 and r8; its standard-cell targets were missed |
+| 2.1, the 100 MHz grade with the first power recovery | mission | 6,106,947 um2 | built from commit a4c028a; SIGNOFF PASS, runs f12 and r7; its standard-cell target at full load was missed |
 | 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 | built from commit 264cfdf; SIGNOFF PASS, runs f11 and r6 |
 | 2.0, the 100 MHz grade | the mission's 4:3 outline at 45% starting utilization, 2,849.24 x 2,143.36 um | 6,106,947 um2 | built from commit c658940; SIGNOFF PASS, runs f10 and r5 |
 
-All four are the same block, model, locked bench and 100 MHz limits.
-Releases 2.1 and 3.1 share one RTL and one synthesis and are laid out by one
-tree of scripts. `OUTLINE=compact` on the make command line builds release
-3.1 into `build/compact/`, and `OUTLINE=mission`, the default, builds release
-2.1 into `build/`. Each outline has one settings file
-(`flow/outline_compact.tcl`, `flow/outline_mission.tcl`) and its own sign-off
-configuration. The compact outline departs from the mission's 4:3 outline at
-45% starting utilization by design, for a chip with less room, and the
-mission's outline stays the part for the mission's chip. Releases 2.0 and 3.0
-are built from their own commits and sign off against the lock of their time.
+All six are the same block, model, locked bench and 100 MHz limits, and
+each release is a drop-in for the one before it on its outline. Releases 2.2
+and 3.2 share one RTL and one synthesis and are laid out by one tree of
+scripts. `OUTLINE=compact` on the make command line builds release 3.2 into
+`build/compact/`, and `OUTLINE=mission`, the default, builds release 2.2 into
+`build/`. Each outline has one settings file (`flow/outline_compact.tcl`,
+`flow/outline_mission.tcl`) and its own sign-off configuration. The compact
+outline departs from the mission's 4:3 outline at 45% starting utilization by
+design, for a chip with less room, and the mission's outline stays the part
+for the mission's chip. Earlier releases are built from their own commits
+(section Earlier releases) and sign off against the lock of their time.
+
+## Releases 2.2 and 3.2: the second power round
+
+Releases 2.2 and 3.2 are releases 2.1 and 3.1 with the held write address
+and data of each bank behind clock gates of their own, a clock tree without
+the column copies of the cube gate for them, a balance that aims at register
+branches only, the butterflies' squarer held at zero outside the magnitude
+stage, and on the compact outline the held groups in a placement region and
+wider leaves on the trees that run in ARMED (Darter-RSP specification,
+section Power recovery, subsection Second round; run records 028 to 030).
+Pins, pin order, die, bank places and spare kit are unchanged: `make
+check-dropin` against release 1.2.1 on the mission outline and `make
+check-pin-order` against release 2.0 on the compact one pass.
+
+Every target of the round is met on both outlines, and `make signoff` exits
+0. The standard cells at full load draw 41.26 and 40.14 mW against targets of
+43.8 and 42.1 mW, 6.31 and 5.50 mW under releases 2.1 and 3.1. Of that, the
+squarer held at zero outside stage 11 gives about 4.3 mW on each outline in
+the idle check's full-load window, and the gated held groups with their tree
+give the rest (run record 029). Block power on the workload falls to 80.62
+and 79.41 mW. The logic behind the SRAMs' `dout1`, which the SRAM model drives
+unknown after every read edge, draws 0.70 and 0.86 mW of that at full load
+(lower bounds, run record 030); without it the standard-cell saving against
+releases 2.1 and 3.1 is 6.42 and 5.71 mW.
+
+**Releases 2.2 and 3.2 are commit c7ee3f1.** Runs f14 and f15 are `make
+signoff --record` from clean clones of commit 4051055, which differs from the
+release commit in documents, the clock check's SRAM rule and a comment of
+the ECO script. Runs r9 and r10 are `make signoff --release` from clean clones
+of the release commit beside the locked files (runs/030_releases_2_2_3_2.rst).
+
+| target | limit | release 2.2 (mission) | release 3.2 (compact) | source |
+|---|---|---|---|---|
+| block power on the workload at tt | within 90.8 and 89.2 mW, no higher than 83.475 and 82.520 mW | 80.618 mW | 79.410 mW | sign-off goal `power_mw` |
+| standard cells at full load at tt | at most 43.8 and 42.1 mW | 41.262 mW | 40.137 mW | `scripts/idle_ratio.sh` |
+| standard cells in ARMED at tt | at most 4.07 and 3.80 mW | 3.631 mW | 3.647 mW | `scripts/idle_ratio.sh` |
+| idle ratio | at most 15% | 8.80% | 9.09% | `scripts/idle_ratio.sh` |
+| `clk_core` at ss, latest and skew | at most 3.1 ns and 0.50 ns | 3.066 ns, 0.450 ns | 3.040 ns, 0.483 ns | `scripts/check_clocks.tcl` |
+| SRAM write pins at ss | no later than releases 2.1 and 3.1 (3.249 and 3.065 ns), never the latest sink | 3.027 ns; latest SRAM pin under the latest register | 2.831 ns; latest SRAM pin under the latest register | `scripts/check_clocks.tcl` |
+| every other tree, both modes | 3.5 ns, 0.6 ns, `clk_core` to `clk_fab` within 0.3 ns | pass | pass | `scripts/check_clocks.tcl` |
+| setup at ss, 5% OCV | >= 0 | +0.602 ns | +0.537 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.128 ns (ff) | +0.136 ns (ff) | sign-off slack |
+| hold buffers | under 8% of standard-cell area | 0.24% | 0.13% | `scripts/check_hold_share.tcl` |
+| processing after the last sample | at most 13,565 cycles, 9-cycle loop | 13,565 | 13,565 | bench workload |
+| static IR drop per rail | at most 3% | 0.032% (0.575 mV) | 0.032% (0.575 mV) | sign-off ir |
+| DRC, LVS, antenna, router | clean | clean, 0 router violations | clean, 0 router violations | sign-off |
+| cells at synthesis | at most 76,000 | 45,287 | 45,287 | sign-off size |
+| signal wire length | | 3.360 Mm (3.285 in release 2.1) | 3.062 Mm (3.001 in release 3.1) | sign-off routing |
+| coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.3% branches; 27/30 and 16/20 | as release 2.2 (same RTL and bench) | sign-off |
+| outline, pins, banks, spare cells | release 1.2.1's (mission), release 2.0's pin order (compact) | `make check-dropin` passes | `make check-pin-order` passes | own checks |
+
+Power, IR drop and the SRAM timing rest on the SRAM's typical-only views and
+are estimates. The figures are those of runs f14 and f15.
 
 ## Releases 2.1 and 3.1: the power recovery
 
-Releases 2.1 and 3.1 are releases 2.0 and 3.0 with a clock gate before each
+Releases 2.1 and 3.1 (commit a4c028a) are releases 2.0 and 3.0 with a clock gate before each
 SRAM clock pin, the write ports' address and data held in registers between
 writes, the CFAR lanes' inputs held outside their pass and a sizing recovery
 after the clock tree (Darter-RSP specification, section Power recovery; run
@@ -297,6 +353,11 @@ its inputs changes. `build/` may be a link to a cache folder.
 
 ## Earlier releases
 
+Releases 2.1 and 3.1 are commit a4c028a, release 3.0 is commit 264cfdf and
+release 2.0 is commit c658940. Each builds with `make signoff` (with
+`OUTLINE=compact` for the compact outline) from a clean clone of its commit,
+as its own README gives it.
+
 Releases 1.0 to 1.2.1 are the 80 MHz grade, each built from its own commit
 with `make signoff` as its README gives it. Release 1.2.1 (commit 00d678f) is
 release 1.2's routed database with the `CAPPED` interrupt built from spare
@@ -329,6 +390,9 @@ with the integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
+The views of releases 2.2 and 3.2 and their manifests come from `make
+handoff` within the `make signoff --release` runs r9 and r10 on the release
+commit (runs/030_releases_2_2_3_2.rst).
 The views of releases 2.1 and 3.1 and their manifests come from `make
 handoff` within the `make signoff --release` runs r7 and r8 on the release
 commit (runs/027_releases_2_1_3_1.rst).
@@ -353,7 +417,7 @@ fail on a damaged input.
 |---|---|
 | die limit, starting utilization and aspect of the outline's settings, macro columns and orientation, keep-outs, pin sides, chains, routing layers | `scripts/check_floorplan.tcl` |
 | spare-cell kit, ties, fixed places and reach to every register and pin buffer | `scripts/check_spares.tcl` (`make check-spares`) |
-| insertion delay, skew and the clk_core to clk_fab difference per tree and corner | `scripts/check_clocks.tcl` |
+| insertion delay, skew and the clk_core to clk_fab difference per tree and corner; clk_core at ss within the outline's release margins, the SRAM write pins no later than the release before, and no SRAM clock pin the latest sink | `scripts/check_clocks.tcl` |
 | hold-buffer share of standard-cell area | `scripts/check_hold_share.tcl` |
 | idle power ratio, standard cells at full load and in ARMED against the outline's bounds (`flow/outline_*.tcl`), at tt from the workload's activity | `scripts/idle_ratio.sh` |
 | scan shift through every chain of the netlist | `scripts/scan_shift.sh` |
@@ -375,40 +439,50 @@ timing across levels to check.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending` or `tb/pending`. These targets of
-releases 2.1 and 3.1 are missed, after three recorded attempts (run record
-026), and the idle check fails on them:
+Nothing is open in `signoff/pending` or `tb/pending`, and every target of
+releases 2.2 and 3.2 is met. These weaknesses of the second power round were
+found and are left as they are:
 
-- Standard cells at full load: 47.57 mW against 43.8 mW (mission) and
-  45.63 mW against 42.1 mW (compact), at least 10% under the releases. The
-  held write copy, which saves 6.4 mW on the SRAM pin nets, gives 8 mW back
-  in the crossbar: the four engine results run in every cycle to eight groups
-  of registers beside the banks, and 342 new registers have their own clock
-  pins and tree. The leaves sized by load (cause 4) broke the routed tree and
-  were taken back, and the sizing recovery saves 0.6 mW. A copy placed at
-  the crossbar with one select for all banks was not tried.
-- ARMED standard cells of the compact outline: 3.86 mW against 3.80 mW.
-  The ungated tree of `clk_core` grew with the ECO's balance, and the ingress
-  drives the values its request register is about to take to the crossbar,
-  so the beats that ingress drops in ARMED move longer wires (0.05 mW on the
-  placed design).
+- The far SRAM write pins (`clk0` of the end banks) are a structural limit
+  of the tree: their path through the column copy of the cube gate, its root,
+  a spine driving 1.7 mm and the port gate comes within about 0.1 ns of the
+  latest register. On the release layouts a register is the latest sink by
+  0.039 ns (mission) and 0.209 ns (compact); on five of the round's eleven
+  other routed layouts a write or read pin came latest (run record 029). Faster
+  SRAM paths were tried and were slower, and raising every register branch
+  would be the delay ahead of ungated roots that the round removes.
+- The held groups' placement region is on for the compact outline and off
+  for the mission's. On the mission outline it saved 0.30 mW but that
+  placement's tree put a write pin latest; on the compact outline it cost
+  0.62 mW but the placement without it gave the worst tree of the round. Each
+  choice rests on one routed run of each kind, and the clock figures of one
+  set of scripts moved by up to 0.3 ns between placements.
+- The wider leaves of the always-on trees (compact outline only) were not
+  measured for load apart; sign-off's slew check passed. Group leaves are cut
+  by count alone (review row PR-20), and no check bounds the delay cells
+  ahead of the ungated roots (PR-19); run f14 has three, as release 2.1.
+- The squarer's operands held at zero outside stage 11 change only power.
+  No test checks it, and only the idle check shows it.
+- The 4.3 mW of the squarer is the saving in the idle check's full-load
+  window; where that window lies among the passes was not checked (PR-17).
+  Sign-off's `power_mw` on the whole workload is 80.618 and 79.410 mW.
+- The logic behind `dout1` draws 0.70 and 0.86 mW at full load as counted,
+  and the power analysis leaves part of its pins without activity, so the
+  figures are lower bounds (PR-23). The SRAM clock power rests on the SRAM's
+  typical-only Liberty view, as in releases 2.1 and 3.1.
+- The idle check's netlist simulation failed the workload on the unplaced
+  synthesized netlist of 6702a44 (run s22). Sign-off's own netlist
+  simulation passed every run on that synthesis and on the release's, and
+  the idle check passes on every routed netlist; the exact race with the
+  kit's zero-delay models was not traced (PR-13).
+- `formal/prove.sh m91 m93` gave no answer within 7 minutes on the new RTL
+  and are not counted as passing.
 
-Weaknesses of releases 2.1 and 3.1, found and left as they are:
-
-- The far write pins (`clk0`) of the SRAMs arrive 0.1 to 0.15 ns later than
-  in the releases before, on the tree database at ss, against the
-  specification's rule that no SRAM clock pin comes later. A port gate is
-  0.1 to 0.15 ns slower than the tap it replaces. The read pins come no
-  later (run record 026).
-- The mission outline's `clk_core` skew is 0.591 ns at ss against 0.6 ns.
-- The port gates' 22.8 mW of the block's 23.4 mW saving rests on the SRAM's
-  typical-only Liberty view. Part of the standard-cell change rests on the
-  SRAM model too: it drives `dout1` unknown 1 ns after every `clk1` edge, so
-  in the releases before the read data nets toggled in every cycle of the
-  cube clock. That part was not measured apart (review row PR-6).
-- Sign-off's mutant draw on the new RTL leaves seven survivors, 29 among
-  them, which only the extra bench's probed build kills. They are listed with
-  the earlier survivors below.
+Weaknesses of releases 2.1 and 3.1 that the round closed: the standard-cell
+targets (47.57 and 45.63 mW at full load) and the compact ARMED bound (3.86
+mW), the mission outline's `clk_core` at 3.322 ns with 0.591 ns of skew,
+the far write pins later than in the releases before, and the `dout1` logic
+not measured apart (PR-6).
 
 Weaknesses found in earlier releases and left as they are, first those of the
 compact outline:
