@@ -2296,9 +2296,10 @@ Checks
   (a window write in ARMED, then a read of the same word),
   ``ingress_window_adjacent`` (ingress and window writes to one bank in
   neighbouring cycles), ``core_reset_write_pending`` (a core reset alone with
-  a write pending) and ``shift_gates_closed`` (a shift with every group
-  enable low, in which the held registers must shift and the port gates stay
-  closed).
+  a write pending) and ``shift_gates_closed`` (entry into and exit from
+  shift with every gate closed: the group gates pass every shift edge, which
+  the probed build checks since the RTL has no chains, the port gates stay
+  closed, and a snapshot runs correctly afterwards).
 * ``make check-clocks`` at ss, tt and ff in both modes against the release
   margins of the outline settings file, with the SRAM pin arrivals.
 * The power split and the idle check, with the ``dout1`` group apart.
