@@ -82,3 +82,7 @@ h6,2d876ea make final (both outlines),final DEF (mission 40.960 and 3.480 mW; a 
 h7,2d876ea with wider always-on leaves and a root for each port's spines make final (both outlines),final DEF (mission 41.020 and 3.311 mW; skew 0.551 ns; compact 40.131 and 3.668 mW; clk_core 3.147 ns),0.348,0,0.105,,0,556486,029_second_power_changes.rst
 h8,2d876ea with the group gates on the crossbar's root make final (both outlines),final DEF (mission skew 0.542 ns and a write pin latest; compact clk_core 3.121 ns and skew 0.537 ns),0.357,0,0.102,,0,,029_second_power_changes.rst
 h9,4051055 make final (both outlines),final DEF (mission as h5; compact 40.137 and 3.647 mW; clk_core 3.040 ns and 0.483 ns; every target of the round met),0.543,0,0.143,,0,559445,029_second_power_changes.rst
+f14,4051055 make signoff --record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS; every own check passes),0.602,0,0.128,,0,559445,030_releases_2_2_3_2.rst
+f15,4051055 make signoff OUTLINE=compact --record from a clean clone beside the locked files (flow built first in the clone),GDS and sign-off (SIGNOFF PASS; every own check passes),0.537,0,0.136,,0,560356,030_releases_2_2_3_2.rst
+r9,c7ee3f1 make signoff --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; every own check passes; same DEF as f14),0.602,0,0.128,,0,559445,030_releases_2_2_3_2.rst
+r10,c7ee3f1 make signoff OUTLINE=compact --release from a clean clone beside the locked files (flow built first in the clone),GDS and sign-off (SIGNOFF PASS with the release bars and the record; every own check passes; same DEF as f15),0.537,0,0.136,,0,560356,030_releases_2_2_3_2.rst

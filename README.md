@@ -62,7 +62,12 @@ releases 2.1 and 3.1 is 6.42 and 5.71 mW.
 signoff --record` from clean clones of commit 4051055, which differs from the
 release commit in documents, the clock check's SRAM rule and a comment of
 the ECO script. Runs r9 and r10 are `make signoff --release` from clean clones
-of the release commit beside the locked files (runs/030_releases_2_2_3_2.rst).
+of the release commit beside the locked files: SIGNOFF PASS with the release
+bars, the lock and the record on both outlines (30 passed each), the same
+routed DEFs as runs f14 and f15 (sha256 ab4165709446... and 391901ce14e4...),
+and every own check passing. A new user's clean clone ran the README's
+commands in order for both outlines and rebuilt both DEFs byte for byte
+(runs/030_releases_2_2_3_2.rst).
 
 | target | limit | release 2.2 (mission) | release 3.2 (compact) | source |
 |---|---|---|---|---|
@@ -325,8 +330,9 @@ placement, the floorplan and scan check (`scripts/check_floorplan.tcl`), the
 spare-cell check, the pin check with its negative runs (the drop-in check on
 the mission's outline, the pin-order check on the compact one), the early
 sign-off on the placed layout and the equivalence proof of the placed netlist
-against the RTL. From a clean clone of commit 3c0cfea with an empty HOME,
-`.ci/run` passed in 596 s (10 minutes) with the machine to itself.
+against the RTL. From a clean clone of commit 3641843 with an empty HOME,
+`.ci/run` passed in 16 minutes while a `make signoff` ran beside it; on
+commit 3c0cfea with the machine to itself it had taken 596 s.
 
 Other targets:
 
