@@ -2,7 +2,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-TESTS="workload burst reset_core reset_fab reset_adc reset_all reset_sweep backpressure edge_cases framing window registers"
+# The runs, defines and SRAM of the configuration come from its design description.
+DESIGN=${DESIGN:-design.json}
+config=$(scripts/design_config.py "$DESIGN") || exit 2
+eval "$config"
+TESTS=$BENCH_RUNS
 ONLY=""
 SEED=1
 while [ $# -gt 0 ]; do
@@ -23,7 +27,7 @@ fi
 BUILD=${BENCH_BUILD:-build/bench}
 RTL_DIR=${RTL_DIR:-rtl}
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$DESIGN_SRAM.v"
 mkdir -p "$BUILD"
 
 # MODELS
@@ -31,8 +35,8 @@ mkdir -p "$BUILD"
 {
     echo '`timescale 1ns/1ps'
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM"
-} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"; then
+} > "$BUILD/$DESIGN_SRAM.v"
+if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/$DESIGN_SRAM.v"; then
     echo "the SRAM model's VERBOSE parameter was not found" >&2
     exit 1
 fi
@@ -44,11 +48,11 @@ RTL=$(ls "$RTL_DIR"/*.v)
 PROBES=tests/probes/darter_port_gate_probes.sv
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL -DUNIT_DELAY= -DGATE_PROBES \
+    -DFUNCTIONAL -DUNIT_DELAY= -DGATE_PROBES $DESIGN_DEFINES \
     --x-initial unique --x-assign unique \
-    --top-module darter_rsp_tb -I"$RTL_DIR" -Itb --Mdir "$BUILD/obj" -o bench \
+    --top-module "$BENCH_TOP" -I"$RTL_DIR" -Itb --Mdir "$BUILD/obj" -o bench \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+    "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/$DESIGN_SRAM.v" \
     $RTL "$PROBES" tb/darter_tb_ahb_check.sv tb/darter_tb_det_check.sv tb/darter_rsp_tb.sv \
     > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/bench" ]; then

@@ -11,18 +11,23 @@ if [ $# -gt 0 ]; then
     esac
 fi
 
+# The defines and SRAM of the configuration come from its design description.
+DESIGN=${DESIGN:-design.json}
+config=$(scripts/design_config.py "$DESIGN") || exit 2
+eval "$config"
+
 BUILD=${EXTRA_BUILD:-build/extra}
 RTL_DIR=${RTL_DIR:-rtl}
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$DESIGN_SRAM.v"
 mkdir -p "$BUILD"
 
 # MODELS
 {
     echo '`timescale 1ns/1ps'
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM"
-} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"; then
+} > "$BUILD/$DESIGN_SRAM.v"
+if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/$DESIGN_SRAM.v"; then
     echo "the SRAM model's VERBOSE parameter was not found" >&2
     exit 1
 fi
@@ -49,11 +54,11 @@ for variant in $VARIANTS; do
     rm -f "$BUILD/$variant/extra"
     verilator --binary --timing -j 4 --timescale 1ns/1ps \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-        -DFUNCTIONAL -DUNIT_DELAY= $options \
+        -DFUNCTIONAL -DUNIT_DELAY= $options $DESIGN_DEFINES \
         --x-initial unique --x-assign unique \
         --top-module darter_extra_tb -I"$RTL_DIR" --Mdir "$BUILD/$variant" -o extra \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-        "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+        "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/$DESIGN_SRAM.v" \
         $RTL $probe_file tests/extra/darter_extra_tb.sv \
         > "$BUILD/build.$variant.log" 2>&1
     if [ $? -ne 0 ] || [ ! -x "$BUILD/$variant/extra" ]; then
