@@ -9,20 +9,36 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 SDC ?= constraints/func.sdc
 
 # OUTLINE
-# Two outlines of one block: the mission's 4:3 outline of release 2.0 and the compact outline of release 3.0.
-# Each has its own settings file (flow/outline_NAME.tcl), build folder and sign-off configuration, and both
-# lay out the same synthesized netlist.
+# Three outlines: the mission's 4:3 outline of release 2.0 and the compact outline of release 3.0 lay out one
+# synthesized netlist of the 128-bin configuration, and the short outline of release 4.0 lays out the 64-bin
+# configuration (DARTER_SHORT_RANGE), with its own top, SRAM and synthesis. Each has its own settings file
+# (flow/outline_NAME.tcl), build folder, design description and sign-off configuration.
 OUTLINE ?= mission
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
 ifeq ($(OUTLINE),mission)
 OUT := $(BUILD)
 SIGNOFF_NAME := darter_rsp_100
 else ifeq ($(OUTLINE),compact)
 OUT := $(BUILD)/compact
 SIGNOFF_NAME := darter_rsp_compact
+else ifeq ($(OUTLINE),short)
+OUT := $(BUILD)/short
+SIGNOFF_NAME := darter_rsp_short
 else
-$(error OUTLINE is mission or compact, not $(OUTLINE))
+$(error OUTLINE is mission, compact or short, not $(OUTLINE))
+endif
+ifeq ($(OUTLINE),short)
+export DESIGN := designs/darter_rsp_short.json
+export TOP := darter_rsp_short
+export RTL_DEFINES := DARTER_SHORT_RANGE
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SYNTH_DIR := $(OUT)/synth
+else
+export DESIGN := design.json
+export TOP := darter_rsp
+export RTL_DEFINES :=
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SYNTH_DIR := $(BUILD)/synth
 endif
 OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
 FLOW_DIR := $(OUT)/flow
@@ -44,7 +60,6 @@ SIGNOFF_REPORT := $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -52,8 +67,8 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_LEF := $(SRAM_KIT)/lef/$(SRAM).lef
 export SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
-export NETLIST := $(SYNTH_DIR)/darter_rsp.v
-export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE SRAM
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
 .PHONY: ci-flow ci ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
@@ -75,7 +90,7 @@ FLOOR_SCRIPTS := flow/config.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/timing.
 SYNTH_STAMP := $(SYNTH_DIR)/synth.sum
 
 $(SYNTH_STAMP): $(SRAM_LIB) FORCE
-	@scripts/stamp.sh $@ tools/synth.tcl $(RTL) $(SDC) $(SRAM_LIB) NUM_BFLY=$(NUM_BFLY)
+	@scripts/stamp.sh $@ tools/synth.tcl $(RTL) $(SDC) $(SRAM_LIB) NUM_BFLY=$(NUM_BFLY) TOP=$(TOP) $(addprefix DEFINE=,$(RTL_DEFINES))
 $(STAMPS)/floorplan.sum: $(SYNTH_STAMP) FORCE
 	@scripts/stamp.sh $@ $< $(FLOOR_SCRIPTS)
 $(STAMPS)/scan.sum: $(STAMPS)/floorplan.sum FORCE
@@ -214,7 +229,7 @@ own-checks: bench extra check-floorplan check-spares $(PIN_CHECK) check-clocks c
     equivalence-final check-handoff
 
 scan-shift: gds
-	scripts/scan_shift.sh $(RELEASE_DIR)/darter_rsp.v --chains $(REPORTS)/scan_chains.txt --build $(OUT)/scan/final
+	scripts/scan_shift.sh $(RELEASE_DIR)/$(TOP).v --chains $(REPORTS)/scan_chains.txt --build $(OUT)/scan/final
 
 xcheck:
 	tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run

@@ -73,22 +73,22 @@ $(ECO_DIR)/11_eco.odb: $(STAMPS)/eco.sum | $(ROUTE_DIR)/10_route.odb
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
 # HAND-OFF
-$(FINAL_DIR)/darter_rsp.def: $(STAMPS)/final.sum | $(ECO_DIR)/11_eco.odb
+$(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sum | $(ECO_DIR)/11_eco.odb
 	mkdir -p $(FINAL_DIR)
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/12_final.log
 
-$(FINAL_DIR)/darter_rsp.gds: $(STAMPS)/gds.sum | $(FINAL_DIR)/darter_rsp.def
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/darter_rsp.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+$(FINAL_DIR)/$(TOP).gds: $(STAMPS)/gds.sum | $(FINAL_DIR)/$(TOP).def
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/$(TOP).def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_ANTENNA_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
-		--top darter_rsp --out $@ 2>&1 | tee $(LOGS)/13_gds.log
+		--top $(TOP) --out $@ 2>&1 | tee $(LOGS)/13_gds.log
 
 cts: $(CTS_DIR)/9_post_cts.odb
 sizing: $(CTS_DIR)/9_sizing.odb
 route: $(ROUTE_DIR)/10_route.odb
 route-pictures: $(PICTURES)/routed.png
 eco: $(ECO_DIR)/11_eco.odb
-final: $(FINAL_DIR)/darter_rsp.def
-gds: $(FINAL_DIR)/darter_rsp.gds
+final: $(FINAL_DIR)/$(TOP).def
+gds: $(FINAL_DIR)/$(TOP).gds
 
 # Early sign-off reads the SRAM view that sign-off names.
 early: $(SRAM_ANTENNA_LEF)

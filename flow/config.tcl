@@ -1,6 +1,6 @@
 # DESIGN
-set top darter_rsp
-set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set top $::env(TOP)
+set sram_master $::env(SRAM)
 set flow_dir $::env(FLOW_DIR)
 set db_dir $flow_dir/db
 set report_dir $flow_dir/reports

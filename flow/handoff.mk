@@ -9,12 +9,12 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 KIT_LIB_DIR := $(dir $(CELL_LIB))
 KIT_SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/darter_rsp_$(mode)_$(corner).sdc))
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/darter_rsp_$(corner).lib)
-HANDOFF_ARRIVALS := $(HANDOFF_DIR)/darter_rsp_clock_arrivals.csv
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,darter_rsp.gds darter_rsp.v darter_rsp_supplies.v) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/darter_rsp_$(corner).spef)
-HANDOFF_VIEWS := $(HANDOFF_DIR)/darter_rsp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_ARRIVALS) $(HANDOFF_COPIES)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_ARRIVALS := $(HANDOFF_DIR)/$(TOP)_clock_arrivals.csv
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v $(TOP)_supplies.v) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_ARRIVALS) $(HANDOFF_COPIES)
 HANDOFF_CHECK_DIR := $(OUT)/handoff_check
 HANDOFF_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_ANTENNA_LEF)
 
@@ -36,32 +36,32 @@ $(STAMPS)/handoff_netlist.sum: $(STAMPS)/handoff_copy.sum FORCE
 	@scripts/stamp.sh $@ $< scripts/check_handoff_netlist.tcl
 
 # COPIES
-$(HANDOFF_DIR)/darter_rsp.gds: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/darter_rsp.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/$(TOP).gds
 	mkdir -p $(@D)
-	cp $(RELEASE_DIR)/darter_rsp.gds $@
+	cp $(RELEASE_DIR)/$(TOP).gds $@
 
-$(HANDOFF_DIR)/%.v: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/%.v: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/$(TOP).def
 	mkdir -p $(@D)
 	cp $(RELEASE_DIR)/$*.v $@
 
-$(HANDOFF_DIR)/darter_rsp_%.spef: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff_copy.sum | $(RELEASE_DIR)/$(TOP).def
 	mkdir -p $(@D)
-	cp $(RELEASE_DIR)/darter_rsp_$(firstword $(subst _, ,$*)).spef $@
+	cp $(RELEASE_DIR)/$(TOP)_$(firstword $(subst _, ,$*)).spef $@
 
 # ABSTRACT
-$(HANDOFF_DIR)/darter_rsp.lef: $(STAMPS)/handoff_lef.sum | $(RELEASE_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff_lef.sum | $(RELEASE_DIR)/$(TOP).def
 	mkdir -p $(@D) $(LOGS)
 	FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_lef.tcl 2>&1 | tee $(LOGS)/14_handoff_lef.log
 
 # CONSTRAINTS
 # Each mode and corner is written by the timer from the final database, one session each, so that a port
 # budget that counts from the mean clock arrival names the register nearest the mean at that corner.
-$(HANDOFF_DIR)/darter_rsp_func_%.sdc: $(STAMPS)/handoff_sdc.sum | $(RELEASE_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/$(TOP)_func_%.sdc: $(STAMPS)/handoff_sdc.sum | $(RELEASE_DIR)/$(TOP).def
 	mkdir -p $(@D) $(LOGS)
 	CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$*.lib SDC=$(SDC) HANDOFF_MODE=func HANDOFF_CORNER=$* \
 	    FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_func_$*.log
 
-$(HANDOFF_DIR)/darter_rsp_shift_%.sdc: $(STAMPS)/handoff_sdc.sum | $(RELEASE_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(STAMPS)/handoff_sdc.sum | $(RELEASE_DIR)/$(TOP).def
 	mkdir -p $(@D) $(LOGS)
 	CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$*.lib SDC=$(SHIFT_SDC) HANDOFF_MODE=shift HANDOFF_CORNER=$* \
 	    FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/14_handoff_shift_$*.log
@@ -79,37 +79,37 @@ $(HANDOFF_ARRIVALS): $(HANDOFF_SDCS)
 HANDOFF_MODEL_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).sdc)
 .SECONDARY: $(HANDOFF_MODEL_SDCS)
 
-$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/darter_rsp_func_%.sdc
+$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/$(TOP)_func_%.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	if grep -q set_driving_cell $@; then echo "$@: set_driving_cell left in" >&2; exit 1; fi
 
 # Each corner is written in a session of its own with only that corner's cell library loaded. With several
 # corners in one session, every view takes the slow corner's clock-to-output.
-$(HANDOFF_DIR)/darter_rsp_%.lib: $(STAMPS)/handoff_lib.sum $(HANDOFF_WORK)/model_%.sdc | $(RELEASE_DIR)/darter_rsp.def
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff_lib.sum $(HANDOFF_WORK)/model_%.sdc | $(RELEASE_DIR)/$(TOP).def
 	mkdir -p $(@D) $(LOGS)
 	CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$*.lib SDC=$(HANDOFF_WORK)/model_$*.sdc HANDOFF_CORNER=$* \
 	    FLOW_DIR=$(RELEASE_FLOW_DIR) $(LAYOUT) flow/handoff_lib.tcl 2>&1 | tee $(LOGS)/14_handoff_$*.log
 
 # CHECKS OF THE WRITER
 # A fresh session reads the abstract and every timing view, and holds them to the routed DEF.
-$(HANDOFF_WORK)/check.txt: $(STAMPS)/handoff_check.sum $(HANDOFF_DIR)/darter_rsp.lef $(HANDOFF_LIBS)
+$(HANDOFF_WORK)/check.txt: $(STAMPS)/handoff_check.sum $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS)
 	mkdir -p $(@D)
-	CHECK_TOP=darter_rsp CHECK_DIR=$(HANDOFF_DIR) CHECK_DEF=$(RELEASE_DIR)/darter_rsp.def \
+	CHECK_TOP=$(TOP) CHECK_DIR=$(HANDOFF_DIR) CHECK_DEF=$(RELEASE_DIR)/$(TOP).def \
 	    CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_CORNERS="$(HANDOFF_CORNERS)" \
 	    openroad -exit -no_init -no_splash scripts/check_handoff.tcl 2>&1 | tee $@.new
 	mv $@.new $@
 
 # The hand-off netlist must be the routed layout's, with every scan chain stitched.
-$(HANDOFF_WORK)/connections.txt: $(STAMPS)/handoff_netlist.sum | $(RELEASE_DIR)/darter_rsp.def
+$(HANDOFF_WORK)/connections.txt: $(STAMPS)/handoff_netlist.sum | $(RELEASE_DIR)/$(TOP).def
 	mkdir -p $(@D)
-	CHECK_TOP=darter_rsp CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_DEF=$(RELEASE_DIR)/darter_rsp.def CHECK_CONNECTIONS=$@.new \
+	CHECK_TOP=$(TOP) CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_DEF=$(RELEASE_DIR)/$(TOP).def CHECK_CONNECTIONS=$@.new \
 	    openroad -exit -no_init -no_splash scripts/check_handoff_netlist.tcl
 	mv $@.new $@
 
-$(HANDOFF_CHECK_DIR)/netlist.txt: $(HANDOFF_WORK)/connections.txt $(HANDOFF_DIR)/darter_rsp.v
+$(HANDOFF_CHECK_DIR)/netlist.txt: $(HANDOFF_WORK)/connections.txt $(HANDOFF_DIR)/$(TOP).v
 	mkdir -p $(@D)
-	CHECK_TOP=darter_rsp CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_NETLIST=$(HANDOFF_DIR)/darter_rsp.v \
+	CHECK_TOP=$(TOP) CHECK_LEFS="$(HANDOFF_CHECK_LEFS)" CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
 	    CHECK_CONNECTIONS=$(HANDOFF_WORK)/connections.txt \
 	    openroad -exit -no_init -no_splash scripts/check_handoff_netlist.tcl 2>&1 | tee $@.new
 	mv $@.new $@
@@ -120,7 +120,7 @@ check-handoff-netlist: $(HANDOFF_CHECK_DIR)/netlist.txt
 # Every view with its size and sha256, and the layout and constraints that it came from.
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_CHECK_DIR)/netlist.txt
 	{ echo "# Generated by flow/handoff.mk (make handoff) from $(RELEASE_DIR). Do not edit."; \
-	  echo "# layout $(RELEASE_DIR)/darter_rsp.def $$(sha256sum $(RELEASE_DIR)/darter_rsp.def | cut -d ' ' -f 1)"; \
+	  echo "# layout $(RELEASE_DIR)/$(TOP).def $$(sha256sum $(RELEASE_DIR)/$(TOP).def | cut -d ' ' -f 1)"; \
 	  for sdc in $(SDC) $(SHIFT_SDC); do echo "# constraints $$sdc $$(sha256sum $$sdc | cut -d ' ' -f 1)"; done; \
 	  echo "# file bytes sha256"; \
 	  cd $(HANDOFF_DIR); \

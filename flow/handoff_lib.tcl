@@ -1,4 +1,4 @@
-set input_db $::env(FLOW_DIR)/final/darter_rsp.odb
+set input_db $::env(FLOW_DIR)/final/$::env(TOP).odb
 set flow_scripts [file dirname [info script]]
 set corner $::env(HANDOFF_CORNER)
 source $flow_scripts/setup.tcl

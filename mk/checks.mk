@@ -9,13 +9,13 @@ FINAL_LAYOUT := $(RELEASE_DIR)
 
 check-clocks:
 	mkdir -p $(CHECK_DIR)
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_SPEF=$(FINAL_LAYOUT)/darter_rsp_CORNER.spef \
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/$(TOP).def CHECK_SPEF=$(FINAL_LAYOUT)/$(TOP)_CORNER.spef \
 	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash scripts/check_clocks.tcl 2>&1 \
 	    | tee $(CHECK_DIR)/check_clocks.log
 
 check-hold-share:
 	mkdir -p $(CHECK_DIR)
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_BEFORE_DEF=$(FLOW_DIR)/cts/8_cts_balance.def \
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/$(TOP).def CHECK_BEFORE_DEF=$(FLOW_DIR)/cts/8_cts_balance.def \
 	    openroad -exit -no_init -no_splash scripts/check_hold_share.tcl 2>&1 | tee $(CHECK_DIR)/check_hold_share.log
 
 # The bench drives the final netlist. The standard-cell bounds are the outline's.
@@ -66,7 +66,7 @@ power-breakdown:
 	POWER_LEFS="$(CHECK_LEFS)" POWER_SDC=$(SDC) POWER_SCOPE=darter_power_top/bench/dut \
 	    POWER_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	    POWER_SRAM_LIB=$(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib \
-	    POWER_DEF=$(FINAL_LAYOUT)/darter_rsp.def POWER_SPEF=$(FINAL_LAYOUT)/darter_rsp_tt.spef \
+	    POWER_DEF=$(FINAL_LAYOUT)/$(TOP).def POWER_SPEF=$(FINAL_LAYOUT)/$(TOP)_tt.spef \
 	    POWER_IDLE_SAIF=$(CHECK_DIR)/idle.saif POWER_LOAD_SAIF=$(CHECK_DIR)/load.saif \
 	    POWER_REPORT_DIR=$(BREAKDOWN_DIR) POWER_THREADS=$(CHECK_THREADS) POWER_GATE_CANDIDATES="$(GATE_CANDIDATES)" \
 	    POWER_HELD_WRITE=$(HELD_WRITE) \
@@ -75,7 +75,7 @@ power-breakdown:
 # SPARE CELLS
 # The grid, kit, ties and reach of the spare cells on a layout (Darter-RSP specification, section Spare cells).
 # SPARE_DEF names another layout, and SPARES_USED the spares that an ECO has taken.
-SPARE_DEF ?= $(FINAL_LAYOUT)/darter_rsp.def
+SPARE_DEF ?= $(FINAL_LAYOUT)/$(TOP).def
 SPARES_USED ?=
 
 .PHONY: check-spares
@@ -89,6 +89,6 @@ check-spares:
 .PHONY: path-classes
 path-classes:
 	mkdir -p $(CHECK_DIR)
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/darter_rsp.def CHECK_SPEF=$(FINAL_LAYOUT)/darter_rsp_ss.spef \
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/$(TOP).def CHECK_SPEF=$(FINAL_LAYOUT)/$(TOP)_ss.spef \
 	    SRAM_LIB=$(SRAM_LIB) openroad -exit -no_init -no_splash scripts/path_classes.tcl 2>&1 \
 	    | tee $(CHECK_DIR)/path_classes.log

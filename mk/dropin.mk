@@ -3,7 +3,7 @@
 # was written by scripts/dropin.py from that release's routed DEF, and flow/pin_places.tcl by
 # scripts/pin_places.py from the same DEF.
 DROPIN_REFERENCE := tests/cases/release_1_2_1_outline.txt
-DROPIN_DEF ?= $(RELEASE_DIR)/darter_rsp.def
+DROPIN_DEF ?= $(RELEASE_DIR)/$(TOP).def
 
 .PHONY: check-dropin check-dropin-negative ci-dropin
 

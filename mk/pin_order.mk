@@ -3,7 +3,7 @@
 # by scripts/pin_order.py from that release's routed DEF. The compact outline places its pins by region, so
 # their coordinates differ from release 2.0's and are not compared.
 PIN_ORDER_REFERENCE := tests/cases/release_2_0_pin_order.txt
-PIN_ORDER_DEF ?= $(RELEASE_DIR)/darter_rsp.def
+PIN_ORDER_DEF ?= $(RELEASE_DIR)/$(TOP).def
 
 .PHONY: check-pin-order check-pin-order-negative
 
