@@ -14,14 +14,14 @@ NEGATIVE_UNITS ?= u_engine u_seq.u_window_bridge
 # the checked copy of the netlist.
 $(PROOF_DIR)/in/reference.v: $(SYNTH_STAMP)
 	mkdir -p $(@D) $(LOGS)
-	$(REFERENCE) --top darter_rsp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
+	$(REFERENCE) --top $(TOP) $(addprefix -D,$(RTL_DEFINES)) --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
 	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/findings.txt --threads $(THREADS) \
 	    -o $@ $(RTL) 2>&1 | tee $(LOGS)/eq_reference.log
 
 # PLACED NETLIST
 $(PROOF_DIR)/in/netlist.v: $(DB)/6_detail_place.odb tools/eqcheck_netlist.tcl
 	mkdir -p $(@D) $(LOGS)
-	PLACED_DB=$< PLACED_NETLIST=$(EQUIVALENCE_DIR)/darter_rsp_placed.v CHECK_NETLIST=$@ \
+	PLACED_DB=$< PLACED_NETLIST=$(EQUIVALENCE_DIR)/$(TOP)_placed.v CHECK_NETLIST=$@ \
 	    $(LAYOUT) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOGS)/eq_netlist.log
 
 # PROOF
@@ -34,6 +34,7 @@ $(EQUIVALENCE_DIR)/placed.pass: $(PROOF_DIR)/in/reference.v $(PROOF_DIR)/in/netl
 	    -e "s|@CELL_LIB@|$$(readlink -f $(CELL_LIB))|" \
 	    -e "s|@SRAM_LIB@|$$(readlink -f $(SRAM_LIB))|" \
 	    -e "s|@HINTS@|$$(readlink -f $(SYNTH_DIR)/stages)|" \
+	    -e 's|@TOP@|$(TOP)|' \
 	    -e 's|@THREADS@|$(THREADS)|' \
 	    -e 's|@WALL_SECONDS@|$(PROOF_WALL_SECONDS)|' \
 	    tools/eqcheck_job.yaml.in > $(PROOF_DIR)/job.yaml
@@ -84,13 +85,13 @@ RELEASE_DIR ?= $(FLOW_DIR)/final
 
 $(FINAL_PROOF_DIR)/in/reference.v: $(SYNTH_STAMP)
 	mkdir -p $(@D) $(LOGS)
-	$(REFERENCE) --top darter_rsp --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
+	$(REFERENCE) --top $(TOP) $(addprefix -D,$(RTL_DEFINES)) --lib $(CELL_LIB) --lib $(SRAM_LIB) -G NUM_BFLY=$(NUM_BFLY) \
 	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/final_findings.txt --threads $(THREADS) \
 	    -o $@ $(RTL) 2>&1 | tee $(LOGS)/eq_final_reference.log
 
-$(FINAL_PROOF_DIR)/in/netlist.v: $(RELEASE_DIR)/darter_rsp.odb tools/eqcheck_netlist.tcl
+$(FINAL_PROOF_DIR)/in/netlist.v: $(RELEASE_DIR)/$(TOP).odb tools/eqcheck_netlist.tcl
 	mkdir -p $(@D) $(LOGS)
-	PLACED_DB=$< PLACED_NETLIST=$(EQUIVALENCE_DIR)/darter_rsp_final.v CHECK_NETLIST=$@ \
+	PLACED_DB=$< PLACED_NETLIST=$(EQUIVALENCE_DIR)/$(TOP)_final.v CHECK_NETLIST=$@ \
 	    $(LAYOUT) tools/eqcheck_netlist.tcl 2>&1 | tee $(LOGS)/eq_final_netlist.log
 
 $(EQUIVALENCE_DIR)/final.pass: $(EQUIVALENCE_DIR)/placed.pass $(FINAL_PROOF_DIR)/in/reference.v $(FINAL_PROOF_DIR)/in/netlist.v

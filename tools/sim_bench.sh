@@ -2,9 +2,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The runs are those of the Verilator bench, so that both simulators take the same list.
-TESTS=$(sed -n 's/^TESTS="\(.*\)"$/\1/p' scripts/run_bench.sh)
-[ -n "$TESTS" ] || { echo "no TESTS list in scripts/run_bench.sh" >&2; exit 2; }
+# The runs, defines and SRAM of the configuration come from its design description, as for the Verilator bench.
+DESIGN=${DESIGN:-design.json}
+config=$(scripts/design_config.py "$DESIGN") || exit 2
+eval "$config"
+TESTS=$BENCH_RUNS
 ONLY=""
 SEED=1
 START=()
@@ -12,7 +14,7 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --seed) SEED="$2"; shift 2 ;;
         --seed=*) SEED="${1#--seed=}"; shift ;;
-        --random-start) START=(--two-state=random:"$2" --two-state-module darter_rsp); shift 2 ;;
+        --random-start) START=(--two-state=random:"$2" --two-state-module "$DESIGN_TOP"); shift 2 ;;
         -*) echo "usage: tools/sim_bench.sh [TEST] [--seed N] [--random-start N]" >&2; exit 2 ;;
         *) ONLY="$1"; shift ;;
     esac
@@ -26,25 +28,28 @@ fi
 
 BUILD=build/sim
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$DESIGN_SRAM.v"
 mkdir -p "$BUILD"
 
 # MODELS AND FILE LIST
 {
     echo '`timescale 1ns/1ps'
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM"
-} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"; then
+} > "$BUILD/$DESIGN_SRAM.v"
+if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/$DESIGN_SRAM.v"; then
     echo "the SRAM model's VERBOSE parameter was not found" >&2
     exit 1
 fi
 {
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
+    for define in $DESIGN_DEFINES; do
+        echo "$define"
+    done
     echo "--timescale 1ns/1ps"
     echo "$CELLS/primitives.v"
     echo "$CELLS/sky130_fd_sc_hd.v"
-    echo "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+    echo "$BUILD/$DESIGN_SRAM.v"
     ls rtl/*.v
     echo tb/darter_tb_ahb_check.sv
     echo tb/darter_tb_det_check.sv
@@ -56,7 +61,7 @@ passed=0
 failed=0
 for test in $TESTS; do
     log="$BUILD/run.$test.log"
-    poppy sim -f "$BUILD/files.f" --top darter_rsp_tb --seed "$SEED" --cache "$BUILD/cache" --threads 4 "${START[@]}" \
+    poppy sim -f "$BUILD/files.f" --top "$BENCH_TOP" --seed "$SEED" --cache "$BUILD/cache" --threads 4 "${START[@]}" \
         +test="$test" +seed="$SEED" +period_ns=10 > "$log" 2>&1
     code=$?
     verdict=$(grep '^BENCH ' "$log" | tail -1)

@@ -32,7 +32,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top darter_rsp -parameter NUM_BFLY=$::env(NUM_BFLY) {*}$::env(RTL)
+# The configuration's defines choose the range-bin count and the top (DARTER_SHORT_RANGE: darter_rsp_short).
+set top $::env(TOP)
+foreach name $::env(RTL_DEFINES) {
+    read_rtl -define $name=1
+}
+read_rtl -top $top -parameter NUM_BFLY=$::env(NUM_BFLY) {*}$::env(RTL)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # The clock muxes and root clock gates of the RTL stay as written.
@@ -43,6 +48,6 @@ synthesize -stages $::env(SYNTH_DIR)/stages
 
 # RESULTS
 set out $::env(SYNTH_DIR)
-write_netlist $out/darter_rsp.v
+write_netlist $out/$top.v
 report_cell_usage > $out/cell_usage.txt
 report_checks -path_count 20 > $out/timing.txt

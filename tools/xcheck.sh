@@ -29,8 +29,12 @@ fail() {
 }
 
 # DESIGN FILES
-read -r -a RTL <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
-[ ${#RTL[@]} -gt 0 ] || fail "design.json lists no files"
+# The files, defines and SRAM of the configuration come from its design description.
+DESIGN=${DESIGN:-design.json}
+config=$(scripts/design_config.py "$DESIGN") || fail "no configuration from $DESIGN"
+eval "$config"
+read -r -a RTL <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN")"
+[ ${#RTL[@]} -gt 0 ] || fail "$DESIGN lists no files"
 for file in "${REPLACE[@]}"; do
     [ -f "$file" ] || fail "no file $file"
     found=0
@@ -46,21 +50,24 @@ done
 
 # MODELS AND FILE LIST
 # The SRAM model prints every access unless VERBOSE is 0, and it has no timescale of its own.
-SRAM_MODEL="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SRAM_MODEL="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$DESIGN_SRAM.v"
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 {
     echo '`timescale 1ns/1ps'
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM_MODEL"
-} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+} > "$BUILD/$DESIGN_SRAM.v"
+grep -q 'parameter VERBOSE = 0 ;' "$BUILD/$DESIGN_SRAM.v" \
     || fail "the SRAM model's VERBOSE parameter was not found"
 {
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
+    for define in $DESIGN_DEFINES; do
+        echo "$define"
+    done
     echo "--timescale 1ns/1ps"
     echo "$CELLS/primitives.v"
     echo "$CELLS/sky130_fd_sc_hd.v"
-    echo "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+    echo "$BUILD/$DESIGN_SRAM.v"
     printf '%s\n' "${RTL[@]}"
     echo tests/xcheck/xcheck_tb.sv
 } > "$BUILD/files.f"
