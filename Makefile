@@ -190,7 +190,8 @@ ci-signoff:
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
-FLOORPLAN_CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl CHECK_OUTLINE=$(OUTLINE_SETTINGS)
+FLOORPLAN_CHECK_ENV := CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/config.tcl CHECK_OUTLINE=$(OUTLINE_SETTINGS) \
+    CHECK_SRAM=$(SRAM)
 check-floorplan: place
 	CHECK_STAGE=floorplan CHECK_DEF=$(DB)/1_floorplan.def $(FLOORPLAN_CHECK_ENV) \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

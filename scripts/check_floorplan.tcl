@@ -2,7 +2,7 @@
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl, once with CHECK_STAGE=floorplan on the DEF of the
 # floorplan stage and once with CHECK_STAGE=placed on the placed DEF.
 # Environment: CHECK_STAGE, CHECK_DEF, CHECK_LEFS (technology LEF first), CHECK_SETTINGS (flow settings file),
-# CHECK_OUTLINE (the outline's settings file), CHECK_CHAINS (8 by default).
+# CHECK_OUTLINE (the outline's settings file), CHECK_SRAM (the bank macro), CHECK_CHAINS (8 by default).
 
 set failures 0
 set checks 0
@@ -36,6 +36,7 @@ if {$stage ni {floorplan placed}} {
 set def [need_env CHECK_DEF]
 set settings [need_env CHECK_SETTINGS]
 set outline_settings [need_env CHECK_OUTLINE]
+set sram_master [need_env CHECK_SRAM]
 set chain_count 8
 if {[info exists ::env(CHECK_CHAINS)]} {
     set chain_count $::env(CHECK_CHAINS)
@@ -113,7 +114,7 @@ set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 # MACRO COLUMNS
 set banks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
     if {![regexp {u_bank([0-7])} [$inst getName] -> bank]} {
