@@ -1,8 +1,13 @@
 # PIN ORDER CHECK
-# Pin edges and the order of pins along each edge of a layout against release 2.0's. The reference was written
-# by scripts/pin_order.py from that release's routed DEF. The compact outline places its pins by region, so
-# their coordinates differ from release 2.0's and are not compared.
+# Pin edges and the order of pins along each edge of a layout against an earlier release's: release 2.0's for
+# the compact outline, release 3.2's for the short one. Each reference was written by scripts/pin_order.py
+# from that release's routed DEF. Both outlines place their pins by region, so their coordinates differ from
+# the reference's and are not compared.
+ifeq ($(OUTLINE),short)
+PIN_ORDER_REFERENCE := tests/cases/release_3_2_pin_order.txt
+else
 PIN_ORDER_REFERENCE := tests/cases/release_2_0_pin_order.txt
+endif
 PIN_ORDER_DEF ?= $(RELEASE_DIR)/$(TOP).def
 
 .PHONY: check-pin-order check-pin-order-negative
