@@ -5,7 +5,7 @@ import sys
 
 import numpy
 
-from schedule import CELLS, STAGES, BIT, bitrev, cell
+from schedule import Cube, bitrev
 
 # ROMS
 
@@ -15,18 +15,23 @@ def round_half_away(value):
     return -int(math.floor(-value + 0.5))
 
 
-WINDOW = [int(math.floor(65535 * math.sin(math.pi * (n + 0.5) / 128) ** 2 + 0.5)) for n in range(64)]
+def window_rom(range_bins):
+    return [int(math.floor(65535 * math.sin(math.pi * (n + 0.5) / range_bins) ** 2 + 0.5))
+            for n in range(range_bins // 2)]
+
+
+WINDOW = {range_bins: window_rom(range_bins) for range_bins in (128, 64)}
 TWIDDLE_REAL = [round_half_away(32767 * math.cos(2 * math.pi * k / 128)) for k in range(64)]
 TWIDDLE_IMAG = [round_half_away(-32767 * math.sin(2 * math.pi * k / 128)) for k in range(64)]
 
 CHIRPS = 4
 RECEIVERS = 8
-SAMPLES = 128
-BEATS = 2048
+ROM_POINTS = 128
 
 
-def window_weight(sample):
-    return WINDOW[sample] if sample < 64 else WINDOW[127 - sample]
+def window_weight(sample, range_bins):
+    rom = WINDOW[range_bins]
+    return rom[sample] if sample < len(rom) else rom[range_bins - 1 - sample]
 
 
 def signed(value, width):
@@ -44,9 +49,10 @@ def fits(values, width):
 
 def make_beats(real, imag):
     # real and imag are [chirp][receiver][sample] 12-bit integers
+    samples = len(real[0][0])
     beats = []
     for chirp in range(CHIRPS):
-        for beat in range(512):
+        for beat in range(4 * samples):
             sample = beat >> 2
             receiver = 2 * (beat & 3)
             fields = [real[chirp][receiver][sample], imag[chirp][receiver][sample],
@@ -67,20 +73,21 @@ def window_multiply(x, weight):
     return y
 
 
-def ingress(beats):
-    assert len(beats) == BEATS
-    real = numpy.zeros(CELLS, dtype=numpy.int64)
-    imag = numpy.zeros(CELLS, dtype=numpy.int64)
+def ingress(beats, cube):
+    chirp_beats = 4 * cube.range_bins
+    assert len(beats) == CHIRPS * chirp_beats
+    real = numpy.zeros(cube.cells, dtype=numpy.int64)
+    imag = numpy.zeros(cube.cells, dtype=numpy.int64)
     for index, (first, data) in enumerate(beats):
-        chirp = index // 512
-        beat = index % 512
+        chirp = index // chirp_beats
+        beat = index % chirp_beats
         sample = beat >> 2
-        weight = window_weight(sample)
+        weight = window_weight(sample, cube.range_bins)
         for half in range(2):
             receiver = 2 * (beat & 3) + half
             x_real = signed(data >> (24 * half), 12)
             x_imag = signed(data >> (24 * half + 12), 12)
-            target = cell(bitrev(chirp, 2), bitrev(receiver, 3), bitrev(sample, 7))
+            target = cube.cell(bitrev(chirp, 2), bitrev(receiver, 3), bitrev(sample, cube.range_bits))
             real[target] = window_multiply(x_real, weight)
             imag[target] = window_multiply(x_imag, weight)
     return real, imag
@@ -114,22 +121,28 @@ def scale(values, shift):
 
 # FFT STAGES
 
-def stage_cells(stage):
-    dimension, name, u, v = STAGES[stage]
-    position = BIT[name]
-    every = numpy.arange(CELLS, dtype=numpy.int64)
+def stage_cells(cube, stage, half_angle_stride=False):
+    dimension, name, u, v = cube.stages[stage]
+    position = cube.bit[name]
+    every = numpy.arange(cube.cells, dtype=numpy.int64)
     p = every[((every >> position) & 1) == 0]
     q = p | (1 << position)
-    start = {'range': 0, 'azimuth': 7, 'elevation': 10}[dimension]
-    width = {'range': 7, 'azimuth': 3, 'elevation': 2}[dimension]
+    start = {'range': 0, 'azimuth': cube.range_bits, 'elevation': cube.range_bits + 3}[dimension]
+    width = {'range': cube.range_bits, 'azimuth': 3, 'elevation': 2}[dimension]
     span = position - start
     coordinate = (p >> start) & ((1 << width) - 1)
-    twiddle = (coordinate & ((1 << span) - 1)) << (6 - span)
+    stride = ROM_POINTS >> width
+
+    # Every 8th and 16th entry in the angle passes (W16 and W8) is a wrong reading that the RTL could share,
+    # so the float check must be seen to fail on it.
+    if half_angle_stride and dimension != 'range':
+        stride //= 2
+    twiddle = ((coordinate & ((1 << span) - 1)) << (width - 1 - span)) * stride
     return p, q, twiddle
 
 
-def butterfly_stage(stage, real, imag, shift):
-    p, q, twiddle = stage_cells(stage)
+def butterfly_stage(cube, stage, real, imag, shift, half_angle_stride=False):
+    p, q, twiddle = stage_cells(cube, stage, half_angle_stride)
     twiddle_real = numpy.array(TWIDDLE_REAL, dtype=numpy.int64)[twiddle]
     twiddle_imag = numpy.array(TWIDDLE_IMAG, dtype=numpy.int64)[twiddle]
     a_real, a_imag = real[p], imag[p]
@@ -157,13 +170,13 @@ def butterfly_stage(stage, real, imag, shift):
     return out_real, out_imag
 
 
-def run_stages(real, imag, maximum):
+def run_stages(cube, real, imag, maximum, half_angle_stride=False):
     shifts = []
     maxima = [maximum]
-    for stage in range(len(STAGES)):
+    for stage in range(len(cube.stages)):
         shift = stage_shift(maximum)
         shifts.append(shift)
-        real, imag = butterfly_stage(stage, real, imag, shift)
+        real, imag = butterfly_stage(cube, stage, real, imag, shift, half_angle_stride)
         maximum = component_maximum(real, imag)
         maxima.append(maximum)
     power = real * real + imag * imag
@@ -180,18 +193,24 @@ def cfar_fields(cfar_cfg):
     return train_log2, guard, alpha
 
 
-def cfar_detections(power, cfar_cfg):
+def training_offsets(cfar_cfg):
     train_log2, guard, alpha = cfar_fields(cfar_cfg)
     train = 1 << train_log2
-    offsets = [-guard - train + index for index in range(train)] + [guard + 1 + index for index in range(train)]
+    return [-guard - train + index for index in range(train)] + [guard + 1 + index for index in range(train)]
+
+
+def cfar_detections(cube, power, cfar_cfg):
+    train_log2, guard, alpha = cfar_fields(cfar_cfg)
+    offsets = training_offsets(cfar_cfg)
+    bins = cube.range_bins
     detections = []
     for t in range(4):
         for group in range(2):
-            for r in range(SAMPLES):
+            for r in range(bins):
                 for lane in range(4):
                     a = 4 * group + lane
-                    total = sum(int(power[cell(t, a, (r + offset) % SAMPLES)]) for offset in offsets)
-                    under_test = int(power[cell(t, a, r)])
+                    total = sum(int(power[cube.cell(t, a, (r + offset) % bins)]) for offset in offsets)
+                    under_test = int(power[cube.cell(t, a, r)])
                     left = under_test << (train_log2 + 5)
                     right = alpha * total
                     assert left < 1 << 44 and right < 1 << 44
@@ -244,9 +263,10 @@ def stream(detections, exponent, det_cap):
 # SNAPSHOT
 
 class Snapshot:
-    def __init__(self, beats, window_writes=()):
+    def __init__(self, beats, window_writes=(), half_angle_stride=False):
+        self.cube = Cube(len(beats) // (4 * CHIRPS))
         self.beats = beats
-        real, imag = ingress(beats)
+        real, imag = ingress(beats, self.cube)
         maximum = component_maximum(real, imag)
 
         # window writes accepted in ACQUIRE replace the cell and count in the stage 0 maximum
@@ -257,52 +277,67 @@ class Snapshot:
 
         self.windowed_real = real.copy()
         self.windowed_imag = imag.copy()
-        self.real, self.imag, self.power, self.shifts, self.maxima = run_stages(real, imag, maximum)
+        self.real, self.imag, self.power, self.shifts, self.maxima = run_stages(
+            self.cube, real, imag, maximum, half_angle_stride)
         self.exponent = sum(self.shifts)
 
     def cube_words(self):
         return [int(value) for value in self.power]
 
     def detections(self, cfar_cfg):
-        return cfar_detections(self.power, cfar_cfg)
+        return cfar_detections(self.cube, self.power, cfar_cfg)
 
     def stream(self, cfar_cfg, det_cap):
         return stream(self.detections(cfar_cfg), self.exponent, det_cap)
 
+    # FLOAT REFERENCE
+
+    def natural(self, real, imag, reverse):
+        cube = self.cube
+        values = numpy.zeros((CHIRPS, RECEIVERS, cube.range_bins), dtype=complex)
+        for t in range(CHIRPS):
+            for a in range(RECEIVERS):
+                for r in range(cube.range_bins):
+                    if reverse:
+                        source = cube.cell(bitrev(t, 2), bitrev(a, 3), bitrev(r, cube.range_bits))
+                    else:
+                        source = cube.cell(t, a, r)
+                    values[t, a, r] = complex(real[source], imag[source])
+        return values
+
+    def reference(self):
+        # numpy FFT of the windowed input in natural order, scaled by 2^-E like the cube
+        windowed = self.natural(self.windowed_real, self.windowed_imag, True)
+        return numpy.fft.fftn(windowed) / 2.0 ** self.exponent
+
     def float_error(self):
-        # numpy FFT of the windowed input in natural order against the scaled cube times 2^E
-        windowed = numpy.zeros((CHIRPS, RECEIVERS, SAMPLES), dtype=complex)
-        model = numpy.zeros((CHIRPS, RECEIVERS, SAMPLES), dtype=complex)
-        for chirp in range(CHIRPS):
-            for receiver in range(RECEIVERS):
-                for sample in range(SAMPLES):
-                    source = cell(bitrev(chirp, 2), bitrev(receiver, 3), bitrev(sample, 7))
-                    windowed[chirp, receiver, sample] = complex(self.windowed_real[source], self.windowed_imag[source])
-                    target = cell(chirp, receiver, sample)
-                    model[chirp, receiver, sample] = complex(self.real[target], self.imag[target])
-        reference = numpy.fft.fftn(windowed)
-        model *= 2.0 ** self.exponent
+        reference = self.reference()
+        model = self.natural(self.real, self.imag, False)
         peak = numpy.max(numpy.abs(reference))
         if peak == 0:
             return 0.0, 0.0
-        return float(numpy.max(numpy.abs(model - reference)) / peak), float(peak)
+        return float(numpy.max(numpy.abs(model - reference)) / peak), float(peak * 2.0 ** self.exponent)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('adc', help='adc.hex of a case')
-    arguments = parser.parse_args()
+def read_adc(path):
     beats = []
-    with open(arguments.adc) as file:
+    with open(path) as file:
         for line in file:
             line = line.strip()
             if line and not line.startswith('//'):
                 value = int(line, 16)
                 beats.append((value >> 48, value & ((1 << 48) - 1)))
-    snapshot = Snapshot(beats)
+    return beats
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('adc', help='adc.hex of a case, 2,048 or 1,024 beats')
+    arguments = parser.parse_args()
+    snapshot = Snapshot(read_adc(arguments.adc))
     error, peak = snapshot.float_error()
-    print('shifts %s E %d float error %.2e of peak %.4g' % (
-        ' '.join(str(shift) for shift in snapshot.shifts), snapshot.exponent, error, peak))
+    print('%d bins, shifts %s E %d float error %.2e of peak %.4g' % (
+        snapshot.cube.range_bins, ' '.join(str(shift) for shift in snapshot.shifts), snapshot.exponent, error, peak))
     return 0
 
 

@@ -6,7 +6,7 @@ import sys
 
 import numpy
 
-from darter_model import CHIRPS, RECEIVERS, SAMPLES, Snapshot, make_beats, trailer_events
+from darter_model import CHIRPS, RECEIVERS, Snapshot, make_beats, trailer_events
 
 DEFAULT_CFAR = 0x00004012
 SCENE_CFAR = 0x0000C012
@@ -20,18 +20,18 @@ FULL_CAP = 1024
 
 # SCENES
 
-def empty_slices():
-    return numpy.zeros((CHIRPS, RECEIVERS, SAMPLES), dtype=complex)
+def empty_slices(samples):
+    return numpy.zeros((CHIRPS, RECEIVERS, samples), dtype=complex)
 
 
-def targets_and_noise(targets, sigma, seed):
+def targets_and_noise(targets, sigma, seed, samples=128):
     # amplitude in ADC steps, range, azimuth and elevation bin, phase
     chirp = numpy.arange(CHIRPS)[:, None, None]
     receiver = numpy.arange(RECEIVERS)[None, :, None]
-    sample = numpy.arange(SAMPLES)[None, None, :]
-    signal = empty_slices()
+    sample = numpy.arange(samples)[None, None, :]
+    signal = empty_slices(samples)
     for amplitude, range_bin, azimuth_bin, elevation_bin, phase in targets:
-        angle = 2 * math.pi * (range_bin * sample / SAMPLES + azimuth_bin * receiver / RECEIVERS
+        angle = 2 * math.pi * (range_bin * sample / samples + azimuth_bin * receiver / RECEIVERS
                                + elevation_bin * chirp / CHIRPS) + phase
         signal = signal + amplitude * numpy.exp(1j * angle)
     if sigma:
@@ -50,8 +50,9 @@ def quantize(signal):
 def growth_pattern(signal, chirp, receiver, stage, offset, amplitude_a, amplitude_b):
     # Samples of one range stage's input pair: block A at bin phase 0, block B 45 degrees ahead
     # at full scale, so that the stage's 45 degree twiddle lines B up with A.
-    period = 1 << (7 - stage)
-    for sample in range(SAMPLES):
+    samples = signal.shape[2]
+    period = samples >> stage
+    for sample in range(samples):
         step = sample // period
         if sample % period == offset:
             signal[chirp, receiver, sample] = amplitude_a * numpy.exp(1j * math.pi * step / 2)
@@ -59,87 +60,103 @@ def growth_pattern(signal, chirp, receiver, stage, offset, amplitude_a, amplitud
             signal[chirp, receiver, sample] = amplitude_b * numpy.exp(1j * (math.pi * step / 2 + math.pi / 4))
 
 
-def fullscale_signal():
+# (chirp, stage, first sample) of each growth pattern
+GROWTH_PATTERNS = {
+    128: [(2, 2, 3), (3, 4, 1), (1, 6, 0)],
+    64: [(2, 3, 1), (3, 5, 0)],
+}
+
+
+def fullscale_signal(samples):
     # Each pattern keeps its stage input at or below 13568 (shift 0) and then grows past 27136,
     # so the next stage shifts by 2. Patterns sit in separate chirps to stay apart.
-    signal = empty_slices()
-    signal[1, 3, 63] = 2047
-    growth_pattern(signal, 2, 0, 2, 3, 1675, 2047)
-    growth_pattern(signal, 3, 0, 4, 1, 1675, 2047)
-    growth_pattern(signal, 1, 0, 6, 0, 1675, 2047)
+    signal = empty_slices(samples)
+    signal[1, 3, samples // 2 - 1] = 2047
+    for chirp, stage, offset in GROWTH_PATTERNS[samples]:
+        growth_pattern(signal, chirp, 0, stage, offset, 1675, 2047)
 
-    # range bin 32 on all receivers of chirp 0, the same pattern across receivers for azimuth stage a2
-    sample = numpy.arange(SAMPLES)
+    # a quarter of the range bins on all receivers of chirp 0, the same pattern across receivers for stage a2
+    sample = numpy.arange(samples)
     for receiver in range(RECEIVERS):
         step = receiver >> 1
         if receiver % 2 == 0:
             amplitude, phase = 1680, math.pi * step / 2
         else:
             amplitude, phase = 2047, math.pi * step / 2 + math.pi / 4
-        signal[0, receiver, :] = amplitude * numpy.exp(1j * (2 * math.pi * 32 * sample / SAMPLES + phase))
+        signal[0, receiver, :] = amplitude * numpy.exp(1j * (2 * math.pi * (samples // 4) * sample / samples + phase))
     return signal
 
 
-def strong_pairs_signal():
+def strong_pairs_signal(samples):
     # One strong target per CFAR lane, above 2^30 in power, and a weaker one four range bins above it in
     # the same angle cell, where the strong cell is its only lower training cell with N = 1 and G = 3.
     targets = []
     for lane, azimuth in enumerate([0, 5, 2, 7]):
-        range_bin = 32 * lane + 10
+        range_bin = samples // 4 * lane + samples * 10 // 128
         targets.append((280, range_bin, azimuth, lane, math.pi / 4))
         targets.append((168, range_bin + 4, azimuth, lane, 1.0 + lane))
-    return targets_and_noise(targets, 0.0, 0)
+    return targets_and_noise(targets, 0.0, 0, samples)
 
 
-PEOPLE_A = [(180, 23.4, 1, 1, 0.4), (120, 41.7, 5, 2, 2.1), (90, 66.2, 6, 0, 4.0)]
-PEOPLE_B = [(150, 18.6, 2, 0, 1.2), (200, 52.3, 4, 1, 5.0), (110, 97.8, 7, 3, 2.7)]
-STRONG_WEAK = [(1500, 30, 2, 1, 0.0), (15, 75, 5, 2, 1.0)]
-SINGLE = [(300, 40, 3, 2, 0.5)]
+# amplitude, range bin, azimuth bin, elevation bin, phase for 128 and 64 range bins
+PEOPLE_A = {128: [(180, 23.4, 1, 1, 0.4), (120, 41.7, 5, 2, 2.1), (90, 66.2, 6, 0, 4.0)],
+            64: [(180, 11.7, 1, 1, 0.4), (120, 20.8, 5, 2, 2.1), (90, 33.1, 6, 0, 4.0)]}
+PEOPLE_B = {128: [(150, 18.6, 2, 0, 1.2), (200, 52.3, 4, 1, 5.0), (110, 97.8, 7, 3, 2.7)],
+            64: [(150, 9.3, 2, 0, 1.2), (200, 26.2, 4, 1, 5.0), (110, 48.9, 7, 3, 2.7)]}
+STRONG_WEAK = {128: [(1500, 30, 2, 1, 0.0), (15, 75, 5, 2, 1.0)],
+               64: [(1500, 15, 2, 1, 0.0), (15, 38, 5, 2, 1.0)]}
+SINGLE = {128: [(300, 40, 3, 2, 0.5)],
+          64: [(300, 20, 3, 2, 0.5)]}
+WIDE_WINDOW = {128: [(160, 1.0, 3, 2, 0.3), (140, 126.4, 6, 1, 1.7), (120, 64.0, 1, 3, 2.2)],
+               64: [(160, 1.0, 3, 2, 0.3), (140, 62.4, 6, 1, 1.7), (120, 32.0, 1, 3, 2.2)]}
+GUARD_TWO = {128: [(200, 12.5, 4, 0, 0.9), (150, 80.2, 2, 2, 3.3), (110, 83.0, 2, 2, 1.1)],
+             64: [(200, 6.5, 4, 0, 0.9), (150, 40.2, 2, 2, 3.3), (110, 43.0, 2, 2, 1.1)]}
 WINDOW_WRITE = [(0x005, 0x7FFF7FFF)]
-WIDE_WINDOW = [(160, 1.0, 3, 2, 0.3), (140, 126.4, 6, 1, 1.7), (120, 64.0, 1, 3, 2.2)]
-GUARD_TWO = [(200, 12.5, 4, 0, 0.9), (150, 80.2, 2, 2, 3.3), (110, 83.0, 2, 2, 1.1)]
 
 
-def cases():
-    people_a = quantize(targets_and_noise(PEOPLE_A, 10.0, 11))
+def cases(range_bins=128):
+    n = range_bins
+    people_a = quantize(targets_and_noise(PEOPLE_A[n], 10.0, 11, n))
     return [
         ('scene_a', people_a, (), [('', SCENE_CFAR, FULL_CAP)]),
-        ('scene_b', quantize(targets_and_noise(PEOPLE_B, 10.0, 12)), (), [('', SCENE_CFAR, FULL_CAP)]),
-        ('strong_weak', quantize(targets_and_noise(STRONG_WEAK, 2.0, 3)), (), [('', SCENE_CFAR, FULL_CAP)]),
-        ('empty', quantize(empty_slices()), (), [('', DEFAULT_CFAR, FULL_CAP)]),
-        ('single', quantize(targets_and_noise(SINGLE, 10.0, 31)), (), [('', SINGLE_CFAR, FULL_CAP)]),
-        ('dense', quantize(targets_and_noise([], 20.0, 41)), (),
+        ('scene_b', quantize(targets_and_noise(PEOPLE_B[n], 10.0, 12, n)), (), [('', SCENE_CFAR, FULL_CAP)]),
+        ('strong_weak', quantize(targets_and_noise(STRONG_WEAK[n], 2.0, 3, n)), (), [('', SCENE_CFAR, FULL_CAP)]),
+        ('empty', quantize(empty_slices(n)), (), [('', DEFAULT_CFAR, FULL_CAP)]),
+        ('single', quantize(targets_and_noise(SINGLE[n], 10.0, 31, n)), (), [('', SINGLE_CFAR, FULL_CAP)]),
+        ('dense', quantize(targets_and_noise([], 20.0, 41, n)), (),
          [('_cap0', DENSE_CFAR, 0), ('_cap1', DENSE_CFAR, 1), ('_cap1024', DENSE_CFAR, FULL_CAP)]),
-        ('fullscale', quantize(fullscale_signal()), (), [('', SCENE_CFAR, FULL_CAP)]),
+        ('fullscale', quantize(fullscale_signal(n)), (), [('', SCENE_CFAR, FULL_CAP)]),
         ('window_write', people_a, WINDOW_WRITE, [('', SCENE_CFAR, FULL_CAP)]),
-        ('strong_pairs', quantize(strong_pairs_signal()), (), [('', STRONG_PAIRS_CFAR, FULL_CAP)]),
-        ('wide_window', quantize(targets_and_noise(WIDE_WINDOW, 10.0, 51)), (), [('', WIDE_WINDOW_CFAR, FULL_CAP)]),
-        ('guard_two', quantize(targets_and_noise(GUARD_TWO, 10.0, 61)), (), [('', GUARD_TWO_CFAR, FULL_CAP)]),
+        ('strong_pairs', quantize(strong_pairs_signal(n)), (), [('', STRONG_PAIRS_CFAR, FULL_CAP)]),
+        ('wide_window', quantize(targets_and_noise(WIDE_WINDOW[n], 10.0, 51, n)), (),
+         [('', WIDE_WINDOW_CFAR, FULL_CAP)]),
+        ('guard_two', quantize(targets_and_noise(GUARD_TWO[n], 10.0, 61, n)), (), [('', GUARD_TWO_CFAR, FULL_CAP)]),
     ]
 
 
 # FILES
 
-def write_hex(path, name, lines):
+def write_hex(path, command, name, lines):
     with open(path, 'w') as file:
-        file.write('// generated by model/gen_vectors.py, case %s\n' % name)
+        file.write('// generated by %s, case %s\n' % (command, name))
         for line in lines:
             file.write(line + '\n')
 
 
-def write_case(folder, name, beats, window_writes, settings):
+def write_case(folder, command, name, beats, window_writes, settings):
     os.makedirs(folder, exist_ok=True)
     snapshot = Snapshot(beats, window_writes)
-    write_hex(os.path.join(folder, 'adc.hex'), name, ['%013x' % ((first << 48) | data) for first, data in beats])
-    write_hex(os.path.join(folder, 'cube.hex'), name, ['%08x' % value for value in snapshot.cube_words()])
-    write_hex(os.path.join(folder, 'stages.hex'), name, ['%x' % shift for shift in snapshot.shifts])
+    write_hex(os.path.join(folder, 'adc.hex'), command, name,
+              ['%013x' % ((first << 48) | data) for first, data in beats])
+    write_hex(os.path.join(folder, 'cube.hex'), command, name, ['%08x' % value for value in snapshot.cube_words()])
+    write_hex(os.path.join(folder, 'stages.hex'), command, name, ['%x' % shift for shift in snapshot.shifts])
 
     rows = []
     error, peak = snapshot.float_error()
     for suffix, cfar_cfg, det_cap in settings:
         words, sent, dropped = snapshot.stream(cfar_cfg, det_cap)
-        write_hex(os.path.join(folder, 'cfg%s.hex' % suffix), name, ['%08x' % cfar_cfg, '%08x' % det_cap])
-        write_hex(os.path.join(folder, 'det%s.hex' % suffix), name,
+        write_hex(os.path.join(folder, 'cfg%s.hex' % suffix), command, name, ['%08x' % cfar_cfg, '%08x' % det_cap])
+        write_hex(os.path.join(folder, 'det%s.hex' % suffix), command, name,
                   ['%09x' % ((last << 32) | data) for last, data in words])
         events = trailer_events(words[-1][1])
         rows.append((name + suffix.replace('_', ' '), cfar_cfg, det_cap, sent + dropped, sent, dropped, events,
@@ -165,13 +182,23 @@ def print_table(rows):
 
 
 def main():
-    default = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
+    cases_folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
     parser = argparse.ArgumentParser()
-    parser.add_argument('--out', default=default, help='folder of the case folders')
+    parser.add_argument('--range-bins', type=int, choices=(128, 64), default=128)
+    parser.add_argument('--out', help='folder of the case folders (tests/cases, or tests/cases/short for 64 bins)')
     arguments = parser.parse_args()
+
+    # the 128-bin header stays as it was, so that those files do not change
+    if arguments.range_bins == 128:
+        out = arguments.out or cases_folder
+        command = 'model/gen_vectors.py'
+    else:
+        out = arguments.out or os.path.join(cases_folder, 'short')
+        command = 'model/gen_vectors.py --range-bins %d' % arguments.range_bins
+
     rows = []
-    for name, beats, window_writes, settings in cases():
-        rows += write_case(os.path.join(arguments.out, name), name, beats, window_writes, settings)
+    for name, beats, window_writes, settings in cases(arguments.range_bins):
+        rows += write_case(os.path.join(out, name), command, name, beats, window_writes, settings)
     print_table(rows)
     return 0
 
