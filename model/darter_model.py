@@ -318,6 +318,27 @@ class Snapshot:
             return 0.0, 0.0
         return float(numpy.max(numpy.abs(model - reference)) / peak), float(peak * 2.0 ** self.exponent)
 
+    def float_cfar(self, cfar_cfg, tolerance):
+        # CFAR on the float powers, with every amplitude moved by up to the FFT tolerance; a cell that the
+        # model decides against a decision that holds across that band is an error
+        train_log2, guard, alpha = cfar_fields(cfar_cfg)
+        amplitude = numpy.abs(self.reference())
+        delta = tolerance * numpy.max(amplitude)
+        low = numpy.maximum(amplitude - delta, 0.0) ** 2
+        high = (amplitude + delta) ** 2
+        sum_low = sum(numpy.roll(low, -offset, axis=2) for offset in training_offsets(cfar_cfg))
+        sum_high = sum(numpy.roll(high, -offset, axis=2) for offset in training_offsets(cfar_cfg))
+        scale = float(1 << (train_log2 + 5))
+        sure_hit = low * scale > alpha * sum_high
+        sure_miss = high * scale <= alpha * sum_low
+
+        found = numpy.zeros(amplitude.shape, dtype=bool)
+        for t, a, r, power in self.detections(cfar_cfg):
+            found[t, a, r] = True
+        missed = int(numpy.sum(sure_hit & ~found))
+        extra = int(numpy.sum(sure_miss & found))
+        return int(numpy.sum(sure_hit)), int(numpy.sum(~sure_hit & ~sure_miss)), missed, extra
+
 
 def read_adc(path):
     beats = []
