@@ -33,7 +33,12 @@ changes and the budgets. Each of them stays open until the runs that cover it
 have passed. Rows PR-13 to PR-24 come from a second check of that round, by a
 reviewer who took no part in it, made on the specification's subsection on
 the second round and on the RTL, flow and check changes that it describes.
-They stay open until the run or test named beside them has passed. Row BR-1 was found while the testbench was written from the
+They stay open until the run or test named beside them has passed. Rows
+DR-28 to DR-31 come from the check of the short-range derivative's plan
+(release 4.0), made on the requirements and that plan across ordinary
+operation, limits and mode changes, and the budgets. Their covering runs are
+planned and do not exist yet, so the rows stay open until those runs have
+passed. Row BR-1 was found while the testbench was written from the
 specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -393,6 +398,64 @@ their ``+test=NAME`` option.
      - ``+test=window``; the extra bench's ``window_write_armed`` and
        ``ingress_window_adjacent``; ``make path-classes`` (the held-data
        class at ss to a far bank's pins)
+   * - DR-28
+     - The plan put the range-bin define into the bench, whose files were
+       locked for the power rounds. Any edit fails the lock check on every
+       configuration, and the unedited bench assumes 2,048 beats, chirps of
+       512 beats, snapshots 24,000 cycles apart and the 16,000-cycle bound,
+       so the derivative would have no bench, coverage or mutants. Release
+       2.2's workload rule of more than 4,000 ARMED cycles before the second
+       snapshot also leaves only about 2,800 cycles at a 12,000-cycle period.
+     - high
+     - The bench lock is lifted, since the power rounds are closed. The
+       128-bin runs keep every check, stimulus and figure of release 2.2's
+       bench, and the 64-bin runs are written from the specification by a
+       developer who did not write the RTL. The workload's spacing, ARMED
+       stretch and idle-check windows are derived again for 12,000 cycles
+       (specification, section Short-range derivative, Workload): more than
+       2,000 closed cycles and an ARMED window of at least 18,000 ns.
+     - planned: the 64-bin bench runs with their coverage and mutants in
+       sign-off; the 128-bin bench figures against release 2.2's recorded
+       sign-off figures; a comparison of the bench with release 2.2's
+   * - DR-29
+     - The plan gave the azimuth and elevation twiddles as every 8th and 16th
+       ``W128`` entry. Those are ``W16`` and ``W8``: the last azimuth stage
+       would use half of its phases and the last elevation stage
+       ``e^(-j pi/4)`` in place of ``-j``, and a model written from the plan
+       would agree with the RTL.
+     - high
+     - Every 16th and 32nd entry, as in release 2.2. Only the 64-point range
+       pass takes every second entry, and the index formula of the
+       specification serves both sizes unchanged. The model's floating-point
+       comparison runs on the 64-bin configuration.
+     - planned: the model's floating-point check and schedule check of both
+       sizes; the 64-bin bench runs against the model
+   * - DR-30
+     - The sketch's band of 620 um of placeable width and its die of 1,630 x
+       1,860 um disagree. With 620 um between the halos the die is about
+       1,670 x 1,858 um, 3.10 mm2, at or over the goal.
+     - medium
+     - Release 3.2's band of 600 um between the macros (580 um between the
+       halos) at a density of about 0.55. The core is 1,610 x 1,836 um on the
+       grid (1,829 um of banks and channels) and the die 1,630.24 x 1,857.76
+       um (3,028,595 um2, 2.3% under the goal), derived in the
+       specification.
+     - planned: sign-off's die-area goal on the short outline; the placement
+       congestion map of the short outline
+   * - DR-31
+     - An AFE left at 128 samples is not reported by the 64-bin part. The
+       part takes the first 1,024 beats as the snapshot, drops beats 1,024
+       to 2,047 in RANGE without a count, and the next ``adc_first`` lands
+       in ARMED.
+     - low
+     - In the 64-bin configuration every beat that ingress discards in
+       RANGE, AZIMUTH, ELEVATION or CFAR counts one overrun
+       (``OVERRUN_COUNT``, saturating, and ``IRQ_STATUS.OVERRUN``), and a
+       beat with ``adc_first`` there counts once. The 128-bin logic is
+       unchanged.
+     - planned: the 64-bin bench run with 128-sample chirps
+       (``+test=long_chirps``), which expects 1,024 overruns a snapshot and
+       the interrupt
    * - PR-1
      - A port gate's latch samples its enable while the clock is low, and
        the gate's clock arrives earlier than the SRAM pin's. The read

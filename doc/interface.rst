@@ -758,3 +758,103 @@ edges of the port clock after the pin rises:
 
 In ``shift`` the reset synchronizers are bypassed, and every reset pin acts
 directly on its domain. The reset pins are held high during shift.
+
+Short-range part
+================
+
+The short-range part of release 4.0, top module ``darter_rsp_short``, holds
+64 range bins. It has the ports, port budgets, register map, states and
+outcomes given above, except for the differences below. Its arithmetic (the
+64-point window and range FFT, CFAR modulo 64) is in Darter-RSP
+specification, section Short-range derivative (release 4.0), and the
+reference model computes its expected streams and cubes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - ``darter_rsp``
+     - ``darter_rsp_short``
+   * - samples per receiver per chirp
+     - 128
+     - 64
+   * - beats per chirp
+     - 512
+     - 256
+   * - beats per snapshot
+     - 2,048, beat 2,047 completes it
+     - 1,024, beat 1,023 completes it
+   * - snapshot period the part is built for
+     - 24,000 ``clk_core`` cycles (240 us)
+     - 12,000 ``clk_core`` cycles (120 us)
+   * - last beat to accepted trailer, with ``det_ready`` high
+     - at most 16,000 ``clk_core`` cycles
+     - at most 8,000 ``clk_core`` cycles
+   * - cube window
+     - 0x4000 to 0x7FFF, ``c = haddr[13:2] = {t[1:0], a[2:0], r[6:0]}``
+     - 0x4000 to 0x5FFF, ``c = haddr[12:2] = {t[1:0], a[2:0], r[5:0]}``.
+       0x6000 to 0x7FFF get the two-cycle ERROR.
+   * - range bin ``r``, detection bits 22:16
+     - 0 to 127
+     - 0 to 63, bit 22 always 0
+   * - block exponent ``E`` in the trailer
+     - 0 to 24
+     - 0 to 22
+
+Wherever this document names beat 2,047, the short-range part reads beat
+1,023. The registers that differ are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 14 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields in ``darter_rsp_short``
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x44525353
+     - constant
+   * - 0x20
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0 (core)
+     - [15:0] overruns as in the table below, saturating
+
+The short-range part also counts a beat that it discards while processing,
+so that an AFE still sending 128 samples a chirp is reported. Such an AFE
+gives 2,048 beats. The part takes the first 1,024 as its snapshot and counts
+the other 1,024 as overruns. Beats are handled by state as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - state
+     - beat without ``adc_first``
+     - beat with ``adc_first``
+   * - ARMED
+     - discarded
+     - starts ACQUIRE as beat 0
+   * - ACQUIRE, beats 1 to 1,023
+     - taken as the next beat
+     - drops the partial snapshot (``DROP_COUNT`` + 1, ``IRQ_STATUS.DROP``)
+       and restarts acquisition with this beat as beat 0
+   * - IDLE
+     - discarded
+     - discarded, counts an overrun
+   * - RANGE, AZIMUTH, ELEVATION, CFAR
+     - discarded, counts an overrun (``OVERRUN_COUNT`` + 1,
+       ``IRQ_STATUS.OVERRUN``)
+     - discarded, counts one overrun
+
+A beat after beat 1,023 is handled as in RANGE, and therefore counted, even
+while the state still reads ACQUIRE because a window access is finishing. A
+snapshot that arrives while the detection stream is held in CFAR counts one
+overrun for every beat discarded there, and its remaining beats are then
+discarded in ARMED without a count. ``IRQ_STATUS.OVERRUN`` is set by every
+counted beat, with or without ``adc_first``.

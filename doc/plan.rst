@@ -19,6 +19,8 @@ ss_100C_1v60 with 5% OCV (release 2.0; releases 1.0 to 1.2.1 were closed at
 ff_n40C_1v95 in both modes, ``func`` and ``shift``. The ports, the registers
 and everything seen at them are specified in Darter-RSP interface. This
 document holds the design behind them, its floorplan and its clocking.
+Release 4.0, a derivative with 64 range bins in eight 256x32 SRAMs, is
+described in section Short-range derivative (release 4.0).
 
 Data flow
 =========
@@ -2312,6 +2314,640 @@ Results
 The results of this round are in run records 029 (the changes, each
 measured) and 030 (releases 2.2 and 3.2).
 
+Short-range derivative (release 4.0)
+====================================
+
+Release 4.0 is a short-range part for rooms, where people stand within about
+5 m of the sensor. Its AFE sends 64 samples per receiver per chirp, so the
+cube holds 64 range bins and fits in eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros of the same kit. The part takes
+a snapshot every 12,000 ``clk_core`` cycles (120 us), twice as often as
+release 3.2, and must finish processing within 8,000 cycles of a snapshot's
+last sample. It is meant for chips with less room than release 3.2's
+3,943,812 um2 and has a die of at most 3,100,000 um2. Clocks, modes, ports,
+port budgets, pin order and every other limit of the 100 MHz grade are those
+of release 3.2. Releases 2.2 and 3.2 stay the products of main and are built
+from the same sources.
+
+Configuration
+-------------
+
+One define, ``DARTER_SHORT_RANGE`` (no value), selects the 64-bin
+configuration. It is set in the configuration's design description
+(``designs/darter_rsp_short.json``, for the RTL and for the bench), since a
+bench may not override parameters. The top file ``rtl/darter_rsp.v`` chooses
+its module header under the define (``darter_rsp_short`` with it,
+``darter_rsp`` without), derives ``RANGE_LOG2`` (6 or 7) and passes it down as
+a parameter to the units that need it. No other RTL file reads the define. The
+bench reads it only to pick the module name and the sizes.
+
+The 64-bin level is ``darter_rsp_short``, and its GDS cell has the same name,
+so that it can stand in one library beside ``darter_rsp``. It is signed off
+with ``signoff/darter_rsp_short.toml``, which includes the locked limits of
+the derivative, and laid out on the outline ``short`` (``OUTLINE=short``) with
+its own build folder and settings file, ``flow/outline_short.tcl``. The
+128-bin configuration stays as it is. Its synthesized netlist must be proved
+equivalent to release 2.2's, and both of its outlines must still build and
+pass sign-off from main.
+
+What changes with 64 range bins
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 128 range bins
+     - 64 range bins
+   * - samples per receiver per chirp
+     - 128
+     - 64
+   * - beats per chirp, per snapshot
+     - 512, 2,048
+     - 256, 1,024
+   * - complex samples per snapshot
+     - 4,096
+     - 2,048
+   * - cell index ``c``
+     - ``{t[1:0], a[2:0], r[6:0]}``
+     - ``{t[1:0], a[2:0], r[5:0]}``
+   * - bank address, words a bank
+     - ``{t[1:0], r[6:0]}``, 512
+     - ``{t[1:0], r[5:0]}``, 256
+   * - window ROM
+     - 64 entries, N = 128
+     - 32 entries, N = 64
+   * - FFT stages (range, azimuth, elevation)
+     - 12 (7, 3, 2)
+     - 11 (6, 3, 2)
+   * - butterflies a stage
+     - 2,048
+     - 1,024
+   * - magnitude stage
+     - 11
+     - 10
+   * - block exponent ``E``
+     - 0 to 24
+     - 0 to 22
+   * - ``ID`` register
+     - 0x44525350
+     - 0x44525353
+   * - snapshot period, processing limit
+     - 24,000 and 16,000 cycles
+     - 12,000 and 8,000 cycles
+
+The engine's 9-cycle read-to-write loop, the block scaling rule, the register
+map and reset values, the detection and trailer formats and every port stay as
+they are.
+
+Ingress and window
+~~~~~~~~~~~~~~~~~~
+
+A chirp is 256 beats in sample-major order, and beat ``k`` holds sample
+``k >> 2`` of receivers ``2(k mod 4)`` and ``2(k mod 4) + 1`` as before. A
+snapshot is four chirps, 1,024 beats. Ingress writes sample ``n`` of receiver
+``x`` in chirp ``j`` into cell ``(bitrev2(j), bitrev3(x), bitrev6(n))``.
+
+The window is a 64-point sin^2 window from a symmetric ROM of 32 unsigned
+16-bit entries::
+
+    W[n] = floor(65535 * sin^2(pi * (n + 0.5) / 64) + 0.5),   n = 0 .. 31
+
+Sample ``n`` uses ``W[n]`` for ``n < 32`` and ``W[63 - n]`` from 32 on. The
+rounding of section Window and rounding is unchanged. ``W[0]`` is 39 and
+``W[31]`` is 65,496, so ``y`` lies between -32,748 and 32,732 and fits 16
+bits.
+
+The 128-point ROM cannot serve the short window, not even with every second
+entry. Its entries sample sin^2 at ``(2m + 1) * pi / 256``, while the 64-point
+window needs ``(2n + 1) * pi / 128 = (4n + 2) * pi / 256``. Each short-window
+point falls midway between two entries of the long one, and the two ROMs share
+no value. The 64-bin configuration therefore carries its own 32-entry table.
+
+Cube and dispatch order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank map loses ``r[6]``::
+
+    bank(c)    = a ^ g(r) ^ h(t)
+    g(r)       = r[2:0] ^ r[5:3]
+    h(t)       = {t[0], t[1], 1'b0}
+    address(c) = {t[1:0], r[5:0]}
+
+Every word of a bank is used, because four values of ``t`` and 64 of ``r``
+make 256 addresses. For one address the eight values of ``a`` fall in the
+eight banks, so the map is one to one. The two receivers of a beat still
+differ in ``a[2]`` and the four CFAR lanes in ``a[1:0]``, so each set lands
+in distinct banks.
+
+Bits ``r0`` to ``r5`` keep their images, and the range stages keep the group
+bits of rows 0 to 5 of the table in section Dispatch order. The azimuth pass
+becomes stages 6 to 8 (group bits of rows 7 to 9) and the elevation pass
+stages 9 and 10 (rows 10 and 11). The other eight bits of ``c`` form the group
+number, 256 groups a stage, with the range bits fastest. With
+``NUM_BFLY = 2`` a stage takes 512 cycles. With ``NUM_BFLY = 3`` it takes
+``ceil(1024 / 3) = 342`` cycles, whose last cycle holds one butterfly. The
+argument of section Dispatch order holds unchanged, and the reference model
+checks every read and write cycle of every stage for both counts and both
+sizes (5,632 cycles and 3,762 cycles in the 64-bin configuration).
+
+Engine and twiddles
+~~~~~~~~~~~~~~~~~~~
+
+The engine runs 11 stages, 6 range stages (spans 32 to 1), 3 azimuth stages
+and 2 elevation stages. The last elevation stage is now stage 10, which writes
+the power ``I*I + Q*Q``. The squarer's operands are ANDed with ``magnitude``
+as in release 2.2, so the squarer sees zeros outside stage 10. The block
+exponent is the sum of 11 shifts (0 to 22). It keeps the trailer's 5-bit field
+and the detection word's saturation at 15.
+
+The twiddle ROM stays the 64-entry ``W128`` table, and the index formula of
+section Twiddles and butterflies, ``tw = (pos mod 2^s) << (6 - s)``, serves
+both sizes. The stage on bit ``s`` of a dimension uses the twiddles of a
+``2^(s+1)``-point transform whatever the length of the FFT:
+
+* the 64-point range pass (``s`` = 0 to 5) uses every second entry, and its
+  last stage takes ``W64^k = W128^(2k)``,
+* the 8-point azimuth pass keeps every 16th entry and the 4-point elevation
+  pass every 32nd, as in release 2.2.
+
+Note that every 8th and every 16th entry would be ``W16`` and ``W8``. The last
+azimuth stage would then use half of its phases and the last elevation stage
+would multiply by ``e^(-j pi/4)`` where it needs ``-j``, and a model written
+from the same rule would agree with the RTL (review row DR-29). The model's
+floating-point comparison therefore runs on the 64-bin configuration too.
+
+CFAR and detections
+~~~~~~~~~~~~~~~~~~~
+
+CFAR runs along 64 range bins with the same register fields. The training
+cells are taken modulo 64, so the window wraps at both ends of the range axis
+as in release 2.2. Each of the 8 rounds starts at ``(0 - G - N) mod 64`` and
+reads ``64 + 2(G + N)`` cells. Detections keep the 32-bit format and their
+order. The range field (bits 22:16) holds 0 to 63, so its top bit is 0. The
+cap still runs to 1,024, half of the 2,048 cells.
+
+Registers and overruns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software tells the two parts apart by ``ID``, which reads 0x44525353 in the
+64-bin part and 0x44525350, as before, in the 128-bin part. The map and every
+reset value are unchanged. The cube window reaches cell
+``c = haddr[12:2]`` from 0x4000 to 0x5FFF, and 0x6000 to 0x7FFF get the
+two-cycle ERROR of an address outside the window.
+
+An AFE left at 128 samples sends 2,048 beats a snapshot. The 64-bin part takes
+the first 1,024 as its snapshot and would drop beats 1,024 to 2,047 in RANGE
+without a trace, and the mismatch would never be reported. In the 64-bin
+configuration every beat that ingress discards while the sequencer is in
+RANGE, AZIMUTH, ELEVATION or CFAR therefore counts one overrun
+(``OVERRUN_COUNT`` + 1, saturating, and ``IRQ_STATUS.OVERRUN``). A beat with
+``adc_first`` there counts once, not twice. Such a snapshot thus adds 1,024 to
+the count. Beats discarded in IDLE and ARMED count as in the 128-bin part,
+whose logic is unchanged (review row DR-31).
+
+Cycle budget
+~~~~~~~~~~~~
+
+The budget follows the method of section Cycle budget, with 1,024 butterflies
+a stage, 11 stages and rounds of 64 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - phase
+     - ``NUM_BFLY = 2``
+     - ``NUM_BFLY = 3``
+   * - last beat through FIFO, window and cube write, step to RANGE
+     - about 12
+     - about 12
+   * - range, 6 x 1,024 / 2
+     - 3,072
+     - 6 x 342 = 2,052
+   * - azimuth, 3 x 1,024 / 2
+     - 1,536
+     - 3 x 342 = 1,026
+   * - elevation with the power, 2 x 1,024 / 2
+     - 1,024
+     - 2 x 342 = 684
+   * - all butterflies
+     - 6 x 512 + 3 x 512 + 2 x 512 = 5,632
+     - 11 x 342 = 3,762
+   * - 11 stage boundaries, about 9 each
+     - 99
+     - 99
+   * - CFAR, 8 rounds of ``64 + 2(G + N)`` reads and about 2 cycles of fill
+     - 608 at reset settings, 704 at ``G = 3``, ``N = 8``
+     - same
+   * - detection stalls
+     - 0 to 1,024
+     - same
+   * - trailer
+     - about 2
+     - about 2
+   * - total, reset settings without stalls
+     - 6,353
+     - 4,483
+   * - total, worst case
+     - 7,473
+     - 5,603
+
+About 6,400 cycles follow the last sample in the workload (the 128-bin
+workload measures 35 cycles over its own estimate), and about 7,470 with
+every detection stalled by ``det_ready`` at the widest CFAR settings. The worst
+case leaves 527 cycles (6.6%) against the 8,000-cycle limit.
+
+Acquisition needs at least 1,024 beats at 40 MHz, 25.6 us or 2,560 cycles. At
+the 12,000-cycle period the block is therefore ARMED for at least
+``12,000 - 2,560 - 7,473 = 1,967`` cycles between snapshots, and for 1,440 if
+processing took the whole 8,000. Chirp gaps and back-pressure that use more
+than that make the next snapshot an overrun. The workload run prints
+``FIGURE processing_cycles N`` as defined in section Cycle budget, against the
+limit of 8,000.
+
+Ingress FIFO
+~~~~~~~~~~~~
+
+We repeat the analysis of section Ingress FIFO for a chirp of 256 beats. The
+worst burst is four chirps back to back, 1,024 beats with ``adc_valid`` high
+on every ``clk_adc`` edge. Fill stays one beat every 25 ns and drain one beat a
+``clk_core`` cycle. The AHB window can still take at most one ``clk_core``
+cycle in ten, so drain stays at 9 beats or more in 100 ns against a fill of 4.
+Drain outruns fill over the whole burst, and no backlog builds up with its
+length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - term
+     - beats
+     - reason
+   * - write pointer seen in ``clk_core``
+     - 2
+     - unchanged
+   * - wait for a free pop slot
+     - 1
+     - unchanged
+   * - clock difference
+     - 1
+     - 100 ppm over 1,024 beats is 0.1 beat, rounded up
+   * - occupancy seen by the read side
+     - 4
+     - sum of the above
+   * - read pointer seen in ``clk_adc``
+     - 3
+     - unchanged
+   * - the push itself
+     - 1
+     -
+   * - worst occupancy seen by the write side
+     - 8
+     - of 16
+
+The chirp length enters only through the clock difference, which halves and
+still rounds to one beat. The FIFO therefore stays 16 words, with 8 words
+(200 ns of stopped drain) of margin, and the next power of two down would
+leave none. The 64-bin burst run drives these 1,024 beats with ``clk_adc``
+100 ppm fast and the window busy.
+
+Workload
+~~~~~~~~
+
+The 128-bin workload places two snapshots 24,000 cycles apart, first beat to
+first beat, within four ``clk_adc`` periods. Its chirps have gaps of 40
+``clk_adc`` cycles. The idle check takes its ARMED window from 1,000 ns after
+the first snapshot's trailer to 1,000 ns before the second snapshot's first
+beat, and its full-load window from 1,000 ns after the second snapshot's last
+beat for the same length. The bench asks for an ARMED window of at least
+20,000 ns and for more than 4,000 cycles of ARMED with every gate closed
+before the second snapshot (ARMED window 48,188 ns and
+processing 13,565 cycles in releases 2.2 and 3.2). At 12,000 cycles that rule cannot hold, so the
+64-bin workload is derived again, keeping the same windows and margins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure, ``clk_core`` cycles at 10 ns
+     - 128 range bins
+     - 64 range bins
+   * - snapshot spacing, first beat to first beat (within 4 ``clk_adc``
+       periods)
+     - 24,000
+     - 12,000
+   * - acquisition with three gaps of 40 ``clk_adc`` cycles
+     - (2,048 + 120) x 2.5 = 5,420
+     - (1,024 + 120) x 2.5 = 2,860
+   * - processing of the workload scenes
+     - 13,565 (measured)
+     - about 6,390 (estimate)
+   * - ARMED stretch, trailer to next first beat
+     - 5,019 (measured)
+     - about 12,000 - 2,860 - 6,390 = 2,750
+   * - ARMED window of the idle check, less 2 x 1,000 ns
+     - 4,819 (measured)
+     - about 2,550
+   * - smallest ARMED window accepted
+     - 20,000 ns
+     - 18,000 ns
+   * - ARMED with every gate closed before the second snapshot
+     - more than 4,000
+     - more than 2,000
+   * - full-load window, from 100 cycles after the last beat
+     - 4,819, inside the range pass (7,168)
+     - about 2,550, inside the range pass (3,072)
+
+The closed-gate rule of 2,000 cycles lets processing grow to
+``12,000 - 2,860 - 2,000 = 7,140`` cycles before the run fails, about 750
+over the estimate, as the 128-bin rule leaves about 1,000 over its measured
+figure. A gate left open for more than about 750 cycles into ARMED fails it.
+With more than 2,000 closed cycles the ARMED stretch is at least 20,000 ns,
+and the idle window, 2,000 ns shorter, at least 18,000 ns. The full-load window
+again lies in the range pass, where the squarer is held at zero, so the
+64-bin and 128-bin full-load figures measure the same kind of activity. The
+bench prints the four window figures of the idle check as in release 2.2, and
+the idle check reads them unchanged.
+
+Macro
+~~~~~
+
+The LEF gives the 256x32 macro as 479.78 x 397.5 um (190,712.55 um2). Eight
+take 1,525,700 um2 against 2,276,308 um2 of the 512x32 macro. In R0 the pins
+are:
+
+* south (write) edge, met4: ``din0`` (32), ``wmask0`` (4), ``addr0[0]`` and
+  ``clk0`` at 29 um from the west corner, and ``addr1[7:4]`` about 64 um from
+  the east corner. ``dout0`` is not connected.
+* west side, met3: ``addr0[7:1]``, ``csb0`` and ``web0`` (9 pins), within
+  171 um of the write edge.
+* north (read) edge, met4: ``dout1`` (32), ``addr1[0]`` and ``clk1``.
+* east side, met3: ``addr1[3:1]`` and ``csb1``.
+
+Port 0 keeps its south edge and west side and port 1 its north edge and east
+side, so release 3.2's orientations serve. The differences are ``clk0`` on the
+write edge at the outer corner and ``addr1[7:4]`` on the write edge at the
+inner corner. Neither turns a pin to the wrong side. Each macro has 8 + 8
+address and 4 mask pins that need a strong buffer at the pin (section
+Floorplan), 160 in all.
+
+The typical Liberty view charges 9.589 pJ per clock edge (13.808 pJ for the
+512x32 macro) and gives 0.339 to 0.484 ns from clock to data (0.38 to 0.53 ns).
+The view is typical only, so every figure below that rests on it is an
+estimate. The locked limits take 3.5 mW per macro, the 5.0 mW of the 512x32
+macro at 100 MHz scaled by the two clock-edge energies (3.47 mW).
+
+Channels
+~~~~~~~~
+
+We size the channels as in section Compact outline, on met3 and the free met5
+tracks (1.62 tracks a micron) at about 85% fill, with met1 left to the pin
+buffers, SRAM hold buffers and spare clusters.
+
+* A write edge sends ``din0``, ``wmask0``, ``addr0[0]`` and ``clk0`` (38
+  nets) into its channel, and the 9 port-0 side pins reach it through the
+  outer gap, 47 nets in all.
+* A read edge sends ``dout1``, ``addr1[0]`` and ``clk1``, 34 nets.
+  ``addr1[3:1]`` and ``csb1`` face the band.
+* ``addr1[7:4]`` use only the mouth of a write channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 24
+
+   * - channel, south to north
+     - facing edges
+     - nets
+     - height, nets / (0.85 x 1.62)
+   * - south end
+     - write edge of banks 0 and 4
+     - 47
+     - 34.1, so 35 um
+   * - banks 0 and 1, 4 and 5
+     - two read edges
+     - 68
+     - 49.4, so 50 um
+   * - middle, banks 1 and 2, 5 and 6
+     - two write edges
+     - 94
+     - 68.3, so 69 um
+   * - banks 2 and 3, 6 and 7
+     - two read edges
+     - 68
+     - 49.4, so 50 um
+   * - north end
+     - write edge of banks 3 and 7
+     - 47
+     - 34.1, so 35 um
+
+The channels total ``35 + 50 + 69 + 50 + 35 = 239`` um. The ADC bus (50 nets)
+and the detection bus (35 nets) are left out, as on the compact outline. They
+have room on met5 over banks 1 and 5: a bank 397.5 um high has about 116 met5
+tracks, the straps take about half, and the 58 or so left are 86% full with
+the ADC bus and 60% with the detection bus. The router may still take the
+middle channels, as it did on the compact layout. The outer gaps are 25 um,
+hard placement blockages kept as routing corridors, and carry at most the
+nine side nets and ``clk0`` of one bank.
+
+Core and die
+~~~~~~~~~~~~
+
+The two columns of four banks keep release 3.2's orientations (R0, MX, R0, MX
+in the west column from south to north, MY, R180, MY, R180 in the east), so
+write edges face write edges, read edges face read edges and the port-1 side
+pins face the band. The band between the macros keeps release 3.2's 600 um
+(580 um between the 10 um halos).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core width, 2 x 25 + 2 x 479.78 + 600 um
+     - 1,609.56 um, so 3,500 sites of 0.46 um, 1,610.00 um
+   * - core height, 4 x 397.5 + 239 um
+     - 1,829 um, 672.4 rows of 2.72 um
+   * - core height on the grid, 673 rows and two rows for the banks' snap to
+       the 6.9 um grid as on the compact outline
+     - 675 rows, 1,836.00 um
+   * - core, width to height
+     - 1,610.00 x 1,836.00 um (2,955,960 um2), 0.877
+   * - die, with margins of 10.12 um to the west and east and 10.88 um to
+       the south and north
+     - 1,630.24 x 1,857.76 um (3,028,595 um2)
+   * - room under the goal of 3,100,000 um2
+     - 71,405 um2 (2.3%)
+   * - starting utilization, (about 440,000 + 1,525,700) / 2,955,960
+     - about 66%, frozen at the derivative's first synthesis
+
+The aspect of 0.877 lies inside the allowed 3:4 to 4:3. A band of 620 um
+between the halos would make the die about 1,670 x 1,858 um, 3.10 mm2, at the
+goal, so the band stays at 600 um (review row DR-30). The core is frozen in
+these sites and rows and read from the settings file.
+
+Placement
+~~~~~~~~~
+
+The derivative is placed as the compact outline, with no blockage and a
+target density of about 0.55. The band between the halos is 580 x 1,836 um,
+1,064,880 um2. About 444,000 um2 of cells at global placement fill 42% of it,
+and about 540,000 um2 of placed cells (560,356 um2 in release 3.2, less the
+smaller window ROM, counters and 16 pin buffers) would fill about 51%. The
+held groups keep their placement region (``held_region`` on), as on the
+compact outline. Congestion is judged at global placement from the
+derivative's congestion map.
+
+Pins
+~~~~
+
+Every pin keeps its edge and its place in release 3.2's order along that
+edge, placed by region as on the compact outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 20 36 22
+
+   * - edge
+     - pins
+     - layer, pitch
+     - region
+     - span
+   * - west
+     - 50
+     - met3, 0.68 um
+     - centred on the middle west channel, banks 1 and 2 (69 um)
+     - 34 um
+   * - north
+     - 98
+     - met2, 0.92 um
+     - centred on the die, over the band (580 um between the halos)
+     - 90 um
+   * - east
+     - 35
+     - met3, 1.36 um
+     - centred on the middle east channel, banks 5 and 6 (69 um)
+     - 48 um
+   * - south
+     - 25
+     - met2, release 3.2's spacing
+     - release 3.2's offsets, within 150 um of the middle of the die
+     - 300 um
+
+``make check-pin-order OUTLINE=short`` compares the edge and order of every
+signal pin with release 3.2.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 3.2's: met1 rails, met4 stripes 1.6 um wide at 27.14 um
+pitch, and met5 straps 1.6 um wide at 27.2 um pitch over the whole core and
+the banks, joined to each macro's met4 supply pins. The supply pins are the
+met5 strap ends on the west and east edges, 67 straps a rail. With 28 mW of
+macros (8 x 3.5 mW) and about 50 mW of cells a rail carries about 43 mA, 0.65
+mA a strap. Half of it crosses a column and outer gap (505 um at 17.8
+mOhm/um) and then spreads over half the band, which gives about 4 mV against
+the 54 mV limit, an estimate for the straps alone.
+
+Clock tree
+~~~~~~~~~~
+
+Release 3.2's distribution is placed again on the new floorplan: the gate
+copies at a hub among their units, three planned levels below each gate, the
+port gates as a stage of the SRAM tree in the place of the taps, the group
+gates in the place of a buffer level of the cube tree, and the balance aimed
+at register branches only. The farthest SRAM clock pin, ``clk0`` of bank 7 at
+the north-east corner, is about 2.6 mm from the clock pins by Manhattan
+distance, against 2.97 mm on the compact outline. The always-on trees keep
+leaves of 250 um (``always_on_leaf_span``), as on the compact outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - margin
+     - bound
+   * - ``clk_core`` at ss, latest sink and skew
+     - at most 3.1 ns and 0.50 ns
+   * - every other tree and mode, at every corner
+     - at most 3.5 ns and 0.6 ns
+   * - ``clk_core`` against ``clk_fab`` insertion, at every corner
+     - within 0.3 ns
+   * - SRAM clock pins of either port
+     - never the latest ``clk_core`` sink
+
+The settings file carries these margins, and ``make check-clocks`` holds the
+layout to them at ss, tt and ff.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The kit of section Spare cells is kept at about 2% of the standard-cell area,
+with every register and pin buffer within about 200 um of a cluster. Release
+3.2's pitch of 200 um would give 3 x 10 clusters over the band and
+``round(479.78 / 200) = 2`` along each of the ten channel rows, 50 clusters
+(8,800 um2, 1.6%). A pitch of 190 um gives 4 x 10 over the band, 145 by 184 um
+apart, and 3 along each channel row, 160 um apart, 70 clusters of about
+12,300 um2 (2.3% of about 540,000 um2). No register is then more than about
+117 um from the middle of a cluster.
+
+Scan keeps eight chains balanced to within 5%, stitched by location after the
+first global placement.
+
+The settings file ``flow/outline_short.tcl`` holds the die limit, aspect
+range, frozen core and utilization, outer gap, channel heights, pin plan,
+density, held region, leaf span, spare pitch, clock margins and power bounds,
+and the floorplan, placement, spare-cell and check scripts read them there.
+The sign-off figures of the short layout will follow in a run record.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - target of the 64-bin configuration
+     - bound
+   * - die area (locked)
+     - at most 3,100,000 um2
+   * - processing cycles, bench figure (locked)
+     - at most 8,000
+   * - synthesized cells (locked, ``size_ratio`` 1.0)
+     - at most 75,000
+   * - SRAM power for the IR drop and power checks (locked)
+     - 3.5 mW per macro
+   * - every other locked limit: clocks, uncertainties, port budgets, IR drop
+       of 3% per rail, routing layers met1 to met5
+     - as the 100 MHz grade
+   * - setup at ss with 5% OCV, hold at ss, tt and ff in both modes
+     - met
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - standard cells at full load, at tt on the derivative's workload at
+       10 ns
+     - at most 40.137 mW (release 3.2)
+   * - standard cells in ARMED, same workload
+     - at most 3.647 mW (release 3.2)
+   * - idle ratio, same workload
+     - at most 15%
+   * - read-to-write loop
+     - 9 cycles
+   * - coverage and mutants
+     - the sign-off bars, on the 64-bin configuration
+
+The cell ceiling is twice the estimate of 37,500 cells, taken on the mission's
+basis of 38,000, since only the window ROM halves and the counters lose a bit.
+The power bounds stand in the settings file and the idle check holds the
+layout to them. All the power and SRAM figures of this section rest on the
+macro's typical-only view and are estimates until the layout is measured.
+
+We take the work in this order: the parameter through the model and its
+schedule check, then the RTL and the bench with the 128-bin configuration
+proved unchanged, then the floorplan, placement and placed timing at ss of
+the derivative, then the flow to GDS and sign-off.
+
 Test plan
 =========
 
@@ -2384,6 +3020,58 @@ synchronized reset is asserted, except while it is asserted. The bench checks th
 ``det_*`` protocols, and no control output may be unknown after reset. The
 bench runs at the ``NUM_BFLY`` chosen at the first synthesis, and the model
 covers the dispatch order of the other count.
+
+Short-range runs
+----------------
+
+The 64-bin runs are the same bench built with ``DARTER_SHORT_RANGE``, on the
+model's cases in ``tests/cases/short/``, and are written from this document
+and Darter-RSP interface by a developer who did not write the RTL. The
+128-bin runs above keep every check, stimulus and figure of release 2.2's
+bench. The 64-bin set must also run in under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - covers, in the 64-bin configuration
+   * - ``workload``
+     - two snapshots 12,000 cycles apart with the windows and bounds of
+       section Workload (ARMED window of at least 18,000 ns, more than 2,000
+       cycles of ARMED with every gate closed before the second snapshot),
+       the streams against the model, and ``FIGURE processing_cycles``
+       against 8,000
+   * - ``burst``
+     - four chirps of 256 beats back to back, ``clk_adc`` 100 ppm fast, with
+       the window busy. No beat is lost (no OVERFLOW).
+   * - ``gaps``
+     - ``adc_valid`` gaps of random length inside and between chirps
+   * - ``backpressure``
+     - ``det_ready`` held low past the next snapshot's ``adc_first``, which
+       then counts one overrun per discarded beat, and the ``dense`` case with
+       caps 0, 1 and 1,024
+   * - ``window``
+     - window reads and writes in every state, the same-word read against
+       ingress, and the two-cycle ERROR from 0x6000 to 0x7FFF
+   * - ``framing``
+     - snapshot overrun, ``adc_first`` early, late and missing, restart in
+       ACQUIRE
+   * - ``long_chirps``
+     - an AFE sending 128 samples a chirp. Expects 1,024 overruns a snapshot
+       (``OVERRUN_COUNT`` and ``IRQ_STATUS.OVERRUN``), and a 64-sample
+       snapshot taken correctly afterwards.
+   * - ``reset_core``, ``reset_fab``
+     - each reset alone in mid-traffic (in ACQUIRE, in each pass, during a
+       window access) and an access in the first cycle after it ends
+   * - ``registers``
+     - reset values with ``ID`` = 0x44525353
+
+The extra bench's held-group and port-gate runs (``engine_write_gap``,
+``window_write_armed``, ``ingress_window_adjacent``,
+``core_reset_write_pending`` and ``shift_gates_closed``, which covers entry
+into and exit from shift) and the gate probes run on the 64-bin
+configuration too.
 
 RTL freeze
 ==========
