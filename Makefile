@@ -247,9 +247,13 @@ extra:
 extra-negative:
 	tests/extra/negative.sh $(BUILD)/negative
 
+# The schedule check covers both range-bin counts, and the float check both sizes against a floating-point FFT
+# and CFAR. Both configurations' vectors are written again; git diff shows any change.
 model:
-	python3 model/schedule.py --check
-	python3 model/gen_vectors.py --out tests/cases
+	OMP_NUM_THREADS=1 python3 model/schedule.py --check
+	OMP_NUM_THREADS=1 python3 model/float_check.py
+	OMP_NUM_THREADS=1 python3 model/gen_vectors.py --out tests/cases
+	OMP_NUM_THREADS=1 python3 model/gen_vectors.py --range-bins 64 --out tests/cases/short
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(LOGS) $(DB) $(REPORTS) $(PICTURES) $(FLOW_DIR)/views
