@@ -14,7 +14,11 @@ module darter_rsp_tb;
   localparam logic [15:0] REG_OVERRUN_COUNT = 16'h0020;
   localparam logic [15:0] REG_DROP_COUNT = 16'h0024;
   localparam logic [15:0] REG_LAST_RESULT = 16'h0028;
+`ifdef DARTER_SHORT_RANGE
+  localparam logic [31:0] ID_VALUE = 32'h44525353;
+`else
   localparam logic [31:0] ID_VALUE = 32'h44525350;
+`endif
   localparam logic [31:0] CFAR_CFG_RESET = 32'h00004012;
   localparam logic [31:0] DET_CAP_RESET = 32'h00000400;
 
@@ -101,7 +105,11 @@ module darter_rsp_tb;
   wire  [31:0] det_data;
   logic        det_ready = 0;
 
+`ifdef DARTER_SHORT_RANGE
+  darter_rsp_short dut (
+`else
   darter_rsp dut (
+`endif
     .clk_core(clk_core),
     .clk_fab(clk_fab),
     .clk_adc(clk_adc),
@@ -387,7 +395,11 @@ module darter_rsp_tb;
 
   task automatic load_case(input string name, input string det_file = "det.hex", input string cfg_file = "cfg.hex");
     string folder;
+`ifdef DARTER_SHORT_RANGE
+    folder = {"tests/cases/short/", name, "/"};
+`else
     folder = {"tests/cases/", name, "/"};
+`endif
     case_name = name;
     for (int i = 0; i < 2048; i++)
       case_adc[i] = '1;
@@ -399,8 +411,13 @@ module darter_rsp_tb;
     $readmemh({folder, det_file}, case_det);
     $readmemh({folder, cfg_file}, case_cfg);
     $readmemh({folder, "cube.hex"}, case_cube);
+`ifdef DARTER_SHORT_RANGE
+    if (case_adc[1023][51:49] != 0 || case_adc[1024] !== '1 || case_adc[0][48] !== 1'b1)
+      fail("case_files", {folder, "adc.hex is not 1024 beats starting with adc_first"});
+`else
     if (case_adc[2047][51:49] != 0 || case_adc[0][48] !== 1'b1)
       fail("case_files", {folder, "adc.hex is not 2048 beats starting with adc_first"});
+`endif
     case_det_length = 0;
     for (int i = 0; i < 4200; i++)
       if (case_det_length == 0 && case_det[i] !== '1 && case_det[i][32] === 1'b1)
@@ -415,8 +432,13 @@ module darter_rsp_tb;
   function automatic int window_weight(input int sample);
     int index;
     real s;
+`ifdef DARTER_SHORT_RANGE
+    index = sample < 32 ? sample : 63 - sample;
+    s = $sin(3.14159265358979323846 * (index + 0.5) / 64.0);
+`else
     index = sample < 64 ? sample : 127 - sample;
     s = $sin(3.14159265358979323846 * (index + 0.5) / 128.0);
+`endif
     return int'($floor(65535.0 * s * s + 0.5));
   endfunction
 
@@ -433,6 +455,15 @@ module darter_rsp_tb;
     logic [1:0] t;
     logic [2:0] a;
     logic [6:0] r;
+`ifdef DARTER_SHORT_RANGE
+    chirp = beat / 256;
+    sample = (beat % 256) >> 2;
+    receiver = 2 * (beat % 4) + half;
+    t = {chirp[0], chirp[1]};
+    a = {receiver[0], receiver[1], receiver[2]};
+    r = {1'b0, sample[0], sample[1], sample[2], sample[3], sample[4], sample[5]};
+    return {1'b0, t, a, r[5:0]};
+`else
     chirp = beat / 512;
     sample = (beat % 512) >> 2;
     receiver = 2 * (beat % 4) + half;
@@ -440,12 +471,17 @@ module darter_rsp_tb;
     a = {receiver[0], receiver[1], receiver[2]};
     r = {sample[0], sample[1], sample[2], sample[3], sample[4], sample[5], sample[6]};
     return {t, a, r};
+`endif
   endfunction
 
   function automatic logic [31:0] cube_word(input int beat, input logic [47:0] data, input int half);
     int weight;
     logic [23:0] pair;
+`ifdef DARTER_SHORT_RANGE
+    weight = window_weight((beat % 256) >> 2);
+`else
     weight = window_weight((beat % 512) >> 2);
+`endif
     pair = half == 0 ? data[23:0] : data[47:24];
     return {windowed(pair[23:12], weight), windowed(pair[11:0], weight)};
   endfunction
@@ -603,6 +639,18 @@ module darter_rsp_tb;
     adc_item_t item;
     for (int beat = from; beat <= to; beat++) begin
       item = beat_item(beat, first && case_adc[beat][48], acquire);
+`ifdef DARTER_SHORT_RANGE
+      item.last = measure && beat == 1023;
+      adc_queue.push_back(item);
+      if (gaps == GAPS_CHIRP && beat % 256 == 255 && beat != to)
+        push_gap(40);
+      if (gaps == GAPS_RANDOM) begin
+        if (below(16) == 0)
+          push_gap(1 + below(3));
+        if (beat % 256 == 255 && beat != to)
+          push_gap(below(80));
+      end
+`else
       item.last = measure && beat == 2047;
       adc_queue.push_back(item);
       if (gaps == GAPS_CHIRP && beat % 512 == 511 && beat != to)
@@ -613,6 +661,7 @@ module darter_rsp_tb;
         if (beat % 512 == 511 && beat != to)
           push_gap(below(80));
       end
+`endif
     end
   endtask
 
@@ -1149,9 +1198,17 @@ module darter_rsp_tb;
     int errors_before;
     errors_before = errors;
     cube_take_case();
+`ifdef DARTER_SHORT_RANGE
+    for (int base = 0; base < 2048; base += 256) begin
+`else
     for (int base = 0; base < 4096; base += 512) begin
+`endif
       cells = {};
+`ifdef DARTER_SHORT_RANGE
+      for (int c = base; c < base + 256; c += stride)
+`else
       for (int c = base; c < base + 512; c += stride)
+`endif
         cells.push_back(c);
       do_read_cells(cells, what);
       if (errors - errors_before > 10)
@@ -1162,7 +1219,11 @@ module darter_rsp_tb;
   // cells that span the eight banks and both halves of the bank address
   function automatic int spread_cell(input int index, input int salt);
     logic [11:0] target;
+`ifdef DARTER_SHORT_RANGE
+    target = 12'((index * 1163 + salt * 389) % 2048);
+`else
     target = 12'((index * 1163 + salt * 389) % 4096);
+`endif
     return int'(target);
   endfunction
 
@@ -1342,6 +1403,7 @@ module darter_rsp_tb;
   endtask
 
   // RUN: WORKLOAD
+`ifndef DARTER_SHORT_RANGE
   task automatic run_workload();
     real first_a;
     real done_a;
@@ -1421,8 +1483,10 @@ module darter_rsp_tb;
     expect_state(ARMED, "after the workload");
     check_cube(4, "scene_b cube");
   endtask
+`endif
 
   // RUN: BURST
+`ifndef DARTER_SHORT_RANGE
   task automatic run_burst();
     int trailers;
     int ids [$];
@@ -1472,6 +1536,7 @@ module darter_rsp_tb;
     check_cube(8, "scene_b cube after the burst");
     held_beats();
   endtask
+`endif
 
   // clk_adc, 100 ppm fast, slips by one clk_core cycle every 5,000 beats, so the beat after the slip
   // reaches ingress one cycle behind the beat before it. A window write in that cycle makes ingress hold it.
@@ -1506,7 +1571,11 @@ module darter_rsp_tb;
       for (int beat = 0; beat < 32; beat++) begin
         adc_item_t item;
         item = beat_item(beat, beat == 0, 1);
+`ifdef DARTER_SHORT_RANGE
+        item.data = case_adc[(beat + sources[round / 5]) % 1024][47:0];
+`else
         item.data = case_adc[(beat + sources[round / 5]) % 2048][47:0];
+`endif
         adc_queue.push_back(item);
       end
       if (round != 0)
@@ -1515,7 +1584,11 @@ module darter_rsp_tb;
       // one window write, moved by a clk_fab cycle from round to round
       target = fab_edge_before(first_edge + (slip + 2) * adc_period) + (round % 5) * 2.0 * core_period;
       wait_until(target - 3.0 * core_period);
+`ifdef DARTER_SHORT_RANGE
+      c = cube_cell(512 + round, round % 2);
+`else
       c = cube_cell(1024 + round, round % 2);
+`endif
       value = next_random(random_test);
       id = push_write(window_address(12'(c)), value, EXPECT_OKAY);
       ahb_wait(id);
@@ -1541,6 +1614,7 @@ module darter_rsp_tb;
   endtask
 
   // RUN: EDGE CASES
+`ifndef DARTER_SHORT_RANGE
   task automatic run_edge_cases();
     string names [7];
     names = '{"empty", "single", "strong_weak", "fullscale", "strong_pairs", "wide_window", "guard_two"};
@@ -1563,8 +1637,10 @@ module darter_rsp_tb;
         check_cube(16, {names[i], " cube"});
     end
   endtask
+`endif
 
   // RUN: BACK-PRESSURE
+`ifndef DARTER_SHORT_RANGE
   task automatic run_backpressure();
     string caps [3];
     caps = '{"1024", "1", "0"};
@@ -1612,8 +1688,10 @@ module darter_rsp_tb;
       expect_state(ARMED, "after the snapshot");
     end
   endtask
+`endif
 
   // RUN: FRAMING
+`ifndef DARTER_SHORT_RANGE
   task automatic run_framing();
     int trailers;
     int state;
@@ -1680,8 +1758,10 @@ module darter_rsp_tb;
     write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
     check_registers("all cleared");
   endtask
+`endif
 
   // RUN: WINDOW
+`ifndef DARTER_SHORT_RANGE
   task automatic run_window();
     int trailers;
     int cells [$];
@@ -1918,8 +1998,10 @@ module darter_rsp_tb;
     wait_state(IDLE);
     read_cells('{0, 5, 4095}, "IDLE after the snapshot");
   endtask
+`endif
 
   // RUN: REGISTERS
+`ifndef DARTER_SHORT_RANGE
   task automatic run_registers();
     logic [31:0] data;
     logic error;
@@ -2088,6 +2170,7 @@ module darter_rsp_tb;
     scan_capture();
     capped_interrupt();
   endtask
+`endif
 
   // Scan capture holds scan_en low, so every flip-flop takes its functional input, clocked by clk_scan.
   task automatic scan_capture();
@@ -2206,6 +2289,7 @@ module darter_rsp_tb;
     adc_hold_until = 0.0;
   endtask
 
+`ifndef DARTER_SHORT_RANGE
   task automatic run_reset_core();
     int trailers;
     int prefill [$];
@@ -2359,6 +2443,7 @@ module darter_rsp_tb;
     expect_state(ARMED, "after rst_core_n in ARMED");
     beats_cut_by_core_reset();
   endtask
+`endif
 
   // rst_core_n at each clk_core phase of the beat stream. The SRAMs are deselected in reset and ingress writes
   // both words of a beat in one cycle, so each beat near the reset must hold both its words or neither.
@@ -2685,6 +2770,7 @@ module darter_rsp_tb;
     read_cells('{cells[0], cells[1]}, "cells after rst_fab_n");
   endtask
 
+`ifndef DARTER_SHORT_RANGE
   task automatic run_reset_fab();
     int trailers;
     int states [4];
@@ -2766,8 +2852,10 @@ module darter_rsp_tb;
     check_registers("after the snapshot");
     expect_state(IDLE, "after the snapshot with ENABLE cleared by rst_fab_n");
   endtask
+`endif
 
   // RUN: RESET_ADC
+`ifndef DARTER_SHORT_RANGE
   task automatic run_reset_adc();
     int trailers;
     real fall;
@@ -2846,6 +2934,7 @@ module darter_rsp_tb;
     ready_mode = READY_ALWAYS;
     check_registers("after the snapshot");
   endtask
+`endif
 
   // RUN: RESET_ALL
   task automatic random_traffic(input real duration, input bit snapshot);
@@ -2857,11 +2946,19 @@ module darter_rsp_tb;
       void'(push_write(REG_CTRL, 1, EXPECT_ANY));
       ahb_drain();
       wait_fab(8);
+`ifdef DARTER_SHORT_RANGE
+      for (int beat = 0; beat < 1024; beat++) begin
+        adc_item_t item;
+        item = '0;
+        item.valid = 1;
+        item.first = beat == 0;
+`else
       for (int beat = 0; beat < 2048; beat++) begin
         adc_item_t item;
         item = '0;
         item.valid = 1;
         item.first = beat == 0;
+`endif
         item.data = {next_random(random_test), next_random(random_test)};
         adc_queue.push_back(item);
       end
@@ -2870,7 +2967,11 @@ module darter_rsp_tb;
       int choice;
       logic [15:0] addr;
       choice = int'(below(10));
+`ifdef DARTER_SHORT_RANGE
+      addr = choice < 3 ? 16'(4 * below(12)) : (choice < 7 ? window_address(12'(below(2048))) : 16'(next_random(random_test)));
+`else
       addr = choice < 3 ? 16'(4 * below(12)) : (choice < 7 ? window_address(12'(below(4096))) : 16'(next_random(random_test)));
+`endif
       void'(ahb_push(below(5) != 0, below(6) == 0 ? TRANS_IDLE : TRANS_NONSEQ, below(2), below(8) == 0 ? 3'(below(4)) : 3'd2,
                      addr, next_random(random_test), EXPECT_ANY, 0, 0, 0, 4'(below(3))));
       if (!snapshot && adc_queue.size() < 8) begin
@@ -2887,6 +2988,7 @@ module darter_rsp_tb;
     end
   endtask
 
+`ifndef DARTER_SHORT_RANGE
   task automatic run_reset_all();
     for (int round = 0; round < 4; round++) begin
       real offsets [3];
@@ -2949,8 +3051,10 @@ module darter_rsp_tb;
     wait_trailers(det_trailers + 1);
     check_registers("after a snapshot");
   endtask
+`endif
 
   // RUN: RESET_SWEEP
+`ifndef DARTER_SHORT_RANGE
   task automatic run_reset_sweep();
     int trailers;
     logic [31:0] data;
@@ -3157,6 +3261,7 @@ module darter_rsp_tb;
     wait_trailers(trailers + 1);
     check_registers("after a snapshot");
   endtask
+`endif
 
   // RUN: REGISTERS, CAPPED INTERRUPT
   // irq is registered on clk_fab, so it rises one clk_fab cycle after the IRQ_STATUS edge that caused it
@@ -3190,7 +3295,11 @@ module darter_rsp_tb;
     trailers = det_trailers;
     expect_stream();
     ready_mode = READY_HOLD_TRAILER;
+`ifdef DARTER_SHORT_RANGE
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+`else
     push_beats(0, 2047, 1, 1, GAPS_NONE);
+`endif
     wait_held_trailer();
     edge_time = aligned_time($realtime + 300.0, 0.0);
     ids = {};
@@ -3422,6 +3531,1233 @@ module darter_rsp_tb;
     check_registers("at the end");
   endtask
 
+`ifdef DARTER_SHORT_RANGE
+  // RUNS OF THE 64-BIN PART
+  // A snapshot is four chirps of 256 beats, snapshots come every 12,000 clk_core cycles, and processing must end
+  // within 8,000 cycles of the last beat. Every beat that ingress discards in a pass counts one overrun.
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    real first_a;
+    real done_a;
+    real first_b;
+    real last_b;
+    real done_b;
+    real idle_start;
+    real idle_end;
+    real load_start;
+    real load_end;
+    int trailers;
+
+    step = "scene_a";
+    load_case("scene_a");
+    arm(IRQ_DONE);
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_CHIRP, 1);
+    wait_beats(1);
+    first_a = beat_time[0];
+
+    // scene_b's settings go in while scene_a runs, since ARMED stays free of bus traffic
+    wait_beats(200);
+    load_case("scene_b");
+    write_case_config();
+    wait_trailers(trailers + 1);
+    done_a = det_last_time;
+
+    step = "scene_b";
+    wait_until(first_a + 12000.0 * core_period - 2.0 * adc_period);
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_CHIRP, 1);
+    wait_beats(adc_beats_taken + 1);
+    first_b = beat_time[0];
+    wait_beats(adc_beats_taken + 1023);
+    last_b = beat_time[1023];
+    wait_trailers(trailers + 1);
+    done_b = det_last_time;
+
+    if (first_b - first_a - 12000.0 * core_period > 4.0 * adc_period ||
+        first_b - first_a - 12000.0 * core_period < -4.0 * adc_period)
+      fail("workload_spacing", $sformatf("snapshots %0.1f ns apart", first_b - first_a));
+    idle_start = done_a + 1000.0;
+    idle_end = first_b - 1000.0;
+    load_start = last_b + 1000.0;
+    load_end = load_start + (idle_end - idle_start);
+    if (idle_end - idle_start < 18000.0)
+      fail("workload_idle", $sformatf("ARMED window of %0.1f ns between snapshots", idle_end - idle_start));
+
+    // The full-load window must lie in the range pass, 3,072 cycles from the last beat, where the squarer is held.
+    if (load_end > last_b + 3072.0 * core_period)
+      fail("workload_load", $sformatf("full-load window ends %0.1f ns after the last beat, past the range pass",
+                                      load_end - last_b));
+    if (processing_count != 2)
+      fail("workload_measure", $sformatf("%0d snapshots measured", processing_count));
+    if (processing_max > 8000)
+      fail("throughput", $sformatf("processing took %0d clk_core cycles, above the limit of 8,000", processing_max));
+    check_gates_closed(idle_start, idle_end, "ARMED window of the workload");
+    if (GATES_PROBED) begin
+      real closed_from;
+      int closed_cycles;
+      closed_from = done_a;
+      for (int branch = 0; branch < BRANCHES; branch++)
+        if (last_edge_before(branch, first_b) > closed_from)
+          closed_from = last_edge_before(branch, first_b);
+      closed_cycles = int'($floor((first_b - closed_from) / core_period));
+      $display("NOTE scene_b's first beat came after %0d clk_core cycles of ARMED with every gate closed", closed_cycles);
+      if (closed_cycles <= 2000)
+        fail("clock_gate", $sformatf("scene_b's first beat came after %0d clk_core cycles of ARMED with every gate closed, not more than 2,000",
+                                     closed_cycles));
+    end
+    $display("FIGURE processing_cycles %0d", processing_max);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+
+    step = "after";
+    check_registers("two snapshots done");
+    expect_state(ARMED, "after the workload");
+    check_cube(4, "scene_b cube");
+  endtask
+
+  // RUN: BURST
+  task automatic run_burst();
+    int trailers;
+    int ids [$];
+    int cells [$];
+    int reads;
+    int writes;
+
+    step = "burst";
+    load_case("scene_b");
+    arm(4'b1111);
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_NONE, 1);
+    wait_beats(1);
+
+    // window traffic for the whole acquisition: reads of written cells, zero writes ahead of ingress
+    reads = 0;
+    writes = 0;
+    while (adc_beats_taken < 1023) begin
+      int taken;
+      int beat;
+      int half;
+      taken = adc_beats_taken;
+      half = below(2);
+      if (taken > 40 && below(2) == 0) begin
+        beat = below(taken - 40);
+        ids.push_back(push_read(window_address(cube_cell(beat, half)), EXPECT_OKAY));
+        cells.push_back(cube_cell(beat, half));
+        reads++;
+      end else if (taken / 256 < 3 && taken % 256 < 244) begin
+        beat = (taken / 256 + 1 + below(3 - taken / 256)) * 256 + below(256);
+        void'(push_write(window_address(cube_cell(beat, half)), 0, EXPECT_OKAY));
+        writes++;
+      end
+      while (ahb_pushed - ahb_completed > 1)
+        @(posedge clk_fab);
+      if (ids.size() > 64) begin
+        check_window_reads(ids, cells, "reads during the burst");
+        ids = {};
+        cells = {};
+      end
+    end
+    check_window_reads(ids, cells, "reads during the burst");
+    $display("NOTE burst took %0d window reads and %0d window writes", reads, writes);
+    wait_trailers(trailers + 1);
+    check_registers("after the burst");
+    check_cube(4, "scene_b cube after the burst");
+    held_beats();
+  endtask
+
+  // RUN: GAPS
+  // Every case of the model with random gaps inside and between chirps, one of 100 us in mid-chirp, and det_ready
+  // random in every second snapshot.
+  task automatic run_gaps();
+    string names [8];
+    names = '{"scene_a", "empty", "single", "strong_weak", "fullscale", "strong_pairs", "wide_window", "guard_two"};
+    write_register(REG_IRQ_ENABLE, {27'd0, IRQ_DONE});
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    foreach (names[i]) begin
+      int trailers;
+      step = names[i];
+      load_case(names[i]);
+      write_case_config();
+      trailers = det_trailers;
+      expect_stream();
+      ready_mode = i % 2 == 0 ? READY_RANDOM : READY_ALWAYS;
+      if (i == 0) begin
+        push_beats(0, 600, 1, 1, GAPS_RANDOM);
+        push_gap(4000);
+        push_beats(601, 1023, 1, 1, GAPS_RANDOM, 1);
+      end else begin
+        push_beats(0, 1023, 1, 1, GAPS_RANDOM, 1);
+      end
+      wait_trailers(trailers + 1);
+      ready_mode = READY_ALWAYS;
+      check_registers("after the snapshot");
+      if (names[i] == "fullscale" || names[i] == "strong_pairs")
+        check_cube(8, {names[i], " cube"});
+    end
+  endtask
+
+  // RUN: BACK-PRESSURE
+  task automatic run_backpressure();
+    string caps [3];
+    caps = '{"1024", "1", "0"};
+    write_register(REG_IRQ_ENABLE, {27'd0, IRQ_DONE | IRQ_OVERRUN});
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    foreach (caps[i]) begin
+      int trailers;
+      real first_time;
+      int state;
+      bit core_reset;
+      int start;
+      step = {"cap ", caps[i]};
+      load_case("dense", {"det_cap", caps[i], ".hex"}, {"cfg_cap", caps[i], ".hex"});
+      write_case_config();
+      if (i == 0)
+        write_register(REG_DET_CAP, 32'h7FF);
+      trailers = det_trailers;
+      expect_stream();
+      ready_mode = READY_PERIODIC;
+      ready_period = 8;
+      push_beats(0, 1023, 1, 1, GAPS_CHIRP, 0);
+      wait_beats(adc_beats_taken + 1);
+      first_time = $realtime;
+
+      // hold det_ready low from the first word until the next snapshot has arrived
+      while (det_valid !== 1'b1)
+        @(posedge clk_core);
+      ready_mode = READY_LOW;
+      if (i == 0)
+        wait_until(first_time + 12000.0 * core_period);
+      else
+        wait_fab(200);
+      read_state(state, core_reset);
+      if (state != CFAR)
+        fail("backpressure_setup", $sformatf("state %0d when the next snapshot arrives, not CFAR", state));
+      start = adc_beats_taken;
+      if (i < 2) begin
+        // every beat of the next snapshot is discarded in CFAR and counts, adc_first once
+        push_beats(0, 63, 1, 0, GAPS_NONE);
+        wait_adc_idle();
+        repeat (64)
+          model_overrun_event();
+        wait_fab(40);
+        ready_mode = READY_PERIODIC;
+        ready_period = i == 0 ? 3 : 8;
+      end else begin
+        // the stream is released mid-snapshot: beats discarded in CFAR count, the later ones go in ARMED uncounted
+        int in_cfar;
+        logic [31:0] count;
+        push_beats(0, 159, 1, 0, GAPS_NONE);
+        wait_beats(start + 60);
+        ready_mode = READY_ALWAYS;
+        wait_adc_idle();
+        wait_fab(40);
+        in_cfar = 0;
+        for (int beat = 0; beat < 160; beat++)
+          in_cfar += beat_time[beat] < det_last_time;
+        read_register(REG_OVERRUN_COUNT, count);
+        $display("NOTE %0d beats taken before the trailer, %0d overruns counted", in_cfar, int'(count) - model_overrun);
+        if (int'(count) - model_overrun > in_cfar || int'(count) - model_overrun < in_cfar - 4)
+          fail("overrun_count", $sformatf("%0d overruns for a snapshot of which %0d beats came before the held trailer was taken",
+                                          int'(count) - model_overrun, in_cfar));
+        while (model_overrun < int'(count))
+          model_overrun_event();
+      end
+      wait_trailers(trailers + 1);
+      ready_mode = READY_ALWAYS;
+      check_registers("after the snapshot and its overruns");
+      expect_state(ARMED, "after the snapshot");
+    end
+  endtask
+
+  // RUN: LONG CHIRPS
+  // An AFE left at 128 samples sends two chirps of 512 beats in the time of the part's four chirps of 256. The
+  // first 1,024 beats here are a case of the model, and the other 1,024 the beats of another case without
+  // adc_first, so the stream and the cube can be judged. Each of those 1,024 beats counts one overrun.
+  task automatic long_snapshot(input string head, input string tail);
+    load_case(head);
+    write_case_config();
+    expect_stream();
+    push_beats(0, 511, 1, 1, GAPS_NONE);
+    push_gap(40);
+    push_beats(512, 1023, 1, 1, GAPS_NONE, 1);
+    load_case(tail);
+    push_gap(40);
+    push_beats(0, 511, 0, 0, GAPS_NONE);
+    push_gap(40);
+    push_beats(512, 1023, 0, 0, GAPS_NONE);
+    load_case(head);
+  endtask
+
+  task automatic run_long_chirps();
+    int trailers;
+    real first_time;
+
+    load_case("scene_a");
+    arm(IRQ_DONE | IRQ_OVERRUN);
+    first_time = $realtime;
+    for (int snapshot = 0; snapshot < 2; snapshot++) begin
+      step = $sformatf("snapshot %0d of 128 samples a chirp", snapshot);
+      wait_until(first_time + snapshot * 24000.0 * core_period);
+      trailers = det_trailers;
+      long_snapshot("scene_a", "scene_b");
+      wait_trailers(trailers + 1);
+      wait_adc_idle();
+      wait_fab(20);
+      repeat (1024)
+        model_overrun_event();
+      check_registers("after a snapshot of 2,048 beats");
+      expect_state(ARMED, "after a snapshot of 2,048 beats");
+      check_cube(16, "cube of the first 1,024 beats");
+      write_register(REG_IRQ_STATUS, {27'd0, IRQ_OVERRUN | IRQ_DONE});
+      check_registers("OVERRUN and DONE cleared");
+    end
+
+    step = "snapshot of 64 samples a chirp";
+    load_case("scene_b");
+    write_case_config();
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_CHIRP, 1);
+    wait_trailers(trailers + 1);
+    wait_fab(20);
+    check_registers("after a snapshot of 1,024 beats");
+    check_cube(8, "scene_b cube");
+  endtask
+
+  // RUN: FRAMING
+  task automatic run_framing();
+    int trailers;
+    int state;
+    bit core_reset;
+
+    step = "adc_first in IDLE";
+    load_case("scene_a");
+    write_register(REG_IRQ_ENABLE, {27'd0, IRQ_OVERRUN | IRQ_DROP});
+    push_beats(0, 3, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    model_overrun_event();
+    check_registers("overrun in IDLE");
+    write_register(REG_IRQ_STATUS, {27'd0, IRQ_OVERRUN});
+    check_registers("overrun cleared");
+
+    step = "adc_first missing";
+    write_case_config();
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    push_beats(0, 1023, 0, 0, GAPS_NONE);
+    wait_adc_idle();
+    wait_fab(20);
+    expect_state(ARMED, "after a snapshot without adc_first");
+    check_registers("no count for a snapshot without adc_first");
+
+    step = "adc_first late and early";
+    push_beats(350, 499, 0, 0, GAPS_RANDOM);
+    push_beats(0, 349, 1, 1, GAPS_RANDOM);
+    wait_adc_idle();
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_CHIRP, 1);
+    wait_beats(adc_beats_taken + 20);
+    model_drop_event();
+
+    // beats after the end of the snapshot, then adc_first in RANGE and in CFAR; each beat counts, adc_first once
+    wait_adc_idle();
+    push_beats(0, 99, 0, 0, GAPS_NONE);
+    push_gap(20);
+    push_beats(0, 9, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    repeat (110)
+      model_overrun_event();
+    step = "adc_first in CFAR";
+    ready_mode = READY_LOW;
+    wait_state(CFAR);
+    push_beats(0, 9, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    repeat (10)
+      model_overrun_event();
+    wait_fab(40);
+    read_state(state, core_reset);
+    if (state != CFAR)
+      fail("framing_setup", $sformatf("state %0d after adc_first under back-pressure, not CFAR", state));
+    ready_mode = READY_ALWAYS;
+    wait_trailers(trailers + 1);
+    check_registers("after the snapshot with overruns and a drop");
+
+    step = "irq";
+    write_register(REG_IRQ_STATUS, {27'd0, IRQ_DROP});
+    check_registers("DROP cleared");
+    write_register(REG_IRQ_STATUS, {27'd0, IRQ_OVERRUN});
+    check_registers("OVERRUN cleared");
+    write_register(REG_IRQ_ENABLE, {27'd0, IRQ_DONE});
+    check_registers("DONE enabled");
+    write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
+    check_registers("all cleared");
+  endtask
+
+  // RUN: WINDOW
+  task automatic run_window();
+    int trailers;
+    int cells [$];
+    logic [31:0] values [$];
+    int ids [$];
+    int sweep_ids [80];
+    int sweep_cells [80];
+    real sweep_beat [80];
+    int sweep_result [80];
+    int late_ids [$];
+    int late_cells [$];
+    int busy_ids [$];
+    int busy_cells [$];
+    logic [31:0] busy_values [$];
+    int status_ids [$];
+    real last_time;
+    real quiet_from;
+
+    // IDLE and ARMED: write then read back, across every bank
+    for (int pass = 0; pass < 2; pass++) begin
+      step = pass == 0 ? "IDLE" : "ARMED";
+      if (pass == 1) begin
+        load_case("window_write");
+        arm(IRQ_DONE);
+        settle_gates(400, "ARMED before the window accesses");
+        quiet_from = $realtime;
+      end
+      cells = {};
+      values = {};
+      for (int i = 0; i < 16; i++) begin
+        int c;
+        c = i == 0 ? 0 : (i == 1 ? 2047 : spread_cell(i, pass));
+        cells.push_back(c);
+        values.push_back(next_random(random_test) ^ (c << 20));
+        void'(push_write(window_address(12'(c)), values[i]));
+      end
+      ahb_drain();
+      foreach (cells[i])
+        cube_set(cells[i], values[i], 0.0);
+      read_cells(cells, "read back");
+
+      // a write followed at once by a read of the same cell
+      for (int i = 0; i < 8; i++) begin
+        int c;
+        logic [31:0] value;
+        c = spread_cell(i + 40, pass);
+        value = next_random(random_test);
+        void'(push_write(window_address(12'(c)), value));
+        void'(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, window_address(12'(c)), 0, EXPECT_OKAY, 1, value));
+        cube_set(c, value, 0.0);
+      end
+      ahb_drain();
+
+      // 0x6000 to 0x7FFF lie outside the window: the two-cycle ERROR, and the cell with the same low bits keeps its word
+      foreach (cells[i])
+        if (i < 8) begin
+          void'(push_write(16'h6000 + 16'(4 * cells[i]), 32'hDEAD0000 | cells[i], EXPECT_ERROR));
+          void'(push_read(16'h6000 + 16'(4 * cells[i]), EXPECT_ERROR));
+        end
+      ahb_drain();
+      read_cells(cells, "cells after accesses above the window");
+    end
+
+    // single accesses in ARMED, each meeting a closed cube gate; ingress and the ADC side stay stopped
+    step = "ARMED, gates closed";
+    for (int i = 0; i < 16; i++) begin
+      int c;
+      logic [31:0] value;
+      c = spread_cell(i / 2 + 60, 3);
+      value = next_random(random_test);
+      repeat (40) @(posedge clk_core);
+      if (GATES_PROBED && watched_last[1] > $realtime - 30.0 * core_period)
+        fail("clock_gate", $sformatf("clk_cube still runs %0.1f ns after a window access in ARMED", $realtime - watched_last[1]));
+      if (i % 2 == 0)
+        write_cell(c, value);
+      else
+        read_cells('{c}, "single read in ARMED");
+    end
+    check_gates_closed(quiet_from, $realtime, "window accesses in ARMED", 5'b11000);
+
+    // cells read around their ingress write start from a known word
+    step = "prefill";
+    for (int j = 0; j < 80; j++) begin
+      int beat;
+      beat = 96 + 11 * j;
+      sweep_cells[j] = cube_cell(beat, j % 2);
+      write_cell(sweep_cells[j], 32'hA5A50000 | sweep_cells[j]);
+    end
+
+    step = "ACQUIRE";
+    trailers = det_trailers;
+    expect_stream();
+    for (int beat = 0; beat < 1024; beat++) begin
+      adc_item_t item;
+      item = beat_item(beat, beat == 0, 1);
+      item.last = beat == 1023;
+      if (beat >= 96 && beat < 96 + 11 * 80 && (beat - 96) % 11 == 0) begin
+        item.align = 1;
+        item.phase = 3'((beat - 96) / 11 % 8);
+      end
+      adc_queue.push_back(item);
+    end
+
+    // the first beat after ARMED lands in the cube
+    wait_beats(40);
+    read_cells('{int'(cube_cell(0, 0)), int'(cube_cell(0, 1))}, "first beat");
+
+    // reads that meet the ingress write of their cell at each clk_core phase
+    for (int j = 0; j < 80; j++) begin
+      real taken;
+      real target;
+      while (adc_aligned < j + 1) begin
+        @(posedge clk_adc);
+        #0.1;
+      end
+      taken = aligned_time(adc_aligned_presented + adc_period, 1.0 + 3.125 * (j % 8));
+      sweep_beat[j] = taken;
+      target = fab_edge_before(taken) + (2 + j / 8) * 2.0 * core_period;
+      wait_until(target - 3.0 * core_period);
+      sweep_ids[j] = push_read(window_address(12'(sweep_cells[j])), EXPECT_OKAY);
+    end
+
+    // the cell write of the case in the last ACQUIRE cycles, then reads as ACQUIRE ends
+    step = "end of ACQUIRE";
+    wait_beats(1017);
+    at_fab_negedge();
+    begin
+      int id;
+      id = push_write(window_address(12'h005), 32'h7FFF7FFF, EXPECT_OKAY);
+      late_cells = '{0, 5, int'(cube_cell(1023, 0)), int'(cube_cell(1023, 1)), int'(cube_cell(512, 0)), 1};
+      foreach (late_cells[i])
+        late_ids.push_back(push_read(window_address(12'(late_cells[i])), EXPECT_ANY));
+      ahb_wait(id);
+      if (adc_beats_taken >= 1024 && ahb_result_accepted[id % AHB_SLOTS] >= beat_time[1023])
+        fail("window_setup", "the cell write was not taken before the last beat");
+      cube_set(5, 32'h7FFF7FFF, 0.0, ahb_result_ended[id % AHB_SLOTS]);
+    end
+    wait_beats(1024);
+    last_time = beat_time[1023];
+    foreach (late_ids[i]) begin
+      int slot;
+      ahb_wait(late_ids[i]);
+      slot = late_ids[i] % AHB_SLOTS;
+      if (!ahb_result_error[slot])
+        check_window_reads('{late_ids[i]}, '{late_cells[i]}, "read as ACQUIRE ends");
+      else if (ahb_result_accepted[slot] < last_time)
+        fail("window_grant", $sformatf("read of cell 0x%03h taken before the last beat gave ERROR", late_cells[i]));
+    end
+
+    // sweep outcome: the older or the newer word, and the newer one once settled
+    for (int j = 0; j < 80; j++) begin
+      int slot;
+      logic [31:0] data;
+      logic [31:0] fresh;
+      int beat;
+      beat = 96 + 11 * j;
+      slot = sweep_ids[j] % AHB_SLOTS;
+      data = ahb_result_data[slot];
+      fresh = cube_word(beat, case_adc[beat][47:0], j % 2);
+      sweep_result[j] = data === fresh ? 1 : (data === (32'hA5A50000 | sweep_cells[j]) ? 0 : -1);
+      if (ahb_result_error[slot])
+        fail("window_sweep", $sformatf("read of cell 0x%03h gave ERROR in ACQUIRE", sweep_cells[j]));
+      else if (sweep_result[j] < 0)
+        fail("window_sweep", $sformatf("cell 0x%03h read 0x%08h, %0.1f ns after its beat: neither 0x%08h nor 0x%08h",
+                                       sweep_cells[j], data, ahb_result_accepted[slot] - sweep_beat[j], 32'hA5A50000 | sweep_cells[j], fresh));
+      else if (sweep_result[j] == 0 && ahb_result_accepted[slot] > sweep_beat[j] + 500.0)
+        fail("window_sweep", $sformatf("cell 0x%03h still old %0.1f ns after its beat", sweep_cells[j],
+                                       ahb_result_accepted[slot] - sweep_beat[j]));
+      if (j >= 8 && sweep_result[j] == 0 && sweep_result[j - 8] == 1)
+        fail("window_sweep", $sformatf("cell 0x%03h old where an earlier read at the same phase saw the new word", sweep_cells[j]));
+    end
+    begin
+      int olds;
+      olds = 0;
+      for (int j = 0; j < 80; j++)
+        olds += sweep_result[j] == 0;
+      $display("NOTE window sweep: %0d of 80 reads saw the word before ingress", olds);
+      if (olds == 0 || olds == 80)
+        fail("window_sweep", "the sweep did not reach both sides of the ingress write");
+    end
+
+    // processing: every window access is refused and changes nothing
+    step = "processing";
+    cube_forget_all();
+    while (det_trailers == trailers) begin
+      int c;
+      logic [31:0] value;
+      c = int'(below(2048));
+      value = next_random(random_test);
+      busy_cells.push_back(below(2) == 0 ? -1 : c);
+      busy_values.push_back(value);
+      if (busy_cells[$] < 0)
+        busy_ids.push_back(push_read(window_address(12'(c)), EXPECT_ANY));
+      else
+        busy_ids.push_back(push_write(window_address(12'(c)), value, EXPECT_ANY));
+      if (below(4) == 0)
+        status_ids.push_back(push_read(REG_STATUS, EXPECT_OKAY));
+      while (ahb_pushed - ahb_completed > 1)
+        @(posedge clk_fab);
+      if (busy_ids.size() > 4000)
+        break;
+    end
+    wait_trailers(trailers + 1);
+    ahb_drain();
+    begin
+      int refused;
+      int previous;
+      bit [7:0] seen;
+      refused = 0;
+      foreach (busy_ids[i]) begin
+        int slot;
+        slot = busy_ids[i] % AHB_SLOTS;
+        if (ahb_result_accepted[slot] > last_time + 1000.0 && ahb_result_ended[slot] < det_last_time) begin
+          refused++;
+          if (!ahb_result_error[slot])
+            fail("window_refusal", $sformatf("window access at %0.1f ns, between RANGE and the trailer, gave OKAY",
+                                             ahb_result_accepted[slot]));
+        end
+        // a write that meets the step back to ARMED may be served, and the cube then holds it
+        if (!ahb_result_error[slot] && busy_cells[i] >= 0)
+          case_cube[busy_cells[i]] = busy_values[i];
+      end
+      previous = ACQUIRE;
+      seen = 0;
+      foreach (status_ids[i]) begin
+        int state;
+        state = int'(ahb_result_data[status_ids[i] % AHB_SLOTS][2:0]);
+        seen[state] = 1;
+        if (state < previous && !(state == ARMED && previous == CFAR))
+          fail("state_order", $sformatf("STATUS state %0d after %0d", state, previous));
+        previous = state;
+      end
+      if (seen[6:3] != 4'b1111)
+        fail("state_order", $sformatf("states seen during processing: %08b", seen));
+      $display("NOTE %0d window accesses refused during processing", refused);
+    end
+
+    step = "after";
+    check_registers("after the snapshot");
+    settle_gates(400, "ARMED after the snapshot");
+    quiet_from = $realtime;
+    check_cube(1, "window_write cube");
+    check_gates_closed(quiet_from, $realtime, "reading the whole cube in ARMED", 5'b11000);
+    write_register(REG_CTRL, 0);
+    wait_state(IDLE);
+    read_cells('{0, 5, 2047}, "IDLE after the snapshot");
+  endtask
+
+  // RUN: RESET_CORE
+  task automatic run_reset_core();
+    int trailers;
+    int prefill [$];
+    int written [$];
+    real fall;
+    int read_id;
+    int states [3];
+    int target;
+
+    step = "overrun and drop";
+    load_case("scene_b");
+    push_beats(0, 2, 1, 0, GAPS_NONE);
+    wait_adc_idle();
+    model_overrun_event();
+    arm(4'b1111);
+    for (int i = 0; i < 16; i++) begin
+      prefill.push_back(cube_cell(800 + 13 * i, i % 2));
+      write_cell(prefill[i], 32'h5A000000 | (i << 12) | prefill[i]);
+    end
+    push_beats(0, 19, 1, 1, GAPS_NONE);
+
+    // rst_core_n in ACQUIRE with a window read in flight
+    step = "rst_core_n in ACQUIRE";
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    wait_beats(40);
+    model_drop_event();
+    wait_beats(20 + 400);
+    at_fab_negedge();
+    read_id = push_read(window_address(cube_cell(100, 0)), EXPECT_ANY);
+    @(posedge clk_fab);
+    @(posedge clk_fab);
+    #(2.0 * core_period + 1.5);
+    fall = $realtime;
+    rst_core_n = 0;
+    adc_queue_discarded();
+    cube_blur_after(fall - 1000.0);
+    fork
+      begin
+        #(RESET_NS);
+        rst_core_n = 1;
+      end
+      begin
+        int state;
+        bit core_reset;
+        ahb_wait(read_id);
+        wait_until(fall + 100.0);
+        read_state(state, core_reset);
+        if (!core_reset)
+          fail("core_reset_flag", "STATUS.CORE_RESET low while rst_core_n is low");
+        first_accesses_after_core_reset(fall + RESET_NS, cube_cell(200, 0));
+      end
+    join
+    if (!ahb_result_error[read_id % AHB_SLOTS])
+      check_window_reads('{read_id}, '{int'(cube_cell(100, 0))}, "read in flight at the reset");
+    wait_fab(20);
+    model_core_reset();
+    check_registers("after rst_core_n in ACQUIRE");
+    expect_state(ARMED, "after rst_core_n with ENABLE set and a dropped first beat");
+    read_cells(prefill, "cells kept through rst_core_n");
+    written = {};
+    for (int i = 0; i < 16; i++)
+      written.push_back(cube_cell(23 * i, i % 2));
+    read_cells(written, "ingress cells kept through rst_core_n");
+
+    // rst_core_n in each pass; no word may follow
+    states = '{RANGE, AZIMUTH, ELEVATION};
+    foreach (states[i]) begin
+      step = $sformatf("rst_core_n in state %0d", states[i]);
+      push_beats(0, 1023, 1, 0, GAPS_NONE);
+      wait_state(states[i]);
+      wait_fab(50 + below(150));
+      #(below(25000) / 1000.0);
+      pulse_reset(1, 0, 0);
+      wait_fab(20);
+      expect_state(ARMED, "after rst_core_n in a pass");
+      check_registers("after rst_core_n in a pass");
+    end
+    cube_forget_all();
+
+    // rst_core_n in CFAR while a word waits
+    step = "rst_core_n in CFAR";
+    trailers = det_trailers;
+    expect_stream();
+    ready_mode = READY_LOW;
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    wait_state(CFAR);
+    while (det_valid !== 1'b1)
+      @(posedge clk_core);
+    wait_fab(4);
+    det_mode = DET_DISCARD;
+    det_expected.delete();
+    ready_mode = READY_RANDOM;
+    #(1.5);
+    fork
+      pulse_reset(1, 0, 0);
+      begin
+        #(6.0 * core_period);
+        det_mode = DET_FORBID;
+      end
+    join
+    wait_fab(400);
+    if (det_trailers != trailers)
+      fail("reset_core_cfar", "a trailer came out of a snapshot cut by rst_core_n");
+    ready_mode = READY_ALWAYS;
+    check_registers("after rst_core_n in CFAR");
+    expect_state(ARMED, "after rst_core_n in CFAR");
+
+    // alone in ARMED with every gate closed and an access on each port in the first cycles after it, before the
+    // snapshot below
+    step = "rst_core_n in ARMED, gates closed";
+    target = spread_cell(5, 17);
+    write_cell(target, 32'h6B000000 | target);
+    settle_gates(400, "ARMED before rst_core_n");
+    fall = random_phase($realtime);
+    wait_until(fall);
+    rst_core_n = 0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_core_n = 1;
+      end
+      first_accesses_after_core_reset(fall + RESET_NS, target);
+    join
+    model_core_reset();
+    settle_gates(400, "ARMED after rst_core_n and the first accesses");
+    check_registers("after rst_core_n in ARMED with every gate closed");
+    expect_state(ARMED, "after rst_core_n in ARMED with every gate closed");
+
+    step = "after the resets";
+    det_mode = DET_COMPARE;
+    load_case("single");
+    write_case_config();
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    wait_trailers(trailers + 1);
+    check_registers("after a snapshot that follows the resets");
+
+    // the counters and LAST_RESULT belong to the core, and the window refuses while the fabric sees the reset
+    step = "rst_core_n in ARMED";
+    fall = $realtime;
+    fork
+      pulse_reset(1, 0, 0);
+      begin
+        wait_until(fall + 140.0);
+        void'(push_read(window_address(12'h123), EXPECT_ERROR));
+      end
+    join
+    model_core_reset();
+    check_registers("after rst_core_n in ARMED");
+    expect_state(ARMED, "after rst_core_n in ARMED");
+    beats_cut_by_core_reset();
+  endtask
+
+  // RUN: RESET_FAB
+  task automatic run_reset_fab();
+    int trailers;
+    int states [4];
+    int target;
+    int write_id;
+    real fall;
+    real rise;
+
+    step = "setup";
+    load_case("dense", "det_cap1.hex", "cfg_cap1.hex");
+    arm(4'b1111);
+    target = cube_cell(900, 1);
+    write_cell(target, 32'h3C3C0000 | target);
+
+    // alone in ARMED with every gate closed, which sends the block to IDLE
+    step = "rst_fab_n in ARMED, gates closed";
+    settle_gates(400, "ARMED before rst_fab_n");
+    fall = random_phase($realtime + 50.0);
+    rise = random_phase(fall + RESET_NS);
+    fork
+      pulse_fab(fall, rise);
+      first_accesses_after_fab_reset(rise, REG_CTRL, 1);
+    join
+    model_fabric_reset();
+    check_registers("after rst_fab_n in ARMED");
+    expect_state(IDLE, "after rst_fab_n in ARMED");
+    settle_gates(400, "IDLE after rst_fab_n");
+
+    transfers_after_fab_rise();
+
+    for (int lead = 0; lead < 2; lead++)
+      for (int cycle = lead == 0 ? 0 : -2; cycle <= (lead == 0 ? 1 : 5); cycle++)
+        for (int repeat_count = 0; repeat_count < (lead == 0 ? 4 : 2); repeat_count++) begin
+          step = $sformatf("rst_fab_n in cycle %0d of a %s", cycle, pick(lead == 0, "register write", "window read"));
+          transfers_across_fab_reset(lead, cycle);
+        end
+
+    // in ACQUIRE with a window write in flight
+    step = "rst_fab_n in ACQUIRE";
+    arm(4'b1111);
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    wait_beats(adc_beats_taken + 300);
+    at_fab_negedge();
+    write_id = push_write(window_address(12'(target)), 32'h0, EXPECT_ANY);
+    fall = off_edge($realtime + 5.0 * core_period + 1.5);
+    rise = random_phase(fall + RESET_NS);
+    fork
+      pulse_fab(fall, rise);
+      first_accesses_after_fab_reset(rise, REG_CTRL, 1);
+    join
+    model_fabric_reset();
+    if (ahb_result_error[write_id % AHB_SLOTS])
+      cube_set(target, 32'h0, 1.0e12, ahb_result_accepted[write_id % AHB_SLOTS]);
+    else
+      cube_set(target, 32'h0, 0.0, ahb_result_ended[write_id % AHB_SLOTS]);
+    check_registers("after rst_fab_n in ACQUIRE");
+    read_cells('{target}, "cell written as rst_fab_n fell");
+
+    // one reset in each pass; the running snapshot keeps its copied settings
+    states = '{RANGE, AZIMUTH, ELEVATION, CFAR};
+    foreach (states[i]) begin
+      step = $sformatf("rst_fab_n in state %0d", states[i]);
+      if (states[i] == CFAR)
+        ready_mode = READY_LOW;
+      wait_state(states[i]);
+      fall = random_phase($realtime + 20.0);
+      rise = random_phase(fall + RESET_NS);
+      fork
+        pulse_fab(fall, rise);
+        first_accesses_after_fab_reset(rise, i % 2 == 0 ? REG_STATUS : window_address(12'h010), 0);
+      join
+      model_fabric_reset();
+      check_registers("after rst_fab_n");
+    end
+    ready_mode = READY_ALWAYS;
+    wait_trailers(trailers + 1);
+    check_registers("after the snapshot");
+    expect_state(IDLE, "after the snapshot with ENABLE cleared by rst_fab_n");
+  endtask
+
+  // RUN: RESET_ADC
+  task automatic run_reset_adc();
+    int trailers;
+    real fall;
+    int ids [$];
+    int cells [$];
+
+    step = "rst_adc_n in ARMED";
+    load_case("scene_b");
+    arm(4'b1111);
+    push_beats(0, 199, 0, 0, GAPS_NONE);
+    wait_beats(adc_beats_taken + 100);
+    pulse_reset(0, 0, 1);
+    wait_adc_idle();
+    wait_fab(20);
+    expect_state(ARMED, "after rst_adc_n in ARMED");
+    check_registers("after rst_adc_n in ARMED");
+
+    step = "rst_adc_n in ACQUIRE";
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    wait_beats(adc_beats_taken + 500);
+    for (int i = 0; i < 6; i++) begin
+      cells.push_back(cube_cell(50 * i, i % 2));
+      ids.push_back(push_read(window_address(cube_cell(50 * i, i % 2)), EXPECT_OKAY));
+    end
+    @(posedge clk_adc);
+    #(5.0);
+    fall = $realtime;
+    rst_adc_n = 0;
+    adc_queue_discarded();
+    cube_blur_after(fall - 1000.0);
+    model_drop_event();
+    wait_until(fall + RESET_NS - 100.0);
+    adc_stop();
+    adc_hold_until = fall + RESET_NS;
+    push_beats(0, 63, 1, 0, GAPS_NONE);
+    wait_until(fall + RESET_NS);
+    rst_adc_n = 1;
+    check_window_reads(ids, cells, "reads across rst_adc_n");
+    wait_adc_idle();
+    adc_hold_until = 0.0;
+    wait_fab(20);
+    expect_state(ARMED, "after rst_adc_n in ACQUIRE and a first beat in the first cycle after it");
+    check_registers("after rst_adc_n in ACQUIRE");
+
+    // alone in ARMED with every gate closed, and beats at the first edges after it
+    step = "rst_adc_n in ARMED, gates closed";
+    settle_gates(400, "ARMED before rst_adc_n");
+    fall = random_phase($realtime);
+    wait_until(fall);
+    rst_adc_n = 0;
+    adc_stop();
+    adc_hold_until = fall + RESET_NS;
+    push_beats(0, 3, 1, 0, GAPS_NONE);
+    wait_until(fall + RESET_NS);
+    rst_adc_n = 1;
+    wait_adc_idle();
+    adc_hold_until = 0.0;
+    if (beat_time[0] > fall + RESET_NS + adc_period)
+      fail("reset_setup", "the first beat after rst_adc_n was not taken at the first clk_adc edge");
+    settle_gates(400, "ARMED after rst_adc_n and the first beats");
+    expect_state(ARMED, "after rst_adc_n in ARMED and beats at the first edges after it");
+    check_registers("after rst_adc_n in ARMED with every gate closed");
+
+    // the next snapshot is the first after the reset in ARMED
+    step = "rst_adc_n in RANGE and CFAR";
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    wait_state(RANGE);
+    pulse_reset(0, 0, 1);
+    ready_mode = READY_PERIODIC;
+    ready_period = 3;
+    wait_state(CFAR);
+    pulse_reset(0, 0, 1);
+    wait_trailers(trailers + 1);
+    ready_mode = READY_ALWAYS;
+    check_registers("after the snapshot");
+  endtask
+
+  // RUN: RESET_ALL
+  task automatic run_reset_all();
+    for (int round = 0; round < 4; round++) begin
+      real offsets [3];
+      real lengths [3];
+      real start;
+      step = $sformatf("random state %0d", round);
+      det_mode = DET_DISCARD;
+      det_expected.delete();
+      cube_forget_all();
+      random_traffic(round == 2 ? 25800.0 + below(64000) : 2000.0 + below(20000), round == 2);
+      start = $realtime + below(25);
+      for (int i = 0; i < 3; i++) begin
+        offsets[i] = below(30000) / 1000.0;
+        lengths[i] = RESET_NS + below(20000) / 1000.0;
+      end
+      $display("NOTE round %0d: rst_core_n low at %0.3f ns, rst_fab_n at %0.3f ns, rst_adc_n at %0.3f ns, for %0.3f, %0.3f, %0.3f ns",
+               round, start + offsets[0], start + offsets[1], start + offsets[2], lengths[0], lengths[1], lengths[2]);
+      fork
+        begin
+          wait_until(start + offsets[0]);
+          pulse_reset(1, 0, 0, lengths[0]);
+        end
+        begin
+          real fall;
+          wait_until(start + offsets[1]);
+          wait_until(off_edge($realtime));
+          fall = $realtime;
+          rst_fab_n = 0;
+          wait_until(off_edge(fall + lengths[1]));
+          rst_fab_n = 1;
+        end
+        begin
+          wait_until(start + offsets[2]);
+          pulse_reset(0, 0, 1, lengths[2]);
+        end
+        begin
+          wait_until(start + 60.0);
+          adc_stop();
+          ahb_flush();
+        end
+      join
+      ahb_drain();
+      wait_fab(20);
+      ready_mode = READY_ALWAYS;
+      det_mode = DET_FORBID;
+      model_fabric_reset();
+      model_core_reset();
+      check_registers("reset values after all resets");
+      expect_state(IDLE, "after all resets");
+      if (det_valid !== 1'b0)
+        fail("reset_all", "det_valid not low after all resets");
+    end
+
+    step = "after the resets";
+    det_mode = DET_COMPARE;
+    load_case("empty");
+    arm(4'b1111);
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    wait_trailers(det_trailers + 1);
+    check_registers("after a snapshot");
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_registers();
+    logic [31:0] data;
+    logic error;
+    int ids [$];
+    int results [16];
+    logic [15:0] read_only [6];
+    logic [15:0] unmapped [9];
+
+    step = "reset values";
+    check_registers("reset values");
+    expect_state(IDLE, "after reset");
+
+    step = "read-write fields";
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] value;
+      value = i == 0 ? 32'hFFFFFFFF : (i == 1 ? 32'h0 : next_random(random_test));
+      write_register(REG_CFAR_CFG, value);
+      write_register(REG_DET_CAP, value);
+      write_register(REG_IRQ_ENABLE, value);
+      write_register(REG_CTRL, i == 0 ? value : value & 32'hFFFFFFFE);
+      check_registers($sformatf("pattern %08h", value));
+    end
+    wait_state(IDLE);
+
+    step = "read-only registers";
+    read_only = '{REG_ID, REG_STATUS, REG_SNAP_COUNT, REG_OVERRUN_COUNT, REG_DROP_COUNT, REG_LAST_RESULT};
+    foreach (read_only[i])
+      ahb_write(read_only[i], 32'hFFFFFFFF);
+    write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
+    check_registers("after writes to read-only registers");
+
+    step = "unmapped addresses";
+    unmapped = '{16'h002C, 16'h0030, 16'h0100, 16'h3FFC, 16'h6000, 16'h7FFC, 16'h8000, 16'hC004, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      void'(push_read(unmapped[i], EXPECT_ERROR));
+      void'(push_write(unmapped[i], 32'hFFFFFFFF, EXPECT_ERROR));
+    end
+    ahb_drain();
+
+    step = "non-word accesses";
+    write_cell(0, 32'h12345678);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        void'(ahb_push(1, TRANS_NONSEQ, 1, 3'(size), REG_CTRL, 32'hFFFFFFFF, EXPECT_ERROR));
+        void'(ahb_push(1, TRANS_NONSEQ, 0, 3'(size), REG_ID, 0, EXPECT_ERROR));
+        void'(ahb_push(1, TRANS_NONSEQ, 1, 3'(size), window_address(0), 32'hFFFFFFFF, EXPECT_ERROR));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      void'(ahb_push(1, TRANS_NONSEQ, 1, 3'd2, REG_CFAR_CFG + 16'(offset), 32'hFFFFFFFF, EXPECT_ERROR));
+      void'(ahb_push(1, TRANS_NONSEQ, 1, 3'd2, window_address(0) + 16'(offset), 32'hFFFFFFFF, EXPECT_ERROR));
+    end
+    ahb_drain();
+    check_registers("after refused writes");
+    read_cells('{0}, "cell 0 after refused writes");
+
+    step = "IDLE and BUSY";
+    void'(ahb_push(1, TRANS_IDLE, 1, 3'd2, REG_CTRL, 32'h1, EXPECT_OKAY));
+    void'(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, REG_ID, 0, EXPECT_OKAY, 1, ID_VALUE));
+    void'(ahb_push(1, TRANS_BUSY, 1, 3'd2, REG_CTRL, 32'h1, EXPECT_OKAY));
+    void'(ahb_push(1, TRANS_SEQ, 0, 3'd2, REG_CTRL, 0, EXPECT_OKAY, 1, 0));
+    void'(ahb_push(1, TRANS_BUSY, 1, 3'd2, window_address(0), 32'h0, EXPECT_OKAY));
+    void'(ahb_push(1, TRANS_SEQ, 0, 3'd2, window_address(0), 0, EXPECT_OKAY, 1, 32'h12345678));
+    ahb_drain();
+    check_registers("after IDLE and BUSY transfers");
+
+    // another slave owns hready during our address phase, with and without wait states
+    step = "hready from another slave";
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] value;
+      value = next_random(random_test);
+      void'(push_other(i % 2, i % 5));
+      if (i % 3 == 0)
+        void'(ahb_push(1, TRANS_IDLE, 1, 3'd2, REG_IRQ_ENABLE, 32'hF, EXPECT_OKAY));
+      void'(push_write(REG_CFAR_CFG, value));
+      void'(push_other(0, i % 4));
+      void'(push_check(REG_CFAR_CFG, value & 32'h0000FF33));
+      void'(push_write(window_address(12'(i)), value));
+      void'(push_other(1, (i + 2) % 5));
+      void'(ahb_push(1, TRANS_NONSEQ, 0, 3'd2, window_address(12'(i)), 0, EXPECT_OKAY, 1, value));
+      model_cfar_cfg = value & 32'h0000FF33;
+      cube_set(i, value, 0.0);
+    end
+    ahb_drain();
+
+    // pipelined transfers with an ERROR in between
+    void'(push_write(REG_DET_CAP, 32'h155));
+    void'(push_read(16'h0031, EXPECT_ERROR));
+    void'(push_check(REG_DET_CAP, 32'h155));
+    void'(push_write(16'h9000, 32'h1, EXPECT_ERROR));
+    void'(push_write(REG_DET_CAP, 32'h2AA));
+    void'(push_check(REG_DET_CAP, 32'h2AA));
+    ahb_drain();
+    model_det_cap = 32'h2AA;
+    check_registers("after pipelined transfers");
+
+    // an event and a clearing write meet, at each offset; the beat is held so that the clear can come first
+    step = "event and clear";
+    write_register(REG_IRQ_ENABLE, {27'd0, IRQ_OVERRUN});
+    load_case("empty");
+    for (int offset = 0; offset < 16; offset++) begin
+      int id;
+      real hold;
+      real taken;
+      real target;
+      hold = $realtime + 400.0;
+      taken = adc_next_rise + $ceil((hold - adc_next_rise) / adc_period) * adc_period;
+      adc_hold_until = hold;
+      push_beats(0, 0, 1, 0, GAPS_NONE);
+      target = fab_edge_before(taken) + (offset - 4) * 2.0 * core_period;
+      wait_until(target - 3.0 * core_period);
+      id = push_write(REG_IRQ_STATUS, {27'd0, IRQ_OVERRUN});
+      wait_adc_idle();
+      adc_hold_until = 0.0;
+      if (beat_time[0] < taken - 1.0 || beat_time[0] > taken + 1.0)
+        fail("event_setup", $sformatf("beat taken at %0.3f ns, planned for %0.3f ns", beat_time[0], taken));
+      ahb_wait(id);
+      wait_fab(10);
+      model_overrun++;
+      read_register(REG_IRQ_STATUS, data);
+      results[offset] = data[1];
+      if (offset > 0 && results[offset] == 1 && results[offset - 1] == 0)
+        fail("event_and_clear", $sformatf("OVERRUN set again by a later clear at offset %0d", offset));
+      write_register(REG_IRQ_STATUS, {27'd0, IRQ_OVERRUN});
+    end
+    if (results[0] != 1 || results[15] != 0)
+      fail("event_and_clear", $sformatf("a clear 100 ns before the event left OVERRUN at %0d, one 275 ns after it at %0d",
+                                        results[0], results[15]));
+    model_irq_status = 0;
+    check_registers("after the event and clear sweep");
+
+    // DROP by a restart, then DONE
+    step = "drop and done";
+    write_case_config();
+    write_register(REG_IRQ_ENABLE, {27'd0, IRQ_DROP | IRQ_DONE});
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    push_beats(0, 10, 1, 1, GAPS_NONE);
+    push_beats(0, 1023, 1, 1, GAPS_NONE, 1);
+    expect_stream();
+    wait_beats(adc_beats_taken + 20);
+    model_drop_event();
+    wait_trailers(det_trailers + 1);
+    check_registers("after a drop and a snapshot");
+    write_register(REG_IRQ_STATUS, {27'd0, IRQ_DROP});
+    check_registers("DROP cleared");
+    write_register(REG_IRQ_ENABLE, 0);
+    check_registers("irq disabled");
+
+    // the core's reset as the fabric sees it
+    step = "CORE_RESET";
+    at_fab_negedge();
+    fork
+      pulse_reset(1, 0, 0);
+      begin
+        int state;
+        bit core_reset;
+        #(120.0);
+        read_state(state, core_reset);
+        if (!core_reset)
+          fail("core_reset_flag", "STATUS.CORE_RESET low while rst_core_n is low");
+      end
+    join
+    model_core_reset();
+    wait_fab(20);
+    check_registers("after rst_core_n");
+    scan_capture();
+    shift_entry_exit();
+    capped_interrupt();
+  endtask
+
+  // Shift is entered and left in ARMED, with scan_mode switched while every clock is low so that the root muxes
+  // make no short pulse. The chains exist only in the netlist, so the block must come out ARMED with its registers,
+  // and the deselected SRAMs keep their words.
+  task automatic switch_scan_mode(input bit value);
+    for (int tries = 0; tries < 100; tries++) begin
+      @(negedge clk_scan);
+      #1;
+      if (clk_core === 1'b0 && clk_fab === 1'b0 && clk_adc === 1'b0) begin
+        scan_mode = value;
+        return;
+      end
+    end
+    fail("shift_setup", "no time with every clock low to switch scan_mode");
+  endtask
+
+  task automatic shift_entry_exit();
+    int cells [$];
+
+    step = "before shift";
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    for (int i = 0; i < 8; i++) begin
+      cells.push_back(spread_cell(i, 37));
+      write_cell(cells[i], 32'h5C1F0000 | cells[i]);
+    end
+    ahb_drain();
+    settle_gates(400, "ARMED before shift");
+
+    step = "shift";
+    switch_scan_mode(1);
+    repeat (2) @(negedge clk_scan);
+    #1;
+    scan_en = 1;
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      @(negedge clk_scan);
+      #1;
+      scan_in = 8'(next_random(random_test));
+      if (det_valid !== 1'b0)
+        fail("shift", "det_valid high in shift");
+    end
+    scan_en = 0;
+    repeat (2) @(negedge clk_scan);
+    switch_scan_mode(0);
+    wait_fab(8);
+
+    step = "after shift";
+    check_registers("after shift in ARMED");
+    expect_state(ARMED, "after shift");
+    read_cells(cells, "cells kept through shift");
+  endtask
+
+
+`endif
   // Each run is a process of its own, so that the compiled bench has no single huge routine.
   bit run_go = 0;
   bit run_done = 0;
@@ -3474,6 +4810,7 @@ module darter_rsp_tb;
     end
   end
 
+`ifndef DARTER_SHORT_RANGE
   initial begin : process_reset_sweep
     wait (run_go);
     if (test_name == "reset_sweep") begin
@@ -3481,6 +4818,7 @@ module darter_rsp_tb;
       run_done = 1;
     end
   end
+`endif
 
   initial begin : process_backpressure
     wait (run_go);
@@ -3490,6 +4828,7 @@ module darter_rsp_tb;
     end
   end
 
+`ifndef DARTER_SHORT_RANGE
   initial begin : process_edge_cases
     wait (run_go);
     if (test_name == "edge_cases") begin
@@ -3497,6 +4836,7 @@ module darter_rsp_tb;
       run_done = 1;
     end
   end
+`endif
 
   initial begin : process_framing
     wait (run_go);
@@ -3522,6 +4862,24 @@ module darter_rsp_tb;
     end
   end
 
+`ifdef DARTER_SHORT_RANGE
+  initial begin : process_gaps
+    wait (run_go);
+    if (test_name == "gaps") begin
+      run_gaps();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_long_chirps
+    wait (run_go);
+    if (test_name == "long_chirps") begin
+      run_long_chirps();
+      run_done = 1;
+    end
+  end
+
+`endif
   // MAIN
   initial begin : watchdog
     #1;
@@ -3554,6 +4912,13 @@ module darter_rsp_tb;
     random_ready = {32'h2545F491, seed ^ 32'h4F6CDD1D};
     if (test_name == "burst")
       adc_period = 24.9975;
+`ifdef DARTER_SHORT_RANGE
+    case (test_name)
+      "gaps", "registers": watchdog_ns = 2.0e6;
+      "backpressure", "reset_core", "long_chirps": watchdog_ns = 1.2e6;
+      default: watchdog_ns = 1.0e6;
+    endcase
+`else
     case (test_name)
       "workload": watchdog_ns = 2.0e6;
       "edge_cases": watchdog_ns = 2.6e6;
@@ -3561,14 +4926,20 @@ module darter_rsp_tb;
       "registers": watchdog_ns = 2.8e6;
       default: watchdog_ns = 1.2e6;
     endcase
+`endif
     $display("NOTE run %s, seed %0d, clk_core %0.3f ns, clk_adc %0.4f ns", test_name, seed, core_period, adc_period);
 
     release_all_resets();
     irq_checking = 1;
     expect_register(REG_ID, ID_VALUE, "ID");
 
+`ifdef DARTER_SHORT_RANGE
+    if (!(test_name inside {"workload", "burst", "gaps", "backpressure", "window", "framing", "long_chirps",
+                            "reset_core", "reset_fab", "reset_adc", "reset_all", "registers"})) begin
+`else
     if (!(test_name inside {"workload", "burst", "reset_core", "reset_fab", "reset_adc", "reset_all", "reset_sweep",
                             "backpressure", "edge_cases", "framing", "window", "registers"})) begin
+`endif
       fail("plusargs", {"unknown +test=", test_name});
       run_done = 1;
     end

@@ -63,8 +63,13 @@ module darter_tb_ahb_check (
       return NO_TRANSFER;
     if (size != 3'd2 || addr[1:0] != 2'b00)
       return REFUSED;
+`ifdef DARTER_SHORT_RANGE
+    if (addr[15:13] == 3'b010)
+      return WINDOW;
+`else
     if (addr[15:14] == 2'b01)
       return WINDOW;
+`endif
     if (addr < 16'h002C)
       return REGISTER;
     return REFUSED;

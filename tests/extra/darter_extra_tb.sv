@@ -61,7 +61,11 @@ module darter_extra_tb;
   // The block is the only slave on this bus.
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef DARTER_SHORT_RANGE
+  darter_rsp_short dut (
+`else
   darter_rsp dut (
+`endif
     .clk_core(clk_core),
     .clk_fab(clk_fab),
     .clk_adc(clk_adc),
@@ -215,11 +219,19 @@ module darter_extra_tb;
   // {t = 0, a = bitrev3(x), r = bitrev7(n)}.
   function automatic int beat_cell(input int beat, input int half);
     logic [2:0] receiver;
+`ifdef DARTER_SHORT_RANGE
+    logic [5:0] position;
+    receiver = 3'(2 * (beat % 4) + half);
+    position = 6'(beat / 4);
+    return {2'b00, {receiver[0], receiver[1], receiver[2]},
+            {position[0], position[1], position[2], position[3], position[4], position[5]}};
+`else
     logic [6:0] position;
     receiver = 3'(2 * (beat % 4) + half);
     position = 7'(beat / 4);
     return {2'b00, {receiver[0], receiver[1], receiver[2]},
             {position[0], position[1], position[2], position[3], position[4], position[5], position[6]}};
+`endif
   endfunction
 
   task automatic send_beat(input bit first, input logic [47:0] data);
@@ -310,7 +322,11 @@ module darter_extra_tb;
 
   task automatic load_case(input string name);
     string folder;
+`ifdef DARTER_SHORT_RANGE
+    folder = {"tests/cases/short/", name, "/"};
+`else
     folder = {"tests/cases/", name, "/"};
+`endif
     foreach (case_adc[beat])
       case_adc[beat] = '1;
     foreach (case_det[index])
@@ -321,8 +337,13 @@ module darter_extra_tb;
     $readmemh({folder, "det.hex"}, case_det);
     $readmemh({folder, "cfg.hex"}, case_cfg);
     $readmemh({folder, "cube.hex"}, case_cube);
+`ifdef DARTER_SHORT_RANGE
+    if (case_adc[1023][51:49] != 0 || case_adc[1024] !== '1 || case_adc[0][48] !== 1'b1)
+      fail({folder, "adc.hex does not hold 1024 beats from adc_first"});
+`else
     if (case_adc[2047][51:49] != 0 || case_adc[0][48] !== 1'b1)
       fail({folder, "adc.hex does not hold 2048 beats from adc_first"});
+`endif
     if (case_cfg[1] === '1)
       fail({folder, "cfg.hex does not hold two words"});
     case_det_length = 0;
@@ -344,8 +365,13 @@ module darter_extra_tb;
   function automatic int window_weight(input int sample);
     int folded;
     real value;
+`ifdef DARTER_SHORT_RANGE
+    folded = sample < 32 ? sample : 63 - sample;
+    value = $sin(3.14159265358979323846 * (folded + 0.5) / 64.0);
+`else
     folded = sample < 64 ? sample : 127 - sample;
     value = $sin(3.14159265358979323846 * (folded + 0.5) / 128.0);
+`endif
     return int'($floor(65535.0 * value * value + 0.5));
   endfunction
 
@@ -358,7 +384,11 @@ module darter_extra_tb;
   function automatic logic [31:0] beat_word(input int beat, input logic [47:0] data, input int half);
     logic [23:0] pair;
     int weight;
+`ifdef DARTER_SHORT_RANGE
+    weight = window_weight((beat % 256) / 4);
+`else
     weight = window_weight((beat % 512) / 4);
+`endif
     pair = half == 0 ? data[23:0] : data[47:24];
     return {windowed(pair[23:12], weight), windowed(pair[11:0], weight)};
   endfunction
@@ -370,8 +400,13 @@ module darter_extra_tb;
     logic [6:0] r;
     logic [2:0] g;
     logic [2:0] h;
+`ifdef DARTER_SHORT_RANGE
+    {t, a, r[5:0]} = target[10:0];
+    g = r[2:0] ^ r[5:3];
+`else
     {t, a, r} = target;
     g = r[2:0] ^ r[5:3] ^ {3{r[6]}};
+`endif
     h = {t[0], t[1], 1'b0};
     return int'(a ^ g ^ h);
   endfunction
@@ -379,8 +414,13 @@ module darter_extra_tb;
   // cell {t, a, r} of a bank
   function automatic logic [11:0] bank_cell(input int bank, input logic [1:0] t, input logic [6:0] r);
     logic [2:0] g;
+`ifdef DARTER_SHORT_RANGE
+    g = r[2:0] ^ r[5:3];
+    return {1'b0, t, 3'(bank) ^ g ^ {t[0], t[1], 1'b0}, r[5:0]};
+`else
     g = r[2:0] ^ r[5:3] ^ {3{r[6]}};
     return {t, 3'(bank) ^ g ^ {t[0], t[1], 1'b0}, r};
+`endif
   endfunction
 
   // BEAT STREAM
@@ -440,7 +480,11 @@ module darter_extra_tb;
   // The core reset falls at a sweep of times around the write of beat 5, which must land whole or not at all.
   task automatic run_core_reset_beats();
     localparam logic [47:0] SAMPLES = {12'h800, 12'h7FF, 12'h800, 12'h7FF};
+`ifdef DARTER_SHORT_RANGE
+    localparam logic [31:0] WORD = {16'hFF4F, 16'h00B1};
+`else
     localparam logic [31:0] WORD = {16'hFFD4, 16'h002C};
+`endif
     int cells [4];
     int written_count = 0;
     int dropped_count = 0;
@@ -523,7 +567,11 @@ module darter_extra_tb;
                     $sformatf("beat %0d, receiver %0d, read back in ACQUIRE", beat, 2 * (beat % 4) + half));
       end
 
+`ifdef DARTER_SHORT_RANGE
+    send_case_beats(EARLY_BEATS, 1023);
+`else
     send_case_beats(EARLY_BEATS, 2047);
+`endif
     wait_trailer(1, "snapshot of case single");
 
     if (PROBED) begin
@@ -584,8 +632,13 @@ module darter_extra_tb;
     load_case("single");
     power_up();
     write_case_config();
+`ifdef DARTER_SHORT_RANGE
+    send_case_beats(0, 1023);
+    repeat (1000) @(posedge clk_core);
+`else
     send_case_beats(0, 2047);
     repeat (3000) @(posedge clk_core);
+`endif
     read_state(state);
     checks++;
     if (state != RANGE)
@@ -618,7 +671,11 @@ module darter_extra_tb;
     if (det_trailers != 0)
       fail("the interrupted snapshot sent a trailer");
     expect_case_stream();
+`ifdef DARTER_SHORT_RANGE
+    send_case_beats(0, 1023);
+`else
     send_case_beats(0, 2047);
+`endif
     wait_trailer(1, "snapshot after rst_core_n");
   endtask
 
@@ -636,9 +693,15 @@ module darter_extra_tb;
       logic [6:0] r;
       logic [2:0] g;
       t = 2'(bank);
+`ifdef DARTER_SHORT_RANGE
+      r = 7'(7 * bank + 5);
+      g = r[2:0] ^ r[5:3];
+      cells[bank] = {1'b0, t, 3'(bank) ^ g ^ {t[0], t[1], 1'b0}, r[5:0]};
+`else
       r = 7'(13 * bank + 5);
       g = r[2:0] ^ r[5:3] ^ {3{r[6]}};
       cells[bank] = {t, 3'(bank) ^ g ^ {t[0], t[1], 1'b0}, r};
+`endif
       if (cell_bank(cells[bank]) != bank)
         fail($sformatf("cell 0x%03x is not in bank %0d", cells[bank], bank));
     end
@@ -681,6 +744,17 @@ module darter_extra_tb;
                                 dut.u_cube.u_bank5.u_sram.csb0, dut.u_cube.u_bank4.u_sram.csb0,
                                 dut.u_cube.u_bank3.u_sram.csb0, dut.u_cube.u_bank2.u_sram.csb0,
                                 dut.u_cube.u_bank1.u_sram.csb0, dut.u_cube.u_bank0.u_sram.csb0};
+`ifdef DARTER_SHORT_RANGE
+  // The 256-word banks have 8 address pins, and each bank keeps a 9-bit slot here with its top bit 0.
+  wire [71:0] sram_read_address = {1'b0, dut.u_cube.u_bank7.u_sram.addr1, 1'b0, dut.u_cube.u_bank6.u_sram.addr1,
+                                   1'b0, dut.u_cube.u_bank5.u_sram.addr1, 1'b0, dut.u_cube.u_bank4.u_sram.addr1,
+                                   1'b0, dut.u_cube.u_bank3.u_sram.addr1, 1'b0, dut.u_cube.u_bank2.u_sram.addr1,
+                                   1'b0, dut.u_cube.u_bank1.u_sram.addr1, 1'b0, dut.u_cube.u_bank0.u_sram.addr1};
+  wire [71:0] sram_write_address = {1'b0, dut.u_cube.u_bank7.u_sram.addr0, 1'b0, dut.u_cube.u_bank6.u_sram.addr0,
+                                    1'b0, dut.u_cube.u_bank5.u_sram.addr0, 1'b0, dut.u_cube.u_bank4.u_sram.addr0,
+                                    1'b0, dut.u_cube.u_bank3.u_sram.addr0, 1'b0, dut.u_cube.u_bank2.u_sram.addr0,
+                                    1'b0, dut.u_cube.u_bank1.u_sram.addr0, 1'b0, dut.u_cube.u_bank0.u_sram.addr0};
+`else
   wire [71:0] sram_read_address = {dut.u_cube.u_bank7.u_sram.addr1, dut.u_cube.u_bank6.u_sram.addr1,
                                    dut.u_cube.u_bank5.u_sram.addr1, dut.u_cube.u_bank4.u_sram.addr1,
                                    dut.u_cube.u_bank3.u_sram.addr1, dut.u_cube.u_bank2.u_sram.addr1,
@@ -689,6 +763,7 @@ module darter_extra_tb;
                                     dut.u_cube.u_bank5.u_sram.addr0, dut.u_cube.u_bank4.u_sram.addr0,
                                     dut.u_cube.u_bank3.u_sram.addr0, dut.u_cube.u_bank2.u_sram.addr0,
                                     dut.u_cube.u_bank1.u_sram.addr0, dut.u_cube.u_bank0.u_sram.addr0};
+`endif
 `else
   wire [7:0]  sram_read_csb = '1;
   wire [7:0]  sram_write_csb = '1;
@@ -727,8 +802,13 @@ module darter_extra_tb;
 
   function automatic logic [11:0] port_word(input int target);
     logic [11:0] bits;
+`ifdef DARTER_SHORT_RANGE
+    bits = 12'(target);
+    return {3'(cell_bank(bits)), 1'b0, bits[10:9], bits[5:0]};
+`else
     bits = 12'(target);
     return {3'(cell_bank(bits)), bits[11:10], bits[6:0]};
+`endif
   endfunction
 
   function automatic bit written_at(input logic [11:0] word, input int edge_number);
@@ -896,7 +976,11 @@ module darter_extra_tb;
   // words final, and both cells are read back after the snapshot against the model's cube. Both builds also read
   // back the 64 cells of range bins 5 and 90.
   function automatic logic [11:0] history_cell(input int bank, input logic [8:0] address);
+`ifdef DARTER_SHORT_RANGE
+    return bank_cell(bank, address[7:6], {1'b0, address[5:0]});
+`else
     return bank_cell(bank, address[8:7], address[6:0]);
+`endif
   endfunction
 
   task automatic run_engine_write_gap();
@@ -909,7 +993,11 @@ module darter_extra_tb;
     write_case_config();
     expect_case_stream();
     history_on = PROBED;
+`ifdef DARTER_SHORT_RANGE
+    send_case_beats(0, 1023);
+`else
     send_case_beats(0, 2047);
+`endif
     wait_trailer(1, "snapshot of case single");
     history_on = 0;
     wait_state(ARMED, "after the snapshot");
@@ -1214,7 +1302,11 @@ module darter_extra_tb;
                                                                           cells[bank], bank));
     end
     expect_case_stream();
+`ifdef DARTER_SHORT_RANGE
+    send_case_beats(0, 1023);
+`else
     send_case_beats(0, 2047);
+`endif
     wait_trailer(1, "snapshot of case single after shift");
   endtask
 

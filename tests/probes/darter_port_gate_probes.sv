@@ -295,9 +295,15 @@ module darter_port_gate_probes (
   // Bank of a window cell {t, a, r}, from the specification's mapping, so that the probes judge the window's own
   // request and not the crossbar's decode of it.
   function automatic logic [2:0] cell_bank(input logic [11:0] target);
+`ifdef DARTER_SHORT_RANGE
+    logic [5:0] r;
+    r = target[5:0];
+    return target[8:6] ^ r[2:0] ^ r[5:3] ^ {target[9], target[10], 1'b0};
+`else
     logic [6:0] r;
     r = target[6:0];
     return target[9:7] ^ r[2:0] ^ r[5:3] ^ {3{r[6]}} ^ {target[10], target[11], 1'b0};
+`endif
   endfunction
 
   wire [7:0] window_write_bank = (u_xbar.win_req && u_xbar.win_write) ? 8'd1 << cell_bank(u_xbar.win_cell) : 8'd0;
@@ -377,5 +383,10 @@ module darter_port_gate_probes (
 
 endmodule
 
+`ifdef DARTER_SHORT_RANGE
+bind darter_rsp_short darter_port_gate_probes u_port_gate_probes (.core_clk(clk_core), .core_reset_n(rst_core_n),
+                                                                .scan_en(scan_en));
+`else
 bind darter_rsp darter_port_gate_probes u_port_gate_probes (.core_clk(clk_core), .core_reset_n(rst_core_n),
                                                           .scan_en(scan_en));
+`endif

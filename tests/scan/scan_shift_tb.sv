@@ -15,7 +15,11 @@ module scan_sram_watch (
   always @(posedge clk1) if (csb1 !== 1'b1) scan_shift_pkg::sram_selects++;
 endmodule
 
+`ifdef DARTER_SHORT_RANGE
+bind sky130_sram_1kbyte_1rw1r_32x256_8 scan_sram_watch u_scan_sram_watch (
+`else
 bind sky130_sram_2kbyte_1rw1r_32x512_8 scan_sram_watch u_scan_sram_watch (
+`endif
   .clk0(clk0),
   .csb0(csb0),
   .clk1(clk1),
@@ -53,7 +57,11 @@ module scan_shift_tb;
   wire         det_last;
   wire  [31:0] det_data;
 
+`ifdef DARTER_SHORT_RANGE
+  darter_rsp_short dut (
+`else
   darter_rsp dut (
+`endif
     .clk_core(clk_core),
     .clk_fab(clk_fab),
     .clk_adc(clk_adc),

@@ -153,7 +153,11 @@ module xcheck_tb;
   wire         det_last;
   wire  [31:0] det_data;
 
+`ifdef DARTER_SHORT_RANGE
+  darter_rsp_short dut (
+`else
   darter_rsp dut (
+`endif
     .clk_core(clk_core),
     .clk_fab(clk_fab),
     .clk_adc(clk_adc),
