@@ -1,6 +1,7 @@
 // Butterfly address generator that dispatches each FFT stage in bank-conflict-free groups of four.
 module darter_addrgen #(
-  parameter NUM_BFLY = 2
+  parameter NUM_BFLY = 2,
+  parameter RANGE_LOG2 = 7
 ) (
   input  wire                  clk,
   input  wire                  rst_n,
@@ -13,52 +14,67 @@ module darter_addrgen #(
   output reg  [NUM_BFLY-1:0]   dispatch_valid,
   output reg                   dispatch_last,
   output reg  [NUM_BFLY*3-1:0] dispatch_bank,     // bank of each butterfly's p cell
-  output reg  [NUM_BFLY*9-1:0] dispatch_address,  // bank address of each p cell
+  output reg  [NUM_BFLY*(RANGE_LOG2+2)-1:0] dispatch_address,  // bank address of each p cell
   output reg  [NUM_BFLY*6-1:0] dispatch_twiddle
 );
 
   // STAGE TABLES
 
-  // Cell index bits are {t[1:0], a[2:0], r[6:0]}, and stage k pairs cells on bit k.
-  function automatic [11:0] stage_mask;
+  // Cell index bits are {t[1:0], a[2:0], r}, and stage k pairs cells on bit k: the range
+  // stages come first, then three azimuth and two elevation stages.
+  localparam CELL_BITS = RANGE_LOG2 + 5;
+
+  localparam [CELL_BITS-1:0] RANGE_0   = 1;
+  localparam [CELL_BITS-1:0] RANGE_1   = 2;
+  localparam [CELL_BITS-1:0] RANGE_2   = 4;
+  localparam [CELL_BITS-1:0] AZIMUTH_0 = RANGE_0 << RANGE_LOG2;
+  localparam [CELL_BITS-1:0] AZIMUTH_1 = RANGE_1 << RANGE_LOG2;
+  localparam [CELL_BITS-1:0] AZIMUTH_2 = RANGE_2 << RANGE_LOG2;
+
+  function automatic [CELL_BITS-1:0] stage_mask;
     input [3:0] stage_index;
     begin
-      stage_mask = 12'h001 << stage_index;
+      stage_mask = RANGE_0 << stage_index;
     end
   endfunction
 
-  // Group bits u and v of each stage, returned as {v mask, u mask}.
-  function automatic [23:0] group_bit_masks;
+  // Group bits u and v of each stage, returned as {v mask, u mask}: two azimuth bits for a
+  // range stage, two of the three lowest range bits for an azimuth or elevation stage.
+  function automatic [2*CELL_BITS-1:0] group_bit_masks;
     input [3:0] stage_index;
     begin
       case (stage_index)
-        4'd0:    group_bit_masks = {12'h200, 12'h100};
-        4'd1:    group_bit_masks = {12'h200, 12'h080};
-        4'd2:    group_bit_masks = {12'h100, 12'h080};
-        4'd3:    group_bit_masks = {12'h200, 12'h100};
-        4'd4:    group_bit_masks = {12'h200, 12'h080};
-        4'd5:    group_bit_masks = {12'h100, 12'h080};
-        4'd6:    group_bit_masks = {12'h100, 12'h080};
-        4'd7:    group_bit_masks = {12'h004, 12'h002};
-        4'd8:    group_bit_masks = {12'h004, 12'h001};
-        4'd9:    group_bit_masks = {12'h002, 12'h001};
-        4'd10:   group_bit_masks = {12'h002, 12'h001};
-        4'd11:   group_bit_masks = {12'h004, 12'h001};
-        default: group_bit_masks = 24'h000000;
+        4'd0:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
+        4'd1:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
+        4'd2:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+        4'd3:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
+        4'd4:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
+        4'd5:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+        4'd6:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+        4'd7:    group_bit_masks = {RANGE_2, RANGE_1};
+        4'd8:    group_bit_masks = {RANGE_2, RANGE_0};
+        4'd9:    group_bit_masks = {RANGE_1, RANGE_0};
+        4'd10:   group_bit_masks = {RANGE_1, RANGE_0};
+        4'd11:   group_bit_masks = {RANGE_2, RANGE_0};
+        default: group_bit_masks = {2*CELL_BITS{1'b0}};
       endcase
     end
   endfunction
 
+  // The bank is a ^ g(r) ^ h(t), and a seventh range bit flips all three bank bits.
   function automatic [2:0] bank_of;
-    input [11:0] cell_index;
+    input [CELL_BITS-1:0] cell_index;
     begin
-      bank_of = cell_index[9:7] ^ cell_index[2:0] ^ cell_index[5:3] ^ {3{cell_index[6]}} ^
-                {cell_index[10], cell_index[11], 1'b0};
+      bank_of = cell_index[RANGE_LOG2 +: 3] ^ cell_index[2:0] ^ cell_index[5:3];
+      if (RANGE_LOG2 == 7) begin
+        bank_of = bank_of ^ {3{cell_index[RANGE_LOG2-1]}};
+      end
+      bank_of = bank_of ^ {cell_index[RANGE_LOG2+3], cell_index[RANGE_LOG2+4], 1'b0};
     end
   endfunction
 
-  // Twiddle index (pos mod 2^s) << (6 - s) of a p cell, s being the stage bit within its
-  // dimension; only the low coordinate bits below the stage bit matter.
+  // Twiddle index (pos mod 2^s) << (6 - s) of a p cell in the 128-point table, s being the stage
+  // bit within its dimension; only the low coordinate bits below the stage bit matter.
   function automatic [5:0] twiddle_of;
     input [3:0] stage_index;
     input [5:0] range_low;
@@ -80,21 +96,21 @@ module darter_addrgen #(
     end
   endfunction
 
-  // Next group base: count up over the nine bits that are not the stage bit or the group bits u and v.
-  function automatic [11:0] next_group;
-    input [11:0] base;
-    input [11:0] fixed;
+  // Next group base: count up over the bits that are not the stage bit or the group bits u and v.
+  function automatic [CELL_BITS-1:0] next_group;
+    input [CELL_BITS-1:0] base;
+    input [CELL_BITS-1:0] fixed;
     begin
-      next_group = ((base | fixed) + 12'd1) & ~fixed;
+      next_group = ((base | fixed) + 1'b1) & ~fixed;
     end
   endfunction
 
-  wire [11:0] k_mask     = stage_mask(stage);
-  wire [23:0] group_bits = group_bit_masks(stage);
-  wire [11:0] u_mask     = group_bits[11:0];
-  wire [11:0] v_mask     = group_bits[23:12];
-  wire [11:0] fixed_mask = k_mask | u_mask | v_mask;
-  wire [11:0] last_base  = ~fixed_mask;
+  wire [CELL_BITS-1:0]   k_mask     = stage_mask(stage);
+  wire [2*CELL_BITS-1:0] group_bits = group_bit_masks(stage);
+  wire [CELL_BITS-1:0]   u_mask     = group_bits[CELL_BITS-1:0];
+  wire [CELL_BITS-1:0]   v_mask     = group_bits[2*CELL_BITS-1:CELL_BITS];
+  wire [CELL_BITS-1:0]   fixed_mask = k_mask | u_mask | v_mask;
+  wire [CELL_BITS-1:0]   last_base  = ~fixed_mask;
 
   always @(posedge clk) begin
     if (stage_start) begin
@@ -107,17 +123,17 @@ module darter_addrgen #(
   reg                   running;
   reg [NUM_BFLY-1:0]    slot_valid;
   reg                   slot_last;
-  reg [NUM_BFLY*12-1:0] slot_cell;
+  reg [NUM_BFLY*CELL_BITS-1:0] slot_cell;
 
   generate
     if (NUM_BFLY == 2) begin : gen_two
 
       // Half a group a cycle: (base, base^u), then (base^v, base^u^v).
-      reg [11:0] base;
-      reg        second_half;
+      reg [CELL_BITS-1:0] base;
+      reg                 second_half;
 
-      wire       last_group = base == last_base;
-      wire [11:0] half_mask = second_half ? v_mask : 12'h000;
+      wire                 last_group = base == last_base;
+      wire [CELL_BITS-1:0] half_mask  = second_half ? v_mask : {CELL_BITS{1'b0}};
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -136,7 +152,7 @@ module darter_addrgen #(
 
       always @(posedge clk) begin
         if (stage_start) begin
-          base <= 12'h000;
+          base <= {CELL_BITS{1'b0}};
         end else if (running && second_half) begin
           base <= next_group(base, fixed_mask);
         end
@@ -153,8 +169,8 @@ module darter_addrgen #(
       end
 
       always @(posedge clk) begin
-        slot_cell[11:0] <= base ^ half_mask;
-        slot_cell[23:12] <= base ^ u_mask ^ half_mask;
+        slot_cell[CELL_BITS-1:0] <= base ^ half_mask;
+        slot_cell[2*CELL_BITS-1:CELL_BITS] <= base ^ u_mask ^ half_mask;
       end
 
     end else begin : gen_three
@@ -166,8 +182,8 @@ module darter_addrgen #(
 
       reg [1:0]  position;   // butterflies of the head group already dispatched
       reg [7:0]  order;      // dispatch order of the head group, index u + 2v per entry
-      reg [11:0] head_base;
-      reg [11:0] next_base;
+      reg [CELL_BITS-1:0] head_base;
+      reg [CELL_BITS-1:0] next_base;
 
       wire       last_group = head_base == last_base;
       wire [2:0] k_bank     = bank_of(k_mask);
@@ -176,8 +192,9 @@ module darter_addrgen #(
       wire [2:0] head_bank  = bank_of(head_base);
       wire [2:0] next_bank  = bank_of(next_base);
 
-      wire [23:0] start_group_bits = group_bit_masks(stage_num);
-      wire [11:0] start_fixed_mask = stage_mask(stage_num) | start_group_bits[11:0] | start_group_bits[23:12];
+      wire [2*CELL_BITS-1:0] start_group_bits = group_bit_masks(stage_num);
+      wire [CELL_BITS-1:0]   start_fixed_mask = stage_mask(stage_num) | start_group_bits[CELL_BITS-1:0] |
+                                                start_group_bits[2*CELL_BITS-1:CELL_BITS];
 
       reg [3:0]  late;
       reg [7:0]  next_order;
@@ -185,8 +202,8 @@ module darter_addrgen #(
       reg [1:0]  head_index;
       reg [1:0]  next_index;
       reg [1:0]  chosen_index;
-      reg [11:0] chosen_base;
-      reg [NUM_BFLY*12-1:0] chosen_cell;
+      reg [CELL_BITS-1:0] chosen_base;
+      reg [NUM_BFLY*CELL_BITS-1:0] chosen_cell;
       reg [NUM_BFLY-1:0]    chosen_valid;
 
       // Butterflies of the next group whose bank pair equals a pending pair of the head group.
@@ -239,7 +256,7 @@ module darter_addrgen #(
         integer slot;
         integer flat;
 
-        chosen_cell = {NUM_BFLY*12{1'b0}};
+        chosen_cell = {NUM_BFLY*CELL_BITS{1'b0}};
         chosen_valid = {NUM_BFLY{1'b0}};
         for (slot = 0; slot < NUM_BFLY; slot = slot + 1) begin
           flat = {30'd0, position} + slot;
@@ -258,7 +275,7 @@ module darter_addrgen #(
           if (chosen_index[1]) begin
             chosen_base = chosen_base ^ v_mask;
           end
-          chosen_cell[12*slot +: 12] = chosen_base;
+          chosen_cell[CELL_BITS*slot +: CELL_BITS] = chosen_base;
         end
       end
 
@@ -286,8 +303,8 @@ module darter_addrgen #(
 
       always @(posedge clk) begin
         if (stage_start) begin
-          head_base <= 12'h000;
-          next_base <= next_group(12'h000, start_fixed_mask);
+          head_base <= {CELL_BITS{1'b0}};
+          next_base <= next_group({CELL_BITS{1'b0}}, start_fixed_mask);
         end else if (running && position != 2'd0) begin
           head_base <= next_base;
           next_base <= next_group(next_base, fixed_mask);
@@ -329,9 +346,12 @@ module darter_addrgen #(
     integer slot_index;
 
     for (slot_index = 0; slot_index < NUM_BFLY; slot_index = slot_index + 1) begin
-      dispatch_bank[3*slot_index +: 3] <= bank_of(slot_cell[12*slot_index +: 12]);
-      dispatch_address[9*slot_index +: 9] <= {slot_cell[12*slot_index+10 +: 2], slot_cell[12*slot_index +: 7]};
-      dispatch_twiddle[6*slot_index +: 6] <= twiddle_of(stage, slot_cell[12*slot_index +: 6], slot_cell[12*slot_index+7 +: 2], slot_cell[12*slot_index+10]);
+      dispatch_bank[3*slot_index +: 3] <= bank_of(slot_cell[CELL_BITS*slot_index +: CELL_BITS]);
+      dispatch_address[(RANGE_LOG2+2)*slot_index +: RANGE_LOG2+2] <= {slot_cell[CELL_BITS*slot_index+RANGE_LOG2+3 +: 2],
+                                                                      slot_cell[CELL_BITS*slot_index +: RANGE_LOG2]};
+      dispatch_twiddle[6*slot_index +: 6] <= twiddle_of(stage, slot_cell[CELL_BITS*slot_index +: 6],
+                                                        slot_cell[CELL_BITS*slot_index+RANGE_LOG2 +: 2],
+                                                        slot_cell[CELL_BITS*slot_index+RANGE_LOG2+3]);
     end
   end
 

@@ -1,5 +1,7 @@
 // AHB-Lite slave front end for the register file and the cube window.
-module darter_ahb_slave (
+module darter_ahb_slave #(
+  parameter RANGE_LOG2 = 7
+) (
   input  wire        clk,
   input  wire        fab_rst_n,
   input  wire        core_rst_in_fab_n,
@@ -17,7 +19,7 @@ module darter_ahb_slave (
   input  wire [31:0] reg_rdata,
   output wire        window_start,
   output wire        window_write,
-  output wire [11:0] window_cell,
+  output wire [RANGE_LOG2+4:0] window_cell,
   input  wire        window_ok,
   input  wire [31:0] window_rdata
 );
@@ -28,6 +30,11 @@ module darter_ahb_slave (
   localparam [1:0] PHASE_OPEN = 2'd0;     // no wait state pending
   localparam [1:0] PHASE_ERROR = 2'd1;    // first cycle of an ERROR response
   localparam [1:0] PHASE_WINDOW = 2'd2;   // cycles 1 to 4 of a window access
+
+  // The window starts at 0x4000 and holds one word a cell, so a short cube leaves the top of the
+  // window unmapped.
+  localparam CELL_BITS = RANGE_LOG2 + 5;
+  localparam [15:0] WINDOW_BASE = 16'h4000;
 
   reg [1:0] phase;
   reg [1:0] window_count;
@@ -44,13 +51,13 @@ module darter_ahb_slave (
   assign transfer = hsel & hready & ((htrans == TRANS_NONSEQ) | (htrans == TRANS_SEQ));
   assign word_access = (hsize == 3'd2) & (haddr[1:0] == 2'd0);
   assign reg_hit = (haddr[15:6] == 10'd0) & (haddr[5:2] <= 4'd10);
-  assign window_hit = haddr[15:14] == 2'b01;
+  assign window_hit = haddr[15:CELL_BITS+2] == WINDOW_BASE[15:CELL_BITS+2];
 
   // A window request goes to the core only when the core is seen out of reset.
   // Without a request the access runs its full length and ends with ERROR.
   assign window_start = transfer & fab_rst_n & word_access & window_hit & core_rst_in_fab_n;
   assign window_write = hwrite;
-  assign window_cell = haddr[13:2];
+  assign window_cell = haddr[CELL_BITS+1:2];
 
   // DATA PHASE CONTROL
   // No reset. At an edge with hready high the data phase in progress ends and

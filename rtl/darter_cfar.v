@@ -1,5 +1,7 @@
 // CFAR pass: power cube reads, four range lanes, detection cap and the detection stream.
-module darter_cfar (
+module darter_cfar #(
+  parameter RANGE_LOG2 = 7
+) (
   input              clk,
   input              rst_n,
 
@@ -17,7 +19,7 @@ module darter_cfar (
   output reg         cf_rd_valid,
   output reg [1:0]   cf_rd_t,
   output reg         cf_rd_agrp,
-  output reg [6:0]   cf_rd_r,
+  output reg [RANGE_LOG2-1:0] cf_rd_r,
   input      [127:0] cf_rd_data,
   input              cf_rd_data_valid,
 
@@ -31,11 +33,16 @@ module darter_cfar (
   localparam QUEUE_LOG2 = 3;
   localparam QUEUE_DEPTH = 1 << QUEUE_LOG2;
 
+  // A round reads up to 22 cells beyond the range axis, so a read index needs one bit more than a
+  // range bin.
+  localparam POSITION_BITS = RANGE_LOG2 + 1;
+  localparam QUEUE_WIDTH = RANGE_LOG2 + 71;  // lanes kept, four magnitudes, range, round
+
   // WINDOW GEOMETRY
   // The settings hold for the whole pass, so these copies are refreshed every edge.
   reg [3:0]  train;                // training cells a side, N
   reg [3:0]  span;                 // N + G
-  reg [7:0]  round_last;           // last read index of a round, 127 + 2(N + G)
+  reg [POSITION_BITS-1:0] round_last;  // last read index of a round, range bins - 1 + 2(N + G)
   reg [4:0]  enter_from;           // first read whose power enters the lower cells
   reg [4:0]  leave_from;           // first read whose power leaves the lower cells
   reg [4:0]  test_from;            // first read that completes a window
@@ -44,7 +51,7 @@ module darter_cfar (
   always @(posedge clk) begin
     train <= 4'd1 << train_log2;
     span <= (4'd1 << train_log2) + {2'd0, guard};
-    round_last <= 8'd127 + {3'd0, (4'd1 << train_log2) + {2'd0, guard}, 1'b0};
+    round_last <= {1'b0, {RANGE_LOG2{1'b1}}} + {{(RANGE_LOG2-4){1'b0}}, (4'd1 << train_log2) + {2'd0, guard}, 1'b0};
     enter_from <= {1'b0, 4'd1 << train_log2} + {2'd0, guard, 1'b0} + 5'd1;
     leave_from <= {4'd1 << train_log2, 1'b0} + {2'd0, guard, 1'b0} + 5'd1;
     test_from <= {(4'd1 << train_log2) + {2'd0, guard}, 1'b0};
@@ -55,7 +62,7 @@ module darter_cfar (
   reg        active;               // from start until the trailer is taken
   reg        reading;              // reads left to request
   reg [2:0]  round;                // {t, agrp}
-  reg [7:0]  position;             // read index within the round
+  reg [POSITION_BITS-1:0] position;    // read index within the round
   reg [3:0]  outstanding;          // reads requested and not yet through the lanes
   reg [10:0] sent;                 // detections queued for the port
   reg [10:0] room;                 // detections still allowed under the cap
@@ -77,24 +84,24 @@ module darter_cfar (
     if (!rst_n) begin
       reading <= 1'b0;
       round <= 3'd0;
-      position <= 8'd0;
+      position <= {POSITION_BITS{1'b0}};
       cf_rd_valid <= 1'b0;
     end else if (start) begin
       reading <= 1'b1;
       round <= 3'd0;
-      position <= 8'd0;
+      position <= {POSITION_BITS{1'b0}};
       cf_rd_valid <= 1'b0;
     end else begin
       cf_rd_valid <= read_now;
       if (read_now) begin
         if (position == round_last) begin
-          position <= 8'd0;
+          position <= {POSITION_BITS{1'b0}};
           round <= round + 3'd1;
           if (round == 3'd7) begin
             reading <= 1'b0;
           end
         end else begin
-          position <= position + 8'd1;
+          position <= position + 1'b1;
         end
       end
     end
@@ -102,13 +109,13 @@ module darter_cfar (
 
   // READ REQUEST
   // Lanes start G + N cells before range 0 and wrap, so the window is cyclic along range.
-  reg [7:0] read_position;
+  reg [POSITION_BITS-1:0] read_position;
 
   always @(posedge clk) begin
     if (read_now) begin
       cf_rd_t <= round[2:1];
       cf_rd_agrp <= round[0];
-      cf_rd_r <= position[6:0] - {3'd0, span};
+      cf_rd_r <= position[RANGE_LOG2-1:0] - {{(RANGE_LOG2-4){1'b0}}, span};
       read_position <= position;
     end
   end
@@ -116,7 +123,7 @@ module darter_cfar (
   // READ TAGS
   // The crossbar returns the powers two edges after the request.
   reg       memory_valid;
-  reg [7:0] memory_position;
+  reg [POSITION_BITS-1:0] memory_position;
   reg [2:0] memory_round;
 
   always @(posedge clk) begin
@@ -135,7 +142,7 @@ module darter_cfar (
   // LANE CONTROL
   reg       lane_shift;
   reg       lane_test;             // the shift completes a window
-  reg [6:0] lane_range;            // range of the cell under test
+  reg [RANGE_LOG2-1:0] lane_range; // range of the cell under test
   reg [2:0] lane_round;
 
   always @(posedge clk) begin
@@ -144,12 +151,12 @@ module darter_cfar (
       lane_test <= 1'b0;
     end else begin
       lane_shift <= memory_valid;
-      lane_test <= memory_valid & (memory_position >= {3'd0, test_from});
+      lane_test <= memory_valid & (memory_position >= {{(POSITION_BITS-5){1'b0}}, test_from});
     end
   end
 
   always @(posedge clk) begin
-    lane_range <= memory_position[6:0] - {2'd0, test_from};
+    lane_range <= memory_position[RANGE_LOG2-1:0] - {{(RANGE_LOG2-5){1'b0}}, test_from};
     lane_round <= memory_round;
   end
 
@@ -185,10 +192,10 @@ module darter_cfar (
       end
 
       always @(posedge clk) begin
-        first <= memory_position == 8'd0;
-        mask_upper <= memory_position >= {4'd0, train};
-        mask_enter <= memory_position >= {3'd0, enter_from};
-        mask_leave <= memory_position >= {3'd0, leave_from};
+        first <= memory_position == {POSITION_BITS{1'b0}};
+        mask_upper <= memory_position >= {{(POSITION_BITS-4){1'b0}}, train};
+        mask_enter <= memory_position >= {{(POSITION_BITS-5){1'b0}}, enter_from};
+        mask_leave <= memory_position >= {{(POSITION_BITS-5){1'b0}}, leave_from};
       end
 
       assign lane_shift_on[lane] = shift;
@@ -214,7 +221,7 @@ module darter_cfar (
   // RESULT TAGS
   reg [3:0]  result_valid;
   reg [3:0]  result_test;
-  reg [27:0] result_range;
+  reg [4*RANGE_LOG2-1:0] result_range;
   reg [11:0] result_round;
 
   always @(posedge clk) begin
@@ -228,7 +235,7 @@ module darter_cfar (
   end
 
   always @(posedge clk) begin
-    result_range <= {result_range[20:0], lane_range};
+    result_range <= {result_range[3*RANGE_LOG2-1:0], lane_range};
     result_round <= {result_round[8:0], lane_round};
   end
 
@@ -256,31 +263,41 @@ module darter_cfar (
   // DETECTION QUEUE
   wire        queue_push;
   wire        queue_pop;
-  wire [77:0] queue_head;
+  wire [QUEUE_WIDTH-1:0] queue_head;
   wire [3:0]  head_kept;
   wire [63:0] head_magnitude;
-  wire [6:0]  head_range;
+  wire [RANGE_LOG2-1:0] head_range;
+  wire [6:0]  head_range_field;
   wire [2:0]  head_round;
 
   assign queue_push = |kept;
 
   darter_cfar_fifo #(
-    .WIDTH(78),
+    .WIDTH(QUEUE_WIDTH),
     .DEPTH_LOG2(QUEUE_LOG2)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .push(queue_push),
-    .push_data({kept, lane_magnitude, result_range[27:21], result_round[11:9]}),
+    .push_data({kept, lane_magnitude, result_range[4*RANGE_LOG2-1:3*RANGE_LOG2], result_round[11:9]}),
     .pop(queue_pop),
     .head(queue_head),
     .count(queue_count)
   );
 
-  assign head_kept = queue_head[77:74];
-  assign head_magnitude = queue_head[73:10];
-  assign head_range = queue_head[9:3];
+  assign head_kept = queue_head[QUEUE_WIDTH-1:QUEUE_WIDTH-4];
+  assign head_magnitude = queue_head[RANGE_LOG2+66:RANGE_LOG2+3];
+  assign head_range = queue_head[RANGE_LOG2+2:3];
   assign head_round = queue_head[2:0];
+
+  // The range field of a detection word has seven bits in either cube.
+  generate
+    if (RANGE_LOG2 == 7) begin : gen_range_field
+      assign head_range_field = head_range;
+    end else begin : gen_range_field_short
+      assign head_range_field = {{(7-RANGE_LOG2){1'b0}}, head_range};
+    end
+  endgenerate
 
   // COUNTS
   always @(posedge clk) begin
@@ -325,7 +342,8 @@ module darter_cfar (
   assign send_trailer = port_free & active & ~reading & ~trailer_loaded & (outstanding == 4'd0) & ~head_ready;
   assign queue_pop = send_detection & head_final;
 
-  assign detection_word = {exponent_field, head_round[2:1], head_round[0], head_lane, head_range, head_magnitude[16*head_lane +: 16]};
+  assign detection_word = {exponent_field, head_round[2:1], head_round[0], head_lane, head_range_field,
+                           head_magnitude[16*head_lane +: 16]};
   assign trailer = {exponent, dropped, 3'd0, sent};
 
   always @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Shared FFT engine: parallel butterflies, the stage shift and the block exponent.
 module darter_engine #(
-  parameter NUM_BFLY = 2
+  parameter NUM_BFLY = 2,
+  parameter RANGE_LOG2 = 7
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
@@ -20,7 +21,8 @@ module darter_engine #(
   output wire [NUM_BFLY*32-1:0] wr_q
 );
 
-  localparam LAST_STAGE = 4'd11;
+  // The power is written in the last elevation stage, after the range stages and three azimuth stages.
+  localparam [3:0] LAST_STAGE = RANGE_LOG2 + 4;
 
   // STAGE SETTINGS
 

@@ -1,5 +1,7 @@
 // ADC ingress: clock crossing, snapshot framing, window multiply and cube write requests.
-module darter_ingress (
+module darter_ingress #(
+  parameter RANGE_LOG2 = 7
+) (
   // ADC SIDE
   input         clk_adc,
   input         clk_adc_write,     // gated, for the FIFO write side
@@ -26,18 +28,22 @@ module darter_ingress (
 
   // CUBE WRITE REQUEST
   output        ing_wr_valid,
-  output [11:0] ing_wr_cell0,
-  output [11:0] ing_wr_cell1,
+  output [RANGE_LOG2+4:0] ing_wr_cell0,
+  output [RANGE_LOG2+4:0] ing_wr_cell1,
   input         ing_wr_ready,
   output        ing_next_valid,    // the request of the next cycle
-  output [11:0] ing_next_cell0,
+  output [RANGE_LOG2+4:0] ing_next_cell0,
   output [31:0] ing_next_data0,
-  output [11:0] ing_next_cell1,
+  output [RANGE_LOG2+4:0] ing_next_cell1,
   output [31:0] ing_next_data1
 );
 
   localparam STATE_ARMED = 3'd1;
   localparam STATE_ACQUIRE = 3'd2;
+
+  // A snapshot is four chirps of eight receivers, two receivers a beat.
+  localparam BEAT_BITS = RANGE_LOG2 + 4;
+  localparam CELL_BITS = RANGE_LOG2 + 5;
 
   // CONTROL RESET
   // A reset of the queue alone also empties the pipeline and clears the beat count.
@@ -92,20 +98,20 @@ module darter_ingress (
   // FRAMING
   // The sequencer changes state at the edge that ends an event cycle, so the next beat already
   // sees the new state. A count of zero in ACQUIRE means the snapshot is complete.
-  reg  [10:0] beat_count;          // index of the next beat in ACQUIRE
+  reg  [BEAT_BITS-1:0] beat_count;  // index of the next beat in ACQUIRE
   wire        in_armed;
   wire        in_acquire;
   wire        acquiring;
   wire        take;
   wire        consume;
-  wire [10:0] beat_index;
+  wire [BEAT_BITS-1:0] beat_index;
 
   assign in_armed = state == STATE_ARMED;
   assign in_acquire = state == STATE_ACQUIRE;
-  assign acquiring = in_acquire & (beat_count != 11'd0);
+  assign acquiring = in_acquire & (beat_count != {BEAT_BITS{1'b0}});
   assign take = beat_valid & (beat_first ? (in_armed | acquiring) : acquiring);
   assign consume = beat_valid & advance & pipe_rst_n;
-  assign beat_index = beat_first ? 11'd0 : beat_count;
+  assign beat_index = beat_first ? {BEAT_BITS{1'b0}} : beat_count;
 
   assign ev_first_armed = consume & beat_first & in_armed;
   assign ev_restart = consume & beat_first & acquiring;
@@ -113,21 +119,21 @@ module darter_ingress (
 
   always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
-      beat_count <= 11'd0;
+      beat_count <= {BEAT_BITS{1'b0}};
     end else if (consume & take) begin
-      beat_count <= beat_index + 11'd1;
+      beat_count <= beat_index + 1'b1;
     end else if (!in_acquire) begin
-      beat_count <= 11'd0;
+      beat_count <= {BEAT_BITS{1'b0}};
     end
   end
 
   // WINDOW WEIGHT
-  wire [6:0]  sample;
-  wire [5:0]  weight_index;
+  wire [RANGE_LOG2-1:0] sample;
+  wire [RANGE_LOG2-2:0] weight_index;
   wire [15:0] weight;
 
-  assign sample = beat_index[8:2];
-  assign weight_index = sample[6] ? ~sample[5:0] : sample[5:0];
+  assign sample = beat_index[RANGE_LOG2+1:2];
+  assign weight_index = sample[RANGE_LOG2-1] ? ~sample[RANGE_LOG2-2:0] : sample[RANGE_LOG2-2:0];
 
   darter_window_rom u_window_rom (
     .index(weight_index),
@@ -136,7 +142,7 @@ module darter_ingress (
 
   // OPERAND REGISTER
   reg        operand_valid;
-  reg [10:0] operand_beat;
+  reg [BEAT_BITS-1:0] operand_beat;
   reg [15:0] operand_weight;
   reg [47:0] operand_data;
 
@@ -160,7 +166,7 @@ module darter_ingress (
   // Each 12-bit sample is split into three 4-bit slices, so a cycle holds three 4 x 16 products
   // per sample. The low product carries the rounding constant of the final shift by 12.
   reg        partial_valid;
-  reg [10:0] partial_beat;
+  reg [BEAT_BITS-1:0] partial_beat;
   reg [79:0] partial_low;          // four unsigned 20-bit products of sample bits 3:0
   reg [79:0] partial_middle;       // four unsigned 20-bit products of sample bits 7:4
   reg [79:0] partial_high;         // four signed 20-bit products of sample bits 11:8
@@ -209,17 +215,17 @@ module darter_ingress (
   // The spare register takes a result while the window holds port 0, so every stage before it
   // stalls on a registered flag and the crossbar's ready never reaches the queue.
   reg        request_valid;
-  reg [10:0] request_beat;
+  reg [BEAT_BITS-1:0] request_beat;
   reg [63:0] request_samples;
   reg        held_valid;
-  reg [10:0] held_beat;
+  reg [BEAT_BITS-1:0] held_beat;
   reg [63:0] held_samples;
   wire       request_taken;
 
   wire       request_from_held;
   wire       request_from_partial;
   wire       request_valid_next;
-  wire [10:0] request_beat_next;
+  wire [BEAT_BITS-1:0] request_beat_next;
   wire [63:0] request_samples_next;
 
   assign advance = ~held_valid;
@@ -264,12 +270,16 @@ module darter_ingress (
   // CUBE CELLS
   // Chirp, receiver and sample indices go in bit-reversed, so the in-place transforms end in
   // natural order. The two receivers of a beat differ in bit 2 of the azimuth index.
-  function automatic [11:0] cell_of;
-    input [10:0] beat;
-    input        receiver;
+  function automatic [CELL_BITS-1:0] cell_of;
+    input [BEAT_BITS-1:0] beat;
+    input                 receiver;
+    integer               position;
     begin
-      cell_of = {beat[9], beat[10], receiver, beat[0], beat[1],
-                 beat[2], beat[3], beat[4], beat[5], beat[6], beat[7], beat[8]};
+      for (position = 0; position < RANGE_LOG2; position = position + 1) begin
+        cell_of[position] = beat[RANGE_LOG2+1-position];
+      end
+      cell_of[RANGE_LOG2 +: 3] = {receiver, beat[0], beat[1]};
+      cell_of[RANGE_LOG2+3 +: 2] = {beat[RANGE_LOG2+2], beat[RANGE_LOG2+3]};
     end
   endfunction
 
@@ -291,7 +301,7 @@ module darter_ingress (
   // keeps its clock until its valid flag, the beat count and the last-beat
   // event are clear. Data registers with a clear valid flag keep old values.
   assign ingress_clk_en = fifo_valid | beat_valid | operand_valid | partial_valid | request_valid | held_valid |
-                          ev_last_beat | (beat_count != 11'd0) | ~pipe_rst_n;
+                          ev_last_beat | (beat_count != {BEAT_BITS{1'b0}}) | ~pipe_rst_n;
 
   // EVENTS
   reg overflow_seen;

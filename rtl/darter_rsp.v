@@ -35,6 +35,11 @@ module darter_rsp #(
   input  wire        det_ready
 );
 
+  // RANGE BINS
+  localparam RANGE_LOG2 = 7;
+  localparam CELL_BITS = RANGE_LOG2 + 5;
+  localparam ADDRESS_BITS = RANGE_LOG2 + 2;
+
   // clocks and resets
   wire clk_core_gen;
   wire clk_eng;
@@ -66,13 +71,13 @@ module darter_rsp #(
   wire        ev_fifo_reset;
   wire        ing_busy;
   wire        ing_wr_valid;
-  wire [11:0] ing_wr_cell0;
-  wire [11:0] ing_wr_cell1;
+  wire [CELL_BITS-1:0] ing_wr_cell0;
+  wire [CELL_BITS-1:0] ing_wr_cell1;
   wire        ing_wr_ready;
   wire        ing_next_valid;
-  wire [11:0] ing_next_cell0;
+  wire [CELL_BITS-1:0] ing_next_cell0;
   wire [31:0] ing_next_data0;
-  wire [11:0] ing_next_cell1;
+  wire [CELL_BITS-1:0] ing_next_cell1;
   wire [31:0] ing_next_data1;
 
   // stage control
@@ -103,26 +108,26 @@ module darter_rsp #(
   wire         cf_rd_valid;
   wire [1:0]   cf_rd_t;
   wire         cf_rd_agrp;
-  wire [6:0]   cf_rd_r;
+  wire [RANGE_LOG2-1:0] cf_rd_r;
   wire [127:0] cf_rd_data;
   wire         cf_rd_data_valid;
 
   // cube window
   wire        win_req;
   wire        win_write;
-  wire [11:0] win_cell;
+  wire [CELL_BITS-1:0] win_cell;
   wire [31:0] win_wdata;
   wire        win_next_write;
-  wire [11:0] win_next_cell;
+  wire [CELL_BITS-1:0] win_next_cell;
   wire        win_done;
   wire [31:0] win_rdata;
 
   // banks
   wire [7:0]   bank_csb0;
-  wire [71:0]  bank_addr0;
+  wire [8*ADDRESS_BITS-1:0] bank_addr0;
   wire [255:0] bank_din0;
   wire [7:0]   bank_csb1;
-  wire [71:0]  bank_addr1;
+  wire [8*ADDRESS_BITS-1:0] bank_addr1;
   wire [255:0] bank_dout1;
 
   // The scan step rewires these ports.
@@ -162,7 +167,9 @@ module darter_rsp #(
   );
 
   // ADC INGRESS
-  darter_ingress u_ingress (
+  darter_ingress #(
+    .RANGE_LOG2(RANGE_LOG2)
+  ) u_ingress (
     .clk_adc(clk_adc_gen),
     .clk_adc_write(clk_adc_write),
     .fifo_adc_block_n(fifo_adc_block_n),
@@ -208,7 +215,8 @@ module darter_rsp #(
 
   // BANK CROSSBAR
   darter_xbar #(
-    .NUM_BFLY(NUM_BFLY)
+    .NUM_BFLY(NUM_BFLY),
+    .RANGE_LOG2(RANGE_LOG2)
   ) u_xbar (
     .clk(clk_cube),
     .rst_n(core_rst_n),
@@ -258,7 +266,8 @@ module darter_rsp #(
 
   // FFT ENGINE
   darter_engine #(
-    .NUM_BFLY(NUM_BFLY)
+    .NUM_BFLY(NUM_BFLY),
+    .RANGE_LOG2(RANGE_LOG2)
   ) u_engine (
     .clk(clk_eng),
     .rst_n(core_rst_n),
@@ -276,7 +285,9 @@ module darter_rsp #(
   );
 
   // CFAR DETECTOR
-  darter_cfar u_cfar (
+  darter_cfar #(
+    .RANGE_LOG2(RANGE_LOG2)
+  ) u_cfar (
     .clk(clk_cfar),
     .rst_n(core_rst_n),
     .start(cfar_start),
@@ -300,7 +311,9 @@ module darter_rsp #(
   );
 
   // SEQUENCER AND AHB-LITE SLAVE
-  darter_seq u_seq (
+  darter_seq #(
+    .RANGE_LOG2(RANGE_LOG2)
+  ) u_seq (
     .clk_core(clk_core_gen),
     .clk_fab(clk_fab_gen),
     .core_rst_n(core_rst_n),

@@ -1,5 +1,7 @@
 // Snapshot sequencer with the AHB-Lite register slave and the cube window.
-module darter_seq (
+module darter_seq #(
+  parameter RANGE_LOG2 = 7
+) (
   input  wire        clk_core,
   input  wire        clk_fab,
   input  wire        core_rst_n,
@@ -43,10 +45,10 @@ module darter_seq (
   // cube window
   output wire        win_req,
   output wire        win_write,
-  output wire [11:0] win_cell,
+  output wire [RANGE_LOG2+4:0] win_cell,
   output wire [31:0] win_wdata,
   output wire        win_next_write,
-  output wire [11:0] win_next_cell,
+  output wire [RANGE_LOG2+4:0] win_next_cell,
   input  wire        win_done,
   input  wire [31:0] win_rdata,
   // root clock gate enables
@@ -63,9 +65,9 @@ module darter_seq (
   localparam [2:0] ELEVATION = 3'd5;
   localparam [2:0] CFAR = 3'd6;
 
-  localparam [3:0] LAST_RANGE_STAGE = 4'd6;
-  localparam [3:0] LAST_AZIMUTH_STAGE = 4'd9;
-  localparam [3:0] LAST_STAGE = 4'd11;
+  localparam [3:0] LAST_RANGE_STAGE = RANGE_LOG2 - 1;
+  localparam [3:0] LAST_AZIMUTH_STAGE = RANGE_LOG2 + 2;
+  localparam [3:0] LAST_STAGE = RANGE_LOG2 + 4;
 
   // fabric registers
   wire        fab_enable;
@@ -80,7 +82,7 @@ module darter_seq (
   wire [31:0] reg_rdata;
   wire        window_start;
   wire        window_write;
-  wire [11:0] window_cell;
+  wire [RANGE_LOG2+4:0] window_cell;
   wire        window_ok;
   wire [31:0] window_rdata;
 
@@ -115,7 +117,9 @@ module darter_seq (
   wire [3:0]  event_now;
 
   // AHB-LITE SLAVE
-  darter_ahb_slave u_ahb_slave (
+  darter_ahb_slave #(
+    .RANGE_LOG2(RANGE_LOG2)
+  ) u_ahb_slave (
     .clk(clk_fab),
     .fab_rst_n(fab_rst_n),
     .core_rst_in_fab_n(core_rst_in_fab_n),
@@ -164,7 +168,9 @@ module darter_seq (
   // CUBE WINDOW BRIDGE
   assign window_open = (state == IDLE) | (state == ARMED) | (state == ACQUIRE);
 
-  darter_window_bridge u_window_bridge (
+  darter_window_bridge #(
+    .RANGE_LOG2(RANGE_LOG2)
+  ) u_window_bridge (
     .clk_fab(clk_fab),
     .fab_rst_n(fab_rst_n),
     .start(window_start),

@@ -1,10 +1,12 @@
 // Cube window handshake between the fabric clock and the core clock.
-module darter_window_bridge (
+module darter_window_bridge #(
+  parameter RANGE_LOG2 = 7
+) (
   input  wire        clk_fab,
   input  wire        fab_rst_n,
   input  wire        start,
   input  wire        start_write,
-  input  wire [11:0] start_cell,
+  input  wire [RANGE_LOG2+4:0] start_cell,
   input  wire [31:0] hwdata,
   output wire        window_ok,
   output reg  [31:0] response_data,
@@ -17,10 +19,10 @@ module darter_window_bridge (
   output reg         busy,
   output reg         win_req,
   output reg         win_write,
-  output reg  [11:0] win_cell,
+  output reg  [RANGE_LOG2+4:0] win_cell,
   output wire [31:0] win_wdata,
   output wire        win_next_write,  // a write in the next cycle
-  output wire [11:0] win_next_cell,
+  output wire [RANGE_LOG2+4:0] win_next_cell,
   input  wire        win_done,
   input  wire [31:0] win_rdata
 );
@@ -28,7 +30,7 @@ module darter_window_bridge (
   // fabric side, read by the core
   reg        request;
   reg        request_write;
-  reg [11:0] request_cell;
+  reg [RANGE_LOG2+4:0] request_cell;
   reg [31:0] request_wdata;
   reg [2:0]  fab_count;
   reg        write_accepted;

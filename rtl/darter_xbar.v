@@ -1,6 +1,7 @@
 // Bank crossbar between the radar cube and the engine, CFAR, ingress and the AHB window.
 module darter_xbar #(
-  parameter NUM_BFLY = 2
+  parameter NUM_BFLY = 2,
+  parameter RANGE_LOG2 = 7
 ) (
   input  wire                   clk,
   input  wire                   rst_n,
@@ -26,37 +27,37 @@ module darter_xbar #(
   input  wire                   cf_rd_valid,
   input  wire [1:0]             cf_rd_t,
   input  wire                   cf_rd_agrp,
-  input  wire [6:0]             cf_rd_r,
+  input  wire [RANGE_LOG2-1:0]  cf_rd_r,
   output wire [127:0]           cf_rd_data,
   output reg                    cf_rd_data_valid,
 
   // AHB window
   input  wire                   win_req,
   input  wire                   win_write,
-  input  wire [11:0]            win_cell,
+  input  wire [RANGE_LOG2+4:0]  win_cell,
   input  wire [31:0]            win_wdata,
   input  wire                   win_next_write,
-  input  wire [11:0]            win_next_cell,
+  input  wire [RANGE_LOG2+4:0]  win_next_cell,
   output reg                    win_done,
   output wire [31:0]            win_rdata,
 
   // ingress
   input  wire                   ing_wr_valid,
-  input  wire [11:0]            ing_wr_cell0,
-  input  wire [11:0]            ing_wr_cell1,
+  input  wire [RANGE_LOG2+4:0]  ing_wr_cell0,
+  input  wire [RANGE_LOG2+4:0]  ing_wr_cell1,
   output wire                   ing_wr_ready,
   input  wire                   ing_next_valid,
-  input  wire [11:0]            ing_next_cell0,
+  input  wire [RANGE_LOG2+4:0]  ing_next_cell0,
   input  wire [31:0]            ing_next_data0,
-  input  wire [11:0]            ing_next_cell1,
+  input  wire [RANGE_LOG2+4:0]  ing_next_cell1,
   input  wire [31:0]            ing_next_data1,
 
   // banks
   output reg  [7:0]             bank_csb0,
-  output reg  [71:0]            bank_addr0,
+  output reg  [8*(RANGE_LOG2+2)-1:0] bank_addr0,
   output reg  [255:0]           bank_din0,
   output reg  [7:0]             bank_csb1,
-  output reg  [71:0]            bank_addr1,
+  output reg  [8*(RANGE_LOG2+2)-1:0] bank_addr1,
   input  wire [255:0]           bank_dout1
 );
 
@@ -65,11 +66,20 @@ module darter_xbar #(
   localparam READERS  = OPERANDS + 5;  // engine operands, four CFAR lanes, window
   localparam DELAY    = 7;             // read address to write address, in cycles
 
+  // Cells are {t[1:0], a[2:0], r}, and a bank address is {t[1:0], r}.
+  localparam CELL_BITS    = RANGE_LOG2 + 5;
+  localparam ADDRESS_BITS = RANGE_LOG2 + 2;
+
+
+  // The bank is a ^ g(r) ^ h(t), and a seventh range bit flips all three bank bits.
   function automatic [2:0] bank_of;
-    input [11:0] cell_index;
+    input [CELL_BITS-1:0] cell_index;
     begin
-      bank_of = cell_index[9:7] ^ cell_index[2:0] ^ cell_index[5:3] ^ {3{cell_index[6]}} ^
-                {cell_index[10], cell_index[11], 1'b0};
+      bank_of = cell_index[RANGE_LOG2 +: 3] ^ cell_index[2:0] ^ cell_index[5:3];
+      if (RANGE_LOG2 == 7) begin
+        bank_of = bank_of ^ {3{cell_index[RANGE_LOG2-1]}};
+      end
+      bank_of = bank_of ^ {cell_index[RANGE_LOG2+3], cell_index[RANGE_LOG2+4], 1'b0};
     end
   endfunction
 
@@ -95,11 +105,12 @@ module darter_xbar #(
   wire [NUM_BFLY-1:0]   dispatch_valid;
   wire                  dispatch_last;
   wire [NUM_BFLY*3-1:0] dispatch_bank;
-  wire [NUM_BFLY*9-1:0] dispatch_address;
+  wire [NUM_BFLY*ADDRESS_BITS-1:0] dispatch_address;
   wire [NUM_BFLY*6-1:0] dispatch_twiddle;
 
   darter_addrgen #(
-    .NUM_BFLY (NUM_BFLY)
+    .NUM_BFLY   (NUM_BFLY),
+    .RANGE_LOG2 (RANGE_LOG2)
   ) u_addrgen (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -115,9 +126,9 @@ module darter_xbar #(
   );
 
   // The q cell of a butterfly differs from its p cell in the stage bit only.
-  wire [11:0] k_mask    = 12'h001 << stage;
-  wire [2:0]  k_bank    = bank_of(k_mask);
-  wire [8:0]  k_address = {k_mask[11:10], k_mask[6:0]};
+  wire [CELL_BITS-1:0]    k_mask    = {{(CELL_BITS-1){1'b0}}, 1'b1} << stage;
+  wire [2:0]              k_bank    = bank_of(k_mask);
+  wire [ADDRESS_BITS-1:0] k_address = {k_mask[RANGE_LOG2+3 +: 2], k_mask[RANGE_LOG2-1:0]};
 
   // WRITE ADDRESS DELAY LINE
 
@@ -126,7 +137,7 @@ module darter_xbar #(
   reg [NUM_BFLY-1:0]   delay_valid   [1:DELAY];
   reg                  delay_last    [1:DELAY];
   reg [NUM_BFLY*3-1:0] delay_bank    [1:DELAY-2];
-  reg [NUM_BFLY*9-1:0] delay_address [1:DELAY-1];
+  reg [NUM_BFLY*ADDRESS_BITS-1:0] delay_address [1:DELAY-1];
 
   always @(posedge clk) begin : delay_control
     integer step;
@@ -188,7 +199,7 @@ module darter_xbar #(
   wire window_read_now   = win_req && !win_write && !window_collision;
 
   reg        deferred_read;
-  reg [11:0] deferred_cell;
+  reg [CELL_BITS-1:0] deferred_cell;
   reg        window_sent;
 
   always @(posedge clk) begin
@@ -210,7 +221,7 @@ module darter_xbar #(
   end
 
   wire        window_read      = window_read_now || deferred_read;
-  wire [11:0] window_read_cell = deferred_read ? deferred_cell : win_cell;
+  wire [CELL_BITS-1:0] window_read_cell = deferred_read ? deferred_cell : win_cell;
 
   assign ing_wr_ready = !window_write;
 
@@ -218,7 +229,7 @@ module darter_xbar #(
 
   reg [READERS-1:0]   read_valid;
   reg [READERS*3-1:0] read_bank;
-  reg [READERS*9-1:0] read_address;
+  reg [READERS*ADDRESS_BITS-1:0] read_address;
 
   always @* begin : read_requests
     integer reader;
@@ -227,20 +238,22 @@ module darter_xbar #(
     for (reader = 0; reader < OPERANDS; reader = reader + 1) begin
       read_valid[reader] = dispatch_valid[reader/2];
       read_bank[3*reader +: 3] = dispatch_bank[3*(reader/2) +: 3];
-      read_address[9*reader +: 9] = dispatch_address[9*(reader/2) +: 9];
+      read_address[ADDRESS_BITS*reader +: ADDRESS_BITS] = dispatch_address[ADDRESS_BITS*(reader/2) +: ADDRESS_BITS];
       if (reader % 2 == 1) begin
         read_bank[3*reader +: 3] = dispatch_bank[3*(reader/2) +: 3] ^ k_bank;
-        read_address[9*reader +: 9] = dispatch_address[9*(reader/2) +: 9] | k_address;
+        read_address[ADDRESS_BITS*reader +: ADDRESS_BITS] = dispatch_address[ADDRESS_BITS*(reader/2) +: ADDRESS_BITS] |
+                                                            k_address;
       end
     end
     for (lane = 0; lane < 4; lane = lane + 1) begin
       read_valid[OPERANDS+lane] = cf_rd_valid;
       read_bank[3*(OPERANDS+lane) +: 3] = bank_of({cf_rd_t, cf_rd_agrp, lane[1:0], cf_rd_r});
-      read_address[9*(OPERANDS+lane) +: 9] = {cf_rd_t, cf_rd_r};
+      read_address[ADDRESS_BITS*(OPERANDS+lane) +: ADDRESS_BITS] = {cf_rd_t, cf_rd_r};
     end
     read_valid[READERS-1] = window_read;
     read_bank[3*(READERS-1) +: 3] = bank_of(window_read_cell);
-    read_address[9*(READERS-1) +: 9] = {window_read_cell[11:10], window_read_cell[6:0]};
+    read_address[ADDRESS_BITS*(READERS-1) +: ADDRESS_BITS] = {window_read_cell[RANGE_LOG2+3 +: 2],
+                                                              window_read_cell[RANGE_LOG2-1:0]};
   end
 
   always @* begin : read_select
@@ -248,12 +261,13 @@ module darter_xbar #(
     integer bank;
 
     bank_csb1 = 8'hFF;
-    bank_addr1 = 72'd0;
+    bank_addr1 = {8*ADDRESS_BITS{1'b0}};
     for (bank = 0; bank < 8; bank = bank + 1) begin
       for (reader = 0; reader < READERS; reader = reader + 1) begin
         if (read_valid[reader] && read_bank[3*reader +: 3] == bank[2:0]) begin
           bank_csb1[bank] = !rst_n;
-          bank_addr1[9*bank +: 9] = bank_addr1[9*bank +: 9] | read_address[9*reader +: 9];
+          bank_addr1[ADDRESS_BITS*bank +: ADDRESS_BITS] = bank_addr1[ADDRESS_BITS*bank +: ADDRESS_BITS] |
+                                                          read_address[ADDRESS_BITS*reader +: ADDRESS_BITS];
         end
       end
     end
@@ -335,7 +349,7 @@ module darter_xbar #(
   // behind a clock gate of their own, so an idle port shows the pins of its last write.
   reg [OPERANDS*8-1:0] engine_choice;  // per bank, the engine result written next cycle
   reg [7:0]            write_csb;
-  reg [71:0]           write_address;
+  reg [8*ADDRESS_BITS-1:0] write_address;
   reg [255:0]          write_data;
   reg [7:0]            window_owns;    // a window write on the data pins this cycle
 
@@ -364,7 +378,7 @@ module darter_xbar #(
 
   reg [7:0]   write_next;
   reg [7:0]   data_write_next;  // engine and ingress writes, whose data passes the held register
-  reg [71:0]  address_next;
+  reg [8*ADDRESS_BITS-1:0] address_next;
   reg [255:0] data_next;
   reg [7:0]   window_next;
 
@@ -374,7 +388,7 @@ module darter_xbar #(
     reg engine_next;
     reg ingress_next0;
     reg ingress_next1;
-    reg [8:0] engine_address;
+    reg [ADDRESS_BITS-1:0] engine_address;
     reg [31:0] result;
 
     for (bank = 0; bank < 8; bank = bank + 1) begin
@@ -385,24 +399,25 @@ module darter_xbar #(
       data_write_next[bank] = engine_next || ingress_next0 || ingress_next1;
       write_next[bank] = data_write_next[bank] || window_next[bank];
 
-      address_next[9*bank +: 9] = 9'd0;
+      address_next[ADDRESS_BITS*bank +: ADDRESS_BITS] = {ADDRESS_BITS{1'b0}};
       data_next[32*bank +: 32] = 32'd0;
       for (writer = 0; writer < OPERANDS; writer = writer + 1) begin
-        engine_address = delay_address[DELAY-1][9*(writer/2) +: 9];
+        engine_address = delay_address[DELAY-1][ADDRESS_BITS*(writer/2) +: ADDRESS_BITS];
         result = wr_p[32*(writer/2) +: 32];
         if (writer % 2 == 1) begin
           engine_address = engine_address | k_address;
           result = wr_q[32*(writer/2) +: 32];
         end
-        address_next[9*bank +: 9] = address_next[9*bank +: 9] |
-                                    ({9{engine_choice[OPERANDS*bank+writer]}} & engine_address);
+        address_next[ADDRESS_BITS*bank +: ADDRESS_BITS] = address_next[ADDRESS_BITS*bank +: ADDRESS_BITS] |
+                                                          ({ADDRESS_BITS{engine_choice[OPERANDS*bank+writer]}} & engine_address);
         data_next[32*bank +: 32] = data_next[32*bank +: 32] |
                                    ({32{engine_choice[OPERANDS*bank+writer]}} & result);
       end
-      address_next[9*bank +: 9] = address_next[9*bank +: 9] |
-                                  ({9{ingress_next0}} & {ing_next_cell0[11:10], ing_next_cell0[6:0]}) |
-                                  ({9{ingress_next1}} & {ing_next_cell1[11:10], ing_next_cell1[6:0]}) |
-                                  ({9{window_next[bank]}} & {win_next_cell[11:10], win_next_cell[6:0]});
+      address_next[ADDRESS_BITS*bank +: ADDRESS_BITS] =
+        address_next[ADDRESS_BITS*bank +: ADDRESS_BITS] |
+        ({ADDRESS_BITS{ingress_next0}} & {ing_next_cell0[RANGE_LOG2+3 +: 2], ing_next_cell0[RANGE_LOG2-1:0]}) |
+        ({ADDRESS_BITS{ingress_next1}} & {ing_next_cell1[RANGE_LOG2+3 +: 2], ing_next_cell1[RANGE_LOG2-1:0]}) |
+        ({ADDRESS_BITS{window_next[bank]}} & {win_next_cell[RANGE_LOG2+3 +: 2], win_next_cell[RANGE_LOG2-1:0]});
       data_next[32*bank +: 32] = data_next[32*bank +: 32] |
                                  ({32{ingress_next0}} & ing_next_data0) |
                                  ({32{ingress_next1}} & ing_next_data1);
@@ -445,7 +460,7 @@ module darter_xbar #(
       );
 
       always @(posedge address_clk) begin
-        write_address[9*held +: 9] <= address_next[9*held +: 9];
+        write_address[ADDRESS_BITS*held +: ADDRESS_BITS] <= address_next[ADDRESS_BITS*held +: ADDRESS_BITS];
       end
 
       always @(posedge data_clk) begin
@@ -551,7 +566,8 @@ module darter_xbar #(
       for (bank = 0; bank < 8; bank = bank + 1) begin
         assert (readers_of_bank[4*bank +: 4] <= 4'd1);
         assert (writers_of_bank[4*bank +: 4] <= 4'd1);
-        assert (bank_csb0[bank] || bank_csb1[bank] || bank_addr0[9*bank +: 9] != bank_addr1[9*bank +: 9]);
+        assert (bank_csb0[bank] || bank_csb1[bank] ||
+                bank_addr0[ADDRESS_BITS*bank +: ADDRESS_BITS] != bank_addr1[ADDRESS_BITS*bank +: ADDRESS_BITS]);
       end
       assert (wr_valid == delay_valid[DELAY-1]);
       assert (!(stage_start && pipeline_busy));
