@@ -43,21 +43,38 @@ module darter_addrgen #(
   function automatic [2*CELL_BITS-1:0] group_bit_masks;
     input [3:0] stage_index;
     begin
-      case (stage_index)
-        4'd0:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
-        4'd1:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
-        4'd2:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
-        4'd3:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
-        4'd4:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
-        4'd5:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
-        4'd6:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
-        4'd7:    group_bit_masks = {RANGE_2, RANGE_1};
-        4'd8:    group_bit_masks = {RANGE_2, RANGE_0};
-        4'd9:    group_bit_masks = {RANGE_1, RANGE_0};
-        4'd10:   group_bit_masks = {RANGE_1, RANGE_0};
-        4'd11:   group_bit_masks = {RANGE_2, RANGE_0};
-        default: group_bit_masks = {2*CELL_BITS{1'b0}};
-      endcase
+      if (RANGE_LOG2 == 7) begin
+        case (stage_index)
+          4'd0:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
+          4'd1:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
+          4'd2:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+          4'd3:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
+          4'd4:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
+          4'd5:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+          4'd6:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+          4'd7:    group_bit_masks = {RANGE_2, RANGE_1};
+          4'd8:    group_bit_masks = {RANGE_2, RANGE_0};
+          4'd9:    group_bit_masks = {RANGE_1, RANGE_0};
+          4'd10:   group_bit_masks = {RANGE_1, RANGE_0};
+          4'd11:   group_bit_masks = {RANGE_2, RANGE_0};
+          default: group_bit_masks = {2*CELL_BITS{1'b0}};
+        endcase
+      end else begin
+        case (stage_index)
+          4'd0:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
+          4'd1:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
+          4'd2:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+          4'd3:    group_bit_masks = {AZIMUTH_2, AZIMUTH_1};
+          4'd4:    group_bit_masks = {AZIMUTH_2, AZIMUTH_0};
+          4'd5:    group_bit_masks = {AZIMUTH_1, AZIMUTH_0};
+          4'd6:    group_bit_masks = {RANGE_2, RANGE_1};
+          4'd7:    group_bit_masks = {RANGE_2, RANGE_0};
+          4'd8:    group_bit_masks = {RANGE_1, RANGE_0};
+          4'd9:    group_bit_masks = {RANGE_1, RANGE_0};
+          4'd10:   group_bit_masks = {RANGE_2, RANGE_0};
+          default: group_bit_masks = {2*CELL_BITS{1'b0}};
+        endcase
+      end
     end
   endfunction
 
@@ -81,18 +98,32 @@ module darter_addrgen #(
     input [1:0] azimuth_low;
     input       elevation_low;
     begin
-      case (stage_index)
-        4'd1:    twiddle_of = {range_low[0], 5'd0};
-        4'd2:    twiddle_of = {range_low[1:0], 4'd0};
-        4'd3:    twiddle_of = {range_low[2:0], 3'd0};
-        4'd4:    twiddle_of = {range_low[3:0], 2'd0};
-        4'd5:    twiddle_of = {range_low[4:0], 1'd0};
-        4'd6:    twiddle_of = range_low;
-        4'd8:    twiddle_of = {azimuth_low[0], 5'd0};
-        4'd9:    twiddle_of = {azimuth_low, 4'd0};
-        4'd11:   twiddle_of = {elevation_low, 5'd0};
-        default: twiddle_of = 6'd0;
-      endcase
+      if (RANGE_LOG2 == 7) begin
+        case (stage_index)
+          4'd1:    twiddle_of = {range_low[0], 5'd0};
+          4'd2:    twiddle_of = {range_low[1:0], 4'd0};
+          4'd3:    twiddle_of = {range_low[2:0], 3'd0};
+          4'd4:    twiddle_of = {range_low[3:0], 2'd0};
+          4'd5:    twiddle_of = {range_low[4:0], 1'd0};
+          4'd6:    twiddle_of = range_low;
+          4'd8:    twiddle_of = {azimuth_low[0], 5'd0};
+          4'd9:    twiddle_of = {azimuth_low, 4'd0};
+          4'd11:   twiddle_of = {elevation_low, 5'd0};
+          default: twiddle_of = 6'd0;
+        endcase
+      end else begin
+        case (stage_index)
+          4'd1:    twiddle_of = {range_low[0], 5'd0};
+          4'd2:    twiddle_of = {range_low[1:0], 4'd0};
+          4'd3:    twiddle_of = {range_low[2:0], 3'd0};
+          4'd4:    twiddle_of = {range_low[3:0], 2'd0};
+          4'd5:    twiddle_of = {range_low[4:0], 1'd0};
+          4'd7:    twiddle_of = {azimuth_low[0], 5'd0};
+          4'd8:    twiddle_of = {azimuth_low, 4'd0};
+          4'd10:   twiddle_of = {elevation_low, 5'd0};
+          default: twiddle_of = 6'd0;
+        endcase
+      end
     end
   endfunction
 

@@ -38,12 +38,17 @@ module darter_ingress #(
   output [31:0] ing_next_data1
 );
 
+  localparam STATE_IDLE = 3'd0;
   localparam STATE_ARMED = 3'd1;
   localparam STATE_ACQUIRE = 3'd2;
 
   // A snapshot is four chirps of eight receivers, two receivers a beat.
   localparam BEAT_BITS = RANGE_LOG2 + 4;
   localparam CELL_BITS = RANGE_LOG2 + 5;
+
+  // The short-range part also counts each beat that it discards during processing, so that an
+  // AFE still sending 128 samples a chirp shows as overruns.
+  localparam COUNT_DISCARDS = RANGE_LOG2 < 7;
 
   // CONTROL RESET
   // A reset of the queue alone also empties the pipeline and clears the beat count.
@@ -104,6 +109,7 @@ module darter_ingress #(
   wire        acquiring;
   wire        take;
   wire        consume;
+  wire        discard_counts;
   wire [BEAT_BITS-1:0] beat_index;
 
   assign in_armed = state == STATE_ARMED;
@@ -112,10 +118,11 @@ module darter_ingress #(
   assign take = beat_valid & (beat_first ? (in_armed | acquiring) : acquiring);
   assign consume = beat_valid & advance & pipe_rst_n;
   assign beat_index = beat_first ? {BEAT_BITS{1'b0}} : beat_count;
+  assign discard_counts = COUNT_DISCARDS & (state != STATE_IDLE);
 
   assign ev_first_armed = consume & beat_first & in_armed;
   assign ev_restart = consume & beat_first & acquiring;
-  assign ev_overrun = consume & beat_first & ~in_armed & ~acquiring;
+  assign ev_overrun = consume & (beat_first | discard_counts) & ~in_armed & ~acquiring;
 
   always @(posedge clk_ingress) begin
     if (!pipe_rst_n) begin
@@ -135,10 +142,19 @@ module darter_ingress #(
   assign sample = beat_index[RANGE_LOG2+1:2];
   assign weight_index = sample[RANGE_LOG2-1] ? ~sample[RANGE_LOG2-2:0] : sample[RANGE_LOG2-2:0];
 
-  darter_window_rom u_window_rom (
-    .index(weight_index),
-    .weight(weight)
-  );
+  generate
+    if (RANGE_LOG2 == 7) begin : gen_window
+      darter_window_rom u_window_rom (
+        .index(weight_index),
+        .weight(weight)
+      );
+    end else begin : gen_window_short
+      darter_window_rom_short u_window_rom (
+        .index(weight_index),
+        .weight(weight)
+      );
+    end
+  endgenerate
 
   // OPERAND REGISTER
   reg        operand_valid;

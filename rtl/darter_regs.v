@@ -1,5 +1,7 @@
 // Fabric register file with shadows of the core status.
-module darter_regs (
+module darter_regs #(
+  parameter RANGE_LOG2 = 7
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        write,
@@ -33,7 +35,8 @@ module darter_regs (
   localparam [3:0] INDEX_DROP_COUNT = 4'd9;
   localparam [3:0] INDEX_LAST_RESULT = 4'd10;
 
-  localparam [31:0] ID_VALUE = 32'h44525350;
+  // The short-range part reads "DRSS" where the 128-bin part reads "DRSP".
+  localparam [31:0] ID_VALUE = (RANGE_LOG2 == 7) ? 32'h44525350 : 32'h44525353;
 
   reg [4:0]  irq_status;
   reg [4:0]  irq_enable;

@@ -1,5 +1,9 @@
 // Darter-RSP radar signal processor for 3D FFT imaging and CFAR detection.
+`ifdef DARTER_SHORT_RANGE
+module darter_rsp_short #(
+`else
 module darter_rsp #(
+`endif
   parameter NUM_BFLY = 2
 ) (
   input  wire        clk_core,
@@ -36,7 +40,12 @@ module darter_rsp #(
 );
 
   // RANGE BINS
+  // The short-range part takes 64 samples a chirp into a cube of 256-word banks.
+`ifdef DARTER_SHORT_RANGE
+  localparam RANGE_LOG2 = 6;
+`else
   localparam RANGE_LOG2 = 7;
+`endif
   localparam CELL_BITS = RANGE_LOG2 + 5;
   localparam ADDRESS_BITS = RANGE_LOG2 + 2;
 
@@ -202,7 +211,13 @@ module darter_rsp #(
   );
 
   // RADAR CUBE
+  // The cube is chosen here rather than by a generate block, so that the macros keep the
+  // names u_cube.u_bankN.u_sram that the constraints and layout scripts use.
+`ifdef DARTER_SHORT_RANGE
+  darter_cube_short u_cube (
+`else
   darter_cube u_cube (
+`endif
     .clk(clk_cube),
     .scan_mode(scan_mode),
     .bank_csb0(bank_csb0),

@@ -143,7 +143,9 @@ module darter_seq #(
   );
 
   // REGISTER FILE
-  darter_regs u_regs (
+  darter_regs #(
+    .RANGE_LOG2(RANGE_LOG2)
+  ) u_regs (
     .clk(clk_fab),
     .rst_n(fab_rst_n),
     .write(reg_write),
