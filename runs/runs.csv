@@ -86,3 +86,6 @@ f14,4051055 make signoff --record from a clean clone beside the locked files,GDS
 f15,4051055 make signoff OUTLINE=compact --record from a clean clone beside the locked files (flow built first in the clone),GDS and sign-off (SIGNOFF PASS; every own check passes),0.537,0,0.136,,0,560356,030_releases_2_2_3_2.rst
 r9,c7ee3f1 make signoff --release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; every own check passes; same DEF as f14),0.602,0,0.128,,0,559445,030_releases_2_2_3_2.rst
 r10,c7ee3f1 make signoff OUTLINE=compact --release from a clean clone beside the locked files (flow built first in the clone),GDS and sign-off (SIGNOFF PASS with the release bars and the record; every own check passes; same DEF as f15),0.537,0,0.136,,0,560356,030_releases_2_2_3_2.rst
+s23,6702a44 make synth THREADS=4; netlist written to DEF without placement; the idle check's netlist bench,synthesis (workload fails in the netlist simulation: 146 errors; a simulation artefact),,,,,,442847,031_s22_trace.rst
+s24,c7ee3f1 (release 2.2) same as s23,synthesis (workload fails in the netlist simulation: 146 errors; a simulation artefact),,,,,,443734,031_s22_trace.rst
+s25,a4c028a (release 2.1) same as s23,synthesis (workload fails in the netlist simulation: 146 errors; a simulation artefact),,,,,,,031_s22_trace.rst
