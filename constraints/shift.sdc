@@ -19,10 +19,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM has a typical view only, which is used at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early 1.10 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
 
 # DRIVERS AND LOADS
 # A mid-size buffer stands for the tester channel or the driving block at
