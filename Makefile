@@ -261,6 +261,7 @@ clean-flow:
 FORCE:
 
 include tools/equivalence.mk
+include tools/release_equivalence.mk
 include flow/back.mk
 include mk/dropin.mk
 include mk/pin_order.mk

@@ -92,3 +92,11 @@ path-classes:
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/$(TOP).def CHECK_SPEF=$(FINAL_LAYOUT)/$(TOP)_ss.spef \
 	    SRAM_LIB=$(SRAM_LIB) openroad -exit -no_init -no_splash scripts/path_classes.tcl 2>&1 \
 	    | tee $(CHECK_DIR)/path_classes.log
+
+# The same classes on the placed layout, with placement wires and ideal clocks, before the tree and routing.
+.PHONY: path-classes-placed
+path-classes-placed: place
+	mkdir -p $(REPORTS)
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(DB)/6_detail_place.def CHECK_SPEF=placement \
+	    SRAM_LIB=$(SRAM_LIB) openroad -exit -no_init -no_splash scripts/path_classes.tcl 2>&1 \
+	    | tee $(REPORTS)/path_classes_placed.txt

@@ -1,6 +1,7 @@
 # Worst setup slack at ss of each class of path named in the specification's section on the 100 MHz grade,
-# on a routed layout with its ss extraction. Reads CHECK_LEFS, CHECK_DEF, CHECK_SPEF, CELL_LIB, SRAM_LIB and
-# SDC.
+# on a routed layout with its ss extraction, or on a placed layout with CHECK_SPEF=placement (placement
+# wires from the platform's layer RC, ideal clocks). Reads CHECK_LEFS, CHECK_DEF, CHECK_SPEF, CELL_LIB,
+# SRAM_LIB and SDC.
 foreach name {CHECK_LEFS CHECK_DEF CHECK_SPEF CELL_LIB SRAM_LIB SDC} {
     if {![info exists ::env($name)] || ![llength $::env($name)]} {
         puts "FAIL  $name is not set"
@@ -13,10 +14,16 @@ foreach lef $::env(CHECK_LEFS) {
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 read_def $::env(CHECK_DEF)
-read_spef $::env(CHECK_SPEF)
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-source $::env(SDC)
+if {$::env(CHECK_SPEF) eq "placement"} {
+    source $::env(SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(CHECK_SPEF)
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    source $::env(SDC)
+}
 
 # REGISTER GROUPS
 set patterns {
