@@ -84,15 +84,15 @@
     "plusargs": [
       "+test=workload",
       "+test=burst",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=window",
+      "+test=framing",
+      "+test=long_chirps",
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_adc",
       "+test=reset_all",
-      "+test=reset_sweep",
-      "+test=backpressure",
-      "+test=edge_cases",
-      "+test=framing",
-      "+test=window",
       "+test=registers"
     ]
   },
