@@ -89,3 +89,5 @@ r10,c7ee3f1 make signoff OUTLINE=compact --release from a clean clone beside the
 s23,6702a44 make synth THREADS=4; netlist written to DEF without placement; the idle check's netlist bench,synthesis (workload fails in the netlist simulation: 146 errors; a simulation artefact),,,,,,442847,031_s22_trace.rst
 s24,c7ee3f1 (release 2.2) same as s23,synthesis (workload fails in the netlist simulation: 146 errors; a simulation artefact),,,,,,443734,031_s22_trace.rst
 s25,a4c028a (release 2.1) same as s23,synthesis (workload fails in the netlist simulation: 146 errors; a simulation artefact),,,,,,,031_s22_trace.rst
+n1,34429f9 make synth floorplan place congestion OUTLINE=short THREADS=8 (path-classes-placed from e3dda31),placement (trial route: 30 gcell edges over capacity),0.571,0,,30,,,033_short_floorplan.rst
+k2,34429f9 make place congestion OUTLINE=compact THREADS=6 (reference for n1),placement (trial route: 318 gcell edges over capacity),0.389,0,,318,,,033_short_floorplan.rst
