@@ -38,7 +38,9 @@ DR-28 to DR-31 come from the check of the short-range derivative's plan
 (release 4.0), made on the requirements and that plan across ordinary
 operation, limits and mode changes, and the budgets. Their covering runs are
 planned and do not exist yet, so the rows stay open until those runs have
-passed. Row BR-1 was found while the testbench was written from the
+passed. Rows PR-25 and PR-26 come from a check of the specification's section
+on the short-range derivative and of the RTL as it stood, by a reviewer who
+took no part in that section. Row BR-1 was found while the testbench was written from the
 specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -583,15 +585,17 @@ their ``+test=NAME`` option.
        netlists, the idle check and the scan shift simulation all run on
        such a netlist.
      - high
-     - Settled as a fault of that simulation, not of the design. Sign-off's
-       own netlist simulation passed every run on the synthesized and the
-       final netlist of the same RTL (``signoff run --only gatesim`` on run
-       h4's build) and of the release synthesis (24 of 24 in runs f14 and
-       f15), the idle check passed the workload on every routed netlist of
-       the round, and the routed netlists are proved equivalent to the RTL.
-       The failure of run s22 comes with the kit's zero-delay cell models on
-       an unplaced netlist whose held registers sit two gate levels below
-       the clock; the exact race was not traced.
+     - Settled as a fault of that simulation, not of the design, and traced
+       in runs/031_s22_trace.rst (runs s23 to s25). The first wrong value is
+       a flop of the crossbar's delay line (``u_xbar.delay_bank[5][2]``)
+       that takes its neighbour's new value: the simulator updates the kit's
+       flop model blockingly, writer first, for two plain flops on one clock
+       net. The synthesized netlists of release 2.1 and release 2.2 fail the
+       same way, without any group gate. On routed netlists every flop is a
+       scan flop whose mux output is computed before the update, so the same
+       order reads the old value. Static timing covers the path in silicon
+       (hold at sign-off +0.128 and +0.136 ns). The idle check now stops on
+       a netlist without scan flip-flops.
      - the locked workload on the synthesized and routed netlists (sign-off
        bench on netlists, ``scripts/idle_ratio.sh``);
        ``scripts/scan_shift.sh``; equivalence of the routed netlist
@@ -775,6 +779,34 @@ their ``+test=NAME`` option.
        on bank 5's ``clk1`` (3.322 ns against 3.155 ns). The write pin bound
        stays the release's own figure, as the round asks.
      - ``make check-clocks`` on the routed layouts of releases 2.2 and 3.2
+   * - PR-25
+     - The 64-bin level had no reset sweep. The short-range runs left out
+       ``reset_sweep``, so no 64-bin run released ``rst_core_n`` or
+       ``rst_adc_n`` in each cycle of a FIFO pointer transfer, a window
+       handshake or a fabric notice, while the 64-bin RTL changes the beat
+       count and adds a discard count in the FIFO read side's reset domain.
+       The specification's table of short-range runs named only two of the
+       four reset runs.
+     - medium
+     - Open until a 64-bin reset sweep is in the short-range runs, with an
+       ``rst_adc_n`` sweep across a pointer transfer while beats are
+       discarded in RANGE.
+     - ``+test=reset_sweep`` on ``darter_rsp_short``
+   * - PR-26
+     - The channel sizing counts 47 nets at a write edge, but the 256x32
+       bank brings ``addr1[7:4]`` out on its write edge about 64 um from the
+       band, so every cut between them and the channel mouth carries 51. By
+       the specification's own rule the end and middle channels would need
+       38 and 75 um, against 35 and 69 um. The placed south channel is
+       34.15 um, since the floorplan scales the heights to the core and puts
+       each bank top on the 6.9 um grid.
+     - low
+     - No change to the outline. The channel heights in the settings file
+       are weights that the floorplan scales and snaps. The global route of
+       run n1 ended with 51 tracks over on 44 gcell edges, half of release
+       3.2's 102, and the detailed router finished with no violation
+       (runs/035_short_layout.rst).
+     - the routed layout of run n1 and sign-off's routing check
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in
