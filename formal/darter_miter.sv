@@ -1,5 +1,10 @@
 // Two copies of the slice, the plain RTL and one changed module, on shared inputs.
 module darter_miter #(
+`ifdef DARTER_SHORT_RANGE
+  parameter RANGE_LOG2 = 6,
+`else
+  parameter RANGE_LOG2 = 7,
+`endif
   parameter MUTANT = 0,
   parameter KEEP_INGRESS = 1,
   parameter KEEP_XBAR = 1
@@ -28,14 +33,14 @@ module darter_miter #(
   input  wire         cf_rd_valid,
   input  wire [1:0]   cf_rd_t,
   input  wire         cf_rd_agrp,
-  input  wire [6:0]   cf_rd_r,
+  input  wire [RANGE_LOG2-1:0] cf_rd_r,
   input  wire         cfar_done,
   input  wire [31:0]  cfar_trailer,
   input  wire [5:0]   free_ingress_events,
   input  wire         free_ingress_busy,
   input  wire         free_ingress_clk_en,
   input  wire         free_ing_wr_valid,
-  input  wire [112:0] free_ing_wr,
+  input  wire [4*RANGE_LOG2+84:0] free_ing_wr,
   input  wire         free_stage_done,
   input  wire [1:0]   free_stage_shift,
   input  wire [1:0]   free_rd_valid,
@@ -44,7 +49,7 @@ module darter_miter #(
   input  wire         free_win_done,
   input  wire [31:0]  free_win_rdata,
   input  wire         free_ing_wr_ready,
-  input  wire [415:0] free_bank
+  input  wire [16*RANGE_LOG2+303:0] free_bank
 );
 
   // CLOCKS
@@ -76,12 +81,13 @@ module darter_miter #(
     end
   end
 
-  wire [756:0] observed_plain;
-  wire [756:0] observed_changed;
-  wire [184:0] observed_cut_plain;
-  wire [184:0] observed_cut_changed;
+  wire [16*RANGE_LOG2+644:0] observed_plain;
+  wire [16*RANGE_LOG2+644:0] observed_changed;
+  wire [6*RANGE_LOG2+142:0]  observed_cut_plain;
+  wire [6*RANGE_LOG2+142:0]  observed_cut_changed;
 
   darter_slice #(
+    .RANGE_LOG2(RANGE_LOG2),
     .MUTANT(0),
     .KEEP_INGRESS(KEEP_INGRESS),
     .KEEP_XBAR(KEEP_XBAR)
@@ -105,6 +111,7 @@ module darter_miter #(
   );
 
   darter_slice #(
+    .RANGE_LOG2(RANGE_LOG2),
     .MUTANT(MUTANT),
     .KEEP_INGRESS(KEEP_INGRESS),
     .KEEP_XBAR(KEEP_XBAR)

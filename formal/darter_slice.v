@@ -1,5 +1,6 @@
-// Clock roots, ingress, crossbar and sequencer of darter_rsp, with the cube, engine and CFAR cut out.
+// Clock roots, ingress, crossbar and sequencer of the top, with the cube, engine and CFAR cut out.
 module darter_slice #(
+  parameter RANGE_LOG2 = 7,
   parameter MUTANT = 0,
   parameter KEEP_INGRESS = 1,
   parameter KEEP_XBAR = 1,
@@ -33,7 +34,7 @@ module darter_slice #(
   input  wire         cf_rd_valid,
   input  wire [1:0]   cf_rd_t,
   input  wire         cf_rd_agrp,
-  input  wire [6:0]   cf_rd_r,
+  input  wire [RANGE_LOG2-1:0] cf_rd_r,
   input  wire         cfar_done,
   input  wire [31:0]  cfar_trailer,
 
@@ -42,7 +43,7 @@ module darter_slice #(
   input  wire         free_ingress_busy,
   input  wire         free_ingress_clk_en,
   input  wire         free_ing_wr_valid,
-  input  wire [112:0] free_ing_wr,
+  input  wire [4*RANGE_LOG2+84:0] free_ing_wr,
 
   // OUTPUTS OF THE CROSSBAR, WHEN IT IS CUT OUT
   input  wire         free_stage_done,
@@ -53,15 +54,15 @@ module darter_slice #(
   input  wire         free_win_done,
   input  wire [31:0]  free_win_rdata,
   input  wire         free_ing_wr_ready,
-  input  wire [415:0] free_bank,
+  input  wire [16*RANGE_LOG2+303:0] free_bank,
 
   // EVERYTHING THAT LEAVES THE SLICE
-  output wire [756:0]  observed,
-  output wire [184:0]  observed_cut,    // inputs of a cut unit, zero for a kept one
+  output wire [16*RANGE_LOG2+644:0] observed,
+  output wire [6*RANGE_LOG2+142:0] observed_cut,    // inputs of a cut unit, zero for a kept one
 
   // INTERNAL STATE FOR THE INVARIANTS, WITH PROBE SET
   output wire [2:0]    probe_state,
-  output wire [10:0]   probe_beat_count,
+  output wire [RANGE_LOG2+3:0] probe_beat_count,
   output wire          probe_stage_running
 );
 
@@ -96,13 +97,13 @@ module darter_slice #(
   wire        ev_fifo_reset;
   wire        ing_busy;
   wire        ing_wr_valid;
-  wire [11:0] ing_wr_cell0;
-  wire [11:0] ing_wr_cell1;
+  wire [RANGE_LOG2+4:0] ing_wr_cell0;
+  wire [RANGE_LOG2+4:0] ing_wr_cell1;
   wire        ing_wr_ready;
   wire        ing_next_valid;
-  wire [11:0] ing_next_cell0;
+  wire [RANGE_LOG2+4:0] ing_next_cell0;
   wire [31:0] ing_next_data0;
-  wire [11:0] ing_next_cell1;
+  wire [RANGE_LOG2+4:0] ing_next_cell1;
   wire [31:0] ing_next_data1;
 
   wire        stage_start;
@@ -125,18 +126,18 @@ module darter_slice #(
 
   wire        win_req;
   wire        win_write;
-  wire [11:0] win_cell;
+  wire [RANGE_LOG2+4:0] win_cell;
   wire [31:0] win_wdata;
   wire        win_next_write;
-  wire [11:0] win_next_cell;
+  wire [RANGE_LOG2+4:0] win_next_cell;
   wire        win_done;
   wire [31:0] win_rdata;
 
   wire [7:0]   bank_csb0;
-  wire [71:0]  bank_addr0;
+  wire [8*RANGE_LOG2+15:0] bank_addr0;
   wire [255:0] bank_din0;
   wire [7:0]   bank_csb1;
-  wire [71:0]  bank_addr1;
+  wire [8*RANGE_LOG2+15:0] bank_addr1;
 
   wire        ahb_hreadyout;
   wire        ahb_hresp;
@@ -151,7 +152,7 @@ module darter_slice #(
     bank_csb0, bank_addr0, bank_din0, bank_csb1, bank_addr1
   };
 
-  wire [173:0] xbar_inputs = {
+  wire [6*RANGE_LOG2+131:0] xbar_inputs = {
     ing_wr_valid, ing_wr_cell0, ing_wr_cell1,
     ing_next_valid, ing_next_cell0, ing_next_data0, ing_next_cell1, ing_next_data1,
     max_clear, win_req, win_write, win_cell, win_wdata, win_next_write, win_next_cell
@@ -161,7 +162,7 @@ module darter_slice #(
     clk_core_gen, clk_adc_gen
   };
 
-  assign observed_cut = {KEEP_XBAR ? 174'd0 : xbar_inputs, KEEP_INGRESS ? 11'd0 : ingress_inputs};
+  assign observed_cut = {KEEP_XBAR ? {(6*RANGE_LOG2+132){1'b0}} : xbar_inputs, KEEP_INGRESS ? 11'd0 : ingress_inputs};
 
   // CLOCKS AND RESETS
   darter_clkrst u_clkrst (
@@ -207,7 +208,7 @@ module darter_slice #(
       assign {ing_wr_cell0, ing_wr_cell1, ing_next_valid, ing_next_cell0, ing_next_data0, ing_next_cell1,
               ing_next_data1} = free_ing_wr;
     end else if (MUTANT == 93) begin : gen_ingress_m93
-      darter_ingress_m93 u_ingress (
+      darter_ingress_m93 #(.RANGE_LOG2(RANGE_LOG2)) u_ingress (
         .clk_adc(clk_adc_gen), .clk_adc_write(clk_adc_write), .fifo_adc_block_n(fifo_adc_block_n),
         .fifo_adc_clear_n(fifo_adc_clear_n), .adc_valid(adc_valid), .adc_first(adc_first), .adc_data(adc_data),
         .clk_core(clk_core_gen), .clk_ingress(clk_ingress), .ingress_clk_en(ingress_clk_en), .rst_n(core_rst_n),
@@ -219,7 +220,7 @@ module darter_slice #(
         .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1)
       );
     end else if (MUTANT == 1093) begin : gen_ingress_v93
-      darter_ingress_v93 u_ingress (
+      darter_ingress_v93 #(.RANGE_LOG2(RANGE_LOG2)) u_ingress (
         .clk_adc(clk_adc_gen), .clk_adc_write(clk_adc_write), .fifo_adc_block_n(fifo_adc_block_n),
         .fifo_adc_clear_n(fifo_adc_clear_n), .adc_valid(adc_valid), .adc_first(adc_first), .adc_data(adc_data),
         .clk_core(clk_core_gen), .clk_ingress(clk_ingress), .ingress_clk_en(ingress_clk_en), .rst_n(core_rst_n),
@@ -231,7 +232,7 @@ module darter_slice #(
         .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1)
       );
     end else if (PROBE) begin : gen_ingress_probe
-      darter_ingress_probe u_ingress (
+      darter_ingress_probe #(.RANGE_LOG2(RANGE_LOG2)) u_ingress (
         .clk_adc(clk_adc_gen), .clk_adc_write(clk_adc_write), .fifo_adc_block_n(fifo_adc_block_n),
         .fifo_adc_clear_n(fifo_adc_clear_n), .adc_valid(adc_valid), .adc_first(adc_first), .adc_data(adc_data),
         .clk_core(clk_core_gen), .clk_ingress(clk_ingress), .ingress_clk_en(ingress_clk_en), .rst_n(core_rst_n),
@@ -243,7 +244,7 @@ module darter_slice #(
         .ing_next_cell1(ing_next_cell1), .ing_next_data1(ing_next_data1), .probe_beat_count(probe_beat_count)
       );
     end else begin : gen_ingress
-      darter_ingress u_ingress (
+      darter_ingress #(.RANGE_LOG2(RANGE_LOG2)) u_ingress (
         .clk_adc(clk_adc_gen), .clk_adc_write(clk_adc_write), .fifo_adc_block_n(fifo_adc_block_n),
         .fifo_adc_clear_n(fifo_adc_clear_n), .adc_valid(adc_valid), .adc_first(adc_first), .adc_data(adc_data),
         .clk_core(clk_core_gen), .clk_ingress(clk_ingress), .ingress_clk_en(ingress_clk_en), .rst_n(core_rst_n),
@@ -259,7 +260,7 @@ module darter_slice #(
 
   generate
     if (!PROBE || !KEEP_INGRESS) begin : gen_no_beat_probe
-      assign probe_beat_count = 11'd0;
+      assign probe_beat_count = {(RANGE_LOG2+4){1'b0}};
     end
   endgenerate
 
@@ -276,7 +277,7 @@ module darter_slice #(
       assign ing_wr_ready = free_ing_wr_ready;
       assign {bank_csb0, bank_addr0, bank_din0, bank_csb1, bank_addr1} = free_bank;
     end else if (MUTANT == 91) begin : gen_xbar_m91
-      darter_xbar_m91 #(.NUM_BFLY(2)) u_xbar (
+      darter_xbar_m91 #(.NUM_BFLY(2), .RANGE_LOG2(RANGE_LOG2)) u_xbar (
         .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
         .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
@@ -292,7 +293,7 @@ module darter_slice #(
         .bank_addr1(bank_addr1), .bank_dout1(bank_dout1)
       );
     end else if (MUTANT == 1091) begin : gen_xbar_v91
-      darter_xbar_v91 #(.NUM_BFLY(2)) u_xbar (
+      darter_xbar_v91 #(.NUM_BFLY(2), .RANGE_LOG2(RANGE_LOG2)) u_xbar (
         .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
         .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
@@ -308,7 +309,7 @@ module darter_slice #(
         .bank_addr1(bank_addr1), .bank_dout1(bank_dout1)
       );
     end else if (MUTANT == 25) begin : gen_xbar_m25
-      darter_xbar_m25 #(.NUM_BFLY(2)) u_xbar (
+      darter_xbar_m25 #(.NUM_BFLY(2), .RANGE_LOG2(RANGE_LOG2)) u_xbar (
         .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
         .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
@@ -324,7 +325,7 @@ module darter_slice #(
         .bank_addr1(bank_addr1), .bank_dout1(bank_dout1)
       );
     end else begin : gen_xbar
-      darter_xbar #(.NUM_BFLY(2)) u_xbar (
+      darter_xbar #(.NUM_BFLY(2), .RANGE_LOG2(RANGE_LOG2)) u_xbar (
         .clk(clk_cube), .rst_n(core_rst_n), .scan_en(scan_en),
         .stage_start(stage_start), .stage_num(stage_num),
         .stage_done(stage_done), .max_clear(max_clear), .stage_shift(stage_shift), .rd_valid(rd_valid),
@@ -345,7 +346,7 @@ module darter_slice #(
   // SEQUENCER AND AHB-LITE SLAVE
   generate
     if (PROBE) begin : gen_seq_probe
-      darter_seq_probe u_seq (
+      darter_seq_probe #(.RANGE_LOG2(RANGE_LOG2)) u_seq (
         .clk_core(clk_core_gen),
         .clk_fab(clk_fab_gen),
         .core_rst_n(core_rst_n),
@@ -396,7 +397,7 @@ module darter_slice #(
         .probe_stage_running(probe_stage_running)
       );
     end else begin : gen_seq
-      darter_seq u_seq (
+      darter_seq #(.RANGE_LOG2(RANGE_LOG2)) u_seq (
         .clk_core(clk_core_gen),
         .clk_fab(clk_fab_gen),
         .core_rst_n(core_rst_n),

@@ -1,5 +1,10 @@
 // Invariants of the plain RTL that the mutants of the beat count and the stage-done delay line rest on.
 module darter_watch #(
+`ifdef DARTER_SHORT_RANGE
+  parameter RANGE_LOG2 = 6,
+`else
+  parameter RANGE_LOG2 = 7,
+`endif
   parameter KEEP_INGRESS = 1,
   parameter KEEP_XBAR = 1
 ) (
@@ -27,14 +32,14 @@ module darter_watch #(
   input  wire         cf_rd_valid,
   input  wire [1:0]   cf_rd_t,
   input  wire         cf_rd_agrp,
-  input  wire [6:0]   cf_rd_r,
+  input  wire [RANGE_LOG2-1:0] cf_rd_r,
   input  wire         cfar_done,
   input  wire [31:0]  cfar_trailer,
   input  wire [5:0]   free_ingress_events,
   input  wire         free_ingress_busy,
   input  wire         free_ingress_clk_en,
   input  wire         free_ing_wr_valid,
-  input  wire [112:0] free_ing_wr,
+  input  wire [4*RANGE_LOG2+84:0] free_ing_wr,
   input  wire         free_stage_done,
   input  wire [1:0]   free_stage_shift,
   input  wire [1:0]   free_rd_valid,
@@ -43,12 +48,12 @@ module darter_watch #(
   input  wire         free_win_done,
   input  wire [31:0]  free_win_rdata,
   input  wire         free_ing_wr_ready,
-  input  wire [415:0] free_bank
+  input  wire [16*RANGE_LOG2+303:0] free_bank
 );
 
   localparam [2:0] ACQUIRE = 3'd2;
-  localparam CLK_CUBE = 720;
-  localparam CORE_RST_N = 718;
+  localparam CORE_RST_N = 16 * RANGE_LOG2 + 606;  // bit of core_rst_n in the observed word
+  localparam CLK_CUBE = CORE_RST_N + 2;
 
   // CLOCKS
   reg [1:0] phase = 2'd0;
@@ -72,13 +77,14 @@ module darter_watch #(
     end
   end
 
-  wire [756:0] observed;
-  wire [184:0] observed_cut;
+  wire [16*RANGE_LOG2+644:0] observed;
+  wire [6*RANGE_LOG2+142:0]  observed_cut;
   wire [2:0]   state;
-  wire [10:0]  beat_count;
+  wire [RANGE_LOG2+3:0] beat_count;
   wire         stage_running;
 
   darter_slice #(
+    .RANGE_LOG2(RANGE_LOG2),
     .MUTANT(0),
     .KEEP_INGRESS(KEEP_INGRESS),
     .KEEP_XBAR(KEEP_XBAR),
@@ -125,7 +131,7 @@ module darter_watch #(
   // A stage runs only after two cube edges out of reset, so it never reads the first stage_done after a reset.
   always @* begin
     if (KEEP_INGRESS) begin
-      assert (beat_count == 11'd0 || state == ACQUIRE);
+      assert (beat_count == 0 || state == ACQUIRE);
     end
     if (KEEP_XBAR) begin
       assert (!stage_running || cube_edges == 2'd2);
@@ -136,7 +142,7 @@ module darter_watch #(
   // The invariants are only worth something if the model reaches a running stage and a counting acquisition.
   always @* begin
     if (KEEP_INGRESS) begin
-      cover (state == ACQUIRE && beat_count == 11'd2);
+      cover (state == ACQUIRE && beat_count == 2);
     end
     if (KEEP_XBAR) begin
       cover (stage_running);

@@ -25,9 +25,10 @@ search: abc bmc3
 reach: smtbmc yices
 
 [script]
+script defines.ys
 read_verilog -DSYNTHESIS cells.v
 read_verilog -DSYNTHESIS darter_sync2.v darter_clkmux.v darter_clkgate.v darter_clkrst.v
-read_verilog -DSYNTHESIS darter_async_fifo.v darter_window_rom.v darter_ingress.v
+read_verilog -DSYNTHESIS darter_async_fifo.v darter_window_rom.v darter_window_rom_short.v darter_ingress.v
 read_verilog -DSYNTHESIS darter_addrgen.v darter_xbar.v
 read_verilog -DSYNTHESIS darter_ahb_slave.v darter_regs.v darter_window_bridge.v darter_seq.v
 m93: read_verilog -DSYNTHESIS darter_ingress_m93.v
@@ -54,6 +55,7 @@ opt -fast
 setundef -zero -init
 
 [files]
+$FORMAL_SOURCES/defines.ys
 cells.v
 darter_slice.v
 darter_miter.sv
@@ -64,6 +66,7 @@ darter_watch.sv
 ../rtl/darter_clkrst.v
 ../rtl/darter_async_fifo.v
 ../rtl/darter_window_rom.v
+../rtl/darter_window_rom_short.v
 ../rtl/darter_ingress.v
 ../rtl/darter_addrgen.v
 ../rtl/darter_xbar.v
@@ -71,12 +74,12 @@ darter_watch.sv
 ../rtl/darter_regs.v
 ../rtl/darter_window_bridge.v
 ../rtl/darter_seq.v
-../build/formal/src/darter_ingress_m93.v
-../build/formal/src/darter_ingress_v93.v
-../build/formal/src/darter_xbar_m91.v
-../build/formal/src/darter_xbar_v91.v
-../build/formal/src/darter_xbar_m25.v
-../build/formal/src/darter_ingress_probe.v
-../build/formal/src/darter_seq_probe.v
-../build/formal/src/darter_ingress_probe_wrong.v
-../build/formal/src/darter_seq_probe_wrong.v
+$FORMAL_SOURCES/darter_ingress_m93.v
+$FORMAL_SOURCES/darter_ingress_v93.v
+$FORMAL_SOURCES/darter_xbar_m91.v
+$FORMAL_SOURCES/darter_xbar_v91.v
+$FORMAL_SOURCES/darter_xbar_m25.v
+$FORMAL_SOURCES/darter_ingress_probe.v
+$FORMAL_SOURCES/darter_seq_probe.v
+$FORMAL_SOURCES/darter_ingress_probe_wrong.v
+$FORMAL_SOURCES/darter_seq_probe_wrong.v
