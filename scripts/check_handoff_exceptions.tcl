@@ -125,6 +125,12 @@ proc view_arcs {path} {
 
 # INPUTS
 set top darter_rsp
+foreach name {CHECK_TOP TOP} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set top $::env($name)
+        break
+    }
+}
 set views [need_env CHECK_VIEWS]
 set corners [need_env CHECK_CORNERS]
 set reference_corner [lindex $corners 0]

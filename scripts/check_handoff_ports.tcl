@@ -48,6 +48,12 @@ proc read_clean {what args} {
 
 # INPUTS
 set top darter_rsp
+foreach name {CHECK_TOP TOP} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set top $::env($name)
+        break
+    }
+}
 set views [need_env CHECK_VIEWS]
 set corner [need_env CHECK_CORNER]
 set library_file [need_file $views/${top}_$corner.lib]
@@ -57,7 +63,11 @@ read_clean "read_lef cells" read_lef [need_file [need_env CHECK_CELL_LEF]]
 read_clean "read_lef $top.lef" read_lef [need_file $views/$top.lef]
 read_clean "read_liberty cells" read_liberty [need_file [need_env CHECK_CELL_LIB]]
 read_clean "read_liberty [file tail $library_file]" read_liberty $library_file
-read_clean "read_verilog wrapper" read_verilog [need_file [need_env CHECK_WRAPPER]]
+set wrapper tests/cases/${top}_wrapper.v
+if {[info exists ::env(CHECK_WRAPPER)] && $::env(CHECK_WRAPPER) ne ""} {
+    set wrapper $::env(CHECK_WRAPPER)
+}
+read_clean "read_verilog wrapper" read_verilog [need_file $wrapper]
 read_clean "link_design" link_design ${top}_wrapper
 set block_cell [get_lib_cells -quiet ${top}_$corner/$top]
 verdict [expr {[llength $block_cell] == 1 && [get_property [get_cells u_block] ref_name] eq $top}] \

@@ -57,6 +57,12 @@ proc read_clean {what args} {
 
 # INPUTS
 set top darter_rsp
+foreach name {CHECK_TOP TOP} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set top $::env($name)
+        break
+    }
+}
 set views [need_env CHECK_VIEWS]
 set mode [need_env CHECK_MODE]
 set corner [need_env CHECK_CORNER]
