@@ -3,16 +3,18 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: scripts/scan_shift.sh [NETLIST] [--chains REPORT] [--build DIR] [--seed N]" >&2
+    echo "usage: scripts/scan_shift.sh [NETLIST] [--placed ODB] [--chains REPORT] [--build DIR] [--seed N]" >&2
     exit 2
 }
 
 NETLIST=""
+PLACED=build/flow/db/6_detail_place.odb
 CHAINS=build/flow/reports/scan_chains.txt
 BUILD=build/scan
 SEED=1
 while [ $# -gt 0 ]; do
     case "$1" in
+        --placed) PLACED="$2"; shift 2 ;;
         --chains) CHAINS="$2"; shift 2 ;;
         --build) BUILD="$2"; shift 2 ;;
         --seed) SEED="$2"; shift 2 ;;
@@ -29,14 +31,20 @@ fail() {
     exit 1
 }
 
+# CONFIGURATION
+# Top, defines and SRAM come from the design description, as for the bench.
+DESIGN=${DESIGN:-design.json}
+config=$(scripts/design_config.py "$DESIGN") || fail "no configuration from $DESIGN"
+eval "$config"
+echo "configuration $DESIGN: top $DESIGN_TOP, SRAM $DESIGN_SRAM${DESIGN_DEFINES:+, $DESIGN_DEFINES}"
+
 # NETLIST
 # Without an argument the netlist is written from the placed database by the layout tool of tools/flow.mk.
 if [ -z "$NETLIST" ]; then
-    PLACED=build/flow/db/6_detail_place.odb
     [ -f "$PLACED" ] || fail "no placed database $PLACED"
     LAYOUT=${LAYOUT:-$(sed -n 's/^LAYOUT *= *//p' tools/flow.mk)}
     [ -n "$LAYOUT" ] || fail "no LAYOUT command in tools/flow.mk"
-    NETLIST="$BUILD/darter_rsp_placed.v"
+    NETLIST="$BUILD/${DESIGN_TOP}_placed.v"
     cat > "$BUILD/write_netlist.tcl" <<EOF
 read_db $PLACED
 write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_*} $NETLIST
@@ -144,22 +152,22 @@ EOF
 [ -s "$BUILD/trace.txt" ] || fail "the chain trace did not run"
 
 # MODELS
-SRAM_MODEL="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SRAM_MODEL="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$DESIGN_SRAM.v"
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 {
     echo '`timescale 1ns/1ps'
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM_MODEL"
-} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+} > "$BUILD/$DESIGN_SRAM.v"
+grep -q 'parameter VERBOSE = 0 ;' "$BUILD/$DESIGN_SRAM.v" \
     || fail "the SRAM model's VERBOSE parameter was not found"
 
 # BUILD
 # Every flip-flop's Q moves one time unit after its clock edge, and the clock trees and gates have no delay,
 # so each edge reaches all flip-flops of all trees before any of them changes. Without the DFG optimizer the
 # flat netlist builds in about two thirds of the time.
-SOURCES=("$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SOURCES=("$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/$DESIGN_SRAM.v"
     "$NETLIST" tests/scan/scan_shift_tb.sv)
-FLAGS=(--binary --timing -j 8 -fno-dfg --timescale 1ns/1ps -DFUNCTIONAL '-DUNIT_DELAY=#1'
+FLAGS=(--binary --timing -j "${SCAN_THREADS:-8}" -fno-dfg --timescale 1ns/1ps -DFUNCTIONAL '-DUNIT_DELAY=#1' $DESIGN_DEFINES
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
     --x-initial unique --x-assign unique --top-module scan_shift_tb)
 digest=$( (cat "${SOURCES[@]}"; echo "${FLAGS[*]}") | sha256sum | cut -d' ' -f1)
