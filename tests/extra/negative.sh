@@ -39,13 +39,13 @@ expect_failure() {
         result=$?
     fi
     if [ "$result" -eq 0 ]; then
-        echo "FAIL $name, $bench $test: passed"
+        echo "FAIL $name, $bench $test${DESIGN:+ ($DESIGN)}: passed"
         failed=$((failed + 1))
     elif ! grep -Eq -- "$pattern" "$log" 2>/dev/null; then
-        echo "FAIL $name, $bench $test: failed, but no line matches '$pattern' (see $log)"
+        echo "FAIL $name, $bench $test${DESIGN:+ ($DESIGN)}: failed, but no line matches '$pattern' (see $log)"
         failed=$((failed + 1))
     else
-        echo "ok   $name, $bench $test: $(grep -E -m1 -- "$pattern" "$log" | cut -c1-160)"
+        echo "ok   $name, $bench $test${DESIGN:+ ($DESIGN)}: $(grep -E -m1 -- "$pattern" "$log" | cut -c1-160)"
         passed=$((passed + 1))
     fi
 
@@ -117,6 +117,12 @@ expect_failure extra select_in_group window_write_armed 'BENCH FAIL cell 0x[0-9a
 expect_failure extra select_in_group core_reset_write_pending 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7]'
 expect_failure extra select_not_reset core_reset_write_pending 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7] reads'
 expect_failure extra ingress_write_inverted window_meets_ingress 'BENCH FAIL window read of cell 0x[0-9a-f]+ (reached port 1 [0-9]+ edges after|met an ingress write)'
+
+# The same group gate faults in the 64-bin configuration, whose crossbar is the same file.
+DESIGN=designs/darter_rsp_short.json expect_failure bench address_gate_open window \
+    'group address gate passed [1-9][0-9]* edges at an edge that starts (no write|a window write)'
+DESIGN=designs/darter_rsp_short.json expect_failure extra group_gates_no_shift shift_gates_closed \
+    'group address gate passed 0 edges at an edge that starts a shift cycle'
 
 echo "$passed failed as expected, $failed did not"
 [ "$failed" -eq 0 ]

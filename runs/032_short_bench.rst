@@ -1,0 +1,303 @@
+Short-range bench
+=================
+
+The testbench now serves both range-bin counts from one source. Built with
+``DARTER_SHORT_RANGE`` it instantiates ``darter_rsp_short``, reads the cases
+in ``tests/cases/short/`` and takes the 64-bin sizes: chirps of 256 beats,
+snapshots of 1,024 beats, 2,048 cells, the 64-point window, the window ending
+at 0x5FFF and the ID 0x44525353. The extra bench, the port gate probes, the
+four-state reset bench and the scan shift bench take the same define. The
+bench was changed in commit 9a1aa44, and the 64-bin run list went into the
+design description in commit 48800f1, on the 64-bin RTL of commit 068b557.
+
+128-bin runs
+------------
+
+We ran ``scripts/run_bench.sh`` and ``scripts/run_extra.sh`` on the
+unchanged bench first, from an export of commit 7177aa7 (its bench is that of
+9a40483), then on the changed bench with the same RTL, and again on the RTL of
+commit c20a7d7, which takes the range-bin count as a parameter. The pass
+lists and the figures are the same in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - bench of 9a40483
+     - bench of 9a1aa44
+     - bench of 9a1aa44, RTL of c20a7d7
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - extra bench runs passed
+     - 11 of 11
+     - 11 of 11
+     - 11 of 11
+   * - ``processing_cycles``
+     - 13,565
+     - 13,565
+     - 13,565
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - 191,915, 240,103
+     - 191,915, 240,103
+     - 191,915, 240,103
+   * - ``load_start_ns``, ``load_end_ns``
+     - 296,283, 344,471
+     - 296,283, 344,471
+     - 296,283, 344,471
+   * - simulation CPU time, bench
+     - 30.1 s
+     - 31.6 s
+     - 35.5 s
+
+The CPU time moves with the load on the machine; the third run shared it
+with other jobs.
+
+Review of the difference from 9a40483
+-------------------------------------
+
+Every hunk of ``git diff --patience 9a40483`` over tb/, the extra bench, the
+probes, the four-state bench and the scan bench adds lines and removes none.
+Each 64-bin change stands in an ``ifdef DARTER_SHORT_RANGE`` branch whose
+``else`` branch is the release 2.2 line, untouched, and each 128-bin run
+task that the 64-bin build leaves out is wrapped in ``ifndef``. We checked
+this by deleting the 64-bin branches and the define's directives from each of
+the seven files and comparing the rest with 9a40483: all seven are identical,
+byte for byte. No check, stimulus or figure of the 128-bin bench was removed
+or loosened. (Git's default diff pairs the copied run tasks with the
+originals and shows 79 lines as moved. The patience and histogram diffs show
+none.)
+
+The hunks of ``tb/darter_rsp_tb.sv``:
+
+- ``ID_VALUE`` is 0x44525353 and the instance is ``darter_rsp_short`` under
+  the define.
+- ``load_case`` reads ``tests/cases/short/`` and requires exactly 1,024
+  beats (beat 1,023 present, beat 1,024 absent) starting with ``adc_first``.
+- ``window_weight`` uses the 64-point window, ``cube_cell`` and
+  ``cube_word`` a chirp of 256 beats and ``bitrev6`` of the sample, so the
+  cell index has 11 bits.
+- ``do_push_beats`` marks beat 1,023 as the last and puts its chirp gaps
+  after every 256 beats. ``do_check_cube`` reads 2,048 cells and
+  ``spread_cell`` spreads over them.
+- Three shared helpers get a 64-bin line each: ``held_beats`` takes its
+  source beats modulo 1,024 and writes its window cell in chirp 2 (beat
+  512 + round, where the 128-bin line uses beat 1,024 + round, also chirp 2),
+  ``held_snapshot`` sends 1,024 beats, and ``random_traffic`` sends 1,024
+  beats and picks window cells below 2,048.
+- The twelve 128-bin run tasks and the processes of ``edge_cases`` and
+  ``reset_sweep`` are left out of the 64-bin build by ``ifndef``.
+- The 64-bin runs (one block of 1,233 lines), the processes of ``gaps`` and
+  ``long_chirps``, and the 64-bin run names and watchdog times in ``main``.
+
+``tb/darter_tb_ahb_check.sv`` classifies a data phase as a window access
+from ``haddr[15:13] = 010`` in the 64-bin build, so 0x6000 to 0x7FFF must
+get the two-cycle ERROR. In ``tests/extra/darter_extra_tb.sv`` the hunks
+give the instance, the beat to cell map, the case folder and its 1,024-beat
+check, the window weight, the bank map (``g(r) = r[2:0] ^ r[5:3]``), the
+word of ``core_reset_beats`` for ``W[1] = 355`` (0xFF4F00B1), the last beat
+1,023 in four runs, 1,000 instead of 3,000 cycles before the reset of
+``core_reset_pass`` so that it still falls in the range pass (3,072
+cycles), range bins below 64 in ``window_gate_closed``, and the SRAM address
+pins of 8 bits in 9-bit slots for the port log. The probes get the 64-bin
+bank of a window cell and bind into ``darter_rsp_short``. The four-state and
+scan benches change the instance, and the scan bench the SRAM it watches.
+
+64-bin runs
+-----------
+
+The runs follow the specification's list of short-range runs and the
+interface's section Short-range part. All twelve pass on commit 068b557 in
+21.5 s of CPU time (``DESIGN=designs/darter_rsp_short.json
+scripts/run_bench.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - run
+     - checks
+     - CPU
+   * - ``workload``
+     - scene_a and scene_b 12,000 cycles apart with chirp gaps of 40, both
+       streams and the final cube against the model, every gate closed in
+       the ARMED window, more than 2,000 ARMED cycles with every gate closed
+       before scene_b, an ARMED window of at least 18,000 ns, the full-load
+       window inside the range pass, processing at most 8,000 cycles
+     - 1.2 s
+   * - ``burst``
+     - four chirps back to back with ``clk_adc`` 100 ppm fast and the window
+       busy, no OVERFLOW, the stream and cube; then the held-beat rounds of
+       the 128-bin burst
+     - 1.2 s
+   * - ``gaps``
+     - the eight other cases with random gaps inside and between chirps, one
+       gap of 100 us in mid-chirp, random ``det_ready`` in every second
+       snapshot
+     - 5.4 s
+   * - ``backpressure``
+     - the dense case at caps 1,024, 1 and 0 with ``det_ready`` held past the
+       next snapshot: 64 overruns for its 64 beats (``adc_first`` once), and
+       with the stream released mid-snapshot, one overrun for each beat
+       popped before the trailer and none after
+     - 2.3 s
+   * - ``window``
+     - reads and writes in IDLE, ARMED, ACQUIRE, refusal in every pass, the
+       same-word read against ingress at eight phases, the case's write in
+       the last ACQUIRE cycles, 0x6000 to 0x7FFF refused without touching
+       the cube
+     - 1.5 s
+   * - ``framing``
+     - ``adc_first`` in IDLE, missing, late and early, 110 beats after the
+       snapshot counted one each, ``adc_first`` in CFAR counted once
+     - 0.8 s
+   * - ``long_chirps``
+     - two snapshots of 2,048 beats in chirps of 512: the first 1,024 beats
+       give the model's stream and cube, the other 1,024 count 1,024
+       overruns and raise ``irq``; then a 1,024-beat snapshot with no count
+     - 1.7 s
+   * - ``reset_core``
+     - ``rst_core_n`` in ACQUIRE with a read in flight, in each pass, in
+       CFAR with the stream held, in ARMED with every gate closed, accesses
+       in the first cycles after it, beats cut at 32 phases
+     - 2.1 s
+   * - ``reset_fab``
+     - ``rst_fab_n`` in ARMED, around register writes and window reads, in
+       ACQUIRE with a window write, in each pass, a transfer at each of the
+       first four edges after it
+     - 0.7 s
+   * - ``reset_adc``
+     - ``rst_adc_n`` in ARMED, mid-burst in ACQUIRE, in RANGE and CFAR, a
+       beat at the first edge after it
+     - 0.5 s
+   * - ``reset_all``
+     - all three resets at the minimum length from four random states
+     - 0.8 s
+   * - ``registers``
+     - reset values with ID 0x44525353, access types, ERROR responses, RW1C
+       against events, scan capture, shift entered and left in ARMED, the
+       ``CAPPED`` interrupt
+     - 3.3 s
+
+The workload's figures::
+
+    NOTE 93505.0 ns processing took 6382 clk_core cycles
+    NOTE 213475.0 ns processing took 6380 clk_core cycles
+    NOTE scene_b's first beat came after 2757 clk_core cycles of ARMED with every gate closed
+    FIGURE processing_cycles 6382
+    FIGURE idle_start_ns 94505
+    FIGURE idle_end_ns 120091
+    FIGURE load_start_ns 150669
+    FIGURE load_end_ns 176254
+
+Processing takes 6,382 cycles against the specification's estimate of about
+6,390 and the bound of 8,000. The ARMED window is 25,586 ns (at least 18,000
+asked), and the full-load window ends 26,585 ns after the last beat, inside
+the range pass of 30,720 ns. The figure keeps the name
+``processing_cycles``, because the locked goal reads
+``bench_processing_cycles``.
+
+The extra bench's eleven runs pass on the 64-bin configuration in the probed
+build. ``DESIGN=designs/darter_rsp_short.json tools/xcheck.sh`` passes 34 of
+34 checks on ``darter_rsp_short``.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/darter_rsp_short.toml --only
+design,bench,coverage,mutants -j 6`` on commit 48800f1 passed all four
+steps (bench 143 s, coverage 162 s, mutants 358 s)::
+
+    PASS  coverage     3 of 3 items passed, 162 s
+            note: lines: 96.3% by the design's own bench alone, which is what binds at a release
+            note: branches: 91.1% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 358 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - bar
+     - 64-bin bench
+     - release 2.2 (128 bins)
+   * - lines
+     - 90%
+     - 96.3%
+     - 99.4% at the RTL freeze
+   * - branches
+     - 90%
+     - 91.1%
+     - 98.7% at the RTL freeze
+   * - mutants, all modules
+     - 26 of 30
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control logic
+     - 14 of 20
+     - 16 of 20
+     - 16 of 20
+
+Most of the branches left unreached are the odd entries of the W128
+twiddle ROM, which the 64-point range pass never reads (it takes every
+second entry), the FIFO's full branch and the ingress stall and spare
+request paths, which no beat stream at 10 ns reaches.
+
+The survivors:
+
+- 27 (all), ``u_xbar.ingress_write`` inverted, and 92, 94, 96 and 100
+  (control) are the survivors that the README lists for release 2.2 under
+  the same numbers, and its reasons hold. The extra bench's probed build
+  catches 27, and sign-off builds it without the probes.
+- 11 (all), the beat count's test in ``u_ingress.acquiring`` stuck at 1,
+  sits in the logic of survivor 94 (``in_acquire`` stuck at 1). It was not
+  analysed further, and no proof was run for it.
+- 24 (all), bit 2 of a constant in the read bank select of
+  ``u_xbar.slot_bank``, is new in this draw. It was not analysed, and no
+  test was added for it.
+
+No test was added for a survivor in this round. Both bars are met, and the
+two new survivors remain open.
+
+What failed, and what was not run
+---------------------------------
+
+- The window and register checks were seen to fail on a bad input: a
+  working copy of the RTL, before commit 068b557, served 0x2000 to 0x3FFF as
+  the window and refused 0x4000. The bench reported ``0x3ffc read gave OKAY,
+  expected ERROR`` and ``0x4000 read gave ERROR, expected OKAY``. The
+  committed RTL passes.
+- ``tests/extra/negative.sh`` keeps its 26 entries on the 128-bin
+  configuration and adds two 64-bin ones, the group address gate stuck open
+  (bench ``window``) and the group gates closed in shift (extra
+  ``shift_gates_closed``). All 28 failed as expected on commit 48800f1::
+
+      ok   address_gate_open, bench window (designs/darter_rsp_short.json): ... Assertion failed in da
+      ok   group_gates_no_shift, extra shift_gates_closed (designs/darter_rsp_short.json): ... Asser
+      28 failed as expected, 0 did not
+- The scan shift bench takes the define, but ``scripts/scan_shift.sh`` names
+  the 512x32 SRAM model and passes no define, and the short layout has no
+  netlist yet. The 64-bin scan shift run was not made.
+- The 64-bin set has no ``reset_sweep`` and no ``edge_cases`` run, because of
+  the limit of twelve runs. The edge cases run in ``gaps``. A reset in each
+  cycle of a transfer between clocks runs on the 64-bin part only in the
+  extra bench (``core_reset_beats``, ``core_reset_write_pending``) and in
+  the 32 phases of ``reset_core``.
+- All runs are at ``NUM_BFLY = 2``.
+
+Weaknesses of the bench
+-----------------------
+
+- The overrun count of a snapshot that meets a released stream is judged
+  within five values (the beats popped before the trailer, less up to four
+  in the FIFO and its synchronizers), because the interface gives no exact
+  latency from a beat at the pin to the sequencer.
+- The full-load window is held to the specification's length of the range
+  pass, not to an observed state change, to keep the bus quiet in it.
+- In ``long_chirps`` the first 1,024 beats are a 64-bin case and the rest
+  another case's beats. The part sees beats only, so this stands for an AFE
+  at 128 samples, but no 128-sample scene of the model is used.
