@@ -279,9 +279,10 @@ What failed, and what was not run
       ok   address_gate_open, bench window (designs/darter_rsp_short.json): ... Assertion failed in da
       ok   group_gates_no_shift, extra shift_gates_closed (designs/darter_rsp_short.json): ... Asser
       28 failed as expected, 0 did not
-- The scan shift bench takes the define, but ``scripts/scan_shift.sh`` names
-  the 512x32 SRAM model and passes no define, and the short layout has no
-  netlist yet. The 64-bin scan shift run was not made.
+- The scan shift bench takes the define. ``scripts/scan_shift.sh`` passes
+  the configuration's define and SRAM model from commit 0f4264b on, whose
+  message reports the short layout's 8 chains shifted with this bench. We did
+  not run the scan shift ourselves.
 - The 64-bin set has no ``reset_sweep`` and no ``edge_cases`` run, because of
   the limit of twelve runs. The edge cases run in ``gaps``. A reset in each
   cycle of a transfer between clocks runs on the 64-bin part only in the
