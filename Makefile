@@ -163,17 +163,18 @@ pictures: $(PICTURES)/placed.png
 # unconstrained endpoint, and on a macro out of place or a supply pin off its grid.
 ci-flow: gpl
 
-# CI lays out both outlines side by side from one synthesis, each on THREADS cores, and the sign-off checks on
-# the sources, mutants above all, take the rest of the machine.
+# CI lays out the three outlines side by side, each on THREADS cores, and the sign-off checks on the sources,
+# mutants above all, take the rest of the machine.
 CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 2 ? $$(nproc) - 2 * $(THREADS) : 2 )))
 
 ci:
 	$(MAKE) -j2 --output-sync=target ci-signoff ci-layout
 
-# The bench and the extra bench run again with their clock-gate probes, which sign-off's own bench runs
+# The benches of both configurations run again with their clock-gate probes, which sign-off's own bench runs
 # leave out because they reach inside the design.
 ci-layout: bench extra synth
-	$(MAKE) -j2 --output-sync=target ci-outline-mission ci-outline-compact
+	$(MAKE) bench extra OUTLINE=short
+	$(MAKE) -j3 --output-sync=target ci-outline-mission ci-outline-compact ci-outline-short
 
 ci-outline-%:
 	$(MAKE) ci-outline OUTLINE=$*
@@ -181,10 +182,13 @@ ci-outline-%:
 ci-outline: ci-flow check-floorplan ci-spares ci-pins early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
-# coverage and mutants, and the compact outline's configuration with its own lock and design checks.
+# coverage and mutants of both configurations, and the compact outline's configuration with its own lock and
+# design checks.
 ci-signoff:
 	$(SIGNOFF) run signoff/darter_rsp_100.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/darter_rsp_short.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci_short -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact
 	$(MAKE) extra-negative
 
@@ -237,11 +241,11 @@ xcheck:
 
 # VERIFICATION
 bench:
-	scripts/run_bench.sh
+	BENCH_BUILD=$(OUT)/bench scripts/run_bench.sh
 
 # The extra bench, built with the port gate probes and again as sign-off's coverage and mutant runs build it.
 extra:
-	scripts/run_extra.sh
+	EXTRA_BUILD=$(OUT)/extra scripts/run_extra.sh
 
 # The port gate probes and the extra bench on damaged copies of the bank, each of which must fail.
 extra-negative:
