@@ -9,7 +9,6 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd"
 SRAM_KIT="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros"
-SRAM_MODEL="$SRAM_KIT/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 WRAPPER=tests/power/darter_power_top.sv
 CORE_PERIOD_NS=10
 mkdir -p "$BUILD"
@@ -19,19 +18,31 @@ fail() {
     exit 1
 }
 
+# CONFIGURATION
+# Top, defines and SRAM come from the design description, as for the bench.
+DESIGN=${DESIGN:-design.json}
+config=$(scripts/design_config.py "$DESIGN") || fail "no configuration from $DESIGN"
+eval "$config"
+[ "$BENCH_TOP" = darter_rsp_tb ] || fail "$WRAPPER holds darter_rsp_tb, but $DESIGN names the bench $BENCH_TOP"
+SRAM_MODEL="$SRAM_KIT/verilog/$DESIGN_SRAM.v"
+SRAM_LEF=${SRAM_LEF:-$SRAM_KIT/lef/$DESIGN_SRAM.lef}
+[ "$(basename "$SRAM_LEF")" = "$DESIGN_SRAM.lef" ] ||
+    fail "SRAM_LEF is $SRAM_LEF, but $DESIGN names the SRAM $DESIGN_SRAM"
+echo "configuration $DESIGN: top $DESIGN_TOP, SRAM $DESIGN_SRAM${DESIGN_DEFINES:+, $DESIGN_DEFINES}"
+
 # INPUTS
 [ -n "${POWER_SETTINGS:-}" ] && [ -r "$POWER_SETTINGS" ] ||
     fail "POWER_SETTINGS names no readable settings file of the outline (${POWER_SETTINGS:-unset})"
 export POWER_SETTINGS
 export POWER_LEFS="${TECH_LEF:-$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef} \
 ${CELL_LEF:-$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef} \
-${SRAM_LEF:-$SRAM_KIT/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef}"
+$SRAM_LEF"
 export POWER_CELL_LIB="$CELLS/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
-export POWER_SRAM_LIB="$SRAM_KIT/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+export POWER_SRAM_LIB="$SRAM_KIT/lib/${DESIGN_SRAM}_TT_1p8V_25C.lib"
 export POWER_SDC=${SDC:-constraints/func.sdc}
-export POWER_DEF="$FINAL/darter_rsp.def"
-export POWER_SPEF="$FINAL/darter_rsp_tt.spef"
-NETLIST="$FINAL/darter_rsp.v"
+export POWER_DEF="$FINAL/$DESIGN_TOP.def"
+export POWER_SPEF="$FINAL/${DESIGN_TOP}_tt.spef"
+NETLIST="$FINAL/$DESIGN_TOP.v"
 for path in $POWER_LEFS "$POWER_CELL_LIB" "$POWER_SRAM_LIB" "$POWER_SDC" "$POWER_DEF" "$POWER_SPEF" "$NETLIST" \
         "$CELLS/verilog/primitives.v" "$CELLS/verilog/sky130_fd_sc_hd.v" "$SRAM_MODEL" "$WRAPPER" tb/*.sv; do
     [ -r "$path" ] || fail "missing input $path"
@@ -39,13 +50,22 @@ done
 echo "netlist $NETLIST of $(date -r "$NETLIST" '+%Y-%m-%d %H:%M'), tt parasitics $POWER_SPEF of $(date -r "$POWER_SPEF" '+%Y-%m-%d %H:%M')"
 layout_dates=$(stat -c %Y "$NETLIST" "$POWER_DEF" "$POWER_SPEF")
 
+# SCAN FLIP-FLOPS
+# The simulator may update two plain flip-flops on one clock net writer first, so that the second takes the
+# first one's new value. Only the scan-stitched netlist, where each D passes a scan mux, is simulated here.
+scan_flops=$(grep -cE '^\s*sky130_fd_sc_hd__sdf\w+\s' "$NETLIST")
+plain_flops=$(grep -cE '^\s*sky130_fd_sc_hd__(df|edf)\w+\s' "$NETLIST")
+[ "$scan_flops" -gt 0 ] ||
+    fail "$NETLIST has no scan flip-flops ($plain_flops plain ones); only a scan-stitched netlist simulates soundly"
+echo "$scan_flops scan flip-flops, $plain_flops plain ones"
+
 # MODELS
 # The SRAM model prints every access unless VERBOSE is 0, and it has no timescale of its own.
 {
     echo '`timescale 1ns/1ps'
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$SRAM_MODEL"
-} > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" ||
+} > "$BUILD/$DESIGN_SRAM.v"
+grep -q 'parameter VERBOSE = 0 ;' "$BUILD/$DESIGN_SRAM.v" ||
     fail "the SRAM model's VERBOSE parameter was not found"
 
 # BUILD
@@ -53,11 +73,11 @@ grep -q 'parameter VERBOSE = 0 ;' "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" |
 # underscore are traced too, since most netlist nets are named that way. Trace depth 4 reaches the cell
 # ports below dut and leaves out the primitives inside the cells. Verilating the netlist takes several
 # minutes, so the build is redone only when a source or an option changes.
-SOURCES=("$CELLS/verilog/primitives.v" "$CELLS/verilog/sky130_fd_sc_hd.v" "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+SOURCES=("$CELLS/verilog/primitives.v" "$CELLS/verilog/sky130_fd_sc_hd.v" "$BUILD/$DESIGN_SRAM.v"
     "$NETLIST" tb/*.sv "$WRAPPER")
 OPTIONS=(--binary --timing -j "$THREADS" --timescale 1ns/1ps
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
-    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
+    -DFUNCTIONAL -DUNIT_DELAY= $DESIGN_DEFINES --x-initial unique --x-assign unique
     --trace-saif --trace-underscore --trace-depth 4
     --top-module darter_power_top -Itb --Mdir "$BUILD/obj" -o power_bench
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1")
