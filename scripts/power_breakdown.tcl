@@ -569,8 +569,26 @@ foreach cell $memories {
         }
     }
 }
-if {[llength $write_pins] != 8 * (9 + 32 + 1)} {
-    fail "[llength $write_pins] SRAM addr0, din0 and csb0 pins found, expected [expr {8 * 42}]"
+
+# The macro's LEF gives the count, 42 pins on the 512-word SRAM and 41 on the 256-word one.
+set expected_pins 0
+set master_pins [dict create]
+foreach cell $memories {
+    set master [get_property $cell ref_name]
+    if {![dict exists $master_pins $master]} {
+        set count 0
+        foreach term [[[ord::get_db] findMaster $master] getMTerms] {
+            if {[regexp {^(addr0|din0|csb0)(\[[0-9]+\])?$} [$term getName]]} {
+                incr count
+            }
+        }
+        dict set master_pins $master $count
+        puts "$master: $count addr0, din0 and csb0 pins"
+    }
+    incr expected_pins [dict get $master_pins $master]
+}
+if {$expected_pins == 0 || [llength $write_pins] != $expected_pins} {
+    fail "[llength $write_pins] SRAM addr0, din0 and csb0 pins found, expected $expected_pins from the macros"
 }
 set select_sinks {}
 if {$held_write eq "yes"} {
