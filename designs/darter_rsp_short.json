@@ -88,11 +88,11 @@
       "+test=backpressure",
       "+test=window",
       "+test=framing",
-      "+test=long_chirps",
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_adc",
       "+test=reset_all",
+      "+test=reset_sweep",
       "+test=registers"
     ]
   },

@@ -3054,7 +3054,69 @@ module darter_rsp_tb;
 `endif
 
   // RUN: RESET_SWEEP
-`ifndef DARTER_SHORT_RANGE
+`ifdef DARTER_SHORT_RANGE
+  // rst_adc_n in each phase of the pointer crossings while ingress discards beats in a pass. A beat taken at the pin
+  // 100 ns or more before the pin falls has left the FIFO and counts, one taken after it is dropped, and beats from
+  // the eighth clk_adc edge after the rise count again. The pass and its stream go on unchanged.
+  task automatic adc_sweep_in_pass();
+    int in_range;
+    int state;
+    bit core_reset;
+
+    step = "rst_adc_n in RANGE";
+    wait_state(RANGE);
+    in_range = 0;
+    for (int k = 0; k < 24; k++) begin
+      int start;
+      int sure;
+      int possible;
+      int counted;
+      real taken;
+      real fall;
+      logic [31:0] count;
+
+      read_state(state, core_reset);
+      in_range += state == RANGE;
+      if (state < RANGE)
+        fail("reset_sweep_setup", $sformatf("state %0d at phase %0d, not a pass", state, k));
+      start = adc_beats_taken;
+      push_beats(0, 13, 0, 0, GAPS_NONE);
+      wait_beats(start + 10);
+      taken = $realtime;
+      fall = taken + 1.0 + 3.125 * k;
+      wait_until(fall);
+      rst_adc_n = 0;
+      wait_adc_idle();
+      adc_hold_until = fall + RESET_NS + 8.0 * adc_period;
+      push_beats(14, 17, 0, 0, GAPS_NONE);
+      wait_until(fall + RESET_NS);
+      rst_adc_n = 1;
+      wait_adc_idle();
+      adc_hold_until = 0.0;
+      wait_fab(12);
+
+      sure = 4;
+      possible = 4;
+      for (int beat = 0; beat < 14; beat++) begin
+        sure += beat_time[beat] <= fall - 100.0;
+        possible += beat_time[beat] < fall;
+      end
+      read_register(REG_OVERRUN_COUNT, count);
+      counted = int'(count) - model_overrun;
+      $display("NOTE rst_adc_n %0.3f ns after a beat in state %0d: %0d overruns, %0d to %0d expected", fall - taken, state,
+               counted, sure, possible);
+      if (counted < sure || counted > possible)
+        fail("overrun_count", $sformatf("rst_adc_n %0.3f ns after a beat in state %0d: %0d overruns, expected %0d to %0d",
+                                        fall - taken, state, counted, sure, possible));
+      while (model_overrun < int'(count))
+        model_overrun_event();
+    end
+    $display("NOTE rst_adc_n sweep: %0d of 24 phases began in RANGE", in_range);
+    if (in_range < 12)
+      fail("reset_sweep_setup", $sformatf("only %0d of 24 phases began in RANGE", in_range));
+  endtask
+`endif
+
   task automatic run_reset_sweep();
     int trailers;
     logic [31:0] data;
@@ -3257,11 +3319,16 @@ module darter_rsp_tb;
     write_case_config();
     trailers = det_trailers;
     expect_stream();
+`ifdef DARTER_SHORT_RANGE
+    push_beats(0, 1023, 1, 1, GAPS_NONE);
+    adc_sweep_in_pass();
+    step = "after the sweeps";
+`else
     push_beats(0, 2047, 1, 1, GAPS_NONE);
+`endif
     wait_trailers(trailers + 1);
     check_registers("after a snapshot");
   endtask
-`endif
 
   // RUN: REGISTERS, CAPPED INTERRUPT
   // irq is registered on clk_fab, so it rises one clk_fab cycle after the IRQ_STATUS edge that caused it
@@ -3778,7 +3845,7 @@ module darter_rsp_tb;
     end
   endtask
 
-  // RUN: LONG CHIRPS
+  // LONG CHIRPS
   // An AFE left at 128 samples sends two chirps of 512 beats in the time of the part's four chirps of 256. The
   // first 1,024 beats here are a case of the model, and the other 1,024 the beats of another case without
   // adc_first, so the stream and the cube can be judged. Each of those 1,024 beats counts one overrun.
@@ -3797,40 +3864,70 @@ module darter_rsp_tb;
     load_case(head);
   endtask
 
-  task automatic run_long_chirps();
-    int trailers;
-    real first_time;
+  // Beats after beat 1,023 count as overruns even while a window read holds ACQUIRE. A trial sends 1,032 beats back
+  // to back with a train of window reads around beat 1,023, reads the count and cuts the pass short by rst_core_n.
+  // The train starts at a different clk_fab edge in each trial, so that a read is in flight as the beats after
+  // the last leave the FIFO.
+  task automatic held_acquire_beats(input int offset, output real held_past);
+    int aligned_before;
+    real last_pin;
+    real first_address;
+    int ids [$];
+    int cells [$];
+    logic [31:0] count;
 
-    load_case("scene_a");
-    arm(IRQ_DONE | IRQ_OVERRUN);
-    first_time = $realtime;
-    for (int snapshot = 0; snapshot < 2; snapshot++) begin
-      step = $sformatf("snapshot %0d of 128 samples a chirp", snapshot);
-      wait_until(first_time + snapshot * 24000.0 * core_period);
-      trailers = det_trailers;
-      long_snapshot("scene_a", "scene_b");
-      wait_trailers(trailers + 1);
-      wait_adc_idle();
-      wait_fab(20);
-      repeat (1024)
-        model_overrun_event();
-      check_registers("after a snapshot of 2,048 beats");
-      expect_state(ARMED, "after a snapshot of 2,048 beats");
-      check_cube(16, "cube of the first 1,024 beats");
-      write_register(REG_IRQ_STATUS, {27'd0, IRQ_OVERRUN | IRQ_DONE});
-      check_registers("OVERRUN and DONE cleared");
+    aligned_before = adc_aligned;
+    for (int beat = 0; beat < 1032; beat++) begin
+      adc_item_t item;
+      item = beat_item(beat % 1024, beat == 0, beat < 1024);
+      item.beat = 16'(beat);
+      if (beat == 1015)
+        item.align = 1;
+      adc_queue.push_back(item);
     end
-
-    step = "snapshot of 64 samples a chirp";
-    load_case("scene_b");
-    write_case_config();
-    trailers = det_trailers;
-    expect_stream();
-    push_beats(0, 1023, 1, 1, GAPS_CHIRP, 1);
-    wait_trailers(trailers + 1);
+    while (adc_aligned == aligned_before) begin
+      @(posedge clk_adc);
+      #0.1;
+    end
+    last_pin = aligned_time(adc_aligned_presented + adc_period, 1.0) + 8.0 * adc_period;
+    first_address = fab_edge_before(last_pin) + (offset - 3) * 2.0 * core_period;
+    wait_to_push_across(first_address - 1.0);
+    for (int i = 0; i < 4; i++) begin
+      cells.push_back(cube_cell(100 * (i + 1), i % 2));
+      ids.push_back(push_read(window_address(12'(cells[i])), EXPECT_ANY));
+    end
+    wait_adc_idle();
     wait_fab(20);
-    check_registers("after a snapshot of 1,024 beats");
-    check_cube(8, "scene_b cube");
+
+    if (beat_time[1023] < last_pin - 1.0 || beat_time[1023] > last_pin + 1.0)
+      fail("framing_setup", $sformatf("beat 1,023 at %0.3f ns, planned at %0.3f ns", beat_time[1023], last_pin));
+    held_past = -1.0e6;
+    foreach (ids[i]) begin
+      int slot;
+      slot = ids[i] % AHB_SLOTS;
+      if (!ahb_result_error[slot]) begin
+        check_window_reads('{ids[i]}, '{cells[i]}, "read as ACQUIRE ends");
+        if (ahb_result_ended[slot] - last_pin > held_past)
+          held_past = ahb_result_ended[slot] - last_pin;
+      end else if (ahb_result_accepted[slot] < last_pin - 100.0) begin
+        fail("window_grant", $sformatf("read of cell 0x%03h taken %0.1f ns before the last beat gave ERROR", cells[i],
+                                       last_pin - ahb_result_accepted[slot]));
+      end
+    end
+    $display("NOTE trial %0d: the window reads began %0.1f ns from beat 1,023, the last OKAY one ended %0.1f ns after it",
+             offset, ahb_result_accepted[ids[0] % AHB_SLOTS] - last_pin, held_past);
+
+    read_register(REG_OVERRUN_COUNT, count);
+    if (int'(count) - model_overrun != 8)
+      fail("overrun_count", $sformatf("%0d overruns for the 8 beats after beat 1,023 (reads from %0.1f ns)",
+                                      int'(count) - model_overrun, ahb_result_accepted[ids[0] % AHB_SLOTS] - last_pin));
+    repeat (8)
+      model_overrun_event();
+    expect_state(RANGE, "after the beats that followed beat 1,023");
+    pulse_reset(1, 0, 0);
+    wait_fab(20);
+    model_core_reset();
+    expect_state(ARMED, "after rst_core_n in RANGE");
   endtask
 
   // RUN: FRAMING
@@ -3838,6 +3935,8 @@ module darter_rsp_tb;
     int trailers;
     int state;
     bit core_reset;
+    real first_time;
+    real longest_hold;
 
     step = "adc_first in IDLE";
     load_case("scene_a");
@@ -3901,6 +4000,57 @@ module darter_rsp_tb;
     check_registers("DONE enabled");
     write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
     check_registers("all cleared");
+
+    // an AFE left at 128 samples
+    load_case("scene_a");
+    arm(IRQ_DONE | IRQ_OVERRUN);
+    first_time = $realtime;
+    for (int snapshot = 0; snapshot < 2; snapshot++) begin
+      step = $sformatf("snapshot %0d of 128 samples a chirp", snapshot);
+      wait_until(first_time + snapshot * 24000.0 * core_period);
+      trailers = det_trailers;
+      long_snapshot("scene_a", "scene_b");
+      wait_trailers(trailers + 1);
+      wait_adc_idle();
+      wait_fab(20);
+      repeat (1024)
+        model_overrun_event();
+      check_registers("after a snapshot of 2,048 beats");
+      expect_state(ARMED, "after a snapshot of 2,048 beats");
+      check_cube(16, "cube of the first 1,024 beats");
+      write_register(REG_IRQ_STATUS, {27'd0, IRQ_OVERRUN | IRQ_DONE});
+      check_registers("OVERRUN and DONE cleared");
+    end
+
+    step = "snapshot of 64 samples a chirp";
+    load_case("scene_b");
+    write_case_config();
+    trailers = det_trailers;
+    expect_stream();
+    push_beats(0, 1023, 1, 1, GAPS_CHIRP, 1);
+    wait_trailers(trailers + 1);
+    wait_fab(20);
+    check_registers("after a snapshot of 1,024 beats");
+    check_cube(8, "scene_b cube");
+
+    // beats after the last while a window read holds ACQUIRE
+    load_case("single");
+    write_case_config();
+    det_mode = DET_DISCARD;
+    longest_hold = -1.0e6;
+    for (int offset = 0; offset < 5; offset++) begin
+      real held_past;
+      step = $sformatf("beats after beat 1,023, window reads from edge %0d", offset);
+      held_acquire_beats(offset, held_past);
+      if (held_past > longest_hold)
+        longest_hold = held_past;
+    end
+    if (longest_hold < 3.0 * adc_period)
+      fail("framing_setup", $sformatf("no window read held ACQUIRE past the third beat after beat 1,023 (%0.1f ns)",
+                                      longest_hold));
+    det_mode = DET_COMPARE;
+    cube_forget_all();
+    check_registers("after the trials cut by rst_core_n");
   endtask
 
   // RUN: WINDOW
@@ -4810,7 +4960,6 @@ module darter_rsp_tb;
     end
   end
 
-`ifndef DARTER_SHORT_RANGE
   initial begin : process_reset_sweep
     wait (run_go);
     if (test_name == "reset_sweep") begin
@@ -4818,7 +4967,6 @@ module darter_rsp_tb;
       run_done = 1;
     end
   end
-`endif
 
   initial begin : process_backpressure
     wait (run_go);
@@ -4871,14 +5019,6 @@ module darter_rsp_tb;
     end
   end
 
-  initial begin : process_long_chirps
-    wait (run_go);
-    if (test_name == "long_chirps") begin
-      run_long_chirps();
-      run_done = 1;
-    end
-  end
-
 `endif
   // MAIN
   initial begin : watchdog
@@ -4915,7 +5055,8 @@ module darter_rsp_tb;
 `ifdef DARTER_SHORT_RANGE
     case (test_name)
       "gaps", "registers": watchdog_ns = 2.0e6;
-      "backpressure", "reset_core", "long_chirps": watchdog_ns = 1.2e6;
+      "framing": watchdog_ns = 2.0e6;
+      "backpressure", "reset_core": watchdog_ns = 1.2e6;
       default: watchdog_ns = 1.0e6;
     endcase
 `else
@@ -4934,8 +5075,8 @@ module darter_rsp_tb;
     expect_register(REG_ID, ID_VALUE, "ID");
 
 `ifdef DARTER_SHORT_RANGE
-    if (!(test_name inside {"workload", "burst", "gaps", "backpressure", "window", "framing", "long_chirps",
-                            "reset_core", "reset_fab", "reset_adc", "reset_all", "registers"})) begin
+    if (!(test_name inside {"workload", "burst", "gaps", "backpressure", "window", "framing", "reset_core",
+                            "reset_fab", "reset_adc", "reset_all", "reset_sweep", "registers"})) begin
 `else
     if (!(test_name inside {"workload", "burst", "reset_core", "reset_fab", "reset_adc", "reset_all", "reset_sweep",
                             "backpressure", "edge_cases", "framing", "window", "registers"})) begin
