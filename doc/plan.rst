@@ -2339,7 +2339,9 @@ bench may not override parameters. The top file ``rtl/darter_rsp.v`` chooses
 its module header under the define (``darter_rsp_short`` with it,
 ``darter_rsp`` without), derives ``RANGE_LOG2`` (6 or 7) and passes it down as
 a parameter to the units that need it. No other RTL file reads the define. The
-bench reads it only to pick the module name and the sizes.
+bench reads it too, and under the define it is a bench of the 64-bin part:
+it instantiates ``darter_rsp_short``, takes the 64-bin sizes and cases, and
+runs the run bodies of section Short-range runs in place of the 128-bin ones.
 
 The 64-bin level is ``darter_rsp_short``, and its GDS cell has the same name,
 so that it can stand in one library beside ``darter_rsp``. It is signed off
@@ -3046,7 +3048,10 @@ bench. The 64-bin set must also run in under 40 s.
      - four chirps of 256 beats back to back, ``clk_adc`` 100 ppm fast, with
        the window busy. No beat is lost (no OVERFLOW).
    * - ``gaps``
-     - ``adc_valid`` gaps of random length inside and between chirps
+     - ``adc_valid`` gaps of random length inside and between chirps, on
+       eight cases of the model. These include ``empty``, ``single``,
+       ``strong_weak`` and ``fullscale``, which the 128-bin set runs as
+       ``edge_cases``.
    * - ``backpressure``
      - ``det_ready`` held low past the next snapshot's ``adc_first``, which
        then counts one overrun per discarded beat, and the ``dense`` case with
@@ -3056,14 +3061,28 @@ bench. The 64-bin set must also run in under 40 s.
        ingress, and the two-cycle ERROR from 0x6000 to 0x7FFF
    * - ``framing``
      - snapshot overrun, ``adc_first`` early, late and missing, restart in
-       ACQUIRE
-   * - ``long_chirps``
-     - an AFE sending 128 samples a chirp. Expects 1,024 overruns a snapshot
-       (``OVERRUN_COUNT`` and ``IRQ_STATUS.OVERRUN``), and a 64-sample
-       snapshot taken correctly afterwards.
+       ACQUIRE. An AFE sending 128 samples a chirp, which must give 1,024
+       overruns a snapshot (``OVERRUN_COUNT`` and ``IRQ_STATUS.OVERRUN``),
+       and a 64-sample snapshot taken correctly afterwards. Beats after beat
+       1,023 while a window read holds ACQUIRE, each counted as an overrun.
    * - ``reset_core``, ``reset_fab``
      - each reset alone in mid-traffic (in ACQUIRE, in each pass, during a
        window access) and an access in the first cycle after it ends
+   * - ``reset_adc``
+     - ``rst_adc_n`` alone in ARMED with every gate closed, in mid-burst in
+       ACQUIRE, in RANGE and in CFAR, and a beat in the first cycle after it
+       ends
+   * - ``reset_all``
+     - all three resets together at the minimum length from a random start
+       state, then a full snapshot
+   * - ``reset_sweep``
+     - each reset at the minimum length in each cycle of a transfer between
+       clocks (FIFO pointer, window handshake, event stretch, fabric notice),
+       alone and together, as in the 128-bin run. It adds ``rst_adc_n`` in
+       24 phases of a pointer transfer while beats are discarded in RANGE.
+       Beats taken at the pin 100 ns or more before the pin falls must count,
+       beats taken after it must not, and the pass must go on to the model's
+       stream.
    * - ``registers``
      - reset values with ``ID`` = 0x44525353
 
