@@ -91,3 +91,6 @@ s24,c7ee3f1 (release 2.2) same as s23,synthesis (workload fails in the netlist s
 s25,a4c028a (release 2.1) same as s23,synthesis (workload fails in the netlist simulation: 146 errors; a simulation artefact),,,,,,,031_s22_trace.rst
 n1,34429f9 make synth floorplan place congestion OUTLINE=short THREADS=8 (path-classes-placed from e3dda31),placement (trial route: 30 gcell edges over capacity),0.571,0,,30,,,033_short_floorplan.rst
 k2,34429f9 make place congestion OUTLINE=compact THREADS=6 (reference for n1),placement (trial route: 318 gcell edges over capacity),0.389,0,,318,,,033_short_floorplan.rst
+n1g,34429f9 make gds OUTLINE=short THREADS=8 after n1's placement; signoff --only timing layout decks logic size goals,GDS and sign-off without the bench (22 checks pass; goals fails for want of the bench figure),0.515,0,0.099,51,0,550633,035_short_layout.rst
+rb1,236ce03 make gds THREADS=4 from a clean clone (release 2.2 rebuilt),GDS (DEF equal to run f14's byte for byte),,,,,0,,036_release_4_0.rst
+rb2,236ce03 make gds OUTLINE=compact THREADS=4 from the same clone (release 3.2 rebuilt),GDS (DEF equal to run f15's byte for byte),,,,,0,,036_release_4_0.rst
