@@ -14,10 +14,9 @@ script does what it did before.
 We ran each changed script on release 2.2's routed layout of run f14 (a copy
 of its final views, hand-off views and sign-off report) and compared its
 output with what run f14's own checks printed. We then ran the scan shift,
-idle and breakdown checks on the first routed layout of the short outline
-(``build/short/flow/final`` of the main checkout, written at 09:23 on
-25 December from the 64-bin RTL of commit 068b557), with the bench of commit
-feaed15. Every run used 4 threads or fewer.
+idle, breakdown and hand-off checks on run n1's routed layout of the short
+outline (run record 035), with the bench of commit feaed15 and run n1's
+sign-off figures for the timing check. Every run used 4 threads or fewer.
 
 Proofs
 ------
@@ -142,7 +141,7 @@ without scan flip-flops. On release 2.2's synthesized netlist::
      - (not run for f14)
      - ``darter_rsp.def``, ``.v`` and ``_tt.spef`` written
 
-.. list-table:: Short outline, first routed layout
+.. list-table:: Short outline, run n1
    :header-rows: 1
    :widths: 40 60
 
@@ -166,6 +165,9 @@ without scan flip-flops. On release 2.2's synthesized netlist::
      - 41 write pins a macro, the groups sum to both totals
    * - hand-off netlist, ports (3 corners), exceptions
      - 11, 3 x 13 and 14 checks, 0 failed
+   * - hand-off timing, func and shift at ss and ff
+     - 5 checks each, 0 failed; setup +0.436 ns at ss against sign-off's
+       +0.515 ns, hold +0.105 ns at ff against +0.099 ns
 
 In the breakdown the engine (registers 7.27 mW, logic 7.12 mW and branch clock
 4.01 mW) and the cube and crossbar (logic 8.48 mW, registers 3.97 mW, branch
@@ -211,8 +213,8 @@ Not checked
 
 * m93 and m91 gave no answer and are not counted as passing on either
   configuration.
-* The hand-off timing check did not run on the short layout, because the short
-  outline has no sign-off report yet. It fails on the missing report.
+* Run n1's sign-off report holds the timing and layout checks only, not a
+  whole sign-off run. The hand-off timing check compares with its figures.
 * The hand-off corner check still names ``darter_rsp`` and fails on the 64-bin
   views. It was not changed here.
 * The hand-off views of the short layout were written by ``make handoff
