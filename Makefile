@@ -234,7 +234,7 @@ own-checks: bench extra check-floorplan check-spares $(PIN_CHECK) check-clocks c
     equivalence-final check-handoff
 
 scan-shift: gds
-	scripts/scan_shift.sh $(RELEASE_DIR)/$(TOP).v --chains $(REPORTS)/scan_chains.txt --build $(OUT)/scan/final
+	SCAN_THREADS=$(THREADS) scripts/scan_shift.sh $(RELEASE_DIR)/$(TOP).v --chains $(REPORTS)/scan_chains.txt --build $(OUT)/scan/final
 
 xcheck:
 	tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run

@@ -157,7 +157,7 @@ check-handoff-ports: handoff
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    CHECK_VIEWS=$(CHECK_VIEWS) CHECK_CORNER=$$corner CHECK_TECH_LEF=$(TECH_LEF) CHECK_CELL_LEF=$(CELL_LEF) \
-	        CHECK_CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$$corner.lib CHECK_WRAPPER=tests/cases/darter_rsp_wrapper.v \
+	        CHECK_CELL_LIB=$(KIT_LIB_DIR)sky130_fd_sc_hd__$$corner.lib CHECK_WRAPPER=tests/cases/$(TOP)_wrapper.v \
 	        openroad -exit -no_init -no_splash scripts/check_handoff_ports.tcl 2>&1 \
 	        | tee $(HANDOFF_CHECK_DIR)/ports_$$corner.txt || status=1; \
 	done; \
@@ -168,7 +168,7 @@ check-handoff-ports: handoff
 check-handoff-corners: handoff
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	CHECK_VIEWS=$(CHECK_VIEWS) CHECK_CORNERS="$(HANDOFF_CORNERS)" \
-	    sta -no_splash -exit scripts/check_handoff_corners.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/corners.txt
+	    CHECK_TOP=$(TOP) sta -no_splash -exit scripts/check_handoff_corners.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/corners.txt
 
 # Every timing exception of both modes with the ports that its paths reach, and how the views carry it.
 check-handoff-exceptions: handoff

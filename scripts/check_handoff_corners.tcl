@@ -173,13 +173,14 @@ proc output_arcs {path} {
 set reference_load 0.01
 set views [need_env CHECK_VIEWS]
 set corners [need_env CHECK_CORNERS]
+set top [need_env CHECK_TOP]
 if {[llength $corners] < 2} {
     stop "CHECK_CORNERS needs the corners from slow to fast, got '$corners'"
 }
 foreach corner $corners {
-    set arcs($corner) [output_arcs $views/darter_rsp_$corner.lib]
+    set arcs($corner) [output_arcs $views/${top}_$corner.lib]
     puts "$corner: [dict size $arcs($corner)] output delay tables"
-    verdict [expr {[dict size $arcs($corner)] > 0}] "darter_rsp_$corner.lib has output delay tables"
+    verdict [expr {[dict size $arcs($corner)] > 0}] "${top}_$corner.lib has output delay tables"
 }
 
 # ORDER OF THE CORNERS
