@@ -283,11 +283,10 @@ What failed, and what was not run
   the configuration's define and SRAM model from commit 0f4264b on, whose
   message reports the short layout's 8 chains shifted with this bench. We did
   not run the scan shift ourselves.
-- The 64-bin set has no ``reset_sweep`` and no ``edge_cases`` run, because of
-  the limit of twelve runs. The edge cases run in ``gaps``. A reset in each
-  cycle of a transfer between clocks runs on the 64-bin part only in the
-  extra bench (``core_reset_beats``, ``core_reset_write_pending``) and in
-  the 32 phases of ``reset_core``.
+- The 64-bin set of commit 48800f1 had no ``reset_sweep`` and no
+  ``edge_cases`` run, because of the limit of twelve runs. The edge cases run
+  in ``gaps``. The reset sweep was added later, in place of a run of its own
+  for ``long_chirps`` (section Reset sweep and survivors 11 and 24).
 - All runs are at ``NUM_BFLY = 2``.
 
 Weaknesses of the bench
@@ -299,6 +298,193 @@ Weaknesses of the bench
   latency from a beat at the pin to the sequencer.
 - The full-load window is held to the specification's length of the range
   pass, not to an observed state change, to keep the bus quiet in it.
-- In ``long_chirps`` the first 1,024 beats are a 64-bin case and the rest
+- In the 128-sample snapshots (``long_chirps``, now part of ``framing``) the
+  first 1,024 beats are a 64-bin case and the rest
   another case's beats. The part sees beats only, so this stands for an AFE
   at 128 samples, but no 128-sample scene of the model is used.
+
+Reset sweep and survivors 11 and 24
+-----------------------------------
+
+The 64-bin set now has a ``reset_sweep`` run, and the twelve runs stay twelve
+because ``long_chirps`` became the last part of ``framing``. The two
+128-sample snapshots and the 64-sample snapshot after them keep every check
+they had (1,024 overruns each, ``IRQ_STATUS.OVERRUN``, the stream and the
+cube of the first 1,024 beats, the counts after ``OVERRUN`` and ``DONE`` are
+cleared).
+
+The sweep is the 128-bin ``reset_sweep`` task, now built for both
+configurations. Its steps (``rst_fab_n`` across register writes and 112
+window phases, ``rst_core_n`` across window and register writes,
+``rst_adc_n`` in 32 phases of the pointer crossings in ACQUIRE and ARMED,
+``rst_fab_n`` and ``rst_core_n`` across the event stretch, and both
+together across both reset notices) run at the 64-bin sizes, since the cell
+picks and the final snapshot take the define. Without the define the bench
+preprocesses to the same text as before (``verilator -E -P``, compared with
+commit 55c91a6 byte for byte).
+
+Under the define the final snapshot also carries an ``rst_adc_n`` sweep in
+RANGE. In each of 24 phases, 3.125 ns apart over three ``clk_adc`` periods,
+14 beats without ``adc_first`` are sent, the pin falls for 200 ns after the
+tenth, and four more beats follow from the eighth ``clk_adc`` edge after the
+rise. The overrun count must grow by at least the beats taken at the pin
+100 ns or more before the fall (the plan gives at most 30 ns to see a push
+and one cycle to pop it) plus four, and by at most the beats taken before the
+fall plus four. The snapshot must then give the model's stream. All 24 phases
+began in RANGE, and the count crossed the pointer transfer as the phase
+moved::
+
+    NOTE rst_adc_n 1.000 ns after a beat in state 3: 14 overruns, 11 to 15 expected
+    NOTE rst_adc_n 19.750 ns after a beat in state 3: 15 overruns, 11 to 15 expected
+    NOTE rst_adc_n 44.750 ns after a beat in state 3: 16 overruns, 12 to 16 expected
+    NOTE rst_adc_n 69.750 ns after a beat in state 3: 17 overruns, 13 to 17 expected
+    NOTE rst_adc_n sweep: 24 of 24 phases began in RANGE
+
+Mutant 11 sticks the test ``beat_count != 0`` in ``u_ingress.acquiring`` at 1.
+The count is zero in ACQUIRE only after beat 1,023, so the mutant takes a beat
+that follows the last one as beat 0 of the cube while the state still reads
+ACQUIRE. The interface says such a beat is handled as in RANGE and counted. No
+run sent beats close behind beat 1,023 while a window access held ACQUIRE.
+The snapshots of 2,048 beats had a chirp gap there and no window traffic.
+``framing`` now
+adds five trials. Each sends 1,032 beats back to back with beat 1,023 aligned
+to ``clk_fab`` and a train of four window reads from a different ``clk_fab``
+edge (61 ns before beat 1,023 to 19 ns after it), expects exactly 8 overruns
+and STATUS in RANGE, and ends the pass with ``rst_core_n``. A read taken more
+than 100 ns before beat 1,023 must give OKAY, and at least one trial must
+see an OKAY read end 75 ns or more after it. The same change planted in a
+copy of the RTL fails all five trials::
+
+    ERROR 634665.0 ns framing overrun_count [beats after beat 1,023, window reads from edge 0]: 6 overruns for the 8 beats after beat 1,023 (reads from -61.0 ns)
+    ERROR 688825.0 ns framing overrun_count [beats after beat 1,023, window reads from edge 2]: 7 overruns for the 8 beats after beat 1,023 (reads from -21.0 ns)
+
+Mutant 24 inverts bit 2 of the constant 0 that ``u_xbar.slot_bank`` takes
+for an engine slot while its butterfly has no read. The slot then captures
+the port-1 output of bank 4 instead of bank 0. The captured word goes to the
+engine only with ``rd_valid``, to CFAR only with ``cf_rd_data_valid`` and to
+the window bridge only at the end of a window read, and each of those reads
+sets the slot's bank itself. With ``NUM_BFLY = 2`` both butterflies read in
+every dispatch cycle, and block scaling looks only at written words. The
+mutant therefore changes no port and no register under the specification,
+and no test can catch it. We planted it in a copy of the RTL for all four
+slots at once: the twelve 64-bin runs and the eleven extra runs all pass.
+
+The planted faults, each in a copy of the RTL in the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - change
+     - run
+     - result
+   * - ``acquiring`` without the beat count test (mutant 11)
+     - ``framing``
+     - fails, 5 of 5 trials
+   * - ``COUNT_DISCARDS`` 0 in the 64-bin part
+     - ``reset_sweep``
+     - fails, 0 overruns against 11 to 15 in RANGE
+   * - FIFO read side without its reset
+     - ``reset_sweep``
+     - fails earlier, in the event step (``OVERRUN_COUNT`` 13 against 0)
+   * - ``slot_bank`` of an idle slot 4 (mutant 24)
+     - every run, both benches
+     - all pass
+
+The 64-bin runs on commit 5d2c854 (``DESIGN=designs/darter_rsp_short.json
+scripts/run_bench.sh``, pinned to six cores beside other jobs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - run
+     - CPU before
+     - CPU after
+   * - ``workload``
+     - 1.0 s
+     - 1.1 s
+   * - ``burst``
+     - 1.1 s
+     - 1.0 s
+   * - ``gaps``
+     - 3.9 s
+     - 4.0 s
+   * - ``backpressure``
+     - 1.4 s
+     - 1.5 s
+   * - ``window``
+     - 1.1 s
+     - 1.1 s
+   * - ``framing``
+     - 0.5 s
+     - 2.6 s
+   * - ``long_chirps``
+     - 2.2 s
+     - in ``framing``
+   * - ``reset_core``
+     - 2.5 s
+     - 2.1 s
+   * - ``reset_fab``
+     - 0.9 s
+     - 0.6 s
+   * - ``reset_adc``
+     - 0.5 s
+     - 0.5 s
+   * - ``reset_all``
+     - 0.7 s
+     - 0.8 s
+   * - ``reset_sweep``
+     - none
+     - 1.8 s
+   * - ``registers``
+     - 3.7 s
+     - 3.4 s
+   * - total
+     - 19.5 s
+     - 20.4 s
+
+One run with another job beside it took 25.5 s in all. The workload's
+figures are unchanged (processing 6,382 cycles). The 128-bin bench passes 12
+of 12 with processing 13,565 cycles (31.0 s before, 35.2 s after, with the
+same preprocessed text).
+
+``signoff run signoff/darter_rsp_short.toml --only
+design,bench,coverage,mutants -j 6`` on commit 5d2c854::
+
+    PASS  bench        18 of 18 items passed, 204 s
+    PASS  coverage     3 of 3 items passed, 352 s
+            note: lines: 96.3% by the design's own bench alone, which is what binds at a release
+            note: branches: 91.1% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 704 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - bar
+     - commit 48800f1
+     - commit 5d2c854
+   * - lines
+     - 90%
+     - 96.3%
+     - 96.3%
+   * - branches
+     - 90%
+     - 91.1%
+     - 91.1%
+   * - mutants, all modules
+     - 26 of 30
+     - 27 of 30
+     - 28 of 30
+   * - mutants, control logic
+     - 14 of 20
+     - 16 of 20
+     - 16 of 20
+
+Mutant 11 is caught by ``framing``. The survivors are 24 (no observable
+change, above), 27, 92, 94, 96 and 100, whose reasons stand as listed
+earlier in this record. Coverage gives the same figures to one decimal.
