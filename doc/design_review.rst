@@ -36,9 +36,8 @@ the second round and on the RTL, flow and check changes that it describes.
 They stay open until the run or test named beside them has passed. Rows
 DR-28 to DR-31 come from the check of the short-range derivative's plan
 (release 4.0), made on the requirements and that plan across ordinary
-operation, limits and mode changes, and the budgets. Their covering runs are
-planned and do not exist yet, so the rows stay open until those runs have
-passed. Rows PR-25 and PR-26 come from a check of the specification's section
+operation, limits and mode changes, and the budgets. Each names the run or
+test that now covers it. Rows PR-25 and PR-26 come from a check of the specification's section
 on the short-range derivative and of the RTL as it stood, by a reviewer who
 took no part in that section. Row BR-1 was found while the testbench was written from the
 specification. A high fault gives wrong data or a hang
@@ -416,9 +415,11 @@ their ``+test=NAME`` option.
        stretch and idle-check windows are derived again for 12,000 cycles
        (specification, section Short-range derivative, Workload): more than
        2,000 closed cycles and an ARMED window of at least 18,000 ns.
-     - planned: the 64-bin bench runs with their coverage and mutants in
-       sign-off; the 128-bin bench figures against release 2.2's recorded
-       sign-off figures; a comparison of the bench with release 2.2's
+     - the twelve 64-bin runs with coverage (96.3% of lines, 91.1% of
+       branches) and mutants (28 of 30, 16 of 20) in sign-off; the 128-bin
+       bench's figures equal to release 2.2's (processing 13,565 cycles);
+       the review of the bench's difference from release 2.2's
+       (runs/032_short_bench.rst)
    * - DR-29
      - The plan gave the azimuth and elevation twiddles as every 8th and 16th
        ``W128`` entry. Those are ``W16`` and ``W8``: the last azimuth stage
@@ -430,8 +431,9 @@ their ``+test=NAME`` option.
        pass takes every second entry, and the index formula of the
        specification serves both sizes unchanged. The model's floating-point
        comparison runs on the 64-bin configuration.
-     - planned: the model's floating-point check and schedule check of both
-       sizes; the 64-bin bench runs against the model
+     - ``make model`` (the schedule check and the floating-point check of
+       both sizes, which fail with every 8th and 16th entry); the 64-bin
+       bench runs against the model's vectors
    * - DR-30
      - The sketch's band of 620 um of placeable width and its die of 1,630 x
        1,860 um disagree. With 620 um between the halos the die is about
@@ -442,8 +444,9 @@ their ``+test=NAME`` option.
        grid (1,829 um of banks and channels) and the die 1,630.24 x 1,857.76
        um (3,028,595 um2, 2.3% under the goal), derived in the
        specification.
-     - planned: sign-off's die-area goal on the short outline; the placement
-       congestion map of the short outline
+     - sign-off's die-area goal on the short outline (3,028,595 um2); the
+       placement congestion map and trial route of run n1
+       (runs/033_short_floorplan.rst)
    * - DR-31
      - An AFE left at 128 samples is not reported by the 64-bin part. The
        part takes the first 1,024 beats as the snapshot, drops beats 1,024
@@ -455,9 +458,9 @@ their ``+test=NAME`` option.
        (``OVERRUN_COUNT``, saturating, and ``IRQ_STATUS.OVERRUN``), and a
        beat with ``adc_first`` there counts once. The 128-bin logic is
        unchanged.
-     - planned: the 64-bin bench run with 128-sample chirps
-       (``+test=long_chirps``), which expects 1,024 overruns a snapshot and
-       the interrupt
+     - the 64-bin run ``+test=framing``, whose 128-sample chirps expect
+       1,024 overruns a snapshot and the interrupt, and whose trials after
+       beat 1,023 expect one overrun a beat
    * - PR-1
      - A port gate's latch samples its enable while the clock is low, and
        the gate's clock arrives earlier than the SRAM pin's. The read
@@ -788,9 +791,10 @@ their ``+test=NAME`` option.
        The specification's table of short-range runs named only two of the
        four reset runs.
      - medium
-     - Open until a 64-bin reset sweep is in the short-range runs, with an
-       ``rst_adc_n`` sweep across a pointer transfer while beats are
-       discarded in RANGE.
+     - Fixed in the bench. The 64-bin ``reset_sweep`` runs the 128-bin
+       sweep at 64-bin sizes and adds ``rst_adc_n`` in 24 phases of a pointer
+       transfer while beats are discarded in RANGE. It fails on an RTL that
+       no longer counts the discarded beats (runs/032_short_bench.rst).
      - ``+test=reset_sweep`` on ``darter_rsp_short``
    * - PR-26
      - The channel sizing counts 47 nets at a write edge, but the 256x32

@@ -569,3 +569,102 @@ These differ:
 * Every view is new. The timing, hold and IR figures come from runs r9 and
   r10 on the release commit, and the Liberty views carry timing only, as
   before.
+
+Short-range part (release 4.0)
+==============================
+
+Release 4.0 is a derivative for chips with less room: a short-range sensor
+for rooms, whose AFE sends 64 samples per receiver per chirp. It is delivered
+as its own hard block, ``darter_rsp_short``, so that it can stand in one
+library beside ``darter_rsp``. Both are built from the same sources: the
+define ``DARTER_SHORT_RANGE`` selects the 64-bin configuration, and ``make
+... OUTLINE=short`` builds it into ``build/short/``. ``make handoff
+OUTLINE=short`` writes its views into ``build/short/handoff/`` under the top's
+name (``darter_rsp_short.gds``, ``.lef``, ``_<corner>.lib`` and so on), and
+``make check-handoff OUTLINE=short`` runs the integrator's checks on them with
+the wrapper ``tests/cases/darter_rsp_short_wrapper.v``.
+
+These stay as in release 3.2:
+
+* the ports, their names, widths, edges and the order of the pins along each
+  edge (``make check-pin-order OUTLINE=short`` against release 3.2), the port
+  budgets in ns, the register map and reset values except the ID
+* the clocks (``clk_core`` 100 MHz, ``clk_fab`` 50 MHz, ``clk_adc`` 40 MHz,
+  ``clk_scan`` 25 MHz), the reset length of 200 ns and the test pins, with 8
+  scan chains
+* one supply pair at 1.8 V fed at the met5 strap ends on the west and east
+  edges, signals on met1 to met5 and the grid on met4 and met5
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 3.2 (``darter_rsp``)
+     - release 4.0 (``darter_rsp_short``)
+   * - samples per receiver per chirp
+     - 128
+     - 64
+   * - beats per chirp and per snapshot
+     - 512 and 2,048
+     - 256 and 1,024
+   * - snapshot period the part is built for
+     - 24,000 ``clk_core`` cycles (240 us)
+     - 12,000 ``clk_core`` cycles (120 us)
+   * - processing, last beat to trailer
+     - at most 16,000 cycles
+     - at most 8,000 cycles
+   * - ``ID`` register
+     - 0x44525350
+     - 0x44525353
+   * - cube window
+     - 0x4000 to 0x7FFF
+     - 0x4000 to 0x5FFF, 0x6000 to 0x7FFF answer ERROR
+   * - beats after the snapshot's last
+     - dropped without a count
+     - each counts one overrun and raises ``IRQ_STATUS.OVERRUN``
+   * - bank macro
+     - eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - die
+     - 2,036.42 x 1,936.64 um, 3,943,812 um2
+     - 1,630.24 x 1,857.76 um, 3,028,595 um2
+
+Software tells the two parts apart by the ``ID`` register. An AFE left at 128
+samples per chirp shows on the short-range part as a rising
+``OVERRUN_COUNT``, one count for every beat after the 1,024th, with the
+``OVERRUN`` interrupt. The pins are placed by region at an even pitch in
+release 3.2's order, so their places differ from release 3.2's and the block
+is not a drop-in for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge
+     - ports
+     - position, in um from the lower left corner of the die
+   * - west
+     - ``adc_valid``, ``adc_first``, ``adc_data[47:0]``
+     - y 910.9 to 943.5 on met3, centred on the middle west channel
+   * - east
+     - ``det_valid``, ``det_ready``, ``det_last``, ``det_data[31:0]``
+     - y 903.4 to 949.6 on met3, centred on the middle east channel
+   * - north
+     - AHB-Lite ports and ``irq``
+     - x 770.7 to 860.0 on met2, over the middle of the central band
+   * - south
+     - clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - x 665.9 to 964.9 on met2, the clocks at x 666.8 to 671.4
+   * - west and east
+     - ``VPWR``, ``VGND``
+     - ends of the met5 straps
+
+The figures are pin centres of run n1's layout. Every view is new. The clock
+arrivals, hold, power and IR figures of the short-range part come from its
+own views and its own sign-off run with ``signoff/darter_rsp_short.toml``
+(README, section Release 4.0). The SRAM's views are typical only, as before,
+so its power and the timing of paths through it are estimates.
