@@ -37,7 +37,7 @@ They stay open until the run or test named beside them has passed. Rows
 DR-28 to DR-31 come from the check of the short-range derivative's plan
 (release 4.0), made on the requirements and that plan across ordinary
 operation, limits and mode changes, and the budgets. Each names the run or
-test that now covers it. Rows PR-25 and PR-26 come from a check of the specification's section
+test that now covers it. Rows PR-25 to PR-27 come from a check of the specification's section
 on the short-range derivative and of the RTL as it stood, by a reviewer who
 took no part in that section. Row BR-1 was found while the testbench was written from the
 specification. A high fault gives wrong data or a hang
@@ -811,6 +811,16 @@ their ``+test=NAME`` option.
        3.2's 102, and the detailed router finished with no violation
        (runs/035_short_layout.rst).
      - the routed layout of run n1 and sign-off's routing check
+   * - PR-27
+     - Found outside the section under review. The interface said that the
+       reset value of ``CFAR_CFG`` gives a threshold factor of 12.0, but its
+       ``ALPHA`` of 0x40 in unsigned Q4.4 is 4.0, which is what the RTL
+       resets to and what the model uses. A bench written from the text
+       would expect far fewer detections.
+     - low
+     - Fixed in the interface: a factor of 4.0 (``ALPHA`` 0x40).
+     - none (text); the workload runs of both configurations use the reset
+       value against the model
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in

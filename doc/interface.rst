@@ -570,7 +570,7 @@ of ``clk_core`` values, reset by ``rst_core_n``, and lag the core by up to 2
      - the last trailer word
 
 The reset value of ``CFAR_CFG`` gives 4 training cells and 1 guard cell on
-each side and a factor of 12.0. At a factor of 4.0 about 4% of noise cells
+each side and a factor of 4.0 (``ALPHA`` 0x40). At that factor about 4% of noise cells
 detect, which the reference model shows for the workload scenes. ``CFAR_CFG`` and ``DET_CAP`` are copied when a
 snapshot starts and act from the next snapshot on. Writing 1 to an
 ``IRQ_STATUS`` bit clears it, and writing 0 leaves it.
