@@ -757,7 +757,11 @@ edges of the port clock after the pin rises:
        third
 
 In ``shift`` the reset synchronizers are bypassed, and every reset pin acts
-directly on its domain. The reset pins are held high during shift.
+directly on its domain. The reset pins are held high during shift. Shift
+loads every register on a chain with chain data, so the functional outputs
+are undefined in ``shift``, and all three resets must be applied after
+``scan_mode`` and ``scan_en`` fall, before any functional use. The SRAM
+words are kept through shift.
 
 Short-range part
 ================

@@ -1189,7 +1189,12 @@ outputs tied low and are rewired by the scan step.
 In ``shift`` both ``scan_mode`` and ``scan_en`` are 1, every gate is open
 through its test enable, ``clk_scan`` drives all three trees, the SRAMs are
 deselected and the reset synchronizers are bypassed, so the reset pins must be
-held high. The two new branches, ``clk_ingress`` and ``clk_adc_write``, count
+held high. Every register on a chain takes chain data, and the outputs
+that registers drive (``det_valid``, ``det_data``, ``irq``, the AHB outputs)
+show it, so nothing is defined at the functional outputs in ``shift``. After
+``scan_mode`` and ``scan_en`` fall, all three resets must be applied at
+their minimum length before the block is used again. The SRAMs keep their
+words through ``shift``, since both ports stay deselected. The two new branches, ``clk_ingress`` and ``clk_adc_write``, count
 as gated branches for the lockup latches like the first three.
 
 The layout's copies of the CFAR and engine gates (section Clock tree) are made
