@@ -488,3 +488,99 @@ design,bench,coverage,mutants -j 6`` on commit 5d2c854::
 Mutant 11 is caught by ``framing``. The survivors are 24 (no observable
 change, above), 27, 92, 94, 96 and 100, whose reasons stand as listed
 earlier in this record. Coverage gives the same figures to one decimal.
+
+Shift in the registers run
+--------------------------
+
+Sign-off's gate simulation of run f16's routed netlist of the 64-bin
+configuration, with the scan chains stitched, failed ``registers`` from all
+four starts (seeds 1 to 3 and all ones). The errors began in shift::
+
+    ERROR 150745.0 ns registers det_unexpected [shift]: word 0/c0d00c10 accepted with no snapshot expected
+    ERROR 150761.0 ns registers shift [shift]: det_valid high in shift
+    ERROR 150780.0 ns ahb_protocol: hreadyout low or hresp high outside a data phase of this slave (address 0x4018, kind 2, cycle 5)
+    NOTE registers: 12857 bench errors, 24 AHB protocol errors, 0 detection protocol errors, 12786 words, 8575 trailers
+
+The run entered shift in ARMED and expected ``det_valid`` low in shift and
+the block still ARMED, with its registers, after it. That is true of the RTL
+only, which has no chains, so ``scan_en`` changes nothing there. In the
+netlist every chained register takes chain data in shift, the outputs show
+it, and after shift the state and the registers hold what the chains left.
+The Darter-RSP specification (section Scan) and the interface (section
+Resets) now leave the functional outputs undefined in shift, ask for all
+three resets at their minimum length after ``scan_mode`` and ``scan_en``
+fall, and keep the SRAM words.
+
+``shift_entry_exit`` now follows that:
+
+- Before shift it arms, writes eight cells and sees every gate close in
+  ARMED, as before.
+- From the rise of ``scan_en`` the outputs are not judged. The AHB and
+  detection protocol checkers see an idle slave and ``det_valid`` low, the
+  ``irq`` check is off, and ``det_ready`` is held low so that no word is
+  taken. The masking exists only in the 64-bin build.
+- As soon as ``scan_mode`` falls, all three resets are held low together for
+  200 ns. The outputs are judged again from the fifth ``clk_fab`` edge after
+  the fall, by which ``det_valid``, ``irq`` and the slave must be in reset,
+  so the rest of the reset and its release are checked as in every other run.
+- After the resets every register reads its reset value (ID 0x44525353), the
+  state is IDLE and the eight cells read back unchanged through the window.
+  The block is then armed again, every gate must close in ARMED, and the
+  ``CAPPED`` part follows as before.
+
+The check of ``det_valid`` in shift is gone, and no other check of the run
+changed. The outputs also stay unjudged between the fall of ``scan_mode``
+and the fifth ``clk_fab`` edge of the resets, because the chain data still
+drives them until the reset synchronizers act. Without the define the bench
+preprocesses to the same text as commit 70561ca (``verilator -E -P``, byte
+for byte).
+
+We repeated sign-off's gate simulation with the build and run commands that
+it left beside its log, on the same flattened netlist and SRAM model,
+changing only the bench and the build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - before
+     - after
+   * - netlist, ``registers``, seed 1
+     - fail, 12,881 errors
+     - pass, 0 errors
+   * - netlist, ``registers``, all ones
+     - fail, 8,697 errors
+     - pass, 0 errors
+   * - SRAM read and write collisions in the netlist run, seed 1
+     - 47
+     - 0
+   * - RTL, ``registers``
+     - pass, 3.4 s
+     - pass, 3.4 s
+   * - RTL, twelve 64-bin runs
+     - 12 of 12
+     - 12 of 12, processing 6,382 cycles
+   * - RTL, twelve 128-bin runs
+     - 12 of 12
+     - 12 of 12, processing 13,565 cycles
+
+The new checks were seen to fail on a bench copy that leaves out the resets
+after shift. On the RTL the block stays ARMED with ``ENABLE`` set::
+
+    ERROR 152685.0 ns registers register_value [after shift, reset values after shift]: CTRL (0x04) reads 0x00000001, expected 0x00000000
+    ERROR 153285.0 ns registers state [after shift]: after shift and resets: STATUS state 1 core_reset 0, expected state 0
+
+On the netlist the same copy fails at once on detection words that the chain
+data offers once the outputs are judged again (13,330 errors from seed 1).
+A second copy that also keeps the outputs masked and ends the run after the
+cell reads shows the register check itself failing on the netlist::
+
+    ERROR 152585.0 ns registers register_value [after shift, reset values after shift]: CTRL (0x04) reads 0x00000001, expected 0x00000000
+    ERROR 152705.0 ns registers register_value [after shift, reset values after shift]: DET_CAP (0x10) reads 0x00000024, expected 0x00000400
+    ERROR 153185.0 ns registers state [after shift]: after shift and resets: STATUS state 1 core_reset 0, expected state 0
+    ERROR 153345.0 ns registers window_data [after shift]: cells kept through shift: cell 0x039 read 0x00000000, expected 0x5c1f0039
+
+Not run: the netlist with seeds 2 and 3, the other eleven runs on the
+netlist (they do not enter shift), the synthesized netlist, and coverage and
+mutants on the changed bench. No SRAM write leak in shift was planted.

@@ -147,6 +147,9 @@ module darter_rsp_tb;
   int ahb_protocol_errors;
   int ahb_windows_cut;
   int det_protocol_errors;
+`ifdef DARTER_SHORT_RANGE
+  bit outputs_undefined = 0;                  // from the first shift edge until the resets after shift have acted
+`endif
 
   darter_tb_ahb_check u_ahb_check (
     .clk_fab(clk_fab),
@@ -159,8 +162,13 @@ module darter_rsp_tb;
     .htrans(ahb_htrans),
     .hsize(ahb_hsize),
     .haddr(ahb_haddr),
+`ifdef DARTER_SHORT_RANGE
+    .hreadyout(ahb_hreadyout | outputs_undefined),
+    .hresp(ahb_hresp & !outputs_undefined),
+`else
     .hreadyout(ahb_hreadyout),
     .hresp(ahb_hresp),
+`endif
     .hrdata(ahb_hrdata),
     .errors(ahb_protocol_errors),
     .windows_cut(ahb_windows_cut)
@@ -169,7 +177,11 @@ module darter_rsp_tb;
   darter_tb_det_check u_det_check (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+`ifdef DARTER_SHORT_RANGE
+    .det_valid(det_valid & !outputs_undefined),
+`else
     .det_valid(det_valid),
+`endif
     .det_ready(det_ready),
     .det_last(det_last),
     .det_data(det_data),
@@ -4855,9 +4867,9 @@ module darter_rsp_tb;
     capped_interrupt();
   endtask
 
-  // Shift is entered and left in ARMED, with scan_mode switched while every clock is low so that the root muxes
-  // make no short pulse. The chains exist only in the netlist, so the block must come out ARMED with its registers,
-  // and the deselected SRAMs keep their words.
+  // Shift is entered in ARMED, with scan_mode switched while every clock is low so that the root muxes make no short
+  // pulse. On the netlist every chained register takes chain data, so the outputs mean nothing from the first shift
+  // edge until all three resets after shift have acted. Only the SRAM words are expected to survive.
   task automatic switch_scan_mode(input bit value);
     for (int tries = 0; tries < 100; tries++) begin
       @(negedge clk_scan);
@@ -4872,6 +4884,7 @@ module darter_rsp_tb;
 
   task automatic shift_entry_exit();
     int cells [$];
+    int ready_before;
 
     step = "before shift";
     write_register(REG_CTRL, 1);
@@ -4883,27 +4896,53 @@ module darter_rsp_tb;
     ahb_drain();
     settle_gates(400, "ARMED before shift");
 
+    // det_ready is held low so that no word is taken while det_valid carries chain data
     step = "shift";
+    ready_before = ready_mode;
+    ready_mode = READY_LOW;
     switch_scan_mode(1);
     repeat (2) @(negedge clk_scan);
     #1;
+    outputs_undefined = 1;
+    irq_checking = 0;
     scan_en = 1;
     for (int cycle = 0; cycle < 24; cycle++) begin
       @(negedge clk_scan);
       #1;
       scan_in = 8'(next_random(random_test));
-      if (det_valid !== 1'b0)
-        fail("shift", "det_valid high in shift");
     end
     scan_en = 0;
     repeat (2) @(negedge clk_scan);
     switch_scan_mode(0);
-    wait_fab(8);
+
+    // all three resets at the minimum length; the outputs are judged again once every domain is in reset,
+    // which det_valid, irq and the AHB slave each reach within 4 edges of the falling pins
+    step = "resets after shift";
+    fork
+      pulse_reset(1, 1, 1);
+      begin
+        repeat (5) @(posedge clk_fab);
+        #1;
+        outputs_undefined = 0;
+        irq_checking = 1;
+      end
+    join
+    ready_mode = ready_before;
+    wait_fab(16);
+    model_fabric_reset();
+    model_core_reset();
 
     step = "after shift";
-    check_registers("after shift in ARMED");
-    expect_state(ARMED, "after shift");
+    check_registers("reset values after shift");
+    expect_state(IDLE, "after shift and resets");
     read_cells(cells, "cells kept through shift");
+
+    step = "armed after shift";
+    write_register(REG_CTRL, 1);
+    wait_state(ARMED);
+    settle_gates(400, "ARMED after shift");
+    check_registers("armed after shift");
+    expect_state(ARMED, "armed after shift");
   endtask
 
 
