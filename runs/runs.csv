@@ -94,3 +94,5 @@ k2,34429f9 make place congestion OUTLINE=compact THREADS=6 (reference for n1),pl
 n1g,34429f9 make gds OUTLINE=short THREADS=8 after n1's placement; signoff --only timing layout decks logic size goals,GDS and sign-off without the bench (22 checks pass; goals fails for want of the bench figure),0.515,0,0.099,51,0,550633,035_short_layout.rst
 rb1,236ce03 make gds THREADS=4 from a clean clone (release 2.2 rebuilt),GDS (DEF equal to run f14's byte for byte),,,,,0,,036_release_4_0.rst
 rb2,236ce03 make gds OUTLINE=compact THREADS=4 from the same clone (release 3.2 rebuilt),GDS (DEF equal to run f15's byte for byte),,,,,0,,036_release_4_0.rst
+f16,7ff5dc2 make signoff OUTLINE=short SIGNOFF_ARGS=--record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF FAIL: gatesim of the routed netlist fails the 64-bin registers run through shift; every own check passes),0.515,0,0.099,,0,550633,036_release_4_0.rst
+f17,5f25bc9 make signoff OUTLINE=short SIGNOFF_ARGS=--record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with 29 checks; every own check passes; DEF as n1),0.515,0,0.099,,0,550633,036_release_4_0.rst

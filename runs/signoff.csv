@@ -71,3 +71,21 @@ darter_rsp_eco,setup_slack_ns,1.06152
 darter_rsp_eco,synth_cells,42071
 darter_rsp_eco,timed_endpoints,34521
 darter_rsp_eco,wire_length_um,3.21799e+06
+darter_rsp_short,bench_idle_end_ns,120091
+darter_rsp_short,bench_idle_start_ns,94505
+darter_rsp_short,bench_load_end_ns,176254
+darter_rsp_short,bench_load_start_ns,150669
+darter_rsp_short,bench_processing_cycles,6382
+darter_rsp_short,cell_area_um2,550633
+darter_rsp_short,core_area_um2,2.95596e+06
+darter_rsp_short,die_area_um2,3.02859e+06
+darter_rsp_short,excepted_endpoints,5624
+darter_rsp_short,exceptions,22
+darter_rsp_short,hold_slack_ns,0.098785
+darter_rsp_short,max_delays_ns,50
+darter_rsp_short,period_ns,10
+darter_rsp_short,power_mw,62.0308
+darter_rsp_short,setup_slack_ns,0.514618
+darter_rsp_short,synth_cells,44935
+darter_rsp_short,timed_endpoints,34859
+darter_rsp_short,wire_length_um,2.87633e+06
