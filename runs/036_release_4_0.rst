@@ -45,6 +45,35 @@ Runs
   ab4165709446... and 391901ce14e4...). No later commit changes an input of
   their flow.
 
+Release run
+-----------
+
+Run r11 is ``make signoff OUTLINE=short THREADS=8 SIGNOFF_ARGS=--release``
+from a clean clone of the release commit df3976b beside the locked files. It
+gave SIGNOFF PASS with 30 checks, the lock and the record among them, built
+run f17's routed DEF again (sha256 bfa1e0b2009a...) and passed every own
+check (``make signoff`` exit 0, 40 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS darter_rsp_short: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` within it wrote the views of ``darter_rsp_short`` into
+``build/short/handoff/`` with ``manifest.txt``, which names that DEF and
+both constraint files by sha256.
+
+Run rb3 built releases 2.2 and 3.2 from another clean clone of the release
+commit (``make gds`` and ``make gds OUTLINE=compact``, THREADS=4, beside run
+r11): both routed DEFs equal runs f14's and f15's byte for byte.
+
+Run nu1 followed the README's commands for the derivative in a clean clone
+of the release commit with an empty HOME: ``make model`` (5 s), ``make bench
+extra OUTLINE=short`` (12 and 11 runs pass, processing 6,382 cycles), ``make
+place path-classes-placed OUTLINE=short`` and ``make gds check-pin-order
+OUTLINE=short`` (THREADS=4, 13 minutes in all). The last stood in for ``make
+signoff``, since run r11 was the sign-off run of the time. Its routed DEF is
+run f17's byte for byte, and the pin-order check passes.
+
 Comparison with release 3.2
 ---------------------------
 

@@ -96,3 +96,6 @@ rb1,236ce03 make gds THREADS=4 from a clean clone (release 2.2 rebuilt),GDS (DEF
 rb2,236ce03 make gds OUTLINE=compact THREADS=4 from the same clone (release 3.2 rebuilt),GDS (DEF equal to run f15's byte for byte),,,,,0,,036_release_4_0.rst
 f16,7ff5dc2 make signoff OUTLINE=short SIGNOFF_ARGS=--record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF FAIL: gatesim of the routed netlist fails the 64-bin registers run through shift; every own check passes),0.515,0,0.099,,0,550633,036_release_4_0.rst
 f17,5f25bc9 make signoff OUTLINE=short SIGNOFF_ARGS=--record from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with 29 checks; every own check passes; DEF as n1),0.515,0,0.099,,0,550633,036_release_4_0.rst
+r11,df3976b make signoff OUTLINE=short SIGNOFF_ARGS=--release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; every own check passes; same DEF as f17),0.515,0,0.099,,0,550633,036_release_4_0.rst
+rb3,df3976b make gds and make gds OUTLINE=compact THREADS=4 from a clean clone (releases 2.2 and 3.2 rebuilt),GDS (DEFs equal to runs f14's and f15's byte for byte),,,,,0,,036_release_4_0.rst
+nu1,df3976b the README's commands for the derivative in a clean clone with an empty HOME (make model; bench extra; place path-classes-placed; gds check-pin-order; OUTLINE=short THREADS=4),GDS (DEF equal to f17's; every command passes),,,,,0,,036_release_4_0.rst
