@@ -167,8 +167,10 @@ ci-flow: gpl
 # mutants above all, take the rest of the machine.
 CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 2 ? $$(nproc) - 2 * $(THREADS) : 2 )))
 
+# The extra bench's negative runs build one bench after another for about 14 minutes, so they run beside the
+# other two parts and not after the sign-off checks.
 ci:
-	$(MAKE) -j2 --output-sync=target ci-signoff ci-layout
+	$(MAKE) -j3 --output-sync=target ci-signoff ci-layout extra-negative
 
 # The benches of both configurations run again with their clock-gate probes, which sign-off's own bench runs
 # leave out because they reach inside the design.
@@ -190,7 +192,6 @@ ci-signoff:
 	$(SIGNOFF) run signoff/darter_rsp_short.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_short -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact
-	$(MAKE) extra-negative
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
