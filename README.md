@@ -7,14 +7,17 @@ eight 512x32 SRAMs, runs the 128-point range, 8-point azimuth and 4-point
 elevation FFTs in place with block scaling, and sends cell-averaging CFAR
 detections on a valid/ready stream. An AHB-Lite slave holds the registers and
 a window onto the cube. The block is one flat level, `darter_rsp`, on sky130hd,
-and runs at 100 MHz on two outlines.
+and runs at 100 MHz on two outlines. A short-range derivative for rooms,
+`darter_rsp_short`, takes 64 samples a chirp into eight 256x32 SRAMs and is
+built from the same sources under one define, on a third outline.
 
-<img src="doc/pictures/compact_routed.png" alt="routed layout of release 3.2, the compact outline" width="420">
+<img src="doc/pictures/short_routed.png" alt="routed layout of release 4.0, the short-range derivative" width="420">
 
 ## Products
 
 | release | outline | die | status |
 |---|---|---|---|
+| 4.0, the short-range derivative (main) | short, two columns of four 256x32 banks | 3,028,595 um2 (limit 3,100,000) | SIGNOFF PASS with `signoff/darter_rsp_short.toml`, runs f17 and r11, release commit df3976b; every own check passes |
 | 3.2, the compact derivative after the second power round (main) | compact, as release 3.0 | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`, runs f15 and r10, release commit c7ee3f1; every own check passes |
 | 2.2, the 100 MHz grade after the second power round (main) | mission, as release 2.0 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`, runs f14 and r9, release commit c7ee3f1; every own check passes |
 | 3.1, the compact derivative with the first power recovery | compact | 3,943,812 um2 | built from commit a4c028a; SIGNOFF PASS, runs f13 and r8; its standard-cell targets were missed |
@@ -22,17 +25,90 @@ and runs at 100 MHz on two outlines.
 | 3.0, the compact derivative | 2,036.42 x 1,936.64 um, 70.2% starting utilization | 3,943,812 um2 | built from commit 264cfdf; SIGNOFF PASS, runs f11 and r6 |
 | 2.0, the 100 MHz grade | the mission's 4:3 outline at 45% starting utilization, 2,849.24 x 2,143.36 um | 6,106,947 um2 | built from commit c658940; SIGNOFF PASS, runs f10 and r5 |
 
-All six are the same block, model, locked bench and 100 MHz limits, and
-each release is a drop-in for the one before it on its outline. Releases 2.2
+Releases 2.0 to 3.2 are the same block, model, bench and 100 MHz limits, and
+each is a drop-in for the one before it on its outline. Release 4.0 is a
+block of its own with the same ports, clocks and port budgets (section
+Release 4.0). Releases 2.2
 and 3.2 share one RTL and one synthesis and are laid out by one tree of
 scripts. `OUTLINE=compact` on the make command line builds release 3.2 into
 `build/compact/`, and `OUTLINE=mission`, the default, builds release 2.2 into
-`build/`. Each outline has one settings file (`flow/outline_compact.tcl`,
-`flow/outline_mission.tcl`) and its own sign-off configuration. The compact
+`build/`, and `OUTLINE=short` builds release 4.0 into `build/short/`. Each
+outline has one settings file (`flow/outline_compact.tcl`,
+`flow/outline_mission.tcl`, `flow/outline_short.tcl`) and its own sign-off
+configuration. The compact
 outline departs from the mission's 4:3 outline at 45% starting utilization by
 design, for a chip with less room, and the mission's outline stays the part
 for the mission's chip. Earlier releases are built from their own commits
 (section Earlier releases) and sign off against the lock of their time.
+
+## Release 4.0: the short-range derivative
+
+Release 4.0 is the part for short-range sensors in rooms. The AFE sends 64
+samples per receiver per chirp, so the radar cube halves to 64 range bins by
+32 channels, held in eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
+Snapshots come every 12,000 core cycles, and processing ends within 8,000
+cycles of the last sample. The define `DARTER_SHORT_RANGE` sets the range-bin
+count through the RTL, the model's vectors and the bench, and names the top
+`darter_rsp_short` (design description `designs/darter_rsp_short.json`). The
+128-bin configuration is unchanged: its synthesized netlist equals release
+2.2's byte for byte and is proved equal to it register by register (`make
+release-equivalence`), and its bench gives release 2.2's runs and figures.
+Ports, edges, pin order, clocks and port budgets are release 3.2's (Darter-RSP
+specification, section Short-range derivative; run records 031 to 036).
+
+The derivative builds on its own outline, `OUTLINE=short`, into
+`build/short/`, with its settings in `flow/outline_short.tcl`:
+
+```
+make model
+make bench extra OUTLINE=short
+make place path-classes-placed OUTLINE=short
+make signoff OUTLINE=short
+```
+
+**Release 4.0 is commit df3976b.** Run f17 is `make signoff OUTLINE=short
+SIGNOFF_ARGS=--record` from a clean clone of commit 5f25bc9, which differs
+from the release commit only in `runs/`: SIGNOFF PASS with 29 checks and
+every own check passing. Run r11 is `make signoff OUTLINE=short
+SIGNOFF_ARGS=--release` from a clean clone of the release commit beside the
+locked files: SIGNOFF PASS with 30 checks (the release bars, the lock and
+the record), the same routed DEF as run f17 (sha256 bfa1e0b2009a...), every
+own check passing, and the hand-off views with their manifest. The first
+clean run, f16, failed one sign-off check: the
+64-bin `registers` run expected the state to hold through scan shift, which
+the routed netlist's chains do not do; the specification and the run were
+corrected (run record 036). Releases 2.2 and 3.2 built from main give their
+release DEFs byte for byte, from commit 236ce03 (runs rb1 and rb2) and from
+the release commit (run rb3). A new user's clean clone of the release commit
+ran the commands above, with `make gds check-pin-order OUTLINE=short` in
+place of the sign-off run, and rebuilt run f17's DEF byte for byte (run nu1,
+runs/036_release_4_0.rst).
+
+| target | limit | release 4.0 (short) | release 3.2 (compact) | source |
+|---|---|---|---|---|
+| die area | at most 3,100,000 um2 (locked goal) | 3,028,595 um2 (1,630.24 x 1,857.76 um) | 3,943,812 um2 | sign-off goal `die_area_um2` |
+| processing after the last sample | at most 8,000 cycles (locked goal), snapshots every 12,000 | 6,382 | 13,565 of 16,000 | sign-off goal `bench_processing_cycles` |
+| cells at synthesis | at most 75,000 | 44,935 | 45,287 | sign-off size |
+| setup at ss, 5% OCV | >= 0 | +0.515 ns | +0.537 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.099 ns (ff) | +0.136 ns (ff) | sign-off slack |
+| hold buffers | under 8% of standard-cell area | 0.16% | 0.13% | `scripts/check_hold_share.tcl` |
+| standard cells at full load at tt | no higher than release 3.2 (40.137 mW) | 39.716 mW | 40.137 mW | `scripts/idle_ratio.sh` |
+| standard cells in ARMED at tt | no higher than release 3.2 (3.647 mW) | 3.521 mW | 3.647 mW | `scripts/idle_ratio.sh` |
+| idle ratio | at most 15% | 8.86% | 9.09% | `scripts/idle_ratio.sh` |
+| `clk_core` at ss, latest and skew | at most 3.1 ns and 0.50 ns | 2.917 ns, 0.363 ns | 3.040 ns, 0.483 ns | `scripts/check_clocks.tcl` |
+| SRAM clock pins at ss | never the latest sink | latest SRAM pin 2.847 ns, 0.070 ns under the latest register | 2.838 ns, 0.202 ns under | `scripts/check_clocks.tcl` |
+| every other tree, both modes | 3.5 ns, 0.6 ns, `clk_core` to `clk_fab` within 0.3 ns | pass (`clk_scan` core tree 3.131 ns, 0.361 ns) | pass | `scripts/check_clocks.tcl` |
+| block power on the workload at tt | | 62.031 mW (35.314 mW in the banks) | 79.410 mW | sign-off `power_mw` |
+| static IR drop per rail | at most 3% | 0.022% (0.395 mV) | 0.032% (0.575 mV) | sign-off ir |
+| DRC, LVS, antenna, router | clean | clean, 0 router violations | clean | sign-off |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 96.3% lines, 91.1% branches; 28/30 and 16/20 (64-bin bench) | 99.2%, 97.3%; 27/30 and 16/20 | sign-off |
+| four-state reset, scan shift, proofs | pass | 34/34; 8 chains of 1,066 and 1,067; i91, i93 pass, m91, m93 undecided | as release 2.2 | `tools/xcheck.sh`, `scripts/scan_shift.sh`, `formal/prove.sh` |
+| outline, pins, spare cells, scan balance | release 3.2's pin order; spares about 2% within about 200 um; 8 chains within 5% | `make check-pin-order` passes; 70 spare clusters, 2.24% of cell area, farthest register 116.4 um; chains of 1,066 and 1,067 | release 2.0's pin order | own checks |
+| equivalence of the routed netlist | proved | EQUIVALENT | EQUIVALENT | `make equivalence-final` |
+
+Power, IR drop and the SRAM timing rest on the SRAM's typical-only views and
+are estimates. The figures are those of run f17 unless marked; release 3.2's
+are run f15's.
 
 ## Releases 2.2 and 3.2: the second power round
 
@@ -289,10 +365,11 @@ section Clock tree; run records 014 to 016).
 
 | folder | contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `rtl/` | Verilog, one module per file; `DARTER_SHORT_RANGE` selects the 64-bin configuration |
+| `designs/` | the design description of the 64-bin configuration (`design.json` is the 128-bin one) |
+| `tb/` | the self-checking top-level testbench, twelve runs for each configuration |
 | `model/` | bit-exact Python reference model, bank schedule check, vector generator |
-| `tests/cases/` | vectors written by `model/gen_vectors.py`, the drop-in reference written by `scripts/dropin.py`, and the pin order of release 2.0 written by `scripts/pin_order.py` |
+| `tests/cases/` | vectors written by `model/gen_vectors.py` (64-bin ones in `tests/cases/short/`), the drop-in reference written by `scripts/dropin.py`, the pin orders of releases 2.0 and 3.2 written by `scripts/pin_order.py`, and the hand-off wrappers of both tops |
 | `tests/scan/`, `tests/xcheck/` | benches of the scan shift and four-state reset checks |
 | `tests/dropin/` | the drop-in check on damaged copies of a layout |
 | `tests/pin_order/` | the pin-order check on damaged copies of a layout |
@@ -303,7 +380,7 @@ section Clock tree; run records 014 to 016).
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout scripts, floorplan to hand-off views, by stage, and one settings file for each outline |
 | `scripts/` | own checks and utilities of the flow |
-| `signoff/` | sign-off configurations of both outlines and the locked limits |
+| `signoff/` | sign-off configurations of the three outlines and the locked limits |
 | `tools/` | everything that names the team's tools |
 
 ## Tools needed
@@ -319,20 +396,22 @@ a `signoff run` that ends in SIGNOFF PASS signs the design off.
 make ci THREADS=4
 ```
 
-This is what `.ci/run` calls. Two parts run side by side: the sign-off checks
-that need only the sources (lock, design, bench, coverage and mutants, the
-last two with the extra bench, and the lock and design checks of the compact
-configuration, and then the extra bench's negative runs), on the cores that
-the other part leaves; and the testbench and the extra bench with their
-clock-gate and port-gate probes, one synthesis, and then both outlines side by side
-on `THREADS` cores each. For each outline that is the flow through detailed
+This is what `.ci/run` calls. Three parts run side by side: the sign-off
+checks that need only the sources (lock, design, bench, coverage and mutants
+of both configurations, the last two with the extra bench, and the lock and
+design checks of the compact configuration), on the cores that the layouts
+leave; the extra bench's negative runs; and the testbench and the
+extra bench of both configurations with their clock-gate and port-gate
+probes, the 128-bin synthesis, and then the three outlines side by side on
+`THREADS` cores each. For each outline that is the flow through detailed
 placement, the floorplan and scan check (`scripts/check_floorplan.tcl`), the
 spare-cell check, the pin check with its negative runs (the drop-in check on
-the mission's outline, the pin-order check on the compact one), the early
+the mission's outline, the pin-order check on the other two), the early
 sign-off on the placed layout and the equivalence proof of the placed netlist
-against the RTL. From a clean clone of commit 3641843 with an empty HOME,
-`.ci/run` passed in 16 minutes while a `make signoff` ran beside it; on
-commit 3c0cfea with the machine to itself it had taken 596 s.
+against the RTL. From a clean clone of commit 37f6752 with an empty HOME and
+the machine to itself, `.ci/run` passed in 908 s. Before that commit, with
+the negative runs after the sign-off checks, it had taken 1,498 s on the
+release commit df3976b, and 1,536 s on commit 5f25bc9 beside run f17.
 
 Other targets:
 
@@ -341,20 +420,22 @@ Other targets:
 | `make bench` | the twelve testbench runs in Verilator with the clock-gate probes, ending with `N passed, N failed` |
 | `make extra` | the extra bench's runs, with the port-gate probes and again as sign-off builds them, ending with `N passed, N failed` |
 | `make extra-negative` | the port-gate probes and the extra bench on damaged copies of the RTL, each of which must fail |
-| `make model` | the bank schedule check and the vectors |
+| `make model` | the bank schedule check and the floating-point check of both range-bin counts, and the vectors of both |
 | `make place` | synthesis to detailed placement |
 | `make gds` | the clock tree, the sizing recovery, routing, ECO, final views and the GDS |
 | `make stage-power POWER_STAGE=place` | the idle check's windows on the placed (`place`), clock-tree (`cts`) or resized (`sizing`) database, a report for judging a change at its stage; `make stage-breakdown` splits it |
 | `make power-breakdown` | the idle check's standard-cell power by clock branch, unit and register group, after `make idle-ratio` |
 | `make check-dropin` | outline, pins in order, bank places and spare cells of the final layout against release 1.2.1's (mission outline) |
-| `make check-pin-order OUTLINE=compact` | pin edges and the order along each edge of the final layout against release 2.0's |
-| `make path-classes` | worst setup slack at ss of each path class of the 100 MHz grade (a report) |
-| `make handoff` | the hand-off views in `build/handoff/` (`build/compact/handoff/` with `OUTLINE=compact`) with their manifest |
+| `make check-pin-order OUTLINE=compact` | pin edges and the order along each edge of the final layout against release 2.0's (against release 3.2's with `OUTLINE=short`) |
+| `make path-classes` | worst setup slack at ss of each path class of the 100 MHz grade (a report); `make path-classes-placed` the same on the placed layout with placement wires |
+| `make release-equivalence` | the 128-bin netlist of the sources proved equal to release 2.2's, each synthesized by its own commit |
+| `make handoff` | the hand-off views in `build/handoff/` (`build/compact/handoff/` with `OUTLINE=compact`, `build/short/handoff/` with `OUTLINE=short`) with their manifest |
 | `make check-handoff` | the integrator's checks of the hand-off views; its timing part compares with sign-off's `report.json`, so it runs after `make signoff` (which runs it too) and fails without that report |
-| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, the whole sign-off run of the outline's configuration (`signoff/darter_rsp_100.toml`, or `signoff/darter_rsp_compact.toml` with `OUTLINE=compact`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, the whole sign-off run of the outline's configuration (`signoff/darter_rsp_100.toml`, `signoff/darter_rsp_compact.toml` with `OUTLINE=compact`, `signoff/darter_rsp_short.toml` with `OUTLINE=short`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
 
-Every layout target takes `OUTLINE=compact` or `OUTLINE=mission` (the
-default). Each stage saves a database and is redone only when the content of
+Every layout target takes `OUTLINE=short`, `OUTLINE=compact` or
+`OUTLINE=mission` (the default), and `make bench extra` take the 64-bin
+configuration with `OUTLINE=short`. Each stage saves a database and is redone only when the content of
 its inputs changes. `build/` may be a link to a cache folder.
 
 ## Earlier releases
@@ -383,9 +464,11 @@ fails against the present one.
 ## Release views
 
 `make handoff` writes these views of the routed block into `build/handoff/`
-(`build/compact/handoff/` for the compact outline), with `manifest.txt` giving the size and sha256 of each and of the layout and
-constraints that they came from. Darter-RSP integration notes describe them,
-with the integrator's checks.
+(`build/compact/handoff/` for the compact outline, `build/short/handoff/` for
+the short one), with `manifest.txt` giving the size and sha256 of each and of
+the layout and constraints that they came from. The short outline's files
+carry the top's name, `darter_rsp_short`, in place of `darter_rsp`.
+Darter-RSP integration notes describe them, with the integrator's checks.
 
 | view | files |
 |---|---|
@@ -396,6 +479,9 @@ with the integrator's checks.
 | parasitics | `darter_rsp_ss.spef`, `_tt.spef`, `_ff.spef` |
 | constraints by mode and corner | `darter_rsp_func_CORNER.sdc`, `darter_rsp_shift_CORNER.sdc`, `darter_rsp_clock_arrivals.csv` |
 
+The views of release 4.0 and their manifest come from `make handoff`
+within the `make signoff --release` run r11 on the release commit
+(runs/036_release_4_0.rst).
 The views of releases 2.2 and 3.2 and their manifests come from `make
 handoff` within the `make signoff --release` runs r9 and r10 on the release
 commit (runs/030_releases_2_2_3_2.rst).
@@ -425,14 +511,14 @@ fail on a damaged input.
 | spare-cell kit, ties, fixed places and reach to every register and pin buffer | `scripts/check_spares.tcl` (`make check-spares`) |
 | insertion delay, skew and the clk_core to clk_fab difference per tree and corner; clk_core at ss within the outline's release margins, the SRAM write pins no later than the release before, and no SRAM clock pin the latest sink | `scripts/check_clocks.tcl` |
 | hold-buffer share of standard-cell area | `scripts/check_hold_share.tcl` |
-| idle power ratio, standard cells at full load and in ARMED against the outline's bounds (`flow/outline_*.tcl`), at tt from the workload's activity | `scripts/idle_ratio.sh` |
+| idle power ratio, standard cells at full load and in ARMED against the outline's bounds (`flow/outline_*.tcl`), at tt from the workload's activity; it stops on a netlist without scan flip-flops | `scripts/idle_ratio.sh` |
 | scan shift through every chain of the netlist | `scripts/scan_shift.sh` |
 | no control output unknown after reset, in four states | `tools/xcheck.sh` |
 | gated clocks stop in ARMED (bench probes); each SRAM port clock has an edge exactly when its port is selected, and each bank's held address and data gates pass exactly the edges that start its writes and every shift edge (port-gate probes) | `make bench` |
 | held write inputs, first access after ARMED, core reset with port gates open, window access behind a closed gate, window read against the ingress write of its word, engine writes two cycles apart, window write in ARMED, ingress and window writes in adjacent cycles, core reset with a window write pending, shift with every gate closed | `make extra` |
 | hand-off netlist, timing, port budgets, exceptions and corner order | `make check-handoff` |
 | outline, pins in order, bank places and spare cells equal to release 1.2.1's (mission outline) | `scripts/dropin.py` (`make check-dropin`) |
-| pin edges and order equal to release 2.0's (compact outline) | `scripts/pin_order.py` (`make check-pin-order`) |
+| pin edges and order equal to release 2.0's (compact outline) or release 3.2's (short outline) | `scripts/pin_order.py` (`make check-pin-order`) |
 
 Diagnostics that are not checks: `scripts/clock_stages.tcl` (clock insertion
 by stage), `scripts/path_classes.tcl` (`make path-classes`, setup by path
@@ -446,8 +532,49 @@ timing across levels to check.
 ## Open items and known weaknesses
 
 Nothing is open in `signoff/pending` or `tb/pending`, and every target of
-releases 2.2 and 3.2 is met. These weaknesses of the second power round were
-found and are left as they are:
+releases 4.0, 2.2 and 3.2 is met. These weaknesses of release 4.0 were found
+and are left as they are:
+
+- On the short layout the latest SRAM clock pin (bank 5's `clk1`, 2.847 ns)
+  comes only 0.070 ns before the latest register at ss, against 0.202 ns on
+  release 3.2. It is the structural limit of the far SRAM pins described
+  below, on one routed layout.
+- The short outline takes release 3.2's held region, leaf span and clock
+  scripts unchanged, on one placement. No other setting was tried, since
+  every target was met on the first routed run.
+- The 64-bin bench has twelve runs, the most a design description may list,
+  so some 128-bin runs (`edge_cases`) have no 64-bin twin, and their cases
+  run inside other 64-bin runs (runs/032_short_bench.rst). Every run uses
+  `NUM_BFLY = 2`.
+- The overrun count of a snapshot that meets a released detection stream is
+  accepted within five counts, because the specification gives no exact
+  latency from a beat at the pin to the sequencer. The full-load window is
+  checked against the range pass's length, not against an observed state.
+  The 128-sample chirps of the `framing` run are built from two 64-bin cases,
+  not from a 128-sample scene.
+- Mutant 24 of the 64-bin draw (a constant bit of the crossbar's read-bank
+  select on an idle slot) survives: no run can see it, since every reader
+  sets the bank of its own slot. This rests on a planted copy that every run
+  and the extra bench pass, not on a proof. Survivors 27, 92, 94, 96 and 100
+  are those of release 2.2.
+- At 64 bins bit 0 of the twiddle index is always 0, so two constant flops
+  a butterfly stay under the register-keeping synthesis and the odd entries
+  of the twiddle ROM are never read (most of the 8.9% of branches not
+  reached).
+- The 64-bin cube and bank are files of their own (`darter_cube_short.v`,
+  `darter_bank_short.v`), since a generate block in the bank wrapper would
+  rename the SRAM instance that the probes, sign-off's pin list and the
+  floorplan find by name.
+- The idle check stops on a netlist without scan flip-flops (run record
+  031), but a routed netlist keeps 167 plain flip-flops (147 on release
+  2.2), among them the FIFO's Gray pointer synchronizers, which the
+  simulator may still update writer first. This was not traced, and it may
+  be why the netlist runs the schedule one cycle earlier than the RTL.
+- `formal/prove.sh` m91 and m93 gave no answer in 15 minutes on either
+  configuration and are not counted as passing.
+
+These weaknesses of the second power round were found and are left as they
+are:
 
 - The far SRAM write pins (`clk0` of the end banks) are a structural limit
   of the tree: their path through the column copy of the cube gate, its root,
@@ -477,12 +604,11 @@ found and are left as they are:
   figures are lower bounds (PR-23). The SRAM clock power rests on the SRAM's
   typical-only Liberty view, as in releases 2.1 and 3.1.
 - The idle check's netlist simulation failed the workload on the unplaced
-  synthesized netlist of 6702a44 (run s22). Sign-off's own netlist
-  simulation passed every run on that synthesis and on the release's, and
-  the idle check passes on every routed netlist; the exact race with the
-  kit's zero-delay models was not traced (PR-13).
-- `formal/prove.sh m91 m93` gave no answer within 7 minutes on the new RTL
-  and are not counted as passing.
+  synthesized netlist of 6702a44 (run s22). The cause is traced in run record
+  031: the simulator updates two plain flip-flops of the crossbar's delay
+  line on one clock net writer first, which release 2.1's and 2.2's
+  synthesized netlists show alike. It is a fault of that simulation, not of
+  the design (PR-13).
 
 Weaknesses of releases 2.1 and 3.1 that the round closed: the standard-cell
 targets (47.57 and 45.63 mW at full load) and the compact ARMED bound (3.86
