@@ -196,3 +196,35 @@ Not run or left out
   project.
 * The tt and ff figures of the clock check hold for function mode. Shift
   figures were read at ss only in the table.
+
+CI
+--
+
+CI now runs both configurations' benches, sign-off source checks and
+mutants, and the short outline's flow through placement with its checks.
+Each run below is ``.ci/run`` from a clean clone with an empty HOME, and each
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - beside it
+     - time
+   * - ci40
+     - 5f25bc9
+     - run f17's ``make signoff``
+     - 1,536 s
+   * - ci41
+     - df3976b
+     - nothing
+     - 1,498 s
+   * - ci42
+     - 37f6752
+     - nothing
+     - 908 s
+
+Runs ci40 and ci41 ran the extra bench's negative runs (28 builds, about 14
+minutes) after both sign-off source checks. Commit 37f6752 runs them beside
+the other two parts, which brought CI back under the aim of 20 minutes.

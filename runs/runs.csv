@@ -99,3 +99,6 @@ f17,5f25bc9 make signoff OUTLINE=short SIGNOFF_ARGS=--record from a clean clone 
 r11,df3976b make signoff OUTLINE=short SIGNOFF_ARGS=--release from a clean clone beside the locked files,GDS and sign-off (SIGNOFF PASS with the release bars and the record; every own check passes; same DEF as f17),0.515,0,0.099,,0,550633,036_release_4_0.rst
 rb3,df3976b make gds and make gds OUTLINE=compact THREADS=4 from a clean clone (releases 2.2 and 3.2 rebuilt),GDS (DEFs equal to runs f14's and f15's byte for byte),,,,,0,,036_release_4_0.rst
 nu1,df3976b the README's commands for the derivative in a clean clone with an empty HOME (make model; bench extra; place path-classes-placed; gds check-pin-order; OUTLINE=short THREADS=4),GDS (DEF equal to f17's; every command passes),,,,,0,,036_release_4_0.rst
+ci40,5f25bc9 .ci/run from a clean clone with an empty HOME beside run f17,CI (passes in 1536 s),,,,,,,036_release_4_0.rst
+ci41,df3976b .ci/run from a clean clone with an empty HOME alone,CI (passes in 1498 s),,,,,,,036_release_4_0.rst
+ci42,37f6752 .ci/run from a clean clone with an empty HOME alone,CI (passes in 908 s),,,,,,,036_release_4_0.rst

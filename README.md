@@ -409,9 +409,9 @@ spare-cell check, the pin check with its negative runs (the drop-in check on
 the mission's outline, the pin-order check on the other two), the early
 sign-off on the placed layout and the equivalence proof of the placed netlist
 against the RTL. From a clean clone of commit 37f6752 with an empty HOME and
-the machine to itself, `.ci/run` passed in 908 s. Before that commit, with
+the machine to itself, `.ci/run` passed in 908 s (run ci42). Before that commit, with
 the negative runs after the sign-off checks, it had taken 1,498 s on the
-release commit df3976b, and 1,536 s on commit 5f25bc9 beside run f17.
+release commit df3976b (ci41), and 1,536 s on commit 5f25bc9 beside run f17 (ci40).
 
 Other targets:
 
