@@ -82,7 +82,7 @@ The hunks of ``tb/darter_rsp_tb.sv``:
 - ``do_push_beats`` marks beat 1,023 as the last and puts its chirp gaps
   after every 256 beats. ``do_check_cube`` reads 2,048 cells and
   ``spread_cell`` spreads over them.
-- Three shared helpers get a 64-bin line each: ``held_beats`` takes its
+- Three common bench tasks get a 64-bin line each: ``held_beats`` takes its
   source beats modulo 1,024 and writes its window cell in chirp 2 (beat
   512 + round, where the 128-bin line uses beat 1,024 + round, also chirp 2),
   ``held_snapshot`` sends 1,024 beats, and ``random_traffic`` sends 1,024
