@@ -666,5 +666,29 @@ is not a drop-in for it:
 The figures are pin centres of run n1's layout. Every view is new. The clock
 arrivals, hold, power and IR figures of the short-range part come from its
 own views and its own sign-off run with ``signoff/darter_rsp_short.toml``
-(README, section Release 4.0). The SRAM's views are typical only, as before,
+(Darter-RSP releases, section Release 4.0). The SRAM's views are typical only, as before,
 so its power and the timing of paths through it are estimates.
+
+Near-range gate (release 2.3)
+=============================
+
+Release 2.3 is release 2.2 with one register field more, ``MIN_RANGE`` in
+``CFAR_CFG`` bits 22:16 (Darter-RSP interface, section Registers). A cell
+below that range bin is never sent, which keeps the returns of the package,
+the radome and the mounting out of the detection stream and from under the
+cap. It is made as a change on release 2.2's routed layout, so it drops in
+where release 2.2 stands:
+
+* the same ports, pins, pin order, die, bank places and spare kit
+  (``make check-dropin OUTLINE=eco`` against release 1.2.1, as for release
+  2.2)
+* the same clocks, modes, port budgets, resets, supplies and 8 scan chains,
+  each chain up to 7 flip-flops longer
+* the same views under the same names, written by ``make handoff
+  OUTLINE=eco`` into ``build/eco/handoff/``
+* the same ``ID``, so software finds the field by writing it and reading it
+  back (release 2.2 reads 0)
+
+With ``MIN_RANGE`` at its reset value of 0 the block behaves as release 2.2
+at every port, cycle for cycle. The timing and power figures of the views are
+those of the release run named in the README.

@@ -531,7 +531,7 @@ of ``clk_core`` values, reset by ``rst_core_n``, and lag the core by up to 2
      - RW
      - 0x00004012
      - [1:0] ``TRAIN_LOG2``, [5:4] ``GUARD``, [15:8] ``ALPHA`` (unsigned
-       Q4.4)
+       Q4.4), [22:16] ``MIN_RANGE`` (release 2.3; reads 0 before it)
    * - 0x10
      - ``DET_CAP``
      - RW
@@ -574,6 +574,14 @@ each side and a factor of 4.0 (``ALPHA`` 0x40). At that factor about 4% of noise
 detect, which the reference model shows for the workload scenes. ``CFAR_CFG`` and ``DET_CAP`` are copied when a
 snapshot starts and act from the next snapshot on. Writing 1 to an
 ``IRQ_STATUS`` bit clears it, and writing 0 leaves it.
+
+``MIN_RANGE`` (release 2.3) is the first range bin that may be a detection. A
+cell of range bin ``r`` below it is not sent, is counted neither as sent nor
+as dropped in the trailer and takes no place under the cap, but its power
+still trains its neighbours, so every other cell's threshold is unchanged.
+With ``MIN_RANGE`` 0 the block behaves as release 2.2, and 127 leaves only bin
+127. Software tells release 2.3 from 2.2 by writing the field and reading it
+back, since release 2.2 reads 0 there. ``ID`` is the same in both.
 
 Interrupt
 =========
@@ -658,6 +666,14 @@ outcome and nothing else.
      - A write within 2 ``clk_fab`` cycles of the start may or may not apply
        to that snapshot (order free). An earlier write applies, a later one
        waits for the next snapshot.
+   * - write of ``MIN_RANGE`` during a snapshot (release 2.3)
+     - The running snapshot keeps the value copied at its start. The new
+       value reads back at once and gates from the next snapshot on.
+   * - ``rst_fab_n`` alone during a snapshot (release 2.3)
+     - ``MIN_RANGE`` reads 0 after the reset, the running snapshot keeps
+       the value copied at its start, and the next snapshot starts with 0
+       unless the field is written again. ``rst_core_n`` clears the copy
+       with the snapshot, and ``rst_adc_n`` touches neither.
    * - read of a core value while it changes
      - Returns the whole old or the whole new value.
    * - AHB transfer at an edge at which the fabric is in reset (from the

@@ -20,7 +20,8 @@ ff_n40C_1v95 in both modes, ``func`` and ``shift``. The ports, the registers
 and everything seen at them are specified in Darter-RSP interface. This
 document holds the design behind them, its floorplan and its clocking.
 Release 4.0, a derivative with 64 range bins in eight 256x32 SRAMs, is
-described in section Short-range derivative (release 4.0).
+described in section Short-range derivative (release 4.0), and release 2.3,
+release 2.2 with a near-range gate, in section Near-range gate (release 2.3).
 
 Data flow
 =========
@@ -2954,6 +2955,214 @@ We take the work in this order: the parameter through the model and its
 schedule check, then the RTL and the bench with the 128-bin configuration
 proved unchanged, then the floorplan, placement and placed timing at ss of
 the derivative, then the flow to GDS and sign-off.
+
+Near-range gate (release 2.3)
+=============================
+
+At 60 GHz the transmitters couple into the receivers through the package and
+the radome, and the sensor's mounting reflects too. Both return strongly in
+the first range bins of every snapshot. Those cells pass the CFAR test in most
+snapshots, take places under ``DET_CAP`` ahead of people further out, and
+software discards them after they have been sent. Release 2.3 stops them in
+the block. It is release 2.2 with one register field more, made as a change
+of all layers on release 2.2's routed layout, and drops in for release 2.2 on
+the mission outline. Releases 3.2 and 4.0 are not changed.
+
+Field and copy
+--------------
+
+``CFAR_CFG`` gains ``MIN_RANGE`` in bits 22:16 (Darter-RSP interface, section
+Registers). It is read-write, is cleared to 0 by ``rst_fab_n`` and is written
+with the other fields of the register. The sequencer copies it with
+``TRAIN_LOG2``, ``GUARD``, ``ALPHA`` and ``DET_CAP`` on the step from ARMED to
+ACQUIRE, so a write acts from the next snapshot, and a write within two
+``clk_fab`` cycles of that step may or may not apply to the snapshot that
+starts (order free, as for the other fields).
+
+* ``rst_fab_n`` alone clears the field but not the core's copy, so the running
+  snapshot keeps its gate and the next one starts with 0 unless the field is
+  written again.
+* ``rst_core_n`` clears the copy with the snapshot.
+* ``rst_adc_n`` touches neither.
+
+``ID`` stays 0x44525350. Software tells release 2.3 from release 2.2 by
+writing the field and reading it back, since release 2.2 reads 0 in bits
+22:16. With ``MIN_RANGE`` 0 every port, register read and trailer is release
+2.2's, cycle for cycle, and processing stays within 13,565 cycles.
+
+The gate
+--------
+
+A cell whose range bin ``r`` is below ``MIN_RANGE`` is never a detection:
+
+* it is not sent,
+* it is counted neither as sent nor as dropped in the trailer,
+* it takes no place under the cap.
+
+Its power still enters the training sums of its neighbours, so every other
+cell's threshold, and the test of every cell at or above ``MIN_RANGE``, is
+that of release 2.2. ``MIN_RANGE`` 127 leaves only bin 127. A value of 0 gates
+nothing.
+
+CFAR already marks the read that completes a cell's window with a test flag
+(``lane_test``), which travels with the lane results to the detection FIFO
+and the cap. A round reads position ``p`` from 0 to ``127 + 2(N + G)``, and
+the cell under test at ``p`` is ``r = p - test_from`` with ``test_from =
+2(N + G)``. The flag therefore becomes::
+
+    memory_valid & (memory_position >= test_from + MIN_RANGE)
+
+The sum is at most 22 + 127 = 149, inside the 8-bit position, and a gated
+cell never reaches the queue, the cap or the trailer counts. A fourth lane
+flag beside the mask flags would not do, because those act at the read, four
+edges before the lane's result, and would judge bin ``r`` by the flag of bin
+``r + 4`` (review row DR-34).
+
+The change adds 14 flip-flops: 7 in the register file on ``clk_fab`` and 7
+in the sequencer's copy on ``clk_core``. The copy is a 2:1 crossing from
+``clk_fab`` to ``clk_core`` of the same phase, as for the other fields, and is
+timed as such. It belongs to the hold-sensitive class of the core-fabric
+paths. The compare and the read bits stand on two kept nets, ``range_open`` in
+CFAR and ``min_range_read`` in the register file, so that the change can be
+built ahead of the old logic (section ECO method).
+
+ECO method
+----------
+
+Release 2.2's RTL, scripts, settings and database stay as they are, and make
+rebuilds release 2.2's routed DEF from main byte for byte. The change is the
+patch ``eco/near_range.patch`` (RTL and testbench), which make applies to a
+copy in ``build/eco/src``. That copy is synthesized with release 2.2's
+synthesis script, and its netlist is sign-off's ``files.synth`` for release
+2.3.
+
+``flow/eco_near_range.tcl`` builds the change into release 2.2's final
+database. ``scripts/eco_cones.py`` traces, in the patched netlist, the cones
+of the data pins of the 14 new registers and of the kept nets back to the
+registers and ports that both netlists share, and the ECO script copies those
+cones, gate for gate, with buffers left to repair. Register names match
+between the two netlists, and gate and net names do not, so only registers
+and ports serve as starts. Two joins are made by the ECO script itself:
+
+* ``lane_test`` takes an AND of its old data net and ``range_open``. Because
+  ``MIN_RANGE`` is never negative, ``p >= test_from + MIN_RANGE`` implies
+  ``p >= test_from``, so the AND equals the patched flag and the old cone
+  stays whole.
+* Each of ``ahb_hrdata[22:16]`` takes an OR of its old net and
+  ``min_range_read & ~window_active`` ahead of its port buffer. The read data
+  reaches the port through the slave's combinational mux with no register,
+  so these port cones change too (review row DR-32). Release 2.2 reads 0 in
+  these bits of ``CFAR_CFG``, so the OR equals the patched read mux.
+
+No old gate is left dead, so no start cell is removed. The new cells are
+placed in free sites beside their fan-in, with every start cell held in its
+place. The mission outline at 45% has room beside CFAR, the sequencer and the
+register file. Each new flip-flop is a scan flip-flop put on the chain right
+after the register of the same field (``alpha`` and ``cfar_alpha`` bit for
+bit), with its clock pin on that register's leaf net and its scan enable on
+that register's scan enable net. Setup, hold and slew are repaired on the
+changed nets, only the nets whose pins changed lose their wires and are routed
+again, and the layout is filled and streamed as in release 2.2.
+
+We make the change on all layers and not with the spare cells, for two
+reasons. The new registers belong on the scan chains, and release 1.2.1's
+spare-cell registers were not, so their faults went untested. The spare kit
+also stays whole for a later metal-only change.
+
+Frozen layout and the ECO's targets
+-----------------------------------
+
+Sign-off's configuration ``signoff/darter_rsp_eco.toml`` takes the locked
+limits of the 100 MHz grade unchanged, and a ``[frozen]`` table that starts
+from release 2.2's routed DEF as make rebuilds it. It keeps ``ports``,
+``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``. The 14
+new flip-flops stand under ``except`` because the clock tree counts every
+added sink. The ECO's own goals are no start cell moved, none removed, and at
+most 300 cells added (about 0.7% of release 2.2's 45,287).
+
+Bounds of the own checks
+------------------------
+
+The own checks of release 2.3 read their bounds from ``flow/outline_eco.tcl``,
+which takes the mission outline's settings and overrides only these, so that
+release 2.2's settings file stays as it is (review row DR-36):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - bound
+     - release 2.3
+     - release 2.2
+   * - standard cells at full load, tt
+     - 41.675 mW
+     - 43.8 mW (41.262 measured)
+   * - standard cells in ARMED, tt
+     - 3.70 mW
+     - 4.07 mW (3.631 measured)
+   * - idle ratio
+     - 15%
+     - 15%
+   * - ``clk_core`` at ss, latest sink
+     - 3.5 ns
+     - 3.1 ns
+   * - ``clk_core`` at ss, skew
+     - 0.6 ns
+     - 0.50 ns
+
+The full-load bound is release 2.2's measured 41.262 mW plus 1%. In ARMED the
+new flip-flops sit on ungated leaves: a sky130hd scan flip-flop with its pin
+and leaf wire draws about 4.4 uW of clock power at 100 MHz and half that at
+50 MHz, so 7 on ``clk_core`` and 7 on ``clk_fab`` add about 46 uW before the
+extra leaf wire and about 70 uW with it. 3.631 + 0.070 gives 3.70 mW. Release
+2.2 plus 1% would leave only 36 uW (review row DR-35). Release 2.2 kept 3.1 ns
+and 0.50 ns on ``clk_core`` as a margin for a late change, with 34 and 50 ps to
+spare. The ECO may spend that margin up to the mission's limits of 3.5 and 0.6
+ns, and the clock check reports the figure against both.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - target of release 2.3
+     - bound
+   * - sign-off with ``signoff/darter_rsp_eco.toml``: setup at ss with 5%
+       OCV, hold at ss, tt and ff in both modes, every locked limit
+     - SIGNOFF PASS
+   * - frozen layout: ports, pins, pin order, outline, placement, clock tree
+     - kept, with the new flip-flops excepted
+   * - cells added, moved, removed
+     - at most 300, none, none
+   * - ``clk_core`` at ss, latest and skew
+     - 3.5 ns and 0.6 ns, reported against 3.1 and 0.50 ns
+   * - every other tree, both modes, and ``clk_core`` to ``clk_fab``
+     - 3.5 ns, 0.6 ns and 0.3 ns
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - standard cells at full load and in ARMED, idle ratio
+     - 41.675 mW, 3.70 mW, 15%
+   * - processing with ``MIN_RANGE`` 0
+     - at most 13,565 cycles
+   * - outline, pins in order, bank places and spare kit against release 2.2
+     - unchanged (``make check-dropin``)
+   * - scan
+     - 8 chains within 5% of each other, every new flip-flop on a chain, the
+       shift through all of them
+   * - routed netlist
+     - equivalent to the patched copy's netlist and RTL
+   * - coverage and mutants on the patched copy
+     - the sign-off bars
+
+The power figures rest on the SRAM's typical-only view and are estimates, as
+in release 2.2.
+
+We take the work in this order: this section, the interface and the model,
+then the patch with its testbench cases, then the ECO script judged on the
+placed change (the cells added, where they went, the new paths at ss and their
+hold at ff) before any routing, then sign-off and the release.
 
 Test plan
 =========
