@@ -193,6 +193,10 @@ def cfar_fields(cfar_cfg):
     return train_log2, guard, alpha
 
 
+def min_range(cfar_cfg):
+    return (cfar_cfg >> 16) & 0x7F
+
+
 def training_offsets(cfar_cfg):
     train_log2, guard, alpha = cfar_fields(cfar_cfg)
     train = 1 << train_log2
@@ -202,6 +206,7 @@ def training_offsets(cfar_cfg):
 def cfar_detections(cube, power, cfar_cfg):
     train_log2, guard, alpha = cfar_fields(cfar_cfg)
     offsets = training_offsets(cfar_cfg)
+    first_open = min_range(cfar_cfg)
     bins = cube.range_bins
     detections = []
     for t in range(4):
@@ -214,7 +219,8 @@ def cfar_detections(cube, power, cfar_cfg):
                     left = under_test << (train_log2 + 5)
                     right = alpha * total
                     assert left < 1 << 44 and right < 1 << 44
-                    if left > right:
+                    # a gated cell still trains its neighbours, so only its own test is dropped
+                    if left > right and r >= first_open:
                         detections.append((t, a, r, under_test))
     return detections
 
@@ -331,6 +337,9 @@ class Snapshot:
         scale = float(1 << (train_log2 + 5))
         sure_hit = low * scale > alpha * sum_high
         sure_miss = high * scale <= alpha * sum_low
+        gated = numpy.arange(self.cube.range_bins)[None, None, :] < min_range(cfar_cfg)
+        sure_hit = sure_hit & ~gated
+        sure_miss = sure_miss | gated
 
         found = numpy.zeros(amplitude.shape, dtype=bool)
         for t, a, r, power in self.detections(cfar_cfg):

@@ -6,7 +6,7 @@ import sys
 
 import numpy
 
-from darter_model import CHIRPS, RECEIVERS, Snapshot, make_beats, trailer_events
+from darter_model import CHIRPS, RECEIVERS, Snapshot, cfar_detections, make_beats, min_range, trailer_events
 
 DEFAULT_CFAR = 0x00004012
 SCENE_CFAR = 0x0000C012
@@ -134,6 +134,92 @@ def cases(range_bins=128):
     ]
 
 
+# NEAR-RANGE GATE CASES
+# Release 2.3 only, so these exist for 128 range bins alone.
+
+def gated(cfar_cfg, first_open):
+    return (cfar_cfg & ~0x007F0000) | (first_open << 16)
+
+
+# Each boundary pair puts bins MIN_RANGE - 1 and MIN_RANGE in two angle cells of their own. Each strong cell
+# stands at the far edge of the training cells of a weaker target in its angle cell, so that the target is
+# suppressed only while the gated cell still trains it.
+BOUNDARY_PAIRS = {1: [(60, 0, 1, 0, 0.3), (60, 1, 2, 0, 1.1)],
+                  8: [(60, 7, 0, 0, 2.0), (60, 8, 3, 0, 2.9)],
+                  127: [(60, 126, 5, 1, 0.7), (60, 127, 6, 1, 1.9)]}
+STRONG_NEIGHBOURS = {1: [(150, 0, 4, 0, 0.5), (100, 5, 4, 0, 2.5)],
+                     8: [(150, 3, 7, 2, 1.5), (100, 8, 7, 2, 4.0)],
+                     127: [(150, 122, 0, 3, 3.1), (100, 127, 0, 3, 0.2), (150, 4, 5, 3, 5.0), (100, 127, 5, 3, 2.2)]}
+# a gated cell inside the training cells of a target that still detects
+TRAINED_TARGET = [(60, 5, 1, 1, 0.9), (150, 10, 1, 1, 3.7)]
+
+BOUNDARY_CAP8 = 4
+DENSE_CAPS = {20: 100, 127: 10}
+
+
+def boundary_targets():
+    targets = list(TRAINED_TARGET)
+    for first_open in sorted(BOUNDARY_PAIRS):
+        targets += BOUNDARY_PAIRS[first_open] + STRONG_NEIGHBOURS[first_open]
+    return targets
+
+
+def near_range_cases():
+    dense = quantize(targets_and_noise([], 20.0, 41, 128))
+    return [
+        ('boundary', quantize(targets_and_noise(boundary_targets(), 10.0, 71, 128)), (),
+         [('_min1', gated(SCENE_CFAR, 1), FULL_CAP), ('_min8', gated(SCENE_CFAR, 8), BOUNDARY_CAP8),
+          ('_min127', gated(SCENE_CFAR, 127), FULL_CAP), ('_reset', DEFAULT_CFAR, FULL_CAP)]),
+        ('dense', dense, (), [('_min%d' % first_open, gated(DENSE_CFAR, first_open), cap)
+                              for first_open, cap in sorted(DENSE_CAPS.items())]),
+    ]
+
+
+def cells_of(detections):
+    return [(t, a, r) for t, a, r, power in detections]
+
+
+def check_near_range(name, snapshot, settings):
+    # The cases must be able to fail: every gated setting must differ from release 2.2 and from a gate that
+    # also takes the gated cells out of the training sums, and each boundary pair must detect without the gate.
+    problems = []
+    for suffix, cfar_cfg, det_cap in settings:
+        first_open = min_range(cfar_cfg)
+        if first_open == 0:
+            continue
+        detections = cells_of(snapshot.detections(cfar_cfg))
+        ungated = cells_of(snapshot.detections(gated(cfar_cfg, 0)))
+        if detections != [cell for cell in ungated if cell[2] >= first_open]:
+            problems.append('%s: the gated stream is not the ungated one without bins below %d' % (suffix, first_open))
+        if detections == ungated:
+            problems.append('%s: no detection is gated' % suffix)
+        words, sent, dropped = snapshot.stream(cfar_cfg, det_cap)
+        if dropped and sent and not any(cell[2] < first_open for cell in ungated[:ungated.index(detections[sent - 1])]):
+            problems.append('%s: no gated detection comes before the last one sent, so the cap cannot show it' % suffix)
+        if name != 'boundary':
+            continue
+        power = snapshot.power.copy()
+        for t in range(4):
+            for a in range(8):
+                for r in range(first_open):
+                    power[snapshot.cube.cell(t, a, r)] = 0
+        untrained = cells_of(cfar_detections(snapshot.cube, power, cfar_cfg))
+        for amplitude, range_bin, azimuth, elevation, phase in STRONG_NEIGHBOURS[first_open]:
+            cell = (elevation, azimuth, range_bin)
+            if range_bin >= first_open and (cell in detections or cell not in untrained):
+                problems.append('%s: the target at range bin %d does not show whether its gated neighbour trains it'
+                                % (suffix, range_bin))
+        for amplitude, range_bin, azimuth, elevation, phase in BOUNDARY_PAIRS[first_open]:
+            cell = (elevation, azimuth, range_bin)
+            if cell not in ungated:
+                problems.append('%s: the target at range bin %d does not detect without the gate' % (suffix, range_bin))
+            if (cell in detections) != (range_bin >= first_open):
+                problems.append('%s: the target at range bin %d is judged wrongly' % (suffix, range_bin))
+    for problem in problems:
+        print('near-range case %s, %s' % (name, problem.lstrip('_')), file=sys.stderr)
+    return not problems
+
+
 # FILES
 
 def write_hex(path, command, name, lines):
@@ -185,8 +271,23 @@ def main():
     cases_folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
     parser = argparse.ArgumentParser()
     parser.add_argument('--range-bins', type=int, choices=(128, 64), default=128)
+    parser.add_argument('--near-range', action='store_true',
+                        help='write the cases of the near-range gate (128 bins) instead, to tests/cases/near_range')
     parser.add_argument('--out', help='folder of the case folders (tests/cases, or tests/cases/short for 64 bins)')
     arguments = parser.parse_args()
+
+    if arguments.near_range:
+        if arguments.range_bins != 128:
+            parser.error('the near-range cases exist for 128 range bins only')
+        out = arguments.out or os.path.join(cases_folder, 'near_range')
+        command = 'model/gen_vectors.py --near-range'
+        rows = []
+        good = True
+        for name, beats, window_writes, settings in near_range_cases():
+            good = check_near_range(name, Snapshot(beats, window_writes), settings) and good
+            rows += write_case(os.path.join(out, name), command, name, beats, window_writes, settings)
+        print_table(rows)
+        return 0 if good else 1
 
     # the 128-bin header stays as it was, so that those files do not change
     if arguments.range_bins == 128:
