@@ -26,6 +26,7 @@ fi
 
 BUILD=${BENCH_BUILD:-build/bench}
 RTL_DIR=${RTL_DIR:-rtl}
+TB_DIR=${TB_DIR:-tb}
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$DESIGN_SRAM.v"
 mkdir -p "$BUILD"
@@ -50,10 +51,10 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL -DUNIT_DELAY= -DGATE_PROBES $DESIGN_DEFINES \
     --x-initial unique --x-assign unique \
-    --top-module "$BENCH_TOP" -I"$RTL_DIR" -Itb --Mdir "$BUILD/obj" -o bench \
+    --top-module "$BENCH_TOP" -I"$RTL_DIR" -I"$TB_DIR" --Mdir "$BUILD/obj" -o bench \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/$DESIGN_SRAM.v" \
-    $RTL "$PROBES" tb/darter_tb_ahb_check.sv tb/darter_tb_det_check.sv tb/darter_rsp_tb.sv \
+    $RTL "$PROBES" "$TB_DIR"/darter_tb_ahb_check.sv "$TB_DIR"/darter_tb_det_check.sv "$TB_DIR"/darter_rsp_tb.sv \
     > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/bench" ]; then
     grep -m 5 '%Error' "$BUILD/build.log" >&2

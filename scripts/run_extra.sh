@@ -4,6 +4,8 @@ cd "$(dirname "$0")/.."
 
 TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed window_meets_ingress"
 TESTS="$TESTS engine_write_gap window_write_armed ingress_window_adjacent core_reset_write_pending shift_gates_closed"
+# A patched copy of the extra bench may bring runs of its own.
+TESTS="$TESTS ${EXTRA_TESTS:-}"
 if [ $# -gt 0 ]; then
     case " $TESTS " in
         *" $1 "*) TESTS="$1" ;;
@@ -18,6 +20,7 @@ eval "$config"
 
 BUILD=${EXTRA_BUILD:-build/extra}
 RTL_DIR=${RTL_DIR:-rtl}
+EXTRA_DIR=${EXTRA_DIR:-tests/extra}
 CELLS="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/$DESIGN_SRAM.v"
 mkdir -p "$BUILD"
@@ -59,7 +62,7 @@ for variant in $VARIANTS; do
         --top-module darter_extra_tb -I"$RTL_DIR" --Mdir "$BUILD/$variant" -o extra \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v" "$BUILD/$DESIGN_SRAM.v" \
-        $RTL $probe_file tests/extra/darter_extra_tb.sv \
+        $RTL $probe_file "$EXTRA_DIR"/darter_extra_tb.sv \
         > "$BUILD/build.$variant.log" 2>&1
     if [ $? -ne 0 ] || [ ! -x "$BUILD/$variant/extra" ]; then
         grep -m 5 '%Error' "$BUILD/build.$variant.log" >&2
