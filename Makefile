@@ -13,6 +13,8 @@ SDC ?= constraints/func.sdc
 # synthesized netlist of the 128-bin configuration, and the short outline of release 4.0 lays out the 64-bin
 # configuration (DARTER_SHORT_RANGE), with its own top, SRAM and synthesis. Each has its own settings file
 # (flow/outline_NAME.tcl), build folder, design description and sign-off configuration.
+# OUTLINE=eco is release 2.3: the mission outline's routed layout of release 2.2 changed by an ECO into the
+# patched copy of the sources (mk/eco.mk).
 OUTLINE ?= mission
 BUILD := build
 ifeq ($(OUTLINE),mission)
@@ -24,8 +26,11 @@ SIGNOFF_NAME := darter_rsp_compact
 else ifeq ($(OUTLINE),short)
 OUT := $(BUILD)/short
 SIGNOFF_NAME := darter_rsp_short
+else ifeq ($(OUTLINE),eco)
+OUT := $(BUILD)/eco
+SIGNOFF_NAME := darter_rsp_eco
 else
-$(error OUTLINE is mission, compact or short, not $(OUTLINE))
+$(error OUTLINE is mission, compact, short or eco, not $(OUTLINE))
 endif
 ifeq ($(OUTLINE),short)
 export DESIGN := designs/darter_rsp_short.json
@@ -33,6 +38,18 @@ export TOP := darter_rsp_short
 export RTL_DEFINES := DARTER_SHORT_RANGE
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SYNTH_DIR := $(OUT)/synth
+else ifeq ($(OUTLINE),eco)
+export DESIGN := designs/darter_rsp_eco.json
+export TOP := darter_rsp
+export RTL_DEFINES :=
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SYNTH_DIR := $(OUT)/synth
+ECO_SRC := $(OUT)/src
+RTL := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
+ECO_EXTRA_TESTS := near_range_cap near_range_fab_reset
+BENCH_SOURCES := $(ECO_SRC)/applied
+BENCH_ENV := RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb EXTRA_DIR=$(ECO_SRC)/tests/extra \
+    EXTRA_TESTS="$(ECO_EXTRA_TESTS)"
 else
 export DESIGN := design.json
 export TOP := darter_rsp
@@ -71,7 +88,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE SRAM
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
+.PHONY: ci-flow ci ci-eco ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -170,7 +187,15 @@ CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 2 ? $$(nproc) 
 # The extra bench's negative runs build one bench after another for about 14 minutes, so they run beside the
 # other two parts and not after the sign-off checks.
 ci:
-	$(MAKE) -j3 --output-sync=target ci-signoff ci-layout extra-negative
+	$(MAKE) -j4 --output-sync=target ci-signoff ci-layout extra-negative ci-eco
+
+# Release 2.3: the cone extractor on its small cases, the patch applied to a copy and synthesized, the lock,
+# design description and bench of the patched copy, and the early check on its synthesized netlist.
+ci-eco:
+	tests/eco/negative.sh $(BUILD)/eco_cones
+	$(MAKE) synth OUTLINE=eco THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/darter_rsp_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco -j 2
+	$(SIGNOFF) run signoff/darter_rsp_eco.toml --early $(BUILD)/eco/synth/$(TOP).v
 
 # The benches of both configurations run again with their clock-gate probes, which sign-off's own bench runs
 # leave out because they reach inside the design.
@@ -208,7 +233,7 @@ ci-spares: place
 	$(MAKE) check-spares SPARE_DEF=$(DB)/6_detail_place.def
 
 # The pins of the placed layout: the drop-in check on the mission's outline, the pin order on the compact one.
-ifeq ($(OUTLINE),mission)
+ifneq ($(filter $(OUTLINE),mission eco),)
 PIN_CHECK := check-dropin
 ci-pins: ci-dropin
 else
@@ -231,8 +256,15 @@ signoff: gds synth handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+ifeq ($(OUTLINE),eco)
+# Release 2.3 has no floorplan or placement of its own: the frozen-layout check of sign-off holds its outline
+# and places to release 2.2's, whose floorplan check stands.
+own-checks: bench extra check-spares $(PIN_CHECK) check-clocks check-hold-share idle-ratio scan-shift xcheck \
+    equivalence-final check-handoff
+else
 own-checks: bench extra check-floorplan check-spares $(PIN_CHECK) check-clocks check-hold-share idle-ratio scan-shift xcheck \
     equivalence-final check-handoff
+endif
 
 scan-shift: gds
 	SCAN_THREADS=$(THREADS) scripts/scan_shift.sh $(RELEASE_DIR)/$(TOP).v --chains $(REPORTS)/scan_chains.txt --build $(OUT)/scan/final
@@ -241,24 +273,26 @@ xcheck:
 	tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run
 
 # VERIFICATION
-bench:
-	BENCH_BUILD=$(OUT)/bench scripts/run_bench.sh
+bench: $(BENCH_SOURCES)
+	BENCH_BUILD=$(OUT)/bench $(BENCH_ENV) scripts/run_bench.sh
 
 # The extra bench, built with the port gate probes and again as sign-off's coverage and mutant runs build it.
-extra:
-	EXTRA_BUILD=$(OUT)/extra scripts/run_extra.sh
+extra: $(BENCH_SOURCES)
+	EXTRA_BUILD=$(OUT)/extra $(BENCH_ENV) scripts/run_extra.sh
 
 # The port gate probes and the extra bench on damaged copies of the bank, each of which must fail.
 extra-negative:
 	tests/extra/negative.sh $(BUILD)/negative
 
 # The schedule check covers both range-bin counts, and the float check both sizes against a floating-point FFT
-# and CFAR. Both configurations' vectors are written again; git diff shows any change.
+# and CFAR. Both configurations' vectors and the near-range gate's cases of release 2.3 are written again; git
+# diff shows any change.
 model:
 	OMP_NUM_THREADS=1 python3 model/schedule.py --check
 	OMP_NUM_THREADS=1 python3 model/float_check.py
 	OMP_NUM_THREADS=1 python3 model/gen_vectors.py --out tests/cases
 	OMP_NUM_THREADS=1 python3 model/gen_vectors.py --range-bins 64 --out tests/cases/short
+	OMP_NUM_THREADS=1 python3 model/gen_vectors.py --near-range --out tests/cases/near_range
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(LOGS) $(DB) $(REPORTS) $(PICTURES) $(FLOW_DIR)/views
@@ -272,3 +306,6 @@ include mk/dropin.mk
 include mk/pin_order.mk
 include flow/handoff.mk
 include mk/checks.mk
+ifeq ($(OUTLINE),eco)
+include mk/eco.mk
+endif

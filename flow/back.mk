@@ -32,8 +32,10 @@ $(STAMPS)/sizing.sum: $(STAMPS)/post_cts.sum FORCE
 	@scripts/stamp.sh $@ $< flow/sizing.tcl
 $(STAMPS)/route.sum: $(STAMPS)/sizing.sum $(SRAM_ANTENNA_LEF) FORCE
 	@scripts/stamp.sh $@ $< flow/route.tcl $(SRAM_ANTENNA_LEF) $(ROUTE_LAYERS_HOOK)
+ifneq ($(OUTLINE),eco)
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	@scripts/stamp.sh $@ $< flow/eco.tcl
+endif
 $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	@scripts/stamp.sh $@ $< flow/final.tcl
 $(STAMPS)/gds.sum: $(STAMPS)/final.sum FORCE
@@ -67,10 +69,13 @@ $(PICTURES)/routed.png: $(STAMPS)/route_pictures.sum | $(ROUTE_DIR)/10_route.odb
 	$(PICTURE) flow/route_picture.tcl 2>&1 | tee $(LOGS)/10_route_picture.log
 
 # ECO
-# The last timing repair on the routed database, as a stage of its own.
+# The last timing repair on the routed database, as a stage of its own. Release 2.3's change has its own
+# (mk/eco.mk).
+ifneq ($(OUTLINE),eco)
 $(ECO_DIR)/11_eco.odb: $(STAMPS)/eco.sum | $(ROUTE_DIR)/10_route.odb
 	mkdir -p $(ECO_DIR)
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+endif
 
 # HAND-OFF
 $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sum | $(ECO_DIR)/11_eco.odb

@@ -13,9 +13,12 @@ check-clocks:
 	    CHECK_OUTLINE=$(OUTLINE_SETTINGS) CHECK_THREADS=$(CHECK_THREADS) openroad -exit -no_init -no_splash scripts/check_clocks.tcl 2>&1 \
 	    | tee $(CHECK_DIR)/check_clocks.log
 
+# Hold buffers are counted against the layout of the clock-tree balance, before any hold repair.
+HOLD_BEFORE_DEF ?= $(FLOW_DIR)/cts/8_cts_balance.def
+
 check-hold-share:
 	mkdir -p $(CHECK_DIR)
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/$(TOP).def CHECK_BEFORE_DEF=$(FLOW_DIR)/cts/8_cts_balance.def \
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(FINAL_LAYOUT)/$(TOP).def CHECK_BEFORE_DEF=$(HOLD_BEFORE_DEF) \
 	    openroad -exit -no_init -no_splash scripts/check_hold_share.tcl 2>&1 | tee $(CHECK_DIR)/check_hold_share.log
 
 # The bench drives the final netlist. The standard-cell bounds are the outline's.

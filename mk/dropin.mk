@@ -1,8 +1,12 @@
 # DROP-IN CHECK
-# Outline, pins in file order, bank places and spare cells of a layout against release 1.2.1's. The reference
-# was written by scripts/dropin.py from that release's routed DEF, and flow/pin_places.tcl by
-# scripts/pin_places.py from the same DEF.
+# Outline, pins in file order, bank places and spare cells of a layout against release 1.2.1's, and release
+# 2.3's against release 2.2's. Each reference was written by scripts/dropin.py from that release's routed
+# DEF, and flow/pin_places.tcl by scripts/pin_places.py from release 1.2.1's.
+ifeq ($(OUTLINE),eco)
+DROPIN_REFERENCE := tests/cases/release_2_2_outline.txt
+else
 DROPIN_REFERENCE := tests/cases/release_1_2_1_outline.txt
+endif
 DROPIN_DEF ?= $(RELEASE_DIR)/$(TOP).def
 
 .PHONY: check-dropin check-dropin-negative ci-dropin

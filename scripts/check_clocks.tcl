@@ -364,6 +364,13 @@ puts [format "%-4s  ss: clk_core latest sink %.3f ns (release limit %.2f)" $verd
 set verdict [expr {$core_skew <= $clk_core_skew_limit_ns ? "pass" : "FAIL"}]
 incr failures [expr {$verdict eq "FAIL"}]
 puts [format "%-4s  ss: clk_core skew %.3f ns (release limit %.2f)" $verdict $core_skew $clk_core_skew_limit_ns]
+# A late change reports clk_core against the margin that its release kept as well, without judging it.
+if {[info exists clk_core_latest_margin_ns] && [info exists clk_core_skew_margin_ns]} {
+    puts [format "note  ss: clk_core latest sink %.3f ns against the kept margin of %.2f (%+.3f ns)" \
+        $core_high $clk_core_latest_margin_ns [expr {$clk_core_latest_margin_ns - $core_high}]]
+    puts [format "note  ss: clk_core skew %.3f ns against the kept margin of %.2f (%+.3f ns)" \
+        $core_skew $clk_core_skew_margin_ns [expr {$clk_core_skew_margin_ns - $core_skew}]]
+}
 set verdict [expr {[format %.3f $write_high] <= $sram_write_pin_limit_ns ? "pass" : "FAIL"}]
 incr failures [expr {$verdict eq "FAIL"}]
 puts [format "%-4s  ss: latest SRAM write pin %.3f ns at %s (bound %.3f)" $verdict $write_high $write_name $sram_write_pin_limit_ns]

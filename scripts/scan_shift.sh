@@ -123,6 +123,7 @@ def next_elements(net):
     return found
 
 
+on_chains = set()
 for chain in range(8):
     net = f'scan_in[{chain}]'
     flops = 0
@@ -148,6 +149,10 @@ for chain in range(8):
             latches += 1
         net = cells[item][1].get('Q', '')
     print(chain, flops, latches, verdict)
+    on_chains.update(visited)
+scan_flops = [name for name, (cell, pins) in cells.items() if '__sdf' in cell]
+off_chains = sorted(set(scan_flops) - on_chains)
+print('off', len(off_chains), ' '.join(off_chains[:5]))
 EOF
 [ -s "$BUILD/trace.txt" ] || fail "the chain trace did not run"
 
@@ -227,6 +232,14 @@ if ! grep -q '^SRAM pass' "$BUILD/run.log" || ! grep -q '^BENCH ' "$BUILD/run.lo
     echo "the shift simulation failed (exit $code); see $BUILD/run.log"
     passed=0
     failed=8
+fi
+# Every scan flip-flop of the netlist must be on one of the chains, those added by a later change too.
+read -r _ off_count off_names <<< "$(grep '^off ' "$BUILD/trace.txt")"
+if [ "${off_count:-x}" != "0" ]; then
+    echo "FAIL  ${off_count:-no count of} scan flip-flops on no chain: ${off_names:-}"
+    failed=$((failed + 1))
+else
+    echo "every scan flip-flop is on a chain"
 fi
 echo "total $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
