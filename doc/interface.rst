@@ -667,8 +667,9 @@ outcome and nothing else.
        to that snapshot (order free). An earlier write applies, a later one
        waits for the next snapshot.
    * - write of ``MIN_RANGE`` during a snapshot (release 2.3)
-     - The running snapshot keeps the value copied at its start. The new
-       value reads back at once and gates from the next snapshot on.
+     - The running snapshot keeps the value copied at its start, also
+       through a restart in ACQUIRE. The new value reads back at once and
+       gates from the next snapshot on.
    * - ``rst_fab_n`` alone during a snapshot (release 2.3)
      - ``MIN_RANGE`` reads 0 after the reset, the running snapshot keeps
        the value copied at its start, and the next snapshot starts with 0
@@ -787,7 +788,9 @@ The short-range part of release 4.0, top module ``darter_rsp_short``, holds
 outcomes given above, except for the differences below. Its arithmetic (the
 64-point window and range FFT, CFAR modulo 64) is in Darter-RSP
 specification, section Short-range derivative (release 4.0), and the
-reference model computes its expected streams and cubes.
+reference model computes its expected streams and cubes. It has no
+``MIN_RANGE``, which came with release 2.3 of ``darter_rsp``, so bits 22:16 of
+its ``CFAR_CFG`` read 0 and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1

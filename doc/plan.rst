@@ -2979,6 +2979,9 @@ ACQUIRE, so a write acts from the next snapshot, and a write within two
 ``clk_fab`` cycles of that step may or may not apply to the snapshot that
 starts (order free, as for the other fields).
 
+* A restart in ACQUIRE (a second beat with ``adc_first``) keeps the copy
+  taken on the step from ARMED, as for the other fields, so a write during
+  ACQUIRE acts only from the next step out of ARMED.
 * ``rst_fab_n`` alone clears the field but not the core's copy, so the running
   snapshot keeps its gate and the next one starts with 0 unless the field is
   written again.
@@ -3041,8 +3044,13 @@ database. ``scripts/eco_cones.py`` traces, in the patched netlist, the cones
 of the data pins of the 14 new registers and of the kept nets back to the
 registers and ports that both netlists share, and the ECO script copies those
 cones, gate for gate, with buffers left to repair. Register names match
-between the two netlists, and gate and net names do not, so only registers
-and ports serve as starts. Two joins are made by the ECO script itself:
+between the two netlists, and gate and net names do not. A net of the patched
+netlist that takes the same values as a net of release 2.2's layout, under
+512 random values of the shared registers and ports, is read from the layout
+where it stands. So the copies take the enable of the other ``CFAR_CFG``
+copies and the register file's write decode as they are, and only the new
+logic is copied. Sign-off's equivalence check proves the result. Two joins are
+made by the ECO script itself:
 
 * ``lane_test`` takes an AND of its old data net and ``range_open``. Because
   ``MIN_RANGE`` is never negative, ``p >= test_from + MIN_RANGE`` implies
@@ -3062,7 +3070,9 @@ after the register of the same field (``alpha`` and ``cfar_alpha`` bit for
 bit), with its clock pin on that register's leaf net and its scan enable on
 that register's scan enable net. Setup, hold and slew are repaired on the
 changed nets, only the nets whose pins changed lose their wires and are routed
-again, and the layout is filled and streamed as in release 2.2.
+again, and the layout is filled and streamed as in release 2.2. While repair
+runs, every net whose pins the change left alone is held (``dont_touch``), so
+repair buffers and sizes only on the changed nets.
 
 We make the change on all layers and not with the spare cells, for two
 reasons. The new registers belong on the scan chains, and release 1.2.1's
@@ -3114,8 +3124,9 @@ The full-load bound is release 2.2's measured 41.262 mW plus 1%. In ARMED the
 new flip-flops sit on ungated leaves: a sky130hd scan flip-flop with its pin
 and leaf wire draws about 4.4 uW of clock power at 100 MHz and half that at
 50 MHz, so 7 on ``clk_core`` and 7 on ``clk_fab`` add about 46 uW before the
-extra leaf wire and about 70 uW with it. 3.631 + 0.070 gives 3.70 mW. Release
-2.2 plus 1% would leave only 36 uW (review row DR-35). Release 2.2 kept 3.1 ns
+extra leaf wire and about 70 uW with it. 3.631 + 0.070 gives 3.70 mW, so the
+bound holds no margin over that estimate. Release 2.2 plus 1% would leave only
+36 uW (review row DR-35). Release 2.2 kept 3.1 ns
 and 0.50 ns on ``clk_core`` as a margin for a late change, with 34 and 50 ps to
 spare. The ECO may spend that margin up to the mission's limits of 3.5 and 0.6
 ns, and the clock check reports the figure against both.
@@ -3305,6 +3316,117 @@ The extra bench's held-group and port-gate runs (``engine_write_gap``,
 ``core_reset_write_pending`` and ``shift_gates_closed``, which covers entry
 into and exit from shift) and the gate probes run on the 64-bin
 configuration too.
+
+Near-range gate runs
+--------------------
+
+The cases of the near-range gate are written from section Near-range gate
+(release 2.3) and Darter-RSP interface by a developer who did not write the
+patch, and the model writes their vectors into ``tests/cases/near_range/``
+(``gen_vectors.py --near-range``). They go into existing runs, so the bench
+keeps its twelve, and into two new runs of the extra bench. Release 2.2's runs
+keep every check and stimulus. Only the expected value of ``CFAR_CFG`` changes,
+since bits 22:16 now hold ``MIN_RANGE``.
+
+The ``boundary`` input has targets at range bins 0 and 1, 7 and 8, and 126 and
+127, each in an angle cell of its own. In four other angle cells a strong cell
+stands at the far edge of the training cells of a weaker target (bins 0 and 5,
+3 and 8, 122 and 127, and 4 and 127 across the end of the axis). The weaker
+target stays below threshold only while the gated strong cell still trains it,
+and the model checks this when it writes the case. The ``dense`` input is the
+noise of the ``dense`` case, in which every cell detects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - covers
+   * - ``registers``
+     - a write of 0x00084012 to ``CFAR_CFG`` reads back 0x00084012, and a
+       walking one over bits 16 to 23 reads back with bit 23 at 0. Release
+       2.2's random patterns now expect ``MIN_RANGE`` in the read data too.
+       Sign-off also runs this on the routed netlist.
+   * - ``edge_cases``
+     - after release 2.2's seven cases, the ``boundary`` input at
+       ``MIN_RANGE`` 1, 8 and 127 (``CFAR_CFG`` 0x0001C012, 0x0008C012 and
+       0x007FC012). Bin ``MIN_RANGE`` - 1 is never sent or counted, bin
+       ``MIN_RANGE`` is judged as in release 2.2, and the weaker targets beside
+       gated cells stay below threshold. At ``MIN_RANGE`` 8 the cap is 4
+       against 7 gated and 7 ungated detections, so the trailer must read 4
+       sent and 3 dropped. Each setting is written while the snapshot before
+       it runs and must read back at once. ``MIN_RANGE`` 8 is written in
+       ACQUIRE, 200 beats before a restart with ``adc_first``, and the
+       restarted snapshot must still gate at 1. ``MIN_RANGE`` 127 is written
+       in RANGE.
+   * - ``reset_fab``
+     - release 2.2's random writes to ``CFAR_CFG`` at the edges after
+       ``rst_fab_n`` rises now set ``MIN_RANGE`` too, which must read back
+       when the write was served and read 0 when it was refused
+   * - ``near_range_cap`` (extra bench)
+     - the ``dense`` input at ``MIN_RANGE`` 20 with ``DET_CAP`` 100 (3,456
+       ungated detections, 100 sent and 3,356 dropped) and at 127 with
+       ``DET_CAP`` 10 (32 ungated, 10 sent and 22 dropped). Every round starts
+       with gated cells, so a gated cell that took a place under the cap or
+       entered a count would change the words or the trailer.
+   * - ``near_range_fab_reset`` (extra bench)
+     - ``rst_fab_n`` alone in the azimuth pass of a ``boundary`` snapshot at
+       ``MIN_RANGE`` 127. The snapshot still sends bin 127 alone, ``CFAR_CFG``,
+       ``DET_CAP`` and ``CTRL`` read their reset values, and the block then
+       goes to IDLE. The next snapshot is started by writing ``ENABLE`` alone
+       and must give the model's stream for ``CFAR_CFG`` 0x00004012, bins 0
+       and 1 included.
+
+``rst_core_n`` and ``rst_adc_n`` get no gate case. Neither leaves a snapshot
+running, and the copy is taken again at the next start, so what they do to
+the copy cannot be seen at the ports. The order-free write within two
+``clk_fab`` cycles of a snapshot start is not aimed at either.
+
+We ran the bench with ``scripts/run_bench.sh`` and the extra bench with
+``scripts/run_extra.sh`` on the patched copy of the sources, and the same
+benches on release 2.2's RTL as the bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - patched copy
+     - release 2.2's RTL
+   * - bench runs passed
+     - 12 of 12
+     - 9 of 12 (``registers``, ``edge_cases`` and ``reset_fab`` fail)
+   * - extra bench runs passed
+     - 13 of 13, the two new ones in 1.0 s and 0.9 s (both builds)
+     - ``near_range_cap`` and ``near_range_fab_reset`` fail
+   * - ``FIGURE processing_cycles``
+     - 13,565
+     - 13,565
+   * - bench CPU time, 12 runs
+     - 31.0 s
+     - 28.9 s with release 2.2's bench
+   * - ``edge_cases`` and ``registers`` CPU time
+     - 8.2 s and 5.5 s
+     - 6.1 s and 5.7 s with release 2.2's bench
+
+The two columns of CPU time come from runs made one after the other, and the
+gate cases add about 2 s. CPU time moves with the load of the machine, and
+release 2.2's bench took between 28.3 and 34.6 s in the same session, which
+leaves about 3 s to the limit of 40 s at the worst load seen. On release 2.2's
+RTL the gated snapshots send the gated bins and the trailers count them (at
+``MIN_RANGE`` 8 the trailer reads 4 sent and 10 dropped against 4 and 3). On
+the patched copy the ten runs other than ``edge_cases``
+and ``registers`` print the same lines as release 2.2's bench on release 2.2's
+RTL, with the processing cycles of every snapshot, and so do the first seven
+snapshots of ``edge_cases``. The benches also failed on four edited copies of
+the patch: a copy of ``MIN_RANGE`` that follows the register (``edge_cases``
+and ``near_range_fab_reset``), the field without its reset (``reset_fab`` and
+``near_range_fab_reset``), a copy taken again at a restart in ACQUIRE
+(``edge_cases``), and ``>`` in place of ``>=`` in the test flag
+(``edge_cases``). The 64-bin configuration of the new bench keeps release
+4.0's ``CFAR_CFG`` fields and passes its twelve runs on main's RTL. Sign-off's
+bench, gate-level, coverage and mutant checks were not run on the patched
+copy.
 
 RTL freeze
 ==========
