@@ -965,8 +965,18 @@ and are left as they are:
 - The idle check stops on a netlist without scan flip-flops (run record 031),
   but a routed netlist keeps 167 plain flip-flops (147 on release 2.2), among
   them the FIFO's Gray pointer synchronizers, which the simulator may still
-  update writer first. This was not traced, and it may be why the netlist runs
-  the schedule one cycle earlier than the RTL.
+  update writer first. It does, and that is why the netlist runs the schedule
+  one cycle earlier than the RTL in the idle check's simulation. Run record
+  037 traced it on release 2.2's routed netlist to
+  ``u_ingress.u_fifo.u_write_gray_sync0.second_stage``, which the simulator
+  updates on the same edge as its first stage (1105 ns, against the RTL's
+  1115 ns), and so on every Gray pointer bit. The fault is in the simulation,
+  not the netlist. All 34 synchronizer flip-flops are there and proved
+  equivalent, hold is met (+0.15 ns at ff), and the same netlist runs on the
+  RTL's schedule with nonblocking flip-flop models, in the four-state
+  simulator and in sign-off's gate simulation. The idle check's windows
+  therefore start 10 ns early, and its verdicts stand. Its bench was not
+  changed to the nonblocking models.
 - ``formal/prove.sh`` m91 and m93 gave no answer in 15 minutes on either
   configuration and are not counted as passing.
 

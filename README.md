@@ -159,9 +159,10 @@ weaknesses.
   release 4.0's 64-bin draw (mutant 24 is the new one), each with a reason
   but not all with a proof. `formal/prove.sh` m91 and m93 give no answer in
   15 minutes.
-- A routed netlist keeps plain flip-flops, the FIFO's Gray pointer
-  synchronizers among them, which the simulator may update writer first.
-  This was not traced.
+- The idle check's netlist simulation updates the FIFO's plain Gray pointer
+  synchronizers writer first, so the netlist runs one cycle ahead of the RTL
+  there. Run record 037 traced it to the simulation, not the netlist; the
+  check's windows start 10 ns early and its verdicts stand.
 - Sign-off leaves out DRC density, takes the SRAMs as black boxes in DRC and
   LVS and holds `scan_en` and `scan_mode` at 0 in equivalence (its notes in
   runs f10 and r5). The scan shift simulation is two-state and tests no
