@@ -39,7 +39,13 @@ DR-28 to DR-31 come from the check of the short-range derivative's plan
 operation, limits and mode changes, and the budgets. Each names the run or
 test that now covers it. Rows PR-25 to PR-27 come from a check of the specification's section
 on the short-range derivative and of the RTL as it stood, by a reviewer who
-took no part in that section. Row BR-1 was found while the testbench was written from the
+took no part in that section. Rows DR-32 to DR-36 come from the check of
+the near-range gate's plan (release 2.3, an ECO on release 2.2's routed
+layout), made on the requirements and that plan across ordinary operation,
+limits and mode changes, and the budgets. Rows PR-28 to PR-33 come from a
+check of the specification's section on the gate, the patch, the ECO script
+and its make and sign-off files, by a reviewer who took no part in them. Rows
+BR-1 and BR-2 were found while the testbench was written from the
 specification. A high fault gives wrong data or a hang
 in normal use, a medium one does so in a corner case or fails a sign-off
 check, and a low one leaves an outcome undefined. Bench runs are named by
@@ -461,6 +467,66 @@ their ``+test=NAME`` option.
      - the 64-bin run ``+test=framing``, whose 128-sample chirps expect
        1,024 overruns a snapshot and the interrupt, and whose trials after
        beat 1,023 expect one overrun a beat
+   * - DR-32
+     - The ECO copied only the cones of new and changed registers, but the
+       register read data reaches ``ahb_hrdata`` through a combinational mux
+       with no register. The routed netlist would keep release 2.2's read
+       mux: a write of 0x00084012 to ``CFAR_CFG`` would read back
+       0x00004012, the version probe would report release 2.2, and the
+       equivalence check would fail on ``ahb_hrdata[22:16]``.
+     - high
+     - The ECO also builds the cone of every output port whose function
+       changed. ``ahb_hrdata[22:16]`` each take an OR of the old net and
+       ``min_range_read`` ahead of the kept port buffer.
+     - sign-off's equiv on the routed netlist of run e3; ``+test=registers``
+       (read-back of 0x00084012) in sign-off's gate simulation of that
+       netlist
+   * - DR-33
+     - Sweeping the gates that a replaced cone leaves dead removes start
+       cells, which the frozen placement keep counts, while the plan excepted
+       only the added flip-flops and set a goal of no cell removed, so
+       SIGNOFF PASS could not be reached.
+     - high
+     - Gates are added ahead of a changed D pin or port buffer and the old
+       cones stay whole. The goals read no cell moved, none removed and at
+       most 300 added. The ECO of run e3 removes no cell.
+     - sign-off's frozen check and goals on run e3 (cells added, removed,
+       moved, nets rerouted)
+   * - DR-34
+     - A fourth lane flag beside the mask flags acts at the read, four edges
+       before the lane's result. At N 4, G 1 and ``MIN_RANGE`` 8 bins 4 to 7
+       are sent, and at 127 bin 123 is sent and bin 127 blocked. Gating at
+       the lanes' detect registers or the detection queue instead replaces
+       cones of hundreds of cells.
+     - medium
+     - The gate folds into CFAR's test flag as ``memory_position >=
+       test_from + MIN_RANGE`` (at most 149 in the 8-bit position), which
+       travels with the results to the queue and the cap. No lane flag is
+       added.
+     - ``+test=edge_cases``, targets at bins ``MIN_RANGE`` - 1 and
+       ``MIN_RANGE`` for 1, 8 and 127 against the model;
+       ``+test=near_range_cap`` of the extra bench
+   * - DR-35
+     - The ARMED bound of release 2.2 plus 1% leaves 36 uW, less than the
+       clock power of the 14 new flip-flops on ungated ``clk_fab`` and
+       ``clk_core`` leaves (about 46 uW before leaf wire), so ARMED would
+       reach about 3.68 mW.
+     - medium
+     - ARMED at most 3.70 mW (release 2.2's 3.631 mW plus the estimate for
+       14 ungated flip-flops with their leaf wire), full load at most
+       41.675 mW, idle ratio at most 15%.
+     - the idle check on the routed layout of run e3
+   * - DR-36
+     - The own checks read their bounds from the mission outline's settings
+       file, which holds 43.8 and 4.07 mW and 3.1 and 0.50 ns, so a release
+       2.3 that missed the ECO's bounds would pass, and changing that file
+       would edit release 2.2's frozen scripts.
+     - medium
+     - ``flow/outline_eco.tcl`` takes the mission outline's settings and
+       overrides only the ECO's bounds. make passes it to the own checks of
+       ``build/eco/``.
+     - the own checks of run e3, each seen to fail once on a bound set
+       below its figure (run record 038)
    * - PR-1
      - A port gate's latch samples its enable while the clock is low, and
        the gate's clock arrives earlier than the SRAM pin's. The read
@@ -821,6 +887,59 @@ their ``+test=NAME`` option.
      - Fixed in the interface: a factor of 4.0 (``ALPHA`` 0x40).
      - none (text); the workload runs of both configurations use the reset
        value against the model
+   * - PR-28
+     - The ECO's last step followed each scan chain only through SCD pins
+       and lockup latches. Every chain of release 2.2 passes through input
+       buffers, hold delay cells and inverter pairs, so the trace stopped at
+       ``scan_in[0]`` and no database was written.
+     - medium
+     - Fixed in the ECO script: the trace and the search for a neighbour's
+       next link follow buffers, delay cells and inverters, as the scan
+       check does.
+     - runs e1 to e3 (eight chains traced, chain 7 with 1,087 flip-flops)
+   * - PR-29
+     - With ``OUTLINE=eco`` the hold-share check read a clock-tree DEF that
+       the ECO never writes, the floorplan check and the final proof laid out
+       the patched netlist again from scratch, and the pin check compared the
+       pin order with release 2.0 in place of the drop-in check.
+     - medium
+     - Fixed in make: the hold share counts from release 2.2's clock-tree
+       DEF, the final proof no longer needs a placed proof, the floorplan
+       check stays release 2.2's (the frozen check holds outline and
+       places), and the drop-in check runs against release 2.2.
+     - the own checks of run e3
+   * - PR-30
+     - The integration notes said every chain grows by up to 7 flip-flops.
+       All 14 neighbours are on chain 7, which grows from 1,073 to 1,087,
+       and release 2.2's scan patterns no longer apply.
+     - low
+     - Fixed in the integration notes.
+     - the chain report of run e3; ``scripts/scan_shift.sh``
+   * - PR-31
+     - The ARMED bound of 3.70 mW sits at its own estimate (3.631 + 0.070 =
+       3.701 mW), and the tt Liberty gives about 4.6 uW a scan flip-flop at
+       100 MHz before any wire.
+     - low
+     - The specification says that the bound holds no margin over the
+       estimate. The bound stays as planned.
+     - the idle check on run e3
+   * - PR-32
+     - A restart in ACQUIRE keeps the copy taken on the step from ARMED, so
+       a ``MIN_RANGE`` written during ACQUIRE does not gate the restarted
+       snapshot. The specification did not say so, and the interface rows
+       read as if it should.
+     - low
+     - Fixed in the specification and the interface: a restart keeps the
+       copy, as for the other fields.
+     - ``+test=edge_cases`` (a write 200 beats before a restart)
+   * - PR-33
+     - The specification said repair works on the changed nets, but the
+       script repaired the whole design. On release 2.2's own wires it sized
+       one inverter and added a buffer on nets the change does not touch.
+     - low
+     - Fixed in the ECO script: every net whose pins the change left alone
+       is held (``dont_touch``) while repair runs.
+     - run e3 (54,007 nets held, no cell outside the change resized)
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in
@@ -1004,6 +1123,14 @@ their ``+test=NAME`` option.
      - Fixed in the interface: 0x00004012. The scenes of the test cases set
        0x0000C012 themselves.
      - ``+test=registers`` (reset values)
+   * - BR-2
+     - The interface's register map, which the short-range part shares, gave
+       ``CFAR_CFG`` the field ``MIN_RANGE`` of release 2.3, while release 4.0
+       is not changed and reads 0 there. A 64-bin bench written from the text
+       would expect the field.
+     - low
+     - Fixed in the interface: the short-range part has no ``MIN_RANGE``.
+     - 64-bin ``+test=registers`` (field mask without bits 22:16)
    * - RL-1
      - The CFAR window controls (``mask_upper``, ``lane_first`` and the
        others) had one copy for all four lanes. It was placed near the clock

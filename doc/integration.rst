@@ -682,13 +682,14 @@ where release 2.2 stands:
 * the same ports, pins, pin order, die, bank places and spare kit
   (``make check-dropin OUTLINE=eco`` against release 1.2.1, as for release
   2.2)
-* the same clocks, modes, port budgets, resets, supplies and 8 scan chains,
-  each chain up to 7 flip-flops longer
+* the same clocks, modes, port budgets, resets, supplies and 8 scan chains.
+  The 14 new flip-flops are on chain 7, which holds 1,087 in place of 1,073,
+  so release 2.2's scan patterns must be generated again
 * the same views under the same names, written by ``make handoff
   OUTLINE=eco`` into ``build/eco/handoff/``
 * the same ``ID``, so software finds the field by writing it and reading it
   back (release 2.2 reads 0)
 
 With ``MIN_RANGE`` at its reset value of 0 the block behaves as release 2.2
-at every port, cycle for cycle. The timing and power figures of the views are
+at every functional port, cycle for cycle. The timing and power figures of the views are
 those of the release run named in the README.

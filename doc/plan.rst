@@ -3071,8 +3071,9 @@ bit), with its clock pin on that register's leaf net and its scan enable on
 that register's scan enable net. Setup, hold and slew are repaired on the
 changed nets, only the nets whose pins changed lose their wires and are routed
 again, and the layout is filled and streamed as in release 2.2. While repair
-runs, every net whose pins the change left alone is held (``dont_touch``), so
-repair buffers and sizes only on the changed nets.
+runs, every net whose pins the change left alone and every start cell is held
+(``dont_touch``), so repair buffers only the changed nets and sizes only new
+cells, and no start cell grows out of its place.
 
 We make the change on all layers and not with the spare cells, for two
 reasons. The new registers belong on the scan chains, and release 1.2.1's

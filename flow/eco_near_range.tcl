@@ -38,6 +38,11 @@ proc layout_state {} {
     list $cells $nets
 }
 
+# The database keeps the brackets of flattened names escaped, as the netlist and the parasitics name them.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -99,8 +104,8 @@ foreach entry $eco_registers {
     if {$scan_master eq "NULL" || [$block findInst $name] ne "NULL" || [$block findNet $q_name] ne "NULL"} {
         error "eco: register $name can't be added as [string map {__dfxtp __sdfxtp} $master]"
     }
-    set register [odb::dbInst_create $block $scan_master $name]
-    set q_net [odb::dbNet_create $block $q_name]
+    set register [odb::dbInst_create $block $scan_master [escaped $name]]
+    set q_net [odb::dbNet_create $block [escaped $q_name]]
     [$register findITerm Q] connect $q_net
     [$register findITerm CLK] connect [pin_net $neighbour CLK]
     [$register findITerm SCE] connect [pin_net $neighbour SCE]
@@ -185,7 +190,7 @@ proc cone_net {kind name} {
         return [start_net $kind $name]
     }
     if {![dict exists $cone_nets $name]} {
-        set net_name $name
+        set net_name [escaped $name]
         if {[string match _*_ $name]} {
             set net_name eco_near_range$name
         }
@@ -218,20 +223,33 @@ proc place_beside {inst nets} {
     $inst setPlacementStatus PLACED
 }
 
+# A gate that reads an input port stands beside that port's buffer instead. The bus toggles the port on
+# every transfer, while the register file's data mux changes its output only on a write, so the long wire
+# is put on the quiet side.
 set gate_count 0
 foreach entry $eco_gates {
     lassign $entry name master pins
     set gate [odb::dbInst_create $block [smallest_master $master] eco_near_range[incr gate_count]]
     set inputs {}
+    set port_inputs {}
     foreach pin $pins {
         lassign $pin pin_name kind reference
         set net [cone_net $kind $reference]
         [$gate findITerm $pin_name] connect $net
         if {[[$gate findITerm $pin_name] isInputSignal]} {
             lappend inputs $net
+            if {$kind eq "port"} {
+                lappend port_inputs $net
+            }
         }
     }
-    place_beside $gate $inputs
+    set driver [expr {[llength $port_inputs] ? [[lindex $port_inputs 0] getFirstOutput] : "NULL"}]
+    if {$driver ne "NULL"} {
+        $gate setLocation {*}[[$driver getInst] getLocation]
+        $gate setPlacementStatus PLACED
+    } else {
+        place_beside $gate $inputs
+    }
     lappend added $gate
 }
 
@@ -263,7 +281,7 @@ lappend added $gate
 # min_range_read while no window access is active. Release 2.2 reads 0 there from CFAR_CFG, so the OR is
 # the patched read mux.
 set window_active [find_inst {u_seq.u_ahb_slave.window_active$_DFFE_PP_}]
-set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_1] eco_near_range_register_read]
+set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_1] eco_near_range_window_idle]
 set register_read [odb::dbNet_create $block eco_near_range_register_read]
 [$inverter findITerm A] connect [pin_net $window_active Q]
 [$inverter findITerm Y] connect $register_read
@@ -277,7 +295,7 @@ for {set bit 16} {$bit <= 22} {incr bit} {
     }
     set old_read [pin_net $buffer A]
     set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__a21o_1] eco_near_range_read_$bit]
-    set read_net [odb::dbNet_create $block eco_near_range_read_$bit]
+    set read_net [odb::dbNet_create $block eco_near_range_read_${bit}_data]
     [$gate findITerm A1] connect [cone_net cone "u_seq.u_regs.min_range_read\[[expr {$bit - 16}]\]"]
     [$gate findITerm A2] connect $register_read
     [$gate findITerm B1] connect $old_read
@@ -317,7 +335,8 @@ foreach inst $held {
 # REPAIR
 # As in release 2.2's last stage: slew and load 20% under the limits, then the timing margins, with the
 # scan pins free so that shift paths are repaired too. Only the nets whose pins the change touched may be
-# buffered or have their drivers sized: every other net is held while repair runs.
+# buffered, and only new cells sized: every other net and every start cell is held while repair runs, so
+# that no start cell moves.
 lassign [layout_state] - nets_edited
 set held_nets {}
 dict for {name pins} $nets_before {
@@ -329,7 +348,14 @@ dict for {name pins} $nets_before {
         }
     }
 }
-puts "eco: [llength $held_nets] unchanged nets held during repair"
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+puts "eco: [llength $held_nets] unchanged nets and [llength $held_cells] start cells held during repair"
 set setup_margin_eco 0.05
 set hold_margin_eco 0.05
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -343,6 +369,9 @@ if {[worst_slack -min] < $hold_margin_eco} {
 }
 foreach net $held_nets {
     $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
 }
 set held {}
 foreach inst [$block getInsts] {

@@ -57,6 +57,9 @@ $(ECO_DIR)/11_eco.odb: $(STAMPS)/eco.sum | $(ECO_DIR)/cones.tcl
 	ECO_START_DB=$(ECO_START_DIR)/$(TOP).odb ECO_CONES=$(ECO_DIR)/cones.tcl \
 	    $(LAYOUT) flow/eco_near_range.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
+# The GDS reads the SRAM view with antenna areas, which release 2.3 has no routing stage of its own to write.
+$(FINAL_DIR)/$(TOP).gds: $(SRAM_ANTENNA_LEF)
+
 # OWN CHECKS
 # Hold buffers count from release 2.2's layout before its hold repair.
 HOLD_BEFORE_DEF := $(BUILD)/flow/cts/8_cts_balance.def

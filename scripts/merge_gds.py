@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -19,6 +20,11 @@ def main():
     parser.add_argument("--top", required=True, help="name of the top cell")
     parser.add_argument("--out", required=True, help="GDS file to write")
     args = parser.parse_args()
+
+    # A missing LEF would leave its macros as empty boxes in the GDS, with a warning only.
+    for path in args.lef + args.gds + [args.def_file, args.tech]:
+        if not os.path.isfile(path):
+            sys.exit(f"merge_gds: missing input {path}")
 
     technology = db.Technology()
     technology.load(args.tech)
