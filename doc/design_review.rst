@@ -478,7 +478,7 @@ their ``+test=NAME`` option.
      - The ECO also builds the cone of every output port whose function
        changed. ``ahb_hrdata[22:16]`` each take an OR of the old net and
        ``min_range_read`` ahead of the kept port buffer.
-     - sign-off's equiv on the routed netlist of run e3; ``+test=registers``
+     - sign-off's equiv on the routed netlist of run e5; ``+test=registers``
        (read-back of 0x00084012) in sign-off's gate simulation of that
        netlist
    * - DR-33
@@ -489,8 +489,8 @@ their ``+test=NAME`` option.
      - high
      - Gates are added ahead of a changed D pin or port buffer and the old
        cones stay whole. The goals read no cell moved, none removed and at
-       most 300 added. The ECO of run e3 removes no cell.
-     - sign-off's frozen check and goals on run e3 (cells added, removed,
+       most 300 added. The ECO of run e5 removes no cell.
+     - sign-off's frozen check and goals on run e5 (cells added, removed,
        moved, nets rerouted)
    * - DR-34
      - A fourth lane flag beside the mask flags acts at the read, four edges
@@ -515,7 +515,7 @@ their ``+test=NAME`` option.
      - ARMED at most 3.70 mW (release 2.2's 3.631 mW plus the estimate for
        14 ungated flip-flops with their leaf wire), full load at most
        41.675 mW, idle ratio at most 15%.
-     - the idle check on the routed layout of run e3
+     - the idle check on the routed layout of run e5
    * - DR-36
      - The own checks read their bounds from the mission outline's settings
        file, which holds 43.8 and 4.07 mW and 3.1 and 0.50 ns, so a release
@@ -525,7 +525,7 @@ their ``+test=NAME`` option.
      - ``flow/outline_eco.tcl`` takes the mission outline's settings and
        overrides only the ECO's bounds. make passes it to the own checks of
        ``build/eco/``.
-     - the own checks of run e3, each seen to fail once on a bound set
+     - the own checks of run e5, each seen to fail once on a bound set
        below its figure (run record 038)
    * - PR-1
      - A port gate's latch samples its enable while the clock is low, and
@@ -896,7 +896,7 @@ their ``+test=NAME`` option.
      - Fixed in the ECO script: the trace and the search for a neighbour's
        next link follow buffers, delay cells and inverters, as the scan
        check does.
-     - runs e1 to e3 (eight chains traced, chain 7 with 1,087 flip-flops)
+     - runs e1 to e5 (eight chains traced, chain 7 with 1,087 flip-flops)
    * - PR-29
      - With ``OUTLINE=eco`` the hold-share check read a clock-tree DEF that
        the ECO never writes, the floorplan check and the final proof laid out
@@ -907,14 +907,14 @@ their ``+test=NAME`` option.
        DEF, the final proof no longer needs a placed proof, the floorplan
        check stays release 2.2's (the frozen check holds outline and
        places), and the drop-in check runs against release 2.2.
-     - the own checks of run e3
+     - the own checks of run e5
    * - PR-30
      - The integration notes said every chain grows by up to 7 flip-flops.
        All 14 neighbours are on chain 7, which grows from 1,073 to 1,087,
        and release 2.2's scan patterns no longer apply.
      - low
      - Fixed in the integration notes.
-     - the chain report of run e3; ``scripts/scan_shift.sh``
+     - the chain report of run e5; ``scripts/scan_shift.sh``
    * - PR-31
      - The ARMED bound of 3.70 mW sits at its own estimate (3.631 + 0.070 =
        3.701 mW), and the tt Liberty gives about 4.6 uW a scan flip-flop at
@@ -922,7 +922,7 @@ their ``+test=NAME`` option.
      - low
      - The specification says that the bound holds no margin over the
        estimate. The bound stays as planned.
-     - the idle check on run e3
+     - the idle check on run e5
    * - PR-32
      - A restart in ACQUIRE keeps the copy taken on the step from ARMED, so
        a ``MIN_RANGE`` written during ACQUIRE does not gate the restarted
@@ -939,7 +939,7 @@ their ``+test=NAME`` option.
      - low
      - Fixed in the ECO script: every net whose pins the change left alone
        is held (``dont_touch``) while repair runs.
-     - run e3 (54,007 nets held, no cell outside the change resized)
+     - run e5 (54,007 nets held, no cell outside the change resized)
    * - SR-1
      - ``rst_adc_n`` cleared the FIFO registers asynchronously. The clear
        landed between ``clk_core`` edges under core logic that was not in

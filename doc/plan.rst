@@ -3064,7 +3064,10 @@ made by the ECO script itself:
 
 No old gate is left dead, so no start cell is removed. The new cells are
 placed in free sites beside their fan-in, with every start cell held in its
-place. The mission outline at 45% has room beside CFAR, the sequencer and the
+place. A gate that reads an input port stands beside that port's buffer
+instead. The register file's data mux reads ``ahb_hwdata[22:16]``, which the
+bus toggles on every transfer, while the mux output changes only on a write,
+so the added wire goes on the quiet side. The mission outline at 45% has room beside CFAR, the sequencer and the
 register file. Each new flip-flop is a scan flip-flop put on the chain right
 after the register of the same field (``alpha`` and ``cfar_alpha`` bit for
 bit), with its clock pin on that register's leaf net and its scan enable on
