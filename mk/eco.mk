@@ -63,3 +63,10 @@ $(FINAL_DIR)/$(TOP).gds: $(SRAM_ANTENNA_LEF)
 # OWN CHECKS
 # Hold buffers count from release 2.2's layout before its hold repair.
 HOLD_BEFORE_DEF := $(BUILD)/flow/cts/8_cts_balance.def
+
+# PICTURES
+# The routed block and the area of the change, with the new cells highlighted.
+.PHONY: eco-pictures
+eco-pictures: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(PICTURES)
+	$(PICTURE) flow/eco_picture.tcl 2>&1 | tee $(LOGS)/14_eco_picture.log
