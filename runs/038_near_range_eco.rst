@@ -203,6 +203,17 @@ copies of ``flow/outline_eco.tcl`` outside the project:
   Liberty, an undriven cone and an unknown cell
 * ``scripts/merge_gds.py`` with a missing LEF: ``merge_gds: missing input
   /nonexistent.lef``, exit 1
+* ``scripts/scan_shift.sh`` on a copy of e5's netlist with one scan
+  flip-flop more, on no chain: ``FAIL  1 scan flip-flops on no chain:
+  extra_flop``, exit 1. On e5's own netlist it passes all 8 chains (chain 7
+  with 1,087 flip-flops and 19 lockup latches) and prints ``every scan
+  flip-flop is on a chain``
+
+The other own checks on e5 in the working tree passed: clocks (``clk_core``
+3.058 ns latest and 0.447 ns skew at ss, 0.042 and 0.053 ns inside release
+2.2's kept margins), hold share 0.24%, drop-in against release 2.2, spares,
+xcheck and the final netlist's proof against the patched RTL (``Verdict:
+EQUIVALENT``).
 
 Not checked here: the clean-checkout run and the release run (run record
 039), and any ECO on the compact or short outline, which release 2.3 does not
