@@ -6,8 +6,9 @@ Darter-RSP is built as three products from one source tree. Releases 2.2
 (mission outline) and 3.2 (compact outline) share one RTL and one synthesis.
 Release 4.0, the short-range derivative, is the 64-bin configuration of the
 same sources on an outline of its own. Release 2.3, a near-range gate made as
-an all-layer ECO on release 2.2's routed layout, is in progress and has no
-figures yet. Every figure names the run that measured it.
+an all-layer ECO on release 2.2's routed layout, is the mission outline's
+current release, and release 2.2 stays buildable from the same commit. Every
+figure names the run that measured it.
 
 Products
 ========
@@ -20,10 +21,11 @@ Products
      - die
      - status
    * - 2.3, the near-range gate, an all-layer ECO on release 2.2's routed
-       layout
+       layout (main)
      - mission, as release 2.2
-     -
-     - in progress, not signed off, no figures
+     - 6,106,947 um2
+     - SIGNOFF PASS with ``signoff/darter_rsp_eco.toml``, runs f18 and r12,
+       release commit in run record 039; every own check passes
    * - 4.0, the short-range derivative (main)
      - short, two columns of four 256x32 banks
      - 3,028,595 um2 (limit 3,100,000)
@@ -73,6 +75,115 @@ outline departs from the mission's 4:3 outline at 45% starting utilization by
 design, for a chip with less room, and the mission's outline stays the part
 for the mission's chip. Earlier releases are built from their own commits
 (section Earlier releases) and sign off against the lock of their time.
+
+Release 2.3: the near-range gate
+================================
+
+.. figure:: pictures/eco_change.png
+   :width: 600
+
+   The cells that release 2.3's ECO added to release 2.2's routed layout
+   (highlighted), run f18. The cluster in the middle is CFAR's comparator and
+   the sequencer's copies; the cells at the north edge are the register
+   file's data muxes beside the bus's input buffers.
+
+Release 2.3 adds ``MIN_RANGE`` to ``CFAR_CFG`` (bits 22:16). A cell below
+that range bin is never a detection, so the returns of the package, the
+radome and the mounting no longer take places under ``DET_CAP``. With
+``MIN_RANGE`` 0 the block is release 2.2 at every functional port, cycle for
+cycle (Darter-RSP specification, section Near-range gate (release 2.3)). The
+change is a patch, ``eco/near_range.patch``, applied to a copy of the RTL and
+the benches, and ``flow/eco_near_range.tcl`` builds it into release 2.2's
+routed database, which make rebuilds from the same commit byte for byte
+(sha256 ab4165709446...). 14 scan flip-flops and 84 gates and buffers were
+added, on chain 7 and on the leaves of their neighbours, and no start cell
+moved or was removed.
+
+Run f18 is ``make signoff OUTLINE=eco SIGNOFF_ARGS=--record`` from a clean
+clone of commit 4dcbbc2: SIGNOFF PASS with 30 checks and every own check
+passing. Run r12 is ``make signoff OUTLINE=eco SIGNOFF_ARGS=--release`` from
+a clean clone of the release commit beside the locked files (run record 039).
+The ECO's own development, five layouts e1 to e5 and the placed change, is
+in run record 038.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - target
+     - limit (release 2.3)
+     - release 2.3, run f18
+     - release 2.2, run f14
+   * - block power on the workload at tt
+     - within 90.8 mW
+     - 80.692 mW
+     - 80.618 mW
+   * - standard cells at full load at tt
+     - at most 41.675 mW (release 2.2: 43.8)
+     - 41.344 mW
+     - 41.262 mW
+   * - standard cells in ARMED at tt
+     - at most 3.70 mW (release 2.2: 4.07)
+     - 3.688 mW
+     - 3.631 mW
+   * - idle ratio
+     - at most 15%
+     - 8.92%
+     - 8.80%
+   * - ``clk_core`` at ss, latest and skew
+     - at most 3.5 and 0.6 ns, reported against 3.1 and 0.50 ns
+     - 3.058 ns, 0.447 ns (0.042 and 0.053 ns inside 3.1 and 0.50)
+     - 3.066 ns, 0.450 ns
+   * - SRAM write pins at ss
+     - no later than 3.249 ns, never the latest sink
+     - 3.018 ns
+     - 3.027 ns
+   * - setup at ss, 5% OCV
+     - >= 0
+     - +0.601 ns
+     - +0.602 ns
+   * - hold, all corners and modes
+     - >= 0
+     - +0.131 ns (ff)
+     - +0.128 ns (ff)
+   * - hold buffers
+     - under 8%
+     - 0.24%
+     - 0.24%
+   * - processing after the last sample
+     - at most 13,565 cycles
+     - 13,565 (``MIN_RANGE`` 0)
+     - 13,565
+   * - static IR drop per rail
+     - at most 3%
+     - 0.032% (0.575 mV)
+     - 0.032% (0.575 mV)
+   * - cells added, moved, removed
+     - at most 300, none, none
+     - 98, 0, 0 (0 resized, 352 nets rerouted)
+     -
+   * - scan chains
+     - 8 within 5%, every flip-flop on a chain
+     - chain 7 1,087, the others 1,073
+     - 8 of 1,073
+   * - signal wire length
+     -
+     - 3.397 Mm
+     - 3.360 Mm
+   * - coverage, mutants (patched copy)
+     - 90%; 85% and 70%
+     - 99.2% lines, 97.3% branches; 27/30 and 16/20
+     - 99.2%, 97.3%; 27/30 and 16/20
+
+Own checks of release 2.3 (``make own-checks OUTLINE=eco``) read their
+bounds from ``flow/outline_eco.tcl``: the testbench and the extra bench of
+the patched copy (12 and 13 runs), spares, the drop-in check against release
+2.2 (``tests/cases/release_2_2_outline.txt``), clocks, hold share, idle
+ratio, scan shift, xcheck, the final netlist's proof against the patched
+RTL and the hand-off checks. The floorplan check is release 2.2's, since
+release 2.3 has no floorplan or placement of its own and sign-off's frozen
+check holds its outline and places to release 2.2's. Power, IR drop and the
+SRAM timing rest on the SRAM's typical-only views and are estimates.
 
 Release 4.0: the short-range derivative
 =======================================
@@ -926,11 +1037,32 @@ one flat level, so there is no flat timing across levels to check.
 Open items and known weaknesses
 ===============================
 
-Release 2.3 is in progress and is not signed off. Its open items will be
-listed here with its release.
+These are release 2.3's own, found and left as they are:
+
+- ARMED is 3.688 mW against a bound of 3.70 mW that the specification derives
+  with no margin over its estimate (review row PR-31). The figure rests on
+  where the ECO puts the register file's data muxes: at the centre of their
+  fan-in, the bus's write data drove a new wire across the register file and
+  ARMED was 3.708 mW (run record 038).
+- The draw on the patched copy leaves 10, 24 and 27 (all) and 92, 94, 96 and
+  100 (control), all in ingress and crossbar logic that the patch does not
+  change. 24, 27, 92, 94, 96 and 100 are the classes of release 2.2's and
+  4.0's survivors below. 10 (``beat_count != 0`` stuck at 1 in
+  ``u_ingress.acquiring``) is new to this draw and has no test or proof of
+  its own.
+- What ``rst_core_n`` and ``rst_adc_n`` do to the ``MIN_RANGE`` copy cannot be
+  seen at the ports, since neither leaves a snapshot running, and has no
+  test. The order-free write within two ``clk_fab`` cycles of a snapshot
+  start is not targeted.
+- The copies' matching of shared logic (``scripts/eco_cones.py``) rests on
+  512 random values; sign-off's equivalence check and the final proof, both
+  passing in run f18, are what prove the result.
+- Chain 7 holds all 14 new flip-flops (1,087 against 1,073), 1.3% longer, and
+  release 2.2's scan patterns no longer apply.
+
 
 Nothing is open in ``signoff/pending`` or ``tb/pending``, and every target of
-releases 4.0, 2.2 and 3.2 is met. These weaknesses of release 4.0 were found
+releases 2.3, 4.0, 2.2 and 3.2 is met. These weaknesses of release 4.0 were found
 and are left as they are:
 
 - On the short layout the latest SRAM clock pin (bank 5's ``clk1``, 2.847 ns)
@@ -1176,6 +1308,49 @@ too.
 - The equivalence check of a damaged engine netlist ends with no answer
   (exit 2) within its 300 s budget, which fails the check as it should but
   gives no counterexample.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it does
+   * - ``make bench``
+     - the twelve testbench runs in Verilator with the clock-gate probes, ending with ``N passed, N failed``
+   * - ``make extra``
+     - the extra bench's runs, with the port-gate probes and again as sign-off builds them, ending with ``N passed, N failed``
+   * - ``make extra-negative``
+     - the port-gate probes and the extra bench on damaged copies of the RTL, each of which must fail
+   * - ``make model``
+     - the bank schedule check and the floating-point check of both range-bin counts, and the vectors of both
+   * - ``make place``
+     - synthesis to detailed placement
+   * - ``make gds``
+     - the clock tree, the sizing recovery, routing, ECO, final views and the GDS
+   * - ``make stage-power POWER_STAGE=place``
+     - the idle check's windows on the placed (``place``), clock-tree (``cts``) or resized (``sizing``) database, a report for judging a change at its stage; ``make stage-breakdown`` splits it
+   * - ``make power-breakdown``
+     - the idle check's standard-cell power by clock branch, unit and register group, after ``make idle-ratio``
+   * - ``make check-dropin``
+     - outline, pins in order, bank places and spare cells of the final layout against release 1.2.1's (mission outline)
+   * - ``make check-pin-order OUTLINE=compact``
+     - pin edges and the order along each edge of the final layout against release 2.0's (against release 3.2's with ``OUTLINE=short``)
+   * - ``make path-classes``
+     - worst setup slack at ss of each path class of the 100 MHz grade (a report); ``make path-classes-placed`` the same on the placed layout with placement wires
+   * - ``make release-equivalence``
+     - the 128-bin netlist of the sources proved equal to release 2.2's, each synthesized by its own commit
+   * - ``make handoff``
+     - the hand-off views in ``build/handoff/`` (``build/compact/handoff/`` with ``OUTLINE=compact``, ``build/short/handoff/`` with ``OUTLINE=short``) with their manifest
+   * - ``make check-handoff``
+     - the integrator's checks of the hand-off views; its timing part compares with sign-off's ``report.json``, so it runs after ``make signoff`` (which runs it too) and fails without that report
+   * - ``make signoff``
+     - everything from a clean checkout to the GDS and the hand-off views, the whole sign-off run of the outline's configuration (``signoff/darter_rsp_100.toml``, ``signoff/darter_rsp_compact.toml`` with ``OUTLINE=compact``, ``signoff/darter_rsp_short.toml`` with ``OUTLINE=short``) and the own checks (``SIGNOFF_ARGS=--record`` to record its figures)
+
+Release 2.3 adds ``make eco-pictures OUTLINE=eco`` (the routed block and its new cells) and ``make eco-cones OUTLINE=eco`` (the cones that the ECO copies, in ``build/eco/flow/eco/cones.tcl``).
+
 
 Documents
 =========

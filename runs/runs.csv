@@ -102,3 +102,9 @@ nu1,df3976b the README's commands for the derivative in a clean clone with an em
 ci40,5f25bc9 .ci/run from a clean clone with an empty HOME beside run f17,CI (passes in 1536 s),,,,,,,036_release_4_0.rst
 ci41,df3976b .ci/run from a clean clone with an empty HOME alone,CI (passes in 1498 s),,,,,,,036_release_4_0.rst
 ci42,37f6752 .ci/run from a clean clone with an empty HOME alone,CI (passes in 908 s),,,,,,,036_release_4_0.rst
+e1,b7473be with whole cones copied from the patched netlist (make gds OUTLINE=eco THREADS=8),GDS (132 cells added),-0.310,-1.919,0.142,,0,560615,038_near_range_eco.rst
+e2,b7473be with shared logic read from the layout,GDS (70 cells added; sign-off could not read the netlist: a cell and a net of one name),0.543,0,0.144,,0,560297,038_near_range_eco.rst
+e3,b7473be with distinct names,sign-off FAIL (frozen; parasitics; power; ir; lvs),0.543,0,0.144,,0,560297,038_near_range_eco.rst
+e4,e423812 before the data muxes moved (escaped names; start cells held; SRAM view in the GDS),sign-off 30 passed; record had no rows; ARMED 3.708 mW,0.542,0,0.143,,0,560320,038_near_range_eco.rst
+e5,e423812 (make gds OUTLINE=eco THREADS=8),GDS and own checks (ARMED 3.688 mW; DEF d265519bc25c),0.542,0,0.143,,0,560559,038_near_range_eco.rst
+f18,4dcbbc2 make signoff OUTLINE=eco SIGNOFF_ARGS=--record from a clean clone,SIGNOFF PASS (30 checks) and every own check; DEF d265519bc25c as e5,0.601,0,0.131,,0,560559,039_release_2_3.rst

@@ -53,24 +53,24 @@ darter_rsp_compact,setup_slack_ns,0.536506
 darter_rsp_compact,synth_cells,45287
 darter_rsp_compact,timed_endpoints,35076
 darter_rsp_compact,wire_length_um,3.0622e+06
-darter_rsp_eco,bench_idle_end_ns,300284
-darter_rsp_eco,bench_idle_start_ns,226031
-darter_rsp_eco,bench_load_end_ns,430717
-darter_rsp_eco,bench_load_start_ns,356464
+darter_rsp_eco,bench_idle_end_ns,240103
+darter_rsp_eco,bench_idle_start_ns,191915
+darter_rsp_eco,bench_load_end_ns,344471
+darter_rsp_eco,bench_load_start_ns,296283
 darter_rsp_eco,bench_processing_cycles,13565
-darter_rsp_eco,cell_area_um2,545498
+darter_rsp_eco,cell_area_um2,560559
 darter_rsp_eco,core_area_um2,6.00201e+06
 darter_rsp_eco,die_area_um2,6.10695e+06
-darter_rsp_eco,excepted_endpoints,4862
+darter_rsp_eco,excepted_endpoints,5692
 darter_rsp_eco,exceptions,22
-darter_rsp_eco,hold_slack_ns,0.067773
-darter_rsp_eco,max_delays_ns,52.5
-darter_rsp_eco,period_ns,12.5
-darter_rsp_eco,power_mw,84.1057
-darter_rsp_eco,setup_slack_ns,1.06152
-darter_rsp_eco,synth_cells,42071
-darter_rsp_eco,timed_endpoints,34521
-darter_rsp_eco,wire_length_um,3.21799e+06
+darter_rsp_eco,hold_slack_ns,0.130776
+darter_rsp_eco,max_delays_ns,50
+darter_rsp_eco,period_ns,10
+darter_rsp_eco,power_mw,80.6923
+darter_rsp_eco,setup_slack_ns,0.600632
+darter_rsp_eco,synth_cells,45415
+darter_rsp_eco,timed_endpoints,35137
+darter_rsp_eco,wire_length_um,3.39668e+06
 darter_rsp_short,bench_idle_end_ns,120091
 darter_rsp_short,bench_idle_start_ns,94505
 darter_rsp_short,bench_load_end_ns,176254

@@ -14,55 +14,57 @@ built from the same sources under one define, on a third outline.
 The specification, the interface, the integration notes, the design review
 and the releases are in [doc/](doc/), and the run records in [runs/](runs/).
 
-<img src="doc/pictures/routed.png" alt="routed layout of release 2.2 on the mission outline, run f14" width="420">
+<img src="doc/pictures/eco_routed.png" alt="routed layout of release 2.3 on the mission outline, run f18" width="420">
 
 ## Targets and results
 
-The mission outline's current release is 2.2, commit c7ee3f1. Its figures
-are those of run f14, a clean-clone `make signoff --record` of commit
-4051055, whose routed DEF the release run r9 on c7ee3f1 rebuilt byte for
-byte.
+The mission outline's current release is 2.3, release 2.2 with a near-range
+gate (`MIN_RANGE` in `CFAR_CFG` bits 22:16), made as an ECO on release 2.2's
+routed layout. Its figures are those of run f18, a clean-clone `make signoff
+OUTLINE=eco SIGNOFF_ARGS=--record` of commit 4dcbbc2, whose routed DEF
+(sha256 d265519bc25c...) the release run r12 rebuilt. Release 2.2's are those
+of run f14. Release 2.3 has its own bounds for the standard cells and
+`clk_core` (Darter-RSP specification, section Near-range gate).
 
-**Release 2.3: in progress, no figures yet.** It will take the place of
-release 2.2 in this table once its own release run has passed.
-
-| target | limit | release 2.2 (mission) | source |
-|---|---|---|---|
-| block power on the workload at tt | within 90.8 mW, no higher than release 2.1 (83.475 mW) | 80.618 mW | sign-off goal `power_mw` |
-| standard cells at full load at tt | at most 43.8 mW | 41.262 mW | `scripts/idle_ratio.sh` |
-| standard cells in ARMED at tt | at most 4.07 mW | 3.631 mW | `scripts/idle_ratio.sh` |
-| idle ratio | at most 15% | 8.80% | `scripts/idle_ratio.sh` |
-| `clk_core` at ss, latest and skew | at most 3.1 ns and 0.50 ns | 3.066 ns, 0.450 ns | `scripts/check_clocks.tcl` |
-| SRAM write pins at ss | no later than release 2.1 (3.249 ns), never the latest sink | 3.027 ns; latest SRAM pin under the latest register | `scripts/check_clocks.tcl` |
-| every other tree, both modes | 3.5 ns, 0.6 ns, `clk_core` to `clk_fab` within 0.3 ns | pass | `scripts/check_clocks.tcl` |
-| setup at ss, 5% OCV | >= 0 | +0.602 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | >= 0 | +0.128 ns (ff) | sign-off slack |
-| hold buffers | under 8% of standard-cell area | 0.24% | `scripts/check_hold_share.tcl` |
-| processing after the last sample | at most 13,565 cycles, 9-cycle loop | 13,565 | bench workload |
-| static IR drop per rail | at most 3% | 0.032% (0.575 mV) | sign-off ir |
-| DRC, LVS, antenna, router | clean | clean, 0 router violations | sign-off |
-| cells at synthesis | at most 76,000 | 45,287 | sign-off size |
-| signal wire length | | 3.360 Mm (3.285 in release 2.1) | sign-off routing |
-| coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.3% branches; 27/30 and 16/20 | sign-off |
-| outline, pins, banks, spare cells | release 1.2.1's | `make check-dropin` passes | own checks |
+| target | limit (2.3; 2.2 where it differs) | release 2.3 | release 2.2 | source |
+|---|---|---|---|---|
+| block power on the workload at tt | within 90.8 mW | 80.692 mW | 80.618 mW | sign-off goal `power_mw` |
+| standard cells at full load at tt | at most 41.675 mW; 43.8 mW | 41.344 mW | 41.262 mW | `scripts/idle_ratio.sh` |
+| standard cells in ARMED at tt | at most 3.70 mW; 4.07 mW | 3.688 mW | 3.631 mW | `scripts/idle_ratio.sh` |
+| idle ratio | at most 15% | 8.92% | 8.80% | `scripts/idle_ratio.sh` |
+| `clk_core` at ss, latest and skew | at most 3.5 ns and 0.6 ns; 3.1 ns and 0.50 ns | 3.058 ns, 0.447 ns (inside 3.1 and 0.50) | 3.066 ns, 0.450 ns | `scripts/check_clocks.tcl` |
+| SRAM write pins at ss | no later than 3.249 ns, never the latest sink | 3.018 ns; latest SRAM pin under the latest register | 3.027 ns; the same | `scripts/check_clocks.tcl` |
+| every other tree, both modes | 3.5 ns, 0.6 ns, `clk_core` to `clk_fab` within 0.3 ns | pass | pass | `scripts/check_clocks.tcl` |
+| setup at ss, 5% OCV | >= 0 | +0.601 ns | +0.602 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | >= 0 | +0.131 ns (ff) | +0.128 ns (ff) | sign-off slack |
+| hold buffers | under 8% of standard-cell area | 0.24% | 0.24% | `scripts/check_hold_share.tcl` |
+| processing after the last sample | at most 13,565 cycles, 9-cycle loop | 13,565 (`MIN_RANGE` 0) | 13,565 | bench workload |
+| static IR drop per rail | at most 3% | 0.032% (0.575 mV) | 0.032% (0.575 mV) | sign-off ir |
+| DRC, LVS, antenna, router | clean | clean, 0 router violations | clean | sign-off |
+| cells at synthesis | at most 76,000 | 45,415 (patched copy) | 45,287 | sign-off size |
+| change on release 2.2's layout | ports, pins, outline, placement and clock tree kept; at most 300 cells added, none moved or removed | 98 added, 0 moved, 0 removed, 0 resized, 352 nets rerouted | | sign-off frozen and goals |
+| signal wire length | | 3.397 Mm | 3.360 Mm | sign-off routing |
+| coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.3% branches; 27/30 and 16/20 | 99.2%, 97.3%; 27/30 and 16/20 | sign-off |
+| scan | 8 chains within 5%, every flip-flop on a chain | chain 7 1,087, the others 1,073; shift passes | 8 of 1,073 | `scripts/scan_shift.sh` |
+| outline, pins, banks, spare cells | release 2.2's; release 1.2.1's | `make check-dropin OUTLINE=eco` passes | `make check-dropin` passes | own checks |
 
 Power, IR drop and the SRAM timing rest on the SRAM's typical-only views and
-are estimates. The same targets against the compact outline's release 3.2,
-and release 4.0 against release 3.2, are in
+are estimates. Release 2.2's full table, the same targets against the
+compact outline's release 3.2, and release 4.0 against release 3.2, are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Products
 
 | release | outline | die | status | commit | runs |
 |---|---|---|---|---|---|
-| 2.3, near-range gate, an all-layer ECO on release 2.2's routed layout | mission | | in progress | | |
+| 2.3, the near-range gate, an all-layer ECO on release 2.2's routed layout | mission, as release 2.2 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_eco.toml`; every own check passes | the release commit in run record 039 | f18, r12 |
 | 2.2, the 100 MHz grade after the second power round | mission, 4:3 at 45% starting utilization | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`; every own check passes | c7ee3f1 | f14, r9 |
 | 3.2, the compact derivative after the second power round | compact | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`; every own check passes | c7ee3f1 | f15, r10 |
 | 4.0, the short-range derivative | short, two columns of four 256x32 banks | 3,028,595 um2 (limit 3,100,000) | SIGNOFF PASS with `signoff/darter_rsp_short.toml`; every own check passes | df3976b | f17, r11 |
 | 1.0 to 3.1, earlier releases | mission or compact | | built from their own commits; 1.0 was not signed off | | [doc/releases.rst](doc/releases.rst) |
 
-Release 2.3 is made as a drop-in for release 2.2 on the mission's outline.
-It is not signed off.
+Release 2.3 drops in for release 2.2 on the mission's outline. Release 2.2
+stays buildable from the same commit, byte for byte.
 
 ## Test command
 
@@ -70,47 +72,23 @@ It is not signed off.
 make ci THREADS=4
 ```
 
-This is what `.ci/run` calls. Three parts run side by side: the sign-off
+This is what `.ci/run` calls. Four parts run side by side: the sign-off
 checks that need only the sources (lock, design, bench, coverage and mutants
-of both configurations, the last two with the extra bench, and the lock and
-design checks of the compact configuration), on the cores that the layouts
-leave; the extra bench's negative runs; and the testbench and the
-extra bench of both configurations with their clock-gate and port-gate
-probes, the 128-bin synthesis, and then the three outlines side by side on
-`THREADS` cores each. For each outline that is the flow through detailed
-placement, the floorplan and scan check (`scripts/check_floorplan.tcl`), the
-spare-cell check, the pin check with its negative runs (the drop-in check on
-the mission's outline, the pin-order check on the other two), the early
-sign-off on the placed layout and the equivalence proof of the placed netlist
-against the RTL. From a clean clone of commit 37f6752 with an empty HOME and
-the machine to itself, `.ci/run` passed in 908 s (run ci42). Before that commit, with
-the negative runs after the sign-off checks, it had taken 1,498 s on the
-release commit df3976b (ci41), and 1,536 s on commit 5f25bc9 beside run f17 (ci40).
+of both configurations, and the lock and design checks of the compact
+configuration); the extra bench's negative runs; the benches of both
+configurations with their probes, then the three outlines through detailed
+placement with the floorplan, spare-cell, pin, early sign-off and
+equivalence checks; and release 2.3's part (the cone extractor's cases, the
+patch applied and synthesized, the lock, design and bench checks of the
+patched copy and its early sign-off). Before release 2.3's part was added,
+`.ci/run` passed in 908 s from a clean clone of 37f6752 (run ci42); run
+record 039 gives the time with it.
 
-Other targets:
-
-| target | what it does |
-|---|---|
-| `make bench` | the twelve testbench runs in Verilator with the clock-gate probes, ending with `N passed, N failed` |
-| `make extra` | the extra bench's runs, with the port-gate probes and again as sign-off builds them, ending with `N passed, N failed` |
-| `make extra-negative` | the port-gate probes and the extra bench on damaged copies of the RTL, each of which must fail |
-| `make model` | the bank schedule check and the floating-point check of both range-bin counts, and the vectors of both |
-| `make place` | synthesis to detailed placement |
-| `make gds` | the clock tree, the sizing recovery, routing, ECO, final views and the GDS |
-| `make stage-power POWER_STAGE=place` | the idle check's windows on the placed (`place`), clock-tree (`cts`) or resized (`sizing`) database, a report for judging a change at its stage; `make stage-breakdown` splits it |
-| `make power-breakdown` | the idle check's standard-cell power by clock branch, unit and register group, after `make idle-ratio` |
-| `make check-dropin` | outline, pins in order, bank places and spare cells of the final layout against release 1.2.1's (mission outline) |
-| `make check-pin-order OUTLINE=compact` | pin edges and the order along each edge of the final layout against release 2.0's (against release 3.2's with `OUTLINE=short`) |
-| `make path-classes` | worst setup slack at ss of each path class of the 100 MHz grade (a report); `make path-classes-placed` the same on the placed layout with placement wires |
-| `make release-equivalence` | the 128-bin netlist of the sources proved equal to release 2.2's, each synthesized by its own commit |
-| `make handoff` | the hand-off views in `build/handoff/` (`build/compact/handoff/` with `OUTLINE=compact`, `build/short/handoff/` with `OUTLINE=short`) with their manifest |
-| `make check-handoff` | the integrator's checks of the hand-off views; its timing part compares with sign-off's `report.json`, so it runs after `make signoff` (which runs it too) and fails without that report |
-| `make signoff` | everything from a clean checkout to the GDS and the hand-off views, the whole sign-off run of the outline's configuration (`signoff/darter_rsp_100.toml`, `signoff/darter_rsp_compact.toml` with `OUTLINE=compact`, `signoff/darter_rsp_short.toml` with `OUTLINE=short`) and the own checks (`SIGNOFF_ARGS=--record` to record its figures) |
-
-Every layout target takes `OUTLINE=short`, `OUTLINE=compact` or
-`OUTLINE=mission` (the default), and `make bench extra` take the 64-bin
-configuration with `OUTLINE=short`. Each stage saves a database and is redone only when the content of
-its inputs changes. `build/` may be a link to a cache folder.
+The other make targets are listed in [doc/releases.rst](doc/releases.rst),
+section Make targets. Every layout target takes `OUTLINE=short`,
+`OUTLINE=compact`, `OUTLINE=eco` or `OUTLINE=mission` (the default). Each stage
+saves a database and is redone only when the content of its inputs changes.
+`build/` may be a link to a cache folder.
 
 ## Building the products
 
@@ -127,8 +105,12 @@ tree of scripts. `OUTLINE=compact` on the make command line builds release
 | release 2.2, mission outline | `make model`, `make bench`, `make extra`, `make place`, `make gds`, `make check-dropin`, `make path-classes`, and `make signoff` for the whole sign-off run |
 | release 3.2, compact outline | the same layout targets with `OUTLINE=compact`, `make check-pin-order OUTLINE=compact` in place of `make check-dropin`, and `make signoff OUTLINE=compact` |
 | release 4.0, short outline | `make model`, `make bench extra OUTLINE=short`, `make place path-classes-placed OUTLINE=short`, `make signoff OUTLINE=short` |
+| release 2.3, ECO on release 2.2 | `make model`, `make bench extra OUTLINE=eco`, `make gds OUTLINE=eco` (which rebuilds release 2.2 first), `make check-dropin OUTLINE=eco`, `make eco-pictures OUTLINE=eco`, `make signoff OUTLINE=eco` |
 
-The commands of release 2.3 will be given here with its release. Earlier
+`OUTLINE=eco` applies `eco/near_range.patch` to a copy of the RTL and the
+benches in `build/eco/src/`, synthesizes it with release 2.2's script, and
+builds the change into release 2.2's routed database with
+`flow/eco_near_range.tcl`. Its bounds are in `flow/outline_eco.tcl`. Earlier
 releases are built from their own commits with `make signoff`, as their own
 READMEs give it.
 
@@ -141,13 +123,20 @@ a `signoff run` that ends in SIGNOFF PASS signs the design off.
 
 ## Open items
 
-The figures below are those of commit c7ee3f1 (releases 2.2 and 3.2) and
-df3976b (release 4.0). Nothing is open in `signoff/pending` or `tb/pending`.
+The figures below are those of commit c7ee3f1 (releases 2.2 and 3.2),
+df3976b (release 4.0) and run f18 (release 2.3). Nothing is open in `signoff/pending` or `tb/pending`.
 Each item is given in full, with the weaknesses of earlier releases, in
 [doc/releases.rst](doc/releases.rst), section Open items and known
 weaknesses.
 
-- Release 2.3 is being made and is not signed off.
+- Release 2.3's ARMED figure (3.688 mW) is 12 uW under its bound, which the
+  specification derives with no margin of its own, and it rests on where the
+  ECO puts the register file's data muxes (run record 038).
+- Release 2.3's mutant draw leaves 10, 24 and 27 (all) and 92, 94, 96 and
+  100 (control), all in ingress and crossbar logic that the patch does not
+  touch; 10 is new to this draw and has no proof or test of its own.
+- `rst_core_n` and `rst_adc_n` clearing or keeping the `MIN_RANGE` copy
+  cannot be seen at the ports and has no test.
 - The far SRAM clock pins are a structural limit of the clock tree. At ss
   the latest register leads the latest SRAM pin by only 0.039 ns on release
   2.2 and 0.070 ns on release 4.0.
