@@ -1048,8 +1048,12 @@ These are release 2.3's own, found and left as they are:
   100 (control), all in ingress and crossbar logic that the patch does not
   change. 24, 27, 92, 94, 96 and 100 are the classes of release 2.2's and
   4.0's survivors below. 10 (``beat_count != 0`` stuck at 1 in
-  ``u_ingress.acquiring``) is new to this draw and has no test or proof of
-  its own.
+  ``u_ingress.acquiring``) is new to this draw. It can only show if the count
+  is zero in ACQUIRE, which the beat that enters ACQUIRE prevents by counting
+  itself. ``formal/prove.sh i10`` states that invariant on the slice of i93;
+  it gave no answer in 20 minutes, so mutant 10 rests on no proof and no
+  test. ``formal/prove.sh j10``, the same check on a copy whose first beat is
+  not counted, fails at step 17 as it should.
 - What ``rst_core_n`` and ``rst_adc_n`` do to the ``MIN_RANGE`` copy cannot be
   seen at the ports, since neither leaves a snapshot running, and has no
   test. The order-free write within two ``clk_fab`` cycles of a snapshot

@@ -6,7 +6,8 @@ module darter_watch #(
   parameter RANGE_LOG2 = 7,
 `endif
   parameter KEEP_INGRESS = 1,
-  parameter KEEP_XBAR = 1
+  parameter KEEP_XBAR = 1,
+  parameter ACQUIRE_COUNT = 0   // 1: the count in ACQUIRE in place of the count outside it
 ) (
   input  wire         clk_adc,
   input  wire         clk_scan,
@@ -129,9 +130,14 @@ module darter_watch #(
   // INVARIANTS
   // A beat count other than zero is only ever seen in ACQUIRE, so the count's clear outside ACQUIRE never acts.
   // A stage runs only after two cube edges out of reset, so it never reads the first stage_done after a reset.
+  // In ACQUIRE the count is never zero either, since the beat that enters ACQUIRE counts itself, so the
+  // count's test in acquiring never acts.
   always @* begin
-    if (KEEP_INGRESS) begin
+    if (KEEP_INGRESS && !ACQUIRE_COUNT) begin
       assert (beat_count == 0 || state == ACQUIRE);
+    end
+    if (KEEP_INGRESS && ACQUIRE_COUNT) begin
+      assert (beat_count != 0 || state != ACQUIRE);
     end
     if (KEEP_XBAR) begin
       assert (!stage_running || cube_edges == 2'd2);

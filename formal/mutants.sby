@@ -10,6 +10,8 @@ j93 watch search inv93 plain_seq
 j91 watch search inv91 plain_ingress
 c93 watch reach inv93 plain_ingress plain_seq
 c91 watch reach inv91 plain_ingress plain_seq
+i10 watch proof inv10 plain_ingress plain_seq
+j10 watch search inv10 plain_seq
 
 [options]
 multiclock on
@@ -40,6 +42,7 @@ plain_ingress: read_verilog -DSYNTHESIS darter_ingress_probe.v
 plain_seq: read_verilog -DSYNTHESIS darter_seq_probe.v
 j93: read_verilog -DSYNTHESIS darter_ingress_probe_wrong.v
 j91: read_verilog -DSYNTHESIS darter_seq_probe_wrong.v
+j10: read_verilog -DSYNTHESIS darter_ingress_probe_wrong10.v
 read_verilog -formal darter_slice.v darter_miter.sv darter_watch.sv
 m93: chparam -set MUTANT 93 -set KEEP_XBAR 0 darter_miter
 v93: chparam -set MUTANT 1093 -set KEEP_XBAR 0 darter_miter
@@ -48,6 +51,7 @@ v91: chparam -set MUTANT 1091 -set KEEP_INGRESS 0 darter_miter
 m25: chparam -set MUTANT 25 -set KEEP_INGRESS 0 darter_miter
 inv93: chparam -set KEEP_XBAR 0 darter_watch
 inv91: chparam -set KEEP_INGRESS 0 darter_watch
+inv10: chparam -set KEEP_XBAR 0 -set ACQUIRE_COUNT 1 darter_watch
 miter: prep -top darter_miter
 watch: prep -top darter_watch
 memory_map
@@ -78,6 +82,7 @@ $FORMAL_SOURCES/darter_ingress_m93.v
 $FORMAL_SOURCES/darter_ingress_v93.v
 $FORMAL_SOURCES/darter_xbar_m91.v
 $FORMAL_SOURCES/darter_xbar_v91.v
+$FORMAL_SOURCES/darter_ingress_probe_wrong10.v
 $FORMAL_SOURCES/darter_xbar_m25.v
 $FORMAL_SOURCES/darter_ingress_probe.v
 $FORMAL_SOURCES/darter_seq_probe.v

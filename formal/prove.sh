@@ -68,6 +68,11 @@ variant("rtl/darter_seq.v", "darter_seq", "darter_seq_probe_wrong",
                         "      stage_pending <= 1'b0;\n      cfar_start <= 1'b0;\n")],
         module_name="darter_seq_probe")
 
+variant("rtl/darter_ingress.v", "darter_ingress", "darter_ingress_probe_wrong10",
+        beat_probe + [("      beat_count <= beat_index + 1'b1;\n",
+                       "      beat_count <= beat_first ? beat_count : beat_index + 1'b1;\n")],
+        module_name="darter_ingress_probe")
+
 # Changes that do reach the outputs, to see each proof fail.
 variant("rtl/darter_ingress.v", "darter_ingress", "darter_ingress_v93", [acquire_stuck, beat_kept])
 variant("rtl/darter_xbar.v", "darter_xbar", "darter_xbar_v91",

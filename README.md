@@ -134,7 +134,8 @@ weaknesses.
   ECO puts the register file's data muxes (run record 038).
 - Release 2.3's mutant draw leaves 10, 24 and 27 (all) and 92, 94, 96 and
   100 (control), all in ingress and crossbar logic that the patch does not
-  touch; 10 is new to this draw and has no proof or test of its own.
+  touch; 10 is new to this draw, and its invariant's proof
+  (`formal/prove.sh i10`) gave no answer in 20 minutes.
 - `rst_core_n` and `rst_adc_n` clearing or keeping the `MIN_RANGE` copy
   cannot be seen at the ports and has no test.
 - The far SRAM clock pins are a structural limit of the clock tree. At ss
