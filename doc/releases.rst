@@ -25,7 +25,7 @@ Products
      - mission, as release 2.2
      - 6,106,947 um2
      - SIGNOFF PASS with ``signoff/darter_rsp_eco.toml``, runs f18 and r12,
-       release commit in run record 039; every own check passes
+       release commit a9590d3; every own check passes
    * - 4.0, the short-range derivative (main)
      - short, two columns of four 256x32 banks
      - 3,028,595 um2 (limit 3,100,000)
@@ -102,7 +102,12 @@ moved or was removed.
 Run f18 is ``make signoff OUTLINE=eco SIGNOFF_ARGS=--record`` from a clean
 clone of commit 4dcbbc2: SIGNOFF PASS with 30 checks and every own check
 passing. Run r12 is ``make signoff OUTLINE=eco SIGNOFF_ARGS=--release`` from
-a clean clone of the release commit beside the locked files (run record 039).
+a clean clone of the release commit a9590d3 beside the locked files: SIGNOFF
+PASS with 31 checks (the release bars, lock and record among them), the same
+DEF as f18 and every own check passing, with the hand-off views and their
+manifest. Runs rb4 and rb5 rebuilt release 3.2's and 4.0's DEFs from the
+release commit byte for byte, and r12 release 2.2's as the ECO's start (run
+record 039).
 The ECO's own development, five layouts e1 to e5 and the placed change, is
 in run record 038.
 
@@ -1065,7 +1070,16 @@ These are release 2.3's own, found and left as they are:
   release 2.2's scan patterns no longer apply.
 
 
-Nothing is open in ``signoff/pending`` or ``tb/pending``, and every target of
+``signoff/pending`` holds one row, ``early/darter_rsp_eco:exceptions:paths``.
+CI's early check of release 2.3 runs on the patched copy's synthesized
+netlist, whose scan chains are not stitched, and fails the four scan-port
+exceptions of ``constraints/func.sdc`` (lines 98 to 101) for matching no
+path, although ``signoff help early`` says that it leaves that out for
+unstitched chains. Release 2.2's synthesized netlist fails the same way
+(checked once by hand on the release commit). The row's reason starts with
+``tool:``, and the whole runs f18 and r12 pass ``exceptions`` on the layout.
+It was added after run r12, so r12 ran with no pending row. ``tb/pending``
+is empty, and every target of
 releases 2.3, 4.0, 2.2 and 3.2 is met. These weaknesses of release 4.0 were found
 and are left as they are:
 

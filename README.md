@@ -57,7 +57,7 @@ compact outline's release 3.2, and release 4.0 against release 3.2, are in
 
 | release | outline | die | status | commit | runs |
 |---|---|---|---|---|---|
-| 2.3, the near-range gate, an all-layer ECO on release 2.2's routed layout | mission, as release 2.2 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_eco.toml`; every own check passes | the release commit in run record 039 | f18, r12 |
+| 2.3, the near-range gate, an all-layer ECO on release 2.2's routed layout | mission, as release 2.2 | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_eco.toml`; every own check passes | a9590d3 | f18, r12 |
 | 2.2, the 100 MHz grade after the second power round | mission, 4:3 at 45% starting utilization | 6,106,947 um2 | SIGNOFF PASS with `signoff/darter_rsp_100.toml`; every own check passes | c7ee3f1 | f14, r9 |
 | 3.2, the compact derivative after the second power round | compact | 3,943,812 um2 (limit 4,000,000) | SIGNOFF PASS with `signoff/darter_rsp_compact.toml`; every own check passes | c7ee3f1 | f15, r10 |
 | 4.0, the short-range derivative | short, two columns of four 256x32 banks | 3,028,595 um2 (limit 3,100,000) | SIGNOFF PASS with `signoff/darter_rsp_short.toml`; every own check passes | df3976b | f17, r11 |
@@ -124,7 +124,8 @@ a `signoff run` that ends in SIGNOFF PASS signs the design off.
 ## Open items
 
 The figures below are those of commit c7ee3f1 (releases 2.2 and 3.2),
-df3976b (release 4.0) and run f18 (release 2.3). Nothing is open in `signoff/pending` or `tb/pending`.
+df3976b (release 4.0) and run f18 (release 2.3). `signoff/pending` holds
+one row, for CI's early check of release 2.3 (below); `tb/pending` is empty.
 Each item is given in full, with the weaknesses of earlier releases, in
 [doc/releases.rst](doc/releases.rst), section Open items and known
 weaknesses.
@@ -153,6 +154,12 @@ weaknesses.
   synchronizers writer first, so the netlist runs one cycle ahead of the RTL
   there. Run record 037 traced it to the simulation, not the netlist; the
   check's windows start 10 ns early and its verdicts stand.
+- tool: CI's early check of release 2.3 on its synthesized netlist, whose
+  scan chains are not stitched yet, judges whether the four scan-port
+  exceptions match a path, which `signoff help early` says it leaves out;
+  release 2.2's netlist fails the same way. The row
+  `early/darter_rsp_eco:exceptions:paths` in `signoff/pending` keeps it
+  open. The whole runs f18 and r12 pass exceptions on the layout.
 - Sign-off leaves out DRC density, takes the SRAMs as black boxes in DRC and
   LVS and holds `scan_en` and `scan_mode` at 0 in equivalence (its notes in
   runs f10 and r5). The scan shift simulation is two-state and tests no
