@@ -525,7 +525,7 @@ their ``+test=NAME`` option.
      - ``flow/outline_eco.tcl`` takes the mission outline's settings and
        overrides only the ECO's bounds. make passes it to the own checks of
        ``build/eco/``.
-     - the own checks of run e5, each seen to fail once on a bound set
+     - the own checks of runs e4 and e5, each seen to fail once on a bound set
        below its figure (run record 038)
    * - PR-1
      - A port gate's latch samples its enable while the clock is low, and

@@ -188,7 +188,8 @@ specification derives with no margin of its own (review row PR-31).
 Checks of the bounds
 --------------------
 
-The own checks were run once on e4 with bounds below their figures, from
+The own checks were run once with bounds below their figures (clocks on e5,
+power on e4's activity), from
 copies of ``flow/outline_eco.tcl`` outside the project:
 
 * clocks, ``clk_core`` at 3.0 ns and 0.40 ns:

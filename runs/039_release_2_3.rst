@@ -168,7 +168,14 @@ the picture script and its make target, and ``.ci/run``.
    * - ci43
      - ``.ci/run`` from a clean clone of 04f8d33 (the release commit with
        the formal slice's i10 and j10) with an empty HOME
-     - RESULT_CI43
+     - failed after 713 s in release 2.3's early check: ``fail paths: 4 of
+       22 exceptions match no path in any mode: set_max_delay at
+       constraints/func.sdc:98, ...`` (the scan-port exceptions on a netlist
+       whose chains are not stitched); every other part passed
+   * - ci44
+     - the same from a clean clone of 741d44f, with the tool row
+       ``early/darter_rsp_eco:exceptions:paths`` in ``signoff/pending``
+     - passed in 682 s, with release 2.3's early check ``SIGNOFF PARTIAL`` (``open: exceptions``)
 
 Release 2.2's DEF is rebuilt inside r12 as the ECO's start, and release 3.2's
 and 4.0's by rb4 and rb5.

@@ -108,3 +108,9 @@ e3,b7473be with distinct names,sign-off FAIL (frozen; parasitics; power; ir; lvs
 e4,e423812 before the data muxes moved (escaped names; start cells held; SRAM view in the GDS),sign-off 30 passed; record had no rows; ARMED 3.708 mW,0.542,0,0.143,,0,560320,038_near_range_eco.rst
 e5,e423812 (make gds OUTLINE=eco THREADS=8),GDS and own checks (ARMED 3.688 mW; DEF d265519bc25c),0.542,0,0.143,,0,560559,038_near_range_eco.rst
 f18,4dcbbc2 make signoff OUTLINE=eco SIGNOFF_ARGS=--record from a clean clone,SIGNOFF PASS (30 checks) and every own check; DEF d265519bc25c as e5,0.601,0,0.131,,0,560559,039_release_2_3.rst
+r12,a9590d3 make signoff OUTLINE=eco SIGNOFF_ARGS=--release from a clean clone beside the locked files,SIGNOFF PASS (31 checks with the release bars) and every own check; DEF d265519bc25c as f18,0.601,0,0.131,,0,560559,039_release_2_3.rst
+rb4,a9590d3 make gds OUTLINE=compact from a clean clone,GDS (DEF 391901ce14e4 as release 3.2),,,,,0,,039_release_2_3.rst
+rb5,a9590d3 make gds OUTLINE=short from a clean clone,GDS (DEF bfa1e0b2009a as release 4.0),,,,,0,,039_release_2_3.rst
+nu2,a9590d3 the README's commands for release 2.3 in a clean clone with an empty HOME (make model; bench extra gds check-dropin eco-pictures OUTLINE=eco),GDS (DEFs as release 2.2 and f18; every command passes),,,,,0,,039_release_2_3.rst
+ci43,04f8d33 .ci/run from a clean clone with an empty HOME,CI (fails after 713 s: release 2.3's early check on its synthesized netlist),,,,,,,039_release_2_3.rst
+ci44,741d44f .ci/run from a clean clone with an empty HOME,CI (passes in 682 s),,,,,,,039_release_2_3.rst

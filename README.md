@@ -80,9 +80,9 @@ configurations with their probes, then the three outlines through detailed
 placement with the floorplan, spare-cell, pin, early sign-off and
 equivalence checks; and release 2.3's part (the cone extractor's cases, the
 patch applied and synthesized, the lock, design and bench checks of the
-patched copy and its early sign-off). Before release 2.3's part was added,
-`.ci/run` passed in 908 s from a clean clone of 37f6752 (run ci42); run
-record 039 gives the time with it.
+patched copy and its early sign-off). From a clean clone of 741d44f with an
+empty HOME and the machine to itself, `.ci/run` passed in 682 s (run ci44,
+run record 039).
 
 The other make targets are listed in [doc/releases.rst](doc/releases.rst),
 section Make targets. Every layout target takes `OUTLINE=short`,
