@@ -9,7 +9,9 @@ detections on a valid/ready stream. An AHB-Lite slave holds the registers and
 a window onto the cube. The block is one flat level, `darter_rsp`, on sky130hd,
 and runs at 100 MHz on two outlines. A short-range derivative for rooms,
 `darter_rsp_short`, takes 64 samples a chirp into eight 256x32 SRAMs and is
-built from the same sources under one define, on a third outline.
+built from the same sources under one define, on a third outline. Release
+2.3 adds a near-range gate, so that cells below a set range bin are never
+sent, as an ECO on release 2.2's routed layout.
 
 The specification, the interface, the integration notes, the design review
 and the releases are in [doc/](doc/), and the run records in [runs/](runs/).
