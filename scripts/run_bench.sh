@@ -63,34 +63,40 @@ if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/bench" ]; then
 fi
 
 # RUNS
+# Each run goes at the 100 MHz grade's clk_core period and at the required 80 MHz, with clk_fab at twice the
+# period. PERIODS picks others.
+PERIODS=${PERIODS:-10 12.5}
 passed=0
 failed=0
 total_cpu=0
-for test in $TESTS; do
-    log="$BUILD/run.$test.log"
-    "$BUILD/obj/bench" +verilator+seed+1 +test="$test" +seed="$SEED" +period_ns=10 > "$log" 2>&1
-    code=$?
-    cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
-    cpu=${cpu:-0}
-    total_cpu=$(awk -v a="$total_cpu" -v b="$cpu" 'BEGIN { print a + b }')
-    verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
-    collisions=$(grep -c 'WARNING: Writing and reading' "$log")
-    probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
-    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && [ "$probes" -eq 1 ] &&
-        ! grep -q '%Error' "$log"; then
-        passed=$((passed + 1))
-        printf '%-14s pass  %6.1f s\n' "$test" "$cpu"
-    else
-        failed=$((failed + 1))
-        reason=$(grep -m 1 'ERROR\|%Error' "$log")
-        [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
-        [ "$probes" -ne 1 ] && reason="no port gate summary without errors; $reason"
-        printf '%-14s FAIL  %6.1f s  %s\n' "$test" "$cpu" "${reason:-${verdict:-no verdict}}"
-    fi
+for period in $PERIODS; do
+    mkdir -p "$BUILD/$period"
+    for test in $TESTS; do
+        log="$BUILD/$period/run.$test.log"
+        "$BUILD/obj/bench" +verilator+seed+1 +test="$test" +seed="$SEED" +period_ns="$period" > "$log" 2>&1
+        code=$?
+        cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+        cpu=${cpu:-0}
+        total_cpu=$(awk -v a="$total_cpu" -v b="$cpu" 'BEGIN { print a + b }')
+        verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
+        collisions=$(grep -c 'WARNING: Writing and reading' "$log")
+        probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
+        if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ] && [ "$probes" -eq 1 ] &&
+            ! grep -q '%Error' "$log"; then
+            passed=$((passed + 1))
+            printf '%-14s %5s ns  pass  %6.1f s\n' "$test" "$period" "$cpu"
+        else
+            failed=$((failed + 1))
+            reason=$(grep -m 1 'ERROR\|%Error' "$log")
+            [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
+            [ "$probes" -ne 1 ] && reason="no port gate summary without errors; $reason"
+            printf '%-14s %5s ns  FAIL  %6.1f s  %s\n' "$test" "$period" "$cpu" "${reason:-${verdict:-no verdict}}"
+        fi
+    done
+    case " $TESTS " in
+        *" workload "*) grep -h '^FIGURE' "$BUILD/$period/run.workload.log" | sed "s/^/  $period ns  /" ;;
+    esac
 done
-case " $TESTS " in
-    *" workload "*) grep -h '^FIGURE' "$BUILD/run.workload.log" | sed 's/^/  /' ;;
-esac
 echo "total cpu ${total_cpu} s"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -72,38 +72,43 @@ for variant in $VARIANTS; do
 done
 
 # RUNS
-# A plain run has no probe summary.
+# Each run goes at the 100 MHz grade's clk_core period and at the required 80 MHz. A plain run has no probe
+# summary.
+PERIODS=${PERIODS:-10 12.5}
 passed=0
 failed=0
-for test in $TESTS; do
-    reason=""
-    cpu=0
-    for variant in $VARIANTS; do
-        log="$BUILD/run.$test.$variant.log"
-        "$BUILD/$variant/extra" +verilator+seed+1 +test="$test" +period_ns=10 ${RUN_ARGS:-} > "$log" 2>&1
-        code=$?
-        seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
-        cpu=$(awk -v a="$cpu" -v b="${seconds:-0}" 'BEGIN { print a + b }')
-        verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
-        collisions=$(grep -c 'WARNING: Writing and reading' "$log")
-        probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
-        [ $variant = plain ] && probes=1
-        if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ "$collisions" -ne 0 ] || [ "$probes" -ne 1 ] ||
-            grep -q '%Error\|BENCH FAIL' "$log"; then
-            reason="$variant: $(grep -m 1 'BENCH FAIL\|%Error' "$log")"
-            [ "$collisions" -ne 0 ] && reason="$reason; $collisions SRAM read and write collisions"
-            [ "$probes" -ne 1 ] && reason="$reason; no port gate summary without errors"
-            [ -z "$verdict" ] && reason="$reason; no verdict"
-            break
+for period in $PERIODS; do
+    mkdir -p "$BUILD/$period"
+    for test in $TESTS; do
+        reason=""
+        cpu=0
+        for variant in $VARIANTS; do
+            log="$BUILD/$period/run.$test.$variant.log"
+            "$BUILD/$variant/extra" +verilator+seed+1 +test="$test" +period_ns="$period" ${RUN_ARGS:-} > "$log" 2>&1
+            code=$?
+            seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
+            cpu=$(awk -v a="$cpu" -v b="${seconds:-0}" 'BEGIN { print a + b }')
+            verdict=$(sed -n '/^- .*Verilog \$finish/q; /^BENCH /p' "$log" | tail -1)
+            collisions=$(grep -c 'WARNING: Writing and reading' "$log")
+            probes=$(grep -c '^PORT GATES 8 banks, [1-9][0-9]* checks, .*, 0 errors$' "$log")
+            [ $variant = plain ] && probes=1
+            if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ "$collisions" -ne 0 ] || [ "$probes" -ne 1 ] ||
+                grep -q '%Error\|BENCH FAIL' "$log"; then
+                reason="$variant: $(grep -m 1 'BENCH FAIL\|%Error' "$log")"
+                [ "$collisions" -ne 0 ] && reason="$reason; $collisions SRAM read and write collisions"
+                [ "$probes" -ne 1 ] && reason="$reason; no port gate summary without errors"
+                [ -z "$verdict" ] && reason="$reason; no verdict"
+                break
+            fi
+        done
+        if [ -z "$reason" ]; then
+            passed=$((passed + 1))
+            printf '%-24s %5s ns  pass  %6.2f s\n' "$test" "$period" "$cpu"
+        else
+            failed=$((failed + 1))
+            printf '%-24s %5s ns  FAIL  %6.2f s  %s\n' "$test" "$period" "$cpu" "$reason"
         fi
     done
-    if [ -z "$reason" ]; then
-        passed=$((passed + 1))
-        printf '%-24s pass  %6.2f s\n' "$test" "$cpu"
-    else
-        failed=$((failed + 1))
-        printf '%-24s FAIL  %6.2f s  %s\n' "$test" "$cpu" "$reason"
-    fi
 done
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -28,13 +28,13 @@ expect_failure() {
     local bench=$1 name=$2 test=$3 pattern=$4
     local log result
     if [ "$bench" = extra ]; then
-        log="$WORK/$name/extra/run.$test.probed.log"
+        log="$WORK/$name/extra/10/run.$test.probed.log"
         RTL_DIR="$WORK/$name/rtl" EXTRA_BUILD="$WORK/$name/extra" RUN_ARGS=+verilator+error+limit+1000 \
-            EXTRA_VARIANTS=probed scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
+            EXTRA_VARIANTS=probed PERIODS=10 scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
         result=$?
     else
-        log="$WORK/$name/bench/run.$test.log"
-        RTL_DIR="$WORK/$name/rtl" BENCH_BUILD="$WORK/$name/bench" scripts/run_bench.sh "$test" \
+        log="$WORK/$name/bench/10/run.$test.log"
+        RTL_DIR="$WORK/$name/rtl" BENCH_BUILD="$WORK/$name/bench" PERIODS=10 scripts/run_bench.sh "$test" \
             > "$WORK/$name/$test.out" 2>&1
         result=$?
     fi
