@@ -57,24 +57,29 @@ fi
 } > "$BUILD/files.f"
 
 # RUNS
+# At the 100 MHz grade's clk_core period and at the required 80 MHz, unless PERIODS names others.
+PERIODS=${PERIODS:-10 12.5}
 passed=0
 failed=0
-for test in $TESTS; do
-    log="$BUILD/run.$test.log"
-    poppy sim -f "$BUILD/files.f" --top "$BENCH_TOP" --seed "$SEED" --cache "$BUILD/cache" --threads 4 "${START[@]}" \
-        +test="$test" +seed="$SEED" +period_ns=10 > "$log" 2>&1
-    code=$?
-    verdict=$(grep '^BENCH ' "$log" | tail -1)
-    collisions=$(grep -c 'WARNING: Writing and reading' "$log")
-    if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ]; then
-        passed=$((passed + 1))
-        printf '%-14s pass\n' "$test"
-    else
-        failed=$((failed + 1))
-        reason=$(grep -m 1 '^ERROR' "$log")
-        [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
-        printf '%-14s FAIL  %s\n' "$test" "${reason:-${verdict:-exit code $code}}"
-    fi
+for period in $PERIODS; do
+    mkdir -p "$BUILD/$period"
+    for test in $TESTS; do
+        log="$BUILD/$period/run.$test.log"
+        poppy sim -f "$BUILD/files.f" --top "$BENCH_TOP" --seed "$SEED" --cache "$BUILD/cache" --threads 4 "${START[@]}" \
+            +test="$test" +seed="$SEED" +period_ns="$period" > "$log" 2>&1
+        code=$?
+        verdict=$(grep '^BENCH ' "$log" | tail -1)
+        collisions=$(grep -c 'WARNING: Writing and reading' "$log")
+        if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$collisions" -eq 0 ]; then
+            passed=$((passed + 1))
+            printf '%-14s %5s ns  pass\n' "$test" "$period"
+        else
+            failed=$((failed + 1))
+            reason=$(grep -m 1 '^ERROR' "$log")
+            [ "$collisions" -ne 0 ] && reason="$collisions SRAM read and write collisions; $reason"
+            printf '%-14s %5s ns  FAIL  %s\n' "$test" "$period" "${reason:-${verdict:-exit code $code}}"
+        fi
+    done
 done
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
