@@ -299,6 +299,11 @@ A reset of one domain alone does this at the ports:
      - ADC beats are dropped; a partial snapshot in ACQUIRE is dropped and
        counted, with ``irq`` if enabled
 
+A snapshot cut by ``rst_core_n`` in CFAR leaves the words already sent
+without a trailer. The detection receiver is therefore reset with
+``rst_core_n``, or drops the words ahead of each trailer beyond the trailer's
+count of sent detections.
+
 Where ``rst_fab_n`` is the bus reset (HRESETn), the manager is in reset too
 and none of these transfers occurs. The AHB outputs are known from the first
 ``clk_fab`` edge with ``ahb_hready`` high.

@@ -264,8 +264,12 @@ transmitters 0 to 3 in turn, 2,048 beats in all. ``adc_first`` marks beat 0 of
 chirp 0 and no other beat. ``adc_valid`` may have gaps of any length, between
 chirps and inside them.
 
-Beats pass the ingress FIFO in order and are handled by the sequencer state in
-the ``clk_core`` cycle in which they leave it:
+A beat leaves the ingress FIFO within 7 ``clk_core`` cycles of the
+``clk_adc`` edge that takes it (70 ns at 100 MHz, 87.5 ns at 80 MHz), from the
+FIFO table's 3 edges until its write pointer is seen, 3 older beats ahead of
+it and one cycle held by a window write (Darter-RSP specification, section
+Ingress FIFO). Beats pass the FIFO in order and are handled by the sequencer
+state in the ``clk_core`` cycle in which they leave it:
 
 .. list-table::
    :header-rows: 1
@@ -482,16 +486,18 @@ data-phase cycles, whatever its outcome, unless a fabric reset ends it
 early (section Where requests meet). The access is served
 when the core is in IDLE, ARMED or ACQUIRE, and gets ERROR with no effect in
 RANGE, AZIMUTH, ELEVATION and CFAR and while the core is in reset. Grant or
-ERROR is decided in ``clk_core`` from the state in the cycle in which the
-request reaches the sequencer.
+ERROR is decided in ``clk_core`` from the state in the first ``clk_core``
+cycle after the address phase.
 
 In IDLE and ARMED the cube holds the power of the last snapshot, cell
 ``(t, a, r)`` for elevation bin ``t``, azimuth bin ``a`` and range bin ``r``,
-until ingress overwrites it. In ACQUIRE the cells that ingress has already
+until ingress overwrites it. After ``rst_core_n`` cut a snapshot in RANGE,
+AZIMUTH or ELEVATION, the cube holds that snapshot's partly processed words
+until ingress overwrites them. In ACQUIRE the cells that ingress has already
 written hold windowed samples ``{Q, I}``. A window write stores its word until
 ingress writes the same cell. A window write accepted in ACQUIRE counts in the
-block scaling of the first range stage even when ingress overwrites the cell
-later.
+block scaling of the first range stage, unless a restart follows it, even when
+ingress overwrites the cell later.
 
 Registers
 =========
@@ -525,7 +531,8 @@ of ``clk_core`` values, reset by ``rst_core_n``, and lag the core by up to 2
      - RO
      - live
      - [2:0] state (core), [8] ``CORE_RESET``, 1 while the fabric sees the
-       core in reset
+       core in reset, from at most 5 ``clk_fab`` edges after ``rst_core_n``
+       falls until at most 5 after it rises
    * - 0x0C
      - ``CFAR_CFG``
      - RW
@@ -639,6 +646,9 @@ outcome and nothing else.
        waits for it, and a write counts in the scaling of the first range
        stage. A request that arrives in RANGE gets ERROR. The order between
        the last beat and the request is free.
+   * - window access around the step from CFAR to ARMED or IDLE
+     - ERROR for an address phase at or before the ``clk_core`` edge that
+       accepts the trailer, served from the next ``clk_core`` edge on.
    * - window access around the step from IDLE to ARMED, ARMED to IDLE or
        ARMED to ACQUIRE
      - Served in either state.
@@ -728,7 +738,8 @@ OKAY for a transfer that was not made.
    * - ``rst_core_n``
      - sequencer (IDLE, then ARMED if ``ENABLE`` is 1), engine, crossbar,
        CFAR, both FIFO sides, the core registers (counters, ``LAST_RESULT``).
-       A snapshot in flight is lost and not counted.
+       A snapshot in flight is lost and not counted. Words already sent of a
+       snapshot cut in CFAR get no trailer.
      - fabric registers, cube contents. Registers are served throughout and
        ``STATUS.CORE_RESET`` reads 1.
    * - ``rst_fab_n``

@@ -418,7 +418,8 @@ Let ``M`` be the largest component magnitude, ``|I|`` or ``|Q|`` with
 ``|-32768| = 32768``, over every word that the previous stage wrote. For
 stage 0 the previous writer is ingress together with every window write
 accepted in ACQUIRE. The tracker sits on the port-0 write data in ``u_xbar``.
-It is cleared on entry to ACQUIRE and at each stage start, in the same edge in
+It is cleared on entry to ACQUIRE, at a restart in ACQUIRE and at each stage
+start, in the same edge in
 which the engine latches the shift for that stage.
 
 A twiddle has ``|Wr| + |Wi| <= 46,340`` (at ``k = 16``, 23,170 each), so
@@ -559,7 +560,10 @@ The workload run prints ``FIGURE processing_cycles N``, the number of
 ``clk_core`` edge after the ``clk_adc`` edge that takes it) to the
 ``clk_core`` edge at which ``det_last`` is accepted, with ``det_ready`` held
 high. It reports the largest value over its snapshots, against the limit of
-16,000.
+16,000. On the workload's two scenes (``CFAR_CFG`` 0x0000C012, which gives 4
+training cells and 1 guard cell on each side, with 13 and 17 detections sent)
+the run measures 13,565 cycles with two butterflies. The bound for any input
+is the worst case above, 14,650 cycles.
 
 Ingress FIFO
 ============
@@ -644,18 +648,19 @@ outstanding. The plan below counts ``clk_core`` edges after the address phase
 
    * - edge
      - step
-   * - 2
-     - end of data-phase cycle 1, the fabric registers the request and the
-       write data
-   * - 3
+   * - 0
+     - end of the address phase, the fabric registers the request
+   * - 1
      - the sequencer registers the request with grant or ERROR and raises the
-       cube gate enable, an ERROR is sent back
-   * - 4
-     - first ``clk_cube`` edge, the SRAM captures the address of the read or
-       the write (edge 5 when a read waits for an ingress write of the same
-       word)
-   * - 5
-     - read data and response registered (edge 6 when the read waited)
+       cube gate enable, a granted read goes to the crossbar
+   * - 2
+     - end of data-phase cycle 1, the fabric registers the write data and a
+       granted write goes to the crossbar, first ``clk_cube`` edge, the SRAM
+       captures the address of a read (edge 3 when it waits for an ingress
+       write of the same word)
+   * - 3
+     - the SRAM captures the write, read data and response registered (edge 4
+       when the read waited)
    * - 6
      - the fabric samples an ERROR and drives ``hresp`` high in data-phase
        cycles 4 and 5
@@ -1701,8 +1706,8 @@ behaves cycle for cycle as section Interface gives it.
      - at most 15%
      - at most 15%
    * - processing cycles, read-to-write loop
-     - at most 13,565, 9 cycles
-     - at most 13,565, 9 cycles
+     - at most 13,565 on the workload, 9 cycles
+     - at most 13,565 on the workload, 9 cycles
 
 The standard-cell targets stand in ``flow/outline_*.tcl`` and the idle check
 (``scripts/idle_ratio.sh``) holds the layout to them. The standard-cell
@@ -2033,8 +2038,8 @@ Targets
      - at most 3.1 and 0.50 ns (3.322 and 0.591)
      - at most 3.1 and 0.50 ns (3.065 and 0.474)
    * - processing cycles, read-to-write loop
-     - at most 13,565, 9 cycles
-     - at most 13,565, 9 cycles
+     - at most 13,565 on the workload, 9 cycles
+     - at most 13,565 on the workload, 9 cycles
 
 The clock bounds keep 0.4 ns of insertion and 0.1 ns of skew under the
 limits of section Clocking for a later metal-only change. The standard-cell
@@ -2991,7 +2996,7 @@ starts (order free, as for the other fields).
 ``ID`` stays 0x44525350. Software tells release 2.3 from release 2.2 by
 writing the field and reading it back, since release 2.2 reads 0 in bits
 22:16. With ``MIN_RANGE`` 0 every port, register read and trailer is release
-2.2's, cycle for cycle, and processing stays within 13,565 cycles.
+2.2's, cycle for cycle, processing time included.
 
 The gate
 --------
@@ -3160,7 +3165,7 @@ Targets
    * - standard cells at full load and in ARMED, idle ratio
      - 41.675 mW, 3.70 mW, 15%
    * - processing with ``MIN_RANGE`` 0
-     - at most 13,565 cycles
+     - at most 13,565 cycles on the workload
    * - outline, pins in order, bank places and spare kit against release 2.2
      - unchanged (``make check-dropin``)
    * - scan

@@ -156,7 +156,7 @@ in run record 038.
      - 0.24%
      - 0.24%
    * - processing after the last sample
-     - at most 13,565 cycles
+     - at most 13,565 cycles on the workload
      - 13,565 (``MIN_RANGE`` 0)
      - 13,565
    * - static IR drop per rail
@@ -446,7 +446,7 @@ commands in order for both outlines and rebuilt both DEFs byte for byte
      - 0.13%
      - ``scripts/check_hold_share.tcl``
    * - processing after the last sample
-     - at most 13,565 cycles, 9-cycle loop
+     - at most 13,565 cycles on the workload, 9-cycle loop
      - 13,565
      - 13,565
      - bench workload
@@ -558,7 +558,7 @@ order for both outlines and rebuilt both DEFs byte for byte
      - 8.46%
      - ``scripts/idle_ratio.sh``
    * - processing after the last sample
-     - at most 13,565 cycles
+     - at most 13,565 cycles on the workload
      - 13,565
      - 13,565
      - bench workload

@@ -40,7 +40,7 @@ of run f14. Release 2.3 has its own bounds for the standard cells and
 | setup at ss, 5% OCV | >= 0 | +0.601 ns | +0.602 ns | sign-off slack |
 | hold at ss, tt and ff, both modes | >= 0 | +0.131 ns (ff) | +0.128 ns (ff) | sign-off slack |
 | hold buffers | under 8% of standard-cell area | 0.24% | 0.24% | `scripts/check_hold_share.tcl` |
-| processing after the last sample | at most 13,565 cycles, 9-cycle loop | 13,565 (`MIN_RANGE` 0) | 13,565 | bench workload |
+| processing after the last sample | at most 13,565 cycles on the workload, 9-cycle loop | 13,565 (`MIN_RANGE` 0) | 13,565 | bench workload |
 | static IR drop per rail | at most 3% | 0.032% (0.575 mV) | 0.032% (0.575 mV) | sign-off ir |
 | DRC, LVS, antenna, router | clean | clean, 0 router violations | clean | sign-off |
 | cells at synthesis | at most 76,000 | 45,415 (patched copy) | 45,287 | sign-off size |
