@@ -17,18 +17,29 @@ SDC ?= constraints/func.sdc
 # patched copy of the sources (mk/eco.mk).
 OUTLINE ?= mission
 BUILD := build
+# SIGNOFF_80 runs the bench, coverage and mutants of the same sources at the required 80 MHz clocks, and
+# BENCH_PERIODS are the clk_core periods of make bench and make extra. The short-range part is specified at
+# the 100 MHz grade only.
 ifeq ($(OUTLINE),mission)
 OUT := $(BUILD)
 SIGNOFF_NAME := darter_rsp_100
+BENCH_PERIODS := 10 12.5
+SIGNOFF_80 := signoff/darter_rsp.toml
 else ifeq ($(OUTLINE),compact)
 OUT := $(BUILD)/compact
 SIGNOFF_NAME := darter_rsp_compact
+BENCH_PERIODS := 10 12.5
+SIGNOFF_80 := signoff/darter_rsp.toml
 else ifeq ($(OUTLINE),short)
 OUT := $(BUILD)/short
 SIGNOFF_NAME := darter_rsp_short
+BENCH_PERIODS := 10
+SIGNOFF_80 :=
 else ifeq ($(OUTLINE),eco)
 OUT := $(BUILD)/eco
 SIGNOFF_NAME := darter_rsp_eco
+BENCH_PERIODS := 10 12.5
+SIGNOFF_80 := signoff/darter_rsp_eco_80.toml
 else
 $(error OUTLINE is mission, compact, short or eco, not $(OUTLINE))
 endif
@@ -190,11 +201,13 @@ ci:
 	$(MAKE) -j4 --output-sync=target ci-signoff ci-layout extra-negative ci-eco
 
 # Release 2.3: the cone extractor on its small cases, the patch applied to a copy and synthesized, the lock,
-# design description and bench of the patched copy, and the early check on its synthesized netlist.
+# design description and bench of the patched copy at both grades' clocks, and the early check on its
+# synthesized netlist.
 ci-eco:
 	tests/eco/negative.sh $(BUILD)/eco_cones
 	$(MAKE) synth OUTLINE=eco THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/darter_rsp_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco -j 2
+	$(SIGNOFF) run signoff/darter_rsp_eco_80.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco_80 -j 2
 	$(SIGNOFF) run signoff/darter_rsp_eco.toml --early $(BUILD)/eco/synth/$(TOP).v
 
 # The benches of both configurations run again with their clock-gate probes, which sign-off's own bench runs
@@ -209,11 +222,12 @@ ci-outline-%:
 ci-outline: ci-flow check-floorplan ci-spares ci-pins early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
-# coverage and mutants of both configurations, and the compact outline's configuration with its own lock and
-# design checks.
+# coverage and mutants of both configurations, those of the 128-bin one again at the required 80 MHz clocks,
+# and the compact outline's configuration with its own lock and design checks.
 ci-signoff:
-	$(SIGNOFF) run signoff/darter_rsp_100.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+	$(SIGNOFF) run signoff/darter_rsp_100.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/darter_rsp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_80 -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_short.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_short -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact
@@ -250,9 +264,11 @@ early: place
 # The own checks all run, and report, even when the sign-off run or one of them fails. SIGNOFF_ARGS takes
 # --record after a change that moves the recorded figures.
 SIGNOFF_ARGS ?=
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff: gds synth handoff
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(if $(SIGNOFF_80),$(SIGNOFF) run $(SIGNOFF_80) --only $(FUNCTION_CHECKS) -j $(THREADS) || status=1;) \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -274,11 +290,11 @@ xcheck:
 
 # VERIFICATION
 bench: $(BENCH_SOURCES)
-	BENCH_BUILD=$(OUT)/bench $(BENCH_ENV) scripts/run_bench.sh
+	BENCH_BUILD=$(OUT)/bench PERIODS="$(BENCH_PERIODS)" $(BENCH_ENV) scripts/run_bench.sh
 
 # The extra bench, built with the port gate probes and again as sign-off's coverage and mutant runs build it.
 extra: $(BENCH_SOURCES)
-	EXTRA_BUILD=$(OUT)/extra $(BENCH_ENV) scripts/run_extra.sh
+	EXTRA_BUILD=$(OUT)/extra PERIODS="$(BENCH_PERIODS)" $(BENCH_ENV) scripts/run_extra.sh
 
 # The port gate probes and the extra bench on damaged copies of the bank, each of which must fail.
 extra-negative:
