@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 TESTS="core_reset_beats held_inputs first_access_armed core_reset_pass window_gate_closed window_meets_ingress"
 TESTS="$TESTS engine_write_gap window_write_armed ingress_window_adjacent core_reset_write_pending shift_gates_closed"
+TESTS="$TESTS ingress_spare_fill"
 # A patched copy of the extra bench may bring runs of its own.
 TESTS="$TESTS ${EXTRA_TESTS:-}"
 if [ $# -gt 0 ]; then
@@ -36,11 +37,12 @@ if ! grep -q 'parameter VERBOSE = 0 ;' "$BUILD/$DESIGN_SRAM.v"; then
 fi
 
 # BUILDS
-# The probed build binds the port gate probes into the design, as make bench does, and GATE_PROBES turns on the
-# checks of the extra bench that read them. The plain build is the one that sign-off's coverage and mutant runs
-# make, and every run must pass in both. The negative runs build the probed one alone.
+# The probed build binds the port gate probes into the design, as make bench does, and the spare register probe
+# into ingress, and GATE_PROBES turns on the checks of the extra bench that read them. The plain build is the one
+# that sign-off's coverage and mutant runs make, and every run must pass in both. The negative runs build the
+# probed one alone.
 RTL=$(ls "$RTL_DIR"/*.v)
-PROBES=tests/probes/darter_port_gate_probes.sv
+PROBES="tests/probes/darter_port_gate_probes.sv tests/probes/darter_ingress_spare_probe.sv"
 VARIANTS=${EXTRA_VARIANTS:-probed plain}
 case "$VARIANTS" in
     "probed plain" | probed | plain) ;;

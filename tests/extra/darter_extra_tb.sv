@@ -114,13 +114,26 @@ module darter_extra_tb;
     end
   end
 
+  // A run may give clk_adc another period, and a new phase from a set rising edge on. The new phase takes effect
+  // after a falling edge. A run sets it at least a period ahead, so that it stretches a low phase and never makes a
+  // short pulse.
+  real adc_period = ADC_PERIOD;
+  real adc_restart = -1.0;
+
   initial begin : adc_clock
-    #3.7;
+    real next_edge;
+    next_edge = 3.7;
     forever begin
+      #(next_edge - $realtime);
       clk_adc = 1'b1;
-      #(ADC_PERIOD / 2.0);
+      next_edge = next_edge + adc_period / 2.0;
+      #(next_edge - $realtime);
       clk_adc = 1'b0;
-      #(ADC_PERIOD / 2.0);
+      next_edge = next_edge + adc_period / 2.0;
+      if (adc_restart >= 0.0) begin
+        next_edge = adc_restart;
+        adc_restart = -1.0;
+      end
     end
   end
 
@@ -147,6 +160,15 @@ module darter_extra_tb;
     $error("watchdog");
     $finish;
   end
+
+  // RANDOM SOURCE
+  // Runs that take +seed draw their data and free timing from this generator.
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return random_state[63:32];
+  endfunction
 
   // AHB MANAGER
   // One transfer at a time. Outputs are sampled at the falling clk_fab edge, half a cycle after they change.
@@ -299,6 +321,18 @@ module darter_extra_tb;
     return counts;
   endfunction
 `endif
+
+  // The probed build also binds a probe into ingress that counts the cycles in which its spare register fills and
+  // in which it hands its result back to the request register.
+  task automatic spare_counts(output int unsigned fills, output int unsigned hand_backs);
+`ifdef GATE_PROBES
+    fills = darter_spare_probe_pkg::fills;
+    hand_backs = darter_spare_probe_pkg::hand_backs;
+`else
+    fills = 0;
+    hand_backs = 0;
+`endif
+  endtask
 
   // Port clock edges and writes from one count to another must be exactly as given.
   task automatic expect_port_activity(input port_counts_t earlier, input int unsigned edges, input int unsigned writes,
@@ -1235,6 +1269,257 @@ module darter_extra_tb;
       end
   endtask
 
+  // RUN: SPARE REGISTER FILL
+  // Ten bursts of 40 beats on a clk_adc 100 ppm fast. Before each burst clk_adc takes a phase at which beat 19 is
+  // taken 1.25 ps before a clk_core edge and beat 18 1.25 ps after the edge two cycles earlier, so that at 12.5 ns
+  // the two beats leave the FIFO in consecutive cycles. That edge is a clk_fab edge in bursts 0 to 4 and falls
+  // between two in bursts 5 to 9. Five back-to-back window writes run across each burst, one clk_fab cycle later
+  // from burst to burst, so that one of them refuses the request of beat 18 while beat 19 stands behind it. Every
+  // cell of the burst and of the window writes is read back, and the cells of the next four beats must keep their
+  // marker. At 10 ns the spare register must stay empty.
+  // Beat 19 is the last beat of its sample. The partial stage holds beat 19's data weighted for beat 20's sample
+  // when the spare register hands back, so a hand-back of the wrong stage shows in the cell.
+  // Each burst starts with adc_first, which in ACQUIRE restarts acquisition at beat 0, and the window is served in
+  // ACQUIRE, so the bursts need no processing pass between them.
+  typedef struct {
+    bit          write;
+    logic [11:0] target;
+    logic [31:0] data;
+  } window_access_t;
+
+  // Each address phase is driven in the last data-phase cycle of the access before, so the accesses start 5 clk_fab
+  // cycles apart. The first address phase is taken at the next clk_fab edge.
+  task automatic window_accesses(input window_access_t accesses [$], output logic [31:0] words [$]);
+    words = {};
+    foreach (accesses[index]) begin
+      int cycles;
+      ahb_hsel = 1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = accesses[index].write;
+      ahb_haddr = WINDOW_BASE + 16'(int'(accesses[index].target) * 4);
+      ahb_hsize = 3'd2;
+      @(posedge clk_fab);
+      #1;
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = accesses[index].data;
+      cycles = 0;
+      forever begin
+        @(negedge clk_fab);
+        cycles++;
+        if (ahb_hreadyout === 1'b1 || cycles > 20)
+          break;
+      end
+      checks++;
+      if (ahb_hresp !== 1'b0 || cycles != 5)
+        fail($sformatf("window %s of cell 0x%03x: %0d data-phase cycles, hresp %b",
+                       accesses[index].write ? "write" : "read", accesses[index].target, cycles, ahb_hresp));
+      words.push_back(ahb_hrdata);
+    end
+    @(posedge clk_fab);
+    #1;
+  endtask
+
+  task automatic run_ingress_spare_fill();
+    localparam int ACQUIRE = 2;
+    localparam int ROUNDS = 10;
+    localparam int BEATS = 40;
+    localparam int CROSSING = 19;                // first beat after the slip
+    localparam int GUARD_BEATS = 4;
+    localparam int WRITES = 5;
+    int seed = 1;
+    bit fills_expected;
+    int unsigned fills_before;
+    int unsigned hand_backs_before;
+    int unsigned fills;
+    int unsigned hand_backs;
+    string filled_rounds = "";
+
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 ^ 64'hD1B5_4A32_D192_ED03;
+    adc_period = 24.9975;                        // 100 ppm fast
+    fills_expected = 2.0 * core_period > adc_period;
+    power_up();
+    spare_counts(fills_before, hand_backs_before);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      int shift;
+      bit between;
+      logic [47:0] data [BEATS];
+      logic [11:0] window_cells [WRITES];
+      logic [31:0] window_values [WRITES];
+      window_access_t accesses [$];
+      logic [31:0] words [$];
+      real fabric_edge;
+      real crossing_edge;
+      real restart;
+      real first_write;
+      real crossing_time;
+      int word_index;
+      int state;
+      int unsigned round_fills;
+      int unsigned unused_count;
+
+      shift = round % 5;
+      between = round >= 5;
+      foreach (data[beat])
+        data[beat] = 48'({next_random(), next_random()});
+
+      // window cells outside t = 0, with distinct range bins
+      for (int write = 0; write < WRITES; write++) begin
+        logic [31:0] draw;
+        draw = next_random();
+`ifdef DARTER_SHORT_RANGE
+        window_cells[write] = {1'b0, 2'(1 + write % 3), draw[2:0], 3'(write), draw[5:3]};
+`else
+        window_cells[write] = {2'(1 + write % 3), draw[2:0], 3'(write), draw[6:3]};
+`endif
+        window_values[write] = next_random();
+      end
+
+      // free timing
+      repeat (next_random() % 16)
+        @(posedge clk_fab);
+
+      // marker words
+      accesses = {};
+      for (int beat = 0; beat < BEATS + GUARD_BEATS; beat++)
+        for (int half = 0; half < 2; half++)
+          accesses.push_back('{1'b1, 12'(beat_cell(beat, half)), UNWRITTEN});
+      @(posedge clk_fab);
+      #1;
+      window_accesses(accesses, words);
+
+      // placement of the slip and the writes
+      @(posedge clk_fab);
+      fabric_edge = $realtime + 2.0 * core_period * $ceil((CROSSING + 4) * adc_period / (2.0 * core_period));
+      crossing_edge = fabric_edge + (between ? core_period : 0.0);
+      restart = crossing_edge - 0.00125 - (CROSSING + 1) * adc_period;
+      first_write = fabric_edge + 2.0 * core_period * ((between ? 1 : 0) + shift - 10);
+      @(posedge clk_adc);
+      if (restart < $realtime + adc_period)
+        fail($sformatf("round %0d: clk_adc cannot take its phase by %0.3f ns", round, restart));
+      adc_restart = restart;
+      port_log_on = PROBED;
+      spare_counts(round_fills, unused_count);
+
+      fork
+        begin
+          while ($realtime < restart - 0.01)
+            @(posedge clk_adc);
+          for (int beat = 0; beat < BEATS; beat++) begin
+            #2;
+            adc_valid = 1;
+            adc_first = beat == 0;
+            adc_data = data[beat];
+            @(posedge clk_adc);
+            if (beat == CROSSING)
+              crossing_time = $realtime;
+          end
+          #2;
+          adc_valid = 0;
+          adc_first = 0;
+        end
+        begin
+          window_access_t writes [$];
+          logic [31:0] unused [$];
+          for (int write = 0; write < WRITES; write++)
+            writes.push_back('{1'b1, window_cells[write], window_values[write]});
+          #(first_write - 2.0 * core_period + 1.0 - $realtime);
+          window_accesses(writes, unused);
+        end
+      join
+      repeat (40) @(posedge clk_core);
+      port_log_on = 0;
+
+      checks++;
+      if (crossing_time >= crossing_edge || crossing_time < crossing_edge - 0.003)
+        fail($sformatf("round %0d: beat %0d taken at %0.4f ns, not just before the clk_core edge at %0.4f ns",
+                       round, CROSSING, crossing_time, crossing_edge));
+      read_state(state);
+      checks++;
+      if (state != ACQUIRE)
+        fail($sformatf("round %0d: state %0d after the burst, expected ACQUIRE", round, state));
+
+      // read back
+      accesses = {};
+      for (int beat = 0; beat < BEATS + GUARD_BEATS; beat++)
+        for (int half = 0; half < 2; half++)
+          accesses.push_back('{1'b0, 12'(beat_cell(beat, half)), 32'h0});
+      foreach (window_cells[write])
+        accesses.push_back('{1'b0, window_cells[write], 32'h0});
+      window_accesses(accesses, words);
+      word_index = 0;
+      for (int beat = 0; beat < BEATS + GUARD_BEATS; beat++)
+        for (int half = 0; half < 2; half++) begin
+          expect_word(words[word_index], beat < BEATS ? beat_word(beat, data[beat], half) : UNWRITTEN,
+                      $sformatf("round %0d, beat %0d, receiver %0d", round, beat, 2 * (beat % 4) + half));
+          word_index++;
+        end
+      foreach (window_cells[write]) begin
+        expect_word(words[word_index], window_values[write],
+                    $sformatf("round %0d, cell 0x%03x written by the window", round, window_cells[write]));
+        word_index++;
+      end
+
+      // In the probed build each cell of the burst and of the window takes exactly one write and no other word
+      // is written.
+      if (PROBED) begin
+        int expected_words;
+        expected_words = 0;
+        for (int beat = 0; beat < BEATS + GUARD_BEATS; beat++)
+          for (int half = 0; half < 2; half++) begin
+            logic [11:0] word;
+            int count;
+            word = port_word(beat_cell(beat, half));
+            count = write_edges.exists(word) ? write_edges[word].size() : 0;
+            checks++;
+            if (count != (beat < BEATS ? 1 : 0))
+              fail($sformatf("round %0d, beat %0d, receiver %0d: cell 0x%03x written %0d times", round, beat,
+                             2 * (beat % 4) + half, beat_cell(beat, half), count));
+            expected_words += beat < BEATS ? 1 : 0;
+          end
+        foreach (window_cells[write]) begin
+          logic [11:0] word;
+          int count;
+          word = port_word(window_cells[write]);
+          count = write_edges.exists(word) ? write_edges[word].size() : 0;
+          checks++;
+          if (count != 1)
+            fail($sformatf("round %0d, cell 0x%03x written %0d times by the window", round, window_cells[write],
+                           count));
+          expected_words++;
+        end
+        checks++;
+        if (write_edges.num() != expected_words)
+          fail($sformatf("round %0d: %0d words written, expected %0d", round, write_edges.num(), expected_words));
+        write_edges.delete();
+        read_edges.delete();
+        spare_counts(fills, unused_count);
+        if (fills != round_fills)
+          filled_rounds = {filled_rounds, $sformatf(" %0d", round)};
+      end
+    end
+
+    if (PROBED) begin
+      spare_counts(fills, hand_backs);
+      fills -= fills_before;
+      hand_backs -= hand_backs_before;
+      $display("NOTE spare register filled in %0d cycles and handed back in %0d at clk_core %0.1f ns, rounds with a fill:%s",
+               fills, hand_backs, core_period, filled_rounds == "" ? " none" : filled_rounds);
+      checks++;
+      if (fills_expected && fills == 0)
+        fail("the spare register never filled");
+      if (fills_expected && hand_backs == 0)
+        fail("the spare register never handed back");
+      if (fills != hand_backs)
+        fail($sformatf("the spare register filled in %0d cycles and handed back in %0d", fills, hand_backs));
+      if (!fills_expected && fills != 0)
+        fail($sformatf("the spare register filled in %0d cycles with pushes more than two clk_core cycles apart",
+                       fills));
+    end
+  endtask
+
   // RUN: SHIFT WITH EVERY GATE CLOSED
   // The block enters and leaves shift in ARMED after a wait with every gate closed. scan_mode is switched while
   // every clock is low, so that the root muxes make no short pulse. In the probed build both group gates of every
@@ -1326,6 +1611,7 @@ module darter_extra_tb;
       "window_meets_ingress": run_window_meets_ingress();
       "engine_write_gap": run_engine_write_gap();
       "window_write_armed": run_window_write_armed();
+      "ingress_spare_fill": run_ingress_spare_fill();
       "ingress_window_adjacent": run_ingress_window_adjacent();
       "core_reset_write_pending": run_core_reset_write_pending();
       "shift_gates_closed": run_shift_gates_closed();

@@ -22,30 +22,33 @@ mutant() {
     fi
 }
 
-# Runs one test of a bench on a mutant, which must fail with a log line that matches the pattern. The error limit
-# is raised so that the bench's own checks report after the probes have.
+# Runs one test of a bench on a mutant at clk_core 10 ns, or at PERIOD ns where it is set, which must fail with a
+# log line that matches the pattern. The error limit is raised so that the bench's own checks report after the
+# probes have.
 expect_failure() {
     local bench=$1 name=$2 test=$3 pattern=$4
-    local log result
+    local period=${PERIOD:-10}
+    local log result what
+    what="$bench $test${DESIGN:+ ($DESIGN)}${PERIOD:+ at $PERIOD ns}"
     if [ "$bench" = extra ]; then
-        log="$WORK/$name/extra/10/run.$test.probed.log"
+        log="$WORK/$name/extra/$period/run.$test.probed.log"
         RTL_DIR="$WORK/$name/rtl" EXTRA_BUILD="$WORK/$name/extra" RUN_ARGS=+verilator+error+limit+1000 \
-            EXTRA_VARIANTS=probed PERIODS=10 scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
+            EXTRA_VARIANTS=probed PERIODS=$period scripts/run_extra.sh "$test" > "$WORK/$name/$test.out" 2>&1
         result=$?
     else
-        log="$WORK/$name/bench/10/run.$test.log"
-        RTL_DIR="$WORK/$name/rtl" BENCH_BUILD="$WORK/$name/bench" PERIODS=10 scripts/run_bench.sh "$test" \
+        log="$WORK/$name/bench/$period/run.$test.log"
+        RTL_DIR="$WORK/$name/rtl" BENCH_BUILD="$WORK/$name/bench" PERIODS=$period scripts/run_bench.sh "$test" \
             > "$WORK/$name/$test.out" 2>&1
         result=$?
     fi
     if [ "$result" -eq 0 ]; then
-        echo "FAIL $name, $bench $test${DESIGN:+ ($DESIGN)}: passed"
+        echo "FAIL $name, $what: passed"
         failed=$((failed + 1))
     elif ! grep -Eq -- "$pattern" "$log" 2>/dev/null; then
-        echo "FAIL $name, $bench $test${DESIGN:+ ($DESIGN)}: failed, but no line matches '$pattern' (see $log)"
+        echo "FAIL $name, $what: failed, but no line matches '$pattern' (see $log)"
         failed=$((failed + 1))
     else
-        echo "ok   $name, $bench $test${DESIGN:+ ($DESIGN)}: $(grep -E -m1 -- "$pattern" "$log" | cut -c1-160)"
+        echo "ok   $name, $what: $(grep -E -m1 -- "$pattern" "$log" | cut -c1-160)"
         passed=$((passed + 1))
     fi
 
@@ -88,6 +91,16 @@ mutant select_not_reset 's/\n\s*write_csb <= 8'"'"'hFF;//' darter_xbar.v
 # The crossbar's window collision test with the ingress write inverted, which no port shows.
 mutant ingress_write_inverted 's/(wire ingress_write\s*=\s*)(ing_wr_valid && ing_wr_ready);/$1!($2);/' darter_xbar.v
 
+# Ingress's spare register that never hands back, hands back the partial stage's product or beat number in place
+# of its own, never fills, also fills behind a refused request with no result after it, or lets the queue pop while
+# it is full.
+mutant spare_no_hand_back 's/(if \(request_taken\) begin\s*held_valid <= )1'"'"'b0;/${1}1'"'"'b1;/' darter_ingress.v
+mutant spare_wrong_word 's/(request_samples_next = request_from_held \? )held_samples/${1}product/' darter_ingress.v
+mutant spare_wrong_beat 's/(request_beat_next = request_from_held \? )held_beat/${1}partial_beat/' darter_ingress.v
+mutant spare_never_fills 's/held_valid <= partial_valid;/held_valid <= 1'"'"'b0;/' darter_ingress.v
+mutant spare_fills_empty 's/held_valid <= partial_valid;/held_valid <= 1'"'"'b1;/' darter_ingress.v
+mutant spare_pop_while_full 's/\.read_pop\(advance & rst_n\)/.read_pop(rst_n)/' darter_ingress.v
+
 # RUNS
 expect_failure bench write_gate_open window 'write_clk had [0-9]+ rising edges with port 0 not selected'
 expect_failure bench read_gate_closed window 'read_clk had 0 rising edges with port 1 selected'
@@ -117,6 +130,24 @@ expect_failure extra select_in_group window_write_armed 'BENCH FAIL cell 0x[0-9a
 expect_failure extra select_in_group core_reset_write_pending 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7]'
 expect_failure extra select_not_reset core_reset_write_pending 'BENCH FAIL cell 0x[0-9a-f]+ in bank [0-7] reads'
 expect_failure extra ingress_write_inverted window_meets_ingress 'BENCH FAIL window read of cell 0x[0-9a-f]+ (reached port 1 [0-9]+ edges after|met an ingress write)'
+
+# The spare register fills only at clk_core 12.5 ns, and its faults are run there. A copy that fills it behind
+# every refused request repeats the beat in the spare, which only the probed build's count of writes sees, and it
+# fills at 10 ns too.
+PERIOD=12.5 expect_failure extra spare_no_hand_back ingress_spare_fill \
+    'BENCH FAIL round [0-9]+, beat [0-9]+, receiver [0-7]: read 0x80008000, expected'
+PERIOD=12.5 expect_failure extra spare_wrong_word ingress_spare_fill \
+    'BENCH FAIL round [0-9]+, beat 19, receiver [67]: read 0x[0-9a-f]+, expected'
+PERIOD=12.5 expect_failure extra spare_wrong_beat ingress_spare_fill \
+    'BENCH FAIL round [0-9]+, beat 19, receiver [67]: read 0x80008000, expected'
+PERIOD=12.5 expect_failure extra spare_never_fills ingress_spare_fill \
+    'BENCH FAIL round [0-9]+, beat 19, receiver [67]: read 0x80008000, expected'
+PERIOD=12.5 expect_failure extra spare_pop_while_full ingress_spare_fill \
+    'BENCH FAIL round [0-9]+, beat 2[0-9], receiver [0-7]: read 0x[0-9a-f]+, expected'
+PERIOD=12.5 expect_failure extra spare_fills_empty ingress_spare_fill \
+    'BENCH FAIL round [0-9]+, beat [0-9]+, receiver [0-7]: cell 0x[0-9a-f]+ written 2 times'
+expect_failure extra spare_fills_empty ingress_spare_fill \
+    'BENCH FAIL the spare register filled in [1-9][0-9]* cycles with pushes more than two clk_core cycles apart'
 
 # The same group gate faults in the 64-bin configuration, whose crossbar is the same file.
 DESIGN=designs/darter_rsp_short.json expect_failure bench address_gate_open window \
