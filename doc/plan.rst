@@ -622,7 +622,8 @@ is taken in the next cycle, and the next word can be popped no sooner, because
 pushes come 25 ns apart and the window refuses ingress in one cycle only. The
 spare register behind the request register therefore stays empty at this
 grade. At 12.5 ns a fast ADC clock can give pops in consecutive cycles, which
-fill it, and the burst run of the 80 MHz grade reached it (run record 021).
+fill it. The burst run reaches it at that period, and the extra bench's
+``ingress_spare_fill`` run does so on every seed (section Test plan).
 
 Sixteen words leave 8 words of margin, 200 ns of stopped drain at the full
 fill rate. Eight words would leave none, and the depth must be a power of two
@@ -3193,7 +3194,10 @@ expected detection stream and the final cube) and checks the dispatch order of
 every stage for both butterfly counts. The self-checking testbench is written
 from this document and Darter-RSP interface by a developer who did not write
 the RTL. It is limited to twelve runs, selected with ``+test=NAME``, which
-must together run in under 40 s in Verilator.
+must together run in under 40 s in Verilator. Every run of the bench and of the
+extra bench goes at two ``clk_core`` periods, 10 ns for the 100 MHz grade and
+12.5 ns for the required 80 MHz, with ``clk_fab`` at twice the period, and
+coverage and mutants are taken at both.
 
 .. list-table::
    :header-rows: 1
@@ -3257,12 +3261,22 @@ synchronized reset is asserted, except while it is asserted. The bench checks th
 bench runs at the ``NUM_BFLY`` chosen at the first synthesis, and the model
 covers the dispatch order of the other count.
 
+At 12.5 ns the spare register behind the ingress request register fills only
+where a ``clk_adc`` edge passes a ``clk_core`` edge, about once in 5,000 beats
+with ``clk_adc`` 100 ppm fast. The extra bench's ``ingress_spare_fill`` run
+places such a crossing in each of ten 40-beat bursts, on a ``clk_fab`` edge in
+five of them and between two in the others, under back-to-back window writes
+that move by one ``clk_fab`` cycle from burst to burst. It reads back every
+beat and window word. Its probed build counts the fills and hand-backs, at
+least one of each at 12.5 ns and none at 10 ns.
+
 Short-range runs
 ----------------
 
 The 64-bin runs are the same bench built with ``DARTER_SHORT_RANGE``, on the
 model's cases in ``tests/cases/short/``, and are written from this document
-and Darter-RSP interface by a developer who did not write the RTL. The
+and Darter-RSP interface by a developer who did not write the RTL. They run at
+10 ns only, the period of the part's grade. The
 128-bin runs above keep every check, stimulus and figure of release 2.2's
 bench. The 64-bin set must also run in under 40 s.
 

@@ -163,3 +163,9 @@ plusargs = ["+test=core_reset_write_pending"]
 top = "darter_extra_tb"
 files = ["tests/extra/darter_extra_tb.sv"]
 plusargs = ["+test=shift_gates_closed"]
+
+# The spare register behind the ingress request fills only at this grade's clk_core period.
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=ingress_spare_fill +seed=1", "+test=ingress_spare_fill +seed=2"]

@@ -196,3 +196,9 @@ plusargs = ["+test=near_range_cap"]
 top = "darter_extra_tb"
 files = ["build/eco/src/tests/extra/darter_extra_tb.sv"]
 plusargs = ["+test=near_range_fab_reset"]
+
+# The spare register behind the ingress request fills only at this grade's clk_core period.
+[[extra_bench]]
+top = "darter_extra_tb"
+files = ["build/eco/src/tests/extra/darter_extra_tb.sv"]
+plusargs = ["+test=ingress_spare_fill +seed=1", "+test=ingress_spare_fill +seed=2"]
