@@ -1704,10 +1704,113 @@ module darter_rsp_tb;
 
   // RUN: FRAMING
 `ifndef DARTER_SHORT_RANGE
+  // Beats after beat 2,047 are discarded, and one with adc_first counts an overrun, also while a window access keeps
+  // the state at ACQUIRE. A trial sends the snapshot and eight more beats back to back, with one window access whose
+  // address phase comes at a chosen clk_fab edge around beat 2,047. A trial that does not run on to its trailer reads
+  // the registers and cuts the pass short by rst_core_n.
+  task automatic beats_after_last(input int edge_offset, input int phase, input bit write_access, input int first_at,
+                                  input bit run_on, output real served_past);
+    int aligned_before;
+    int trailers;
+    int id;
+    int slot;
+    int target;
+    real last_pin;
+    logic [47:0] extra [8];
+
+    // Each extra sample is 1,024 or more in magnitude, so it stays nonzero under the window weight of beat 0, and no
+    // extra beat gives the words of beat 0, whose cells a beat taken by mistake would overwrite.
+    for (int k = 0; k < 8; k++) begin
+      extra[k] = {16'(next_random(random_test)), next_random(random_test)};
+      for (int part = 0; part < 4; part++)
+        extra[k][12 * part + 10 +: 2] = extra[k][12 * part + 11] ? 2'b10 : 2'b01;
+      if (cube_word(0, extra[k], 0) == cube_word(0, case_adc[0][47:0], 0) ||
+          cube_word(0, extra[k], 1) == cube_word(0, case_adc[0][47:0], 1))
+        extra[k] = extra[k] ^ 48'hC00C00C00C00;
+    end
+
+    trailers = det_trailers;
+    if (run_on)
+      expect_stream();
+    aligned_before = adc_aligned;
+    for (int beat = 0; beat < 2048; beat++) begin
+      adc_item_t item;
+      item = beat_item(beat, beat == 0, 1);
+      if (beat == 2040) begin
+        item.align = 1;
+        item.phase = 3'(phase);
+      end
+      adc_queue.push_back(item);
+    end
+    for (int k = 0; k < 8; k++) begin
+      adc_item_t item;
+      item = '0;
+      item.valid = 1;
+      item.first = k + 1 == first_at;
+      item.data = extra[k];
+      item.beat = 16'(2048 + k);
+      adc_queue.push_back(item);
+    end
+
+    // window access
+    while (adc_aligned == aligned_before) begin
+      @(posedge clk_adc);
+      #0.1;
+    end
+    last_pin = aligned_time(adc_aligned_presented + adc_period, 1.0 + 3.125 * phase) + 7.0 * adc_period;
+    wait_to_push_across(fab_edge_before(last_pin) + edge_offset * 2.0 * core_period - 1.0);
+    if (write_access) begin
+      target = int'(cube_cell(1024 + 16 * phase + edge_offset, edge_offset % 2));
+      id = push_write(window_address(12'(target)), run_on ? 32'd0 : next_random(random_test), EXPECT_ANY);
+    end else begin
+      target = int'(cube_cell(0, edge_offset % 2));
+      id = push_read(window_address(12'(target)), EXPECT_ANY);
+    end
+    wait_adc_idle();
+    wait_fab(20);
+    ahb_wait(id);
+
+    if (beat_time[2047] < last_pin - 1.0 || beat_time[2047] > last_pin + 1.0)
+      fail("framing_setup", $sformatf("beat 2,047 at %0.3f ns, planned at %0.3f ns", beat_time[2047], last_pin));
+    slot = id % AHB_SLOTS;
+    served_past = -1.0e6;
+    if (ahb_result_error[slot]) begin
+      if (ahb_result_accepted[slot] < last_pin)
+        fail("window_grant", $sformatf("window %s taken %0.1f ns before beat 2,047 gave ERROR", pick(write_access, "write", "read"),
+                                       last_pin - ahb_result_accepted[slot]));
+    end else begin
+      served_past = ahb_result_accepted[slot] - last_pin;
+      if (!write_access)
+        check_window_reads('{id}, '{target}, "read around beat 2,047");
+    end
+    $display("NOTE window %s taken %0.1f ns from beat 2,047 with %s, %s", pick(write_access, "write", "read"),
+             ahb_result_accepted[slot] - last_pin, pick(ahb_result_error[slot], "ERROR", "OKAY"),
+             pick(first_at == 0, "no adc_first", $sformatf("adc_first on extra beat %0d", first_at)));
+
+    // registers and state
+    if (first_at != 0)
+      model_overrun_event();
+    if (run_on) begin
+      wait_trailers(trailers + 1);
+      check_registers("after a snapshot followed by extra beats");
+      expect_state(ARMED, "after a snapshot followed by extra beats");
+      check_cube(32, "cube with the extra beats discarded");
+    end else begin
+      check_registers("after the extra beats");
+      expect_state(RANGE, "after the extra beats");
+      pulse_reset(1, 0, 0);
+      wait_fab(20);
+      model_core_reset();
+      expect_state(ARMED, "after rst_core_n in RANGE");
+    end
+  endtask
+
   task automatic run_framing();
     int trailers;
     int state;
     bit core_reset;
+    real latest_served;
+    real served_past;
 
     step = "adc_first in IDLE";
     load_case("scene_a");
@@ -1769,6 +1872,30 @@ module darter_rsp_tb;
     check_registers("DONE enabled");
     write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
     check_registers("all cleared");
+
+    // Extra beats after beat 2,047. The window access is taken at the second, third or fourth clk_fab edge after the
+    // last beat, and the ADC phase moves by half a clk_fab cycle in every other trial, so the grant steps by about one
+    // clk_core cycle. adc_first goes on a later extra beat as the access moves later.
+    det_mode = DET_DISCARD;
+    latest_served = -1.0e6;
+    for (int trial = 0; trial < 6; trial++) begin
+      step = $sformatf("extra beats, trial %0d", trial);
+      beats_after_last(2 + trial / 2, 4 * (trial % 2), (trial + trial / 2) % 2 == 0, trial == 0 ? 1 : (trial < 3 ? 2 : 3), 0,
+                       served_past);
+      if (served_past > latest_served)
+        latest_served = served_past;
+    end
+    if (latest_served < adc_period)
+      fail("framing_setup", $sformatf("no window access served after the first extra beat reached the pins (latest %0.1f ns after beat 2,047)",
+                                      latest_served));
+    det_mode = DET_COMPARE;
+    cube_forget_all();
+
+    // An extra beat taken into the empty case would leave power in every cell.
+    step = "extra beats, snapshot runs on";
+    load_case("empty");
+    write_case_config();
+    beats_after_last(3, 4, 0, 0, 1, served_past);
   endtask
 `endif
 
