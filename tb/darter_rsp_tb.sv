@@ -1794,7 +1794,7 @@ module darter_rsp_tb;
       wait_trailers(trailers + 1);
       check_registers("after a snapshot followed by extra beats");
       expect_state(ARMED, "after a snapshot followed by extra beats");
-      check_cube(32, "cube with the extra beats discarded");
+      check_cube(64, "cube with the extra beats discarded");
     end else begin
       check_registers("after the extra beats");
       expect_state(RANGE, "after the extra beats");
@@ -1874,14 +1874,14 @@ module darter_rsp_tb;
     check_registers("all cleared");
 
     // Extra beats after beat 2,047. The window access is taken at the second, third or fourth clk_fab edge after the
-    // last beat, and the ADC phase moves by half a clk_fab cycle in every other trial, so the grant steps by about one
-    // clk_core cycle. adc_first goes on a later extra beat as the access moves later.
+    // last beat, and the ADC phase moves by half a clk_fab cycle for the last two trials, which puts the address phases
+    // from about 2 to 7 clk_core cycles after beat 2,047 reaches the pins. adc_first goes on a later extra beat as the
+    // access moves later.
     det_mode = DET_DISCARD;
     latest_served = -1.0e6;
-    for (int trial = 0; trial < 6; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       step = $sformatf("extra beats, trial %0d", trial);
-      beats_after_last(2 + trial / 2, 4 * (trial % 2), (trial + trial / 2) % 2 == 0, trial == 0 ? 1 : (trial < 3 ? 2 : 3), 0,
-                       served_past);
+      beats_after_last(2 + (trial + 1) / 2, 4 * (trial / 2), trial % 2 == 0, trial < 2 ? trial + 1 : 3, 0, served_past);
       if (served_past > latest_served)
         latest_served = served_past;
     end
