@@ -3245,7 +3245,12 @@ coverage and mutants are taken at both.
    * - ``edge_cases``
      - ``empty``, ``single``, ``strong_weak`` and ``fullscale``
    * - ``framing``
-     - overrun, ``adc_first`` early, late and missing, restart in ACQUIRE
+     - overrun, ``adc_first`` early, late and missing, restart in ACQUIRE.
+       Beats after beat 2,047 at full rate with a window read or write taken
+       at the second to fourth ``clk_fab`` edge after the last beat. They are
+       discarded, one with ``adc_first`` counts an overrun with no drop or
+       restart, STATUS reads RANGE, and the ``empty`` case's cube stays
+       unchanged after such beats.
    * - ``window``
      - window reads and writes in every state (in ARMED after the ingress
        and ADC-side gates have closed), in the last ACQUIRE cycles,
