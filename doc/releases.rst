@@ -1044,21 +1044,49 @@ Open items and known weaknesses
 
 These are release 2.3's own, found and left as they are:
 
+- The benches, coverage and mutants run at ``clk_core`` 10 ns and 12.5 ns.
+  At 10 ns the ingress spare register never fills, so mutants 96 and 100
+  (its fill and the stall behind it) survive there, and the 12.5 ns draw
+  catches them. Holding the stages ahead of the spare register never stalled
+  (``advance`` tied to 1) passes ``ingress_spare_fill`` as well, since three
+  FIFO pops in consecutive cycles do not occur at the specified clocks. The
+  spare register's fill and hand-back counts are seen only in the probed
+  build. Sign-off's plain build shows them through coverage alone.
+- The 64-bin part runs at 10 ns only, the period of its grade. At 12.5 ns two
+  of its runs fail in the bench's own timing (the workload's full-load window
+  passes the range pass, and ``registers`` finds no instant with every clock
+  low to switch ``scan_mode``). That bench was not written for 12.5 ns, and
+  the part is not run there.
+- Sign-off timed the bench's twelve runs at 32.3 s at 10 ns and 38.6 s at
+  12.5 ns (runs t10b and t80b), close to the test plan's 40 s, and at 44.9 s
+  at 12.5 ns beside a whole sign-off run (f19, run record 040).
+- The interface's ADC beats section names a finishing window access as the
+  reason the state still reads ACQUIRE after beat 2,047. It also does so for
+  about 4 ``clk_core`` cycles with no access, until that beat is written, and
+  at full rate the next beat leaves the FIFO then. The Snapshot states table
+  states the rule in full.
+- The row of Where requests meet for a window write against an ingress write
+  names port 0 of one bank. The RTL holds ingress for a window write to any
+  bank, which no port shows.
+- The 64-bin ``framing`` run's beats after beat 1,023 never carry
+  ``adc_first``.
+
 - ARMED is 3.688 mW against a bound of 3.70 mW that the specification derives
   with no margin over its estimate (review row PR-31). The figure rests on
   where the ECO puts the register file's data muxes: at the centre of their
   fan-in, the bus's write data drove a new wire across the register file and
   ARMED was 3.708 mW (run record 038).
-- The draw on the patched copy leaves 10, 24 and 27 (all) and 92, 94, 96 and
-  100 (control), all in ingress and crossbar logic that the patch does not
-  change. 24, 27, 92, 94, 96 and 100 are the classes of release 2.2's and
-  4.0's survivors below. 10 (``beat_count != 0`` stuck at 1 in
-  ``u_ingress.acquiring``) is new to this draw. It can only show if the count
-  is zero in ACQUIRE, which the beat that enters ACQUIRE prevents by counting
-  itself. ``formal/prove.sh i10`` states that invariant on the slice of i93;
-  it gave no answer in 20 minutes, so mutant 10 rests on no proof and no
-  test. ``formal/prove.sh j10``, the same check on a copy whose first beat is
-  not counted, fails at step 17 as it should.
+- The draw on the patched copy left 10, 24 and 27 (all) and 92, 94, 96 and
+  100 (control) at 10 ns in run f18, all in ingress and crossbar logic that
+  the patch does not change. 24, 27, 92, 94, 96 and 100 are the classes of
+  release 2.2's and 4.0's survivors below. 10 (``beat_count != 0`` stuck at 1
+  in ``u_ingress.acquiring``) was new to that draw. The ``framing`` run now
+  catches it at both clock periods: the count wraps to zero when beat 2,047
+  is taken, and the state reads ACQUIRE for a few more cycles, so a beat that
+  follows at full rate is taken as beat 0 under the mutant. The invariant of
+  ``formal/prove.sh i10`` (the count is never zero in ACQUIRE) is therefore
+  false. Its counterexample needs a whole snapshot of 2,048 beats, and the
+  proof gave no answer in 20 minutes. ``j10`` fails at step 17 as before.
 - What ``rst_core_n`` and ``rst_adc_n`` do to the ``MIN_RANGE`` copy cannot be
   seen at the ports, since neither leaves a snapshot running, and has no
   test. The order-free write within two ``clk_fab`` cycles of a snapshot

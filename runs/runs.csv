@@ -114,3 +114,8 @@ rb5,a9590d3 make gds OUTLINE=short from a clean clone,GDS (DEF bfa1e0b2009a as r
 nu2,a9590d3 the README's commands for release 2.3 in a clean clone with an empty HOME (make model; bench extra gds check-dropin eco-pictures OUTLINE=eco),GDS (DEFs as release 2.2 and f18; every command passes),,,,,0,,039_release_2_3.rst
 ci43,04f8d33 .ci/run from a clean clone with an empty HOME,CI (fails after 713 s: release 2.3's early check on its synthesized netlist),,,,,,,039_release_2_3.rst
 ci44,741d44f .ci/run from a clean clone with an empty HOME,CI (passes in 682 s),,,,,,,039_release_2_3.rst
+t10a,c6c074c signoff run darter_rsp_100.toml --only lock design bench coverage mutants (10 ns),PARTIAL (5 passed; 27/30 and 16/20; spare register unreached),,,,,,,040_simulation_80mhz.rst
+t80a,c6c074c signoff run darter_rsp.toml --only lock design bench coverage mutants (12.5 ns),PARTIAL (5 passed; 27/30 and 18/20; 96 and 100 caught),,,,,,,040_simulation_80mhz.rst
+t10b,4adca63 signoff run darter_rsp_100.toml --only bench coverage mutants --record (10 ns),PARTIAL (3 passed; 28/30 and 16/20; mutant 10 caught by framing),,,,,,,040_simulation_80mhz.rst
+t80b,4adca63 signoff run darter_rsp.toml --only lock design bench coverage mutants --record (12.5 ns),PARTIAL (5 passed; 28/30 and 18/20; 99.47% lines and 98.93% branches),,,,,,,040_simulation_80mhz.rst
+f19,4adca63 make signoff OUTLINE=eco THREADS=8 SIGNOFF_ARGS=--record,SIGNOFF PASS (30 checks); darter_rsp_eco_80 PARTIAL (5 passed); every own check; DEF d265519bc25c as f18,0.601,0,0.131,,0,560559,040_simulation_80mhz.rst

@@ -46,7 +46,7 @@ of run f14. Release 2.3 has its own bounds for the standard cells and
 | cells at synthesis | at most 76,000 | 45,415 (patched copy) | 45,287 | sign-off size |
 | change on release 2.2's layout | ports, pins, outline, placement and clock tree kept; at most 300 cells added, none moved or removed | 98 added, 0 moved, 0 removed, 0 resized, 352 nets rerouted | | sign-off frozen and goals |
 | signal wire length | | 3.397 Mm | 3.360 Mm | sign-off routing |
-| coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.3% branches; 27/30 and 16/20 | 99.2%, 97.3%; 27/30 and 16/20 | sign-off |
+| coverage, mutants | 90%; 85% and 70% | 99.2% lines, 97.3% branches; 28/30 and 16/20 at 10 ns, 99.5%, 98.9%; 28/30 and 18/20 at 12.5 ns (run f19) | 99.2%, 97.3%; 27/30 and 16/20 | sign-off |
 | scan | 8 chains within 5%, every flip-flop on a chain | chain 7 1,087, the others 1,073; shift passes | 8 of 1,073 | `scripts/scan_shift.sh` |
 | outline, pins, banks, spare cells | release 2.2's; release 1.2.1's | `make check-dropin OUTLINE=eco` passes | `make check-dropin` passes | own checks |
 
@@ -76,13 +76,23 @@ make ci THREADS=4
 
 This is what `.ci/run` calls. Four parts run side by side: the sign-off
 checks that need only the sources (lock, design, bench, coverage and mutants
-of both configurations, and the lock and design checks of the compact
-configuration); the extra bench's negative runs; the benches of both
-configurations with their probes, then the three outlines through detailed
-placement with the floorplan, spare-cell, pin, early sign-off and
-equivalence checks; and release 2.3's part (the cone extractor's cases, the
-patch applied and synthesized, the lock, design and bench checks of the
-patched copy and its early sign-off). From a clean clone of 741d44f with an
+of both configurations, the same of the 128-bin configuration at the required
+80 MHz clocks, and the lock and design checks of the compact configuration);
+the extra bench's negative runs; the benches of both configurations with
+their probes, then the three outlines through detailed placement with the
+floorplan, spare-cell, pin, early sign-off and equivalence checks; and release
+2.3's part (the cone extractor's cases, the patch applied and synthesized, the
+lock, design and bench checks of the patched copy at both grades' clocks and
+its early sign-off).
+
+The 128-bin sources, release 2.3's patched copy included, are simulated at
+both clock grades: `clk_core` at 10 ns with `clk_fab` at 20 ns (the 100 MHz
+grade, which the layouts are signed off at) and at 12.5 ns with 25 ns (the
+required 80 MHz). `make bench` and `make extra` run every test at both, and
+sign-off runs the bench, coverage and mutants at 10 ns with the grade's
+configurations and at 12.5 ns with `signoff/darter_rsp.toml` and
+`signoff/darter_rsp_eco_80.toml`, in CI and in `make signoff`. The 64-bin
+part is specified at the 100 MHz grade and is simulated at 10 ns only. From a clean clone of 741d44f with an
 empty HOME and the machine to itself, `.ci/run` passed in 682 s (run ci44,
 run record 039).
 
@@ -135,10 +145,13 @@ weaknesses.
 - Release 2.3's ARMED figure (3.688 mW) is 12 uW under its bound, which the
   specification derives with no margin of its own, and it rests on where the
   ECO puts the register file's data muxes (run record 038).
-- Release 2.3's mutant draw leaves 10, 24 and 27 (all) and 92, 94, 96 and
-  100 (control), all in ingress and crossbar logic that the patch does not
-  touch; 10 is new to this draw, and its invariant's proof
-  (`formal/prove.sh i10`) gave no answer in 20 minutes.
+- The mutant draw on the 128-bin sources leaves 24 and 27 (all) and 92 and
+  94 (control) at both clock periods, and 96 and 100 (the ingress spare
+  register) at 10 ns, where that register never fills; the 12.5 ns draw
+  catches them (run record 040). 92 and 94 rest on `formal/prove.sh i91`
+  and `i93`.
+- The bench's twelve runs take 38.6 s at 12.5 ns (run t80b) and went to
+  44.9 s beside a whole sign-off run (f19), against the test plan's 40 s.
 - `rst_core_n` and `rst_adc_n` clearing or keeping the `MIN_RANGE` copy
   cannot be seen at the ports and has no test.
 - The far SRAM clock pins are a structural limit of the clock tree. At ss
@@ -148,10 +161,9 @@ weaknesses.
   for the mission's, and each choice rests on one routed run.
 - No test checks that the squarer's operands are zero outside stage 11, and
   the 0.70 and 0.86 mW of the `dout1` logic are lower bounds.
-- Seven mutants survive sign-off's draw on release 2.2's RTL and six on
-  release 4.0's 64-bin draw (mutant 24 is the new one), each with a reason
-  but not all with a proof. `formal/prove.sh` m91 and m93 give no answer in
-  15 minutes.
+- Six mutants survive release 4.0's 64-bin draw (mutant 24 is the new one),
+  each with a reason but not all with a proof. `formal/prove.sh` m91 and m93
+  give no answer in 15 minutes.
 - The idle check's netlist simulation updates the FIFO's plain Gray pointer
   synchronizers writer first, so the netlist runs one cycle ahead of the RTL
   there. Run record 037 traced it to the simulation, not the netlist; the
