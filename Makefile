@@ -99,7 +99,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE SRAM
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-eco ci-layout ci-outline ci-signoff ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
+.PHONY: ci-flow ci ci-eco ci-layout ci-outline ci-signoff ci-signoff-80 ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -192,13 +192,14 @@ pictures: $(PICTURES)/placed.png
 ci-flow: gpl
 
 # CI lays out the three outlines side by side, each on THREADS cores, and the sign-off checks on the sources,
-# mutants above all, take the rest of the machine.
-CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 2 ? $$(nproc) - 2 * $(THREADS) : 2 )))
+# mutants above all, take the rest of the machine in two chains, the 100 MHz and 64-bin configurations in one
+# and the 80 MHz one in the other.
+CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 4 ? ($$(nproc) - 2 * $(THREADS)) / 2 + 1 : 2 )))
 
-# The extra bench's negative runs build one bench after another for about 14 minutes, so they run beside the
-# other two parts and not after the sign-off checks.
+# The extra bench's negative runs build one bench after another for about half an hour, so they run in two
+# halves beside the other parts and not after the sign-off checks.
 ci:
-	$(MAKE) -j4 --output-sync=target ci-signoff ci-layout extra-negative ci-eco
+	$(MAKE) -j6 --output-sync=target ci-signoff ci-signoff-80 ci-layout extra-negative ci-eco
 
 # Release 2.3: the cone extractor on its small cases, the patch applied to a copy and synthesized, the lock,
 # design description and bench of the patched copy at both grades' clocks, and the early check on its
@@ -222,15 +223,17 @@ ci-outline-%:
 ci-outline: ci-flow check-floorplan ci-spares ci-pins early equivalence
 
 # Sign-off checks that need only the sources: the lock, the design description, the bench on the RTL,
-# coverage and mutants of both configurations, those of the 128-bin one again at the required 80 MHz clocks,
-# and the compact outline's configuration with its own lock and design checks.
+# coverage and mutants of both configurations, and the compact outline's configuration with its own lock and
+# design checks. ci-signoff-80 runs the 128-bin one's again at the required 80 MHz clocks.
 ci-signoff:
 	$(SIGNOFF) run signoff/darter_rsp_100.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/darter_rsp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_80 -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_short.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_short -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact
+
+ci-signoff-80:
+	$(SIGNOFF) run signoff/darter_rsp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_80 -j $(CI_SIGNOFF_JOBS)
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -296,9 +299,12 @@ bench: $(BENCH_SOURCES)
 extra: $(BENCH_SOURCES)
 	EXTRA_BUILD=$(OUT)/extra PERIODS="$(BENCH_PERIODS)" $(BENCH_ENV) scripts/run_extra.sh
 
-# The port gate probes and the extra bench on damaged copies of the bank, each of which must fail.
-extra-negative:
-	tests/extra/negative.sh $(BUILD)/negative
+# The port gate probes and the extra bench on damaged copies of the bank and of ingress, each of which must
+# fail, in two halves that make can run side by side.
+extra-negative: extra-negative-1 extra-negative-2
+
+extra-negative-%:
+	NEGATIVE_PART=$*/2 tests/extra/negative.sh $(BUILD)/negative/$*
 
 # The schedule check covers both range-bin counts, and the float check both sizes against a floating-point FFT
 # and CFAR. Both configurations' vectors and the near-range gate's cases of release 2.3 are written again; git

@@ -6,6 +6,17 @@ RTL_SOURCE=${RTL_DIR:-rtl}
 WORK=${1:-build/negative}
 mkdir -p "$WORK"
 
+# PART k/n runs every n-th entry from the k-th, so that parts can run side by side in their own folders.
+PART=${NEGATIVE_PART:-1/1}
+part_index=${PART%/*}
+part_count=${PART#*/}
+if ! [[ "$part_index" =~ ^[0-9]+$ && "$part_count" =~ ^[0-9]+$ ]] || [ "$part_index" -lt 1 ] ||
+    [ "$part_index" -gt "$part_count" ]; then
+    echo "negative: NEGATIVE_PART is k/n with 1 <= k <= n, not '$PART'" >&2
+    exit 2
+fi
+entry=0
+
 failed=0
 passed=0
 
@@ -27,6 +38,8 @@ mutant() {
 # probes have.
 expect_failure() {
     local bench=$1 name=$2 test=$3 pattern=$4
+    entry=$((entry + 1))
+    [ $(( (entry - 1) % part_count + 1 )) -eq "$part_index" ] || return 0
     local period=${PERIOD:-10}
     local log result what
     what="$bench $test${DESIGN:+ ($DESIGN)}${PERIOD:+ at $PERIOD ns}"
@@ -156,4 +169,4 @@ DESIGN=designs/darter_rsp_short.json expect_failure extra group_gates_no_shift s
     'group address gate passed 0 edges at an edge that starts a shift cycle'
 
 echo "$passed failed as expected, $failed did not"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
