@@ -99,7 +99,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE SRAM
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-eco ci-layout ci-outline ci-signoff ci-signoff-80 ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
+.PHONY: ci-flow ci ci-eco ci-layout ci-outline ci-signoff ci-signoff-80 ci-signoff-short ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -192,14 +192,14 @@ pictures: $(PICTURES)/placed.png
 ci-flow: gpl
 
 # CI lays out the three outlines side by side, each on THREADS cores, and the sign-off checks on the sources,
-# mutants above all, take the rest of the machine in two chains, the 100 MHz and 64-bin configurations in one
-# and the 80 MHz one in the other.
-CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 4 ? ($$(nproc) - 2 * $(THREADS)) / 2 + 1 : 2 )))
+# mutants above all, take the rest of the machine in three chains: the 100 MHz configuration, the 80 MHz one
+# and the 64-bin one.
+CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 6 ? ($$(nproc) - 2 * $(THREADS)) / 3 + 1 : 2 )))
 
-# The extra bench's negative runs build one bench after another for about half an hour, so they run in two
-# halves beside the other parts and not after the sign-off checks.
+# The extra bench's negative runs build one bench after another for about half an hour, so they run in
+# three parts beside the other parts and not after the sign-off checks.
 ci:
-	$(MAKE) -j6 --output-sync=target ci-signoff ci-signoff-80 ci-layout extra-negative ci-eco
+	$(MAKE) -j8 --output-sync=target ci-signoff ci-signoff-80 ci-signoff-short ci-layout extra-negative ci-eco
 
 # Release 2.3: the cone extractor on its small cases, the patch applied to a copy and synthesized, the lock,
 # design description and bench of the patched copy at both grades' clocks, and the early check on its
@@ -228,12 +228,14 @@ ci-outline: ci-flow check-floorplan ci-spares ci-pins early equivalence
 ci-signoff:
 	$(SIGNOFF) run signoff/darter_rsp_100.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci \
 	    -j $(CI_SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/darter_rsp_short.toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci_short -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/darter_rsp_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact
 
 ci-signoff-80:
 	$(SIGNOFF) run signoff/darter_rsp.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_80 -j $(CI_SIGNOFF_JOBS)
+
+ci-signoff-short:
+	$(SIGNOFF) run signoff/darter_rsp_short.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_short \
+	    -j $(CI_SIGNOFF_JOBS)
 
 # The placed layout and the flow settings against the floorplan and scan targets of the specification.
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -300,11 +302,11 @@ extra: $(BENCH_SOURCES)
 	EXTRA_BUILD=$(OUT)/extra PERIODS="$(BENCH_PERIODS)" $(BENCH_ENV) scripts/run_extra.sh
 
 # The port gate probes and the extra bench on damaged copies of the bank and of ingress, each of which must
-# fail, in two halves that make can run side by side.
-extra-negative: extra-negative-1 extra-negative-2
+# fail, in three parts that make can run side by side.
+extra-negative: extra-negative-1 extra-negative-2 extra-negative-3
 
 extra-negative-%:
-	NEGATIVE_PART=$*/2 tests/extra/negative.sh $(BUILD)/negative/$*
+	NEGATIVE_PART=$*/3 tests/extra/negative.sh $(BUILD)/negative/$*
 
 # The schedule check covers both range-bin counts, and the float check both sizes against a floating-point FFT
 # and CFAR. Both configurations' vectors and the near-range gate's cases of release 2.3 are written again; git
