@@ -1365,11 +1365,11 @@ Make targets
    * - target
      - what it does
    * - ``make bench``
-     - the twelve testbench runs in Verilator with the clock-gate probes, ending with ``N passed, N failed``
+     - the twelve testbench runs in Verilator with the clock-gate probes, at ``clk_core`` 10 ns and 12.5 ns (10 ns alone for ``OUTLINE=short``), ending with ``N passed, N failed``
    * - ``make extra``
-     - the extra bench's runs, with the port-gate probes and again as sign-off builds them, ending with ``N passed, N failed``
+     - the extra bench's runs, with the port-gate and spare register probes and again as sign-off builds them, at the same periods as ``make bench``, ending with ``N passed, N failed``
    * - ``make extra-negative``
-     - the port-gate probes and the extra bench on damaged copies of the RTL, each of which must fail
+     - the port-gate probes and the extra bench on damaged copies of the RTL, each of which must fail, in three parts side by side (``make extra-negative-1`` to ``-3``)
    * - ``make model``
      - the bank schedule check and the floating-point check of both range-bin counts, and the vectors of both
    * - ``make place``

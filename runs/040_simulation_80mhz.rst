@@ -100,6 +100,42 @@ Its coverage is 99.21% and 97.34% at 10 ns, and 99.47% and 98.93% at 12.5 ns.
 Mutants 92 and 94 rest on ``formal/prove.sh i91`` and ``i93``, which passed
 again on these sources, with ``j91`` and ``j93`` failing as they should.
 
+CI
+--
+
+CI runs ``signoff/darter_rsp.toml`` with ``--only
+lock,design,bench,coverage,mutants``, the patched copy's 80 MHz bench, and
+``make bench extra`` at both periods. Each run below is ``.ci/run`` from a clean
+clone with an empty HOME and the machine to itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 48 20
+
+   * - run
+     - commit
+     - parts
+     - result
+   * - ci45
+     - d050b35
+     - sign-off on the sources in one chain (100 MHz, 80 MHz, 64-bin),
+       negative runs in one
+     - passed, 1,827 s
+   * - ci46
+     - 876ff40
+     - two sign-off chains (100 MHz and 64-bin, 80 MHz), negative runs in
+       two halves
+     - passed, 1,692 s
+   * - ci47
+     - 915b629, the tree of 1f1cc41
+     - three sign-off chains, negative runs in three parts (11, 12 and 12
+       entries)
+     - passed, 1,121 s
+
+In ci45 the chain of three configurations took about 24 minutes and the 35
+negative entries, one damaged copy after another, 30. Before this work ci44
+passed in 682 s.
+
 What is left
 ------------
 

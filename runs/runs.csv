@@ -119,3 +119,6 @@ t80a,c6c074c signoff run darter_rsp.toml --only lock design bench coverage mutan
 t10b,4adca63 signoff run darter_rsp_100.toml --only bench coverage mutants --record (10 ns),PARTIAL (3 passed; 28/30 and 16/20; mutant 10 caught by framing),,,,,,,040_simulation_80mhz.rst
 t80b,4adca63 signoff run darter_rsp.toml --only lock design bench coverage mutants --record (12.5 ns),PARTIAL (5 passed; 28/30 and 18/20; 99.47% lines and 98.93% branches),,,,,,,040_simulation_80mhz.rst
 f19,4adca63 make signoff OUTLINE=eco THREADS=8 SIGNOFF_ARGS=--record,SIGNOFF PASS (30 checks); darter_rsp_eco_80 PARTIAL (5 passed); every own check; DEF d265519bc25c as f18,0.601,0,0.131,,0,560559,040_simulation_80mhz.rst
+ci45,d050b35 .ci/run from a clean clone with an empty HOME,CI (passes in 1827 s),,,,,,,040_simulation_80mhz.rst
+ci46,876ff40 .ci/run from a clean clone with an empty HOME,CI (passes in 1692 s),,,,,,,040_simulation_80mhz.rst
+ci47,915b629 (tree of 1f1cc41) .ci/run from a clean clone with an empty HOME,CI (passes in 1121 s),,,,,,,040_simulation_80mhz.rst

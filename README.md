@@ -74,27 +74,28 @@ stays buildable from the same commit, byte for byte.
 make ci THREADS=4
 ```
 
-This is what `.ci/run` calls. Four parts run side by side: the sign-off
-checks that need only the sources (lock, design, bench, coverage and mutants
-of both configurations, the same of the 128-bin configuration at the required
-80 MHz clocks, and the lock and design checks of the compact configuration);
-the extra bench's negative runs; the benches of both configurations with
-their probes, then the three outlines through detailed placement with the
-floorplan, spare-cell, pin, early sign-off and equivalence checks; and release
-2.3's part (the cone extractor's cases, the patch applied and synthesized, the
-lock, design and bench checks of the patched copy at both grades' clocks and
-its early sign-off).
+This is what `.ci/run` calls. Its parts run side by side: the sign-off
+checks that need only the sources (lock, design, bench, coverage and mutants)
+of the 128-bin configuration at 10 ns and at 12.5 ns and of the 64-bin one,
+each in a chain of its own, with the lock and design checks of the compact
+configuration; the extra bench's negative runs, in three parts; the benches of
+both configurations with their probes, then the three outlines through
+detailed placement with the floorplan, spare-cell, pin, early sign-off and
+equivalence checks; and release 2.3's part (the cone extractor's cases, the
+patch applied and synthesized, the lock, design and bench checks of the
+patched copy at both grades' clocks and its early sign-off).
+From a clean clone of 915b629 (the tree of 1f1cc41) with an empty HOME and
+the machine to itself, `.ci/run` passed in 1,121 s (run ci47, run record 040).
 
 The 128-bin sources, release 2.3's patched copy included, are simulated at
 both clock grades: `clk_core` at 10 ns with `clk_fab` at 20 ns (the 100 MHz
 grade, which the layouts are signed off at) and at 12.5 ns with 25 ns (the
-required 80 MHz). `make bench` and `make extra` run every test at both, and
-sign-off runs the bench, coverage and mutants at 10 ns with the grade's
-configurations and at 12.5 ns with `signoff/darter_rsp.toml` and
-`signoff/darter_rsp_eco_80.toml`, in CI and in `make signoff`. The 64-bin
-part is specified at the 100 MHz grade and is simulated at 10 ns only. From a clean clone of 741d44f with an
-empty HOME and the machine to itself, `.ci/run` passed in 682 s (run ci44,
-run record 039).
+required 80 MHz). `make bench` and `make extra` run every test at both.
+`make signoff` runs sign-off's bench, coverage and mutants at 10 ns with the
+grade's configuration and at 12.5 ns with `signoff/darter_rsp.toml` or, for
+release 2.3, `signoff/darter_rsp_eco_80.toml`. CI runs both for the sources,
+and the patched copy's bench at both. The 64-bin part is specified at the
+100 MHz grade and is simulated at 10 ns only.
 
 The other make targets are listed in [doc/releases.rst](doc/releases.rst),
 section Make targets. Every layout target takes `OUTLINE=short`,
