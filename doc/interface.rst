@@ -268,8 +268,11 @@ A beat leaves the ingress FIFO within 7 ``clk_core`` cycles of the
 ``clk_adc`` edge that takes it (70 ns at 100 MHz, 87.5 ns at 80 MHz), from the
 FIFO table's 3 edges until its write pointer is seen, 3 older beats ahead of
 it and one cycle held by a window write (Darter-RSP specification, section
-Ingress FIFO). Beats pass the FIFO in order and are handled by the sequencer
-state in the ``clk_core`` cycle in which they leave it:
+Ingress FIFO). A beat taken in ACQUIRE is written to the cube within 4
+``clk_core`` cycles after it leaves the FIFO, and the state reads RANGE from at
+most 5 ``clk_core`` edges after beat 2,047 leaves it unless a granted window
+access is outstanding. Beats pass the FIFO in order and are handled by the
+sequencer state in the ``clk_core`` cycle in which they leave it:
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +294,9 @@ state in the ``clk_core`` cycle in which they leave it:
        ``IRQ_STATUS.OVERRUN``)
 
 Beat 2,047 completes the snapshot. A later beat is handled as in RANGE even
-while the state still reads ACQUIRE because a window access is finishing. A
-snapshot whose ``adc_first`` is missing is discarded beat by beat and counts
-nothing. Discarded beats never reach the cube.
+while the state still reads ACQUIRE. A snapshot whose ``adc_first`` is missing
+is discarded beat by beat and counts nothing. Discarded beats never reach the
+cube.
 
 The FIFO is deep enough for four chirps sent back to back (Darter-RSP
 specification, section Ingress FIFO). If it is ever full, the beat is dropped

@@ -1060,11 +1060,6 @@ These are release 2.3's own, found and left as they are:
 - Sign-off timed the bench's twelve runs at 32.3 s at 10 ns and 38.6 s at
   12.5 ns (runs t10b and t80b), close to the test plan's 40 s, and at 44.9 s
   at 12.5 ns beside a whole sign-off run (f19, run record 040).
-- The interface's ADC beats section names a finishing window access as the
-  reason the state still reads ACQUIRE after beat 2,047. It also does so for
-  about 4 ``clk_core`` cycles with no access, until that beat is written, and
-  at full rate the next beat leaves the FIFO then. The Snapshot states table
-  states the rule in full.
 - The row of Where requests meet for a window write against an ingress write
   names port 0 of one bank. The RTL holds ingress for a window write to any
   bank, which no port shows.
