@@ -269,8 +269,9 @@ A beat leaves the ingress FIFO within 7 ``clk_core`` cycles of the
 FIFO table's 3 edges until its write pointer is seen, 3 older beats ahead of
 it and one cycle held by a window write (Darter-RSP specification, section
 Ingress FIFO). A beat taken in ACQUIRE is written to the cube within 4
-``clk_core`` cycles after it leaves the FIFO, and the state reads RANGE from at
-most 5 ``clk_core`` edges after beat 2,047 leaves it unless a granted window
+``clk_core`` cycles after it leaves the FIFO, unless a restart follows within 3
+``clk_core`` cycles, which may leave it unwritten. The state reads RANGE from
+at most 5 ``clk_core`` edges after beat 2,047 leaves it unless a granted window
 access is outstanding. Beats pass the FIFO in order and are handled by the
 sequencer state in the ``clk_core`` cycle in which they leave it:
 
@@ -890,8 +891,8 @@ the other 1,024 as overruns. Beats are handled by state as follows:
      - discarded, counts one overrun
 
 A beat after beat 1,023 is handled as in RANGE, and therefore counted, even
-while the state still reads ACQUIRE because a window access is finishing. A
-snapshot that arrives while the detection stream is held in CFAR counts one
-overrun for every beat discarded there, and its remaining beats are then
-discarded in ARMED without a count. ``IRQ_STATUS.OVERRUN`` is set by every
-counted beat, with or without ``adc_first``.
+while the state still reads ACQUIRE. A snapshot that arrives while the
+detection stream is held in CFAR counts one overrun for every beat discarded
+there, and its remaining beats are then discarded in ARMED without a count.
+``IRQ_STATUS.OVERRUN`` is set by every counted beat, with or without
+``adc_first``.
