@@ -105,10 +105,19 @@ module darter_rsp_tb;
   wire  [31:0] det_data;
   logic        det_ready = 0;
 
+  // Only the RTL has NUM_BFLY. The netlist benches leave DARTER_NUM_BFLY undefined.
 `ifdef DARTER_SHORT_RANGE
+`ifdef DARTER_NUM_BFLY
+  darter_rsp_short #(.NUM_BFLY(`DARTER_NUM_BFLY)) dut (
+`else
   darter_rsp_short dut (
+`endif
+`else
+`ifdef DARTER_NUM_BFLY
+  darter_rsp #(.NUM_BFLY(`DARTER_NUM_BFLY)) dut (
 `else
   darter_rsp dut (
+`endif
 `endif
     .clk_core(clk_core),
     .clk_fab(clk_fab),
@@ -1678,9 +1687,12 @@ module darter_rsp_tb;
       first_time = $realtime;
 
       // hold det_ready low from the first word until the next snapshot has arrived
+      // det_ready is registered, so it goes low once the last beat is in, long before the first word. Waiting for
+      // det_valid before lowering it would let through a word offered in a ready cycle, which at cap 0 is the trailer.
+      wait_beats(adc_beats_taken + 2047);
+      ready_mode = READY_LOW;
       while (det_valid !== 1'b1)
         @(posedge clk_core);
-      ready_mode = READY_LOW;
       if (i == 0)
         wait_until(first_time + 24000.0 * core_period);
       else
@@ -3937,9 +3949,12 @@ module darter_rsp_tb;
       first_time = $realtime;
 
       // hold det_ready low from the first word until the next snapshot has arrived
+      // det_ready is registered, so it goes low once the last beat is in, long before the first word. Waiting for
+      // det_valid before lowering it would let through a word offered in a ready cycle, which at cap 0 is the trailer.
+      wait_beats(adc_beats_taken + 1023);
+      ready_mode = READY_LOW;
       while (det_valid !== 1'b1)
         @(posedge clk_core);
-      ready_mode = READY_LOW;
       if (i == 0)
         wait_until(first_time + 12000.0 * core_period);
       else
