@@ -99,7 +99,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export THREADS NUM_BFLY RTL SDC SYNTH_DIR FLOW_DIR OUTLINE SRAM
 
 .PHONY: synth floorplan scan spares gpl stitch repair place congestion pictures
-.PHONY: ci-flow ci ci-eco ci-layout ci-outline ci-signoff ci-signoff-80 ci-signoff-short ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
+.PHONY: ci-flow ci ci-eco ci-bench-three ci-layout ci-outline ci-signoff ci-signoff-80 ci-signoff-short ci-spares ci-pins check-floorplan early bench extra extra-negative model clean-flow FORCE
 .PHONY: signoff own-checks scan-shift xcheck
 
 # SRAM VIEW
@@ -199,7 +199,14 @@ CI_SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) > 2 * $(THREADS) + 6 ? ($$(nproc)
 # The extra bench's negative runs build one bench after another for about half an hour, so they run in
 # three parts beside the other parts and not after the sign-off checks.
 ci:
-	$(MAKE) -j8 --output-sync=target ci-signoff ci-signoff-80 ci-signoff-short ci-layout extra-negative ci-eco
+	$(MAKE) -j8 --output-sync=target ci-signoff ci-signoff-80 ci-signoff-short ci-layout extra-negative ci-eco \
+	    ci-bench-three
+
+# Sign-off's bench, coverage and mutants elaborate the synthesized count of two butterflies only, so the bench of
+# both range-bin counts runs again on the RTL with three.
+ci-bench-three:
+	$(MAKE) bench NUM_BFLY=3
+	$(MAKE) bench OUTLINE=short NUM_BFLY=3
 
 # Release 2.3: the cone extractor on its small cases, the patch applied to a copy and synthesized, the lock,
 # design description and bench of the patched copy at both grades' clocks, and the early check on its
@@ -294,8 +301,10 @@ xcheck:
 	tools/xcheck.sh --build $(abspath $(BUILD))/xcheck/run
 
 # VERIFICATION
+# NUM_BFLY=3 runs the bench on the RTL with three butterflies, in a folder of its own.
 bench: $(BENCH_SOURCES)
-	BENCH_BUILD=$(OUT)/bench PERIODS="$(BENCH_PERIODS)" $(BENCH_ENV) scripts/run_bench.sh
+	BENCH_BUILD=$(OUT)/bench$(if $(filter-out 2,$(NUM_BFLY)),_bfly$(NUM_BFLY)) PERIODS="$(BENCH_PERIODS)" $(BENCH_ENV) \
+	    scripts/run_bench.sh
 
 # The extra bench, built with the port gate probes and again as sign-off's coverage and mutant runs build it.
 extra: $(BENCH_SOURCES)

@@ -42,7 +42,7 @@ expect_failure() {
     [ $(( (entry - 1) % part_count + 1 )) -eq "$part_index" ] || return 0
     local period=${PERIOD:-10}
     local log result what
-    what="$bench $test${DESIGN:+ ($DESIGN)}${PERIOD:+ at $PERIOD ns}"
+    what="$bench $test${DESIGN:+ ($DESIGN)}${PERIOD:+ at $PERIOD ns}${BUTTERFLIES:+ with NUM_BFLY $BUTTERFLIES}"
     if [ "$bench" = extra ]; then
         log="$WORK/$name/extra/$period/run.$test.probed.log"
         RTL_DIR="$WORK/$name/rtl" EXTRA_BUILD="$WORK/$name/extra" RUN_ARGS=+verilator+error+limit+1000 \
@@ -50,8 +50,8 @@ expect_failure() {
         result=$?
     else
         log="$WORK/$name/bench/$period/run.$test.log"
-        RTL_DIR="$WORK/$name/rtl" BENCH_BUILD="$WORK/$name/bench" PERIODS=$period scripts/run_bench.sh "$test" \
-            > "$WORK/$name/$test.out" 2>&1
+        RTL_DIR="$WORK/$name/rtl" BENCH_BUILD="$WORK/$name/bench" PERIODS=$period NUM_BFLY=${BUTTERFLIES:-2} \
+            scripts/run_bench.sh "$test" > "$WORK/$name/$test.out" 2>&1
         result=$?
     fi
     if [ "$result" -eq 0 ]; then
@@ -114,6 +114,10 @@ mutant spare_never_fills 's/held_valid <= partial_valid;/held_valid <= 1'"'"'b0;
 mutant spare_fills_empty 's/held_valid <= partial_valid;/held_valid <= 1'"'"'b1;/' darter_ingress.v
 mutant spare_pop_while_full 's/\.read_pop\(advance & rst_n\)/.read_pop(rst_n)/' darter_ingress.v
 
+# A three-butterfly dispatcher that stops after the first group of a stage.
+mutant three_stops_early 's/(position <= position - 2'"'"'d1;\s*order <= next_order;\s*)if \(last_group\)/${1}if (!(last_group))/' \
+    darter_addrgen.v
+
 # RUNS
 expect_failure bench write_gate_open window 'write_clk had [0-9]+ rising edges with port 0 not selected'
 expect_failure bench read_gate_closed window 'read_clk had 0 rising edges with port 1 selected'
@@ -167,6 +171,9 @@ DESIGN=designs/darter_rsp_short.json expect_failure bench address_gate_open wind
     'group address gate passed [1-9][0-9]* edges at an edge that starts (no write|a window write)'
 DESIGN=designs/darter_rsp_short.json expect_failure extra group_gates_no_shift shift_gates_closed \
     'group address gate passed 0 edges at an edge that starts a shift cycle'
+
+# The three-butterfly dispatch exists only with NUM_BFLY 3.
+BUTTERFLIES=3 expect_failure bench three_stops_early workload 'workload snapshot_timeout \[scene_a\]: .*no trailer'
 
 echo "$passed failed as expected, $failed did not"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
