@@ -90,7 +90,8 @@ their ``+test=NAME`` option.
        butterflies whose bank pair is still pending from the previous group
        go last.
      - reference model check of every cycle for ``NUM_BFLY`` 2 and 3, RTL
-       bank assertions in every run
+       bank assertions in every run, the bench on the RTL with
+       ``NUM_BFLY = 3``
    * - DR-4
      - The 16-bit magnitude could not carry a 31-bit power. With bits
        [31:16] a return 40 dB under a strong one reads 0, and with bits

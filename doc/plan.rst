@@ -3240,8 +3240,9 @@ coverage and mutants are taken at both.
      - each reset at the minimum length in each cycle of a transfer between
        clocks (FIFO pointer, window handshake, event stretch, fabric notice)
    * - ``backpressure``
-     - ``det_ready`` held low past the next snapshot's ``adc_first``, and
-       the ``dense`` case with caps 0, 1 and 1,024
+     - ``det_ready`` held low from the snapshot's last beat, before its
+       first word, past the next snapshot's ``adc_first``, and the ``dense``
+       case with caps 0, 1 and 1,024
    * - ``edge_cases``
      - ``empty``, ``single``, ``strong_weak`` and ``fullscale``
    * - ``framing``
@@ -3262,9 +3263,13 @@ coverage and mutants are taken at both.
 
 In every run the RTL assertions are on from the first time their domain's
 synchronized reset is asserted, except while it is asserted. The bench checks the AHB-Lite and
-``det_*`` protocols, and no control output may be unknown after reset. The
-bench runs at the ``NUM_BFLY`` chosen at the first synthesis, and the model
-covers the dispatch order of the other count.
+``det_*`` protocols, and no control output may be unknown after reset.
+Sign-off's bench runs at the ``NUM_BFLY`` chosen at the first synthesis.
+``make bench NUM_BFLY=3`` runs the same runs on the RTL with three
+butterflies, for both range-bin counts, and the model checks the dispatch
+order of both counts. With three butterflies the 64-bin ``workload`` run
+fails its full-load window check, since the range pass is shorter than the
+ARMED window. That failure stays open in ``signoff/pending``.
 
 At 12.5 ns the spare register behind the ingress request register fills only
 where a ``clk_adc`` edge passes a ``clk_core`` edge, about once in 5,000 beats
@@ -3306,9 +3311,10 @@ bench. The 64-bin set must also run in under 40 s.
        ``strong_weak`` and ``fullscale``, which the 128-bin set runs as
        ``edge_cases``.
    * - ``backpressure``
-     - ``det_ready`` held low past the next snapshot's ``adc_first``, which
-       then counts one overrun per discarded beat, and the ``dense`` case with
-       caps 0, 1 and 1,024
+     - ``det_ready`` held low from the snapshot's last beat, before its
+       first word, past the next snapshot's ``adc_first``, which then counts
+       one overrun per discarded beat, and the ``dense`` case with caps 0, 1
+       and 1,024
    * - ``window``
      - window reads and writes in every state, the same-word read against
        ingress, and the two-cycle ERROR from 0x6000 to 0x7FFF

@@ -1021,6 +1021,10 @@ fail on a damaged input.
        in ARMED, ingress and window writes in adjacent cycles, core reset with
        a window write pending, shift with every gate closed
      - ``make extra``
+   * - the bench on the RTL with three butterflies, with a run pending only
+       while its errors are all checks listed for that count in
+       ``signoff/pending``, and a listed check that fails nowhere an error
+     - ``scripts/run_bench.sh`` (``make bench NUM_BFLY=3``)
    * - hand-off netlist, timing, port budgets, exceptions and corner order
      - ``make check-handoff``
    * - outline, pins in order, bank places and spare cells equal to release
@@ -1093,7 +1097,8 @@ These are release 2.3's own, found and left as they are:
   release 2.2's scan patterns no longer apply.
 
 
-``signoff/pending`` holds one row, ``early/darter_rsp_eco:exceptions:paths``.
+``signoff/pending`` holds two rows. The first is
+``early/darter_rsp_eco:exceptions:paths``.
 CI's early check of release 2.3 runs on the patched copy's synthesized
 netlist, whose scan chains are not stitched, and fails the four scan-port
 exceptions of ``constraints/func.sdc`` (lines 98 to 101) for matching no
@@ -1101,9 +1106,12 @@ path, although ``signoff help early`` says that it leaves that out for
 unstitched chains. Release 2.2's synthesized netlist fails the same way
 (checked once by hand on the release commit). The row's reason starts with
 ``tool:``, and the whole runs f18 and r12 pass ``exceptions`` on the layout.
-It was added after run r12, so r12 ran with no pending row. ``tb/pending``
-is empty, and every target of
-releases 2.3, 4.0, 2.2 and 3.2 is met. These weaknesses of release 4.0 were found
+It was added after run r12, so r12 ran with no pending row. The second,
+``bench/darter_rsp_short/bfly3:workload:workload_load``, is the bench's own.
+With three butterflies the 64-bin ``workload`` run fails its full-load window
+check (run b3s, run record 041), and ``make bench`` reports the run as pending
+only while that check is its sole error. No sign-off configuration runs
+three butterflies. Every target of releases 2.3, 4.0, 2.2 and 3.2 is met. These weaknesses of release 4.0 were found
 and are left as they are:
 
 - On the short layout the latest SRAM clock pin (bank 5's ``clk1``, 2.847 ns)
@@ -1115,8 +1123,9 @@ and are left as they are:
   target was met on the first routed run.
 - The 64-bin bench has twelve runs, the most a design description may list, so
   some 128-bin runs (``edge_cases``) have no 64-bin twin, and their cases run
-  inside other 64-bin runs (runs/032_short_bench.rst). Every run uses
-  ``NUM_BFLY = 2``.
+  inside other 64-bin runs (runs/032_short_bench.rst). Sign-off's runs use
+  ``NUM_BFLY = 2``, and ``make bench NUM_BFLY=3`` runs the bench alone with
+  three butterflies.
 - The overrun count of a snapshot that meets a released detection stream is
   accepted within five counts, because the specification gives no exact
   latency from a beat at the pin to the sequencer. The full-load window is
@@ -1361,6 +1370,8 @@ Make targets
      - what it does
    * - ``make bench``
      - the twelve testbench runs in Verilator with the clock-gate probes, at ``clk_core`` 10 ns and 12.5 ns (10 ns alone for ``OUTLINE=short``), ending with ``N passed, N failed``
+   * - ``make bench NUM_BFLY=3``
+     - the same runs on the RTL with three butterflies, in ``build/bench_bfly3/``; a run whose only errors are checks listed for that count in ``signoff/pending`` is reported as pending, and a listed check that fails nowhere is an error
    * - ``make extra``
      - the extra bench's runs, with the port-gate and spare register probes and again as sign-off builds them, at the same periods as ``make bench``, ending with ``N passed, N failed``
    * - ``make extra-negative``

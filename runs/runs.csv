@@ -122,3 +122,13 @@ f19,4adca63 make signoff OUTLINE=eco THREADS=8 SIGNOFF_ARGS=--record,SIGNOFF PAS
 ci45,d050b35 .ci/run from a clean clone with an empty HOME,CI (passes in 1827 s),,,,,,,040_simulation_80mhz.rst
 ci46,876ff40 .ci/run from a clean clone with an empty HOME,CI (passes in 1692 s),,,,,,,040_simulation_80mhz.rst
 ci47,915b629 (tree of 1f1cc41) .ci/run from a clean clone with an empty HOME,CI (passes in 1121 s),,,,,,,040_simulation_80mhz.rst
+b3a,f8e68fc with NUM_BFLY=3 set in a scratch copy of the testbench,bench (128 bins 23/24 at 10 and 12.5 ns; 64 bins 11/12),,,,,,,041_three_butterflies.rst
+b3m,b3a with the three-way dispatch's stage end inverted (darter_addrgen.v line 328),bench (0/24),,,,,,,041_three_butterflies.rst
+b3b,22f808a make bench NUM_BFLY=3,bench (24/24),,,,,,,041_three_butterflies.rst
+b3s,22f808a make bench OUTLINE=short NUM_BFLY=3,bench (11/12 pass; workload pending on workload_load),,,,,,,041_three_butterflies.rst
+b2c,22f808a make bench (two butterflies; 128 bins),bench (24/24; figures as before),,,,,,,041_three_butterflies.rst
+s2c,22f808a make bench OUTLINE=short (two butterflies; 64 bins),bench (12/12; figures as before),,,,,,,041_three_butterflies.rst
+ng49,22f808a tests/extra/negative.sh entry three_stops_early,negative run (fails as expected),,,,,,,041_three_butterflies.rst
+t10c,22f808a signoff run darter_rsp_100.toml --only lock design bench coverage mutants (10 ns),PARTIAL (5 passed; 28/30 and 16/20),,,,,,,041_three_butterflies.rst
+t80c,22f808a signoff run darter_rsp.toml --only lock design bench coverage mutants (12.5 ns),PARTIAL (5 passed; 28/30 and 18/20),,,,,,,041_three_butterflies.rst
+t64a,22f808a signoff run darter_rsp_short.toml --only lock design bench coverage mutants,PARTIAL (5 passed; 28/30 and 16/20),,,,,,,041_three_butterflies.rst

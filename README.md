@@ -83,7 +83,9 @@ both configurations with their probes, then the three outlines through
 detailed placement with the floorplan, spare-cell, pin, early sign-off and
 equivalence checks; and release 2.3's part (the cone extractor's cases, the
 patch applied and synthesized, the lock, design and bench checks of the
-patched copy at both grades' clocks and its early sign-off).
+patched copy at both grades' clocks and its early sign-off); and the bench of
+both configurations on the RTL with three butterflies (`make bench
+NUM_BFLY=3`).
 From a clean clone of 915b629 (the tree of 1f1cc41) with an empty HOME and
 the machine to itself, `.ci/run` passed in 1,121 s (run ci47, run record 040).
 
@@ -96,6 +98,14 @@ grade's configuration and at 12.5 ns with `signoff/darter_rsp.toml` or, for
 release 2.3, `signoff/darter_rsp_eco_80.toml`. CI runs both for the sources,
 and the patched copy's bench at both. The 64-bin part is specified at the
 100 MHz grade and is simulated at 10 ns only.
+
+Sign-off's bench, coverage and mutants elaborate the synthesized count of two
+butterflies, which leaves the three-butterfly dispatch of the address
+generator out. `make bench NUM_BFLY=3` runs the bench's twelve runs on the
+RTL with three, in `build/bench_bfly3/` (`build/short/bench_bfly3/` with
+`OUTLINE=short`), and the extra bench's negative runs include a dispatcher
+that stops after a stage's first group, which the 128-bin `workload` run must
+catch with three butterflies.
 
 The other make targets are listed in [doc/releases.rst](doc/releases.rst),
 section Make targets. Every layout target takes `OUTLINE=short`,
@@ -138,7 +148,8 @@ a `signoff run` that ends in SIGNOFF PASS signs the design off.
 
 The figures below are those of commit c7ee3f1 (releases 2.2 and 3.2),
 df3976b (release 4.0) and run f18 (release 2.3). `signoff/pending` holds
-one row, for CI's early check of release 2.3 (below); `tb/pending` is empty.
+two rows, for CI's early check of release 2.3 and for the 64-bin `workload`
+run with three butterflies (both below).
 Each item is given in full, with the weaknesses of earlier releases, in
 [doc/releases.rst](doc/releases.rst), section Open items and known
 weaknesses.
@@ -151,6 +162,19 @@ weaknesses.
   register) at 10 ns, where that register never fills; the 12.5 ns draw
   catches them (run record 040). 92 and 94 rest on `formal/prove.sh i91`
   and `i93`.
+- With three butterflies the 64-bin `workload` run fails its full-load
+  window check. The window, as long as the ARMED window, ends 45,285.8 ns
+  after the last beat at 10 ns, past the 3,072 cycles (30,720 ns) of the
+  two-butterfly range pass that the check allows (run b3s, run record 041).
+  The row `bench/darter_rsp_short/bfly3:workload:workload_load` in
+  `signoff/pending` keeps it open, and `make bench` reports the run as
+  pending only while that check is its sole error.
+- The 128-bin `workload` run does not check its full-load window against the
+  range pass. With three butterflies the window is 89,108 ns long at 10 ns,
+  against 48,188 ns with two, and reaches past the range pass.
+- With three butterflies only the bench runs. The extra bench, coverage,
+  mutants, synthesis, equivalence and the netlist benches are not run at that
+  count.
 - The bench's twelve runs take 38.6 s at 12.5 ns (run t80b) and went to
   44.9 s beside a whole sign-off run (f19), against the test plan's 40 s.
 - `rst_core_n` and `rst_adc_n` clearing or keeping the `MIN_RANGE` copy
