@@ -122,6 +122,14 @@ and 96 and 100 at 10 ns. The 64-bin draw leaves 24, 27, 92, 94, 96 and 100.
 Coverage is 99.2% and 97.3% at 10 ns, 99.5% and 98.9% at 12.5 ns, and 96.3%
 and 91.1% at 64 bins.
 
+CI
+--
+
+Run ci48 is ``.ci/run`` from a clean clone of 5f73da3 with an empty HOME and
+the machine to itself. It passed in 756 s, with 24 of 24 three-butterfly runs
+at 128 bins, 11 passed and 1 pending at 64 bins, and 36 of 36 negative runs
+failing as expected, ``three_stops_early`` among them.
+
 Not run
 -------
 

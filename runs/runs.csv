@@ -132,3 +132,4 @@ ng49,22f808a tests/extra/negative.sh entry three_stops_early,negative run (fails
 t10c,22f808a signoff run darter_rsp_100.toml --only lock design bench coverage mutants (10 ns),PARTIAL (5 passed; 28/30 and 16/20),,,,,,,041_three_butterflies.rst
 t80c,22f808a signoff run darter_rsp.toml --only lock design bench coverage mutants (12.5 ns),PARTIAL (5 passed; 28/30 and 18/20),,,,,,,041_three_butterflies.rst
 t64a,22f808a signoff run darter_rsp_short.toml --only lock design bench coverage mutants,PARTIAL (5 passed; 28/30 and 16/20),,,,,,,041_three_butterflies.rst
+ci48,5f73da3 .ci/run from a clean clone with an empty HOME,CI (passes in 756 s),,,,,,,041_three_butterflies.rst

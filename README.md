@@ -81,13 +81,13 @@ each in a chain of its own, with the lock and design checks of the compact
 configuration; the extra bench's negative runs, in three parts; the benches of
 both configurations with their probes, then the three outlines through
 detailed placement with the floorplan, spare-cell, pin, early sign-off and
-equivalence checks; and release 2.3's part (the cone extractor's cases, the
+equivalence checks; release 2.3's part (the cone extractor's cases, the
 patch applied and synthesized, the lock, design and bench checks of the
 patched copy at both grades' clocks and its early sign-off); and the bench of
 both configurations on the RTL with three butterflies (`make bench
 NUM_BFLY=3`).
-From a clean clone of 915b629 (the tree of 1f1cc41) with an empty HOME and
-the machine to itself, `.ci/run` passed in 1,121 s (run ci47, run record 040).
+From a clean clone of 5f73da3 with an empty HOME and the machine to itself,
+`.ci/run` passed in 756 s (run ci48, run record 041).
 
 The 128-bin sources, release 2.3's patched copy included, are simulated at
 both clock grades: `clk_core` at 10 ns with `clk_fab` at 20 ns (the 100 MHz
